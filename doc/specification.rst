@@ -1,0 +1,453 @@
+Nizwa-TX specification
+======================
+
+Nizwa-TX is the transmit baseband of a smart-meter collector. It takes frames for
+eight sub-GHz channels from the MAC, builds IEEE 802.15.4g MR-OFDM option 1 symbols
+for each channel, and streams 12-bit I/Q samples at four times the OFDM sample rate
+to the digital front end (DFE). One datapath serves the eight channels, one symbol
+at a time. The block is a flat hard macro on IHP SG13G2 with five SRAMs, closed at
+117.5 MHz at the slow corner (1.08 V, 125 C).
+
+This document is the plan of record: it fixes the arithmetic bit for bit, the unit
+structure and the budgets. What is visible at the ports and in the registers is in
+*Nizwa-TX interface*. The reference model (``model/``) implements this document and
+is the golden source for every test.
+
+Throughput
+----------
+
+An OFDM symbol is 128 samples plus a 32-sample cyclic prefix at 1.333 MS/s, so a
+slot of 160 samples lasts 120 us. After 4x interpolation a slot is 640 samples, and
+120 us is exactly 14,100 cycles of ``tx_clk`` at 117.5 MHz. The back end sends one
+slot of one channel in 640 consecutive cycles. Eight channels therefore need 5,120
+of every 14,100 cycles, which leaves room for gaps between slots and for credit
+stalls.
+
+Units
+-----
+
+Units are listed in data-flow order, which is also their west-to-east order on the
+die. The instance names are those of the top level ``nizwa_tx``.
+
+================  ==============  ====================================================  ============
+instance          module          function                                              memory
+================  ==============  ====================================================  ============
+``u_mac_if``      ``mac_if``      port registers, eight channel buffers, ready, busy    ``u_in_buf``
+``u_sched``       ``sched``       frame sequencing, admission, slot issue               --
+``u_fe``          ``fe``          scrambler, encoder, puncturing, repetition            --
+``u_intlv_ctl``   ``intlv``       interleaver ping-pong control                         ``u_intlv``
+``u_mapper``      ``mapper``      constellation, pilots, STF and LTF tones              --
+``u_ifft``        ``ifft``        128-point IFFT, radix-2 then radix-2^2 SDF            ``u_ifft_dly``
+``u_reorder_ctl`` ``reorder``     bit-reversed write, ping-pong of two slots            ``u_reorder``
+``u_window``      ``window``      prefix read, raised-cosine edges, overlap-add         --
+``u_interp``      ``interp``      4x interpolating FIR                                  --
+``u_state_arb``   ``state_arb``   arbitration of the per-channel state memory           ``u_state``
+``gen_clip[p]``   ``clip_pass``   clip, noise filter, subtract (``CLIP_PASSES`` times)  --
+``u_out``         ``out_stage``   credit counters, skid buffer, output registers, stall --
+``u_ring``        ``ring``        configuration ring and its crossings                  --
+================  ==============  ====================================================  ============
+
+The front end (``u_sched`` to ``u_ifft``) and the back end (the read side of
+``u_reorder`` to ``u_out``) are decoupled by the reorder ping-pong. The front end
+builds a channel's next slot while the back end sends the previous one.
+
+Number formats
+--------------
+
+Samples and coefficients between units are 12-bit two's complement, except inside
+the IFFT and between the IFFT and the window, where I and Q are 16 bits each.
+
+Every scaling uses the two operations below, and nothing else rounds.
+
+``rne(v, s)``
+  The integer ``v`` divided by ``2**s`` and rounded to the nearest integer, ties to
+  the even integer. ``rne(v, 0)`` is ``v``.
+
+``sat(v, w)``
+  ``v`` limited to the range of a ``w``-bit two's complement number.
+
+Frame format
+------------
+
+A frame is written by the MAC as one header word followed by the PSDU, four octets
+a word, octet 0 in bits 7:0. The header word carries:
+
+=========  ======  ===============================================
+bits       field   meaning
+=========  ======  ===============================================
+10:0       LENGTH  PSDU length in octets, 1 to 2047
+18:16      MCS     modulation and coding scheme, 0 to 6
+others     --      ignored
+=========  ======  ===============================================
+
+A header with MCS 7 or LENGTH 0 is rejected (see *Nizwa-TX interface*).
+
+Each frame is sent as a sequence of slots:
+
+========  =====  =========================================================
+slot      count  content
+========  =====  =========================================================
+STF       4      short training symbol, ordinary 32-sample prefix
+LTF1      1      long training symbol read from sample 64 (64 to 127, 0 to 95)
+LTF2      1      long training symbol with an ordinary prefix
+PHR       3      36 header bits at MCS 0
+PSDU      N      data symbols at the header's MCS
+END       1      16 input samples: the last window tail and the interpolator flush
+========  =====  =========================================================
+
+The LTF's 320 samples (a 64-sample prefix and the long symbol twice) are sent as the
+two slots LTF1 and LTF2. The window's tail of LTF1 is the cyclic continuation of the
+long symbol, so the overlap-add joins the two slots without an edge.
+
+MCS parameters
+~~~~~~~~~~~~~~
+
+===  ==========  ====  ==========  ===  =====  =====
+MCS  modulation  rate  repetition  bpt  NCBPS  NDBPS
+===  ==========  ====  ==========  ===  =====  =====
+0    BPSK        1/2   4           1    96     12
+1    BPSK        1/2   2           1    96     24
+2    QPSK        1/2   2           2    192    48
+3    QPSK        1/2   1           2    192    96
+4    QPSK        3/4   1           2    192    144
+5    16-QAM      1/2   1           4    384    192
+6    16-QAM      3/4   1           4    384    288
+===  ==========  ====  ==========  ===  =====  =====
+
+``bpt`` is bits per data tone, NCBPS the coded bits per symbol after repetition and
+NDBPS the data bits per symbol. ``U = NCBPS / repetition`` is the number of distinct
+coded bits per symbol.
+
+PHR
+~~~
+
+The PHR is a 36-bit vector sent bit 0 first, at MCS 0, unscrambled, in three slots
+of 12 bits. Fields are written LSB first.
+
+=======  ===========================================
+bits     content
+=======  ===========================================
+4:0      MCS (zero-extended)
+5        0
+16:6     LENGTH
+18:17    0
+20:19    scrambler seed index, always 0
+28:21    HCS over bits 0 to 20
+34:29    tail, six zeros
+35       0
+=======  ===========================================
+
+The HCS is a CRC-8 with polynomial x^8 + x^2 + x + 1. The register starts at 0xFF.
+For each of bits 0 to 20 in order, the feedback is the bit XOR register bit 7, the
+register shifts left by one (bit 0 becomes 0), and 0x07 is XORed in when the
+feedback is 1. HCS bit ``21 + i`` is register bit ``7 - i``, so the HCS is sent
+most significant bit first, unlike the other fields.
+
+PSDU bits
+~~~~~~~~~
+
+The PSDU bit stream is the PSDU octets, each sent LSB first, in order (so word bit
+``b`` of PSDU word ``w`` is stream bit ``32 w + b``). The last word's unused octets
+are ignored. The stream is followed by six tail bits and then by pad bits up to a
+whole number of symbols:
+
+- ``NSYM = ceil((8 LENGTH + 6) / NDBPS)``
+- pad bits: ``NSYM NDBPS - 8 LENGTH - 6``
+
+PN9 generator
+~~~~~~~~~~~~~
+
+The scrambler, the pilot signs and the training patterns use one generator, a 9-bit
+register ``r`` with ``r[0]`` the newest bit. Each step computes
+``o = r[8] XOR r[4]`` and shifts ``r = {r[7:0], o}``; ``o`` is the output bit.
+
+Scrambler
+~~~~~~~~~
+
+At the first PSDU bit the generator is set to 0x1FF. It steps once for every PSDU,
+tail and pad bit. A PSDU bit is XORed with the output bit, and a pad bit (0 before
+scrambling) is the output bit itself. A tail bit is sent as 0.
+
+Underrun
+~~~~~~~~
+
+When the MAC has delivered only the first ``K`` PSDU words, the underrun happens at
+stream bit ``32 K``. From that bit to the end of the slot's data bits, the data bits
+are 0; they are scrambled and encoded like data, and the slot's tail and pad bits,
+pilots and length stay as planned. The END slot follows at once, and the frame's
+remaining PSDU slots are not sent.
+
+Convolutional encoder
+~~~~~~~~~~~~~~~~~~~~~
+
+K = 7 with generators 133 and 171 (octal). With ``x[n]`` the input bit and
+``x[n-1]`` to ``x[n-6]`` the register, the outputs are the parity of
+``{x[n], x[n-1], ..., x[n-6]}`` masked by ``1011011`` (``a``) and ``1111001``
+(``b``), leftmost bit ``x[n]``. The register is 0 at the first PHR bit and again at
+the first PSDU bit. It runs across slot boundaries.
+
+Rate 1/2 sends ``a[n], b[n]`` for each input bit. Rate 3/4 takes input bits in
+groups of three, ``n = 3m, 3m+1, 3m+2``, and sends ``a[3m], b[3m], a[3m+1],
+b[3m+2]``. NDBPS is a multiple of 3 at rate 3/4, so groups never straddle a slot.
+
+Interleaver and repetition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``U`` coded bits ``c[k]`` of a slot are permuted and then repeated. With
+``s = max(bpt / 2, 1)``:
+
+- ``i = (U / 12) (k mod 12) + floor(k / 12)``
+- ``j = s floor(i / s) + (i + U - floor(12 i / U)) mod s``
+- ``d[r U + j] = c[k]`` for every copy ``r = 0 .. repetition - 1``
+
+The slot's coded sequence ``d`` has NCBPS bits. Data tone ``t`` (0 to 95) takes bits
+``d[t bpt]`` to ``d[t bpt + bpt - 1]``.
+
+Tones
+~~~~~
+
+The IFFT input is in bin order, bin ``k`` = 0 to 127, where bin ``k`` is subcarrier
+``k`` for ``k < 64`` and ``k - 128`` otherwise. Active bins are 1 to 52 and 76 to
+127 (104 tones); bin 0 and bins 53 to 75 are zero. The list ``A`` holds the active
+bins in increasing order.
+
+Pilot set ``p`` (0 to 12) places the eight pilots on ``A[p + 13 j]``, ``j`` = 0 to 7.
+The other 96 active bins are the data tones, numbered ``t`` = 0 to 95 in increasing
+bin order.
+
+Data tone values, I and Q, 16 bits each:
+
+==========  =============================================================
+modulation  mapping
+==========  =============================================================
+BPSK        ``d0 = 0``: (-16384, 0); ``d0 = 1``: (16384, 0)
+QPSK        I from ``d0``, Q from ``d1``; 0 gives -11585, 1 gives 11585
+16-QAM      I from ``d0 d1``, Q from ``d2 d3``, first bit on the left:
+            00 -15543, 01 -5181, 11 5181, 10 15543
+==========  =============================================================
+
+Pilots are (16384, 0) for a pilot bit of 0 and (-16384, 0) for 1. The pilot bits
+come from a second PN9 generator, set to 0x1FF at the first PHR slot. Each PHR and
+PSDU slot takes eight output bits for its pilots in increasing bin order. The pilot
+set is 0 in the first PHR slot and steps by one, modulo 13, every slot.
+
+STF and LTF tones use the PN9 sequence from 0x1FF, output bits ``q[0], q[1], ...``:
+
+- STF: bins 4, 8, ... 52 and 76, 80, ... 124 (26 tones, bin order) take ``q[0]`` to
+  ``q[25]``; a 0 gives (23170, 23170) and a 1 gives (-23170, -23170).
+- LTF: the 104 active bins in order take ``q[26]`` to ``q[129]``; a 0 gives
+  (16384, 0) and a 1 gives (-16384, 0).
+- END: all 128 bins are zero.
+
+IFFT
+----
+
+The IFFT computes ``x[n] = (1/128) sum X[k] exp(+j 2 pi k n / 128)`` through seven
+butterfly stages, each scaled by 1/2. Inputs and outputs are 16-bit I and Q. The
+stage structure is a radix-2 first stage followed by three radix-2^2 stage pairs.
+The model and the RTL must round at exactly these points.
+
+Butterfly
+  For inputs ``a`` and ``c`` (complex, 16 bits), the outputs are
+  ``sat(rne(a + c, 1), 16)`` and ``sat(rne(a - c, 1), 16)``, on I and Q apart.
+
+Rotation by +j
+  ``(re, im)`` becomes ``(-im, re)`` before the butterfly sum, at full width (the
+  sum is formed before rounding, so -(-32768) does not overflow).
+
+Twiddle
+  ``W(e, N) = exp(+j 2 pi e / N)`` in Q14: ``wr = round(16384 cos)``,
+  ``wi = round(16384 sin)`` (no ties occur). A product ``(xr + j xi)(wr + j wi)``
+  is ``sat(rne(xr wr - xi wi, 14), 16)`` and ``sat(rne(xr wi + xi wr, 14), 16)``.
+  Exponent 0 is exact and is applied as a multiply all the same.
+
+Stages, with ``v`` the working vector of 128 samples, index bits ``b6 .. b0``:
+
+1. Span 64. For ``m`` 0 to 63: butterfly of ``v[m]`` and ``v[m+64]``. The difference
+   output is multiplied by ``W(m, 128)``.
+2. Span 32, within each half of 64: plain butterfly of ``v[m]`` and ``v[m+32]``.
+3. Span 16, within each quarter of 32 at offset ``32 h`` inside its half: ``c`` is
+   ``v[m+16]`` rotated by +j when ``h = 1``. After the butterfly, with ``g`` 0 for the
+   sum and 1 for the difference, the output is multiplied by ``W(m (h + 2 g), 64)``,
+   ``m`` = 0 to 15.
+4. Span 8: plain butterfly.
+5. Span 4: as stage 3 with ``h`` the stage-4 half, twiddle ``W(m (h + 2 g), 16)``,
+   ``m`` = 0 to 3.
+6. Span 2: plain butterfly.
+7. Span 1: as stage 3 with ``h`` the stage-6 half and no twiddle.
+
+After stage 7, position ``p`` of the vector holds time sample ``n = bitrev7(p)``.
+The SDF pipeline accepts bins in natural order, one per cycle, and delivers
+positions in order. The first stage's 64-sample delay line is the single-port
+``u_ifft_dly`` (two samples a word, writes and reads in alternate cycles); the
+other delay lines (32 + 16 + 8 + 4 + 2 + 1 = 63 samples) are flip-flops.
+
+A symbol's second half leaves the pipeline only while samples enter. After a
+symbol's last input the IFFT keeps advancing with zero input, with its clock gate
+and memory enabled, until the symbol's last output is written to ``u_reorder``,
+unless the next symbol follows at once.
+
+Reorder
+-------
+
+``u_reorder`` (2P 256x32) holds two slots, one per half of 128 words. The IFFT
+writes position ``p`` to word ``bitrev7(p)`` of its half, I in bits 31:16 and Q in
+bits 15:0. The back end reads sample ``(start + i) mod 128`` with ``start`` 64 for
+LTF1 and 96 otherwise: for ``i`` = 0 to 167 in an ordinary slot (160 samples and the
+8-sample extension), and for ``i`` = 0 to 15 in the END slot, which has no
+extension.
+
+Window
+------
+
+The window overlaps ``T = 8`` samples. With ``s[i]`` the slot samples read from
+``u_reorder`` and ``tail[i]`` the channel's saved tail:
+
+- ``wu = 20, 173, 455, 824, 1224, 1593, 1875, 2028`` and ``wd[i] = 2048 - wu[i]``
+- ``y[i] = sat(rne(s[i] wu[i], 13) + tail[i], 12)`` for ``i < 8``
+- ``y[i] = sat(rne(s[i], 2), 12)`` for ``8 <= i < L``
+- new ``tail[i] = sat(rne(s[L + i] wd[i], 13), 12)`` for ``i < 8``, in every slot but END
+
+I and Q are treated alike. The first slot of a frame (STF 0) starts with a zero tail.
+The END slot reads 16 zero samples, so its output is the old tail followed by eight
+zeros, and it saves no tail.
+
+Interpolator
+------------
+
+The interpolator is a 28-tap FIR at four times the rate, in four phases of seven
+taps. For window outputs ``x[m]`` it sends
+``y[4 m + q] = sat(rne(sum over t = 0..6 of h[4 t + q] x[m - t], 10), 12)`` for
+``q = 0, 1, 2, 3`` in that order. The coefficients are symmetric, Q10 (each phase sums to
+1,023 or 1,024), designed as a Kaiser window (beta 5) on a sinc with cutoff 0.135 of the
+output rate:
+
+``h[0..13] = -3, -7, -5, 12, 38, 46, 6, -81, -161, -140, 55, 411, 807, 1069`` and
+``h[27 - n] = h[n]``.
+
+Its history ``x[m-1]`` to ``x[m-6]`` belongs to the channel: it is zero at the first
+slot of a frame and is saved at the end of each slot and restored at the start of
+the channel's next slot. A slot of ``L`` window outputs gives ``4 L`` output samples
+(640, or 64 for END).
+
+Seven taps a phase are what six samples of history allow. The image of the band
+edge (subcarrier 52) is attenuated by only about 10 dB, and the window's edges and
+the clip filters do not improve on that. A longer filter needs more history per
+channel than ``u_state`` holds.
+
+Per-channel state
+-----------------
+
+``u_state`` (1P 64x64) gives each channel eight words at addresses ``8 c`` to
+``8 c + 7``. Word 0 belongs to the front end (scrambler, encoder, pilot generator and
+set, and the bit offset into the channel's head word). Words 1 to 4 hold the window
+tail and words 5 to 7 the interpolator history, two 24-bit samples a word. A frame's
+first slot never reads its state, so the memory needs no clearing after power-up, a
+reset or an aborted frame. The front end and the back end own disjoint words, so the
+order in which their requests are served does not change any value.
+
+Clip chain
+----------
+
+Each pass ``p`` (1 to ``CLIP_PASSES``) takes samples ``x = (I, Q)`` and the clip level
+``A`` (12-bit unsigned, ring register ``CLIP_LEVEL_p``):
+
+1. ``P = I^2 + Q^2`` (24 bits, unsigned).
+2. If ``P <= A^2`` the clipping noise ``n`` is zero. Otherwise:
+3. ``z`` is the number of leading zeros of ``P`` in 24 bits, ``e`` is ``z`` rounded
+   down to even, and ``Pn = P * 2^e``.
+4. ``R = T[floor(Pn / 2^17)]`` with ``T[k] = round(16384 sqrt(128 / (k + 0.5)))``
+   for ``k`` = 32 to 127 (``T[32]`` = 32515, ``T[127]`` = 16416).
+5. ``G = min(65535, rne(A R 2^(e/2), 10))``, the gain in Q16.
+6. ``nI = I - rne(I G, 16)`` and ``nQ = Q - rne(Q G, 16)``.
+
+The noise passes a 15-tap shaping filter (Q11, symmetric, Kaiser beta 4 on a sinc
+with cutoff 0.12 of the sample rate, sum 2,048):
+
+``g[0..7] = -7, -22, -28, 11, 119, 280, 427, 488`` and ``g[14 - n] = g[n]``.
+
+The pass output for sample ``m`` is
+
+``y[m] = sat(x[m] - sat(rne(sum over t = -7..7 of g[t + 7] n[m - t], 11), 12), 12)``
+
+where a tap contributes zero when its sample belongs to another slot than sample
+``m`` or is no sample at all. Because ``T`` has 96 entries, a clipped sample lands
+within 0.78% of the level, not exactly on it. The filter keeps no per-channel state. This edge effect
+at every slot boundary is part of the model.
+
+Each pass takes at most 22 cycles. The path from the interpolator's output register
+to the output ports takes 4 cycles besides the passes, so the chain's latency is at
+most ``4 + 22 CLIP_PASSES`` cycles (48 with two passes) without credit stalls. An
+RTL assertion holds this.
+
+Flow control
+------------
+
+``u_sched`` admits a slot of channel ``c`` before the front end starts it. With
+``space[c]`` the channel's DFE space not yet promised, a slot of ``n`` output samples
+(640, or 64 for END) is admitted when ``space[c] >= n + MARGIN``, where ``MARGIN`` is
+the signed ring register. ``space[c]`` is loaded with ``DFE_DEPTH`` when the block is
+configured after ``tx_rst_n``, grows by one for every credit pulse, and shrinks by
+``n`` at admission. The back end sends admitted slots in the order of admission.
+
+``u_out`` keeps ``credit[c]``, loaded and incremented the same way and decremented by
+every sample sent. When the sample at its head belongs to a channel with no credit,
+``u_out`` raises the stall. The stall is registered and stops the back end's clock
+gates (the read side of ``u_reorder``, the window, the interpolator and every clip
+pass) on the next edge; the skid buffer in ``u_out`` takes the samples already in
+flight. Clock gates stop the back end with a handful of loads, so no register drives
+more than 24 of them.
+
+Admission latency bounds the DFE depth needed for gapless output. A slot is admitted
+when the channel has ``640 + MARGIN`` free places, and it may then wait for the front
+end (at most two slots, 1,280 cycles) and for the other seven channels' slots ahead of
+it in the back end (4,480 cycles) before its first sample leaves. At one sample per
+22 cycles the DFE drains about 260 samples in that time. A DFE depth of 1,024 per
+channel with ``MARGIN`` 0 therefore sustains all eight channels without a gap, and
+1,024 is the reset value of ``DFE_DEPTH``. A depth of 640 is not enough: the next
+slot could only be admitted once the DFE were empty.
+
+Clip chain latency budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage table of a pass is given by the RTL, ``rtl/clip_pass.sv``, and repeated here
+when the RTL is frozen. Magnitude, reciprocal square root, gain and noise take about
+10 cycles, the filter's group delay 7, and the filter's products and sum the rest.
+
+Clocks, resets and gating
+-------------------------
+
+``tx_clk`` (8.51 ns) clocks the datapath, ``ring_clk`` (40 ns, asynchronous) the
+configuration ring. Both resets are active low, asserted asynchronously and released
+through a two-stage synchronizer (``sync_cell``) followed by a tree of reset
+registers: two levels in the ring domain and three in the ``tx_clk`` domain, each
+register driving at most 24 loads. ``test_mode`` bypasses the synchronizers and trees
+at the leaves, so that resets come straight from the ports in test.
+
+A root clock gate stops everything in the ``tx_clk`` domain except the always-on
+group: the port registers of ``u_mac_if``, the credit counters and port registers of
+``u_out``, the wake logic and the ring handshake synchronizers. Each unit has its own
+gate below the root. Every gate is a ``clock_gate`` wrapper around the kit's
+``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. Idle means no frame anywhere,
+every buffer empty and the pipeline drained, with ``ring_clk`` running. In idle only
+the always-on group, the root gate and the ring domain toggle.
+
+Memories
+--------
+
+==============  ================================  ======================================
+instance        macro                             use
+==============  ================================  ======================================
+``u_in_buf``    RM_IHPSG13_2P_512x32_c2_bm_bist   channel buffers, 64 words each
+``u_intlv``     RM_IHPSG13_2P_256x16_c2_bm_bist   interleaver halves of 128 words
+``u_ifft_dly``  RM_IHPSG13_1P_64x64_c2_bm_bist    first IFFT stage's 64-sample delay line
+``u_reorder``   RM_IHPSG13_2P_256x32_c2_bm_bist   two slots of 128 samples
+``u_state``     RM_IHPSG13_1P_64x64_c2_bm_bist    eight words per channel
+==============  ================================  ======================================
+
+Each macro sits in a wrapper (``sram_2p_512x32``, ``sram_2p_256x16``,
+``sram_1p_64x64``, ``sram_2p_256x32``) that ties the BIST pins off, ties ``A_DLY``
+and ``B_DLY`` to 1 and registers the read data in flip-flops at the pins. A read
+issued at edge ``t`` is in the wrapper's register after edge ``t + 1``. Write data,
+address and enables come straight from registers, and a macro is disabled (MEN low)
+whenever its unit is idle.
