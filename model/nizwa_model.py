@@ -1,0 +1,611 @@
+# Nizwa-TX reference model
+
+import math
+
+
+# Slot kinds
+
+KIND_STF = 0
+KIND_LTF1 = 1
+KIND_LTF2 = 2
+KIND_PHR = 3
+KIND_PSDU = 4
+KIND_END = 5
+
+
+# Number formats
+
+def rne(v, s):
+    if s == 0:
+        return v
+    quotient = v >> s
+    remainder = v - (quotient << s)
+    half = 1 << (s - 1)
+    if remainder > half or (remainder == half and quotient & 1):
+        quotient += 1
+    return quotient
+
+
+def sat(v, w):
+    high = (1 << (w - 1)) - 1
+    low = -(1 << (w - 1))
+    return min(high, max(low, v))
+
+
+def bitrev7(p):
+    return int(format(p, "07b")[::-1], 2)
+
+
+# IFFT arithmetic
+
+def twiddle(exponent, size):
+    angle = 2.0 * math.pi * exponent / size
+    return (round(16384.0 * math.cos(angle)), round(16384.0 * math.sin(angle)))
+
+
+def butterfly(a, c):
+    total = (sat(rne(a[0] + c[0], 1), 16), sat(rne(a[1] + c[1], 1), 16))
+    difference = (sat(rne(a[0] - c[0], 1), 16), sat(rne(a[1] - c[1], 1), 16))
+    return total, difference
+
+
+def rotate_j(x):
+    return (-x[1], x[0])
+
+
+def multiply(x, w):
+    real = sat(rne(x[0] * w[0] - x[1] * w[1], 14), 16)
+    imag = sat(rne(x[0] * w[1] + x[1] * w[0], 14), 16)
+    return (real, imag)
+
+
+# IFFT stages
+
+def ifft_stage_radix2(v):
+    out = list(v)
+    for m in range(64):
+        total, difference = butterfly(v[m], v[m + 64])
+        out[m] = total
+        out[m + 64] = multiply(difference, twiddle(m, 128))
+    return out
+
+
+def ifft_stage_plain(v, span):
+    out = list(v)
+    for base in range(0, 128, 2 * span):
+        for m in range(span):
+            upper = base + m
+            lower = upper + span
+            out[upper], out[lower] = butterfly(v[upper], v[lower])
+    return out
+
+
+def ifft_stage_rotated(v, span, size):
+    # Rotate by +j and twiddle in the odd group of each pair, h being the index
+    # bit above the span. A size of None leaves the twiddle out (stage 7).
+    out = list(v)
+    for base in range(0, 128, 2 * span):
+        h = (base // (2 * span)) & 1
+        for m in range(span):
+            upper = base + m
+            lower = upper + span
+            c = rotate_j(v[lower]) if h else v[lower]
+            total, difference = butterfly(v[upper], c)
+            if size is not None:
+                total = multiply(total, twiddle(m * h, size))
+                difference = multiply(difference, twiddle(m * (h + 2), size))
+            out[upper] = total
+            out[lower] = difference
+    return out
+
+
+def ifft128_stages(tones):
+    v = [(int(i), int(q)) for i, q in tones]
+    if len(v) != 128:
+        raise ValueError("ifft128 takes 128 bins")
+    stages = [ifft_stage_radix2(v)]
+    stages.append(ifft_stage_plain(stages[-1], 32))
+    stages.append(ifft_stage_rotated(stages[-1], 16, 64))
+    stages.append(ifft_stage_plain(stages[-1], 8))
+    stages.append(ifft_stage_rotated(stages[-1], 4, 16))
+    stages.append(ifft_stage_plain(stages[-1], 2))
+    stages.append(ifft_stage_rotated(stages[-1], 1, None))
+    return stages
+
+
+def ifft128(tones):
+    return ifft128_stages(tones)[-1]
+
+
+def ifft128_natural(tones):
+    positions = ifft128(tones)
+    return [positions[bitrev7(n)] for n in range(128)]
+
+
+# Window
+
+WINDOW_OVERLAP = 8
+WINDOW_UP = (20, 173, 455, 824, 1224, 1593, 1875, 2028)
+WINDOW_DOWN = tuple(2048 - w for w in WINDOW_UP)
+
+SLOT_INPUTS = 160
+END_INPUTS = 16
+
+
+def slot_length(kind):
+    return END_INPUTS if kind == KIND_END else SLOT_INPUTS
+
+
+def reorder_read(samples_natural, kind):
+    start = 64 if kind == KIND_LTF1 else 96
+    count = slot_length(kind)
+    if kind != KIND_END:
+        count += WINDOW_OVERLAP
+    return [samples_natural[(start + i) % 128] for i in range(count)]
+
+
+def window_slot(samples_natural, kind, tail):
+    s = reorder_read(samples_natural, kind)
+    length = slot_length(kind)
+    y = []
+    for i in range(length):
+        if i < WINDOW_OVERLAP:
+            y.append(tuple(sat(rne(s[i][part] * WINDOW_UP[i], 13) + tail[i][part], 12)
+                           for part in (0, 1)))
+        else:
+            y.append(tuple(sat(rne(s[i][part], 2), 12) for part in (0, 1)))
+    if kind == KIND_END:
+        return y, None
+    new_tail = [tuple(sat(rne(s[length + i][part] * WINDOW_DOWN[i], 13), 12) for part in (0, 1))
+                for i in range(WINDOW_OVERLAP)]
+    return y, new_tail
+
+
+def zero_tail():
+    return [(0, 0)] * WINDOW_OVERLAP
+
+
+# Interpolator
+
+INTERP_HALF = (-3, -7, -5, 12, 38, 46, 6, -81, -161, -140, 55, 411, 807, 1069)
+INTERP_TAPS = INTERP_HALF + INTERP_HALF[::-1]
+INTERP_HISTORY = 6
+
+
+def zero_history():
+    return [(0, 0)] * INTERP_HISTORY
+
+
+def interp_slot(x, hist):
+    # Keep hist newest first: hist[0] is x[m-1] for the slot's first input.
+    line = list(reversed(hist)) + [tuple(sample) for sample in x]
+    y = []
+    for m in range(INTERP_HISTORY, len(line)):
+        for phase in range(4):
+            out = []
+            for part in (0, 1):
+                total = sum(INTERP_TAPS[4 * t + phase] * line[m - t][part] for t in range(7))
+                out.append(sat(rne(total, 10), 12))
+            y.append(tuple(out))
+    new_hist = list(reversed(line[-INTERP_HISTORY:]))
+    return y, new_hist
+
+
+# Clip pass
+
+def rsqrt_entry(k):
+    # Take the largest n with (2k + 1)(2n - 1)^2 <= 2^38, which is
+    # round(16384 sqrt(128 / (k + 0.5))) computed without floating point.
+    bound = 4 * (16384 ** 2) * 256
+    n = math.isqrt(bound // (2 * k + 1)) // 2 + 1
+    while (2 * k + 1) * (2 * n - 1) ** 2 > bound:
+        n -= 1
+    return n
+
+
+RSQRT_FIRST = 32
+RSQRT_TABLE = tuple(rsqrt_entry(k) if k >= RSQRT_FIRST else 0 for k in range(128))
+
+CLIP_HALF = (-7, -22, -28, 11, 119, 280, 427, 488)
+CLIP_TAPS = CLIP_HALF + CLIP_HALF[-2::-1]
+CLIP_REACH = 7
+
+
+def clip_gain(power, level):
+    zeros = 24 - power.bit_length()
+    e = zeros & ~1
+    normalized = power << e
+    r = RSQRT_TABLE[normalized >> 17]
+    return min(65535, rne((level * r) << (e // 2), 10))
+
+
+def clip_noise(i, q, level):
+    power = i * i + q * q
+    if power <= level * level:
+        return (0, 0)
+    gain = clip_gain(power, level)
+    return (i - rne(i * gain, 16), q - rne(q * gain, 16))
+
+
+def clip_pass(stream, level):
+    entries = [tuple(entry) for entry in stream]
+    noise = [clip_noise(e[1], e[2], level) if e[0] else (0, 0) for e in entries]
+    out = []
+    for m, (valid, i, q, block) in enumerate(entries):
+        if not valid:
+            out.append((valid, i, q, block))
+            continue
+        totals = [0, 0]
+        for t in range(-CLIP_REACH, CLIP_REACH + 1):
+            k = m - t
+            if k < 0 or k >= len(entries):
+                continue
+            if not entries[k][0] or entries[k][3] != block:
+                continue
+            for part in (0, 1):
+                totals[part] += CLIP_TAPS[t + CLIP_REACH] * noise[k][part]
+        filtered = [sat(rne(total, 11), 12) for total in totals]
+        out.append((valid, sat(i - filtered[0], 12), sat(q - filtered[1], 12), block))
+    return out
+
+
+# MCS parameters
+
+MCS_TABLE = {
+    0: {"bpt": 1, "rate": "1/2", "repetition": 4, "ncbps": 96, "ndbps": 12},
+    1: {"bpt": 1, "rate": "1/2", "repetition": 2, "ncbps": 96, "ndbps": 24},
+    2: {"bpt": 2, "rate": "1/2", "repetition": 2, "ncbps": 192, "ndbps": 48},
+    3: {"bpt": 2, "rate": "1/2", "repetition": 1, "ncbps": 192, "ndbps": 96},
+    4: {"bpt": 2, "rate": "3/4", "repetition": 1, "ncbps": 192, "ndbps": 144},
+    5: {"bpt": 4, "rate": "1/2", "repetition": 1, "ncbps": 384, "ndbps": 192},
+    6: {"bpt": 4, "rate": "3/4", "repetition": 1, "ncbps": 384, "ndbps": 288},
+}
+
+TAIL_BITS = 6
+PHR_BITS = 36
+PHR_SLOTS = 3
+STF_SLOTS = 4
+
+
+def distinct_bits(mcs):
+    params = MCS_TABLE[mcs]
+    return params["ncbps"] // params["repetition"]
+
+
+def check_header(mcs, length):
+    if mcs not in MCS_TABLE:
+        raise ValueError(f"MCS {mcs} is rejected")
+    if not 1 <= length <= 2047:
+        raise ValueError(f"LENGTH {length} is rejected")
+
+
+# PN9 generator
+
+PN9_SEED = 0x1FF
+
+
+def pn9_step(register):
+    out = ((register >> 8) ^ (register >> 4)) & 1
+    return ((register << 1) & 0x1FF) | out, out
+
+
+def pn9(seed, n):
+    register = seed
+    bits = []
+    for _ in range(n):
+        register, out = pn9_step(register)
+        bits.append(out)
+    return bits
+
+
+# PHR
+
+def hcs(bits):
+    register = 0xFF
+    for bit in bits:
+        feedback = bit ^ (register >> 7)
+        register = (register << 1) & 0xFF
+        if feedback:
+            register ^= 0x07
+    return [(register >> (7 - i)) & 1 for i in range(8)]
+
+
+def phr_bits(mcs, length):
+    bits = [0] * PHR_BITS
+    for b in range(5):
+        bits[b] = (mcs >> b) & 1
+    for b in range(11):
+        bits[6 + b] = (length >> b) & 1
+    bits[21:29] = hcs(bits[0:21])
+    return bits
+
+
+def bits_to_int(bits):
+    return sum(bit << n for n, bit in enumerate(bits))
+
+
+# Frame plan
+
+def symbol_count(mcs, length):
+    ndbps = MCS_TABLE[mcs]["ndbps"]
+    return -(-(8 * length + TAIL_BITS) // ndbps)
+
+
+def slot_descriptor(kind, mcs, index=0, first=0):
+    return {"kind": kind, "index": index, "first": first, "mcs": mcs,
+            "ndata": 0, "ntail": 0, "npad": 0, "firstdata": 0, "phr": 0}
+
+
+def frame_plan(mcs, length):
+    check_header(mcs, length)
+    plan = []
+
+    # Add training slots
+    for index in range(STF_SLOTS):
+        plan.append(slot_descriptor(KIND_STF, mcs, index, int(index == 0)))
+    plan.append(slot_descriptor(KIND_LTF1, mcs))
+    plan.append(slot_descriptor(KIND_LTF2, mcs))
+
+    # Add header slots
+    header = bits_to_int(phr_bits(mcs, length))
+    for index in range(PHR_SLOTS):
+        desc = slot_descriptor(KIND_PHR, 0, index)
+        desc["phr"] = header
+        plan.append(desc)
+
+    # Split data, tail and pad bits over data slots
+    ndbps = MCS_TABLE[mcs]["ndbps"]
+    data_end = 8 * length
+    tail_end = data_end + TAIL_BITS
+    for slot in range(symbol_count(mcs, length)):
+        low = slot * ndbps
+        high = low + ndbps
+        desc = slot_descriptor(KIND_PSDU, mcs)
+        desc["ndata"] = max(0, min(high, data_end) - low)
+        desc["ntail"] = max(0, min(high, tail_end) - max(low, data_end))
+        desc["npad"] = ndbps - desc["ndata"] - desc["ntail"]
+        desc["firstdata"] = int(slot == 0)
+        plan.append(desc)
+
+    plan.append(slot_descriptor(KIND_END, mcs))
+    return plan
+
+
+# PSDU bit stream
+
+def psdu_stream(psdu_bytes):
+    return [(octet >> b) & 1 for octet in psdu_bytes for b in range(8)]
+
+
+# Convolutional encoder
+
+GENERATOR_A = 0o133
+GENERATOR_B = 0o171
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def encode(bits, register):
+    # Hold x[n-1] in register bit 5 down to x[n-6] in bit 0, so the generator
+    # masks apply with x[n] in bit 6.
+    pairs = []
+    for bit in bits:
+        window = (bit << 6) | register
+        pairs.append((parity(window & GENERATOR_A), parity(window & GENERATOR_B)))
+        register = window >> 1
+    return pairs, register
+
+
+def puncture(pairs, rate):
+    if rate == "1/2":
+        return [bit for pair in pairs for bit in pair]
+    coded = []
+    for m in range(0, len(pairs), 3):
+        coded += [pairs[m][0], pairs[m][1], pairs[m + 1][0], pairs[m + 2][1]]
+    return coded
+
+
+# Interleaver and repetition
+
+def interleave_index(k, distinct, bpt):
+    s = max(bpt // 2, 1)
+    i = (distinct // 12) * (k % 12) + k // 12
+    return s * (i // s) + (i + distinct - (12 * i) // distinct) % s
+
+
+def interleave(coded, bpt, repetition):
+    distinct = len(coded)
+    d = [0] * (distinct * repetition)
+    for k, bit in enumerate(coded):
+        j = interleave_index(k, distinct, bpt)
+        for r in range(repetition):
+            d[r * distinct + j] = bit
+    return d
+
+
+# Front-end slot bits
+
+def front_end_state():
+    return {"scrambler": PN9_SEED, "encoder": 0, "pilot": PN9_SEED, "pilot_set": 0,
+            "offset": 0}
+
+
+def slot_input_bits(desc, stream, state, available_bits=None):
+    # Take data bits past the delivered words as 0, because an underrun
+    # completes the slot in progress with zero data bits.
+    if desc["kind"] == KIND_PHR:
+        header = [(desc["phr"] >> b) & 1 for b in range(PHR_BITS)]
+        low = desc["index"] * 12
+        return header[low:low + 12], False
+
+    if desc["firstdata"]:
+        state["scrambler"] = PN9_SEED
+        state["offset"] = 0
+    underrun = False
+    bits = []
+    register = state["scrambler"]
+    for n in range(desc["ndata"] + desc["ntail"] + desc["npad"]):
+        register, scrambler_bit = pn9_step(register)
+        if n < desc["ndata"]:
+            position = state["offset"] + n
+            if available_bits is not None and position >= available_bits:
+                underrun = True
+                data = 0
+            else:
+                data = stream[position]
+            bits.append(data ^ scrambler_bit)
+        elif n < desc["ndata"] + desc["ntail"]:
+            bits.append(0)
+        else:
+            bits.append(scrambler_bit)
+    state["scrambler"] = register
+    state["offset"] += desc["ndata"]
+    return bits, underrun
+
+
+def coded_slot_bits(desc, stream, state, available_bits=None):
+    if desc["kind"] not in (KIND_PHR, KIND_PSDU):
+        return [], False
+    bits, underrun = slot_input_bits(desc, stream, state, available_bits)
+    if (desc["kind"] == KIND_PHR and desc["index"] == 0) or desc["firstdata"]:
+        state["encoder"] = 0
+    pairs, state["encoder"] = encode(bits, state["encoder"])
+    params = MCS_TABLE[desc["mcs"]]
+    coded = puncture(pairs, params["rate"])
+    return interleave(coded, params["bpt"], params["repetition"]), underrun
+
+
+# Tones
+
+ACTIVE_BINS = tuple(list(range(1, 53)) + list(range(76, 128)))
+STF_BINS = tuple(list(range(4, 53, 4)) + list(range(76, 128, 4)))
+
+TONE_UNIT = 16384
+QPSK_LEVEL = 11585
+QAM_LEVELS = {(0, 0): -15543, (0, 1): -5181, (1, 1): 5181, (1, 0): 15543}
+STF_LEVEL = 23170
+
+
+def pilot_bins(pilot_set):
+    return [ACTIVE_BINS[pilot_set + 13 * j] for j in range(8)]
+
+
+def data_bins(pilot_set):
+    pilots = set(pilot_bins(pilot_set))
+    return [k for k in ACTIVE_BINS if k not in pilots]
+
+
+def map_data_tone(bits, bpt):
+    if bpt == 1:
+        return (TONE_UNIT if bits[0] else -TONE_UNIT, 0)
+    if bpt == 2:
+        return (QPSK_LEVEL if bits[0] else -QPSK_LEVEL, QPSK_LEVEL if bits[1] else -QPSK_LEVEL)
+    return (QAM_LEVELS[(bits[0], bits[1])], QAM_LEVELS[(bits[2], bits[3])])
+
+
+def training_tones(kind):
+    pattern = pn9(PN9_SEED, 26 + 104)
+    tones = [(0, 0)] * 128
+    if kind == KIND_STF:
+        for bin_index, bit in zip(STF_BINS, pattern[:26]):
+            tones[bin_index] = (-STF_LEVEL, -STF_LEVEL) if bit else (STF_LEVEL, STF_LEVEL)
+    else:
+        for bin_index, bit in zip(ACTIVE_BINS, pattern[26:]):
+            tones[bin_index] = (-TONE_UNIT, 0) if bit else (TONE_UNIT, 0)
+    return tones
+
+
+def map_slot(desc, d, state):
+    kind = desc["kind"]
+    if kind in (KIND_STF, KIND_LTF1, KIND_LTF2):
+        return training_tones(kind)
+    if kind == KIND_END:
+        return [(0, 0)] * 128
+
+    # Restart pilots at the first header slot
+    if kind == KIND_PHR and desc["index"] == 0:
+        state["pilot"] = PN9_SEED
+        state["pilot_set"] = 0
+
+    tones = [(0, 0)] * 128
+    bpt = MCS_TABLE[desc["mcs"]]["bpt"]
+    for t, bin_index in enumerate(data_bins(state["pilot_set"])):
+        tones[bin_index] = map_data_tone(d[t * bpt:(t + 1) * bpt], bpt)
+    for bin_index in pilot_bins(state["pilot_set"]):
+        state["pilot"], bit = pn9_step(state["pilot"])
+        tones[bin_index] = (-TONE_UNIT, 0) if bit else (TONE_UNIT, 0)
+    state["pilot_set"] = (state["pilot_set"] + 1) % 13
+    return tones
+
+
+# Frame tones
+
+def frame_tones(mcs, psdu_bytes, words_available=None):
+    length = len(psdu_bytes)
+    plan = frame_plan(mcs, length)
+    stream = psdu_stream(psdu_bytes)
+    available_bits = None if words_available is None else 32 * words_available
+    state = front_end_state()
+    slots = []
+    for desc in plan:
+        desc = dict(desc, underrun=0)
+        d, underrun = coded_slot_bits(desc, stream, state, available_bits)
+        desc["underrun"] = int(underrun)
+        slots.append((desc, map_slot(desc, d, state)))
+
+        # End the frame after the slot that ran out of words
+        if underrun:
+            slots.append((dict(plan[-1], underrun=0), map_slot(plan[-1], [], state)))
+            break
+    return slots
+
+
+# Back end of one slot
+
+def back_end_slot(desc, tones, tail, hist):
+    if desc["first"]:
+        tail = zero_tail()
+        hist = zero_history()
+    natural = ifft128_natural(tones)
+    windowed, new_tail = window_slot(natural, desc["kind"], tail)
+    interpolated, new_hist = interp_slot(windowed, hist)
+    return {"natural": natural, "window": windowed, "interp": interpolated,
+            "tail": new_tail, "history": new_hist}
+
+
+# Whole frame
+
+def frame_trace(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=2, words_available=None):
+    if passes not in (1, 2):
+        raise ValueError("CLIP_PASSES is 1 or 2")
+    slots = []
+    stream = []
+    tail = zero_tail()
+    hist = zero_history()
+
+    # Run front end, IFFT, window and interpolator slot by slot
+    for number, (desc, tones) in enumerate(frame_tones(mcs, psdu_bytes, words_available)):
+        result = back_end_slot(desc, tones, tail, hist)
+        tail = result["tail"]
+        hist = result["history"]
+        block = number & 1
+        stream += [(1, i, q, block) for i, q in result["interp"]]
+        slots.append(dict(result, desc=desc, tones=tones))
+
+    # Apply clip passes over the frame
+    pass_outputs = []
+    for level in clip_levels[:passes]:
+        stream = clip_pass(stream, level)
+        pass_outputs.append(stream)
+    return {"slots": slots, "passes": pass_outputs,
+            "samples": [(i, q) for valid, i, q, block in stream if valid]}
+
+
+def frame_samples(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=2, words_available=None):
+    return frame_trace(mcs, psdu_bytes, clip_levels, passes, words_available)["samples"]
+
+
+def expected_sample_count(psdu_slots):
+    return 640 * (STF_SLOTS + 2 + PHR_SLOTS + psdu_slots) + 64

@@ -1,0 +1,6 @@
+# Test set-up for the reference model
+
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))

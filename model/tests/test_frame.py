@@ -1,0 +1,82 @@
+# Whole-frame checks
+
+import random
+
+import nizwa_model as model
+
+
+def payload(length, seed=3):
+    generator = random.Random(seed)
+    return bytes(generator.randrange(256) for _ in range(length))
+
+
+def peak(samples):
+    return max((i * i + q * q) ** 0.5 for i, q in samples)
+
+
+def test_frame_lengths():
+    for mcs, length in ((0, 5), (2, 33), (4, 60), (6, 200)):
+        samples = model.frame_samples(mcs, payload(length))
+        expected = model.expected_sample_count(model.symbol_count(mcs, length))
+        print(f"MCS {mcs} LENGTH {length}: {len(samples)} samples")
+        assert len(samples) == expected
+
+
+def test_one_and_two_clip_passes():
+    data = payload(90)
+    levels = (900, 800)
+    trace = model.frame_trace(5, data, levels, passes=2)
+    single = model.frame_samples(5, data, levels, passes=1)
+    first = [(i, q) for _, i, q, _ in trace["passes"][0]]
+    assert single == first
+    assert trace["passes"][1] == model.clip_pass(trace["passes"][0], levels[1])
+    assert len(trace["samples"]) == len(single)
+    raw = [sample for slot in trace["slots"] for sample in slot["interp"]]
+    print(f"peak {peak(raw):.0f}, one pass {peak(single):.0f}, two passes {peak(trace['samples']):.0f}")
+    assert peak(trace["samples"]) < peak(single) < peak(raw)
+
+
+def test_pass_count_outside_one_or_two_is_refused():
+    try:
+        model.frame_samples(0, b"\x00", passes=3)
+    except ValueError:
+        return
+    raise AssertionError("three passes were accepted")
+
+
+def test_underrun_ends_frame_after_its_slot():
+    data = payload(100)
+    full = model.frame_trace(6, data)
+    short = model.frame_trace(6, data, words_available=10)
+    kinds = [slot["desc"]["kind"] for slot in short["slots"]]
+    flags = [slot["desc"]["underrun"] for slot in short["slots"]]
+
+    # Expect word 10 (bit 320) inside the second data slot of 288 bits
+    assert kinds == [0, 0, 0, 0, 1, 2, 3, 3, 3, 4, 4, 5]
+    assert flags == [0] * 10 + [1, 0]
+    assert len(short["samples"]) == model.expected_sample_count(2)
+    assert short["samples"][:640 * 10] == full["samples"][:640 * 10]
+    assert short["samples"][640 * 10:640 * 11] != full["samples"][640 * 10:640 * 11]
+
+
+def test_underrun_keeps_delivered_bits_of_its_slot():
+    data = payload(100)
+    full = model.frame_tones(6, data)
+    short = model.frame_tones(6, data, words_available=24)
+    assert [desc["underrun"] for desc, _ in short].index(1) == 11
+    assert short[11][1] != full[11][1]
+    state_full = model.front_end_state()
+    state_short = model.front_end_state()
+    stream = model.psdu_stream(data)
+    for desc in model.frame_plan(6, 100)[9:12]:
+        bits_full, _ = model.slot_input_bits(desc, stream, state_full)
+        bits_short, underrun = model.slot_input_bits(desc, stream, state_short, 32 * 24)
+    changed = [n for n in range(288) if bits_full[n] != bits_short[n]]
+    assert underrun
+    assert changed and min(changed) >= 768 - 576 and max(changed) < 800 - 576
+
+
+def test_enough_words_give_the_full_frame():
+    data = payload(21)
+    assert model.frame_samples(3, data, words_available=6) == model.frame_samples(3, data)
+    assert model.frame_samples(3, data, words_available=0) != model.frame_samples(3, data)
