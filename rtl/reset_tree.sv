@@ -1,0 +1,76 @@
+// Reset synchronizer and register tree
+
+module reset_tree #(
+  parameter int LEVELS = 3,
+  parameter int LEAVES = 24
+) (
+  input  logic              clk,
+  input  logic              rst_port_n,
+  input  logic              test_mode,
+  output logic [LEAVES-1:0] rst_n
+);
+
+  localparam int BRANCHES = (LEAVES + 23) / 24;
+
+  logic sync_n;
+  logic root_q;
+  logic [BRANCHES-1:0] branch_q;
+  logic [LEAVES-1:0] leaf_q;
+
+  // Release through two stages
+  sync_cell u_sync (
+    .clk   (clk),
+    .rst_n (rst_port_n),
+    .d     (1'b1),
+    .q     (sync_n)
+  );
+
+  // Release one level at a time
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      root_q <= 1'b0;
+    end else begin
+      root_q <= sync_n;
+    end
+  end
+
+  generate
+    if (LEVELS == 3) begin : gen_three
+      for (genvar b = 0; b < BRANCHES; b++) begin : gen_branch
+        always_ff @(posedge clk or negedge rst_port_n) begin
+          if (!rst_port_n) begin
+            branch_q[b] <= 1'b0;
+          end else begin
+            branch_q[b] <= root_q;
+          end
+        end
+      end
+      for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
+        always_ff @(posedge clk or negedge rst_port_n) begin
+          if (!rst_port_n) begin
+            leaf_q[l] <= 1'b0;
+          end else begin
+            leaf_q[l] <= branch_q[l / 24];
+          end
+        end
+      end
+    end else begin : gen_two
+      assign branch_q = '0;
+      for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
+        always_ff @(posedge clk or negedge rst_port_n) begin
+          if (!rst_port_n) begin
+            leaf_q[l] <= 1'b0;
+          end else begin
+            leaf_q[l] <= root_q;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // Bypass the tree in test
+  for (genvar l = 0; l < LEAVES; l++) begin : gen_bypass
+    assign rst_n[l] = test_mode ? rst_port_n : leaf_q[l];
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+// Two-stage synchronizer
+
+module sync_cell (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= d;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign q = sync_q;
+
+endmodule
