@@ -52,6 +52,7 @@ module ring #(
   // tx side state
   logic                req_sync;
   logic                ack_q;
+  logic [1:0]          awake_q;
   logic                configured_q;
   logic                capture;
   logic                square_q;
@@ -162,17 +163,22 @@ module ring #(
 
   assign capture = req_sync && !ack_q;
 
+  // Hold the acknowledge high in reset so that the ring ends any request and starts the first transfer
+  // only after the reset, with what it holds then, including writes made during the reset. It falls once
+  // the request synchronizer has filled, because its reset value says nothing about the request.
   always_ff @(posedge clk_ao or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
-      ack_q <= 1'b0;
+      ack_q <= 1'b1;
+      awake_q <= '0;
       configured_q <= 1'b0;
       square_q <= 1'b0;
       load_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
+      awake_q <= {awake_q[0], 1'b1};
       if (capture) begin
         ack_q <= 1'b1;
-      end else if (!req_sync) begin
+      end else if (awake_q[1] && !req_sync) begin
         ack_q <= 1'b0;
       end
       if (capture) begin
@@ -212,22 +218,27 @@ module ring #(
 
   for (genvar p = 0; p < PASSES; p++) begin : gen_level
     logic [11:0] one_level_q;
+    logic [11:0] square_base_q;
     logic [23:0] one_square_q;
 
+    // Keep a second copy of the level for the squarer, so that the output copy drives only the pass
     always_ff @(posedge cfg_clk or negedge rst_n[3 + 2 * p]) begin
       if (!rst_n[3 + 2 * p]) begin
         one_level_q <= 12'd1024;
+        square_base_q <= 12'd1024;
       end else if (capture) begin
         one_level_q <= hold_q[24 + 12 * p +: 12];
+        square_base_q <= hold_q[24 + 12 * p +: 12];
       end
     end
 
-    // Square one cycle after the capture
+    // Square on every gated edge, one cycle after the capture. At the capture edge the copy still holds
+    // the old level and the square keeps its value, so no enable has to fan out to these 24 registers.
     always_ff @(posedge cfg_clk or negedge rst_n[4 + 2 * p]) begin
       if (!rst_n[4 + 2 * p]) begin
         one_square_q <= 24'd1048576;
-      end else if (square_q) begin
-        one_square_q <= one_level_q * one_level_q;
+      end else begin
+        one_square_q <= square_base_q * square_base_q;
       end
     end
 
