@@ -1,0 +1,111 @@
+// Clipping noise and shaping filter of one component
+
+module clip_filter (
+  input  logic               clk,
+  input  logic signed [11:0] sample,
+  input  logic [16:0]        residue,
+  input  logic [14:0]        tap_enable,
+  input  logic signed [11:0] delayed,
+  output logic signed [11:0] result
+);
+
+  localparam int TAPS = 15;
+  localparam int CENTER = 7;
+
+  // Coefficients by distance from the center tap
+  localparam logic signed [9:0] COEFF [CENTER + 1] = '{
+    10'sd488, 10'sd427, 10'sd280, 10'sd119, 10'sd11, -10'sd28, -10'sd22, -10'sd7
+  };
+
+  logic signed [27:0] scaled;
+  logic signed [11:0] tap [TAPS];
+  logic signed [11:0] masked [TAPS];
+  logic signed [12:0] pair [CENTER + 1];
+  logic signed [21:0] term_value [CENTER + 1];
+  logic signed [21:0] term [CENTER + 1];
+  logic signed [23:0] sum;
+  logic signed [23:0] total;
+  logic signed [23:0] rounding;
+  logic signed [12:0] filtered;
+  logic signed [11:0] limited;
+  logic signed [12:0] difference;
+
+  // Stage 5: noise, rounded with the half added inside the product
+  assign scaled = sample * $signed({1'b0, residue}) + 28'sd32768;
+
+  always_ff @(posedge clk) begin
+    tap[0] <= {scaled[27:17], scaled[16] & (scaled[15:0] != 16'd0)};
+    for (int k = 1; k < TAPS; k++) begin
+      tap[k] <= tap[k - 1];
+    end
+  end
+
+  // Drop taps of other slots and empty cycles
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      masked[k] = tap_enable[k] ? tap[k] : 12'sd0;
+    end
+  end
+
+  // Fold the symmetric taps
+  always_comb begin
+    pair[0] = 13'(masked[CENTER]);
+    for (int t = 1; t <= CENTER; t++) begin
+      pair[t] = 13'(masked[CENTER - t]) + 13'(masked[CENTER + t]);
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t <= CENTER; t++) begin
+      term_value[t] = COEFF[t] * pair[t];
+    end
+  end
+
+  // Stage 13: products
+  always_ff @(posedge clk) begin
+    for (int t = 0; t <= CENTER; t++) begin
+      term[t] <= term_value[t];
+    end
+  end
+
+  always_comb begin
+    sum = 24'sd0;
+    for (int t = 0; t <= CENTER; t++) begin
+      sum = sum + 24'(term[t]);
+    end
+  end
+
+  // Stage 14: filter sum
+  always_ff @(posedge clk) begin
+    total <= sum;
+  end
+
+  // Round to Q0 and saturate
+  assign rounding = total + 24'sd1024;
+  assign filtered = {rounding[23:12], rounding[11] & (rounding[10:0] != 11'd0)};
+
+  always_comb begin
+    if (filtered > 13'sd2047) begin
+      limited = 12'sd2047;
+    end else if (filtered < -13'sd2048) begin
+      limited = 12'sh800;
+    end else begin
+      limited = filtered[11:0];
+    end
+  end
+
+  // Subtract from the delayed sample
+  assign difference = 13'(delayed) - 13'(limited);
+
+  // Stage 15: pass output
+  always_ff @(posedge clk) begin
+    if (difference > 13'sd2047) begin
+      result <= 12'sd2047;
+    end else if (difference < -13'sd2048) begin
+      result <= 12'sh800;
+    end else begin
+      result <= difference[11:0];
+    end
+  end
+
+endmodule

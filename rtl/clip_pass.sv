@@ -1,0 +1,154 @@
+// Clip and filter pass
+
+module clip_pass #(
+  parameter int RESETS = 2,
+  localparam int LATENCY = 15
+) (
+  input  logic               clk,
+  input  logic [RESETS-1:0]  rst_n,
+  input  logic               scan_en,
+  input  logic               stall_q,
+  input  logic [11:0]        cfg_clip_level,
+  input  logic [23:0]        cfg_clip_level_sq,
+  input  logic               in_valid,
+  input  logic signed [11:0] in_i,
+  input  logic signed [11:0] in_q,
+  input  logic [2:0]         in_chan,
+  input  logic               in_block,
+  input  logic               in_sof,
+  input  logic               in_eof,
+  output logic               out_valid,
+  output logic signed [11:0] out_i,
+  output logic signed [11:0] out_q,
+  output logic [2:0]         out_chan,
+  output logic               out_block,
+  output logic               out_sof,
+  output logic               out_eof,
+  output logic               busy
+);
+
+  // Stages where the filter reads its taps and the delayed sample
+  localparam int NOISE_STAGE = 4;
+  localparam int TAPS = 15;
+  localparam int CENTER = 7;
+  localparam int SUBTRACT_STAGE = LATENCY - 1;
+
+  logic gclk;
+
+  logic [LATENCY:1]  valid;
+  logic [LATENCY:1]  block;
+  logic [LATENCY:1]  sof;
+  logic [LATENCY:1]  eof;
+  logic [2:0]        chan [1:LATENCY];
+  logic signed [11:0] line_i [1:SUBTRACT_STAGE];
+  logic signed [11:0] line_q [1:SUBTRACT_STAGE];
+
+  logic [TAPS-1:0]   tap_valid;
+  logic [TAPS-1:0]   tap_block;
+  logic [TAPS-1:0]   tap_enable;
+
+  logic [16:0]       residue_i;
+  logic [16:0]       residue_q;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (~stall_q),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // Sample flags along the pass
+  always_ff @(posedge gclk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      valid <= '0;
+      busy <= 1'b0;
+    end else begin
+      valid <= {valid[LATENCY-1:1], in_valid};
+      busy <= in_valid | (|valid[LATENCY-1:1]) | (|tap_valid[TAPS-2:0]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    block <= {block[LATENCY-1:1], in_block};
+    sof <= {sof[LATENCY-1:1], in_sof};
+    eof <= {eof[LATENCY-1:1], in_eof};
+    chan[1] <= in_chan;
+    for (int k = 2; k <= LATENCY; k++) begin
+      chan[k] <= chan[k - 1];
+    end
+  end
+
+  // Delay the sample to the subtraction
+  always_ff @(posedge gclk) begin
+    line_i[1] <= in_i;
+    line_q[1] <= in_q;
+    for (int k = 2; k <= SUBTRACT_STAGE; k++) begin
+      line_i[k] <= line_i[k - 1];
+      line_q[k] <= line_q[k - 1];
+    end
+  end
+
+  clip_gain u_gain (
+    .clk       (gclk),
+    .in_i      (in_i),
+    .in_q      (in_q),
+    .level     (cfg_clip_level),
+    .level_sq  (cfg_clip_level_sq),
+    .residue_i (residue_i),
+    .residue_q (residue_q)
+  );
+
+  // Slot and valid flags of the filter taps
+  always_ff @(posedge gclk or negedge rst_n[1]) begin
+    if (!rst_n[1]) begin
+      tap_valid <= '0;
+    end else begin
+      tap_valid <= {tap_valid[TAPS-2:0], valid[NOISE_STAGE]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    tap_block <= {tap_block[TAPS-2:0], block[NOISE_STAGE]};
+  end
+
+  // Keep taps of the center sample's own slot
+  assign tap_enable = tap_valid & ~(tap_block ^ {TAPS{tap_block[CENTER]}});
+
+  clip_filter u_filter_i (
+    .clk        (gclk),
+    .sample     (line_i[NOISE_STAGE]),
+    .residue    (residue_i),
+    .tap_enable (tap_enable),
+    .delayed    (line_i[SUBTRACT_STAGE]),
+    .result     (out_i)
+  );
+
+  clip_filter u_filter_q (
+    .clk        (gclk),
+    .sample     (line_q[NOISE_STAGE]),
+    .residue    (residue_q),
+    .tap_enable (tap_enable),
+    .delayed    (line_q[SUBTRACT_STAGE]),
+    .result     (out_q)
+  );
+
+  assign out_valid = valid[LATENCY];
+  assign out_chan = chan[LATENCY];
+  assign out_block = block[LATENCY];
+  assign out_sof = sof[LATENCY];
+  assign out_eof = eof[LATENCY];
+
+  // Latency in cycles of the pass clock, which the stall stops
+  assert property (@(posedge gclk) disable iff (!rst_n[0])
+    out_valid |-> $past(in_valid, LATENCY) && out_chan == $past(in_chan, LATENCY)
+      && out_block == $past(in_block, LATENCY) && out_sof == $past(in_sof, LATENCY)
+      && out_eof == $past(in_eof, LATENCY));
+
+  // Skip the forward check where busy was low in between, because only a reset clears it with samples inside
+  assert property (@(posedge gclk) disable iff (!rst_n[0])
+    $past(in_valid, LATENCY) && busy && $past(busy, 1) && $past(busy, 2) && $past(busy, 3) && $past(busy, 4)
+      && $past(busy, 5) && $past(busy, 6) && $past(busy, 7) && $past(busy, 8) && $past(busy, 9)
+      && $past(busy, 10) && $past(busy, 11) && $past(busy, 12) && $past(busy, 13) && $past(busy, 14)
+      |-> out_valid);
+
+endmodule

@@ -1,0 +1,405 @@
+// Window and overlap-add
+
+module window #(
+  parameter int RESETS = 2
+) (
+  input  logic              clk,
+  input  logic [RESETS-1:0] rst_n,
+  input  logic              scan_en,
+  input  logic              stall_q,
+  output logic              busy,
+
+  input  logic              slot_full,
+  input  logic [6:0]        slot_desc,
+  output logic              rd_en,
+  output logic [6:0]        rd_addr,
+  input  logic [31:0]       rd_data,
+  output logic              rd_release,
+
+  output logic              st_req,
+  output logic              st_we,
+  output logic [5:0]        st_addr,
+  output logic [63:0]       st_wdata,
+  input  logic              st_gnt,
+  input  logic              st_rvalid,
+  input  logic [63:0]       st_rdata,
+
+  output logic              x_valid,
+  output logic [11:0]       x_i,
+  output logic [11:0]       x_q,
+  output logic [2:0]        x_chan,
+  output logic              x_start,
+  output logic              x_sof,
+  output logic              x_eof,
+  output logic              hist_clear,
+  output logic              hist_shift,
+  output logic [47:0]       hist_in,
+  input  logic [47:0]       hist_out
+);
+
+  localparam logic [2:0] KIND_LTF1 = 3'd1;
+  localparam logic [2:0] KIND_END = 3'd5;
+  localparam int STAGES = 6;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RESTORE,
+    RUN,
+    DRAIN,
+    SAVE
+  } state_t;
+
+  state_t      state_q;
+  logic [7:0]  count_q;
+  logic [1:0]  pace_q;
+  logic [3:0]  drain_q;
+  logic [2:0]  word_q;
+  logic        st_req_q;
+  logic        st_we_q;
+  logic        busy_q;
+
+  logic [2:0]  chan_q;
+  logic        ltf1_q;
+  logic        end_q;
+  logic        first_q;
+
+  logic              rd_en_q;
+  logic [6:0]        rd_addr_q;
+  logic              release_q;
+  logic [STAGES-1:0] valid_q;
+  logic [3:0]        head_q;
+  logic [STAGES-1:0] tail_q;
+  logic [STAGES-1:0] start_q;
+  logic [STAGES-1:0] last_x_q;
+  logic [STAGES-1:0] odd_q;
+  logic              last_read_q;
+  logic [2:0]        index_q [0:2];
+  logic [1:0]        addend_load_q;
+  logic [1:0]        factor_select_q;
+  logic              addend_select_q;
+
+  logic [15:0]        factor_q;
+  logic [15:0]        sample_q_q;
+  logic [11:0]        weight_q;
+  logic signed [27:0] product_q;
+  logic [11:0]        addend_i_q;
+  logic [11:0]        addend_q_q;
+  logic [11:0]        result_i_q;
+
+  logic [47:0] tail_word_q [0:3];
+  logic [23:0] tail_even_q;
+
+  logic        gclk;
+  logic        gate_en;
+  logic        capture_clk;
+  logic        take_slot;
+  logic        issue;
+  logic        before_last_x;
+  logic        last_x;
+  logic        last_read;
+  logic        head;
+  logic        tail;
+  logic        restore_step;
+  logic        save_step;
+  logic        tail_push;
+  logic        tail_shift;
+  logic [11:0] weight;
+  logic [11:0] result;
+
+  // Round a product by 2^13, add the tail, saturate to 12 bits
+  function automatic logic [11:0] round_add(input logic signed [27:0] product,
+                                            input logic [11:0] addend);
+    logic signed [27:0] biased;
+    logic signed [14:0] rounded;
+    logic signed [15:0] total;
+    biased = product + 28'sd4096;
+    rounded = biased[27:13];
+    if (product[12:0] == 13'h1000) begin
+      rounded[0] = 1'b0;
+    end
+    total = rounded + $signed({{4{addend[11]}}, addend});
+    if (total > 16'sd2047) begin
+      return 12'h7ff;
+    end
+    if (total < -16'sd2048) begin
+      return 12'h800;
+    end
+    return total[11:0];
+  endfunction
+
+  // Raised-cosine weights, Q11
+  function automatic logic [11:0] up_weight(input logic [2:0] index);
+    case (index)
+      3'd0: return 12'd20;
+      3'd1: return 12'd173;
+      3'd2: return 12'd455;
+      3'd3: return 12'd824;
+      3'd4: return 12'd1224;
+      3'd5: return 12'd1593;
+      3'd6: return 12'd1875;
+      default: return 12'd2028;
+    endcase
+  endfunction
+
+  // Gate the unit clock
+  assign gate_en = !stall_q && (state_q != IDLE || slot_full);
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n[1]) begin
+    if (!rst_n[1]) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= state_q != IDLE || slot_full;
+    end
+  end
+
+  // Decode the read sequence
+  assign take_slot = state_q == IDLE && slot_full;
+  assign issue = state_q == RUN && pace_q == 2'd0;
+  assign before_last_x = end_q ? count_q < 8'd15 : count_q < 8'd159;
+  assign last_x = end_q ? count_q == 8'd15 : count_q == 8'd159;
+  assign last_read = end_q ? count_q == 8'd15 : count_q == 8'd167;
+  assign head = count_q < 8'd8;
+  assign tail = !end_q && count_q >= 8'd160;
+
+  // Step through the state words
+  assign restore_step = state_q == RESTORE && st_rvalid;
+  assign save_step = state_q == SAVE && st_gnt;
+
+  // Sequence the slot
+  always_ff @(posedge gclk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      state_q <= IDLE;
+      count_q <= '0;
+      pace_q <= '0;
+      drain_q <= '0;
+      word_q <= '0;
+      st_req_q <= 1'b0;
+      st_we_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          count_q <= '0;
+          pace_q <= '0;
+          word_q <= '0;
+          if (slot_full) begin
+            if (slot_desc[0]) begin
+              state_q <= RUN;
+            end else begin
+              state_q <= RESTORE;
+              st_req_q <= 1'b1;
+              st_we_q <= 1'b0;
+            end
+          end
+        end
+        RESTORE: begin
+          if (st_gnt) begin
+            st_req_q <= 1'b0;
+          end
+          if (st_rvalid) begin
+            word_q <= word_q + 3'd1;
+            if (word_q == 3'd6) begin
+              state_q <= RUN;
+            end else begin
+              st_req_q <= 1'b1;
+            end
+          end
+        end
+        RUN: begin
+          if (issue) begin
+            count_q <= count_q + 8'd1;
+            pace_q <= before_last_x ? 2'd3 : 2'd1;
+            // Drain for ten cycles: the last input needs six stages to reach the interpolator and
+            // four more cycles before its sample line may be saved over or cleared.
+            if (last_read) begin
+              state_q <= DRAIN;
+              drain_q <= 4'd9;
+            end
+          end else begin
+            pace_q <= pace_q - 2'd1;
+          end
+        end
+        DRAIN: begin
+          if (drain_q == 4'd0) begin
+            word_q <= '0;
+            if (end_q) begin
+              state_q <= IDLE;
+            end else begin
+              state_q <= SAVE;
+              st_req_q <= 1'b1;
+              st_we_q <= 1'b1;
+            end
+          end else begin
+            drain_q <= drain_q - 4'd1;
+          end
+        end
+        SAVE: begin
+          if (st_gnt) begin
+            word_q <= word_q + 3'd1;
+            if (word_q == 3'd6) begin
+              state_q <= IDLE;
+              st_req_q <= 1'b0;
+            end
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Keep the slot descriptor
+  always_ff @(posedge gclk) begin
+    if (take_slot) begin
+      chan_q <= slot_desc[6:4];
+      ltf1_q <= slot_desc[3:1] == KIND_LTF1;
+      end_q <= slot_desc[3:1] == KIND_END;
+      first_q <= slot_desc[0];
+    end
+  end
+
+  // Advance the stage valid bits
+  // Wide enables and selects take their own copies of the stage valid bits.
+  always_ff @(posedge gclk or negedge rst_n[1]) begin
+    if (!rst_n[1]) begin
+      rd_en_q <= 1'b0;
+      release_q <= 1'b0;
+      valid_q <= '0;
+      addend_load_q <= '0;
+      factor_select_q <= '0;
+      addend_select_q <= 1'b0;
+    end else begin
+      rd_en_q <= issue;
+      release_q <= valid_q[0] && last_read_q;
+      valid_q <= {valid_q[STAGES-2:0], issue};
+      addend_load_q <= {2{valid_q[2]}};
+      factor_select_q <= {2{valid_q[2]}};
+      addend_select_q <= valid_q[4];
+    end
+  end
+
+  // Carry the sample tags
+  always_ff @(posedge gclk) begin
+    rd_addr_q <= count_q[6:0] + (ltf1_q ? 7'd64 : 7'd96);
+    head_q <= {head_q[2:0], head};
+    tail_q <= {tail_q[STAGES-2:0], tail};
+    start_q <= {start_q[STAGES-2:0], count_q == 8'd0};
+    last_x_q <= {last_x_q[STAGES-2:0], last_x};
+    odd_q <= {odd_q[STAGES-2:0], count_q[0]};
+    last_read_q <= last_read;
+    index_q[0] <= count_q[2:0];
+    index_q[1] <= index_q[0];
+    index_q[2] <= index_q[1];
+  end
+
+  // Select the weight: rising edge, flat (2048) or falling edge
+  always_comb begin
+    if (head_q[2]) begin
+      weight = up_weight(index_q[2]);
+    end else if (tail_q[2]) begin
+      weight = up_weight(~index_q[2]);
+    end else begin
+      weight = 12'd2048;
+    end
+  end
+
+  // Capture the weight and Q
+  // A gate of its own keeps them for both multiplies without a wide enable.
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (!stall_q && valid_q[2]),
+    .test_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    sample_q_q <= rd_data[15:0];
+    weight_q <= weight;
+  end
+
+  // Weight I, then Q one cycle later, in one multiplier
+  always_ff @(posedge gclk) begin
+    factor_q[7:0] <= factor_select_q[0] ? sample_q_q[7:0] : rd_data[23:16];
+    factor_q[15:8] <= factor_select_q[1] ? sample_q_q[15:8] : rd_data[31:24];
+    product_q <= 28'($signed(factor_q) * $signed({1'b0, weight_q}));
+  end
+
+  // Take the saved tail, zero in a frame's first slot
+  always_ff @(posedge gclk) begin
+    if (addend_load_q[0]) begin
+      if (head_q[3] && !first_q) begin
+        addend_i_q <= odd_q[3] ? tail_word_q[0][47:36] : tail_word_q[0][23:12];
+      end else begin
+        addend_i_q <= 12'd0;
+      end
+    end
+    if (addend_load_q[1]) begin
+      if (head_q[3] && !first_q) begin
+        addend_q_q <= odd_q[3] ? tail_word_q[0][35:24] : tail_word_q[0][11:0];
+      end else begin
+        addend_q_q <= 12'd0;
+      end
+    end
+  end
+
+  // Round and add the saved tail
+  assign result = round_add(product_q, addend_select_q ? addend_q_q : addend_i_q);
+
+  always_ff @(posedge gclk) begin
+    result_i_q <= result;
+  end
+
+  // Shift the tail words: restored and consumed a word at a time, refilled in pairs
+  // During the save the history pairs follow the tail through these words, so the write data is always word 0.
+  assign tail_push = valid_q[5] && tail_q[5] && odd_q[5];
+  assign tail_shift = (restore_step && word_q < 3'd4)
+                      || save_step
+                      || (valid_q[3] && head_q[3] && odd_q[3])
+                      || tail_push;
+  assign hist_shift = (restore_step && word_q >= 3'd4) || (save_step && word_q < 3'd3);
+
+  always_ff @(posedge gclk) begin
+    if (valid_q[5] && tail_q[5] && !odd_q[5]) begin
+      tail_even_q <= {result_i_q, result};
+    end
+    if (tail_shift) begin
+      for (int k = 0; k < 3; k++) begin
+        tail_word_q[k] <= tail_word_q[k + 1];
+      end
+      if (tail_push) begin
+        tail_word_q[3] <= {result_i_q, result, tail_even_q};
+      end else if (state_q == SAVE) begin
+        tail_word_q[3] <= hist_out;
+      end else begin
+        tail_word_q[3] <= st_rdata[47:0];
+      end
+    end
+  end
+
+  // Outputs
+  assign busy = busy_q;
+  assign rd_en = rd_en_q;
+  assign rd_addr = rd_addr_q;
+  assign rd_release = release_q;
+  assign st_req = st_req_q;
+  assign st_we = st_we_q;
+  assign st_addr = {chan_q, word_q + 3'd1};
+  assign st_wdata = {16'd0, tail_word_q[0]};
+  assign x_valid = valid_q[5] && !tail_q[5];
+  assign x_i = result_i_q;
+  assign x_q = result;
+  assign x_chan = chan_q;
+  assign x_start = valid_q[5] && start_q[5];
+  assign x_sof = valid_q[5] && start_q[5] && first_q;
+  assign x_eof = valid_q[5] && last_x_q[5] && end_q;
+  assign hist_clear = take_slot && slot_desc[0];
+  assign hist_in = st_rdata[47:0];
+
+endmodule
