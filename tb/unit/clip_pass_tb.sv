@@ -1,0 +1,222 @@
+// Clip pass unit testbench
+
+module clip_pass_tb;
+
+  localparam int LATENCY = 15;
+  localparam int MAX_ENTRIES = 65536;
+
+  logic        clk = 1'b0;
+  logic [1:0]  rst_n = 2'b00;
+  logic        stall_q = 1'b0;
+  logic [11:0] level = 12'd0;
+  logic        in_valid = 1'b0;
+  logic [11:0] in_i = '0;
+  logic [11:0] in_q = '0;
+  logic [2:0]  in_chan = '0;
+  logic        in_block = 1'b0;
+  logic        in_sof = 1'b0;
+  logic        in_eof = 1'b0;
+  logic        out_valid;
+  logic [11:0] out_i;
+  logic [11:0] out_q;
+  logic [2:0]  out_chan;
+  logic        out_block;
+  logic        out_sof;
+  logic        out_eof;
+  logic        busy;
+
+  logic [63:0] stimulus [MAX_ENTRIES];
+  logic [31:0] expected [MAX_ENTRIES];
+
+  int entries;
+  int next_entry;
+  int first_entry;
+  int ticks;
+  int checked;
+  int errors;
+  int stalls;
+  int reset_at;
+  int seed;
+  string cases;
+
+  always #4 clk = ~clk;
+
+  clip_pass #(
+    .RESETS (2)
+  ) dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .stall_q           (stall_q),
+    .cfg_clip_level    (level),
+    .cfg_clip_level_sq (24'(level) * 24'(level)),
+    .in_valid          (in_valid),
+    .in_i              (in_i),
+    .in_q              (in_q),
+    .in_chan           (in_chan),
+    .in_block          (in_block),
+    .in_sof            (in_sof),
+    .in_eof            (in_eof),
+    .out_valid         (out_valid),
+    .out_i             (out_i),
+    .out_q             (out_q),
+    .out_chan          (out_chan),
+    .out_block         (out_block),
+    .out_sof           (out_sof),
+    .out_eof           (out_eof),
+    .busy              (busy)
+  );
+
+  // Present one stimulus entry
+  task automatic present(input int index);
+    logic [63:0] word;
+    word = stimulus[index];
+    level = word[42:31];
+    in_valid = word[30];
+    in_sof = word[29];
+    in_eof = word[28];
+    in_block = word[27];
+    in_chan = word[26:24];
+    in_i = word[23:12];
+    in_q = word[11:0];
+  endtask
+
+  // Compare the pass output with the entry that entered LATENCY ticks ago
+  task automatic check_output();
+    int index;
+    logic [63:0] source;
+    logic [31:0] want;
+    index = first_entry + ticks - LATENCY;
+    if (ticks < LATENCY) begin
+      if (out_valid !== 1'b0) begin
+        $error("output valid %0d ticks after reset", ticks);
+        errors++;
+      end
+      return;
+    end
+    source = stimulus[index];
+    want = expected[index];
+    if (out_valid !== want[24]) begin
+      $error("entry %0d: valid %b, expected %b", index, out_valid, want[24]);
+      errors++;
+    end else if (want[24]) begin
+      checked++;
+      if (out_i !== want[23:12] || out_q !== want[11:0]) begin
+        $error("entry %0d: sample (%0d, %0d), expected (%0d, %0d)", index, $signed(out_i), $signed(out_q),
+               $signed(want[23:12]), $signed(want[11:0]));
+        errors++;
+      end
+      if (out_chan !== source[26:24] || out_block !== source[27] || out_sof !== source[29] || out_eof !== source[28]) begin
+        $error("entry %0d: tags wrong", index);
+        errors++;
+      end
+    end
+  endtask
+
+  // Find the first entry of the next level after a given one
+  function automatic int next_segment(input int index);
+    int k;
+    k = index;
+    while (k < entries && stimulus[k][42:31] == stimulus[index][42:31]) begin
+      k++;
+    end
+    while (k < entries && !stimulus[k][30]) begin
+      k++;
+    end
+    return k;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("cases=%s", cases)) begin
+      $fatal(1, "no +cases=FOLDER given");
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $readmemh({cases, "/clip_pass_in.hex"}, stimulus);
+    $readmemh({cases, "/clip_pass_out.hex"}, expected);
+    entries = 0;
+    while (entries < MAX_ENTRIES && stimulus[entries][63] !== 1'b1) begin
+      if ($isunknown(stimulus[entries])) begin
+        $fatal(1, "stimulus file %s/clip_pass_in.hex is missing or short", cases);
+      end
+      entries++;
+    end
+    if (entries == 0) begin
+      $fatal(1, "no stimulus read");
+    end
+    $display("clip_pass_tb: %0d cycles of stimulus from %s", entries, cases);
+
+    // Reset once in the middle of a segment
+    reset_at = entries / 2;
+    errors = 0;
+    checked = 0;
+    stalls = 0;
+    first_entry = 0;
+    next_entry = 0;
+    ticks = 0;
+    present(0);
+    repeat (3) @(negedge clk);
+    rst_n = 2'b11;
+
+    while (next_entry < entries) begin
+      @(negedge clk);
+      // The pass moved at the edge just passed unless it was stalled
+      if (!stall_q) begin
+        ticks++;
+        next_entry++;
+        check_output();
+        if (next_entry % 1000 == 0) begin
+          $display("clip_pass_tb: %0d of %0d cycles, %0d samples checked, %0d stalls", next_entry, entries, checked,
+                   stalls);
+        end
+      end
+
+      // Reset with samples inside, then go on at the next level
+      if (next_entry == reset_at) begin
+        $display("clip_pass_tb: reset with samples inside at entry %0d", next_entry);
+        rst_n = 2'b00;
+        in_valid = 1'b0;
+        stall_q = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 2'b11;
+        next_entry = next_segment(next_entry);
+        first_entry = next_entry;
+        ticks = 0;
+      end
+
+      // Random stalls in bursts
+      if ($urandom_range(99) < 8) begin
+        stall_q = ~stall_q;
+      end else if (stall_q && $urandom_range(99) < 30) begin
+        stall_q = 1'b0;
+      end
+      stalls += stall_q;
+      if (next_entry < entries) begin
+        present(next_entry);
+      end
+    end
+
+    // Drain
+    present(entries);
+    in_valid = 1'b0;
+    stall_q = 1'b0;
+    repeat (LATENCY + 2) @(negedge clk);
+    if (busy !== 1'b0) begin
+      $error("busy still high after draining");
+      errors++;
+    end
+    if (checked < 1000) begin
+      $error("only %0d samples checked", checked);
+      errors++;
+    end
+    if (errors != 0) begin
+      $fatal(1, "clip_pass_tb: %0d errors", errors);
+    end
+    $display("clip_pass_tb: %0d samples bit-exact, %0d stalled cycles", checked, stalls);
+    $display("UNIT PASS");
+    $finish;
+  end
+
+endmodule
