@@ -3,6 +3,7 @@
 module clip_filter (
   input  logic               clk,
   input  logic signed [11:0] sample,
+  input  logic signed [11:0] sample_copy,
   input  logic [16:0]        residue,
   input  logic [14:0]        tap_enable,
   input  logic signed [11:0] delayed,
@@ -11,6 +12,7 @@ module clip_filter (
 
   localparam int TAPS = 15;
   localparam int CENTER = 7;
+  localparam int PARTIALS = 4;
 
   // Coefficients by distance from the center tap
   localparam logic signed [9:0] COEFF [CENTER + 1] = '{
@@ -21,17 +23,18 @@ module clip_filter (
   logic signed [11:0] tap [TAPS];
   logic signed [11:0] masked [TAPS];
   logic signed [12:0] pair [CENTER + 1];
-  logic signed [21:0] term_value [CENTER + 1];
   logic signed [21:0] term [CENTER + 1];
-  logic signed [23:0] sum;
-  logic signed [23:0] total;
+  logic signed [22:0] partial_sum [PARTIALS];
+  logic signed [22:0] partial [PARTIALS];
   logic signed [23:0] rounding;
   logic signed [12:0] filtered;
   logic signed [11:0] limited;
   logic signed [12:0] difference;
 
-  // Stage 5: noise, rounded with the half added inside the product
-  assign scaled = sample * $signed({1'b0, residue}) + 28'sd32768;
+  // Noise, rounded with the half added inside the product (stage 5)
+  // The sample and its copy each take half of the residue, so that neither drives the whole multiplier.
+  assign scaled = sample * $signed({1'b0, residue[8:0]}) + ((sample_copy * $signed({1'b0, residue[16:9]})) <<< 9)
+    + 28'sd32768;
 
   always_ff @(posedge clk) begin
     tap[0] <= {scaled[27:17], scaled[16] & (scaled[15:0] != 16'd0)};
@@ -41,9 +44,10 @@ module clip_filter (
   end
 
   // Drop taps of other slots and empty cycles
+  // The center tap is never masked, because the result of an empty center is not used.
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      masked[k] = tap_enable[k] ? tap[k] : 12'sd0;
+      masked[k] = tap_enable[k] || k == CENTER ? tap[k] : 12'sd0;
     end
   end
 
@@ -57,31 +61,22 @@ module clip_filter (
 
   always_comb begin
     for (int t = 0; t <= CENTER; t++) begin
-      term_value[t] = COEFF[t] * pair[t];
+      term[t] = COEFF[t] * pair[t];
+    end
+    for (int k = 0; k < PARTIALS; k++) begin
+      partial_sum[k] = 23'(term[2 * k]) + 23'(term[2 * k + 1]);
     end
   end
 
-  // Stage 13: products
+  // Products summed in pairs (stage 13)
   always_ff @(posedge clk) begin
-    for (int t = 0; t <= CENTER; t++) begin
-      term[t] <= term_value[t];
+    for (int k = 0; k < PARTIALS; k++) begin
+      partial[k] <= partial_sum[k];
     end
   end
 
-  always_comb begin
-    sum = 24'sd0;
-    for (int t = 0; t <= CENTER; t++) begin
-      sum = sum + 24'(term[t]);
-    end
-  end
-
-  // Stage 14: filter sum
-  always_ff @(posedge clk) begin
-    total <= sum;
-  end
-
-  // Round to Q0 and saturate
-  assign rounding = total + 24'sd1024;
+  // Sum, round to Q0 and saturate
+  assign rounding = 24'(partial[0]) + 24'(partial[1]) + 24'(partial[2]) + 24'(partial[3]) + 24'sd1024;
   assign filtered = {rounding[23:12], rounding[11] & (rounding[10:0] != 11'd0)};
 
   always_comb begin
@@ -94,10 +89,9 @@ module clip_filter (
     end
   end
 
-  // Subtract from the delayed sample
+  // Subtract from the delayed sample (stage 14)
   assign difference = 13'(delayed) - 13'(limited);
 
-  // Stage 15: pass output
   always_ff @(posedge clk) begin
     if (difference > 13'sd2047) begin
       result <= 12'sd2047;

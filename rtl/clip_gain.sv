@@ -10,6 +10,10 @@ module clip_gain (
   output logic [16:0]        residue_q
 );
 
+  // Copies of the decoded shift, each steering nine bits of the shifter
+  localparam int SHIFT_COPIES = 3;
+  localparam int SHIFT_SPAN = 9;
+
   logic signed [23:0] square_i;
   logic signed [23:0] square_q;
   logic [23:0] power;
@@ -20,14 +24,19 @@ module clip_gain (
   logic [3:0]  rsqrt_shift;
   logic        rsqrt_above;
   logic [26:0] product;
-  logic [3:0]  product_shift;
+  logic [2:0]  coarse_value;
+  logic [3:0]  fine_value;
+  logic [2:0]  coarse [SHIFT_COPIES];
+  logic [3:0]  fine [SHIFT_COPIES];
+  logic [26:0] coarse_shifted [SHIFT_COPIES];
   logic        product_above;
+  logic [26:0] shifted_copy [SHIFT_COPIES];
   logic [26:0] shifted;
   logic [26:0] rounding;
   logic [16:0] gain;
   logic [16:0] residue;
 
-  // Stage 1: power
+  // Square and sum (stage 1)
   assign square_i = in_i * in_i;
   assign square_q = in_q * in_q;
 
@@ -53,27 +62,49 @@ module clip_gain (
     .rsqrt (rsqrt_value)
   );
 
-  // Stage 2: table value and compare
+  // Look up and compare (stage 2)
   always_ff @(posedge clk) begin
     rsqrt <= rsqrt_value;
     rsqrt_shift <= half_shift;
     rsqrt_above <= power > level_sq;
   end
 
-  // Stage 3: level times table value
+  // Decode the shift as 4 c + f, one-hot
+  assign coarse_value = 3'(1 << rsqrt_shift[3:2]);
+  assign fine_value = 4'(1 << rsqrt_shift[1:0]);
+
+  // Level times table value (stage 3)
   always_ff @(posedge clk) begin
     product <= level * rsqrt;
-    product_shift <= rsqrt_shift;
+    for (int k = 0; k < SHIFT_COPIES; k++) begin
+      coarse[k] <= coarse_value;
+      fine[k] <= fine_value;
+    end
     product_above <= rsqrt_above;
   end
 
-  // Scale back and round to Q16
+  // Scale back by the shift
   // The product keeps 27 bits after the shift because A R 2^(e/2) stays below 2^27 whenever the power is above the level.
-  assign shifted = product << product_shift;
+  always_comb begin
+    for (int k = 0; k < SHIFT_COPIES; k++) begin
+      coarse_shifted[k] = ({27{coarse[k][0]}} & product)
+        | ({27{coarse[k][1]}} & (product << 4))
+        | ({27{coarse[k][2]}} & (product << 8));
+      shifted_copy[k] = ({27{fine[k][0]}} & coarse_shifted[k])
+        | ({27{fine[k][1]}} & (coarse_shifted[k] << 1))
+        | ({27{fine[k][2]}} & (coarse_shifted[k] << 2))
+        | ({27{fine[k][3]}} & (coarse_shifted[k] << 3));
+      shifted[k * SHIFT_SPAN +: SHIFT_SPAN] = shifted_copy[k][k * SHIFT_SPAN +: SHIFT_SPAN];
+    end
+  end
+
+  // Round to Q16
   assign rounding = shifted + 27'd512;
   assign gain = {rounding[26:11], rounding[10] & (rounding[9:0] != 10'd0)};
 
-  // Keep the rest of the sample, one minus the gain
+  // Residue, one minus the gain
+  // The noise x - rne(x G, 16) equals rne(x (1 - G), 16) because rounding half to even is symmetric, so it needs one
+  // multiply by the residue.
   always_comb begin
     if (!product_above) begin
       residue = 17'd0;
@@ -84,7 +115,7 @@ module clip_gain (
     end
   end
 
-  // Stage 4: one copy for each multiplier
+  // One copy for each multiplier (stage 4)
   always_ff @(posedge clk) begin
     residue_i <= residue;
     residue_q <= residue;

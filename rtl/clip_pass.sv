@@ -1,8 +1,8 @@
 // Clip and filter pass
 
 module clip_pass #(
-  parameter int RESETS = 2,
-  localparam int LATENCY = 15
+  parameter int RESETS = 1,
+  localparam int LATENCY = 14
 ) (
   input  logic               clk,
   input  logic [RESETS-1:0]  rst_n,
@@ -27,28 +27,28 @@ module clip_pass #(
   output logic               busy
 );
 
-  // Stages where the filter reads its taps and the delayed sample
+  // Stages at which the filter reads the sample, its taps and the delayed sample
   localparam int NOISE_STAGE = 4;
+  localparam int TAP_STAGE = 5;
   localparam int TAPS = 15;
-  localparam int CENTER = 7;
+  localparam int CENTER_STAGE = TAP_STAGE + 7;
+  localparam int FLAG_STAGES = TAP_STAGE + TAPS - 1;
   localparam int SUBTRACT_STAGE = LATENCY - 1;
 
   logic gclk;
 
-  logic [LATENCY:1]  valid;
-  logic [LATENCY:1]  block;
-  logic [LATENCY:1]  sof;
-  logic [LATENCY:1]  eof;
-  logic [2:0]        chan [1:LATENCY];
-  logic signed [11:0] line_i [1:SUBTRACT_STAGE];
-  logic signed [11:0] line_q [1:SUBTRACT_STAGE];
-
-  logic [TAPS-1:0]   tap_valid;
-  logic [TAPS-1:0]   tap_block;
-  logic [TAPS-1:0]   tap_enable;
-
-  logic [16:0]       residue_i;
-  logic [16:0]       residue_q;
+  logic [FLAG_STAGES:1] valid;
+  logic [FLAG_STAGES:1] block;
+  logic [LATENCY:1]     sof;
+  logic [LATENCY:1]     eof;
+  logic [2:0]           chan [1:LATENCY];
+  logic signed [11:0]   line_i [1:SUBTRACT_STAGE];
+  logic signed [11:0]   line_q [1:SUBTRACT_STAGE];
+  logic signed [11:0]   copy_i;
+  logic signed [11:0]   copy_q;
+  logic [TAPS-1:0]      tap_enable;
+  logic [16:0]          residue_i;
+  logic [16:0]          residue_q;
 
   clock_gate u_gate (
     .clk     (clk),
@@ -57,19 +57,19 @@ module clip_pass #(
     .gclk    (gclk)
   );
 
-  // Sample flags along the pass
+  // Sample flags, kept beyond the output for the oldest filter taps
   always_ff @(posedge gclk or negedge rst_n[0]) begin
     if (!rst_n[0]) begin
       valid <= '0;
       busy <= 1'b0;
     end else begin
-      valid <= {valid[LATENCY-1:1], in_valid};
-      busy <= in_valid | (|valid[LATENCY-1:1]) | (|tap_valid[TAPS-2:0]);
+      valid <= {valid[FLAG_STAGES-1:1], in_valid};
+      busy <= in_valid | (|valid[FLAG_STAGES-1:1]);
     end
   end
 
   always_ff @(posedge gclk) begin
-    block <= {block[LATENCY-1:1], in_block};
+    block <= {block[FLAG_STAGES-1:1], in_block};
     sof <= {sof[LATENCY-1:1], in_sof};
     eof <= {eof[LATENCY-1:1], in_eof};
     chan[1] <= in_chan;
@@ -88,6 +88,12 @@ module clip_pass #(
     end
   end
 
+  // Copy the sample for the second half of the noise multiplier
+  always_ff @(posedge gclk) begin
+    copy_i <= line_i[NOISE_STAGE - 1];
+    copy_q <= line_q[NOISE_STAGE - 1];
+  end
+
   clip_gain u_gain (
     .clk       (gclk),
     .in_i      (in_i),
@@ -98,38 +104,31 @@ module clip_pass #(
     .residue_q (residue_q)
   );
 
-  // Slot and valid flags of the filter taps
-  always_ff @(posedge gclk or negedge rst_n[1]) begin
-    if (!rst_n[1]) begin
-      tap_valid <= '0;
-    end else begin
-      tap_valid <= {tap_valid[TAPS-2:0], valid[NOISE_STAGE]};
+  // Keep taps of the center sample's own slot
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      tap_enable[k] = valid[TAP_STAGE + k] & (block[TAP_STAGE + k] == block[CENTER_STAGE]);
     end
   end
 
-  always_ff @(posedge gclk) begin
-    tap_block <= {tap_block[TAPS-2:0], block[NOISE_STAGE]};
-  end
-
-  // Keep taps of the center sample's own slot
-  assign tap_enable = tap_valid & ~(tap_block ^ {TAPS{tap_block[CENTER]}});
-
   clip_filter u_filter_i (
-    .clk        (gclk),
-    .sample     (line_i[NOISE_STAGE]),
-    .residue    (residue_i),
-    .tap_enable (tap_enable),
-    .delayed    (line_i[SUBTRACT_STAGE]),
-    .result     (out_i)
+    .clk         (gclk),
+    .sample      (line_i[NOISE_STAGE]),
+    .sample_copy (copy_i),
+    .residue     (residue_i),
+    .tap_enable  (tap_enable),
+    .delayed     (line_i[SUBTRACT_STAGE]),
+    .result      (out_i)
   );
 
   clip_filter u_filter_q (
-    .clk        (gclk),
-    .sample     (line_q[NOISE_STAGE]),
-    .residue    (residue_q),
-    .tap_enable (tap_enable),
-    .delayed    (line_q[SUBTRACT_STAGE]),
-    .result     (out_q)
+    .clk         (gclk),
+    .sample      (line_q[NOISE_STAGE]),
+    .sample_copy (copy_q),
+    .residue     (residue_q),
+    .tap_enable  (tap_enable),
+    .delayed     (line_q[SUBTRACT_STAGE]),
+    .result      (out_q)
   );
 
   assign out_valid = valid[LATENCY];
@@ -148,7 +147,7 @@ module clip_pass #(
   assert property (@(posedge gclk) disable iff (!rst_n[0])
     $past(in_valid, LATENCY) && busy && $past(busy, 1) && $past(busy, 2) && $past(busy, 3) && $past(busy, 4)
       && $past(busy, 5) && $past(busy, 6) && $past(busy, 7) && $past(busy, 8) && $past(busy, 9)
-      && $past(busy, 10) && $past(busy, 11) && $past(busy, 12) && $past(busy, 13) && $past(busy, 14)
+      && $past(busy, 10) && $past(busy, 11) && $past(busy, 12) && $past(busy, 13)
       |-> out_valid);
 
 endmodule

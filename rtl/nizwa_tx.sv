@@ -45,8 +45,8 @@ module nizwa_tx #(
   localparam int R_WINDOW  = 2;
   localparam int R_INTERP  = 1;
   localparam int R_ARB     = 1;
-  localparam int R_CLIP    = 2;
-  localparam int R_OUT     = 6;
+  localparam int R_CLIP    = 1;
+  localparam int R_OUT     = 7;
   localparam int R_RING    = 3 + 2 * CLIP_PASSES;
 
   localparam int O_MAC_IF  = 0;

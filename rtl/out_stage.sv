@@ -1,169 +1,219 @@
-// Output stage: credits, skid buffer and DFE port registers
+// Output stage, credits and stall
 
 module out_stage #(
-  parameter int RESETS = 6
+  parameter int RESETS = 7,
+  parameter int STALLS = 1
 ) (
-  input  logic               clk_ao,
   input  logic               clk,
+  input  logic               clk_ao,
   input  logic [RESETS-1:0]  rst_n,
   input  logic               scan_en,
-
-  input  logic               cfg_configured,
-  input  logic               cfg_load,
   input  logic [11:0]        cfg_depth,
-
+  input  logic               cfg_load,
+  input  logic               cfg_configured,
   input  logic               in_valid,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
   input  logic [2:0]         in_chan,
   input  logic               in_sof,
   input  logic               in_eof,
-
+  output logic [STALLS-1:0]  stall_q,
   input  logic [7:0]         dfe_credit,
+  output logic [7:0]         credit_pulse,
   output logic               dfe_valid,
   output logic [2:0]         dfe_tag,
-  output logic [11:0]        dfe_i,
-  output logic [11:0]        dfe_q,
+  output logic signed [11:0] dfe_i,
+  output logic signed [11:0] dfe_q,
   output logic               dfe_sof,
   output logic               dfe_eof,
-
-  output logic [7:0]         credit_pulse,
   output logic               eof_sent_valid,
   output logic [2:0]         eof_sent_chan,
-  output logic               stall_q,
   output logic               busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int CHANNELS = 8;
+  // Three entries are enough, because the back end delivers at most two more samples after the head blocks.
+  localparam int SKID = 3;
 
-  typedef struct packed {
-    logic [11:0] i;
-    logic [11:0] q;
-    logic [2:0]  chan;
-    logic        sof;
-    logic        eof;
-  } sample_t;
+  logic [7:0]  credit_port;
+  logic [2*CHANNELS-1:0] load;
+  logic        loading;
+  logic        configured;
+  logic        counting;
+  logic [11:0] credit [CHANNELS];
+  logic [CHANNELS-1:0] has_credit;
 
-  sample_t     fifo_q [DEPTH];
-  logic [1:0]  rd_ptr_q;
-  logic [1:0]  wr_ptr_q;
-  logic [2:0]  count_q;
-  logic        took_q;
+  logic signed [11:0] skid_i [SKID];
+  logic signed [11:0] skid_q [SKID];
+  logic [2:0]  skid_chan [SKID];
+  logic [SKID-1:0] skid_sof;
+  logic [SKID-1:0] skid_eof;
+  logic [2:0]  count;
+  logic [2:0]  position;
+  logic        fresh;
+  logic        stall_local;
+
   logic        push;
   logic        pop;
-  logic [2:0]  count_next;
-  sample_t     head;
-  logic        head_credit;
-  logic [7:0]  pulse_q;
-  logic [7:0]  pulse_sched_q;
-  logic [3:0]  load_q;
-  logic [11:0] credit_q [8];
-  logic [7:0]  sent;
-  logic        valid_q;
-  logic [11:0] out_i_q;
-  logic [11:0] out_q_q;
-  logic [2:0]  out_chan_q;
-  logic        out_sof_q;
-  logic        out_eof_q;
-  logic        eof_sent_q;
-  logic [2:0]  eof_chan_q;
+  logic        blocked;
 
   // Register the credit pulses at the port
-  always_ff @(posedge clk_ao or negedge rst_n[0]) begin
-    if (!rst_n[0]) begin
-      pulse_q <= '0;
-      pulse_sched_q <= '0;
-      load_q <= '0;
+  always_ff @(posedge clk_ao or negedge rst_n[4]) begin
+    if (!rst_n[4]) begin
+      credit_port <= '0;
+      credit_pulse <= '0;
+      loading <= 1'b0;
+      configured <= 1'b0;
     end else begin
-      pulse_q <= dfe_credit;
-      pulse_sched_q <= dfe_credit;
-      load_q <= {4{cfg_load}};
+      credit_port <= dfe_credit;
+      credit_pulse <= counting ? credit_port : 8'd0;
+      loading <= cfg_load;
+      configured <= cfg_configured;
     end
   end
 
-  assign credit_pulse = pulse_sched_q & {8{cfg_configured}};
-
-  // Count credits per channel
-  for (genvar c = 0; c < 8; c++) begin : gen_credit
-    logic counted;
-    assign counted = pulse_q[c] && cfg_configured;
-    always_ff @(posedge clk_ao or negedge rst_n[1 + c / 2]) begin
-      if (!rst_n[1 + c / 2]) begin
-        credit_q[c] <= '0;
-      end else if (load_q[c / 2]) begin
-        credit_q[c] <= cfg_depth;
-      end else if (counted != sent[c]) begin
-        credit_q[c] <= counted ? credit_q[c] + 12'd1 : credit_q[c] - 12'd1;
-      end
-    end
-  end
-
-  // Skid buffer: a sample is new only after a back-end edge
-  assign head = fifo_q[rd_ptr_q];
-  assign head_credit = credit_q[head.chan] != 12'd0;
-  assign push = in_valid && took_q;
-  assign pop = (count_q != 3'd0) && head_credit;
-  assign count_next = count_q + {2'b00, push} - {2'b00, pop};
-
-  for (genvar c = 0; c < 8; c++) begin : gen_sent
-    assign sent[c] = pop && (head.chan == 3'(c));
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_q[wr_ptr_q] <= '{i: in_i, q: in_q, chan: in_chan, sof: in_sof, eof: in_eof};
-    end
-    if (pop) begin
-      out_i_q <= head.i;
-      out_q_q <= head.q;
-    end
-  end
-
-  // Stall before the buffer can overflow
-  always_ff @(posedge clk or negedge rst_n[5]) begin
+  always_ff @(posedge clk_ao or negedge rst_n[5]) begin
     if (!rst_n[5]) begin
-      out_chan_q <= '0;
-      out_sof_q <= 1'b0;
-      out_eof_q <= 1'b0;
-      rd_ptr_q <= '0;
-      wr_ptr_q <= '0;
-      count_q <= '0;
-      took_q <= 1'b0;
-      stall_q <= 1'b0;
-      valid_q <= 1'b0;
-      eof_sent_q <= 1'b0;
-      eof_chan_q <= '0;
+      load <= '0;
     end else begin
-      if (push) begin
-        wr_ptr_q <= wr_ptr_q + 2'd1;
+      load <= {2 * CHANNELS{cfg_load}};
+    end
+  end
+
+  // Count pulses once configured, from the cycle after the depth is loaded
+  // The load is taken one cycle late through two copies per channel, and the pulses passed on are masked alike, so the
+  // scheduler's space and these counters drop the same pulses.
+  assign counting = configured & ~loading;
+
+  // Head of the skid buffer
+  assign blocked = count != 3'd0 && !has_credit[skid_chan[0]];
+  assign pop = count != 3'd0 && has_credit[skid_chan[0]];
+
+  // Credit counters
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_credit
+    logic [11:0] value;
+    logic [11:0] stored;
+    logic        returned;
+    logic        sent;
+
+    assign returned = counting & credit_port[c];
+    assign sent = pop && skid_chan[0] == 3'(c);
+
+    // Hold at full scale, which only a DFE that returns more places than its depth can reach
+    always_comb begin
+      value = credit[c];
+      if (returned && !sent && credit[c] != 12'hfff) begin
+        value = credit[c] + 12'd1;
+      end else if (sent && !returned) begin
+        value = credit[c] - 12'd1;
       end
-      if (pop) begin
-        rd_ptr_q <= rd_ptr_q + 2'd1;
+      if (load[2 * c]) begin
+        value[5:0] = cfg_depth[5:0];
       end
-      count_q <= count_next;
-      took_q <= !stall_q;
-      stall_q <= count_next >= 3'(DEPTH - 2);
-      valid_q <= pop;
-      if (pop) begin
-        out_chan_q <= head.chan;
-        out_sof_q <= head.sof;
-        out_eof_q <= head.eof;
+      if (load[2 * c + 1]) begin
+        value[11:6] = cfg_depth[11:6];
       end
-      eof_sent_q <= pop && head.eof;
-      if (pop && head.eof) begin
-        eof_chan_q <= head.chan;
+    end
+
+    always_ff @(posedge clk_ao or negedge rst_n[c / 2]) begin
+      if (!rst_n[c / 2]) begin
+        stored <= '0;
+      end else begin
+        stored <= value;
+      end
+    end
+
+    assign credit[c] = stored;
+    assign has_credit[c] = stored != 12'd0;
+  end
+
+  // Take each sample once
+  // The last pass holds its output through a stall, so a sample is new only after an edge that the stall let through.
+  assign push = in_valid & fresh;
+  assign position = count - 3'(pop);
+
+  always_ff @(posedge clk or negedge rst_n[4]) begin
+    if (!rst_n[4]) begin
+      count <= '0;
+      fresh <= 1'b0;
+    end else begin
+      count <= count + 3'(push) - 3'(pop);
+      fresh <= ~stall_local;
+    end
+  end
+
+  // Skid buffer, head at entry 0
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SKID; k++) begin
+      if (push && position == 3'(k)) begin
+        skid_i[k] <= in_i;
+        skid_q[k] <= in_q;
+        skid_chan[k] <= in_chan;
+        skid_sof[k] <= in_sof;
+        skid_eof[k] <= in_eof;
+      end else if (pop && k < SKID - 1) begin
+        skid_i[k] <= skid_i[(k + 1) % SKID];
+        skid_q[k] <= skid_q[(k + 1) % SKID];
+        skid_chan[k] <= skid_chan[(k + 1) % SKID];
+        skid_sof[k] <= skid_sof[(k + 1) % SKID];
+        skid_eof[k] <= skid_eof[(k + 1) % SKID];
       end
     end
   end
 
-  assign dfe_valid = valid_q;
-  assign dfe_tag = out_chan_q;
-  assign dfe_i = out_i_q;
-  assign dfe_q = out_q_q;
-  assign dfe_sof = out_sof_q;
-  assign dfe_eof = out_eof_q;
-  assign eof_sent_valid = eof_sent_q;
-  assign eof_sent_chan = eof_chan_q;
-  assign busy = (count_q != 3'd0) || valid_q || eof_sent_q || stall_q;
+  // Stall the back end while the head has no credit
+  always_ff @(posedge clk_ao or negedge rst_n[4]) begin
+    if (!rst_n[4]) begin
+      stall_local <= 1'b0;
+    end else begin
+      stall_local <= blocked;
+    end
+  end
+
+  always_ff @(posedge clk_ao or negedge rst_n[6]) begin
+    if (!rst_n[6]) begin
+      stall_q <= '0;
+    end else begin
+      stall_q <= {STALLS{blocked}};
+    end
+  end
+
+  // Port registers and reports
+  // Busy covers the cycle after a push, because a pop without a root edge would send the head twice.
+  always_ff @(posedge clk_ao or negedge rst_n[5]) begin
+    if (!rst_n[5]) begin
+      dfe_valid <= 1'b0;
+      dfe_sof <= 1'b0;
+      dfe_eof <= 1'b0;
+      eof_sent_valid <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      dfe_valid <= pop;
+      dfe_sof <= pop & skid_sof[0];
+      dfe_eof <= pop & skid_eof[0];
+      eof_sent_valid <= pop & skid_eof[0];
+      busy <= count != 3'd0 || push || credit_port != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk_ao or negedge rst_n[6]) begin
+    if (!rst_n[6]) begin
+      dfe_tag <= '0;
+      eof_sent_chan <= '0;
+    end else if (pop) begin
+      dfe_tag <= skid_chan[0];
+      eof_sent_chan <= skid_chan[0];
+    end
+  end
+
+  always_ff @(posedge clk_ao) begin
+    if (pop) begin
+      dfe_i <= skid_i[0];
+      dfe_q <= skid_q[0];
+    end
+  end
+
+  // The stall must close the back end before the skid buffer is full
+  assert property (@(posedge clk) disable iff (!rst_n[4]) !(push && !pop && count == 3'(SKID)));
 
 endmodule

@@ -2,12 +2,15 @@
 
 module clip_pass_tb;
 
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 14;
   localparam int MAX_ENTRIES = 65536;
 
   logic        clk = 1'b0;
-  logic [1:0]  rst_n = 2'b00;
+  logic        rst_n = 1'b0;
   logic        stall_q = 1'b0;
+  logic        root_force = 1'b1;
+  logic        root_clk;
+  logic        will_tick;
   logic [11:0] level = 12'd0;
   logic        in_valid = 1'b0;
   logic [11:0] in_i = '0;
@@ -36,15 +39,31 @@ module clip_pass_tb;
   int errors;
   int stalls;
   int reset_at;
+  int draining;
+  int last_valid;
   int seed;
   string cases;
 
   always #4 clk = ~clk;
 
+  // Watchdog
+  initial begin
+    repeat (200000) @(posedge clk);
+    $fatal(1, "clip_pass_tb: watchdog");
+  end
+
+  // Root gate, open while the pass is busy or a sample waits
+  clock_gate u_root (
+    .clk     (clk),
+    .en      (root_force | busy | in_valid),
+    .test_en (1'b0),
+    .gclk    (root_clk)
+  );
+
   clip_pass #(
-    .RESETS (2)
+    .RESETS (1)
   ) dut (
-    .clk               (clk),
+    .clk               (root_clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
     .stall_q           (stall_q),
@@ -146,6 +165,12 @@ module clip_pass_tb;
     if (entries == 0) begin
       $fatal(1, "no stimulus read");
     end
+    last_valid = 0;
+    for (int k = 0; k < entries; k++) begin
+      if (expected[k][24]) begin
+        last_valid = k;
+      end
+    end
     $display("clip_pass_tb: %0d cycles of stimulus from %s", entries, cases);
 
     // Reset once in the middle of a segment
@@ -153,17 +178,28 @@ module clip_pass_tb;
     errors = 0;
     checked = 0;
     stalls = 0;
+    draining = 0;
     first_entry = 0;
     next_entry = 0;
     ticks = 0;
     present(0);
     repeat (3) @(negedge clk);
-    rst_n = 2'b11;
+    if ($isunknown({out_valid, busy})) begin
+      $error("control output unknown in reset");
+      errors++;
+    end
+    rst_n = 1'b1;
+    will_tick = root_force && !stall_q;
 
-    while (next_entry < entries) begin
+    // Run until the output of every entry has been checked, or the pass is empty after the last
+    while (first_entry + ticks - LATENCY < entries) begin
       @(negedge clk);
-      // The pass moved at the edge just passed unless it was stalled
-      if (!stall_q) begin
+      // A sample at the output needs one more edge to be taken, so busy must hold the root gate open
+      if (out_valid && !busy) begin
+        $error("output valid while busy is low");
+        errors++;
+      end
+      if (will_tick) begin
         ticks++;
         next_entry++;
         check_output();
@@ -176,35 +212,53 @@ module clip_pass_tb;
       // Reset with samples inside, then go on at the next level
       if (next_entry == reset_at) begin
         $display("clip_pass_tb: reset with samples inside at entry %0d", next_entry);
-        rst_n = 2'b00;
+        rst_n = 1'b0;
         in_valid = 1'b0;
         stall_q = 1'b0;
         repeat (4) @(negedge clk);
-        rst_n = 2'b11;
+        rst_n = 1'b1;
         next_entry = next_segment(next_entry);
         first_entry = next_entry;
         ticks = 0;
       end
 
-      // Random stalls in bursts
+      // Random stalls in bursts, the root gate open or left to busy
       if ($urandom_range(99) < 8) begin
         stall_q = ~stall_q;
       end else if (stall_q && $urandom_range(99) < 30) begin
         stall_q = 1'b0;
       end
+      if ($urandom_range(99) < 5) begin
+        root_force = ~root_force;
+      end
       stalls += stall_q;
       if (next_entry < entries) begin
         present(next_entry);
+      end else begin
+        in_valid = 1'b0;
+        root_force = 1'b0;
+        draining++;
+        if (!busy) begin
+          break;
+        end
+        if (draining > 10 * LATENCY) begin
+          $fatal(1, "clip_pass_tb: the pass stopped with samples inside");
+        end
       end
+
+      // An idle pass with its clock stopped skips empty entries, which no tap can reach
+      while (!busy && !in_valid && !(root_force && !stall_q) && next_entry < entries) begin
+        next_entry++;
+        first_entry++;
+        if (next_entry < entries) begin
+          present(next_entry);
+        end
+      end
+      will_tick = (root_force || busy || in_valid) && !stall_q;
     end
 
-    // Drain
-    present(entries);
-    in_valid = 1'b0;
-    stall_q = 1'b0;
-    repeat (LATENCY + 2) @(negedge clk);
-    if (busy !== 1'b0) begin
-      $error("busy still high after draining");
+    if (draining == 0 || first_entry + ticks - LATENCY <= last_valid) begin
+      $error("the stimulus did not run to its end");
       errors++;
     end
     if (checked < 1000) begin
