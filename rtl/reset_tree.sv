@@ -12,6 +12,8 @@ module reset_tree #(
 
   localparam int BRANCHES = (LEAVES + 23) / 24;
 
+  // Tree registers hold 1 while in reset, so that a simulation that starts
+  // from zeros still sees every leaf fall when the port reset is asserted
   logic sync_n;
   logic root_q;
   logic [BRANCHES-1:0] branch_q;
@@ -28,9 +30,9 @@ module reset_tree #(
   // Release one level at a time
   always_ff @(posedge clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
-      root_q <= 1'b0;
+      root_q <= 1'b1;
     end else begin
-      root_q <= sync_n;
+      root_q <= !sync_n;
     end
   end
 
@@ -39,7 +41,7 @@ module reset_tree #(
       for (genvar b = 0; b < BRANCHES; b++) begin : gen_branch
         always_ff @(posedge clk or negedge rst_port_n) begin
           if (!rst_port_n) begin
-            branch_q[b] <= 1'b0;
+            branch_q[b] <= 1'b1;
           end else begin
             branch_q[b] <= root_q;
           end
@@ -48,7 +50,7 @@ module reset_tree #(
       for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
         always_ff @(posedge clk or negedge rst_port_n) begin
           if (!rst_port_n) begin
-            leaf_q[l] <= 1'b0;
+            leaf_q[l] <= 1'b1;
           end else begin
             leaf_q[l] <= branch_q[l / 24];
           end
@@ -59,7 +61,7 @@ module reset_tree #(
       for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
         always_ff @(posedge clk or negedge rst_port_n) begin
           if (!rst_port_n) begin
-            leaf_q[l] <= 1'b0;
+            leaf_q[l] <= 1'b1;
           end else begin
             leaf_q[l] <= root_q;
           end
@@ -70,7 +72,7 @@ module reset_tree #(
 
   // Bypass the tree in test
   for (genvar l = 0; l < LEAVES; l++) begin : gen_bypass
-    assign rst_n[l] = test_mode ? rst_port_n : leaf_q[l];
+    assign rst_n[l] = test_mode ? rst_port_n : !leaf_q[l];
   end
 
 endmodule
