@@ -78,7 +78,8 @@
       "+test=single",
       "+test=errors",
       "+test=ringreset",
-      "+test=resets",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=depth"
     ]
   },

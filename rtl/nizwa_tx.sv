@@ -1,7 +1,7 @@
 // Nizwa-TX transmit baseband
 
 module nizwa_tx #(
-  parameter int CLIP_PASSES = 2
+  parameter int CLIP_PASSES = 1
 ) (
   input  logic        tx_clk,
   input  logic        tx_rst_n,

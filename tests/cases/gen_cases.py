@@ -79,9 +79,13 @@ class Case:
         return [self.random.getrandbits(32) for _ in range(count)]
 
 
+# Clip passes of the design as built (the default of nizwa_tx's CLIP_PASSES)
+CLIP_PASSES = 1
+
+
 def model_samples(job):
     mcs, psdu, levels, words_available = job
-    return nizwa_model.frame_samples(mcs, psdu, clip_levels=levels, passes=2, words_available=words_available)
+    return nizwa_model.frame_samples(mcs, psdu, clip_levels=levels, passes=CLIP_PASSES, words_available=words_available)
 
 
 def build_cases():
