@@ -98,7 +98,7 @@ channels.
 
 For gapless output on all eight channels the DFE needs at least 1,024 places per
 channel with ``MARGIN`` 0 (see *Nizwa-TX specification*, *Flow control*). A DFE with
-640 places per channel runs dry once per slot.
+640 places per channel runs dry between consecutive full slots of a frame.
 
 Configuration ring
 ------------------
@@ -115,7 +115,10 @@ The ring is an 80-bit shift register ``SR`` clocked by ``ring_clk``. On a rising
 
 A write shifts in 80 bits, bit 0 first, and then updates. A read updates, which
 captures the status, and shifts out 80 bits, bit 0 first; the host shifts the same
-configuration back in so that the next update leaves it unchanged.
+configuration back in so that the next update leaves it unchanged. A read sends its
+configuration again, ``STATUS_CLEAR`` included, so write ``STATUS_CLEAR`` back to 0
+after a clear. After ``ring_rst_n``, ``SR`` is 0, so write before the first read, or the
+read's update loads zeros.
 
 Registers
 ~~~~~~~~~
@@ -177,9 +180,12 @@ Both resets are asserted asynchronously and released through synchronizers.
   Every ``ring_clk`` register is cleared: ``SR`` is 0 and the held configuration
   returns to its reset values. The ``tx_clk`` domain keeps its configuration and its
   traffic. A transfer in progress completes if the ``tx_clk`` side has already taken
-  it, and is lost otherwise. No transfer starts until the next update. The ring acts
-  on ``ring_shift`` and ``ring_update`` from the fifth rising edge of ``ring_clk`` after
-  the release; earlier edges are ignored.
+  it, and is lost otherwise. No transfer starts until the next update, unless the
+  ``tx_clk`` side still waits for its first transfer, which then carries the reset
+  values. The ring acts on ``ring_shift`` and ``ring_update`` from the fifth rising edge
+  of ``ring_clk`` after the release; earlier edges are ignored. The status
+  synchronizers are cleared too, so a capture shows the status from the eighth edge
+  after the release.
 
 Minimum lengths
   ``tx_rst_n`` must stay low for at least 4 ``tx_clk`` cycles and ``ring_rst_n`` for

@@ -51,6 +51,29 @@ The front end (``u_sched`` to ``u_ifft``) and the back end (the read side of
 ``u_reorder`` to ``u_out``) are decoupled by the reorder ping-pong. The front end
 builds a channel's next slot while the back end sends the previous one.
 
+Size and pass count
+~~~~~~~~~~~~~~~~~~~
+
+``CLIP_PASSES`` (1 or 2) sets the number of clip passes and is the main lever on the
+size. The first synthesis of the full design with two passes gave 59,350 cells,
+against the 32,000 planned:
+
+==============  ======  ==============  ======
+unit            cells   unit            cells
+==============  ======  ==============  ======
+``u_ifft``      21,543  ``u_mac_if``    1,857
+each clip pass  9,250   ``u_out``       1,550
+``u_interp``    6,651   ``u_ring``      1,545
+``u_sched``     2,531   ``u_fe``        1,164
+``u_window``    2,161   the rest        2,125
+==============  ======  ==============  ======
+
+One pass gives about 50,100 cells, the nearer of the two counts to 32,000, so the
+design is built with ``CLIP_PASSES`` = 1. The IFFT alone is twice its planned
+11,000 cells: its three 16-bit complex multipliers take about 4,500 cells each and
+its delay lines 2,016 flip-flops. The design is therefore about 57% over the planned
+size; no logic has been added or removed to move that figure.
+
 Number formats
 --------------
 
@@ -371,7 +394,8 @@ The pass output for sample ``m`` is
 ``y[m] = sat(x[m] - sat(rne(sum over t = -7..7 of g[t + 7] n[m - t], 11), 12), 12)``
 
 where a tap contributes zero when its sample belongs to another slot than sample
-``m`` or is no sample at all. Because ``T`` has 96 entries, a clipped sample lands
+``m`` or is no sample at all. Each sample carries a block bit that toggles from slot to
+slot, which identifies the slot because every slot is longer than the filter. Because ``T`` has 96 entries, a clipped sample lands
 within 0.78% of the level, not exactly on it. The filter keeps no per-channel state. This edge effect
 at every slot boundary is part of the model.
 
@@ -410,9 +434,28 @@ slot could only be admitted once the DFE were empty.
 Clip chain latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage table of a pass is given by the RTL, ``rtl/clip_pass.sv``, and repeated here
-when the RTL is frozen. Magnitude, reciprocal square root, gain and noise take about
-10 cycles, the filter's group delay 7, and the filter's products and sum the rest.
+A pass takes 14 cycles: a sample on its inputs in cycle 0 is on its outputs in cycle
+14. The noise of the clipping gain ``1 - G`` is formed as ``rne(x (65536 - G), 16)``,
+which equals ``x - rne(x G, 16)`` because the rounding is symmetric.
+
+=====  ====================================================================
+stage  logic
+=====  ====================================================================
+1      ``P = I^2 + Q^2``
+2      leading-zero pairs, even shift, table lookup, ``P > A^2``
+3      ``A R``
+4      shift by ``e/2``, rounding, limit to 65535, ``65536 - G``
+5      noise ``rne(x (65536 - G), 16)``, the first filter tap
+6-12   filter taps, a delay line (the filter's group delay)
+13     slot masks, folding of the symmetric taps, eight constant products,
+       sums in pairs
+14     sum, rounding, saturation, subtraction from the delayed sample,
+       saturation
+=====  ====================================================================
+
+The output stage adds 2 cycles. The chain therefore takes 16 cycles with one pass
+(limit 26) and 30 with two (limit 48). Pass latency and the two-cycle output path are
+held by assertions in the RTL.
 
 Clocks, resets and gating
 -------------------------

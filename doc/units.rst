@@ -70,20 +70,28 @@ signal             dir  meaning
 ``rd_pop``         in   with ``rd_req``: remove the head word after reading it
 ``rd_ack``         out  pulse: ``rd_data`` is the head word
 ``rd_empty``       out  pulse instead of ``rd_ack``: the channel had no word
-``rd_data[31:0]``  out  the head word
+``rd_data[31:0]``  out  the head word, valid in the ``rd_ack`` cycle only
 ``head_valid[7]``  out  per channel: at least one word is buffered (registered)
-``underrun[2:0]``  in   with ``underrun_valid``: the frame of that channel ended early
 =================  ===  =======================================================
 
-``u_sched`` reads a channel's header with ``rd_pop``. ``u_fe`` reads PSDU words; it
-pops a word once the last of its bits that the frame uses is taken. The requesters
-share the port through a fixed priority, ``u_sched`` first.
+Each requester (``sched_rd_*`` and ``fe_rd_*``) holds ``rd_req``, ``rd_chan`` and
+``rd_pop`` until it is answered, and drops the request in the answer cycle. The port
+serves one request at a time, ``u_sched`` first. An empty answer comes one edge after
+the request is taken and an ack two edges after it.
 
-When ``u_fe`` finds a channel empty (``rd_empty``) while the frame still needs data,
-it completes the slot with zero data bits and reports the underrun. ``u_mac_if``
-then drops that channel's words until the next word with ``mac_first`` set. The drop
-starts in the same cycle as the empty answer, so a word written in that cycle is
-already dropped, and no payload word can sit in the buffer ahead of the next header.
+``u_sched`` reads a channel's header with ``rd_pop``. ``u_fe`` requests only words
+that the slot's data needs. It pops a word when the slot uses all of its remaining
+bits, or when the frame's data ends in it. If the data ended exactly at the previous
+slot's end inside a word, the next slot pops that word without using it.
+
+When ``u_fe`` finds a channel empty (``rd_empty``), the frame still needs data,
+because it asks only for words that it needs. It completes the slot with zero data
+bits and reports the underrun with ``done_underrun``. ``u_mac_if`` declares the
+underrun itself on every empty answer to ``u_fe``, and then drops that channel's words
+until the next word with ``mac_first`` set. The drop decided at an edge applies
+before the word processed at the same edge, so a payload word taken by the port one
+cycle before the empty answer or later is dropped, and no payload word can sit in the
+buffer ahead of the next header.
 
 sched to fe
 -----------
@@ -91,19 +99,29 @@ sched to fe
 ``u_sched`` issues one slot at a time with ``slot_valid`` and the descriptor, and
 ``u_fe`` takes it with ``slot_ready``. STF, LTF and END slots pass through ``u_fe``
 unchanged. ``u_fe`` returns ``done_valid`` with ``done_chan`` and ``done_underrun``
-when it has finished a slot, and ``u_sched`` never issues a channel's next PHR or PSDU
-slot before the previous one of that channel is done. After an underrun the next
-slot of that channel is END.
+once for every slot of every kind, in order. ``u_sched`` issues STF and LTF slots back
+to back, but a PHR, PSDU or END slot only when the channel has no slot outstanding.
+After an underrun the next slot of that channel is END. ``u_sched`` reads a channel's
+next header only after the previous frame's last sample has left, so frames on one
+channel are separated by a gap.
 
 fe and intlv to mapper
 ----------------------
 
 ``u_fe`` writes a slot's coded sequence ``d`` into one half of ``u_intlv`` through
-``u_intlv_ctl`` (bit ``d[b]`` at word ``b / 16``, bit ``b mod 16`` of the half, with the
-bit mask). It then hands the half to ``u_mapper`` with the descriptor and the pilot
-state (pilot generator and set) for that slot. ``u_intlv_ctl`` keeps the two halves'
-full and empty flags. Slots without coded bits still take a half, so the order of
+``u_intlv_ctl``, one bit a cycle (``wr_valid``, ``wr_pos``, ``wr_bit``; bit ``d[b]`` at
+word ``b / 16``, bit ``b mod 16`` of the half, with the bit mask), when ``fill_free``
+says a half is free. It then hands the half over with ``fill_done``, the descriptor
+and the pilot state (generator and set) for that slot. ``u_intlv_ctl`` keeps a
+two-entry queue of descriptors and offers the oldest full half to ``u_mapper``
+(``half_full``, ``half_rd_en``, ``half_rd_addr``, ``half_rd_data`` three edges after the
+enable, ``half_release``). Slots without coded bits still take a half, so the order of
 slots is kept.
+
+The front end's state word holds the scrambler in bits 8:0, the encoder in 14:9
+(newest bit in 9), the pilot generator in 23:15, the pilot set in 27:24 and the bit
+offset into the head word in 32:28. A first PSDU slot reads the word for the pilot
+state only.
 
 fe and state memory
 -------------------
@@ -119,13 +137,15 @@ signal                 dir  meaning
 ``st_addr[5:0]``       out  word
 ``st_wdata[63:0]``     out  write data
 ``st_gnt``             in   the request is taken in this cycle
-``st_rvalid``          in   read data is valid (two cycles after grant)
+``st_rvalid``          in   read data is valid (three cycles after the grant cycle)
 ``st_rdata[63:0]``     in   read data
 =====================  ===  ===========================================
 
 The back end (``u_window`` and ``u_interp`` through one port of ``u_window``) has a
 second port of the same form. ``u_state_arb`` grants the back end first and never
-grants it while the stall holds the back end's clock.
+grants it while the stall holds the back end's clock. The back end keeps at most one
+read outstanding, and the arbiter holds its data until the back end's clock runs, so
+the back end sees it four cycles after the grant cycle.
 
 mapper to ifft
 --------------
@@ -138,7 +158,7 @@ signal            dir  meaning
 ``tone_i[15:0]``  out  I
 ``tone_q[15:0]``  out  Q
 ``tone_first``    out  with the slot's bin 0; the descriptor is valid
-``tone_desc``     out  ``chan``, ``kind``, ``first``
+``tone_desc``     out  ``{chan, kind, first}`` in bits 6:4, 3:1 and 0
 ================  ===  ==================================================
 
 The mapper sends the 128 bins of a slot in 128 consecutive cycles, starting only
@@ -147,10 +167,14 @@ when ``ifft_ready`` is high.
 ifft to reorder
 ---------------
 
-The IFFT writes outputs in position order through ``u_reorder_ctl`` into the half it
-was given, and passes each slot's descriptor along. ``u_reorder_ctl`` marks a half full
-once its last word is written, and free when the back end releases it. ``ifft_ready``
-is high only when a half will be free for the slot's outputs.
+The IFFT reserves a half with ``wr_alloc`` (the cycle after ``tone_first``), passing
+the descriptor, and writes its outputs in position order (``wr_valid``, ``wr_data``) to
+word ``{half, bitrev7(p)}``. Position ``p`` of a slot whose bin 0 arrives in cycle
+``t`` is written in cycle ``t + 137 + p``. ``u_reorder_ctl`` marks a half full once its
+last word is written, and free when the back end releases it. ``ifft_ready`` is the
+reorder's ``half_free``: high while a half can be reserved. The IFFT takes a first bin
+in any cycle while it is high, during a flush too. Between slots its input is not
+read.
 
 reorder to window
 -----------------
@@ -160,13 +184,17 @@ signal                  dir  meaning
 ======================  ===  ===================================================
 ``slot_full``           out  the oldest unread half is full
 ``slot_desc``           out  its descriptor
-``rd_en``               in   read word ``rd_addr`` of that half
-``rd_addr[6:0]``        in   sample
+``rd_en``               in   read word ``rd_addr`` of that half, from a register
+``rd_addr[6:0]``        in   sample, from a register
 ``rd_data[31:0]``       out  I in 31:16, Q in 15:0, registered, two cycles later
-``release``             in   the back end has read the half
+``rd_release``          in   the back end has read the half (counted on its rise)
 ======================  ===  ===================================================
 
-The read port and ``release`` are clocked by the back end's gated clock.
+The read port and ``rd_release`` are clocked by the back end's gated clock
+(``u_back_gate``, which the stall closes). The window reads the 160 samples one every
+four cycles, then the eight extension samples one every two, and restores the
+channel's state before the reads and saves it after them. Consecutive slots are
+separated by at most about 70 cycles when the next half is already full.
 
 Back-end sample stream
 ----------------------
@@ -192,18 +220,22 @@ stream carries ``valid = 0``.
 Stall
 -----
 
-``u_out`` registers the stall and drives it to the clock gates of the back end. While
-it is high, the read side of ``u_reorder_ctl``, ``u_window``, ``u_interp`` and every
-``clip_pass`` hold every register. The skid buffer of ``u_out`` absorbs the samples
-that the last stage delivers before the gates close.
+``u_out`` registers the stall (the skid buffer holds a sample whose channel has no
+credit) and drives it to the clock gates of the back end. While it is high, the read
+side of ``u_reorder_ctl``, ``u_window``, ``u_interp`` and every ``clip_pass`` hold
+every register. The three-entry skid buffer of ``u_out`` takes the samples that the
+last stage delivers before the gates close; a sample is taken only after an edge that
+the stall let through.
 
 Credits and admission
 ---------------------
 
-``u_out`` registers ``dfe_credit`` at the port (always-on) and passes the registered
-pulses to ``u_sched``. It reports every sample that it sends (``sent_valid``,
-``sent_chan``). ``u_sched`` keeps ``space[c]`` and admits slots. ``u_out`` keeps
-``credit[c]`` for the per-sample check.
+``u_out`` registers ``dfe_credit`` at the port (always-on) and passes the counted
+pulses to ``u_sched`` as ``credit_pulse``. A pulse counts only in a cycle in which the
+registered ``cfg_configured`` is 1 and the registered load is 0, so both counters drop
+the same pulses. It reports the last sample of each frame (``eof_sent_valid``,
+``eof_sent_chan``). ``u_sched`` keeps ``space[c]`` (13 bits, signed) and admits slots.
+``u_out`` keeps ``credit[c]`` (12 bits) for the per-sample check.
 
 Configuration
 -------------
@@ -214,9 +246,10 @@ cloned where they feed many sinks:
 ======================  =====================================================
 signal                  meaning
 ======================  =====================================================
-``cfg_depth[11:0]``     DFE depth, loaded into ``space`` and ``credit``
+``cfg_depth_*[11:0]``   DFE depth, one copy for ``u_sched`` and one for ``u_out``
 ``cfg_margin[11:0]``    admission margin, signed
-``cfg_clip_level_*``    clip level of each pass, with its square precomputed
+``cfg_clip_level[p]``   clip level of each pass, and ``cfg_clip_level_sq[p]``,
+                        its square, one ``tx_clk`` cycle later
 ``cfg_configured``      the first transfer after ``tx_rst_n`` has landed
 ``cfg_load``            one-cycle pulse when it lands: load the credit counters
 ``cfg_status_clear``    one-cycle pulse: clear the sticky status bits
