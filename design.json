@@ -80,7 +80,8 @@
       "+test=ringreset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=depth"
+      "+test=depth",
+      "+test=staggered"
     ]
   },
   "spec": "doc/specification.rst",

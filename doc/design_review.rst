@@ -9,7 +9,8 @@ follows in the same form.
 
 The *covered by* column names the bench run (``+test=NAME`` of the top-level
 testbench) or the flow run that shows the case. *Status* says whether that run has
-been run on the design and passed.
+been run on the design and passed; the bench runs were run on commit d327de1 with one
+clip pass.
 
 First round
 -----------
@@ -34,7 +35,7 @@ First round
        plus a signed ring margin.
      - ``workload``: eight channels start frames together with the DFE at its minimum
        depth; no DFE gap, ``symbol_cycles`` 640.
-     - open
+     - passes
    * - 2
      - With one ready for all channels, a held offer for a full channel blocked the
        others: channel 3 full at MCS 0 frees a word every 37,600 cycles, while channel
@@ -43,7 +44,7 @@ First round
      - Ready is per channel and offers are not sticky.
      - ``fullchan``: one channel's buffer full while the others run at MCS 6; no
        underrun on the others.
-     - open
+     - passes
    * - 3
      - Credit counters counted up from zero and lost the DFE's contents at a
        ``tx_rst_n`` alone, and never reached the admission level again.
@@ -52,7 +53,7 @@ First round
        pulses are ignored during the reset; the DFE is emptied by the same reset.
      - ``txreset``: ``tx_rst_n`` alone in mid-traffic with the bench's DFE following
        the interface; traffic resumes and credits match.
-     - open
+     - passes
    * - 4
      - Per-channel state was restored from an uninitialised ``u_state`` in the first
        frame after power-up or a reset.
@@ -60,7 +61,7 @@ First round
      - A frame's first slot starts from the defined state and never reads ``u_state``.
      - Gate-level runs from random and all-ones starts (sign-off ``gatesim``);
        ``txreset`` sends a frame right after a mid-frame reset.
-     - open
+     - RTL run passes; gate level not run yet
    * - 5
      - The IFFT kept a symbol's last samples until more input arrived, so a lone
        channel's last symbol and ``dfe_eof`` never came out.
@@ -68,7 +69,7 @@ First round
      - After a symbol's last input the IFFT advances with zero input until its last
        output is in ``u_reorder``.
      - ``single``: one frame on one channel, then idle.
-     - open
+     - passes
    * - 6
      - After a reset or an underrun a data word could be taken as a header.
      - medium
@@ -76,7 +77,7 @@ First round
        LENGTH 0 are rejected with a sticky status bit.
      - ``txreset`` (reset mid-frame with the MAC holding its word), ``errors``
        (underrun, invalid headers).
-     - open
+     - passes
    * - 7
      - The first floorplan put a macro row across the east third and an interior
        ``u_state`` strip across four datapaths.
@@ -84,7 +85,7 @@ First round
      - North row ``u_intlv``, ``u_state``; south row ``u_in_buf``, ``u_reorder``;
        ``u_ifft_dly`` interior inside the IFFT's region; R90 strips as the fallback.
      - First global placement: congestion, overflow and density per region, in runs/.
-     - open
+     - run: r04, worst bin 59.3%, 9 gcell edges short
    * - 8
      - One reset synchronizer per domain drove thousands of reset pins, and the
        configuration strobe at least 34 loads.
@@ -93,7 +94,7 @@ First round
        reset registers; registers with many sinks are cloned in the RTL; the stall
        acts through the back end's clock gates.
      - The fanout script on the placed and the final netlist.
-     - open
+     - open: the fanout script is not written yet
    * - 9
      - The utilization basis was unstated, and with one pass the die was narrower than
        the south macro row.
@@ -101,13 +102,13 @@ First round
      - Utilization is standard-cell area over core area less the macro outlines; the
        outline must hold both rows for the chosen pass count.
      - The floorplan check in CI.
-     - open
+     - passes in CI
    * - 10
      - The IFFT estimate could not hold its own delay lines (63 samples of 32 bits).
      - medium
      - IFFT re-estimated at 11,000 cells; ``CLIP_PASSES`` set from the first synthesis.
      - First synthesis: cells by unit, in runs/.
-     - open
+     - run: r01
 
 Second round
 ------------
@@ -132,7 +133,7 @@ Second round
        value of ``DFE_DEPTH``, to 1,024.
      - ``workload``: eight channels against a DFE model that consumes at the constant
        rate from the first sample and fails on any gap; ``depth`` shows 640.
-     - open
+     - passes (workload and depth)
    * - 2
      - The credit counters loaded the DFE depth when ``tx_rst_n`` was released, before a
        programmed value could cross from the ring, so they took the reset value.
@@ -142,7 +143,7 @@ Second round
        nothing is admitted until then. A depth written while ``tx_rst_n`` is low is used.
      - ``depth``: depth written during the reset; ``resets``: resets in each cycle of a
        transfer.
-     - open
+     - passes (depth and resets)
    * - 3
      - The clipping-noise filter keeps no per-channel state, so at every slot boundary
        of a continuous frame the correction is cut off from its centre value to zero.
@@ -162,4 +163,4 @@ Second round
        arrives before the previous frame's last word is rejected, so headers only ever
        sit where the read side expects them.
      - ``errors``: a word in each cycle around an underrun, and an early header.
-     - open
+     - passes

@@ -181,6 +181,14 @@ def build_cases():
     case.frame(3, 20, config_word(640, 0))
     cases.append(case)
 
+    # One long frame, and a short frame for each other channel whose header arrives during its data slots
+    case = Case("staggered", 111)
+    case.frame(5, 900)
+    for _ in range(7):
+        mcs = case.random.randrange(7)
+        case.frame(mcs, case.random.randrange(1, (2 * nizwa_model.MCS_TABLE[mcs]["ndbps"] - 6) // 8 + 1))
+    cases.append(case)
+
     return cases
 
 

@@ -1,0 +1,70 @@
+Verification
+============
+
+The design is verified at three levels: the reference model's own checks
+(``model/tests``), a self-checking bench per unit (``tb/unit``), and the top-level
+testbench (``tb/nizwa_tx_tb.sv``), which compares every output sample with the model.
+The top-level bench was written from *Nizwa-TX interface* and this specification,
+not from the RTL. Sign-off runs it on the RTL, measures coverage and draws mutants.
+
+Top-level runs
+--------------
+
+Each run is a plusarg of the bench; sign-off runs all of them.
+
+=================  =============================================================
+run                what it shows
+=================  =============================================================
+``workload``       eight channels busy, MCS 0 to 6, one 2,047-octet frame, all
+                   channels starting together, the DFE at 1,024 places draining at
+                   640 samples per 14,100 cycles; no gap, ``symbol_cycles`` 640
+``idle``           configuration and ring polling only; nothing leaves
+``stalls``         negative margin, credit stalls in mid-slot, output still exact
+``fullchan``       one channel's buffer full while the others run at MCS 6
+``txreset``        ``tx_rst_n`` alone in mid-traffic, the DFE reset with it, an
+                   offer in the first cycle after release, a frame right after
+``single``         one frame on one channel, then idle
+``errors``         underrun, invalid headers, an early header, a word in each
+                   cycle around an underrun, status clear and read-back
+``ringreset``      ``ring_rst_n`` alone in mid-traffic, updates in mid-traffic,
+                   shifts in the first cycles after release
+``resets``         both resets at minimum length, alone and together, in each
+                   cycle of a transfer, from two random starts (seeds 1 and 2)
+``depth``          depth written during the reset; 640 places run dry
+``staggered``      header reads of other channels while the front end holds two
+                   words of a data slot
+=================  =============================================================
+
+Results on commit d327de1 and later: every run passes in sign-off's ``bench``;
+coverage is 98.9% of lines and 97.9% of branches.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. After the
+``staggered`` run and the status-clear check in ``errors`` were added, 27 of 30 and
+18 of 20 are caught. The survivors below change no port in any run: a recording of
+every output change over all twelve runs is identical to the unmutated design's.
+They are listed, not hidden, and no test was written that pretends to catch them.
+
+======================================================  =========================================
+survivor                                                why no port shows it
+======================================================  =========================================
+``mapper.sv:155`` interleaver read enable stuck at 1    extra reads of the same word; power only
+``nizwa_tx.sv:304`` a credit pulse stuck in the root    the root gate never closes; extra root
+gate's enable                                           edges change no state; power only
+``mapper.sv:276`` start inverted in the mapper's busy   the root gate stays open; power only
+``sync_cell.sv:13`` one status synchronizer without     the ring's leaves hold reset through the
+reset                                                   fourth edge, so the stage reloads 0 first
+``reset_tree.sv:51`` a tx reset leaf without its        two status bits clear up to one cycle
+asynchronous assertion                                  late; no capture can see it
+======================================================  =========================================
+
+The three power-only survivors are for the idle-power check to judge once it exists.
+
+Not yet run
+-----------
+
+Gate-level simulation (sign-off's ``gatesim``), the four-state check that no control
+output is unknown after reset, the scan shift simulation and the clip-filter case of
+the second review (a peak at a slot's last sample) are not run yet.
