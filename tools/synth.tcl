@@ -1,0 +1,52 @@
+# Synthesis of nizwa_tx
+
+source flow/settings.tcl
+puts "synthesis: $top from $rtl_list into $build"
+
+# Read the source list
+# A path counts from the checkout, or else from the folder of the list.
+set sources {}
+set handle [open $rtl_list]
+foreach line [split [read $handle] "\n"] {
+    set line [string trim [regsub {(//|#).*$} $line ""]]
+    if {$line eq ""} {
+        continue
+    }
+    if {![file exists $line]} {
+        set line [file join [file dirname $rtl_list] $line]
+    }
+    lappend sources $line
+}
+close $handle
+
+# Libraries and technology
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+set_thread_count $threads
+set_dont_use $synth_dont_use
+
+# Keep registers as written, with their own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design and constraints
+set options {}
+foreach parameter $parameters {
+    lappend options -parameter $parameter
+}
+read_rtl -top $top {*}$options $sources
+foreach sdc $sdc_func {
+    read_sdc -read_dir /opt/signoff $sdc
+}
+
+# Build and write
+synthesize -stages $build/synth_stages
+report_results > $build/synth_results.txt
+report_estimate > $build/synth_estimate.txt
+report_cell_usage -flat > $build/synth_cells.txt
+write_netlist $build/synth.v
+puts "synthesis: wrote $build/synth.v"
