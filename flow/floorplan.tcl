@@ -1,0 +1,199 @@
+# Floorplan
+
+source flow/settings.tcl
+puts "floorplan: reading $build/synth.v"
+
+# Read views and netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_verilog $build/synth.v
+link_design $top
+foreach sdc $sdc_func {
+    read_sdc $sdc
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure cells as scan flops and macros as outlines
+set twins [dict create {*}$scan_twins]
+set cell_area 0.0
+set macro_area 0.0
+set unit_registers [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    if {[dict exists $twins [$master getName]]} {
+        set master [$db findMaster [dict get $twins [$master getName]]]
+        set name [string map {\\ ""} [$inst getName]]
+        set unit [lindex [split $name ./] 0]
+        if {$unit eq $name} {
+            set unit top
+        }
+        dict incr unit_registers $unit
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "floorplan: %.0f um2 of cells with scan flops, %.0f um2 of macros" $cell_area $macro_area]
+puts "floorplan: registers by unit"
+foreach unit [lsort [dict keys $unit_registers]] {
+    puts [format "  %-16s %7d" $unit [dict get $unit_registers $unit]]
+}
+
+# Size the core for the utilization and aspect
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site_name] ne "NULL"} {
+        set site [$lib findSite $site_name]
+    }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_target [expr {$cell_area / $utilization + $macro_area}]
+set sites [expr {round(sqrt($core_target * $aspect) / $site_width)}]
+set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin_x}]
+set die_uy [expr {$core_uy + $core_margin_y}]
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_ux $die_uy] -core_area [list $core_lx $core_ly $core_ux $core_uy]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_ux $die_uy]
+
+# Make tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Find each macro by its wrapper and master
+set macros [dict create]
+foreach entry $macro_rows {
+    lassign $entry wrapper master row orient
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "${wrapper}?u_macro" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1 || [[[lindex $found 0] getMaster] getName] ne $master} {
+        error "floorplan: expected one $master in $wrapper, found [llength $found]"
+    }
+    set inst [lindex $found 0]
+    dict set macros $wrapper [list $inst $row $orient [expr {[[$inst getMaster] getWidth] / double($dbu)}] [expr {[[$inst getMaster] getHeight] / double($dbu)}]]
+}
+
+# Lay out the south and north rows from the west end
+set places [dict create]
+foreach row {south north} {
+    set x [expr {$core_lx + $macro_halo}]
+    dict for {wrapper macro} $macros {
+        lassign $macro inst macro_row orient width height
+        if {$macro_row ne $row} {
+            continue
+        }
+        set y [expr {$row eq "south" ? $core_ly : $core_uy - $height}]
+        dict set places $wrapper [list $x $y $orient]
+        set x [expr {$x + $width + $macro_halo}]
+    }
+    set row_end($row) $x
+}
+
+# Place the delay strip over the gap of the south row, in the middle of the free band
+set south_top [expr {$core_ly + [lindex [dict get $macros u_in_buf] 4] + $macro_halo}]
+set north_bottom [expr {$core_uy - [lindex [dict get $macros u_intlv] 4] - $macro_halo}]
+lassign [dict get $macros u_ifft_dly] inst row orient strip_width strip_height
+set gap_center [expr {[lindex [dict get $places u_reorder] 0] - $macro_halo / 2.0}]
+set strip_x [expr {$gap_center - $strip_width / 2.0}]
+set strip_y [expr {($south_top + $north_bottom - $strip_height) / 2.0}]
+dict set places u_ifft_dly [list $strip_x $strip_y $orient]
+
+# Count the north pins into the north row
+set north_pin_span [expr {$pin_group_gap * ([llength $north_pins] - 1)}]
+foreach group $north_pins {
+    set north_pin_span [expr {$north_pin_span + $pin_pitch * [llength [get_ports $group]]}]
+}
+set north_need [expr {$row_end(north) - $core_lx + $north_pin_span + $macro_halo}]
+set south_need [expr {$row_end(south) - $core_lx}]
+puts [format "floorplan: south row needs %.1f um, north row with pins %.1f um, core %.1f um" $south_need $north_need $core_width]
+if {$south_need > $core_width || $north_need > $core_width || $strip_y < $south_top} {
+    error "floorplan: the macro rows do not fit this outline; the plan's fallback puts both 64x64 strips at the west and east edges"
+}
+
+# Place the macros on the site grid
+dict for {wrapper place} $places {
+    lassign $place x y orient
+    set x [expr {$core_lx + floor(($x - $core_lx) / $site_width) * $site_width}]
+    set y [expr {$core_ly + floor(($y - $core_ly) / $row_height) * $row_height}]
+    set inst [lindex [dict get $macros $wrapper] 0]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-10s %s at %.2f %.2f" $wrapper $orient $x $y]
+}
+
+# Keep cells out of the halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+dict for {wrapper macro} $macros {
+    set box [[lindex $macro 0] getBBox]
+    set lx [expr {max($core_lx, [$box xMin] / double($dbu) - $macro_halo)}]
+    set ly [expr {max($core_ly, [$box yMin] / double($dbu) - $macro_halo)}]
+    set ux [expr {min($core_ux, [$box xMax] / double($dbu) + $macro_halo)}]
+    set uy [expr {min($core_uy, [$box yMax] / double($dbu) + $macro_halo)}]
+    create_blockage -region [list $lx $ly $ux $uy] -inst [[lindex $macro 0] getName]
+}
+
+# Place pins by edge, in groups
+proc place_group {patterns layer size start step} {
+    set names {}
+    foreach pattern $patterns {
+        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+    }
+    foreach name $names {
+        lassign $start x y
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+        set start [list [expr {$x + [lindex $step 0]}] [expr {$y + [lindex $step 1]}]]
+    }
+    return $start
+}
+proc edge_span {groups} {
+    set count 0
+    foreach group $groups {
+        incr count [llength [get_ports $group]]
+    }
+    expr {$count * $::pin_pitch + ([llength $groups] - 1) * $::pin_group_gap}
+}
+set band_middle [expr {($south_top + $north_bottom) / 2.0}]
+set half [expr {$pin_length / 2.0}]
+foreach {groups x} [list $west_pins $half $east_pins [expr {$die_ux - $half}]] {
+    set at [list $x [expr {$pin_pitch * round(($band_middle - [edge_span $groups] / 2.0) / $pin_pitch)}]]
+    foreach group $groups {
+        set at [place_group $group $side_pin_layer [list $pin_length $pin_width] $at [list 0 $pin_pitch]]
+        set at [list $x [expr {[lindex $at 1] + $pin_group_gap}]]
+    }
+}
+set north_free [expr {($row_end(north) + $core_ux - $macro_halo) / 2.0}]
+set at [list [expr {$pin_pitch * round(($north_free - [edge_span $north_pins] / 2.0) / $pin_pitch)}] [expr {$die_uy - $half}]]
+foreach group $north_pins {
+    set at [place_group $group $north_pin_layer [list $pin_width $pin_length] $at [list $pin_pitch 0]]
+    set at [list [expr {[lindex $at 0] + $pin_group_gap}] [expr {$die_uy - $half}]]
+}
+
+# Report the defined utilization
+set free_core [expr {$core_width * $core_height - $macro_area}]
+puts [format "floorplan: utilization %.1f%% of the core less the macros" [expr {100.0 * $cell_area / $free_core}]]
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def
+puts "floorplan: wrote $build/1_floorplan.odb"

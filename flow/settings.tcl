@@ -1,0 +1,106 @@
+# Nizwa-TX flow settings
+
+# Design
+set top nizwa_tx
+set parameters {CLIP_PASSES=1}
+set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/nizwa_tx"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set sdc_func {constraints/nizwa_tx_func.sdc constraints/nizwa_tx_crossings.sdc}
+set sdc_shift {constraints/nizwa_tx_shift.sdc constraints/nizwa_tx_crossings.sdc}
+
+# Kit views
+# Sign-off reads the flow platform's views of the kit where it has them, so the flow takes the same ones.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform $flow_home/platforms/ihp-sg13g2
+set rc_file $platform/setRC.tcl
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set macro_masters {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_lefs {}
+foreach master $macro_masters {
+    set lef $platform/lef/$master.lef
+    if {![file exists $lef]} {
+        set lef $kit/sg13g2_sram/lef/$master.lef
+    }
+    lappend macro_lefs $lef
+    set lib $platform/lib/${master}_slow_1p08V_125C.lib
+    if {![file exists $lib]} {
+        set lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    }
+    lappend slow_libs $lib
+}
+
+# Synthesis
+# Scan flops are swapped in after the floorplan, and delay cells are kept for hold repair.
+set synth_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_antennanp}
+
+# Floorplan
+set utilization 0.52
+set aspect 1.5
+set site_name CoreSite
+set core_margin_x 7.68
+set core_margin_y 7.56
+set macro_halo 20.0
+set signal_layers Metal2-Metal5
+set macro_rows {
+    {u_in_buf   RM_IHPSG13_2P_512x32_c2_bm_bist south MX}
+    {u_reorder  RM_IHPSG13_2P_256x32_c2_bm_bist south MX}
+    {u_intlv    RM_IHPSG13_2P_256x16_c2_bm_bist north R0}
+    {u_state    RM_IHPSG13_1P_64x64_c2_bm_bist  north R0}
+    {u_ifft_dly RM_IHPSG13_1P_64x64_c2_bm_bist  strip R0}
+}
+
+# Pins
+# Pitches are whole multiples of both track pitches (0.42 and 0.48 um), so pins stay on tracks.
+set pin_pitch 3.36
+set pin_group_gap 20.16
+set pin_length 1.0
+set pin_width 0.2
+set side_pin_layer Metal3
+set north_pin_layer Metal4
+set west_pins {
+    {mac_valid mac_first mac_tag[*] mac_data[*]}
+    {mac_ready[*] mac_busy[*]}
+}
+set east_pins {
+    {dfe_valid dfe_sof dfe_eof dfe_tag[*] dfe_i[*] dfe_q[*]}
+    {dfe_credit[*]}
+}
+set north_pins {
+    {tx_clk tx_rst_n ring_clk ring_rst_n}
+    {ring_in ring_shift ring_update ring_out}
+    {scan_en test_mode scan_in[*] scan_out[*]}
+}
+
+# Scan swap
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_stripe_layer Metal5
+set macro_stripe_width 2.0
+set macro_stripe_pitch 12.0
+set macro_stripe_offset 2.0
+
+# Placement
+set place_density 0.58
+set layout_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
