@@ -32,7 +32,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) has new inputs"; fi
 endef
 
-.PHONY: FORCE all synth floorplan place ci-flow ci-checks eqcheck early floorplan-check picture clean
+.PHONY: FORCE all synth floorplan place ci-flow ci-checks eqcheck early floorplan-check picture clean \
+	model-test cases cases-check bench mutants ci doc-picture
 all: place
 
 # Synthesis
@@ -96,6 +97,29 @@ CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/1_floorplan.def $(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/5_dplace.def $(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/logs/check_placed.log
+
+# Reference model and the bench's data
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+cases:
+	python3 tests/cases/gen_cases.py
+cases-check: cases
+	git diff --stat --exit-code -- tests/cases
+
+# Testbench, coverage and mutants through sign-off
+SIGNOFF_JOBS ?= 6
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
+mutants:
+	signoff run signoff/$(TOP).toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+# The test command of continuous integration
+ci: model-test cases-check bench mutants ci-flow eqcheck early floorplan-check
+	@echo "ci: every check passed"
+
+# The committed picture, reduced to a palette
+doc-picture: $(BUILD)/placed.png
+	convert $(BUILD)/placed.png -colors 64 PNG8:doc/placed.png
 
 clean:
 	rm -rf $(BUILD)

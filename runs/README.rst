@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow corner
+(1.08 V, 125 C) in ``func`` with ideal clocks, 5% OCV and 3% setup uncertainty, as the
+placement step reports it. Hold is not judged before the clock tree. Overflow is the
+global router's, on a trial global route of the placed design. Area is standard-cell
+area with scan flip-flops, macros excluded. Each record below gives the cause and the
+decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - r01
+     - f7f8d98
+     - synthesis, two passes
+     - +0.18 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 900,748 before scan (59,350 cells)
+   * - r02
+     - 8df3448
+     - detailed placement, two passes
+     - +0.57
+     - 0.00
+     - --
+     - 0.0997 (placer)
+     - --
+     - 1,023,920
+   * - r03
+     - d327de1
+     - detailed placement, one pass, density 0.65
+     - +0.55
+     - 0.00
+     - --
+     - 0.0999 (placer)
+     - --
+     - 865,609
+   * - r04
+     - d327de1
+     - detailed placement, one pass, density 0.58
+     - +0.70
+     - 0.00
+     - --
+     - 9 gcell edges, 12.1% use
+     - --
+     - 865,609
+
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``.
