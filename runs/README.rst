@@ -56,5 +56,14 @@ decision.
      - 9 gcell edges, 12.1% use
      - --
      - 865,609
+   * - r05
+     - 3e8c0a9
+     - detailed placement, one pass, the committed flow (as in CI)
+     - +0.65
+     - 0.00
+     - --
+     - 9 gcell edges, 12.3% use
+     - --
+     - 864,364
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``.

@@ -39,3 +39,10 @@ rose to +0.70 ns, TNS 0:
 Not checked here: hold (no clock tree yet), fanout and stage depth on the layout,
 and detailed routing. The placement is within 5% of the period, so the RTL needs no
 timing change before the clock tree.
+
+r05 is the flow as committed and as CI runs it (commit 3e8c0a9): 49,712 cells, core
+1,761.12 x 1,175.58 um, die 1,776.48 x 1,190.70 um, 51.9% utilization of the core
+less the macros at the floorplan and 53.75% as placed. WNS +0.65 ns, TNS 0, worst
+density bin 58.7%, and the trial global route again leaves 9 gcell edges one track
+short. The worst ten paths all end in the IFFT's third and fifth-stage twiddle
+multipliers or the clip filter's partial sums.
