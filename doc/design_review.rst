@@ -152,8 +152,9 @@ Second round
        a pass and a channel, more than the eight words of ``u_state`` hold. The
        truncation is in the specification and the model, and the case is listed as
        open.
-     - A directed case with a peak at the last sample of a slot (planned).
-     - open
+     - ``model/tests/test_review_cases.py``: a peak at a slot's last sample; the
+       correction must continue into the next slot. Marked as an expected failure.
+     - fails as expected; listed
    * - 4
      - After an underrun a late payload word could be written behind the empty buffer
        and later be read as the next frame's header.

@@ -66,5 +66,12 @@ Not yet run
 -----------
 
 Gate-level simulation (sign-off's ``gatesim``), the four-state check that no control
-output is unknown after reset, the scan shift simulation and the clip-filter case of
-the second review (a peak at a slot's last sample) are not run yet.
+output is unknown after reset and the scan shift simulation are not run yet.
+
+Listed misses
+-------------
+
+``model/tests/test_review_cases.py`` holds the second review's case 3: a peak at the
+last sample of a slot must be corrected on the first samples of the channel's next
+slot. The design keeps no filter state across slots, so the test fails; it is marked
+as an expected failure, and pytest reports an error if it ever passes.
