@@ -494,3 +494,57 @@ and ``B_DLY`` to 1 and registers the read data in flip-flops at the pins. A read
 issued at edge ``t`` is in the wrapper's register after edge ``t + 1``. Write data,
 address and enables come straight from registers, and a macro is disabled (MEN low)
 whenever its unit is idle.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with the long side west to east, the direction of the
+data flow. Its core is sized from the synthesized standard-cell area, with every
+flip-flop counted as its scan twin, for 52% utilization of the core less the macros'
+outlines. Sign-off's own utilization counts the macros and reads higher; the
+floorplan check measures the defined figure. With one clip pass the synthesized
+cells take 864,400 um² and the macros 405,400 um², which gives a core of 1,761 by
+1,176 um inside a die of 1,776 by 1,191 um (core margins of 7.68 and 7.56 um).
+
+=========  =============  ==========================================  ============
+row        orientation    macros, west to east                        row width
+=========  =============  ==========================================  ============
+north      R0, pins south ``u_intlv``, ``u_state``, then the north pins 1,419 um
+south      MX, pins north ``u_in_buf``, ``u_reorder``                 1,448 um
+interior   R0, pins south ``u_ifft_dly``, over the gap of the south row --
+=========  =============  ==========================================  ============
+
+Every macro keeps a 20 um halo with a hard placement blockage, and the pins face
+the core. ``u_ifft_dly`` sits midway up the free band inside the IFFT's area, so no
+other unit's datapath crosses it. The rows fit the core down to about 516,000 um² of
+cells; below that, the fallback turns both 64x64 strips R90 against the west and
+east edges. The interpolator and the clip chain, about a third of the cells, take the
+east part of the die between the rows' ends.
+
+Pins sit on a 3.36 um pitch (a multiple of both track pitches) in named groups: the
+MAC port on Metal3 on the west edge, the DFE port on Metal3 on the east edge, and
+clocks, resets, the ring and scan on Metal4 on the north edge, east of the north
+row. Signals route on Metal2 to Metal5.
+
+The grid has Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, which
+are the block's supply pins, and Metal5 stripes 2 um wide at a 12 um pitch over each
+SRAM, crossing its Metal4 supply pins. Nothing is drawn on TopMetal2.
+
+Clocking
+--------
+
+``tx_clk`` enters on the north edge and feeds the reset trees, the always-on
+registers (the MAC port registers, the credit counters and the ring's ``tx_clk``
+side) and the root gate ``u_root_gate``. The root gate opens on any unit's ``busy``,
+on a word in the MAC port register and on a credit pulse. Below it, each unit has
+its own gate, and ``u_back_gate`` stops the read side of the reorder memory while
+the stall is high; the window, interpolator and clip passes close their own gates on
+the stall too. The ring's ``tx_clk`` side gates its configuration registers to the
+capture cycles. Every gate is ``clock_gate`` around ``sg13g2_slgcp_1`` with
+``scan_en`` on its test enable, 17 gates in all with one clip pass.
+
+``ring_clk`` clocks only the ring's shift register, held configuration and the
+synchronizers of the returning status. The two clocks are asynchronous, and every
+signal between them passes a ``sync_cell`` or is held data qualified by a
+synchronized request. The constraints bound each crossing with a maximum delay of
+one ``tx_clk`` period and cut its hold check.
