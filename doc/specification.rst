@@ -541,7 +541,7 @@ its own gate, and ``u_back_gate`` stops the read side of the reorder memory whil
 the stall is high; the window, interpolator and clip passes close their own gates on
 the stall too. The ring's ``tx_clk`` side gates its configuration registers to the
 capture cycles. Every gate is ``clock_gate`` around ``sg13g2_slgcp_1`` with
-``scan_en`` on its test enable, 17 gates in all with one clip pass.
+``scan_en`` on its test enable, 16 gates in all with one clip pass.
 
 ``ring_clk`` clocks only the ring's shift register, held configuration and the
 synchronizers of the returning status. The two clocks are asynchronous, and every
