@@ -5,6 +5,7 @@ module clip_filter (
   input  logic signed [11:0] sample,
   input  logic signed [11:0] sample_copy,
   input  logic [16:0]        residue,
+  input  logic [16:0]        residue_copy,
   input  logic [14:0]        tap_enable,
   input  logic signed [11:0] delayed,
   output logic signed [11:0] result
@@ -19,6 +20,14 @@ module clip_filter (
     10'sd488, 10'sd427, 10'sd280, 10'sd119, 10'sd11, -10'sd28, -10'sd22, -10'sd7
   };
 
+  logic signed [6:0]  sample_low;
+  logic signed [5:0]  sample_high;
+  logic signed [6:0]  copy_low;
+  logic signed [5:0]  copy_high;
+  logic signed [16:0] block_low_low;
+  logic signed [16:0] block_low_high;
+  logic signed [15:0] block_high_low;
+  logic signed [15:0] block_high_high;
   logic signed [27:0] scaled;
   logic signed [11:0] tap [TAPS];
   logic signed [11:0] masked [TAPS];
@@ -32,9 +41,18 @@ module clip_filter (
   logic signed [12:0] difference;
 
   // Noise, rounded with the half added inside the product (stage 5)
-  // The sample and its copy each take half of the residue, so that neither drives the whole multiplier.
-  assign scaled = sample * $signed({1'b0, residue[8:0]}) + ((sample_copy * $signed({1'b0, residue[16:9]})) <<< 9)
-    + 28'sd32768;
+  // The product is split into four blocks, each on its own copy of the sample and the residue, so that no
+  // register bit drives more than one block's row.
+  assign sample_low = {1'b0, sample[5:0]};
+  assign sample_high = sample[11:6];
+  assign copy_low = {1'b0, sample_copy[5:0]};
+  assign copy_high = sample_copy[11:6];
+  assign block_low_low = sample_low * $signed({1'b0, residue[8:0]});
+  assign block_low_high = copy_low * $signed({1'b0, residue_copy[16:9]});
+  assign block_high_low = sample_high * $signed({1'b0, residue_copy[8:0]});
+  assign block_high_high = copy_high * $signed({1'b0, residue[16:9]});
+  assign scaled = 28'(block_low_low) + (28'(block_low_high) <<< 9) + (28'(block_high_low) <<< 6)
+    + (28'(block_high_high) <<< 15) + 28'sd32768;
 
   always_ff @(posedge clk) begin
     tap[0] <= {scaled[27:17], scaled[16] & (scaled[15:0] != 16'd0)};

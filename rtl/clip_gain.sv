@@ -7,7 +7,9 @@ module clip_gain (
   input  logic [11:0]        level,
   input  logic [23:0]        level_sq,
   output logic [16:0]        residue_i,
-  output logic [16:0]        residue_q
+  output logic [16:0]        residue_i_copy,
+  output logic [16:0]        residue_q,
+  output logic [16:0]        residue_q_copy
 );
 
   // Copies of the decoded shift, each steering nine bits of the shifter
@@ -115,10 +117,12 @@ module clip_gain (
     end
   end
 
-  // One copy for each multiplier (stage 4)
+  // Two copies for each multiplier (stage 4)
   always_ff @(posedge clk) begin
     residue_i <= residue;
+    residue_i_copy <= residue;
     residue_q <= residue;
+    residue_q_copy <= residue;
   end
 
 endmodule

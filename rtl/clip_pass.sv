@@ -48,7 +48,9 @@ module clip_pass #(
   logic signed [11:0]   copy_q;
   logic [TAPS-1:0]      tap_enable;
   logic [16:0]          residue_i;
+  logic [16:0]          residue_i_copy;
   logic [16:0]          residue_q;
+  logic [16:0]          residue_q_copy;
 
   clock_gate u_gate (
     .clk     (clk),
@@ -100,8 +102,10 @@ module clip_pass #(
     .in_q      (in_q),
     .level     (cfg_clip_level),
     .level_sq  (cfg_clip_level_sq),
-    .residue_i (residue_i),
-    .residue_q (residue_q)
+    .residue_i      (residue_i),
+    .residue_i_copy (residue_i_copy),
+    .residue_q      (residue_q),
+    .residue_q_copy (residue_q_copy)
   );
 
   // Keep taps of the center sample's own slot
@@ -116,6 +120,7 @@ module clip_pass #(
     .sample      (line_i[NOISE_STAGE]),
     .sample_copy (copy_i),
     .residue     (residue_i),
+    .residue_copy (residue_i_copy),
     .tap_enable  (tap_enable),
     .delayed     (line_i[SUBTRACT_STAGE]),
     .result      (out_i)
@@ -126,6 +131,7 @@ module clip_pass #(
     .sample      (line_q[NOISE_STAGE]),
     .sample_copy (copy_q),
     .residue     (residue_q),
+    .residue_copy (residue_q_copy),
     .tap_enable  (tap_enable),
     .delayed     (line_q[SUBTRACT_STAGE]),
     .result      (out_q)

@@ -125,12 +125,11 @@ module intlv #(
   end
 
   // Register the bit writes
+  // Loaded in every cycle, because only write_q enables the memory; an enable here would give wr_valid 50 loads.
   always_ff @(posedge gclk) begin
-    if (wr_valid) begin
-      mem_a_addr <= {fill_half_q, 2'b00, wr_pos[8:4]};
-      mem_a_bm <= 16'd1 << wr_pos[3:0];
-      din_q <= wr_bit;
-    end
+    mem_a_addr <= {fill_half_q, 2'b00, wr_pos[8:4]};
+    mem_a_bm <= 16'd1 << wr_pos[3:0];
+    din_q <= wr_bit;
   end
 
   assign mem_a_men = write_q;

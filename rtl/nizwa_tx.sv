@@ -82,6 +82,7 @@ module nizwa_tx #(
   logic [23:0] cfg_clip_level_sq [CLIP_PASSES];
   logic        cfg_configured;
   logic        cfg_load;
+  logic [7:0]  cfg_load_sched;
   logic        cfg_status_clear;
   logic [7:0]  status_underrun;
   logic [7:0]  status_bad_header;
@@ -352,6 +353,7 @@ module nizwa_tx #(
     .cfg_clip_level_sq (cfg_clip_level_sq),
     .cfg_configured    (cfg_configured),
     .cfg_load          (cfg_load),
+    .cfg_load_sched    (cfg_load_sched),
     .cfg_status_clear  (cfg_status_clear),
     .busy              (busy_ring),
     .status_underrun   (status_underrun),
@@ -424,7 +426,7 @@ module nizwa_tx #(
     .clk            (clk_root),
     .rst_n          (tx_leaf_n[O_SCHED +: R_SCHED]),
     .scan_en        (scan_en),
-    .cfg_load       (cfg_load),
+    .cfg_load       (cfg_load_sched),
     .cfg_depth      (cfg_depth_sched),
     .cfg_margin     (cfg_margin),
     .credit_pulse   (credit_pulse),

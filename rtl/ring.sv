@@ -25,6 +25,7 @@ module ring #(
   output logic [23:0]            cfg_clip_level_sq [PASSES],
   output logic                   cfg_configured,
   output logic                   cfg_load,
+  output logic [7:0]             cfg_load_sched,
   output logic                   cfg_status_clear,
   output logic                   busy,
 
@@ -57,6 +58,7 @@ module ring #(
   logic                capture;
   logic                square_q;
   logic                load_q;
+  logic [7:0]          load_sched_q;
   logic                clear_q;
   logic                cfg_clk;
   logic [11:0]         depth_sched_q;
@@ -173,6 +175,7 @@ module ring #(
       configured_q <= 1'b0;
       square_q <= 1'b0;
       load_q <= 1'b0;
+      load_sched_q <= '0;
       clear_q <= 1'b0;
     end else begin
       awake_q <= {awake_q[0], 1'b1};
@@ -186,6 +189,7 @@ module ring #(
       end
       square_q <= capture;
       load_q <= capture && !configured_q;
+      load_sched_q <= {8{capture && !configured_q}};
       clear_q <= capture && hold_q[48];
     end
   end
@@ -251,6 +255,7 @@ module ring #(
   assign cfg_margin = margin_q;
   assign cfg_configured = configured_q;
   assign cfg_load = load_q;
+  assign cfg_load_sched = load_sched_q;
   assign cfg_status_clear = clear_q;
   assign busy = ack_q || req_sync || square_q || load_q || clear_q;
 

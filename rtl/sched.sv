@@ -7,7 +7,7 @@ module sched #(
   input  logic [RESETS-1:0] rst_n,
   input  logic              scan_en,
 
-  input  logic              cfg_load,
+  input  logic [7:0]        cfg_load,
   input  logic [11:0]       cfg_depth,
   input  logic [11:0]       cfg_margin,
   input  logic [7:0]        credit_pulse,
@@ -165,7 +165,7 @@ module sched #(
   logic [12:0] space_issue;
 
   // Unit clock gate
-  assign gate_en = busy_q || (|credit_pulse) || cfg_load || (|head_valid) || done_valid || eof_sent_valid;
+  assign gate_en = busy_q || (|credit_pulse) || (|cfg_load) || (|head_valid) || done_valid || eof_sent_valid;
 
   clock_gate u_gate (
     .clk     (clk),
@@ -391,7 +391,7 @@ module sched #(
         outstanding_q <= outstanding_q + 3'(issue) - 3'(done);
 
         // Track the DFE space not yet promised
-        if (cfg_load) begin
+        if (cfg_load[c]) begin
           space_q <= {1'b0, cfg_depth};
         end else if (issue) begin
           space_q <= space_issue;
