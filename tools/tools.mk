@@ -11,3 +11,20 @@ LAYOUT = laypnr -exit
 # Equivalence
 EQUIVALENCE_JOB = bash tools/eqcheck_job.sh
 EQUIVALENCE = eqcheck --config
+
+# Options of the place and route tool that the flow's scripts take through a hook
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# Simulation
+SIMULATE = poppy sim --timescale 1ns/1ps --threads $(THREADS)
+SIMULATE_NETLIST = $(SIMULATE) -nospecify
+
+# Four-state reset check, on the RTL and on the synthesized netlist
+XCHECK_RTL = $(SIMULATE) --top xcheck_tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) tb/xcheck_tb.sv
+XCHECK_NETLIST = $(SIMULATE_NETLIST) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST_FILE) tb/xcheck_tb.sv
+
+# Gate-level simulation of the power runs
+POWER_SIMULATOR = bash tools/power_sim.sh
+
+# Scan shift flush, built from Verilator's options
+SCAN_SIMULATOR = poppy verilate

@@ -1,0 +1,10 @@
+# Place and route tool options
+
+# Bound the tree's skew
+# The tree builder spends skew on data paths unless it is bounded, which would move the port registers
+# away from the mean clock arrival that the port budgets count from.
+set ::cts_options {-max_skew 0.15}
+
+# Buffer nets under case analysis too
+# Scan enable is held by case analysis in the functional constraints, and its loads would stay on the port.
+set ::repair_design_options {-case_ports}
