@@ -123,3 +123,160 @@ doc-picture: $(BUILD)/placed.png
 
 clean:
 	rm -rf $(BUILD)
+
+# Project checks of the placed design
+# CHECK_ODB can name a later stage, such as the routed design, to check that instead.
+.PHONY: fanout stage-depth fanout-stage clip-latency xcheck xcheck-rtl xcheck-netlist project-checks check-faults
+CHECK_ODB ?= $(BUILD)/5_dplace.odb
+fanout: $(CHECK_ODB)
+	@mkdir -p $(BUILD)/logs
+	FANOUT_ODB=$(CHECK_ODB) $(LAYOUT) scripts/fanout.tcl 2>&1 | tee $(BUILD)/logs/fanout.log
+stage-depth: $(CHECK_ODB)
+	@mkdir -p $(BUILD)/logs
+	STAGE_ODB=$(CHECK_ODB) $(LAYOUT) scripts/stage_depth.tcl 2>&1 | tee $(BUILD)/logs/stage_depth.log
+clip-latency: $(CHECK_ODB)
+	@mkdir -p $(BUILD)/logs
+	LATENCY_ODB=$(CHECK_ODB) $(LAYOUT) scripts/clip_latency.tcl 2>&1 | tee $(BUILD)/logs/clip_latency.log
+
+# Run both layout targets and report both figures before failing
+fanout-stage: $(CHECK_ODB)
+	@status=0; \
+	$(MAKE) --no-print-directory fanout || status=1; \
+	$(MAKE) --no-print-directory stage-depth || status=1; \
+	grep -h -E '^(fanout|stage depth): (PASS|FAIL)' $(BUILD)/logs/fanout.log $(BUILD)/logs/stage_depth.log; \
+	exit $$status
+
+# Four-state reset check
+KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+RTL_CELL_MODELS = tb/cells/sg13g2_slgcp_1.sv
+SRAM_MODELS = $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/, \
+	RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+XCHECK_ARGS ?=
+XCHECK_NETLIST_FILE ?= $(BUILD)/synth.v
+xcheck-rtl:
+	@mkdir -p $(BUILD)/logs
+	$(XCHECK_RTL) $(XCHECK_ARGS) 2>&1 | tee $(BUILD)/logs/xcheck_rtl.log
+xcheck-netlist: $(XCHECK_NETLIST_FILE)
+	@mkdir -p $(BUILD)/logs
+	$(XCHECK_NETLIST) $(XCHECK_ARGS) 2>&1 | tee $(BUILD)/logs/xcheck_netlist.log
+xcheck: xcheck-rtl xcheck-netlist
+
+# Every project check, each run to its end
+project-checks: $(CHECK_ODB) $(BUILD)/synth.v
+	@status=0; \
+	for check in fanout stage-depth clip-latency xcheck-rtl xcheck-netlist; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Each project check must fail on a faulty copy of its input and name the fault
+FAULTS_DIR = $(BUILD)/faults
+check-faults: $(BUILD)/5_dplace.odb $(BUILD)/synth.v
+	@mkdir -p $(FAULTS_DIR)
+	for fault in fanout stage latency; do \
+		FAULT=$$fault FAULT_ODB=$(BUILD)/5_dplace.odb FAULT_OUT=$(FAULTS_DIR)/$$fault.odb $(LAYOUT) tests/checks/bad_layout.tcl; \
+	done
+	! FANOUT_ODB=$(FAULTS_DIR)/fanout.odb $(LAYOUT) scripts/fanout.tcl > $(FAULTS_DIR)/fanout.log 2>&1
+	grep 'residue_q\[15\].*OVER' $(FAULTS_DIR)/fanout.log
+	! STAGE_ODB=$(FAULTS_DIR)/stage.odb $(LAYOUT) scripts/stage_depth.tcl > $(FAULTS_DIR)/stage.log 2>&1
+	grep 'butterfly 7 .*SHORT' $(FAULTS_DIR)/stage.log
+	! LATENCY_ODB=$(FAULTS_DIR)/latency.odb $(LAYOUT) scripts/clip_latency.tcl > $(FAULTS_DIR)/latency.log 2>&1
+	grep 'FAIL, 27 cycles' $(FAULTS_DIR)/latency.log
+	! $(XCHECK_RTL) +ring_in_unknown > $(FAULTS_DIR)/xcheck_rtl.log 2>&1
+	grep -m1 'ring_out x' $(FAULTS_DIR)/xcheck_rtl.log
+	! $(XCHECK_NETLIST) +tx_reset_cycles=0 > $(FAULTS_DIR)/xcheck_netlist.log 2>&1
+	grep -m1 'dfe_valid x' $(FAULTS_DIR)/xcheck_netlist.log
+	@echo "check-faults: every check failed on its faulty input"
+
+# Layout after placement
+.PHONY: stitch cts groute route final gds routed-picture layout
+LAYOUT_SETTINGS = $(SETTINGS) flow/load_corners.tcl $(LAYOUT_HOOKS)
+
+# Scan stitching and detailed placement
+$(BUILD)/stamps/stitch: $(BUILD)/4_gplace.odb FORCE
+	$(call stamp,$@,$(BUILD)/4_gplace.odb $(CONSTRAINTS) $(SETTINGS) flow/scan_stitch.tcl flow/load_corners.tcl $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
+$(BUILD)/6_stitch.odb $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v $(BUILD)/scan_chains.txt &: $(BUILD)/stamps/stitch
+	$(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/scan_stitch.log
+stitch: $(BUILD)/6_stitch.odb
+
+# Clock tree and timing repair
+$(BUILD)/stamps/cts: $(BUILD)/6_stitch.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_stitch.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/cts.tcl,$(LAYOUT_VERSION))
+$(BUILD)/7_cts.odb $(BUILD)/7_cts.def $(BUILD)/7_cts.v &: $(BUILD)/stamps/cts
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+cts: $(BUILD)/7_cts.odb
+
+# Global routing and antenna repair
+$(BUILD)/stamps/groute: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$@,$(BUILD)/7_cts.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/route_global.tcl,$(LAYOUT_VERSION))
+$(BUILD)/8_groute.odb: $(BUILD)/stamps/groute
+	$(LAYOUT) flow/route_global.tcl 2>&1 | tee $(BUILD)/logs/route_global.log
+groute: $(BUILD)/8_groute.odb
+
+# Fill and detailed routing
+$(BUILD)/stamps/route: $(BUILD)/8_groute.odb FORCE
+	$(call stamp,$@,$(BUILD)/8_groute.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/route_detail.tcl,$(LAYOUT_VERSION))
+$(BUILD)/9_route.odb: $(BUILD)/stamps/route
+	$(LAYOUT) flow/route_detail.tcl 2>&1 | tee $(BUILD)/logs/route_detail.log
+route: $(BUILD)/9_route.odb
+
+# Final views, extracted timing and the layout stream
+$(BUILD)/stamps/final: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$@,$(BUILD)/9_route.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/final.tcl,$(LAYOUT_VERSION))
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/stamps/final
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
+final: $(BUILD)/final.def
+$(BUILD)/stamps/gds: $(BUILD)/final.def FORCE
+	$(call stamp,$@,$(BUILD)/final.def flow/settings.tcl flow/gds.tcl flow/gds_merge.py,$(shell klayout -v 2>/dev/null))
+$(BUILD)/final.gds: $(BUILD)/stamps/gds
+	tclsh flow/gds.tcl 2>&1 | tee $(BUILD)/logs/gds.log
+gds: $(BUILD)/final.gds
+
+# Routed layout picture
+$(BUILD)/stamps/routed-picture: $(BUILD)/final.def FORCE
+	$(call stamp,$@,$(BUILD)/final.def flow/settings.tcl flow/picture_routed.tcl,)
+$(BUILD)/routed.png: $(BUILD)/stamps/routed-picture
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl 2>&1 | tee $(BUILD)/logs/picture_routed.log
+routed-picture: $(BUILD)/routed.png
+
+layout: $(BUILD)/final.gds $(BUILD)/routed.png
+
+# Idle power against the sustained run, on the final views when they exist, else the placed ones
+.PHONY: idle-power idle-power-fault
+IDLE_POWER = POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(BUILD)
+idle-power: $(BUILD)/5_dplace.def
+	@mkdir -p $(BUILD)/logs
+	$(IDLE_POWER) 2>&1 | tee $(BUILD)/logs/idle_power.log
+
+# The check must fail when the root clock gate never stops the clock
+idle-power-fault: $(BUILD)/5_dplace.def
+	@mkdir -p $(BUILD)/logs
+	! $(IDLE_POWER) --work $(BUILD)/power_fault --root-gate-on > $(BUILD)/logs/idle_power_fault.log 2>&1
+	grep -E '^idle power: idle .*, ratio [0-9.]+%' $(BUILD)/logs/idle_power_fault.log
+	grep -x 'idle power: FAIL' $(BUILD)/logs/idle_power_fault.log
+
+# Scan shift flush through every chain, on the final netlist unless SCAN_NETLIST names another
+.PHONY: scan-flush scan-flush-fault
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(dir $(SCAN_NETLIST))scan_chains.txt
+SCAN_WORK ?= $(BUILD)/scan_flush
+SCAN_FLUSH = python3 scripts/scan_flush --simulator "$(SCAN_SIMULATOR)" --threads $(THREADS) --chains $(SCAN_CHAINS)
+scan-flush: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_WORK)
+	$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) 2>&1 | tee $(SCAN_WORK)/scan_flush.log
+
+# The flush must fail on copies with a link of chain 3 cut or skipped, or one scan enable tied low
+scan-flush-fault: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_WORK)/faults
+	for fault in cut skip enable; do \
+		python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_WORK)/faults/$$fault.v --fault $$fault; \
+		! $(SCAN_FLUSH) --netlist $(SCAN_WORK)/faults/$$fault.v --work $(SCAN_WORK)/faults/$$fault \
+			> $(SCAN_WORK)/faults/$$fault.log 2>&1; \
+		grep 'scan flush: FAIL, 1 of 9 chains failed' $(SCAN_WORK)/faults/$$fault.log; \
+	done
+	grep -E '^ +3 .* none +FAIL, trace broken after 437 flops: tied to' $(SCAN_WORK)/faults/cut.log
+	grep -E '^ +3 .* 872 +FAIL, .*shifts through 872 flops, 873 listed' $(SCAN_WORK)/faults/skip.log
+	grep -E '^ +3 .* 873 +none +FAIL, the output never repeats the input$$' $(SCAN_WORK)/faults/enable.log
+	@echo "scan-flush-fault: the flush failed on every faulty copy"

@@ -104,3 +104,62 @@ set macro_stripe_offset 2.0
 # Placement
 set place_density 0.58
 set layout_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
+
+# Scan stitching
+set tx_scan_chains 8
+
+# Corners for the clock tree and routing
+# Setup is repaired at the slow corner and hold at both, with the macros' own views in each.
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+    set lib $platform/lib/${master}_fast_1p32V_m55C.lib
+    if {![file exists $lib]} {
+        set lib $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    }
+    lappend fast_libs $lib
+}
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too, so clusters of sinks stay at 8. Hold is repaired with
+# 0.1 ns in hand, because the SRAMs' address and data pins lose most of a smaller margin after extraction.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set hold_margin 0.1
+
+# Tool options
+# A hook of the place and route tool may add options of its own to these steps.
+set cts_options {}
+set repair_design_options {}
+
+# Global routing
+# Metal2 and Metal3 carry most pin access, so they are derated most to keep detailed routing short.
+set route_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+set diode_cell sg13g2_antennanp
+
+# Detailed routing and fill
+# Decap cells break the kit's Metal1 spacing, so only plain fill is placed.
+set route_threads 8
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+set rcx_rules $platform/rcx_patterns.rules
+
+# Layout stream
+set lyt_file $platform/sg13g2.lyt
+set layer_map $platform/sg13g2.map
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set macro_gds {}
+foreach master $macro_masters {
+    set gds $platform/gds/$master.gds
+    if {![file exists $gds]} {
+        set gds $kit/sg13g2_sram/gds/$master.gds
+    }
+    lappend macro_gds $gds
+}
+# The SRAM layouts hold empty cells of their bit-cell kit, which may stay empty.
+set gds_allow_empty {^RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$}

@@ -1,0 +1,44 @@
+# Global routing and antenna repair
+
+source flow/load_corners.tcl
+set ::clock_tree_built 1
+puts "global route: reading $build/7_cts.odb"
+load_stage_corners $build/7_cts.odb $sdc_func
+
+# Free scan enable for repair, as for the clock tree
+unset_case_analysis [get_ports $scan_enable_port]
+
+# Route
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Report timing on global routes
+estimate_parasitics -global_routing
+report_corners "global route, before repair"
+
+# Repair setup and hold on global routes
+global_route -start_incremental
+repair_design {*}$repair_design_options
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Repair antennas
+unset_dont_use $diode_cell
+repair_antennas $diode_cell
+check_antennas
+
+# Report timing after repair
+estimate_parasitics -global_routing
+report_clock_skew
+report_corners "global route, repaired"
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+# Save the stage
+write_db $build/8_groute.odb
+puts "global route: wrote $build/8_groute.odb"

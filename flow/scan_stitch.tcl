@@ -1,0 +1,223 @@
+# Scan chain stitching
+
+source flow/load_corners.tcl
+puts "scan stitch: reading $build/4_gplace.odb"
+load_stage $build/4_gplace.odb $sdc_func
+load_hooks
+set block [ord::get_db_block]
+
+# Order flops along a column
+# The west half runs north to south and the east half back north, so both ends of a chain lie near the
+# scan pins on the north edge. Rows are walked in alternate directions.
+proc order_column {flops} {
+    set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set by_x [lsort -integer -index 1 $flops]
+    set half [expr {[llength $by_x] / 2}]
+    set ordered {}
+    foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {down up} {
+        set rows [dict create]
+        foreach flop $part {
+            dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
+        }
+        set row_keys [lsort -integer [dict keys $rows]]
+        if {$direction eq "down"} {
+            set row_keys [lreverse $row_keys]
+        }
+        set east 0
+        foreach key $row_keys {
+            set row [lsort -integer -index 1 [dict get $rows $key]]
+            if {!$east} {
+                set row [lreverse $row]
+            }
+            lappend ordered {*}$row
+            set east [expr {!$east}]
+        }
+    }
+    return $ordered
+}
+
+# Split flops into columns of equal count
+proc split_columns {flops count} {
+    set by_x [lsort -integer -index 1 $flops]
+    set total [llength $by_x]
+    set columns {}
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {$k * $total / $count}]
+        set last [expr {($k + 1) * $total / $count - 1}]
+        lappend columns [lrange $by_x $first $last]
+    }
+    return $columns
+}
+
+# Find the net on an output pin, creating one where the pin is open
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Sort the scan flops by clock
+# The timer and the database escape brackets differently, so names are compared without backslashes.
+set ring_names [dict create]
+foreach cell [all_registers -clock ring_clk -edge_triggered] {
+    dict set ring_names [string map {\\ {}} [get_full_name $cell]] 1
+}
+set tx_names [dict create]
+foreach cell [all_registers -clock tx_clk -edge_triggered] {
+    dict set tx_names [string map {\\ {}} [get_full_name $cell]] 1
+}
+set tx_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set name [$inst getName]
+    set plain_name [string map {\\ {}} $name]
+    set box [$inst getBBox]
+    set flop [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[dict exists $ring_names $plain_name] && ![dict exists $tx_names $plain_name]} {
+        lappend ring_flops $flop
+    } elseif {[dict exists $tx_names $plain_name] && ![dict exists $ring_names $plain_name]} {
+        lappend tx_flops $flop
+    } else {
+        error "scan stitch: $name is clocked by neither or both clocks"
+    }
+}
+puts "scan stitch: [llength $tx_flops] tx_clk flops, [llength $ring_flops] ring_clk flops"
+
+# Build the chains
+set chains {}
+foreach column [split_columns $tx_flops $tx_scan_chains] {
+    lappend chains [order_column $column]
+}
+lappend chains [order_column $ring_flops]
+
+# Keep synchronizer first stages off the chain ends
+# A first stage may be metastable, so it must not drive a scan output port. Such a flop changes place with
+# the nearest earlier flop that is no first stage.
+set first_stage_pattern {*meta_q*}
+set fixed_chains {}
+foreach chain $chains {
+    set last [expr {[llength $chain] - 1}]
+    set k $last
+    while {$k >= 0 && [string match $first_stage_pattern [lindex $chain $k 0]]} {
+        incr k -1
+    }
+    if {$k < 0} {
+        error "scan stitch: a chain holds only synchronizer first stages"
+    }
+    if {$k != $last} {
+        set end [lindex $chain $last]
+        lset chain $last [lindex $chain $k]
+        lset chain $k $end
+    }
+    lappend fixed_chains $chain
+}
+set chains $fixed_chains
+
+# Stitch each chain from its scan input to its scan output
+set chain_file [open $build/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        error "scan stitch: no ports for chain $index"
+    }
+
+    # Join the scan input
+    set net [$in_port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $in_port connect $net
+    }
+
+    # Join each flop to the one before it
+    set length 0
+    set previous [lindex $chain 0]
+    foreach flop $chain {
+        incr length [expr {abs([lindex $flop 1] - [lindex $previous 1]) + abs([lindex $flop 2] - [lindex $previous 2])}]
+        set previous $flop
+        set inst [$block findInst [lindex $flop 0]]
+        set scan_pin [$inst findITerm SCD]
+        if {[$scan_pin getNet] ne "NULL"} {
+            $scan_pin disconnect
+        }
+        $scan_pin connect $net
+        set net [output_net $inst Q]
+        puts $chain_file "$index [lindex $flop 0]"
+    }
+
+    # Drive the scan output from the last flop through its port buffer
+    set port_net [$out_port getNet]
+    set port_buffer [lindex [$port_net getITerms] 0]
+    if {[$port_net getITermCount] != 1 || ![$port_buffer isOutputSignal]} {
+        error "scan stitch: scan_out\[$index\] has no single port buffer"
+    }
+    set buffer_input [[$port_buffer getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    puts [format "scan stitch: chain %d has %d flops over %.0f um, ends on %s" $index [llength $chain] \
+        [expr {double($length) / [$block getDbUnitsPerMicron]}] [lindex $chain end 0]]
+    incr index
+}
+close $chain_file
+
+# Remove the ties and buffers that held the scan outputs low
+# A cell goes once nothing reads its output, and the cells that fed it are looked at again.
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loads 0
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                incr loads [expr {[$net getITermCount] + [$net getBTermCount] - 1}]
+                lappend outputs $net
+            }
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set changed 1
+        }
+    }
+}
+puts "scan stitch: removed $removed ties and buffers left without loads"
+
+# Buffer the inputs and the new long nets
+# Inputs under case analysis already carry the buffer trees of global placement.
+buffer_ports -inputs
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+puts "scan stitch: setup at the slow corner"
+report_worst_slack -max
+report_tns
+
+# Save the stage
+write_db $build/6_stitch.odb
+write_def $build/6_stitch.def
+write_verilog $build/6_stitch.v
+puts "scan stitch: wrote $build/6_stitch.odb"
