@@ -1,0 +1,69 @@
+# Faulty copies of the placed design
+
+source flow/load.tcl
+
+set fault $::env(FAULT)
+set odb [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "$build/5_dplace.odb"}]
+set out $::env(FAULT_OUT)
+load_stage $odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc find_register {name} {
+    foreach inst [$::block getInsts] {
+        regsub {\$_.*$} [string map {\\ ""} [$inst getName]] {} plain
+        if {$plain eq $name} {
+            return $inst
+        }
+    }
+    error "no register $name"
+}
+
+switch $fault {
+    fanout {
+        # Load one register output with eight more gates
+        set source [find_register {gen_clip[0].u_clip.u_gain.residue_q[15]}]
+        set net [[$source findITerm Q] getNet]
+        for {set k 0} {$k < 8} {incr k} {
+            set load [odb::dbInst_create $block [$db findMaster sg13g2_nand2_1] "extra_load_$k"]
+            [$load findITerm A] connect $net
+        }
+        puts "bad layout: 8 gates added on [$net getName]"
+    }
+    latency {
+        # Pad the frame-start flag with eleven more registers behind the interpolator
+        set source [find_register {u_interp.y_sof_q}]
+        set out_iterm [$source findITerm Q]
+        set net [$out_iterm getNet]
+        $out_iterm disconnect
+        set previous [odb::dbNet_create $block "extra_sof_0"]
+        $out_iterm connect $previous
+        for {set k 1} {$k <= 11} {incr k} {
+            set pad [odb::dbInst_create $block [$source getMaster] "extra_sof_q_$k"]
+            [$pad findITerm CLK] connect [[$source findITerm CLK] getNet]
+            [$pad findITerm D] connect $previous
+            set previous [expr {$k == 11 ? $net : [odb::dbNet_create $block "extra_sof_$k"]}]
+            [$pad findITerm Q] connect $previous
+        }
+        puts "bad layout: 11 registers added after [$source getName]"
+    }
+    stage {
+        # Leave the last butterfly stage with no logic, as a padded pipeline would
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match {u_ifft.u_stage7.*_q*} [string map {\\ ""} [$inst getName]]]} {
+                set d [$inst findITerm D]
+                $d disconnect
+                $d connect [[$inst findITerm Q] getNet]
+                incr count
+            }
+        }
+        puts "bad layout: D of $count registers of the last butterfly tied to their own Q"
+    }
+    default {
+        error "unknown fault $fault"
+    }
+}
+
+write_db $out
+puts "bad layout: wrote $out"

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# Faulty scan netlist
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    print(f"break chain: {message}", flush=True)
+    sys.exit(1)
+
+
+parser = argparse.ArgumentParser(description="Copy a netlist with one scan chain link broken")
+parser.add_argument("netlist", help="netlist with the chains stitched")
+parser.add_argument("chains", help="its chain list, one 'CHAIN FLOP' a line")
+parser.add_argument("output", help="faulty copy to write")
+parser.add_argument("--chain", type=int, default=3, help="chain to break")
+parser.add_argument("--fault", choices=["cut", "skip", "enable"], default="cut",
+                    help="cut: tie a flop's scan input low; skip: feed it from the flop before the last; "
+                         "enable: tie its scan enable low")
+arguments = parser.parse_args()
+
+# Pick the flop in the middle of the chain
+flops = [line.split(None, 1)[1].replace("\\", "").strip() for line in Path(arguments.chains).read_text().splitlines()
+         if line.split(None, 1)[0] == str(arguments.chain)]
+if len(flops) < 3:
+    fail(f"chain {arguments.chain} has {len(flops)} flops")
+position = len(flops) // 2
+target = flops[position]
+text = Path(arguments.netlist).read_text()
+
+
+def instance_of(name):
+    escaped = re.escape("\\" + name + " ") if re.search(r"[^\w]", name) else re.escape(name) + r"\s"
+    match = re.search(r"^\s*\w+\s+" + escaped + r"\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        fail(f"{name} is not in {arguments.netlist}")
+    return match
+
+
+def pin_net(match, pin):
+    net = re.search(r"\." + pin + r"\(\s*([^()]*?)\s*\)", match.group(1))
+    if not net:
+        fail(f"{pin} of {match.group(0)[:80]} is not connected")
+    return net
+
+
+# Rewrite one pin of the target flop
+match = instance_of(target)
+pin = "SCE" if arguments.fault == "enable" else "SCD"
+net = pin_net(match, pin)
+if arguments.fault == "skip":
+    replacement = pin_net(instance_of(flops[position - 1]), "SCD").group(1)
+else:
+    replacement = "1'b0"
+start = match.start(1) + net.start(1)
+end = match.start(1) + net.end(1)
+text = text[:start] + replacement + text[end:]
+Path(arguments.output).write_text(text)
+print(f"break chain: {arguments.fault} at flop {position + 1} of {len(flops)} in chain {arguments.chain} ({target}), "
+      f"{pin} {net.group(1)} now {replacement}", flush=True)
