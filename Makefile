@@ -280,3 +280,15 @@ scan-flush-fault: $(SCAN_NETLIST)
 	grep -E '^ +3 .* 872 +FAIL, .*shifts through 872 flops, 873 listed' $(SCAN_WORK)/faults/skip.log
 	grep -E '^ +3 .* 873 +none +FAIL, the output never repeats the input$$' $(SCAN_WORK)/faults/enable.log
 	@echo "scan-flush-fault: the flush failed on every faulty copy"
+
+# Whole sign-off: rebuild to the GDS, then the sign-off command and every project check
+# Each step runs to its end, so that one report holds every miss.
+.PHONY: signoff
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff: $(BUILD)/final.gds $(BUILD)/routed.png
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power; do \
+		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
+	done; \
+	exit $$status
