@@ -47,7 +47,7 @@ module nizwa_tx #(
   localparam int R_ARB     = 1;
   localparam int R_CLIP    = 1;
   localparam int R_OUT     = 7;
-  localparam int R_RING    = 3 + 2 * CLIP_PASSES;
+  localparam int R_RING    = 3 + 3 * CLIP_PASSES;
 
   localparam int O_MAC_IF  = 0;
   localparam int O_SCHED   = O_MAC_IF + R_MAC_IF;

@@ -10,7 +10,7 @@ module reset_tree #(
   output logic [LEAVES-1:0] rst_n
 );
 
-  localparam int BRANCHES = (LEAVES + 23) / 24;
+  localparam int BRANCHES = (LEAVES + 22) / 23;
 
   // Tree registers hold 1 while in reset, so that a simulation that starts
   // from zeros still sees every leaf fall when the port reset is asserted
@@ -52,7 +52,7 @@ module reset_tree #(
           if (!rst_port_n) begin
             leaf_q[l] <= 1'b1;
           end else begin
-            leaf_q[l] <= branch_q[l / 24];
+            leaf_q[l] <= branch_q[l / 23];
           end
         end
       end

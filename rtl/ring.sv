@@ -3,7 +3,7 @@
 module ring #(
   parameter int PASSES = 2,
   parameter int RING_RESETS = 9,
-  parameter int TX_RESETS = 3 + 2 * PASSES
+  parameter int TX_RESETS = 3 + 3 * PASSES
 ) (
   // ring_clk domain
   input  logic                   ring_clk,
@@ -223,11 +223,12 @@ module ring #(
   for (genvar p = 0; p < PASSES; p++) begin : gen_level
     logic [11:0] one_level_q;
     logic [11:0] square_base_q;
+    logic [11:0] square_other_q;
     logic [23:0] one_square_q;
 
-    // Keep a second copy of the level for the squarer, so that the output copy drives only the pass
-    always_ff @(posedge cfg_clk or negedge rst_n[3 + 2 * p]) begin
-      if (!rst_n[3 + 2 * p]) begin
+    // Keep two more copies of the level for the squarer, so that the output copy drives only the pass
+    always_ff @(posedge cfg_clk or negedge rst_n[3 + 3 * p]) begin
+      if (!rst_n[3 + 3 * p]) begin
         one_level_q <= 12'd1024;
         square_base_q <= 12'd1024;
       end else if (capture) begin
@@ -236,13 +237,21 @@ module ring #(
       end
     end
 
+    always_ff @(posedge cfg_clk or negedge rst_n[5 + 3 * p]) begin
+      if (!rst_n[5 + 3 * p]) begin
+        square_other_q <= 12'd1024;
+      end else if (capture) begin
+        square_other_q <= hold_q[24 + 12 * p +: 12];
+      end
+    end
+
     // Square on every gated edge, one cycle after the capture. At the capture edge the copy still holds
     // the old level and the square keeps its value, so no enable has to fan out to these 24 registers.
-    always_ff @(posedge cfg_clk or negedge rst_n[4 + 2 * p]) begin
-      if (!rst_n[4 + 2 * p]) begin
+    always_ff @(posedge cfg_clk or negedge rst_n[4 + 3 * p]) begin
+      if (!rst_n[4 + 3 * p]) begin
         one_square_q <= 24'd1048576;
       end else begin
-        one_square_q <= square_base_q * square_base_q;
+        one_square_q <= square_base_q * square_other_q;
       end
     end
 

@@ -74,15 +74,18 @@ module window #(
   logic [STAGES-1:0] odd_q;
   logic              last_read_q;
   logic [2:0]        index_q [0:2];
-  logic [1:0]        addend_load_q;
+  logic [3:0]        addend_load_q;
   logic [1:0]        factor_select_q;
-  logic              addend_select_q;
+  logic [1:0]        addend_select_q;
 
   logic [15:0]        factor_q;
   logic [15:0]        sample_q_q;
   logic [11:0]        weight_q;
   logic signed [27:0] product_q;
   logic [11:0]        addend_i_q;
+  logic [11:0]        tail_add_i;
+  logic [11:0]        tail_add_q;
+  logic [11:0]        addend;
   logic [11:0]        addend_q_q;
   logic [11:0]        result_i_q;
 
@@ -274,14 +277,14 @@ module window #(
       valid_q <= '0;
       addend_load_q <= '0;
       factor_select_q <= '0;
-      addend_select_q <= 1'b0;
+      addend_select_q <= '0;
     end else begin
       rd_en_q <= issue;
       release_q <= valid_q[0] && last_read_q;
       valid_q <= {valid_q[STAGES-2:0], issue};
-      addend_load_q <= {2{valid_q[2]}};
+      addend_load_q <= {4{valid_q[2]}};
       factor_select_q <= {2{valid_q[2]}};
-      addend_select_q <= valid_q[4];
+      addend_select_q <= {2{valid_q[4]}};
     end
   end
 
@@ -332,25 +335,29 @@ module window #(
   end
 
   // Take the saved tail, zero in a frame's first slot
+  // Each half of an addend has its own load copy, so that no copy drives more than 23 pins with its scan link.
+  assign tail_add_i = (head_q[3] && !first_q) ? (odd_q[3] ? tail_word_q[0][47:36] : tail_word_q[0][23:12]) : 12'd0;
+  assign tail_add_q = (head_q[3] && !first_q) ? (odd_q[3] ? tail_word_q[0][35:24] : tail_word_q[0][11:0]) : 12'd0;
+
   always_ff @(posedge gclk) begin
     if (addend_load_q[0]) begin
-      if (head_q[3] && !first_q) begin
-        addend_i_q <= odd_q[3] ? tail_word_q[0][47:36] : tail_word_q[0][23:12];
-      end else begin
-        addend_i_q <= 12'd0;
-      end
+      addend_i_q[5:0] <= tail_add_i[5:0];
+    end
+    if (addend_load_q[2]) begin
+      addend_i_q[11:6] <= tail_add_i[11:6];
     end
     if (addend_load_q[1]) begin
-      if (head_q[3] && !first_q) begin
-        addend_q_q <= odd_q[3] ? tail_word_q[0][35:24] : tail_word_q[0][11:0];
-      end else begin
-        addend_q_q <= 12'd0;
-      end
+      addend_q_q[5:0] <= tail_add_q[5:0];
+    end
+    if (addend_load_q[3]) begin
+      addend_q_q[11:6] <= tail_add_q[11:6];
     end
   end
 
   // Round and add the saved tail
-  assign result = round_add(product_q, addend_select_q ? addend_q_q : addend_i_q);
+  assign addend = {addend_select_q[1] ? addend_q_q[11:6] : addend_i_q[11:6],
+                   addend_select_q[0] ? addend_q_q[5:0] : addend_i_q[5:0]};
+  assign result = round_add(product_q, addend);
 
   always_ff @(posedge gclk) begin
     result_i_q <= result;
