@@ -117,9 +117,9 @@ mutants:
 ci: model-test cases-check bench mutants ci-flow eqcheck early floorplan-check
 	@echo "ci: every check passed"
 
-# The committed picture, reduced to a palette
-doc-picture: $(BUILD)/placed.png
-	convert $(BUILD)/placed.png -colors 64 PNG8:doc/placed.png
+# The committed picture, reduced in size and to a palette
+doc-picture: $(BUILD)/routed.png
+	convert $(BUILD)/routed.png -resize 720x -colors 64 PNG8:doc/routed.png
 
 clean:
 	rm -rf $(BUILD)

@@ -62,11 +62,28 @@ asynchronous assertion                                  late; no capture can see
 
 The three power-only survivors are for the idle-power check to judge once it exists.
 
-Not yet run
------------
+Gate level and the project's checks
+------------------------------------
 
-Gate-level simulation (sign-off's ``gatesim``), the four-state check that no control
-output is unknown after reset and the scan shift simulation are not run yet.
+Sign-off's ``gatesim`` runs every bench run on the synthesized and the final netlist,
+from three random starts and from all ones; all 24 items pass in run r07. The
+project's own checks, run by ``make signoff`` on the final layout of run r07:
+
+=====================  =========================================================  ======
+check                  figure                                                     result
+=====================  =========================================================  ======
+``fanout``             worst 24 loads, counted through buffers and inverters      pass
+``stage-depth``        shortest arithmetic stage 5.50 ns against 4.26 ns          pass
+``clip-latency``       16 cycles from the interpolator to the ports, limit 26     pass
+``xcheck`` (RTL)       no control output unknown after reset                      pass
+``xcheck`` (netlist)   ``scan_out`` unknown after reset: chains end on flip-flops  miss
+                       without a reset
+``scan-flush``         9 chains, 7,208 flip-flops, each shifts at its length      pass
+``idle-power``         idle 3.069 mW against sustained 25.325 mW, 12.12%           miss
+=====================  =========================================================  ======
+
+Each check was seen to fail on a faulty copy of its input (``make check-faults``,
+``make scan-flush-fault``, ``make idle-power-fault``).
 
 Listed misses
 -------------

@@ -65,5 +65,25 @@ decision.
      - 9 gcell edges, 12.3% use
      - --
      - 864,364
+   * - r06
+     - f5994d4
+     - detailed route, GDS (sign-off groups)
+     - +0.751
+     - 0.00
+     - +0.052 at fast
+     - 0
+     - 0
+     - 933,100
+   * - r07
+     - 85843dc
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.938
+     - 0.00
+     - +0.066 at fast
+     - 0
+     - 0
+     - 941,910
 
-Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
+``r06_first_routing.rst``, ``r07_first_signoff.rst``. ``signoff.csv`` holds the
+figures that sign-off's ``record`` check compares with (written by run r07).
