@@ -8,3 +8,9 @@ set ::cts_options {-max_skew 0.15}
 # Buffer nets under case analysis too
 # Scan enable is held by case analysis in the functional constraints, and its loads would stay on the port.
 set ::repair_design_options {-case_ports}
+
+# Keep routed cells in place during post-route repair
+# The repair may otherwise move cells along late paths, and every moved cell tears up its routed nets.
+# Hold repair pads only the ends under the margin, not every end that meets it narrowly.
+set ::eco_setup_options {-skip_cell_moves}
+set ::eco_hold_options {-skip_cell_moves -hold_missed_only}

@@ -19,6 +19,12 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIMULATE = poppy sim --timescale 1ns/1ps --threads $(THREADS)
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
 
+# Top-level bench on the RTL with the internal checks bound in
+# Registers start at 0, because the bench asserts tx_rst_n only after a few cycles and the RTL's
+# assertions read their reset leaves before that.
+BENCH_CHECKS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) \
+	tb/mac_model.sv tb/dfe_model.sv tb/ring_driver.sv tb/nizwa_tx_tb.sv tb/nizwa_tx_checks.sv
+
 # Four-state reset check, on the RTL and on the synthesized netlist
 XCHECK_RTL = $(SIMULATE) --top xcheck_tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) tb/xcheck_tb.sv
 XCHECK_NETLIST = $(SIMULATE_NETLIST) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST_FILE) tb/xcheck_tb.sv
