@@ -32,8 +32,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) has new inputs"; fi
 endef
 
-.PHONY: FORCE all synth floorplan place ci-flow ci-checks eqcheck early floorplan-check picture clean \
-	model-test cases cases-check bench mutants ci doc-picture
+.PHONY: FORCE all synth floorplan place ci-flow ci-checks equivalence early floorplan-check picture clean \
+	model-test cases cases-check bench bench-checks mutants ci doc-picture
 all: place
 
 # Synthesis
@@ -82,10 +82,10 @@ ci-checks: $(BUILD)/4_gplace.odb
 ci-flow: ci-checks
 
 # Equivalence of the placed netlist with the RTL
-EQUIVALENCE_DIR = $(BUILD)/eqcheck
-eqcheck: $(BUILD)/4_gplace.odb
-	$(EQUIVALENCE_JOB) $(BUILD)/4_gplace.odb $(EQUIVALENCE_DIR) 2>&1 | tee $(BUILD)/logs/eqcheck_job.log
-	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml 2>&1 | tee ../logs/eqcheck.log
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+equivalence: $(BUILD)/4_gplace.odb
+	$(EQUIVALENCE_JOB) $(BUILD)/4_gplace.odb $(EQUIVALENCE_DIR) 2>&1 | tee $(BUILD)/logs/equivalence_job.log
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml 2>&1 | tee ../logs/equivalence.log
 
 # Sign-off's early checks on the placed design
 EARLY_DEF ?= $(BUILD)/4_gplace.def
@@ -113,8 +113,31 @@ bench:
 mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
+# Every bench run on the RTL with the internal gating and reset checks bound in
+# Sign-off's bench may not reach inside the design, so these checks run here instead.
+BENCH_CHECKS_DIR = $(BUILD)/bench_checks
+bench-checks:
+	@mkdir -p $(BENCH_CHECKS_DIR)
+	python3 -c 'import json; design = json.load(open("design.json")); period = design["clocks"][0]["period_ns"]; \
+		print("\n".join("%s +period_ns=%g" % (run, period) for run in design["bench"]["plusargs"]))' \
+		> $(BENCH_CHECKS_DIR)/runs.txt
+	@status=0; count=0; \
+	while read -r run; do \
+		count=$$((count + 1)); \
+		log=$(BENCH_CHECKS_DIR)/run$$count.log; \
+		if $(BENCH_CHECKS) $$run > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "bench-checks: $$run pass"; \
+		else \
+			echo "bench-checks: $$run FAIL, see $$log"; \
+			grep -m 3 '^ERROR' $$log || true; \
+			status=1; \
+		fi; \
+	done < $(BENCH_CHECKS_DIR)/runs.txt; \
+	if [ $$count -eq 0 ]; then echo "bench-checks: FAIL, design.json lists no run"; status=1; fi; \
+	exit $$status
+
 # The test command of continuous integration
-ci: model-test cases-check bench mutants ci-flow eqcheck early floorplan-check
+ci: model-test cases-check bench bench-checks mutants ci-flow equivalence early floorplan-check
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette
@@ -173,7 +196,7 @@ project-checks: $(CHECK_ODB) $(BUILD)/synth.v
 
 # Each project check must fail on a faulty copy of its input and name the fault
 FAULTS_DIR = $(BUILD)/faults
-check-faults: $(BUILD)/5_dplace.odb $(BUILD)/synth.v
+check-faults: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 	@mkdir -p $(FAULTS_DIR)
 	for fault in fanout stage latency; do \
 		FAULT=$$fault FAULT_ODB=$(BUILD)/5_dplace.odb FAULT_OUT=$(FAULTS_DIR)/$$fault.odb $(LAYOUT) tests/checks/bad_layout.tcl; \
@@ -188,10 +211,18 @@ check-faults: $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 	grep -m1 'ring_out x' $(FAULTS_DIR)/xcheck_rtl.log
 	! $(XCHECK_NETLIST) +tx_reset_cycles=0 > $(FAULTS_DIR)/xcheck_netlist.log 2>&1
 	grep -m1 'dfe_valid x' $(FAULTS_DIR)/xcheck_netlist.log
+	for fault in macro die; do \
+		FAULT=$$fault FAULT_DEF=$(BUILD)/1_floorplan.def FAULT_OUT=$(FAULTS_DIR)/floorplan_$$fault.def \
+			openroad -exit -no_splash tests/checks/bad_floorplan.tcl; \
+	done
+	! CHECK_STAGE=floorplan CHECK_DEF=$(FAULTS_DIR)/floorplan_macro.def $(CHECK_FLOORPLAN) > $(FAULTS_DIR)/floorplan_macro.log 2>&1
+	grep 'FAIL u_state FIRM R0 at .*, planned R0 at' $(FAULTS_DIR)/floorplan_macro.log
+	! CHECK_STAGE=floorplan CHECK_DEF=$(FAULTS_DIR)/floorplan_die.def $(CHECK_FLOORPLAN) > $(FAULTS_DIR)/floorplan_die.log 2>&1
+	grep 'FAIL die 0.00 0.00 .* um, planned 0.00 0.00' $(FAULTS_DIR)/floorplan_die.log
 	@echo "check-faults: every check failed on its faulty input"
 
 # Layout after placement
-.PHONY: stitch cts groute route final gds routed-picture layout
+.PHONY: stitch cts groute route eco final gds routed-picture layout
 LAYOUT_SETTINGS = $(SETTINGS) flow/load_corners.tcl $(LAYOUT_HOOKS)
 
 # Scan stitching and detailed placement
@@ -222,9 +253,16 @@ $(BUILD)/9_route.odb: $(BUILD)/stamps/route
 	$(LAYOUT) flow/route_detail.tcl 2>&1 | tee $(BUILD)/logs/route_detail.log
 route: $(BUILD)/9_route.odb
 
+# Post-route repair, which runs even when it finds nothing to repair
+$(BUILD)/stamps/eco: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$@,$(BUILD)/9_route.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/eco.tcl,$(LAYOUT_VERSION))
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+eco: $(BUILD)/10_eco.odb
+
 # Final views, extracted timing and the layout stream
-$(BUILD)/stamps/final: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$@,$(BUILD)/9_route.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/final.tcl,$(LAYOUT_VERSION))
+$(BUILD)/stamps/final: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,$@,$(BUILD)/10_eco.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/final.tcl,$(LAYOUT_VERSION))
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/stamps/final
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 final: $(BUILD)/final.def
@@ -276,19 +314,108 @@ scan-flush-fault: $(SCAN_NETLIST)
 			> $(SCAN_WORK)/faults/$$fault.log 2>&1; \
 		grep 'scan flush: FAIL, 1 of 9 chains failed' $(SCAN_WORK)/faults/$$fault.log; \
 	done
-	grep -E '^ +3 .* none +FAIL, trace broken after 437 flops: tied to' $(SCAN_WORK)/faults/cut.log
-	grep -E '^ +3 .* 872 +FAIL, .*shifts through 872 flops, 873 listed' $(SCAN_WORK)/faults/skip.log
-	grep -E '^ +3 .* 873 +none +FAIL, the output never repeats the input$$' $(SCAN_WORK)/faults/enable.log
+	length=$$(grep -c '^3 ' $(SCAN_CHAINS)); \
+	echo "scan-flush-fault: chain 3 has $$length flops, broken at flop $$((length / 2 + 1))"; \
+	grep -E "^ +3 .* none +FAIL, trace broken after $$((length - length / 2)) flops: tied to" $(SCAN_WORK)/faults/cut.log; \
+	grep -E "^ +3 .* $$((length - 1)) +FAIL, .*shifts through $$((length - 1)) flops, $$length listed" $(SCAN_WORK)/faults/skip.log; \
+	grep -E "^ +3 .* $$length +none +FAIL, the output never repeats the input$$" $(SCAN_WORK)/faults/enable.log
 	@echo "scan-flush-fault: the flush failed on every faulty copy"
 
-# Whole sign-off: rebuild to the GDS, then the sign-off command and every project check
+# Hand-off views
+# Every view is written from the final database into one folder, then read once by the tool that takes it.
+.PHONY: views views-load views-fault
+VIEWS_DIR = $(BUILD)/views
+VIEWS_SCRIPTS = flow/views.tcl flow/views_model.tcl flow/views_sdc.tcl
+VIEW_NAMES = $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_physical.v \
+	$(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_func.sdc $(TOP)_shift.sdc
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
+$(BUILD)/stamps/views: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
+	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.gds $(CONSTRAINTS) $(LAYOUT_SETTINGS) $(VIEWS_SCRIPTS),$(LAYOUT_VERSION))
+$(VIEW_FILES) &: $(BUILD)/stamps/views
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(BUILD)/logs
+	cp $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	$(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	for corner in slow fast; do \
+		VIEWS_CORNER=$$corner $(LAYOUT) flow/views_model.tcl 2>&1 | tee $(BUILD)/logs/views_model_$$corner.log; \
+	done
+	for mode in func shift; do \
+		VIEWS_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log; \
+	done
+
+# Load every view and write the summary, each load run to its end
+VIEWS_LOGS ?= $(BUILD)/logs/views_check
+VIEWS_TIMING = sta -no_splash -exit flow/views_timing.tcl
+define views_check
+	@mkdir -p $(VIEWS_LOGS)
+	@status=0; \
+	VIEWS_DIR=$(1) $(LAYOUT) flow/views_check.tcl > $(VIEWS_LOGS)/models.log 2>&1 || status=1; \
+	for corner in slow fast; do \
+		for mode in func shift; do \
+			VIEWS_DIR=$(1) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode $(VIEWS_TIMING) \
+				> $(VIEWS_LOGS)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
+		done; \
+	done; \
+	VIEWS_DIR=$(1) VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_NETLIST=$(1)/$(TOP)_physical.v $(VIEWS_TIMING) \
+		> $(VIEWS_LOGS)/timing_physical.log 2>&1 || status=1; \
+	grep -h '^views: .*\(loaded\|FAIL\)' $(VIEWS_LOGS)/*.log || status=1; \
+	tclsh flow/views_summary.tcl $(1) $(TOP) "$(VIEW_NAMES)" $(VIEWS_LOGS)/*.log || status=1; \
+	exit $$status
+endef
+views: $(VIEW_FILES)
+	$(call views_check,$(VIEWS_DIR))
+
+# The load check alone, on views in another folder
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+views-load:
+	$(call views_check,$(VIEWS_CHECK_DIR))
+
+# The load check must fail on a cut abstract, a cut parasitics file and a constraint that names a missing pin
+VIEWS_FAULTS_DIR = $(BUILD)/faults/views
+views-fault: $(VIEW_FILES)
+	rm -rf $(VIEWS_FAULTS_DIR)
+	mkdir -p $(VIEWS_FAULTS_DIR)
+	cp -l $(VIEW_FILES) $(VIEWS_FAULTS_DIR)/
+	rm $(VIEWS_FAULTS_DIR)/$(TOP).lef $(VIEWS_FAULTS_DIR)/$(TOP)_fast.spef $(VIEWS_FAULTS_DIR)/$(TOP)_shift.sdc
+	head -n 1000 $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULTS_DIR)/$(TOP).lef
+	head -c 30000000 $(VIEWS_DIR)/$(TOP)_fast.spef > $(VIEWS_FAULTS_DIR)/$(TOP)_fast.spef
+	{ cat $(VIEWS_DIR)/$(TOP)_shift.sdc; echo 'set_false_path -to [get_pins u_ring/missing_q/D]'; } > $(VIEWS_FAULTS_DIR)/$(TOP)_shift.sdc
+	! $(MAKE) --no-print-directory views-load VIEWS_CHECK_DIR=$(VIEWS_FAULTS_DIR) VIEWS_LOGS=$(VIEWS_FAULTS_DIR)/logs \
+		> $(VIEWS_FAULTS_DIR)/check.log 2>&1
+	grep -x 'views: $(TOP).lef FAIL' $(VIEWS_FAULTS_DIR)/check.log
+	grep -x 'views: $(TOP)_slow.lib loaded' $(VIEWS_FAULTS_DIR)/check.log
+	grep -x 'views: $(TOP)_fast.spef FAIL' $(VIEWS_FAULTS_DIR)/check.log
+	grep -x 'views: $(TOP)_shift.sdc FAIL' $(VIEWS_FAULTS_DIR)/check.log
+	grep -x 'views: $(TOP)_slow.spef loaded' $(VIEWS_FAULTS_DIR)/check.log
+	@echo "views-fault: the load check failed on each faulty view"
+
+# Integration figures
+# Each reads what the build folder holds and writes its table to $(BUILD)/reports.
+.PHONY: spectrum metal-density clock-report
+PYTHON_EXE ?= python3
+spectrum:
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/spectrum.py --build $(BUILD) 2>&1 | tee $(BUILD)/logs/spectrum.log
+metal-density:
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/metal_density.py --gds $(BUILD)/final.gds --top $(TOP) --threads $(THREADS) \
+		--report $(BUILD)/reports/metal-density.txt --kit-run $(BUILD)/metal_density 2>&1 | tee $(BUILD)/logs/metal_density.log
+clock-report:
+	@mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/reports/clock-report.txt
+	for corner in slow fast; do \
+		CLOCK_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report_$$corner.log; \
+	done
+	cat $(BUILD)/reports/clock-report.txt
+
+# Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
 # Each step runs to its end, so that one report holds every miss.
 .PHONY: signoff
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power; do \
+	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power views; do \
 		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
 	done; \
 	exit $$status

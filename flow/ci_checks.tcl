@@ -10,10 +10,15 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # Read the constraints and keep every warning
+# The output capture swallows a failed command, so the error is caught inside it and printed.
 foreach sdc $sdc_files {
-    with_output_to_variable text {read_sdc $sdc}
+    with_output_to_variable text {
+        if {[catch {read_sdc $sdc} message]} {
+            puts "ERROR: read_sdc failed: $message"
+        }
+    }
     foreach line [split $text "\n"] {
-        if {[regexp {WARNING|ERROR} $line]} {
+        if {[regexp -nocase {warning|error} $line]} {
             lappend failures "$sdc: $line"
         }
     }

@@ -2,8 +2,8 @@
 
 source flow/load_corners.tcl
 set ::clock_tree_built 1
-puts "final: reading $build/9_route.odb"
-load_stage_corners $build/9_route.odb $sdc_func
+puts "final: reading $build/10_eco.odb"
+load_stage_corners $build/10_eco.odb $sdc_func
 
 # Check the routed design
 check_placement -verbose

@@ -49,7 +49,7 @@ foreach unit [lsort [dict keys $unit_registers]] {
     puts [format "  %-16s %7d" $unit [dict get $unit_registers $unit]]
 }
 
-# Size the core for the utilization and aspect
+# Take the fixed outline on the site grid
 foreach lib [$db getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} {
         set site [$lib findSite $site_name]
@@ -57,11 +57,11 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_target [expr {$cell_area / $utilization + $macro_area}]
-set sites [expr {round(sqrt($core_target * $aspect) / $site_width)}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
@@ -130,7 +130,7 @@ set north_need [expr {$row_end(north) - $core_lx + $north_pin_span + $macro_halo
 set south_need [expr {$row_end(south) - $core_lx}]
 puts [format "floorplan: south row needs %.1f um, north row with pins %.1f um, core %.1f um" $south_need $north_need $core_width]
 if {$south_need > $core_width || $north_need > $core_width || $strip_y < $south_top} {
-    error "floorplan: the macro rows do not fit this outline; the plan's fallback puts both 64x64 strips at the west and east edges"
+    error "floorplan: the macro rows do not fit the fixed outline"
 }
 
 # Place the macros on the site grid

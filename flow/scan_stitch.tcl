@@ -97,25 +97,62 @@ foreach column [split_columns $tx_flops $tx_scan_chains] {
 }
 lappend chains [order_column $ring_flops]
 
-# Keep synchronizer first stages off the chain ends
-# A first stage may be metastable, so it must not drive a scan output port. Such a flop changes place with
-# the nearest earlier flop that is no first stage.
+# Find the flops with an asynchronous reset
+# Under the functional constraints the reset pin of a flop without a reset is tied to a constant.
+set reset_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/RESET_B"]
+    if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+        dict set reset_flops [$inst getName] [get_pins "[$inst getName]/D"]
+    }
+}
+
+# Keep the reset flops that load only from ports and other reset flops
+# A reset flop that loads from a flop without a reset, or from a memory, can turn unknown again after reset.
 set first_stage_pattern {*meta_q*}
+set chain_ends [dict create]
+dict for {name data_pin} $reset_flops {
+    if {[string match $first_stage_pattern $name]} {
+        continue
+    }
+    set clean 1
+    foreach start [get_fanin -to $data_pin -flat -startpoints_only -trace_arcs enabled] {
+        if {![$start is_top_level_port] && ![dict exists $reset_flops [[sta::sta_to_db_inst [$start instance]] getName]]} {
+            set clean 0
+            break
+        }
+    }
+    if {$clean} {
+        dict set chain_ends $name 1
+    }
+}
+puts "scan stitch: [dict size $reset_flops] flops with a reset, [dict size $chain_ends] of them fit to end a chain"
+
+# End each chain on a flop that is known after reset
+# The scan output must not be unknown after reset, and a synchronizer's first stage, which may be
+# metastable, must not drive it. The fitting flop of the chain nearest to its last flop moves to the end.
 set fixed_chains {}
 foreach chain $chains {
-    set last [expr {[llength $chain] - 1}]
-    set k $last
-    while {$k >= 0 && [string match $first_stage_pattern [lindex $chain $k 0]]} {
-        incr k -1
+    lassign [lindex $chain end] last_name last_x last_y
+    set best -1
+    set best_distance 0
+    for {set k 0} {$k < [llength $chain]} {incr k} {
+        lassign [lindex $chain $k] name x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {[dict exists $chain_ends $name] && ($best < 0 || $distance < $best_distance)} {
+            set best $k
+            set best_distance $distance
+        }
     }
-    if {$k < 0} {
-        error "scan stitch: a chain holds only synchronizer first stages"
+    if {$best < 0} {
+        error "scan stitch: no flop of chain [llength $fixed_chains] fits to end it"
     }
-    if {$k != $last} {
-        set end [lindex $chain $last]
-        lset chain $last [lindex $chain $k]
-        lset chain $k $end
-    }
+    set end [lindex $chain $best]
+    set chain [lreplace $chain $best $best]
+    lappend chain $end
     lappend fixed_chains $chain
 }
 set chains $fixed_chains

@@ -43,11 +43,14 @@ foreach master $macro_masters {
 set synth_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_antennanp}
 
 # Floorplan
-set utilization 0.52
-set aspect 1.5
+# The outline was fixed at RTL freeze, when the cells took 52% of the core less the macros. The core is a
+# whole number of sites (0.48 um) and rows (3.78 um), and the die adds the margins on every side.
 set site_name CoreSite
+set core_width 1770.72
+set core_height 1179.36
 set core_margin_x 7.68
 set core_margin_y 7.56
+set aspect 1.5
 set macro_halo 20.0
 set signal_layers Metal2-Metal5
 set macro_rows {
@@ -148,6 +151,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extraction
 set rcx_rules $platform/rcx_patterns.rules
+
+# Post-route repair
+# Hold is repaired to the same margin as before routing, because sign-off's fast corner takes the wires at
+# their least capacitance and reads the thinnest ends (the SRAMs' data pins) about 20 ps lower than the flow.
+set eco_hold_margin 0.1
+set eco_rounds 3
+set eco_setup_options {}
+set eco_hold_options {}
 
 # Layout stream
 set lyt_file $platform/sg13g2.lyt

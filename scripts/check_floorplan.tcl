@@ -22,16 +22,38 @@ proc verdict {ok text} {
     }
 }
 
-# Outline
+# Outline: exactly the settings' core and die, within the locked die area
+proc microns {rect} {
+    lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {format %.2f [expr {$value / $::dbu}]}
+}
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_width [expr {[$core dx] / $dbu}]
-set core_height [expr {[$core dy] / $dbu}]
-set ratio [expr {$core_width / $core_height}]
-verdict [expr {abs($ratio / $aspect - 1.0) <= 0.02}] [format "core %.1f x %.1f um, aspect %.3f against %.3f" $core_width $core_height $ratio $aspect]
+set planned_core [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+set planned_die [list 0 0 [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]]
+set planned_core [lmap value $planned_core {format %.2f $value}]
+set planned_die [lmap value $planned_die {format %.2f $value}]
+verdict [expr {[microns $core] eq $planned_core}] "core [microns $core] um, planned $planned_core"
+verdict [expr {[microns $die] eq $planned_die}] "die [microns $die] um, planned $planned_die"
+set ratio [expr {[$core dx] / double([$core dy])}]
+verdict [expr {abs($ratio / $aspect - 1.0) <= 0.02}] [format "core aspect %.3f against %.3f" $ratio $aspect]
+
+# Read the locked die area limit
+set die_limit ""
+set handle [open signoff/$top.limits.toml]
+set goal ""
+foreach line [split [read $handle] "\n"] {
+    regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> goal
+    if {$goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
+        set die_limit $value
+    }
+}
+close $handle
+set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
+verdict [expr {$die_limit ne "" && $die_area <= $die_limit}] [format "die area %.0f um2 against the locked limit %s" $die_area $die_limit]
 
 # Utilization: cells over the core less the macro outlines
-# Before the swap each flop counts as its scan twin, as the floorplan was sized.
+# Before the swap each flop counts as its scan twin. The fixed outline holds the starting utilization, so
+# the figure is reported and rises as cells are added.
 set twins [dict create {*}$scan_twins]
 set cell_area 0.0
 set macro_area 0.0
@@ -51,18 +73,14 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
-set measured [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]
-if {$stage eq "floorplan"} {
-    verdict [expr {abs($measured - 100.0 * $utilization) <= 1.0}] [format "utilization %.2f%% against %.0f%%" $measured [expr {100.0 * $utilization}]]
-} else {
-    puts [format "floorplan check: utilization %.2f%% as placed" $measured]
+set measured [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]) / $dbu / $dbu - $macro_area)}]
+puts [format "floorplan check: utilization %.2f%% of the core less the macros, as the %s design" $measured $stage]
+if {$stage ne "floorplan"} {
     verdict [expr {$plain_flops == 0}] "$plain_flops flops without scan"
 }
 
-# Macros: found by wrapper, turned as planned, in their rows and in order from the west
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
-set last_x [dict create south -1 north -1]
-set halos {}
+# Macros: found by wrapper, fixed and turned as planned
+set macros [dict create]
 foreach entry $macro_rows {
     lassign $entry wrapper master row orient
     set found {}
@@ -76,24 +94,59 @@ foreach entry $macro_rows {
         continue
     }
     set inst [lindex $found 0]
-    set box [$inst getBBox]
-    set placed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-    switch $row {
-        south {
-            set in_row [expr {[$box yMin] == [$core yMin] && [$box xMin] > [dict get $last_x south]}]
-            dict set last_x south [$box xMin]
+    dict set macros $wrapper [list $inst $row $orient [expr {[[$inst getMaster] getWidth] / $dbu}] [expr {[[$inst getMaster] getHeight] / $dbu}]]
+}
+
+# Plan the rows from the west end of the core, a halo apart
+# The south row stands on the core's bottom edge and the north row under its top edge.
+lassign [lmap value [microns $core] {expr {double($value)}}] core_lx core_ly core_ux core_uy
+set places [dict create]
+set gap_centers {}
+set tallest [dict create south 0.0 north 0.0]
+foreach row {south north} {
+    set x [expr {$core_lx + $macro_halo}]
+    dict for {wrapper macro} $macros {
+        lassign $macro inst macro_row orient width height
+        if {$macro_row ne $row} {
+            continue
         }
-        north {
-            set in_row [expr {[$core yMax] - [$box yMax] < $row_height * $dbu && [$box xMin] > [dict get $last_x north]}]
-            dict set last_x north [$box xMin]
+        dict set places $wrapper [list $x [expr {$row eq "south" ? $core_ly : $core_uy - $height}]]
+        dict set tallest $row [expr {max([dict get $tallest $row], $height)}]
+        if {$row eq "south"} {
+            lappend gap_centers [expr {$x + $width + $macro_halo / 2.0}]
         }
-        default {
-            set in_row [expr {[$box yMin] - [$core yMin] > $macro_halo * $dbu && [$core yMax] - [$box yMax] > $macro_halo * $dbu}]
-        }
+        set x [expr {$x + $width + $macro_halo}]
     }
-    verdict [expr {$placed && $inside && $in_row && [$inst getOrient] eq $orient}] \
-        [format "%s %s %s at %.2f %.2f in the %s row" $wrapper [$inst getPlacementStatus] [$inst getOrient] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] $row]
+}
+
+# Plan the strip over the first gap of the south row, midway up the band between the rows
+set band_bottom [expr {$core_ly + [dict get $tallest south] + $macro_halo}]
+set band_top [expr {$core_uy - [dict get $tallest north] - $macro_halo}]
+dict for {wrapper macro} $macros {
+    lassign $macro inst row orient width height
+    if {$row eq "strip"} {
+        dict set places $wrapper [list [expr {[lindex $gap_centers 0] - $width / 2.0}] [expr {($band_bottom + $band_top - $height) / 2.0}]]
+    }
+}
+
+# Compare each macro with its plan on the site grid
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / $dbu}]
+set row_height [expr {[$site getHeight] / $dbu}]
+set halos {}
+dict for {wrapper macro} $macros {
+    lassign $macro inst row orient width height
+    lassign [dict get $places $wrapper] x y
+    set x [expr {$core_lx + floor(($x - $core_lx) / $site_width) * $site_width}]
+    set y [expr {$core_ly + floor(($y - $core_ly) / $row_height) * $row_height}]
+    set box [$inst getBBox]
+    set actual_x [expr {[$box xMin] / $dbu}]
+    set actual_y [expr {[$box yMin] / $dbu}]
+    set placed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    set at_plan [expr {abs($actual_x - $x) < 0.005 && abs($actual_y - $y) < 0.005}]
+    verdict [expr {$placed && $at_plan && [$inst getOrient] eq $orient}] \
+        [format "%s %s %s at %.2f %.2f in the %s row, planned %s at %.2f %.2f" $wrapper [$inst getPlacementStatus] [$inst getOrient] \
+            $actual_x $actual_y $row $orient $x $y]
     lappend halos [$inst getName] [list [expr {[$box xMin] - $macro_halo * $dbu}] [expr {[$box yMin] - $macro_halo * $dbu}] \
         [expr {[$box xMax] + $macro_halo * $dbu}] [expr {[$box yMax] + $macro_halo * $dbu}]]
 }

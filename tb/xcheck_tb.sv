@@ -98,10 +98,11 @@ module xcheck_tb;
   end
 
   // Sample the control outputs between edges
+  // The last scan output ends the ring_clk chain, so it is sampled with ring_out.
   always @(negedge tx_clk) begin
     if (tx_checking) begin
       tx_samples++;
-      if ($isunknown({mac_ready, mac_busy, dfe_valid, dfe_sof, dfe_eof, dfe_tag, scan_out})) begin
+      if ($isunknown({mac_ready, mac_busy, dfe_valid, dfe_sof, dfe_eof, dfe_tag, scan_out[7:0]})) begin
         report_unknown("tx_clk");
       end
     end
@@ -110,7 +111,7 @@ module xcheck_tb;
   always @(negedge ring_clk) begin
     if (ring_checking) begin
       ring_samples++;
-      if ($isunknown(ring_out)) begin
+      if ($isunknown({ring_out, scan_out[8]})) begin
         report_unknown("ring_clk");
       end
     end

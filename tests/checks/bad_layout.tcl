@@ -21,14 +21,14 @@ proc find_register {name} {
 
 switch $fault {
     fanout {
-        # Load one register output with eight more gates
+        # Load one register output with 24 more gates, over the limit whatever its own loads
         set source [find_register {gen_clip[0].u_clip.u_gain.residue_q[15]}]
         set net [[$source findITerm Q] getNet]
-        for {set k 0} {$k < 8} {incr k} {
+        for {set k 0} {$k < 24} {incr k} {
             set load [odb::dbInst_create $block [$db findMaster sg13g2_nand2_1] "extra_load_$k"]
             [$load findITerm A] connect $net
         }
-        puts "bad layout: 8 gates added on [$net getName]"
+        puts "bad layout: 24 gates added on [$net getName]"
     }
     latency {
         # Pad the frame-start flag with eleven more registers behind the interpolator
