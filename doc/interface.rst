@@ -89,9 +89,13 @@ sample sent. A pulse counts from the second cycle after it is seen at the port. 
 pulse and a sample of the same channel in one cycle leave the count unchanged.
 Pulses are ignored while ``tx_rst_n`` is low and until the block is configured.
 
-A slot of channel ``c`` (640 samples, or 64 for END) is admitted when the channel's
-unpromised space reaches the slot's length plus ``MARGIN``. Admitted slots are sent in
-the order of admission, each in consecutive cycles unless a credit stall interrupts it.
+A slot of channel ``c`` is admitted when the channel's unpromised space reaches the
+number of samples that the slot sends plus ``MARGIN``. The clip filter reaches seven
+samples into the next slot, so every slot but a frame's first sends the last seven
+samples of the channel's previous slot before the first 633 of its own. A frame's
+first slot sends 633 samples, the others 640 and END 71 (see *Nizwa-TX
+specification*, *Clip chain*). Admitted slots are sent in the order of admission, each
+in consecutive cycles unless a credit stall interrupts it.
 When the sample at the head of the output has no credit, the whole back end stops
 until a credit for that channel arrives, so a negative ``MARGIN`` can hold up other
 channels.
@@ -129,7 +133,7 @@ bits        name              reset       meaning
 11:0        ``DFE_DEPTH``     1024        DFE places per channel, unsigned
 23:12       ``MARGIN``        0           admission margin, signed
 35:24       ``CLIP_LEVEL_1``  1024        clip magnitude of pass 1, unsigned
-47:36       ``CLIP_LEVEL_2``  1024        clip magnitude of pass 2 (unused with one pass)
+47:36       ``CLIP_LEVEL_2``  1024        clip magnitude of a second pass (unused)
 48          ``STATUS_CLEAR``  0           a transfer that carries 1 clears the status
 63:49       --                0           write 0, ignored
 71:64       ``UNDERRUN``      0           per channel: an underrun ended a frame (sticky)
@@ -171,10 +175,13 @@ Both resets are asserted asynchronously and released through synchronizers.
   Every ``tx_clk`` register is cleared at once. Frames in progress are dropped
   without an END slot, the channel buffers are emptied, ``mac_ready``, ``mac_busy``
   and ``dfe_valid`` are low, credit pulses are ignored and the status bits are
-  cleared. The ``tx_clk`` side of the ring returns to its reset values and waits
+  cleared. A dropped frame never sends the seven samples that its last finished slot
+  deferred. The ``tx_clk`` side of the ring returns to its reset values and waits
   for the first transfer. The DFE's channel buffers must be emptied by the same
   reset (see *Nizwa-TX integration*). The logic acts from the sixth rising edge of
   ``tx_clk`` after the release, and ``mac_ready`` rises only after the first transfer.
+  A status capture at the third rising edge of ``ring_clk`` after ``tx_rst_n`` falls,
+  or at any later one, shows the status bits cleared.
 
 ``ring_rst_n``
   Every ``ring_clk`` register is cleared: ``SR`` is 0 and the held configuration
@@ -215,4 +222,9 @@ an update in the same cycle as a shift  the shift is done and the update is igno
 and the back end in one cycle           words, so the order changes no value
 a header before the previous frame's    rejected (``BAD_HEADER``); the old frame ends by
 last word                               underrun; words dropped until the next header
+a ``CLIP_LEVEL_1`` transfer while a     the new level applies from the cycle the transfer
+frame is sent                           lands, and the next slot of each channel clips
+                                        its seven deferred samples again at the level
+                                        then in force. The model does not cover this, so
+                                        write levels while no frame is sent
 ======================================  ==================================================

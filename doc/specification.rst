@@ -21,7 +21,11 @@ slot of 160 samples lasts 120 us. After 4x interpolation a slot is 640 samples, 
 120 us is exactly 14,100 cycles of ``tx_clk`` at 117.5 MHz. The back end sends one
 slot of one channel in 640 consecutive cycles. Eight channels therefore need 5,120
 of every 14,100 cycles, which leaves room for gaps between slots and for credit
-stalls.
+stalls. Because the clip filter reaches seven samples into the next slot, the 640
+samples that a slot sends are the last seven of the channel's previous symbol and
+the first 633 of its own (see *Clip chain*). With its state restore, the replay and
+the state save, the back end is busy for 722 cycles with an ordinary slot in the
+testbench's workload run, so eight slots occupy it for 5,776 of the 14,100 cycles.
 
 Units
 -----
@@ -69,10 +73,22 @@ each clip pass  9,250   ``u_out``       1,550
 ==============  ======  ==============  ======
 
 One pass gives about 50,100 cells, the nearer of the two counts to 32,000, so the
-design is built with ``CLIP_PASSES`` = 1. The IFFT alone is twice its planned
-11,000 cells: its three 16-bit complex multipliers take about 4,500 cells each and
-its delay lines 2,016 flip-flops. The design is therefore about 57% over the planned
+design is built with ``CLIP_PASSES`` = 1. The IFFT alone is twice its planned 11,000
+cells: its three 16-bit complex multipliers take about 4,500 cells each and its
+delay lines 2,016 flip-flops. The design is therefore about 57% over the planned
 size; no logic has been added or removed to move that figure.
+
+The trial with two passes predates the clip filter's continuity across slots, and
+``nizwa_tx`` now refuses any other pass count at elaboration. A second pass filters
+the first pass's output, so a sent sample depends on interpolated samples 14 places
+away on either side. Each slot would then defer 14 samples, and the next slot would
+replay 28 interpolated samples made from 13 saved window outputs per channel. With
+the window tail that is 504 bits per channel against the 448 of its seven back-end
+words in ``u_state``. The other 56 to 72 bits would need about 576 flip-flops for
+the eight channels (about 3,000 cells), besides the second pass's 9,250 cells. The
+requirements accept one pass, so the second is not built. The continuity with one
+pass adds about 1,000 cells: synthesis gives 51,458 cells against 50,456 for the RTL
+of commit d5f20e8.
 
 Number formats
 --------------
@@ -348,10 +364,13 @@ output rate:
 ``h[0..13] = -3, -7, -5, 12, 38, 46, 6, -81, -161, -140, 55, 411, 807, 1069`` and
 ``h[27 - n] = h[n]``.
 
-Its history ``x[m-1]`` to ``x[m-6]`` belongs to the channel: it is zero at the first
-slot of a frame and is saved at the end of each slot and restored at the start of
-the channel's next slot. A slot of ``L`` window outputs gives ``4 L`` output samples
-(640, or 64 for END).
+Its history ``x[m-1]`` to ``x[m-6]`` belongs to the channel and is zero at the first
+slot of a frame. At the end of every slot but END the channel's last ten window
+outputs are saved. The channel's next slot restores the older six as history and
+replays the newer four through the filter before its own inputs (see *Clip chain*),
+so its own first input again finds the previous slot's last six outputs as history.
+A slot of ``L`` window outputs gives ``4 L`` output samples (640, or 64 for END), and
+the four replayed inputs give 16 more.
 
 Seven taps a phase are what six samples of history allow. The image of the band
 edge (subcarrier 52) is attenuated by only about 10 dB, and the window's edges and
@@ -363,11 +382,30 @@ Per-channel state
 
 ``u_state`` (1P 64x64) gives each channel eight words at addresses ``8 c`` to
 ``8 c + 7``. Word 0 belongs to the front end (scrambler, encoder, pilot generator and
-set, and the bit offset into the channel's head word). Words 1 to 4 hold the window
-tail and words 5 to 7 the interpolator history, two 24-bit samples a word. A frame's
-first slot never reads its state, so the memory needs no clearing after power-up, a
-reset or an aborted frame. The front end and the back end own disjoint words, so the
-order in which their requests are served does not change any value.
+set, and the bit offset into the channel's head word). Words 1 to 7 belong to the
+back end and hold the window tail and the last ten window outputs ``x[L-10]`` to
+``x[L-1]`` of a slot of ``L`` outputs. A sample is 24 bits with I above Q.
+
+=======  =====  ==================================================================
+word     bits   content
+=======  =====  ==================================================================
+0        32:0   front end
+1 to 4   47:0   window tail, the odd sample above the even one
+1 to 6   63:48  replay field ``R``: word ``w`` holds ``R[16 w - 1 : 16 w - 16]``,
+                and ``R[24 r + 23 : 24 r]`` is ``x[L-4+r]``, ``r`` = 0 to 3
+5        47:0   ``x[L-6]`` in 47:24, ``x[L-5]`` in 23:0
+6        47:0   ``x[L-8]``, ``x[L-7]``
+7        47:0   ``x[L-10]``, ``x[L-9]``
+=======  =====  ==================================================================
+
+``u_window`` writes words 1 to 7 in order after every slot but END, and reads them in
+order before every slot but a frame's first, END included. The tail comes from the
+window, the replay field from the window's record of the last four inputs that it
+sent to the interpolator, and words 5 to 7 from positions 4 to 9 of the
+interpolator's sample line. Word 0 bits 63:33 and word 7 bits 63:48 are unused. A
+frame's first slot never reads its state, so the memory needs no clearing after
+power-up, a reset or an aborted frame. The front end and the back end own disjoint
+words, so the order in which their requests are served does not change any value.
 
 Clip chain
 ----------
@@ -389,30 +427,77 @@ with cutoff 0.12 of the sample rate, sum 2,048):
 
 ``g[0..7] = -7, -22, -28, 11, 119, 280, 427, 488`` and ``g[14 - n] = g[n]``.
 
-The pass output for sample ``m`` is
+The filter runs over each frame's whole stream of interpolated samples ``x[0]`` to
+``x[N-1]``, all its slots in order, with ``N = 640 S + 64`` for ``S`` full slots
+(STF to the last PSDU slot) and the END slot. The pass output for sample ``m`` is
 
 ``y[m] = sat(x[m] - sat(rne(sum over t = -7..7 of g[t + 7] n[m - t], 11), 12), 12)``
 
-where a tap contributes zero when its sample belongs to another slot than sample
-``m`` or is no sample at all. Each sample carries a block bit that toggles from slot to
-slot, which identifies the slot because every slot is longer than the filter. Because ``T`` has 96 entries, a clipped sample lands
-within 0.78% of the level, not exactly on it. The filter keeps no per-channel state. This edge effect
-at every slot boundary is part of the model.
+where ``n[k]`` is zero for ``k < 0`` and ``k >= N``. A tap therefore reads zero only
+before the frame's first sample and after its last, never at a slot boundary. Frames
+and channels never share taps. Because ``T`` has 96 entries, a clipped sample lands
+within 0.78% of the level, not exactly on it.
+
+Samples per slot
+~~~~~~~~~~~~~~~~
+
+A slot's last seven outputs need the first seven samples of the channel's next slot,
+which the front end builds a round later. Each slot therefore defers them to the
+channel's next slot:
+
+======================  ========================================  =======
+slot                    sends                                     samples
+======================  ========================================  =======
+first slot (STF 0)      ``y[0]`` to ``y[632]``                    633
+``j``, 0 < ``j`` < S    ``y[640 j - 7]`` to ``y[640 j + 632]``    640
+END                     ``y[640 S - 7]`` to ``y[N - 1]``          71
+======================  ========================================  =======
+
+A frame sends ``N`` samples in order, as before. A slot cut short by an underrun is
+completed as an ordinary slot, and END follows it. A frame dropped by ``tx_rst_n``
+has sent some first ``K`` samples, and the deferred samples of its last finished
+slot are lost with it.
+
+The back end makes the deferred outputs by replay. Before its own samples, every slot
+but a frame's first passes the last 16 interpolated samples of the channel's previous
+slot through the pass once more, regenerated from the ten saved window outputs (see
+*Interpolator* and *Per-channel state*). This sequence of replayed and own samples is
+the slot's run: 640 samples for a first slot, 656 for an ordinary one and 80 for END.
+Each sample carries a hold bit. The first nine replayed samples and, except in END,
+the last seven own samples are held: they fill the taps of their neighbours, and the
+pass does not send them. Each sample also carries a block bit that toggles from run
+to run, and a tap contributes zero when its sample belongs to another run or the
+cycle holds no sample. Within a run the taps are the frame's consecutive samples, and
+every run is longer than the filter, so the block bit identifies it. END's last seven
+outputs read zero past the frame's end through the same mask, so END needs no flush
+cycles.
+
+A replayed sample's noise is formed again when it is replayed, with the clip level in
+force at that time. A clip level written while a frame is sent takes effect at the
+pass input from the cycle in which the transfer lands (its square one cycle later),
+so the frame's samples around that cycle and the seven that the next slot of each
+channel sends are clipped with a mix of the two levels. The model does not cover this
+case. Write the clip levels while no frame is being sent.
 
 Each pass takes at most 22 cycles. The path from the interpolator's output register
 to the output ports takes 4 cycles besides the passes, so the chain's latency is at
-most ``4 + 22 CLIP_PASSES`` cycles (48 with two passes) without credit stalls. An
-RTL assertion holds this.
+most ``4 + 22 CLIP_PASSES`` cycles, 26 with the one pass that is built, without
+credit stalls. A deferred sample counts from the interpolator's output of its
+replayed copy, which is the copy that is sent. An RTL assertion holds this.
 
 Flow control
 ------------
 
 ``u_sched`` admits a slot of channel ``c`` before the front end starts it. With
-``space[c]`` the channel's DFE space not yet promised, a slot of ``n`` output samples
-(640, or 64 for END) is admitted when ``space[c] >= n + MARGIN``, where ``MARGIN`` is
-the signed ring register. ``space[c]`` is loaded with ``DFE_DEPTH`` when the block is
-configured after ``tx_rst_n``, grows by one for every credit pulse, and shrinks by
-``n`` at admission. The back end sends admitted slots in the order of admission.
+``space[c]`` the channel's DFE space not yet promised, a slot that sends ``n``
+samples (633 for a frame's first slot, 640, or 71 for END) is admitted when
+``space[c] >= n + MARGIN``, where ``MARGIN`` is the signed ring register.
+``space[c]`` is loaded with ``DFE_DEPTH`` when the block is configured after
+``tx_rst_n``, grows by one for every credit pulse, and shrinks by ``n`` at
+admission. The back end sends admitted slots in the order of admission. Costs of 640
+and 64 would promise the seven deferred samples one slot early, so the space could
+never reach ``DFE_DEPTH`` between two slots of a frame, and a DFE of 640 places
+would stop the frame for good after its first slot.
 
 ``u_out`` keeps ``credit[c]``, loaded and incremented the same way and decremented by
 every sample sent. When the sample at its head belongs to a channel with no credit,
@@ -423,13 +508,13 @@ flight. Clock gates stop the back end with a handful of loads, so no register dr
 more than 24 of them.
 
 Admission latency bounds the DFE depth needed for gapless output. A slot is admitted
-when the channel has ``640 + MARGIN`` free places, and it may then wait for the front
-end (at most two slots, 1,280 cycles) and for the other seven channels' slots ahead of
-it in the back end (4,480 cycles) before its first sample leaves. At one sample per
-22 cycles the DFE drains about 260 samples in that time. A DFE depth of 1,024 per
-channel with ``MARGIN`` 0 therefore sustains all eight channels without a gap, and
-1,024 is the reset value of ``DFE_DEPTH``. A depth of 640 is not enough: the next
-slot could only be admitted once the DFE were empty.
+when the channel has ``640 + MARGIN`` free places, and it may then wait for the
+front end (at most two slots, 1,280 cycles) and for the other seven channels' slots
+ahead of it in the back end (7 x 722 = 5,054 cycles) before its first sample leaves.
+At one sample per 22 cycles the DFE drains about 290 samples in that time. A DFE
+depth of 1,024 per channel with ``MARGIN`` 0 therefore sustains all eight channels
+without a gap, and 1,024 is the reset value of ``DFE_DEPTH``. A depth of 640 is not
+enough: the next slot could only be admitted once the DFE were empty.
 
 Clip chain latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,15 +532,16 @@ stage  logic
 4      shift by ``e/2``, rounding, limit to 65535, ``65536 - G``
 5      noise ``rne(x (65536 - G), 16)``, the first filter tap
 6-12   filter taps, a delay line (the filter's group delay)
-13     slot masks, folding of the symmetric taps, eight constant products,
+13     run masks, folding of the symmetric taps, eight constant products,
        sums in pairs
 14     sum, rounding, saturation, subtraction from the delayed sample,
        saturation
 =====  ====================================================================
 
 The output stage adds 2 cycles. The chain therefore takes 16 cycles with one pass
-(limit 26) and 30 with two (limit 48). Pass latency and the two-cycle output path are
-held by assertions in the RTL.
+(limit 26). The hold bit travels with the sample and only clears its valid bit at the
+pass output. Pass latency and the two-cycle output path are held by assertions in the
+RTL.
 
 Clocks, resets and gating
 -------------------------
@@ -499,12 +585,14 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle with the long side west to east, the direction of the
-data flow. Its core is sized from the synthesized standard-cell area, with every
-flip-flop counted as its scan twin, for 52% utilization of the core less the macros'
-outlines. Sign-off's own utilization counts the macros and reads higher; the
-floorplan check measures the defined figure. With one clip pass the synthesized
-cells take 864,400 um² and the macros 405,400 um², which gives a core of 1,761 by
-1,176 um inside a die of 1,776 by 1,191 um (core margins of 7.68 and 7.56 um).
+data flow. Its outline was fixed at RTL freeze as a locked limit. The core is
+1,770.72 by 1,179.36 um inside a die of 1,786.08 by 1,194.48 um (core margins of
+7.68 and 7.56 um), or 2,133,437 um², and the floorplan takes these sizes from the
+flow's settings. In run r07 the synthesized cells, with every flip-flop counted as
+its scan twin, took 876,100 um² and the macros 405,400 um², which is 52% utilization
+of the core less the macros' outlines. The floorplan step and the floorplan check
+report this figure, so added cells raise it while the outline stays. Sign-off's own
+utilization counts the macros and reads higher.
 
 =========  =============  ==========================================  ============
 row        orientation    macros, west to east                        row width
@@ -516,10 +604,10 @@ interior   R0, pins south ``u_ifft_dly``, over the gap of the south row --
 
 Every macro keeps a 20 um halo with a hard placement blockage, and the pins face
 the core. ``u_ifft_dly`` sits midway up the free band inside the IFFT's area, so no
-other unit's datapath crosses it. The rows fit the core down to about 516,000 um² of
-cells; below that, the fallback turns both 64x64 strips R90 against the west and
-east edges. The interpolator and the clip chain, about a third of the cells, take the
-east part of the die between the rows' ends.
+other unit's datapath crosses it. Of the core's 1,770.72 um width the south row needs
+1,448 um, and the north row with the north pins 1,419 um. The interpolator and the
+clip chain, about a third of the cells, take the east part of the die between the
+rows' ends.
 
 Pins sit on a 3.36 um pitch (a multiple of both track pitches) in named groups: the
 MAC port on Metal3 on the west edge, the DFE port on Metal3 on the east edge, and
@@ -534,14 +622,18 @@ Clocking
 --------
 
 ``tx_clk`` enters on the north edge and feeds the reset trees, the always-on
-registers (the MAC port registers, the credit counters and the ring's ``tx_clk``
-side) and the root gate ``u_root_gate``. The root gate opens on any unit's ``busy``,
+registers (the MAC port registers, the credit counters and the ring's handshake
+registers) and the root gate ``u_root_gate``. The root gate opens on any unit's ``busy``,
 on a word in the MAC port register and on a credit pulse. Below it, each unit has
 its own gate, and ``u_back_gate`` stops the read side of the reorder memory while
 the stall is high; the window, interpolator and clip passes close their own gates on
-the stall too. The ring's ``tx_clk`` side gates its configuration registers to the
-capture cycles. Every gate is ``clock_gate`` around ``sg13g2_slgcp_1`` with
-``scan_en`` on its test enable, 16 gates in all with one clip pass.
+the stall too. The ring's own gate ``u_cfg_gate`` sits beside the root gate and
+opens in the capture cycle and the cycle after it. It clocks the configuration
+registers, the configured flag and the load and status-clear pulses, so each pulse
+rises at the capture edge and falls at the next. The ring asks the root gate to open
+only while a pulse is high, which is the one cycle in which the units behind the root
+gate must see it. Every gate is ``clock_gate`` around ``sg13g2_slgcp_1`` with
+``scan_en`` on its test enable, 17 gates in all with one clip pass.
 
 ``ring_clk`` clocks only the ring's shift register, held configuration and the
 synchronizers of the returning status. The two clocks are asynchronous, and every

@@ -127,7 +127,8 @@ fe and state memory
 -------------------
 
 ``u_fe`` reads word ``8 c`` at the start of every PHR or PSDU slot except the first
-PHR slot, and writes it at the end of every PHR and PSDU slot.
+PHR slot, and writes it at the end of every PHR and PSDU slot. The back end's words
+1 to 7 are laid out in *Nizwa-TX specification*, *Per-channel state*.
 
 =====================  ===  ===========================================
 signal                 dir  meaning
@@ -191,10 +192,35 @@ signal                  dir  meaning
 ======================  ===  ===================================================
 
 The read port and ``rd_release`` are clocked by the back end's gated clock
-(``u_back_gate``, which the stall closes). The window reads the 160 samples one every
-four cycles, then the eight extension samples one every two, and restores the
-channel's state before the reads and saves it after them. Consecutive slots are
-separated by at most about 70 cycles when the next half is already full.
+(``u_back_gate``, which the stall closes). The window restores the channel's state,
+then sends the four replayed inputs one every four cycles without reading, reads the
+160 samples one every four cycles from four cycles after the last replayed input,
+then the eight extension samples one every two, and saves the state after them. A
+frame's first slot has no restore and no replay. Consecutive runs are separated by
+about 66 cycles when the next half is already full.
+
+window to interp
+----------------
+
+Besides the samples, ``u_window`` steers the interpolator's sample line of ten
+positions, of which the taps use positions 0 to 6:
+
+==================  ===  ==================================================================
+signal              dir  meaning
+==================  ===  ==================================================================
+``x_start``         out  first input of a run, the first replayed one where there are any
+``x_hold_first``    out  hold the input's phase 0 output
+``x_hold_rest``     out  hold the input's phase 1 to 3 outputs
+``hist_clear``      out  clear the history, at a frame's first slot
+``hist_restore``    out  shift the line down by two and load positions 4 and 5 from ``hist_in``
+``hist_save``       out  shift the line down by two after ``hist_out`` is taken
+``hist_in[47:0]``   out  restored pair, the newer sample in 23:0
+``hist_out[47:0]``  in   positions 5 and 4, position 4 in 23:0
+==================  ===  ==================================================================
+
+The replayed inputs 0 and 1 are held in all phases, input 2 in phase 0 only, and
+input 3 not at all. In every slot but END the own input 158 is held in phases 1 to 3
+and input 159 in all phases.
 
 Back-end sample stream
 ----------------------
@@ -209,13 +235,17 @@ field       width  meaning
 ``i``       12     I
 ``q``       12     Q
 ``chan``    3      channel
-``block``   1      toggles from one slot to the next
+``block``   1      toggles from one run to the next
 ``sof``     1      first sample of a frame
 ``eof``     1      last sample of a frame
+``hold``    1      the sample fills filter taps and is not sent
 ==========  =====  ============================================
 
-A slot's 640 samples (64 for END) are sent in consecutive cycles. Between slots the
-stream carries ``valid = 0``.
+A slot's run (640 samples for a frame's first slot, 656 for the others and 80 for
+END, the replayed ones included) is sent in consecutive cycles. Between runs the
+stream carries ``valid = 0``. The interpolator's output carries ``hold``, and the clip
+pass turns a held sample into ``valid = 0`` at its output, so ``u_out`` never sees
+one.
 
 Stall
 -----

@@ -29,11 +29,32 @@ run                what it shows
 ``ringreset``      ``ring_rst_n`` alone in mid-traffic, updates in mid-traffic,
                    shifts in the first cycles after release
 ``resets``         both resets at minimum length, alone and together, in each
-                   cycle of a transfer, from two random starts (seeds 1 and 2)
+                   cycle of a transfer, from two random starts (seeds 1 and 2);
+                   the status kept by ``ring_rst_n`` and cleared at once by
+                   ``tx_rst_n``
 ``depth``          depth written during the reset; 640 places run dry
 ``staggered``      header reads of other channels while the front end holds two
-                   words of a data slot
+                   words of a data slot; clip level 200, so that every channel
+                   has clipped samples on the last and the first sample of slots
 =================  =============================================================
+
+``symbol_cycles`` is the figure that sign-off reads as ``bench_symbol_cycles``.
+``tb/dfe_model.sv`` measures, for each channel, the cycles that each slot's samples
+take at the DFE port. The clip filter defers a slot's last seven samples to the
+channel's next slot, so the measured units are a frame's first 633 samples and then
+each 640 samples from sample ``640 k - 7`` to ``640 k + 632``, which are the samples
+that one slot sends. A unit counts as 640 cycles plus the idle cycles inside it, and
+END's 71 samples are not measured. ``symbol_cycles`` is the largest count in the run.
+A copy of the RTL with a one-cycle gap planted in the output stage inside a
+channel's second slot gave 641 in ``workload``. Before the clip filter ran across
+slot boundaries, the units were samples ``640 k`` to ``640 k + 639``.
+
+The ``staggered`` frames are drawn by the case generator, which fails unless each
+frame has a clipped sample on the last sample of a slot and on the first sample of a
+slot where the continuous filter differs from one cut at the boundary. The RTL of
+commit d5f20e8, which cuts the filter at every slot boundary, fails ``staggered`` at
+channel 0's sample 633 and ``workload`` at a slot boundary of channel 1 with these
+case files.
 
 Results on commit d327de1 and later: every run passes in sign-off's ``bench``;
 coverage is 98.9% of lines and 97.9% of branches.
@@ -43,24 +64,82 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. After the
 ``staggered`` run and the status-clear check in ``errors`` were added, 27 of 30 and
-18 of 20 are caught. The survivors below change no port in any run: a recording of
-every output change over all twelve runs is identical to the unmutated design's.
-They are listed, not hidden, and no test was written that pretends to catch them.
+18 of 20 were caught. The survivors changed no port in any run: a recording of every
+output change over all twelve runs was identical to the unmutated design's.
 
-======================================================  =========================================
-survivor                                                why no port shows it
-======================================================  =========================================
-``mapper.sv:155`` interleaver read enable stuck at 1    extra reads of the same word; power only
-``nizwa_tx.sv:304`` a credit pulse stuck in the root    the root gate never closes; extra root
-gate's enable                                           edges change no state; power only
-``mapper.sv:276`` start inverted in the mapper's busy   the root gate stays open; power only
-``sync_cell.sv:13`` one status synchronizer without     the ring's leaves hold reset through the
-reset                                                   fourth edge, so the stage reloads 0 first
-``reset_tree.sv:51`` a tx reset leaf without its        two status bits clear up to one cycle
-asynchronous assertion                                  late; no capture can see it
-======================================================  =========================================
+The ``resets`` runs end with a status check across each reset alone. A rejected
+header on every channel sets all of ``BAD_HEADER``. ``ring_rst_n`` alone must keep
+those bits. Then ``tx_rst_n`` falls less than one ``tx_clk`` period before a
+``ring_clk`` edge, and the ring captures the status at the third ``ring_clk`` edge
+after the fall, which must show every bit cleared (*Nizwa-TX interface*, *Resets*).
+A tx reset leaf that waits for the next clock edge instead of falling with the port
+(``reset_tree.sv:51``, leaf 1, which resets channel 0 in ``u_mac_if``) keeps
+``BAD_HEADER[0]`` set while the ring's first synchronizer stage samples it, and the
+run fails with ``status not cleared at once by tx_rst_n: UNDERRUN 00000000 BAD_HEADER
+00000001 at the third ring_clk edge``. With this check, sign-off's ``mutants`` check
+catches 27 of 30 and 19 of 20. The figures come from ``signoff run --only
+coverage,mutants`` on commit d5f20e8 with the ring change that leaves its busy to the
+load and clear pulses (``rtl/ring.sv``), which moved two numbers of the draw (6 and 13
+became 7 and 14). Coverage in that run is 98.9% of lines and 97.9% of branches.
+Sign-off's ``gatesim`` passes all 24 items with the new check on both netlists of run
+r07.
 
-The three power-only survivors are for the idle-power check to judge once it exists.
+Internal checks
+~~~~~~~~~~~~~~~
+
+The four remaining survivors change no port under the specified inputs, so no run of
+the top-level bench can fail on them. Sign-off's bench may not reach inside the
+design, and its mutant runs simulate a flattened netlist without internal names, so
+checks of internal signals cannot count there. ``tb/nizwa_tx_checks.sv`` binds them
+into ``nizwa_tx`` instead, and ``make bench-checks`` runs every bench run on the RTL
+with them in the simulator.
+
+==========================  ================================================  ===================================
+check                       what it asserts                                   from
+==========================  ================================================  ===================================
+root gate in idle           after 256 cycles with ``mac_busy`` at 0 and no    in idle only the always-on group,
+                            MAC word, credit pulse or ring update, the root   the root gate and the ring domain
+                            gate's enable is low, and the message names the   toggle (specification, *Clocks,
+                            opening condition                                 resets and gating*)
+memories in idle            in the same cycles every macro's MEN is low       a macro is disabled whenever its
+                                                                              unit is idle (specification,
+                                                                              *Memories*)
+reset leaves                50 ps after ``tx_rst_n`` falls, and while it is   resets are asserted
+                            low, every ``tx_clk`` reset leaf is asserted and  asynchronously and clear every
+                            the request synchronizer cleared, and likewise    register at once (interface,
+                            for ``ring_rst_n`` with the status, acknowledge   *Resets*)
+                            and configured-flag synchronizers
+==========================  ================================================  ===================================
+
+Each survivor was applied by hand to a copy of ``rtl/``, and ``make bench-checks`` was
+run with ``RTL_LIST`` naming the copy. Every run passes on the unmodified RTL.
+
+======================================================  ===========================  ==========================================
+survivor                                                failing runs                 first message
+======================================================  ===========================  ==========================================
+7, interleaver read enable stuck at 1                   idle, single, errors,        root clock gate open after 256 idle
+(``mapper.sv:155``)                                     resets (both), staggered     cycles, opened by intlv, then memory
+                                                                                     enabled after 256 idle cycles, u_intlv B
+14, a credit pulse stuck at 1 in the root gate's        idle, single, errors,        root clock gate open after 256 idle
+enable (``nizwa_tx.sv:305``)                            resets (both), staggered     cycles, opened by no listed condition
+90, start inverted in the mapper's busy                 single, errors, resets       root clock gate open after 256 idle
+(``mapper.sv:276``)                                     (both), staggered            cycles, opened by mapper
+20, status synchronizer 13 without reset                resets (both)                ring_rst_n fell 0.05 ns ago, but reset
+(``sync_cell.sv:13``)                                                                leaves 000000000 and synchronizers
+                                                                                     001000000000000000 are not cleared
+95, tx reset leaf 1 without its asynchronous            all twelve                   tx_rst_n fell 0.05 ns ago, but reset
+assertion (``reset_tree.sv:51``)                                                     leaves 0...010 and request synchronizer
+                                                                                     0 are released
+======================================================  ===========================  ==========================================
+
+Survivors 7, 14 and 90 keep the root gate, and for 7 the interleaver's read port,
+active in idle. They cost power only, which the idle-power check measures on the
+final netlist. Survivor 20 cannot reach a port under the specified resets. In
+functional mode the ring's reset leaves stay asserted through the first
+``ring_clk`` edges after any reset, and the synchronizer's second stage loads the
+cleared first stage at the first of them. In test mode the leaves follow the port,
+and the stale bit would reach a capture only after a ``ring_rst_n`` pulse with no
+``ring_clk`` edge in it, far below the minimum length of four cycles.
 
 Gate level and the project's checks
 ------------------------------------
@@ -69,26 +148,29 @@ Sign-off's ``gatesim`` runs every bench run on the synthesized and the final net
 from three random starts and from all ones; all 24 items pass in run r07. The
 project's own checks, run by ``make signoff`` on the final layout of run r07:
 
-=====================  =========================================================  ======
-check                  figure                                                     result
-=====================  =========================================================  ======
-``fanout``             worst 24 loads, counted through buffers and inverters      pass
-``stage-depth``        shortest arithmetic stage 5.50 ns against 4.26 ns          pass
-``clip-latency``       16 cycles from the interpolator to the ports, limit 26     pass
-``xcheck`` (RTL)       no control output unknown after reset                      pass
+=====================  ==========================================================  ======
+check                  figure                                                      result
+=====================  ==========================================================  ======
+``fanout``             worst 24 loads, counted through buffers and inverters       pass
+``stage-depth``        shortest arithmetic stage 5.50 ns against 4.26 ns           pass
+``clip-latency``       16 cycles from the interpolator to the ports, limit 26      pass
+``xcheck`` (RTL)       no control output unknown after reset                       pass
 ``xcheck`` (netlist)   ``scan_out`` unknown after reset: chains end on flip-flops  miss
                        without a reset
-``scan-flush``         9 chains, 7,208 flip-flops, each shifts at its length      pass
+``scan-flush``         9 chains, 7,208 flip-flops, each shifts at its length       pass
 ``idle-power``         idle 3.069 mW against sustained 25.325 mW, 12.12%           miss
-=====================  =========================================================  ======
+=====================  ==========================================================  ======
 
 Each check was seen to fail on a faulty copy of its input (``make check-faults``,
 ``make scan-flush-fault``, ``make idle-power-fault``).
 
-Listed misses
--------------
+Clip filter across slot boundaries
+----------------------------------
 
-``model/tests/test_review_cases.py`` holds the second review's case 3: a peak at the
-last sample of a slot must be corrected on the first samples of the channel's next
-slot. The design keeps no filter state across slots, so the test fails; it is marked
-as an expected failure, and pytest reports an error if it ever passes.
+``model/tests/test_review_cases.py`` holds the second review's case 3 in two tests: a
+peak at the last sample of a slot, whose correction must reach the first samples of
+the channel's next slot, and a peak at the first sample of a slot, whose correction
+must reach back over the previous slot's last samples. Both pass the synthetic slots
+through the model's replay and runs and compare the sent samples with one 15-tap
+filter over the whole stream, and both show that a filter cut at the boundary
+differs there. ``model/tests/test_back_end.py`` compares whole frames the same way.

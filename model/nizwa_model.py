@@ -228,12 +228,14 @@ def clip_noise(i, q, level):
 
 
 def clip_pass(stream, level):
-    entries = [tuple(entry) for entry in stream]
+    # Take entries (valid, i, q, block, hold) and return (sent, i, q, block), where a
+    # held sample feeds its neighbours' taps but is not sent.
+    entries = [tuple(entry) + (0,) * (5 - len(entry)) for entry in stream]
     noise = [clip_noise(e[1], e[2], level) if e[0] else (0, 0) for e in entries]
     out = []
-    for m, (valid, i, q, block) in enumerate(entries):
+    for m, (valid, i, q, block, hold) in enumerate(entries):
         if not valid:
-            out.append((valid, i, q, block))
+            out.append((0, i, q, block))
             continue
         totals = [0, 0]
         for t in range(-CLIP_REACH, CLIP_REACH + 1):
@@ -245,8 +247,54 @@ def clip_pass(stream, level):
             for part in (0, 1):
                 totals[part] += CLIP_TAPS[t + CLIP_REACH] * noise[k][part]
         filtered = [sat(rne(total, 11), 12) for total in totals]
-        out.append((valid, sat(i - filtered[0], 12), sat(q - filtered[1], 12), block))
+        out.append((int(not hold), sat(i - filtered[0], 12), sat(q - filtered[1], 12), block))
     return out
+
+
+def clip_continuous(samples, level):
+    # The pass written directly over one frame's whole stream, for the checks
+    noise = [clip_noise(i, q, level) for i, q in samples]
+    out = []
+    for m, (i, q) in enumerate(samples):
+        totals = [0, 0]
+        for t in range(-CLIP_REACH, CLIP_REACH + 1):
+            if 0 <= m - t < len(samples):
+                for part in (0, 1):
+                    totals[part] += CLIP_TAPS[t + CLIP_REACH] * noise[m - t][part]
+        out.append((sat(i - sat(rne(totals[0], 11), 12), 12), sat(q - sat(rne(totals[1], 11), 12), 12)))
+    return out
+
+
+# Slot runs
+# A slot's last DEFERRED outputs need the next slot's samples, so they are sent by the
+# channel's next slot, which first replays the last REPLAY_INPUTS window outputs of the
+# previous slot through the interpolator. Of the replayed samples only the last DEFERRED
+# are sent; the others fill the filter's older taps.
+
+REPLAY_INPUTS = 4
+SAVED_OUTPUTS = INTERP_HISTORY + REPLAY_INPUTS
+REPLAY_SAMPLES = 4 * REPLAY_INPUTS
+DEFERRED = CLIP_REACH
+REPLAY_HELD = REPLAY_SAMPLES - DEFERRED
+
+
+def replay_slot(saved):
+    # saved: the previous slot's last SAVED_OUTPUTS window outputs, oldest first
+    history = list(reversed(saved[:INTERP_HISTORY]))
+    replayed, _ = interp_slot(saved[INTERP_HISTORY:], history)
+    return replayed
+
+
+def slot_run(kind, interpolated, replayed):
+    # The pass inputs of one slot as (sample, hold)
+    run = [(tuple(sample), n < REPLAY_HELD) for n, sample in enumerate(replayed)]
+    keep = len(interpolated) if kind == KIND_END else len(interpolated) - DEFERRED
+    run += [(tuple(sample), n >= keep) for n, sample in enumerate(interpolated)]
+    return run
+
+
+FIRST_SLOT_SAMPLES = 4 * SLOT_INPUTS - DEFERRED
+END_SLOT_SAMPLES = 4 * END_INPUTS + DEFERRED
 
 
 # MCS parameters
@@ -564,46 +612,59 @@ def frame_tones(mcs, psdu_bytes, words_available=None):
 
 # Back end of one slot
 
-def back_end_slot(desc, tones, tail, hist):
+def back_end_slot(desc, tones, tail, hist, saved):
     if desc["first"]:
         tail = zero_tail()
         hist = zero_history()
     natural = ifft128_natural(tones)
     windowed, new_tail = window_slot(natural, desc["kind"], tail)
     interpolated, new_hist = interp_slot(windowed, hist)
+    replayed = [] if desc["first"] else replay_slot(saved)
     return {"natural": natural, "window": windowed, "interp": interpolated,
-            "tail": new_tail, "history": new_hist}
+            "tail": new_tail, "history": new_hist, "saved": windowed[-SAVED_OUTPUTS:],
+            "replay": replayed, "run": slot_run(desc["kind"], interpolated, replayed)}
 
 
 # Whole frame
 
-def frame_trace(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=2, words_available=None):
-    if passes not in (1, 2):
-        raise ValueError("CLIP_PASSES is 1 or 2")
+def check_passes(passes):
+    if passes == 2:
+        raise ValueError("CLIP_PASSES 2 is not built: a second pass needs 13 saved window "
+                         "outputs a channel, more than the state memory holds")
+    if passes != 1:
+        raise ValueError("CLIP_PASSES is 1")
+
+
+def frame_trace(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=1, words_available=None):
+    check_passes(passes)
     slots = []
     stream = []
     tail = zero_tail()
     hist = zero_history()
+    saved = None
 
     # Run front end, IFFT, window and interpolator slot by slot
     for number, (desc, tones) in enumerate(frame_tones(mcs, psdu_bytes, words_available)):
-        result = back_end_slot(desc, tones, tail, hist)
+        result = back_end_slot(desc, tones, tail, hist, saved)
         tail = result["tail"]
         hist = result["history"]
+        saved = result["saved"]
         block = number & 1
-        stream += [(1, i, q, block) for i, q in result["interp"]]
+        stream += [(1, i, q, block, int(hold)) for (i, q), hold in result["run"]]
         slots.append(dict(result, desc=desc, tones=tones))
 
-    # Apply clip passes over the frame
-    pass_outputs = []
-    for level in clip_levels[:passes]:
-        stream = clip_pass(stream, level)
-        pass_outputs.append(stream)
-    return {"slots": slots, "passes": pass_outputs,
-            "samples": [(i, q) for valid, i, q, block in stream if valid]}
+    # Apply the clip pass over the runs and split its output by slot
+    out = clip_pass(stream, clip_levels[0])
+    start = 0
+    for slot in slots:
+        end = start + len(slot["run"])
+        slot["sent"] = [(i, q) for sent, i, q, block in out[start:end] if sent]
+        start = end
+    return {"slots": slots, "passes": [out],
+            "samples": [sample for slot in slots for sample in slot["sent"]]}
 
 
-def frame_samples(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=2, words_available=None):
+def frame_samples(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=1, words_available=None):
     return frame_trace(mcs, psdu_bytes, clip_levels, passes, words_available)["samples"]
 
 

@@ -17,6 +17,7 @@ module clip_pass #(
   input  logic               in_block,
   input  logic               in_sof,
   input  logic               in_eof,
+  input  logic               in_hold,
   output logic               out_valid,
   output logic signed [11:0] out_i,
   output logic signed [11:0] out_q,
@@ -41,6 +42,7 @@ module clip_pass #(
   logic [FLAG_STAGES:1] block;
   logic [LATENCY:1]     sof;
   logic [LATENCY:1]     eof;
+  logic [LATENCY:1]     hold;
   logic [2:0]           chan [1:LATENCY];
   logic signed [11:0]   line_i [1:SUBTRACT_STAGE];
   logic signed [11:0]   line_q [1:SUBTRACT_STAGE];
@@ -74,6 +76,7 @@ module clip_pass #(
     block <= {block[FLAG_STAGES-1:1], in_block};
     sof <= {sof[LATENCY-1:1], in_sof};
     eof <= {eof[LATENCY-1:1], in_eof};
+    hold <= {hold[LATENCY-1:1], in_hold};
     chan[1] <= in_chan;
     for (int k = 2; k <= LATENCY; k++) begin
       chan[k] <= chan[k - 1];
@@ -108,7 +111,8 @@ module clip_pass #(
     .residue_q_copy (residue_q_copy)
   );
 
-  // Keep taps of the center sample's own slot
+  // Keep taps of the center sample's own run
+  // A run is one slot's samples, led by the replayed end of the channel's slot before.
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
       tap_enable[k] = valid[TAP_STAGE + k] & (block[TAP_STAGE + k] == block[CENTER_STAGE]);
@@ -137,7 +141,8 @@ module clip_pass #(
     .result      (out_q)
   );
 
-  assign out_valid = valid[LATENCY];
+  // Send every sample but the held ones, which only fill the taps of their neighbours
+  assign out_valid = valid[LATENCY] & ~hold[LATENCY];
   assign out_chan = chan[LATENCY];
   assign out_block = block[LATENCY];
   assign out_sof = sof[LATENCY];
@@ -151,7 +156,7 @@ module clip_pass #(
 
   // Skip the forward check where busy was low in between, because only a reset clears it with samples inside
   assert property (@(posedge gclk) disable iff (!rst_n[0])
-    $past(in_valid, LATENCY) && busy && $past(busy, 1) && $past(busy, 2) && $past(busy, 3) && $past(busy, 4)
+    $past(in_valid && !in_hold, LATENCY) && busy && $past(busy, 1) && $past(busy, 2) && $past(busy, 3) && $past(busy, 4)
       && $past(busy, 5) && $past(busy, 6) && $past(busy, 7) && $past(busy, 8) && $past(busy, 9)
       && $past(busy, 10) && $past(busy, 11) && $past(busy, 12) && $past(busy, 13)
       |-> out_valid);

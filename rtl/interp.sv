@@ -16,8 +16,11 @@ module interp #(
   input  logic              x_start,
   input  logic              x_sof,
   input  logic              x_eof,
+  input  logic              x_hold_first,
+  input  logic              x_hold_rest,
   input  logic              hist_clear,
-  input  logic              hist_shift,
+  input  logic              hist_restore,
+  input  logic              hist_save,
   input  logic [47:0]       hist_in,
   output logic [47:0]       hist_out,
 
@@ -27,10 +30,12 @@ module interp #(
   output logic [2:0]        y_chan,
   output logic              y_block,
   output logic              y_sof,
-  output logic              y_eof
+  output logic              y_eof,
+  output logic              y_hold
 );
 
   localparam int TAPS = 7;
+  localparam int LINE = 10;
   localparam int SUM_WIDTH = 24;
 
   // Coefficients h[4t + phase], Q10
@@ -47,10 +52,12 @@ module interp #(
   // Narrowest signed width that holds every phase of a tap
   localparam int COEFFICIENT_WIDTH [0:TAPS-1] = '{5, 8, 10, 12, 10, 8, 5};
 
-  logic [23:0] line_q [0:TAPS-1];
+  logic [23:0] line_q [0:LINE-1];
   logic [2:0]  chan_q;
   logic        sof_q;
   logic        eof_q;
+  logic        hold_first_q;
+  logic        hold_rest_q;
   logic        block_q;
   logic        run_q;
   logic [1:0]  phase_q;
@@ -61,6 +68,7 @@ module interp #(
   logic        sum_valid_q;
   logic        sum_sof_q;
   logic        sum_eof_q;
+  logic        sum_hold_q;
   logic        sum_block_q;
   logic [2:0]  sum_chan_q;
 
@@ -71,6 +79,7 @@ module interp #(
   logic        y_block_q;
   logic        y_sof_q;
   logic        y_eof_q;
+  logic        y_hold_q;
 
   logic        gclk;
   logic        gate_en;
@@ -141,7 +150,7 @@ module interp #(
 
   // Gate the unit clock
   assign active = run_q || sum_valid_q || y_valid_q;
-  assign gate_en = !stall_q && (active || x_valid || hist_clear || hist_shift);
+  assign gate_en = !stall_q && (active || x_valid || hist_clear || hist_restore || hist_save);
 
   clock_gate u_clock_gate (
     .clk     (clk),
@@ -177,25 +186,31 @@ module interp #(
   end
 
   // Shift the sample line: newest input first, restored and saved two samples a word
+  // The three positions beyond the taps keep the oldest inputs for the save, which stores positions 4 to 9 as the
+  // history of the four inputs that the channel's next slot replays.
   always_ff @(posedge gclk) begin
     if (x_valid) begin
       line_q[0] <= {x_i, x_q};
-      for (int t = 1; t < TAPS; t++) begin
+      for (int t = 1; t < LINE; t++) begin
         line_q[t] <= line_q[t - 1];
       end
       chan_q <= x_chan;
       sof_q <= x_sof;
       eof_q <= x_eof;
+      hold_first_q <= x_hold_first;
+      hold_rest_q <= x_hold_rest;
     end else if (hist_clear) begin
       for (int t = 0; t < TAPS; t++) begin
         line_q[t] <= '0;
       end
-    end else if (hist_shift) begin
-      for (int t = 0; t < 4; t++) begin
+    end else if (hist_restore || hist_save) begin
+      for (int t = 0; t < LINE - 2; t++) begin
         line_q[t] <= line_q[t + 2];
       end
-      line_q[4] <= hist_in[23:0];
-      line_q[5] <= hist_in[47:24];
+      if (hist_restore) begin
+        line_q[4] <= hist_in[23:0];
+        line_q[5] <= hist_in[47:24];
+      end
     end
   end
 
@@ -251,19 +266,23 @@ module interp #(
       sum_valid_q <= 1'b0;
       sum_sof_q <= 1'b0;
       sum_eof_q <= 1'b0;
+      sum_hold_q <= 1'b0;
       sum_block_q <= 1'b0;
       y_valid_q <= 1'b0;
       y_sof_q <= 1'b0;
       y_eof_q <= 1'b0;
+      y_hold_q <= 1'b0;
       y_block_q <= 1'b0;
     end else begin
       sum_valid_q <= run_q;
       sum_sof_q <= run_q && sof_q && phase_q == 2'd0;
       sum_eof_q <= run_q && eof_q && phase_q == 2'd3;
+      sum_hold_q <= run_q && (phase_q == 2'd0 ? hold_first_q : hold_rest_q);
       sum_block_q <= block_q;
       y_valid_q <= sum_valid_q;
       y_sof_q <= sum_sof_q;
       y_eof_q <= sum_eof_q;
+      y_hold_q <= sum_hold_q;
       y_block_q <= sum_block_q;
     end
   end
@@ -294,7 +313,7 @@ module interp #(
 
   // Outputs
   assign busy = busy_q;
-  assign hist_out = {line_q[1], line_q[0]};
+  assign hist_out = {line_q[5], line_q[4]};
   assign y_valid = y_valid_q;
   assign y_i = y_i_q;
   assign y_q = y_q_q;
@@ -302,5 +321,6 @@ module interp #(
   assign y_block = y_block_q;
   assign y_sof = y_sof_q;
   assign y_eof = y_eof_q;
+  assign y_hold = y_hold_q;
 
 endmodule

@@ -34,6 +34,15 @@ module nizwa_tx #(
   output logic [8:0]  scan_out
 );
 
+  // Refuse any pass count but one
+  // A second pass would reach 14 samples across a slot boundary, and its replay needs more state per channel than
+  // the state memory holds. The assertion stops a simulator that reports the elaboration check only as a warning.
+  if (CLIP_PASSES != 1) begin : gen_refuse_passes
+    $fatal(1, "CLIP_PASSES is %0d, but the clip chain across slot boundaries is built for one pass", CLIP_PASSES);
+  end
+
+  assert property (@(posedge tx_clk) CLIP_PASSES == 1);
+
   // Reset leaves of the tx_clk domain
   localparam int R_MAC_IF  = 10;
   localparam int R_SCHED   = 10;
@@ -212,8 +221,11 @@ module nizwa_tx #(
   logic        x_start;
   logic        x_sof;
   logic        x_eof;
+  logic        x_hold_first;
+  logic        x_hold_rest;
   logic        hist_clear;
-  logic        hist_shift;
+  logic        hist_restore;
+  logic        hist_save;
   logic [47:0] hist_in;
   logic [47:0] hist_out;
 
@@ -225,6 +237,7 @@ module nizwa_tx #(
   logic               s_block [CLIP_PASSES+1];
   logic               s_sof   [CLIP_PASSES+1];
   logic               s_eof   [CLIP_PASSES+1];
+  logic               interp_hold;
 
   // Memory pins
   logic        in_buf_clk;
@@ -680,64 +693,71 @@ module nizwa_tx #(
   window #(
     .RESETS (R_WINDOW)
   ) u_window (
-    .clk        (clk_root),
-    .rst_n      (tx_leaf_n[O_WINDOW +: R_WINDOW]),
-    .scan_en    (scan_en),
-    .stall_q    (stall_q),
-    .busy       (busy_window),
-    .slot_full  (slot_full),
-    .slot_desc  (slot_desc),
-    .rd_en      (re_rd_en),
-    .rd_addr    (re_rd_addr),
-    .rd_data    (re_rd_data),
-    .rd_release (re_rd_release),
-    .st_req     (be_st_req),
-    .st_we      (be_st_we),
-    .st_addr    (be_st_addr),
-    .st_wdata   (be_st_wdata),
-    .st_gnt     (be_st_gnt),
-    .st_rvalid  (be_st_rvalid),
-    .st_rdata   (be_st_rdata),
-    .x_valid    (x_valid),
-    .x_i        (x_i),
-    .x_q        (x_q),
-    .x_chan     (x_chan),
-    .x_start    (x_start),
-    .x_sof      (x_sof),
-    .x_eof      (x_eof),
-    .hist_clear (hist_clear),
-    .hist_shift (hist_shift),
-    .hist_in    (hist_in),
-    .hist_out   (hist_out)
+    .clk          (clk_root),
+    .rst_n        (tx_leaf_n[O_WINDOW +: R_WINDOW]),
+    .scan_en      (scan_en),
+    .stall_q      (stall_q),
+    .busy         (busy_window),
+    .slot_full    (slot_full),
+    .slot_desc    (slot_desc),
+    .rd_en        (re_rd_en),
+    .rd_addr      (re_rd_addr),
+    .rd_data      (re_rd_data),
+    .rd_release   (re_rd_release),
+    .st_req       (be_st_req),
+    .st_we        (be_st_we),
+    .st_addr      (be_st_addr),
+    .st_wdata     (be_st_wdata),
+    .st_gnt       (be_st_gnt),
+    .st_rvalid    (be_st_rvalid),
+    .st_rdata     (be_st_rdata),
+    .x_valid      (x_valid),
+    .x_i          (x_i),
+    .x_q          (x_q),
+    .x_chan       (x_chan),
+    .x_start      (x_start),
+    .x_sof        (x_sof),
+    .x_eof        (x_eof),
+    .x_hold_first (x_hold_first),
+    .x_hold_rest  (x_hold_rest),
+    .hist_clear   (hist_clear),
+    .hist_restore (hist_restore),
+    .hist_save    (hist_save),
+    .hist_in      (hist_in),
+    .hist_out     (hist_out)
   );
 
   // Interpolator
   interp #(
     .RESETS (R_INTERP)
   ) u_interp (
-    .clk        (clk_root),
-    .rst_n      (tx_leaf_n[O_INTERP +: R_INTERP]),
-    .scan_en    (scan_en),
-    .stall_q    (stall_q),
-    .busy       (busy_interp),
-    .x_valid    (x_valid),
-    .x_i        (x_i),
-    .x_q        (x_q),
-    .x_chan     (x_chan),
-    .x_start    (x_start),
-    .x_sof      (x_sof),
-    .x_eof      (x_eof),
-    .hist_clear (hist_clear),
-    .hist_shift (hist_shift),
-    .hist_in    (hist_in),
-    .hist_out   (hist_out),
-    .y_valid    (s_valid[0]),
-    .y_i        (s_i[0]),
-    .y_q        (s_q[0]),
-    .y_chan     (s_chan[0]),
-    .y_block    (s_block[0]),
-    .y_sof      (s_sof[0]),
-    .y_eof      (s_eof[0])
+    .clk          (clk_root),
+    .rst_n        (tx_leaf_n[O_INTERP +: R_INTERP]),
+    .scan_en      (scan_en),
+    .stall_q      (stall_q),
+    .busy         (busy_interp),
+    .x_valid      (x_valid),
+    .x_i          (x_i),
+    .x_q          (x_q),
+    .x_chan       (x_chan),
+    .x_start      (x_start),
+    .x_sof        (x_sof),
+    .x_eof        (x_eof),
+    .x_hold_first (x_hold_first),
+    .x_hold_rest  (x_hold_rest),
+    .hist_clear   (hist_clear),
+    .hist_restore (hist_restore),
+    .hist_save    (hist_save),
+    .hist_in      (hist_in),
+    .hist_out     (hist_out),
+    .y_valid      (s_valid[0]),
+    .y_i          (s_i[0]),
+    .y_q          (s_q[0]),
+    .y_chan       (s_chan[0]),
+    .y_block      (s_block[0]),
+    .y_sof        (s_sof[0]),
+    .y_eof        (s_eof[0]),
+    .y_hold       (interp_hold)
   );
 
   // State memory
@@ -802,6 +822,7 @@ module nizwa_tx #(
       .in_block          (s_block[p]),
       .in_sof            (s_sof[p]),
       .in_eof            (s_eof[p]),
+      .in_hold           (p == 0 ? interp_hold : 1'b0),
       .out_valid         (s_valid[p+1]),
       .out_i             (s_i[p+1]),
       .out_q             (s_q[p+1]),

@@ -60,8 +60,10 @@ module sched #(
   localparam logic [2:0] KIND_PSDU = 3'd4;
   localparam logic [2:0] KIND_END = 3'd5;
 
+  // Samples that each slot sends: a slot's last seven go out with the channel's next slot
+  localparam logic [12:0] FIRST_SAMPLES = 13'd633;
   localparam logic [12:0] SLOT_SAMPLES = 13'd640;
-  localparam logic [12:0] END_SAMPLES = 13'd64;
+  localparam logic [12:0] END_SAMPLES = 13'd71;
 
   function automatic logic [8:0] data_bits(input logic [2:0] mcs);
     case (mcs)
@@ -137,6 +139,7 @@ module sched #(
   logic [13:0] look_left;
   logic [2:0]  look_mcs;
   logic [13:0] look_room;
+  logic [12:0] look_cost;
   logic        look_fits;
   logic        look_admit;
   logic        look_header;
@@ -160,7 +163,6 @@ module sched #(
   logic [13:0] left_after;
   logic [3:0]  next_step;
   logic [1:0]  next_index;
-  logic [12:0] slot_cost;
   logic        look_pulse;
   logic [12:0] space_issue;
 
@@ -200,9 +202,12 @@ module sched #(
   assign look_psdu = look_kind == KIND_PSDU;
   assign look_phr = look_kind == KIND_PHR;
 
-  // Admit when space reaches the slot's length plus the signed margin
+  // Admit when space reaches the slot's samples plus the signed margin
   assign look_room = {look_space[12], look_space} - {{2{cfg_margin[11]}}, cfg_margin};
-  assign look_fits = !look_room[13] && (look_room[12:0] >= ((look_kind == KIND_END) ? END_SAMPLES : SLOT_SAMPLES));
+  assign look_cost = (look_kind == KIND_END) ? END_SAMPLES
+                   : (look_kind == KIND_STF && look_index == 2'd0) ? FIRST_SAMPLES
+                   : SLOT_SAMPLES;
+  assign look_fits = !look_room[13] && (look_room[12:0] >= look_cost);
 
   // Slots after a header or data slot wait until that slot is done
   assign look_admit = !look_step[3] && (look_step < STEP_PHR || look_quiet) && look_fits;
@@ -327,8 +332,7 @@ module sched #(
     endcase
   end
 
-  assign slot_cost = (look_kind == KIND_END) ? END_SAMPLES : SLOT_SAMPLES;
-  assign space_issue = look_space - slot_cost + {12'd0, look_pulse};
+  assign space_issue = look_space - look_cost + {12'd0, look_pulse};
 
   for (genvar c = 0; c < 8; c++) begin : gen_chan
     logic [3:0]  step_q;

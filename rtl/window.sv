@@ -31,8 +31,11 @@ module window #(
   output logic              x_start,
   output logic              x_sof,
   output logic              x_eof,
+  output logic              x_hold_first,
+  output logic              x_hold_rest,
   output logic              hist_clear,
-  output logic              hist_shift,
+  output logic              hist_restore,
+  output logic              hist_save,
   output logic [47:0]       hist_in,
   input  logic [47:0]       hist_out
 );
@@ -73,15 +76,28 @@ module window #(
   logic [STAGES-1:0] last_x_q;
   logic [STAGES-1:0] odd_q;
   logic              last_read_q;
+  logic              replay_q;
+  logic [1:0]        replay_count_q;
+  logic [STAGES-1:0] replaying_q;
+  logic [3:0]        replay_select_q;
+  logic [11:0]       shift_select_q;
+  logic [STAGES-1:0] hold_first_q;
+  logic [STAGES-1:0] hold_rest_q;
   logic [2:0]        index_q [0:2];
   logic [3:0]        addend_load_q;
-  logic [1:0]        factor_select_q;
+  logic [3:0]        factor_select_q;
   logic [1:0]        addend_select_q;
 
   logic [15:0]        factor_q;
+  logic [15:0]        factor_copy_q;
   logic [15:0]        sample_q_q;
   logic [11:0]        weight_q;
+  logic [11:0]        weight_copy_q;
   logic signed [27:0] product_q;
+  logic signed [15:0] block_low_low;
+  logic signed [15:0] block_low_high;
+  logic signed [15:0] block_high_low;
+  logic signed [15:0] block_high_high;
   logic [11:0]        addend_i_q;
   logic [11:0]        tail_add_i;
   logic [11:0]        tail_add_q;
@@ -91,6 +107,7 @@ module window #(
 
   logic [47:0] tail_word_q [0:3];
   logic [23:0] tail_even_q;
+  logic [95:0] replay_data_q;
 
   logic        gclk;
   logic        gate_en;
@@ -106,6 +123,15 @@ module window #(
   logic        save_step;
   logic        tail_push;
   logic        tail_shift;
+  logic        x_send;
+  logic        replay_shift;
+  logic        replay_clk;
+  logic        start;
+  logic        hold_first;
+  logic        hold_rest;
+  logic [23:0] x_data;
+  logic [95:0] replay_by_input;
+  logic [95:0] replay_by_word;
   logic [11:0] weight;
   logic [11:0] result;
 
@@ -167,9 +193,16 @@ module window #(
   assign issue = state_q == RUN && pace_q == 2'd0;
   assign before_last_x = end_q ? count_q < 8'd15 : count_q < 8'd159;
   assign last_x = end_q ? count_q == 8'd15 : count_q == 8'd159;
-  assign last_read = end_q ? count_q == 8'd15 : count_q == 8'd167;
-  assign head = count_q < 8'd8;
+  assign last_read = !replay_q && (end_q ? count_q == 8'd15 : count_q == 8'd167);
+  assign head = !replay_q && count_q < 8'd8;
   assign tail = !end_q && count_q >= 8'd160;
+
+  // Mark the inputs whose interpolated samples only fill the clip filter's taps
+  // A slot starts by replaying the previous slot's last four inputs, and the first nine of their sixteen outputs are
+  // held. So are the last seven outputs of every slot but END, which the channel's next slot sends.
+  assign start = replay_q ? replay_count_q == 2'd0 : count_q == 8'd0 && first_q;
+  assign hold_first = replay_q ? replay_count_q != 2'd3 : !end_q && count_q == 8'd159;
+  assign hold_rest = replay_q ? !replay_count_q[1] : !end_q && (count_q == 8'd158 || count_q == 8'd159);
 
   // Step through the state words
   assign restore_step = state_q == RESTORE && st_rvalid;
@@ -185,12 +218,16 @@ module window #(
       word_q <= '0;
       st_req_q <= 1'b0;
       st_we_q <= 1'b0;
+      replay_q <= 1'b0;
+      replay_count_q <= '0;
     end else begin
       case (state_q)
         IDLE: begin
           count_q <= '0;
           pace_q <= '0;
           word_q <= '0;
+          replay_q <= 1'b0;
+          replay_count_q <= '0;
           if (slot_full) begin
             if (slot_desc[0]) begin
               state_q <= RUN;
@@ -209,13 +246,18 @@ module window #(
             word_q <= word_q + 3'd1;
             if (word_q == 3'd6) begin
               state_q <= RUN;
+              replay_q <= 1'b1;
             end else begin
               st_req_q <= 1'b1;
             end
           end
         end
         RUN: begin
-          if (issue) begin
+          if (issue && replay_q) begin
+            replay_count_q <= replay_count_q + 2'd1;
+            replay_q <= replay_count_q != 2'd3;
+            pace_q <= 2'd3;
+          end else if (issue) begin
             count_q <= count_q + 8'd1;
             pace_q <= before_last_x ? 2'd3 : 2'd1;
             // Drain for ten cycles: the last input needs six stages to reach the interpolator and
@@ -279,11 +321,11 @@ module window #(
       factor_select_q <= '0;
       addend_select_q <= '0;
     end else begin
-      rd_en_q <= issue;
+      rd_en_q <= issue && !replay_q;
       release_q <= valid_q[0] && last_read_q;
       valid_q <= {valid_q[STAGES-2:0], issue};
       addend_load_q <= {4{valid_q[2]}};
-      factor_select_q <= {2{valid_q[2]}};
+      factor_select_q <= {4{valid_q[2]}};
       addend_select_q <= {2{valid_q[4]}};
     end
   end
@@ -293,7 +335,12 @@ module window #(
     rd_addr_q <= count_q[6:0] + (ltf1_q ? 7'd64 : 7'd96);
     head_q <= {head_q[2:0], head};
     tail_q <= {tail_q[STAGES-2:0], tail};
-    start_q <= {start_q[STAGES-2:0], count_q == 8'd0};
+    start_q <= {start_q[STAGES-2:0], start};
+    replaying_q <= {replaying_q[STAGES-2:0], replay_q};
+    hold_first_q <= {hold_first_q[STAGES-2:0], hold_first};
+    hold_rest_q <= {hold_rest_q[STAGES-2:0], hold_rest};
+    replay_select_q <= {4{replaying_q[STAGES-2]}};
+    shift_select_q <= {12{valid_q[STAGES-2] && !tail_q[STAGES-2]}};
     last_x_q <= {last_x_q[STAGES-2:0], last_x};
     odd_q <= {odd_q[STAGES-2:0], count_q[0]};
     last_read_q <= last_read;
@@ -325,13 +372,27 @@ module window #(
   always_ff @(posedge capture_clk) begin
     sample_q_q <= rd_data[15:0];
     weight_q <= weight;
+    weight_copy_q <= weight;
   end
 
   // Weight I, then Q one cycle later, in one multiplier
+  // The product is split into four blocks, each on its own copy of the factor and the weight, so that no register
+  // bit drives more than one block's rows.
   always_ff @(posedge gclk) begin
     factor_q[7:0] <= factor_select_q[0] ? sample_q_q[7:0] : rd_data[23:16];
     factor_q[15:8] <= factor_select_q[1] ? sample_q_q[15:8] : rd_data[31:24];
-    product_q <= 28'($signed(factor_q) * $signed({1'b0, weight_q}));
+    factor_copy_q[7:0] <= factor_select_q[2] ? sample_q_q[7:0] : rd_data[23:16];
+    factor_copy_q[15:8] <= factor_select_q[3] ? sample_q_q[15:8] : rd_data[31:24];
+  end
+
+  assign block_low_low = $signed({1'b0, factor_q[7:0]}) * $signed({1'b0, weight_q[5:0]});
+  assign block_low_high = $signed({1'b0, factor_copy_q[7:0]}) * $signed({1'b0, weight_copy_q[11:6]});
+  assign block_high_low = $signed(factor_copy_q[15:8]) * $signed({1'b0, weight_copy_q[5:0]});
+  assign block_high_high = $signed(factor_q[15:8]) * $signed({1'b0, weight_q[11:6]});
+
+  always_ff @(posedge gclk) begin
+    product_q <= 28'(block_low_low) + (28'(block_low_high) <<< 6) + (28'(block_high_low) <<< 8)
+                 + (28'(block_high_high) <<< 14);
   end
 
   // Take the saved tail, zero in a frame's first slot
@@ -370,7 +431,8 @@ module window #(
                       || save_step
                       || (valid_q[3] && head_q[3] && odd_q[3])
                       || tail_push;
-  assign hist_shift = (restore_step && word_q >= 3'd4) || (save_step && word_q < 3'd3);
+  assign hist_restore = restore_step && word_q >= 3'd4;
+  assign hist_save = save_step && word_q < 3'd3;
 
   always_ff @(posedge gclk) begin
     if (valid_q[5] && tail_q[5] && !odd_q[5]) begin
@@ -390,6 +452,35 @@ module window #(
     end
   end
 
+  // Send a replayed input in place of a windowed one
+  // Each select copy steers six bits, two loads each.
+  assign x_data = {replay_select_q[3] ? replay_data_q[23:18] : result_i_q[11:6],
+                   replay_select_q[2] ? replay_data_q[17:12] : result_i_q[5:0],
+                   replay_select_q[1] ? replay_data_q[11:6] : result[11:6],
+                   replay_select_q[0] ? replay_data_q[5:0] : result[5:0]};
+
+  // Keep the last four inputs sent, saved and restored sixteen bits a word in words 1 to 6
+  // Every input shifts in, so the four replayed ones rotate the register back to where it started.
+  assign x_send = valid_q[5] && !tail_q[5];
+  assign replay_shift = x_send || ((restore_step || save_step) && word_q < 3'd6);
+
+  clock_gate u_replay_gate (
+    .clk     (clk),
+    .en      (!stall_q && replay_shift),
+    .test_en (scan_en),
+    .gclk    (replay_clk)
+  );
+
+  assign replay_by_input = {x_data, replay_data_q[95:24]};
+  assign replay_by_word = {st_rdata[63:48], replay_data_q[95:16]};
+
+  // Each select copy steers eight bits, two loads each.
+  always_ff @(posedge replay_clk) begin
+    for (int k = 0; k < 12; k++) begin
+      replay_data_q[8 * k +: 8] <= shift_select_q[k] ? replay_by_input[8 * k +: 8] : replay_by_word[8 * k +: 8];
+    end
+  end
+
   // Outputs
   assign busy = busy_q;
   assign rd_en = rd_en_q;
@@ -398,14 +489,16 @@ module window #(
   assign st_req = st_req_q;
   assign st_we = st_we_q;
   assign st_addr = {chan_q, word_q + 3'd1};
-  assign st_wdata = {16'd0, tail_word_q[0]};
-  assign x_valid = valid_q[5] && !tail_q[5];
-  assign x_i = result_i_q;
-  assign x_q = result;
+  assign st_wdata = {replay_data_q[15:0], tail_word_q[0]};
+  assign x_valid = x_send;
+  assign x_i = x_data[23:12];
+  assign x_q = x_data[11:0];
   assign x_chan = chan_q;
   assign x_start = valid_q[5] && start_q[5];
   assign x_sof = valid_q[5] && start_q[5] && first_q;
   assign x_eof = valid_q[5] && last_x_q[5] && end_q;
+  assign x_hold_first = valid_q[5] && hold_first_q[5];
+  assign x_hold_rest = valid_q[5] && hold_rest_q[5];
   assign hist_clear = take_slot && slot_desc[0];
   assign hist_in = st_rdata[47:0];
 

@@ -83,11 +83,11 @@ def test_interpolator_keeps_history_across_slots():
 TABLE_SPREAD = (32.5 / 32) ** 0.5
 
 
-def filtered_noise(noise, blocks, m):
+def filtered_noise(noise, m):
     total = [0.0, 0.0]
     for t in range(-7, 8):
         k = m - t
-        if 0 <= k < len(noise) and blocks[k] == blocks[m]:
+        if 0 <= k < len(noise):
             for part in (0, 1):
                 total[part] += model.CLIP_TAPS[t + 7] * noise[k][part] / 2048.0
     return total
@@ -95,25 +95,47 @@ def filtered_noise(noise, blocks, m):
 
 def test_clip_peak_exceeds_level_only_by_filter_effect():
     level = 700
-    stream = [(1, i, q, block) for i, q, block in
-              ((i, q, number & 1) for number, slot in enumerate(reference_frame()["slots"])
-               for i, q in slot["interp"])]
-    out = model.clip_pass(stream, level)
-    noise = [model.clip_noise(i, q, level) for _, i, q, _ in stream]
-    blocks = [entry[3] for entry in stream]
+    stream = [sample for slot in reference_frame()["slots"] for sample in slot["interp"]]
+    out = model.clip_continuous(stream, level)
+    noise = [model.clip_noise(i, q, level) for i, q in stream]
     clipped = sum(1 for n in noise if n != (0, 0))
     worst = -1e9
-    for m, (_, i, q, _) in enumerate(out):
-        effect = filtered_noise(noise, blocks, m)
+    for m, (i, q) in enumerate(out):
+        effect = filtered_noise(noise, m)
         bound = level * TABLE_SPREAD + magnitude(noise[m][0] - effect[0], noise[m][1] - effect[1]) + 2
         worst = max(worst, magnitude(i, q) - bound)
         assert magnitude(i, q) <= bound, f"sample {m}"
-    peak_in = max(magnitude(i, q) for _, i, q, _ in stream)
-    peak_out = max(magnitude(i, q) for _, i, q, _ in out)
+    peak_in = max(magnitude(i, q) for i, q in stream)
+    peak_out = max(magnitude(i, q) for i, q in out)
     print(f"{clipped} of {len(stream)} samples clipped, peak {peak_in:.0f} -> {peak_out:.0f}, "
           f"margin to bound {-worst:.2f}")
     assert clipped > 0
     assert peak_out < peak_in
+
+
+def test_frame_is_the_continuous_filter():
+    data = bytes(random.Random(7).randrange(256) for _ in range(120))
+    for level in (700, 1024):
+        trace = model.frame_trace(5, data, (level, 1024))
+        stream = [sample for slot in trace["slots"] for sample in slot["interp"]]
+        sent = [len(slot["sent"]) for slot in trace["slots"]]
+        print(f"level {level}: sent per slot {sent[0]}, {sorted(set(sent[1:-1]))}, {sent[-1]}")
+        assert trace["samples"] == model.clip_continuous(stream, level)
+        assert sent[0] == model.FIRST_SLOT_SAMPLES == 633
+        assert set(sent[1:-1]) == {640}
+        assert sent[-1] == model.END_SLOT_SAMPLES == 71
+
+
+def test_replay_regenerates_the_previous_slot_end():
+    slots = reference_frame()["slots"]
+    assert slots[0]["replay"] == []
+    for before, after in zip(slots, slots[1:]):
+        assert after["replay"] == before["interp"][-model.REPLAY_SAMPLES:]
+        holds = [hold for _, hold in after["run"]]
+        assert holds[:model.REPLAY_SAMPLES] == [True] * 9 + [False] * 7
+    end = slots[-1]
+    assert len(end["run"]) == 80 and not any(hold for _, hold in end["run"][model.REPLAY_SAMPLES:])
+    assert [hold for _, hold in slots[0]["run"]] == [False] * 633 + [True] * 7
 
 
 def test_clip_leaves_quiet_samples_alone():
@@ -121,7 +143,14 @@ def test_clip_leaves_quiet_samples_alone():
     assert model.clip_pass(stream, 1024) == stream
 
 
-def test_clip_filter_stops_at_slot_edge():
+def test_clip_sends_no_held_sample():
+    stream = [(1, 300, -200, 0, n < 3) for n in range(20)]
+    out = model.clip_pass(stream, 1024)
+    assert [entry[0] for entry in out] == [0] * 3 + [1] * 17
+
+
+def test_clip_filter_stops_at_run_edge():
+    # Runs of two channels in a row
     quiet = (1000, 0)
     stream = [(1, *quiet, 0)] * 20 + [(1, *quiet, 1)] * 20
     stream[19] = (1, 2000, 0, 0)

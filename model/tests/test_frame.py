@@ -22,26 +22,22 @@ def test_frame_lengths():
         assert len(samples) == expected
 
 
-def test_one_and_two_clip_passes():
+def test_clip_pass_lowers_the_peak():
     data = payload(90)
-    levels = (900, 800)
-    trace = model.frame_trace(5, data, levels, passes=2)
-    single = model.frame_samples(5, data, levels, passes=1)
-    first = [(i, q) for _, i, q, _ in trace["passes"][0]]
-    assert single == first
-    assert trace["passes"][1] == model.clip_pass(trace["passes"][0], levels[1])
-    assert len(trace["samples"]) == len(single)
+    trace = model.frame_trace(5, data, (900, 1024))
     raw = [sample for slot in trace["slots"] for sample in slot["interp"]]
-    print(f"peak {peak(raw):.0f}, one pass {peak(single):.0f}, two passes {peak(trace['samples']):.0f}")
-    assert peak(trace["samples"]) < peak(single) < peak(raw)
+    print(f"peak {peak(raw):.0f}, one pass {peak(trace['samples']):.0f}")
+    assert peak(trace["samples"]) < peak(raw)
 
 
-def test_pass_count_outside_one_or_two_is_refused():
-    try:
-        model.frame_samples(0, b"\x00", passes=3)
-    except ValueError:
-        return
-    raise AssertionError("three passes were accepted")
+def test_pass_counts_other_than_one_are_refused():
+    for passes in (0, 2, 3):
+        try:
+            model.frame_samples(0, b"\x00", passes=passes)
+        except ValueError as error:
+            print(f"{passes} passes: {error}")
+            continue
+        raise AssertionError(f"{passes} passes were accepted")
 
 
 def test_underrun_ends_frame_after_its_slot():
@@ -55,7 +51,8 @@ def test_underrun_ends_frame_after_its_slot():
     assert kinds == [0, 0, 0, 0, 1, 2, 3, 3, 3, 4, 4, 5]
     assert flags == [0] * 10 + [1, 0]
     assert len(short["samples"]) == model.expected_sample_count(2)
-    assert short["samples"][:640 * 10] == full["samples"][:640 * 10]
+    # The last samples of the slot before may change, because the filter reaches seven samples ahead
+    assert short["samples"][:640 * 10 - 7] == full["samples"][:640 * 10 - 7]
     assert short["samples"][640 * 10:640 * 11] != full["samples"][640 * 10:640 * 11]
 
 

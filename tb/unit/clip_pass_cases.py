@@ -14,8 +14,8 @@ SEGMENT_GAP = 24
 LEVELS = [0, 1, 2, 3, 64, 256, 512, 768, 1024, 1536, 2047, 2048, 2560, 2896, 3584, 4095]
 
 
-def word_in(level, valid, sof, eof, block, chan, i, q):
-    return (level << 31) | (valid << 30) | (sof << 29) | (eof << 28) | (block << 27) \
+def word_in(level, valid, sof, eof, block, chan, i, q, hold=0):
+    return (hold << 43) | (level << 31) | (valid << 30) | (sof << 29) | (eof << 28) | (block << 27) \
         | (chan << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF)
 
 
@@ -120,12 +120,23 @@ def segment(level, rng, gaps_inside):
         chan = rng.randint(0, 7)
         kind = rng.choice(["uniform", "gauss", "corner", "scaled", "edge", "small"])
         length = rng.choice([15, 16, 17, rng.randint(18, 160)])
+        run = []
         for n in range(length):
             i, q = sample(kind, level, rng)
-            entries.append([1, int(n == 0 and rng.random() < 0.3), 0, block, chan, i, q])
+            run.append([1, int(n == 0 and rng.random() < 0.3), 0, block, chan, i, q, 0])
             if gaps_inside and rng.random() < 0.05:
-                entries.append([0, 0, 0, block, chan, 0, 0])
-        entries[-1][2] = int(rng.random() < 0.3)
+                run.append([0, 0, 0, block, chan, 0, 0, 0])
+        run[-1][2] = int(rng.random() < 0.3)
+
+        # Hold a replayed head and a deferred end, as a slot's run has them
+        valid = [entry for entry in run if entry[0]]
+        if length >= 16 and rng.random() < 0.5:
+            for entry in valid[:9]:
+                entry[7] = 1
+        if length >= 16 and rng.random() < 0.5:
+            for entry in valid[-7:]:
+                entry[7] = 1
+        entries += run
         for _ in range(rng.choice([0, 0, 1, rng.randint(2, 20)])):
             entries.append([0, 0, 0, block, chan, rng.randint(-2048, 2047), 0])
     return entries
@@ -155,6 +166,7 @@ def main():
     words_in = []
     words_out = []
     clipped = 0
+    held = 0
     saturated = 0
     ties = [0, 0, 0]
     indices = set()
@@ -162,11 +174,12 @@ def main():
     plan += [(level, segment(level, rng, gaps_inside=number % 4 == 3)) for number, level in enumerate(levels)]
     for level, entries in plan:
         entries += [[0, 0, 0, 0, 0, 0, 0]] * SEGMENT_GAP
-        stream = [(e[0], e[5], e[6], e[3]) for e in entries]
+        stream = [(e[0], e[5], e[6], e[3], e[7] if len(e) > 7 else 0) for e in entries]
         result = nizwa_model.clip_pass(stream, level)
         ties[2] += filter_ties(stream, level)
         for entry, out in zip(entries, result):
             words_in.append(word_in(level, *entry))
+            held += entry[0] and len(entry) > 7 and entry[7]
             words_out.append(word_out(out[0], out[1], out[2]) if out[0] else 0)
             power = entry[5] ** 2 + entry[6] ** 2
             if entry[0] and power > level * level:
@@ -184,7 +197,7 @@ def main():
     (folder / "clip_pass_out.hex").write_text("".join(f"{w:08x}\n" for w in words_out))
     table = len({index for index, _ in indices})
     shifts = len({e for _, e in indices})
-    print(f"clip cases: {len(words_in) - 1} cycles, {len(plan)} segments, {clipped} clipped samples, "
+    print(f"clip cases: {len(words_in) - 1} cycles, {len(plan)} segments, {clipped} clipped samples, {held} held, "
           f"{saturated} with the gain at 65535, {table} of 96 table entries, {shifts} of 12 shifts, "
           f"rounding ties {ties[0]} in the gain, {ties[1]} in the noise, {ties[2]} in the filter")
 

@@ -19,6 +19,7 @@ module clip_pass_tb;
   logic        in_block = 1'b0;
   logic        in_sof = 1'b0;
   logic        in_eof = 1'b0;
+  logic        in_hold = 1'b0;
   logic        out_valid;
   logic [11:0] out_i;
   logic [11:0] out_q;
@@ -76,6 +77,7 @@ module clip_pass_tb;
     .in_block          (in_block),
     .in_sof            (in_sof),
     .in_eof            (in_eof),
+    .in_hold           (in_hold),
     .out_valid         (out_valid),
     .out_i             (out_i),
     .out_q             (out_q),
@@ -90,6 +92,7 @@ module clip_pass_tb;
   task automatic present(input int index);
     logic [63:0] word;
     word = stimulus[index];
+    in_hold = word[43];
     level = word[42:31];
     in_valid = word[30];
     in_sof = word[29];

@@ -19,8 +19,11 @@ module interp_tb;
   logic        x_start;
   logic        x_sof;
   logic        x_eof;
+  logic        x_hold_first;
+  logic        x_hold_rest;
   logic        hist_clear;
-  logic        hist_shift;
+  logic        hist_restore;
+  logic        hist_save;
   logic [47:0] hist_in;
   logic [47:0] hist_out;
 
@@ -31,16 +34,18 @@ module interp_tb;
   logic        y_block;
   logic        y_sof;
   logic        y_eof;
+  logic        y_hold;
   logic        busy;
 
   logic [7:0]  slot_table [0:MAX_SLOTS];
   logic [23:0] input_table [0:MAX_INPUTS - 1];
-  logic [23:0] expected_table [0:4 * MAX_INPUTS - 1];
+  logic [24:0] expected_table [0:4 * MAX_INPUTS - 1];
   string       cases;
   int          slot_count;
   int          input_count;
   int          output_count;
   int          slot_first_input [0:MAX_SLOTS];
+  int          slot_first_output [0:MAX_SLOTS];
 
   int errors = 0;
   int cycle = 0;
@@ -54,29 +59,33 @@ module interp_tb;
 
   // Design under test
   interp u_interp (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .stall_q    (stall_q),
-    .busy       (busy),
-    .x_valid    (x_valid),
-    .x_i        (x_i),
-    .x_q        (x_q),
-    .x_chan     (x_chan),
-    .x_start    (x_start),
-    .x_sof      (x_sof),
-    .x_eof      (x_eof),
-    .hist_clear (hist_clear),
-    .hist_shift (hist_shift),
-    .hist_in    (hist_in),
-    .hist_out   (hist_out),
-    .y_valid    (y_valid),
-    .y_i        (y_i),
-    .y_q        (y_q),
-    .y_chan     (y_chan),
-    .y_block    (y_block),
-    .y_sof      (y_sof),
-    .y_eof      (y_eof)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .stall_q      (stall_q),
+    .busy         (busy),
+    .x_valid      (x_valid),
+    .x_i          (x_i),
+    .x_q          (x_q),
+    .x_chan       (x_chan),
+    .x_start      (x_start),
+    .x_sof        (x_sof),
+    .x_eof        (x_eof),
+    .x_hold_first (x_hold_first),
+    .x_hold_rest  (x_hold_rest),
+    .hist_clear   (hist_clear),
+    .hist_restore (hist_restore),
+    .hist_save    (hist_save),
+    .hist_in      (hist_in),
+    .hist_out     (hist_out),
+    .y_valid      (y_valid),
+    .y_i          (y_i),
+    .y_q          (y_q),
+    .y_chan       (y_chan),
+    .y_block      (y_block),
+    .y_sof        (y_sof),
+    .y_eof        (y_eof),
+    .y_hold       (y_hold)
   );
 
   // Back-end clock for the driver and the sink
@@ -103,13 +112,17 @@ module interp_tb;
     if (slot_count < 1 || slot_count > MAX_SLOTS) begin
       $fatal(1, "interp_tb: no slots read from %s", cases);
     end
+    // A slot's run: the previous slot's last four inputs replayed, unless it starts a frame, then its own
     input_count = 0;
+    output_count = 0;
     for (int k = 0; k < slot_count; k++) begin
       slot_first_input[k] = input_count;
+      slot_first_output[k] = output_count;
       input_count += slot_table[k + 1][1] ? 16 : 160;
+      output_count += (slot_table[k + 1][0] ? 0 : 16) + (slot_table[k + 1][1] ? 64 : 640);
     end
     slot_first_input[slot_count] = input_count;
-    output_count = 4 * input_count;
+    slot_first_output[slot_count] = output_count;
     if ($isunknown(expected_table[output_count - 1])) begin
       $fatal(1, "interp_tb: expected output is shorter than %0d samples", output_count);
     end
@@ -124,11 +137,14 @@ module interp_tb;
     x_start = 1'b0;
     x_sof = 1'b0;
     x_eof = 1'b0;
+    x_hold_first = 1'b0;
+    x_hold_rest = 1'b0;
     hist_clear = 1'b0;
-    hist_shift = 1'b0;
+    hist_restore = 1'b0;
+    hist_save = 1'b0;
     rst_n = '1;
     @(negedge clk);
-    if ($isunknown({y_valid, y_sof, y_eof, y_block, busy})) begin
+    if ($isunknown({y_valid, y_sof, y_eof, y_hold, y_block, busy})) begin
       $error("interp_tb: a control output is unknown after reset");
       errors++;
     end
@@ -154,8 +170,8 @@ module interp_tb;
     end
   end
 
-  // Driver in the window's place: restore or clear, inputs every fourth cycle, wait, save
-  typedef enum int {PREPARE, SEND, WAIT, SAVE, GAP, DONE} step_t;
+  // Driver in the window's place: restore or clear, replay, inputs every fourth cycle, wait, save
+  typedef enum int {PREPARE, REPLAY, SEND, WAIT, SAVE, GAP, DONE} step_t;
 
   step_t       step = PREPARE;
   int          slot = 0;
@@ -163,6 +179,7 @@ module interp_tb;
   int          pair = 0;
   int          delay = 0;
   logic [47:0] saved [0:7][0:2];
+  int          replay_from [0:7];
   logic [7:0]  desc;
   logic        slot_end;
   logic        slot_first;
@@ -178,8 +195,9 @@ module interp_tb;
     x_sof <= 1'b0;
     x_eof <= 1'b0;
     hist_clear <= 1'b0;
-    hist_shift <= 1'b0;
-    if (hist_shift && step == SAVE) begin
+    hist_restore <= 1'b0;
+    hist_save <= 1'b0;
+    if (hist_save) begin
       saved[desc[4:2]][pair - 1] <= hist_out;
     end
     if (!running || step == DONE) begin
@@ -194,22 +212,37 @@ module interp_tb;
             step <= SEND;
             delay <= $urandom_range(3);
           end else if (pair < 3) begin
-            hist_shift <= 1'b1;
+            hist_restore <= 1'b1;
             hist_in <= saved[desc[4:2]][pair];
             pair <= pair + 1;
             delay <= $urandom_range(1) == 0 ? 0 : $urandom_range(4);
           end else begin
-            step <= SEND;
+            step <= REPLAY;
           end
           index <= 0;
+        end
+        REPLAY: begin
+          x_valid <= 1'b1;
+          {x_i, x_q} <= input_table[replay_from[desc[4:2]] + index];
+          x_chan <= desc[4:2];
+          x_start <= index == 0;
+          x_hold_first <= index < 3;
+          x_hold_rest <= index < 2;
+          index <= index == 3 ? 0 : index + 1;
+          delay <= 3;
+          if (index == 3) begin
+            step <= SEND;
+          end
         end
         SEND: begin
           x_valid <= 1'b1;
           {x_i, x_q} <= input_table[slot_first_input[slot] + index];
           x_chan <= desc[4:2];
-          x_start <= index == 0;
+          x_start <= index == 0 && slot_first;
           x_sof <= index == 0 && slot_first;
           x_eof <= slot_end && index == 15;
+          x_hold_first <= !slot_end && index == 159;
+          x_hold_rest <= !slot_end && index >= 158;
           index <= index + 1;
           delay <= 3;
           if (index == (slot_end ? 15 : 159)) begin
@@ -224,11 +257,12 @@ module interp_tb;
         end
         SAVE: begin
           if (pair < 3) begin
-            hist_shift <= 1'b1;
+            hist_save <= 1'b1;
             hist_in <= 48'({$urandom, $urandom});
             pair <= pair + 1;
             delay <= $urandom_range(1) == 0 ? 0 : $urandom_range(4);
           end else begin
+            replay_from[desc[4:2]] <= slot_first_input[slot] + 156;
             step <= GAP;
           end
         end
@@ -257,17 +291,17 @@ module interp_tb;
   always @(posedge clk_back) begin
     if (y_valid) begin
       automatic logic [7:0] out_desc = slot_table[slot_index + 1];
-      automatic int length = out_desc[1] ? 64 : 640;
-      automatic int offset = received - 4 * slot_first_input[slot_index];
+      automatic int length = slot_first_output[slot_index + 1] - slot_first_output[slot_index];
+      automatic int offset = received - slot_first_output[slot_index];
       if (received >= output_count) begin
         $error("interp_tb: sample beyond the %0d expected", output_count);
         errors++;
       end else begin
-        if ({y_i, y_q} !== expected_table[received]) begin
+        if ({y_hold, y_i, y_q} !== expected_table[received]) begin
           if (errors < 10) begin
-            $error("interp_tb: slot %0d sample %0d: got %0d %0d, expected %0d %0d", slot_index, offset,
-                   $signed(y_i), $signed(y_q), $signed(expected_table[received][23:12]),
-                   $signed(expected_table[received][11:0]));
+            $error("interp_tb: slot %0d sample %0d: got %0d %0d hold %b, expected %0d %0d hold %b", slot_index,
+                   offset, $signed(y_i), $signed(y_q), y_hold, $signed(expected_table[received][23:12]),
+                   $signed(expected_table[received][11:0]), expected_table[received][24]);
           end
           errors++;
         end

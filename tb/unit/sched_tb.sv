@@ -168,8 +168,12 @@ module sched_tb;
     return value[11] ? int'(value) - 4096 : int'(value);
   endfunction
 
-  function automatic int slot_cost(int kind);
-    return (kind == KIND_END) ? 64 : 640;
+  // Samples that a slot sends: a slot's last seven go out with the channel's next slot
+  function automatic int slot_cost(int kind, bit first);
+    if (kind == KIND_END) begin
+      return 71;
+    end
+    return first ? 633 : 640;
   endfunction
 
   // Load the plans
@@ -223,11 +227,11 @@ module sched_tb;
       if (fresh) begin
         chan = slot_chan;
         kind = slot_kind;
-        if (space_before[chan] < slot_cost(kind) + margin_before) begin
+        if (space_before[chan] < slot_cost(kind, slot_first) + margin_before) begin
           fail($sformatf("channel %0d admitted with space %0d, margin %0d", chan, space_before[chan], margin_before));
         end
-        space[chan] -= slot_cost(kind);
-        owed[chan] += slot_cost(kind);
+        space[chan] -= slot_cost(kind, slot_first);
+        owed[chan] += slot_cost(kind, slot_first);
         if (check_needed && chan == 0) begin
           admissions++;
           credits_total += given[0];
@@ -525,6 +529,7 @@ module sched_tb;
   // Channel 0 gets credits only while short, and must be admitted soon after
   always @(posedge clk) begin
     int kind;
+    bit first;
     int frame;
     bit pending;
     bit short;
@@ -533,7 +538,8 @@ module sched_tb;
       frame = cur_frame[0];
       pending = frame >= 0 && cur_slot[0] < frame_slots[frame] && !(slot_valid && slot_chan == 3'd0);
       kind = pending ? int'(slot_table[frame_slot0[frame] + cur_slot[0]][66:64]) : 0;
-      short = pending && space[0] < slot_cost(kind) + signed12(cfg_margin);
+      first = pending && slot_table[frame_slot0[frame] + cur_slot[0]][61];
+      short = pending && space[0] < slot_cost(kind, first) + signed12(cfg_margin);
       credit_pulse[0] = short && (cycle % credit_gap) == 0;
       if (pending && !short && (kind < KIND_PHR || outstanding[0] == 0) && !slot_valid) begin
         admit_wait++;

@@ -3,7 +3,7 @@
 module window_tb;
 
   localparam int MAX_SLOTS = 128;
-  localparam int MAX_OUTPUTS = 128 * 640;
+  localparam int MAX_OUTPUTS = 128 * 656;
   localparam int TIMEOUT_CYCLES = 400000;
 
   logic clk = 1'b0;
@@ -53,8 +53,11 @@ module window_tb;
   logic        x_start;
   logic        x_sof;
   logic        x_eof;
+  logic        x_hold_first;
+  logic        x_hold_rest;
   logic        hist_clear;
-  logic        hist_shift;
+  logic        hist_restore;
+  logic        hist_save;
   logic [47:0] hist_in;
   logic [47:0] hist_out;
 
@@ -65,6 +68,7 @@ module window_tb;
   logic        y_block;
   logic        y_sof;
   logic        y_eof;
+  logic        y_hold;
 
   logic window_busy;
   logic interp_busy;
@@ -72,7 +76,7 @@ module window_tb;
 
   logic [7:0]  slot_table [0:MAX_SLOTS];
   logic [31:0] sample_table [0:MAX_SLOTS * 128 - 1];
-  logic [23:0] expected_table [0:MAX_OUTPUTS - 1];
+  logic [24:0] expected_table [0:MAX_OUTPUTS - 1];
   string       cases;
   int          slot_count;
   int          output_count;
@@ -90,61 +94,68 @@ module window_tb;
 
   // Design under test
   window u_window (
-    .clk        (clk),
-    .rst_n      (window_rst_n),
-    .scan_en    (scan_en),
-    .stall_q    (stall_q),
-    .busy       (window_busy),
-    .slot_full  (slot_full),
-    .slot_desc  (slot_desc),
-    .rd_en      (rd_en),
-    .rd_addr    (rd_addr),
-    .rd_data    (rd_data),
-    .rd_release (rd_release),
-    .st_req     (be_st_req),
-    .st_we      (be_st_we),
-    .st_addr    (be_st_addr),
-    .st_wdata   (be_st_wdata),
-    .st_gnt     (be_st_gnt),
-    .st_rvalid  (be_st_rvalid),
-    .st_rdata   (be_st_rdata),
-    .x_valid    (x_valid),
-    .x_i        (x_i),
-    .x_q        (x_q),
-    .x_chan     (x_chan),
-    .x_start    (x_start),
-    .x_sof      (x_sof),
-    .x_eof      (x_eof),
-    .hist_clear (hist_clear),
-    .hist_shift (hist_shift),
-    .hist_in    (hist_in),
-    .hist_out   (hist_out)
+    .clk          (clk),
+    .rst_n        (window_rst_n),
+    .scan_en      (scan_en),
+    .stall_q      (stall_q),
+    .busy         (window_busy),
+    .slot_full    (slot_full),
+    .slot_desc    (slot_desc),
+    .rd_en        (rd_en),
+    .rd_addr      (rd_addr),
+    .rd_data      (rd_data),
+    .rd_release   (rd_release),
+    .st_req       (be_st_req),
+    .st_we        (be_st_we),
+    .st_addr      (be_st_addr),
+    .st_wdata     (be_st_wdata),
+    .st_gnt       (be_st_gnt),
+    .st_rvalid    (be_st_rvalid),
+    .st_rdata     (be_st_rdata),
+    .x_valid      (x_valid),
+    .x_i          (x_i),
+    .x_q          (x_q),
+    .x_chan       (x_chan),
+    .x_start      (x_start),
+    .x_sof        (x_sof),
+    .x_eof        (x_eof),
+    .x_hold_first (x_hold_first),
+    .x_hold_rest  (x_hold_rest),
+    .hist_clear   (hist_clear),
+    .hist_restore (hist_restore),
+    .hist_save    (hist_save),
+    .hist_in      (hist_in),
+    .hist_out     (hist_out)
   );
 
   interp u_interp (
-    .clk        (clk),
-    .rst_n      (interp_rst_n),
-    .scan_en    (scan_en),
-    .stall_q    (stall_q),
-    .busy       (interp_busy),
-    .x_valid    (x_valid),
-    .x_i        (x_i),
-    .x_q        (x_q),
-    .x_chan     (x_chan),
-    .x_start    (x_start),
-    .x_sof      (x_sof),
-    .x_eof      (x_eof),
-    .hist_clear (hist_clear),
-    .hist_shift (hist_shift),
-    .hist_in    (hist_in),
-    .hist_out   (hist_out),
-    .y_valid    (y_valid),
-    .y_i        (y_i),
-    .y_q        (y_q),
-    .y_chan     (y_chan),
-    .y_block    (y_block),
-    .y_sof      (y_sof),
-    .y_eof      (y_eof)
+    .clk          (clk),
+    .rst_n        (interp_rst_n),
+    .scan_en      (scan_en),
+    .stall_q      (stall_q),
+    .busy         (interp_busy),
+    .x_valid      (x_valid),
+    .x_i          (x_i),
+    .x_q          (x_q),
+    .x_chan       (x_chan),
+    .x_start      (x_start),
+    .x_sof        (x_sof),
+    .x_eof        (x_eof),
+    .x_hold_first (x_hold_first),
+    .x_hold_rest  (x_hold_rest),
+    .hist_clear   (hist_clear),
+    .hist_restore (hist_restore),
+    .hist_save    (hist_save),
+    .hist_in      (hist_in),
+    .hist_out     (hist_out),
+    .y_valid      (y_valid),
+    .y_i          (y_i),
+    .y_q          (y_q),
+    .y_chan       (y_chan),
+    .y_block      (y_block),
+    .y_sof        (y_sof),
+    .y_eof        (y_eof),
+    .y_hold       (y_hold)
   );
 
   state_arb u_state_arb (
@@ -215,7 +226,7 @@ module window_tb;
     output_count = 0;
     for (int k = 0; k < slot_count; k++) begin
       slot_first_output[k] = output_count;
-      output_count += slot_table[k + 1][3:1] == 3'd5 ? 64 : 640;
+      output_count += (slot_table[k + 1][0] ? 0 : 16) + (slot_table[k + 1][3:1] == 3'd5 ? 64 : 640);
     end
     slot_first_output[slot_count] = output_count;
     if ($isunknown(expected_table[output_count - 1])) begin
@@ -234,9 +245,9 @@ module window_tb;
     interp_rst_n = '1;
     arb_rst_n = '1;
     @(negedge clk);
-    if ($isunknown({rd_en, rd_release, be_st_req, x_valid, x_start, x_sof, x_eof, hist_clear, hist_shift,
-                    y_valid, y_sof, y_eof, y_block, mem_men, mem_wen, mem_ren, be_st_gnt, be_st_rvalid,
-                    window_busy, interp_busy, arb_busy})) begin
+    if ($isunknown({rd_en, rd_release, be_st_req, x_valid, x_start, x_sof, x_eof, x_hold_first, x_hold_rest,
+                    hist_clear, hist_restore, hist_save, y_valid, y_sof, y_eof, y_hold, y_block, mem_men, mem_wen,
+                    mem_ren, be_st_gnt, be_st_rvalid, window_busy, interp_busy, arb_busy})) begin
       $error("window_tb: a control output is unknown after reset");
       errors++;
     end
@@ -374,16 +385,16 @@ module window_tb;
       automatic logic [7:0] desc = slot_table[slot_index + 1];
       automatic logic is_end = desc[3:1] == 3'd5;
       automatic logic is_first = desc[0];
-      automatic int length = is_end ? 64 : 640;
+      automatic int length = slot_first_output[slot_index + 1] - slot_first_output[slot_index];
       if (received >= output_count) begin
         $error("window_tb: sample beyond the %0d expected", output_count);
         errors++;
       end else begin
-        if ({y_i, y_q} !== expected_table[received]) begin
+        if ({y_hold, y_i, y_q} !== expected_table[received]) begin
           if (errors < 10) begin
-            $error("window_tb: slot %0d sample %0d: got %0d %0d, expected %0d %0d", slot_index, offset,
-                   $signed(y_i), $signed(y_q), $signed(expected_table[received][23:12]),
-                   $signed(expected_table[received][11:0]));
+            $error("window_tb: slot %0d sample %0d: got %0d %0d hold %b, expected %0d %0d hold %b", slot_index,
+                   offset, $signed(y_i), $signed(y_q), y_hold, $signed(expected_table[received][23:12]),
+                   $signed(expected_table[received][11:0]), expected_table[received][24]);
           end
           errors++;
         end

@@ -56,8 +56,16 @@ class Case:
         return words
 
     def frame(self, mcs, length, config=DEFAULT, prefix_slots=None, junk=False, words_available=None,
-              samples=True):
+              samples=True, accept=None):
         psdu = bytes(self.random.getrandbits(8) for _ in range(length))
+
+        # Draw again until the frame shows what the run needs
+        tries = 1
+        while accept is not None and not accept(mcs, psdu, config_levels(config)):
+            if tries == 200:
+                raise SystemExit(f"{self.name}: no MCS {mcs} frame of {length} octets found in {tries} draws")
+            psdu = bytes(self.random.getrandbits(8) for _ in range(length))
+            tries += 1
         words = [self.header(mcs, length, junk)] + self.payload(psdu)
         job = (mcs, psdu, config_levels(config), words_available) if samples else None
         return self.add(config, words, job, prefix_slots)
@@ -81,6 +89,36 @@ class Case:
 
 # Clip passes of the design as built (the default of nizwa_tx's CLIP_PASSES)
 CLIP_PASSES = 1
+
+# Clip level of the staggered run, low enough for clipped samples at slot boundaries
+STAGGERED_LEVEL = 200
+
+
+def boundary_peaks(mcs, psdu, levels):
+    # Slot boundaries with a clipped sample on either side, where the filter's reach across the boundary shows
+    level = levels[0]
+    trace = nizwa_model.frame_trace(mcs, psdu, clip_levels=levels, passes=CLIP_PASSES)
+    stream = [sample for slot in trace["slots"] for sample in slot["interp"]]
+    blocks = [number & 1 for number, slot in enumerate(trace["slots"]) for _ in slot["interp"]]
+    cut = nizwa_model.clip_pass([(1, i, q, block) for (i, q), block in zip(stream, blocks)], level)
+    last = []
+    first = []
+    for boundary in range(SLOT, len(stream), SLOT):
+        reach = range(boundary - nizwa_model.CLIP_REACH, boundary + nizwa_model.CLIP_REACH)
+        if all(trace["samples"][k] == tuple(cut[k][1:3]) for k in reach):
+            continue
+        if nizwa_model.clip_noise(*stream[boundary - 1], level) != (0, 0):
+            last.append(boundary)
+        if nizwa_model.clip_noise(*stream[boundary], level) != (0, 0):
+            first.append(boundary)
+    return last, first
+
+
+def peaks_on_both_sides(mcs, psdu, levels):
+    last, first = boundary_peaks(mcs, psdu, levels)
+    print(f"MCS {mcs}, {len(psdu)} octets at clip level {levels[0]}: a clipped last sample at {len(last)} slot ends, "
+          f"a clipped first sample at {len(first)} slot starts", flush=True)
+    return bool(last) and bool(first)
 
 
 def model_samples(job):
@@ -182,11 +220,15 @@ def build_cases():
     cases.append(case)
 
     # One long frame, and a short frame for each other channel whose header arrives during its data slots
+    # A low clip level and frames drawn for it put a clipped sample on the last and on the first sample of a slot
+    # on every channel.
     case = Case("staggered", 111)
-    case.frame(5, 900)
+    clipping = config_word(level_1=STAGGERED_LEVEL)
+    case.frame(5, 900, clipping, accept=peaks_on_both_sides)
     for _ in range(7):
         mcs = case.random.randrange(7)
-        case.frame(mcs, case.random.randrange(1, (2 * nizwa_model.MCS_TABLE[mcs]["ndbps"] - 6) // 8 + 1))
+        length = case.random.randrange(1, (2 * nizwa_model.MCS_TABLE[mcs]["ndbps"] - 6) // 8 + 1)
+        case.frame(mcs, length, clipping, accept=peaks_on_both_sides)
     cases.append(case)
 
     return cases
