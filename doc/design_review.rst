@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 received only the requirements and the plan. Each finding below was shown with a
 worked case. The plan was then changed as the table says, without easing any
 requirement. A second round of cases, read from the plan and the requirements,
-follows in the same form.
+follows in the same form. A third round reviewed the change that carries the clip
+filter across slot boundaries, after the RTL freeze, from the specification, the
+interface and the proposed change alone.
 
 The *covered by* column names the bench run (``+test=NAME`` of the top-level
 testbench) or the flow run that shows the case. *Status* says whether that run has
@@ -148,13 +150,14 @@ Second round
      - The clipping-noise filter keeps no per-channel state, so at every slot boundary
        of a continuous frame the correction is cut off from its centre value to zero.
      - medium
-     - Not fixed yet. Carrying the filter across slots needs about 14 samples of state
-       a pass and a channel, more than the eight words of ``u_state`` hold. The
-       truncation is in the specification and the model, and the case is listed as
-       open.
-     - ``model/tests/test_review_cases.py``: a peak at a slot's last sample; the
-       correction must continue into the next slot. Marked as an expected failure.
-     - fails as expected; listed
+     - Fixed after the freeze by the change that the third round reviews: each slot
+       defers its last 7 outputs to the channel's next slot, which first replays the
+       previous slot's last 16 interpolated samples from state kept in the spare bits
+       of ``u_state``.
+     - ``model/tests/test_review_cases.py``: peaks at a slot's last and first sample
+       against a direct 15-tap filter; ``staggered``: a clipped sample at a slot
+       boundary on every channel.
+     - passes (model and bench)
    * - 4
      - After an underrun a late payload word could be written behind the empty buffer
        and later be read as the next frame's header.
@@ -165,3 +168,82 @@ Second round
        sit where the read side expects them.
      - ``errors``: a word in each cycle around an underrun, and an early header.
      - passes
+
+Third round: clip filter across slots
+-------------------------------------
+
+The proposed change defers each slot's last 7 outputs to the channel's next slot and
+replays the previous slot's last four window outputs there, with their state in the
+spare bits of ``u_state``. The reviewer rebuilt the proposed slot runs on the
+reference model and compared every sample with one 15-tap filter over the whole
+interpolated frame: three frames (MCS 0, 6 and 3 at clip levels 300, 250 and 400), peaks
+at a slot's last and first sample, and a frame ended by an underrun were all equal,
+with 633, 640 and 71 samples sent per slot. The cases below are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The proposed rule for ``symbol_cycles`` started a span at every sample ``n`` with
+       ``(n + 7) mod 640 = 0`` but guarded only ``n >= 640``. Slot 1 starts at
+       ``n = 633``, so its span would open at the previous frame's END and read about
+       100,000 cycles, and a frame's first slot would not be measured.
+     - medium
+     - Spans start at sample 0 and at ``640 k - 7``, end at ``640 k + 632``, and END
+       never closes one. The first slot is measured as 633 samples in 633 cycles.
+     - ``workload``: ``symbol_cycles`` 640; a one-cycle gap planted in a copy of the
+       output stage reads 641.
+     - passes
+   * - 2
+     - A symbol's last 7 samples now leave with the channel's next slot, about 14,100
+       cycles later in the sustained workload, and so does their path from the
+       interpolator. Read literally, "a symbol's 640 output samples take 640 cycles"
+       and the clip chain's latency from the interpolator no longer describe one
+       symbol. No design can meet the literal reading with a continuous filter, since
+       a symbol's last outputs depend on the next symbol.
+     - medium
+     - The specification states both readings: every slot sends 640 consecutive
+       samples in 640 cycles (the previous slot's last 7 and its own first 633), and a
+       deferred sample's latency counts from the interpolator's output of its
+       replayed copy, which is the copy that is sent. The README's target table says
+       so beside both figures.
+     - ``workload`` (``symbol_cycles``); ``make clip-latency`` (16 cycles)
+     - passes; reading listed
+   * - 3
+     - The reason given for refusing two passes overstated the flip-flops that a second
+       pass's extra state would take (1,344 against 448 to 576).
+     - low
+     - The specification gives the corrected figures: a second pass needs 56 to 72 more
+       bits per channel than the state memory holds (504 against 448), about 576
+       flip-flops beside the pass's 9,250 cells. ``CLIP_PASSES`` other than 1 is
+       refused at elaboration in the simulator and in synthesis.
+     - Elaboration with ``CLIP_PASSES=2`` stops; model test (``ValueError``).
+     - passes
+   * - 4
+     - A clip level written between two slots of a frame is applied twice to the 16
+       replayed samples (once in each slot), so around that boundary the output
+       matches neither level's filter.
+     - low
+     - Stated in the specification (*Clip chain*) and in the interface's order table:
+       a level change takes effect from the next slot run, and levels should be
+       written while no frame is sent. The model keeps one level per frame.
+     - none; the bench changes levels only between frames
+     - documented only
+
+Cases worked without a fault: the state budget bit by bit (240 of 448 bits in words
+1 to 7, word 0 untouched, so the front end and the back end still own disjoint
+words); the first slot of a frame (no replay, zero history, 633 samples); the END
+slot's flush (taps past the frame's last sample read zero through the run mask, no
+extra cycles); a frame ended by an underrun (an ordinary slot and then END); a
+``tx_clk`` reset in mid-slot (a prefix of the frame is sent, and a frame's first slot
+still never reads its state); credits and admission at 640 and at 1,024 places; the
+back end's budget (eight ordinary slots in 5,776 of 14,100 cycles, measured in the
+workload run); stalls during the replay; and the order of the window tail and the
+interpolator history in the save and the restore.
