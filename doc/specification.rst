@@ -494,7 +494,11 @@ samples (633 for a frame's first slot, 640, or 71 for END) is admitted when
 ``space[c] >= n + MARGIN``, where ``MARGIN`` is the signed ring register.
 ``space[c]`` is loaded with ``DFE_DEPTH`` when the block is configured after
 ``tx_rst_n``, grows by one for every credit pulse, and shrinks by ``n`` at
-admission. The back end sends admitted slots in the order of admission. Costs of 640
+admission. ``u_sched`` looks at one channel per cycle, in the order 0 to 7 and back
+to 0. It stays on a channel whose next slot is admissible until that slot is issued,
+and then moves on, so after a slot of channel ``a`` the next slot issued is from the
+first channel after ``a`` in that order whose slot is admissible when it is looked
+at. The back end sends admitted slots in the order of admission. Costs of 640
 and 64 would promise the seven deferred samples one slot early, so the space could
 never reach ``DFE_DEPTH`` between two slots of a frame, and a DFE of 640 places
 would stop the frame for good after its first slot.

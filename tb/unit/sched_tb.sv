@@ -18,7 +18,7 @@ module sched_tb;
   logic [RESETS-1:0] rst_n;
 
   logic              cfg_configured;
-  logic              cfg_load;
+  logic [7:0]        cfg_load;
   logic [11:0]       cfg_depth;
   logic [11:0]       cfg_margin;
   logic [7:0]        credit_pulse;
@@ -54,7 +54,7 @@ module sched_tb;
   // Root gate opened by the unit's busy and by the events that the integration wakes it for
   logic memory_wake;
 
-  assign root_en = busy || (|credit_pulse) || cfg_load || done_valid || eof_sent_valid || memory_wake;
+  assign root_en = busy || (|credit_pulse) || (|cfg_load) || done_valid || eof_sent_valid || memory_wake;
 
   clock_gate u_root_gate (
     .clk     (clk),
@@ -156,8 +156,17 @@ module sched_tb;
   int   eof_chan_q [$];
   int   eof_time_q [$];
   int   order [$];
-  int   rotation_from;
   bit   rotation_on;
+
+  // Turn order: channels not admissible per cycle since the last admission
+  logic [7:0] blocked_mask [$];
+  int   blocked_cycle [$];
+  bit   turn_known;
+  int   skips_before;
+  int   skips_window;
+  int   turn_chan;
+  int   turn_cycle;
+  int   turn_skips;
 
   function automatic void fail(string text);
     errors++;
@@ -174,6 +183,25 @@ module sched_tb;
       return 71;
     end
     return first ? 633 : 640;
+  endfunction
+
+  // Next slot of a channel admissible, as the flow control rules give it
+  function automatic bit admissible(int chan, bit in_register);
+    int frame;
+    int next;
+    int kind;
+    bit first;
+    frame = cur_frame[chan];
+    next = cur_slot[chan] + int'(in_register);
+    if (!in_frame[chan] || frame < 0 || next >= frame_slots[frame]) begin
+      return 1'b0;
+    end
+    kind = int'(slot_table[frame_slot0[frame] + next][66:64]);
+    first = slot_table[frame_slot0[frame] + next][61];
+    if (kind >= KIND_PHR && (outstanding[chan] != 0 || in_register)) begin
+      return 1'b0;
+    end
+    return space[chan] >= slot_cost(kind, first) + signed12(cfg_margin);
   endfunction
 
   // Load the plans
@@ -240,6 +268,7 @@ module sched_tb;
         if (rotation_on) begin
           order.push_back(chan);
         end
+        check_turn(chan, cycle - 1);
       end
 
       // Slot taken at this edge
@@ -292,7 +321,7 @@ module sched_tb;
         space_before[c] = space[c];
       end
       margin_before = signed12(cfg_margin);
-      if (cfg_load) begin
+      if (cfg_load != 8'd0) begin
         for (int c = 0; c < 8; c++) begin
           space[c] = int'(cfg_depth);
         end
@@ -309,6 +338,57 @@ module sched_tb;
       end
     end
   end
+
+  // Record the channels that are not admissible in the cycle after each edge
+  always @(posedge clk) begin
+    logic [7:0] mask;
+    #4;
+    if (in_reset || !cfg_configured) begin
+      blocked_mask.delete();
+      blocked_cycle.delete();
+      turn_known = 1'b0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        mask[c] = !admissible(c, slot_valid && slot_chan == 3'(c));
+      end
+      blocked_mask.push_back(mask);
+      blocked_cycle.push_back(cycle);
+    end
+  end
+
+  // Check that an admission skipped only channels that were not admissible when passed
+  function automatic void check_turn(int chan, int loaded);
+    logic [7:0] seen;
+    int skipped;
+    seen = '0;
+    for (int k = 0; k < blocked_cycle.size(); k++) begin
+      if (blocked_cycle[k] >= turn_cycle && blocked_cycle[k] <= loaded - 2) begin
+        seen = seen | blocked_mask[k];
+      end
+    end
+    if (turn_known) begin
+      for (int step = 1; step < 8; step++) begin
+        skipped = (turn_chan + step) % 8;
+        if (skipped == chan) begin
+          break;
+        end
+        turn_skips++;
+        if (!seen[skipped]) begin
+          fail($sformatf("channel %0d admitted after channel %0d while channel %0d stayed admissible", chan, turn_chan,
+                         skipped));
+        end
+      end
+    end
+
+    // Drop the cycles before this admission
+    while (blocked_cycle.size() != 0 && blocked_cycle[0] < loaded) begin
+      void'(blocked_cycle.pop_front());
+      void'(blocked_mask.pop_front());
+    end
+    turn_known = 1'b1;
+    turn_chan = chan;
+    turn_cycle = loaded;
+  endfunction
 
   // Memory side: answer a header read two edges after taking it
   always @(posedge clk) begin
@@ -419,7 +499,7 @@ module sched_tb;
     rst_n = '0;
     in_reset = 1'b1;
     cfg_configured = 1'b0;
-    cfg_load = 1'b0;
+    cfg_load = 8'd0;
     for (int c = 0; c < 8; c++) begin
       cur_frame[c] = -1;
       cur_slot[c] = 0;
@@ -455,10 +535,11 @@ module sched_tb;
     cfg_depth = 12'(depth);
     cfg_margin = 12'(margin);
     cfg_configured = 1'b1;
-    cfg_load = 1'b1;
+    // Load every channel's copy, as the ring does
+    cfg_load = 8'hff;
     @(posedge clk);
     #2;
-    cfg_load = 1'b0;
+    cfg_load = 8'd0;
   endtask
 
   // Release headers until every listed frame is done
@@ -571,7 +652,7 @@ module sched_tb;
   initial begin
     rst_n = '1;
     cfg_configured = 1'b0;
-    cfg_load = 1'b0;
+    cfg_load = 8'd0;
     cfg_depth = 12'd1024;
     cfg_margin = 12'd0;
     credit_pulse = '0;
@@ -587,6 +668,8 @@ module sched_tb;
     check_needed = 1'b0;
     rotation_on = 1'b0;
     slots_taken = 0;
+    turn_known = 1'b0;
+    turn_skips = 0;
     for (int c = 0; c < 8; c++) begin
       frames_done[c] = 0;
     end
@@ -635,8 +718,10 @@ module sched_tb;
         repeat (20) @(posedge clk);
         rotation_on = 1'b1;
         ready_rate = 1;
+        skips_before = turn_skips;
         repeat (12000) @(posedge clk);
         rotation_on = 1'b0;
+        skips_window = turn_skips - skips_before;
         ready_rate = 100;
       end
     join
@@ -646,12 +731,13 @@ module sched_tb;
         break;
       end
     end
-    $display("  %0d slots in rotation", order.size());
+    $display("  %0d slots in rotation, %0d channels passed over", order.size(), skips_window);
     if (order.size() < 64) begin
       fail("too few slots in the rotation window");
     end
     expect_idle("round robin");
 
+    $display("turn order checked at every admission, %0d channels passed over in all", turn_skips);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
