@@ -25,6 +25,9 @@ SIMULATE_NETLIST = $(SIMULATE) -nospecify
 BENCH_CHECKS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) \
 	tb/mac_model.sv tb/dfe_model.sv tb/ring_driver.sv tb/nizwa_tx_tb.sv tb/nizwa_tx_checks.sv
 
+# Unit bench, given its top module and its file list
+UNIT_BENCH = $(SIMULATE) --top $(1) -f $(2)
+
 # Four-state reset check, on the RTL and on the synthesized netlist
 XCHECK_RTL = $(SIMULATE) --top xcheck_tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) tb/xcheck_tb.sv
 XCHECK_NETLIST = $(SIMULATE_NETLIST) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST_FILE) tb/xcheck_tb.sv
