@@ -136,8 +136,66 @@ bench-checks:
 	if [ $$count -eq 0 ]; then echo "bench-checks: FAIL, design.json lists no run"; status=1; fi; \
 	exit $$status
 
+# Unit benches
+# A bench passes when it ends without error and prints its pass line. Vectors are made into the build
+# folder, except the scheduler's, which its bench reads from the repository: they must equal what their
+# generator makes.
+UNIT_BENCHES = clip_pass fe ifft interp mac_if out_stage reorder reset_tree ring sched state_arb window
+UNIT_DIR = $(BUILD)/unit
+UNIT_TIMEOUT ?= 300
+unit_vectors = $(UNIT_DIR)/vectors/$(1)
+UNIT_CASES_clip_pass = python3 tb/unit/clip_pass_cases.py $(call unit_vectors,clip_pass)
+UNIT_CASES_fe = python3 tb/unit/fe_vectors.py $(call unit_vectors,fe)
+UNIT_CASES_ifft = python3 tb/unit/ifft_vectors.py $(call unit_vectors,ifft)
+UNIT_CASES_interp = python3 tb/unit/interp_cases.py $(call unit_vectors,interp)
+UNIT_CASES_window = python3 tb/unit/window_cases.py $(call unit_vectors,window)
+UNIT_CASES_sched = python3 tb/unit/sched_cases.py $(call unit_vectors,sched)/sched_cases.hex \
+	&& cmp tb/unit/sched_cases.hex $(call unit_vectors,sched)/sched_cases.hex
+UNIT_ARGS_clip_pass = +cases=$(call unit_vectors,clip_pass)
+UNIT_ARGS_fe = +vectors=$(call unit_vectors,fe)
+UNIT_ARGS_ifft = +vectors=$(call unit_vectors,ifft)
+UNIT_ARGS_interp = +cases=$(call unit_vectors,interp)
+UNIT_ARGS_window = +cases=$(call unit_vectors,window)
+
+# One bench, from its file list tb/unit/NAME_tb.f
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@rm -rf $(UNIT_DIR)/$*.log $(UNIT_DIR)/$*_cases.log $(UNIT_DIR)/$*.result $(call unit_vectors,$*)
+	@mkdir -p $(UNIT_DIR)
+	@start=$$(date +%s%N); result=pass; log=$(UNIT_DIR)/$*.log; \
+	if ! { $(or $(UNIT_CASES_$*),true); } > $(UNIT_DIR)/$*_cases.log 2>&1; then \
+		result="FAIL, its vectors could not be made or differ from the committed ones"; log=$(UNIT_DIR)/$*_cases.log; \
+	else \
+		code=0; \
+		timeout -k 10 $(UNIT_TIMEOUT) $(call UNIT_BENCH,$*_tb,tb/unit/$*_tb.f) $(UNIT_ARGS_$*) > $$log 2>&1 || code=$$?; \
+		if [ $$code -eq 124 ] || [ $$code -eq 137 ]; then result="FAIL, timed out after $(UNIT_TIMEOUT) s"; \
+		elif [ $$code -ne 0 ]; then result="FAIL, exit $$code"; \
+		elif ! grep -qx 'UNIT PASS' $$log; then result="FAIL, no pass line"; \
+		elif grep -q 'UNIT FAIL' $$log; then result="FAIL, a fail line"; fi; \
+	fi; \
+	[ -s $(UNIT_DIR)/$*_cases.log ] || rm -f $(UNIT_DIR)/$*_cases.log; \
+	took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	printf 'unit: %-10s %s, %d.%d s\n' $* "$$result" $$((took / 1000)) $$((took % 1000 / 100)) | tee $(UNIT_DIR)/$*.result; \
+	if [ "$$result" != pass ]; then \
+		grep -m 3 -E 'ERROR|FATAL|[Ee]rror|differ' $$log || true; \
+		echo "unit: see $$log"; \
+		exit 1; \
+	fi
+
+# Every bench, each run to its end
+unit:
+	@rm -rf $(UNIT_DIR)
+	@status=0; start=$$(date +%s); \
+	for bench in $(UNIT_BENCHES); do \
+		$(MAKE) --no-print-directory unit-$$bench || status=1; \
+	done; \
+	failed=$$(for bench in $(UNIT_BENCHES); do grep -q '^unit: [a-z_]* *pass,' $(UNIT_DIR)/$$bench.result 2>/dev/null \
+		|| echo $$bench; done); \
+	echo "unit: $$(( $(words $(UNIT_BENCHES)) - $$(echo $$failed | wc -w) )) of $(words $(UNIT_BENCHES)) benches pass in $$(( $$(date +%s) - start )) s$${failed:+, failed: }$$(echo $$failed)"; \
+	[ -z "$$failed" ] && [ $$status -eq 0 ]
+
 # The test command of continuous integration
-ci: model-test cases-check bench bench-checks mutants ci-flow equivalence early floorplan-check
+ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette

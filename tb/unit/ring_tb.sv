@@ -7,7 +7,7 @@ module ring_tb;
 
   localparam int PASSES = 2;
   localparam int RING_RESETS = 9;
-  localparam int TX_RESETS = 3 + 2 * PASSES;
+  localparam int TX_RESETS = 3 + 3 * PASSES;
   localparam realtime TX_PERIOD = 8.51;
   localparam realtime RING_PERIOD = 40.0;
   localparam int RING_FIRST_EDGE = 5;
@@ -57,6 +57,7 @@ module ring_tb;
   logic [23:0]       cfg_clip_level_sq [PASSES];
   logic              cfg_configured;
   logic              cfg_load;
+  logic [7:0]        cfg_load_sched;
   logic              cfg_status_clear;
   logic              busy;
   logic [7:0]        status_underrun;
@@ -103,6 +104,7 @@ module ring_tb;
     .cfg_clip_level_sq (cfg_clip_level_sq),
     .cfg_configured    (cfg_configured),
     .cfg_load          (cfg_load),
+    .cfg_load_sched    (cfg_load_sched),
     .cfg_status_clear  (cfg_status_clear),
     .busy              (busy),
     .status_underrun   (status_underrun),
@@ -274,8 +276,10 @@ module ring_tb;
       tx_samples++;
       in_reset = tx_rst_port_n !== 1'b1 || tx_edges_since_release < tx_latency();
       if ($isunknown({tuple, cfg_depth_out, cfg_clip_level_sq[0], cfg_clip_level_sq[1], cfg_configured,
-                      cfg_load, cfg_status_clear, busy})) begin
+                      cfg_load, cfg_load_sched, cfg_status_clear, busy})) begin
         fail("unknown value on a tx_clk output");
+      end else if (cfg_load_sched !== {8{cfg_load}}) begin
+        fail("a copy of cfg_load differs from cfg_load");
       end else if (in_reset) begin
         if (tuple !== RESET_TUPLE || cfg_depth_out !== RESET_TUPLE[11:0] || cfg_configured || cfg_load
             || cfg_status_clear || cfg_clip_level_sq[0] !== 24'd1048576 || cfg_clip_level_sq[1] !== 24'd1048576) begin

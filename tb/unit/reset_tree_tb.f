@@ -1,0 +1,3 @@
+rtl/sync_cell.sv
+rtl/reset_tree.sv
+tb/unit/reset_tree_tb.sv

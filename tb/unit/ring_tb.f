@@ -1,0 +1,6 @@
+rtl/clock_gate.sv
+tb/cells/sg13g2_slgcp_1.sv
+rtl/sync_cell.sv
+rtl/reset_tree.sv
+rtl/ring.sv
+tb/unit/ring_tb.sv
