@@ -172,11 +172,6 @@ module ring #(
     if (!rst_n[0]) begin
       ack_q <= 1'b1;
       awake_q <= '0;
-      configured_q <= 1'b0;
-      square_q <= 1'b0;
-      load_q <= 1'b0;
-      load_sched_q <= '0;
-      clear_q <= 1'b0;
     end else begin
       awake_q <= {awake_q[0], 1'b1};
       if (capture) begin
@@ -184,13 +179,6 @@ module ring #(
       end else if (awake_q[1] && !req_sync) begin
         ack_q <= 1'b0;
       end
-      if (capture) begin
-        configured_q <= 1'b1;
-      end
-      square_q <= capture;
-      load_q <= capture && !configured_q;
-      load_sched_q <= {8{capture && !configured_q}};
-      clear_q <= capture && hold_q[48];
     end
   end
 
@@ -201,6 +189,27 @@ module ring #(
     .test_en (scan_en),
     .gclk    (cfg_clk)
   );
+
+  // Raise the pulses on the gated clock
+  // The gate passes the capture edge, which raises a pulse, and the next edge, which ends it, so each
+  // pulse lasts exactly one cycle and these registers take no always-on clock.
+  always_ff @(posedge cfg_clk or negedge rst_n[0]) begin
+    if (!rst_n[0]) begin
+      configured_q <= 1'b0;
+      square_q <= 1'b0;
+      load_q <= 1'b0;
+      load_sched_q <= '0;
+      clear_q <= 1'b0;
+    end else begin
+      if (capture) begin
+        configured_q <= 1'b1;
+      end
+      square_q <= capture;
+      load_q <= capture && !configured_q;
+      load_sched_q <= {8{capture && !configured_q}};
+      clear_q <= capture && hold_q[48];
+    end
+  end
 
   always_ff @(posedge cfg_clk or negedge rst_n[1]) begin
     if (!rst_n[1]) begin
@@ -266,7 +275,10 @@ module ring #(
   assign cfg_load = load_q;
   assign cfg_load_sched = load_sched_q;
   assign cfg_status_clear = clear_q;
-  assign busy = ack_q || req_sync || square_q || load_q || clear_q;
+  // Open the root gate only for the pulses
+  // The held configuration lies outside the root gate, so the units behind it need its edges only where
+  // a pulse must be seen, not for the whole handshake.
+  assign busy = load_q || clear_q;
 
   for (genvar p = 0; p < PASSES; p++) begin : gen_level_out
     assign cfg_clip_level[p] = level_q[p];
