@@ -469,10 +469,12 @@ clock-report:
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
 # Each step runs to its end, so that one report holds every miss.
 .PHONY: signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power views; do \
 		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
 	done; \

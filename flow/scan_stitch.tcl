@@ -236,9 +236,11 @@ while {$changed} {
 }
 puts "scan stitch: removed $removed ties and buffers left without loads"
 
-# Buffer the inputs and the new long nets
-# Inputs under case analysis already carry the buffer trees of global placement.
-buffer_ports -inputs
+# Buffer the ports and the new long nets
+# Inputs under case analysis already carry the buffer trees of global placement. Every output gets its own
+# buffer here, because a port register otherwise drives the pin alone unless a later repair happens to
+# buffer it.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 
