@@ -6,6 +6,7 @@ The design is verified at three levels: the reference model's own checks
 testbench (``tb/nizwa_tx_tb.sv``), which compares every output sample with the model.
 The top-level bench was written from *Nizwa-TX interface* and this specification,
 not from the RTL. Sign-off runs it on the RTL, measures coverage and draws mutants.
+``make unit`` runs every unit bench, and a bench passes only when it prints ``UNIT PASS``.
 
 Top-level runs
 --------------
