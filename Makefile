@@ -113,7 +113,7 @@ bench:
 mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
-# Every bench run on the RTL with the internal gating and reset checks bound in
+# Every bench run on the RTL with the internal gating, reset and pacing checks bound in
 # Sign-off's bench may not reach inside the design, so these checks run here instead.
 BENCH_CHECKS_DIR = $(BUILD)/bench_checks
 bench-checks:

@@ -196,8 +196,11 @@ The read port and ``rd_release`` are clocked by the back end's gated clock
 then sends the four replayed inputs one every four cycles without reading, reads the
 160 samples one every four cycles from four cycles after the last replayed input,
 then the eight extension samples one every two, and saves the state after them. A
-frame's first slot has no restore and no replay. Consecutive runs are separated by
-about 66 cycles when the next half is already full.
+frame's first slot has no restore and no replay. A run's first input (``x_start``)
+reaches the interpolator seven cycles of the back end's clock after the window takes
+a frame's first slot (``hist_clear``) or the last history pair (the third
+``hist_restore``). Consecutive runs are separated by about 66 cycles when the next
+half is already full.
 
 window to interp
 ----------------

@@ -88,8 +88,9 @@ r07.
 Internal checks
 ~~~~~~~~~~~~~~~
 
-The four remaining survivors change no port under the specified inputs, so no run of
-the top-level bench can fail on them. Sign-off's bench may not reach inside the
+The other survivors change no sample, no order and no count at the ports under the
+specified inputs, so no run of the top-level bench can fail on them (survivor 96
+shifts a slot's output by two cycles and nothing more). Sign-off's bench may not reach inside the
 design, and its mutant runs simulate a flattened netlist without internal names, so
 checks of internal signals cannot count there. ``tb/nizwa_tx_checks.sv`` binds them
 into ``nizwa_tx`` instead, and ``make bench-checks`` runs every bench run on the RTL
@@ -110,6 +111,11 @@ reset leaves                50 ps after ``tx_rst_n`` falls, and while it is   re
                             the request synchronizer cleared, and likewise    register at once (interface,
                             for ``ring_rst_n`` with the status, acknowledge   *Resets*)
                             and configured-flag synchronizers
+first input of a run        ``x_start`` comes exactly seven back-end cycles   a run's first input reaches the
+                            after ``hist_clear`` or the third                 interpolator seven cycles after
+                            ``hist_restore``, counting only edges that the    the slot is taken or restored
+                            root gate and the stall let through               (unit interfaces, *reorder to
+                                                                              window*)
 ==========================  ================================================  ===================================
 
 Each survivor was applied by hand to a copy of ``rtl/``, and ``make bench-checks`` was
@@ -131,6 +137,9 @@ enable (``nizwa_tx.sv:305``)                            resets (both), staggered
 95, tx reset leaf 1 without its asynchronous            all twelve                   tx_rst_n fell 0.05 ns ago, but reset
 assertion (``reset_tree.sv:51``)                                                     leaves 0...010 and request synchronizer
                                                                                      0 are released
+96, pacing register loaded with 2 instead of 0 in       all but idle                 first input of a run 9 back-end cycles
+the window's idle state (``window.sv:225``)                                          after the window took a frame's first
+                                                                                     slot, not 7
 ======================================================  ===========================  ==========================================
 
 Survivors 7, 14 and 90 keep the root gate, and for 7 the interleaver's read port,
@@ -141,6 +150,14 @@ functional mode the ring's reset leaves stay asserted through the first
 cleared first stage at the first of them. In test mode the leaves follow the port,
 and the stale bit would reach a capture only after a ``ring_rst_n`` pulse with no
 ``ring_clk`` edge in it, far below the minimum length of four cycles.
+
+Survivor 96 starts every run of the window two cycles late. The samples and their
+order stay the same, each slot still leaves in consecutive cycles, and the admission
+bound of the specification's *Flow control* grows by 14 cycles, so no port check
+fails. Every slot keeps the back end two cycles longer than the 722 of *Throughput*,
+though, and the check holds the cycle of the first input that *Nizwa-TX unit
+interfaces* states. A stall of three cycles forced into a first slot's count left the
+check passing on the unmodified RTL in ``single``.
 
 Gate level and the project's checks
 ------------------------------------

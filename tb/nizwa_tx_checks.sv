@@ -1,4 +1,4 @@
-// Internal checks of gating and resets
+// Internal checks of gating, resets and pacing
 
 module nizwa_tx_checks #(
   parameter int TX_LEAVES = 1,
@@ -18,7 +18,12 @@ module nizwa_tx_checks #(
   input logic [TX_LEAVES-1:0]   tx_leaf_n,
   input logic [RING_LEAVES-1:0] ring_leaf_n,
   input logic                   request_sync,
-  input logic [17:0]            ring_syncs
+  input logic [17:0]            ring_syncs,
+  input logic                   stall_q,
+  input logic                   hist_clear,
+  input logic                   hist_restore,
+  input logic                   x_valid,
+  input logic                   x_start
 );
 
   timeunit 1ns;
@@ -26,6 +31,8 @@ module nizwa_tx_checks #(
 
   localparam int IDLE_CYCLES = 256;
   localparam realtime SETTLE = 0.05;
+  localparam int FIRST_INPUT_CYCLES = 7;
+  localparam int MISSING_CYCLES = 64;
 
   // Names of the root gate's opening conditions, bit 14 first
   localparam string OPENER_NAMES [15] = '{"mac_if", "sched", "fe", "intlv", "mapper", "ifft", "reorder", "window",
@@ -35,6 +42,10 @@ module nizwa_tx_checks #(
 
   int  quiet;
   bit  seen_reset;
+  int  restored;
+  int  since_start;
+  bit  awaiting_input;
+  string origin;
 
   function automatic string named(input logic [14:0] bits, input int count, input bit memories);
     string text;
@@ -101,6 +112,47 @@ module nizwa_tx_checks #(
     end
   end
 
+  // First input of a run seven back-end cycles after its start
+  // Only edges that both the root gate and the stall let through reach the window, so only they count.
+  always @(posedge tx_clk) begin
+    if (tx_rst_n !== 1'b1) begin
+      restored = 0;
+      awaiting_input = 1'b0;
+    end else if (root_en === 1'b1 && stall_q === 1'b0) begin
+      // Count to the first input
+      if (awaiting_input) begin
+        since_start++;
+        if (x_valid === 1'b1 && x_start === 1'b1) begin
+          awaiting_input = 1'b0;
+          if (since_start != FIRST_INPUT_CYCLES) begin
+            $error("first input of a run %0d back-end cycles after %s, not %0d", since_start, origin,
+                   FIRST_INPUT_CYCLES);
+          end
+        end else if (since_start >= MISSING_CYCLES) begin
+          awaiting_input = 1'b0;
+          $error("first input of a run missing %0d back-end cycles after %s", since_start, origin);
+        end
+      end
+
+      // Start at a first slot or the last restored pair
+      if (hist_clear === 1'b1) begin
+        restored = 0;
+        since_start = 0;
+        awaiting_input = 1'b1;
+        origin = "the window took a frame's first slot";
+      end
+      if (hist_restore === 1'b1) begin
+        restored++;
+        if (restored == 3) begin
+          restored = 0;
+          since_start = 0;
+          awaiting_input = 1'b1;
+          origin = "the last restored history pair";
+        end
+      end
+    end
+  end
+
 endmodule
 
 bind nizwa_tx nizwa_tx_checks #(
@@ -123,5 +175,10 @@ bind nizwa_tx nizwa_tx_checks #(
   .tx_leaf_n      (tx_leaf_n),
   .ring_leaf_n    (ring_leaf_n),
   .request_sync   (u_ring.req_sync),
-  .ring_syncs     ({u_ring.status_sync, u_ring.ack_sync, u_ring.unconfigured_sync})
+  .ring_syncs     ({u_ring.status_sync, u_ring.ack_sync, u_ring.unconfigured_sync}),
+  .stall_q        (stall_q),
+  .hist_clear     (hist_clear),
+  .hist_restore   (hist_restore),
+  .x_valid        (x_valid),
+  .x_start        (x_start)
 );
