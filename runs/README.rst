@@ -83,7 +83,18 @@ decision.
      - 0
      - 0
      - 941,910
+   * - r08
+     - 223ae57
+     - GDS from a fresh clone, whole sign-off: SIGNOFF PASS, every project check
+       passes, views built (release 1.0)
+     - +0.736
+     - 0.00
+     - +0.079 at fast
+     - 0
+     - 0
+     - 967,578
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
-``r06_first_routing.rst``, ``r07_first_signoff.rst``. ``signoff.csv`` holds the
-figures that sign-off's ``record`` check compares with (written by run r07).
+``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``.
+``signoff.csv`` holds the figures that sign-off's ``record`` check compares with
+(written by run r08).
