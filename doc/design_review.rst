@@ -11,7 +11,7 @@ interface and the proposed change alone.
 
 The *covered by* column names the bench run (``+test=NAME`` of the top-level
 testbench) or the flow run that shows the case. *Status* says whether that run has
-been run on the design and passed; the figures are from run r07 (commit 85843dc, one
+been run on the design and passed; the figures are from run r08 (commit 223ae57, one
 clip pass).
 
 First round
@@ -63,7 +63,7 @@ First round
      - A frame's first slot starts from the defined state and never reads ``u_state``.
      - Gate-level runs from random and all-ones starts (sign-off ``gatesim``);
        ``txreset`` sends a frame right after a mid-frame reset.
-     - passes, RTL and gate level (sign-off ``gatesim``, run r07)
+     - passes, RTL and gate level (sign-off ``gatesim``, run r08)
    * - 5
      - The IFFT kept a symbol's last samples until more input arrived, so a lone
        channel's last symbol and ``dfe_eof`` never came out.
@@ -96,7 +96,7 @@ First round
        reset registers; registers with many sinks are cloned in the RTL; the stall
        acts through the back end's clock gates.
      - The fanout script on the placed and the final netlist.
-     - passes: 24 loads on the final layout (run r07)
+     - passes: 24 loads on the final layout (run r08)
    * - 9
      - The utilization basis was unstated, and with one pass the die was narrower than
        the south macro row.

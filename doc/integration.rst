@@ -1,49 +1,164 @@
 Nizwa-TX integration notes
 ==========================
 
-Nizwa-TX is delivered as a flat hard macro with GDS, LEF, Liberty views at the slow,
-typical and fast corners, the final netlist, SPEF and the SDC of each mode. This page
-lists what the chip around it must provide.
+Nizwa-TX is delivered as a flat hard macro. ``make views`` (also run by ``make
+signoff``) writes its hand-off views into ``build/nizwa_tx/views`` and loads each one
+once: the GDS, the LEF abstract, Liberty models at the slow and fast corners in the
+functional mode, the final netlist with and without physical cells, SPEF for each
+corner and the SDC of each mode with the port delays written as numbers. The figures
+on this page come from the release run r08 (commit 223ae57) unless a section names
+another source. This page lists what the chip around the macro must provide.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``tx_clk`` runs at 117.5 MHz and ``ring_clk`` at up to 25 MHz. The two are
-asynchronous, and the macro synchronizes every signal between them. Both resets are
-active low and may be asserted at any time; each must stay low for at least four
-cycles of its own clock. Release them after the clocks run.
+The die is 1,786.08 x 1,194.48 um, the long side along the data flow from west to
+east. The MAC port is on the west edge and the DFE port on the east edge, both on
+Metal3. Clocks, resets, the ring and scan are on the north edge, on Metal4. Pins are
+0.2 um wide and 1 um deep, at a pitch of 3.36 um. The table gives each group's span
+along its edge (y for west and east, x for north). The LEF holds every pin's exact
+rectangle.
 
-The DFE must empty its channel buffers whenever ``tx_rst_n`` is asserted, because
-the macro's credit counters restart from ``DFE_DEPTH`` after that reset. Drive both
-from the same reset source, or hold the DFE in reset for at least as long.
+=========  ==============  =====  ===  ========  ==========  =================  =================
+edge       pins            count  dir  layer     clock       budget             span (um)
+=========  ==============  =====  ===  ========  ==========  =================  =================
+west       ``mac_valid``   1      in   Metal3    ``tx_clk``  3.8 ns input       540.96
+west       ``mac_first``   1      in   Metal3    ``tx_clk``  3.8 ns input       544.32
+west       ``mac_tag``     3      in   Metal3    ``tx_clk``  3.8 ns input       547.68 to 554.40
+west       ``mac_data``    32     in   Metal3    ``tx_clk``  3.8 ns input       557.76 to 661.92
+west       ``mac_ready``   8      out  Metal3    ``tx_clk``  4.3 ns output      685.44 to 708.96
+west       ``mac_busy``    8      out  Metal3    ``tx_clk``  4.3 ns output      712.32 to 735.84
+east       ``dfe_valid``   1      out  Metal3    ``tx_clk``  4.3 ns output      564.48
+east       ``dfe_sof``     1      out  Metal3    ``tx_clk``  4.3 ns output      567.84
+east       ``dfe_eof``     1      out  Metal3    ``tx_clk``  4.3 ns output      571.20
+east       ``dfe_tag``     3      out  Metal3    ``tx_clk``  4.3 ns output      574.56 to 581.28
+east       ``dfe_i``       12     out  Metal3    ``tx_clk``  4.3 ns output      584.64 to 621.60
+east       ``dfe_q``       12     out  Metal3    ``tx_clk``  4.3 ns output      624.96 to 661.92
+east       ``dfe_credit``  8      in   Metal3    ``tx_clk``  3.8 ns input       685.44 to 708.96
+north      ``tx_clk``      1      in   Metal4    --          clock              1,448.16
+north      ``tx_rst_n``    1      in   Metal4    --          asynchronous       1,451.52
+north      ``ring_clk``    1      in   Metal4    --          clock              1,454.88
+north      ``ring_rst_n``  1      in   Metal4    --          asynchronous       1,458.24
+north      ``ring_in``     1      in   Metal4    ``ring_clk``  16 ns input      1,481.76
+north      ``ring_shift``  1      in   Metal4    ``ring_clk``  16 ns input      1,485.12
+north      ``ring_update`` 1      in   Metal4    ``ring_clk``  16 ns input      1,488.48
+north      ``ring_out``    1      out  Metal4    ``ring_clk``  16 ns output     1,491.84
+north      ``scan_en``     1      in   Metal4    --          held in function   1,515.36
+north      ``test_mode``   1      in   Metal4    --          held in function   1,518.72
+north      ``scan_in``     9      in   Metal4    shift       16 ns input        1,522.08 to 1,548.96
+north      ``scan_out``    9      out  Metal4    shift       16 ns output       1,552.32 to 1,579.20
+=========  ==============  =====  ===  ========  ==========  =================  =================
 
-Configuration
--------------
+Input budgets are the delay that the chip may take before the macro's pin, after the
+clock edge at the macro's clock pin, and output budgets the delay that it leaves to
+the chip after the pin. The Liberty models hold the setup, hold and clock-to-output
+arcs that the block's own timing gives against those budgets. The models leave out
+the bounds on paths between the two clocks, which the macro meets inside.
 
-Write ``DFE_DEPTH`` while ``tx_rst_n`` is low. The macro loads its credit counters
-from the first configuration transfer after the reset, which the ring starts by
-itself. A depth written later takes effect only after the next ``tx_rst_n``. For
-gapless output on all eight channels, the DFE needs 1,024 places per channel with
-``MARGIN`` 0.
+Supplies
+--------
 
-Clip levels and ``MARGIN`` may be changed at any time. A change takes effect a few
-cycles after the update, between two samples, so a slot may be sent partly with the
-old value.
+The supply pins are the macro's TopMetal1 straps, which run north to south over the
+whole core, from y = 7.34 to 1,187.14 um. Each is 2.2 um wide. ``VSS`` straps start at
+x = 20.18 um and ``VDD`` straps at x = 57.98 um, each net at a pitch of 75.6 um (24 for
+``VSS``, 23 for ``VDD``), so the two nets alternate every 37.8 um. Your TopMetal2 grid
+must run east to west across them and drop vias onto every strap of its own net.
+Nothing of the macro is drawn on TopMetal2, and the LEF leaves that layer free. The
+abstract closes Metal1 to TopMetal1 over the whole outline, so route over the macro on
+TopMetal2 only.
 
-Pins and supplies
------------------
+Sign-off's static IR drop, with ideal supplies on every strap, was 0.057% on ``VDD``
+(0.685 mV) and 0.057% on ``VSS`` (0.688 mV) at the workload's 25.68 mW, against the
+3% limit. The chip's grid adds its own drop to these figures, so give the macro's
+straps a feed at every crossing.
 
-The MAC port is on the west edge, the DFE port on the east edge, and clocks, resets,
-the ring and scan on the north edge. Signals use Metal1 to Metal5. The supply pins are
-the macro's TopMetal1 straps, which the chip connects from its TopMetal2 grid.
-Nothing of the macro is drawn on TopMetal2.
+Clocks
+------
+
+``tx_clk`` runs at 117.5 MHz (8.51 ns) and ``ring_clk`` at up to 25 MHz (40 ns). The
+two are asynchronous, and the macro synchronizes every signal between them. The
+macro has its own clock trees. Your clock tree must deliver each clock to its pin so
+that the port budgets above hold from the macro's clock pin, and balance the macro's
+insertion delay against the registers that face its ports. The table gives the
+latency from each clock pin to the macro's sinks, measured by ``make clock-report``
+on the final layout with the views' SPEF of each corner, without derates:
+
+======  ============  =====  =====  =====  =====  ======
+corner  clock         sinks  min    mean   max    spread
+======  ============  =====  =====  =====  =====  ======
+slow    ``tx_clk``    7,296  1.588  1.675  1.779  0.190
+slow    ``ring_clk``  204    0.785  0.798  0.813  0.028
+fast    ``tx_clk``    7,296  0.647  0.696  0.719  0.071
+fast    ``ring_clk``  204    0.319  0.325  0.330  0.011
+======  ============  =====  =====  =====  =====  ======
+
+Times are in ns. The ``tx_clk`` sinks include the eight clock pins of the SRAMs. At the
+port registers, which face your logic, sign-off's mean ``tx_clk`` arrival was 1.724 ns
+at slow and 0.758 ns at fast, with 84 ps and 35 ps between the latest register and
+the mean. For ``ring_clk`` it was 0.854 ns and 0.388 ns. The written SDC gives these
+arrivals in its comments, and its port delays refer to a register's clock pin near the
+mean arrival, as sign-off times them.
+
+Resets and configuration
+------------------------
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers. ``tx_rst_n`` must stay low for at least four ``tx_clk`` cycles and
+``ring_rst_n`` for at least four ``ring_clk`` cycles. Release them after the clocks
+run. While ``tx_rst_n`` is low, ``mac_ready``, ``mac_busy`` and ``dfe_valid`` are low,
+credit pulses are ignored and frames in progress are dropped. While ``ring_rst_n`` is
+low, ``ring_out`` is 0, the ring ignores ``ring_shift`` and ``ring_update``, and the
+``tx_clk`` domain keeps its traffic and configuration.
+
+Bring the macro up in this order:
+
+1. Assert both resets and the DFE's reset, with both clocks running.
+2. Release ``ring_rst_n``. The ring acts on ``ring_shift`` and ``ring_update`` from the
+   fifth ``ring_clk`` edge after the release.
+3. Shift in the 80-bit configuration, bit 0 first, with ``DFE_DEPTH`` at least 1,024
+   places per channel and ``MARGIN`` 0 for gapless output on all eight channels, and
+   update. 1,024 is the reset value, so this step may be left out at that depth.
+4. Release ``tx_rst_n``. The ring starts the first transfer by itself and the credit
+   counters load the depth from it. ``mac_ready`` rises only after that transfer, at
+   most a few ``ring_clk`` cycles later.
+
+The DFE must empty its channel buffers whenever ``tx_rst_n`` is asserted, because the
+credit counters restart from ``DFE_DEPTH`` after that reset. Drive both from the same
+reset source, or hold the DFE in reset for at least as long. A depth written after
+step 4 takes effect only after the next ``tx_rst_n``. Clip levels and ``MARGIN`` may be
+changed at any time, and a change takes effect a few cycles after the update. Write
+clip levels while no frame is sent: a level changed between two slots of a frame
+applies to the previous slot's replayed samples too (*Nizwa-TX interface*).
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` must be 0 in functional operation. In test, both are 1
-during shift and both clocks run at 40 ns. ``test_mode`` bypasses the reset
-synchronizers, so the resets act directly from the pins.
+``scan_en`` and ``test_mode`` must be 0 in functional operation. In test,
+``test_mode`` is 1, which bypasses the reset synchronizers so that the resets act
+directly from the pins, and ``scan_en`` is 1 during shift. Both clocks shift at
+40 ns (25 MHz). The nine chains are balanced by clock:
+
+=====  ============  ======  ==========  ===========
+chain  clock         length  input       output
+=====  ============  ======  ==========  ===========
+0-7    ``tx_clk``    911     scan_in[k]  scan_out[k]
+8      ``ring_clk``  204     scan_in[8]  scan_out[8]
+=====  ============  ======  ==========  ===========
+
+Every chain ends on a flip-flop with an asynchronous reset, so each scan output is
+known after reset. ``make scan-flush`` shifts a pattern through every chain of the
+final netlist, and ``build/nizwa_tx/scan_chains.txt`` lists each chain's flip-flops in
+order.
+
+Power
+-----
+
+Standard-cell power, from the final netlist with its parasitics at the typical corner,
+measured by ``make idle-power`` on the testbench's runs: 26.058 mW sustained (eight
+channels busy) and 2.840 mW idle (configuration and ring polling only), 10.90%.
+Sign-off's power check read 25.68 mW on the workload. In idle, the root clock gate
+stops everything but the always-on registers (the port, credit and reset logic), whose
+clock tree is 1.11 mW of the 2.84 mW.
 
 Output spectrum
 ---------------
@@ -101,7 +216,8 @@ all eight               0.13%            -35.2 dBc  -46.1 dBc
 ======================  ===============  =========  ===========
 
 Out of band here means every offset beyond 52.5 sc, the image bands included. The
-figures come from the reference model of commit 85843dc with one clip pass.
+figures come from ``make spectrum`` in run r08 (the reference model of commit
+223ae57, one clip pass, with the clip filter running across slot boundaries).
 
 Metal density
 -------------
@@ -134,35 +250,22 @@ because Activ covers 34.61% of the die against 35%. TopMetal2 belongs to the chi
 The chip's fill must bring every layer over the macro up to the kit's limits. The
 figures are from run r07's GDS (commit 85843dc).
 
-Clock latency and skew
-----------------------
+Open items
+----------
 
-``make clock-report`` reads the final database with the extracted parasitics in the
-functional mode, in one session per corner. It gives the latency from each clock port
-to the clock pins of the registers and of the SRAMs, on the rising edge and without
-the 5% derates. The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and
--40 C (the SRAMs' fast views are at -55 C). Both read the flow's single extracted SPEF.
+``signoff/pending`` is empty after run r08. These points stay open and concern the
+chip:
 
-======  ============  =====  =======  =======  =======  =======
-corner  clock, sinks  count  min      mean     max      max-min
-======  ============  =====  =======  =======  =======  =======
-slow    tx_clk, regs  7,004  1.746    1.792    1.868    0.122
-slow    tx_clk, SRAM  8      1.755    1.775    1.809    0.054
-slow    ring_clk      204    0.620    0.626    0.641    0.022
-fast    tx_clk, regs  7,004  0.781    0.803    0.823    0.042
-fast    tx_clk, SRAM  8      0.780    0.789    0.794    0.013
-fast    ring_clk      204    0.287    0.291    0.294    0.007
-======  ============  =====  =======  =======  =======  =======
-
-Times are in ns. The eight SRAM clock pins are the A and B clocks of the three
-two-port memories and the clocks of the two single-port ones. Over all 7,012 sinks of
-``tx_clk`` the skew is 0.122 ns at slow and 0.043 ns at fast.
-
-``report_clock_skew`` gives 1.892 ns (setup) and 1.431 ns (hold) for ``tx_clk`` at
-slow, and 0.954 ns and 0.582 ns at fast. These include the derates, the clock
-uncertainty and the reconvergence credit. Its pair is a unit's busy register and the
-enable check of the root clock gate, which sits at the root of the tree by design, so
-the figure describes the gating and not the balance of the tree. For ``ring_clk`` it
-gives 1.238 ns and -0.092 ns at slow, and 1.216 ns and -0.066 ns at fast, which is
-mostly the 1.2 ns setup uncertainty of that clock. The shift mode was not measured.
-The figures are from run r07's final layout (commit 85843dc).
+- The macro has no metal fill, and every metal layer is below the kit's minimum
+  density on its own (*Metal density*). The chip's fill must cover the macro's area.
+- The band-edge image of the 4x interpolator is 9.3 dB below the band edge, and the
+  first images are 20 dB below the signal (*Output spectrum*). Any further filtering
+  that the channel mask needs is the front end's.
+- A symbol's last seven samples leave with the channel's next slot, because the clip
+  filter runs across slot boundaries. Each slot still sends 640 consecutive samples,
+  and a frame's sample count and order at the DFE port are unchanged.
+- Only one clip pass is built. ``CLIP_LEVEL_2`` is a register that nothing reads.
+- The Liberty models cover the functional mode only. Time scan shift with the SDC of
+  the shift mode and the netlist with its SPEF.
+- The LEF closes every layer up to TopMetal1 over the whole outline. It has not been
+  read by a chip-level router other than the place-and-route tool's own check.

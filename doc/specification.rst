@@ -595,8 +595,10 @@ data flow. Its outline was fixed at RTL freeze as a locked limit. The core is
 flow's settings. In run r07 the synthesized cells, with every flip-flop counted as
 its scan twin, took 876,100 um² and the macros 405,400 um², which is 52% utilization
 of the core less the macros' outlines. The floorplan step and the floorplan check
-report this figure, so added cells raise it while the outline stays. Sign-off's own
-utilization counts the macros and reads higher.
+report this figure, so added cells raise it while the outline stays. In run r08, with
+the clip filter across slot boundaries, the cells took 899,300 um², 53.4% of the core
+less the macros. Sign-off's own utilization counts the macros and reads higher (65.7%
+in r08).
 
 =========  =============  ==========================================  ============
 row        orientation    macros, west to east                        row width

@@ -57,8 +57,8 @@ commit d5f20e8, which cuts the filter at every slot boundary, fails ``staggered`
 channel 0's sample 633 and ``workload`` at a slot boundary of channel 1 with these
 case files.
 
-Results on commit d327de1 and later: every run passes in sign-off's ``bench``;
-coverage is 98.9% of lines and 97.9% of branches.
+In run r08 (commit 223ae57) every run passes in sign-off's ``bench``, and coverage is
+98.9% of lines and 97.8% of branches.
 
 Mutants
 -------
@@ -84,6 +84,12 @@ load and clear pulses (``rtl/ring.sv``), which moved two numbers of the draw (6 
 became 7 and 14). Coverage in that run is 98.9% of lines and 97.9% of branches.
 Sign-off's ``gatesim`` passes all 24 items with the new check on both netlists of run
 r07.
+
+The clip filter change of commit 35785c1 changed the RTL and so the draw. In run r08
+sign-off's ``mutants`` check caught 27 of 30 and 18 of 20. Survivors 7, 14, 20 and 90
+are those of the table below, survivor 95 is now caught by the ``resets`` runs, and
+survivor 96 is new: the window's pace register loaded with 2 in its idle state, which
+starts every run two cycles late. The internal checks below catch all five.
 
 Internal checks
 ~~~~~~~~~~~~~~~
@@ -163,24 +169,27 @@ Gate level and the project's checks
 ------------------------------------
 
 Sign-off's ``gatesim`` runs every bench run on the synthesized and the final netlist,
-from three random starts and from all ones; all 24 items pass in run r07. The
-project's own checks, run by ``make signoff`` on the final layout of run r07:
+from three random starts and from all ones; all 24 items pass in run r08. The
+project's own checks, run by ``make signoff`` on the final layout of run r08:
 
 =====================  ==========================================================  ======
 check                  figure                                                      result
 =====================  ==========================================================  ======
 ``fanout``             worst 24 loads, counted through buffers and inverters       pass
-``stage-depth``        shortest arithmetic stage 5.50 ns against 4.26 ns           pass
+``stage-depth``        shortest arithmetic stage 5.54 ns against 4.26 ns           pass
 ``clip-latency``       16 cycles from the interpolator to the ports, limit 26      pass
-``xcheck`` (RTL)       no control output unknown after reset                       pass
-``xcheck`` (netlist)   ``scan_out`` unknown after reset: chains end on flip-flops  miss
-                       without a reset
-``scan-flush``         9 chains, 7,208 flip-flops, each shifts at its length       pass
-``idle-power``         idle 3.069 mW against sustained 25.325 mW, 12.12%           miss
+``xcheck``             no control output unknown after reset, on the RTL, the      pass
+                       synthesized and the final netlist
+``scan-flush``         9 chains, 7,492 flip-flops, each shifts at its length       pass
+``idle-power``         idle 2.840 mW against sustained 26.058 mW, 10.90%           pass
+``views``              10 of 10 hand-off views built and loaded                    pass
 =====================  ==========================================================  ======
 
-Each check was seen to fail on a faulty copy of its input (``make check-faults``,
-``make scan-flush-fault``, ``make idle-power-fault``).
+In run r07 the four-state check missed on the final netlist (``scan_out`` unknown
+after reset, because the chains ended on flip-flops without a reset) and idle power
+read 12.12%. Each check was seen to fail on a faulty copy of its input (``make
+check-faults``, ``make scan-flush-fault``, ``make idle-power-fault``, ``make
+views-fault``).
 
 Clip filter across slot boundaries
 ----------------------------------
