@@ -232,11 +232,11 @@ not, as in the kit's deck. The limits are read from the kit's rule values.
 ==========  ========  ==========================  ==================  ==============
 layer       die       global rules                windows             window rules
 ==========  ========  ==========================  ==================  ==============
-Metal1      28.88%    M1.j >= 35%, M1.k <= 60%    28.30% to 29.25%    met
-Metal2      14.28%    M2.j >= 35%, M2.k <= 60%    9.66% to 17.47%     M2Fil.h missed
-Metal3      15.52%    M3.j >= 35%, M3.k <= 60%    10.31% to 19.23%    M3Fil.h missed
-Metal4      12.57%    M4.j >= 35%, M4.k <= 60%    6.32% to 17.40%     M4Fil.h missed
-Metal5      9.97%     M5.j >= 35%, M5.k <= 60%    5.44% to 13.67%     M5Fil.h missed
+Metal1      29.24%    M1.j >= 35%, M1.k <= 60%    28.72% to 29.61%    met
+Metal2      14.41%    M2.j >= 35%, M2.k <= 60%    9.87% to 17.58%     M2Fil.h missed
+Metal3      15.67%    M3.j >= 35%, M3.k <= 60%    10.35% to 19.49%    M3Fil.h missed
+Metal4      12.82%    M4.j >= 35%, M4.k <= 60%    6.57% to 17.33%     M4Fil.h missed
+Metal5      10.09%    M5.j >= 35%, M5.k <= 60%    5.49% to 13.89%     M5Fil.h missed
 TopMetal1   5.72%     TM1.c >= 25%, TM1.d <= 70%  5.72% to 5.77%      none
 TopMetal2   0.00%     TM2.c >= 25%, TM2.d <= 70%  0.00%               none
 ==========  ========  ==========================  ==================  ==============
@@ -245,10 +245,11 @@ The window rules MnFil.h and MnFil.k ask for 25% to 75% on Metal1 to Metal5. Eve
 layer misses its minimum global density and none exceeds a maximum. The target also
 runs the kit's own density check (``run_drc.py --density_only``) on the same GDS as a
 measurement. It agrees with the table within 0.01 points and reports M1.j to M5.j,
-M2Fil.h to M5Fil.h in all eight windows, TM1.c and TM2.c. It also reports AFil.g,
-because Activ covers 34.61% of the die against 35%. TopMetal2 belongs to the chip.
+M2Fil.h to M5Fil.h in all eight windows, TM1.c and TM2.c. It also reports AFil.g, the
+global Activ density (34.61% of the die against 35% on the GDS of run r07; the r08
+report gives the marker without the figure). TopMetal2 belongs to the chip.
 The chip's fill must bring every layer over the macro up to the kit's limits. The
-figures are from run r07's GDS (commit 85843dc).
+figures are from run r08's GDS (commit 223ae57).
 
 Open items
 ----------
