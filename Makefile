@@ -195,7 +195,7 @@ unit:
 	[ -z "$$failed" ] && [ $$status -eq 0 ]
 
 # The test command of continuous integration
-ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check
+ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette
@@ -228,6 +228,9 @@ fanout-stage: $(CHECK_ODB)
 	exit $$status
 
 # Four-state reset check
+PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 RTL_CELL_MODELS = tb/cells/sg13g2_slgcp_1.sv
@@ -447,10 +450,29 @@ views-fault: $(VIEW_FILES)
 	grep -x 'views: $(TOP)_slow.spef loaded' $(VIEWS_FAULTS_DIR)/check.log
 	@echo "views-fault: the load check failed on each faulty view"
 
+# Strict antenna deck on the final GDS
+# The kit's own deck passes a net whose driver only a higher metal joins, so a stricter copy of it is made at
+# run time and must find no marker.
+.PHONY: antenna-deck antenna-deck-fault
+ANTENNA_DECK = python3 scripts/antenna_deck.py --threads $(THREADS)
+antenna-deck: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(ANTENNA_DECK) --gds $(BUILD)/final.gds --top $(TOP) --work $(BUILD)/antenna_deck \
+		--report $(BUILD)/reports/antenna-deck.txt 2>&1 | tee $(BUILD)/logs/antenna_deck.log
+
+# The deck must fail on an inverter whose input carries a long wire and no diode
+antenna-deck-fault:
+	@mkdir -p $(FAULTS_DIR)/antenna
+	$(PYTHON_EXE) tests/checks/bad_antenna.py $(PLATFORM_GDS) $(FAULTS_DIR)/antenna/antenna_fault.gds
+	! $(ANTENNA_DECK) --gds $(FAULTS_DIR)/antenna/antenna_fault.gds --top antenna_fault \
+		--work $(FAULTS_DIR)/antenna/work > $(FAULTS_DIR)/antenna/check.log 2>&1
+	grep -E '^antenna deck: Ant.b_Metal1 2 markers, worst ratio [0-9.]+$$' $(FAULTS_DIR)/antenna/check.log
+	grep -E '^antenna deck: FAIL, [0-9]+ markers' $(FAULTS_DIR)/antenna/check.log
+	@echo "antenna-deck-fault: the deck failed on the faulty layout"
+
 # Integration figures
 # Each reads what the build folder holds and writes its table to $(BUILD)/reports.
 .PHONY: spectrum metal-density clock-report
-PYTHON_EXE ?= python3
 spectrum:
 	@mkdir -p $(BUILD)/logs
 	python3 scripts/spectrum.py --build $(BUILD) 2>&1 | tee $(BUILD)/logs/spectrum.log
