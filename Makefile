@@ -386,9 +386,9 @@ scan-flush-fault: $(SCAN_NETLIST)
 # Every view is written from the final database into one folder, then read once by the tool that takes it.
 .PHONY: views views-load views-fault
 VIEWS_DIR = $(BUILD)/views
-VIEWS_SCRIPTS = flow/views.tcl flow/views_model.tcl flow/views_sdc.tcl
-VIEW_NAMES = $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_physical.v \
-	$(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_func.sdc $(TOP)_shift.sdc
+VIEWS_SCRIPTS = flow/views.tcl flow/views_antenna.tcl flow/views_model.tcl flow/views_sdc.tcl
+VIEW_NAMES = $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib \
+	$(TOP).v $(TOP)_physical.v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_func.sdc $(TOP)_shift.sdc
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
 $(BUILD)/stamps/views: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
 	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.gds $(CONSTRAINTS) $(LAYOUT_SETTINGS) $(VIEWS_SCRIPTS),$(LAYOUT_VERSION))
@@ -397,8 +397,12 @@ $(VIEW_FILES) &: $(BUILD)/stamps/views
 	mkdir -p $(VIEWS_DIR) $(BUILD)/logs
 	cp $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	$(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
-	for corner in slow fast; do \
-		VIEWS_CORNER=$$corner $(LAYOUT) flow/views_model.tcl 2>&1 | tee $(BUILD)/logs/views_model_$$corner.log; \
+	$(LAYOUT) flow/views_antenna.tcl 2>&1 | tee $(BUILD)/logs/views_antenna.log
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(LAYOUT) flow/views_model.tcl 2>&1 \
+				| tee $(BUILD)/logs/views_model_$${mode}_$$corner.log; \
+		done; \
 	done
 	for mode in func shift; do \
 		VIEWS_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log; \
@@ -431,24 +435,43 @@ VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
 views-load:
 	$(call views_check,$(VIEWS_CHECK_DIR))
 
-# The load check must fail on a cut abstract, a cut parasitics file and a constraint that names a missing pin
+# The load check must fail on a cut abstract, a cut parasitics file, a constraint that names a missing pin and a
+# slow model under a fast model's name. The antenna step must fail on port cells without antenna figures, and the
+# load check on an abstract pin without its gate area.
 VIEWS_FAULTS_DIR = $(BUILD)/faults/views
+VIEWS_ANTENNA_FAULTS_DIR = $(BUILD)/faults/views_antenna
+VIEWS_ANTENNA_FAULT = sed '/^  PIN mac_valid$$/,/^  END mac_valid$$/{/ANTENNAGATEAREA/d}' $(VIEWS_DIR)/$(TOP).lef
 views-fault: $(VIEW_FILES)
-	rm -rf $(VIEWS_FAULTS_DIR)
-	mkdir -p $(VIEWS_FAULTS_DIR)
+	rm -rf $(VIEWS_FAULTS_DIR) $(VIEWS_ANTENNA_FAULTS_DIR)
+	mkdir -p $(VIEWS_FAULTS_DIR) $(VIEWS_ANTENNA_FAULTS_DIR)
 	cp -l $(VIEW_FILES) $(VIEWS_FAULTS_DIR)/
-	rm $(VIEWS_FAULTS_DIR)/$(TOP).lef $(VIEWS_FAULTS_DIR)/$(TOP)_fast.spef $(VIEWS_FAULTS_DIR)/$(TOP)_shift.sdc
+	rm $(addprefix $(VIEWS_FAULTS_DIR)/$(TOP),.lef _fast.spef _shift.sdc _shift_fast.lib)
 	head -n 1000 $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULTS_DIR)/$(TOP).lef
 	head -c 30000000 $(VIEWS_DIR)/$(TOP)_fast.spef > $(VIEWS_FAULTS_DIR)/$(TOP)_fast.spef
 	{ cat $(VIEWS_DIR)/$(TOP)_shift.sdc; echo 'set_false_path -to [get_pins u_ring/missing_q/D]'; } > $(VIEWS_FAULTS_DIR)/$(TOP)_shift.sdc
+	cp $(VIEWS_DIR)/$(TOP)_shift_slow.lib $(VIEWS_FAULTS_DIR)/$(TOP)_shift_fast.lib
 	! $(MAKE) --no-print-directory views-load VIEWS_CHECK_DIR=$(VIEWS_FAULTS_DIR) VIEWS_LOGS=$(VIEWS_FAULTS_DIR)/logs \
 		> $(VIEWS_FAULTS_DIR)/check.log 2>&1
 	grep -x 'views: $(TOP).lef FAIL' $(VIEWS_FAULTS_DIR)/check.log
 	grep -x 'views: $(TOP)_slow.lib loaded' $(VIEWS_FAULTS_DIR)/check.log
+	grep -x 'views: FAIL $(TOP)_shift_fast.lib: library $(TOP)_shift_slow_[^,]*, not $(TOP)_shift_fast_\*' $(VIEWS_FAULTS_DIR)/check.log
+	grep -x 'views: $(TOP)_shift_fast.lib FAIL' $(VIEWS_FAULTS_DIR)/check.log
 	grep -x 'views: $(TOP)_fast.spef FAIL' $(VIEWS_FAULTS_DIR)/check.log
 	grep -x 'views: $(TOP)_shift.sdc FAIL' $(VIEWS_FAULTS_DIR)/check.log
 	grep -x 'views: $(TOP)_slow.spef loaded' $(VIEWS_FAULTS_DIR)/check.log
-	@echo "views-fault: the load check failed on each faulty view"
+	cp -l $(VIEWS_DIR)/$(TOP).gds $(filter %.lib,$(VIEW_FILES)) $(VIEWS_ANTENNA_FAULTS_DIR)/
+	$(VIEWS_ANTENNA_FAULT) > $(VIEWS_ANTENNA_FAULTS_DIR)/$(TOP).lef
+	FAULT_OUT=$(VIEWS_ANTENNA_FAULTS_DIR)/final.odb $(LAYOUT) tests/checks/bad_pin_antenna.tcl \
+		> $(VIEWS_ANTENNA_FAULTS_DIR)/bad_antenna.log 2>&1
+	! VIEWS_ODB=$(VIEWS_ANTENNA_FAULTS_DIR)/final.odb VIEWS_DIR=$(VIEWS_ANTENNA_FAULTS_DIR) $(LAYOUT) flow/views_antenna.tcl \
+		> $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log 2>&1
+	grep -x 'views: FAIL $(TOP).lef: mac_valid: gate .*/A (sg13g2_buf_1_bare) has no ANTENNAGATEAREA' $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log
+	grep -x 'views: FAIL $(TOP).lef: dfe_valid: driver .*/X (sg13g2_buf_1_bare) has no ANTENNADIFFAREA' $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log
+	$(VIEWS_ANTENNA_FAULT) | cmp - $(VIEWS_ANTENNA_FAULTS_DIR)/$(TOP).lef
+	! VIEWS_DIR=$(VIEWS_ANTENNA_FAULTS_DIR) $(LAYOUT) flow/views_check.tcl > $(VIEWS_ANTENNA_FAULTS_DIR)/check.log 2>&1
+	grep -x 'views: FAIL $(TOP).lef: pin mac_valid has ANTENNAGATEAREA none, not one on Metal3' $(VIEWS_ANTENNA_FAULTS_DIR)/check.log
+	grep -x 'views: FAIL 1 faults in $(TOP).lef' $(VIEWS_ANTENNA_FAULTS_DIR)/check.log
+	@echo "views-fault: the load check failed on each faulty view, and the antenna step on cells without figures"
 
 # Strict antenna deck on the final GDS
 # The kit's own deck passes a net whose driver only a higher metal joins, so a stricter copy of it is made at

@@ -4,10 +4,11 @@ Nizwa-TX integration notes
 Nizwa-TX is delivered as a flat hard macro. ``make views`` (also run by ``make
 signoff``) writes its hand-off views into ``build/nizwa_tx/views`` and loads each one
 once: the GDS, the LEF abstract, Liberty models at the slow and fast corners in the
-functional mode, the final netlist with and without physical cells, SPEF for each
-corner and the SDC of each mode with the port delays written as numbers. The figures
-on this page come from the release run r08 (commit 223ae57) unless a section names
-another source. This page lists what the chip around the macro must provide.
+functional and scan shift modes, the final netlist with and without physical cells,
+SPEF for each corner and the SDC of each mode with the port delays written as numbers.
+The figures on this page come from the release run r08 (commit 223ae57) unless a
+section names another source. This page lists what the chip around the macro must
+provide.
 
 Outline and pins
 ----------------
@@ -54,6 +55,22 @@ clock edge at the macro's clock pin, and output budgets the delay that it leaves
 the chip after the pin. The Liberty models hold the setup, hold and clock-to-output
 arcs that the block's own timing gives against those budgets. The models leave out
 the bounds on paths between the two clocks, which the macro meets inside.
+
+The shift models (``nizwa_tx_shift_slow.lib`` and ``nizwa_tx_shift_fast.lib``) are
+written from the shift constraints, with ``scan_en`` and ``test_mode`` held at 1. In
+test mode the reset bypass takes ``tx_rst_n`` and ``ring_rst_n`` straight to the
+registers, so their setup times grow (at slow, 4.77 ns and 3.29 ns against 3.34 ns and
+0.87 ns in the functional model). The minimum ``tx_clk`` period includes the shift
+mode's clock uncertainty of 1.2 ns. Every other arc is within 1 ps of the functional
+model's, because the kit's scan flip-flops check their data and scan inputs in either
+mode.
+
+Each pin of the LEF carries its antenna figures on its own layer for your router's
+antenna check. An input gives the gate area of the cells on its net
+(``ANTENNAGATEAREA``, 0.1092 to 1.9344 um2) and the diffusion area of the antenna
+diodes there (``ANTENNADIFFAREA``, 0 in run r08, which has no diode on a port). An
+output gives the diffusion area of its driver (0.6324 or 0.7086 um2). The areas are
+summed from the cells' and SRAMs' LEF over the final netlist.
 
 Supplies
 --------
@@ -266,7 +283,5 @@ chip:
   filter runs across slot boundaries. Each slot still sends 640 consecutive samples,
   and a frame's sample count and order at the DFE port are unchanged.
 - Only one clip pass is built. ``CLIP_LEVEL_2`` is a register that nothing reads.
-- The Liberty models cover the functional mode only. Time scan shift with the SDC of
-  the shift mode and the netlist with its SPEF.
 - The LEF closes every layer up to TopMetal1 over the whole outline. It has not been
   read by a chip-level router other than the place-and-route tool's own check.

@@ -67,6 +67,7 @@ foreach {edge groups layer} [list west $west_pins $side_pin_layer east $east_pin
 # Check the pins
 set signal_pins {}
 set supply_pins 0
+set antenna_pins 0
 if {$master ne "NULL"} {
     set edges [dict create west 0 east [$master getWidth] south 0 north [$master getHeight]]
     foreach mterm [$master getMTerms] {
@@ -92,8 +93,41 @@ if {$master ne "NULL"} {
             continue
         }
 
-        # Signal pins lie on their edge and layer
+        # Signal pins carry their antenna figures on their own layer
+        # An input needs its gate and diode areas and an output its driver's diffusion, since the chip's
+        # router reads a missing figure as no gate or no diode. Only the diode area may be 0.
         lappend signal_pins $name
+        set layers [lsort -unique [lmap box $boxes {[$box getTechLayer] getName}]]
+        set gates {}
+        if {[$mterm hasDefaultAntennaModel]} {
+            set gates [[$mterm getDefaultAntennaModel] getGateArea]
+        }
+        set figures [dict create ANTENNAGATEAREA $gates ANTENNADIFFAREA [$mterm getDiffArea]]
+        if {[$mterm getIoType] eq "INPUT"} {
+            set needed {ANTENNAGATEAREA ANTENNADIFFAREA}
+        } else {
+            set needed {ANTENNADIFFAREA}
+        }
+        set complete 1
+        dict for {key entries} $figures {
+            if {$key ni $needed && ![llength $entries]} {
+                continue
+            }
+            set on [lmap entry $entries {expr {[lindex $entry 1] eq "NULL" ? "no layer" : [[lindex $entry 1] getName]}}]
+            if {[llength $entries] != 1 || [llength $layers] != 1 || $on ne $layers} {
+                set found [expr {[llength $entries] ? "[llength $entries] on [join $on ", "]" : "none"}]
+                fail $lef "pin $name has $key $found, not one on [join $layers ", "]"
+                set complete 0
+            } elseif {$key eq [lindex $needed 0] && [lindex $entries 0 0] <= 0} {
+                fail $lef "pin $name has an $key of [lindex $entries 0 0]"
+                set complete 0
+            }
+        }
+        if {$complete} {
+            incr antenna_pins
+        }
+
+        # Signal pins lie on their edge and layer
         set place {}
         foreach {pattern edge layer} $pin_places {
             if {[string match $pattern $name]} {
@@ -139,8 +173,9 @@ if {$master ne "NULL"} {
             fail $lef "$layer is not closed over the outline"
         }
     }
-    dict set loaded [file tail $lef] [format "macro %s %.2f x %.2f um, %d signal pins, %d supply pins, closed on %s" \
-        $top [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}] [llength $signal_pins] $supply_pins [join $closed ", "]]
+    dict set loaded [file tail $lef] [format "macro %s %.2f x %.2f um, %d signal pins, %d with antenna figures, %d supply pins, closed on %s" \
+        $top [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}] [llength $signal_pins] $antenna_pins \
+        $supply_pins [join $closed ", "]]
 }
 
 # Read the layout stream
@@ -170,11 +205,18 @@ foreach lib $libs corner $corners {
     foreach library [get_libs -quiet *] {
         if {[get_name $library] ni $known} {
             set cell [get_lib_cells -quiet [get_name $library]/$top]
+            set library_name [get_name $library]
         }
     }
     if {$cell eq ""} {
         fail $lib "no cell $top"
         continue
+    }
+
+    # Match the library's name with the file's
+    # Each model's library is named after its file, so a model copied under another view's name shows.
+    if {![string match "${top}_${corner}_*" $library_name]} {
+        fail $lib "library $library_name, not ${top}_${corner}_*"
     }
 
     # Compare the pins with the abstract's

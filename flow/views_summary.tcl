@@ -12,6 +12,7 @@ foreach log $logs {
 # Judge each view by every line that names it
 set rows {}
 set failed 0
+set width [tcl::mathfunc::max 4 {*}[lmap name $names {string length $name}]]
 foreach name $names {
     set path $views/$name
     set pattern "(^|\[ ,/\])[string map {. \\.} $name](\[ ,:\]|$)"
@@ -29,13 +30,13 @@ foreach name $names {
         incr failed
     }
     puts "views: $name $verdict"
-    lappend rows [format "%-22s %12s  %s" $name [expr {[file exists $path] ? [file size $path] : "-"}] $verdict]
+    lappend rows [format "%-*s %12s  %s" $width $name [expr {[file exists $path] ? [file size $path] : "-"}] $verdict]
 }
 
 # Write the summary
 set file [open $views/views.txt w]
 puts $file "Hand-off views of $top in $views\n"
-puts $file [format "%-22s %12s  %s" file bytes check]
+puts $file [format "%-*s %12s  %s" $width file bytes check]
 puts $file [join $rows "\n"]
 puts $file "\nWhat the checks printed:\n"
 puts $file [join $lines "\n"]
