@@ -20,35 +20,35 @@ Metal3. Clocks, resets, the ring and scan are on the north edge, on Metal4. Pins
 along its edge (y for west and east, x for north). The LEF holds every pin's exact
 rectangle.
 
-=========  ==============  =====  ===  ========  ==========  =================  =================
-edge       pins            count  dir  layer     clock       budget             span (um)
-=========  ==============  =====  ===  ========  ==========  =================  =================
-west       ``mac_valid``   1      in   Metal3    ``tx_clk``  3.8 ns input       540.96
-west       ``mac_first``   1      in   Metal3    ``tx_clk``  3.8 ns input       544.32
-west       ``mac_tag``     3      in   Metal3    ``tx_clk``  3.8 ns input       547.68 to 554.40
-west       ``mac_data``    32     in   Metal3    ``tx_clk``  3.8 ns input       557.76 to 661.92
-west       ``mac_ready``   8      out  Metal3    ``tx_clk``  4.3 ns output      685.44 to 708.96
-west       ``mac_busy``    8      out  Metal3    ``tx_clk``  4.3 ns output      712.32 to 735.84
-east       ``dfe_valid``   1      out  Metal3    ``tx_clk``  4.3 ns output      564.48
-east       ``dfe_sof``     1      out  Metal3    ``tx_clk``  4.3 ns output      567.84
-east       ``dfe_eof``     1      out  Metal3    ``tx_clk``  4.3 ns output      571.20
-east       ``dfe_tag``     3      out  Metal3    ``tx_clk``  4.3 ns output      574.56 to 581.28
-east       ``dfe_i``       12     out  Metal3    ``tx_clk``  4.3 ns output      584.64 to 621.60
-east       ``dfe_q``       12     out  Metal3    ``tx_clk``  4.3 ns output      624.96 to 661.92
-east       ``dfe_credit``  8      in   Metal3    ``tx_clk``  3.8 ns input       685.44 to 708.96
-north      ``tx_clk``      1      in   Metal4    --          clock              1,448.16
-north      ``tx_rst_n``    1      in   Metal4    --          asynchronous       1,451.52
-north      ``ring_clk``    1      in   Metal4    --          clock              1,454.88
-north      ``ring_rst_n``  1      in   Metal4    --          asynchronous       1,458.24
-north      ``ring_in``     1      in   Metal4    ``ring_clk``  16 ns input      1,481.76
-north      ``ring_shift``  1      in   Metal4    ``ring_clk``  16 ns input      1,485.12
-north      ``ring_update`` 1      in   Metal4    ``ring_clk``  16 ns input      1,488.48
-north      ``ring_out``    1      out  Metal4    ``ring_clk``  16 ns output     1,491.84
-north      ``scan_en``     1      in   Metal4    --          held in function   1,515.36
-north      ``test_mode``   1      in   Metal4    --          held in function   1,518.72
-north      ``scan_in``     9      in   Metal4    shift       16 ns input        1,522.08 to 1,548.96
-north      ``scan_out``    9      out  Metal4    shift       16 ns output       1,552.32 to 1,579.20
-=========  ==============  =====  ===  ========  ==========  =================  =================
+=========  ===============  =====  ===  ========  ============  =================  ====================
+edge       pins             count  dir  layer     clock         budget             span (um)
+=========  ===============  =====  ===  ========  ============  =================  ====================
+west       ``mac_valid``    1      in   Metal3    ``tx_clk``    3.8 ns input       540.96
+west       ``mac_first``    1      in   Metal3    ``tx_clk``    3.8 ns input       544.32
+west       ``mac_tag``      3      in   Metal3    ``tx_clk``    3.8 ns input       547.68 to 554.40
+west       ``mac_data``     32     in   Metal3    ``tx_clk``    3.8 ns input       557.76 to 661.92
+west       ``mac_ready``    8      out  Metal3    ``tx_clk``    4.3 ns output      685.44 to 708.96
+west       ``mac_busy``     8      out  Metal3    ``tx_clk``    4.3 ns output      712.32 to 735.84
+east       ``dfe_valid``    1      out  Metal3    ``tx_clk``    4.3 ns output      564.48
+east       ``dfe_sof``      1      out  Metal3    ``tx_clk``    4.3 ns output      567.84
+east       ``dfe_eof``      1      out  Metal3    ``tx_clk``    4.3 ns output      571.20
+east       ``dfe_tag``      3      out  Metal3    ``tx_clk``    4.3 ns output      574.56 to 581.28
+east       ``dfe_i``        12     out  Metal3    ``tx_clk``    4.3 ns output      584.64 to 621.60
+east       ``dfe_q``        12     out  Metal3    ``tx_clk``    4.3 ns output      624.96 to 661.92
+east       ``dfe_credit``   8      in   Metal3    ``tx_clk``    3.8 ns input       685.44 to 708.96
+north      ``tx_clk``       1      in   Metal4    --            clock              1,448.16
+north      ``tx_rst_n``     1      in   Metal4    --            asynchronous       1,451.52
+north      ``ring_clk``     1      in   Metal4    --            clock              1,454.88
+north      ``ring_rst_n``   1      in   Metal4    --            asynchronous       1,458.24
+north      ``ring_in``      1      in   Metal4    ``ring_clk``  16 ns input        1,481.76
+north      ``ring_shift``   1      in   Metal4    ``ring_clk``  16 ns input        1,485.12
+north      ``ring_update``  1      in   Metal4    ``ring_clk``  16 ns input        1,488.48
+north      ``ring_out``     1      out  Metal4    ``ring_clk``  16 ns output       1,491.84
+north      ``scan_en``      1      in   Metal4    --            held in function   1,515.36
+north      ``test_mode``    1      in   Metal4    --            held in function   1,518.72
+north      ``scan_in``      9      in   Metal4    shift         16 ns input        1,522.08 to 1,548.96
+north      ``scan_out``     9      out  Metal4    shift         16 ns output       1,552.32 to 1,579.20
+=========  ===============  =====  ===  ========  ============  =================  ====================
 
 Input budgets are the delay that the chip may take before the macro's pin, after the
 clock edge at the macro's clock pin, and output budgets the delay that it leaves to

@@ -33,23 +33,23 @@ Units
 Units are listed in data-flow order, which is also their west-to-east order on the
 die. The instance names are those of the top level ``nizwa_tx``.
 
-================  ==============  ====================================================  ============
-instance          module          function                                              memory
-================  ==============  ====================================================  ============
-``u_mac_if``      ``mac_if``      port registers, eight channel buffers, ready, busy    ``u_in_buf``
-``u_sched``       ``sched``       frame sequencing, admission, slot issue               --
-``u_fe``          ``fe``          scrambler, encoder, puncturing, repetition            --
-``u_intlv_ctl``   ``intlv``       interleaver ping-pong control                         ``u_intlv``
-``u_mapper``      ``mapper``      constellation, pilots, STF and LTF tones              --
-``u_ifft``        ``ifft``        128-point IFFT, radix-2 then radix-2^2 SDF            ``u_ifft_dly``
-``u_reorder_ctl`` ``reorder``     bit-reversed write, ping-pong of two slots            ``u_reorder``
-``u_window``      ``window``      prefix read, raised-cosine edges, overlap-add         --
-``u_interp``      ``interp``      4x interpolating FIR                                  --
-``u_state_arb``   ``state_arb``   arbitration of the per-channel state memory           ``u_state``
-``gen_clip[p]``   ``clip_pass``   clip, noise filter, subtract (``CLIP_PASSES`` times)  --
-``u_out``         ``out_stage``   credit counters, skid buffer, output registers, stall --
-``u_ring``        ``ring``        configuration ring and its crossings                  --
-================  ==============  ====================================================  ============
+=================  ==============  =====================================================  ==============
+instance           module          function                                               memory
+=================  ==============  =====================================================  ==============
+``u_mac_if``       ``mac_if``      port registers, eight channel buffers, ready, busy     ``u_in_buf``
+``u_sched``        ``sched``       frame sequencing, admission, slot issue                --
+``u_fe``           ``fe``          scrambler, encoder, puncturing, repetition             --
+``u_intlv_ctl``    ``intlv``       interleaver ping-pong control                          ``u_intlv``
+``u_mapper``       ``mapper``      constellation, pilots, STF and LTF tones               --
+``u_ifft``         ``ifft``        128-point IFFT, radix-2 then radix-2^2 SDF             ``u_ifft_dly``
+``u_reorder_ctl``  ``reorder``     bit-reversed write, ping-pong of two slots             ``u_reorder``
+``u_window``       ``window``      prefix read, raised-cosine edges, overlap-add          --
+``u_interp``       ``interp``      4x interpolating FIR                                   --
+``u_state_arb``    ``state_arb``   arbitration of the per-channel state memory            ``u_state``
+``gen_clip[p]``    ``clip_pass``   clip, noise filter, subtract (``CLIP_PASSES`` times)   --
+``u_out``          ``out_stage``   credit counters, skid buffer, output registers, stall  --
+``u_ring``         ``ring``        configuration ring and its crossings                   --
+=================  ==============  =====================================================  ==============
 
 The front end (``u_sched`` to ``u_ifft``) and the back end (the read side of
 ``u_reorder`` to ``u_out``) are decoupled by the reorder ping-pong. The front end
@@ -600,13 +600,13 @@ the clip filter across slot boundaries, the cells took 899,300 um², 53.4% of th
 less the macros. Sign-off's own utilization counts the macros and reads higher (65.7%
 in r08).
 
-=========  =============  ==========================================  ============
-row        orientation    macros, west to east                        row width
-=========  =============  ==========================================  ============
-north      R0, pins south ``u_intlv``, ``u_state``, then the north pins 1,419 um
-south      MX, pins north ``u_in_buf``, ``u_reorder``                 1,448 um
-interior   R0, pins south ``u_ifft_dly``, over the gap of the south row --
-=========  =============  ==========================================  ============
+=========  ==============  =============================================  ============
+row        orientation     macros, west to east                           row width
+=========  ==============  =============================================  ============
+north      R0, pins south  ``u_intlv``, ``u_state``, then the north pins  1,419 um
+south      MX, pins north  ``u_in_buf``, ``u_reorder``                    1,448 um
+interior   R0, pins south  ``u_ifft_dly``, over the gap of the south row  --
+=========  ==============  =============================================  ============
 
 Every macro keeps a 20 um halo with a hard placement blockage, and the pins face
 the core. ``u_ifft_dly`` sits midway up the free band inside the IFFT's area, so no

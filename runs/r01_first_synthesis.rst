@@ -12,17 +12,17 @@ Synthesis reported::
 The latest path ran inside the IFFT's first twiddle multiplier. Cells by unit, from
 the netlist's instance names:
 
-==============  ======  ===============  ======
-unit            cells   unit             cells
-==============  ======  ===============  ======
-``u_ifft``      21,543  ``u_out``        1,550
-``gen_clip[1]`` 9,278   ``u_ring``       1,545
-``gen_clip[0]`` 9,206   ``u_fe``         1,164
-``u_interp``    6,651   ``u_mapper``     408
-``u_sched``     2,531   ``u_intlv_ctl``  346
-``u_window``    2,161   the rest         1,110
-``u_mac_if``    1,857   total            59,350
-==============  ======  ===============  ======
+===============  ======  ===============  ======
+unit             cells   unit             cells
+===============  ======  ===============  ======
+``u_ifft``       21,543  ``u_out``        1,550
+``gen_clip[1]``  9,278   ``u_ring``       1,545
+``gen_clip[0]``  9,206   ``u_fe``         1,164
+``u_interp``     6,651   ``u_mapper``     408
+``u_sched``      2,531   ``u_intlv_ctl``  346
+``u_window``     2,161   the rest         1,110
+``u_mac_if``     1,857   total            59,350
+===============  ======  ===============  ======
 
 The plan expected 37,000 cells with two passes and 30,500 with one. The IFFT is
 twice its estimate (three 16-bit complex multipliers of about 4,500 cells and 2,016

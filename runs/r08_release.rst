@@ -46,16 +46,16 @@ Timing
 Worst slack in ns per mode and corner, from sign-off's ``slack`` check (setup and hold
 of register and macro pins, port budgets included):
 
-=====  ===============  ======  =====
-mode   corner           setup   hold
-=====  ===============  ======  =====
+=====  =================  ======  =====
+mode   corner             setup   hold
+=====  =================  ======  =====
 func   slow 1.08 V 125 C  0.736   0.198
 func   typ 1.20 V 25 C    2.811   0.142
 func   fast 1.32 V -40 C  3.280   0.079
 shift  slow               2.161   0.198
 shift  typ                4.573   0.142
 shift  fast               5.999   0.079
-=====  ===============  ======  =====
+=====  =================  ======  =====
 
 The five worst setup endpoints, ``func`` at slow, are the IFFT's twiddle products::
 
@@ -148,23 +148,23 @@ clear pulses cut the root gate's edges in the idle window from 136 to 1 of 6,058
 cycles. Trial builds of the frozen RTL (commit 85843dc) with and without the ring
 change split the figures by domain (mW, the count of cells or registers in brackets):
 
-=============================================  ===========  ===========  ==========  ==========
-part                                           idle before  idle after   sustained   sustained
-                                                                         before      after
-=============================================  ===========  ===========  ==========  ==========
-always-on clock tree, root and ring gate cells 0.957 (98)   0.985 (117)  0.961       0.988
-always-on registers                            1.536 (298)  1.474 (286)  1.432       1.366
-always-on logic                                0.001        0.001        0.019       0.019
-ring-gated tree, registers and logic           0.002        0.003        0.002       0.001
-root-gated clock tree                          0.062        0.001        4.961       5.100
-root-gated registers                           0.155        0.006        14.372      14.379
-root-gated logic                               0.008        0.008        3.042       3.061
-``ring_clk`` tree                              0.114 (41)   0.144 (51)   0.114       0.144
-``ring_clk`` registers and logic               0.229        0.229        0.223       0.223
-logic of several domains or none               0.005        0.005        0.200       0.201
-total                                          3.069        2.854        25.325      25.482
-ratio                                          12.12%                    11.20%
-=============================================  ===========  ===========  ==========  ==========
+==============================================  ===========  ===========  ==========  ==========
+part                                            idle before  idle after   sustained   sustained
+                                                                          before      after
+==============================================  ===========  ===========  ==========  ==========
+always-on clock tree, root and ring gate cells  0.957 (98)   0.985 (117)  0.961       0.988
+always-on registers                             1.536 (298)  1.474 (286)  1.432       1.366
+always-on logic                                 0.001        0.001        0.019       0.019
+ring-gated tree, registers and logic            0.002        0.003        0.002       0.001
+root-gated clock tree                           0.062        0.001        4.961       5.100
+root-gated registers                            0.155        0.006        14.372      14.379
+root-gated logic                                0.008        0.008        3.042       3.061
+``ring_clk`` tree                               0.114 (41)   0.144 (51)   0.114       0.144
+``ring_clk`` registers and logic                0.229        0.229        0.223       0.223
+logic of several domains or none                0.005        0.005        0.200       0.201
+total                                           3.069        2.854        25.325      25.482
+ratio                                           12.12%                    11.20%
+==============================================  ===========  ===========  ==========  ==========
 
 The "before" column is r07. In this run, idle power is 2.840 mW: flip-flops 1.709 mW
 (60%), clock buffers 1.110 mW (39%), the rest 0.021 mW. By unit, ``u_out`` takes
