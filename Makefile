@@ -517,10 +517,16 @@ clock-report:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
+# The strict antenna deck runs beside the sign-off command, since it reads only the GDS and takes a quarter
+# of an hour.
 signoff: $(BUILD)/final.gds $(BUILD)/routed.png
+	@mkdir -p $(BUILD)/logs
 	@status=0; \
+	$(MAKE) --no-print-directory antenna-deck > $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power views; do \
 		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
 	done; \
+	wait $$antenna || status=1; \
+	grep '^antenna deck: ' $(BUILD)/logs/antenna_deck_make.log || status=1; \
 	exit $$status
