@@ -32,7 +32,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) has new inputs"; fi
 endef
 
-.PHONY: FORCE all synth floorplan place ci-flow ci-checks equivalence early floorplan-check picture clean \
+.PHONY: FORCE all synth floorplan prepare place ci-flow ci-checks equivalence early floorplan-check picture clean \
 	model-test cases cases-check bench bench-checks mutants ci doc-picture
 all: place
 
@@ -59,9 +59,16 @@ $(BUILD)/3_grid.odb: $(BUILD)/stamps/grid
 	$(LAYOUT) flow/grid.tcl 2>&1 | tee $(BUILD)/logs/grid.log
 floorplan: $(BUILD)/3_grid.odb
 
+# Pin diodes and spare cells
+$(BUILD)/stamps/prepare: $(BUILD)/3_grid.odb FORCE
+	$(call stamp,$@,$(BUILD)/3_grid.odb $(CONSTRAINTS) $(SETTINGS) flow/place_prepare.tcl,$(LAYOUT_VERSION))
+$(BUILD)/3_prepare.odb: $(BUILD)/stamps/prepare
+	$(LAYOUT) flow/place_prepare.tcl 2>&1 | tee $(BUILD)/logs/place_prepare.log
+prepare: $(BUILD)/3_prepare.odb
+
 # Placement
-$(BUILD)/stamps/gplace: $(BUILD)/3_grid.odb FORCE
-	$(call stamp,$@,$(BUILD)/3_grid.odb $(CONSTRAINTS) $(SETTINGS) flow/place_global.tcl,$(LAYOUT_VERSION))
+$(BUILD)/stamps/gplace: $(BUILD)/3_prepare.odb FORCE
+	$(call stamp,$@,$(BUILD)/3_prepare.odb $(CONSTRAINTS) $(SETTINGS) flow/place_global.tcl,$(LAYOUT_VERSION))
 $(BUILD)/4_gplace.odb $(BUILD)/4_gplace.def $(BUILD)/4_gplace.v &: $(BUILD)/stamps/gplace
 	$(LAYOUT) flow/place_global.tcl 2>&1 | tee $(BUILD)/logs/place_global.log
 $(BUILD)/stamps/dplace: $(BUILD)/4_gplace.odb FORCE
@@ -281,6 +288,26 @@ check-faults: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 	! CHECK_STAGE=floorplan CHECK_DEF=$(FAULTS_DIR)/floorplan_die.def $(CHECK_FLOORPLAN) > $(FAULTS_DIR)/floorplan_die.log 2>&1
 	grep 'FAIL die 0.00 0.00 .* um, planned 0.00 0.00' $(FAULTS_DIR)/floorplan_die.log
 	@echo "check-faults: every check failed on its faulty input"
+
+# Pin diodes and spare cells of the routed design
+# Before the clock tree the clock ports' diodes still wait by their pins, so only the final database is checked.
+.PHONY: spares spares-fault
+SPARES_ODB ?= $(BUILD)/final.odb
+spares: $(SPARES_ODB)
+	@mkdir -p $(BUILD)/logs
+	SPARES_ODB=$(SPARES_ODB) $(LAYOUT) scripts/check_spares.tcl 2>&1 | tee $(BUILD)/logs/spares.log
+
+# The check must fail on a copy without one pin's diode and on one with a spare input open
+spares-fault: $(BUILD)/final.odb
+	@mkdir -p $(FAULTS_DIR)
+	for fault in diode spare; do \
+		FAULT=$$fault FAULT_ODB=$(BUILD)/final.odb FAULT_OUT=$(FAULTS_DIR)/$$fault.odb $(LAYOUT) tests/checks/bad_layout.tcl; \
+	done
+	! SPARES_ODB=$(FAULTS_DIR)/diode.odb $(LAYOUT) scripts/check_spares.tcl > $(FAULTS_DIR)/spares_diode.log 2>&1
+	grep 'FAIL mac_data\[0\] has 0 diodes' $(FAULTS_DIR)/spares_diode.log
+	! SPARES_ODB=$(FAULTS_DIR)/spare.odb $(LAYOUT) scripts/check_spares.tcl > $(FAULTS_DIR)/spares_spare.log 2>&1
+	grep 'FAIL spare_.*_nand2_1_0/B is not tied' $(FAULTS_DIR)/spares_spare.log
+	@echo "spares-fault: the check failed on each faulty copy"
 
 # Layout after placement
 .PHONY: stitch cts groute route eco final gds routed-picture layout
@@ -524,7 +551,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	$(MAKE) --no-print-directory antenna-deck > $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power views; do \
+	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power spares views; do \
 		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
 	done; \
 	wait $$antenna || status=1; \

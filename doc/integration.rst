@@ -67,10 +67,22 @@ mode.
 
 Each pin of the LEF carries its antenna figures on its own layer for your router's
 antenna check. An input gives the gate area of the cells on its net
-(``ANTENNAGATEAREA``, 0.1092 to 1.9344 um2) and the diffusion area of the antenna
-diodes there (``ANTENNADIFFAREA``, 0 in run r08, which has no diode on a port). An
+(``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer and 1.9344 um2 for a clock root)
+and the diffusion area of the antenna diodes there (``ANTENNADIFFAREA``, 2.0154 um2
+from the one diode on each input). An
 output gives the diffusion area of its driver (0.6324 or 0.7086 um2). The areas are
 summed from the cells' and SRAMs' LEF over the final netlist.
+
+Every input pin drives one buffer just inside the macro, or the clock tree's root on
+the two clock pins, and carries an antenna diode (``sg13g2_antennanp``) beside that
+cell, so a long wire of the chip's router to the pin has a diode at its gate. The
+output pins are driven by buffers as before. The netlist without physical cells keeps
+these 63 diodes, because the SPEF holds their pins.
+
+The macro also holds 494 spare cells named ``spare_*`` for metal-only fixes
+(*Nizwa-TX specification*, *Spare cells*). Their inputs are tied and their outputs are
+open. A timing check lists the clock pins of the 76 spare flip-flops as unclocked,
+because their clocks are tied low.
 
 Supplies
 --------

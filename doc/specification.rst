@@ -624,6 +624,81 @@ The grid has Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, whic
 are the block's supply pins, and Metal5 stripes 2 um wide at a 12 um pitch over each
 SRAM, crossing its Metal4 supply pins. Nothing is drawn on TopMetal2.
 
+Input pins
+~~~~~~~~~~
+
+The chip's router joins long wires to the macro's input pins and cannot see the
+gates behind them, so every input pin carries its own antenna diode
+(``sg13g2_antennanp``) inside the macro. Before global placement, each input port
+gets a buffer just inside the core by its pin, with the diode against the buffer's
+west side on the port's net. Both are fixed in place, a 4.8 um gap is kept free of
+other fixed cells east of the buffer so that repair can resize it in place, and the
+port's net is marked dont_touch, so that no later repair inserts a cell between the
+pin and the buffer. The scan inputs get their buffers before the chains exist, and
+scan stitching joins each chain behind its buffer. The output ports are buffered at
+scan stitching as before, and no later step buffers an input again, because that
+would move the diode behind the new buffer.
+
+The clock ports ``tx_clk`` and ``ring_clk`` get only a diode by the pin. The tree
+builder takes a diode on a clock net for a sink and hangs it on a leaf, so the clock
+tree step takes each clock port's diode off the net while the tree is built, then
+puts it back on the port's net against the tree's root, which the builder places by
+the pin. The final database then has exactly one diode and one other cell on each
+of the 63 input nets.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let you make a late logic fix by changing metal alone. They stand in
+clusters of 13 cells on a regular grid over the rows, placed before global placement
+and fixed there.
+
+==================  ===========  ==============================================
+cell                per cluster  inputs
+==================  ===========  ==============================================
+``sg13g2_dfrbp_1``  2            clock, data and reset tied low (held in reset)
+``sg13g2_mux2_1``   1            tied low
+``sg13g2_xor2_1``   1            tied low
+``sg13g2_nand2_1``  2            tied high
+``sg13g2_nor2_1``   2            tied low
+``sg13g2_inv_2``    2            tied high
+``sg13g2_tielo``    2            eight and seven inputs
+``sg13g2_tiehi``    1            six inputs
+==================  ===========  ==============================================
+
+Each tie cell drives at most eight inputs, the kit's fanout limit. The flip-flops
+have no running clock and are held in reset, so a four-state simulation sees 0 on
+them from the start. Their outputs and those of the gates are left open.
+
+The grid has a pitch of 280 um over the whole core and 140 um over the back end
+(window, interpolator, clip passes and output stage), where late fixes are most
+likely. In run r08 nine in ten of the back end's registers lay east of 595 um and
+above 552 um. The script finds the back end from the floorplan: it runs from the
+middle of ``u_ifft_dly`` to the core's east edge, and from the lower of that macro
+and the lowest DFE pin to the core's top edge (723 to 1,778 um and 564 to 1,187 um).
+Grid points inside a macro's halo are dropped. This gives 38 clusters, 25 of them
+in the back end, with 494 cells and 7,722 um², about 1% of the 51,437 cells of the
+release netlist.
+
+=========  =====  ====  ====  =====  ====  ===  =====  =====  =====
+region     dfrbp  mux2  xor2  nand2  nor2  inv  tielo  tiehi  total
+=========  =====  ====  ====  =====  ====  ===  =====  =====  =====
+back end   50     25    25    50     50    50   50     25     325
+elsewhere  26     13    13    26     26    26   26     13     169
+=========  =====  ====  ====  =====  ====  ===  =====  =====  =====
+
+Spare names begin with ``spare_``, then the region (``back`` or ``core``) and the
+cluster's number. The gates and ties are dont_touch, so repair neither sizes nor
+removes them. The flip-flops are not, because the tree builder stops on a dont_touch
+flip-flop, but with no clock and no timing path no repair reaches them. They are
+plain flip-flops, and scan stitching takes only scan flip-flops, so they stay out of
+the chains. For a fix, you take a spare's inputs off its tie and join them and its
+output to the nets of the fix, then route the changed nets again.
+
+With the spares and the pin buffers and diodes, the cells take 53.9% of the core
+less the macros before placement (53.4% without them), 55.9% after placement and
+58.0% when routed (55.4% and 57.5% in r08).
+
 Clocking
 --------
 

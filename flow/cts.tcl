@@ -4,11 +4,48 @@ source flow/load_corners.tcl
 puts "clock tree: reading $build/6_stitch.odb"
 load_stage_corners $build/6_stitch.odb $sdc_func
 
+# Take the diodes off the clock ports
+# The tree builder takes a diode on a clock net for a sink and hangs it on a leaf of the tree, so each
+# clock port's diode waits off the net until the root is built.
+set block [ord::get_db_block]
+set clock_diodes {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $source]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+                $iterm disconnect
+                lappend clock_diodes [$iterm getInst] $net
+            }
+        }
+    }
+}
+puts "clock tree: [expr {[llength $clock_diodes] / 2}] diodes held off the clock ports"
+
 # Build the trees of both clocks
 # SRAM clock pins stay on the tree of their clock gate, balanced with its registers.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     {*}$cts_options
+
+# Put each clock port's diode back, against the root
+# The diode is set just east of the root and left free until the cells are legalized.
+foreach {diode net} $clock_diodes {
+    [$diode findITerm A] connect $net
+    set roots {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $diode} {
+            lappend roots [$iterm getInst]
+        }
+    }
+    if {[llength $roots] != 1} {
+        error "clock tree: [$net getName] drives [llength $roots] cells besides its diode"
+    }
+    set box [[lindex $roots 0] getBBox]
+    $diode setPlacementStatus PLACED
+    $diode setLocation [$box xMax] [$box yMin]
+    puts "clock tree: diode [$diode getName] beside root [[lindex $roots 0] getName]"
+}
 
 # Time against the tree
 # Port budgets count from the registers' mean clock arrival, which exists only now.
@@ -32,10 +69,13 @@ repair_design {*}$repair_design_options
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize
+# Legalize, then fix the clock ports' diodes
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach {diode net} $clock_diodes {
+    $diode setPlacementStatus FIRM
+}
 
 # Report timing with the tree
 estimate_parasitics -placement

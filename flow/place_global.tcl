@@ -1,8 +1,8 @@
 # Global placement
 
 source flow/load.tcl
-puts "global placement: reading $build/3_grid.odb"
-load_stage $build/3_grid.odb $sdc_func
+puts "global placement: reading $build/3_prepare.odb"
+load_stage $build/3_prepare.odb $sdc_func
 
 # Place
 global_placement -timing_driven -routability_driven -density $place_density

@@ -60,6 +60,16 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Find the output pin of a cell
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # Sort the scan flops by clock
 # The timer and the database escape brackets differently, so names are compared without backslashes.
 set ring_names [dict create]
@@ -167,11 +177,19 @@ foreach chain $chains {
         error "scan stitch: no ports for chain $index"
     }
 
-    # Join the scan input
-    set net [$in_port getNet]
+    # Join the scan input behind its input buffer
+    # The port's own net keeps only the buffer and the diode that were placed by the pin.
+    set net NULL
+    if {[$in_port getNet] ne "NULL"} {
+        foreach iterm [[$in_port getNet] getITerms] {
+            set output [output_iterm [$iterm getInst]]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set net [$output getNet]
+            }
+        }
+    }
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$index\]"]
-        $in_port connect $net
+        error "scan stitch: scan_in\[$index\] has no input buffer"
     }
 
     # Join each flop to the one before it
@@ -206,13 +224,14 @@ foreach chain $chains {
 close $chain_file
 
 # Remove the ties and buffers that held the scan outputs low
-# A cell goes once nothing reads its output, and the cells that fed it are looked at again.
+# A cell goes once nothing reads its output, and the cells that fed it are looked at again. Spare gates,
+# whose outputs are open on purpose, are dont_touch and stay.
 set removed 0
 set changed 1
 while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
         }
         set loads 0
@@ -236,11 +255,11 @@ while {$changed} {
 }
 puts "scan stitch: removed $removed ties and buffers left without loads"
 
-# Buffer the ports and the new long nets
-# Inputs under case analysis already carry the buffer trees of global placement. Every output gets its own
-# buffer here, because a port register otherwise drives the pin alone unless a later repair happens to
-# buffer it.
-buffer_ports -inputs -outputs
+# Buffer the output ports and the new long nets
+# Every input already has its buffer and diode by the pin, and buffering inputs again would move the diode
+# off the port's net. Every output gets its own buffer here, because a port register otherwise drives the
+# pin alone unless a later repair happens to buffer it.
+buffer_ports -outputs
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 

@@ -104,6 +104,35 @@ set macro_stripe_width 2.0
 set macro_stripe_pitch 12.0
 set macro_stripe_offset 2.0
 
+# Input pins
+# Each input port gets a buffer just inside the core by its pin, and a diode against the buffer on the
+# port's net, since the chip's router cannot see the gates behind the pin. Clock ports get only the diode,
+# which joins the root of the tree once it is built. The room beside each buffer lets repair resize it in
+# place.
+set input_buffer_cell sg13g2_buf_1
+set input_buffer_room 4.8
+set diode_distance 5.0
+
+# Spare cells
+# Clusters sit on a regular grid over the rows, at half the pitch over the back end, where late fixes fall.
+# Tie cells drive at most the kit's fanout limit of 8 inputs. Spare flip-flops are held in reset with
+# clock, data and reset tied low.
+set spare_prefix spare
+set spare_pitch 280.0
+set spare_back_pitch 140.0
+set spare_cluster {
+    sg13g2_dfrbp_1 2
+    sg13g2_mux2_1  1
+    sg13g2_xor2_1  1
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1  2
+    sg13g2_inv_2   2
+}
+set spare_tie_high {sg13g2_tiehi L_HI}
+set spare_tie_low {sg13g2_tielo L_LO}
+set spare_high_masters {sg13g2_nand2_1 sg13g2_inv_2}
+set tie_fanout 8
+
 # Placement
 set place_density 0.58
 set layout_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}

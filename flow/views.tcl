@@ -17,7 +17,8 @@ write_abstract_lef -bloat_occupied_layers $views/$top.lef
 puts "views: wrote $views/$top.lef"
 
 # Find the physical-only cells
-set physical_types {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+# Antenna diodes stay in the logic netlist, because the parasitics carry their pins on the input nets.
+set physical_types {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
 set physical_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

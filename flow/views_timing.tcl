@@ -75,12 +75,21 @@ foreach name [lrange [split [string trim $text] "\n"] 1 end] {
 puts "views: $unannotated drivers without parasitics, $unloaded of them without loads"
 
 # Check the constraints
+# Spare flip-flops have their clock tied low on purpose, so their clock pins are left out of the unclocked ones.
 set text [capture {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}]
-foreach line [split [string trim $text] "\n"] {
-    if {$line ne ""} {
-        fail $sdc $line
+set lines [split [string trim $text] "\n"]
+set spare_pattern "^\\s*${spare_prefix}_\\S*/CLK\\s*\$"
+set spare_clocks [llength [lsearch -all -regexp $lines $spare_pattern]]
+foreach line $lines {
+    if {$line eq "" || [regexp $spare_pattern $line]} {
+        continue
     }
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} {
+        continue
+    }
+    fail $sdc $line
 }
+puts "views: $spare_clocks spare clock pins tied low"
 
 # Report the worst paths
 report_checks -path_delay max -group_path_count 1 -format end

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE"} {
         continue
     }
-    if {[dict exists $twins [$master getName]]} {
+    if {[dict exists $twins [$master getName]] && ![string match "${spare_prefix}_*" [$inst getName]]} {
         incr plain_flops
         set master [$db findMaster [dict get $twins [$master getName]]]
     }
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 set measured [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]) / $dbu / $dbu - $macro_area)}]
 puts [format "floorplan check: utilization %.2f%% of the core less the macros, as the %s design" $measured $stage]
 if {$stage ne "floorplan"} {
-    verdict [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+    verdict [expr {$plain_flops == 0}] "$plain_flops flops without scan, spares aside"
 }
 
 # Macros: found by wrapper, fixed and turned as planned

@@ -1,4 +1,4 @@
-# Faulty copies of the placed design
+# Faulty copies of the placed or routed design
 
 source flow/load.tcl
 
@@ -59,6 +59,24 @@ switch $fault {
             }
         }
         puts "bad layout: D of $count registers of the last butterfly tied to their own Q"
+    }
+    diode {
+        # Take the diode off the first data input
+        set diode [$block findInst input_diode_mac_data_0]
+        [[$diode findITerm A] getNet] setDoNotTouch 0
+        odb::dbInst_destroy $diode
+        puts "bad layout: diode of mac_data\[0\] removed"
+    }
+    spare {
+        # Open one input of the first spare NAND gate
+        foreach inst [$block getInsts] {
+            if {[string match "${spare_prefix}_*_nand2_1_0" [$inst getName]]} {
+                $inst setDoNotTouch 0
+                [$inst findITerm B] disconnect
+                puts "bad layout: [$inst getName]/B opened"
+                break
+            }
+        }
     }
     default {
         error "unknown fault $fault"
