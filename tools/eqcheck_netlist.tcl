@@ -21,7 +21,9 @@ foreach bterm [$block getBTerms] {
 }
 # Tie open scan data pins to scan enable, which the job holds at 0, until the chains are stitched
 # The checker refuses an undriven pin even where scan enable masks it.
+# The port's net is dont_touch against repair, which this copy needs no longer.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
+$enable_net setDoNotTouch 0
 set tied 0
 foreach inst [$block getInsts] {
     set scan_data [$inst findITerm SCD]
