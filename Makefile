@@ -538,6 +538,54 @@ clock-report:
 	done
 	cat $(BUILD)/reports/clock-report.txt
 
+# Timing with metal fill
+# FILL_SHAPES is the fill as a GDS on the layer map's fill datatypes (the fill alone or the filled layout), or
+# as the rectangle list that scripts/fill_rectangles.py writes. The small extraction test runs first, since
+# the model rests on it.
+.PHONY: fill-timing fill-timing-fault
+LAYER_MAP = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/sg13g2.map
+FILL_SHAPES ?= $(BUILD)/fill.gds
+FILL_WORK = $(BUILD)/fill_timing
+FILL_RECTANGLES = $(if $(filter %.gds %.GDS,$(FILL_SHAPES)),$(FILL_WORK)/fill_rectangles.txt,$(FILL_SHAPES))
+FILL_EXTRACTION_TEST = $(LAYOUT) tests/fill/fill_extraction.tcl
+fill-timing: $(FILL_SHAPES)
+	@mkdir -p $(BUILD)/logs $(FILL_WORK)
+	rm -rf $(FILL_WORK)/results $(FILL_WORK)/reports $(BUILD)/reports/fill-timing.txt
+	date +%s > $(FILL_WORK)/started
+	$(FILL_EXTRACTION_TEST) 2>&1 | tee $(BUILD)/logs/fill_extraction.log
+	$(if $(filter %.gds %.GDS,$(FILL_SHAPES)),$(PYTHON_EXE) scripts/fill_rectangles.py --gds $(FILL_SHAPES) --top $(TOP) \
+		--layer-map $(LAYER_MAP) --output $(FILL_RECTANGLES) 2>&1 | tee $(BUILD)/logs/fill_rectangles.log)
+	FILL_RECTANGLES=$(FILL_RECTANGLES) $(LAYOUT) flow/fill_extract.tcl 2>&1 | tee $(BUILD)/logs/fill_extract.log
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			for state in bare filled; do \
+				FILL_TIMING_MODE=$$mode FILL_TIMING_CORNER=$$corner FILL_TIMING_STATE=$$state $(LAYOUT) flow/fill_timing.tcl \
+					2>&1 | tee $(BUILD)/logs/fill_timing_$${mode}_$${corner}_$$state.log; \
+			done; \
+		done; \
+	done
+	FILL_RECTANGLES=$(FILL_RECTANGLES) FILL_SHAPES=$(FILL_SHAPES) tclsh flow/fill_table.tcl 2>&1 | tee $(BUILD)/logs/fill_table.log
+
+# The model and the extraction checks must fail on a neighbour off its place, on a fill that touches no wire
+# and on a cut list
+FILL_FAULTS_DIR = $(BUILD)/faults/fill
+fill-timing-fault: $(FILL_SHAPES)
+	rm -rf $(FILL_FAULTS_DIR)
+	mkdir -p $(FILL_FAULTS_DIR)
+	! FILL_TEST_FAULT=far FILL_TIMING_WORK=$(FILL_FAULTS_DIR)/far $(FILL_EXTRACTION_TEST) > $(FILL_FAULTS_DIR)/far.log 2>&1
+	grep 'fill extraction: FAIL, n1 beside VSS differs from n1 beside a signal net' $(FILL_FAULTS_DIR)/far.log
+	$(if $(filter %.gds %.GDS,$(FILL_SHAPES)),$(PYTHON_EXE) scripts/fill_rectangles.py --gds $(FILL_SHAPES) --top $(TOP) \
+		--layer-map $(LAYER_MAP) --output $(FILL_RECTANGLES) > $(FILL_FAULTS_DIR)/rectangles.log 2>&1)
+	printf 'units 1000\nlayer Metal1 1 4.0\nMetal1 600 600 2600 2600\n' > $(FILL_FAULTS_DIR)/corner.txt
+	! FILL_RECTANGLES=$(FILL_FAULTS_DIR)/corner.txt FILL_TIMING_WORK=$(FILL_FAULTS_DIR)/corner $(LAYOUT) flow/fill_extract.tcl \
+		> $(FILL_FAULTS_DIR)/corner.log 2>&1
+	grep 'fill timing: FAIL, the fill adds .* so extraction did not see it' $(FILL_FAULTS_DIR)/corner.log
+	head -n -100 $(FILL_RECTANGLES) > $(FILL_FAULTS_DIR)/cut.txt
+	! FILL_RECTANGLES=$(FILL_FAULTS_DIR)/cut.txt FILL_TIMING_WORK=$(FILL_FAULTS_DIR)/cut $(LAYOUT) flow/fill_extract.tcl \
+		> $(FILL_FAULTS_DIR)/cut.log 2>&1
+	grep 'fill timing: [A-Za-z0-9]* has .* rectangles of .* um2, its header' $(FILL_FAULTS_DIR)/cut.log
+	@echo "fill-timing-fault: the checks failed on each faulty input"
+
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
 # Each step runs to its end, so that one report holds every miss.
 .PHONY: signoff

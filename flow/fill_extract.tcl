@@ -1,0 +1,132 @@
+# Extraction with and without fill
+
+source flow/settings.tcl
+set work [expr {[info exists ::env(FILL_TIMING_WORK)] ? $::env(FILL_TIMING_WORK) : "$build/fill_timing"}]
+set rectangles $::env(FILL_RECTANGLES)
+file mkdir $work
+puts "fill timing: reading $build/final.odb"
+read_db $build/final.odb
+set_thread_count $threads
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Write a SPEF and its two corner copies
+# As in the hand-off views, the slow corner counts the rules' capacitance 12% high and the fast corner 12% low,
+# which the unit in each copy's header carries.
+proc write_corner_spefs {state} {
+    set spef $::work/$state.spef
+    write_spef $spef
+    set file [open $spef r]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+            error "fill timing: $spef has no capacitance unit of 1 PF"
+        }
+        set file [open $::work/${state}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+    }
+    set total 0.0
+    foreach {-> capacitance} [regexp -all -line -inline {^\*D_NET \S+ (\S+)} $text] {
+        set total [expr {$total + $capacitance}]
+    }
+    puts [format "fill timing: wrote %s and its slow and fast copies, nets %.3f pF in all" $spef $total]
+    return $total
+}
+
+# Read the fill rectangles
+# The list gives each layer's count and area in its header, which the shapes made here must match.
+set file [open $rectangles r]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set listed {}
+set made {}
+set layers {}
+set outside 0
+set shapes {}
+set list_units ""
+while {[gets $file line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set fields [split $line]
+    switch [lindex $fields 0] {
+        units {
+            set list_units [lindex $fields 1]
+        }
+        layer {
+            lassign $fields -> name count area
+            dict set listed $name [list $count $area]
+        }
+        default {
+            lassign $fields name x1 y1 x2 y2
+            if {![dict exists $layers $name]} {
+                set layer [$tech findLayer $name]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                    error "fill timing: $rectangles names $name, which is no routing layer"
+                }
+                dict set layers $name $layer
+                dict set made $name {0 0.0}
+            }
+            if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+                incr outside
+            }
+            lassign [dict get $made $name] count area
+            dict set made $name [list [incr count] [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]]
+            lappend shapes [dict get $layers $name] $x1 $y1 $x2 $y2
+        }
+    }
+}
+close $file
+
+# Check the list against its header
+if {$list_units != $units} {
+    error "fill timing: $rectangles counts '$list_units' units to the um, the database $units"
+}
+if {$outside} {
+    error "fill timing: $outside fill rectangles lie outside the die"
+}
+if {![dict size $listed] || [lsort [dict keys $listed]] ne [lsort [dict keys $made]]} {
+    error "fill timing: $rectangles lists layers {[dict keys $listed]} and holds shapes on {[dict keys $made]}"
+}
+dict for {name figures} $made {
+    lassign $figures count area
+    set area [expr {$area / $units / $units}]
+    lassign [dict get $listed $name] listed_count listed_area
+    if {$count != $listed_count || abs($area - $listed_area) > 0.01 * $listed_count + 1.0} {
+        error "fill timing: $name has $count rectangles of $area um2, its header $listed_count of $listed_area um2"
+    }
+    puts [format "fill timing: %s fill, %d rectangles, %.0f um2" $name $count $area]
+}
+
+# Extract without fill
+extract_parasitics -ext_model_file $rcx_rules
+set bare [write_corner_spefs bare]
+
+# Bring the fill in
+# The extraction counts odb fill (dbFill) only as floating metal between wires of its own layer, and ignores
+# it between layers, so the fill becomes wires of the ground net. Grounded fill loads each net at least as
+# much as floating fill does, so each net's capacitance is bounded from above.
+set fill_wire [odb::dbSWire_create [$block findNet $ground_net] ROUTED]
+foreach {layer x1 y1 x2 y2} $shapes {
+    odb::dbSBox_create $fill_wire $layer $x1 $y1 $x2 $y2 FILLWIRE
+}
+puts "fill timing: [expr {[llength $shapes] / 5}] fill rectangles brought in as wires of $ground_net"
+
+# Extract with fill
+extract_parasitics -ext_model_file $rcx_rules
+set filled [write_corner_spefs filled]
+
+# Check that the extraction saw the fill
+# A fill that moves no capacitance has not been seen, or lies away from every wire.
+set added [expr {100.0 * ($filled / $bare - 1)}]
+set file [open $work/capacitance.txt w]
+puts $file [format "%.3f pF without fill, %.3f pF with fill (%+.2f%%)" $bare $filled $added]
+close $file
+if {$added < 0.1} {
+    puts [format "fill timing: FAIL, the fill adds %.3f%% to the nets' capacitance, so extraction did not see it" $added]
+    exit 1
+}
+puts [format "fill timing: the fill adds %.2f%% to the nets' capacitance" $added]
