@@ -354,10 +354,14 @@ $(BUILD)/stamps/final: $(BUILD)/10_eco.odb FORCE
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/stamps/final
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 final: $(BUILD)/final.def
+
+# The stream is merged into merged.gds and filled into final.gds. fill.gds and fill_shapes.txt hold the fill
+# alone (as a layout, and as rectangles in um by layer), so that later extraction can take it in.
 $(BUILD)/stamps/gds: $(BUILD)/final.def FORCE
-	$(call stamp,$@,$(BUILD)/final.def flow/settings.tcl flow/gds.tcl flow/gds_merge.py,$(shell klayout -v 2>/dev/null))
-$(BUILD)/final.gds: $(BUILD)/stamps/gds
-	tclsh flow/gds.tcl 2>&1 | tee $(BUILD)/logs/gds.log
+	$(call stamp,$@,$(BUILD)/final.def flow/settings.tcl flow/gds.tcl flow/gds_merge.py flow/gds_fill.py,$(shell klayout -v 2>/dev/null))
+$(BUILD)/final.gds $(BUILD)/fill.gds $(BUILD)/fill_shapes.txt &: $(BUILD)/stamps/gds
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	PYTHON_EXE=$(PYTHON_EXE) tclsh flow/gds.tcl 2>&1 | tee $(BUILD)/logs/gds.log
 gds: $(BUILD)/final.gds
 
 # Routed layout picture

@@ -203,3 +203,30 @@ foreach master $macro_masters {
 }
 # The SRAM layouts hold empty cells of their bit-cell kit, which may stay empty.
 set gds_allow_empty {^RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$}
+
+# Metal and front-end fill
+# Each layer lists its drawn and filler layer, the space between boxes, the clearance to drawn shapes (to
+# cell outlines on the front end), the distance from the die's edge, then the box sizes in um, filled
+# largest first. Boxes keep to the kit's filler widths (1 to 5 um, 5 to 10 um on TopMetal1), and long ones
+# follow the layer's routing direction to fit between wires. Metal1 to Metal3 keep only the kit's clearance
+# and spacing, so that boxes fit between the rails of fill cells and between the densest wires. Metal4 and
+# Metal5 are sparse, so their boxes are spaced wider to hold them near 40%. GatPoly is measured only,
+# because the cells alone give it over 15%. The work is split into square tiles, one at a time on each thread.
+set fill_layers {
+    {Activ     1/0   1/22   0.6 1.1 1.1 4.0x4.0 2.0x2.0 1.2x1.2}
+    {GatPoly   5/0   5/22   0.8 1.1 1.1}
+    {Metal1    8/0   8/22   0.6 0.42 1.0 4.0x4.0 4.0x2.4 2.4x2.4 1.2x2.4 1.2x1.2}
+    {Metal2    10/0  10/22  0.42 0.42 1.0 4.0x4.0 2.0x4.0 1.0x4.0 2.0x2.0 1.0x2.0 1.0x1.0}
+    {Metal3    30/0  30/22  0.42 0.42 1.0 4.0x4.0 4.0x2.0 4.0x1.0 2.0x2.0 2.0x1.0 1.0x1.0}
+    {Metal4    50/0  50/22  1.2 0.6 1.0 4.0x4.0 2.0x4.0 1.2x4.0 2.0x2.0 1.2x2.0 1.2x1.2}
+    {Metal5    67/0  67/22  1.2 0.6 1.0 4.0x4.0 4.0x2.0 4.0x1.2 2.0x2.0 2.0x1.2 1.2x1.2}
+    {TopMetal1 126/0 126/22 3.2 3.2 3.2 8.0x8.0 5.0x5.0}
+}
+set fill_tile 300.0
+
+# Front-end layers keep their fill off every cell outline and off these layers at the top level.
+set fill_front_end {1/0 5/0 6/0 7/0 14/0 26/0 28/0 31/0 32/0}
+set fill_boundary 189/4
+set fill_rules [list \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json]

@@ -57,3 +57,7 @@ scheme = "other"
 from = ["tx_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers and trees, so the resets come straight from the ports in test"
+
+# Density rules of the kit, met by the fill in the GDS
+[decks]
+density = true
