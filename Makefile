@@ -603,7 +603,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	$(MAKE) --no-print-directory antenna-deck > $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power spares views; do \
+	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views; do \
 		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
 	done; \
 	wait $$antenna || status=1; \

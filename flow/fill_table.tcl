@@ -91,6 +91,23 @@ foreach mode {func shift} {
         }
     }
 }
+# Judge the design with fill
+# The design must stay closed with the fill, in every mode and corner.
+set missed {}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        lassign [dict get $rows $mode $corner filled] setup - hold -
+        if {$setup < 0 || $hold < 0} {
+            lappend missed "$mode $corner"
+        }
+    }
+}
+lappend lines ""
+if {[llength $missed]} {
+    lappend lines "Result: FAIL, negative slack with fill in [join $missed {, }]"
+} else {
+    lappend lines "Result: every setup and hold slack stays positive with fill"
+}
 set file [open $table w]
 puts $file [join $lines "\n"]
 close $file
@@ -104,3 +121,8 @@ if {[file exists $work/started]} {
     close $file
     puts "fill timing: took [expr {[clock seconds] - $started}] s from the small extraction test to the table"
 }
+if {[llength $missed]} {
+    puts "fill timing: FAIL, negative slack with fill in [join $missed {, }]"
+    exit 1
+}
+puts "fill timing: PASS, every slack stays positive with fill"
