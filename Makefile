@@ -571,7 +571,7 @@ fill-timing: $(FILL_SHAPES)
 	FILL_RECTANGLES=$(FILL_RECTANGLES) FILL_SHAPES=$(FILL_SHAPES) tclsh flow/fill_table.tcl 2>&1 | tee $(BUILD)/logs/fill_table.log
 
 # The model and the extraction checks must fail on a neighbour off its place, on a fill that touches no wire
-# and on a cut list
+# and on a cut list, and the table on a negative slack with fill
 FILL_FAULTS_DIR = $(BUILD)/faults/fill
 fill-timing-fault: $(FILL_SHAPES)
 	rm -rf $(FILL_FAULTS_DIR)
@@ -588,6 +588,12 @@ fill-timing-fault: $(FILL_SHAPES)
 	! FILL_RECTANGLES=$(FILL_FAULTS_DIR)/cut.txt FILL_TIMING_WORK=$(FILL_FAULTS_DIR)/cut $(LAYOUT) flow/fill_extract.tcl \
 		> $(FILL_FAULTS_DIR)/cut.log 2>&1
 	grep 'fill timing: [A-Za-z0-9]* has .* rectangles of .* um2, its header' $(FILL_FAULTS_DIR)/cut.log
+	mkdir -p $(FILL_FAULTS_DIR)/negative
+	cp -r $(FILL_WORK)/results $(FILL_WORK)/extraction_test $(FILL_WORK)/capacitance.txt $(FILL_FAULTS_DIR)/negative/
+	awk '{$$4 = -0.010; print}' $(FILL_WORK)/results/func_slow_filled.txt > $(FILL_FAULTS_DIR)/negative/results/func_slow_filled.txt
+	! FILL_TIMING_WORK=$(FILL_FAULTS_DIR)/negative FILL_TIMING_TABLE=$(FILL_FAULTS_DIR)/negative/table.txt \
+		FILL_RECTANGLES=$(FILL_RECTANGLES) FILL_SHAPES=$(FILL_SHAPES) tclsh flow/fill_table.tcl > $(FILL_FAULTS_DIR)/negative.log 2>&1
+	grep -x 'fill timing: FAIL, negative slack with fill in func slow' $(FILL_FAULTS_DIR)/negative.log
 	@echo "fill-timing-fault: the checks failed on each faulty input"
 
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views

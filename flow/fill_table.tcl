@@ -4,7 +4,7 @@ source flow/settings.tcl
 set work [expr {[info exists ::env(FILL_TIMING_WORK)] ? $::env(FILL_TIMING_WORK) : "$build/fill_timing"}]
 set rectangles $::env(FILL_RECTANGLES)
 set shapes $::env(FILL_SHAPES)
-set table $build/reports/fill-timing.txt
+set table [expr {[info exists ::env(FILL_TIMING_TABLE)] ? $::env(FILL_TIMING_TABLE) : "$build/reports/fill-timing.txt"}]
 file mkdir [file dirname $table]
 
 # Read the figures of every session
