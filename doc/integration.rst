@@ -6,8 +6,8 @@ signoff``) writes its hand-off views into ``build/nizwa_tx/views`` and loads eac
 once: the GDS, the LEF abstract, Liberty models at the slow and fast corners in the
 functional and scan shift modes, the final netlist with and without physical cells,
 SPEF for each corner and the SDC of each mode with the port delays written as numbers.
-The figures on this page come from the release run r08 (commit 223ae57) unless a
-section names another source. This page lists what the chip around the macro must
+The figures on this page come from the release run r10 (commit bcd31b5, release
+1.1) unless a section names another source. This page lists what the chip around the macro must
 provide.
 
 Outline and pins
@@ -70,7 +70,8 @@ antenna check. An input gives the gate area of the cells on its net
 (``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer and 1.9344 um2 for a clock root)
 and the diffusion area of the antenna diodes there (``ANTENNADIFFAREA``, 2.0154 um2
 from the one diode on each input). An
-output gives the diffusion area of its driver (0.6324 or 0.7086 um2). The areas are
+output gives the diffusion area of its driver (0.7086 um2, or 0.6324 um2 on the three
+outputs driven by a delay cell). The areas are
 summed from the cells' and SRAMs' LEF over the final netlist.
 
 Every input pin drives one buffer just inside the macro, or the clock tree's root on
@@ -79,10 +80,6 @@ cell, so a long wire of the chip's router to the pin has a diode at its gate. Th
 output pins are driven by buffers as before. The netlist without physical cells keeps
 these 63 diodes, because the SPEF holds their pins.
 
-The macro also holds 494 spare cells named ``spare_*`` for metal-only fixes
-(*Nizwa-TX specification*, *Spare cells*). Their inputs are tied and their outputs are
-open. A timing check lists the clock pins of the 76 spare flip-flops as unclocked,
-because their clocks are tied low.
 
 Supplies
 --------
@@ -96,8 +93,8 @@ Nothing of the macro is drawn on TopMetal2, and the LEF leaves that layer free. 
 abstract closes Metal1 to TopMetal1 over the whole outline, so route over the macro on
 TopMetal2 only.
 
-Sign-off's static IR drop, with ideal supplies on every strap, was 0.057% on ``VDD``
-(0.685 mV) and 0.057% on ``VSS`` (0.688 mV) at the workload's 25.68 mW, against the
+Sign-off's static IR drop, with ideal supplies on every strap, was 0.076% on ``VDD``
+(0.907 mV) and 0.052% on ``VSS`` (0.627 mV) at the workload's 25.86 mW, against the
 3% limit. The chip's grid adds its own drop to these figures, so give the macro's
 straps a feed at every crossing.
 
@@ -115,16 +112,16 @@ on the final layout with the views' SPEF of each corner, without derates:
 ======  ============  =====  =====  =====  =====  ======
 corner  clock         sinks  min    mean   max    spread
 ======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,296  1.588  1.675  1.779  0.190
-slow    ``ring_clk``  204    0.785  0.798  0.813  0.028
-fast    ``tx_clk``    7,296  0.647  0.696  0.719  0.071
-fast    ``ring_clk``  204    0.319  0.325  0.330  0.011
+slow    ``tx_clk``    7,296  1.758  1.813  1.965  0.207
+slow    ``ring_clk``  204    0.667  0.678  0.707  0.039
+fast    ``tx_clk``    7,296  0.736  0.760  0.807  0.071
+fast    ``ring_clk``  204    0.297  0.300  0.306  0.009
 ======  ============  =====  =====  =====  =====  ======
 
 Times are in ns. The ``tx_clk`` sinks include the eight clock pins of the SRAMs. At the
-port registers, which face your logic, sign-off's mean ``tx_clk`` arrival was 1.724 ns
-at slow and 0.758 ns at fast, with 84 ps and 35 ps between the latest register and
-the mean. For ``ring_clk`` it was 0.854 ns and 0.388 ns. The written SDC gives these
+port registers, which face your logic, sign-off's mean ``tx_clk`` arrival was 1.874 ns
+at slow and 0.837 ns at fast, with 134 ps and 44 ps between the latest register and
+the mean. For ``ring_clk`` it was 0.726 ns and 0.355 ns. The written SDC gives these
 arrivals in its comments, and its port delays refer to a register's clock pin near the
 mean arrival, as sign-off times them.
 
@@ -179,15 +176,55 @@ known after reset. ``make scan-flush`` shifts a pattern through every chain of t
 final netlist, and ``build/nizwa_tx/scan_chains.txt`` lists each chain's flip-flops in
 order.
 
+Spare cells
+-----------
+
+The macro holds 494 spare cells for metal-only fixes, in 38 clusters of 13 cells
+(*Nizwa-TX specification*, *Spare cells*):
+
+==================  ========  =====  ======================================
+cell                back end  other  inputs
+==================  ========  =====  ======================================
+``sg13g2_dfrbp_1``  50        26     clock, data and reset tied low
+``sg13g2_mux2_1``   25        13     tied low
+``sg13g2_xor2_1``   25        13     tied low
+``sg13g2_nand2_1``  50        26     tied high
+``sg13g2_nor2_1``   50        26     tied low
+``sg13g2_inv_2``    50        26     tied high
+``sg13g2_tielo``    50        26     drive the spares' low inputs
+``sg13g2_tiehi``    25        13     drive the spares' high inputs
+==================  ========  =====  ======================================
+
+Clusters stand on a 280 um grid over the core and a 140 um grid over the back end, the
+window, interpolator, clip pass and output stage (x from 723 to 1,778 um and y from
+564 to 1,187 um), where late fixes are most likely. Each cell is named
+``spare_REGION_NN_CELL_K``, with the region ``back`` or ``core`` and the cluster's
+number. ``make spares`` counts the spares by type and region, and checks that each input
+is tied, that no tie drives over eight inputs, that every spare is fixed and that
+every cluster is complete. The DEF gives each spare's place.
+
+The spares' outputs are open, and their flip-flops are held in reset with no clock.
+Timing tools list those 76 clock pins as unclocked, which you may ignore.
+
+A metal-only fix reaches a spare this way: on the final database, start an
+incremental global route, clear the spare's dont-touch flag, disconnect its inputs
+from the tie and connect them and its output to the nets of the fix, destroy the
+wires of every net whose pins changed, end the incremental route, and route in detail.
+Then write the DEF and run ``make gds``, which draws the metal fill again. The Activ
+fill depends only on the cell outlines, so the front-end layers stay as they were. The
+port nets are dont-touch too, so that no repair puts a cell between a pin and its
+buffer. A fix on a port net must clear that flag first and keep the diode on the pin's
+side.
+
 Power
 -----
 
 Standard-cell power, from the final netlist with its parasitics at the typical corner,
-measured by ``make idle-power`` on the testbench's runs: 26.058 mW sustained (eight
-channels busy) and 2.840 mW idle (configuration and ring polling only), 10.90%.
-Sign-off's power check read 25.68 mW on the workload. In idle, the root clock gate
-stops everything but the always-on registers (the port, credit and reset logic), whose
-clock tree is 1.11 mW of the 2.84 mW.
+measured by ``make idle-power`` on the testbench's runs: 26.233 mW sustained (eight
+channels busy) and 2.818 mW idle (configuration and ring polling only), 10.74%.
+Sign-off's power check read 25.86 mW on the workload. In idle, the root clock gate
+stops everything but the always-on registers (the port, credit and reset logic) and
+their clock tree. The spare cells only leak, since nothing switches them.
 
 Output spectrum
 ---------------
@@ -248,46 +285,75 @@ Out of band here means every offset beyond 52.5 sc, the image bands included. Th
 figures come from ``make spectrum`` in run r08 (the reference model of commit
 223ae57, one clip pass, with the clip filter running across slot boundaries).
 
-Metal density
--------------
+Fill and density
+----------------
 
-The GDS is delivered without metal fill. ``make metal-density`` confirms this, since
-no shape lies on any metal's filler datatype. It measures the density of each metal
-over the die (1,786.08 x 1,194.48 um, the layout's extent) and in the windows of the
-kit's window rules, 800 um square and stepped by 400 um, with the last row and column
-on the die's edge (eight windows). Drawn and filler shapes count and slit shapes do
-not, as in the kit's deck. The limits are read from the kit's rule values.
+The delivered GDS carries fill on Activ and on Metal1 to TopMetal1, drawn in the top
+cell ``nizwa_tx`` on the kit's filler datatypes (Activ 1/22, Metal1 8/22, Metal2
+10/22, Metal3 30/22, Metal4 50/22, Metal5 67/22, TopMetal1 126/22). Nothing is drawn
+on TopMetal2, and GatPoly needs no fill. Activ fill keeps 1.1 um off every cell
+outline, so no front-end shape lies over a cell. Metal fill keeps the kit's clearance
+to drawn metal and pins, and stays off the SRAMs on Metal1 to Metal4, where they draw
+their own metal. The fill is not in the DEF or the database, so the views' SPEF and
+sign-off's timing do not see it (*Timing with fill*).
+
+``make metal-density`` measures each layer over the die (1,786.08 x 1,194.48 um) and
+in the kit's eight windows of 800 um, drawn and filler shapes together, and runs the
+kit's density deck on the same GDS. In run r10:
 
 ==========  ========  ==========================  ==================  ==============
 layer       die       global rules                windows             window rules
 ==========  ========  ==========================  ==================  ==============
-Metal1      29.24%    M1.j >= 35%, M1.k <= 60%    28.72% to 29.61%    met
-Metal2      14.41%    M2.j >= 35%, M2.k <= 60%    9.87% to 17.58%     M2Fil.h missed
-Metal3      15.67%    M3.j >= 35%, M3.k <= 60%    10.35% to 19.49%    M3Fil.h missed
-Metal4      12.82%    M4.j >= 35%, M4.k <= 60%    6.57% to 17.33%     M4Fil.h missed
-Metal5      10.09%    M5.j >= 35%, M5.k <= 60%    5.49% to 13.89%     M5Fil.h missed
-TopMetal1   5.72%     TM1.c >= 25%, TM1.d <= 70%  5.72% to 5.77%      none
+Activ       39.40%    AFil.g >= 35%, <= 55%       37.88% to 40.27%    met
+GatPoly     19.95%    GFil.g >= 15%               --                  none
+Metal1      47.53%    M1.j >= 35%, M1.k <= 60%    46.85% to 48.48%    met
+Metal2      36.52%    M2.j >= 35%, M2.k <= 60%    34.67% to 38.28%    met
+Metal3      41.64%    M3.j >= 35%, M3.k <= 60%    39.06% to 43.14%    met
+Metal4      40.25%    M4.j >= 35%, M4.k <= 60%    38.19% to 42.24%    met
+Metal5      45.51%    M5.j >= 35%, M5.k <= 60%    40.33% to 46.58%    met
+TopMetal1   42.65%    TM1.c >= 25%, TM1.d <= 70%  42.25% to 43.45%    none
 TopMetal2   0.00%     TM2.c >= 25%, TM2.d <= 70%  0.00%               none
 ==========  ========  ==========================  ==================  ==============
 
-The window rules MnFil.h and MnFil.k ask for 25% to 75% on Metal1 to Metal5. Every
-layer misses its minimum global density and none exceeds a maximum. The target also
-runs the kit's own density check (``run_drc.py --density_only``) on the same GDS as a
-measurement. It agrees with the table within 0.01 points and reports M1.j to M5.j,
-M2Fil.h to M5Fil.h in all eight windows, TM1.c and TM2.c. It also reports AFil.g, the
-global Activ density (34.61% of the die against 35% on the GDS of run r07; the r08
-report gives the marker without the figure). TopMetal2 belongs to the chip.
-The chip's fill must bring every layer over the macro up to the kit's limits. The
-figures are from run r08's GDS (commit 223ae57).
+Every rule passes but TM2.c, the global minimum of TopMetal2, which your chip's
+TopMetal2 grid and fill must meet over the macro. Metal2 has the least margin: keep
+a metal change inside the macro from taking much free Metal2, or draw its fill again
+with ``make gds``.
+
+Timing with fill
+----------------
+
+``make fill-timing`` extracts the final database in the flow's extraction twice:
+as delivered, and with every fill rectangle of the GDS added as a wire of ``VSS``.
+Grounded fill loads each net at least as much as the floating fill does, so the second
+figure is a bound. The fill added 19.2% to the nets' capacitance. Worst slack in ns,
+run r10:
+
+=====  ======  ===============  ===============  ==============  ==============
+mode   corner  setup as built   setup with fill  hold as built   hold with fill
+=====  ======  ===============  ===============  ==============  ==============
+func   slow    0.621            0.447            0.236           0.278
+func   fast    3.247            3.146            0.088           0.099
+shift  slow    3.648            3.250            0.236           0.278
+shift  fast    6.653            6.531            0.088           0.099
+=====  ======  ===============  ===============  ==============  ==============
+
+The flow's extraction reads setup about 0.12 ns below sign-off's (sign-off gave
++0.739 ns in ``func`` at slow without fill). The fill costs up to 0.17 ns of setup and
+adds to hold, so the macro stays closed with fill in every mode and corner. Keep at
+least 0.2 ns of setup margin for the fill in a chip-level timing run that reads the
+views' SPEF, since that SPEF has no fill.
 
 Open items
 ----------
 
-``signoff/pending`` is empty after run r08. These points stay open and concern the
-chip:
+``signoff/pending`` lists one item after run r10, TopMetal2's global density (TM2.c).
+These points stay open and concern the chip:
 
-- The macro has no metal fill, and every metal layer is below the kit's minimum
-  density on its own (*Metal density*). The chip's fill must cover the macro's area.
+- TopMetal2 is the chip's. Its grid and fill over the macro must bring it to the
+  kit's 25% (*Fill and density*).
+- The views' SPEF and sign-off's timing leave out the fill. Allow for it as *Timing
+  with fill* gives. Crosstalk through the floating fill is not analysed.
 - The band-edge image of the 4x interpolator is 9.3 dB below the band edge, and the
   first images are 20 dB below the signal (*Output spectrum*). Any further filtering
   that the channel mask needs is the front end's.
@@ -295,5 +361,8 @@ chip:
   filter runs across slot boundaries. Each slot still sends 640 consecutive samples,
   and a frame's sample count and order at the DFE port are unchanged.
 - Only one clip pass is built. ``CLIP_LEVEL_2`` is a register that nothing reads.
-- The LEF closes every layer up to TopMetal1 over the whole outline. It has not been
-  read by a chip-level router other than the place-and-route tool's own check.
+- The LEF closes every layer up to TopMetal1 over the whole outline. It and its
+  antenna figures have been read only by the place-and-route tool's own reader, not
+  by a chip-level router.
+- No metal-only change has been made on the spares yet, so the procedure under
+  *Spare cells* has not been tried.

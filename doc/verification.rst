@@ -169,27 +169,32 @@ Gate level and the project's checks
 ------------------------------------
 
 Sign-off's ``gatesim`` runs every bench run on the synthesized and the final netlist,
-from three random starts and from all ones; all 24 items pass in run r08. The
-project's own checks, run by ``make signoff`` on the final layout of run r08:
+from three random starts and from all ones; all 24 items pass in run r10. The
+project's own checks, run by ``make signoff`` on the final layout of run r10:
 
 =====================  ==========================================================  ======
 check                  figure                                                      result
 =====================  ==========================================================  ======
 ``fanout``             worst 24 loads, counted through buffers and inverters       pass
-``stage-depth``        shortest arithmetic stage 5.54 ns against 4.26 ns           pass
+``stage-depth``        shortest arithmetic stage 5.55 ns against 4.26 ns           pass
 ``clip-latency``       16 cycles from the interpolator to the ports, limit 26      pass
 ``xcheck``             no control output unknown after reset, on the RTL, the      pass
                        synthesized and the final netlist
 ``scan-flush``         9 chains, 7,492 flip-flops, each shifts at its length       pass
-``idle-power``         idle 2.840 mW against sustained 26.058 mW, 10.90%           pass
-``views``              10 of 10 hand-off views built and loaded                    pass
+``idle-power``         idle 2.818 mW against sustained 26.233 mW, 10.74%           pass
+``spares``             a diode by the first cell of each of 63 inputs; 494         pass
+                       spares fixed, every input tied, no tie over 8 loads
+``fill-timing``        every slack positive with the fill as grounded metal        pass
+``antenna-deck``       the kit's antenna deck, made stricter, finds no marker      pass
+``views``              12 of 12 hand-off views built and loaded                    pass
 =====================  ==========================================================  ======
 
 In run r07 the four-state check missed on the final netlist (``scan_out`` unknown
 after reset, because the chains ended on flip-flops without a reset) and idle power
 read 12.12%. Each check was seen to fail on a faulty copy of its input (``make
 check-faults``, ``make scan-flush-fault``, ``make idle-power-fault``, ``make
-views-fault``).
+views-fault``, ``make spares-fault``, ``make fill-timing-fault``, ``make
+antenna-deck-fault``).
 
 Clip filter across slot boundaries
 ----------------------------------

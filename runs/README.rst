@@ -93,8 +93,27 @@ decision.
      - 0
      - 0
      - 967,578
+   * - r09
+     - ce95696
+     - GDS, sign-off groups: pin diodes and spare cells
+     - +0.739
+     - 0.00
+     - +0.077 at fast
+     - 0
+     - 0
+     - 976,236
+   * - r10
+     - bcd31b5
+     - GDS from a fresh clone, filled, whole sign-off: SIGNOFF OPEN on TopMetal2
+       density alone, every project check passes, views built (release 1.1)
+     - +0.739
+     - 0.00
+     - +0.077 at fast
+     - 0
+     - TM2.c only
+     - 976,236
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
-``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``.
-``signoff.csv`` holds the figures that sign-off's ``record`` check compares with
-(written by run r08).
+``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
+``r09_spares.rst``, ``r10_release.rst``. ``signoff.csv`` holds the figures that
+sign-off's ``record`` check compares with (written by run r10).
