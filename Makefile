@@ -364,6 +364,18 @@ $(BUILD)/final.gds $(BUILD)/fill.gds $(BUILD)/fill_shapes.txt &: $(BUILD)/stamps
 	PYTHON_EXE=$(PYTHON_EXE) tclsh flow/gds.tcl 2>&1 | tee $(BUILD)/logs/gds.log
 gds: $(BUILD)/final.gds
 
+# The fill must fail on a density miss and on a layout that already holds fill
+.PHONY: gds-fill-fault
+gds-fill-fault: $(BUILD)/final.gds
+	@mkdir -p $(FAULTS_DIR)/fill_sparse $(FAULTS_DIR)/fill_filled
+	! FAULT=sparse FAULT_OUT=$(FAULTS_DIR)/fill_sparse PYTHON_EXE=$(PYTHON_EXE) tclsh tests/checks/bad_fill.tcl \
+		> $(FAULTS_DIR)/fill_sparse.log 2>&1
+	grep -E '^gds fill: FAIL, density missed: Metal2 M2.j [0-9.]+%, Metal2 M2Fil.h [0-9.]+%$$' $(FAULTS_DIR)/fill_sparse.log
+	! FAULT=filled FAULT_OUT=$(FAULTS_DIR)/fill_filled PYTHON_EXE=$(PYTHON_EXE) tclsh tests/checks/bad_fill.tcl \
+		> $(FAULTS_DIR)/fill_filled.log 2>&1
+	grep -E '^gds fill: FAIL, .*final.gds already holds fill on' $(FAULTS_DIR)/fill_filled.log
+	@echo "gds-fill-fault: the fill failed on each faulty run"
+
 # Routed layout picture
 $(BUILD)/stamps/routed-picture: $(BUILD)/final.def FORCE
 	$(call stamp,$@,$(BUILD)/final.def flow/settings.tcl flow/picture_routed.tcl,)

@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 is the Nizwa-TX hard macro as built by ``make signoff`` from a fresh clone
 at commit bcd31b5 (run r10). Later commits change only documents, run records and
-the fault test of the timing-with-fill table. It keeps the RTL, the outline, the pin places and the
+the fault tests of the fill and of the timing-with-fill table. It keeps the RTL, the outline, the pin places and the
 macro places of release 1.0, and adds what a chip team needs to take the macro to
 tape-out:
 

@@ -194,7 +194,7 @@ after reset, because the chains ended on flip-flops without a reset) and idle po
 read 12.12%. Each check was seen to fail on a faulty copy of its input (``make
 check-faults``, ``make scan-flush-fault``, ``make idle-power-fault``, ``make
 views-fault``, ``make spares-fault``, ``make fill-timing-fault``, ``make
-antenna-deck-fault``).
+antenna-deck-fault``, ``make gds-fill-fault``).
 
 Clip filter across slot boundaries
 ----------------------------------

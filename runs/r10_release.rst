@@ -158,5 +158,6 @@ signal nets through floating fill is not analysed. The spare cells were checked 
 tied inputs, placement and tie fanout, not used in an actual metal-only change.
 ``mutants`` caught 27 of 30 and 18 of 20, the same survivors as in r08.
 The fill step fails when a layer misses a density rule, which was seen once while
-its settings were chosen (M1.j, M2.j, M2Fil.h, M3.j and M3Fil.h missed, exit 1), but no
-fault test of it is committed.
+its settings were chosen (M1.j, M2.j, M2Fil.h, M3.j and M3Fil.h missed, exit 1). After
+this run, ``make gds-fill-fault`` was added, and on this build it shows the fill failing
+on a sparse Metal2 (M2.j 16.10%, M2Fil.h 11.87%) and on a layout that already holds fill.
