@@ -608,22 +608,215 @@ fill-timing-fault: $(FILL_SHAPES)
 	grep -x 'fill timing: FAIL, negative slack with fill in func slow' $(FILL_FAULTS_DIR)/negative.log
 	@echo "fill-timing-fault: the checks failed on each faulty input"
 
-# Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
-# Each step runs to its end, so that one report holds every miss.
+
+# Release 1.2: idle samples read zero
+# The RTL and bench changes are patches in eco/idle_zero, applied to a copy of the sources under build/idle_zero,
+# so that the checkout still rebuilds release 1.1.
+.PHONY: idle-zero-copy idle-zero-cases idle-zero-synth idle-zero-bench idle-zero-bench-fault idle-zero-xcheck \
+	idle-zero-xcheck-fault
+IDLE_ZERO_DIR = build/idle_zero
+IDLE_ZERO_SRC = $(IDLE_ZERO_DIR)/src
+IDLE_ZERO_CASES = $(IDLE_ZERO_SRC)/tests/cases
+IDLE_ZERO_FOLDERS = rtl tb model tests/cases
+IDLE_ZERO_PATCHES = eco/idle_zero/rtl.patch eco/idle_zero/bench.patch
+
+# Copy, patch, and write the copy's design file and RTL list
+$(IDLE_ZERO_DIR)/stamps/copy: FORCE
+	$(call stamp,$@,$(shell find $(IDLE_ZERO_FOLDERS) -type f -not -path '*/__pycache__/*' | sort) \
+		design.json scripts/eco_copy.py $(IDLE_ZERO_PATCHES),)
+$(IDLE_ZERO_DIR)/design.json $(IDLE_ZERO_DIR)/files.f &: $(IDLE_ZERO_DIR)/stamps/copy
+	rm -rf $(IDLE_ZERO_SRC) $(IDLE_ZERO_DIR)/design.json $(IDLE_ZERO_DIR)/files.f
+	mkdir -p $(IDLE_ZERO_SRC) $(IDLE_ZERO_DIR)/logs
+	rsync -a --relative --exclude __pycache__ $(IDLE_ZERO_FOLDERS) $(IDLE_ZERO_SRC)/
+	for patch in $(IDLE_ZERO_PATCHES); do \
+		log=$(IDLE_ZERO_DIR)/logs/$$(basename $$patch .patch)_patch.log; \
+		patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(IDLE_ZERO_SRC) < $$patch | tee $$log; \
+		if grep -q '^Hunk' $$log; then echo "idle zero: FAIL, $$patch does not apply exactly"; exit 1; fi; \
+	done
+	python3 scripts/eco_copy.py --copy $(IDLE_ZERO_SRC) --folders $(IDLE_ZERO_FOLDERS) \
+		--bench-plusarg +cases=$(IDLE_ZERO_CASES) --output $(IDLE_ZERO_DIR)/design.json --files $(IDLE_ZERO_DIR)/files.f
+idle-zero-copy: $(IDLE_ZERO_DIR)/design.json
+
+# The copy's model must give exactly release 1.1's expected samples
+# The bench's case files are written again by the copy's generator and compared file by file.
+$(IDLE_ZERO_DIR)/cases.txt: $(IDLE_ZERO_DIR)/design.json
+	rm -f $@ $(IDLE_ZERO_CASES)/*.hex
+	python3 $(IDLE_ZERO_CASES)/gen_cases.py --jobs $(THREADS) 2>&1 | tee $(IDLE_ZERO_DIR)/logs/cases.log
+	@count=0; differ=0; \
+	for file in tests/cases/*.hex; do \
+		count=$$((count + 1)); \
+		if ! cmp -s $$file $(IDLE_ZERO_CASES)/$${file##*/}; then \
+			echo "idle zero cases: $${file##*/} differs from release 1.1's"; \
+			differ=$$((differ + 1)); \
+		fi; \
+	done; \
+	made=$$(ls $(IDLE_ZERO_CASES)/*.hex | wc -l); \
+	echo "idle zero cases: $$count files compared, $$differ differ, $$made made by the copy"; \
+	if [ $$count -eq 0 ] || [ $$differ -ne 0 ] || [ $$made -ne $$count ]; then \
+		echo "idle zero cases: FAIL"; \
+		exit 1; \
+	fi; \
+	echo "$$count files equal to release 1.1's" > $@
+idle-zero-cases: $(IDLE_ZERO_DIR)/cases.txt
+
+# Synthesis of the copy, by the synthesis rule above
+idle-zero-synth: $(IDLE_ZERO_DIR)/files.f
+	$(MAKE) --no-print-directory BUILD=$(IDLE_ZERO_DIR)/synth RTL_LIST=$(IDLE_ZERO_DIR)/files.f $(IDLE_ZERO_DIR)/synth/synth.v
+
+# Sign-off's bench on the copy
+idle-zero-bench: $(IDLE_ZERO_DIR)/cases.txt
+	signoff run signoff/$(TOP)_idle_zero.toml --only lock,design,bench --out build/signoff/idle_zero_bench
+
+# The copy's bench must fail on release 1.1's RTL in every run that sends a sample
+# RTL_LIST names the RTL, 1.1's by default.
+# Each run's log gives the first faulty cycle and the number of faulty samples.
+IDLE_ZERO_FAULT = $(IDLE_ZERO_DIR)/bench_fault
+idle-zero-bench-fault: $(IDLE_ZERO_DIR)/cases.txt
+	rm -rf $(IDLE_ZERO_FAULT)
+	mkdir -p $(IDLE_ZERO_FAULT)
+	python3 -c 'import json; design = json.load(open("$(IDLE_ZERO_DIR)/design.json")); \
+		period = design["clocks"][0]["period_ns"]; \
+		print("\n".join("%s +period_ns=%g" % (run, period) for run in design["bench"]["plusargs"]))' \
+		> $(IDLE_ZERO_FAULT)/runs.txt
+	@status=0; count=0; caught=0; \
+	while read -r run; do \
+		count=$$((count + 1)); \
+		log=$(IDLE_ZERO_FAULT)/run$$count.log; \
+		$(call BENCH_FROM,$(IDLE_ZERO_SRC)/tb) $$run > $$log 2>&1 || true; \
+		first=$$(grep -m1 -E '^ERROR: cycle [0-9]+: dfe_i [0-9a-fxz]+ dfe_q [0-9a-fxz]+ with dfe_valid' $$log || true); \
+		total=$$(grep -E '^idle samples: [0-9]+ faults, the first at cycle' $$log || true); \
+		if [ -n "$$first" ] && [ -n "$$total" ] && grep -qx 'BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log; then \
+			caught=$$((caught + 1)); \
+			echo "idle zero fault: $${run%% +cases=*} failed, $$total"; \
+			echo "idle zero fault:   $$first"; \
+		elif grep -qx 'BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+			echo "idle zero fault: $${run%% +cases=*} passes"; \
+		else \
+			echo "idle zero fault: $${run%% +cases=*} FAIL, ended otherwise, see $$log"; \
+			grep -m 3 '^ERROR' $$log || true; \
+			status=1; \
+		fi; \
+	done < $(IDLE_ZERO_FAULT)/runs.txt; \
+	echo "idle zero fault: $$caught of $$count runs failed on $(RTL_LIST)"; \
+	if [ $$caught -eq 0 ]; then status=1; fi; \
+	exit $$status
+
+# Four-state check of the copy, with the sample outputs checked too
+idle-zero-xcheck: idle-zero-synth
+	$(MAKE) --no-print-directory xcheck BUILD=$(IDLE_ZERO_DIR) RTL_LIST=$(IDLE_ZERO_DIR)/files.f XCHECK_ARGS=+check_data \
+		XCHECK_NETLIST_FILE=$(IDLE_ZERO_DIR)/synth/synth.v
+
+# The sample check must fail on release 1.1's RTL and netlist, which hold unknown samples until the first one
+idle-zero-xcheck-fault: $(XCHECK_NETLIST_FILE)
+	@mkdir -p $(IDLE_ZERO_DIR)/xcheck_fault
+	! $(XCHECK_RTL) +check_data > $(IDLE_ZERO_DIR)/xcheck_fault/rtl.log 2>&1
+	grep -m1 'dfe_i x' $(IDLE_ZERO_DIR)/xcheck_fault/rtl.log
+	! $(XCHECK_NETLIST) +check_data > $(IDLE_ZERO_DIR)/xcheck_fault/netlist.log 2>&1
+	grep -m1 'dfe_i x' $(IDLE_ZERO_DIR)/xcheck_fault/netlist.log
+	@echo "idle-zero-xcheck-fault: the sample check failed on release 1.1's RTL and netlist"
+
+# Release 1.2: idle-zero ECO on the 1.1 layout
+# The ECO starts from the final database of the unchanged tree and writes into a folder of its own, so that
+# the 1.1 results stay as they were built.
+.PHONY: idle-zero-layout idle-zero-checks idle-zero-arcs idle-zero-arcs-fault
+IDLE_ZERO_LAYOUT = $(IDLE_ZERO_DIR)/layout
+
+# The ECO's own rules stand only in a make whose build folder is 1.1's
+ifneq ($(BUILD),$(IDLE_ZERO_LAYOUT))
+$(IDLE_ZERO_LAYOUT)/stamps/eco: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
+	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/scan_chains.txt $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/eco_idle_zero.tcl,$(LAYOUT_VERSION))
+$(IDLE_ZERO_LAYOUT)/final.odb $(IDLE_ZERO_LAYOUT)/final.def $(IDLE_ZERO_LAYOUT)/final.v $(IDLE_ZERO_LAYOUT)/final.spef \
+		$(IDLE_ZERO_LAYOUT)/spares_used.txt $(IDLE_ZERO_LAYOUT)/scan_chains.txt &: $(IDLE_ZERO_LAYOUT)/stamps/eco
+	@mkdir -p $(IDLE_ZERO_LAYOUT)/logs
+	BUILD_DIR=$(IDLE_ZERO_LAYOUT) ECO_START=$(BUILD)/final.odb $(LAYOUT) flow/eco_idle_zero.tcl 2>&1 \
+		| tee $(IDLE_ZERO_LAYOUT)/logs/eco_idle_zero.log
+	cp $(BUILD)/scan_chains.txt $(IDLE_ZERO_LAYOUT)/scan_chains.txt
+
+# The ECO's stream, merged and filled again
+$(IDLE_ZERO_LAYOUT)/stamps/gds: $(IDLE_ZERO_LAYOUT)/final.def FORCE
+	$(call stamp,$@,$(IDLE_ZERO_LAYOUT)/final.def flow/settings.tcl flow/gds.tcl flow/gds_merge.py flow/gds_fill.py,$(shell klayout -v 2>/dev/null))
+$(IDLE_ZERO_LAYOUT)/final.gds $(IDLE_ZERO_LAYOUT)/fill.gds $(IDLE_ZERO_LAYOUT)/fill_shapes.txt &: $(IDLE_ZERO_LAYOUT)/stamps/gds
+	@mkdir -p $(IDLE_ZERO_LAYOUT)/logs $(IDLE_ZERO_LAYOUT)/reports
+	BUILD_DIR=$(IDLE_ZERO_LAYOUT) PYTHON_EXE=$(PYTHON_EXE) tclsh flow/gds.tcl 2>&1 | tee $(IDLE_ZERO_LAYOUT)/logs/gds.log
+
+# Pictures of the changed nets and of the whole layout
+$(IDLE_ZERO_LAYOUT)/stamps/picture: $(IDLE_ZERO_LAYOUT)/final.def FORCE
+	$(call stamp,$@,$(IDLE_ZERO_LAYOUT)/final.def flow/settings.tcl flow/picture_eco.tcl flow/picture_routed.tcl,)
+$(IDLE_ZERO_LAYOUT)/eco_nets.png $(IDLE_ZERO_LAYOUT)/routed.png &: $(IDLE_ZERO_LAYOUT)/stamps/picture
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(IDLE_ZERO_LAYOUT) openroad -exit -no_splash flow/picture_eco.tcl 2>&1 \
+		| tee $(IDLE_ZERO_LAYOUT)/logs/picture_eco.log
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(IDLE_ZERO_LAYOUT) openroad -exit -no_splash flow/picture_routed.tcl 2>&1 \
+		| tee $(IDLE_ZERO_LAYOUT)/logs/picture_routed.log
+
+idle-zero-layout: $(IDLE_ZERO_LAYOUT)/final.gds $(IDLE_ZERO_LAYOUT)/eco_nets.png $(IDLE_ZERO_LAYOUT)/routed.png
+endif
+
+# Project checks on the 1.2 layout
+# Each check runs from the ECO's folder as its build folder. The ECO's results are taken as they are, so that
+# make never rebuilds them from that folder's own, empty, flow.
+IDLE_ZERO_MAKE = $(MAKE) --no-print-directory BUILD=$(IDLE_ZERO_LAYOUT) \
+	$(addprefix -o $(IDLE_ZERO_LAYOUT)/,final.odb final.def final.v final.spef final.gds fill.gds 5_dplace.def synth.v)
+IDLE_ZERO_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density
+idle-zero-checks: idle-zero-layout $(IDLE_ZERO_DIR)/files.f
+	@status=0; \
+	for check in $(IDLE_ZERO_CHECKS); do \
+		$(IDLE_ZERO_MAKE) $$check CHECK_ODB=$(IDLE_ZERO_LAYOUT)/final.odb XCHECK_NETLIST_FILE=$(IDLE_ZERO_LAYOUT)/final.v \
+			RTL_LIST=$(IDLE_ZERO_DIR)/files.f XCHECK_ARGS=+check_data SPARES_USED=$(IDLE_ZERO_LAYOUT)/spares_used.txt \
+			|| status=1; \
+	done; \
+	CHECK_STAGE=placed CHECK_DEF=$(IDLE_ZERO_LAYOUT)/final.def $(CHECK_FLOORPLAN) 2>&1 \
+		| tee $(IDLE_ZERO_LAYOUT)/logs/check_floorplan.log || status=1; \
+	$(MAKE) --no-print-directory gds-xor || status=1; \
+	$(MAKE) --no-print-directory idle-zero-arcs || status=1; \
+	exit $$status
+
+# Liberty arcs of the changed ports against 1.1's
+ARCS_COMPARE = python3 scripts/compare_arcs.py --ports 'dfe_i*' 'dfe_q*'
+idle-zero-arcs: $(VIEW_FILES)
+	@mkdir -p $(IDLE_ZERO_LAYOUT)/reports
+	$(ARCS_COMPARE) --before $(VIEWS_DIR) --after $(IDLE_ZERO_LAYOUT)/views --top $(TOP) \
+		--report $(IDLE_ZERO_LAYOUT)/reports/arcs.txt 2>&1 | tee $(IDLE_ZERO_LAYOUT)/logs/arcs.log
+
+# The comparison must fail on views with one arc dropped and one delay table moved by 0.2 ns
+ARCS_FAULT_DIR = $(FAULTS_DIR)/arcs
+idle-zero-arcs-fault: $(VIEW_FILES)
+	rm -rf $(ARCS_FAULT_DIR)
+	python3 tests/checks/bad_arcs.py --views $(IDLE_ZERO_LAYOUT)/views --output $(ARCS_FAULT_DIR)/views --top $(TOP)
+	! $(ARCS_COMPARE) --before $(VIEWS_DIR) --after $(ARCS_FAULT_DIR)/views --top $(TOP) > $(ARCS_FAULT_DIR)/check.log 2>&1
+	grep -x "arcs: FAIL slow: dfe_q\[5\] has arcs \[('tx_clk', 'rising_edge', 1)\], before \[('tx_clk', 'rising_edge', 1), ('tx_clk', 'rising_edge', 2)\]" $(ARCS_FAULT_DIR)/check.log
+	grep -E '^arcs: FAIL fast: dfe_i\[0\] cell_rise changes by \+0\.1[0-9]+ ns, over 0.1 ns$$' $(ARCS_FAULT_DIR)/check.log
+	@echo "idle-zero-arcs-fault: the comparison failed on the faulty views"
+
+# Project checks of the 1.1 layout, as release 1.1 ran them
+.PHONY: release-checks
+RELEASE_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views
+release-checks: $(BUILD)/final.gds
+	@status=0; \
+	for check in $(RELEASE_CHECKS) antenna-deck; do \
+		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
+	done; \
+	exit $$status
+
+# Whole sign-off: rebuild 1.1 to the GDS and apply the ECO, then the sign-off command on both configurations and
+# every project check on the 1.2 layout
+# Each step runs to its end, so that one report holds every miss. The project checks and the strict antenna
+# deck read only built files, so they run beside the sign-off command, which runs once at a time.
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+IDLE_ZERO_SIGNOFF_OUT ?= build/signoff/$(TOP)_idle_zero
 SIGNOFF_ARGS ?=
-# The strict antenna deck runs beside the sign-off command, since it reads only the GDS and takes a quarter
-# of an hour.
-signoff: $(BUILD)/final.gds $(BUILD)/routed.png
-	@mkdir -p $(BUILD)/logs
+CHECK_THREADS ?= 4
+signoff: $(BUILD)/final.gds $(BUILD)/routed.png $(IDLE_ZERO_DIR)/cases.txt idle-zero-synth idle-zero-layout
+	@mkdir -p $(IDLE_ZERO_LAYOUT)/logs
 	@status=0; \
-	$(MAKE) --no-print-directory antenna-deck > $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
+	$(IDLE_ZERO_MAKE) antenna-deck THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory idle-zero-checks THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views; do \
-		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
-	done; \
+	signoff run signoff/$(TOP)_idle_zero.toml -j $(SIGNOFF_JOBS) --out $(IDLE_ZERO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || status=1; \
 	wait $$antenna || status=1; \
-	grep '^antenna deck: ' $(BUILD)/logs/antenna_deck_make.log || status=1; \
+	grep -h -E '^[a-z][a-z -]*: (PASS|FAIL)' \
+		$(IDLE_ZERO_LAYOUT)/logs/checks.log || status=1; \
+	grep '^antenna deck: ' $(IDLE_ZERO_LAYOUT)/logs/antenna_deck_make.log || status=1; \
 	exit $$status

@@ -43,11 +43,14 @@ module xcheck_tb;
   int  tx_reset_cycles;
   int  ring_reset_cycles;
   bit  ring_in_unknown;
+  bit  check_data;
+  bit  data_checking;
   bit  tx_checking;
   bit  ring_checking;
   int  unknown_samples;
   int  tx_samples;
   int  ring_samples;
+  int  data_samples;
 
   nizwa_tx dut (
     .tx_clk      (tx_clk),
@@ -117,6 +120,26 @@ module xcheck_tb;
     end
   end
 
+  // With +check_data, sample dfe_i and dfe_q too, from the first rising edge in reset
+  always @(posedge tx_clk) begin
+    if (check_data && tx_rst_n === 1'b0) begin
+      data_checking <= 1'b1;
+    end
+  end
+
+  always @(negedge tx_clk) begin
+    if (data_checking) begin
+      data_samples++;
+      if ($isunknown({dfe_i, dfe_q})) begin
+        unknown_samples++;
+        if (unknown_samples <= REPORTS) begin
+          $display("xcheck: %0.1f ns samples unknown: dfe_valid %b dfe_i %b dfe_q %b", $realtime, dfe_valid, dfe_i,
+                   dfe_q);
+        end
+      end
+    end
+  end
+
   function automatic void report_unknown(input string domain);
     unknown_samples++;
     if (unknown_samples <= REPORTS) begin
@@ -169,11 +192,14 @@ module xcheck_tb;
       ring_reset_cycles = 4;
     end
     ring_in_unknown = $test$plusargs("ring_in_unknown");
+    check_data = $test$plusargs("check_data");
+    data_checking = 1'b0;
     tx_checking = 1'b0;
     ring_checking = 1'b0;
     unknown_samples = 0;
     tx_samples = 0;
     ring_samples = 0;
+    data_samples = 0;
 
     // Start with both resets high, so every register stays unknown until they act
     tx_rst_n = 1'b1;
@@ -221,16 +247,19 @@ module xcheck_tb;
     repeat (IDLE_CYCLES) @(posedge tx_clk);
     $display("xcheck: %0.1f ns %0d idle cycles done, %0d tx_clk and %0d ring_clk samples taken",
              $realtime, IDLE_CYCLES, tx_samples, ring_samples);
+    if (check_data) begin
+      $display("xcheck: %0d samples of dfe_i and dfe_q taken", data_samples);
+    end
 
     // The first transfer raises ready on every channel, which shows that the check ran on a live block
     if (mac_ready !== 8'hff) begin
       $display("xcheck: mac_ready is %b after the first transfer, not all ones", mac_ready);
       unknown_samples++;
     end
-    if (unknown_samples != 0 || tx_samples == 0 || ring_samples == 0) begin
+    if (unknown_samples != 0 || tx_samples == 0 || ring_samples == 0 || (check_data && data_samples == 0)) begin
       $error("xcheck: FAIL, %0d faults", unknown_samples);
     end else begin
-      $display("xcheck: PASS, no control output unknown after reset");
+      $display("xcheck: PASS, no control output%s unknown after reset", check_data ? " or sample" : "");
     end
     $finish;
   end
