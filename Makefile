@@ -202,12 +202,19 @@ unit:
 	[ -z "$$failed" ] && [ $$status -eq 0 ]
 
 # The test command of continuous integration
-ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault
+ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault \
+	idle-zero-bench
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette
 doc-picture: $(BUILD)/routed.png
 	convert $(BUILD)/routed.png -resize 720x -colors 64 PNG8:doc/routed.png
+
+# The committed pictures of release 1.2: the whole layout and the nets that the ECO rerouted
+.PHONY: doc-picture-idle-zero
+doc-picture-idle-zero: idle-zero-layout
+	convert $(IDLE_ZERO_LAYOUT)/routed.png -resize 720x -colors 64 PNG8:doc/routed.png
+	convert $(IDLE_ZERO_LAYOUT)/eco_nets.png -resize 720x -colors 64 PNG8:doc/idle_zero_nets.png
 
 clean:
 	rm -rf $(BUILD)
@@ -291,11 +298,13 @@ check-faults: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 
 # Pin diodes and spare cells of the routed design
 # Before the clock tree the clock ports' diodes still wait by their pins, so only the final database is checked.
-.PHONY: spares spares-fault
+# SPARES_USED names a list of the spares that an ECO uses, one instance a line; they may leave their ties.
+.PHONY: spares spares-fault spares-used-fault
 SPARES_ODB ?= $(BUILD)/final.odb
+SPARES_USED ?=
 spares: $(SPARES_ODB)
 	@mkdir -p $(BUILD)/logs
-	SPARES_ODB=$(SPARES_ODB) $(LAYOUT) scripts/check_spares.tcl 2>&1 | tee $(BUILD)/logs/spares.log
+	SPARES_ODB=$(SPARES_ODB) SPARES_USED=$(SPARES_USED) $(LAYOUT) scripts/check_spares.tcl 2>&1 | tee $(BUILD)/logs/spares.log
 
 # The check must fail on a copy without one pin's diode and on one with a spare input open
 spares-fault: $(BUILD)/final.odb
@@ -308,6 +317,37 @@ spares-fault: $(BUILD)/final.odb
 	! SPARES_ODB=$(FAULTS_DIR)/spare.odb $(LAYOUT) scripts/check_spares.tcl > $(FAULTS_DIR)/spares_spare.log 2>&1
 	grep 'FAIL spare_.*_nand2_1_0/B is not tied' $(FAULTS_DIR)/spares_spare.log
 	@echo "spares-fault: the check failed on each faulty copy"
+
+# A copy where a spare inverter drives a register must fail without the used list and pass with it, and a
+# list naming a cell that is not a spare, or no cell at all, must fail
+SPARES_USED_DIR = $(FAULTS_DIR)/spares_used
+spares-used-fault: $(SPARES_ODB)
+	rm -rf $(SPARES_USED_DIR)
+	mkdir -p $(SPARES_USED_DIR)
+	FAULT=used FAULT_ODB=$(SPARES_ODB) FAULT_OUT=$(SPARES_USED_DIR)/used.odb $(LAYOUT) tests/checks/bad_layout.tcl \
+		| tee $(SPARES_USED_DIR)/used.log
+	spare=$$(sed -n 's/^bad layout: \(spare_[^/]*\)\/A moved .*/\1/p' $(SPARES_USED_DIR)/used.log); \
+	register=$$(sed -n 's/.* its Y drives \(.*\)\/D$$/\1/p' $(SPARES_USED_DIR)/used.log); \
+	printf '# Spares in use\n%s  # constant low\n' "$$spare" > $(SPARES_USED_DIR)/list.txt; \
+	printf '%s\n' "$$register" > $(SPARES_USED_DIR)/not_spare.txt; \
+	printf '%s\nspare_core_99_inv_2_0\n' "$$spare" > $(SPARES_USED_DIR)/missing.txt
+	@run() { SPARES_ODB=$(SPARES_USED_DIR)/used.odb SPARES_USED=$$1 $(LAYOUT) scripts/check_spares.tcl > $$2 2>&1; }; \
+	if run "" $(SPARES_USED_DIR)/no_list.log; then \
+		echo "spares-used-fault: FAIL, the check passed a spare that drives a register with no used list"; exit 1; fi; \
+	if ! run $(SPARES_USED_DIR)/list.txt $(SPARES_USED_DIR)/list.log; then \
+		echo "spares-used-fault: FAIL, the check failed the spare on the used list"; exit 1; fi; \
+	if run $(SPARES_USED_DIR)/not_spare.txt $(SPARES_USED_DIR)/not_spare.log; then \
+		echo "spares-used-fault: FAIL, the check passed a used list naming a register"; exit 1; fi; \
+	if run $(SPARES_USED_DIR)/missing.txt $(SPARES_USED_DIR)/missing.log; then \
+		echo "spares-used-fault: FAIL, the check passed a used list naming a missing cell"; exit 1; fi
+	grep 'FAIL spare_.*_inv_2_0/Y drives 1 loads and is not on the used list' $(SPARES_USED_DIR)/no_list.log
+	grep -E '^spares: used spare_.*_inv_2_0 \(sg13g2_inv_2\): A from .*/L_HI; Y drives 1: u_out.dfe_i.*/D$$' \
+		$(SPARES_USED_DIR)/list.log
+	grep -x 'spares: PASS' $(SPARES_USED_DIR)/list.log
+	grep 'FAIL u_out.dfe_i.* on the used list is not a spare cell (sg13g2_sdfrbpq_1)' $(SPARES_USED_DIR)/not_spare.log
+	grep 'FAIL spare_.*_inv_2_0/Y drives 1 loads and is not on the used list' $(SPARES_USED_DIR)/not_spare.log
+	grep 'FAIL spare_core_99_inv_2_0 on the used list is not found' $(SPARES_USED_DIR)/missing.log
+	@echo "spares-used-fault: the check failed without the used list and on a wrong list, and passed the listed spare"
 
 # Layout after placement
 .PHONY: stitch cts groute route eco final gds routed-picture layout
@@ -375,6 +415,64 @@ gds-fill-fault: $(BUILD)/final.gds
 		> $(FAULTS_DIR)/fill_filled.log 2>&1
 	grep -E '^gds fill: FAIL, .*final.gds already holds fill on' $(FAULTS_DIR)/fill_filled.log
 	@echo "gds-fill-fault: the fill failed on each faulty run"
+
+# Layer XOR of the release 1.2 layout against release 1.1
+# Every layer below Metal1, fill included, must be equal, and so must the placement of every cell that holds
+# one. The changed metal and via layers are listed. Both layouts must be built first.
+.PHONY: gds-xor gds-xor-fault
+GDS_XOR_OLD ?= $(BUILD)/final.gds
+GDS_XOR_NEW ?= $(IDLE_ZERO_LAYOUT)/final.gds
+GDS_XOR_TOP ?= $(TOP)
+GDS_XOR_REPORT ?= $(IDLE_ZERO_LAYOUT)/reports/gds-xor.txt
+LAYER_PROPERTIES = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/sg13g2.lyp
+GDS_XOR = $(PYTHON_EXE) scripts/gds_xor.py --top $(GDS_XOR_TOP) --layer-properties $(LAYER_PROPERTIES) \
+	--layer-map $(LAYER_MAP) --threads $(THREADS)
+gds-xor:
+	@mkdir -p $(dir $(GDS_XOR_REPORT))
+	$(GDS_XOR) --old $(GDS_XOR_OLD) --new $(GDS_XOR_NEW) --report $(GDS_XOR_REPORT) 2>&1 \
+		| tee $(basename $(GDS_XOR_REPORT)).log
+
+# The XOR must fail on a copy of the old layout with one inverter moved by a site and pass a copy with one
+# Metal2 box added, listing Metal2 as changed by one shape. It must also fail on a layer that the kit does not
+# name, a missing file and a missing top cell.
+GDS_XOR_FAULTS_DIR = $(BUILD)/faults/gds_xor
+BAD_GDS = $(PYTHON_EXE) tests/checks/bad_gds.py --gds $(GDS_XOR_OLD) --top $(GDS_XOR_TOP) \
+	--cell-lef $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+gds-xor-fault:
+	rm -rf $(GDS_XOR_FAULTS_DIR)
+	mkdir -p $(GDS_XOR_FAULTS_DIR)
+	$(BAD_GDS) --fault moved --output $(GDS_XOR_FAULTS_DIR)/moved.gds
+	@if $(GDS_XOR) --old $(GDS_XOR_OLD) --new $(GDS_XOR_FAULTS_DIR)/moved.gds --report $(GDS_XOR_FAULTS_DIR)/moved.txt \
+		> $(GDS_XOR_FAULTS_DIR)/moved.log 2>&1; then \
+		echo "gds-xor-fault: FAIL, the XOR passed a layout with a cell moved, see $(GDS_XOR_FAULTS_DIR)/moved.log"; \
+		exit 1; \
+	fi
+	grep -E '^gds xor: FAIL base layer Activ.drawing 1/0 differs: [1-9][0-9]* shapes' $(GDS_XOR_FAULTS_DIR)/moved.log
+	grep -E '^gds xor: FAIL base layer GatPoly.drawing 5/0 differs' $(GDS_XOR_FAULTS_DIR)/moved.log
+	grep -E '^gds xor: only in .*moved.gds: sg13g2_inv_' $(GDS_XOR_FAULTS_DIR)/moved.log
+	grep -E '^gds xor: FAIL, base layers differ: .*; placements differ: 1 only in the old layout, 1 only in the new in [0-9]+ s$$' \
+		$(GDS_XOR_FAULTS_DIR)/moved.log
+	$(BAD_GDS) --fault metal2 --output $(GDS_XOR_FAULTS_DIR)/metal2.gds
+	@if ! $(GDS_XOR) --old $(GDS_XOR_OLD) --new $(GDS_XOR_FAULTS_DIR)/metal2.gds --report $(GDS_XOR_FAULTS_DIR)/metal2.txt \
+		> $(GDS_XOR_FAULTS_DIR)/metal2.log 2>&1; then \
+		echo "gds-xor-fault: FAIL, the XOR failed a layout with only a Metal2 box added, see $(GDS_XOR_FAULTS_DIR)/metal2.log"; \
+		exit 1; \
+	fi
+	grep -E '^gds xor: changed Metal2.drawing 10/0: 1 shapes in the XOR, [0-9]+ and [0-9]+ shapes$$' $(GDS_XOR_FAULTS_DIR)/metal2.log \
+		| awk '{print} $$(NF - 1) != $$(NF - 3) + 1 {print "gds-xor-fault: FAIL, Metal2 did not gain one shape"; exit 1}'
+	grep -E '^gds xor: PASS, base layers and placements equal, 1 metal, via and text layers changed' \
+		$(GDS_XOR_FAULTS_DIR)/metal2.log
+	$(BAD_GDS) --fault unnamed --output $(GDS_XOR_FAULTS_DIR)/unnamed.gds
+	! $(GDS_XOR) --old $(GDS_XOR_OLD) --new $(GDS_XOR_FAULTS_DIR)/unnamed.gds --report $(GDS_XOR_FAULTS_DIR)/unnamed.txt \
+		> $(GDS_XOR_FAULTS_DIR)/unread.log 2>&1
+	! $(GDS_XOR) --old $(GDS_XOR_OLD) --new $(GDS_XOR_FAULTS_DIR)/missing.gds --report $(GDS_XOR_FAULTS_DIR)/missing.txt \
+		>> $(GDS_XOR_FAULTS_DIR)/unread.log 2>&1
+	! $(GDS_XOR) --old $(GDS_XOR_OLD) --new $(GDS_XOR_FAULTS_DIR)/metal2.gds --top missing_top \
+		--report $(GDS_XOR_FAULTS_DIR)/top.txt >> $(GDS_XOR_FAULTS_DIR)/unread.log 2>&1
+	grep -x 'gds xor: FAIL, layers not in sg13g2.lyp: 240/7' $(GDS_XOR_FAULTS_DIR)/unread.log
+	grep -x 'gds xor: FAIL, $(GDS_XOR_FAULTS_DIR)/missing.gds does not exist' $(GDS_XOR_FAULTS_DIR)/unread.log
+	grep -x 'gds xor: FAIL, $(GDS_XOR_OLD) has no cell missing_top' $(GDS_XOR_FAULTS_DIR)/unread.log
+	@echo "gds-xor-fault: the XOR failed on a moved cell, an unnamed layer, a missing file and top, and passed a Metal2 box"
 
 # Routed layout picture
 $(BUILD)/stamps/routed-picture: $(BUILD)/final.def FORCE
@@ -768,6 +866,17 @@ idle-zero-checks: idle-zero-layout $(IDLE_ZERO_DIR)/files.f
 		| tee $(IDLE_ZERO_LAYOUT)/logs/check_floorplan.log || status=1; \
 	$(MAKE) --no-print-directory gds-xor || status=1; \
 	$(MAKE) --no-print-directory idle-zero-arcs || status=1; \
+	python3 scripts/route_figures.py $(BUILD)/final.def $(IDLE_ZERO_LAYOUT)/final.def \
+		--report $(IDLE_ZERO_LAYOUT)/reports/wiring.txt || status=1; \
+	exit $$status
+
+# Each check of the release must fail on its faulty input
+.PHONY: idle-zero-faults
+idle-zero-faults:
+	@status=0; \
+	for fault in idle-zero-bench-fault idle-zero-xcheck-fault gds-xor-fault spares-used-fault idle-zero-arcs-fault; do \
+		$(MAKE) --no-print-directory $$fault || status=1; \
+	done; \
 	exit $$status
 
 # Liberty arcs of the changed ports against 1.1's
@@ -811,7 +920,11 @@ signoff: $(BUILD)/final.gds $(BUILD)/routed.png $(IDLE_ZERO_DIR)/cases.txt idle-
 	@mkdir -p $(IDLE_ZERO_LAYOUT)/logs
 	@status=0; \
 	$(IDLE_ZERO_MAKE) antenna-deck THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
-	$(MAKE) --no-print-directory idle-zero-checks THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/checks.log 2>&1 & checks=$$!; \
+	{ checks_status=0; \
+		$(MAKE) --no-print-directory idle-zero-checks THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/checks.log 2>&1 \
+			|| checks_status=1; \
+		$(MAKE) --no-print-directory idle-zero-faults THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/faults.log 2>&1 \
+			&& [ $$checks_status -eq 0 ]; } & checks=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)_idle_zero.toml -j $(SIGNOFF_JOBS) --out $(IDLE_ZERO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
@@ -819,4 +932,5 @@ signoff: $(BUILD)/final.gds $(BUILD)/routed.png $(IDLE_ZERO_DIR)/cases.txt idle-
 	grep -h -E '^[a-z][a-z -]*: (PASS|FAIL)' \
 		$(IDLE_ZERO_LAYOUT)/logs/checks.log || status=1; \
 	grep '^antenna deck: ' $(IDLE_ZERO_LAYOUT)/logs/antenna_deck_make.log || status=1; \
+	grep -h -E '^[a-z-]+-fault: ' $(IDLE_ZERO_LAYOUT)/logs/faults.log || status=1; \
 	exit $$status

@@ -13,6 +13,77 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures {}
 
+# Read the list of spares that an ECO uses
+# Each must be a spare cell of the database. Its inputs may leave their ties and its outputs drive loads.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set used_file $::env(SPARES_USED)
+    puts "spares: reading the used list $used_file"
+    if {![file isfile $used_file] || [catch {open $used_file} handle]} {
+        puts "spares: FAIL, the used list $used_file cannot be read"
+        exit 1
+    }
+    set number 0
+    foreach line [split [read $handle] \n] {
+        incr number
+        set name [string trim [regsub {#.*$} $line ""]]
+        if {$name eq ""} {
+            continue
+        }
+        if {[regexp {\s} $name]} {
+            lappend failures "line $number of the used list holds more than one name"
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend failures "$name on the used list is not found"
+        } elseif {![string match "${spare_prefix}_*" $name]} {
+            lappend failures "$name on the used list is not a spare cell ([[$inst getMaster] getName])"
+        } else {
+            dict set used $name $inst
+        }
+    }
+    close $handle
+    puts "spares: [dict size $used] spare cells on the used list"
+}
+
+# List the loads on a net, other than one pin
+proc loads {net {except NULL}} {
+    set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $except && [$iterm isInputSignal]} {
+            lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found "port [$bterm getName]"
+        }
+    }
+    return $found
+}
+
+# Name the driver of a net
+proc driver {net} {
+    if {$net eq "NULL"} {
+        return "nothing"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return "port [$bterm getName]"
+        }
+    }
+    return "nothing"
+}
+
 # Measure the gap between two cells
 proc gap {a b} {
     set one [$a getBBox]
@@ -61,16 +132,20 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 puts "spares: $ports input ports checked, diode within $diode_distance um of the first cell"
 
 # Check each spare cell
-# A spare's name holds its region; every input must hang on a tie cell, and no tie may drive over the limit.
+# A spare's name holds its region; every input must hang on a tie cell, no output may drive a load, and no
+# tie may drive over the limit. A spare on the used list is only reported, with its connections.
 set counts [dict create]
 set members [dict create]
 set open 0
 set overloaded 0
 set loose 0
+set driving 0
+set used_loads [dict create]
 foreach inst [$block getInsts] {
     if {![string match "${spare_prefix}_*" [$inst getName]]} {
         continue
     }
+    set is_used [dict exists $used [$inst getName]]
     set master [[$inst getMaster] getName]
     lassign [split [$inst getName] _] prefix region cluster
     dict incr counts "$master $region"
@@ -79,8 +154,31 @@ foreach inst [$block getInsts] {
         incr loose
         lappend failures "[$inst getName] is [$inst getPlacementStatus]"
     }
+    set inputs {}
+    set outputs {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$is_used} {
+            if {[$iterm isInputSignal]} {
+                lappend inputs "$pin from [driver $net]"
+                if {[driver $net] eq "nothing"} {
+                    lappend failures "[$inst getName]/$pin on the used list is open"
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                set targets [loads $net $iterm]
+                if {[llength $targets]} {
+                    lappend outputs "$pin drives [llength $targets]: [join $targets {, }]"
+                } else {
+                    lappend outputs "$pin drives nothing"
+                }
+                if {[llength $targets] > $tie_fanout} {
+                    lappend failures "[$inst getName]/$pin on the used list drives [llength $targets] inputs"
+                }
+                dict lappend used_loads [$inst getName] {*}$targets
+            }
+            continue
+        }
         if {[$iterm isInputSignal]} {
             set tied 0
             if {$net ne "NULL"} {
@@ -100,7 +198,18 @@ foreach inst [$block getInsts] {
                 incr overloaded
                 lappend failures "[$inst getName] drives $fanout inputs"
             }
+        } elseif {[$iterm isOutputSignal] && [llength [loads $net $iterm]]} {
+            incr driving
+            lappend failures "[$inst getName]/$pin drives [llength [loads $net $iterm]] loads and is not on the used list"
         }
+    }
+    if {$is_used} {
+        puts "spares: used [$inst getName] ($master): [join $inputs {, }]; [join $outputs {; }]"
+    }
+}
+foreach name [dict keys $used] {
+    if {![dict exists $used_loads $name] || [llength [dict get $used_loads $name]] == 0} {
+        lappend failures "$name on the used list drives nothing"
     }
 }
 
@@ -116,6 +225,7 @@ foreach master [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]] {
 }
 set total [tcl::mathop::+ 0 {*}[dict values $counts]]
 puts "spares: $total spare cells, $open open inputs, $overloaded ties over $tie_fanout loads, $loose not fixed"
+puts "spares: $driving unlisted spare outputs drive a load, [dict size $used] spares on the used list"
 if {$total == 0} {
     lappend failures "no spare cells"
 }

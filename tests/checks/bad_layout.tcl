@@ -78,6 +78,36 @@ switch $fault {
             }
         }
     }
+    used {
+        # Use the first spare inverter as a constant low, as an ECO would
+        # Its input moves to the least loaded tie high outside the spares, and its output takes over the D pin
+        # of the first output register.
+        foreach inst [$block getInsts] {
+            if {[string match "${spare_prefix}_*_inv_2_0" [$inst getName]]} {
+                set spare $inst
+                break
+            }
+        }
+        set ties {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "sg13g2_tiehi" && ![string match "${spare_prefix}_*" [$inst getName]]} {
+                lappend ties [list [[[$inst findITerm L_HI] getNet] getITermCount] [$inst getName] $inst]
+            }
+        }
+        set tie [lindex [lsort -index 0 -integer [lsort -index 1 $ties]] 0 2]
+        set register [find_register {u_out.dfe_i[0]}]
+        $spare setDoNotTouch 0
+        set input [$spare findITerm A]
+        [$input getNet] setDoNotTouch 0
+        $input disconnect
+        $input connect [[$tie findITerm L_HI] getNet]
+        set zero [odb::dbNet_create $block "spare_zero_0"]
+        [$spare findITerm Y] connect $zero
+        set data [$register findITerm D]
+        $data disconnect
+        $data connect $zero
+        puts "bad layout: [$spare getName]/A moved to [$tie getName], its Y drives [$register getName]/D"
+    }
     default {
         error "unknown fault $fault"
     }
