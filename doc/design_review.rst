@@ -247,3 +247,74 @@ still never reads its state); credits and admission at 640 and at 1,024 places; 
 back end's budget (eight ordinary slots in 5,776 of 14,100 cycles, measured in the
 workload run); stalls during the replay; and the order of the window tail and the
 interpolator history in the save and the restore.
+
+Release 1.2: idle outputs
+-------------------------
+
+One reviewer who had no part in the change read the requirements and the plan of
+release 1.2 (*Nizwa-TX integration*, *Release 1.2*) against the 1.1 sources and the
+sign-off command's documentation. Each finding was checked against the sources, and
+the plan was changed as the table says. Rows continue the first round's numbers.
+*Status* gives the result of release run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 11
+     - Sign-off of the ECO with the 1.1 design file would compare the 1.2 netlist with
+       1.1's ``out_stage``. In a cycle with ``pop`` low and a nonzero sample, 1.1 holds
+       and the netlist loads zero, so all 24 registers mismatch, and the bench,
+       coverage and mutants would run 1.1's bench without the new check.
+     - high
+     - The ECO's configuration names the patched copy's design file, RTL and bench. A
+       fault that reverts the RTL patch in the copy must fail the bench.
+     - The ECO's sign-off run: ``rtl``, ``equiv``, ``bench`` and the fault
+       ``rtl_patch_reverted``.
+     - passes
+   * - 12
+     - The idle check would fail on correct 1.2 RTL at every reset in mid-traffic: the
+       bench samples between edges, ``tx_rst_n`` falls a quarter period after an edge,
+       ``dfe_valid`` falls at once, and ``dfe_i`` holds the last sample until the next
+       rising edge.
+     - medium
+     - The rule and the check exempt the interval from the assertion of ``tx_rst_n``
+       to the first rising edge after it.
+     - ``txreset`` and both ``resets`` runs on the patched RTL (bench) and on the
+       patched and ECO netlists (``gatesim``).
+     - passes
+   * - 13
+     - A model that wrote zero samples for idle cycles would break the bit-exact
+       check: the model has no cycles, so the zeros would stand where the next real
+       sample is expected.
+     - medium
+     - The model does not change. The patched copy's expected sample files must equal
+       1.1's.
+     - ``make idle-zero-cases``: 31 of 31 files equal.
+     - passes
+   * - 14
+     - The ties of a spare cluster already drive 15 of their 16 allowed loads, so 24
+       hold inputs tied to them would push a tie over eight loads or pull tie nets
+       across 24 clusters, and the spare check fails on spares whose inputs left their
+       ties.
+     - medium
+     - The zeros come from spare cells with a low output (an ``inv_2`` whose input is
+       tied high), at most eight loads each. The spare check skips exactly the spares
+       that the ECO's written list names as used.
+     - ``electrical`` at sign-off; ``make spares`` on the 1.2 layout.
+     - passes
+   * - 15
+     - Sign-off reads a DEF, not the layout tool's own database, so a frozen start in
+       that form could not be read; and an ECO writing into the 1.1 folder would make
+       the 1.1 configuration judge the 1.2 layout.
+     - low
+     - ``[frozen]`` starts at 1.1's final DEF. The ECO writes its database, DEF,
+       netlist and GDS to a folder of its own, which the project checks read.
+     - Both sign-off runs in ``make signoff``.
+     - passes

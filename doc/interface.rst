@@ -82,6 +82,14 @@ samples leave in order. The first sample of a frame has ``dfe_sof`` set and the 
 (the END slot's last sample) has ``dfe_eof`` set. A frame of ``NSYM`` PSDU slots
 gives ``640 (4 + 2 + 3 + NSYM) + 64`` samples.
 
+``dfe_i`` and ``dfe_q`` read zero in every cycle in which ``dfe_valid`` is low,
+from the first rising edge of ``tx_clk`` after ``tx_rst_n`` is asserted. Between the
+assertion of ``tx_rst_n`` and that edge, ``dfe_valid`` is already low while ``dfe_i``
+and ``dfe_q`` may still hold the last sample, because the data registers have no
+reset. You must not read the data in that interval. Release 1.1 and earlier hold the
+last sample while ``dfe_valid`` is low, and leave ``dfe_i`` and ``dfe_q`` unknown
+after power-up until the first sample.
+
 Channel ``c`` may send a sample only while its credit count is above zero. The count
 is loaded with ``DFE_DEPTH`` when the block becomes configured after ``tx_rst_n``
 (below), grows by one for every pulse on ``dfe_credit[c]`` and shrinks by one for every
@@ -175,7 +183,8 @@ Both resets are asserted asynchronously and released through synchronizers.
   Every ``tx_clk`` register is cleared at once. Frames in progress are dropped
   without an END slot, the channel buffers are emptied, ``mac_ready``, ``mac_busy``
   and ``dfe_valid`` are low, credit pulses are ignored and the status bits are
-  cleared. A dropped frame never sends the seven samples that its last finished slot
+  cleared. ``dfe_i`` and ``dfe_q`` have no reset and read zero from the first rising
+  edge of ``tx_clk`` after the assertion (see *DFE port*). A dropped frame never sends the seven samples that its last finished slot
   deferred. The ``tx_clk`` side of the ring returns to its reset values and waits
   for the first transfer. The DFE's channel buffers must be emptied by the same
   reset (see *Nizwa-TX integration*). The logic acts from the sixth rising edge of

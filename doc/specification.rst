@@ -504,7 +504,11 @@ never reach ``DFE_DEPTH`` between two slots of a frame, and a DFE of 640 places
 would stop the frame for good after its first slot.
 
 ``u_out`` keeps ``credit[c]``, loaded and incremented the same way and decremented by
-every sample sent. When the sample at its head belongs to a channel with no credit,
+every sample sent. Its 24 output registers (``dfe_i``, ``dfe_q``) are on the ungated
+``tx_clk`` and load the head of the skid buffer when a sample leaves. From release
+1.2 they load zero in every other cycle, which the release makes by a metal-only
+change (see *Nizwa-TX integration*, *Release 1.2*); up to release 1.1 they hold the
+last sample. When the sample at its head belongs to a channel with no credit,
 ``u_out`` raises the stall. The stall is registered and stops the back end's clock
 gates (the read side of ``u_reorder``, the window, the interpolator and every clip
 pass) on the next edge; the skid buffer in ``u_out`` takes the samples already in
