@@ -113,7 +113,20 @@ decision.
      - TM2.c only
      - 976,236
 
+   * - r11
+     - f3413ff
+     - 1.1 rebuilt and the idle-zero ECO applied, whole sign-off on both
+       configurations: SIGNOFF OPEN on TopMetal2 density alone for each, every
+       project check passes on the 1.2 layout, views built (release 1.2)
+     - +0.739
+     - 0.00
+     - +0.077 at fast
+     - 0
+     - TM2.c only
+     - 976,236
+
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
-``r09_spares.rst``, ``r10_release.rst``. ``signoff.csv`` holds the figures that
-sign-off's ``record`` check compares with (written by run r10).
+``r09_spares.rst``, ``r10_release.rst``, ``r11_release.rst``. ``signoff.csv`` holds the
+figures that sign-off's ``record`` check compares with, for both configurations
+(written by run r11).
