@@ -1,13 +1,16 @@
 Nizwa-TX integration notes
 ==========================
 
-Nizwa-TX is delivered as a flat hard macro. ``make views`` (also run by ``make
-signoff``) writes its hand-off views into ``build/nizwa_tx/views`` and loads each one
-once: the GDS, the LEF abstract, Liberty models at the slow and fast corners in the
+Nizwa-TX is delivered as a flat hard macro. ``make signoff`` writes the hand-off
+views of release 1.2 into ``build/idle_zero/layout/views``, from the ECO's database,
+and loads each one once (``make views`` does the same for the 1.1 layout in
+``build/nizwa_tx/views``): the GDS, the LEF abstract, Liberty models at the slow and fast corners in the
 functional and scan shift modes, the final netlist with and without physical cells,
 SPEF for each corner and the SDC of each mode with the port delays written as numbers.
 The figures on this page come from the release run r10 (commit bcd31b5, release
-1.1) unless a section names another source. This page lists what the chip around the macro must
+1.1) unless a section names another source. Release run r11 (commit f3413ff, release
+1.2) gave the same figures for everything but the output ports ``dfe_i`` and
+``dfe_q`` (*Release 1.2*). This page lists what the chip around the macro must
 provide.
 
 Outline and pins
@@ -203,8 +206,9 @@ number. ``make spares`` counts the spares by type and region, and checks that ea
 is tied, that no tie drives over eight inputs, that every spare is fixed and that
 every cluster is complete. The DEF gives each spare's place.
 
-The spares' outputs are open, and their flip-flops are held in reset with no clock.
-Timing tools list those 76 clock pins as unclocked, which you may ignore.
+The spares' outputs are open, but those of the three inverters that release 1.2 uses
+(*Release 1.2*), and their flip-flops are held in reset with no clock. Timing tools
+list those 76 clock pins as unclocked, which you may ignore.
 
 A metal-only fix reaches a spare this way: on the final database, start an
 incremental global route, clear the spare's dont-touch flag, disconnect its inputs
@@ -215,6 +219,54 @@ fill depends only on the cell outlines, so the front-end layers stay as they wer
 port nets are dont-touch too, so that no repair puts a cell between a pin and its
 buffer. A fix on a port net must clear that flag first and keep the diode on the pin's
 side.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one output rule and nothing else at the ports: ``dfe_i`` and
+``dfe_q`` read zero in every cycle in which ``dfe_valid`` is low, from the first
+rising edge of ``tx_clk`` after ``tx_rst_n`` is asserted (*Nizwa-TX interface*, *DFE
+port*). Up to release 1.1 they hold the last sample, and after power-up they are
+unknown until the first one. Every sample sent with ``dfe_valid`` high is the same as
+in 1.1. Your chip's four-state simulation no longer sees unknowns on these ports
+after the first edge of reset, and a capture between slots records zeros.
+
+The change is metal-only on the 1.1 layout, so you keep 1.1's base-layer masks.
+Synthesis built each output register's hold path as an AND-OR multiplexer (an
+``a22oi_1`` and an inverter, and for ``dfe_q[8]`` an ``a21o_1`` fed by a ``nor2b_1``),
+in which the register's own Q enters exactly one input. The ECO
+(``flow/eco_idle_zero.tcl``) finds the 24 registers from the ports, ties that input
+low, and takes the zeros from three spare inverters whose inputs are tied high, eight
+loads each: ``spare_back_13_inv_2_0``, ``spare_back_13_inv_2_1`` and
+``spare_core_09_inv_2_0``. No cell is added, removed, moved or resized. The 24 Q nets
+and the three new nets are rerouted below Metal5, and every other wire is held as it
+was. ``doc/idle_zero_nets.png`` shows the rerouted nets.
+
+The layer XOR of the 1.2 GDS against 1.1's (``make gds-xor``) gives these masks:
+
+=========================================  ===========================================
+masks                                      state
+=========================================  ===========================================
+every layer below Metal1, Activ fill too   unchanged, and every cell in its place
+Metal1, Via4, Metal5, TopVia1, TopMetal1   unchanged, fill included
+Via1, Via2, Via3                           changed (13, 142 and 8 shapes in the XOR)
+Metal2, Metal3, Metal4                     changed, wires and fill (778, 411 and 12
+                                           wire shapes; 242, 566 and 40 fill shapes)
+=========================================  ===========================================
+
+A tape-out of 1.2 therefore needs six new masks: Via1 to Via3 and Metal2 to Metal4.
+
+The output ports' timing moves only by the lighter load on each Q net. The Liberty
+arcs of ``dfe_i`` and ``dfe_q`` in the 1.2 views are at most 51 ps earlier than 1.1's
+at the slow corner and 19 ps earlier at the fast corner (``make idle-zero-arcs``,
+limit 0.1 ns), so re-time your chip with the 1.2 views. Every other port's arcs come
+from unchanged wiring.
+
+491 spares stay free after the ECO, among them 73 inverters with a low output.
+``build/idle_zero/layout/spares_used.txt`` lists the three in use, and ``make spares``
+skips exactly those. The procedure under *Spare cells* is the one the ECO followed,
+with one more step: to keep Metal5 and above, every net that the ECO does not touch
+is held as fixed during the detailed route.
 
 Power
 -----
@@ -347,7 +399,8 @@ views' SPEF, since that SPEF has no fill.
 Open items
 ----------
 
-``signoff/pending`` lists one item after run r10, TopMetal2's global density (TM2.c).
+``signoff/pending`` lists one item for each release's configuration after run r11,
+TopMetal2's global density (TM2.c).
 These points stay open and concern the chip:
 
 - TopMetal2 is the chip's. Its grid and fill over the macro must bring it to the
@@ -364,5 +417,6 @@ These points stay open and concern the chip:
 - The LEF closes every layer up to TopMetal1 over the whole outline. It and its
   antenna figures have been read only by the place-and-route tool's own reader, not
   by a chip-level router.
-- No metal-only change has been made on the spares yet, so the procedure under
-  *Spare cells* has not been tried.
+- Release 1.2 needs new masks for Via1 to Via3 and Metal2 to Metal4. The chip must be
+  timed again with the 1.2 views, whose ``dfe_i`` and ``dfe_q`` arcs are up to 51 ps
+  earlier (*Release 1.2*).

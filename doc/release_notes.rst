@@ -1,6 +1,54 @@
 Nizwa-TX release notes
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change of release 1.1, built by ``make signoff`` from a
+fresh clone at commit f3413ff (run r11). ``dfe_i`` and ``dfe_q`` now read zero in
+every cycle in which ``dfe_valid`` is low, from the first rising edge of ``tx_clk``
+after ``tx_rst_n`` is asserted. Release 1.1 held the last sample, and after power-up
+left them unknown until the first one. Every sample sent with ``dfe_valid`` high, and
+every other port and register, is as in 1.1.
+
+The 1.1 RTL and scripts stay as they were, and make rebuilds 1.1's layout from them.
+``eco/idle_zero`` holds the RTL and bench change as patches, which make applies to a
+copy under ``build/idle_zero``. The ECO stage (``flow/eco_idle_zero.tcl``) starts from
+1.1's final database and ties each output register's Q-fed hold input low from three
+spare inverters. No cell is added, removed, moved or resized, 27 nets are rerouted,
+and the GDS is merged and filled again. The base layers, Metal1, Via4, Metal5,
+TopVia1 and TopMetal1 are as in 1.1. Via1 to Via3 and Metal2 to Metal4 change (six
+masks). 491 spare cells stay free.
+
+The hand-off views of 1.2 are in ``build/idle_zero/layout/views``, with the same
+names and contents as 1.1's list below. They come from the ECO's database. The
+Liberty arcs of ``dfe_i`` and ``dfe_q`` are at most 51 ps earlier than 1.1's.
+
+The ECO has its own sign-off configuration, ``signoff/nizwa_tx_idle_zero.toml``, with
+the same locked limits. It names the patched copy's design file and netlist, freezes
+the 1.1 layout but for the ECO, and plants a fault that reverts the RTL patch. In run
+r11 both configurations give SIGNOFF OPEN on TopMetal2's global density alone
+(TM2.c, listed in ``signoff/pending`` for each), and every project check passes on
+the 1.2 layout. *Nizwa-TX integration notes*, *Release 1.2*, gives the masks and the
+timing of the changed ports.
+
+These items stay open in 1.2, beside those of 1.1 below:
+
+- ``[frozen]`` lists under ``except`` the 24 gates whose hold input moved, not the
+  three spares. The check names a changed connection after the cell whose input
+  moved, and fails an entry that matches no change, so the spares, whose own pins
+  keep their nets, cannot stand there. The reason names them.
+- The ECO handles a hold path that reads Q at exactly one input of the register's
+  D cone, which is what synthesis built for all 24 registers. A cone that read Q
+  elsewhere would need spare gates in front of D, and the stage stops on such a cone
+  rather than build them.
+- The resynthesized copy, which sign-off's ``equiv`` compares with, has 51,521 cells;
+  the layout keeps 1.1's 51,437.
+
+To build release 1.1 alone, run ``make signoff`` in a fresh clone of commit bcd31b5.
+``make signoff`` of release 1.2 also rebuilds 1.1 into ``build/nizwa_tx`` and runs the
+sign-off command on it. To build release 1.0, use commit 223ae57 in the same way.
+
 Release 1.1
 -----------
 

@@ -189,12 +189,42 @@ check                  figure                                                   
 ``views``              12 of 12 hand-off views built and loaded                    pass
 =====================  ==========================================================  ======
 
+Run r11 ran the same checks on the 1.2 layout, with the four-state check covering
+the sample outputs too, and every one passed with the figures above (idle power
+10.74% of 26.239 mW); the record is ``runs/r11_release.rst``.
+
 In run r07 the four-state check missed on the final netlist (``scan_out`` unknown
 after reset, because the chains ended on flip-flops without a reset) and idle power
 read 12.12%. Each check was seen to fail on a faulty copy of its input (``make
 check-faults``, ``make scan-flush-fault``, ``make idle-power-fault``, ``make
 views-fault``, ``make spares-fault``, ``make fill-timing-fault``, ``make
 antenna-deck-fault``, ``make gds-fill-fault``).
+
+Release 1.2: idle samples
+-------------------------
+
+Release 1.2 adds one output rule (*Nizwa-TX interface*, *DFE port*): ``dfe_i`` and
+``dfe_q`` read zero whenever ``dfe_valid`` is low, from the first rising edge of
+``tx_clk`` after ``tx_rst_n`` is asserted. The bench change in ``eco/idle_zero``
+checks it at every falling edge of ``tx_clk`` in every run, from the first assertion
+of ``tx_rst_n``, and skips the interval from each assertion to the next rising edge.
+A run with a fault prints its first cycle and, at the end, the number of faulty
+samples, and does not pass. The reference model has no cycles and does not change, so
+``make idle-zero-cases`` makes the bench's expected files again in the patched copy and
+compares them with 1.1's: 31 of 31 are equal.
+
+``make idle-zero-bench-fault`` runs the copy's bench on 1.1's RTL. Eleven of the twelve
+runs fail; ``idle`` sends no sample and passes. In ``workload`` the first fault is at
+cycle 1,490 (12,679.9 ns) and 568,226 samples are faulty; in ``txreset`` the first is
+at cycle 1,490 with 20,794 faulty. Without the reset interval the check also fails
+the patched RTL in ``txreset`` (cycle 12,273), which is why the interval is exempt.
+The ECO's sign-off configuration plants the same fault: it reverts the RTL patch in
+the copy, and ``bench`` must fail.
+
+With ``+check_data`` the four-state check (``make xcheck``) also requires ``dfe_i``
+and ``dfe_q`` to be known from the first rising edge with ``tx_rst_n`` low. 1.1's
+RTL, synthesized and final netlists fail it (833 unknown samples from 110.6 ns), and
+the patched copy's RTL, its synthesized netlist and the ECO's netlist pass.
 
 Clip filter across slot boundaries
 ----------------------------------
