@@ -82,6 +82,9 @@ def read_pins(path, patterns):
             counts[key] = counts.get(key, 0) + 1
             tables = {}
             for table, template, body in groups(timing):
+                if template == "scalar":
+                    tables[table] = ([], numbers(body[body.find("values"):]))
+                    continue
                 if template not in templates:
                     raise ValueError(f"{name} {table} uses template {template}, which the library does not define")
                 variables, template_indices = templates[template]
@@ -105,6 +108,10 @@ def read_pins(path, patterns):
 
 def evaluate(axes, values, point):
     # Interpolate a table linearly along each axis at a point given by variable
+    if not axes:
+        if len(values) != 1:
+            raise ValueError(f"scalar table of {len(values)} entries")
+        return values[0]
     sizes = [len(index) for _, index in axes]
     if len(values) != (sizes[0] * sizes[1] if len(sizes) == 2 else sizes[0]):
         raise ValueError(f"table of {len(values)} entries for axes of {sizes}")
