@@ -259,14 +259,16 @@ A tape-out of 1.2 therefore needs six new masks: Via1 to Via3 and Metal2 to Meta
 The output ports' timing moves only by the lighter load on each Q net. The Liberty
 arcs of ``dfe_i`` and ``dfe_q`` in the 1.2 views are at most 51 ps earlier than 1.1's
 at the slow corner and 19 ps earlier at the fast corner (``make idle-zero-arcs``,
-limit 0.1 ns), so re-time your chip with the 1.2 views. Every other port's arcs come
-from unchanged wiring.
+limit 0.1 ns), so re-time your chip with the 1.2 views. The arcs of every other port
+move by 2 ps at most (``dfe_sof``, beside the new wires), by the same comparison over
+the other 95 pins of the run r11 views.
 
 491 spares stay free after the ECO, among them 73 inverters with a low output.
 ``build/idle_zero/layout/spares_used.txt`` lists the three in use, and ``make spares``
-skips exactly those. The procedure under *Spare cells* is the one the ECO followed,
-with one more step: to keep Metal5 and above, every net that the ECO does not touch
-is held as fixed during the detailed route.
+skips exactly those. The ECO followed the procedure under *Spare cells*, except that
+the inverters keep their tied inputs, and with one more step: to keep Metal5 and
+above, every net that the ECO does not touch is held as fixed during the detailed
+route.
 
 Power
 -----

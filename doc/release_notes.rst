@@ -5,8 +5,8 @@ Release 1.2
 -----------
 
 Release 1.2 is a metal-only change of release 1.1, built by ``make signoff`` from a
-fresh clone at commit f3413ff (run r11); later commits change only documents and run
-records. ``dfe_i`` and ``dfe_q`` now read zero in
+fresh clone at commit f3413ff (run r11); later commits change only documents, run
+records and the arc comparison's reading of scalar tables. ``dfe_i`` and ``dfe_q`` now read zero in
 every cycle in which ``dfe_valid`` is low, from the first rising edge of ``tx_clk``
 after ``tx_rst_n`` is asserted. Release 1.1 held the last sample, and after power-up
 left them unknown until the first one. Every sample sent with ``dfe_valid`` high, and

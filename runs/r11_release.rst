@@ -162,7 +162,9 @@ timing with fill, setup ``func`` slow       +0.447 ns        +0.447 ns
 
 The ECO takes one load off each output register's Q net, so the ports' clock to
 output falls by up to 51 ps and the worst output hold now ends at ``dfe_i[0]``. It
-stays 0.151 ns over its bound. The three zero nets add 266 um of wire (Metal3 180,
+stays 0.151 ns over its bound. The same comparison over the other 95 pins of the
+views, run after the release (it needed the comparison to read Liberty's scalar
+tables), moves no arc by more than 2 ps (``dfe_sof``, beside the new wires). The three zero nets add 266 um of wire (Metal3 180,
 Metal4 62, Metal2 24) and nine vias.
 
 Project checks and faults on the 1.2 layout
