@@ -57,7 +57,8 @@ them on Metal5, because the detailed router stepped one layer above its guides, 
 lowering the detailed router's top layer tore up the 2,885 other nets that have wires
 on Metal5. The stage therefore holds every other routed net as fixed (59,308 nets)
 while it routes the 27 on Metal2 to Metal4. The router left no violation and no
-antenna, and the whole stage took 6 s.
+antenna, and the whole stage took 6 s. Sign-off's ``routing``, ``drc`` and ``lvs`` on
+the 1.2 layout confirm that the new wires respect the held ones.
 
 Verdicts
 --------
