@@ -202,19 +202,12 @@ unit:
 	[ -z "$$failed" ] && [ $$status -eq 0 ]
 
 # The test command of continuous integration
-ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault \
-	idle-zero-bench
+ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette
 doc-picture: $(BUILD)/routed.png
 	convert $(BUILD)/routed.png -resize 720x -colors 64 PNG8:doc/routed.png
-
-# The committed pictures of release 1.2: the whole layout and the nets that the ECO rerouted
-.PHONY: doc-picture-idle-zero
-doc-picture-idle-zero: idle-zero-layout
-	convert $(IDLE_ZERO_LAYOUT)/routed.png -resize 720x -colors 64 PNG8:doc/routed.png
-	convert $(IDLE_ZERO_LAYOUT)/eco_nets.png -resize 720x -colors 64 PNG8:doc/idle_zero_nets.png
 
 clean:
 	rm -rf $(BUILD)
@@ -251,7 +244,7 @@ RTL_CELL_MODELS = tb/cells/sg13g2_slgcp_1.sv
 SRAM_MODELS = $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/, \
 	RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-XCHECK_ARGS ?=
+XCHECK_ARGS ?= +check_data
 XCHECK_NETLIST_FILE ?= $(BUILD)/synth.v
 xcheck-rtl:
 	@mkdir -p $(BUILD)/logs
@@ -416,18 +409,19 @@ gds-fill-fault: $(BUILD)/final.gds
 	grep -E '^gds fill: FAIL, .*final.gds already holds fill on' $(FAULTS_DIR)/fill_filled.log
 	@echo "gds-fill-fault: the fill failed on each faulty run"
 
-# Layer XOR of the release 1.2 layout against release 1.1
+# Layer XOR of a metal-only change against the released layout
 # Every layer below Metal1, fill included, must be equal, and so must the placement of every cell that holds
-# one. The changed metal and via layers are listed. Both layouts must be built first.
+# one. The changed metal and via layers are listed. GDS_XOR_NEW names the changed layout, built first.
 .PHONY: gds-xor gds-xor-fault
 GDS_XOR_OLD ?= $(BUILD)/final.gds
-GDS_XOR_NEW ?= $(IDLE_ZERO_LAYOUT)/final.gds
+GDS_XOR_NEW ?=
 GDS_XOR_TOP ?= $(TOP)
-GDS_XOR_REPORT ?= $(IDLE_ZERO_LAYOUT)/reports/gds-xor.txt
+GDS_XOR_REPORT ?= $(BUILD)/reports/gds-xor.txt
 LAYER_PROPERTIES = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/sg13g2.lyp
 GDS_XOR = $(PYTHON_EXE) scripts/gds_xor.py --top $(GDS_XOR_TOP) --layer-properties $(LAYER_PROPERTIES) \
 	--layer-map $(LAYER_MAP) --threads $(THREADS)
 gds-xor:
+	@if [ -z "$(GDS_XOR_NEW)" ]; then echo "gds xor: FAIL, GDS_XOR_NEW names no changed layout"; exit 1; fi
 	@mkdir -p $(dir $(GDS_XOR_REPORT))
 	$(GDS_XOR) --old $(GDS_XOR_OLD) --new $(GDS_XOR_NEW) --report $(GDS_XOR_REPORT) 2>&1 \
 		| tee $(basename $(GDS_XOR_REPORT)).log
@@ -707,230 +701,47 @@ fill-timing-fault: $(FILL_SHAPES)
 	@echo "fill-timing-fault: the checks failed on each faulty input"
 
 
-# Release 1.2: idle samples read zero
-# The RTL and bench changes are patches in eco/idle_zero, applied to a copy of the sources under build/idle_zero,
-# so that the checkout still rebuilds release 1.1.
-.PHONY: idle-zero-copy idle-zero-cases idle-zero-synth idle-zero-bench idle-zero-bench-fault idle-zero-xcheck \
-	idle-zero-xcheck-fault
-IDLE_ZERO_DIR = build/idle_zero
-IDLE_ZERO_SRC = $(IDLE_ZERO_DIR)/src
-IDLE_ZERO_CASES = $(IDLE_ZERO_SRC)/tests/cases
-IDLE_ZERO_FOLDERS = rtl tb model tests/cases
-IDLE_ZERO_PATCHES = eco/idle_zero/rtl.patch eco/idle_zero/bench.patch
-
-# Copy, patch, and write the copy's design file and RTL list
-$(IDLE_ZERO_DIR)/stamps/copy: FORCE
-	$(call stamp,$@,$(shell find $(IDLE_ZERO_FOLDERS) -type f -not -path '*/__pycache__/*' | sort) \
-		design.json scripts/eco_copy.py $(IDLE_ZERO_PATCHES),)
-$(IDLE_ZERO_DIR)/design.json $(IDLE_ZERO_DIR)/files.f &: $(IDLE_ZERO_DIR)/stamps/copy
-	rm -rf $(IDLE_ZERO_SRC) $(IDLE_ZERO_DIR)/design.json $(IDLE_ZERO_DIR)/files.f
-	mkdir -p $(IDLE_ZERO_SRC) $(IDLE_ZERO_DIR)/logs
-	rsync -a --relative --exclude __pycache__ $(IDLE_ZERO_FOLDERS) $(IDLE_ZERO_SRC)/
-	for patch in $(IDLE_ZERO_PATCHES); do \
-		log=$(IDLE_ZERO_DIR)/logs/$$(basename $$patch .patch)_patch.log; \
-		patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(IDLE_ZERO_SRC) < $$patch | tee $$log; \
-		if grep -q '^Hunk' $$log; then echo "idle zero: FAIL, $$patch does not apply exactly"; exit 1; fi; \
-	done
-	python3 scripts/eco_copy.py --copy $(IDLE_ZERO_SRC) --folders $(IDLE_ZERO_FOLDERS) \
-		--bench-plusarg +cases=$(IDLE_ZERO_CASES) --output $(IDLE_ZERO_DIR)/design.json --files $(IDLE_ZERO_DIR)/files.f
-idle-zero-copy: $(IDLE_ZERO_DIR)/design.json
-
-# The copy's model must give exactly release 1.1's expected samples
-# The bench's case files are written again by the copy's generator and compared file by file.
-$(IDLE_ZERO_DIR)/cases.txt: $(IDLE_ZERO_DIR)/design.json
-	rm -f $@ $(IDLE_ZERO_CASES)/*.hex
-	python3 $(IDLE_ZERO_CASES)/gen_cases.py --jobs $(THREADS) 2>&1 | tee $(IDLE_ZERO_DIR)/logs/cases.log
-	@count=0; differ=0; \
-	for file in tests/cases/*.hex; do \
-		count=$$((count + 1)); \
-		if ! cmp -s $$file $(IDLE_ZERO_CASES)/$${file##*/}; then \
-			echo "idle zero cases: $${file##*/} differs from release 1.1's"; \
-			differ=$$((differ + 1)); \
-		fi; \
+# Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
+# Each step runs to its end, so that one report holds every miss. The project checks, their fault tests and
+# the strict antenna deck read only built files, so they run beside the sign-off command.
+.PHONY: signoff final-checks check-faults-all
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_ARGS ?=
+CHECK_THREADS ?= 4
+FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density
+final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
+	@status=0; \
+	for check in $(FINAL_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
 	done; \
-	made=$$(ls $(IDLE_ZERO_CASES)/*.hex | wc -l); \
-	echo "idle zero cases: $$count files compared, $$differ differ, $$made made by the copy"; \
-	if [ $$count -eq 0 ] || [ $$differ -ne 0 ] || [ $$made -ne $$count ]; then \
-		echo "idle zero cases: FAIL"; \
-		exit 1; \
-	fi; \
-	echo "$$count files equal to release 1.1's" > $@
-idle-zero-cases: $(IDLE_ZERO_DIR)/cases.txt
-
-# Synthesis of the copy, by the synthesis rule above
-idle-zero-synth: $(IDLE_ZERO_DIR)/files.f
-	$(MAKE) --no-print-directory BUILD=$(IDLE_ZERO_DIR)/synth RTL_LIST=$(IDLE_ZERO_DIR)/files.f $(IDLE_ZERO_DIR)/synth/synth.v
-
-# Sign-off's bench on the copy
-idle-zero-bench: $(IDLE_ZERO_DIR)/cases.txt
-	signoff run signoff/$(TOP)_idle_zero.toml --only lock,design,bench --out build/signoff/idle_zero_bench
-
-# The copy's bench must fail on release 1.1's RTL in every run that sends a sample
-# RTL_LIST names the RTL, 1.1's by default.
-# Each run's log gives the first faulty cycle and the number of faulty samples.
-IDLE_ZERO_FAULT = $(IDLE_ZERO_DIR)/bench_fault
-idle-zero-bench-fault: $(IDLE_ZERO_DIR)/cases.txt
-	rm -rf $(IDLE_ZERO_FAULT)
-	mkdir -p $(IDLE_ZERO_FAULT)
-	python3 -c 'import json; design = json.load(open("$(IDLE_ZERO_DIR)/design.json")); \
-		period = design["clocks"][0]["period_ns"]; \
-		print("\n".join("%s +period_ns=%g" % (run, period) for run in design["bench"]["plusargs"]))' \
-		> $(IDLE_ZERO_FAULT)/runs.txt
-	@status=0; count=0; caught=0; \
-	while read -r run; do \
-		count=$$((count + 1)); \
-		log=$(IDLE_ZERO_FAULT)/run$$count.log; \
-		$(call BENCH_FROM,$(IDLE_ZERO_SRC)/tb) $$run > $$log 2>&1 || true; \
-		first=$$(grep -m1 -E '^ERROR: cycle [0-9]+: dfe_i [0-9a-fxz]+ dfe_q [0-9a-fxz]+ with dfe_valid' $$log || true); \
-		total=$$(grep -E '^idle samples: [0-9]+ faults, the first at cycle' $$log || true); \
-		if [ -n "$$first" ] && [ -n "$$total" ] && grep -qx 'BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log; then \
-			caught=$$((caught + 1)); \
-			echo "idle zero fault: $${run%% +cases=*} failed, $$total"; \
-			echo "idle zero fault:   $$first"; \
-		elif grep -qx 'BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
-			echo "idle zero fault: $${run%% +cases=*} passes"; \
-		else \
-			echo "idle zero fault: $${run%% +cases=*} FAIL, ended otherwise, see $$log"; \
-			grep -m 3 '^ERROR' $$log || true; \
-			status=1; \
-		fi; \
-	done < $(IDLE_ZERO_FAULT)/runs.txt; \
-	echo "idle zero fault: $$caught of $$count runs failed on $(RTL_LIST)"; \
-	if [ $$caught -eq 0 ]; then status=1; fi; \
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/final.def $(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log \
+		|| status=1; \
 	exit $$status
 
-# Four-state check of the copy, with the sample outputs checked too
-idle-zero-xcheck: idle-zero-synth
-	$(MAKE) --no-print-directory xcheck BUILD=$(IDLE_ZERO_DIR) RTL_LIST=$(IDLE_ZERO_DIR)/files.f XCHECK_ARGS=+check_data \
-		XCHECK_NETLIST_FILE=$(IDLE_ZERO_DIR)/synth/synth.v
-
-# The sample check must fail on release 1.1's RTL and netlist, which hold unknown samples until the first one
-idle-zero-xcheck-fault: $(XCHECK_NETLIST_FILE)
-	@mkdir -p $(IDLE_ZERO_DIR)/xcheck_fault
-	! $(XCHECK_RTL) +check_data > $(IDLE_ZERO_DIR)/xcheck_fault/rtl.log 2>&1
-	grep -m1 'dfe_i x' $(IDLE_ZERO_DIR)/xcheck_fault/rtl.log
-	! $(XCHECK_NETLIST) +check_data > $(IDLE_ZERO_DIR)/xcheck_fault/netlist.log 2>&1
-	grep -m1 'dfe_i x' $(IDLE_ZERO_DIR)/xcheck_fault/netlist.log
-	@echo "idle-zero-xcheck-fault: the sample check failed on release 1.1's RTL and netlist"
-
-# Release 1.2: idle-zero ECO on the 1.1 layout
-# The ECO starts from the final database of the unchanged tree and writes into a folder of its own, so that
-# the 1.1 results stay as they were built.
-.PHONY: idle-zero-layout idle-zero-checks idle-zero-arcs idle-zero-arcs-fault
-IDLE_ZERO_LAYOUT = $(IDLE_ZERO_DIR)/layout
-
-# The ECO's own rules stand only in a make whose build folder is 1.1's
-ifneq ($(BUILD),$(IDLE_ZERO_LAYOUT))
-$(IDLE_ZERO_LAYOUT)/stamps/eco: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
-	$(call stamp,$@,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/scan_chains.txt $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/eco_idle_zero.tcl,$(LAYOUT_VERSION))
-$(IDLE_ZERO_LAYOUT)/final.odb $(IDLE_ZERO_LAYOUT)/final.def $(IDLE_ZERO_LAYOUT)/final.v $(IDLE_ZERO_LAYOUT)/final.spef \
-		$(IDLE_ZERO_LAYOUT)/spares_used.txt $(IDLE_ZERO_LAYOUT)/scan_chains.txt &: $(IDLE_ZERO_LAYOUT)/stamps/eco
-	@mkdir -p $(IDLE_ZERO_LAYOUT)/logs
-	BUILD_DIR=$(IDLE_ZERO_LAYOUT) ECO_START=$(BUILD)/final.odb $(LAYOUT) flow/eco_idle_zero.tcl 2>&1 \
-		| tee $(IDLE_ZERO_LAYOUT)/logs/eco_idle_zero.log
-	cp $(BUILD)/scan_chains.txt $(IDLE_ZERO_LAYOUT)/scan_chains.txt
-
-# The ECO's stream, merged and filled again
-$(IDLE_ZERO_LAYOUT)/stamps/gds: $(IDLE_ZERO_LAYOUT)/final.def FORCE
-	$(call stamp,$@,$(IDLE_ZERO_LAYOUT)/final.def flow/settings.tcl flow/gds.tcl flow/gds_merge.py flow/gds_fill.py,$(shell klayout -v 2>/dev/null))
-$(IDLE_ZERO_LAYOUT)/final.gds $(IDLE_ZERO_LAYOUT)/fill.gds $(IDLE_ZERO_LAYOUT)/fill_shapes.txt &: $(IDLE_ZERO_LAYOUT)/stamps/gds
-	@mkdir -p $(IDLE_ZERO_LAYOUT)/logs $(IDLE_ZERO_LAYOUT)/reports
-	BUILD_DIR=$(IDLE_ZERO_LAYOUT) PYTHON_EXE=$(PYTHON_EXE) tclsh flow/gds.tcl 2>&1 | tee $(IDLE_ZERO_LAYOUT)/logs/gds.log
-
-# Pictures of the changed nets and of the whole layout
-$(IDLE_ZERO_LAYOUT)/stamps/picture: $(IDLE_ZERO_LAYOUT)/final.def FORCE
-	$(call stamp,$@,$(IDLE_ZERO_LAYOUT)/final.def flow/settings.tcl flow/picture_eco.tcl flow/picture_routed.tcl,)
-$(IDLE_ZERO_LAYOUT)/eco_nets.png $(IDLE_ZERO_LAYOUT)/routed.png &: $(IDLE_ZERO_LAYOUT)/stamps/picture
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(IDLE_ZERO_LAYOUT) openroad -exit -no_splash flow/picture_eco.tcl 2>&1 \
-		| tee $(IDLE_ZERO_LAYOUT)/logs/picture_eco.log
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(IDLE_ZERO_LAYOUT) openroad -exit -no_splash flow/picture_routed.tcl 2>&1 \
-		| tee $(IDLE_ZERO_LAYOUT)/logs/picture_routed.log
-
-idle-zero-layout: $(IDLE_ZERO_LAYOUT)/final.gds $(IDLE_ZERO_LAYOUT)/eco_nets.png $(IDLE_ZERO_LAYOUT)/routed.png
-endif
-
-# Project checks on the 1.2 layout
-# Each check runs from the ECO's folder as its build folder. The ECO's results are taken as they are, so that
-# make never rebuilds them from that folder's own, empty, flow.
-IDLE_ZERO_MAKE = $(MAKE) --no-print-directory BUILD=$(IDLE_ZERO_LAYOUT) \
-	$(addprefix -o $(IDLE_ZERO_LAYOUT)/,final.odb final.def final.v final.spef final.gds fill.gds 5_dplace.def synth.v)
-IDLE_ZERO_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density
-idle-zero-checks: idle-zero-layout $(IDLE_ZERO_DIR)/files.f
+# Each check of the final layout must fail on its faulty input
+LAYOUT_FAULTS = check-faults spares-fault spares-used-fault gds-xor-fault gds-fill-fault views-fault scan-flush-fault \
+	idle-power-fault fill-timing-fault antenna-deck-fault
+check-faults-all: $(BUILD)/final.gds
 	@status=0; \
-	for check in $(IDLE_ZERO_CHECKS); do \
-		$(IDLE_ZERO_MAKE) $$check CHECK_ODB=$(IDLE_ZERO_LAYOUT)/final.odb XCHECK_NETLIST_FILE=$(IDLE_ZERO_LAYOUT)/final.v \
-			RTL_LIST=$(IDLE_ZERO_DIR)/files.f XCHECK_ARGS=+check_data SPARES_USED=$(IDLE_ZERO_LAYOUT)/spares_used.txt \
-			|| status=1; \
-	done; \
-	CHECK_STAGE=placed CHECK_DEF=$(IDLE_ZERO_LAYOUT)/final.def $(CHECK_FLOORPLAN) 2>&1 \
-		| tee $(IDLE_ZERO_LAYOUT)/logs/check_floorplan.log || status=1; \
-	$(MAKE) --no-print-directory gds-xor || status=1; \
-	$(MAKE) --no-print-directory idle-zero-arcs || status=1; \
-	python3 scripts/route_figures.py $(BUILD)/final.def $(IDLE_ZERO_LAYOUT)/final.def \
-		--report $(IDLE_ZERO_LAYOUT)/reports/wiring.txt || status=1; \
-	exit $$status
-
-# Each check of the release must fail on its faulty input
-.PHONY: idle-zero-faults
-idle-zero-faults:
-	@status=0; \
-	for fault in idle-zero-bench-fault idle-zero-xcheck-fault gds-xor-fault spares-used-fault idle-zero-arcs-fault; do \
+	for fault in $(LAYOUT_FAULTS); do \
 		$(MAKE) --no-print-directory $$fault || status=1; \
 	done; \
 	exit $$status
 
-# Liberty arcs of the changed ports against 1.1's
-ARCS_COMPARE = python3 scripts/compare_arcs.py --ports 'dfe_i*' 'dfe_q*'
-idle-zero-arcs: $(VIEW_FILES)
-	@mkdir -p $(IDLE_ZERO_LAYOUT)/reports
-	$(ARCS_COMPARE) --before $(VIEWS_DIR) --after $(IDLE_ZERO_LAYOUT)/views --top $(TOP) \
-		--report $(IDLE_ZERO_LAYOUT)/reports/arcs.txt 2>&1 | tee $(IDLE_ZERO_LAYOUT)/logs/arcs.log
-
-# The comparison must fail on views with one arc dropped and one delay table moved by 0.2 ns
-ARCS_FAULT_DIR = $(FAULTS_DIR)/arcs
-idle-zero-arcs-fault: $(VIEW_FILES)
-	rm -rf $(ARCS_FAULT_DIR)
-	python3 tests/checks/bad_arcs.py --views $(IDLE_ZERO_LAYOUT)/views --output $(ARCS_FAULT_DIR)/views --top $(TOP)
-	! $(ARCS_COMPARE) --before $(VIEWS_DIR) --after $(ARCS_FAULT_DIR)/views --top $(TOP) > $(ARCS_FAULT_DIR)/check.log 2>&1
-	grep -x "arcs: FAIL slow: dfe_q\[5\] has arcs \[('tx_clk', 'rising_edge', 1)\], before \[('tx_clk', 'rising_edge', 1), ('tx_clk', 'rising_edge', 2)\]" $(ARCS_FAULT_DIR)/check.log
-	grep -E '^arcs: FAIL fast: dfe_i\[0\] cell_rise changes by \+0\.1[0-9]+ ns, over 0.1 ns$$' $(ARCS_FAULT_DIR)/check.log
-	@echo "idle-zero-arcs-fault: the comparison failed on the faulty views"
-
-# Project checks of the 1.1 layout, as release 1.1 ran them
-.PHONY: release-checks
-RELEASE_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views
-release-checks: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(BUILD)/routed.png
+	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	for check in $(RELEASE_CHECKS) antenna-deck; do \
-		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
-	done; \
-	exit $$status
-
-# Whole sign-off: rebuild 1.1 to the GDS and apply the ECO, then the sign-off command on both configurations and
-# every project check on the 1.2 layout
-# Each step runs to its end, so that one report holds every miss. The project checks and the strict antenna
-# deck read only built files, so they run beside the sign-off command, which runs once at a time.
-.PHONY: signoff
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
-IDLE_ZERO_SIGNOFF_OUT ?= build/signoff/$(TOP)_idle_zero
-SIGNOFF_ARGS ?=
-CHECK_THREADS ?= 4
-signoff: $(BUILD)/final.gds $(BUILD)/routed.png $(IDLE_ZERO_DIR)/cases.txt idle-zero-synth idle-zero-layout
-	@mkdir -p $(IDLE_ZERO_LAYOUT)/logs
-	@status=0; \
-	$(IDLE_ZERO_MAKE) antenna-deck THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory antenna-deck THREADS=$(CHECK_THREADS) > $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
 	{ checks_status=0; \
-		$(MAKE) --no-print-directory idle-zero-checks THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/checks.log 2>&1 \
+		$(MAKE) --no-print-directory final-checks THREADS=$(CHECK_THREADS) > $(BUILD)/logs/final_checks.log 2>&1 \
 			|| checks_status=1; \
-		$(MAKE) --no-print-directory idle-zero-faults THREADS=$(CHECK_THREADS) > $(IDLE_ZERO_LAYOUT)/logs/faults.log 2>&1 \
+		$(MAKE) --no-print-directory check-faults-all THREADS=$(CHECK_THREADS) > $(BUILD)/logs/check_faults.log 2>&1 \
 			&& [ $$checks_status -eq 0 ]; } & checks=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_idle_zero.toml -j $(SIGNOFF_JOBS) --out $(IDLE_ZERO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	wait $$antenna || status=1; \
-	grep -h -E '^[a-z][a-z -]*: (PASS|FAIL)' \
-		$(IDLE_ZERO_LAYOUT)/logs/checks.log || status=1; \
-	grep '^antenna deck: ' $(IDLE_ZERO_LAYOUT)/logs/antenna_deck_make.log || status=1; \
-	grep -h -E '^[a-z-]+-fault: ' $(IDLE_ZERO_LAYOUT)/logs/faults.log || status=1; \
+	grep -h -E '^[a-z][a-z -]*: (PASS|FAIL)' $(BUILD)/logs/final_checks.log || status=1; \
+	grep '^antenna deck: ' $(BUILD)/logs/antenna_deck_make.log || status=1; \
+	grep -h -E '^[a-z-]+-fault: ' $(BUILD)/logs/check_faults.log || status=1; \
 	exit $$status
