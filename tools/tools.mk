@@ -25,10 +25,6 @@ SIMULATE_NETLIST = $(SIMULATE) -nospecify
 BENCH_CHECKS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) \
 	tb/mac_model.sv tb/dfe_model.sv tb/ring_driver.sv tb/nizwa_tx_tb.sv tb/nizwa_tx_checks.sv
 
-# Top-level bench from another folder of bench files, on the RTL list
-BENCH_FROM = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I $(1) -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) \
-	$(addprefix $(1)/,mac_model.sv dfe_model.sv ring_driver.sv nizwa_tx_tb.sv)
-
 # Unit bench, given its top module and its file list
 UNIT_BENCH = $(SIMULATE) --top $(1) -f $(2)
 
