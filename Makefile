@@ -46,7 +46,7 @@ synth: $(BUILD)/synth.v
 
 # Floorplan, scan swap and power grid
 $(BUILD)/stamps/floorplan: $(BUILD)/synth.v FORCE
-	$(call stamp,$@,$(BUILD)/synth.v $(CONSTRAINTS) $(SETTINGS) flow/floorplan.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD)/synth.v $(CONSTRAINTS) $(SETTINGS) flow/floorplan.tcl,$(LAYOUT_VERSION) $(CORE_UTILIZATION))
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/stamps/floorplan
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 $(BUILD)/stamps/scan: $(BUILD)/1_floorplan.odb FORCE
@@ -98,6 +98,23 @@ equivalence: $(BUILD)/4_gplace.odb
 EARLY_DEF ?= $(BUILD)/4_gplace.def
 early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF)
+
+# Cells by unit of the synthesized netlist, with the IFFT held to the specification's bound
+UNIT_CELLS = python3 scripts/unit_cells.py --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(KIT_VIEWS)/sg13g2_sram/lef/*.lef \
+	--liberty $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+IFFT_CELLS_MAX = 17500
+.PHONY: unit-cells unit-cells-fault
+unit-cells: $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/reports
+	$(UNIT_CELLS) --netlist $(BUILD)/synth.v --max u_ifft=$(IFFT_CELLS_MAX) --report $(BUILD)/reports/unit_cells.txt
+	$(UNIT_CELLS) --netlist $(BUILD)/synth.v --depth 2 --report $(BUILD)/reports/unit_cells_inner.txt > /dev/null
+
+# The count must fail on a bound that the IFFT is over
+unit-cells-fault: $(BUILD)/synth.v
+	@mkdir -p $(FAULTS_DIR)
+	! $(UNIT_CELLS) --netlist $(BUILD)/synth.v --max u_ifft=1000 > $(FAULTS_DIR)/unit_cells.log 2>&1
+	grep -E '^unit cells: u_ifft [0-9]+ cells, FAIL, over 1000$$' $(FAULTS_DIR)/unit_cells.log
+	@echo "unit-cells-fault: the count failed on a bound under the IFFT's cells"
 
 # Floorplan targets
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -238,6 +255,8 @@ fanout-stage: $(CHECK_ODB)
 PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 RTL_CELL_MODELS = tb/cells/sg13g2_slgcp_1.sv

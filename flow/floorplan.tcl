@@ -57,6 +57,18 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Size the core from the netlist instead, when a starting utilization is given
+# Trials and the sizing at RTL freeze use this; the frozen outline then stands in the settings.
+if {[info exists ::env(CORE_UTILIZATION)]} {
+    set free_needed [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+    set core_needed [expr {$free_needed + $macro_area}]
+    set core_width [expr {ceil(sqrt($core_needed * $aspect) / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+    set core_width [format %.2f $core_width]
+    set core_height [format %.2f $core_height]
+    puts [format "floorplan: core sized for %.1f%% starting utilization" [expr {100.0 * $::env(CORE_UTILIZATION)}]]
+}
 set sites [expr {$core_width / $site_width}]
 set rows [expr {$core_height / $row_height}]
 if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
