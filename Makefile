@@ -116,6 +116,12 @@ unit-cells-fault: $(BUILD)/synth.v
 	grep -E '^unit cells: u_ifft [0-9]+ cells, FAIL, over 1000$$' $(FAULTS_DIR)/unit_cells.log
 	@echo "unit-cells-fault: the count failed on a bound under the IFFT's cells"
 
+# Local density by region and congestion of the globally placed design
+.PHONY: place-density
+place-density: $(BUILD)/4_gplace.odb
+	@mkdir -p $(BUILD)/reports
+	STAGE_ODB=$(BUILD)/4_gplace.odb $(LAYOUT) scripts/place_density.tcl 2>&1 | tee $(BUILD)/reports/place_density.txt
+
 # Floorplan targets
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 floorplan-check: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.def

@@ -128,9 +128,46 @@ foreach row {south north} {
 set south_top [expr {$core_ly + [lindex [dict get $macros u_in_buf] 4] + $macro_halo}]
 set north_bottom [expr {$core_uy - [lindex [dict get $macros u_intlv] 4] - $macro_halo}]
 lassign [dict get $macros u_ifft_dly] inst row orient strip_width strip_height
-set gap_center [expr {[lindex [dict get $places u_reorder] 0] - $macro_halo / 2.0}]
-set strip_x [expr {$gap_center - $strip_width / 2.0}]
 set strip_y [expr {($south_top + $north_bottom - $strip_height) / 2.0}]
+set strip_middle_x [expr {$core_lx + $strip_middle}]
+
+# Size the back end's region from its units instead, when the core is sized
+# The back end runs east of the strip's middle, from the lower of the strip and the east pins to the core's
+# top. Its free area holds the back end's cells, scan flops counted, at the local utilization of release 1.2.
+if {[info exists ::env(CORE_UTILIZATION)]} {
+    set twin_pairs [lmap {plain scan} $scan_twins {string cat $plain = $scan}]
+    set counts [exec python3 scripts/unit_cells.py --netlist $build/synth.v --lef $cell_lef {*}$macro_lefs \
+        --liberty {*}$slow_libs --twins {*}$twin_pairs]
+    set back_area 0.0
+    foreach line [split $counts "\n"] {
+        foreach unit $back_end_units {
+            if {[string match $unit [lindex $line 0]]} {
+                set back_area [expr {$back_area + [lindex $line 2]}]
+            }
+        }
+    }
+    set east_count 0
+    foreach group $east_pins {
+        incr east_count [llength [get_ports $group]]
+    }
+    set east_span [expr {$east_count * $pin_pitch + ([llength $east_pins] - 1) * $pin_group_gap}]
+    set back_bottom [expr {min($strip_y, ($south_top + $north_bottom - $east_span) / 2.0)}]
+    lassign [dict get $macros u_state] state_inst state_row state_orient state_width state_height
+    set state_x [lindex [dict get $places u_state] 0]
+    set needed [expr {$back_area / $back_end_utilization}]
+    set strip_middle_x $core_ux
+    set free 0.0
+    while {$free < $needed && $strip_middle_x > $core_lx + $strip_width / 2.0} {
+        set strip_middle_x [expr {$strip_middle_x - $site_width}]
+        set state_inside [expr {max(0.0, $state_x + $state_width - max($strip_middle_x, $state_x)) * $state_height}]
+        set free [expr {($core_ux - $strip_middle_x) * ($core_uy - $back_bottom) - $state_inside \
+            - $strip_width / 2.0 * $strip_height}]
+    }
+    set strip_middle [format %.2f [expr {$strip_middle_x - $core_lx}]]
+    puts [format "floorplan: back end %.0f um2 with scan flops, region of %.0f um2 free, strip middle %.2f um east of the core's edge" \
+        $back_area $free $strip_middle]
+}
+set strip_x [expr {$strip_middle_x - $strip_width / 2.0}]
 dict set places u_ifft_dly [list $strip_x $strip_y $orient]
 
 # Count the north pins into the north row
@@ -148,8 +185,8 @@ if {$south_need > $core_width || $north_need > $core_width || $strip_y < $south_
 # Place the macros on the site grid
 dict for {wrapper place} $places {
     lassign $place x y orient
-    set x [expr {$core_lx + floor(($x - $core_lx) / $site_width) * $site_width}]
-    set y [expr {$core_ly + floor(($y - $core_ly) / $row_height) * $row_height}]
+    set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+    set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
     set inst [lindex [dict get $macros $wrapper] 0]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM

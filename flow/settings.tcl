@@ -44,7 +44,9 @@ set synth_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg1
 
 # Floorplan
 # The outline was fixed at RTL freeze, when the cells took 52% of the core less the macros. The core is a
-# whole number of sites (0.48 um) and rows (3.78 um), and the die adds the margins on every side.
+# whole number of sites (0.48 um) and rows (3.78 um), and the die adds the margins on every side. The delay
+# strip's middle, counted from the core's west edge, bounds the back end's region, which was sized at the
+# same time to hold the back end's units at release 1.2's local utilization (58.6% of its free area).
 set site_name CoreSite
 set core_width 1770.72
 set core_height 1179.36
@@ -52,6 +54,9 @@ set core_margin_x 7.68
 set core_margin_y 7.56
 set aspect 1.5
 set macro_halo 20.0
+set strip_middle 715.28
+set back_end_units {gen_clip* u_interp u_window u_out u_state_arb}
+set back_end_utilization 0.586
 set signal_layers Metal2-Metal5
 set macro_rows {
     {u_in_buf   RM_IHPSG13_2P_512x32_c2_bm_bist south MX}

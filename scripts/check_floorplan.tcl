@@ -101,7 +101,6 @@ foreach entry $macro_rows {
 # The south row stands on the core's bottom edge and the north row under its top edge.
 lassign [lmap value [microns $core] {expr {double($value)}}] core_lx core_ly core_ux core_uy
 set places [dict create]
-set gap_centers {}
 set tallest [dict create south 0.0 north 0.0]
 foreach row {south north} {
     set x [expr {$core_lx + $macro_halo}]
@@ -112,20 +111,17 @@ foreach row {south north} {
         }
         dict set places $wrapper [list $x [expr {$row eq "south" ? $core_ly : $core_uy - $height}]]
         dict set tallest $row [expr {max([dict get $tallest $row], $height)}]
-        if {$row eq "south"} {
-            lappend gap_centers [expr {$x + $width + $macro_halo / 2.0}]
-        }
         set x [expr {$x + $width + $macro_halo}]
     }
 }
 
-# Plan the strip over the first gap of the south row, midway up the band between the rows
+# Plan the strip about the settings' middle, midway up the band between the rows
 set band_bottom [expr {$core_ly + [dict get $tallest south] + $macro_halo}]
 set band_top [expr {$core_uy - [dict get $tallest north] - $macro_halo}]
 dict for {wrapper macro} $macros {
     lassign $macro inst row orient width height
     if {$row eq "strip"} {
-        dict set places $wrapper [list [expr {[lindex $gap_centers 0] - $width / 2.0}] [expr {($band_bottom + $band_top - $height) / 2.0}]]
+        dict set places $wrapper [list [expr {$core_lx + $strip_middle - $width / 2.0}] [expr {($band_bottom + $band_top - $height) / 2.0}]]
     }
 }
 
@@ -137,8 +133,8 @@ set halos {}
 dict for {wrapper macro} $macros {
     lassign $macro inst row orient width height
     lassign [dict get $places $wrapper] x y
-    set x [expr {$core_lx + floor(($x - $core_lx) / $site_width) * $site_width}]
-    set y [expr {$core_ly + floor(($y - $core_ly) / $row_height) * $row_height}]
+    set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+    set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
     set box [$inst getBBox]
     set actual_x [expr {[$box xMin] / $dbu}]
     set actual_y [expr {[$box yMin] / $dbu}]

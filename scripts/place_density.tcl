@@ -78,6 +78,50 @@ for {set j [expr {$bins_y - 1}]} {$j >= 0} {incr j -1} {
 }
 puts [format "density: worst bin %.1f%%, %d bins above %.0f%%" [expr {100.0 * $worst}] $over [expr {100.0 * $limit}]]
 
+# Local density of the two regions
+# The back end runs from the delay strip's middle to the core's east edge, and from the lower of the strip
+# and the east pins to the core's top, as the spare grid takes it; the IFFT and the front end hold the rest.
+set strip NULL
+foreach entry $macro_rows {
+    lassign $entry wrapper master row orient
+    foreach inst [$block getInsts] {
+        if {$row eq "strip" && [[$inst getMaster] isBlock] && [string match "${wrapper}?u_macro" [$inst getName]]} {
+            set strip $inst
+        }
+    }
+}
+if {$strip eq "NULL"} {
+    puts "density: FAIL, no delay strip macro"
+    exit 1
+}
+set strip_box [$strip getBBox]
+set back_lx [expr {([$strip_box xMin] + [$strip_box xMax]) / 2}]
+set back_ly [$strip_box yMin]
+foreach group $east_pins {
+    foreach port [get_ports $group] {
+        set back_ly [expr {min($back_ly, [[[$block findBTerm [get_full_name $port]] getBBox] yMin])}]
+    }
+}
+set back [list $back_lx $back_ly [$core xMax] [$core yMax]]
+set region_cells [dict create back 0.0 west 0.0]
+set region_macros [dict create back 0.0 west 0.0]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set inside [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$back]
+    set area [expr {double([$box dx]) * [$box dy]}]
+    set kind [expr {[[$inst getMaster] isBlock] ? "region_macros" : "region_cells"}]
+    dict set $kind back [expr {[dict get [set $kind] back] + $inside}]
+    dict set $kind west [expr {[dict get [set $kind] west] + $area - $inside}]
+}
+set back_area [overlap {*}$back {*}$back]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+foreach {region area} [list back $back_area west [expr {$core_area - $back_area}]] {
+    set free [expr {$area - [dict get $region_macros $region]}]
+    puts [format "density: region %-4s %8.0f um2 free, %8.0f um2 of cells, local density %.1f%%" $region \
+        [expr {$free / $dbu / $dbu}] [expr {[dict get $region_cells $region] / $dbu / $dbu}] \
+        [expr {100.0 * [dict get $region_cells $region] / $free}]]
+}
+
 # Global route for the congestion figures
 puts "congestion: global route of $stage"
 global_route -allow_congestion -verbose -congestion_report_file $build/congestion.rpt

@@ -77,10 +77,12 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--depth", type=int, default=1, help="levels of the unit path to keep")
     parser.add_argument("--report")
+    parser.add_argument("--twins", nargs="*", default=[], metavar="CELL=TWIN", help="count CELL at TWIN's area")
     parser.add_argument("--max", nargs="*", default=[], metavar="UNIT=CELLS", help="fail a unit over its bound")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
+    twins = dict(pair.split("=", 1) for pair in args.twins)
     outputs = read_outputs(args.liberty)
     step(f"reading {args.netlist}")
     text = open(args.netlist).read()
@@ -125,7 +127,7 @@ def main():
     for name, (master, _) in cells.items():
         unit = owner.get(name, "top")
         count[unit] += 1
-        area[unit] += sizes[master]
+        area[unit] += sizes[twins.get(master, master)]
     total = sum(count.values())
     lines = [f"{'unit':<28} {'cells':>8} {'area um2':>12}"]
     for unit, number in sorted(count.items(), key=lambda item: -item[1]):
