@@ -106,8 +106,8 @@ IFFT_CELLS_MAX = 17500
 .PHONY: unit-cells unit-cells-fault
 unit-cells: $(BUILD)/synth.v
 	@mkdir -p $(BUILD)/reports
-	$(UNIT_CELLS) --netlist $(BUILD)/synth.v --max u_ifft=$(IFFT_CELLS_MAX) --report $(BUILD)/reports/unit_cells.txt
 	$(UNIT_CELLS) --netlist $(BUILD)/synth.v --depth 2 --report $(BUILD)/reports/unit_cells_inner.txt > /dev/null
+	$(UNIT_CELLS) --netlist $(BUILD)/synth.v --max u_ifft=$(IFFT_CELLS_MAX) --report $(BUILD)/reports/unit_cells.txt
 
 # The count must fail on a bound that the IFFT is over
 unit-cells-fault: $(BUILD)/synth.v
