@@ -509,6 +509,12 @@ idle-power: $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
 	$(IDLE_POWER) 2>&1 | tee $(BUILD)/logs/idle_power.log
 
+# The same after the clock tree, where clock buffers first count, with the 11.5% at which idle power is cut
+.PHONY: idle-power-cts
+idle-power-cts: $(BUILD)/7_cts.def
+	@mkdir -p $(BUILD)/logs
+	$(IDLE_POWER) --stage 7_cts --work $(BUILD)/power_cts --limit 0.115 2>&1 | tee $(BUILD)/logs/idle_power_cts.log
+
 # The check must fail when the root clock gate never stops the clock
 idle-power-fault: $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs

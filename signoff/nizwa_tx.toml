@@ -61,3 +61,8 @@ reason = "test_mode bypasses the synchronizers and trees, so the resets come str
 # Density rules of the kit, met by the fill in the GDS
 [decks]
 density = true
+
+# Release 2.0 size, from the plan's count of partial products
+[[goal]]
+figure = "synth_cells"
+max = 47500
