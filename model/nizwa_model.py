@@ -37,10 +37,15 @@ def bitrev7(p):
 
 
 # IFFT arithmetic
+# Twiddle factors are Q10. Set TWIDDLE_BITS to 14 to run the arithmetic of release 1.2.
+
+TWIDDLE_BITS = 10
+
 
 def twiddle(exponent, size):
     angle = 2.0 * math.pi * exponent / size
-    return (round(16384.0 * math.cos(angle)), round(16384.0 * math.sin(angle)))
+    scale = float(1 << TWIDDLE_BITS)
+    return (round(scale * math.cos(angle)), round(scale * math.sin(angle)))
 
 
 def butterfly(a, c):
@@ -54,8 +59,8 @@ def rotate_j(x):
 
 
 def multiply(x, w):
-    real = sat(rne(x[0] * w[0] - x[1] * w[1], 14), 16)
-    imag = sat(rne(x[0] * w[1] + x[1] * w[0], 14), 16)
+    real = sat(rne(x[0] * w[0] - x[1] * w[1], TWIDDLE_BITS), 16)
+    imag = sat(rne(x[0] * w[1] + x[1] * w[0], TWIDDLE_BITS), 16)
     return (real, imag)
 
 

@@ -1,5 +1,6 @@
 # Rounding, table and IFFT checks
 
+import math
 import random
 
 import numpy
@@ -81,3 +82,63 @@ def test_ifft_matches_numpy_within_rounding():
     print(f"ifft error against float: worst {worst:.2f} LSB, rms {rms:.2f} LSB")
     assert worst <= 3.0
     assert rms <= 1.0
+
+
+def stage_factors():
+    # Exponents and sizes of every factor that the three twiddle stages apply
+    used = [(m, 128) for m in range(64)]
+    for size, span in ((64, 16), (16, 4)):
+        used += [(m * (h + 2 * g), size) for m in range(span) for h in (0, 1) for g in (0, 1)]
+    return sorted(set(used))
+
+
+def test_twiddle_factors_are_q10():
+    assert model.TWIDDLE_BITS == 10
+    assert model.twiddle(0, 128) == (1024, 0)
+    assert model.twiddle(16, 128) == (724, 724)
+    assert model.twiddle(32, 128) == (0, 1024)
+    for exponent, size in stage_factors():
+        assert all(-2048 <= part <= 2047 for part in model.twiddle(exponent, size))
+
+
+def test_twiddle_table_holds_no_tie():
+    # Keep every scaled cosine and sine clear of k + 0.5, so no rounding rule can change a factor
+    smallest = (1.0, None)
+    for exponent, size in stage_factors():
+        angle = 2.0 * math.pi * exponent / size
+        for part, value in (("cos", 1024.0 * math.cos(angle)), ("sin", 1024.0 * math.sin(angle))):
+            distance = abs(value - math.floor(value) - 0.5)
+            smallest = min(smallest, (distance, f"1024 {part}(2 pi {exponent} / {size}) = {value:.4f}"))
+    print(f"{len(stage_factors())} factors, nearest to a tie: {smallest[1]}, {smallest[0]:.4f} from k + 0.5")
+    assert smallest[0] >= 0.01
+
+
+def test_three_multiply_factors_fit_12_bits():
+    largest = 0
+    for exponent, size in stage_factors():
+        wr, wi = model.twiddle(exponent, size)
+        largest = max(largest, abs(wi - wr), abs(wr + wi))
+    print(f"largest |wi - wr| or |wr + wi|: {largest}")
+    assert largest <= 1448
+
+
+def test_three_multiply_form_is_exact():
+    generator = random.Random(9)
+    extremes = (-32768, -32767, -1, 0, 1, 32767)
+    operands = [(xr, xi) for xr in extremes for xi in extremes]
+    operands += [(generator.randint(-32768, 32767), generator.randint(-32768, 32767)) for _ in range(64)]
+    for exponent, size in stage_factors():
+        wr, wi = model.twiddle(exponent, size)
+        for xr, xi in operands:
+            k1 = wr * (xr + xi)
+            k2 = xr * (wi - wr)
+            k3 = xi * (wr + wi)
+            assert model.multiply((xr, xi), (wr, wi)) == (model.sat(model.rne(k1 - k3, 10), 16),
+                                                          model.sat(model.rne(k1 + k2, 10), 16))
+
+
+def test_q14_arithmetic_is_reachable(monkeypatch):
+    monkeypatch.setattr(model, "TWIDDLE_BITS", 14)
+    assert model.twiddle(0, 128) == (16384, 0)
+    assert model.twiddle(16, 128) == (11585, 11585)
+    assert model.multiply((16384, 0), model.twiddle(16, 128)) == (11585, 11585)
