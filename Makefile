@@ -136,6 +136,25 @@ cases:
 cases-check: cases
 	git diff --stat --exit-code -- tests/cases
 
+# Twiddle arithmetic of release 1.2 (Q14) against the model's (Q10), at the IFFT and the output port
+# COMPARE_PLOT names a PNG of both output spectra (doc/twiddle_spectrum.png is made so). The fault run
+# takes Q6 factors, whose IFFT error must break the bound.
+.PHONY: compare-arithmetic compare-arithmetic-fault
+COMPARE_ARITHMETIC = python3 scripts/compare_arithmetic.py --jobs $(THREADS)
+COMPARE_PLOT ?=
+compare-arithmetic:
+	@mkdir -p $(BUILD)/logs
+	$(COMPARE_ARITHMETIC) --build $(BUILD) $(if $(COMPARE_PLOT),--plot $(COMPARE_PLOT)) 2>&1 \
+		| tee $(BUILD)/logs/compare_arithmetic.log
+compare-arithmetic-fault:
+	@mkdir -p $(FAULTS_DIR)/compare_arithmetic
+	! $(COMPARE_ARITHMETIC) --bits 6 --build $(FAULTS_DIR)/compare_arithmetic \
+		> $(FAULTS_DIR)/compare_arithmetic/check.log 2>&1
+	grep -E '^compare arithmetic: Q6 IFFT error [0-9.]+ dB below the signal, under 60 dB$$' \
+		$(FAULTS_DIR)/compare_arithmetic/check.log
+	grep -E '^compare arithmetic: FAIL, [0-9] of 3 figures outside their bounds$$' $(FAULTS_DIR)/compare_arithmetic/check.log
+	@echo "compare-arithmetic-fault: the comparison failed on Q6 factors"
+
 # Testbench, coverage and mutants through sign-off
 SIGNOFF_JOBS ?= 6
 bench:
@@ -225,7 +244,7 @@ unit:
 	[ -z "$$failed" ] && [ $$status -eq 0 ]
 
 # The test command of continuous integration
-ci: model-test cases-check unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault
+ci: model-test cases-check compare-arithmetic compare-arithmetic-fault unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette
