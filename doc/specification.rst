@@ -94,7 +94,9 @@ Number formats
 --------------
 
 Samples and coefficients between units are 12-bit two's complement, except inside
-the IFFT and between the IFFT and the window, where I and Q are 16 bits each.
+the IFFT and between the IFFT and the window, where I and Q are 16 bits each. The
+IFFT's twiddle factors are coefficients too: 12-bit two's complement with 10
+fraction bits (Q10), at most 1,024 in magnitude (see *IFFT*).
 
 Every scaling uses the two operations below, and nothing else rounds.
 
@@ -295,10 +297,23 @@ Rotation by +j
   sum is formed before rounding, so -(-32768) does not overflow).
 
 Twiddle
-  ``W(e, N) = exp(+j 2 pi e / N)`` in Q14: ``wr = round(16384 cos)``,
-  ``wi = round(16384 sin)`` (no ties occur). A product ``(xr + j xi)(wr + j wi)``
-  is ``sat(rne(xr wr - xi wi, 14), 16)`` and ``sat(rne(xr wi + xi wr, 14), 16)``.
-  Exponent 0 is exact and is applied as a multiply all the same.
+  ``W(e, N) = exp(+j 2 pi e / N)`` in Q10: ``wr = round(1024 cos)``,
+  ``wi = round(1024 sin)``. A product ``(xr + j xi)(wr + j wi)`` is
+  ``sat(rne(xr wr - xi wi, 10), 16)`` and ``sat(rne(xr wi + xi wr, 10), 16)``.
+  Exponent 0 gives exactly (1024, 0) and is applied as a multiply all the same.
+
+  No table value is a rounding tie, so the rounding rule of the table does not
+  matter. Of the 69 distinct factors that stages 1, 3 and 5 apply, the scaled value
+  nearest to a tie is ``1024 cos(2 pi 13 / 128)`` = 822.4845, 0.0155 from 822.5. The
+  model test ``test_twiddle_table_holds_no_tie`` checks every factor against a margin
+  of 0.01.
+
+  The product can be formed from three multiplies, ``k1 = wr (xr + xi)``,
+  ``k2 = xr (wi - wr)`` and ``k3 = xi (wr + wi)``, with real part ``k1 - k3`` and
+  imaginary part ``k1 + k2``. These sums equal the four-multiply ones exactly, so the
+  rounding and saturation see the same values. ``|wi - wr|`` and ``|wr + wi|`` are at
+  most 1,448 for every factor, so all three factors fit 12 bits
+  (``test_three_multiply_factors_fit_12_bits``).
 
 Stages, with ``v`` the working vector of 128 samples, index bits ``b6 .. b0``:
 

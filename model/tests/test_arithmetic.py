@@ -109,7 +109,8 @@ def test_twiddle_table_holds_no_tie():
         for part, value in (("cos", 1024.0 * math.cos(angle)), ("sin", 1024.0 * math.sin(angle))):
             distance = abs(value - math.floor(value) - 0.5)
             smallest = min(smallest, (distance, f"1024 {part}(2 pi {exponent} / {size}) = {value:.4f}"))
-    print(f"{len(stage_factors())} factors, nearest to a tie: {smallest[1]}, {smallest[0]:.4f} from k + 0.5")
+    distinct = len({model.twiddle(exponent, size) for exponent, size in stage_factors()})
+    print(f"{distinct} distinct factors, nearest to a tie: {smallest[1]}, {smallest[0]:.4f} from k + 0.5")
     assert smallest[0] >= 0.01
 
 
