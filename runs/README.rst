@@ -127,6 +127,8 @@ decision.
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
-``r09_spares.rst``, ``r10_release.rst``, ``r11_release.rst``. ``signoff.csv`` holds the
+``r09_spares.rst``, ``r10_release.rst``, ``r11_release.rst``, and for release 2.0
+``twiddle_q10.rst`` (the model's Q10 twiddle factors and their comparison with Q14).
+``signoff.csv`` holds the
 figures that sign-off's ``record`` check compares with, for both configurations
 (written by run r11).
