@@ -152,7 +152,9 @@ compare-arithmetic-fault:
 		> $(FAULTS_DIR)/compare_arithmetic/check.log 2>&1
 	grep -E '^compare arithmetic: Q6 IFFT error [0-9.]+ dB below the signal, under 60 dB$$' \
 		$(FAULTS_DIR)/compare_arithmetic/check.log
-	grep -E '^compare arithmetic: FAIL, [0-9] of 3 figures outside their bounds$$' $(FAULTS_DIR)/compare_arithmetic/check.log
+	grep -E '^compare arithmetic: output-port difference [0-9.]+ dB below the signal, under 40 dB$$' \
+		$(FAULTS_DIR)/compare_arithmetic/check.log
+	grep -E '^compare arithmetic: FAIL, 2 of 3 figures outside their bounds$$' $(FAULTS_DIR)/compare_arithmetic/check.log
 	@echo "compare-arithmetic-fault: the comparison failed on Q6 factors"
 
 # Testbench, coverage and mutants through sign-off
