@@ -157,6 +157,11 @@ compare-arithmetic-fault:
 	grep -E '^compare arithmetic: FAIL, 2 of 3 figures outside their bounds$$' $(FAULTS_DIR)/compare_arithmetic/check.log
 	@echo "compare-arithmetic-fault: the comparison failed on Q6 factors"
 
+# The IFFT twiddle table, from the model
+.PHONY: twiddle-rom
+twiddle-rom:
+	python3 scripts/twiddle_rom.py rtl/ifft_twiddle_rom.sv
+
 # Testbench, coverage and mutants through sign-off
 SIGNOFF_JOBS ?= 6
 bench:

@@ -16,6 +16,7 @@
     "rtl/mapper.sv",
     "rtl/ifft_position.sv",
     "rtl/ifft_twiddle_rom.sv",
+    "rtl/ifft_booth.sv",
     "rtl/ifft_twiddle.sv",
     "rtl/ifft_stage.sv",
     "rtl/ifft.sv",

@@ -13,6 +13,7 @@ rtl/intlv.sv
 rtl/mapper.sv
 rtl/ifft_position.sv
 rtl/ifft_twiddle_rom.sv
+rtl/ifft_booth.sv
 rtl/ifft_twiddle.sv
 rtl/ifft_stage.sv
 rtl/ifft.sv

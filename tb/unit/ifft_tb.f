@@ -10,6 +10,7 @@ rtl/sram_2p_256x32.sv
 rtl/ifft_position.sv
 rtl/ifft_stage.sv
 rtl/ifft_twiddle_rom.sv
+rtl/ifft_booth.sv
 rtl/ifft_twiddle.sv
 rtl/ifft.sv
 rtl/reorder.sv
