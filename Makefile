@@ -195,8 +195,8 @@ bench-checks:
 # Unit benches
 # A bench passes when it ends without error and prints its pass line. Vectors are made into the build
 # folder, except the scheduler's, which its bench reads from the repository: they must equal what their
-# generator makes.
-UNIT_BENCHES = clip_pass fe ifft interp mac_if out_stage reorder reset_tree ring sched state_arb window
+# generator makes. The twiddle bench also makes the twiddle table again, which must equal the committed one.
+UNIT_BENCHES = clip_pass fe ifft interp mac_if out_stage reorder reset_tree ring sched state_arb twiddle window
 UNIT_DIR = $(BUILD)/unit
 UNIT_TIMEOUT ?= 300
 unit_vectors = $(UNIT_DIR)/vectors/$(1)
@@ -207,10 +207,14 @@ UNIT_CASES_interp = python3 tb/unit/interp_cases.py $(call unit_vectors,interp)
 UNIT_CASES_window = python3 tb/unit/window_cases.py $(call unit_vectors,window)
 UNIT_CASES_sched = python3 tb/unit/sched_cases.py $(call unit_vectors,sched)/sched_cases.hex \
 	&& cmp tb/unit/sched_cases.hex $(call unit_vectors,sched)/sched_cases.hex
+UNIT_CASES_twiddle = python3 scripts/twiddle_rom.py $(call unit_vectors,twiddle)/ifft_twiddle_rom.sv \
+	&& cmp rtl/ifft_twiddle_rom.sv $(call unit_vectors,twiddle)/ifft_twiddle_rom.sv \
+	&& python3 tb/unit/twiddle_vectors.py $(call unit_vectors,twiddle)
 UNIT_ARGS_clip_pass = +cases=$(call unit_vectors,clip_pass)
 UNIT_ARGS_fe = +vectors=$(call unit_vectors,fe)
 UNIT_ARGS_ifft = +vectors=$(call unit_vectors,ifft)
 UNIT_ARGS_interp = +cases=$(call unit_vectors,interp)
+UNIT_ARGS_twiddle = +vectors=$(call unit_vectors,twiddle)
 UNIT_ARGS_window = +cases=$(call unit_vectors,window)
 
 # One bench, from its file list tb/unit/NAME_tb.f
@@ -250,8 +254,18 @@ unit:
 	echo "unit: $$(( $(words $(UNIT_BENCHES)) - $$(echo $$failed | wc -w) )) of $(words $(UNIT_BENCHES)) benches pass in $$(( $$(date +%s) - start )) s$${failed:+, failed: }$$(echo $$failed)"; \
 	[ -z "$$failed" ] && [ $$status -eq 0 ]
 
+# The twiddle bench must fail when one digit select of one factor is flipped
+.PHONY: unit-twiddle-fault
+unit-twiddle-fault: unit-twiddle
+	@mkdir -p $(UNIT_DIR)/faults
+	! $(call UNIT_BENCH,twiddle_tb,tb/unit/twiddle_tb.f) $(UNIT_ARGS_twiddle) +fault > $(UNIT_DIR)/faults/twiddle.log 2>&1
+	grep -m1 'twiddle_tb: ERROR stage 3 position .*: k1 .* k2 ' $(UNIT_DIR)/faults/twiddle.log
+	grep -x 'twiddle_tb: [0-9]* checks, [1-9][0-9]* errors' $(UNIT_DIR)/faults/twiddle.log
+	@echo "unit-twiddle-fault: the bench failed on the flipped digit"
+
 # The test command of continuous integration
-ci: model-test cases-check compare-arithmetic compare-arithmetic-fault unit bench bench-checks mutants ci-flow equivalence early floorplan-check antenna-deck-fault
+ci: model-test cases-check compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks mutants \
+	ci-flow equivalence early floorplan-check unit-cells unit-cells-fault antenna-deck-fault
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette

@@ -94,13 +94,13 @@ module ifft #(
   logic [31:0]         delayed1;
 
   logic [31:0]         feedback1_q;
-  logic [1:0][31:0]    result1_q;
+  logic [0:0][31:0]    result1_q;
   logic [31:0]         product1;
   logic [0:0][31:0]    result2_q;
-  logic [1:0][31:0]    result3_q;
+  logic [0:0][31:0]    result3_q;
   logic [31:0]         product3;
   logic [0:0][31:0]    result4_q;
-  logic [1:0][31:0]    result5_q;
+  logic [0:0][31:0]    result5_q;
   logic [31:0]         product5;
   logic [0:0][31:0]    result6_q;
   logic [0:0][31:0]    result7_q;
@@ -257,8 +257,7 @@ module ifft #(
   // never reach an output, so they need no zeroing.
   ifft_stage #(
     .SPAN           (64),
-    .EXTERNAL_DELAY (1'b1),
-    .COPIES         (2)
+    .EXTERNAL_DELAY (1'b1)
   ) u_stage1 (
     .clk         (gclk),
     .sample      ({tone_i, tone_q}),
@@ -314,7 +313,7 @@ module ifft #(
   ) u_twiddle1 (
     .clk      (gclk),
     .position (twiddle1_next_count),
-    .sample_q (result1_q),
+    .sample_q (result1_q[0]),
     .product  (product1)
   );
 
@@ -332,8 +331,7 @@ module ifft #(
 
   ifft_stage #(
     .SPAN   (16),
-    .ROTATE (1'b1),
-    .COPIES (2)
+    .ROTATE (1'b1)
   ) u_stage3 (
     .clk         (gclk),
     .sample      (result2_q[0]),
@@ -349,7 +347,7 @@ module ifft #(
   ) u_twiddle3 (
     .clk      (gclk),
     .position (twiddle3_next_count),
-    .sample_q (result3_q),
+    .sample_q (result3_q[0]),
     .product  (product3)
   );
 
@@ -367,8 +365,7 @@ module ifft #(
 
   ifft_stage #(
     .SPAN   (4),
-    .ROTATE (1'b1),
-    .COPIES (2)
+    .ROTATE (1'b1)
   ) u_stage5 (
     .clk         (gclk),
     .sample      (result4_q[0]),
@@ -384,7 +381,7 @@ module ifft #(
   ) u_twiddle5 (
     .clk      (gclk),
     .position (twiddle5_next_count),
-    .sample_q (result5_q),
+    .sample_q (result5_q[0]),
     .product  (product5)
   );
 

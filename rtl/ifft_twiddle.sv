@@ -3,18 +3,18 @@
 module ifft_twiddle #(
   parameter int STAGE = 1
 ) (
-  input  logic            clk,
-  input  logic [6:0]      position,
-  input  logic [1:0][31:0] sample_q,
-  output logic [31:0]     product
+  input  logic        clk,
+  input  logic [6:0]  position,
+  input  logic [31:0] sample_q,
+  output logic [31:0] product
 );
 
-  logic [23:0]        factor;
-  logic [1:0][35:0]   digits_q;
-  logic [27:0]        real_real;
-  logic [27:0]        imag_imag;
-  logic [27:0]        real_imag;
-  logic [27:0]        imag_real;
+  logic [35:0]        factor;
+  logic [53:0]        digits_q;
+  logic [16:0]        pair_sum;
+  logic [28:0]        k1;
+  logic [27:0]        k2;
+  logic [27:0]        k3;
   logic signed [26:0] real_sum;
   logic signed [26:0] imag_sum;
   logic [16:0]        real_high_q;
@@ -44,7 +44,7 @@ module ifft_twiddle #(
     end
   endfunction
 
-  // Look up the factor of the next sample
+  // Look up the factors of the next sample
   ifft_twiddle_rom #(
     .STAGE (STAGE)
   ) u_rom (
@@ -52,43 +52,39 @@ module ifft_twiddle #(
     .factor   (factor)
   );
 
-  // Register the factor already recoded, one copy for each product pair, so
-  // that every digit select drives a single row of 18 cells. A plain signed
-  // multiply leaves the rows to synthesis, which can load one factor bit with
-  // more than 30 pins.
+  // Register the factors already recoded, so that every digit select drives a
+  // single row of 18 or 19 cells. A plain signed multiply leaves the rows to
+  // synthesis, which can load one factor bit with more than 30 pins.
   always_ff @(posedge clk) begin
-    digits_q[0] <= {recode(factor[23:12]), recode(factor[11:0])};
-    digits_q[1] <= {recode(factor[23:12]), recode(factor[11:0])};
+    digits_q <= {recode(factor[35:24]), recode(factor[23:12]), recode(factor[11:0])};
   end
 
-  // Form the four real products
-  ifft_booth u_real_real (
-    .operand (sample_q[0][31:16]),
-    .digits  (digits_q[0][35:18]),
-    .product (real_real)
+  // Form k1 = wr (xr + xi), k2 = xr (wi - wr) and k3 = xi (wr + wi)
+  assign pair_sum = 17'(signed'(sample_q[31:16])) + 17'(signed'(sample_q[15:0]));
+
+  ifft_booth #(
+    .WIDTH (17)
+  ) u_k1 (
+    .operand (pair_sum),
+    .digits  (digits_q[53:36]),
+    .product (k1)
   );
 
-  ifft_booth u_imag_imag (
-    .operand (sample_q[0][15:0]),
-    .digits  (digits_q[0][17:0]),
-    .product (imag_imag)
+  ifft_booth u_k2 (
+    .operand (sample_q[31:16]),
+    .digits  (digits_q[35:18]),
+    .product (k2)
   );
 
-  ifft_booth u_real_imag (
-    .operand (sample_q[1][31:16]),
-    .digits  (digits_q[1][17:0]),
-    .product (real_imag)
+  ifft_booth u_k3 (
+    .operand (sample_q[15:0]),
+    .digits  (digits_q[17:0]),
+    .product (k3)
   );
 
-  ifft_booth u_imag_real (
-    .operand (sample_q[1][15:0]),
-    .digits  (digits_q[1][35:18]),
-    .product (imag_real)
-  );
-
-  // Add half an LSB of Q10 inside the product sums
-  assign real_sum = 27'(real_real) - 27'(imag_imag) + 27'sd512;
-  assign imag_sum = 27'(real_imag) + 27'(imag_real) + 27'sd512;
+  // Add half an LSB of Q10 inside the sums k1 - k3 and k1 + k2
+  assign real_sum = 27'(k1) - 27'(k3) + 27'sd512;
+  assign imag_sum = 27'(k1) + 27'(k2) + 27'sd512;
 
   // Register the rounded-up quotient and the tie flag
   always_ff @(posedge clk) begin

@@ -45,9 +45,10 @@ def literal(value):
     return f"{sign}{WIDTH}'sd{abs(value)}"
 
 
+# The three factors of the three-multiply product: wr, wi - wr and wr + wi
 def factor_fields(exponent, size):
     real, imag = model.twiddle(exponent, size)
-    return (real, imag)
+    return (real, imag - real, real + imag)
 
 
 def write(path):
@@ -63,7 +64,7 @@ def write(path):
         f"  output logic [{fields * WIDTH - 1}:0] factor",
         ");",
         "",
-        f"  // Factors are W = exp(+j 2 pi e / N) in Q{WIDTH - 2}, real part first. Positions",
+        f"  // Factors of W = exp(+j 2 pi e / N) in Q{WIDTH - 2}: wr, wi - wr and wr + wi. Positions",
         "  // that are not listed take exponent 0.",
         "  always_comb begin",
         f"    factor = {{{', '.join(literal(v) for v in unit)}}};",
@@ -90,6 +91,7 @@ def write(path):
         "",
         "endmodule",
     ]
+    path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines) + "\n")
     print(f"twiddle rom: wrote {entries} entries of {fields} fields to {path}")
 
