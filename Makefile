@@ -259,7 +259,7 @@ unit:
 unit-twiddle-fault: unit-twiddle
 	@mkdir -p $(UNIT_DIR)/faults
 	! $(call UNIT_BENCH,twiddle_tb,tb/unit/twiddle_tb.f) $(UNIT_ARGS_twiddle) +fault > $(UNIT_DIR)/faults/twiddle.log 2>&1
-	grep -m1 'twiddle_tb: ERROR stage 3 position .*: k1 .* k2 ' $(UNIT_DIR)/faults/twiddle.log
+	grep -m1 'twiddle_tb: ERROR stage 3 position [0-9]*, xr .*: sum .* k2 ' $(UNIT_DIR)/faults/twiddle.log
 	grep -x 'twiddle_tb: [0-9]* checks, [1-9][0-9]* errors' $(UNIT_DIR)/faults/twiddle.log
 	@echo "unit-twiddle-fault: the bench failed on the flipped digit"
 

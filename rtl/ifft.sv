@@ -100,7 +100,7 @@ module ifft #(
   logic [0:0][31:0]    result3_q;
   logic [31:0]         product3;
   logic [0:0][31:0]    result4_q;
-  logic [0:0][31:0]    result5_q;
+  logic [1:0][31:0]    result5_q;
   logic [31:0]         product5;
   logic [0:0][31:0]    result6_q;
   logic [0:0][31:0]    result7_q;
@@ -365,7 +365,8 @@ module ifft #(
 
   ifft_stage #(
     .SPAN   (4),
-    .ROTATE (1'b1)
+    .ROTATE (1'b1),
+    .COPIES (2)
   ) u_stage5 (
     .clk         (gclk),
     .sample      (result4_q[0]),
@@ -376,12 +377,10 @@ module ifft #(
     .result_q    (result5_q)
   );
 
-  ifft_twiddle #(
-    .STAGE (5)
-  ) u_twiddle5 (
+  ifft_twiddle_span4 u_twiddle5 (
     .clk      (gclk),
     .position (twiddle5_next_count),
-    .sample_q (result5_q[0]),
+    .sample_q (result5_q),
     .product  (product5)
   );
 

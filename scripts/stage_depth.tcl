@@ -50,7 +50,7 @@ set exempt_rows {
     u_ifft   {^(inflight|run|alloc|phase|pair|valid_pipe|last_pipe)_q}   control
     u_ifft   {^mem_(men|wen|ren|addr)_q}                                 control
     u_ifft   {^(half\d|rotate\d|first_word)_q\[}                         control
-    u_ifft   {^u_twiddle\d\.digits_q\[}                                  control
+    u_ifft   {^u_twiddle\d\.(digits|selects)_q\[}                        control
     gen_clip {^u_clip\.(line_[iq]|copy_[iq]|block|sof|eof|chan|hold)\[}  delay
     gen_clip {^u_clip\.u_filter_[iq]\.tap\[([1-9]|1[0-4])\]\[}          delay
     gen_clip {^u_clip\.u_gain\.product_above(\[|$)}                      delay
@@ -59,8 +59,8 @@ set exempt_rows {
 }
 
 # Sort the registers
-# The digits of a twiddle factor are looked up from the position counter alone, so they
-# count as a select copy.
+# The digits or codes of a twiddle factor are looked up from the position counter alone,
+# so they count as a select copy.
 set period [get_property [get_clocks tx_clk] period]
 set limit [expr {$period / 2.0}]
 set stages [dict create]

@@ -12,6 +12,7 @@ rtl/ifft_stage.sv
 rtl/ifft_twiddle_rom.sv
 rtl/ifft_booth.sv
 rtl/ifft_twiddle.sv
+rtl/ifft_twiddle_span4.sv
 rtl/ifft.sv
 rtl/reorder.sv
 tb/unit/ifft_tb.sv

@@ -16,10 +16,6 @@ module twiddle_tb;
   logic [STAGES-1:0][31:0]  product;
   logic [STAGES-1:0][35:0]  factor;
   logic [STAGES-1:0][53:0]  digits;
-  logic [STAGES-1:0][16:0]  pair_sum;
-  logic [STAGES-1:0][28:0]  k1;
-  logic [STAGES-1:0][27:0]  k2;
-  logic [STAGES-1:0][27:0]  k3;
 
   logic [23:0] factor_mem [STAGES*128];
   logic [11:0] sweep_mem [MAX_SWEEPS];
@@ -35,23 +31,61 @@ module twiddle_tb;
 
   int          stage_sweeps [STAGES][$];
 
-  // One multiplier for each table, with its products in view
+  // One multiplier for each table, each able to check its real products
+  // against the model's factor
   for (genvar i = 0; i < STAGES; i++) begin : gen_stage
-    ifft_twiddle #(
-      .STAGE (2 * i + 1)
-    ) u_twiddle (
-      .clk      (clk),
-      .position (position[i]),
-      .sample_q (sample[i]),
-      .product  (product[i])
-    );
+    if (i == STAGES - 1) begin : gen_form
+      ifft_twiddle_span4 u_twiddle (
+        .clk      (clk),
+        .position (position[i]),
+        .sample_q ({2{sample[i]}}),
+        .product  (product[i])
+      );
 
-    assign factor[i]   = u_twiddle.factor;
-    assign digits[i]   = u_twiddle.digits_q;
-    assign pair_sum[i] = u_twiddle.pair_sum;
-    assign k1[i]       = u_twiddle.k1;
-    assign k2[i]       = u_twiddle.k2;
-    assign k3[i]       = u_twiddle.k3;
+      assign factor[i] = u_twiddle.factor;
+      assign digits[i] = '0;
+
+      // Terms wr xr, -wi xi, wi xr and wr xi, each completed by its carry
+      function automatic string check(longint xr, longint xi, longint wr, longint wi);
+        longint seen [4];
+        longint model [4];
+        model = '{wr * xi, wi * xr, -wi * xi, wr * xr};
+        for (int k = 0; k < 4; k++) begin
+          seen[k] = longint'(signed'(27'(u_twiddle.terms[k] + 27'(u_twiddle.selects_q[0][5*k+4]))));
+        end
+        if (seen != model) begin
+          return $sformatf("terms %0d %0d %0d %0d, model %0d %0d %0d %0d", seen[3], seen[2], seen[1], seen[0],
+                           model[3], model[2], model[1], model[0]);
+        end
+        return "";
+      endfunction
+    end else begin : gen_form
+      ifft_twiddle #(
+        .STAGE (2 * i + 1)
+      ) u_twiddle (
+        .clk      (clk),
+        .position (position[i]),
+        .sample_q (sample[i]),
+        .product  (product[i])
+      );
+
+      assign factor[i] = u_twiddle.factor;
+      assign digits[i] = u_twiddle.digits_q;
+
+      // Products k1 = wr (xr + xi), k2 = xr (wi - wr) and k3 = xi (wr + wi)
+      function automatic string check(longint xr, longint xi, longint wr, longint wi);
+        longint seen [4];
+        longint model [4];
+        model = '{xr + xi, wr * (xr + xi), xr * (wi - wr), xi * (wr + wi)};
+        seen  = '{longint'(signed'(u_twiddle.pair_sum)), longint'(signed'(u_twiddle.k1)),
+                  longint'(signed'(u_twiddle.k2)), longint'(signed'(u_twiddle.k3))};
+        if (seen != model) begin
+          return $sformatf("sum %0d k1 %0d k2 %0d k3 %0d, model %0d %0d %0d %0d", seen[0], seen[1], seen[2], seen[3],
+                           model[0], model[1], model[2], model[3]);
+        end
+        return "";
+      endfunction
+    end
   end
 
   task automatic tick();
@@ -96,8 +130,8 @@ module twiddle_tb;
     $display("twiddle_tb: %0d table entries checked", 128 * STAGES);
   endtask
 
-  // Sweep every operand of the three real products for each distinct factor,
-  // all three tables side by side
+  // Sweep every operand of the real products for each distinct factor, all
+  // three tables side by side
   task automatic sweep_products();
     int     longest;
     bit     active [STAGES];
@@ -105,6 +139,7 @@ module twiddle_tb;
     longint wi [STAGES];
     longint real_part;
     longint imag_part;
+    string  outcome;
 
     longest = 0;
     for (int stage = 0; stage < STAGES; stage++) begin
@@ -123,7 +158,7 @@ module twiddle_tb;
       // Flip one digit select on request, to see the check fail
       if (fault && entry == FAULT_SWEEP) begin
         faulty = digits[FAULT_STAGE] ^ (54'd1 << FAULT_BIT);
-        force gen_stage[FAULT_STAGE].u_twiddle.digits_q = faulty;
+        force gen_stage[FAULT_STAGE].gen_form.u_twiddle.digits_q = faulty;
         $display("twiddle_tb: fault: stage %0d position %0d digit bit %0d flipped", 2 * FAULT_STAGE + 1,
                  position[FAULT_STAGE], FAULT_BIT);
       end
@@ -137,24 +172,23 @@ module twiddle_tb;
         end
         #1;
         for (int stage = 0; stage < STAGES; stage++) begin
-          if (!active[stage]) begin
-            continue;
+          if (active[stage]) begin
+            case (stage)
+              0: outcome = gen_stage[0].gen_form.check(real_part, imag_part, wr[stage], wi[stage]);
+              1: outcome = gen_stage[1].gen_form.check(real_part, imag_part, wr[stage], wi[stage]);
+              default: outcome = gen_stage[2].gen_form.check(real_part, imag_part, wr[stage], wi[stage]);
+            endcase
+            if (outcome != "") begin
+              report($sformatf("stage %0d position %0d, xr %0d xi %0d: %s", 2 * stage + 1, position[stage],
+                               real_part, imag_part, outcome));
+            end
+            checks++;
           end
-          if (longint'(signed'(pair_sum[stage])) != longint'(sum)
-              || longint'(signed'(k1[stage])) != wr[stage] * sum
-              || longint'(signed'(k2[stage])) != real_part * (wi[stage] - wr[stage])
-              || longint'(signed'(k3[stage])) != imag_part * (wr[stage] + wi[stage])) begin
-            report($sformatf("stage %0d position %0d, xr %0d xi %0d: k1 %0d k2 %0d k3 %0d, model %0d %0d %0d",
-                             2 * stage + 1, position[stage], real_part, imag_part, signed'(k1[stage]),
-                             signed'(k2[stage]), signed'(k3[stage]), wr[stage] * sum,
-                             real_part * (wi[stage] - wr[stage]), imag_part * (wr[stage] + wi[stage])));
-          end
-          checks++;
         end
       end
 
       if (fault && entry == FAULT_SWEEP) begin
-        release gen_stage[FAULT_STAGE].u_twiddle.digits_q;
+        release gen_stage[FAULT_STAGE].gen_form.u_twiddle.digits_q;
       end
       if (entry % 8 == 7 || entry == longest - 1) begin
         $display("twiddle_tb: swept %0d of %0d factors, %0d errors", entry + 1, longest, errors);
