@@ -10,6 +10,7 @@ module ifft_twiddle #(
 );
 
   logic [35:0]        factor;
+  logic [2:0]         negate;
   logic [53:0]        digits_q;
   logic [16:0]        pair_sum;
   logic [28:0]        k1;
@@ -49,14 +50,17 @@ module ifft_twiddle #(
     .STAGE (STAGE)
   ) u_rom (
     .position (position),
-    .factor   (factor)
+    .factor   (factor),
+    .negate   (negate)
   );
 
   // Register the factors already recoded, so that every digit select drives a
   // single row of 18 or 19 cells. A plain signed multiply leaves the rows to
-  // synthesis, which can load one factor bit with more than 30 pins.
+  // synthesis, which can load one factor bit with more than 30 pins. A factor
+  // that the table gives negated has the sign of every digit inverted.
   always_ff @(posedge clk) begin
-    digits_q <= {recode(factor[35:24]), recode(factor[23:12]), recode(factor[11:0])};
+    digits_q <= {recode(factor[35:24]) ^ {6{negate[2], 2'b00}}, recode(factor[23:12]) ^ {6{negate[1], 2'b00}},
+                 recode(factor[11:0]) ^ {6{negate[0], 2'b00}}};
   end
 
   // Form k1 = wr (xr + xi), k2 = xr (wi - wr) and k3 = xi (wr + wi)

@@ -59,7 +59,8 @@ module ifft_twiddle_span4 (
     .STAGE (5)
   ) u_rom (
     .position (position),
-    .factor   (factor)
+    .factor   (factor),
+    .negate   ()
   );
 
   assign factor_real = factor[35:24];
