@@ -10,7 +10,6 @@ module ifft_twiddle #(
 );
 
   logic [35:0]        factor;
-  logic [2:0]         negate;
   logic [53:0]        digits_q;
   logic [16:0]        pair_sum;
   logic [28:0]        k1;
@@ -50,17 +49,14 @@ module ifft_twiddle #(
     .STAGE (STAGE)
   ) u_rom (
     .position (position),
-    .factor   (factor),
-    .negate   (negate)
+    .factor   (factor)
   );
 
   // Register the factors already recoded, so that every digit select drives a
   // single row of 18 or 19 cells. A plain signed multiply leaves the rows to
-  // synthesis, which can load one factor bit with more than 30 pins. A factor
-  // that the table gives negated has the sign of every digit inverted.
+  // synthesis, which can load one factor bit with more than 30 pins.
   always_ff @(posedge clk) begin
-    digits_q <= {recode(factor[35:24]) ^ {6{negate[2], 2'b00}}, recode(factor[23:12]) ^ {6{negate[1], 2'b00}},
-                 recode(factor[11:0]) ^ {6{negate[0], 2'b00}}};
+    digits_q <= {recode(factor[35:24]), recode(factor[23:12]), recode(factor[11:0])};
   end
 
   // Form k1 = wr (xr + xi), k2 = xr (wi - wr) and k3 = xi (wr + wi)
@@ -86,7 +82,8 @@ module ifft_twiddle #(
     .product (k3)
   );
 
-  // Add half an LSB of Q10 inside the sums k1 - k3 and k1 + k2
+  // Add half an LSB of Q10 inside the sums k1 - k3 and k1 + k2. Each sum is
+  // below 1448 times 2^15 in magnitude, so 27 bits of the products are enough.
   assign real_sum = 27'(k1) - 27'(k3) + 27'sd512;
   assign imag_sum = 27'(k1) + 27'(k2) + 27'sd512;
 

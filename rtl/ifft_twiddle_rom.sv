@@ -4,62 +4,81 @@ module ifft_twiddle_rom #(
   parameter int STAGE = 1
 ) (
   input  logic [6:0]  position,
-  output logic [35:0] factor,
-  output logic [2:0]  negate
+  output logic [35:0] factor
 );
 
-  logic               turn;
-  logic               swap;
-  logic [4:0]         offset;
-  logic [47:0]        eighth;
-  logic signed [11:0] cosine;
-  logic signed [11:0] sine;
-  logic signed [11:0] difference;
-  logic signed [11:0] total;
-
-  // Factors of W = exp(+j 2 pi e / N) in Q10: wr, wi - wr and wr + wi, each negated
-  // where its negate bit is set. Positions that are not listed take exponent 0.
+  // Factors of W = exp(+j 2 pi e / N) in Q10: wr, wi - wr and wr + wi. Positions
+  // that are not listed take exponent 0.
   always_comb begin
-    turn   = 1'b0;
-    swap   = 1'b0;
-    offset = 5'd0;
-    eighth = '0;
-    {cosine, sine, difference, total} = eighth;
     factor = {12'sd1024, -12'sd1024, 12'sd1024};
-    negate = 3'b0;
     if (STAGE == 1) begin
-      // exponent m of 128 on the difference half, folded onto m = 0 to 16. Above 16 the parts
-      // of 32 - m swap, and from 32 on the factor turns by j.
-      turn   = position[5];
-      swap   = position[4:0] > 5'd16;
-      offset = swap ? 5'd0 - position[4:0] : position[4:0];
-      case (offset)
-        5'd0: eighth = {12'sd1024, 12'sd0, -12'sd1024, 12'sd1024};
-        5'd1: eighth = {12'sd1023, 12'sd50, -12'sd973, 12'sd1073};
-        5'd2: eighth = {12'sd1019, 12'sd100, -12'sd919, 12'sd1119};
-        5'd3: eighth = {12'sd1013, 12'sd150, -12'sd863, 12'sd1163};
-        5'd4: eighth = {12'sd1004, 12'sd200, -12'sd804, 12'sd1204};
-        5'd5: eighth = {12'sd993, 12'sd249, -12'sd744, 12'sd1242};
-        5'd6: eighth = {12'sd980, 12'sd297, -12'sd683, 12'sd1277};
-        5'd7: eighth = {12'sd964, 12'sd345, -12'sd619, 12'sd1309};
-        5'd8: eighth = {12'sd946, 12'sd392, -12'sd554, 12'sd1338};
-        5'd9: eighth = {12'sd926, 12'sd438, -12'sd488, 12'sd1364};
-        5'd10: eighth = {12'sd903, 12'sd483, -12'sd420, 12'sd1386};
-        5'd11: eighth = {12'sd878, 12'sd526, -12'sd352, 12'sd1404};
-        5'd12: eighth = {12'sd851, 12'sd569, -12'sd282, 12'sd1420};
-        5'd13: eighth = {12'sd822, 12'sd610, -12'sd212, 12'sd1432};
-        5'd14: eighth = {12'sd792, 12'sd650, -12'sd142, 12'sd1442};
-        5'd15: eighth = {12'sd759, 12'sd688, -12'sd71, 12'sd1447};
-        5'd16: eighth = {12'sd724, 12'sd724, 12'sd0, 12'sd1448};
-        default: eighth = {12'sd1024, 12'sd0, -12'sd1024, 12'sd1024};
+      // exponent m of 128 on the difference half
+      case (position)
+        7'd65: factor = {12'sd1023, -12'sd973, 12'sd1073};
+        7'd66: factor = {12'sd1019, -12'sd919, 12'sd1119};
+        7'd67: factor = {12'sd1013, -12'sd863, 12'sd1163};
+        7'd68: factor = {12'sd1004, -12'sd804, 12'sd1204};
+        7'd69: factor = {12'sd993, -12'sd744, 12'sd1242};
+        7'd70: factor = {12'sd980, -12'sd683, 12'sd1277};
+        7'd71: factor = {12'sd964, -12'sd619, 12'sd1309};
+        7'd72: factor = {12'sd946, -12'sd554, 12'sd1338};
+        7'd73: factor = {12'sd926, -12'sd488, 12'sd1364};
+        7'd74: factor = {12'sd903, -12'sd420, 12'sd1386};
+        7'd75: factor = {12'sd878, -12'sd352, 12'sd1404};
+        7'd76: factor = {12'sd851, -12'sd282, 12'sd1420};
+        7'd77: factor = {12'sd822, -12'sd212, 12'sd1432};
+        7'd78: factor = {12'sd792, -12'sd142, 12'sd1442};
+        7'd79: factor = {12'sd759, -12'sd71, 12'sd1447};
+        7'd80: factor = {12'sd724, 12'sd0, 12'sd1448};
+        7'd81: factor = {12'sd688, 12'sd71, 12'sd1447};
+        7'd82: factor = {12'sd650, 12'sd142, 12'sd1442};
+        7'd83: factor = {12'sd610, 12'sd212, 12'sd1432};
+        7'd84: factor = {12'sd569, 12'sd282, 12'sd1420};
+        7'd85: factor = {12'sd526, 12'sd352, 12'sd1404};
+        7'd86: factor = {12'sd483, 12'sd420, 12'sd1386};
+        7'd87: factor = {12'sd438, 12'sd488, 12'sd1364};
+        7'd88: factor = {12'sd392, 12'sd554, 12'sd1338};
+        7'd89: factor = {12'sd345, 12'sd619, 12'sd1309};
+        7'd90: factor = {12'sd297, 12'sd683, 12'sd1277};
+        7'd91: factor = {12'sd249, 12'sd744, 12'sd1242};
+        7'd92: factor = {12'sd200, 12'sd804, 12'sd1204};
+        7'd93: factor = {12'sd150, 12'sd863, 12'sd1163};
+        7'd94: factor = {12'sd100, 12'sd919, 12'sd1119};
+        7'd95: factor = {12'sd50, 12'sd973, 12'sd1073};
+        7'd96: factor = {12'sd0, 12'sd1024, 12'sd1024};
+        7'd97: factor = {-12'sd50, 12'sd1073, 12'sd973};
+        7'd98: factor = {-12'sd100, 12'sd1119, 12'sd919};
+        7'd99: factor = {-12'sd150, 12'sd1163, 12'sd863};
+        7'd100: factor = {-12'sd200, 12'sd1204, 12'sd804};
+        7'd101: factor = {-12'sd249, 12'sd1242, 12'sd744};
+        7'd102: factor = {-12'sd297, 12'sd1277, 12'sd683};
+        7'd103: factor = {-12'sd345, 12'sd1309, 12'sd619};
+        7'd104: factor = {-12'sd392, 12'sd1338, 12'sd554};
+        7'd105: factor = {-12'sd438, 12'sd1364, 12'sd488};
+        7'd106: factor = {-12'sd483, 12'sd1386, 12'sd420};
+        7'd107: factor = {-12'sd526, 12'sd1404, 12'sd352};
+        7'd108: factor = {-12'sd569, 12'sd1420, 12'sd282};
+        7'd109: factor = {-12'sd610, 12'sd1432, 12'sd212};
+        7'd110: factor = {-12'sd650, 12'sd1442, 12'sd142};
+        7'd111: factor = {-12'sd688, 12'sd1447, 12'sd71};
+        7'd112: factor = {-12'sd724, 12'sd1448, 12'sd0};
+        7'd113: factor = {-12'sd759, 12'sd1447, -12'sd71};
+        7'd114: factor = {-12'sd792, 12'sd1442, -12'sd142};
+        7'd115: factor = {-12'sd822, 12'sd1432, -12'sd212};
+        7'd116: factor = {-12'sd851, 12'sd1420, -12'sd282};
+        7'd117: factor = {-12'sd878, 12'sd1404, -12'sd352};
+        7'd118: factor = {-12'sd903, 12'sd1386, -12'sd420};
+        7'd119: factor = {-12'sd926, 12'sd1364, -12'sd488};
+        7'd120: factor = {-12'sd946, 12'sd1338, -12'sd554};
+        7'd121: factor = {-12'sd964, 12'sd1309, -12'sd619};
+        7'd122: factor = {-12'sd980, 12'sd1277, -12'sd683};
+        7'd123: factor = {-12'sd993, 12'sd1242, -12'sd744};
+        7'd124: factor = {-12'sd1004, 12'sd1204, -12'sd804};
+        7'd125: factor = {-12'sd1013, 12'sd1163, -12'sd863};
+        7'd126: factor = {-12'sd1019, 12'sd1119, -12'sd919};
+        7'd127: factor = {-12'sd1023, 12'sd1073, -12'sd973};
+        default: factor = {12'sd1024, -12'sd1024, 12'sd1024};
       endcase
-      {cosine, sine, difference, total} = eighth;
-      if (position[6]) begin
-        factor[35:24] = (swap ^ turn) ? sine : cosine;
-        factor[23:12] = turn ? total : difference;
-        factor[11:0]  = turn ? difference : total;
-        negate        = {turn, ~turn & swap, turn & ~swap};
-      end
     end else if (STAGE == 3) begin
       // exponent m (h + 2 g) of 64
       case (position[5:0])

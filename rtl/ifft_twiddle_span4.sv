@@ -1,7 +1,7 @@
 // IFFT twiddle multiplier of the span-4 stage
 
 module ifft_twiddle_span4 (
-  input  logic            clk,
+  input  logic             clk,
   input  logic [6:0]       position,
   input  logic [1:0][31:0] sample_q,
   output logic [31:0]      product
@@ -59,8 +59,7 @@ module ifft_twiddle_span4 (
     .STAGE (5)
   ) u_rom (
     .position (position),
-    .factor   (factor),
-    .negate   ()
+    .factor   (factor)
   );
 
   assign factor_real = factor[35:24];
@@ -76,8 +75,8 @@ module ifft_twiddle_span4 (
     selects_q[1] <= selects;
   end
 
-  // Form the multiples of each sample part by shifts and adds, two from each
-  // sample copy
+  // Multiply each sample part by the four magnitudes, two from each sample
+  // copy, so that no sample bit drives more than 24 cells
   always_comb begin
     real_multiples[3] = 27'(signed'(sample_q[0][31:16])) <<< 10;
     real_multiples[2] = 27'(signed'(sample_q[0][31:16])) * 27'(COS_PI_8);

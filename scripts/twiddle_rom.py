@@ -51,53 +51,6 @@ def factor_fields(exponent, size):
     return (real, imag - real, real + imag)
 
 
-# Stage 1 folded onto exponents 0 to 16: above 16 the parts of 32 - m swap, and from 32 on
-# the factor turns by j. Each entry holds cos, sin, sin - cos and cos + sin.
-def folded_fields(position):
-    if position < 64:
-        return factor_fields(0, 1)
-    turn = (position >> 5) & 1
-    remainder = position & 31
-    swap = remainder > 16
-    cosine, sine = model.twiddle((32 - remainder) if swap else remainder, 128)
-    difference, total = sine - cosine, cosine + sine
-    stored = (sine if swap ^ turn else cosine, total if turn else difference, difference if turn else total)
-    negate = (turn, not turn and swap, turn and not swap)
-    return tuple(-value if flip else value for value, flip in zip(stored, negate))
-
-
-def fold_lines():
-    for position in range(128):
-        if folded_fields(position) != factor_fields(*exponent_stage1(position)):
-            raise ValueError(f"the folded table differs from the model at position {position}")
-    lines = [
-        "      // exponent m of 128 on the difference half, folded onto m = 0 to 16. Above 16 the parts",
-        "      // of 32 - m swap, and from 32 on the factor turns by j.",
-        "      turn   = position[5];",
-        "      swap   = position[4:0] > 5'd16;",
-        "      offset = swap ? 5'd0 - position[4:0] : position[4:0];",
-        "      case (offset)",
-    ]
-    for offset in range(17):
-        cosine, sine = model.twiddle(offset, 128)
-        values = ", ".join(literal(v) for v in (cosine, sine, sine - cosine, cosine + sine))
-        lines.append(f"        5'd{offset}: eighth = {{{values}}};")
-    cosine, sine = model.twiddle(0, 128)
-    values = ", ".join(literal(v) for v in (cosine, sine, sine - cosine, cosine + sine))
-    lines += [
-        f"        default: eighth = {{{values}}};",
-        "      endcase",
-        "      {cosine, sine, difference, total} = eighth;",
-        "      if (position[6]) begin",
-        "        factor[35:24] = (swap ^ turn) ? sine : cosine;",
-        "        factor[23:12] = turn ? total : difference;",
-        "        factor[11:0]  = turn ? difference : total;",
-        "        negate        = {turn, ~turn & swap, turn & ~swap};",
-        "      end",
-    ]
-    return lines
-
-
 def write(path):
     unit = factor_fields(0, 1)
     fields = len(unit)
@@ -108,38 +61,18 @@ def write(path):
         "  parameter int STAGE = 1",
         ") (",
         "  input  logic [6:0]  position,",
-        f"  output logic [{fields * WIDTH - 1}:0] factor,",
-        f"  output logic [{fields - 1}:0]  negate",
+        f"  output logic [{fields * WIDTH - 1}:0] factor",
         ");",
         "",
-        "  logic               turn;",
-        "  logic               swap;",
-        "  logic [4:0]         offset;",
-        "  logic [47:0]        eighth;",
-        "  logic signed [11:0] cosine;",
-        "  logic signed [11:0] sine;",
-        "  logic signed [11:0] difference;",
-        "  logic signed [11:0] total;",
-        "",
-        f"  // Factors of W = exp(+j 2 pi e / N) in Q{WIDTH - 2}: wr, wi - wr and wr + wi, each negated",
-        "  // where its negate bit is set. Positions that are not listed take exponent 0.",
+        f"  // Factors of W = exp(+j 2 pi e / N) in Q{WIDTH - 2}: wr, wi - wr and wr + wi. Positions",
+        "  // that are not listed take exponent 0.",
         "  always_comb begin",
-        "    turn   = 1'b0;",
-        "    swap   = 1'b0;",
-        "    offset = 5'd0;",
-        "    eighth = '0;",
-        "    {cosine, sine, difference, total} = eighth;",
         f"    factor = {{{', '.join(literal(v) for v in unit)}}};",
-        f"    negate = {fields}'b0;",
     ]
     entries = 0
     for count, (stage, bits, exponent, label) in enumerate(STAGES):
         keyword = "if" if count == 0 else "end else if"
         lines.append(f"    {keyword} (STAGE == {stage}) begin")
-        if stage == 1:
-            lines += fold_lines()
-            entries += 17
-            continue
         lines.append(f"      // {label}")
         select = "position" if bits == 7 else f"position[{bits - 1}:0]"
         lines.append(f"      case ({select})")

@@ -15,7 +15,6 @@ module twiddle_tb;
   logic [STAGES-1:0][31:0]  sample;
   logic [STAGES-1:0][31:0]  product;
   logic [STAGES-1:0][35:0]  factor;
-  logic [STAGES-1:0][2:0]   negate;
   logic [STAGES-1:0][53:0]  digits;
 
   logic [23:0] factor_mem [STAGES*128];
@@ -43,8 +42,7 @@ module twiddle_tb;
         .product  (product[i])
       );
 
-      assign factor[i] = u_twiddle.u_rom.factor;
-      assign negate[i] = u_twiddle.u_rom.negate;
+      assign factor[i] = u_twiddle.factor;
       assign digits[i] = '0;
 
       // Terms wr xr, -wi xi, wi xr and wr xi, each completed by its carry
@@ -71,8 +69,7 @@ module twiddle_tb;
         .product  (product[i])
       );
 
-      assign factor[i] = u_twiddle.u_rom.factor;
-      assign negate[i] = u_twiddle.u_rom.negate;
+      assign factor[i] = u_twiddle.factor;
       assign digits[i] = u_twiddle.digits_q;
 
       // Products k1 = wr (xr + xi), k2 = xr (wi - wr) and k3 = xi (wr + wi)
@@ -111,13 +108,6 @@ module twiddle_tb;
     wi = longint'(signed'(factor_mem[stage*128+at][11:0]));
   endfunction
 
-  // Table field k, negated where the table says so
-  function automatic longint field(input int stage, input int k);
-    longint value;
-    value = longint'(signed'(factor[stage][12*k+11-:12]));
-    return negate[stage][k] ? -value : value;
-  endfunction
-
   // Compare every table entry with the model's factors
   task automatic check_tables();
     longint wr;
@@ -129,9 +119,10 @@ module twiddle_tb;
       #1;
       for (int stage = 0; stage < STAGES; stage++) begin
         model_factor(stage, at, wr, wi);
-        if (field(stage, 2) != wr || field(stage, 1) != wi - wr || field(stage, 0) != wr + wi) begin
-          report($sformatf("stage %0d position %0d: table %h negate %b, model wr %0d wi %0d", 2 * stage + 1, at,
-                           factor[stage], negate[stage], wr, wi));
+        if (longint'(signed'(factor[stage][35:24])) != wr || longint'(signed'(factor[stage][23:12])) != wi - wr
+            || longint'(signed'(factor[stage][11:0])) != wr + wi) begin
+          report($sformatf("stage %0d position %0d: table %h, model wr %0d wi %0d", 2 * stage + 1, at,
+                           factor[stage], wr, wi));
         end
         checks++;
       end
