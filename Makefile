@@ -352,6 +352,7 @@ check-faults: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 	grep 'FAIL u_state FIRM R0 at .*, planned R0 at' $(FAULTS_DIR)/floorplan_macro.log
 	! CHECK_STAGE=floorplan CHECK_DEF=$(FAULTS_DIR)/floorplan_die.def $(CHECK_FLOORPLAN) > $(FAULTS_DIR)/floorplan_die.log 2>&1
 	grep 'FAIL die 0.00 0.00 .* um, planned 0.00 0.00' $(FAULTS_DIR)/floorplan_die.log
+	grep 'FAIL die area [0-9]* um2 against the release goal' $(FAULTS_DIR)/floorplan_die.log
 	@echo "check-faults: every check failed on its faulty input"
 
 # Pin diodes and spare cells of the routed design

@@ -48,13 +48,13 @@ set synth_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg1
 # strip's middle, counted from the core's west edge, bounds the back end's region, which was sized at the
 # same time to hold the back end's units at release 1.2's local utilization (58.6% of its free area).
 set site_name CoreSite
-set core_width 1770.72
-set core_height 1179.36
+set core_width 1730.88
+set core_height 1156.68
 set core_margin_x 7.68
 set core_margin_y 7.56
 set aspect 1.5
 set macro_halo 20.0
-set strip_middle 715.28
+set strip_middle 651.84
 set back_end_units {gen_clip* u_interp u_window u_out u_state_arb}
 set back_end_utilization 0.586
 set signal_layers Metal2-Metal5

@@ -51,6 +51,19 @@ close $handle
 set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
 verdict [expr {$die_limit ne "" && $die_area <= $die_limit}] [format "die area %.0f um2 against the locked limit %s" $die_area $die_limit]
 
+# Read the release's own die area goal
+set die_goal ""
+set handle [open signoff/$top.toml]
+set goal ""
+foreach line [split [read $handle] "\n"] {
+    regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> goal
+    if {$goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
+        set die_goal $value
+    }
+}
+close $handle
+verdict [expr {$die_goal ne "" && $die_area <= $die_goal}] [format "die area %.0f um2 against the release goal %s" $die_area $die_goal]
+
 # Utilization: cells over the core less the macro outlines
 # Before the swap each flop counts as its scan twin. The fixed outline holds the starting utilization, so
 # the figure is reported and rises as cells are added.

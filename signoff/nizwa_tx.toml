@@ -66,3 +66,8 @@ density = true
 [[goal]]
 figure = "synth_cells"
 max = 47500
+
+# Release 2.0 outline: 1,746.24 x 1,171.80 um, sized at RTL freeze for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2046245
