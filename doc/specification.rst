@@ -58,37 +58,36 @@ builds a channel's next slot while the back end sends the previous one.
 Size and pass count
 ~~~~~~~~~~~~~~~~~~~
 
-``CLIP_PASSES`` (1 or 2) sets the number of clip passes and is the main lever on the
-size. The first synthesis of the full design with two passes gave 59,350 cells,
-against the 32,000 planned:
+The frozen RTL synthesizes to 45,530 cells with one clip pass. ``make unit-cells``
+counts them by unit, and gives each cell that synthesis leaves without a name of its
+own to the unit whose named cells it feeds:
 
 ==============  ======  ==============  ======
 unit            cells   unit            cells
 ==============  ======  ==============  ======
-``u_ifft``      21,543  ``u_mac_if``    1,857
-each clip pass  9,250   ``u_out``       1,550
-``u_interp``    6,651   ``u_ring``      1,545
-``u_sched``     2,531   ``u_fe``        1,164
-``u_window``    2,161   the rest        2,125
+``u_ifft``      15,705  ``u_mac_if``    1,861
+clip pass       9,471   ``u_out``       1,718
+``u_interp``    7,023   ``u_ring``      1,517
+``u_window``    2,937   ``u_fe``        1,180
+``u_sched``     2,699   the rest        1,419
 ==============  ======  ==============  ======
 
-One pass gives about 50,100 cells, the nearer of the two counts to 32,000, so the
-design is built with ``CLIP_PASSES`` = 1. The IFFT alone is twice its planned 11,000
-cells: its three 16-bit complex multipliers take about 4,500 cells each and its
-delay lines 2,016 flip-flops. The design is therefore about 57% over the planned
-size; no logic has been added or removed to move that figure.
+Two bounds hold the size. Synthesis must give at most 47,500 cells, which the
+sign-off configuration holds as its ``synth_cells`` goal, and the IFFT at most
+17,500, which ``make unit-cells`` checks. Inside the IFFT the twiddle multipliers of
+stages 1, 3 and 5 take 3,241, 3,192 and 2,223 cells, and the delay lines outside
+``u_ifft_dly`` take 2,016 flip-flops. The requirements estimate about 32,000 cells,
+and the design stays about 42% above that, mainly in the IFFT (planned at about
+11,000 cells), the clip pass and the interpolator. No logic has been added or
+removed to move the count. Release 2.0 took the IFFT down from 21,563 cells with
+12-bit twiddle factors and the multipliers of *Nizwa-TX unit interfaces*, *IFFT
+twiddle multipliers*, as *Release 2.0 area trials* records.
 
-The trial with two passes predates the clip filter's continuity across slots, and
-``nizwa_tx`` now refuses any other pass count at elaboration. A second pass filters
-the first pass's output, so a sent sample depends on interpolated samples 14 places
-away on either side. Each slot would then defer 14 samples, and the next slot would
-replay 28 interpolated samples made from 13 saved window outputs per channel. With
-the window tail that is 504 bits per channel against the 448 of its seven back-end
-words in ``u_state``. The other 56 to 72 bits would need about 576 flip-flops for
-the eight channels (about 3,000 cells), besides the second pass's 9,250 cells. The
-requirements accept one pass, so the second is not built. The continuity with one
-pass adds about 1,000 cells: synthesis gives 51,458 cells against 50,456 for the RTL
-of commit d5f20e8.
+The design is built with one clip pass (``CLIP_PASSES`` = 1), which the requirements
+accept, and ``nizwa_tx`` refuses any other count at elaboration. A second pass would
+add its own 9,471 cells and about 3,000 more for state, because each slot would then
+defer 14 samples and need 504 bits of saved state per channel against the 448 of its
+seven back-end words in ``u_state``.
 
 Number formats
 --------------
@@ -308,12 +307,12 @@ Twiddle
   model test ``test_twiddle_table_holds_no_tie`` checks every factor against a margin
   of 0.01.
 
-  The product can be formed from three multiplies, ``k1 = wr (xr + xi)``,
-  ``k2 = xr (wi - wr)`` and ``k3 = xi (wr + wi)``, with real part ``k1 - k3`` and
-  imaginary part ``k1 + k2``. These sums equal the four-multiply ones exactly, so the
-  rounding and saturation see the same values. ``|wi - wr|`` and ``|wr + wi|`` are at
-  most 1,448 for every factor, so all three factors fit 12 bits
-  (``test_three_multiply_factors_fit_12_bits``).
+  The sums are exact integers, so any form that gives them exactly may be built. One
+  such form takes three multiplies, ``k1 = wr (xr + xi)``, ``k2 = xr (wi - wr)`` and
+  ``k3 = xi (wr + wi)``, with real part ``k1 - k3`` and imaginary part ``k1 + k2``.
+  ``|wi - wr|`` and ``|wr + wi|`` are at most 1,448 for every factor, so all three
+  factors fit 12 bits (``test_three_multiply_factors_fit_12_bits``). *Nizwa-TX unit
+  interfaces*, *IFFT twiddle multipliers* describes the forms that the RTL builds.
 
 Stages, with ``v`` the working vector of 128 samples, index bits ``b6 .. b0``:
 
@@ -519,16 +518,15 @@ never reach ``DFE_DEPTH`` between two slots of a frame, and a DFE of 640 places
 would stop the frame for good after its first slot.
 
 ``u_out`` keeps ``credit[c]``, loaded and incremented the same way and decremented by
-every sample sent. Its 24 output registers (``dfe_i``, ``dfe_q``) are on the ungated
-``tx_clk`` and load the head of the skid buffer when a sample leaves. From release
-1.2 they load zero in every other cycle, which the release makes by a metal-only
-change (see *Nizwa-TX integration*, *Release 1.2*); up to release 1.1 they hold the
-last sample. When the sample at its head belongs to a channel with no credit,
-``u_out`` raises the stall. The stall is registered and stops the back end's clock
-gates (the read side of ``u_reorder``, the window, the interpolator and every clip
-pass) on the next edge; the skid buffer in ``u_out`` takes the samples already in
-flight. Clock gates stop the back end with a handful of loads, so no register drives
-more than 24 of them.
+every sample sent. Its 24 output registers (``dfe_i``, ``dfe_q``) have no reset. They
+are on the ungated ``tx_clk``, load the head of the skid buffer when a sample leaves
+and load zero in every other cycle, so the samples read zero while ``dfe_valid`` is
+low (*Nizwa-TX interface*, *DFE port*). When the sample at the head of the skid
+buffer belongs to a channel with no credit, ``u_out`` raises the stall. The stall is
+registered and stops the back end's clock gates (the read side of ``u_reorder``, the
+window, the interpolator and every clip pass) on the next edge, and the skid buffer
+in ``u_out`` takes the samples already in flight. Clock gates stop the back end with
+a handful of loads, so no register drives more than 24 of them.
 
 Admission latency bounds the DFE depth needed for gapless output. A slot is admitted
 when the channel has ``640 + MARGIN`` free places, and it may then wait for the
@@ -608,31 +606,51 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle with the long side west to east, the direction of the
-data flow. Its outline was fixed at RTL freeze as a locked limit. The core is
-1,770.72 by 1,179.36 um inside a die of 1,786.08 by 1,194.48 um (core margins of
-7.68 and 7.56 um), or 2,133,437 um², and the floorplan takes these sizes from the
-flow's settings. In run r07 the synthesized cells, with every flip-flop counted as
-its scan twin, took 876,100 um² and the macros 405,400 um², which is 52% utilization
-of the core less the macros' outlines. The floorplan step and the floorplan check
-report this figure, so added cells raise it while the outline stays. In run r08, with
-the clip filter across slot boundaries, the cells took 899,300 um², 53.4% of the core
-less the macros. Sign-off's own utilization counts the macros and reads higher (65.7%
-in r08).
+data flow. Its outline is sized at RTL freeze for 52% starting utilization, which is
+the area of the synthesized cells, with every flip-flop counted as its scan twin,
+over the core less the macros' outlines. For release 2.0 the cells take 827,457 um²
+and the macros 405,416 um², so the core needs 827,457 / 0.52 + 405,416 =
+1,996,679 um². At 3:2 on whole sites (0.48 um) and rows (3.78 um) that gives a core
+of 1,730.88 by 1,156.68 um (3,606 sites by 306 rows), and the cells then take 51.8%
+of its 1,596,658 um² less the macros. With core margins of 7.68 and 7.56 um the die
+is 1,746.24 by 1,171.80 um, or 2,046,244 um².
+
+The die area is a goal of the sign-off configuration, which the floorplan check also
+holds, and the locked limit of 2,133,437 um² (release 1.2's die of 1,786.08 by
+1,194.48 um) stays as the ceiling. The floorplan takes the outline from the flow's
+settings, so added cells raise the utilization while the outline stays. The
+floorplan step and the floorplan check report that figure. Sign-off's own utilization
+counts the macros and reads higher. With ``CORE_UTILIZATION`` set, the floorplan
+sizes the core from the netlist instead, as at the freeze.
 
 =========  ==============  =============================================  ============
 row        orientation     macros, west to east                           row width
 =========  ==============  =============================================  ============
 north      R0, pins south  ``u_intlv``, ``u_state``, then the north pins  1,419 um
 south      MX, pins north  ``u_in_buf``, ``u_reorder``                    1,448 um
-interior   R0, pins south  ``u_ifft_dly``, over the gap of the south row  --
+interior   R0, pins south  ``u_ifft_dly``, midway up the band             --
 =========  ==============  =============================================  ============
 
 Every macro keeps a 20 um halo with a hard placement blockage, and the pins face
-the core. ``u_ifft_dly`` sits midway up the free band inside the IFFT's area, so no
-other unit's datapath crosses it. Of the core's 1,770.72 um width the south row needs
-1,448 um, and the north row with the north pins 1,419 um. The interpolator and the
-clip chain, about a third of the cells, take the east part of the die between the
-rows' ends.
+the core. The south row needs 1,448 um of the core's 1,730.88 um width (20 um
+halos around ``u_in_buf``'s 685.49 um and ``u_reorder``'s 702.83 um), and the north
+row 1,419 um with its 134 um of north pins. The band between the rows is 759.94 um
+high, and the delay strip ``u_ifft_dly`` (784.48 by 64.36 um) sits midway up it.
+
+The strip's middle bounds the back end's region, which runs from there to the core's
+east edge, and from the lower of the strip and the east pins to the core's top. The
+back end holds the window, the interpolator, the clip pass, the output stage and the
+state arbiter (``u_window``, ``u_interp``, ``gen_clip*``, ``u_out``,
+``u_state_arb``), and the IFFT and the front end take the rest of the core. The
+middle stands in the flow's settings (``strip_middle``), 651.84 um east of the
+core's west edge. It was set at the freeze so that the region's free area holds the
+back end's 349,082 um² of cells, scan flip-flops counted, at release 1.2's local
+utilization of 58.6%, which asks for 595,703 um². With ``CORE_UTILIZATION`` set, the
+floorplan finds the middle by moving it west from the core's east edge, one site at
+a time, until the region's area, less the part of ``u_state`` inside it and the
+strip's east half, reaches that figure. At 651.84 um it is 595,759 um². The
+floorplan check plans the strip from the same setting, and ``make place-density``
+reports the local density of the back end and of the rest after global placement.
 
 Pins sit on a 3.36 um pitch (a multiple of both track pitches) in named groups: the
 MAC port on Metal3 on the west edge, the DFE port on Metal3 on the east edge, and
@@ -655,8 +673,8 @@ other fixed cells east of the buffer so that repair can resize it in place, and 
 port's net is marked dont_touch, so that no later repair inserts a cell between the
 pin and the buffer. The scan inputs get their buffers before the chains exist, and
 scan stitching joins each chain behind its buffer. The output ports are buffered at
-scan stitching as before, and no later step buffers an input again, because that
-would move the diode behind the new buffer.
+scan stitching, and no later step buffers an input again, because that would move
+the diode behind the new buffer.
 
 The clock ports ``tx_clk`` and ``ring_clk`` get only a diode by the pin. The tree
 builder takes a diode on a clock net for a sink and hangs it on a leaf, so the clock
@@ -689,22 +707,14 @@ Each tie cell drives at most eight inputs, the kit's fanout limit. The flip-flop
 have no running clock and are held in reset, so a four-state simulation sees 0 on
 them from the start. Their outputs and those of the gates are left open.
 
-The grid has a pitch of 280 um over the whole core and 140 um over the back end
-(window, interpolator, clip passes and output stage), where late fixes are most
-likely. In run r08 nine in ten of the back end's registers lay east of 595 um and
-above 552 um. The script finds the back end from the floorplan: it runs from the
-middle of ``u_ifft_dly`` to the core's east edge, and from the lower of that macro
-and the lowest DFE pin to the core's top edge (723 to 1,778 um and 564 to 1,187 um).
-Grid points inside a macro's halo are dropped. This gives 38 clusters, 25 of them
-in the back end, with 494 cells and 7,722 um², about 1% of the 51,437 cells of the
-release netlist.
-
-=========  =====  ====  ====  =====  ====  ===  =====  =====  =====
-region     dfrbp  mux2  xor2  nand2  nor2  inv  tielo  tiehi  total
-=========  =====  ====  ====  =====  ====  ===  =====  =====  =====
-back end   50     25    25    50     50    50   50     25     325
-elsewhere  26     13    13    26     26    26   26     13     169
-=========  =====  ====  ====  =====  ====  ===  =====  =====  =====
+The grid has a pitch of 280 um over the whole core and 140 um over the back end,
+where late fixes are most likely. The grid is centred on the core, and the coarse
+grid takes every other point of the fine one. The script finds the back end's region
+from the floorplan as *Floorplan* defines it (from the middle of ``u_ifft_dly`` to the
+core's east edge, and from the lower of that macro and the lowest DFE pin to the
+core's top edge). Grid points inside a macro's halo are dropped. The number of
+clusters therefore follows from the outline and the strip, and the placement step
+reports the clusters, the spare cells and their area.
 
 Spare names begin with ``spare_``, then the region (``back`` or ``core``) and the
 cluster's number. The gates and ties are dont_touch, so repair neither sizes nor
@@ -713,10 +723,6 @@ flip-flop, but with no clock and no timing path no repair reaches them. They are
 plain flip-flops, and scan stitching takes only scan flip-flops, so they stay out of
 the chains. For a fix, you take a spare's inputs off its tie and join them and its
 output to the nets of the fix, then route the changed nets again.
-
-With the spares and the pin buffers and diodes, the cells take 53.9% of the core
-less the macros before placement (53.4% without them), 55.9% after placement and
-58.0% when routed (55.4% and 57.5% in r08).
 
 Clocking
 --------
