@@ -177,6 +177,53 @@ reorder's ``half_free``: high while a half can be reserved. The IFFT takes a fir
 in any cycle while it is high, during a flush too. Between slots its input is not
 read.
 
+IFFT twiddle multipliers
+------------------------
+
+Stages 1, 3 and 5 of the IFFT (specification, *IFFT*) each pass their result
+register through a twiddle multiplier on the way to the next stage:
+
+================  ======================  ================  =============================
+instance          module                  distinct factors  form
+================  ======================  ================  =============================
+``u_twiddle1``    ``ifft_twiddle``        64                three Booth products
+``u_twiddle3``    ``ifft_twiddle``        31                three Booth products
+``u_twiddle5``    ``ifft_twiddle_span4``  7                 constant multiples, selected
+================  ======================  ================  =============================
+
+The factors come from ``ifft_twiddle_rom``, a table by position that
+``scripts/twiddle_rom.py`` writes from the reference model. To change a factor, you
+change the model and run ``make twiddle-rom``, not the table. Each entry
+holds ``wr``, ``wi - wr`` and ``wr + wi`` as 12-bit numbers, and a position that the
+table does not list takes exponent 0. The stage's position counter gives the
+position of the next sample, so the factor is looked up one cycle ahead and
+registered.
+
+``ifft_twiddle`` registers the factors already recoded into six radix-4 Booth digits
+each (negate, one, two), so that every digit select drives a single row of partial
+products. Three ``ifft_booth`` instances then form ``k1 = wr (xr + xi)``,
+``k2 = xr (wi - wr)`` and ``k3 = xi (wr + wi)``, and ``xr + xi`` is the only 17-bit
+operand. The real part is ``k1 - k3`` and the imaginary part ``k1 + k2``, each with
+half an LSB of Q10 (512) added, in 27 bits.
+
+The factors of stage 5, ``W(e, 16)`` for ``e`` in 0, 1, 2, 3, 4, 6 and 9, have parts
+of magnitude 0, 392, 724, 946 and 1,024 only. ``ifft_twiddle_span4`` therefore
+multiplies each sample part by the four nonzero magnitudes as constants, and selects
+the terms ``wr xr``, ``-wi xi``, ``wi xr`` and ``wr xi`` from these multiples by a
+registered code of sign and one-hot magnitude. A negative term is inverted and
+completed by a carry into the sum, and a zero part selects nothing. Stage 5 registers
+its result twice and the codes are registered twice, so that no sample bit drives
+more than 24 cells and no code bit more than 14.
+
+Both forms register the upper 17 bits of each sum, which are the quotient rounded
+up, and a flag that its lower 10 bits are zero, which after the added 512 marks a
+tie. At the next stage's input the quotient's lowest bit is cleared on a tie, which
+rounds half to even, and the result is saturated to 16 bits. A multiplier therefore
+takes one cycle, and position ``p`` is written in cycle ``t + 137 + p`` (see *ifft
+to reorder*). The factor registers are looked up from the position counter alone, so
+the stage-depth check counts them as control, like the select copies. The multiplier
+stage is the longest stage of the IFFT.
+
 reorder to window
 -----------------
 
