@@ -8,6 +8,23 @@ The top-level bench was written from *Nizwa-TX interface* and this specification
 not from the RTL. Sign-off runs it on the RTL, measures coverage and draws mutants.
 ``make unit`` runs every unit bench, and a bench passes only when it prints ``UNIT PASS``.
 
+Locked testbench
+----------------
+
+The top-level testbench is locked. Its six files (``tb/nizwa_tx_tb.sv``,
+``tb/status_resets.svh``, ``tb/mac_model.sv``, ``tb/dfe_model.sv``,
+``tb/ring_driver.sv`` and ``tb/power_bench.sv``) must stay equal to the locked
+copies, which sign-off's ``lock`` check compares, so they are never edited. Their
+expected samples in ``tests/cases`` are not locked, because they follow the model.
+``make cases`` writes them from the model, and ``make cases-check`` fails when the
+committed files differ from what it writes.
+
+A fault that the locked bench cannot see is answered by a unit bench, by the
+internal checks (*Internal checks*) or by another bench of the project, such as the
+four-state check. At a release only the locked bench counts in sign-off's
+``bench``, ``coverage`` and ``mutants``, so each such fault is listed below with the
+check that catches it.
+
 Top-level runs
 --------------
 
@@ -39,6 +56,13 @@ run                what it shows
                    has clipped samples on the last and the first sample of slots
 =================  =============================================================
 
+Every run also checks that ``dfe_i`` and ``dfe_q`` read zero whenever ``dfe_valid``
+is low (*Nizwa-TX interface*, *DFE port*). The check samples the ports at every
+falling edge of ``tx_clk`` from the first assertion of ``tx_rst_n`` on, and skips the
+interval from each assertion to the next rising edge, in which the registers, which
+have no reset, may still hold the last sample. A run with a fault prints the first
+faulty cycle and, at the end, the number of faulty samples, and does not pass.
+
 ``symbol_cycles`` is the figure that sign-off reads as ``bench_symbol_cycles``.
 ``tb/dfe_model.sv`` measures, for each channel, the cycles that each slot's samples
 take at the DFE port. The clip filter defers a slot's last seven samples to the
@@ -57,11 +81,85 @@ commit d5f20e8, which cuts the filter at every slot boundary, fails ``staggered`
 channel 0's sample 633 and ``workload`` at a slot boundary of channel 1 with these
 case files.
 
-In run r08 (commit 223ae57) every run passes in sign-off's ``bench``, and coverage is
-98.9% of lines and 97.8% of branches.
+In runs r08 (release 1.0) and r11 (release 1.2) every run passed in sign-off's
+``bench``, and coverage was 98.9% of lines and 97.8% of branches.
+
+IFFT arithmetic
+---------------
+
+The model takes the twiddle factors in Q10 (specification, *IFFT*), and
+``model/tests`` checks that no factor is a rounding tie and that the three factors
+of the three-multiply form fit 12 bits. Three checks cover the IFFT's arithmetic
+beyond the top-level bench, and a fourth its size.
+
+``make unit-twiddle`` first writes the twiddle table again from the model and fails
+unless it equals ``rtl/ifft_twiddle_rom.sv``. It then runs one multiplier of each
+stage side by side (*Nizwa-TX unit interfaces*, *IFFT twiddle multipliers*) and
+compares:
+
+- every one of the 384 table entries with the model's ``wr``, ``wi - wr`` and
+  ``wr + wi``;
+- for each distinct factor of each stage (64, 31 and 7), every value of the sum
+  ``xr + xi`` from -65,536 to 65,534, split so that ``xr`` and ``xi`` each take every
+  16-bit value, with the products ``k1``, ``k2`` and ``k3`` (in stage 5 its four
+  terms) held to exact integer products;
+- 9,360 rounded and saturated complex products with the model's: for each factor the
+  64 pairs of eight corner values (32,767, -32,768, -32,767, 16,384, -16,384, 1, -1
+  and 0), 24 random inputs, and exact ties with an even and an odd quotient in each
+  part where the factor allows one (384 in all).
+
+That is 13,378,986 checks, in a few seconds. ``make unit-twiddle-fault`` flips one
+Booth digit of one stage-3 factor during its sweep, and the bench must fail on that
+factor's ``k2`` (131,069 errors).
+
+``make unit-ifft`` runs 66 symbols from ``tb/unit/ifft_vectors.py`` through the
+whole IFFT. Besides single bins, full-scale inputs and frame symbols, 11 symbols
+drive the rails (the first stage's difference at 32,767 and -32,768, most negative
+single bins, random rail values), and 10 carry 54 rounding ties built in stages 1, 3
+and 5. The generator checks each built tie in the model and fails unless rounding it
+to the odd neighbour changes the IFFT's output, so a wrong tie rule cannot pass.
+
+=====  ===================  ==================
+stage  ties, even quotient  ties, odd quotient
+=====  ===================  ==================
+1      20                   19
+3      16                   16
+5      14                   13
+=====  ===================  ==================
+
+The 66 symbols hold these 98 tie cases and 264 saturated products.
+
+``make compare-arithmetic`` models release 1.2's Q14 factors beside the Q10 ones, over
+300 random 16-QAM symbols at the IFFT output and over the eight frames of the
+``workload`` run at the output port. It fails when either format's IFFT error against
+an exact transform is less than 60 dB below the signal, or when the difference of
+the two at the output port is less than 40 dB below it:
+
+=====================================  ========  ========
+figure                                 bound     result
+=====================================  ========  ========
+IFFT error against exact, Q14          60 dB     65.9 dB
+IFFT error against exact, Q10          60 dB     63.9 dB
+output port, Q10 less Q14              40 dB     56.3 dB
+=====================================  ========  ========
+
+``make compare-arithmetic-fault`` takes Q6 factors and must fail both the IFFT bound
+(39.9 dB) and the output-port bound (39.7 dB). *Twiddle factors in Q10: model,
+expected data and arithmetic comparison* records the run, the band levels and the
+spectrum.
+
+``make unit-cells`` counts the synthesized netlist by unit and fails when the IFFT
+has more than the 17,500 cells of the specification's *Size and pass count*. The
+frozen netlist gives 15,705. ``make unit-cells-fault`` sets the bound to 1,000, and
+the count must fail.
 
 Mutants
 -------
+
+The figures in this section come from the RTL of releases 1.0 to 1.2. Release 2.0
+changes only the IFFT's multipliers and the output registers' zeros. ``make
+mutants`` draws again from the current RTL, and a new survivor is answered in the
+same way.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. After the
 ``staggered`` run and the status-clear check in ``errors`` were added, 27 of 30 and
@@ -169,62 +267,84 @@ Gate level and the project's checks
 ------------------------------------
 
 Sign-off's ``gatesim`` runs every bench run on the synthesized and the final netlist,
-from three random starts and from all ones; all 24 items pass in run r10. The
-project's own checks, run by ``make signoff`` on the final layout of run r10:
+from three random starts and from all ones, which makes 24 items. ``make signoff``
+runs the project's own checks on the final layout beside the sign-off command. The
+last column gives the figures of releases 1.1 and 1.2 (runs r10 and r11), whose
+layouts differ only in the zeros' wires.
 
-=====================  ==========================================================  ======
-check                  figure                                                      result
-=====================  ==========================================================  ======
-``fanout``             worst 24 loads, counted through buffers and inverters       pass
-``stage-depth``        shortest arithmetic stage 5.55 ns against 4.26 ns           pass
-``clip-latency``       16 cycles from the interpolator to the ports, limit 26      pass
-``xcheck``             no control output unknown after reset, on the RTL, the      pass
+=====================  ===============================================  ==========================
+check                  what it holds                                    releases 1.1 and 1.2
+=====================  ===============================================  ==========================
+``fanout``             no register drives over 24 loads, counted        worst 24 loads
+                       through buffers and inverters
+``stage-depth``        no arithmetic stage of the IFFT or the clip      shortest 5.55 ns
+                       chain, delay lines aside, has a worst path
+                       under half the period (4.255 ns)
+``clip-latency``       at most 26 cycles from the interpolator to the   16 cycles
+                       ports without credit stalls
+``xcheck``             no control output unknown after reset, and       pass (samples from 1.2)
+                       ``dfe_i`` and ``dfe_q`` known from the first
+                       rising edge in reset, on the RTL, the
                        synthesized and the final netlist
-``scan-flush``         9 chains, 7,492 flip-flops, each shifts at its length       pass
-``idle-power``         idle 2.818 mW against sustained 26.233 mW, 10.74%           pass
-``spares``             a diode by the first cell of each of 63 inputs; 494         pass
-                       spares fixed, every input tied, no tie over 8 loads
-``fill-timing``        every slack positive with the fill as grounded metal        pass
-``antenna-deck``       the kit's antenna deck, made stricter, finds no marker      pass
-``views``              12 of 12 hand-off views built and loaded                    pass
-=====================  ==========================================================  ======
+``scan-flush``         every chain shifts at its length                 9 chains, 7,492 flip-flops
+``idle-power``         idle standard-cell power within 12% of the       10.74% (2.818 mW)
+                       sustained run
+``spares``             a diode by the first cell of each of the 63      pass, 494 spares
+                       inputs, spares fixed, every input tied, no tie
+                       over 8 loads
+``fill-timing``        every slack positive with the fill as grounded   pass
+                       metal
+``antenna-deck``       the kit's antenna deck, made stricter, finds no  pass
+                       marker
+``metal-density``      each layer's density on the filled GDS, beside   every rule met but TM2.c,
+                       the kit's density deck, failing where the two    which the chip meets
+                       disagree
+floorplan check        outline, die goal and ceiling, macros, strip,    pass
+                       pins and layers on the final DEF
+``views``              every hand-off view built and loaded             12 of 12
+=====================  ===============================================  ==========================
 
-Run r11 ran the same checks on the 1.2 layout, with the four-state check covering
-the sample outputs too, and every one passed with the figures above (idle power
-10.74% of 26.239 mW); the record is ``runs/r11_release.rst``.
+``make idle-power-cts`` judges idle power on the database after the clock tree, where
+the clock buffers first count, and fails above 11.5%. That is the level at which idle
+power is to be cut at its cause, before the final layout can miss the 12%. It is not
+part of ``make signoff``, so run it on the first full layout after a change that
+moves the power.
 
-In run r07 the four-state check missed on the final netlist (``scan_out`` unknown
-after reset, because the chains ended on flip-flops without a reset) and idle power
-read 12.12%. Each check was seen to fail on a faulty copy of its input (``make
-check-faults``, ``make scan-flush-fault``, ``make idle-power-fault``, ``make
-views-fault``, ``make spares-fault``, ``make fill-timing-fault``, ``make
-antenna-deck-fault``, ``make gds-fill-fault``).
+Each check was seen to fail on a faulty copy of its input, and ``make signoff`` runs
+these fault tests again in every run: ``check-faults``, ``spares-fault``,
+``spares-used-fault``, ``gds-xor-fault``, ``gds-fill-fault``, ``views-fault``,
+``scan-flush-fault``, ``idle-power-fault``, ``fill-timing-fault`` and
+``antenna-deck-fault``. In run r07 the four-state check missed on the final netlist
+(``scan_out`` unknown after reset, because the chains ended on flip-flops without a
+reset) and idle power read 12.12%.
 
-Release 1.2: idle samples
--------------------------
+``make gds-xor`` and the used-spares list of the spare check serve a later metal-only
+change. The XOR holds every layer below Metal1, fill included, and the placement of
+every cell that draws on those layers equal to the released layout, and it names the
+changed metal and via layers. ``GDS_XOR_NEW`` names the changed layout, and the XOR
+fails without one. ``SPARES_USED`` lists the spares that such a change connects,
+which may then leave their ties.
 
-Release 1.2 adds one output rule (*Nizwa-TX interface*, *DFE port*): ``dfe_i`` and
-``dfe_q`` read zero whenever ``dfe_valid`` is low, from the first rising edge of
-``tx_clk`` after ``tx_rst_n`` is asserted. The bench change in ``eco/idle_zero``
-checks it at every falling edge of ``tx_clk`` in every run, from the first assertion
-of ``tx_rst_n``, and skips the interval from each assertion to the next rising edge.
-A run with a fault prints its first cycle and, at the end, the number of faulty
-samples, and does not pass. The reference model has no cycles and does not change, so
-``make idle-zero-cases`` makes the bench's expected files again in the patched copy and
-compares them with 1.1's: 31 of 31 are equal.
+Idle samples
+------------
 
-``make idle-zero-bench-fault`` runs the copy's bench on 1.1's RTL. Eleven of the twelve
-runs fail; ``idle`` sends no sample and passes. In ``workload`` the first fault is at
-cycle 1,490 (12,679.9 ns) and 568,226 samples are faulty; in ``txreset`` the first is
-at cycle 1,490 with 20,794 faulty. Without the reset interval the check also fails
-the patched RTL in ``txreset`` (cycle 12,273), which is why the interval is exempt.
-The ECO's sign-off configuration plants the same fault: it reverts the RTL patch in
-the copy, and ``bench`` must fail.
+Release 1.2 brought in the rule that ``dfe_i`` and ``dfe_q`` read zero while
+``dfe_valid`` is low, as a metal-only change of 1.1 with its RTL and bench changes
+as patches. Release 2.0 carries both in ``rtl/out_stage.sv`` and the locked bench,
+and release 1.2 is built from its own commit.
 
-With ``+check_data`` the four-state check (``make xcheck``) also requires ``dfe_i``
-and ``dfe_q`` to be known from the first rising edge with ``tx_rst_n`` low. 1.1's
-RTL, synthesized and final netlists fail it (833 unknown samples from 110.6 ns), and
-the patched copy's RTL, its synthesized netlist and the ECO's netlist pass.
+When the check was written, the patched bench ran on 1.1's RTL, and eleven of the
+twelve runs failed (``idle`` sends no sample and passed). In ``workload`` the first
+fault was at cycle 1,490 (12,679.9 ns), with 568,226 faulty samples, and in
+``txreset`` at cycle 1,490, with 20,794. Without the reset interval the check also
+failed the patched RTL in ``txreset`` (cycle 12,273), which is why the interval is
+exempt. The rule changes no valid sample, and the expected files of the patched
+copy were equal to 1.1's, 31 of 31.
+
+The four-state check (``make xcheck``) takes ``+check_data`` by default, with which it
+also requires ``dfe_i`` and ``dfe_q`` to be known from the first rising edge with
+``tx_rst_n`` low. 1.1's RTL, synthesized and final netlists fail it (833 unknown
+samples from 110.6 ns), and 1.2's pass.
 
 Clip filter across slot boundaries
 ----------------------------------
@@ -236,3 +356,34 @@ must reach back over the previous slot's last samples. Both pass the synthetic s
 through the model's replay and runs and compare the sent samples with one 15-tap
 filter over the whole stream, and both show that a filter cut at the boundary
 differs there. ``model/tests/test_back_end.py`` compares whole frames the same way.
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command that runs on every landing. It stops at the first
+failure, and passes only when it prints ``ci: every check passed``.
+
+==============================  =============================================================
+target                          what it runs
+==============================  =============================================================
+``model-test``                  the reference model's own tests
+``cases-check``                 the bench's expected samples written again from the model,
+                                equal to the committed ones
+``compare-arithmetic``          Q14 against Q10 at the IFFT and the output port
+``compare-arithmetic-fault``    the comparison's failure with Q6 factors
+``unit``                        every unit bench (13)
+``unit-twiddle-fault``          the twiddle bench's failure on a flipped Booth digit
+``bench``                       sign-off's ``lock``, ``design`` and ``bench`` on the RTL
+``bench-checks``                every bench run with the internal checks bound in
+``mutants``                     sign-off's ``coverage`` and ``mutants``
+``ci-flow``                     the flow through global placement, with its checks of
+                                unconstrained endpoints, unmatched constraints, macros and
+                                supply pins in both modes
+``equivalence``                 the placed netlist against the RTL
+``early``                       sign-off's early checks on the placed DEF
+``floorplan-check``             the floorplan and the placed design against the floorplan
+                                targets
+``unit-cells``                  cells by unit, with the IFFT's bound
+``unit-cells-fault``            the count's failure on a bound under the IFFT's cells
+``antenna-deck-fault``          the strict antenna deck's failure on a faulty layout
+==============================  =============================================================
