@@ -774,8 +774,9 @@ fill-timing-fault: $(FILL_SHAPES)
 
 
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
-# Each step runs to its end, so that one report holds every miss. The project checks, their fault tests and
-# the strict antenna deck read only built files, so they run beside the sign-off command.
+# Each step runs to its end, so that one report holds every miss. The project checks, their fault tests, the
+# idle power after the clock tree and the strict antenna deck read only built files, so they run beside the
+# sign-off command.
 .PHONY: signoff final-checks check-faults-all
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
@@ -805,6 +806,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/routed.png
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory antenna-deck THREADS=$(CHECK_THREADS) > $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory idle-power-cts > $(BUILD)/logs/idle_power_cts_make.log 2>&1 & idle_cts=$$!; \
 	{ checks_status=0; \
 		$(MAKE) --no-print-directory final-checks THREADS=$(CHECK_THREADS) > $(BUILD)/logs/final_checks.log 2>&1 \
 			|| checks_status=1; \
@@ -813,7 +815,9 @@ signoff: $(BUILD)/final.gds $(BUILD)/routed.png
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	wait $$antenna || status=1; \
+	wait $$idle_cts || status=1; \
 	grep -h -E '^[a-z][a-z -]*: (PASS|FAIL)' $(BUILD)/logs/final_checks.log || status=1; \
+	grep -h -E '^idle power: (PASS|FAIL)' $(BUILD)/logs/idle_power_cts_make.log || status=1; \
 	grep '^antenna deck: ' $(BUILD)/logs/antenna_deck_make.log || status=1; \
 	grep -h -E '^[a-z-]+-fault: ' $(BUILD)/logs/check_faults.log || status=1; \
 	exit $$status
