@@ -156,10 +156,11 @@ the count must fail.
 Mutants
 -------
 
-The figures in this section come from the RTL of releases 1.0 to 1.2. Release 2.0
-changes only the IFFT's multipliers and the output registers' zeros. ``make
-mutants`` draws again from the current RTL, and a new survivor is answered in the
-same way.
+Release 2.0's draw, from ``make mutants`` on the frozen RTL (commit 580e564), caught 27
+of 30 mutants over all modules and 18 of 20 in control logic, with 98.8% of lines and
+97.5% of branches covered. Its five survivors are the same five changes as in release
+1.2's draw, under new numbers (7, 15, 22, 90 and 96), and the internal checks below
+catch each of them. The history of the earlier draws follows.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. After the
 ``staggered`` run and the status-clear check in ``errors`` were added, 27 of 30 and
@@ -185,7 +186,8 @@ r07.
 
 The clip filter change of commit 35785c1 changed the RTL and so the draw. In run r08
 sign-off's ``mutants`` check caught 27 of 30 and 18 of 20. Survivors 7, 14, 20 and 90
-are those of the table below, survivor 95 is now caught by the ``resets`` runs, and
+are the table's 7, 15, 22 and 90 under release 2.0's numbering, survivor 95 is now
+caught by the ``resets`` runs, and
 survivor 96 is new: the window's pace register loaded with 2 in its idle state, which
 starts every run two cycles late. The internal checks below catch all five.
 
@@ -223,32 +225,47 @@ first input of a run        ``x_start`` comes exactly seven back-end cycles   a 
 ==========================  ================================================  ===================================
 
 Each survivor was applied by hand to a copy of ``rtl/``, and ``make bench-checks`` was
-run with ``RTL_LIST`` naming the copy. Every run passes on the unmodified RTL.
+run with ``RTL_LIST`` naming the copy, on the release 2.0 RTL. Every run passes on the
+unmodified RTL. In each failing run below the top-level bench still prints its pass
+line, so only the internal checks fail.
 
-======================================================  ===========================  ==========================================
-survivor                                                failing runs                 first message
-======================================================  ===========================  ==========================================
-7, interleaver read enable stuck at 1                   idle, single, errors,        root clock gate open after 256 idle
-(``mapper.sv:155``)                                     resets (both), staggered     cycles, opened by intlv, then memory
-                                                                                     enabled after 256 idle cycles, u_intlv B
-14, a credit pulse stuck at 1 in the root gate's        idle, single, errors,        root clock gate open after 256 idle
-enable (``nizwa_tx.sv:305``)                            resets (both), staggered     cycles, opened by no listed condition
-90, start inverted in the mapper's busy                 single, errors, resets       root clock gate open after 256 idle
-(``mapper.sv:276``)                                     (both), staggered            cycles, opened by mapper
-20, status synchronizer 13 without reset                resets (both)                ring_rst_n fell 0.05 ns ago, but reset
-(``sync_cell.sv:13``)                                                                leaves 000000000 and synchronizers
-                                                                                     001000000000000000 are not cleared
-95, tx reset leaf 1 without its asynchronous            all twelve                   tx_rst_n fell 0.05 ns ago, but reset
-assertion (``reset_tree.sv:51``)                                                     leaves 0...010 and request synchronizer
-                                                                                     0 are released
-96, pacing register loaded with 2 instead of 0 in       all but idle                 first input of a run 9 back-end cycles
-the window's idle state (``window.sv:225``)                                          after the window took a frame's first
-                                                                                     slot, not 7
-======================================================  ===========================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
 
-Survivors 7, 14 and 90 keep the root gate, and for 7 the interleaver's read port,
+   * - Survivor
+     - Failing runs
+     - First message
+   * - 7, interleaver read enable stuck at 1 (``mapper.sv:155``)
+     - idle, single, errors, resets (both), depth, staggered
+     - root clock gate open after 256 idle cycles, opened by intlv, then memory enabled
+       after 256 idle cycles: u_intlv B
+   * - 15, a credit pulse stuck at 1 in the root gate's enable (``nizwa_tx.sv:318``)
+     - idle, single, errors, resets (both), depth, staggered
+     - root clock gate open after 256 idle cycles, opened by no listed condition
+   * - 90, start inverted in the mapper's busy (``mapper.sv:276``)
+     - single, errors, resets (both), depth, staggered
+     - root clock gate open after 256 idle cycles, opened by mapper
+   * - 22, status synchronizer 13 without reset (``sync_cell.sv:13``)
+     - resets (both)
+     - ring_rst_n fell 0.05 ns ago, but reset leaves 000000000 and synchronizers
+       001000000000000000 are not cleared
+   * - 96, pacing register loaded with 2 instead of 0 in the window's idle state
+       (``window.sv:225``)
+     - all but idle
+     - first input of a run 9 back-end cycles after the window took a frame's first slot,
+       not 7
+
+Survivors 7, 15 and 90 also fail ``depth``, whose bench notes show the configuration
+being written again over the ring after each filled frame; the gaps between MAC words
+and credits then pass 256 cycles. This was read from the run's notes, not traced in
+waveforms. The 1.x table left ``depth`` out, although the same changes on the release
+1.1 RTL fail it as well. Survivor 95 of the earlier draw (a tx reset leaf without its
+asynchronous assertion) is caught by sign-off's ``resets`` run with seed 2.
+
+Survivors 7, 15 and 90 keep the root gate, and for 7 the interleaver's read port,
 active in idle. They cost power only, which the idle-power check measures on the
-final netlist. Survivor 20 cannot reach a port under the specified resets. In
+final netlist. Survivor 22 cannot reach a port under the specified resets. In
 functional mode the ring's reset leaves stay asserted through the first
 ``ring_clk`` edges after any reset, and the synchronizer's second stage loads the
 cleared first stage at the first of them. In test mode the leaves follow the port,
