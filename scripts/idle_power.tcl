@@ -146,7 +146,7 @@ foreach row [lrange [lsort -index 2 -real -decreasing $cells] 0 11] {
 # Judge the ratio
 set ratio [expr {$idle / $sustained}]
 puts ""
-puts [format "idle power: idle %.3f mW, sustained %.3f mW, ratio %.2f%%, limit %.0f%%" \
+puts [format "idle power: idle %.3f mW, sustained %.3f mW, ratio %.2f%%, limit %g%%" \
     $idle $sustained [expr {100.0 * $ratio}] [expr {100.0 * $limit}]]
 if {$ratio > $limit} {
     puts "idle power: FAIL"
