@@ -318,3 +318,111 @@ the plan was changed as the table says. Rows continue the first round's numbers.
        netlist and GDS to a folder of its own, which the project checks read.
      - Both sign-off runs in ``make signoff``.
      - passes
+
+Release 2.0: area recovery on a smaller outline
+-----------------------------------------------
+
+One reviewer who had no part in the change read the requirements and the plan of
+release 2.0 (*Nizwa-TX architecture plan*, *Release 2.0: area recovery on a smaller
+outline*, then with bit-exact products) against the 1.2 sources, runs and the sign-off
+command's documentation, and worked the budgets by arithmetic. Rows 16 to 18 are that
+round. No functional fault was found in the three-multiply identity.
+
+A second reviewer, who also had no part in the change, then read the requirements,
+the revised plan and the 1.2 sources, worked the arithmetic in the model and
+synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round.
+*Status* gives the result of release run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 16
+     - Idle power judged at the first placement, before any clock tree, would miss
+       the clock buffers, which were 1.110 of 2.840 mW idle (39%) in r08. A final
+       ratio of 11.9% reads about 7.5 to 9.5% at placement, below the 11.5% at which
+       idle power is to be cut, so 12% could be missed with 0.1 point left.
+     - medium
+     - The ratio is judged on the database after the clock tree (``make
+       idle-power-cts``, 11.5%), and again on the final layout (12%).
+     - ``make idle-power-cts`` on the first full layout, ``make idle-power`` in r12.
+     - STATUS16
+   * - 17
+     - Bit-exact Q14 products could not reach the cell targets: a 17 by 17
+       three-multiply product has 513 partial-product bits against 576, about 1,300
+       cells over three stages, which leaves the IFFT near 18,600 to 19,000.
+     - medium
+     - Twiddle factors become 12-bit Q10, as the requirements give coefficients;
+       three real products with one 17-bit operand (330 bits); one form for the
+       span-4 stage by trial; targets of 47,500 cells and 17,500 for the IFFT; the
+       expected data follows the model.
+     - The area trials (runs, *Release 2.0 area trials*), ``make
+       compare-arithmetic``, ``make unit-twiddle``, sign-off's ``goals``.
+     - STATUS17
+   * - 18
+     - A trial kept at -0.40 ns placed would end near -0.60 ns with fill, since 1.x
+       lost about 0.2 ns from placement to the filled layout; two changes to the
+       twiddle units, judged alone, could together exceed the margin.
+     - medium
+     - Each trial is judged on top of those already kept, and stays only while the
+       placed setup slack at the slow corner is at least +0.25 ns.
+     - The area trials, with placed slack on every row; ``make fill-timing`` in r12.
+     - STATUS18
+   * - 19
+     - With the delay strip over the south row's first gap, the back end's region
+       keeps its west edge while the die shrinks: at 45,500 cells its units would
+       fill about 59.7% of the region's free area against 54.9% for 1.2 sized alike,
+       and a density report by location would not show it.
+     - medium
+     - The strip's middle is set from the back end's units (``gen_clip``,
+       ``u_interp``, ``u_window``, ``u_out``, ``u_state_arb``, scan flip-flops
+       counted) at release 1.2's local utilization of 58.6%. The density report gives
+       each region's local density. A bound on it, and a count of back-end cells
+       placed outside the region, were not added.
+     - The floorplan check (strip at its planned place), ``make place-density`` in
+       every area trial and in r12.
+     - STATUS19
+   * - 20
+     - The 40 dB bound on the output port's difference never trips before the 60 dB
+       bound on the IFFT's error, and Q6 factors miss it by only 0.3 dB (39.7 dB).
+     - low
+     - The bound stays the requirement's 40 dB. The fault test greps the output
+       port's own failing line as well as the IFFT's, so it shows that each bound can
+       fail.
+     - ``make compare-arithmetic-fault``.
+     - STATUS20
+   * - 21
+     - The plan's quick figures (68.9 and 65.6 dB, 0.79 LSB, 64 dB) cannot be had at
+       the mapper's 16-QAM levels; measured there they are 65.9 and 63.9 dB, 0.68 LSB
+       rms per part and 62.6 dB, so the IFFT's margin to 60 dB is 3.9 dB.
+     - low
+     - The run record states the measure and the levels, and gives both sets of
+       figures; the plan's are reproduced with levels raised by the square root of
+       two.
+     - Runs, *Twiddle factors in Q10*.
+     - STATUS21
+   * - 22
+     - The stage-depth check names every register of a stage; a registered
+       pre-addition or new factor registers would be reported as unsorted, so the
+       check would fail on correct RTL.
+     - low
+     - The pre-addition joins the multiplier stage without a register of its own,
+       and the factor registers of the span-4 stage (``selects_q``) join the exempt
+       control row beside ``digits_q``.
+     - ``make stage-depth`` on the final layout.
+     - STATUS22
+
+Points the second reviewer checked and found sound: the three-multiply identity at
+every factor for rail inputs, with every intermediate within 27 signed bits and the
+sums equal to the four-multiply sums; the Booth recoding of 12-bit factors at 1,024,
+-1,024, 1,448, 0 and the rails; the nearest table value to a tie (0.0155); the digit
+registers' fanout (at most 21 loads with scan in the slices); both macro rows on the
+smaller outline down to about 29,560 cells; the pins on the shorter edges; IR drop.
+Not checked by the reviewer: the whole design's layout, hold, congestion, the power
+grid on the new outline, scan, mutants and the exhaustive multiplier bench.
