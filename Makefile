@@ -778,6 +778,12 @@ fill-timing-fault: $(FILL_SHAPES)
 # idle power after the clock tree and the strict antenna deck read only built files, so they run beside the
 # sign-off command.
 .PHONY: signoff final-checks check-faults-all
+# The checks run side by side once the layout is built, so each make below takes the layout as it stands
+# rather than checking its stages' stamps at the same time as the others.
+LAYOUT_DONE = $(addprefix -o $(BUILD)/,synth.v 1_floorplan.odb 1_floorplan.def 2_scan.odb 3_grid.odb 3_prepare.odb \
+	4_gplace.odb 4_gplace.def 4_gplace.v 5_dplace.odb 5_dplace.def 5_dplace.v 6_stitch.odb 6_stitch.def 6_stitch.v \
+	scan_chains.txt 7_cts.odb 7_cts.def 7_cts.v 8_groute.odb 9_route.odb 10_eco.odb final.odb final.def final.v \
+	final.spef final.gds fill.gds fill_shapes.txt routed.png)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
@@ -786,7 +792,8 @@ FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spar
 final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
-		$(MAKE) --no-print-directory $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v || status=1; \
+		$(MAKE) --no-print-directory $(LAYOUT_DONE) $$check CHECK_ODB=$(BUILD)/final.odb XCHECK_NETLIST_FILE=$(BUILD)/final.v \
+			|| status=1; \
 	done; \
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/final.def $(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log \
 		|| status=1; \
@@ -798,19 +805,20 @@ LAYOUT_FAULTS = check-faults spares-fault spares-used-fault gds-xor-fault gds-fi
 check-faults-all: $(BUILD)/final.gds
 	@status=0; \
 	for fault in $(LAYOUT_FAULTS); do \
-		$(MAKE) --no-print-directory $$fault || status=1; \
+		$(MAKE) --no-print-directory $(LAYOUT_DONE) $$fault || status=1; \
 	done; \
 	exit $$status
 
 signoff: $(BUILD)/final.gds $(BUILD)/routed.png
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(MAKE) --no-print-directory antenna-deck THREADS=$(CHECK_THREADS) > $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
-	$(MAKE) --no-print-directory idle-power-cts > $(BUILD)/logs/idle_power_cts_make.log 2>&1 & idle_cts=$$!; \
+	$(MAKE) --no-print-directory $(LAYOUT_DONE) antenna-deck THREADS=$(CHECK_THREADS) \
+		> $(BUILD)/logs/antenna_deck_make.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory $(LAYOUT_DONE) idle-power-cts > $(BUILD)/logs/idle_power_cts_make.log 2>&1 & idle_cts=$$!; \
 	{ checks_status=0; \
-		$(MAKE) --no-print-directory final-checks THREADS=$(CHECK_THREADS) > $(BUILD)/logs/final_checks.log 2>&1 \
+		$(MAKE) --no-print-directory $(LAYOUT_DONE) final-checks THREADS=$(CHECK_THREADS) > $(BUILD)/logs/final_checks.log 2>&1 \
 			|| checks_status=1; \
-		$(MAKE) --no-print-directory check-faults-all THREADS=$(CHECK_THREADS) > $(BUILD)/logs/check_faults.log 2>&1 \
+		$(MAKE) --no-print-directory $(LAYOUT_DONE) check-faults-all THREADS=$(CHECK_THREADS) > $(BUILD)/logs/check_faults.log 2>&1 \
 			&& [ $$checks_status -eq 0 ]; } & checks=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \

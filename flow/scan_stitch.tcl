@@ -70,6 +70,105 @@ proc output_iterm {inst} {
     return NULL
 }
 
+# Clone the flops that would drive more than the load limit with their scan output
+# Loads are counted through buffers and inverters, as the fanout check counts them, and a chain adds one
+# scan data pin to every flop. A flop at the limit is copied beside itself: the copy takes the same data,
+# clock, reset and scan enable nets, its own tie where the original's reset is tied, and about half of the
+# loads, so both stay under the limit once they are in a chain.
+proc repeater_master {master} {
+    set cell [get_lib_cells -quiet */[$master getName]]
+    return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+proc count_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![repeater_master [$inst getMaster]]} {
+            incr loads
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                incr loads [count_loads [$out getNet]]
+            }
+        }
+    }
+    return $loads
+}
+set cloned 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [string match "*_copy1" [$inst getName]]} {
+        continue
+    }
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net eq "NULL" || [count_loads $q_net] < $fanout_limit} {
+        continue
+    }
+
+    # Make the copy and join its inputs
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy1"]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $net eq "NULL" || $pin eq "SCD"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+            set tie_master [[$driver getInst] getMaster]
+            set tie [odb::dbInst_create $block $tie_master "[$copy getName]_tie"]
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "[$copy getName]_tie_net"]
+            [$tie findITerm [[$driver getMTerm] getName]] connect $net
+        }
+        [$copy findITerm $pin] connect $net
+    }
+    set copy_net [odb::dbNet_create $block "[$copy getName]_q"]
+    [$copy findITerm Q] connect $copy_net
+
+    # Share the loads out, the heaviest branch first, each to the lighter side
+    set branches {}
+    foreach iterm [$q_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set weight 1
+        set branch_inst [$iterm getInst]
+        if {[repeater_master [$branch_inst getMaster]]} {
+            set weight 0
+            foreach out [$branch_inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    incr weight [count_loads [$out getNet]]
+                }
+            }
+        }
+        lappend branches [list $iterm $weight]
+    }
+    set kept [llength [$q_net getBTerms]]
+    set moved 0
+    foreach branch [lsort -integer -decreasing -index 1 $branches] {
+        lassign $branch iterm weight
+        if {$moved < $kept} {
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr moved $weight
+        } else {
+            incr kept $weight
+        }
+    }
+    incr cloned
+    puts [format "scan stitch: copied %s, loads %d and %d" [$inst getName] $kept $moved]
+}
+puts "scan stitch: $cloned flops copied to keep their loads under $fanout_limit with the scan path"
+
 # Sort the scan flops by clock
 # The timer and the database escape brackets differently, so names are compared without backslashes.
 set ring_names [dict create]

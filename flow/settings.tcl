@@ -143,7 +143,9 @@ set place_density 0.58
 set layout_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 
 # Scan stitching
+# The specification allows a register 24 loads, its scan path among them.
 set tx_scan_chains 8
+set fanout_limit 24
 
 # Corners for the clock tree and routing
 # Setup is repaired at the slow corner and hold at both, with the macros' own views in each.
