@@ -573,7 +573,8 @@ scan-flush: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_WORK)
 	$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) 2>&1 | tee $(SCAN_WORK)/scan_flush.log
 
-# The flush must fail on copies with a link of chain 3 cut or skipped, or one scan enable tied low
+# The flush must fail on copies with a link of chain 3 cut or skipped, or one scan enable tied low, and on a
+# copy whose link from a flop's inverted output lost its inverter
 scan-flush-fault: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_WORK)/faults
 	for fault in cut skip enable; do \
@@ -587,6 +588,10 @@ scan-flush-fault: $(SCAN_NETLIST)
 	grep -E "^ +3 .* none +FAIL, trace broken after $$((length - length / 2)) flops: tied to" $(SCAN_WORK)/faults/cut.log; \
 	grep -E "^ +3 .* $$((length - 1)) +FAIL, .*shifts through $$((length - 1)) flops, $$length listed" $(SCAN_WORK)/faults/skip.log; \
 	grep -E "^ +3 .* $$length +none +FAIL, the output never repeats the input$$" $(SCAN_WORK)/faults/enable.log
+	python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_WORK)/faults/invert.v --fault invert
+	! $(SCAN_FLUSH) --netlist $(SCAN_WORK)/faults/invert.v --work $(SCAN_WORK)/faults/invert > $(SCAN_WORK)/faults/invert.log 2>&1
+	grep -E '^ +[0-9] .*FAIL, the chain inverts' $(SCAN_WORK)/faults/invert.log
+	grep 'scan flush: FAIL, 1 of 9 chains failed' $(SCAN_WORK)/faults/invert.log
 	@echo "scan-flush-fault: the flush failed on every faulty copy"
 
 # Hand-off views

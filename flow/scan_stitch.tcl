@@ -70,11 +70,12 @@ proc output_iterm {inst} {
     return NULL
 }
 
-# Clone the flops that would drive more than the load limit with their scan output
+# Give the scan path its own output on flops at the load limit
 # Loads are counted through buffers and inverters, as the fanout check counts them, and a chain adds one
-# scan data pin to every flop. A flop at the limit is copied beside itself: the copy takes the same data,
-# clock, reset and scan enable nets, its own tie where the original's reset is tied, and about half of the
-# loads, so both stay under the limit once they are in a chain.
+# scan data pin to every flop. A flop whose Q already has the limit becomes the scan flop with a second,
+# inverted output, and its chain link runs from that output through an inverter, so Q keeps its loads and
+# the chain keeps its polarity. A copy of the flop would share the loads as well, but a flop without a reset
+# and its copy can power up apart.
 proc repeater_master {master} {
     set cell [get_lib_cells -quiet */[$master getName]]
     return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
@@ -98,76 +99,40 @@ proc count_loads {net} {
     }
     return $loads
 }
-set cloned 0
+set db [ord::get_db]
+set inverted_output [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL" || [string match "*_copy1" [$inst getName]]} {
+    if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
     set q_net [[$inst findITerm Q] getNet]
     if {$q_net eq "NULL" || [count_loads $q_net] < $fanout_limit} {
         continue
     }
+    set name [$inst getName]
+    set loads [count_loads $q_net]
+    if {[$inst findITerm Q_N] eq "NULL"} {
 
-    # Make the copy and join its inputs
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy1"]
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
-    $copy setOrient [$inst getOrient]
-    $copy setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || $net eq "NULL" || $pin eq "SCD"} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
-            set tie_master [[$driver getInst] getMaster]
-            set tie [odb::dbInst_create $block $tie_master "[$copy getName]_tie"]
-            $tie setLocation $x $y
-            $tie setPlacementStatus PLACED
-            set net [odb::dbNet_create $block "[$copy getName]_tie_net"]
-            [$tie findITerm [[$driver getMTerm] getName]] connect $net
-        }
-        [$copy findITerm $pin] connect $net
-    }
-    set copy_net [odb::dbNet_create $block "[$copy getName]_q"]
-    [$copy findITerm Q] connect $copy_net
-
-    # Share the loads out, the heaviest branch first, each to the lighter side
-    set branches {}
-    foreach iterm [$q_net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set weight 1
-        set branch_inst [$iterm getInst]
-        if {[repeater_master [$branch_inst getMaster]]} {
-            set weight 0
-            foreach out [$branch_inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    incr weight [count_loads [$out getNet]]
-                }
+        # Put the twin with both outputs in its place, on the same nets
+        set twin [odb::dbInst_create $block [$db findMaster $scan_twin_both_outputs] "${name}_twin"]
+        lassign [$inst getLocation] x y
+        $twin setOrient [$inst getOrient]
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                [$twin findITerm [[$iterm getMTerm] getName]] connect $net
             }
         }
-        lappend branches [list $iterm $weight]
+        odb::dbInst_destroy $inst
+        $twin rename $name
+        set inst $twin
     }
-    set kept [llength [$q_net getBTerms]]
-    set moved 0
-    foreach branch [lsort -integer -decreasing -index 1 $branches] {
-        lassign $branch iterm weight
-        if {$moved < $kept} {
-            $iterm disconnect
-            $iterm connect $copy_net
-            incr moved $weight
-        } else {
-            incr kept $weight
-        }
-    }
-    incr cloned
-    puts [format "scan stitch: copied %s, loads %d and %d" [$inst getName] $kept $moved]
+    dict set inverted_output $name 1
+    puts [format "scan stitch: %s drives %d loads, so its chain link leaves from Q_N" $name $loads]
 }
-puts "scan stitch: $cloned flops copied to keep their loads under $fanout_limit with the scan path"
+puts "scan stitch: [dict size $inverted_output] flops at the load limit take their chain link from Q_N"
 
 # Sort the scan flops by clock
 # The timer and the database escape brackets differently, so names are compared without backslashes.
@@ -303,7 +268,17 @@ foreach chain $chains {
             $scan_pin disconnect
         }
         $scan_pin connect $net
-        set net [output_net $inst Q]
+        if {[dict exists $inverted_output [lindex $flop 0]]} {
+            set inverter [odb::dbInst_create $block [$db findMaster $scan_link_inverter] "[$inst getName]_scan_inv"]
+            lassign [$inst getLocation] x y
+            $inverter setLocation $x $y
+            $inverter setPlacementStatus PLACED
+            [$inverter findITerm A] connect [output_net $inst Q_N]
+            set net [odb::dbNet_create $block "[$inst getName]_scan_link"]
+            [$inverter findITerm Y] connect $net
+        } else {
+            set net [output_net $inst Q]
+        }
         puts $chain_file "$index [lindex $flop 0]"
     }
 
@@ -353,6 +328,9 @@ while {$changed} {
     }
 }
 puts "scan stitch: removed $removed ties and buffers left without loads"
+
+# Join the new cells' supply pins
+global_connect
 
 # Buffer the output ports and the new long nets
 # Every input already has its buffer and diode by the pin, and buffering inputs again would move the diode

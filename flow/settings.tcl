@@ -146,6 +146,8 @@ set layout_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 # The specification allows a register 24 loads, its scan path among them.
 set tx_scan_chains 8
 set fanout_limit 24
+set scan_twin_both_outputs sg13g2_sdfrbp_1
+set scan_link_inverter sg13g2_inv_1
 
 # Corners for the clock tree and routing
 # Setup is repaired at the slow corner and hold at both, with the macros' own views in each.

@@ -17,9 +17,9 @@ parser.add_argument("netlist", help="netlist with the chains stitched")
 parser.add_argument("chains", help="its chain list, one 'CHAIN FLOP' a line")
 parser.add_argument("output", help="faulty copy to write")
 parser.add_argument("--chain", type=int, default=3, help="chain to break")
-parser.add_argument("--fault", choices=["cut", "skip", "enable"], default="cut",
+parser.add_argument("--fault", choices=["cut", "skip", "enable", "invert"], default="cut",
                     help="cut: tie a flop's scan input low; skip: feed it from the flop before the last; "
-                         "enable: tie its scan enable low")
+                         "enable: tie its scan enable low; invert: take out the inverter behind a Q_N link")
 arguments = parser.parse_args()
 
 # Pick the flop in the middle of the chain
@@ -46,6 +46,21 @@ def pin_net(match, pin):
         fail(f"{pin} of {match.group(0)[:80]} is not connected")
     return net
 
+
+# Feed the flop after a Q_N link straight from Q_N, so that its chain inverts
+if arguments.fault == "invert":
+    inverter = re.search(r"^\s*sg13g2_inv_\w+\s+(\\\S+_scan_inv)\s*\((.*?)\);", text, re.M | re.S)
+    if not inverter:
+        fail(f"{arguments.netlist} has no inverter behind a Q_N link")
+    source = re.search(r"\.A\(\s*([^()]*?)\s*\)", inverter.group(2)).group(1)
+    link = re.search(r"\.Y\(\s*([^()]*?)\s*\)", inverter.group(2)).group(1)
+    pattern = r"\.SCD\(\s*" + re.escape(link) + r"\s*\)"
+    if len(re.findall(pattern, text)) != 1:
+        fail(f"{link} does not feed exactly one scan input")
+    text = re.sub(pattern, lambda found: ".SCD(" + source + " )", text)
+    Path(arguments.output).write_text(text)
+    print(f"break chain: invert behind {inverter.group(1)}, the next scan input now on {source}", flush=True)
+    sys.exit(0)
 
 # Rewrite one pin of the target flop
 match = instance_of(target)
