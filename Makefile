@@ -784,7 +784,8 @@ fill-timing-fault: $(FILL_SHAPES)
 # sign-off command.
 .PHONY: signoff final-checks check-faults-all
 # The checks run side by side once the layout is built, so each make below takes the layout as it stands
-# rather than checking its stages' stamps at the same time as the others.
+# rather than checking its stages' stamps at the same time as the others. The detailed placement that some
+# fault tests start from is not on the way to the GDS, so make signoff builds it first.
 LAYOUT_DONE = $(addprefix -o $(BUILD)/,synth.v 1_floorplan.odb 1_floorplan.def 2_scan.odb 3_grid.odb 3_prepare.odb \
 	4_gplace.odb 4_gplace.def 4_gplace.v 5_dplace.odb 5_dplace.def 5_dplace.v 6_stitch.odb 6_stitch.def 6_stitch.v \
 	scan_chains.txt 7_cts.odb 7_cts.def 7_cts.v 8_groute.odb 9_route.odb 10_eco.odb final.odb final.def final.v \
@@ -807,14 +808,14 @@ final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 # Each check of the final layout must fail on its faulty input
 LAYOUT_FAULTS = check-faults spares-fault spares-used-fault gds-xor-fault gds-fill-fault views-fault scan-flush-fault \
 	idle-power-fault fill-timing-fault antenna-deck-fault
-check-faults-all: $(BUILD)/final.gds
+check-faults-all: $(BUILD)/final.gds $(BUILD)/5_dplace.odb
 	@status=0; \
 	for fault in $(LAYOUT_FAULTS); do \
 		$(MAKE) --no-print-directory $(LAYOUT_DONE) $$fault || status=1; \
 	done; \
 	exit $$status
 
-signoff: $(BUILD)/final.gds $(BUILD)/routed.png
+signoff: $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_dplace.odb $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory $(LAYOUT_DONE) antenna-deck THREADS=$(CHECK_THREADS) \
