@@ -108,7 +108,8 @@ macro has its own clock trees. Your clock tree must deliver each clock to its pi
 that the port budgets above hold from the macro's clock pin, and balance the macro's
 insertion delay against the registers that face its ports. The table gives the
 latency from each clock pin to the macro's sinks, measured by ``make clock-report``
-on the final layout with the views' SPEF of each corner, without derates:
+on run r12's final layout, after the run, with the views' SPEF of each corner and
+without derates:
 
 ======  ============  =====  =====  =====  =====  ======
 corner  clock         sinks  min    mean   max    spread
@@ -257,10 +258,9 @@ points change for you:
   below the signal. The spectrum's band figures do not move (*Output spectrum*).
   Expected data for your chip's simulation must come from the 2.0 reference model
   (*Nizwa-TX release notes*, *Release 2.0*).
-- The timing. Every Liberty arc changes with the new layout. Compared with the 1.2
-  views at slow, at the tables' common points, the MAC and DFE ports' arcs move by up
-  to 0.37 ns, the scan ports' by up to 0.65 ns and the ring ports' by up to 1.07 ns.
-  Re-time your chip with the 2.0 views.
+- The timing. Every Liberty arc changes with the new layout and clock trees, and no
+  project check compares the two releases' arcs. Re-time your chip with the 2.0
+  views.
 
 The table gives the other figures that an integrator of 1.2 used. The 1.2 column
 repeats the figures of release 1.2's integration notes.
