@@ -683,6 +683,24 @@ puts it back on the port's net against the tree's root, which the builder places
 the pin. The final database then has exactly one diode and one other cell on each
 of the 63 input nets.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop but the spares is a scan flip-flop, swapped in after the floorplan.
+After the first global placement the ``tx_clk`` flip-flops are split by position into
+eight chains and the ``ring_clk`` flip-flops form a ninth. Each chain runs down the
+west half of its column and back up the east half, so both of its ends lie near the
+scan pins on the north edge, and it ends on a flip-flop with an asynchronous reset.
+
+A chain adds its next scan data pin to each flip-flop's loads, which the 24-load limit
+counts. A flip-flop whose Q already drives 24 loads, counted through buffers and
+inverters, becomes the scan twin with an inverted output (``sg13g2_sdfrbp_1``), and
+its chain link leaves from Q_N through an inverter, so Q keeps its loads and the chain
+its polarity. A copy of the flip-flop that shared its loads was tried first; a
+flip-flop without a reset and its copy can power up apart, which sign-off's random
+runs of the RTL showed. In release 2.0 this applies to ``u_interp.line_q[3][3]``
+alone.
+
 Spare cells
 ~~~~~~~~~~~
 
