@@ -352,7 +352,7 @@ synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round
      - The ratio is judged on the database after the clock tree (``make
        idle-power-cts``, 11.5%), and again on the final layout (12%).
      - ``make idle-power-cts`` on the first full layout, ``make idle-power`` in r12.
-     - STATUS16
+     - passes: 10.95% after the clock tree, 11.39% final
    * - 17
      - Bit-exact Q14 products could not reach the cell targets: a 17 by 17
        three-multiply product has 513 partial-product bits against 576, about 1,300
@@ -364,7 +364,7 @@ synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round
        expected data follows the model.
      - The area trials (runs, *Release 2.0 area trials*), ``make
        compare-arithmetic``, ``make unit-twiddle``, sign-off's ``goals``.
-     - STATUS17
+     - passes: 45,525 cells, IFFT 15,705, 63.9 dB
    * - 18
      - A trial kept at -0.40 ns placed would end near -0.60 ns with fill, since 1.x
        lost about 0.2 ns from placement to the filled layout; two changes to the
@@ -373,7 +373,7 @@ synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round
      - Each trial is judged on top of those already kept, and stays only while the
        placed setup slack at the slow corner is at least +0.25 ns.
      - The area trials, with placed slack on every row; ``make fill-timing`` in r12.
-     - STATUS18
+     - passes: +0.73 ns or more placed, +0.364 ns with fill
    * - 19
      - With the delay strip over the south row's first gap, the back end's region
        keeps its west edge while the die shrinks: at 45,500 cells its units would
@@ -387,7 +387,7 @@ synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round
        placed outside the region, were not added.
      - The floorplan check (strip at its planned place), ``make place-density`` in
        every area trial and in r12.
-     - STATUS19
+     - passes: back end 55.4% against 56.8% in 1.2
    * - 20
      - The 40 dB bound on the output port's difference never trips before the 60 dB
        bound on the IFFT's error, and Q6 factors miss it by only 0.3 dB (39.7 dB).
@@ -396,7 +396,7 @@ synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round
        port's own failing line as well as the IFFT's, so it shows that each bound can
        fail.
      - ``make compare-arithmetic-fault``.
-     - STATUS20
+     - passes: Q6 gives 39.9 and 39.7 dB, both fail
    * - 21
      - The plan's quick figures (68.9 and 65.6 dB, 0.79 LSB, 64 dB) cannot be had at
        the mapper's 16-QAM levels; measured there they are 65.9 and 63.9 dB, 0.68 LSB
@@ -406,7 +406,7 @@ synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round
        figures; the plan's are reproduced with levels raised by the square root of
        two.
      - Runs, *Twiddle factors in Q10*.
-     - STATUS21
+     - stated in the record
    * - 22
      - The stage-depth check names every register of a stage; a registered
        pre-addition or new factor registers would be reported as unsorted, so the
@@ -416,7 +416,7 @@ synthesized slices of the IFFT in a scratch folder. Rows 19 to 22 are that round
        and the factor registers of the span-4 stage (``selects_q``) join the exempt
        control row beside ``digits_q``.
      - ``make stage-depth`` on the final layout.
-     - STATUS22
+     - passes: shortest stage 5.644 ns
 
 Points the second reviewer checked and found sound: the three-multiply identity at
 every factor for rail inputs, with every intermediate within 27 signed bits and the
