@@ -1,6 +1,89 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 is a new tape-out of Nizwa-TX with a smaller IFFT and a smaller
+footprint, built by ``make signoff`` from a fresh clone at commit 921c593 (run r12).
+Every mask changes, and so do the macro's outline, its pin positions and its
+Liberty models. Every port, handshake, reset behaviour and register of release 1.2
+stays, including the rule that ``dfe_i`` and ``dfe_q`` read zero while
+``dfe_valid`` is low, which now stands in the RTL itself.
+
+Numeric change
+~~~~~~~~~~~~~~
+
+The IFFT's twiddle factors are now 12-bit Q10 (``wr = round(1024 cos)``, ``wi =
+round(1024 sin)``) where 1.x used 16-bit Q14, and each product is rounded by
+``rne(..., 10)``. Samples inside the IFFT stay 16 bits, and every other rounding point
+is unchanged. The output samples are therefore not bit-exact with release 1.2's. Over
+the bench's workload, 21.5% of the output samples differ, by 0.35 LSB rms and 3 LSB
+at most, which is 56.3 dB below the signal. The IFFT's own error against an exact
+transform is 63.9 dB below the signal, against 65.9 dB with Q14 factors, and the
+output spectrum's band figures are unchanged to 0.1 dB (run record *Twiddle factors
+in Q10*). The model changed at that point only, and the bench's expected data was
+generated again from it.
+
+Size
+~~~~
+
+Each twiddle product is formed from three real multiplies with 12-bit factors, and
+the span-4 stage multiplies by its own seven constants. Synthesis gives 45,530 cells
+against 51,526 for release 1.2's RTL, and the IFFT 15,705 against 21,563 (run record
+*Release 2.0 area trials*). The design is still 42% over the roughly 32,000 cells of
+the plan.
+
+Footprint and pins
+~~~~~~~~~~~~~~~~~~
+
+The outline was sized again at RTL freeze for 52% starting utilization of the new
+netlist: the die is 1,746.24 x 1,171.80 um (2,046,244 um², 4.1% less than 1.x's
+1,786.08 x 1,194.48 um), with the same core margins, pin edges, pin pitch and groups,
+macro rows, orientations and halos. Because the die is smaller and the groups are
+centred on their edges as before, every pin moves: the LEF holds their new
+rectangles, and *Nizwa-TX integration notes*, *Outline and pins*, lists the new
+spans. The delay memory ``u_ifft_dly`` moved west with the shrinking IFFT, so that
+the back end keeps its local density.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+- One register, ``u_interp.line_q[3][3]``, drives 24 loads from synthesis. Scan
+  stitching gives it the scan flip-flop with an inverted output and takes its chain
+  link from that output through an inverter, so no register drives more than 24
+  loads with its scan path.
+- The hand-off views are built and loaded as for 1.x, with the same names, in
+  ``build/nizwa_tx/views``. Re-time your chip with the new Liberty models; every arc
+  changes with the new layout.
+
+Status
+~~~~~~
+
+Sign-off gives SIGNOFF OPEN. Every check passes but ``drc``, whose one failing item is
+TopMetal2's global minimum density (TM2.c, 25%), which ``signoff/pending`` lists,
+since nothing of the macro is drawn on TopMetal2. Every project check and fault test
+passes, and the twelve views are built and loaded. The README's target table and the
+run record of run r12 (``runs/``) compare each figure with release 1.2's.
+
+These items stay open in 2.0:
+
+- TopMetal2 density is the chip's (TM2.c open at sign-off).
+- The design has 45,530 cells against the roughly 32,000 of the plan (42% over).
+- The SPEF of the views and sign-off's timing leave out the fill, and crosstalk is
+  not analysed (*Nizwa-TX integration notes*, *Timing with fill*).
+- The interpolator's band-edge image is 9.3 dB below the band edge.
+- Five mutants survive sign-off's draw. Internal checks in ``make bench-checks``
+  catch each of them, but sign-off cannot count those checks.
+- The 640-cycle and clip-latency figures count the samples that one slot sends
+  (*Design review*, third round, case 2).
+- Idle power is 11.39% of full load against the limit of 12%, up from 10.74% with the
+  new clock tree.
+
+To build an earlier release, run ``make signoff`` in a fresh clone of its commit:
+f3413ff for release 1.2 (which rebuilds 1.1 and applies the ECO), bcd31b5 for
+release 1.1 and 223ae57 for release 1.0.
+
 Release 1.2
 -----------
 

@@ -125,10 +125,30 @@ decision.
      - TM2.c only
      - 976,236
 
+   * - t0 to t4
+     - 8bee1a1 to 4920dee
+     - global placement of each area trial of release 2.0, t3 kept last
+       (``area_trials.rst``)
+     - +0.68 to +0.83
+     - 0.00
+     - --
+     - 9 gcell edges
+     - --
+     - 899,986 (t0) to 827,457 (t3)
+   * - r12
+     - 921c593
+     - GDS from a fresh clone, whole sign-off: SIGNOFF OPEN on TopMetal2 density
+       alone, every project check passes, views built (release 2.0)
+     - +0.585
+     - 0.00
+     - +0.078 at fast
+     - 0
+     - TM2.c only
+     - 905,852
+
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
 ``r09_spares.rst``, ``r10_release.rst``, ``r11_release.rst``, and for release 2.0
-``twiddle_q10.rst`` (the model's Q10 twiddle factors and their comparison with Q14).
-``signoff.csv`` holds the
-figures that sign-off's ``record`` check compares with, for both configurations
-(written by run r11).
+``twiddle_q10.rst`` (the model's Q10 twiddle factors and their comparison with Q14),
+``area_trials.rst`` (trials t0 to t4) and ``r12_release.rst``. ``signoff.csv`` holds
+the figures that sign-off's ``record`` check compares with (written by run r12).
