@@ -286,54 +286,58 @@ Gate level and the project's checks
 Sign-off's ``gatesim`` runs every bench run on the synthesized and the final netlist,
 from three random starts and from all ones, which makes 24 items. ``make signoff``
 runs the project's own checks on the final layout beside the sign-off command. The
-last column gives the figures of releases 1.1 and 1.2 (runs r10 and r11), whose
-layouts differ only in the zeros' wires.
+last two columns give the figures of release 2.0 (run r12) and of releases 1.1 and
+1.2 (runs r10 and r11, whose layouts differ only in the zeros' wires).
 
-=====================  ===============================================  ==========================
-check                  what it holds                                    releases 1.1 and 1.2
-=====================  ===============================================  ==========================
-``fanout``             no register drives over 24 loads, counted        worst 24 loads
+=====================  =========================================  ====================  ====================
+check                  what it holds                              release 2.0 (r12)     releases 1.1, 1.2
+=====================  =========================================  ====================  ====================
+``fanout``             no register drives over 24 loads, counted  worst 24 loads        worst 24 loads
                        through buffers and inverters
-``stage-depth``        no arithmetic stage of the IFFT or the clip      shortest 5.55 ns
-                       chain, delay lines aside, has a worst path
-                       under half the period (4.255 ns)
-``clip-latency``       at most 26 cycles from the interpolator to the   16 cycles
-                       ports without credit stalls
-``xcheck``             no control output unknown after reset, and       pass (samples from 1.2)
-                       ``dfe_i`` and ``dfe_q`` known from the first
-                       rising edge in reset, on the RTL, the
-                       synthesized and the final netlist
-``scan-flush``         every chain shifts at its length                 9 chains, 7,492 flip-flops
-``idle-power``         idle standard-cell power within 12% of the       10.74% (2.818 mW)
-                       sustained run
-``spares``             a diode by the first cell of each of the 63      pass, 494 spares
-                       inputs, spares fixed, every input tied, no tie
-                       over 8 loads
-``fill-timing``        every slack positive with the fill as grounded   pass
-                       metal
-``antenna-deck``       the kit's antenna deck, made stricter, finds no  pass
-                       marker
-``metal-density``      each layer's density on the filled GDS, beside   every rule met but TM2.c,
-                       the kit's density deck, failing where the two    which the chip meets
-                       disagree
-floorplan check        outline, die goal and ceiling, macros, strip,    pass
-                       pins and layers on the final DEF
-``views``              every hand-off view built and loaded             12 of 12
-=====================  ===============================================  ==========================
+``stage-depth``        no arithmetic stage of the IFFT or the     shortest 5.644 ns     shortest 5.55 ns
+                       clip chain, delay lines aside, has a
+                       worst path under half the period
+                       (4.255 ns)
+``clip-latency``       at most 26 cycles from the interpolator    16 cycles             16 cycles
+                       to the ports without credit stalls
+``xcheck``             no control output unknown after reset,     pass                  pass (samples from
+                       and ``dfe_i`` and ``dfe_q`` known from                           1.2)
+                       the first rising edge in reset, on the
+                       RTL and the final netlist
+``scan-flush``         every chain shifts at its length           9 chains, 7,282       9 chains, 7,492
+                                                                  flip-flops            flip-flops
+``idle-power``         idle standard-cell power within 12% of     11.39% (2.965 mW)     10.74% (2.818 mW)
+                       the sustained run
+``idle-power-cts``     the same on the database after the clock   10.95%                --
+                       tree, within 11.5%
+``spares``             a diode by the first cell of each of the   pass, 546 spares      pass, 494 spares
+                       63 inputs, spares fixed, every input
+                       tied, no tie over 8 loads
+``fill-timing``        every slack positive with the fill as      +0.364 ns setup,      +0.447 ns setup,
+                       grounded metal                             +0.102 ns hold        +0.099 ns hold
+``antenna-deck``       the kit's antenna deck, made stricter,     pass                  pass
+                       finds no marker
+``metal-density``      each layer's density on the filled GDS,    every rule met but    every rule met but
+                       beside the kit's density deck, failing     TM2.c                 TM2.c
+                       where the two disagree
+floorplan check        outline, die goal and ceiling, macros,     pass                  pass
+                       strip, pins and layers on the final DEF
+``views``              every hand-off view built and loaded       12 of 12              12 of 12
+=====================  =========================================  ====================  ====================
 
 ``make idle-power-cts`` judges idle power on the database after the clock tree, where
-the clock buffers first count, and fails above 11.5%. That is the level at which idle
-power is to be cut at its cause, before the final layout can miss the 12%. It is not
-part of ``make signoff``, so run it on the first full layout after a change that
-moves the power.
+the clock buffers first count. 11.5% there is the level at which idle power is to be
+cut at its cause, before the final layout can miss the 12%. ``make signoff`` runs it
+beside the other checks.
 
 Each check was seen to fail on a faulty copy of its input, and ``make signoff`` runs
 these fault tests again in every run: ``check-faults``, ``spares-fault``,
 ``spares-used-fault``, ``gds-xor-fault``, ``gds-fill-fault``, ``views-fault``,
-``scan-flush-fault``, ``idle-power-fault``, ``fill-timing-fault`` and
-``antenna-deck-fault``. In run r07 the four-state check missed on the final netlist
-(``scan_out`` unknown after reset, because the chains ended on flip-flops without a
-reset) and idle power read 12.12%.
+``scan-flush-fault`` (a cut, a skipped link, a scan enable tied low, and a link from
+an inverted output without its inverter), ``idle-power-fault``, ``fill-timing-fault``
+and ``antenna-deck-fault``. In run r07 the four-state check missed on the final
+netlist (``scan_out`` unknown after reset, because the chains ended on flip-flops
+without a reset) and idle power read 12.12%.
 
 ``make gds-xor`` and the used-spares list of the spare check serve a later metal-only
 change. The XOR holds every layer below Metal1, fill included, and the placement of
