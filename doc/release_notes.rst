@@ -6,7 +6,8 @@ Release 2.0
 
 Release 2.0 is a new tape-out of Nizwa-TX with a smaller IFFT and a smaller
 footprint, built by ``make signoff`` from a fresh clone at commit 921c593 (run r12).
-Every mask changes, and so do the macro's outline, its pin positions and its
+Later commits change only documents, run records and the README's picture. Every mask
+changes, and so do the macro's outline, its pin positions and its
 Liberty models. Every port, handshake, reset behaviour and register of release 1.2
 stays, including the rule that ``dfe_i`` and ``dfe_q`` read zero while
 ``dfe_valid`` is low, which now stands in the RTL itself.
