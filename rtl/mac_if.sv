@@ -53,7 +53,7 @@ module mac_if #(
   localparam logic [1:0] FRAME = 2'd1;
   localparam logic [1:0] ABORT = 2'd2;
 
-  // Always-on port registers
+  // Port registers
   logic        port_valid_q;
   logic        port_first_q;
   logic [2:0]  port_tag_q;
@@ -85,6 +85,7 @@ module mac_if #(
 
   logic        gclk;
   logic        gate_en;
+  logic        port_clk;
   logic        accept;
   logic [7:0]  hit;
   logic        header_bad;
@@ -132,11 +133,20 @@ module mac_if #(
   // Keep the ready that the MAC saw with its word
   always_ff @(posedge clk_ao) begin
     ready_seen_q <= ready_q;
-    if (mac_valid) begin
-      port_first_q <= mac_first;
-      port_tag_q <= mac_tag;
-      port_data_q <= mac_data;
-    end
+  end
+
+  // Clock the offered word only with the port's strobe
+  clock_gate u_port_gate (
+    .clk     (clk_ao),
+    .en      (mac_valid),
+    .test_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_first_q <= mac_first;
+    port_tag_q <= mac_tag;
+    port_data_q <= mac_data;
   end
 
   // Take a word only if its channel was ready in the cycle it was offered

@@ -295,11 +295,13 @@ module nizwa_tx #(
   // Reset trees
   reset_tree #(
     .LEVELS (3),
-    .LEAVES (TX_LEAVES)
+    .LEAVES (TX_LEAVES),
+    .GATED  (1)
   ) u_tx_reset (
     .clk        (tx_clk),
     .rst_port_n (tx_rst_n),
     .test_mode  (test_mode),
+    .test_en    (scan_en),
     .rst_n      (tx_leaf_n)
   );
 
@@ -310,6 +312,7 @@ module nizwa_tx #(
     .clk        (ring_clk),
     .rst_port_n (ring_rst_n),
     .test_mode  (test_mode),
+    .test_en    (scan_en),
     .rst_n      (ring_leaf_n)
   );
 

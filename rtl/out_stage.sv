@@ -37,6 +37,7 @@ module out_stage #(
 
   logic [7:0]  credit_port;
   logic [2*CHANNELS-1:0] load;
+  logic [CHANNELS/2-1:0] credit_clk;
   logic        loading;
   logic        configured;
   logic        counting;
@@ -72,14 +73,6 @@ module out_stage #(
     end
   end
 
-  always_ff @(posedge clk_ao or negedge rst_n[5]) begin
-    if (!rst_n[5]) begin
-      load <= '0;
-    end else begin
-      load <= {2 * CHANNELS{cfg_load}};
-    end
-  end
-
   // Count pulses once configured, from the cycle after the depth is loaded
   // The load is taken one cycle late through two copies per channel, and the pulses passed on are masked alike, so the
   // scheduler's space and these counters drop the same pulses.
@@ -88,6 +81,33 @@ module out_stage #(
   // Head of the skid buffer
   assign blocked = count != 3'd0 && !has_credit[skid_chan[0]];
   assign pop = count != 3'd0 && has_credit[skid_chan[0]];
+
+  // Credit gates, one for each pair of channels
+  // A pair's counters and load copies change only with a returned credit, a sent sample or a configuration
+  // load. The copies equal the loading flag, so the flag and the ring's request cover every load edge.
+  for (genvar p = 0; p < CHANNELS / 2; p++) begin : gen_pair
+    logic credit_en;
+
+    assign credit_en = (counting & (credit_port[2 * p] | credit_port[2 * p + 1]))
+                     | (pop & (skid_chan[0][2:1] == 2'(p)))
+                     | cfg_load
+                     | loading;
+
+    clock_gate u_credit_gate (
+      .clk     (clk_ao),
+      .en      (credit_en),
+      .test_en (scan_en),
+      .gclk    (credit_clk[p])
+    );
+
+    always_ff @(posedge credit_clk[p] or negedge rst_n[5]) begin
+      if (!rst_n[5]) begin
+        load[4 * p +: 4] <= '0;
+      end else begin
+        load[4 * p +: 4] <= {4{cfg_load}};
+      end
+    end
+  end
 
   // Credit counters
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_credit
@@ -115,7 +135,7 @@ module out_stage #(
       end
     end
 
-    always_ff @(posedge clk_ao or negedge rst_n[c / 2]) begin
+    always_ff @(posedge credit_clk[c / 2] or negedge rst_n[c / 2]) begin
       if (!rst_n[c / 2]) begin
         stored <= '0;
       end else begin

@@ -2,11 +2,13 @@
 
 module reset_tree #(
   parameter int LEVELS = 3,
-  parameter int LEAVES = 24
+  parameter int LEAVES = 24,
+  parameter bit GATED = 0
 ) (
   input  logic              clk,
   input  logic              rst_port_n,
   input  logic              test_mode,
+  input  logic              test_en,
   output logic [LEAVES-1:0] rst_n
 );
 
@@ -15,6 +17,7 @@ module reset_tree #(
   // Tree registers hold 1 while in reset, so that a simulation that starts
   // from zeros still sees every leaf fall when the port reset is asserted
   logic sync_n;
+  logic tree_clk;
   logic root_q;
   logic [BRANCHES-1:0] branch_q;
   logic [LEAVES-1:0] leaf_q;
@@ -27,8 +30,37 @@ module reset_tree #(
     .q     (sync_n)
   );
 
+  // Clock the tree only while a release runs through it
+  // The count is preset by the port and counts the edges after the synchronizer's release, so the gate passes
+  // exactly the LEVELS edges that carry the release down to the leaves and then stays closed.
+  if (GATED) begin : gen_gate
+    logic [1:0] count_q;
+    logic       tree_en;
+
+    always_ff @(posedge clk or negedge rst_port_n) begin
+      if (!rst_port_n) begin
+        count_q <= 2'(LEVELS);
+      end else if (!sync_n) begin
+        count_q <= 2'(LEVELS);
+      end else if (count_q != 2'd0) begin
+        count_q <= count_q - 2'd1;
+      end
+    end
+
+    assign tree_en = !sync_n || count_q != 2'd0;
+
+    clock_gate u_tree_gate (
+      .clk     (clk),
+      .en      (tree_en),
+      .test_en (test_en),
+      .gclk    (tree_clk)
+    );
+  end else begin : gen_free
+    assign tree_clk = clk;
+  end
+
   // Release one level at a time
-  always_ff @(posedge clk or negedge rst_port_n) begin
+  always_ff @(posedge tree_clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
       root_q <= 1'b1;
     end else begin
@@ -39,7 +71,7 @@ module reset_tree #(
   generate
     if (LEVELS == 3) begin : gen_three
       for (genvar b = 0; b < BRANCHES; b++) begin : gen_branch
-        always_ff @(posedge clk or negedge rst_port_n) begin
+        always_ff @(posedge tree_clk or negedge rst_port_n) begin
           if (!rst_port_n) begin
             branch_q[b] <= 1'b1;
           end else begin
@@ -48,7 +80,7 @@ module reset_tree #(
         end
       end
       for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
-        always_ff @(posedge clk or negedge rst_port_n) begin
+        always_ff @(posedge tree_clk or negedge rst_port_n) begin
           if (!rst_port_n) begin
             leaf_q[l] <= 1'b1;
           end else begin
@@ -59,7 +91,7 @@ module reset_tree #(
     end else begin : gen_two
       assign branch_q = '0;
       for (genvar l = 0; l < LEAVES; l++) begin : gen_leaf
-        always_ff @(posedge clk or negedge rst_port_n) begin
+        always_ff @(posedge tree_clk or negedge rst_port_n) begin
           if (!rst_port_n) begin
             leaf_q[l] <= 1'b1;
           end else begin

@@ -34,26 +34,31 @@ module reset_tree_tb;
     .clk        (ring_clk),
     .rst_port_n (ring_port_n),
     .test_mode  (test_mode),
+    .test_en    (1'b0),
     .rst_n      (ring_rst_n)
   );
 
   reset_tree #(
     .LEVELS (3),
-    .LEAVES (TX_LEAVES)
+    .LEAVES (TX_LEAVES),
+    .GATED  (1)
   ) u_tx_tree (
     .clk        (tx_clk),
     .rst_port_n (tx_port_n),
     .test_mode  (test_mode),
+    .test_en    (1'b0),
     .rst_n      (tx_rst_n)
   );
 
   reset_tree #(
     .LEVELS (3),
-    .LEAVES (WIDE_LEAVES)
+    .LEAVES (WIDE_LEAVES),
+    .GATED  (1)
   ) u_wide_tree (
     .clk        (tx_clk),
     .rst_port_n (tx_port_n),
     .test_mode  (test_mode),
+    .test_en    (1'b0),
     .rst_n      (wide_rst_n)
   );
 

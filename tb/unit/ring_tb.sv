@@ -70,16 +70,19 @@ module ring_tb;
     .clk        (ring_clk),
     .rst_port_n (ring_rst_port_n),
     .test_mode  (test_mode),
+    .test_en    (1'b0),
     .rst_n      (ring_rst_n)
   );
 
   reset_tree #(
     .LEVELS (3),
-    .LEAVES (TX_RESETS)
+    .LEAVES (TX_RESETS),
+    .GATED  (1)
   ) u_tx_reset (
     .clk        (tx_clk),
     .rst_port_n (tx_rst_port_n),
     .test_mode  (test_mode),
+    .test_en    (1'b0),
     .rst_n      (tx_rst_n)
   );
 
