@@ -544,11 +544,13 @@ routed-picture: $(BUILD)/routed.png
 layout: $(BUILD)/final.gds $(BUILD)/routed.png
 
 # Idle power against the sustained run, on the final views when they exist, else the placed ones
+# Release 2.1 also bounds the idle standard-cell power itself, at half of release 2.0's.
 .PHONY: idle-power idle-power-fault
 IDLE_POWER = POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(BUILD)
+IDLE_MAX_MW ?= 1.50
 idle-power: $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
-	$(IDLE_POWER) 2>&1 | tee $(BUILD)/logs/idle_power.log
+	$(IDLE_POWER) --max-idle-mw $(IDLE_MAX_MW) 2>&1 | tee $(BUILD)/logs/idle_power.log
 
 # The same after the clock tree, where clock buffers first count, with the 11.5% at which idle power is cut
 .PHONY: idle-power-cts
@@ -719,9 +721,11 @@ clock-report:
 	@mkdir -p $(BUILD)/logs
 	rm -f $(BUILD)/reports/clock-report.txt
 	for corner in slow fast; do \
-		CLOCK_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report_$$corner.log; \
+		CLOCK_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_$$corner.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/logs/clock_report_$$corner.log; echo "clock report: FAIL at $$corner"; exit 1; }; \
 	done
 	cat $(BUILD)/reports/clock-report.txt
+	@grep -q . $(BUILD)/reports/clock-report.txt && echo "clock report: PASS"
 
 # Timing with metal fill
 # FILL_SHAPES is the fill as a GDS on the layer map's fill datatypes (the fill alone or the filled layout), or
@@ -794,7 +798,8 @@ LAYOUT_DONE = $(addprefix -o $(BUILD)/,synth.v 1_floorplan.odb 1_floorplan.def 2
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 CHECK_THREADS ?= 4
-FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density
+FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density \
+	clock-report
 final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \

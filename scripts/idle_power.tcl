@@ -143,12 +143,25 @@ foreach row [lrange [lsort -index 2 -real -decreasing $cells] 0 11] {
     puts [format "%-48s %-18s %8.4f mW" $name $ref $power]
 }
 
-# Judge the ratio
+# Judge the ratio and the idle power itself
 set ratio [expr {$idle / $sustained}]
+set max_idle $::env(POWER_MAX_IDLE_MW)
 puts ""
 puts [format "idle power: idle %.3f mW, sustained %.3f mW, ratio %.2f%%, limit %g%%" \
     $idle $sustained [expr {100.0 * $ratio}] [expr {100.0 * $limit}]]
+set failed 0
 if {$ratio > $limit} {
+    puts "idle power: ratio above its limit"
+    set failed 1
+}
+if {$max_idle > 0} {
+    puts [format "idle power: idle %.3f mW against a bound of %.2f mW" $idle $max_idle]
+    if {$idle > $max_idle} {
+        puts "idle power: idle power above its bound"
+        set failed 1
+    }
+}
+if {$failed} {
     puts "idle power: FAIL"
     exit 1
 }
