@@ -71,3 +71,13 @@ max = 47500
 [[goal]]
 figure = "die_area_um2"
 max = 2046245
+
+# Release 2.1 workload power, from the plan's estimate of what the new clock gates save
+[[goal]]
+figure = "power_mw"
+max = 23.0
+
+# Release 2.1 setup margin at the slow corner, which leaves room for the 0.22 ns that the fill took in release 2.0
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
