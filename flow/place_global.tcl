@@ -6,6 +6,48 @@ load_stage $build/3_prepare.odb $sdc_func
 
 # Place
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Set each leaf clock gate at the centroid of the registers and memories that it clocks
+# A gate's clock pin is earlier than its registers', so its enable loses slack with every micron between them.
+# Gates that drive other gates stay where the placer put them. Detailed placement legalizes the moved gates.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+        continue
+    }
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    set leaf 1
+    foreach iterm [[$gclk getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $inst} {
+            continue
+        }
+        if {[$sink findITerm GCLK] ne "NULL"} {
+            set leaf 0
+            break
+        }
+        set box [$sink getBBox]
+        incr sinks
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {!$leaf || $sinks == 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {$sum_x / $sinks - [$box getDX] / 2}]
+    set y [expr {$sum_y / $sinks - [$box getDY] / 2}]
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    $inst setLocation $x $y
+    incr moved
+    puts [format "global placement: %s to the centroid of %d sinks, moved %.1f um" [$inst getName] $sinks \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "global placement: $moved leaf clock gates set at their centroids"
 estimate_parasitics -placement
 
 # Buffer high fanout nets, scan enable and resets included
