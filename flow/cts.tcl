@@ -84,6 +84,23 @@ report_corners "clock tree, repaired"
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 
+# Report the functional mode, with scan enable held low again
+set_case_analysis 0 [get_ports $scan_enable_port]
+report_corners "clock tree, functional mode"
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
+
+# Count the trees' cells and the clock gates
+set tree_cells 0
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        incr tree_cells
+    } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        incr gates
+    }
+}
+puts "clock tree: $tree_cells tree cells, $gates clock gates"
+
 # Save the stage
 write_db $build/7_cts.odb
 write_def $build/7_cts.def
