@@ -192,6 +192,21 @@ bench-checks:
 	if [ $$count -eq 0 ]; then echo "bench-checks: FAIL, design.json lists no run"; status=1; fi; \
 	exit $$status
 
+# The tree-gate check must fail on a reset tree whose gate closes one edge early
+TREE_FAULT_DIR = $(BUILD)/faults/tree_gate
+.PHONY: bench-checks-fault
+bench-checks-fault:
+	@rm -rf $(TREE_FAULT_DIR)
+	@mkdir -p $(TREE_FAULT_DIR)
+	sed "s/count_q <= 2'(LEVELS);/count_q <= 2'(LEVELS - 1);/" rtl/reset_tree.sv > $(TREE_FAULT_DIR)/reset_tree.sv
+	! cmp -s rtl/reset_tree.sv $(TREE_FAULT_DIR)/reset_tree.sv
+	sed "s|^rtl/reset_tree.sv$$|$(TREE_FAULT_DIR)/reset_tree.sv|" $(RTL_LIST) > $(TREE_FAULT_DIR)/files.f
+	grep -qx '$(TREE_FAULT_DIR)/reset_tree.sv' $(TREE_FAULT_DIR)/files.f
+	! $(MAKE) --no-print-directory bench-checks RTL_LIST=$(TREE_FAULT_DIR)/files.f BENCH_CHECKS_DIR=$(TREE_FAULT_DIR) \
+		> $(TREE_FAULT_DIR)/check.log 2>&1
+	grep -m 1 'reset tree gate closed while leaf 0 changes' $(TREE_FAULT_DIR)/*.log
+	@echo "bench-checks-fault: the tree-gate check failed on the early-closing gate"
+
 # Unit benches
 # A bench passes when it ends without error and prints its pass line. Vectors are made into the build
 # folder, except the scheduler's, which its bench reads from the repository: they must equal what their
@@ -264,7 +279,7 @@ unit-twiddle-fault: unit-twiddle
 	@echo "unit-twiddle-fault: the bench failed on the flipped digit"
 
 # The test command of continuous integration
-ci: model-test cases-check compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks mutants \
+ci: model-test cases-check compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks bench-checks-fault mutants \
 	ci-flow equivalence early floorplan-check unit-cells unit-cells-fault antenna-deck-fault
 	@echo "ci: every check passed"
 

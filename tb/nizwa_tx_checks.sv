@@ -23,7 +23,12 @@ module nizwa_tx_checks #(
   input logic                   hist_clear,
   input logic                   hist_restore,
   input logic                   x_valid,
-  input logic                   x_start
+  input logic                   x_start,
+  input logic                   tree_en,
+  input logic                   tree_sync_n,
+  input logic                   tree_root,
+  input logic [2:0]             tree_branch,
+  input logic [TX_LEAVES-1:0]   tree_leaf
 );
 
   timeunit 1ns;
@@ -112,6 +117,28 @@ module nizwa_tx_checks #(
     end
   end
 
+  // Reset tree held only where it would load what it holds
+  // The tree's gate takes the place of its registers' enables, and its count has no twin in the ungated tree,
+  // so each edge that the gate stops must be one at which every tree register would keep its value.
+  always @(posedge tx_clk) begin
+    if (tx_rst_n === 1'b1 && tree_en === 1'b0) begin
+      if (tree_root !== !tree_sync_n) begin
+        $error("reset tree gate closed while its root register changes");
+      end
+      for (int b = 0; b < 3; b++) begin
+        if (b * 23 < TX_LEAVES && tree_branch[b] !== tree_root) begin
+          $error("reset tree gate closed while branch %0d changes", b);
+        end
+      end
+      for (int l = 0; l < TX_LEAVES; l++) begin
+        if (tree_leaf[l] !== tree_branch[l / 23]) begin
+          $error("reset tree gate closed while leaf %0d changes", l);
+          break;
+        end
+      end
+    end
+  end
+
   // First input of a run seven back-end cycles after its start
   // Only edges that both the root gate and the stall let through reach the window, so only they count.
   always @(posedge tx_clk) begin
@@ -180,5 +207,10 @@ bind nizwa_tx nizwa_tx_checks #(
   .hist_clear     (hist_clear),
   .hist_restore   (hist_restore),
   .x_valid        (x_valid),
-  .x_start        (x_start)
+  .x_start        (x_start),
+  .tree_en        (u_tx_reset.gen_gate.tree_en),
+  .tree_sync_n    (u_tx_reset.sync_n),
+  .tree_root      (u_tx_reset.root_q),
+  .tree_branch    (u_tx_reset.branch_q),
+  .tree_leaf      (u_tx_reset.leaf_q)
 );
