@@ -162,16 +162,30 @@ module out_stage #(
     end
   end
 
-  // Skid buffer, head at entry 0
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SKID; k++) begin
-      if (push && position == 3'(k)) begin
+  // Skid buffer, head at entry 0, each entry on a gate of its own
+  for (genvar k = 0; k < SKID; k++) begin : gen_skid
+    logic entry_en;
+    logic entry_clk;
+    logic take;
+
+    assign take = push && position == 3'(k);
+    assign entry_en = take || (pop && k < SKID - 1);
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_en),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (take) begin
         skid_i[k] <= in_i;
         skid_q[k] <= in_q;
         skid_chan[k] <= in_chan;
         skid_sof[k] <= in_sof;
         skid_eof[k] <= in_eof;
-      end else if (pop && k < SKID - 1) begin
+      end else begin
         skid_i[k] <= skid_i[(k + 1) % SKID];
         skid_q[k] <= skid_q[(k + 1) % SKID];
         skid_chan[k] <= skid_chan[(k + 1) % SKID];

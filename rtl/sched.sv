@@ -123,6 +123,7 @@ module sched #(
   logic [2:0]  slot_ntail_q;
   logic [8:0]  slot_npad_q;
   logic        slot_firstdata_q;
+  logic        slot_clk;
   logic [2:0]  phr_mcs_q;
   logic [10:0] phr_length_q;
   logic [7:0]  phr_hcs_q;
@@ -276,22 +277,27 @@ module sched #(
   assign slot_tail = 3'(slot_take - slot_data);
   assign left_after = look_left - {5'd0, ndbps};
 
-  // Issue the descriptor
-  always_ff @(posedge gclk) begin
-    if (issue_now) begin
-      slot_chan_q <= rr_chan_q;
-      slot_kind_q <= look_kind;
-      slot_index_q <= (look_kind == KIND_STF || look_phr) ? look_index : 2'd0;
-      slot_first_q <= (look_kind == KIND_STF) && (look_index == 2'd0);
-      slot_mcs_q <= look_phr ? 3'd0 : look_mcs;
-      slot_ndata_q <= look_psdu ? slot_data : 9'd0;
-      slot_ntail_q <= look_psdu ? slot_tail : 3'd0;
-      slot_npad_q <= look_psdu ? (ndbps - slot_take) : 9'd0;
-      slot_firstdata_q <= look_psdu && (look_index == 2'd0);
-      phr_mcs_q <= look_phr ? look_mcs : 3'd0;
-      phr_length_q <= look_phr ? look_left[13:3] : 11'd0;
-      phr_hcs_q <= look_phr ? header_check(look_mcs, look_left[13:3]) : 8'd0;
-    end
+  // Issue the descriptor on its own gate
+  clock_gate u_slot_gate (
+    .clk     (gclk),
+    .en      (issue_now),
+    .test_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_chan_q <= rr_chan_q;
+    slot_kind_q <= look_kind;
+    slot_index_q <= (look_kind == KIND_STF || look_phr) ? look_index : 2'd0;
+    slot_first_q <= (look_kind == KIND_STF) && (look_index == 2'd0);
+    slot_mcs_q <= look_phr ? 3'd0 : look_mcs;
+    slot_ndata_q <= look_psdu ? slot_data : 9'd0;
+    slot_ntail_q <= look_psdu ? slot_tail : 3'd0;
+    slot_npad_q <= look_psdu ? (ndbps - slot_take) : 9'd0;
+    slot_firstdata_q <= look_psdu && (look_index == 2'd0);
+    phr_mcs_q <= look_phr ? look_mcs : 3'd0;
+    phr_length_q <= look_phr ? look_left[13:3] : 11'd0;
+    phr_hcs_q <= look_phr ? header_check(look_mcs, look_left[13:3]) : 8'd0;
   end
 
   // Step after the issued slot
@@ -349,6 +355,8 @@ module sched #(
     logic        done;
     logic        underrun;
     logic        eof;
+    logic        chan_en;
+    logic        chan_clk;
 
     assign issue = issue_now && rr_state_q[c];
     assign start = start_now && rr_state_q[c];
@@ -358,7 +366,17 @@ module sched #(
     assign underrun = done && done_underrun && (step_q == STEP_PSDU);
     assign eof = eof_sent_valid && (eof_sent_chan == 3'(c)) && (step_q == STEP_TAIL);
 
-    always_ff @(posedge gclk or negedge rst_n[c]) begin
+    // Clock the channel's context only in cycles that can change it
+    assign chan_en = issue || start || found || missing || underrun || eof || done || cfg_load[c] || credit_pulse[c];
+
+    clock_gate u_chan_gate (
+      .clk     (gclk),
+      .en      (chan_en),
+      .test_en (scan_en),
+      .gclk    (chan_clk)
+    );
+
+    always_ff @(posedge chan_clk or negedge rst_n[c]) begin
       if (!rst_n[c]) begin
         step_q <= STEP_IDLE;
         index_q <= '0;
@@ -406,7 +424,7 @@ module sched #(
     end
 
     // Keep the PSDU and tail bits still to be placed, so that the PHR can take LENGTH back from them
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge chan_clk) begin
       if (found) begin
         left_q <= {rd_data[10:0], 3'b110};
         mcs_q <= rd_data[18:16];
