@@ -567,6 +567,25 @@ idle-power: $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
 	$(IDLE_POWER) --max-idle-mw $(IDLE_MAX_MW) 2>&1 | tee $(BUILD)/logs/idle_power.log
 
+# Load share of every register in its unit's busy cycles, over the workload's power window
+.PHONY: register-activity register-activity-fault
+REGISTER_ACTIVITY = POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/register_activity.py
+register-activity:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(REGISTER_ACTIVITY) --work $(BUILD)/register_activity --report $(BUILD)/reports/register_activity.txt 2>&1 \
+		| tee $(BUILD)/logs/register_activity.log
+
+# The count must fail on a recording that lacks one of its counters
+register-activity-fault: register-activity
+	@mkdir -p $(FAULTS_DIR)
+	sed '0,/^ *(activity_load_/{/^ *(activity_load_/d}' $(BUILD)/register_activity/workload.saif \
+		> $(FAULTS_DIR)/register_activity.saif
+	! $(REGISTER_ACTIVITY) --work $(FAULTS_DIR)/register_activity --saif $(FAULTS_DIR)/register_activity.saif \
+		> $(FAULTS_DIR)/register_activity.log 2>&1
+	grep -E '^register activity: FAIL, .* holds no count for 1 of [0-9]+ counters, such as activity_load_[0-9]+$$' \
+		$(FAULTS_DIR)/register_activity.log
+	@echo "register-activity-fault: the count failed on a recording without one counter"
+
 # The same after the clock tree, where clock buffers first count, with the 11.5% at which idle power is cut
 .PHONY: idle-power-cts
 idle-power-cts: $(BUILD)/7_cts.def
