@@ -394,7 +394,7 @@ def table(module, names, gates, registers, counters, counts, cycles):
     drivers = output_drivers(module)
     enables = {}
     rows = collections.defaultdict(lambda: {"bits": collections.Counter(), "clocks": set(), "loads": set(),
-                                            "shares": []})
+                                            "shares": [], "clocked": 0.0})
     by_enable = collections.defaultdict(lambda: {"bits": 0, "names": set()})
     for register in registers:
         unit = unit_of(register["name"])
@@ -405,6 +405,7 @@ def table(module, names, gates, registers, counters, counts, cycles):
             share = loads[(clock, load)] / ticks[clock] if load is not None else None
         row = rows[(unit, group_name(register["name"]))]
         row["bits"][share_class(share)] += 1
+        row["clocked"] += ticks[clock] / cycles
         row["clocks"].add(clock_names[clock])
         if load is not None:
             row["loads"].add((clock, load))
@@ -419,6 +420,7 @@ def table(module, names, gates, registers, counters, counts, cycles):
     lines = [f"Workload window of {cycles} cycles. A register's share is its loads over the ticks of its own clock."]
     titles = [title for title, _, _ in CLASSES] + [EVERY]
     worth = []
+    all_clocked = 0.0
     for unit, gate in UNIT_GATES.items():
         if gate not in gate_clock:
             fail(f"no clock gate {gate} for {unit} in the netlist")
@@ -431,9 +433,11 @@ def table(module, names, gates, registers, counters, counts, cycles):
         total = collections.Counter()
         for row in unit_rows.values():
             total.update(row["bits"])
+        clocked = sum(row["clocked"] for row in unit_rows.values())
+        all_clocked += clocked
         lines.append("")
         lines.append(f"{unit}: gate {gate}, busy {busy} cycles ({100.0 * busy / cycles:.1f}% of the window), "
-                     f"{sum(total.values())} register bits")
+                     f"{sum(total.values())} register bits, {clocked:.1f} clocked in an average cycle")
         lines.append("  " + ", ".join(f"{title} {total[title]}" for title in titles))
         lines.append(f"  {'register':<46} {'bits':>5} {'<10%':>5} {'10-50%':>6} {'>50%':>5} {'every':>5}  "
                      f"{'share':<13} {'clock':<26} load enable")
@@ -467,6 +471,8 @@ def table(module, names, gates, registers, counters, counts, cycles):
                 worth.append((entry["bits"] * (1.0 - entry["share"]), unit, entry["bits"], entry["share"], held,
                               clock_names[clock], enables[load], sorted(entry["names"])))
 
+    lines.append("")
+    lines.append(f"Every unit above: {all_clocked:.1f} register bits clocked in an average cycle")
     lines.append("")
     lines.append(f"Groups worth a gate: {GATE_BITS} or more register bits on one clock and one load enable, loading in "
                  f"under {100 * GATE_SHARE:.0f}% of the clock's ticks, by saving (bits times hold share). Held is the "
