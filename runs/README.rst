@@ -151,6 +151,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r09_spares.rst``, ``r10_release.rst``, ``r11_release.rst``, and for release 2.0
 ``twiddle_q10.rst`` (the model's Q10 twiddle factors and their comparison with Q14),
 ``area_trials.rst`` (trials t0 to t4) and ``r12_release.rst``, and for release 2.1
-``r12_register_activity.rst`` (each register's load share on release 2.0's RTL).
-``signoff.csv`` holds
-the figures that sign-off's ``record`` check compares with (written by run r12).
+``r12_register_activity.rst`` (each register's load share on release 2.0's RTL) and
+``r12_unit_gates.rst`` (the group gates inside the units). ``signoff.csv`` holds the
+figures that sign-off's ``record`` check compares with (written by run r12).
