@@ -205,6 +205,49 @@ dict for {name data_pin} $reset_flops {
 }
 puts "scan stitch: [dict size $reset_flops] flops with a reset, [dict size $chain_ends] of them fit to end a chain"
 
+# Lend a fitting flop to a transmit chain that has none
+# Chains are columns of the placement, and a column of datapath registers can hold no reset flop that fits.
+# The nearest fitting flop of another transmit chain that has more than one moves over.
+set tx_chain_count [expr {[llength $chains] - 1}]
+proc fitting_count {chain} {
+    set count 0
+    foreach flop $chain {
+        if {[dict exists $::chain_ends [lindex $flop 0]]} {
+            incr count
+        }
+    }
+    return $count
+}
+for {set target 0} {$target < $tx_chain_count} {incr target} {
+    if {[fitting_count [lindex $chains $target]] > 0} {
+        continue
+    }
+    lassign [lindex [lindex $chains $target] end] last_name last_x last_y
+    set best {}
+    for {set source 0} {$source < $tx_chain_count} {incr source} {
+        set chain [lindex $chains $source]
+        if {$source == $target || [fitting_count $chain] < 2} {
+            continue
+        }
+        for {set k 0} {$k < [llength $chain]} {incr k} {
+            lassign [lindex $chain $k] name x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {[dict exists $chain_ends $name] && ($best eq {} || $distance < [lindex $best 2])} {
+                set best [list $source $k $distance]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "scan stitch: no flop fits to end chain $target, and no other chain can spare one"
+    }
+    lassign $best source k distance
+    set flop [lindex $chains $source $k]
+    lset chains $source [lreplace [lindex $chains $source] $k $k]
+    lset chains $target [concat [lindex $chains $target] [list $flop]]
+    puts [format "scan stitch: chain %d takes %s from chain %d to end on, %.1f um from its last flop" $target \
+        [lindex $flop 0] $source [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # End each chain on a flop that is known after reset
 # The scan output must not be unknown after reset, and a synchronizer's first stage, which may be
 # metastable, must not drive it. The fitting flop of the chain nearest to its last flop moves to the end.
