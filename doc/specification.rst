@@ -58,9 +58,9 @@ builds a channel's next slot while the back end sends the previous one.
 Size and pass count
 ~~~~~~~~~~~~~~~~~~~
 
-The frozen RTL synthesizes to 45,530 cells with one clip pass. ``make unit-cells``
-counts them by unit, and gives each cell that synthesis leaves without a name of its
-own to the unit whose named cells it feeds:
+Release 2.0's frozen RTL synthesizes to 45,530 cells with one clip pass. ``make
+unit-cells`` counts them by unit, and gives each cell that synthesis leaves without a
+name of its own to the unit whose named cells it feeds:
 
 ==============  ======  ==============  ======
 unit            cells   unit            cells
@@ -82,6 +82,11 @@ and the design stays about 42% above that, mainly in the IFFT (planned at about
 removed to move the count. Release 2.0 took the IFFT down from 21,563 cells with
 12-bit twiddle factors and the multipliers of *Nizwa-TX unit interfaces*, *IFFT
 twiddle multipliers*, as *Release 2.0 area trials* records.
+
+Release 2.1 adds clock gates and drops the hold multiplexers of the registers behind
+them. The gates inside the window, the interpolator, the front end and the
+interleaver alone took synthesis to 44,422 cells (run record *r12 unit gates*), and
+the whole release gives {{R13 synth_cells}}, against the same goal of 47,500.
 
 The design is built with one clip pass (``CLIP_PASSES`` = 1), which the requirements
 accept, and ``nizwa_tx`` refuses any other count at elaboration. A second pass would
@@ -575,12 +580,67 @@ register driving at most 24 loads. ``test_mode`` bypasses the synchronizers and 
 at the leaves, so that resets come straight from the ports in test.
 
 A root clock gate stops everything in the ``tx_clk`` domain except the always-on
-group: the port registers of ``u_mac_if``, the credit counters and port registers of
-``u_out``, the wake logic and the ring handshake synchronizers. Each unit has its own
-gate below the root. Every gate is a ``clock_gate`` wrapper around the kit's
-``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. Idle means no frame anywhere,
-every buffer empty and the pipeline drained, with ``ring_clk`` running. In idle only
-the always-on group, the root gate and the ring domain toggle.
+group, and each unit has its own gate below the root. Every gate is a ``clock_gate``
+wrapper around the kit's ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable.
+Idle means no frame anywhere, every buffer empty and the pipeline drained, with
+``ring_clk`` running. In idle only the always-on group, the root gate and the ring
+domain toggle. Idle standard-cell power on the final layout must stay within 12% of
+the sustained workload's and at or below 1.50 mW.
+
+Always-on group
+~~~~~~~~~~~~~~~
+
+The registers that must see every cycle are clocked by the ungated ``tx_clk``:
+
+- the registers that catch a port strobe (``mac_valid`` and the eight ``dfe_credit``
+  bits), and the MAC port's ready, ready-seen and busy flags;
+- every register that feeds the root gate's enable, the stall or the wake logic, such
+  as the stall registers and ``u_out``'s busy, credit pulse, load and configured
+  flags and frame-end report;
+- the reset synchronizers, the ring's request synchronizer with its acknowledge and
+  awake flags, and the count of the reset tree's gate;
+- the output port registers. They have no reset and load zero on every edge without a
+  sample, so ``dfe_i`` and ``dfe_q`` read zero after a reset and after the last
+  sample. Behind a gate they would keep a stale or unknown sample.
+
+The other registers of the group are clocked through gates on the ungated ``tx_clk``
+that open only in cycles in which those registers can change. Of the 286 registers
+that release 2.0 clocked on the ungated ``tx_clk``, 199 are behind these gates:
+
+====================================  ==================================  ====================================
+gate                                  registers                           open in a cycle with
+====================================  ==================================  ====================================
+``u_mac_if.u_port_gate``              the port's word, tag and first      ``mac_valid`` at the port
+                                      flag (36)
+``u_out.gen_pair[p].u_credit_gate``   credit counters and load copies of  a returned credit or a sent sample of
+                                      channels ``2p`` and ``2p + 1`` (28  the pair, the ring's load pulse or
+                                      for each of the four pairs)         the registered load flag
+``u_tx_reset.gen_gate.u_tree_gate``   the ``tx_clk`` reset tree below     the synchronizer's output low, and the
+                                      its synchronizer: root, 3           three edges after it rises
+                                      branches and 47 leaves
+====================================  ==================================  ====================================
+
+The reset tree's gate is kept open by a two-bit count on the ungated clock. The count
+is preset to three by ``tx_rst_n``, held at three while the synchronizer's output is
+low, and counts down once per edge after it rises. The synchronizer releases at the
+second rising edge after the port, and the root, the branches and the leaves follow
+at the third, fourth and fifth, exactly as in release 2.0, so the logic acts from
+the sixth edge (*Nizwa-TX interface*, *Resets*). The assertion of ``tx_rst_n``
+stays asynchronous and reaches every tree register whether the gate is open or not.
+Note that a count started by the port's release, rather than by the synchronizer's,
+would close the gate with the branches and leaves still asserted.
+
+Group gates inside the units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a busy unit, a group of at least 16 registers that loads in fewer than half
+of the unit's busy cycles has a gate of its own. The gate hangs from the unit's gated
+clock, so whatever closes the unit's gate, in the back end the stall too, still stops
+it. Its enable is exactly the group's old load enable. The registers load on every edge of the gate and
+have no hold multiplexer, so each of them holds the same value as in release 2.0 in
+every cycle. Registers that load in every busy cycle, such as delay lines and the
+multiplier pipelines, stay on their unit's gate. *Nizwa-TX unit interfaces*, *Group
+clock gates*, lists the 22 gates.
 
 Memories
 --------
@@ -614,6 +674,10 @@ and the macros 405,416 um², so the core needs 827,457 / 0.52 + 405,416 =
 of 1,730.88 by 1,156.68 um (3,606 sites by 306 rows), and the cells then take 51.8%
 of its 1,596,658 um² less the macros. With core margins of 7.68 and 7.56 um the die
 is 1,746.24 by 1,171.80 um, or 2,046,244 um².
+
+Release 2.1 keeps this outline with release 2.0's pins, pin order, macro places,
+rows, halos and power grid. Its cells take {{R13 utilization}} of the core less the
+macros.
 
 The die area is a goal of the sign-off configuration, which the floorplan check also
 holds, and the locked limit of 2,133,437 um² (release 1.2's die of 1,786.08 by
@@ -699,7 +763,11 @@ its chain link leaves from Q_N through an inverter, so Q keeps its loads and the
 its polarity. A copy of the flip-flop that shared its loads was tried first; a
 flip-flop without a reset and its copy can power up apart, which sign-off's random
 runs of the RTL showed. In release 2.0 this applies to ``u_interp.line_q[3][3]``
-alone.
+alone, and in release 2.1 to {{R13 Q_N flops}}.
+
+Chains are columns of the placement, and a column of datapath registers may hold no
+flip-flop that fits to end a chain. Such a chain takes the nearest fitting flip-flop
+of another ``tx_clk`` chain that has more than one.
 
 Spare cells
 ~~~~~~~~~~~
@@ -745,19 +813,27 @@ output to the nets of the fix, then route the changed nets again.
 Clocking
 --------
 
-``tx_clk`` enters on the north edge and feeds the reset trees, the always-on
-registers (the MAC port registers, the credit counters and the ring's handshake
-registers) and the root gate ``u_root_gate``. The root gate opens on any unit's ``busy``,
-on a word in the MAC port register and on a credit pulse. Below it, each unit has
-its own gate, and ``u_back_gate`` stops the read side of the reorder memory while
-the stall is high; the window, interpolator and clip passes close their own gates on
-the stall too. The ring's own gate ``u_cfg_gate`` sits beside the root gate and
-opens in the capture cycle and the cycle after it. It clocks the configuration
-registers, the configured flag and the load and status-clear pulses, so each pulse
-rises at the capture edge and falls at the next. The ring asks the root gate to open
-only while a pulse is high, which is the one cycle in which the units behind the root
-gate must see it. Every gate is ``clock_gate`` around ``sg13g2_slgcp_1`` with
-``scan_en`` on its test enable, 17 gates in all with one clip pass.
+``tx_clk`` enters on the north edge and feeds the reset synchronizers, the
+always-on registers, the gates of the always-on group and the root gate
+``u_root_gate``. The root gate opens on any unit's ``busy``, on a word in the MAC
+port register and on a credit pulse. Below it, each unit has its own gate, and
+``u_back_gate`` stops the read side of the reorder memory while the stall is high;
+the window, interpolator and clip passes close their own gates on the stall too. The
+ring's own gate ``u_cfg_gate`` sits beside the root gate and opens in the capture
+cycle and the cycle after it. It clocks the configuration registers, the configured
+flag and the load and status-clear pulses, so each pulse rises at the capture edge
+and falls at the next. The ring asks the root gate to open only while a pulse is
+high, which is the one cycle in which the units behind the root gate must see it.
+
+With one clip pass there are 45 gates: the root, back-end and ring gates, 14 gates of
+the units, 6 in the always-on group and 22 group gates inside the units. A gate's
+clock pin is earlier than its registers' (1.85 ns of insertion at the leaves at
+slow in run r12), so its enable loses slack with every micron between the gate and
+its registers. After global placement, every leaf gate (one that drives no other
+gate) is therefore set at the centroid of the registers and memories that it clocks,
+and detailed placement legalizes it. Gates that drive other gates stay where the
+placer put them. The clock tree step reports setup in the functional mode, with
+``scan_en`` held low, and counts the trees' cells and the clock gates.
 
 ``ring_clk`` clocks only the ring's shift register, held configuration and the
 synchronizers of the returning status. The two clocks are asynchronous, and every
