@@ -27,6 +27,12 @@ each unit groups its reset flip-flops so that no reset leaf drives more than 24 
 them. The unit declares the width of its ``rst_n`` bus as a parameter ``RESETS``.
 The tree of reset registers lives in the top level.
 
+A group of registers that loads in few of its unit's cycles may have a gate of its
+own (*Group clock gates*). Such a gate hangs from the unit's gated clock and is
+enabled by the group's load enable, and its registers load on every edge of it
+without a hold multiplexer. Its enable must therefore hold every condition under
+which one of the group's registers changes.
+
 No register drives more than 24 loads, counting the sink pins that it reaches through
 buffers and inverters. A control register that steers a wide datapath, such as a
 stage counter or a multiplexer select, is cloned in the RTL, one copy per group of at
@@ -310,12 +316,15 @@ the stall let through.
 Credits and admission
 ---------------------
 
-``u_out`` registers ``dfe_credit`` at the port (always-on) and passes the counted
+``u_out`` registers ``dfe_credit`` at the port (on the ungated clock) and passes the counted
 pulses to ``u_sched`` as ``credit_pulse``. A pulse counts only in a cycle in which the
 registered ``cfg_configured`` is 1 and the registered load is 0, so both counters drop
 the same pulses. It reports the last sample of each frame (``eof_sent_valid``,
 ``eof_sent_chan``). ``u_sched`` keeps ``space[c]`` (13 bits, signed) and admits slots.
-``u_out`` keeps ``credit[c]`` (12 bits) for the per-sample check.
+``u_out`` keeps ``credit[c]`` (12 bits) for the per-sample check. The counters and
+their load copies of channels ``2p`` and ``2p + 1`` are clocked through
+``gen_pair[p].u_credit_gate``, which opens with a counted pulse or a sent sample of
+either channel, with ``cfg_load`` and in the cycle after it.
 
 Configuration
 -------------
@@ -337,3 +346,93 @@ signal                  meaning
 
 Status returns as level signals: ``status_underrun[7:0]`` and
 ``status_bad_header[7:0]``.
+
+Group clock gates
+-----------------
+
+Release 2.1 gives these groups a ``clock_gate`` of their own, with ``scan_en`` on its
+test enable. Each gate's clock is its unit's gated clock (the root gate's clock for
+``u_out``, which has no unit gate), so the stall still stops the back end's groups.
+``[c]`` runs over the eight channels and ``[k]`` over the three skid entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 8 32
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - ``u_sched.gen_chan[c].u_chan_gate``
+     - channel context: ``step_q``, ``index_q``, ``outstanding_q``, ``active_q``,
+       ``space_q``, ``left_q``, ``mcs_q``
+     - 40 each
+     - the channel's issue or start, its header found or missing, its slot done or
+       underrun, its frame's last sample sent, its ``cfg_load`` or its credit pulse
+   * - ``u_sched.u_slot_gate``
+     - slot descriptor (``slot_*_q``, ``phr_*_q``)
+     - 56
+     - ``issue_now``
+   * - ``u_fe.u_slot_gate``
+     - slot descriptor and code parameters
+     - 20
+     - ``accept``
+   * - ``u_fe.u_word0_gate``
+     - ``word0_q``
+     - 32
+     - ``load0`` or ``word_done``
+   * - ``u_fe.u_word1_gate``
+     - ``word1_q``
+     - 32
+     - ``load1``
+   * - ``u_intlv_ctl.u_head_gate``
+     - ``head_q``
+     - 23
+     - ``fill_done`` with no half kept, or ``half_release``
+   * - ``u_intlv_ctl.u_next_gate``
+     - ``next_q``
+     - 23
+     - ``fill_done`` with a half kept
+   * - ``u_window.u_tail_word_gate``
+     - ``tail_word_q``
+     - 192
+     - ``tail_shift``
+   * - ``u_window.u_tail_even_gate``
+     - ``tail_even_q``
+     - 24
+     - an even sample of the new tail leaving the window's pipeline
+   * - ``u_interp.u_tap_line_gate``
+     - ``line_q[0..6]``
+     - 168
+     - ``x_valid``, ``hist_clear``, ``hist_restore`` or ``hist_save``
+   * - ``u_interp.u_line_seven_gate``
+     - ``line_q[7]``
+     - 24
+     - ``x_valid``, or ``hist_restore`` or ``hist_save`` without ``hist_clear``
+   * - ``u_interp.u_input_gate``
+     - ``line_q[8..9]`` and the input's channel, frame and hold tags
+     - 55
+     - ``x_valid``
+   * - ``u_out.gen_skid[k].u_entry_gate``
+     - skid entry ``k`` (I, Q, channel, ``sof``, ``eof``)
+     - 29 each
+     - a sample taken into entry ``k``, or a pop for entries 0 and 1
+
+The always-on group's gates (``u_mac_if.u_port_gate``, ``u_out.gen_pair[p].u_credit_gate``
+and the reset tree's gate) hang from the ungated ``tx_clk`` and are described in the
+specification, *Always-on group*.
+
+Reset tree
+----------
+
+``reset_tree`` releases one domain's reset through ``sync_cell`` and then one level of
+registers per edge. With ``GATED`` set, which the top level sets for ``u_tx_reset``
+only, the levels are clocked through ``gen_gate.u_tree_gate``, whose test enable is
+the ``test_en`` input (``scan_en`` at the top level). Its enable ``gen_gate.tree_en`` is high while ``sync_n`` is low and
+while the two-bit ``gen_gate.count_q`` is not zero. The count is preset to 3 by
+``rst_port_n``, held at 3 while ``sync_n`` is low, and counts down on the ungated
+clock once ``sync_n`` is high, so the gate passes exactly the three edges that carry
+the release to the root, the branches and the leaves. The tree registers
+(``root_q``, ``branch_q``, ``leaf_q``) load the level above them on every edge that
+the gate passes, and at every edge that it stops they already hold that value. The
+ring domain's tree has no gate.
