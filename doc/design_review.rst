@@ -426,3 +426,90 @@ registers' fanout (at most 21 loads with scan in the slices); both macro rows on
 smaller outline down to about 29,560 cells; the pins on the shorter edges; IR drop.
 Not checked by the reviewer: the whole design's layout, hold, congestion, the power
 grid on the new outline, scan, mutants and the exhaustive multiplier bench.
+
+Release 2.1: power recovery on release 2.0's footprint
+------------------------------------------------------
+
+One reviewer who had no part in the change read the requirements and the plan of
+release 2.1 (*Nizwa-TX architecture plan*, *Release 2.1: power recovery on release
+2.0's footprint*) against release 2.0's output stage, MAC port, window, interpolator,
+reset tree and ring, the locked bench and runs r08 and r12. Every case was worked
+cycle by cycle from the sources, and nothing was run. Each finding was checked
+against the RTL, and the plan was changed as the table says. Rows 19 to 22 belong to
+release 2.0, and these continue at 23. *Status* gives the result of release run r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 23
+     - A gate on the output port registers, which have no reset, opened only by a
+       sent sample. After power-up with ``tx_rst_n`` low no sample is sent, so
+       ``dfe_i`` and ``dfe_q`` stay unknown. A reset just after a sample leaves that
+       sample on them with ``dfe_valid`` low. The idle-output check fails in every
+       run.
+     - high
+     - The output port registers stay on the ungated ``tx_clk`` and load zero on every
+       edge without a sample, as in release 2.0.
+     - ``txreset`` and ``resets`` with the idle-output check of the locked bench;
+       ``make xcheck``.
+     - {{R13}}
+   * - 24
+     - A gate on the MAC port's word and tag opened only by an accepted word. Word A
+       for channel 2 is taken, and in the next cycle word B is offered for channel 5,
+       whose ready is low. The closed gate keeps tag 2 and word A while the port's
+       valid flag is 1, so A is written twice: one PSDU word too many, or a repeated
+       header that is rejected.
+     - high
+     - The word, tag and first flag are clocked through ``u_mac_if.u_port_gate`` on
+       the ungated ``tx_clk``, opened by ``mac_valid`` at the port, so they load with
+       every offered word as in release 2.0.
+     - ``stalls``, whose MAC offers words to channels with ready low; the equivalence
+       proof against release 2.0.
+     - {{R13}}
+   * - 25
+     - A group gate in the back end enabled by its load enable alone ignores the
+       credit stall. With the interpolator's input side on ``x_valid`` alone, a stall
+       that starts while ``x_valid`` is 1 opens the gate at every stalled edge and
+       shifts the same sample in again. The output is wrong after about a quarter of
+       the stalls.
+     - high
+     - Every group gate in a unit hangs from the unit's gated clock, which the stall
+       closes, and is enabled by exactly its registers' old load enable.
+     - ``stalls``; the equivalence proof against release 2.0.
+     - {{R13}}
+   * - 26
+     - A gate on the ``tx_clk`` reset tree held open for three edges after the port's
+       release. The synchronizer releases at the second edge and the root at the
+       third, so the gate closes with the branches and leaves still asserted and the
+       logic stays in reset. A count cleared by a leaf would never start.
+     - high
+     - The gate is open while the synchronizer's output is low and for three edges
+       after it rises, counted by a register on the ungated clock that ``tx_rst_n``
+       presets. The leaves release at the fifth edge as in release 2.0.
+     - ``resets`` at the minimum length, whose first access acts at the same edge as
+       in release 2.0; the tree-gate check of ``make bench-checks``; ``make
+       bench-checks-fault``.
+     - {{R13}}
+   * - 27
+     - The list of always-on registers to move behind gates held some that must see
+       every cycle, and one power figure was misread. With the stall register behind
+       a gate that opens only on credits, sent samples and loads, a head sample
+       without credit never raises the stall and the skid buffer overflows. With
+       ``u_out``'s busy flag behind it, the root gate stays open in idle. The 0.858 mW
+       that run r08 gives for ``u_out`` belongs to all 167 of its always-on
+       registers, not to the 112 credit counter and load copy registers alone.
+     - high
+     - Every always-on register that feeds the root gate's enable, the stall or the
+       wake logic stays on the ungated clock. The power breakdown lists each of the
+       286 registers and where it goes, and the figures were corrected.
+     - The power breakdown by domain in runs/ (``make power-breakdown``,
+       {{CONFIRM power-breakdown}}); ``stalls``; ``make idle-power-cts`` and ``make
+       idle-power``.
+     - {{R13}}
