@@ -222,7 +222,19 @@ first input of a run        ``x_start`` comes exactly seven back-end cycles   a 
                             ``hist_restore``, counting only edges that the    the slot is taken or restored
                             root gate and the stall let through               (unit interfaces, *reorder to
                                                                               window*)
+reset tree gate             at every edge with ``tx_rst_n`` high that the     the tree's gate stops only edges
+                            tree's gate stops, the root equals the inverted   at which the tree would hold
+                            synchronizer output, each branch the root and     (unit interfaces, *Reset tree*)
+                            each leaf its branch, so each tree register
+                            holds what the ungated tree would load
 ==========================  ================================================  ===================================
+
+The reset tree's gate takes the place of its registers' enables, and its count has no
+twin in release 2.0's tree, so the register-by-register proof against 2.0 cannot pair
+it. The reset tree gate check covers it instead. ``make bench-checks-fault`` runs
+every bench run on a copy of the RTL whose count is preset to two, so that the gate
+closes one edge early, and passes only when the checks fail with ``reset tree gate
+closed while leaf 0 changes``. CI runs it.
 
 Each survivor was applied by hand to a copy of ``rtl/``, and ``make bench-checks`` was
 run with ``RTL_LIST`` naming the copy, on the release 2.0 RTL. Every run passes on the
@@ -286,44 +298,49 @@ Gate level and the project's checks
 Sign-off's ``gatesim`` runs every bench run on the synthesized and the final netlist,
 from three random starts and from all ones, which makes 24 items. ``make signoff``
 runs the project's own checks on the final layout beside the sign-off command. The
-last two columns give the figures of release 2.0 (run r12) and of releases 1.1 and
-1.2 (runs r10 and r11, whose layouts differ only in the zeros' wires).
+last two columns give the figures of release 2.1 (run r13) and release 2.0 (run
+r12). The run records of r10 and r11 give those of releases 1.1 and 1.2.
 
-=====================  =========================================  ====================  ====================
-check                  what it holds                              release 2.0 (r12)     releases 1.1, 1.2
-=====================  =========================================  ====================  ====================
-``fanout``             no register drives over 24 loads, counted  worst 24 loads        worst 24 loads
+=====================  =========================================  ==========================  ====================
+check                  what it holds                              release 2.1 (r13)           release 2.0 (r12)
+=====================  =========================================  ==========================  ====================
+``fanout``             no register drives over 24 loads, counted  {{R13 fanout}}              worst 24 loads
                        through buffers and inverters
-``stage-depth``        no arithmetic stage of the IFFT or the     shortest 5.644 ns     shortest 5.55 ns
+``stage-depth``        no arithmetic stage of the IFFT or the     {{R13 stage depth}}         shortest 5.644 ns
                        clip chain, delay lines aside, has a
                        worst path under half the period
                        (4.255 ns)
-``clip-latency``       at most 26 cycles from the interpolator    16 cycles             16 cycles
+``clip-latency``       at most 26 cycles from the interpolator    {{R13 clip latency}}        16 cycles
                        to the ports without credit stalls
-``xcheck``             no control output unknown after reset,     pass                  pass (samples from
-                       and ``dfe_i`` and ``dfe_q`` known from                           1.2)
+``xcheck``             no control output unknown after reset,     {{R13 xcheck}}              pass
+                       and ``dfe_i`` and ``dfe_q`` known from
                        the first rising edge in reset, on the
                        RTL and the final netlist
-``scan-flush``         every chain shifts at its length           9 chains, 7,282       9 chains, 7,492
-                                                                  flip-flops            flip-flops
-``idle-power``         idle standard-cell power within 12% of     11.39% (2.965 mW)     10.74% (2.818 mW)
-                       the sustained run
-``idle-power-cts``     the same on the database after the clock   10.95%                --
+``scan-flush``         every chain shifts at its length           {{R13 scan chains}}         9 chains, 7,282
+                                                                                              flip-flops
+``idle-power``         idle standard-cell power within 12% of     {{R13 idle ratio}}          11.39% (2.965 mW),
+                       the sustained run and, from release 2.1,   ({{R13 idle mW}})           no bound in mW
+                       at most 1.50 mW
+``idle-power-cts``     the ratio on the database after the clock  {{R13 idle ratio cts}}      10.95%
                        tree, within 11.5%
-``spares``             a diode by the first cell of each of the   pass, 546 spares      pass, 494 spares
+``clock-report``       each clock's insertion delay and skew on   {{R13 clock report}}        not a final check
+                       the final layout at slow and fast, and
+                       fails when its script fails or writes
+                       nothing
+``spares``             a diode by the first cell of each of the   {{R13 spares}}              pass, 546 spares
                        63 inputs, spares fixed, every input
                        tied, no tie over 8 loads
-``fill-timing``        every slack positive with the fill as      +0.364 ns setup,      +0.447 ns setup,
-                       grounded metal                             +0.102 ns hold        +0.099 ns hold
-``antenna-deck``       the kit's antenna deck, made stricter,     pass                  pass
+``fill-timing``        every slack positive with the fill as      {{R13 fill timing}}         +0.364 ns setup,
+                       grounded metal                                                         +0.102 ns hold
+``antenna-deck``       the kit's antenna deck, made stricter,     {{R13 antenna deck}}        pass
                        finds no marker
-``metal-density``      each layer's density on the filled GDS,    every rule met but    every rule met but
-                       beside the kit's density deck, failing     TM2.c                 TM2.c
+``metal-density``      each layer's density on the filled GDS,    {{R13 metal density}}       every rule met but
+                       beside the kit's density deck, failing                                 TM2.c
                        where the two disagree
-floorplan check        outline, die goal and ceiling, macros,     pass                  pass
+floorplan check        outline, die goal and ceiling, macros,     {{R13 floorplan check}}     pass
                        strip, pins and layers on the final DEF
-``views``              every hand-off view built and loaded       12 of 12              12 of 12
-=====================  =========================================  ====================  ====================
+``views``              every hand-off view built and loaded       {{R13 views}}               12 of 12
+=====================  =========================================  ==========================  ====================
 
 ``make idle-power-cts`` judges idle power on the database after the clock tree, where
 the clock buffers first count. 11.5% there is the level at which idle power is to be
@@ -335,7 +352,9 @@ these fault tests again in every run: ``check-faults``, ``spares-fault``,
 ``spares-used-fault``, ``gds-xor-fault``, ``gds-fill-fault``, ``views-fault``,
 ``scan-flush-fault`` (a cut, a skipped link, a scan enable tied low, and a link from
 an inverted output without its inverter), ``idle-power-fault``, ``fill-timing-fault``
-and ``antenna-deck-fault``. In run r07 the four-state check missed on the final
+and ``antenna-deck-fault``. ``idle-power-fault`` keeps the root gate open in idle and
+judges the ratio alone, so no fault test has yet shown the 1.50 mW bound failing.
+``clock-report`` has no fault test. In run r07 the four-state check missed on the final
 netlist (``scan_out`` unknown after reset, because the chains ended on flip-flops
 without a reset) and idle power read 12.12%.
 
@@ -345,6 +364,50 @@ every cell that draws on those layers equal to the released layout, and it names
 changed metal and via layers. ``GDS_XOR_NEW`` names the changed layout, and the XOR
 fails without one. ``SPARES_USED`` lists the spares that such a change connects,
 which may then leave their ties.
+
+Release 2.1 checks
+------------------
+
+Release 2.1 changes only the clocking, so every register must hold the same value as
+in release 2.0 in every cycle, and the expected data stays as it is. These checks
+hold the change:
+
+==============================  ===============================================================
+check                           what it holds
+==============================  ===============================================================
+locked bench                    every run on the RTL and both netlists, unchanged, with a MAC
+                                in ``stalls`` that offers words to channels whose ready is low
+reset tree gate check           the internal check above, and ``make bench-checks-fault``
+equivalence with release 2.0    2.1's synthesized netlist against 2.0's, register by register,
+                                with clock gates taken as enables
+                                (``make {{CONFIRM eq 2.0}}``)
+``[frozen]``                    sign-off keeps ports, pins, pin order and outline as in 2.0's
+                                floorplan, rebuilt from commit 921c593 ({{CONFIRM frozen}})
+``make power-breakdown``        power by domain, idle and sustained
+                                ({{CONFIRM power-breakdown}})
+``make idle-power``             idle standard-cell power on the final layout at most 1.50 mW,
+                                besides the 12% ratio
+sign-off goals                  ``power_mw`` at most 23.0 on the workload and
+                                ``setup_slack_ns`` at least 0.30 at slow
+``make register-activity``      each register's load share in its unit's busy cycles over the
+                                workload's power window
+==============================  ===============================================================
+
+``make register-activity`` maps the RTL to generic registers with load enables, counts
+each clock's ticks and each load enable's loads over the same 28,200-cycle window as
+the idle-power check, and tables every unit's registers by load share with the groups
+worth a gate. ``make register-activity-fault`` removes one counter from a copy of the
+recording, and the script must fail on it. Run record *r12 register activity* gives
+both on release 2.0's RTL (``holds no count for 1 of 209 counters``), and run record
+*r12 unit gates* the clocked register bits before and after the group gates.
+
+The unit benches were seen to fail on faulty gate enables: the reset-tree bench with
+the count preset to two, and the output-stage bench with the second channel's credit
+left out of its pair's enable (commit 44304aa). The scheduler's bench failed with a
+channel's credit pulse or done report left out of its gate's enable, and the
+output-stage bench with the middle skid entry's shift left out (commit 5519d37). The equivalence checker
+failed a copy of the interpolator with the clear term left out of position 7's enable
+(run record *r12 unit gates*).
 
 Idle samples
 ------------
@@ -396,6 +459,8 @@ target                          what it runs
 ``unit-twiddle-fault``          the twiddle bench's failure on a flipped Booth digit
 ``bench``                       sign-off's ``lock``, ``design`` and ``bench`` on the RTL
 ``bench-checks``                every bench run with the internal checks bound in
+``bench-checks-fault``          the reset tree gate check's failure on a gate that closes one
+                                edge early
 ``mutants``                     sign-off's ``coverage`` and ``mutants``
 ``ci-flow``                     the flow through global placement, with its checks of
                                 unconstrained endpoints, unmatched constraints, macros and
