@@ -1,6 +1,91 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its clock power cut at the cause, built by ``make
+signoff`` from a fresh clone at commit {{R13 commit}} (run r13). It is a drop-in
+replacement for 2.0. Every port, handshake and reset behaviour stays, every register
+of 2.0 holds the same value in every cycle (*Verification*, *Release 2.1 checks*),
+and the expected data is unchanged. The die, the pins and their order, the macro places, rows, halos, power
+grid and constraints are 2.0's. The netlist and the layout are new on every layer,
+so every mask and every Liberty arc changes.
+
+What changed
+~~~~~~~~~~~~
+
+- Of the 286 registers that 2.0 clocked on the ungated ``tx_clk``, 199 now sit behind
+  gates that open only in cycles in which they can change: the MAC port's word, tag
+  and first flag (opened by ``mac_valid``), the output stage's credit counters and
+  load copies (one gate for each pair of channels), and the ``tx_clk`` reset tree
+  below its synchronizer. The tree's gate passes the three edges after the
+  synchronizer's release, so the logic still acts from the sixth edge after
+  ``tx_rst_n`` is released.
+- 22 gates inside the scheduler, the front end, the interleaver, the window, the
+  interpolator and the output stage clock groups of registers that load in few of
+  their unit's busy cycles, each enabled by exactly the group's old load enable. The
+  design has 45 clock gates against 2.0's 17 (*Nizwa-TX unit interfaces*, *Group
+  clock gates*).
+- Each leaf clock gate is set at the centroid of its registers after global
+  placement. The clock tree step reports setup in the functional mode and counts the
+  tree's cells and gates. Scan stitching lends a fitting flip-flop to a chain whose
+  column has none.
+- ``make idle-power`` also bounds the idle standard-cell power at 1.50 mW, ``make
+  clock-report`` runs among ``make signoff``'s final checks, and the sign-off
+  configuration adds the goals ``power_mw`` at most 23.0 and ``setup_slack_ns`` at
+  least 0.30. The internal checks hold the reset tree's gate, and ``make
+  register-activity`` gives every register's load share (*Verification*, *Release 2.1
+  checks*).
+
+What stayed
+~~~~~~~~~~~
+
+The output port registers, the registers that catch a port strobe, every register
+that feeds the root gate, the stall or the wake logic, and the reset and ring
+synchronizers stay on the ungated ``tx_clk``. Delay lines and the multiplier
+pipelines stay on their units' gates. The arithmetic, the model and the bench's
+expected samples are as in 2.0.
+
+Figures
+~~~~~~~
+
+======================================  ===========================  =====================
+figure                                  r13 (release 2.1)            r12 (release 2.0)
+======================================  ===========================  =====================
+idle standard-cell power, final         {{R13 idle mW}}              2.965 mW
+idle against sustained, final           {{R13 idle ratio}}           11.39%
+idle against sustained, clock tree      {{R13 idle ratio cts}}       10.95%
+workload power (sign-off, goal 23.0)    {{R13 power_mw}}             25.65 mW
+setup, ``func`` at slow (goal +0.30)    {{R13 setup slack}}          +0.585 ns
+setup and hold with fill                {{R13 fill timing}}          +0.364, +0.102 ns
+hold, worst (fast)                      {{R13 hold slack}}           +0.078 ns
+cells, sign-off's count                 {{R13 synth_cells}}          45,525
+clock gates in the RTL                  45                           17
+clock tree cells                        {{R13 clock tree cells}}     --
+scan chains and flip-flops              {{R13 scan chains}}          9, 7,282
+======================================  ===========================  =====================
+
+The figures of 2.0 are from run r12. The run record of r13 compares the rest figure by
+figure, with the Liberty's port arcs against 2.0's.
+
+Status
+~~~~~~
+
+{{R13 status}}
+
+These items stay open in 2.1, beside those of 2.0 that still hold (TopMetal2's
+density, the cell count over the plan, the fill left out of the SPEF, the band-edge
+image, the five surviving mutants and the reading of the 640-cycle figures):
+
+- The ``[frozen]`` check of ports, pins, pin order and outline against 2.0's
+  floorplan, the equivalence proof of 2.1's netlist against 2.0's and the power
+  breakdown by domain: {{CONFIRM frozen}}, {{CONFIRM eq 2.0}},
+  {{CONFIRM power-breakdown}}.
+- No fault test yet shows the 1.50 mW bound or the clock report failing.
+
+To build release 2.0, run ``make signoff`` in a fresh clone of commit 921c593.
+
 Release 2.0
 -----------
 
