@@ -145,12 +145,26 @@ decision.
      - 0
      - TM2.c only
      - 905,852
+   * - r13
+     - {{R13 commit}}
+     - GDS from a fresh clone, whole sign-off: {{R13 status}} (release 2.1)
+     - {{R13 setup slack}}
+     - {{R13 TNS}}
+     - {{R13 hold slack}}
+     - {{R13 overflow}}
+     - {{R13 DRC}}
+     - {{R13 cell area}}
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
 ``r09_spares.rst``, ``r10_release.rst``, ``r11_release.rst``, and for release 2.0
 ``twiddle_q10.rst`` (the model's Q10 twiddle factors and their comparison with Q14),
 ``area_trials.rst`` (trials t0 to t4) and ``r12_release.rst``, and for release 2.1
-``r12_register_activity.rst`` (each register's load share on release 2.0's RTL) and
-``r12_unit_gates.rst`` (the group gates inside the units). ``signoff.csv`` holds the
-figures that sign-off's ``record`` check compares with (written by run r12).
+``r12_register_activity.rst`` (each register's load share on release 2.0's RTL),
+``r12_unit_gates.rst`` (the group gates inside the units), ``r12_power_breakdown.rst``
+(power by domain and unit on release 2.0's layout, idle and sustained, with each
+always-on register and where it goes), ``power_trials.rst`` (each clock gate change
+on the database after the clock tree, with cells, idle and sustained power, the
+ratio, clock tree cells and setup slack) and ``r13_release.rst`` (the release run,
+compared with r12 figure by figure). ``signoff.csv`` holds the figures that
+sign-off's ``record`` check compares with (written by run r12).
