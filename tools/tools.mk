@@ -11,6 +11,7 @@ LAYOUT = laypnr -exit
 # Equivalence
 EQUIVALENCE_JOB = bash tools/eqcheck_job.sh
 EQUIVALENCE = eqcheck --config
+RELEASE_EQUIVALENCE = bash tools/eqcheck_release.sh
 
 # Options of the place and route tool that the flow's scripts take through a hook
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
