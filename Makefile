@@ -592,6 +592,17 @@ idle-power-cts: $(BUILD)/7_cts.def
 	@mkdir -p $(BUILD)/logs
 	$(IDLE_POWER) --stage 7_cts --work $(BUILD)/power_cts --limit 0.115 2>&1 | tee $(BUILD)/logs/idle_power_cts.log
 
+# The bound must fail on release 2.0's final layout, whose build folder REFERENCE_LAYOUT names
+.PHONY: idle-power-bound-fault
+idle-power-bound-fault:
+	@test -n "$(REFERENCE_LAYOUT)" || { echo "idle-power-bound-fault: FAIL, set REFERENCE_LAYOUT to 2.0's build folder"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	! POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(REFERENCE_LAYOUT) \
+		--work $(BUILD)/power_bound_fault --max-idle-mw $(IDLE_MAX_MW) > $(BUILD)/logs/idle_power_bound_fault.log 2>&1
+	grep -E '^idle power: idle [0-9.]+ mW against a bound of $(IDLE_MAX_MW) mW' $(BUILD)/logs/idle_power_bound_fault.log
+	grep -x 'idle power: idle power above its bound' $(BUILD)/logs/idle_power_bound_fault.log
+	grep -x 'idle power: FAIL' $(BUILD)/logs/idle_power_bound_fault.log
+
 # The check must fail when the root clock gate never stops the clock
 idle-power-fault: $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
