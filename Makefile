@@ -94,6 +94,31 @@ equivalence: $(BUILD)/4_gplace.odb
 	$(EQUIVALENCE_JOB) $(BUILD)/4_gplace.odb $(EQUIVALENCE_DIR) 2>&1 | tee $(BUILD)/logs/equivalence_job.log
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml 2>&1 | tee ../logs/equivalence.log
 
+# Release 2.0 reference
+# The released commit is exported and built with its own Makefile, so that later changes to the flow
+# cannot reach the reference. Overrides of this make are cleared from the inner make for the same reason.
+# The stamp holds the commit's hash, so the reference is built again only when RELEASE_REF names another commit.
+.PHONY: reference
+RELEASE_REF ?= 921c593
+REFERENCE_DIR = $(BUILD)/ref
+REFERENCE_SOURCE = $(REFERENCE_DIR)/source
+REFERENCE_BUILD = $(abspath $(REFERENCE_DIR))/$(TOP)
+REFERENCE_NETLIST = $(REFERENCE_BUILD)/synth.v
+REFERENCE_FLOORPLAN = $(REFERENCE_BUILD)/1_floorplan.def
+$(REFERENCE_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify '$(RELEASE_REF)^{commit}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "reference: $(RELEASE_REF) is commit $$(cat $@)"; fi
+$(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN) &: $(REFERENCE_DIR)/commit
+	rm -rf $(REFERENCE_SOURCE) $(REFERENCE_BUILD)
+	mkdir -p $(REFERENCE_SOURCE)
+	git archive --format=tar $$(cat $<) | tar -x -C $(REFERENCE_SOURCE)
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u RTL_LIST -u BUILD_DIR -u LAYOUT_HOOKS \
+		$(MAKE) -C $(REFERENCE_SOURCE) BUILD=$(REFERENCE_BUILD) THREADS=$(THREADS) $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN) \
+		2>&1 | tee $(REFERENCE_DIR)/build.log
+	@echo "reference: built $$(cat $<) into $(REFERENCE_BUILD)"
+reference: $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN)
+
 # Sign-off's early checks on the placed design
 EARLY_DEF ?= $(BUILD)/4_gplace.def
 early: $(EARLY_DEF)
@@ -828,6 +853,7 @@ fill-timing-fault: $(FILL_SHAPES)
 
 
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
+# The frozen footprint check reads the release 2.0 floorplan, so the reference is built first.
 # Each step runs to its end, so that one report holds every miss. The project checks, their fault tests, the
 # idle power after the clock tree and the strict antenna deck read only built files, so they run beside the
 # sign-off command.
@@ -865,7 +891,7 @@ check-faults-all: $(BUILD)/final.gds $(BUILD)/5_dplace.odb
 	done; \
 	exit $$status
 
-signoff: $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_dplace.odb $(BUILD)/5_dplace.def
+signoff: $(REFERENCE_FLOORPLAN) $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_dplace.odb $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory $(LAYOUT_DONE) antenna-deck THREADS=$(CHECK_THREADS) \

@@ -72,7 +72,7 @@ max = 47500
 figure = "die_area_um2"
 max = 2046245
 
-# Release 2.1 workload power, from the plan's estimate of what the new clock gates save
+# Release 2.1 workload power, about 10% under release 2.0's 25.65 mW
 [[goal]]
 figure = "power_mw"
 max = 23.0
@@ -81,3 +81,9 @@ max = 23.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.30
+
+# Release 2.0 footprint, from the floorplan that make rebuilds from release 2.0's commit
+[frozen]
+start = "build/nizwa_tx/ref/nizwa_tx/1_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 is a drop-in for release 2.0, so the chip's floorplan and routing must see the same die, core, pins and pin order"
