@@ -119,6 +119,40 @@ $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN) &: $(REFERENCE_DIR)/commit
 	@echo "reference: built $$(cat $<) into $(REFERENCE_BUILD)"
 reference: $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN)
 
+# Equivalence of the synthesized netlist with the release netlist, register by register
+.PHONY: equivalence-release equivalence-release-fault
+RELEASE_EQUIVALENCE_DIR = $(BUILD)/equivalence_release
+equivalence-release: $(BUILD)/synth.v $(REFERENCE_NETLIST)
+	@mkdir -p $(BUILD)/logs
+	$(RELEASE_EQUIVALENCE) $(REFERENCE_NETLIST) $(BUILD)/synth.v $(RELEASE_EQUIVALENCE_DIR) 2>&1 \
+		| tee $(BUILD)/logs/equivalence_release.log
+
+# The proof must pass a copy of the release RTL whose MAC port word is clocked through a gate that mac_valid
+# opens, and fail the same gate opened by the registered valid, a cycle late. The patches apply to the
+# release's own sources, so they hold whatever the current RTL becomes.
+RELEASE_FAULTS_DIR = $(FAULTS_DIR)/equivalence_release
+equivalence-release-fault: $(REFERENCE_NETLIST)
+	rm -rf $(RELEASE_FAULTS_DIR)
+	for candidate in gate fault; do \
+		folder=$(abspath $(RELEASE_FAULTS_DIR))/$$candidate; \
+		mkdir -p $$folder/build; \
+		cp -r $(REFERENCE_SOURCE)/rtl $$folder/rtl; \
+		patch -d $$folder -p1 < tests/equivalence/mac_port_$$candidate.patch; \
+		sed "s|^rtl/|$$folder/rtl/|" $(REFERENCE_SOURCE)/rtl/files.f > $$folder/files.f; \
+		echo "equivalence-release-fault: synthesizing the $$candidate candidate"; \
+		RTL_LIST=$$folder/files.f BUILD_DIR=$$folder/build $(SYNTHESIZE) > $$folder/synth.log 2>&1; \
+	done
+	$(RELEASE_EQUIVALENCE) $(REFERENCE_NETLIST) $(RELEASE_FAULTS_DIR)/gate/build/synth.v $(RELEASE_FAULTS_DIR)/gate/proof \
+		> $(RELEASE_FAULTS_DIR)/gate.log 2>&1
+	grep -x 'release equivalence: clock gate taken as an enable in the candidate: u_mac_if.u_port_gate.u_icg' \
+		$(RELEASE_FAULTS_DIR)/gate.log
+	grep -x 'release equivalence: PASS' $(RELEASE_FAULTS_DIR)/gate.log
+	! $(RELEASE_EQUIVALENCE) $(REFERENCE_NETLIST) $(RELEASE_FAULTS_DIR)/fault/build/synth.v $(RELEASE_FAULTS_DIR)/fault/proof \
+		> $(RELEASE_FAULTS_DIR)/fault.log 2>&1
+	grep -m1 -E '^release equivalence: differs at u_mac_if.port_(tag|data)_q' $(RELEASE_FAULTS_DIR)/fault.log
+	grep -x 'release equivalence: FAIL, not equivalent (exit 1)' $(RELEASE_FAULTS_DIR)/fault.log
+	@echo "equivalence-release-fault: the proof passed the port gate on mac_valid and failed it on the registered valid"
+
 # Sign-off's early checks on the placed design
 EARLY_DEF ?= $(BUILD)/4_gplace.def
 early: $(EARLY_DEF)
