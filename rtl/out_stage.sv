@@ -83,15 +83,15 @@ module out_stage #(
   assign pop = count != 3'd0 && has_credit[skid_chan[0]];
 
   // Credit gates, one for each pair of channels
-  // A pair's counters and load copies change only with a returned credit, a sent sample or a configuration
-  // load. The copies equal the loading flag, so the flag and the ring's request cover every load edge.
+  // A pair's counters and load copies change only with a returned credit, a sent sample, the ring's load
+  // request or one of the pair's own load copies.
   for (genvar p = 0; p < CHANNELS / 2; p++) begin : gen_pair
     logic credit_en;
 
     assign credit_en = (counting & (credit_port[2 * p] | credit_port[2 * p + 1]))
                      | (pop & (skid_chan[0][2:1] == 2'(p)))
                      | cfg_load
-                     | loading;
+                     | (|load[4 * p +: 4]);
 
     clock_gate u_credit_gate (
       .clk     (clk_ao),
