@@ -69,9 +69,6 @@ module fe #(
   phase_t phase_next;
 
   logic gclk;
-  logic slot_clk;
-  logic word0_clk;
-  logic word1_clk;
 
   // Slot descriptor
   logic [2:0]  chan_q;
@@ -148,7 +145,6 @@ module fe #(
   logic        valid0_shifted;
   logic        load0;
   logic        load1;
-  logic        word0_load;
   logic        issue;
   logic [5:0]  usable;
   logic        pop_next;
@@ -231,28 +227,16 @@ module fe #(
     end
   end
 
-  // Gate the descriptor and its code parameters, which load only on an accepted slot
-  // The gate hangs from the unit's clock, so it opens exactly when these registers loaded behind the unit's gate.
-  clock_gate u_slot_gate (
-    .clk     (gclk),
-    .en      (accept),
-    .test_en (scan_en),
-    .gclk    (slot_clk)
-  );
-
   // Capture the descriptor
-  always_ff @(posedge slot_clk) begin
-    chan_q <= slot_chan;
-    kind_q <= slot_kind;
-    first_q <= slot_first;
-    mcs_q <= slot_mcs;
-    psdu_q <= (slot_kind == KIND_PSDU);
-    firstdata_q <= slot_firstdata;
-    data_ends_q <= (slot_kind == KIND_PSDU) && (slot_ntail != 3'd0 || slot_npad != 9'd0);
-  end
-
   always_ff @(posedge gclk) begin
     if (accept) begin
+      chan_q <= slot_chan;
+      kind_q <= slot_kind;
+      first_q <= slot_first;
+      mcs_q <= slot_mcs;
+      psdu_q <= (slot_kind == KIND_PSDU);
+      firstdata_q <= slot_firstdata;
+      data_ends_q <= (slot_kind == KIND_PSDU) && (slot_ntail != 3'd0 || slot_npad != 9'd0);
       phr_q <= slot_phr[12 * slot_index +: 12];
     end else if (step && consume) begin
       phr_q <= {1'b0, phr_q[11:1]};
@@ -260,31 +244,33 @@ module fe #(
   end
 
   // Decode the code parameters
-  always_ff @(posedge slot_clk) begin
-    rate34_q <= (slot_mcs == 3'd4) || (slot_mcs == 3'd6);
-    qam_q <= (slot_mcs == 3'd5) || (slot_mcs == 3'd6);
-    case (slot_mcs)
-      3'd0: begin
-        last_copy_q <= 2'd3;
-        spread_q <= 3'd1;
-      end
-      3'd1: begin
-        last_copy_q <= 2'd1;
-        spread_q <= 3'd2;
-      end
-      3'd2: begin
-        last_copy_q <= 2'd1;
-        spread_q <= 3'd3;
-      end
-      3'd3, 3'd4: begin
-        last_copy_q <= 2'd0;
-        spread_q <= 3'd4;
-      end
-      default: begin
-        last_copy_q <= 2'd0;
-        spread_q <= 3'd5;
-      end
-    endcase
+  always_ff @(posedge gclk) begin
+    if (accept) begin
+      rate34_q <= (slot_mcs == 3'd4) || (slot_mcs == 3'd6);
+      qam_q <= (slot_mcs == 3'd5) || (slot_mcs == 3'd6);
+      case (slot_mcs)
+        3'd0: begin
+          last_copy_q <= 2'd3;
+          spread_q <= 3'd1;
+        end
+        3'd1: begin
+          last_copy_q <= 2'd1;
+          spread_q <= 3'd2;
+        end
+        3'd2: begin
+          last_copy_q <= 2'd1;
+          spread_q <= 3'd3;
+        end
+        3'd3, 3'd4: begin
+          last_copy_q <= 2'd0;
+          spread_q <= 3'd4;
+        end
+        default: begin
+          last_copy_q <= 2'd0;
+          spread_q <= 3'd5;
+        end
+      endcase
+    end
   end
 
   // Step through coded bits and copies
@@ -454,29 +440,15 @@ module fe #(
     end
   end
 
-  // Gate each word on its loads
-  assign word0_load = load0 || word_done;
-
-  clock_gate u_word0_gate (
-    .clk     (gclk),
-    .en      (word0_load),
-    .test_en (scan_en),
-    .gclk    (word0_clk)
-  );
-
-  clock_gate u_word1_gate (
-    .clk     (gclk),
-    .en      (load1),
-    .test_en (scan_en),
-    .gclk    (word1_clk)
-  );
-
-  always_ff @(posedge word0_clk) begin
-    word0_q <= load0 ? rd_data : word1_q;
-  end
-
-  always_ff @(posedge word1_clk) begin
-    word1_q <= rd_data;
+  always_ff @(posedge gclk) begin
+    if (load0) begin
+      word0_q <= rd_data;
+    end else if (word_done) begin
+      word0_q <= word1_q;
+    end
+    if (load1) begin
+      word1_q <= rd_data;
+    end
   end
 
   // Fetch the words of the slot

@@ -83,11 +83,6 @@ module interp #(
 
   logic        gclk;
   logic        gate_en;
-  logic        tap_line_load;
-  logic        line_seven_load;
-  logic        tap_line_clk;
-  logic        line_seven_clk;
-  logic        input_clk;
   logic        active;
   logic [1:0]  next_phase;
   logic signed [SUM_WIDTH-1:0] product_i [0:TAPS-1];
@@ -193,45 +188,23 @@ module interp #(
   // Shift the sample line: newest input first, restored and saved two samples a word
   // The three positions beyond the taps keep the oldest inputs for the save, which stores positions 4 to 9 as the
   // history of the four inputs that the channel's next slot replays.
-  // The line has three gates, one for each set of loads: the taps, position 7, and the input with positions 8 and 9.
-  // They hang from the unit's clock, so the stall still stops them, and each opens exactly when its registers loaded.
-  assign tap_line_load = x_valid || hist_clear || hist_restore || hist_save;
-  assign line_seven_load = x_valid || (!hist_clear && (hist_restore || hist_save));
-
-  clock_gate u_tap_line_gate (
-    .clk     (gclk),
-    .en      (tap_line_load),
-    .test_en (scan_en),
-    .gclk    (tap_line_clk)
-  );
-
-  clock_gate u_line_seven_gate (
-    .clk     (gclk),
-    .en      (line_seven_load),
-    .test_en (scan_en),
-    .gclk    (line_seven_clk)
-  );
-
-  clock_gate u_input_gate (
-    .clk     (gclk),
-    .en      (x_valid),
-    .test_en (scan_en),
-    .gclk    (input_clk)
-  );
-
-  // Load the taps
-  always_ff @(posedge tap_line_clk) begin
+  always_ff @(posedge gclk) begin
     if (x_valid) begin
       line_q[0] <= {x_i, x_q};
-      for (int t = 1; t < TAPS; t++) begin
+      for (int t = 1; t < LINE; t++) begin
         line_q[t] <= line_q[t - 1];
       end
+      chan_q <= x_chan;
+      sof_q <= x_sof;
+      eof_q <= x_eof;
+      hold_first_q <= x_hold_first;
+      hold_rest_q <= x_hold_rest;
     end else if (hist_clear) begin
       for (int t = 0; t < TAPS; t++) begin
         line_q[t] <= '0;
       end
-    end else begin
-      for (int t = 0; t < TAPS; t++) begin
+    end else if (hist_restore || hist_save) begin
+      for (int t = 0; t < LINE - 2; t++) begin
         line_q[t] <= line_q[t + 2];
       end
       if (hist_restore) begin
@@ -239,26 +212,6 @@ module interp #(
         line_q[5] <= hist_in[47:24];
       end
     end
-  end
-
-  // Load position 7
-  always_ff @(posedge line_seven_clk) begin
-    if (x_valid) begin
-      line_q[7] <= line_q[6];
-    end else begin
-      line_q[7] <= line_q[9];
-    end
-  end
-
-  // Take the input and its tags
-  always_ff @(posedge input_clk) begin
-    line_q[8] <= line_q[7];
-    line_q[9] <= line_q[8];
-    chan_q <= x_chan;
-    sof_q <= x_sof;
-    eof_q <= x_eof;
-    hold_first_q <= x_hold_first;
-    hold_rest_q <= x_hold_rest;
   end
 
   // Coefficients of the coming phase as radix-4 Booth digits, and the tap products

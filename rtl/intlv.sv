@@ -60,11 +60,6 @@ module intlv #(
   logic                 read_late_q;
   logic                 busy_q;
   logic [1:0]           count_next;
-  logic                 head_take;
-  logic                 head_load;
-  logic                 next_load;
-  logic                 head_clk;
-  logic                 next_clk;
 
   // Gate the unit and macro clock
   clock_gate u_gate (
@@ -101,32 +96,15 @@ module intlv #(
   // Queue the descriptors in fill order
   assign fill_desc = {fill_chan, fill_kind, fill_first, fill_mcs, fill_pilot, fill_set};
 
-  // Gate each descriptor on its loads
-  // The gates hang from the unit's clock, so each opens exactly when its register loaded behind the unit's gate.
-  assign head_take = fill_done && kept == 2'd0;
-  assign head_load = head_take || half_release;
-  assign next_load = fill_done && kept != 2'd0;
-
-  clock_gate u_head_gate (
-    .clk     (gclk),
-    .en      (head_load),
-    .test_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  clock_gate u_next_gate (
-    .clk     (gclk),
-    .en      (next_load),
-    .test_en (scan_en),
-    .gclk    (next_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_q <= head_take ? fill_desc : next_q;
-  end
-
-  always_ff @(posedge next_clk) begin
-    next_q <= fill_desc;
+  always_ff @(posedge gclk) begin
+    if (fill_done && kept == 2'd0) begin
+      head_q <= fill_desc;
+    end else if (half_release) begin
+      head_q <= next_q;
+    end
+    if (fill_done && kept != 2'd0) begin
+      next_q <= fill_desc;
+    end
   end
 
   assign fill_free = (count_q != 2'd2);

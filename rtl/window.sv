@@ -123,9 +123,6 @@ module window #(
   logic        save_step;
   logic        tail_push;
   logic        tail_shift;
-  logic        tail_even_load;
-  logic        tail_word_clk;
-  logic        tail_even_clk;
   logic        x_send;
   logic        replay_shift;
   logic        replay_clk;
@@ -437,39 +434,21 @@ module window #(
   assign hist_restore = restore_step && word_q >= 3'd4;
   assign hist_save = save_step && word_q < 3'd3;
 
-  assign tail_even_load = valid_q[5] && tail_q[5] && !odd_q[5];
-
-  // Gate the tail words and the even half on their loads
-  // The gates hang from the unit's clock, so the stall still stops them and each opens exactly in the cycles in which
-  // its registers loaded behind the unit's gate.
-  clock_gate u_tail_word_gate (
-    .clk     (gclk),
-    .en      (tail_shift),
-    .test_en (scan_en),
-    .gclk    (tail_word_clk)
-  );
-
-  clock_gate u_tail_even_gate (
-    .clk     (gclk),
-    .en      (tail_even_load),
-    .test_en (scan_en),
-    .gclk    (tail_even_clk)
-  );
-
-  always_ff @(posedge tail_even_clk) begin
-    tail_even_q <= {result_i_q, result};
-  end
-
-  always_ff @(posedge tail_word_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      tail_word_q[k] <= tail_word_q[k + 1];
+  always_ff @(posedge gclk) begin
+    if (valid_q[5] && tail_q[5] && !odd_q[5]) begin
+      tail_even_q <= {result_i_q, result};
     end
-    if (tail_push) begin
-      tail_word_q[3] <= {result_i_q, result, tail_even_q};
-    end else if (state_q == SAVE) begin
-      tail_word_q[3] <= hist_out;
-    end else begin
-      tail_word_q[3] <= st_rdata[47:0];
+    if (tail_shift) begin
+      for (int k = 0; k < 3; k++) begin
+        tail_word_q[k] <= tail_word_q[k + 1];
+      end
+      if (tail_push) begin
+        tail_word_q[3] <= {result_i_q, result, tail_even_q};
+      end else if (state_q == SAVE) begin
+        tail_word_q[3] <= hist_out;
+      end else begin
+        tail_word_q[3] <= st_rdata[47:0];
+      end
     end
   end
 
