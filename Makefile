@@ -121,11 +121,18 @@ reference: $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN)
 
 # Equivalence of the synthesized netlist with the release netlist, register by register
 .PHONY: equivalence-release equivalence-release-fault
+# The transmit reset tree below its synchronizer is cut out of both netlists, and its 47 leaves become inputs
+# that both share. Its gated registers equal the ungated ones only in states reached from reset, which a proof
+# that pairs registers from any state cannot use; the bound checks of the bench compare the tree with the
+# ungated one at every edge that its gate stops.
 RELEASE_EQUIVALENCE_DIR = $(BUILD)/equivalence_release
+RELEASE_CUT = python3 scripts/cut_registers.py --prefix u_tx_reset. --keep u_tx_reset.u_sync. --expect 47
 equivalence-release: $(BUILD)/synth.v $(REFERENCE_NETLIST)
-	@mkdir -p $(BUILD)/logs
-	$(RELEASE_EQUIVALENCE) $(REFERENCE_NETLIST) $(BUILD)/synth.v $(RELEASE_EQUIVALENCE_DIR) 2>&1 \
-		| tee $(BUILD)/logs/equivalence_release.log
+	@mkdir -p $(BUILD)/logs $(RELEASE_EQUIVALENCE_DIR)_cut
+	$(RELEASE_CUT) $(REFERENCE_NETLIST) $(RELEASE_EQUIVALENCE_DIR)_cut/golden.v 2>&1 | tee $(BUILD)/logs/equivalence_release.log
+	$(RELEASE_CUT) $(BUILD)/synth.v $(RELEASE_EQUIVALENCE_DIR)_cut/candidate.v 2>&1 | tee -a $(BUILD)/logs/equivalence_release.log
+	$(RELEASE_EQUIVALENCE) $(RELEASE_EQUIVALENCE_DIR)_cut/golden.v $(RELEASE_EQUIVALENCE_DIR)_cut/candidate.v \
+		$(RELEASE_EQUIVALENCE_DIR) 2>&1 | tee -a $(BUILD)/logs/equivalence_release.log
 
 # The proof must pass a copy of the release RTL whose MAC port word is clocked through a gate that mac_valid
 # opens, and fail the same gate opened by the registered valid, a cycle late. The patches apply to the
@@ -142,12 +149,20 @@ equivalence-release-fault: $(REFERENCE_NETLIST)
 		echo "equivalence-release-fault: synthesizing the $$candidate candidate"; \
 		RTL_LIST=$$folder/files.f BUILD_DIR=$$folder/build $(SYNTHESIZE) > $$folder/synth.log 2>&1; \
 	done
-	$(RELEASE_EQUIVALENCE) $(REFERENCE_NETLIST) $(RELEASE_FAULTS_DIR)/gate/build/synth.v $(RELEASE_FAULTS_DIR)/gate/proof \
+	$(RELEASE_CUT) $(REFERENCE_NETLIST) $(RELEASE_FAULTS_DIR)/golden.v > $(RELEASE_FAULTS_DIR)/cut.log 2>&1
+	for candidate in gate fault; do \
+		$(RELEASE_CUT) $(RELEASE_FAULTS_DIR)/$$candidate/build/synth.v $(RELEASE_FAULTS_DIR)/$$candidate/cut.v \
+			>> $(RELEASE_FAULTS_DIR)/cut.log 2>&1; \
+	done
+	! python3 scripts/cut_registers.py --prefix u_tx_reset. --keep u_tx_reset.u_sync. --expect 46 $(REFERENCE_NETLIST) \
+		$(RELEASE_FAULTS_DIR)/miscount.v > $(RELEASE_FAULTS_DIR)/miscount.log 2>&1
+	grep -x 'register cut: FAIL, 47 ports, expected 46' $(RELEASE_FAULTS_DIR)/miscount.log
+	$(RELEASE_EQUIVALENCE) $(RELEASE_FAULTS_DIR)/golden.v $(RELEASE_FAULTS_DIR)/gate/cut.v $(RELEASE_FAULTS_DIR)/gate/proof \
 		> $(RELEASE_FAULTS_DIR)/gate.log 2>&1
 	grep -x 'release equivalence: clock gate taken as an enable in the candidate: u_mac_if.u_port_gate.u_icg' \
 		$(RELEASE_FAULTS_DIR)/gate.log
 	grep -x 'release equivalence: PASS' $(RELEASE_FAULTS_DIR)/gate.log
-	! $(RELEASE_EQUIVALENCE) $(REFERENCE_NETLIST) $(RELEASE_FAULTS_DIR)/fault/build/synth.v $(RELEASE_FAULTS_DIR)/fault/proof \
+	! $(RELEASE_EQUIVALENCE) $(RELEASE_FAULTS_DIR)/golden.v $(RELEASE_FAULTS_DIR)/fault/cut.v $(RELEASE_FAULTS_DIR)/fault/proof \
 		> $(RELEASE_FAULTS_DIR)/fault.log 2>&1
 	grep -m1 -E '^release equivalence: differs at u_mac_if.port_(tag|data)_q' $(RELEASE_FAULTS_DIR)/fault.log
 	grep -x 'release equivalence: FAIL, not equivalent (exit 1)' $(RELEASE_FAULTS_DIR)/fault.log
@@ -904,7 +919,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 CHECK_THREADS ?= 4
 FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density \
-	clock-report
+	clock-report equivalence-release
 final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
@@ -917,7 +932,7 @@ final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 
 # Each check of the final layout must fail on its faulty input
 LAYOUT_FAULTS = check-faults spares-fault spares-used-fault gds-xor-fault gds-fill-fault views-fault scan-flush-fault \
-	idle-power-fault fill-timing-fault antenna-deck-fault
+	idle-power-fault fill-timing-fault antenna-deck-fault equivalence-release-fault
 check-faults-all: $(BUILD)/final.gds $(BUILD)/5_dplace.odb
 	@status=0; \
 	for fault in $(LAYOUT_FAULTS); do \
