@@ -684,6 +684,32 @@ idle-power-fault: $(BUILD)/5_dplace.def
 	grep -E '^idle power: idle .*, ratio [0-9.]+%' $(BUILD)/logs/idle_power_fault.log
 	grep -x 'idle power: FAIL' $(BUILD)/logs/idle_power_fault.log
 
+# Power by clock domain and by unit, from the activity that the idle power runs recorded
+# BREAKDOWN_STAGE=7_cts with BREAKDOWN_ACTIVITY=$(BUILD)/power_cts reads the layout after the clock tree.
+.PHONY: power-breakdown power-breakdown-fault
+BREAKDOWN_STAGE ?= final
+BREAKDOWN_ACTIVITY ?= $(BUILD)/power
+BREAKDOWN_WORK ?= $(BUILD)/power_breakdown_$(BREAKDOWN_STAGE)
+POWER_BREAKDOWN = openroad -exit -no_splash -threads $(THREADS) scripts/power_breakdown.tcl
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_WORK)
+	BREAKDOWN_LAYOUT=$(BUILD)/$(BREAKDOWN_STAGE) BREAKDOWN_ACTIVITY=$(BREAKDOWN_ACTIVITY) BREAKDOWN_WORK=$(BREAKDOWN_WORK) \
+		$(POWER_BREAKDOWN) 2>&1 | tee $(BREAKDOWN_WORK)/breakdown.log
+	grep -qx 'power breakdown: PASS' $(BREAKDOWN_WORK)/breakdown.log
+
+# The breakdown must fail without an activity file and when its rows leave out a unit
+BREAKDOWN_FAULT = $(BREAKDOWN_WORK)_fault
+power-breakdown-fault:
+	@mkdir -p $(BREAKDOWN_FAULT)/activity
+	cp $(BREAKDOWN_ACTIVITY)/idle.saif $(BREAKDOWN_FAULT)/activity/
+	! BREAKDOWN_LAYOUT=$(BUILD)/$(BREAKDOWN_STAGE) BREAKDOWN_ACTIVITY=$(BREAKDOWN_FAULT)/activity \
+		BREAKDOWN_WORK=$(BREAKDOWN_FAULT) $(POWER_BREAKDOWN) > $(BREAKDOWN_FAULT)/missing.log 2>&1
+	grep -x 'power breakdown: FAIL, .*/workload.saif is missing' $(BREAKDOWN_FAULT)/missing.log
+	! BREAKDOWN_LAYOUT=$(BUILD)/$(BREAKDOWN_STAGE) BREAKDOWN_ACTIVITY=$(BREAKDOWN_ACTIVITY) \
+		BREAKDOWN_WORK=$(BREAKDOWN_FAULT) BREAKDOWN_DROP='u_ring.*' $(POWER_BREAKDOWN) > $(BREAKDOWN_FAULT)/sum.log 2>&1
+	grep -x "power breakdown: FAIL, the rows do not add up to the design's standard-cell power" $(BREAKDOWN_FAULT)/sum.log
+	@echo "power-breakdown-fault: the breakdown failed without the workload activity and with u_ring left out"
+
 # Scan shift flush through every chain, on the final netlist unless SCAN_NETLIST names another
 .PHONY: scan-flush scan-flush-fault
 SCAN_NETLIST ?= $(BUILD)/final.v
