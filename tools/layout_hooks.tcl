@@ -14,3 +14,10 @@ set ::repair_design_options {-case_ports}
 # Hold repair pads only the ends under the margin, not every end that meets it narrowly.
 set ::eco_setup_options {-skip_cell_moves}
 set ::eco_hold_options {-skip_cell_moves -hold_missed_only}
+
+# Seed the global placer
+# PLACE_SEED gives a second layout of the same design, against which the spread between layouts is measured.
+set ::place_global_options {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    set ::place_global_options [list -random_seed $::env(PLACE_SEED)]
+}
