@@ -67,8 +67,9 @@ $(BUILD)/3_prepare.odb: $(BUILD)/stamps/prepare
 prepare: $(BUILD)/3_prepare.odb
 
 # Placement
+# PLACE_SEED gives the global placer another seed, for a second layout of the same RTL in its own BUILD.
 $(BUILD)/stamps/gplace: $(BUILD)/3_prepare.odb FORCE
-	$(call stamp,$@,$(BUILD)/3_prepare.odb $(CONSTRAINTS) $(SETTINGS) flow/place_global.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD)/3_prepare.odb $(CONSTRAINTS) $(SETTINGS) flow/place_global.tcl $(LAYOUT_HOOKS),$(LAYOUT_VERSION) $(PLACE_SEED))
 $(BUILD)/4_gplace.odb $(BUILD)/4_gplace.def $(BUILD)/4_gplace.v &: $(BUILD)/stamps/gplace
 	$(LAYOUT) flow/place_global.tcl 2>&1 | tee $(BUILD)/logs/place_global.log
 $(BUILD)/stamps/dplace: $(BUILD)/4_gplace.odb FORCE

@@ -1,11 +1,13 @@
 # Global placement
 
-source flow/load.tcl
+source flow/load_corners.tcl
 puts "global placement: reading $build/3_prepare.odb"
 load_stage $build/3_prepare.odb $sdc_func
+set place_global_options {}
+load_hooks
 
 # Place
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_global_options
 
 # Set each leaf clock gate at the centroid of the registers and memories that it clocks
 # A gate's clock pin is earlier than its registers', so its enable loses slack with every micron between them.
