@@ -7,7 +7,7 @@ record splits both figures by clock domain and by unit, lists every register of 
 always-on group with its place in release 2.1, and measures how far layouts of the
 same RTL differ, first with another thread count and then with other placement seeds.
 
-The breakdown was run with ``make power-breakdown`` at commit 2f8a5ce, whose RTL,
+The breakdown was run with ``make power-breakdown`` at commit 7be3d58, whose RTL,
 constraints and flow are those of 921c593. It read a copy of r12's build folder
 (``final.def``, ``final.spef``, ``7_cts.def`` and the activity files that r12's
 ``make idle-power`` and ``make idle-power-cts`` recorded in ``power/`` and
@@ -214,14 +214,14 @@ Spread between layouts of the same RTL
 --------------------------------------
 
 The clone's design was built to the clock tree with ``make cts THREADS=4``, at commit
-1ed9c31 and again at f58b089, and measured with ``make idle-power-cts THREADS=4``. Every stage came out
+1ed9c31 and again at bd5d45f, and measured with ``make idle-power-cts THREADS=4``. Every stage came out
 bit for bit as r12's, which ran with ``THREADS=8``: ``synth.v``, ``4_gplace.def``,
 ``6_stitch.def``, ``7_cts.def`` and ``7_cts.v`` have the same SHA-256, and so do
 both activity files of the power runs. The thread count therefore gives no spread
 at all and cannot stand in for the difference between two layouts.
 
 To get real second layouts, the global placer takes a seed from ``PLACE_SEED``
-(commit f58b089, which leaves the default layout unchanged). Two more layouts were
+(commit bd5d45f, which leaves the default layout unchanged). Two more layouts were
 built and measured in their own build folders::
 
   make cts THREADS=4 BUILD=build/seed2/nizwa_tx PLACE_SEED=2

@@ -1,9 +1,13 @@
-r12 unit gates: group gates inside the busy units
-=================================================
+Trial t3: group gates inside the busy units
+===========================================
 
-The groups that the register activity of release 2.0 named worth a gate now have
-gates of their own inside the window, the interpolator, the front end and the
-interleaver. Each gate hangs from its unit's gated clock and is enabled by exactly the
+In trial t3, the groups that the register activity of release 2.0 named worth a gate
+got gates of their own inside the window, the interpolator, the front end and the
+interleaver. After the clock tree the trial saved less power than the spread between
+layouts of one RTL, so the gates were taken out again (commit 3aac5f7); the figures
+are in ``power_trials.rst``. This record gives the gates as they were tried.
+
+Each gate hangs from its unit's gated clock and is enabled by exactly the
 old load enable of its registers, which load on every edge of it and have lost their
 hold multiplexers. Every register therefore holds the same value as in 2.0 in every
 cycle, and the stall still stops the back end's gates through the unit's gate.
@@ -67,8 +71,8 @@ Figures
 -------
 
 ``make register-activity THREADS=4`` gives the register bits clocked in an average
-cycle of the workload window: on 2.0's RTL (commit 1f02730 with the script of
-bea8dc1) and on the gated RTL (commit bea8dc1, whose RTL is 552ec59's).
+cycle of the workload window: on 2.0's RTL (commit d438aa1 with the script of
+11b75b3) and on the gated RTL (commit 11b75b3, whose RTL is 7a767aa's).
 
 .. list-table::
    :header-rows: 1
@@ -93,16 +97,15 @@ bea8dc1) and on the gated RTL (commit bea8dc1, whose RTL is 552ec59's).
      - 2,527.3
 
 The ten gates' own clock pins tick about 2.7 times in an average cycle, which leaves
-about 172 clock pins fewer per cycle. ``make synth`` at 552ec59 (the last gate commit) gives 44,422 cells
-(45,530 at 1f02730) with 27 clock gates (17) and 7,282 registers (7,282), and meets
-the clock by 0.18 ns in its layout estimate (0.25 ns at 1f02730). Its latest path
+about 172 clock pins fewer per cycle. ``make synth`` at 7a767aa (the last gate commit) gives 44,422 cells
+(45,530 at d438aa1) with 27 clock gates (17) and 7,282 registers (7,282), and meets
+the clock by 0.18 ns in its layout estimate (0.25 ns at d438aa1). Its latest path
 runs inside the clip pass, which did not change, so the difference is the estimate's
 own spread. With ideal clocks at slow, 5% derate and the setup uncertainty, the
 enable of every new gate has 5.34 ns or more of slack (``u_fe.u_word0_gate`` the
 least), or 3.49 ns once its clock pin is taken 1.85 ns early.
 
-Checks at 552ec59: ``make bench`` passed 16 of 16 tests (lock not compared, since
-the clone has no lock copy), ``make unit`` 13 of 13 benches and ``make
+Checks at 7a767aa: ``make bench`` passed 16 of 16 tests, ``make unit`` 13 of 13 benches and ``make
 bench-checks`` 12 of 12 runs. The equivalence checker proved each changed unit equal
 to 2.0's, register by register with clock gates taken as enables and ``scan_en`` held
 at 0: the window and the interpolator against 2.0's RTL reference, the front end and
@@ -113,7 +116,9 @@ term left out of position 7's enable failed the same check.
 What was not run
 ----------------
 
-No layout was built, so the clock tree, the idle and workload power, setup after the
-clock tree, the fanout check after cloning and sign-off's gating checks are open. In
-the synthesized netlist no register drives more than 23 loads, as in 2.0's. The
-full-design proof against 2.0's netlist was not run.
+The trial was taken to the clock tree only (``power_trials.rst``), so routing, the
+fanout check after cloning and sign-off's gating checks were not run on it. In the
+synthesized netlist no register drives more than 23 loads, as in 2.0's. The
+full-design proof against 2.0's netlist, run once on the trial's netlist, ended
+without an answer after 1,500 s on 28 sum registers of the interpolator, whose adder
+logic synthesis built differently once the sample line lost its hold multiplexers.
