@@ -84,9 +84,7 @@ removed to move the count. Release 2.0 took the IFFT down from 21,563 cells with
 twiddle multipliers*, as *Release 2.0 area trials* records.
 
 Release 2.1 adds clock gates and drops the hold multiplexers of the registers behind
-them. The gates inside the window, the interpolator, the front end and the
-interleaver alone took synthesis to 44,422 cells (run record *r12 unit gates*), and
-the whole release gives {{R13 synth_cells}}, against the same goal of 47,500.
+them. Its frozen RTL gives {{R13 synth_cells}}, against the same goal of 47,500.
 
 The design is built with one clip pass (``CLIP_PASSES`` = 1), which the requirements
 accept, and ``nizwa_tx`` refuses any other count at elaboration. A second pass would
@@ -596,7 +594,7 @@ The registers that must see every cycle are clocked by the ungated ``tx_clk``:
   bits), and the MAC port's ready, ready-seen and busy flags;
 - every register that feeds the root gate's enable, the stall or the wake logic, such
   as the stall registers and ``u_out``'s busy, credit pulse, load and configured
-  flags and frame-end report;
+  flags (``loading`` here, not its copies ``load``) and frame-end report;
 - the reset synchronizers, the ring's request synchronizer with its acknowledge and
   awake flags, and the count of the reset tree's gate;
 - the output port registers. They have no reset and load zero on every edge without a
@@ -605,16 +603,19 @@ The registers that must see every cycle are clocked by the ungated ``tx_clk``:
 
 The other registers of the group are clocked through gates on the ungated ``tx_clk``
 that open only in cycles in which those registers can change. Of the 286 registers
-that release 2.0 clocked on the ungated ``tx_clk``, 199 are behind these gates:
+that release 2.0 clocked on the ungated ``tx_clk``, 199 are behind these gates, and
+the other 87 stay on the ungated clock with the two bits of the reset tree gate's
+count:
 
 ====================================  ==================================  ====================================
 gate                                  registers                           open in a cycle with
 ====================================  ==================================  ====================================
 ``u_mac_if.u_port_gate``              the port's word, tag and first      ``mac_valid`` at the port
                                       flag (36)
-``u_out.gen_pair[p].u_credit_gate``   credit counters and load copies of  a returned credit or a sent sample of
-                                      channels ``2p`` and ``2p + 1`` (28  the pair, the ring's load pulse or
-                                      for each of the four pairs)         the registered load flag
+``u_out.gen_pair[p].u_credit_gate``   credit counters and load copies of  a returned credit of the pair while
+                                      channels ``2p`` and ``2p + 1`` (28  counting, a sent sample of the pair,
+                                      for each of the four pairs)         ``cfg_load``, or any of the pair's
+                                                                          own four load copies
 ``u_tx_reset.gen_gate.u_tree_gate``   the ``tx_clk`` reset tree below     the synchronizer's output low, and the
                                       its synchronizer: root, 3           three edges after it rises
                                       branches and 47 leaves
@@ -630,17 +631,31 @@ stays asynchronous and reaches every tree register whether the gate is open or n
 Note that a count started by the port's release, rather than by the synchronizer's,
 would close the gate with the branches and leaves still asserted.
 
-Group gates inside the units
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Gates inside the units
+~~~~~~~~~~~~~~~~~~~~~~
 
-Inside a busy unit, a group of at least 16 registers that loads in fewer than half
-of the unit's busy cycles has a gate of its own. The gate hangs from the unit's gated
-clock, so whatever closes the unit's gate, in the back end the stall too, still stops
-it. Its enable is exactly the group's old load enable. The registers load on every edge of the gate and
-have no hold multiplexer, so each of them holds the same value as in release 2.0 in
-every cycle. Registers that load in every busy cycle, such as delay lines and the
-multiplier pipelines, stay on their unit's gate. *Nizwa-TX unit interfaces*, *Group
-clock gates*, lists the 22 gates.
+The scheduler is busy in every cycle of a workload, while its channel contexts and
+slot descriptor load in under 5% of them. Each of these groups, and each entry of the
+output stage's skid buffer, has a gate of its own:
+
+======================================  ===============================================  ============================
+gate                                    registers                                        open in a cycle with
+======================================  ===============================================  ============================
+``u_sched.gen_chan[c].u_chan_gate``     channel ``c``'s step, index, outstanding,        any of the channel's load
+                                        active, space, left and ``mcs`` registers (40)   conditions
+``u_sched.u_slot_gate``                 the slot descriptor (56)                         ``issue_now``
+``u_out.gen_skid[k].u_entry_gate``      skid entry ``k`` (29, for each of the three)     a sample taken into the
+                                                                                         entry, or a shift on a pop
+======================================  ===============================================  ============================
+
+Each gate's enable is exactly the old load enable of its registers. The registers load
+on every edge of the gate and have no hold multiplexer, so each of them holds the same
+value as in release 2.0 in every cycle. Every gate hangs from its unit's gated clock,
+so whatever closes the unit's gate still stops it.
+
+Gates for groups in the window, the interpolator, the front end and the interleaver
+were tried as well and taken out again. They saved 0.63 mW of sustained power, less
+than the 1.30 mW that layouts of one RTL differ by (*Release 2.1 power trials*).
 
 Memories
 --------
@@ -825,8 +840,8 @@ flag and the load and status-clear pulses, so each pulse rises at the capture ed
 and falls at the next. The ring asks the root gate to open only while a pulse is
 high, which is the one cycle in which the units behind the root gate must see it.
 
-With one clip pass there are 45 gates: the root, back-end and ring gates, 14 gates of
-the units, 6 in the always-on group and 22 group gates inside the units. A gate's
+With one clip pass there are 35 gates: the root, back-end and ring gates, 14 gates of
+the units, 6 in the always-on group and 12 inside the units. A gate's
 clock pin is earlier than its registers' (1.85 ns of insertion at the leaves at
 slow in run r12), so its enable loses slack with every micron between the gate and
 its registers. After global placement, every leaf gate (one that drives no other
