@@ -324,7 +324,7 @@ the same pulses. It reports the last sample of each frame (``eof_sent_valid``,
 ``u_out`` keeps ``credit[c]`` (12 bits) for the per-sample check. The counters and
 their load copies of channels ``2p`` and ``2p + 1`` are clocked through
 ``gen_pair[p].u_credit_gate``, which opens with a counted pulse or a sent sample of
-either channel, with ``cfg_load`` and in the cycle after it.
+either channel, with ``cfg_load``, and while any of the pair's four load copies is set.
 
 Configuration
 -------------
@@ -351,9 +351,9 @@ Group clock gates
 -----------------
 
 Release 2.1 gives these groups a ``clock_gate`` of their own, with ``scan_en`` on its
-test enable. Each gate's clock is its unit's gated clock (the root gate's clock for
-``u_out``, which has no unit gate), so the stall still stops the back end's groups.
-``[c]`` runs over the eight channels and ``[k]`` over the three skid entries.
+test enable, 12 gates in all. Each gate's clock is its unit's gated clock (the root
+gate's clock for ``u_out``, which has no unit gate). ``[c]`` runs over the eight
+channels and ``[k]`` over the three skid entries.
 
 .. list-table::
    :header-rows: 1
@@ -373,54 +373,18 @@ test enable. Each gate's clock is its unit's gated clock (the root gate's clock 
      - slot descriptor (``slot_*_q``, ``phr_*_q``)
      - 56
      - ``issue_now``
-   * - ``u_fe.u_slot_gate``
-     - slot descriptor and code parameters
-     - 20
-     - ``accept``
-   * - ``u_fe.u_word0_gate``
-     - ``word0_q``
-     - 32
-     - ``load0`` or ``word_done``
-   * - ``u_fe.u_word1_gate``
-     - ``word1_q``
-     - 32
-     - ``load1``
-   * - ``u_intlv_ctl.u_head_gate``
-     - ``head_q``
-     - 23
-     - ``fill_done`` with no half kept, or ``half_release``
-   * - ``u_intlv_ctl.u_next_gate``
-     - ``next_q``
-     - 23
-     - ``fill_done`` with a half kept
-   * - ``u_window.u_tail_word_gate``
-     - ``tail_word_q``
-     - 192
-     - ``tail_shift``
-   * - ``u_window.u_tail_even_gate``
-     - ``tail_even_q``
-     - 24
-     - an even sample of the new tail leaving the window's pipeline
-   * - ``u_interp.u_tap_line_gate``
-     - ``line_q[0..6]``
-     - 168
-     - ``x_valid``, ``hist_clear``, ``hist_restore`` or ``hist_save``
-   * - ``u_interp.u_line_seven_gate``
-     - ``line_q[7]``
-     - 24
-     - ``x_valid``, or ``hist_restore`` or ``hist_save`` without ``hist_clear``
-   * - ``u_interp.u_input_gate``
-     - ``line_q[8..9]`` and the input's channel, frame and hold tags
-     - 55
-     - ``x_valid``
    * - ``u_out.gen_skid[k].u_entry_gate``
      - skid entry ``k`` (I, Q, channel, ``sof``, ``eof``)
      - 29 each
      - a sample taken into entry ``k``, or a pop for entries 0 and 1
 
-The always-on group's gates (``u_mac_if.u_port_gate``, ``u_out.gen_pair[p].u_credit_gate``
-and the reset tree's gate) hang from the ungated ``tx_clk`` and are described in the
-specification, *Always-on group*.
+The always-on group's six gates (``u_mac_if.u_port_gate``, the four
+``u_out.gen_pair[p].u_credit_gate`` and the reset tree's gate) hang from the ungated
+``tx_clk`` and are described in the specification, *Always-on group*.
+
+Group gates in the window, the interpolator, the front end and the interleaver were
+tried and are not in the design, because they saved less power than layouts of one
+RTL differ by (*Release 2.1 power trials*).
 
 Reset tree
 ----------
