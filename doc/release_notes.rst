@@ -22,10 +22,10 @@ What changed
   below its synchronizer. The tree's gate passes the three edges after the
   synchronizer's release, so the logic still acts from the sixth edge after
   ``tx_rst_n`` is released.
-- 22 gates inside the scheduler, the front end, the interleaver, the window, the
-  interpolator and the output stage clock groups of registers that load in few of
-  their unit's busy cycles, each enabled by exactly the group's old load enable. The
-  design has 45 clock gates against 2.0's 17 (*Nizwa-TX unit interfaces*, *Group
+- 12 gates inside the units clock the scheduler's eight channel contexts, its slot
+  descriptor and the output stage's three skid entries, which load in few of their
+  unit's busy cycles. Each is enabled by exactly the group's old load enable. The
+  design has 35 clock gates against 2.0's 17 (*Nizwa-TX unit interfaces*, *Group
   clock gates*).
 - Each leaf clock gate is set at the centroid of its registers after global
   placement. The clock tree step reports setup in the functional mode and counts the
@@ -37,6 +37,11 @@ What changed
   least 0.30. The internal checks hold the reset tree's gate, and ``make
   register-activity`` gives every register's load share (*Verification*, *Release 2.1
   checks*).
+- Sign-off's ``[frozen]`` section keeps the ports, pins, pin order and outline of
+  release 2.0's floorplan, which ``make reference`` rebuilds from commit 921c593.
+  ``make equivalence-release`` proves the synthesized netlist equal to 2.0's, and
+  ``make power-breakdown`` gives power by clock domain and by unit. ``make signoff``
+  runs the first two and their fault tests.
 
 What stayed
 ~~~~~~~~~~~
@@ -46,6 +51,10 @@ that feeds the root gate, the stall or the wake logic, and the reset and ring
 synchronizers stay on the ungated ``tx_clk``. Delay lines and the multiplier
 pipelines stay on their units' gates. The arithmetic, the model and the bench's
 expected samples are as in 2.0.
+
+Group gates in the window, the interpolator, the front end and the interleaver were
+tried and taken out again. They saved 0.63 mW of sustained power, less than the
+1.30 mW that layouts of one RTL differ by (*Release 2.1 power trials*).
 
 Figures
 ~~~~~~~
@@ -61,7 +70,7 @@ setup, ``func`` at slow (goal +0.30)    {{R13 setup slack}}          +0.585 ns
 setup and hold with fill                {{R13 fill timing}}          +0.364, +0.102 ns
 hold, worst (fast)                      {{R13 hold slack}}           +0.078 ns
 cells, sign-off's count                 {{R13 synth_cells}}          45,525
-clock gates in the RTL                  45                           17
+clock gates in the RTL                  35                           17
 clock tree cells                        {{R13 clock tree cells}}     --
 scan chains and flip-flops              {{R13 scan chains}}          9, 7,282
 ======================================  ===========================  =====================
@@ -78,11 +87,14 @@ These items stay open in 2.1, beside those of 2.0 that still hold (TopMetal2's
 density, the cell count over the plan, the fill left out of the SPEF, the band-edge
 image, the five surviving mutants and the reading of the 640-cycle figures):
 
-- The ``[frozen]`` check of ports, pins, pin order and outline against 2.0's
-  floorplan, the equivalence proof of 2.1's netlist against 2.0's and the power
-  breakdown by domain: {{CONFIRM frozen}}, {{CONFIRM eq 2.0}},
-  {{CONFIRM power-breakdown}}.
-- No fault test yet shows the 1.50 mW bound or the clock report failing.
+- The fault test of the 1.50 mW bound, ``make idle-power-bound-fault
+  REFERENCE_LAYOUT=<2.0 build>``, needs a layout of release 2.0, so ``make signoff``
+  does not run it. Run on r12's final layout, it failed on the bound (2.965 mW
+  against 1.50 mW), as it must.
+- No fault test yet shows the clock report failing.
+- The proof against release 2.0 leaves out the transmit reset tree below its
+  synchronizer, which the bench's bound checks cover instead (*Verification*,
+  *Release 2.1 checks*).
 
 To build release 2.0, run ``make signoff`` in a fresh clone of commit 921c593.
 
