@@ -351,10 +351,13 @@ Each check was seen to fail on a faulty copy of its input, and ``make signoff`` 
 these fault tests again in every run: ``check-faults``, ``spares-fault``,
 ``spares-used-fault``, ``gds-xor-fault``, ``gds-fill-fault``, ``views-fault``,
 ``scan-flush-fault`` (a cut, a skipped link, a scan enable tied low, and a link from
-an inverted output without its inverter), ``idle-power-fault``, ``fill-timing-fault``
-and ``antenna-deck-fault``. ``idle-power-fault`` keeps the root gate open in idle and
-judges the ratio alone, so no fault test has yet shown the 1.50 mW bound failing.
-``clock-report`` has no fault test. In run r07 the four-state check missed on the final
+an inverted output without its inverter), ``idle-power-fault``, ``fill-timing-fault``,
+``antenna-deck-fault`` and ``equivalence-release-fault``. ``idle-power-fault`` keeps
+the root gate open in idle and judges the ratio alone. The 1.50 mW bound has its own
+fault test, ``make idle-power-bound-fault REFERENCE_LAYOUT=<2.0 build>``, which runs
+the check on a final layout of release 2.0 and must fail on the bound. It needs that
+layout, so ``make signoff`` does not run it. On r12's final layout it failed on the
+bound (2.965 mW against 1.50 mW). ``clock-report`` has no fault test. In run r07 the four-state check missed on the final
 netlist (``scan_out`` unknown after reset, because the chains ended on flip-flops
 without a reset) and idle power read 12.12%.
 
@@ -380,11 +383,12 @@ locked bench                    every run on the RTL and both netlists, unchange
 reset tree gate check           the internal check above, and ``make bench-checks-fault``
 equivalence with release 2.0    2.1's synthesized netlist against 2.0's, register by register,
                                 with clock gates taken as enables
-                                (``make {{CONFIRM eq 2.0}}``)
+                                (``make equivalence-release``)
 ``[frozen]``                    sign-off keeps ports, pins, pin order and outline as in 2.0's
-                                floorplan, rebuilt from commit 921c593 ({{CONFIRM frozen}})
-``make power-breakdown``        power by domain, idle and sustained
-                                ({{CONFIRM power-breakdown}})
+                                floorplan, which ``make reference`` rebuilds from commit
+                                921c593
+``make power-breakdown``        power by clock domain and by unit, idle and sustained, with
+                                the always-on registers listed
 ``make idle-power``             idle standard-cell power on the final layout at most 1.50 mW,
                                 besides the 12% ratio
 sign-off goals                  ``power_mw`` at most 23.0 on the workload and
@@ -393,21 +397,50 @@ sign-off goals                  ``power_mw`` at most 23.0 on the workload and
                                 workload's power window
 ==============================  ===============================================================
 
+``make reference`` exports the commit that ``RELEASE_REF`` names (921c593) and builds
+its netlist and floorplan with that commit's own Makefile into
+``build/nizwa_tx/ref``. ``make signoff`` builds it first. Its rebuilt ``synth.v`` and
+``1_floorplan.def`` are equal to those of run r12.
+
+``make equivalence-release`` pairs the registers of both netlists, takes clock gates
+as enables, holds ``scan_en`` at 0, turns the glitch rule off and compares the five
+SRAMs at their pins. The transmit reset tree below its synchronizer is cut out of
+both netlists, and its 47 leaf outputs become inputs that both share. This is needed
+because the gated tree equals the ungated one only in states reached from reset,
+while the proof pairs registers from any state. The bound check of the internal
+checks covers the tree instead, and ``make bench-checks-fault`` shows it failing on a
+gate that closes one edge early. ``make signoff`` runs the proof among its final
+checks and its fault test among the fault tests.
+
+=====================================  =========================================================
+run (commit c436cb6)                   result
+=====================================  =========================================================
+``make equivalence-release``           pass, 7,236 registers paired and 37 clock gates taken as
+                                       enables, in 2 s
+``make equivalence-release-fault``     passes 2.0's MAC port with its word behind a gate opened by
+                                       ``mac_valid``, fails the same gate opened by the registered
+                                       valid, and the cut fails when told to expect 46 ports
+=====================================  =========================================================
+
+``make power-breakdown`` splits the standard-cell power of the idle power runs by
+clock domain and by unit, idle and sustained, from the activity that those runs
+recorded. Its rows must add up to the design's figure, and
+``make power-breakdown-fault`` shows it failing without the workload's activity and
+with one unit left out of the rows. Run record *r12 power breakdown* gives it on
+release 2.0's final layout.
+
 ``make register-activity`` maps the RTL to generic registers with load enables, counts
 each clock's ticks and each load enable's loads over the same 28,200-cycle window as
 the idle-power check, and tables every unit's registers by load share with the groups
 worth a gate. ``make register-activity-fault`` removes one counter from a copy of the
 recording, and the script must fail on it. Run record *r12 register activity* gives
-both on release 2.0's RTL (``holds no count for 1 of 209 counters``), and run record
-*r12 unit gates* the clocked register bits before and after the group gates.
+both on release 2.0's RTL (``holds no count for 1 of 209 counters``).
 
 The unit benches were seen to fail on faulty gate enables: the reset-tree bench with
 the count preset to two, and the output-stage bench with the second channel's credit
 left out of its pair's enable (commit 44304aa). The scheduler's bench failed with a
 channel's credit pulse or done report left out of its gate's enable, and the
-output-stage bench with the middle skid entry's shift left out (commit 5519d37). The equivalence checker
-failed a copy of the interpolator with the clear term left out of position 7's enable
-(run record *r12 unit gates*).
+output-stage bench with the middle skid entry's shift left out (commit 5519d37).
 
 Idle samples
 ------------
