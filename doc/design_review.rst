@@ -480,8 +480,10 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
        shifts the same sample in again. The output is wrong after about a quarter of
        the stalls.
      - high
-     - Every group gate in a unit hangs from the unit's gated clock, which the stall
-       closes, and is enabled by exactly its registers' old load enable.
+     - Every group gate in a unit hangs from the unit's gated clock and is enabled by
+       exactly its registers' old load enable, which holds the stall. The gates tried
+       in the interpolator, the window, the front end and the interleaver were taken
+       out again, because they saved less power than layouts of one RTL differ by.
      - ``stalls``; the equivalence proof against release 2.0.
      - {{R13}}
    * - 26
@@ -509,7 +511,6 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
      - Every always-on register that feeds the root gate's enable, the stall or the
        wake logic stays on the ungated clock. The power breakdown lists each of the
        286 registers and where it goes, and the figures were corrected.
-     - The power breakdown by domain in runs/ (``make power-breakdown``,
-       {{CONFIRM power-breakdown}}); ``stalls``; ``make idle-power-cts`` and ``make
-       idle-power``.
+     - ``make power-breakdown`` and its fault test, with run record *r12 power
+       breakdown*; ``stalls``; ``make idle-power-cts`` and ``make idle-power``.
      - {{R13}}
