@@ -481,7 +481,7 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
        the stalls.
      - high
      - Every group gate in a unit hangs from the unit's gated clock and is enabled by
-       exactly its registers' old load enable, which holds the stall. The gates tried
+       exactly its registers' old load enable, stall terms included. The gates tried
        in the interpolator, the window, the front end and the interleaver were taken
        out again, because they saved less power than layouts of one RTL differ by.
      - ``stalls``; the equivalence proof against release 2.0.

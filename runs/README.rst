@@ -161,10 +161,11 @@ Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``twiddle_q10.rst`` (the model's Q10 twiddle factors and their comparison with Q14),
 ``area_trials.rst`` (trials t0 to t4) and ``r12_release.rst``, and for release 2.1
 ``r12_register_activity.rst`` (each register's load share on release 2.0's RTL),
-``t3_unit_gates.rst`` (the group gates inside the units), ``r12_power_breakdown.rst``
-(power by domain and unit on release 2.0's layout, idle and sustained, each
-always-on register and where it goes, and the spread between layouts of one RTL), ``power_trials.rst`` (each clock gate change
-on the database after the clock tree, with cells, idle and sustained power, the
-ratio, clock tree cells and setup slack) and ``r13_release.rst`` (the release run,
-compared with r12 figure by figure). ``signoff.csv`` holds the figures that
-sign-off's ``record`` check compares with (written by run r12).
+``t3_unit_gates.rst`` (trial t3's group gates inside the units, tried and not kept),
+``r12_power_breakdown.rst`` (power by domain and unit on release 2.0's layout, idle
+and sustained, each always-on register and where it goes, and the spread between
+layouts of one RTL), ``power_trials.rst`` (each clock gate change, and the seed spread
+it is judged against, on the database after the clock tree, with cells, idle and
+sustained power, the ratio, clock tree cells and setup slack) and ``r13_release.rst``
+(the release run, compared with r12 figure by figure). ``signoff.csv`` holds the
+figures that sign-off's ``record`` check compares with (written by run r12).
