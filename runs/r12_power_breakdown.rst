@@ -136,8 +136,8 @@ Always-on registers
 
 The trace finds 286 registers on the ungated ``tx_clk``: 61 in ``u_mac_if``, 167 in
 ``u_out``, 53 in ``u_tx_reset`` and 5 on the ring's ``tx_clk`` side. These are
-exactly the counts that the release 2.1 plan starts from, and every register that the
-plan names is among them. The ring's 108 configuration
+exactly the counts that *Nizwa-TX architecture plan*, *Release 2.1*, starts from, and
+every register that it names is among them. The ring's 108 configuration
 registers behind ``u_ring.u_cfg_gate`` are not in the group, because their gate hangs
 from the ungated clock, and they take 0.002 mW in idle.
 
@@ -213,7 +213,7 @@ unit            register                    bits  idle     sustained  place in r
 Spread between layouts of the same RTL
 --------------------------------------
 
-The clone's design was built to the clock tree with ``make cts THREADS=4``, at commit
+Release 2.0's design was built again, from a fresh checkout, to the clock tree with ``make cts THREADS=4``, at commit
 1ed9c31 and again at bd5d45f, and measured with ``make idle-power-cts THREADS=4``. Every stage came out
 bit for bit as r12's, which ran with ``THREADS=8``: ``synth.v``, ``4_gplace.def``,
 ``6_stitch.def``, ``7_cts.def`` and ``7_cts.v`` have the same SHA-256, and so do
@@ -234,7 +234,7 @@ Clock-tree cells are the buffers and inverters of every tree as the breakdown co
 them, and setup is the clock-tree log's last line at slow (``clock tree, repaired``).
 
 ================================  ==========  ==========  ==========  ==========  ==========
-figure                            r12         clone       seed 2      seed 3      spread
+figure                            r12         rebuilt     seed 2      seed 3      spread
                                   THREADS=8   THREADS=4                           (largest
                                                                                   less least)
 ================================  ==========  ==========  ==========  ==========  ==========
@@ -265,8 +265,8 @@ its registers and tree cells beside the power figure.
 Not checked
 -----------
 
-The plan's split of each unit's registers by how often they load in its busy cycles
-was not made. Only three seeds were built, so the spread is a range of three, not a
+Each unit's registers split by how often they load in its busy cycles are in
+``r12_register_activity.rst``, from the RTL, not from this layout. Only three seeds were built, so the spread is a range of three, not a
 distribution. The seed layouts were taken to the clock tree only, and neither
 routed nor signed off. Sign-off's setup figure (+0.585 ns in r12) was not rerun on
 any of them. The breakdown of the final layout rests on r12's own activity files,
