@@ -833,6 +833,28 @@ views-fault: $(VIEW_FILES)
 	grep -x 'views: FAIL 1 faults in $(TOP).lef' $(VIEWS_ANTENNA_FAULTS_DIR)/check.log
 	@echo "views-fault: the load check failed on each faulty view, and the antenna step on cells without figures"
 
+# Liberty port arcs against release 2.0's views, whose folder REFERENCE_VIEWS names
+# Every arc must be there in both. A new layout moves the delays, which the table reports for each pin and
+# sign-off holds to the port budgets, so the release comparison sets no limit on them.
+.PHONY: arcs-release arcs-release-fault
+ARCS_COMPARE = python3 scripts/compare_arcs.py --ports '*' --unclocked scan_en test_mode
+arcs-release: $(VIEW_FILES)
+	@test -n "$(REFERENCE_VIEWS)" || { echo "arcs-release: FAIL, set REFERENCE_VIEWS to 2.0's views folder"; exit 1; }
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(ARCS_COMPARE) --limit 0 --before $(REFERENCE_VIEWS) --after $(VIEWS_DIR) --top $(TOP) \
+		--report $(BUILD)/reports/arcs-release.txt 2>&1 | tee $(BUILD)/logs/arcs_release.log
+
+# The comparison must fail on views with one arc dropped, and with its default limit of 0.1 ns on one delay table
+# moved by 0.2 ns
+ARCS_FAULT_DIR = $(FAULTS_DIR)/arcs
+arcs-release-fault: $(VIEW_FILES)
+	rm -rf $(ARCS_FAULT_DIR)
+	python3 tests/checks/bad_arcs.py --views $(VIEWS_DIR) --output $(ARCS_FAULT_DIR)/views --top $(TOP)
+	! $(ARCS_COMPARE) --before $(VIEWS_DIR) --after $(ARCS_FAULT_DIR)/views --top $(TOP) > $(ARCS_FAULT_DIR)/check.log 2>&1
+	grep -E "^arcs: FAIL slow: dfe_q\[5\] has arcs " $(ARCS_FAULT_DIR)/check.log
+	grep -E '^arcs: FAIL fast: dfe_i\[0\] cell_rise changes by \+0\.2[0-9]+ ns, over 0.1 ns$$' $(ARCS_FAULT_DIR)/check.log
+	@echo "arcs-release-fault: the comparison failed on the faulty views"
+
 # Strict antenna deck on the final GDS
 # The kit's own deck passes a net whose driver only a higher metal joins, so a stricter copy of it is made at
 # run time and must find no marker.
