@@ -273,7 +273,8 @@ TREE_FAULT_DIR = $(BUILD)/faults/tree_gate
 bench-checks-fault:
 	@rm -rf $(TREE_FAULT_DIR)
 	@mkdir -p $(TREE_FAULT_DIR)
-	sed "s/count_q <= 2'(LEVELS);/count_q <= 2'(LEVELS - 1);/" rtl/reset_tree.sv > $(TREE_FAULT_DIR)/reset_tree.sv
+	sed "s/assign tree_en = !(sync_n \&\& count_q\[LEVELS - 1\]);/assign tree_en = !(sync_n \&\& count_q[LEVELS - 2]);/" \
+		rtl/reset_tree.sv > $(TREE_FAULT_DIR)/reset_tree.sv
 	! cmp -s rtl/reset_tree.sv $(TREE_FAULT_DIR)/reset_tree.sv
 	sed "s|^rtl/reset_tree.sv$$|$(TREE_FAULT_DIR)/reset_tree.sv|" $(RTL_LIST) > $(TREE_FAULT_DIR)/files.f
 	grep -qx '$(TREE_FAULT_DIR)/reset_tree.sv' $(TREE_FAULT_DIR)/files.f

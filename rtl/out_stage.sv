@@ -164,9 +164,14 @@ module out_stage #(
 
   // Skid buffer, head at entry 0, each entry on a gate of its own
   for (genvar k = 0; k < SKID; k++) begin : gen_skid
-    logic entry_en;
-    logic entry_clk;
-    logic take;
+    logic               entry_en;
+    logic               entry_clk;
+    logic               take;
+    logic signed [11:0] entry_i;
+    logic signed [11:0] entry_q;
+    logic [2:0]         entry_chan;
+    logic               entry_sof;
+    logic               entry_eof;
 
     assign take = push && position == 3'(k);
     assign entry_en = take || (pop && k < SKID - 1);
@@ -180,19 +185,25 @@ module out_stage #(
 
     always_ff @(posedge entry_clk) begin
       if (take) begin
-        skid_i[k] <= in_i;
-        skid_q[k] <= in_q;
-        skid_chan[k] <= in_chan;
-        skid_sof[k] <= in_sof;
-        skid_eof[k] <= in_eof;
+        entry_i <= in_i;
+        entry_q <= in_q;
+        entry_chan <= in_chan;
+        entry_sof <= in_sof;
+        entry_eof <= in_eof;
       end else begin
-        skid_i[k] <= skid_i[(k + 1) % SKID];
-        skid_q[k] <= skid_q[(k + 1) % SKID];
-        skid_chan[k] <= skid_chan[(k + 1) % SKID];
-        skid_sof[k] <= skid_sof[(k + 1) % SKID];
-        skid_eof[k] <= skid_eof[(k + 1) % SKID];
+        entry_i <= skid_i[(k + 1) % SKID];
+        entry_q <= skid_q[(k + 1) % SKID];
+        entry_chan <= skid_chan[(k + 1) % SKID];
+        entry_sof <= skid_sof[(k + 1) % SKID];
+        entry_eof <= skid_eof[(k + 1) % SKID];
       end
     end
+
+    assign skid_i[k] = entry_i;
+    assign skid_q[k] = entry_q;
+    assign skid_chan[k] = entry_chan;
+    assign skid_sof[k] = entry_sof;
+    assign skid_eof[k] = entry_eof;
   end
 
   // Stall the back end while the head has no credit

@@ -31,23 +31,22 @@ module reset_tree #(
   );
 
   // Clock the tree only while a release runs through it
-  // The count is preset by the port and counts the edges after the synchronizer's release, so the gate passes
-  // exactly the LEVELS edges that carry the release down to the leaves and then stays closed.
+  // The count shifts the synchronizer's output in, one bit a level, and the port clears it. The gate passes
+  // exactly the LEVELS edges that carry the release down to the leaves and then stays closed. A shift rather
+  // than a binary count keeps the count a follower of the synchronizer, as the reset tree's registers are.
   if (GATED) begin : gen_gate
-    logic [1:0] count_q;
-    logic       tree_en;
+    logic [LEVELS-1:0] count_q;
+    logic              tree_en;
 
     always_ff @(posedge clk or negedge rst_port_n) begin
       if (!rst_port_n) begin
-        count_q <= 2'(LEVELS);
-      end else if (!sync_n) begin
-        count_q <= 2'(LEVELS);
-      end else if (count_q != 2'd0) begin
-        count_q <= count_q - 2'd1;
+        count_q <= '0;
+      end else begin
+        count_q <= {count_q[LEVELS-2:0], sync_n};
       end
     end
 
-    assign tree_en = !sync_n || count_q != 2'd0;
+    assign tree_en = !(sync_n && count_q[LEVELS - 1]);
 
     clock_gate u_tree_gate (
       .clk     (clk),
