@@ -493,8 +493,8 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
        logic stays in reset. A count cleared by a leaf would never start.
      - high
      - The gate is open while the synchronizer's output is low and for three edges
-       after it rises, counted by a register on the ungated clock that ``tx_rst_n``
-       presets. The leaves release at the fifth edge as in release 2.0.
+       after it rises, counted by a shift register on the ungated clock that
+       ``tx_rst_n`` clears. The leaves release at the fifth edge as in release 2.0.
      - ``resets`` at the minimum length, whose first access acts at the same edge as
        in release 2.0; the tree-gate check of ``make bench-checks``; ``make
        bench-checks-fault``.

@@ -392,11 +392,11 @@ Reset tree
 ``reset_tree`` releases one domain's reset through ``sync_cell`` and then one level of
 registers per edge. With ``GATED`` set, which the top level sets for ``u_tx_reset``
 only, the levels are clocked through ``gen_gate.u_tree_gate``, whose test enable is
-the ``test_en`` input (``scan_en`` at the top level). Its enable ``gen_gate.tree_en`` is high while ``sync_n`` is low and
-while the two-bit ``gen_gate.count_q`` is not zero. The count is preset to 3 by
-``rst_port_n``, held at 3 while ``sync_n`` is low, and counts down on the ungated
-clock once ``sync_n`` is high, so the gate passes exactly the three edges that carry
-the release to the root, the branches and the leaves. The tree registers
+the ``test_en`` input (``scan_en`` at the top level). Its enable ``gen_gate.tree_en``
+is low only when ``sync_n`` and the last bit of ``gen_gate.count_q`` are both high.
+The count has one bit per level, is cleared by ``rst_port_n`` and shifts ``sync_n`` in
+on the ungated clock, so the gate passes exactly the three edges that carry the
+release to the root, the branches and the leaves. The tree registers
 (``root_q``, ``branch_q``, ``leaf_q``) load the level above them on every edge that
 the gate passes, and at every edge that it stops they already hold that value. The
 ring domain's tree has no gate.

@@ -232,8 +232,8 @@ reset tree gate             at every edge with ``tx_rst_n`` high that the     th
 The reset tree's gate takes the place of its registers' enables, and its count has no
 twin in release 2.0's tree, so the register-by-register proof against 2.0 cannot pair
 it. The reset tree gate check covers it instead. ``make bench-checks-fault`` runs
-every bench run on a copy of the RTL whose count is preset to two, so that the gate
-closes one edge early, and passes only when the checks fail with ``reset tree gate
+every bench run on a copy of the RTL whose gate closes on the count's second bit, one
+edge early, and passes only when the checks fail with ``reset tree gate
 closed while leaf 0 changes``. CI runs it.
 
 Each survivor was applied by hand to a copy of ``rtl/``, and ``make bench-checks`` was
@@ -437,7 +437,7 @@ recording, and the script must fail on it. Run record *r12 register activity* gi
 both on release 2.0's RTL (``holds no count for 1 of 209 counters``).
 
 The unit benches were seen to fail on faulty gate enables: the reset-tree bench with
-the count preset to two, and the output-stage bench with the second channel's credit
+the gate closing one edge early, and the output-stage bench with the second channel's credit
 left out of its pair's enable (commit 44304aa). The scheduler's bench failed with a
 channel's credit pulse or done report left out of its gate's enable, and the
 output-stage bench with the middle skid entry's shift left out (commit 5519d37).

@@ -80,7 +80,12 @@ taken out again (3aac5f7). Its scan stitching also found one chain's column with
 register fit to end it, which led to the stitching change of 1342927, kept for every
 later run.
 
-After the trials, the credit gates' enable was changed to take the pair's own load
-copies instead of the loading flag (1f7aa98). From reset on the two are equal, so the
-gates open in the same cycles, and the proof against release 2.0 needs the copies to
-pair the registers. The RTL was then frozen at that content.
+Three changes after the trials leave every gate opening at the same edges. The credit
+gates' enable takes the pair's own load copies instead of the loading flag (1f7aa98),
+since the proof against release 2.0 pairs registers from any state and the two are
+equal only from reset on. The reset tree's count became a three-bit shift of the
+synchronizer's output, because sign-off's crossing check took the binary count,
+cleared by the port and loading from itself, for a new synchronizer; and each skid
+entry got registers of its own, because sign-off's RTL reader took the entries,
+written from three generate blocks, for a memory (3994ad7). The RTL was frozen at
+3994ad7.
