@@ -7,49 +7,51 @@ views into ``build/nizwa_tx/views`` from the final database and loads each one o
 at the slow and fast corners in the functional and scan shift modes, the final
 netlist with and without physical cells, SPEF for each corner and the SDC of each
 mode with the port delays written as numbers. The figures on this page come from the
-release run r12 (commit 921c593, release 2.0) unless a section names another source.
-This page lists what the chip around the macro must provide, and *Release 2.0* says
-what changes for you if you hold release 1.2.
+release run r13 (commit 3994ad7, release 2.1) unless a section names another source.
+This page lists what the chip around the macro must provide. *Release 2.1* says what
+changes for you if you hold release 2.0, and *Release 2.0* what changed from 1.2 to 2.0.
 
 Outline and pins
 ----------------
 
-The die is 1,746.24 x 1,171.80 um, the long side along the data flow from west to
-east. The MAC port is on the west edge and the DFE port on the east edge, both on
-Metal3. Clocks, resets, the ring and scan are on the north edge, on Metal4. Pins are
-0.2 um wide and 1 um deep, at a pitch of 3.36 um. The table gives each group's span
-along its edge (y for west and east, x for north), from bit 0 to the highest bit. The
-LEF holds every pin's exact rectangle.
+The outline, the pins, their order and the port budgets are those of release 2.0.
+Sign-off's frozen check holds the ports, pins, pin order and outline against 2.0's
+floorplan, rebuilt from commit 921c593. The die is 1,746.24 x 1,171.80 um, the long
+side along the data flow from west to east. The MAC port is on the west edge and the
+DFE port on the east edge, both on Metal3. Clocks, resets, the ring and scan are on
+the north edge, on Metal4. Pins are 0.2 um wide and 1 um deep, at a pitch of 3.36 um.
+The table gives each group's span along its edge (y for west and east, x for north),
+from bit 0 to the highest bit. The LEF holds every pin's exact rectangle.
 
-=========  ===============  =====  ===  ========  ============  =================  ====================
-edge       pins             count  dir  layer     clock         budget             span (um)
-=========  ===============  =====  ===  ========  ============  =================  ====================
-west       ``mac_valid``    1      in   Metal3    ``tx_clk``    3.8 ns input       527.52
-west       ``mac_first``    1      in   Metal3    ``tx_clk``    3.8 ns input       530.88
-west       ``mac_tag``      3      in   Metal3    ``tx_clk``    3.8 ns input       534.24 to 540.96
-west       ``mac_data``     32     in   Metal3    ``tx_clk``    3.8 ns input       544.32 to 648.48
-west       ``mac_ready``    8      out  Metal3    ``tx_clk``    4.3 ns output      672.00 to 695.52
-west       ``mac_busy``     8      out  Metal3    ``tx_clk``    4.3 ns output      698.88 to 722.40
-east       ``dfe_valid``    1      out  Metal3    ``tx_clk``    4.3 ns output      554.40
-east       ``dfe_sof``      1      out  Metal3    ``tx_clk``    4.3 ns output      557.76
-east       ``dfe_eof``      1      out  Metal3    ``tx_clk``    4.3 ns output      561.12
-east       ``dfe_tag``      3      out  Metal3    ``tx_clk``    4.3 ns output      564.48 to 571.20
-east       ``dfe_i``        12     out  Metal3    ``tx_clk``    4.3 ns output      574.56 to 611.52
-east       ``dfe_q``        12     out  Metal3    ``tx_clk``    4.3 ns output      614.88 to 651.84
-east       ``dfe_credit``   8      in   Metal3    ``tx_clk``    3.8 ns input       675.36 to 698.88
-north      ``tx_clk``       1      in   Metal4    --            clock              1,428.00
-north      ``tx_rst_n``     1      in   Metal4    --            asynchronous       1,431.36
-north      ``ring_clk``     1      in   Metal4    --            clock              1,434.72
-north      ``ring_rst_n``   1      in   Metal4    --            asynchronous       1,438.08
-north      ``ring_in``      1      in   Metal4    ``ring_clk``  16 ns input        1,461.60
-north      ``ring_shift``   1      in   Metal4    ``ring_clk``  16 ns input        1,464.96
-north      ``ring_update``  1      in   Metal4    ``ring_clk``  16 ns input        1,468.32
-north      ``ring_out``     1      out  Metal4    ``ring_clk``  16 ns output       1,471.68
-north      ``scan_en``      1      in   Metal4    --            held in function   1,495.20
-north      ``test_mode``    1      in   Metal4    --            held in function   1,498.56
-north      ``scan_in``      9      in   Metal4    shift         16 ns input        1,501.92 to 1,528.80
-north      ``scan_out``     9      out  Metal4    shift         16 ns output       1,532.16 to 1,559.04
-=========  ===============  =====  ===  ========  ============  =================  ====================
+=========  ===============  =====  ===  ======  ============  ================  ====================
+edge       pins             count  dir  layer   clock         budget            span (um)
+=========  ===============  =====  ===  ======  ============  ================  ====================
+west       ``mac_valid``    1      in   Metal3  ``tx_clk``    3.8 ns input      527.52
+west       ``mac_first``    1      in   Metal3  ``tx_clk``    3.8 ns input      530.88
+west       ``mac_tag``      3      in   Metal3  ``tx_clk``    3.8 ns input      534.24 to 540.96
+west       ``mac_data``     32     in   Metal3  ``tx_clk``    3.8 ns input      544.32 to 648.48
+west       ``mac_ready``    8      out  Metal3  ``tx_clk``    4.3 ns output     672.00 to 695.52
+west       ``mac_busy``     8      out  Metal3  ``tx_clk``    4.3 ns output     698.88 to 722.40
+east       ``dfe_valid``    1      out  Metal3  ``tx_clk``    4.3 ns output     554.40
+east       ``dfe_sof``      1      out  Metal3  ``tx_clk``    4.3 ns output     557.76
+east       ``dfe_eof``      1      out  Metal3  ``tx_clk``    4.3 ns output     561.12
+east       ``dfe_tag``      3      out  Metal3  ``tx_clk``    4.3 ns output     564.48 to 571.20
+east       ``dfe_i``        12     out  Metal3  ``tx_clk``    4.3 ns output     574.56 to 611.52
+east       ``dfe_q``        12     out  Metal3  ``tx_clk``    4.3 ns output     614.88 to 651.84
+east       ``dfe_credit``   8      in   Metal3  ``tx_clk``    3.8 ns input      675.36 to 698.88
+north      ``tx_clk``       1      in   Metal4  --            clock             1,428.00
+north      ``tx_rst_n``     1      in   Metal4  --            asynchronous      1,431.36
+north      ``ring_clk``     1      in   Metal4  --            clock             1,434.72
+north      ``ring_rst_n``   1      in   Metal4  --            asynchronous      1,438.08
+north      ``ring_in``      1      in   Metal4  ``ring_clk``  16 ns input       1,461.60
+north      ``ring_shift``   1      in   Metal4  ``ring_clk``  16 ns input       1,464.96
+north      ``ring_update``  1      in   Metal4  ``ring_clk``  16 ns input       1,468.32
+north      ``ring_out``     1      out  Metal4  ``ring_clk``  16 ns output      1,471.68
+north      ``scan_en``      1      in   Metal4  --            held in function  1,495.20
+north      ``test_mode``    1      in   Metal4  --            held in function  1,498.56
+north      ``scan_in``      9      in   Metal4  shift         16 ns input       1,501.92 to 1,528.80
+north      ``scan_out``     9      out  Metal4  shift         16 ns output      1,532.16 to 1,559.04
+=========  ===============  =====  ===  ======  ============  ================  ====================
 
 Input budgets are the delay that the chip may take before the macro's pin, after the
 clock edge at the macro's clock pin, and output budgets the delay that it leaves to
@@ -61,18 +63,30 @@ The shift models (``nizwa_tx_shift_slow.lib`` and ``nizwa_tx_shift_fast.lib``) a
 written from the shift constraints, with ``scan_en`` and ``test_mode`` held at 1. In
 test mode the reset bypass takes ``tx_rst_n`` and ``ring_rst_n`` straight to the
 registers, so their setup times grow. At slow and the tables' smallest transitions
-they are 2.19 ns and 3.24 ns, against 0.88 ns and 1.45 ns in the functional model.
-The minimum ``tx_clk`` period includes the shift mode's clock uncertainty of 1.2 ns
-(8.94 ns at slow, against 8.00 ns in the functional model). Every other arc is within
-1 ps of the functional model's, because the kit's scan flip-flops check their data
-and scan inputs in either mode.
+they are
+{{R13 shift reset setup}}
+against
+{{R13 func reset setup}}
+in the functional model. The minimum ``tx_clk`` period includes the shift mode's clock
+uncertainty of 1.2 ns (at slow
+{{R13 shift min period}}
+against
+{{R13 func min period}}
+in the functional model). Every other arc is within
+{{R13 shift arc difference}}
+of the functional model's, because the kit's scan flip-flops check their data and scan
+inputs in either mode.
 
 Each pin of the LEF carries its antenna figures on its own layer for your router's
 antenna check. An input gives the gate area of the cells on its net
-(``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer and 1.9344 um2 for a clock root)
-and the diffusion area of the antenna diodes there (``ANTENNADIFFAREA``, 2.0154 um2
-from the one diode on each input). An output gives the diffusion area of its driver,
-0.7086 um2 on every output. The areas are summed from the cells' and SRAMs' LEF over
+(``ANTENNAGATEAREA``,
+{{R13 antenna gate input}}
+for an input buffer and
+{{R13 antenna gate clock}}
+for a clock root) and the diffusion area of the antenna diodes there
+(``ANTENNADIFFAREA``, 2.0154 um2 from the one diode on each input). An output gives the
+diffusion area of its driver,
+{{R13 antenna diff output}}. The areas are summed from the cells' and SRAMs' LEF over
 the final netlist.
 
 Every input pin drives one buffer just inside the macro, or the clock tree's root on
@@ -85,18 +99,22 @@ these 63 diodes, because the SPEF holds their pins.
 Supplies
 --------
 
-The supply pins are the macro's TopMetal1 straps, which run north to south over the
-whole core, from y = 7.34 to 1,164.46 um. Each is 2.2 um wide. ``VSS`` straps start at
-x = 20.18 um and ``VDD`` straps at x = 57.98 um, each net at a pitch of 75.6 um (23
-straps of each), so the two nets alternate every 37.8 um. Your TopMetal2 grid must run
-east to west across them and drop vias onto every strap of its own net. Nothing of
-the macro is drawn on TopMetal2, and the LEF leaves that layer free. The abstract
-closes Metal1 to TopMetal1 over the whole outline, so route over the macro on
-TopMetal2 only.
+The power grid is release 2.0's. The supply pins are the macro's TopMetal1 straps,
+which run north to south over the whole core, from y = 7.34 to 1,164.46 um. Each is
+2.2 um wide. ``VSS`` straps start at x = 20.18 um and ``VDD`` straps at x = 57.98 um,
+each net at a pitch of 75.6 um (23 straps of each), so the two nets alternate every
+37.8 um. Your TopMetal2 grid must run east to west across them and drop vias onto
+every strap of its own net. Nothing of the macro is drawn on TopMetal2, and the LEF
+leaves that layer free. The abstract closes Metal1 to TopMetal1 over the whole
+outline, so route over the macro on TopMetal2 only.
 
-Sign-off's static IR drop, with ideal supplies on every strap, was 0.087% on ``VDD``
-(1.04 mV) and 0.059% on ``VSS`` (0.711 mV) at the workload's 25.65 mW, against the
-3% limit. The chip's grid adds its own drop to these figures, so give the macro's
+Sign-off's static IR drop, with ideal supplies on every strap, was
+{{R13 IR VDD}}
+on ``VDD`` and
+{{R13 IR VSS}}
+on ``VSS`` at the workload's
+{{R13 power_mw}},
+against the 3% limit. The chip's grid adds its own drop to these figures, so give the macro's
 straps a feed at every crossing.
 
 Clocks
@@ -108,25 +126,26 @@ macro has its own clock trees. Your clock tree must deliver each clock to its pi
 that the port budgets above hold from the macro's clock pin, and balance the macro's
 insertion delay against the registers that face its ports. The table gives the
 latency from each clock pin to the macro's sinks, measured by ``make clock-report``
-on run r12's final layout, after the run, with the views' SPEF of each corner and
-without derates:
+among the final checks of run r13, with the views' SPEF of each corner and without
+derates:
 
-======  ============  =====  =====  =====  =====  ======
-corner  clock         sinks  min    mean   max    spread
-======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,086  1.796  1.851  1.952  0.156
-slow    ``ring_clk``  204    0.637  0.684  0.696  0.059
-fast    ``tx_clk``    7,086  0.747  0.773  0.805  0.058
-fast    ``ring_clk``  204    0.279  0.306  0.310  0.031
-======  ============  =====  =====  =====  =====  ======
+======  ============  ==============================================
+corner  clock         sinks, then min, mean, max and spread in ns
+======  ============  ==============================================
+slow    ``tx_clk``    {{R13 clock tx_clk slow}}
+slow    ``ring_clk``  {{R13 clock ring_clk slow}}
+fast    ``tx_clk``    {{R13 clock tx_clk fast}}
+fast    ``ring_clk``  {{R13 clock ring_clk fast}}
+======  ============  ==============================================
 
-Times are in ns. The ``tx_clk`` sinks include the eight clock pins of the SRAMs. The
+The ``tx_clk`` sinks include the eight clock pins of the SRAMs. The
 written SDC gives the mean arrivals of the table in its comments, and its port delays
 refer to a register's clock pin near the mean arrival. Sign-off times the port
-registers, which face your logic, with its own extraction and derates. It read a mean
-``tx_clk`` arrival of 1.907 ns at slow and 0.842 ns at fast, with no port register
-more than 46 ps and 22 ps from the mean. For ``ring_clk`` it read 0.770 ns and
-0.390 ns, within 58 ps and 36 ps.
+registers, which face your logic, with its own extraction and derates. For the
+``tx_clk`` port registers it read a mean arrival and a largest distance from the mean of
+{{R13 port arrival tx_clk}},
+and for the ``ring_clk`` port registers
+{{R13 port arrival ring_clk}}.
 
 Resets and configuration
 ------------------------
@@ -170,21 +189,22 @@ Test
 directly from the pins, and ``scan_en`` is 1 during shift. Both clocks shift at
 40 ns (25 MHz). The nine chains are balanced by clock:
 
-=============  ============  ======  ==========  ===========
-chain          clock         length  input       output
-=============  ============  ======  ==========  ===========
-0 and 4        ``tx_clk``    884     scan_in[k]  scan_out[k]
-1-3 and 5-7    ``tx_clk``    885     scan_in[k]  scan_out[k]
-8              ``ring_clk``  204     scan_in[8]  scan_out[8]
-=============  ============  ======  ==========  ===========
+==========  ============  ================================  ==========  ===========
+chain       clock         length                            input       output
+==========  ============  ================================  ==========  ===========
+0 to 7      ``tx_clk``    {{R13 chain lengths tx_clk}}      scan_in[k]  scan_out[k]
+8           ``ring_clk``  {{R13 chain length ring_clk}}     scan_in[8]  scan_out[8]
+==========  ============  ================================  ==========  ===========
 
-The chains hold 7,282 flip-flops. Every chain ends on a flip-flop with an
-asynchronous reset, so each scan output is known after reset. One flip-flop in
-chain 3, ``u_interp.line_q[3][3]``, already drives the specification's limit of 24
-loads. It is built as the scan flip-flop with both outputs (``sg13g2_sdfrbp_1``),
-and its chain link leaves from ``Q_N`` through an inverter, so the chain keeps its
-polarity and your patterns need no inversion there. ``make scan-flush`` shifts a
-pattern through every chain of the final netlist, and
+The chains hold
+{{R13 scan flip-flops}}
+flip-flops. Every chain ends on a flip-flop with an asynchronous reset, so each scan
+output is known after reset. A flip-flop that already drives the specification's limit
+of 24 loads is built as the scan flip-flop with both outputs (``sg13g2_sdfrbp_1``), and
+its chain link leaves from ``Q_N`` through an inverter, so the chain keeps its polarity
+and your patterns need no inversion there. In run r13 these are
+{{R13 Q_N flops}}.
+``make scan-flush`` shifts a pattern through every chain of the final netlist, and
 ``build/nizwa_tx/scan_chains.txt`` lists each chain's flip-flops in order.
 
 Spare cells
@@ -212,7 +232,9 @@ window, interpolator, clip pass and output stage (x from 659 to 1,739 um and y f
 ``spare_REGION_NN_CELL_K``, with the region ``back`` or ``core`` and the cluster's
 number. ``make spares`` counts the spares by type and region, and checks that each input
 is tied, that no tie drives over eight inputs, that every spare is fixed and that
-every cluster is complete. The DEF gives each spare's place.
+every cluster is complete. The DEF gives each spare's place. The cluster grid is laid
+out from the core, the macros' halos and the east pins, which are release 2.0's, so
+release 2.1 has the same clusters in the same places.
 
 Every spare's output is open, and the spare flip-flops are held in reset with no
 clock. Timing tools list their 84 clock pins as unclocked, which you may ignore.
@@ -235,35 +257,107 @@ lists the metal and via layers that changed, which are the masks that the fix ne
 instance a line, and still checks every other one. Re-time your chip with the views
 of the fixed database.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with less clock power, and a chip built around 2.0 takes
+it in 2.0's place. The ports, pins, pin order, die, core, macro places, rows, halos,
+power grid and constraints are 2.0's. The netlist and the layout are new on every
+layer, so 2.1 is a new mask set, but the chip's floorplan and routing need no change.
+Only the clock gating inside the macro changed (*Nizwa-TX release notes*, *Release
+2.1*, and *Nizwa-TX specification*, *Clocks, resets and gating*).
+
+Every register holds the same value as in release 2.0 in every cycle, so the expected
+data of your chip's simulation stays as it is. The locked testbench passes unchanged
+with 2.0's expected data. The synthesized netlist is proved equal to 2.0's register by
+register, with clock gates taken as enables. The transmit reset tree below its
+synchronizer is cut out of that proof and covered by the testbench's check of the
+tree's gate instead (*Verification*, *Release 2.1 checks*).
+
+To move a chip from release 2.0 to 2.1:
+
+1. Replace every view with 2.1's: the GDS, the LEF, the four Liberty models, both
+   netlists, the SPEF and the SDC. Every mask changes, so the layer XOR of the
+   metal-only procedure does not apply between 2.0 and 2.1.
+2. Keep the chip's floorplan and routing. The outline, the pins and the supply straps
+   stand where 2.0's stood, and the LEF still closes Metal1 to TopMetal1 over the
+   outline.
+3. Re-time the chip with the 2.1 views. Every port arc moves with the new layout and
+   clock trees, and sign-off holds every port to its budget.
+4. Check hold again at the chip's registers that receive an output whose
+   clock-to-output delay got earlier, because those paths are now shorter.
+5. Keep the expected data of the chip's simulation.
+
+``make arcs-release REFERENCE_VIEWS=<2.0 views>`` compares every port arc of the four
+Liberty models with 2.0's. It fails when an arc is missing from either release and
+reports each pin's largest change of delay. It sets no limit on the change, because
+sign-off holds the ports to their budgets. Run on r13's views against r12's, it found
+{{R13 arcs present}}.
+The table gives the largest change of each group in ns, at slow and at fast, where a
+negative change is earlier than in 2.0:
+
+=======================================  ===============================
+pins                                     slow, fast
+=======================================  ===============================
+``mac_ready``                            {{R13 arcs mac_ready}}
+``mac_busy``                             {{R13 arcs mac_busy}}
+``dfe_valid``, ``dfe_sof``, ``dfe_eof``  {{R13 arcs dfe_valid sof eof}}
+``dfe_tag``                              {{R13 arcs dfe_tag}}
+``dfe_i`` and ``dfe_q``                  {{R13 arcs dfe_i dfe_q}}
+``ring_out``                             {{R13 arcs ring_out}}
+``scan_out``                             {{R13 arcs scan_out}}
+inputs (setup and hold)                  {{R13 arcs inputs}}
+=======================================  ===============================
+
+The table gives the other figures that an integrator of 2.0 used. The 2.0 column
+repeats the figures of run r12.
+
+===================================  ===========  ================================
+figure                               2.0 (r12)    2.1 (r13)
+===================================  ===========  ================================
+clock gates in the RTL               17           35
+mean ``tx_clk`` insertion, slow      1.851 ns     {{R13 tx_clk mean slow}}
+mean ``tx_clk`` insertion, fast      0.773 ns     {{R13 tx_clk mean fast}}
+scan flip-flops                      7,282        {{R13 scan flip-flops}}
+``tx_clk`` chain length              884 and 885  {{R13 chain lengths tx_clk}}
+idle standard-cell power             2.965 mW     {{R13 idle mW}}
+idle power against full load         11.39%       {{R13 idle ratio}}
+workload power (sign-off)            25.65 mW     {{R13 power_mw}}
+static IR drop on ``VDD``            0.087%       {{R13 IR VDD}}
+setup, ``func`` at slow (sign-off)   +0.585 ns    {{R13 setup slack}}
+===================================  ===========  ================================
+
 Release 2.0
 -----------
 
-Release 2.0 is a new tape-out of the same design, so a chip built around release
-1.2 takes it in as a new block. Every port, handshake, reset behaviour and register
-stays, and ``dfe_i`` and ``dfe_q`` still read zero while ``dfe_valid`` is low. These
-points change for you:
+This section is kept for a chip built around release 1.2. Release 2.0 was a new
+tape-out of the same design, so such a chip takes in 2.0 or 2.1 as a new block, with
+the changes below and, for 2.1, those of *Release 2.1*. Every port, handshake, reset
+behaviour and register stays, and ``dfe_i`` and ``dfe_q`` still read zero while
+``dfe_valid`` is low. These points changed from 1.2 to 2.0:
 
-- The footprint. The die shrinks from 1,786.08 x 1,194.48 um to 1,746.24 x
+- The footprint. The die shrank from 1,786.08 x 1,194.48 um to 1,746.24 x
   1,171.80 um, with the same margins, pin edges, pin layers, pitch and group order.
-  Every pin moves. Along their edges the west pins move 13.44 um south, the east pins
-  10.08 um south and the north pins 20.16 um west, and the east and north edges move
+  Every pin moved. Along their edges the west pins moved 13.44 um south, the east pins
+  10.08 um south and the north pins 20.16 um west, and the east and north edges moved
   in by 39.84 um and 22.68 um. Take the places from the new LEF (*Outline and pins*).
-- The supplies. The straps keep their width, pitch and offsets, but they are 22.68 um
+- The supplies. The straps kept their width, pitch and offsets, but they are 22.68 um
   shorter and the easternmost ``VSS`` strap is gone, so each net has 23.
-- The masks. Every cell is placed anew, so every mask changes, and the layer XOR of
+- The masks. Every cell was placed anew, so every mask changed, and the layer XOR of
   the metal-only procedure does not apply between 1.2 and 2.0.
 - The output samples. The IFFT's twiddle factors are 12-bit Q10 instead of 16-bit
   Q14, so the outputs are not bit-exact with 1.2's. Over the testbench's workload
   21.5% of the samples differ, by 3 LSB at most, and the difference lies 56.3 dB
-  below the signal. The spectrum's band figures do not move (*Output spectrum*).
-  Expected data for your chip's simulation must come from the 2.0 reference model
-  (*Nizwa-TX release notes*, *Release 2.0*).
-- The timing. Every Liberty arc changes with the new layout and clock trees, and no
-  project check compares the two releases' arcs. Re-time your chip with the 2.0
-  views.
+  below the signal. The spectrum's band figures did not move (*Output spectrum*).
+  Expected data for your chip's simulation must come from the 2.0 reference model,
+  which 2.1 keeps (*Nizwa-TX release notes*, *Release 2.0*).
+- The timing. Every Liberty arc changed with the new layout and clock trees, and no
+  project check compares the arcs of 1.2 with those of a later release. Re-time such a
+  chip with the views of the release that it takes in.
 
 The table gives the other figures that an integrator of 1.2 used. The 1.2 column
-repeats the figures of release 1.2's integration notes.
+repeats the figures of release 1.2's integration notes, and the 2.0 column those of
+run r12.
 
 ===================================  ==================  ==================
 figure                               1.2                 2.0
@@ -285,19 +379,27 @@ on the final netlist with its parasitics and by ``make idle-power-cts`` on the
 database after the clock tree, both at the typical corner. The sustained run keeps
 eight channels busy, and the idle run does configuration and ring polling only.
 
-===================================  =========  =========  ======  ======
-database                             sustained  idle       ratio   bound
-===================================  =========  =========  ======  ======
-final, extracted parasitics          26.021 mW  2.965 mW   11.39%  12%
-after the clock tree, estimated      24.683 mW  2.702 mW   10.95%  11.5%
-===================================  =========  =========  ======  ======
+======================  ==========================  ==========================
+figure                  final, extracted            after the clock tree,
+                        parasitics                  estimated
+======================  ==========================  ==========================
+sustained               {{R13 sustained mW}}        {{R13 sustained mW cts}}
+idle                    {{R13 idle mW}}             {{R13 idle mW cts}}
+idle against sustained  {{R13 idle ratio}}          {{R13 idle ratio cts}}
+bound                   12% and 1.50 mW             11.5%
+======================  ==========================  ==========================
 
-The final ratio is held to the specification's 12%. The bound of 11.5% after the
-clock tree is the level above which idle power would have been cut at its cause.
-Sign-off's power check read 25.65 mW on the workload. In idle, the root clock gate
-stops everything but the always-on registers (the port, credit and reset logic) and
-their clock tree, whose buffers take 1.238 mW of the final idle figure. The spare
-cells only leak, since nothing switches them.
+The final ratio is held to the specification's 12%, and the final idle power to
+1.50 mW, and the ratio after the clock tree to 11.5%. Sign-off's power check read
+{{R13 power_mw}}
+on the workload, against the sign-off configuration's goal of 23.0 mW. In idle, the
+root clock gate stops everything but the registers on the ungated ``tx_clk`` (those
+that catch a port strobe, the stall and wake logic, the output port and the
+synchronizers). The gates of the MAC port's word, the credit counters and the reset
+tree open only in cycles in which their registers can change. The clock tree's
+buffers take
+{{R13 idle clock buffers}}
+of the final idle figure. The spare cells only leak, since nothing switches them.
 
 Output spectrum
 ---------------
@@ -358,7 +460,8 @@ all eight               0.12%            -35.2 dBc  -46.1 dBc
 Out of band here means every offset beyond 52.5 sc, the image bands included. The
 figures come from ``make spectrum`` on the reference model of commit 921c593, the
 model of release 2.0 (Q10 twiddle factors, one clip pass, with the clip filter
-running across slot boundaries). Every figure of the two tables is as with release
+running across slot boundaries). Release 2.1 leaves the model and the expected data
+as they are, so the figures hold for it too. Every figure of the two tables is as with release
 1.x's Q14 factors, but for channel 1's in-band clipping noise, which was 0.1 dB
 lower, and the share of clipped samples, which was 0.13%. The run record *Twiddle
 factors in Q10* compares the two formats in full.
@@ -378,26 +481,30 @@ sign-off's timing do not see it (*Timing with fill*).
 ``make metal-density`` measures each metal layer over the die (1,746.24 x
 1,171.80 um) and in the kit's eight windows of 800 um, drawn and filler shapes
 together, and runs the kit's density deck on the same GDS. The fill step of
-``make gds`` reports Activ and GatPoly in the same way. In run r12:
+``make gds`` reports Activ and GatPoly in the same way. Layers without a window rule
+are marked so in the table. In run r13:
 
-==========  ========  ==========================  ==================  ==============
-layer       die       global rules                windows             window rules
-==========  ========  ==========================  ==================  ==============
-Activ       39.41%    AFil.g >= 35%, <= 55%       37.79% to 40.23%    met
-GatPoly     20.04%    GFil.g >= 15%               --                  none
-Metal1      47.87%    M1.j >= 35%, M1.k <= 60%    47.32% to 49.00%    met
-Metal2      37.01%    M2.j >= 35%, M2.k <= 60%    34.55% to 38.96%    met
-Metal3      41.90%    M3.j >= 35%, M3.k <= 60%    38.64% to 43.97%    met
-Metal4      39.68%    M4.j >= 35%, M4.k <= 60%    36.85% to 41.29%    met
-Metal5      44.41%    M5.j >= 35%, M5.k <= 60%    38.62% to 46.27%    met
-TopMetal1   42.66%    TM1.c >= 25%, TM1.d <= 70%  42.23% to 43.45%    none
-TopMetal2   0.00%     TM2.c >= 25%, TM2.d <= 70%  0.00%               none
-==========  ========  ==========================  ==================  ==============
+==========  ==========================  ============  ==================================
+layer       global rules                window rules  die, then windows
+==========  ==========================  ============  ==================================
+Activ       AFil.g >= 35%, <= 55%       yes           {{R13 density Activ}}
+GatPoly     GFil.g >= 15%               none          {{R13 density GatPoly}}
+Metal1      M1.j >= 35%, M1.k <= 60%    yes           {{R13 density Metal1}}
+Metal2      M2.j >= 35%, M2.k <= 60%    yes           {{R13 density Metal2}}
+Metal3      M3.j >= 35%, M3.k <= 60%    yes           {{R13 density Metal3}}
+Metal4      M4.j >= 35%, M4.k <= 60%    yes           {{R13 density Metal4}}
+Metal5      M5.j >= 35%, M5.k <= 60%    yes           {{R13 density Metal5}}
+TopMetal1   TM1.c >= 25%, TM1.d <= 70%  none          {{R13 density TopMetal1}}
+TopMetal2   TM2.c >= 25%, TM2.d <= 70%  none          0.00%
+==========  ==========================  ============  ==================================
 
-Every rule passes but TM2.c, the global minimum of TopMetal2, which your chip's
-TopMetal2 grid and fill must meet over the macro. Metal2 has the least margin, so keep
-a metal change inside the macro from taking much free Metal2, or draw its fill again
-with ``make gds``.
+The result in run r13 is
+{{R13 metal density}}.
+TM2.c, the global minimum of TopMetal2, must be met by your chip's TopMetal2 grid and
+fill over the macro, since the macro draws nothing there.
+{{R13 least density margin}}
+has the least margin, so keep a metal change inside the macro from taking much of
+that layer's free area, or draw its fill again with ``make gds``.
 
 Timing with fill
 ----------------
@@ -405,29 +512,34 @@ Timing with fill
 ``make fill-timing`` extracts the final database in the flow's extraction twice:
 as delivered, and with every fill rectangle of the GDS added as a wire of ``VSS``.
 Grounded fill loads each net at least as much as the floating fill does, so the second
-figure is a bound. The fill added 19.7% to the nets' capacitance. Worst slack in ns,
-run r12:
+figure is a bound. The fill added
+{{R13 fill capacitance}}
+to the nets' capacitance. The table gives the worst slack in ns, in run r13, as setup
+and hold as built, then setup and hold with the fill:
 
-=====  ======  ===============  ===============  ==============  ==============
-mode   corner  setup as built   setup with fill  hold as built   hold with fill
-=====  ======  ===============  ===============  ==============  ==============
-func   slow    0.514            0.364            0.239           0.282
-func   fast    3.266            3.173            0.089           0.102
-shift  slow    4.575            4.313            0.239           0.282
-shift  fast    6.979            6.898            0.090           0.102
-=====  ======  ===============  ===============  ==============  ==============
+=====  ======  ==================================================
+mode   corner  setup and hold as built, then with fill
+=====  ======  ==================================================
+func   slow    {{R13 fill func slow}}
+func   fast    {{R13 fill func fast}}
+shift  slow    {{R13 fill shift slow}}
+shift  fast    {{R13 fill shift fast}}
+=====  ======  ==================================================
 
-The flow's extraction reads setup about 0.07 ns below sign-off's (sign-off gave
-+0.585 ns in ``func`` at slow without fill). The fill costs 0.15 ns of setup in
-``func`` at slow and up to 0.26 ns in ``shift``, and adds to hold, so the macro stays
-closed with fill in every mode and corner. Keep at least 0.2 ns of setup margin for
-the fill in a functional chip-level timing run that reads the views' SPEF, since that
-SPEF has no fill.
+Sign-off, with its own extraction, gave
+{{R13 setup slack}}
+in ``func`` at slow without fill. The fill costs
+{{R13 fill setup cost}}
+of setup. Keep at least
+{{R13 fill margin}}
+of setup margin for the fill in a functional chip-level timing run that reads the
+views' SPEF, since that SPEF has no fill.
 
 Open items
 ----------
 
-``signoff/pending`` lists one item after run r12, TopMetal2's global density (TM2.c).
+After run r13, ``signoff/pending`` lists
+{{R13 pending}}.
 These points stay open and concern the chip:
 
 - TopMetal2 is the chip's. Its grid and fill over the macro must bring it to the
@@ -444,6 +556,8 @@ These points stay open and concern the chip:
 - The LEF closes every layer up to TopMetal1 over the whole outline. It and its
   antenna figures have been read only by the place-and-route tool's own reader, not
   by a chip-level router.
-- Release 2.0 needs every mask anew, its pins and straps stand in new places, and its
-  output samples differ from 1.2's by up to 3 LSB. The chip must be placed, routed
-  and timed again with the 2.0 views (*Release 2.0*).
+- Release 2.1 needs every mask anew and new views. Its pins, straps and expected data
+  are 2.0's, so the chip keeps its floorplan and routing, and must be timed again with
+  the 2.1 views, with hold checked again where outputs got earlier (*Release 2.1*).
+- The proof of 2.1 against 2.0 leaves out the transmit reset tree below its
+  synchronizer, which the testbench's check of the tree's gate covers instead.
