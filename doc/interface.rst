@@ -58,12 +58,13 @@ the air rate, which at MCS 6 is nine words per slot of 14,100 cycles.
 After any reset, and after an underrun or a rejected header, the block drops the
 channel's words until one with ``mac_first`` set. A header with MCS 7 or LENGTH 0 is
 rejected: the word is dropped, the channel's ``BAD_HEADER`` status bit is set, and
-the words that follow are dropped up to the next ``mac_first``. The block counts each frame's words from its LENGTH. A word with ``mac_first`` set
-that arrives before the previous frame's last word is rejected like a bad header, so
-that a payload word can never be taken for a header. The earlier frame then ends by
-underrun, and the channel drops words until that underrun has happened and a new
-word with ``mac_first`` set arrives. A word without ``mac_first`` that arrives after
-a frame's last word is dropped without status.
+the words that follow are dropped up to the next ``mac_first``. The block counts each
+frame's words from its LENGTH. A word with ``mac_first`` set that arrives before the
+previous frame's last word is rejected like a bad header, so that a payload word can
+never be taken for a header. The earlier frame then ends by underrun, and the channel
+drops words until that underrun has happened and a new word with ``mac_first`` set
+arrives. A word without ``mac_first`` that arrives after a frame's last word is
+dropped without status.
 
 ``mac_busy[c]`` is high while channel ``c`` has a word in its buffer, or a frame that
 has started and whose last sample has not yet left on the DFE port.
@@ -184,13 +185,14 @@ Both resets are asserted asynchronously and released through synchronizers.
   without an END slot, the channel buffers are emptied, ``mac_ready``, ``mac_busy``
   and ``dfe_valid`` are low, credit pulses are ignored and the status bits are
   cleared. ``dfe_i`` and ``dfe_q`` have no reset and read zero from the first rising
-  edge of ``tx_clk`` after the assertion (see *DFE port*). A dropped frame never sends the seven samples that its last finished slot
-  deferred. The ``tx_clk`` side of the ring returns to its reset values and waits
-  for the first transfer. The DFE's channel buffers must be emptied by the same
-  reset (see *Nizwa-TX integration*). The logic acts from the sixth rising edge of
-  ``tx_clk`` after the release, and ``mac_ready`` rises only after the first transfer.
-  A status capture at the third rising edge of ``ring_clk`` after ``tx_rst_n`` falls,
-  or at any later one, shows the status bits cleared.
+  edge of ``tx_clk`` after the assertion (see *DFE port*). A dropped frame never sends
+  the seven samples that its last finished slot deferred. The ``tx_clk`` side of the
+  ring returns to its reset values and waits for the first transfer. The DFE's channel
+  buffers must be emptied by the same reset (see *Nizwa-TX integration*). The logic
+  acts from the sixth rising edge of ``tx_clk`` after the release, and ``mac_ready``
+  rises only after the first transfer. A status capture at the third rising edge of
+  ``ring_clk`` after ``tx_rst_n`` falls, or at any later one, shows the status bits
+  cleared.
 
 ``ring_rst_n``
   Every ``ring_clk`` register is cleared: ``SR`` is 0 and the held configuration

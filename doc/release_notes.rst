@@ -8,9 +8,9 @@ Release 2.1 is release 2.0 with its clock power cut at the cause, built by ``mak
 signoff`` from a fresh clone at commit {{R13 commit}} (run r13). It is a drop-in
 replacement for 2.0. Every port, handshake and reset behaviour stays, every register
 of 2.0 holds the same value in every cycle (*Verification*, *Release 2.1 checks*),
-and the expected data is unchanged. The die, the pins and their order, the macro places, rows, halos, power
-grid and constraints are 2.0's. The netlist and the layout are new on every layer,
-so every mask and every Liberty arc changes.
+and the expected data is unchanged. The die, the pins and their order, the macro
+places, rows, halos, power grid and constraints are 2.0's. The netlist and the layout
+are new on every layer, so every mask and every Liberty arc changes.
 
 What changed
 ~~~~~~~~~~~~
@@ -236,9 +236,9 @@ Release 1.1
 
 Release 1.1 is the Nizwa-TX hard macro as built by ``make signoff`` from a fresh clone
 at commit bcd31b5 (run r10). Later commits change only documents, run records and
-the fault tests of the fill and of the timing-with-fill table. It keeps the RTL, the outline, the pin places and the
-macro places of release 1.0, and adds what a chip team needs to take the macro to
-tape-out:
+the fault tests of the fill and of the timing-with-fill table. It keeps the RTL, the
+outline, the pin places and the macro places of release 1.0, and adds what a chip team
+needs to take the macro to tape-out:
 
 - Every input pin drives one buffer just inside the macro (the tree's root on the two
   clock pins) with an antenna diode beside it, and each pin of the LEF abstract gives

@@ -628,10 +628,11 @@ both high. The count follows the synchronizer as the tree's registers do, which
 sign-off's crossing check requires of every register that the port clears. The
 synchronizer releases at the second rising edge after the port, and the root, the
 branches and the leaves follow at the third, fourth and fifth, exactly as in release
-2.0, so the logic acts from the sixth edge (*Nizwa-TX interface*, *Resets*). The assertion of ``tx_rst_n``
-stays asynchronous and reaches every tree register whether the gate is open or not.
-Note that a count started by the port's release, rather than by the synchronizer's,
-would close the gate with the branches and leaves still asserted.
+2.0, so the logic acts from the sixth edge (*Nizwa-TX interface*, *Resets*). The
+assertion of ``tx_rst_n`` stays asynchronous and reaches every tree register whether
+the gate is open or not. Note that a count started by the port's release, rather than
+by the synchronizer's, would close the gate with the branches and leaves still
+asserted.
 
 Gates inside the units
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -357,9 +357,9 @@ the root gate open in idle and judges the ratio alone. The 1.50 mW bound has its
 fault test, ``make idle-power-bound-fault REFERENCE_LAYOUT=<2.0 build>``, which runs
 the check on a final layout of release 2.0 and must fail on the bound. It needs that
 layout, so ``make signoff`` does not run it. On r12's final layout it failed on the
-bound (2.965 mW against 1.50 mW). ``clock-report`` has no fault test. In run r07 the four-state check missed on the final
-netlist (``scan_out`` unknown after reset, because the chains ended on flip-flops
-without a reset) and idle power read 12.12%.
+bound (2.965 mW against 1.50 mW). ``clock-report`` has no fault test. In run r07 the
+four-state check missed on the final netlist (``scan_out`` unknown after reset,
+because the chains ended on flip-flops without a reset) and idle power read 12.12%.
 
 ``make gds-xor`` and the used-spares list of the spare check serve a later metal-only
 change. The XOR holds every layer below Metal1, fill included, and the placement of
