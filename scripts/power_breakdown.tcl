@@ -299,7 +299,7 @@ dict for {name cell_kind} $kind {
         } elseif {$cell_labels eq "ports"} {
             set title "output port logic"
         } else {
-            set title "[domain_title $cell_labels]: logic"
+            set title "[domain_title [lindex $cell_labels 0]]: logic"
         }
     } else {
         set title "other cells"
