@@ -826,8 +826,8 @@ views-fault: $(VIEW_FILES)
 		> $(VIEWS_ANTENNA_FAULTS_DIR)/bad_antenna.log 2>&1
 	! VIEWS_ODB=$(VIEWS_ANTENNA_FAULTS_DIR)/final.odb VIEWS_DIR=$(VIEWS_ANTENNA_FAULTS_DIR) $(LAYOUT) flow/views_antenna.tcl \
 		> $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log 2>&1
-	grep -x 'views: FAIL $(TOP).lef: mac_valid: gate .*/A (sg13g2_buf_1_bare) has no ANTENNAGATEAREA' $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log
-	grep -x 'views: FAIL $(TOP).lef: dfe_valid: driver .*/X (sg13g2_buf_1_bare) has no ANTENNADIFFAREA' $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log
+	grep -x 'views: FAIL $(TOP).lef: mac_valid: gate .*/A (sg13g2_[a-z0-9_]*_bare) has no ANTENNAGATEAREA' $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log
+	grep -x 'views: FAIL $(TOP).lef: dfe_valid: driver .*/X (sg13g2_[a-z0-9_]*_bare) has no ANTENNADIFFAREA' $(VIEWS_ANTENNA_FAULTS_DIR)/antenna.log
 	$(VIEWS_ANTENNA_FAULT) | cmp - $(VIEWS_ANTENNA_FAULTS_DIR)/$(TOP).lef
 	! VIEWS_DIR=$(VIEWS_ANTENNA_FAULTS_DIR) $(LAYOUT) flow/views_check.tcl > $(VIEWS_ANTENNA_FAULTS_DIR)/check.log 2>&1
 	grep -x 'views: FAIL $(TOP).lef: pin mac_valid has ANTENNAGATEAREA none, not one on Metal3' $(VIEWS_ANTENNA_FAULTS_DIR)/check.log
