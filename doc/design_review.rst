@@ -459,7 +459,7 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
        edge without a sample, as in release 2.0.
      - ``txreset`` and ``resets`` with the idle-output check of the locked bench;
        ``make xcheck``.
-     - {{R13}}
+     - passes: ``txreset``, ``resets`` (both seeds) and ``make xcheck`` in r13
    * - 24
      - A gate on the MAC port's word and tag opened only by an accepted word. Word A
        for channel 2 is taken, and in the next cycle word B is offered for channel 5,
@@ -472,7 +472,7 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
        every offered word as in release 2.0.
      - ``stalls``, whose MAC offers words to channels with ready low; the equivalence
        proof against release 2.0.
-     - {{R13}}
+     - passes: ``stalls`` in r13; the proof pairs 7,236 registers
    * - 25
      - A group gate in the back end enabled by its load enable alone ignores the
        credit stall. With the interpolator's input side on ``x_valid`` alone, a stall
@@ -485,7 +485,7 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
        in the interpolator, the window, the front end and the interleaver were taken
        out again, because they saved less power than layouts of one RTL differ by.
      - ``stalls``; the equivalence proof against release 2.0.
-     - {{R13}}
+     - passes: ``stalls`` in r13; the proof pairs 7,236 registers
    * - 26
      - A gate on the ``tx_clk`` reset tree held open for three edges after the port's
        release. The synchronizer releases at the second edge and the root at the
@@ -498,7 +498,7 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
      - ``resets`` at the minimum length, whose first access acts at the same edge as
        in release 2.0; the tree-gate check of ``make bench-checks``; ``make
        bench-checks-fault``.
-     - {{R13}}
+     - passes: ``resets`` (both seeds), the tree-gate check and its fault test in r13
    * - 27
      - The list of always-on registers to move behind gates held some that must see
        every cycle, and one power figure was misread. With the stall register behind
@@ -513,4 +513,4 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
        286 registers and where it goes, and the figures were corrected.
      - ``make power-breakdown`` and its fault test, with run record *r12 power
        breakdown*; ``stalls``; ``make idle-power-cts`` and ``make idle-power``.
-     - {{R13}}
+     - passes: idle 1.315 mW final, 1.142 mW after the clock tree, in r13

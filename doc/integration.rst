@@ -7,7 +7,7 @@ views into ``build/nizwa_tx/views`` from the final database and loads each one o
 at the slow and fast corners in the functional and scan shift modes, the final
 netlist with and without physical cells, SPEF for each corner and the SDC of each
 mode with the port delays written as numbers. The figures on this page come from the
-release run r13 (commit 3994ad7, release 2.1) unless a section names another source.
+release run r13 (commit 0f54718, release 2.1) unless a section names another source.
 This page lists what the chip around the macro must provide. *Release 2.1* says what
 changes for you if you hold release 2.0, and *Release 2.0* what changed from 1.2 to 2.0.
 
@@ -63,30 +63,19 @@ The shift models (``nizwa_tx_shift_slow.lib`` and ``nizwa_tx_shift_fast.lib``) a
 written from the shift constraints, with ``scan_en`` and ``test_mode`` held at 1. In
 test mode the reset bypass takes ``tx_rst_n`` and ``ring_rst_n`` straight to the
 registers, so their setup times grow. At slow and the tables' smallest transitions
-they are
-{{R13 shift reset setup}}
-against
-{{R13 func reset setup}}
-in the functional model. The minimum ``tx_clk`` period includes the shift mode's clock
-uncertainty of 1.2 ns (at slow
-{{R13 shift min period}}
-against
-{{R13 func min period}}
-in the functional model). Every other arc is within
-{{R13 shift arc difference}}
-of the functional model's, because the kit's scan flip-flops check their data and scan
+they are 3.07 ns and 3.04 ns, against 1.10 ns and 1.46 ns in the functional model.
+The minimum ``tx_clk`` period includes the shift mode's clock uncertainty of 1.2 ns
+(8.79 ns at slow, against 7.85 ns in the functional model). Every clock-to-output arc
+is within 1 ps of the functional model's, because the kit's scan flip-flops check their data and scan
 inputs in either mode.
 
 Each pin of the LEF carries its antenna figures on its own layer for your router's
 antenna check. An input gives the gate area of the cells on its net
-(``ANTENNAGATEAREA``,
-{{R13 antenna gate input}}
-for an input buffer and
-{{R13 antenna gate clock}}
-for a clock root) and the diffusion area of the antenna diodes there
+(``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer, 1.9344 um2 for the ``ring_clk``
+root and 3.8688 um2 for the ``tx_clk`` root) and the diffusion area of the antenna diodes there
 (``ANTENNADIFFAREA``, 2.0154 um2 from the one diode on each input). An output gives the
-diffusion area of its driver,
-{{R13 antenna diff output}}. The areas are summed from the cells' and SRAMs' LEF over
+diffusion area of its driver: 0.7086 um2 on 42 outputs, 0.6324 um2 on 12 and
+0.6772 um2 on 2 (``dfe_i[1]`` and ``dfe_i[2]``), as repair sized their buffers. The areas are summed from the cells' and SRAMs' LEF over
 the final netlist.
 
 Every input pin drives one buffer just inside the macro, or the clock tree's root on
@@ -108,13 +97,9 @@ every strap of its own net. Nothing of the macro is drawn on TopMetal2, and the 
 leaves that layer free. The abstract closes Metal1 to TopMetal1 over the whole
 outline, so route over the macro on TopMetal2 only.
 
-Sign-off's static IR drop, with ideal supplies on every strap, was
-{{R13 IR VDD}}
-on ``VDD`` and
-{{R13 IR VSS}}
-on ``VSS`` at the workload's
-{{R13 power_mw}},
-against the 3% limit. The chip's grid adds its own drop to these figures, so give the macro's
+Sign-off's static IR drop, with ideal supplies on every strap, was 0.070% on ``VDD``
+(0.838 mV) and 0.064% on ``VSS`` (0.765 mV) at the workload's 21.33 mW, against the
+3% limit. The chip's grid adds its own drop to these figures, so give the macro's
 straps a feed at every crossing.
 
 Clocks
@@ -129,23 +114,23 @@ latency from each clock pin to the macro's sinks, measured by ``make clock-repor
 among the final checks of run r13, with the views' SPEF of each corner and without
 derates:
 
-======  ============  ==============================================
-corner  clock         sinks, then min, mean, max and spread in ns
-======  ============  ==============================================
-slow    ``tx_clk``    {{R13 clock tx_clk slow}}
-slow    ``ring_clk``  {{R13 clock ring_clk slow}}
-fast    ``tx_clk``    {{R13 clock tx_clk fast}}
-fast    ``ring_clk``  {{R13 clock ring_clk fast}}
-======  ============  ==============================================
+======  ============  =====  =====  =====  =====  ======
+corner  clock         sinks  min    mean   max    spread
+======  ============  =====  =====  =====  =====  ======
+slow    ``tx_clk``    7,089  1.651  1.743  1.880  0.229
+slow    ``ring_clk``  204    0.560  0.567  0.581  0.020
+fast    ``tx_clk``    7,089  0.673  0.723  0.757  0.084
+fast    ``ring_clk``  204    0.247  0.250  0.256  0.009
+======  ============  =====  =====  =====  =====  ======
 
+Times are in ns.
 The ``tx_clk`` sinks include the eight clock pins of the SRAMs. The
 written SDC gives the mean arrivals of the table in its comments, and its port delays
 refer to a register's clock pin near the mean arrival. Sign-off times the port
 registers, which face your logic, with its own extraction and derates. For the
-``tx_clk`` port registers it read a mean arrival and a largest distance from the mean of
-{{R13 port arrival tx_clk}},
-and for the ``ring_clk`` port registers
-{{R13 port arrival ring_clk}}.
+``tx_clk`` port registers it read a mean arrival of 1.788 ns at slow and 0.781 ns at
+fast, with no port register more than 83 ps and 23 ps from the mean, and for the
+``ring_clk`` port registers 0.600 ns and 0.291 ns, within 9 ps and 7 ps.
 
 Resets and configuration
 ------------------------
@@ -192,19 +177,16 @@ directly from the pins, and ``scan_en`` is 1 during shift. Both clocks shift at
 ==========  ============  ================================  ==========  ===========
 chain       clock         length                            input       output
 ==========  ============  ================================  ==========  ===========
-0 to 7      ``tx_clk``    {{R13 chain lengths tx_clk}}      scan_in[k]  scan_out[k]
-8           ``ring_clk``  {{R13 chain length ring_clk}}     scan_in[8]  scan_out[8]
+0 to 7      ``tx_clk``    885 each, 886 on chain 7          scan_in[k]  scan_out[k]
+8           ``ring_clk``  204                               scan_in[8]  scan_out[8]
 ==========  ============  ================================  ==========  ===========
 
-The chains hold
-{{R13 scan flip-flops}}
-flip-flops. Every chain ends on a flip-flop with an asynchronous reset, so each scan
+The chains hold 7,285 flip-flops. Every chain ends on a flip-flop with an asynchronous reset, so each scan
 output is known after reset. A flip-flop that already drives the specification's limit
 of 24 loads is built as the scan flip-flop with both outputs (``sg13g2_sdfrbp_1``), and
 its chain link leaves from ``Q_N`` through an inverter, so the chain keeps its polarity
-and your patterns need no inversion there. In run r13 these are
-{{R13 Q_N flops}}.
-``make scan-flush`` shifts a pattern through every chain of the final netlist, and
+and your patterns need no inversion there. In run r13 there is one,
+``u_ring.gen_level[0].one_level_q[0]``. ``make scan-flush`` shifts a pattern through every chain of the final netlist, and
 ``build/nizwa_tx/scan_chains.txt`` lists each chain's flip-flops in order.
 
 Spare cells
@@ -285,28 +267,30 @@ To move a chip from release 2.0 to 2.1:
 3. Re-time the chip with the 2.1 views. Every port arc moves with the new layout and
    clock trees, and sign-off holds every port to its budget.
 4. Check hold again at the chip's registers that receive an output whose
-   clock-to-output delay got earlier, because those paths are now shorter.
+   clock-to-output delay got earlier, because those paths are now shorter, and at the
+   chip's drivers of ``dfe_credit``, whose hold requirement grew by up to 0.73 ns at
+   slow and 0.21 ns at fast.
 5. Keep the expected data of the chip's simulation.
 
 ``make arcs-release REFERENCE_VIEWS=<2.0 views>`` compares every port arc of the four
 Liberty models with 2.0's. It fails when an arc is missing from either release and
 reports each pin's largest change of delay. It sets no limit on the change, because
 sign-off holds the ports to their budgets. Run on r13's views against r12's, it found
-{{R13 arcs present}}.
-The table gives the largest change of each group in ns, at slow and at fast, where a
+every one of the 236 arcs of each model in both releases. The table gives the largest change of each group in ns, at slow and at fast, where a
 negative change is earlier than in 2.0:
 
 =======================================  ===============================
 pins                                     slow, fast
 =======================================  ===============================
-``mac_ready``                            {{R13 arcs mac_ready}}
-``mac_busy``                             {{R13 arcs mac_busy}}
-``dfe_valid``, ``dfe_sof``, ``dfe_eof``  {{R13 arcs dfe_valid sof eof}}
-``dfe_tag``                              {{R13 arcs dfe_tag}}
-``dfe_i`` and ``dfe_q``                  {{R13 arcs dfe_i dfe_q}}
-``ring_out``                             {{R13 arcs ring_out}}
-``scan_out``                             {{R13 arcs scan_out}}
-inputs (setup and hold)                  {{R13 arcs inputs}}
+``mac_ready``                            -0.137, -0.078
+``mac_busy``                             -0.062, -0.046
+``dfe_valid``, ``dfe_sof``, ``dfe_eof``  -0.463, -0.169
+``dfe_tag``                              -0.901, -0.324
+``dfe_i`` and ``dfe_q``                  +0.251, -0.071
+``ring_out``                             -0.194, -0.085
+``scan_out``                             -0.697, -0.244
+input setup                              -2.587 to +0.692, -0.869 to +0.255
+input hold                               +0.732, +0.209 (``dfe_credit``)
 =======================================  ===============================
 
 The table gives the other figures that an integrator of 2.0 used. The 2.0 column
@@ -316,15 +300,15 @@ repeats the figures of run r12.
 figure                               2.0 (r12)    2.1 (r13)
 ===================================  ===========  ================================
 clock gates in the RTL               17           35
-mean ``tx_clk`` insertion, slow      1.851 ns     {{R13 tx_clk mean slow}}
-mean ``tx_clk`` insertion, fast      0.773 ns     {{R13 tx_clk mean fast}}
-scan flip-flops                      7,282        {{R13 scan flip-flops}}
-``tx_clk`` chain length              884 and 885  {{R13 chain lengths tx_clk}}
-idle standard-cell power             2.965 mW     {{R13 idle mW}}
-idle power against full load         11.39%       {{R13 idle ratio}}
-workload power (sign-off)            25.65 mW     {{R13 power_mw}}
-static IR drop on ``VDD``            0.087%       {{R13 IR VDD}}
-setup, ``func`` at slow (sign-off)   +0.585 ns    {{R13 setup slack}}
+mean ``tx_clk`` insertion, slow      1.851 ns     1.743 ns
+mean ``tx_clk`` insertion, fast      0.773 ns     0.723 ns
+scan flip-flops                      7,282        7,285
+``tx_clk`` chain length              884 and 885  885 and 886
+idle standard-cell power             2.965 mW     1.315 mW
+idle power against full load         11.39%       6.09%
+workload power (sign-off)            25.65 mW     21.33 mW
+static IR drop on ``VDD``            0.087%       0.070%
+setup, ``func`` at slow (sign-off)   +0.585 ns    +0.738 ns
 ===================================  ===========  ================================
 
 Release 2.0
@@ -383,23 +367,19 @@ eight channels busy, and the idle run does configuration and ring polling only.
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               {{R13 sustained mW}}        {{R13 sustained mW cts}}
-idle                    {{R13 idle mW}}             {{R13 idle mW cts}}
-idle against sustained  {{R13 idle ratio}}          {{R13 idle ratio cts}}
+sustained               21.588 mW                   20.523 mW
+idle                    1.315 mW                    1.142 mW
+idle against sustained  6.09%                       5.57%
 bound                   12% and 1.50 mW             11.5%
 ======================  ==========================  ==========================
 
 The final ratio is held to the specification's 12%, and the final idle power to
-1.50 mW, and the ratio after the clock tree to 11.5%. Sign-off's power check read
-{{R13 power_mw}}
-on the workload, against the sign-off configuration's goal of 23.0 mW. In idle, the
+1.50 mW, and the ratio after the clock tree to 11.5%. Sign-off's power check read 21.33 mW on the workload, against the sign-off configuration's goal of 23.0 mW. In idle, the
 root clock gate stops everything but the registers on the ungated ``tx_clk`` (those
 that catch a port strobe, the stall and wake logic, the output port and the
 synchronizers). The gates of the MAC port's word, the credit counters and the reset
 tree open only in cycles in which their registers can change. The clock tree's
-buffers take
-{{R13 idle clock buffers}}
-of the final idle figure. The spare cells only leak, since nothing switches them.
+buffers take 0.576 mW (44%) of the final idle figure. The spare cells only leak, since nothing switches them.
 
 Output spectrum
 ---------------
@@ -487,23 +467,21 @@ are marked so in the table. In run r13:
 ==========  ==========================  ============  ==================================
 layer       global rules                window rules  die, then windows
 ==========  ==========================  ============  ==================================
-Activ       AFil.g >= 35%, <= 55%       yes           {{R13 density Activ}}
-GatPoly     GFil.g >= 15%               none          {{R13 density GatPoly}}
-Metal1      M1.j >= 35%, M1.k <= 60%    yes           {{R13 density Metal1}}
-Metal2      M2.j >= 35%, M2.k <= 60%    yes           {{R13 density Metal2}}
-Metal3      M3.j >= 35%, M3.k <= 60%    yes           {{R13 density Metal3}}
-Metal4      M4.j >= 35%, M4.k <= 60%    yes           {{R13 density Metal4}}
-Metal5      M5.j >= 35%, M5.k <= 60%    yes           {{R13 density Metal5}}
-TopMetal1   TM1.c >= 25%, TM1.d <= 70%  none          {{R13 density TopMetal1}}
+Activ       AFil.g >= 35%, <= 55%       yes           39.38%, 37.73% to 40.20%
+GatPoly     GFil.g >= 15%               none          20.06%
+Metal1      M1.j >= 35%, M1.k <= 60%    yes           47.90%, 47.36% to 49.08%
+Metal2      M2.j >= 35%, M2.k <= 60%    yes           37.20%, 35.10% to 39.09%
+Metal3      M3.j >= 35%, M3.k <= 60%    yes           41.99%, 39.28% to 44.01%
+Metal4      M4.j >= 35%, M4.k <= 60%    yes           40.19%, 37.79% to 41.68%
+Metal5      M5.j >= 35%, M5.k <= 60%    yes           44.59%, 38.53% to 45.44%
+TopMetal1   TM1.c >= 25%, TM1.d <= 70%  none          42.66%
 TopMetal2   TM2.c >= 25%, TM2.d <= 70%  none          0.00%
 ==========  ==========================  ============  ==================================
 
-The result in run r13 is
-{{R13 metal density}}.
+In run r13 every rule but TM2.c is met with the fill.
 TM2.c, the global minimum of TopMetal2, must be met by your chip's TopMetal2 grid and
 fill over the macro, since the macro draws nothing there.
-{{R13 least density margin}}
-has the least margin, so keep a metal change inside the macro from taking much of
+Metal2, at 37.20% against its 35% and with a window at 35.10%, has the least margin, so keep a metal change inside the macro from taking much of
 that layer's free area, or draw its fill again with ``make gds``.
 
 Timing with fill
@@ -512,34 +490,29 @@ Timing with fill
 ``make fill-timing`` extracts the final database in the flow's extraction twice:
 as delivered, and with every fill rectangle of the GDS added as a wire of ``VSS``.
 Grounded fill loads each net at least as much as the floating fill does, so the second
-figure is a bound. The fill added
-{{R13 fill capacitance}}
-to the nets' capacitance. The table gives the worst slack in ns, in run r13, as setup
-and hold as built, then setup and hold with the fill:
+figure is a bound. The fill added 19.8% to the nets' capacitance. Worst slack in ns,
+run r13:
 
-=====  ======  ==================================================
-mode   corner  setup and hold as built, then with fill
-=====  ======  ==================================================
-func   slow    {{R13 fill func slow}}
-func   fast    {{R13 fill func fast}}
-shift  slow    {{R13 fill shift slow}}
-shift  fast    {{R13 fill shift fast}}
-=====  ======  ==================================================
+=====  ======  ===============  ===============  ==============  ==============
+mode   corner  setup as built   setup with fill  hold as built   hold with fill
+=====  ======  ===============  ===============  ==============  ==============
+func   slow    0.665            0.499            0.215           0.259
+func   fast    3.283            3.204            0.089           0.100
+shift  slow    3.875            3.616            0.215           0.259
+shift  fast    6.708            6.630            0.089           0.100
+=====  ======  ===============  ===============  ==============  ==============
 
-Sign-off, with its own extraction, gave
-{{R13 setup slack}}
-in ``func`` at slow without fill. The fill costs
-{{R13 fill setup cost}}
-of setup. Keep at least
-{{R13 fill margin}}
-of setup margin for the fill in a functional chip-level timing run that reads the
-views' SPEF, since that SPEF has no fill.
+Sign-off, with its own extraction, gave +0.738 ns in ``func`` at slow without fill,
+and the flow's extraction reads setup about 0.07 ns below it. The fill costs 0.17 ns
+of setup in ``func`` at slow and up to 0.26 ns in ``shift``, and adds to hold, so the
+macro stays closed with fill in every mode and corner. Keep at least 0.2 ns of setup
+margin for the fill in a functional chip-level timing run that reads the views' SPEF,
+since that SPEF has no fill.
 
 Open items
 ----------
 
-After run r13, ``signoff/pending`` lists
-{{R13 pending}}.
+After run r13, ``signoff/pending`` lists one item, TopMetal2's global density (TM2.c).
 These points stay open and concern the chip:
 
 - TopMetal2 is the chip's. Its grid and fill over the macro must bring it to the

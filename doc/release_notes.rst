@@ -5,7 +5,7 @@ Release 2.1
 -----------
 
 Release 2.1 is release 2.0 with its clock power cut at the cause, built by ``make
-signoff`` from a fresh clone at commit {{R13 commit}} (run r13). It is a drop-in
+signoff`` from a fresh clone at commit 0f54718 (run r13). It is a drop-in
 replacement for 2.0. Every port, handshake and reset behaviour stays, every register
 of 2.0 holds the same value in every cycle (*Verification*, *Release 2.1 checks*),
 and the expected data is unchanged. The die, the pins and their order, the macro
@@ -62,17 +62,17 @@ Figures
 ======================================  ===========================  =====================
 figure                                  r13 (release 2.1)            r12 (release 2.0)
 ======================================  ===========================  =====================
-idle standard-cell power, final         {{R13 idle mW}}              2.965 mW
-idle against sustained, final           {{R13 idle ratio}}           11.39%
-idle against sustained, clock tree      {{R13 idle ratio cts}}       10.95%
-workload power (sign-off, goal 23.0)    {{R13 power_mw}}             25.65 mW
-setup, ``func`` at slow (goal +0.30)    {{R13 setup slack}}          +0.585 ns
-setup and hold with fill                {{R13 fill timing}}          +0.364, +0.102 ns
-hold, worst (fast)                      {{R13 hold slack}}           +0.078 ns
-cells, sign-off's count                 {{R13 synth_cells}}          45,525
+idle standard-cell power, final         1.315 mW                     2.965 mW
+idle against sustained, final           6.09%                        11.39%
+idle against sustained, clock tree      5.57%                        10.95%
+workload power (sign-off, goal 23.0)    21.33 mW                     25.65 mW
+setup, ``func`` at slow (goal +0.30)    +0.738 ns                    +0.585 ns
+setup and hold with fill                +0.499, +0.100 ns            +0.364, +0.102 ns
+hold, worst (fast)                      +0.084 ns                    +0.078 ns
+cells, sign-off's count                 45,311                       45,525
 clock gates in the RTL                  35                           17
-clock tree cells                        {{R13 clock tree cells}}     --
-scan chains and flip-flops              {{R13 scan chains}}          9, 7,282
+clock tree cells                        1,782                        1,723
+scan chains and flip-flops              9, 7,285                     9, 7,282
 ======================================  ===========================  =====================
 
 The figures of 2.0 are from run r12. The run record of r13 compares the rest figure by
@@ -81,7 +81,10 @@ figure, with the Liberty's port arcs against 2.0's.
 Status
 ~~~~~~
 
-{{R13 status}}
+Sign-off gave SIGNOFF OPEN with 29 checks passed and TopMetal2's global density
+(TM2.c) the only open item, as in every release. The frozen footprint and every goal
+passed. Every project check passed on the final layout, every fault test failed on its
+faulty input, and the 12 hand-off views were built and loaded.
 
 These items stay open in 2.1, beside those of 2.0 that still hold (TopMetal2's
 density, the cell count over the plan, the fill left out of the SPEF, the band-edge

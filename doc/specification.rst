@@ -84,7 +84,7 @@ removed to move the count. Release 2.0 took the IFFT down from 21,563 cells with
 twiddle multipliers*, as *Release 2.0 area trials* records.
 
 Release 2.1 adds clock gates and drops the hold multiplexers of the registers behind
-them. Its frozen RTL gives {{R13 synth_cells}}, against the same goal of 47,500.
+them. Its frozen RTL gives 45,311, against the same goal of 47,500.
 
 The design is built with one clip pass (``CLIP_PASSES`` = 1), which the requirements
 accept, and ``nizwa_tx`` refuses any other count at elaboration. A second pass would
@@ -694,8 +694,8 @@ of its 1,596,658 um² less the macros. With core margins of 7.68 and 7.56 um the
 is 1,746.24 by 1,171.80 um, or 2,046,244 um².
 
 Release 2.1 keeps this outline with release 2.0's pins, pin order, macro places,
-rows, halos and power grid. Its cells take {{R13 utilization}} of the core less the
-macros.
+rows, halos and power grid. Its cells take 51.8% of the core less the macros at the
+floorplan, as 2.0's did.
 
 The die area is a goal of the sign-off configuration, which the floorplan check also
 holds, and the locked limit of 2,133,437 um² (release 1.2's die of 1,786.08 by
@@ -781,7 +781,7 @@ its chain link leaves from Q_N through an inverter, so Q keeps its loads and the
 its polarity. A copy of the flip-flop that shared its loads was tried first; a
 flip-flop without a reset and its copy can power up apart, which sign-off's random
 runs of the RTL showed. In release 2.0 this applies to ``u_interp.line_q[3][3]``
-alone, and in release 2.1 to {{R13 Q_N flops}}.
+alone, and in release 2.1 to one.
 
 Chains are columns of the placement, and a column of datapath registers may hold no
 flip-flop that fits to end a chain. Such a chain takes the nearest fitting flip-flop

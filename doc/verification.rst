@@ -156,6 +156,11 @@ the count must fail.
 Mutants
 -------
 
+Release 2.1's draw, in sign-off's ``mutants`` check of run r13 (RTL of commit
+3994ad7), caught 27 of 30 mutants over all modules and 18 of 20 in control logic, with
+98.8% of lines and 97.5% of branches covered. Its survivors 7, 14, 22, 90 and 96 are
+release 2.0's five changes again, and the internal checks below catch each of them.
+
 Release 2.0's draw, from ``make mutants`` on the frozen RTL (commit 580e564), caught 27
 of 30 mutants over all modules and 18 of 20 in control logic, with 98.8% of lines and
 97.5% of branches covered. Its five survivors are the same five changes as in release
@@ -237,8 +242,10 @@ edge early, and passes only when the checks fail with ``reset tree gate
 closed while leaf 0 changes``. CI runs it.
 
 Each survivor was applied by hand to a copy of ``rtl/``, and ``make bench-checks`` was
-run with ``RTL_LIST`` naming the copy, on the release 2.0 RTL. Every run passes on the
-unmodified RTL. In each failing run below the top-level bench still prints its pass
+run with ``RTL_LIST`` naming the copy, on the release 2.0 RTL and again on the release
+2.1 RTL (commit 3994ad7, after run r13, whose draw numbers survivor 15 as 14). Both
+gave the failing runs and messages of the table. Every run passes on the unmodified
+RTL. In each failing run below the top-level bench still prints its pass
 line, so only the internal checks fail.
 
 .. list-table::
@@ -304,42 +311,42 @@ r12). The run records of r10 and r11 give those of releases 1.1 and 1.2.
 =====================  =========================================  ==========================  ====================
 check                  what it holds                              release 2.1 (r13)           release 2.0 (r12)
 =====================  =========================================  ==========================  ====================
-``fanout``             no register drives over 24 loads, counted  {{R13 fanout}}              worst 24 loads
+``fanout``             no register drives over 24 loads, counted  worst 24 loads              worst 24 loads
                        through buffers and inverters
-``stage-depth``        no arithmetic stage of the IFFT or the     {{R13 stage depth}}         shortest 5.644 ns
+``stage-depth``        no arithmetic stage of the IFFT or the     shortest 5.495 ns           shortest 5.644 ns
                        clip chain, delay lines aside, has a
                        worst path under half the period
                        (4.255 ns)
-``clip-latency``       at most 26 cycles from the interpolator    {{R13 clip latency}}        16 cycles
+``clip-latency``       at most 26 cycles from the interpolator    16 cycles                   16 cycles
                        to the ports without credit stalls
-``xcheck``             no control output unknown after reset,     {{R13 xcheck}}              pass
+``xcheck``             no control output unknown after reset,     pass                        pass
                        and ``dfe_i`` and ``dfe_q`` known from
                        the first rising edge in reset, on the
                        RTL and the final netlist
-``scan-flush``         every chain shifts at its length           {{R13 scan chains}}         9 chains, 7,282
-                                                                                              flip-flops
-``idle-power``         idle standard-cell power within 12% of     {{R13 idle ratio}}          11.39% (2.965 mW),
-                       the sustained run and, from release 2.1,   ({{R13 idle mW}})           no bound in mW
+``scan-flush``         every chain shifts at its length           9 chains, 7,285             9 chains, 7,282
+                                                                  flip-flops                  flip-flops
+``idle-power``         idle standard-cell power within 12% of     6.09% (1.315 mW)            11.39% (2.965 mW),
+                       the sustained run and, from release 2.1,                               no bound in mW
                        at most 1.50 mW
-``idle-power-cts``     the ratio on the database after the clock  {{R13 idle ratio cts}}      10.95%
+``idle-power-cts``     the ratio on the database after the clock  5.57%                       10.95%
                        tree, within 11.5%
-``clock-report``       each clock's insertion delay and skew on   {{R13 clock report}}        not a final check
+``clock-report``       each clock's insertion delay and skew on   pass                        not a final check
                        the final layout at slow and fast, and
                        fails when its script fails or writes
                        nothing
-``spares``             a diode by the first cell of each of the   {{R13 spares}}              pass, 546 spares
+``spares``             a diode by the first cell of each of the   pass, 546 spares            pass, 546 spares
                        63 inputs, spares fixed, every input
                        tied, no tie over 8 loads
-``fill-timing``        every slack positive with the fill as      {{R13 fill timing}}         +0.364 ns setup,
-                       grounded metal                                                         +0.102 ns hold
-``antenna-deck``       the kit's antenna deck, made stricter,     {{R13 antenna deck}}        pass
+``fill-timing``        every slack positive with the fill as      +0.499 ns setup,            +0.364 ns setup,
+                       grounded metal                             +0.100 ns hold              +0.102 ns hold
+``antenna-deck``       the kit's antenna deck, made stricter,     pass                        pass
                        finds no marker
-``metal-density``      each layer's density on the filled GDS,    {{R13 metal density}}       every rule met but
-                       beside the kit's density deck, failing                                 TM2.c
+``metal-density``      each layer's density on the filled GDS,    every rule met but          every rule met but
+                       beside the kit's density deck, failing     TM2.c                       TM2.c
                        where the two disagree
-floorplan check        outline, die goal and ceiling, macros,     {{R13 floorplan check}}     pass
+floorplan check        outline, die goal and ceiling, macros,     pass                        pass
                        strip, pins and layers on the final DEF
-``views``              every hand-off view built and loaded       {{R13 views}}               12 of 12
+``views``              every hand-off view built and loaded       12 of 12                    12 of 12
 =====================  =========================================  ==========================  ====================
 
 ``make idle-power-cts`` judges idle power on the database after the clock tree, where

@@ -146,14 +146,16 @@ decision.
      - TM2.c only
      - 905,852
    * - r13
-     - {{R13 commit}}
-     - GDS from a fresh clone, whole sign-off: {{R13 status}} (release 2.1)
-     - {{R13 setup slack}}
-     - {{R13 TNS}}
-     - {{R13 hold slack}}
-     - {{R13 overflow}}
-     - {{R13 DRC}}
-     - {{R13 cell area}}
+     - 3994ad7
+     - GDS from a fresh clone, whole sign-off: SIGNOFF OPEN on TopMetal2 density
+       alone, frozen and every goal pass, every project check passes, views built
+       (release 2.1)
+     - +0.738
+     - 0.00
+     - +0.084 at fast
+     - 0
+     - TM2.c only
+     - 903,174
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,

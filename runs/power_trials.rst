@@ -44,19 +44,19 @@ spread in the tree behind the root gate.
 Trials
 ------
 
-======  ======================================  ======  =====  =========  =====  =====  =====  =====  ====
-trial   change                                  cells   idle   sustained  ratio  tree   gates  slack  kept
+======  ======================================  ======  =====  =========  =====  =====  =====  ======  ====
+trial   change                                  cells   idle   sustained  ratio  tree   gates  slack   kept
                                                         (mW)   (mW)              cells         (ns)
-======  ======================================  ======  =====  =========  =====  =====  =====  =====  ====
-r12     release 2.0 (commit 921c593)            45,530  2.702  24.683     10.95  1,723  17     +0.537 base
-t1      always-on group behind gates, leaf      45,362  1.227  22.919     5.35   1,678  23     +0.588 yes
+======  ======================================  ======  =====  =========  =====  =====  =====  ======  ====
+r12     release 2.0 (commit 921c593)            45,530  2.702  24.683     10.95  1,723  17     +0.537  base
+t1      always-on group behind gates, leaf      45,362  1.227  22.919     5.35   1,678  23     +0.588  yes
         gates at their centroids (4b523ea)
-t2      scheduler channel contexts and slot     45,332  1.204  20.540     5.86   1,773  35     +0.505 yes
+t2      scheduler channel contexts and slot     45,332  1.204  20.540     5.86   1,773  35     +0.505  yes
         descriptor, output skid entries
         (5519d37)
-t3      window, interpolator, front-end and     44,213  1.151  19.909     5.78   1,998  45     +0.689 no
+t3      window, interpolator, front-end and     44,213  1.151  19.909     5.78   1,998  45     +0.689  no
         interleaver groups (1342927)
-======  ======================================  ======  =====  =========  =====  =====  =====  =====  ====
+======  ======================================  ======  =====  =========  =====  =====  =====  ======  ====
 
 t1 moves 199 of the 286 always-on registers behind six gates on the ungated clock:
 the MAC port's word, tag and first flag behind a gate that ``mac_valid`` opens, the
