@@ -170,4 +170,4 @@ layouts of one RTL), ``power_trials.rst`` (each clock gate change, and the seed 
 it is judged against, on the database after the clock tree, with cells, idle and
 sustained power, the ratio, clock tree cells and setup slack) and ``r13_release.rst``
 (the release run, compared with r12 figure by figure). ``signoff.csv`` holds the
-figures that sign-off's ``record`` check compares with (written by run r12).
+figures that sign-off's ``record`` check compares with (written by run r13).

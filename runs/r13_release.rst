@@ -8,7 +8,8 @@ release 2.0's netlist and floorplan from commit 921c593 (``make reference``),
 synthesized the RTL, laid it out to the filled GDS, ran the whole sign-off command on
 ``signoff/nizwa_tx.toml``, and beside it the strict antenna deck, the idle power after
 the clock tree, every project check on the final layout, the hand-off views and the
-fault tests. ``runs/signoff.csv`` is the file that this run recorded.
+fault tests. It took 62 minutes and exited 0. ``runs/signoff.csv`` is the file that
+this run recorded.
 
 Two attempts came before it. The first, at commit 2ae6db7, was stopped once sign-off
 had failed ``crossings`` and ``rtl``: the reset tree's binary count, cleared by the
