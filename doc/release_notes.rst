@@ -95,6 +95,12 @@ image, the five surviving mutants and the reading of the 640-cycle figures):
   does not run it. Run on r12's final layout, it failed on the bound (2.965 mW
   against 1.50 mW), as it must.
 - No fault test yet shows the clock report failing.
+- The scheduler's new gates take their enables from the admission decision
+  (``issue_now``), over 20 cells deep, rather than from registers with little logic
+  after them. Timing is met, with the worst setup path in the IFFT.
+- The port-arc comparison with release 2.0 (``make arcs-release``) needs 2.0's views
+  and ran by hand after run r13. Every arc is present; *Nizwa-TX integration notes*,
+  *Release 2.1*, lists the changes.
 - The proof against release 2.0 leaves out the transmit reset tree below its
   synchronizer, which the bench's bound checks cover instead (*Verification*,
   *Release 2.1 checks*).
