@@ -232,6 +232,25 @@ compare-arithmetic-fault:
 	grep -E '^compare arithmetic: FAIL, 2 of 3 figures outside their bounds$$' $(FAULTS_DIR)/compare_arithmetic/check.log
 	@echo "compare-arithmetic-fault: the comparison failed on Q6 factors"
 
+# The two-pass derivative's top module, from nizwa_tx's
+# The check makes it again and compares it with the committed one. The fault run gives the generator a copy of
+# nizwa_tx's top without its state memory size, which it must refuse.
+.PHONY: top-2pass top-check top-check-fault
+DERIVE_TOP = python3 scripts/derive_top.py
+top-2pass:
+	$(DERIVE_TOP) rtl/nizwa_tx.sv rtl/nizwa_tx_2pass.sv
+top-check:
+	@mkdir -p $(BUILD)
+	$(DERIVE_TOP) rtl/nizwa_tx.sv $(BUILD)/nizwa_tx_2pass.sv
+	cmp rtl/nizwa_tx_2pass.sv $(BUILD)/nizwa_tx_2pass.sv
+top-check-fault:
+	@mkdir -p $(FAULTS_DIR)/top
+	grep -v '^  localparam int STATE_WORDS = 64;$$' rtl/nizwa_tx.sv > $(FAULTS_DIR)/top/nizwa_tx.sv
+	! $(DERIVE_TOP) $(FAULTS_DIR)/top/nizwa_tx.sv $(FAULTS_DIR)/top/nizwa_tx_2pass.sv > $(FAULTS_DIR)/top/check.log 2>&1
+	grep -x "derive top: FAIL, 'localparam int STATE_WORDS = 64;' found 0 times in .*, expected once" \
+		$(FAULTS_DIR)/top/check.log
+	@echo "top-check-fault: the generator refused a top without its state memory size"
+
 # The IFFT twiddle table, from the model
 .PHONY: twiddle-rom
 twiddle-rom:
@@ -355,7 +374,7 @@ unit-twiddle-fault: unit-twiddle
 	@echo "unit-twiddle-fault: the bench failed on the flipped digit"
 
 # The test command of continuous integration
-ci: model-test cases-check compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks bench-checks-fault mutants \
+ci: model-test cases-check top-check top-check-fault compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks bench-checks-fault mutants \
 	ci-flow equivalence early floorplan-check unit-cells unit-cells-fault antenna-deck-fault
 	@echo "ci: every check passed"
 

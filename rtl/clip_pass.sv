@@ -2,6 +2,7 @@
 
 module clip_pass #(
   parameter int RESETS = 1,
+  parameter bit LAST = 1,
   localparam int LATENCY = 14
 ) (
   input  logic               clk,
@@ -25,6 +26,7 @@ module clip_pass #(
   output logic               out_block,
   output logic               out_sof,
   output logic               out_eof,
+  output logic               out_hold,
   output logic               busy
 );
 
@@ -142,7 +144,9 @@ module clip_pass #(
   );
 
   // Send every sample but the held ones, which only fill the taps of their neighbours
-  assign out_valid = valid[LATENCY] & ~hold[LATENCY];
+  // A pass ahead of the last sends them on with their hold bit, because the next pass needs them for its taps.
+  assign out_valid = LAST ? valid[LATENCY] & ~hold[LATENCY] : valid[LATENCY];
+  assign out_hold = hold[LATENCY];
   assign out_chan = chan[LATENCY];
   assign out_block = block[LATENCY];
   assign out_sof = sof[LATENCY];

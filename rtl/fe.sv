@@ -1,7 +1,8 @@
 // Front end: scrambler, encoder, puncturing and interleaver writes
 
 module fe #(
-  parameter int RESETS = 1
+  parameter int RESETS = 1,
+  parameter int ADDR_BITS = 6
 ) (
   input  logic              clk,
   input  logic [RESETS-1:0] rst_n,
@@ -33,7 +34,7 @@ module fe #(
 
   output logic              st_req,
   output logic              st_we,
-  output logic [5:0]        st_addr,
+  output logic [ADDR_BITS-1:0] st_addr,
   output logic [63:0]       st_wdata,
   input  logic              st_gnt,
   input  logic              st_rvalid,
@@ -507,7 +508,7 @@ module fe #(
   end
 
   assign st_we = (phase_q == STATE_WRITE);
-  assign st_addr = {chan_q, 3'd0};
+  assign st_addr = {chan_q, (ADDR_BITS - 3)'(0)};
   assign st_wdata = {31'd0, offset_saved, set_next, pilot_next, encoder_q[5:0], scrambler_q};
   assign st_req = st_req_q;
 

@@ -1,7 +1,8 @@
 // Polyphase 4x interpolator
 
 module interp #(
-  parameter int RESETS = 1
+  parameter int RESETS = 1,
+  parameter int PASSES = 1
 ) (
   input  logic              clk,
   input  logic [RESETS-1:0] rst_n,
@@ -35,7 +36,8 @@ module interp #(
 );
 
   localparam int TAPS = 7;
-  localparam int LINE = 10;
+  localparam int REPLAY = 3 * PASSES + 1;
+  localparam int LINE = REPLAY + TAPS - 1;
   localparam int SUM_WIDTH = 24;
 
   // Coefficients h[4t + phase], Q10
@@ -186,8 +188,8 @@ module interp #(
   end
 
   // Shift the sample line: newest input first, restored and saved two samples a word
-  // The three positions beyond the taps keep the oldest inputs for the save, which stores positions 4 to 9 as the
-  // history of the four inputs that the channel's next slot replays.
+  // The positions beyond the taps keep the oldest inputs for the save, which stores the six inputs before the
+  // REPLAY that the channel's next slot replays as their history. The restore leaves them in positions 0 to 5.
   always_ff @(posedge gclk) begin
     if (x_valid) begin
       line_q[0] <= {x_i, x_q};
@@ -277,7 +279,7 @@ module interp #(
       sum_valid_q <= run_q;
       sum_sof_q <= run_q && sof_q && phase_q == 2'd0;
       sum_eof_q <= run_q && eof_q && phase_q == 2'd3;
-      sum_hold_q <= run_q && (phase_q == 2'd0 ? hold_first_q : hold_rest_q);
+      sum_hold_q <= run_q && ((PASSES == 1 ? phase_q == 2'd0 : !phase_q[1]) ? hold_first_q : hold_rest_q);
       sum_block_q <= block_q;
       y_valid_q <= sum_valid_q;
       y_sof_q <= sum_sof_q;
@@ -313,7 +315,7 @@ module interp #(
 
   // Outputs
   assign busy = busy_q;
-  assign hist_out = {line_q[5], line_q[4]};
+  assign hist_out = {line_q[REPLAY + 1], line_q[REPLAY]};
   assign y_valid = y_valid_q;
   assign y_i = y_i_q;
   assign y_q = y_q_q;

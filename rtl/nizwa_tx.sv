@@ -34,14 +34,19 @@ module nizwa_tx #(
   output logic [8:0]  scan_out
 );
 
-  // Refuse any pass count but one
-  // A second pass would reach 14 samples across a slot boundary, and its replay needs more state per channel than
-  // the state memory holds. The assertion stops a simulator that reports the elaboration check only as a warning.
-  if (CLIP_PASSES != 1) begin : gen_refuse_passes
-    $fatal(1, "CLIP_PASSES is %0d, but the clip chain across slot boundaries is built for one pass", CLIP_PASSES);
+  // State memory words
+  // One pass keeps eight words a channel in a 64x64 memory. A second pass replays more samples and needs twelve,
+  // so the two-pass top gives each channel 32 words of a 256x64 memory, and the address grows to 8 bits.
+  localparam int STATE_WORDS = 64;
+  localparam int STATE_ADDR_BITS = CLIP_PASSES == 1 ? 6 : 8;
+
+  // Refuse a pass count that the chain or the state memory cannot take
+  // The assertion stops a simulator that reports the elaboration check only as a warning.
+  if (CLIP_PASSES < 1 || CLIP_PASSES > 2 || 2 ** STATE_ADDR_BITS != STATE_WORDS) begin : gen_refuse_passes
+    $fatal(1, "CLIP_PASSES is %0d, but the state memory has %0d words", CLIP_PASSES, STATE_WORDS);
   end
 
-  assert property (@(posedge tx_clk) CLIP_PASSES == 1);
+  assert property (@(posedge tx_clk) CLIP_PASSES >= 1 && CLIP_PASSES <= 2 && 2 ** STATE_ADDR_BITS == STATE_WORDS);
 
   // Reset leaves of the tx_clk domain
   localparam int R_MAC_IF  = 10;
@@ -153,14 +158,14 @@ module nizwa_tx #(
   // State memory ports
   logic        fe_st_req;
   logic        fe_st_we;
-  logic [5:0]  fe_st_addr;
+  logic [STATE_ADDR_BITS-1:0] fe_st_addr;
   logic [63:0] fe_st_wdata;
   logic        fe_st_gnt;
   logic        fe_st_rvalid;
   logic [63:0] fe_st_rdata;
   logic        be_st_req;
   logic        be_st_we;
-  logic [5:0]  be_st_addr;
+  logic [STATE_ADDR_BITS-1:0] be_st_addr;
   logic [63:0] be_st_wdata;
   logic        be_st_gnt;
   logic        be_st_rvalid;
@@ -237,6 +242,7 @@ module nizwa_tx #(
   logic               s_block [CLIP_PASSES+1];
   logic               s_sof   [CLIP_PASSES+1];
   logic               s_eof   [CLIP_PASSES+1];
+  logic               s_hold  [CLIP_PASSES+1];
   logic               interp_hold;
 
   // Memory pins
@@ -287,7 +293,7 @@ module nizwa_tx #(
   logic        state_men;
   logic        state_wen;
   logic        state_ren;
-  logic [5:0]  state_addr;
+  logic [STATE_ADDR_BITS-1:0] state_addr;
   logic [63:0] state_din;
   logic [63:0] state_bm;
   logic [63:0] state_dout_q;
@@ -437,7 +443,8 @@ module nizwa_tx #(
 
   // Frame sequencing and admission
   sched #(
-    .RESETS (R_SCHED)
+    .RESETS (R_SCHED),
+    .PASSES (CLIP_PASSES)
   ) u_sched (
     .clk            (clk_root),
     .rst_n          (tx_leaf_n[O_SCHED +: R_SCHED]),
@@ -476,7 +483,8 @@ module nizwa_tx #(
 
   // Scrambler, encoder and interleaver fill
   fe #(
-    .RESETS (R_FE)
+    .RESETS    (R_FE),
+    .ADDR_BITS (STATE_ADDR_BITS)
   ) u_fe (
     .clk            (clk_root),
     .rst_n          (tx_leaf_n[O_FE +: R_FE]),
@@ -694,7 +702,9 @@ module nizwa_tx #(
 
   // Window
   window #(
-    .RESETS (R_WINDOW)
+    .RESETS    (R_WINDOW),
+    .PASSES    (CLIP_PASSES),
+    .ADDR_BITS (STATE_ADDR_BITS)
   ) u_window (
     .clk          (clk_root),
     .rst_n        (tx_leaf_n[O_WINDOW +: R_WINDOW]),
@@ -732,7 +742,8 @@ module nizwa_tx #(
 
   // Interpolator
   interp #(
-    .RESETS (R_INTERP)
+    .RESETS (R_INTERP),
+    .PASSES (CLIP_PASSES)
   ) u_interp (
     .clk          (clk_root),
     .rst_n        (tx_leaf_n[O_INTERP +: R_INTERP]),
@@ -765,7 +776,8 @@ module nizwa_tx #(
 
   // State memory
   state_arb #(
-    .RESETS (R_ARB)
+    .RESETS    (R_ARB),
+    .ADDR_BITS (STATE_ADDR_BITS)
   ) u_state_arb (
     .clk          (clk_root),
     .rst_n        (tx_leaf_n[O_ARB +: R_ARB]),
@@ -808,9 +820,13 @@ module nizwa_tx #(
   );
 
   // Clip passes
+  // The hold bit passes through every pass but the last, which drops the held samples.
+  assign s_hold[0] = interp_hold;
+
   for (genvar p = 0; p < CLIP_PASSES; p++) begin : gen_clip
     clip_pass #(
-      .RESETS (R_CLIP)
+      .RESETS (R_CLIP),
+      .LAST   (p == CLIP_PASSES - 1)
     ) u_clip (
       .clk               (clk_root),
       .rst_n             (tx_leaf_n[O_CLIP + R_CLIP * p +: R_CLIP]),
@@ -825,7 +841,7 @@ module nizwa_tx #(
       .in_block          (s_block[p]),
       .in_sof            (s_sof[p]),
       .in_eof            (s_eof[p]),
-      .in_hold           (p == 0 ? interp_hold : 1'b0),
+      .in_hold           (s_hold[p]),
       .out_valid         (s_valid[p+1]),
       .out_i             (s_i[p+1]),
       .out_q             (s_q[p+1]),
@@ -833,6 +849,7 @@ module nizwa_tx #(
       .out_block         (s_block[p+1]),
       .out_sof           (s_sof[p+1]),
       .out_eof           (s_eof[p+1]),
+      .out_hold          (s_hold[p+1]),
       .busy              (busy_clip[p])
     );
   end

@@ -1,7 +1,8 @@
 // Frame sequencing and slot admission
 
 module sched #(
-  parameter int RESETS = 10
+  parameter int RESETS = 10,
+  parameter int PASSES = 1
 ) (
   input  logic              clk,
   input  logic [RESETS-1:0] rst_n,
@@ -60,10 +61,10 @@ module sched #(
   localparam logic [2:0] KIND_PSDU = 3'd4;
   localparam logic [2:0] KIND_END = 3'd5;
 
-  // Samples that each slot sends: a slot's last seven go out with the channel's next slot
-  localparam logic [12:0] FIRST_SAMPLES = 13'd633;
+  // Samples that each slot sends: a slot's last seven a pass go out with the channel's next slot
+  localparam logic [12:0] FIRST_SAMPLES = 13'(640 - 7 * PASSES);
   localparam logic [12:0] SLOT_SAMPLES = 13'd640;
-  localparam logic [12:0] END_SAMPLES = 13'd71;
+  localparam logic [12:0] END_SAMPLES = 13'(64 + 7 * PASSES);
 
   function automatic logic [8:0] data_bits(input logic [2:0] mcs);
     case (mcs)

@@ -1,7 +1,8 @@
 // State memory arbiter
 
 module state_arb #(
-  parameter int RESETS = 1
+  parameter int RESETS = 1,
+  parameter int ADDR_BITS = 6
 ) (
   input  logic              clk,
   input  logic [RESETS-1:0] rst_n,
@@ -11,7 +12,7 @@ module state_arb #(
 
   input  logic              fe_st_req,
   input  logic              fe_st_we,
-  input  logic [5:0]        fe_st_addr,
+  input  logic [ADDR_BITS-1:0] fe_st_addr,
   input  logic [63:0]       fe_st_wdata,
   output logic              fe_st_gnt,
   output logic              fe_st_rvalid,
@@ -19,7 +20,7 @@ module state_arb #(
 
   input  logic              be_st_req,
   input  logic              be_st_we,
-  input  logic [5:0]        be_st_addr,
+  input  logic [ADDR_BITS-1:0] be_st_addr,
   input  logic [63:0]       be_st_wdata,
   output logic              be_st_gnt,
   output logic              be_st_rvalid,
@@ -29,7 +30,7 @@ module state_arb #(
   output logic              mem_men,
   output logic              mem_wen,
   output logic              mem_ren,
-  output logic [5:0]        mem_addr,
+  output logic [ADDR_BITS-1:0] mem_addr,
   output logic [63:0]       mem_din,
   output logic [63:0]       mem_bm,
   input  logic [63:0]       mem_dout_q
@@ -38,7 +39,7 @@ module state_arb #(
   logic        men_q;
   logic        wen_q;
   logic        ren_q;
-  logic [5:0]  addr_q;
+  logic [ADDR_BITS-1:0] addr_q;
   logic [63:0] din_q;
   logic [2:0]  fe_read_q;
   logic [2:0]  be_read_q;

@@ -1,7 +1,9 @@
 // Window and overlap-add
 
 module window #(
-  parameter int RESETS = 2
+  parameter int RESETS = 2,
+  parameter int PASSES = 1,
+  parameter int ADDR_BITS = 6
 ) (
   input  logic              clk,
   input  logic [RESETS-1:0] rst_n,
@@ -18,7 +20,7 @@ module window #(
 
   output logic              st_req,
   output logic              st_we,
-  output logic [5:0]        st_addr,
+  output logic [ADDR_BITS-1:0] st_addr,
   output logic [63:0]       st_wdata,
   input  logic              st_gnt,
   input  logic              st_rvalid,
@@ -44,6 +46,27 @@ module window #(
   localparam logic [2:0] KIND_END = 3'd5;
   localparam int STAGES = 6;
 
+  // Replay and state words
+  // A slot replays the previous slot's last REPLAY inputs, whose 4 REPLAY samples refill the clip filters of every
+  // pass and rebuild the 7 PASSES deferred outputs. The replay field takes the top 16 bits of REPLAY_WORDS state
+  // words, and its register is padded below the oldest input to a whole number of fields.
+  localparam int REPLAY = 3 * PASSES + 1;
+  localparam int REPLAY_WORDS = (24 * REPLAY + 15) / 16;
+  localparam int REPLAY_BITS = 16 * REPLAY_WORDS;
+  localparam int REPLAY_PAD = REPLAY_BITS - 24 * REPLAY;
+  localparam int REPLAY_COUNT_BITS = $clog2(REPLAY);
+  localparam int STATE_WORDS = REPLAY_WORDS > 7 ? REPLAY_WORDS : 7;
+  localparam int WORD_BITS = ADDR_BITS - 3;
+
+  if (PASSES < 1 || PASSES > 2) begin : gen_refuse_passes
+    $fatal(1, "the window replays for one or two clip passes, not %0d", PASSES);
+  end
+
+  if (STATE_WORDS >= 2 ** WORD_BITS) begin : gen_refuse_state
+    $fatal(1, "%0d clip passes need %0d state words a channel, more than %0d address bits give", PASSES,
+           STATE_WORDS + 1, ADDR_BITS);
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     RESTORE,
@@ -56,7 +79,7 @@ module window #(
   logic [7:0]  count_q;
   logic [1:0]  pace_q;
   logic [3:0]  drain_q;
-  logic [2:0]  word_q;
+  logic [WORD_BITS-1:0] word_q;
   logic        st_req_q;
   logic        st_we_q;
   logic        busy_q;
@@ -77,10 +100,10 @@ module window #(
   logic [STAGES-1:0] odd_q;
   logic              last_read_q;
   logic              replay_q;
-  logic [1:0]        replay_count_q;
+  logic [REPLAY_COUNT_BITS-1:0] replay_count_q;
   logic [STAGES-1:0] replaying_q;
   logic [3:0]        replay_select_q;
-  logic [11:0]       shift_select_q;
+  logic [REPLAY_BITS/8-1:0] shift_select_q;
   logic [STAGES-1:0] hold_first_q;
   logic [STAGES-1:0] hold_rest_q;
   logic [2:0]        index_q [0:2];
@@ -107,7 +130,7 @@ module window #(
 
   logic [47:0] tail_word_q [0:3];
   logic [23:0] tail_even_q;
-  logic [95:0] replay_data_q;
+  logic [REPLAY_BITS-1:0] replay_data_q;
 
   logic        gclk;
   logic        gate_en;
@@ -130,8 +153,8 @@ module window #(
   logic        hold_first;
   logic        hold_rest;
   logic [23:0] x_data;
-  logic [95:0] replay_by_input;
-  logic [95:0] replay_by_word;
+  logic [REPLAY_BITS-1:0] replay_by_input;
+  logic [REPLAY_BITS-1:0] replay_by_word;
   logic [11:0] weight;
   logic [11:0] result;
 
@@ -197,12 +220,19 @@ module window #(
   assign head = !replay_q && count_q < 8'd8;
   assign tail = !end_q && count_q >= 8'd160;
 
-  // Mark the inputs whose interpolated samples only fill the clip filter's taps
-  // A slot starts by replaying the previous slot's last four inputs, and the first nine of their sixteen outputs are
-  // held. So are the last seven outputs of every slot but END, which the channel's next slot sends.
-  assign start = replay_q ? replay_count_q == 2'd0 : count_q == 8'd0 && first_q;
-  assign hold_first = replay_q ? replay_count_q != 2'd3 : !end_q && count_q == 8'd159;
-  assign hold_rest = replay_q ? !replay_count_q[1] : !end_q && (count_q == 8'd158 || count_q == 8'd159);
+  // Mark the inputs whose interpolated samples only fill the clip filters' taps
+  // With one pass a slot starts by replaying the previous slot's last four inputs, and the first nine of their
+  // sixteen outputs are held. So are the last seven outputs of every slot but END, which the channel's next slot
+  // sends. With two passes seven inputs are replayed, and the first 14 of their 28 outputs and the last 14 of the
+  // slot's own are held. The first hold bit marks phase 0 of an input (phases 0 and 1 with two passes), the other
+  // the later phases.
+  assign start = replay_q ? replay_count_q == '0 : count_q == 8'd0 && first_q;
+  assign hold_first = PASSES == 1
+                    ? (replay_q ? replay_count_q != 2'd3 : !end_q && count_q == 8'd159)
+                    : (replay_q ? replay_count_q < 3'd4 : !end_q && count_q >= 8'd157 && count_q < 8'd160);
+  assign hold_rest = PASSES == 1
+                   ? (replay_q ? !replay_count_q[1] : !end_q && (count_q == 8'd158 || count_q == 8'd159))
+                   : (replay_q ? replay_count_q < 3'd3 : !end_q && count_q >= 8'd156 && count_q < 8'd160);
 
   // Step through the state words
   assign restore_step = state_q == RESTORE && st_rvalid;
@@ -243,8 +273,8 @@ module window #(
             st_req_q <= 1'b0;
           end
           if (st_rvalid) begin
-            word_q <= word_q + 3'd1;
-            if (word_q == 3'd6) begin
+            word_q <= word_q + WORD_BITS'(1);
+            if (word_q == WORD_BITS'(STATE_WORDS - 1)) begin
               state_q <= RUN;
               replay_q <= 1'b1;
             end else begin
@@ -254,8 +284,8 @@ module window #(
         end
         RUN: begin
           if (issue && replay_q) begin
-            replay_count_q <= replay_count_q + 2'd1;
-            replay_q <= replay_count_q != 2'd3;
+            replay_count_q <= replay_count_q + REPLAY_COUNT_BITS'(1);
+            replay_q <= replay_count_q != REPLAY_COUNT_BITS'(REPLAY - 1);
             pace_q <= 2'd3;
           end else if (issue) begin
             count_q <= count_q + 8'd1;
@@ -286,8 +316,8 @@ module window #(
         end
         SAVE: begin
           if (st_gnt) begin
-            word_q <= word_q + 3'd1;
-            if (word_q == 3'd6) begin
+            word_q <= word_q + WORD_BITS'(1);
+            if (word_q == WORD_BITS'(STATE_WORDS - 1)) begin
               state_q <= IDLE;
               st_req_q <= 1'b0;
             end
@@ -340,7 +370,7 @@ module window #(
     hold_first_q <= {hold_first_q[STAGES-2:0], hold_first};
     hold_rest_q <= {hold_rest_q[STAGES-2:0], hold_rest};
     replay_select_q <= {4{replaying_q[STAGES-2]}};
-    shift_select_q <= {12{valid_q[STAGES-2] && !tail_q[STAGES-2]}};
+    shift_select_q <= {(REPLAY_BITS/8){valid_q[STAGES-2] && !tail_q[STAGES-2]}};
     last_x_q <= {last_x_q[STAGES-2:0], last_x};
     odd_q <= {odd_q[STAGES-2:0], count_q[0]};
     last_read_q <= last_read;
@@ -427,12 +457,12 @@ module window #(
   // Shift the tail words: restored and consumed a word at a time, refilled in pairs
   // During the save the history pairs follow the tail through these words, so the write data is always word 0.
   assign tail_push = valid_q[5] && tail_q[5] && odd_q[5];
-  assign tail_shift = (restore_step && word_q < 3'd4)
+  assign tail_shift = (restore_step && word_q < WORD_BITS'(4))
                       || save_step
                       || (valid_q[3] && head_q[3] && odd_q[3])
                       || tail_push;
-  assign hist_restore = restore_step && word_q >= 3'd4;
-  assign hist_save = save_step && word_q < 3'd3;
+  assign hist_restore = restore_step && word_q >= WORD_BITS'(4) && (STATE_WORDS == 7 || word_q < WORD_BITS'(7));
+  assign hist_save = save_step && word_q < WORD_BITS'(3);
 
   always_ff @(posedge gclk) begin
     if (valid_q[5] && tail_q[5] && !odd_q[5]) begin
@@ -454,15 +484,15 @@ module window #(
 
   // Send a replayed input in place of a windowed one
   // Each select copy steers six bits, two loads each.
-  assign x_data = {replay_select_q[3] ? replay_data_q[23:18] : result_i_q[11:6],
-                   replay_select_q[2] ? replay_data_q[17:12] : result_i_q[5:0],
-                   replay_select_q[1] ? replay_data_q[11:6] : result[11:6],
-                   replay_select_q[0] ? replay_data_q[5:0] : result[5:0]};
+  assign x_data = {replay_select_q[3] ? replay_data_q[REPLAY_PAD + 23 : REPLAY_PAD + 18] : result_i_q[11:6],
+                   replay_select_q[2] ? replay_data_q[REPLAY_PAD + 17 : REPLAY_PAD + 12] : result_i_q[5:0],
+                   replay_select_q[1] ? replay_data_q[REPLAY_PAD + 11 : REPLAY_PAD + 6] : result[11:6],
+                   replay_select_q[0] ? replay_data_q[REPLAY_PAD + 5 : REPLAY_PAD] : result[5:0]};
 
-  // Keep the last four inputs sent, saved and restored sixteen bits a word in words 1 to 6
-  // Every input shifts in, so the four replayed ones rotate the register back to where it started.
+  // Keep the last inputs sent, saved and restored sixteen bits a word from word 1 on
+  // Every input shifts in, so the replayed ones rotate the register back to where it started.
   assign x_send = valid_q[5] && !tail_q[5];
-  assign replay_shift = x_send || ((restore_step || save_step) && word_q < 3'd6);
+  assign replay_shift = x_send || ((restore_step || save_step) && word_q < WORD_BITS'(REPLAY_WORDS));
 
   clock_gate u_replay_gate (
     .clk     (clk),
@@ -471,12 +501,12 @@ module window #(
     .gclk    (replay_clk)
   );
 
-  assign replay_by_input = {x_data, replay_data_q[95:24]};
-  assign replay_by_word = {st_rdata[63:48], replay_data_q[95:16]};
+  assign replay_by_input = {x_data, replay_data_q[REPLAY_BITS-1:24]};
+  assign replay_by_word = {st_rdata[63:48], replay_data_q[REPLAY_BITS-1:16]};
 
   // Each select copy steers eight bits, two loads each.
   always_ff @(posedge replay_clk) begin
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < REPLAY_BITS / 8; k++) begin
       replay_data_q[8 * k +: 8] <= shift_select_q[k] ? replay_by_input[8 * k +: 8] : replay_by_word[8 * k +: 8];
     end
   end
@@ -488,7 +518,7 @@ module window #(
   assign rd_release = release_q;
   assign st_req = st_req_q;
   assign st_we = st_we_q;
-  assign st_addr = {chan_q, word_q + 3'd1};
+  assign st_addr = {chan_q, word_q + WORD_BITS'(1)};
   assign st_wdata = {replay_data_q[15:0], tail_word_q[0]};
   assign x_valid = x_send;
   assign x_i = x_data[23:12];
