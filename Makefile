@@ -120,6 +120,36 @@ $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN) &: $(REFERENCE_DIR)/commit
 	@echo "reference: built $$(cat $<) into $(REFERENCE_BUILD)"
 reference: $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN)
 
+# nizwa_tx's netlist against release 2.1's
+# Release 2.2 adds the two-pass derivative and must leave nizwa_tx as it was, so its synthesized netlist must
+# equal the one that release 2.1's commit builds, byte for byte. The fault run changes one cell of a copy.
+.PHONY: netlist-release netlist-release-fault
+RELEASE21_REF ?= 0f54718
+RELEASE21_DIR = $(BUILD)/ref21
+RELEASE21_BUILD = $(abspath $(RELEASE21_DIR))/$(TOP)
+RELEASE21_NETLIST = $(RELEASE21_BUILD)/synth.v
+NETLIST_COMPARE = python3 scripts/compare_netlists.py
+$(RELEASE21_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify '$(RELEASE21_REF)^{commit}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "release 2.1: $(RELEASE21_REF) is commit $$(cat $@)"; fi
+$(RELEASE21_NETLIST): $(RELEASE21_DIR)/commit
+	rm -rf $(RELEASE21_DIR)/source $(RELEASE21_BUILD)
+	mkdir -p $(RELEASE21_DIR)/source
+	git archive --format=tar $$(cat $<) | tar -x -C $(RELEASE21_DIR)/source
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u RTL_LIST -u BUILD_DIR -u LAYOUT_HOOKS \
+		$(MAKE) -C $(RELEASE21_DIR)/source BUILD=$(RELEASE21_BUILD) THREADS=$(THREADS) $(RELEASE21_NETLIST) \
+		2>&1 | tee $(RELEASE21_DIR)/build.log
+netlist-release: $(BUILD)/synth.v $(RELEASE21_NETLIST)
+	@mkdir -p $(BUILD)/logs
+	$(NETLIST_COMPARE) $(RELEASE21_NETLIST) $(BUILD)/synth.v 2>&1 | tee $(BUILD)/logs/netlist_release.log
+netlist-release-fault: $(BUILD)/synth.v
+	@mkdir -p $(FAULTS_DIR)/netlist
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nand2_2 /' $(BUILD)/synth.v > $(FAULTS_DIR)/netlist/synth.v
+	! $(NETLIST_COMPARE) $(BUILD)/synth.v $(FAULTS_DIR)/netlist/synth.v > $(FAULTS_DIR)/netlist/check.log 2>&1
+	grep -E '^netlist compare: FAIL, first difference at line [0-9]+: ' $(FAULTS_DIR)/netlist/check.log
+	@echo "netlist-release-fault: the comparison failed on a netlist with one cell changed"
+
 # Equivalence of the synthesized netlist with the release netlist, register by register
 .PHONY: equivalence-release equivalence-release-fault
 # The transmit reset tree below its synchronizer is cut out of both netlists, and its 47 leaves become inputs
@@ -374,7 +404,7 @@ unit-twiddle-fault: unit-twiddle
 	@echo "unit-twiddle-fault: the bench failed on the flipped digit"
 
 # The test command of continuous integration
-ci: model-test cases-check top-check top-check-fault compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks bench-checks-fault mutants \
+ci: model-test cases-check top-check top-check-fault netlist-release netlist-release-fault compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks bench-checks-fault mutants \
 	ci-flow equivalence early floorplan-check unit-cells unit-cells-fault antenna-deck-fault
 	@echo "ci: every check passed"
 
@@ -988,7 +1018,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 CHECK_THREADS ?= 4
 FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density \
-	clock-report equivalence-release
+	clock-report equivalence-release netlist-release
 final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
@@ -1001,7 +1031,7 @@ final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 
 # Each check of the final layout must fail on its faulty input
 LAYOUT_FAULTS = check-faults spares-fault spares-used-fault gds-xor-fault gds-fill-fault views-fault scan-flush-fault \
-	idle-power-fault fill-timing-fault antenna-deck-fault equivalence-release-fault
+	idle-power-fault fill-timing-fault antenna-deck-fault equivalence-release-fault netlist-release-fault
 check-faults-all: $(BUILD)/final.gds $(BUILD)/5_dplace.odb
 	@status=0; \
 	for fault in $(LAYOUT_FAULTS); do \
