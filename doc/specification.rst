@@ -8,6 +8,12 @@ to the digital front end (DFE). One datapath serves the eight channels, one symb
 at a time. The block is a flat hard macro on IHP SG13G2 with five SRAMs, closed at
 117.5 MHz at the slow corner (1.08 V, 125 C).
 
+The same RTL builds two macros. ``nizwa_tx`` has one clip pass. ``nizwa_tx_2pass``
+has two, whose second pass clips the peaks that the filtered noise of the first lets
+grow back, and a larger state memory. Both have the same ports, pins, clocks, modes
+and constraints. Where this document gives a figure for one pass, the two-pass figure
+follows it, and ``P`` stands for the pass count ``CLIP_PASSES``.
+
 This document is the plan of record: it fixes the arithmetic bit for bit, the unit
 structure and the budgets. What is visible at the ports and in the registers is in
 *Nizwa-TX interface*. The reference model (``model/``) implements this document and
@@ -21,17 +27,20 @@ slot of 160 samples lasts 120 us. After 4x interpolation a slot is 640 samples, 
 120 us is exactly 14,100 cycles of ``tx_clk`` at 117.5 MHz. The back end sends one
 slot of one channel in 640 consecutive cycles. Eight channels therefore need 5,120
 of every 14,100 cycles, which leaves room for gaps between slots and for credit
-stalls. Because the clip filter reaches seven samples into the next slot, the 640
-samples that a slot sends are the last seven of the channel's previous symbol and
-the first 633 of its own (see *Clip chain*). With its state restore, the replay and
-the state save, the back end is busy for 722 cycles with an ordinary slot in the
-testbench's workload run, so eight slots occupy it for 5,776 of the 14,100 cycles.
+stalls. Because each clip filter reaches seven samples into the next slot, the 640
+samples that a slot sends are the last ``7 P`` of the channel's previous symbol and
+the first ``640 - 7 P`` of its own (see *Clip chain*). With its state restore, the
+replay and the state save, the back end is busy for 722 cycles with an ordinary slot
+in the testbench's workload run with one pass, so eight slots occupy it for 5,776 of
+the 14,100 cycles. Two passes replay 12 more samples and save four more words, about
+760 cycles a slot.
 
 Units
 -----
 
 Units are listed in data-flow order, which is also their west-to-east order on the
-die. The instance names are those of the top level ``nizwa_tx``.
+die. The instance names are those of the top level, the same in ``nizwa_tx`` and
+``nizwa_tx_2pass``.
 
 =================  ==============  =====================================================  ==============
 instance           module          function                                               memory
@@ -86,11 +95,12 @@ twiddle multipliers*, as *Release 2.0 area trials* records.
 Release 2.1 adds clock gates and drops the hold multiplexers of the registers behind
 them. Its frozen RTL gives 45,311, against the same goal of 47,500.
 
-The design is built with one clip pass (``CLIP_PASSES`` = 1), which the requirements
-accept, and ``nizwa_tx`` refuses any other count at elaboration. A second pass would
-add its own 9,471 cells and about 3,000 more for state, because each slot would then
-defer 14 samples and need 504 bits of saved state per channel against the 448 of its
-seven back-end words in ``u_state``.
+``nizwa_tx`` is built with one clip pass (``CLIP_PASSES`` = 1), which the
+requirements accept, and refuses a second at elaboration, because its 64x64 state
+memory cannot hold the second pass's state. ``nizwa_tx_2pass`` is generated from
+``nizwa_tx``'s top by ``scripts/derive_top.py`` (``make top-2pass``, checked by ``make
+top-check``), which changes only the module's name, sets ``CLIP_PASSES`` to 2 and takes
+the 256x64 state memory. Its size is given in *Two-pass derivative*.
 
 Number formats
 --------------
@@ -382,12 +392,13 @@ output rate:
 ``h[27 - n] = h[n]``.
 
 Its history ``x[m-1]`` to ``x[m-6]`` belongs to the channel and is zero at the first
-slot of a frame. At the end of every slot but END the channel's last ten window
-outputs are saved. The channel's next slot restores the older six as history and
-replays the newer four through the filter before its own inputs (see *Clip chain*),
-so its own first input again finds the previous slot's last six outputs as history.
-A slot of ``L`` window outputs gives ``4 L`` output samples (640, or 64 for END), and
-the four replayed inputs give 16 more.
+slot of a frame. At the end of every slot but END the channel's last ``R + 6`` window
+outputs are saved, with ``R = 3 P + 1`` (10 outputs with one pass, 13 with two). The
+channel's next slot restores the older six as history and replays the newer ``R``
+through the filter before its own inputs (see *Clip chain*), so its own first input
+again finds the previous slot's last six outputs as history. A slot of ``L`` window
+outputs gives ``4 L`` output samples (640, or 64 for END), and the replayed inputs
+give ``4 R`` more (16 or 28).
 
 Seven taps a phase are what six samples of history allow. The image of the band
 edge (subcarrier 52) is attenuated by only about 10 dB, and the window's edges and
@@ -397,11 +408,11 @@ channel than ``u_state`` holds.
 Per-channel state
 -----------------
 
-``u_state`` (1P 64x64) gives each channel eight words at addresses ``8 c`` to
-``8 c + 7``. Word 0 belongs to the front end (scrambler, encoder, pilot generator and
-set, and the bit offset into the channel's head word). Words 1 to 7 belong to the
-back end and hold the window tail and the last ten window outputs ``x[L-10]`` to
-``x[L-1]`` of a slot of ``L`` outputs. A sample is 24 bits with I above Q.
+In ``nizwa_tx``, ``u_state`` (1P 64x64) gives each channel eight words at addresses
+``8 c`` to ``8 c + 7``. Word 0 belongs to the front end (scrambler, encoder, pilot
+generator and set, and the bit offset into the channel's head word). Words 1 to 7
+belong to the back end and hold the window tail and the last ten window outputs
+``x[L-10]`` to ``x[L-1]`` of a slot of ``L`` outputs. A sample is 24 bits with I above Q.
 
 =======  =====  ==================================================================
 word     bits   content
@@ -423,6 +434,28 @@ interpolator's sample line. Word 0 bits 63:33 and word 7 bits 63:48 are unused. 
 frame's first slot never reads its state, so the memory needs no clearing after
 power-up, a reset or an aborted frame. The front end and the back end own disjoint
 words, so the order in which their requests are served does not change any value.
+
+In ``nizwa_tx_2pass``, ``u_state`` (1P 256x64) gives each channel 32 words at
+addresses ``32 c`` to ``32 c + 31``, and the arbiter's address is 8 bits. Word 0 is the
+front end's, as above. The back end saves the tail and the last 13 window outputs
+``x[L-13]`` to ``x[L-1]``, 504 bits, in words 1 to 11:
+
+=======  =====  ==================================================================
+word     bits   content
+=======  =====  ==================================================================
+0        32:0   front end
+1 to 4   47:0   window tail, the odd sample above the even one
+5        47:0   ``x[L-9]`` in 47:24, ``x[L-8]`` in 23:0
+6        47:0   ``x[L-11]``, ``x[L-10]``
+7        47:0   ``x[L-13]``, ``x[L-12]``
+1 to 11  63:48  replay field ``R`` of 176 bits: word ``w`` holds ``R[16 w - 1 : 16 w - 16]``,
+                and ``R[24 r + 31 : 24 r + 8]`` is ``x[L-7+r]``, ``r`` = 0 to 6
+=======  =====  ==================================================================
+
+The window writes and reads words 1 to 11 in order, as it does words 1 to 7 with one
+pass. ``R[7:0]``, word 0 bits 63:33 and words 8 to 11 bits 47:0 hold no state. The
+address widths and the channel's word count follow ``CLIP_PASSES``, so ``nizwa_tx``
+keeps its 6-bit addresses.
 
 Clip chain
 ----------
@@ -453,22 +486,26 @@ The filter runs over each frame's whole stream of interpolated samples ``x[0]`` 
 where ``n[k]`` is zero for ``k < 0`` and ``k >= N``. A tap therefore reads zero only
 before the frame's first sample and after its last, never at a slot boundary. Frames
 and channels never share taps. Because ``T`` has 96 entries, a clipped sample lands
-within 0.78% of the level, not exactly on it.
+within 0.78% of the level, not exactly on it. With two passes the second pass runs in
+the same way over the first pass's whole output stream, with its own level
+``CLIP_LEVEL_2``.
 
 Samples per slot
 ~~~~~~~~~~~~~~~~
 
 A slot's last seven outputs need the first seven samples of the channel's next slot,
-which the front end builds a round later. Each slot therefore defers them to the
-channel's next slot:
+which the front end builds a round later. With two passes the second pass's last
+seven outputs need the first pass's first seven outputs of the next slot, which need
+seven samples more, so 14 in all. Each slot therefore defers ``D = 7 P`` outputs to
+the channel's next slot:
 
-======================  ========================================  =======
-slot                    sends                                     samples
-======================  ========================================  =======
-first slot (STF 0)      ``y[0]`` to ``y[632]``                    633
-``j``, 0 < ``j`` < S    ``y[640 j - 7]`` to ``y[640 j + 632]``    640
-END                     ``y[640 S - 7]`` to ``y[N - 1]``          71
-======================  ========================================  =======
+======================  ==========================================  ==============
+slot                    sends                                       samples
+======================  ==========================================  ==============
+first slot (STF 0)      ``y[0]`` to ``y[639 - D]``                  633 or 626
+``j``, 0 < ``j`` < S    ``y[640 j - D]`` to ``y[640 j + 639 - D]``  640
+END                     ``y[640 S - D]`` to ``y[N - 1]``            71 or 78
+======================  ==========================================  ==============
 
 A frame sends ``N`` samples in order, as before. A slot cut short by an underrun is
 completed as an ordinary slot, and END follows it. A frame dropped by ``tx_rst_n``
@@ -476,38 +513,51 @@ has sent some first ``K`` samples, and the deferred samples of its last finished
 slot are lost with it.
 
 The back end makes the deferred outputs by replay. Before its own samples, every slot
-but a frame's first passes the last 16 interpolated samples of the channel's previous
-slot through the pass once more, regenerated from the ten saved window outputs (see
-*Interpolator* and *Per-channel state*). This sequence of replayed and own samples is
-the slot's run: 640 samples for a first slot, 656 for an ordinary one and 80 for END.
-Each sample carries a hold bit. The first nine replayed samples and, except in END,
-the last seven own samples are held: they fill the taps of their neighbours, and the
-pass does not send them. Each sample also carries a block bit that toggles from run
+but a frame's first passes the last ``4 R`` interpolated samples of the channel's
+previous slot through the passes once more, regenerated from the saved window
+outputs (see *Interpolator* and *Per-channel state*). This sequence of replayed and
+own samples is the slot's run:
+
+======================  ==============  ==============
+slot                    run, one pass   run, two passes
+======================  ==============  ==============
+first slot (STF 0)      640             640
+``j``, 0 < ``j`` < S    656             668
+END                     80              92
+======================  ==============  ==============
+
+Each sample carries a hold bit. The first ``4 R - D`` replayed samples (9 or 14) and,
+except in END, the last ``D`` own samples (7 or 14) are held: they fill the taps of
+their neighbours, and are not sent. The hold bit travels through every pass but the
+last untouched, with the sample's valid bit, and clears the valid bit only at the last
+pass's output, because the second pass needs the first pass's outputs on both sides of
+the samples that it sends. Each sample also carries a block bit that toggles from run
 to run, and a tap contributes zero when its sample belongs to another run or the
 cycle holds no sample. Within a run the taps are the frame's consecutive samples, and
-every run is longer than the filter, so the block bit identifies it. END's last seven
+every run is longer than the filter, so the block bit identifies it. END's last
 outputs read zero past the frame's end through the same mask, so END needs no flush
 cycles.
 
 A replayed sample's noise is formed again when it is replayed, with the clip level in
 force at that time. A clip level written while a frame is sent takes effect at the
 pass input from the cycle in which the transfer lands (its square one cycle later),
-so the frame's samples around that cycle and the seven that the next slot of each
+so the frame's samples around that cycle and the ``D`` that the next slot of each
 channel sends are clipped with a mix of the two levels. The model does not cover this
 case. Write the clip levels while no frame is being sent.
 
-Each pass takes at most 22 cycles. The path from the interpolator's output register
-to the output ports takes 4 cycles besides the passes, so the chain's latency is at
-most ``4 + 22 CLIP_PASSES`` cycles, 26 with the one pass that is built, without
-credit stalls. A deferred sample counts from the interpolator's output of its
-replayed copy, which is the copy that is sent. An RTL assertion holds this.
+The requirements allow the chain 48 cycles with two passes and 22 fewer with one:
+at most ``4 + 22 P`` cycles without credit stalls, 26 for ``nizwa_tx`` and 48 for
+``nizwa_tx_2pass``. A deferred sample counts from the interpolator's output of its
+replayed copy, which is the copy that is sent. An RTL assertion holds this, and
+*Clip chain latency budget* gives the chain's actual latency.
 
 Flow control
 ------------
 
 ``u_sched`` admits a slot of channel ``c`` before the front end starts it. With
 ``space[c]`` the channel's DFE space not yet promised, a slot that sends ``n``
-samples (633 for a frame's first slot, 640, or 71 for END) is admitted when
+samples (``640 - D`` for a frame's first slot, 640, or ``64 + D`` for END, see
+*Samples per slot*) is admitted when
 ``space[c] >= n + MARGIN``, where ``MARGIN`` is the signed ring register.
 ``space[c]`` is loaded with ``DFE_DEPTH`` when the block is configured after
 ``tx_rst_n``, grows by one for every credit pulse, and shrinks by ``n`` at
@@ -516,7 +566,7 @@ to 0. It stays on a channel whose next slot is admissible until that slot is iss
 and then moves on, so after a slot of channel ``a`` the next slot issued is from the
 first channel after ``a`` in that order whose slot is admissible when it is looked
 at. The back end sends admitted slots in the order of admission. Costs of 640
-and 64 would promise the seven deferred samples one slot early, so the space could
+and 64 would promise the deferred samples one slot early, so the space could
 never reach ``DFE_DEPTH`` between two slots of a frame, and a DFE of 640 places
 would stop the frame for good after its first slot.
 
@@ -534,8 +584,9 @@ a handful of loads, so no register drives more than 24 of them.
 Admission latency bounds the DFE depth needed for gapless output. A slot is admitted
 when the channel has ``640 + MARGIN`` free places, and it may then wait for the
 front end (at most two slots, 1,280 cycles) and for the other seven channels' slots
-ahead of it in the back end (7 x 722 = 5,054 cycles) before its first sample leaves.
-At one sample per 22 cycles the DFE drains about 290 samples in that time. A DFE
+ahead of it in the back end (7 x 722 = 5,054 cycles, about 5,300 with two passes)
+before its first sample leaves. At one sample per 22 cycles the DFE drains about 290
+samples in that time (about 300 with two passes). A DFE
 depth of 1,024 per channel with ``MARGIN`` 0 therefore sustains all eight channels
 without a gap, and 1,024 is the reset value of ``DFE_DEPTH``. A depth of 640 is not
 enough: the next slot could only be admitted once the DFE were empty.
@@ -562,10 +613,11 @@ stage  logic
        saturation
 =====  ====================================================================
 
-The output stage adds 2 cycles. The chain therefore takes 16 cycles with one pass
-(limit 26). The hold bit travels with the sample and only clears its valid bit at the
-pass output. Pass latency and the two-cycle output path are held by assertions in the
-RTL.
+The output stage adds 2 cycles. The chain therefore takes ``2 + 14 P`` cycles: 16
+with one pass (limit 26) and 30 with two (limit 48). The hold bit travels with the
+sample and only clears its valid bit at the last pass's output. Pass latency and the
+two-cycle output path are held by assertions in the RTL, and ``make clip-latency``
+counts the register stages of the netlist against the limit.
 
 Clocks, resets and gating
 -------------------------
@@ -672,6 +724,11 @@ instance        macro                             use
 ``u_reorder``   RM_IHPSG13_2P_256x32_c2_bm_bist   two slots of 128 samples
 ``u_state``     RM_IHPSG13_1P_64x64_c2_bm_bist    eight words per channel
 ==============  ================================  ======================================
+
+In ``nizwa_tx_2pass`` the state memory ``u_state`` is RM_IHPSG13_1P_256x64_c2_bm_bist
+(784.48 by 118.78 um, against 64.36 um high for the 64x64), 32 words per channel, in
+the wrapper ``sram_1p_256x64``. The kit has no single-port macro of 128 words of this
+width. The other four macros are the same in both.
 
 Each macro sits in a wrapper (``sram_2p_512x32``, ``sram_2p_256x16``,
 ``sram_1p_64x64``, ``sram_2p_256x32``) that ties the BIST pins off, ties ``A_DLY``
