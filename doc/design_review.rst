@@ -514,3 +514,122 @@ release 2.0, and these continue at 23. *Status* gives the result of release run 
      - ``make power-breakdown`` and its fault test, with run record *r12 power
        breakdown*; ``stalls``; ``make idle-power-cts`` and ``make idle-power``.
      - passes: idle 1.315 mW final, 1.142 mW after the clock tree, in r13
+
+Release 2.2: two-pass derivative
+--------------------------------
+
+One reviewer who had no part in the change read the requirements, the plan of
+release 2.2 (*Nizwa-TX architecture plan*, *Release 2.2*), this specification's
+sections on the state memory, the clip chain, the slots and the flow control, the
+floorplan, the ring map and the locked limits and bench models, and worked the cases
+by arithmetic. Nothing was run. Each finding was checked against the sources, and the
+plan was changed as the table says. Rows 28 to 31 are that review. Rows 32 to 35 are
+the project's own review of the RTL change, made while it was written, from the RTL
+and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 28
+     - The locked DFE model measures each slot across the next one. With two passes a
+       frame's first slot sends 626 samples, and a model with a deferral of 7 counts a
+       slot from sample 633 to 1,272, so every span takes in seven samples of the
+       channel's next slot, about 5,300 cycles later. The symbol figure reads about
+       6,000 against 640.
+     - high
+     - The derivative's bench keeps the locked MAC model, ring driver and power bench,
+       and has a DFE model of its own with a deferral of 14 (slots of 626, 640 and
+       78).
+     - The derivative's bench at sign-off (``bench``, goal ``bench_symbol_cycles``).
+     - open: not yet run
+   * - 29
+     - The second pass misses the samples next to the ones it sends. In slot ``j`` the
+       second pass sends outputs ``640 j - 14`` to ``640 j - 8`` and needs the first
+       pass's outputs from ``640 j - 21``. If the first pass drops its held samples,
+       the second reads zero noise there, and 14 samples a slot differ from the model
+       whenever they clip. If it keeps them, 654 samples leave per slot against a cost
+       of 640.
+     - high
+     - A run replays 28 samples. The hold bit marks the first 14 replayed and the last
+       14 own samples, passes through the first pass and clears the valid bit only at
+       the last pass's output.
+     - The derivative's bench against the model's expected data, with the ``edges``
+       workload whose samples clip at slot edges; the DFE model's count per slot.
+     - open: not yet run
+   * - 30
+     - The back end no longer fits its region. It grows to about 34,000 cells (about
+       0.55 mm² with scan twins). East of the delay strip's middle and above the DFE
+       pins, less the 256x64 and half the strip, the region offers about 0.76 mm², a
+       local density of about 72% against release 1.2's 58.6%.
+     - medium
+     - The back end's region also takes the south-east corner east of ``u_reorder``,
+       with the DFE pins lowered to meet it, and the second pass and ``u_out`` sit
+       there. The region is sized at 58.6% before the die is frozen.
+     - ``make place-density-2pass`` on the derivative's first placement; the
+       floorplan check.
+     - open: not yet run
+   * - 31
+     - The front end's state word collides with the back end's words. The front end
+       addresses ``{channel, 3'd0}`` and the arbiter has 6-bit addresses. Kept so, the
+       504 bits of a channel run into the next channel's words. With only the arbiter
+       widened, channel 1's front-end word at address 8 lands on channel 0's back-end
+       word 8.
+     - medium
+     - Channel ``c`` owns addresses ``32 c`` to ``32 c + 31``, the front end's word at
+       ``32 c``. The arbiter's address is 8 bits, and the widths follow
+       ``CLIP_PASSES``, so ``nizwa_tx`` keeps 6 bits and its release 2.1 netlist.
+     - The derivative's bench with all eight channels in flight (``fullchan``,
+       ``workload``); ``make netlist-release``.
+     - ``make netlist-release`` passes (nizwa_tx's netlist equals release 2.1's);
+       bench open
+   * - 32
+     - Two top modules drift apart. A fix made in ``nizwa_tx``'s top and not in a
+       hand-kept copy for the derivative leaves the derivative with the old logic,
+       and no bench of ``nizwa_tx`` shows it.
+     - medium
+     - The derivative's top is generated from ``nizwa_tx``'s by
+       ``scripts/derive_top.py``, which changes only the name, the pass count and the
+       state memory, each exactly once. ``make top-check`` makes it again and compares
+       it with the committed file.
+     - ``make top-check`` and ``make top-check-fault`` in CI.
+     - passes
+   * - 33
+     - A generic RTL changes ``nizwa_tx``. Rewriting the one-pass hold marks as range
+       tests (``count >= 158``) also marks the window's eight tail reads (counts 160 to
+       167). Their hold bits never reach a sent sample, but the registers that carry
+       them differ, so the netlist is no longer release 2.1's and a register-paired
+       proof fails on them.
+     - medium
+     - The one-pass hold marks keep their release 2.1 expressions, chosen by the pass
+       count at elaboration, and the two-pass marks stop at count 159.
+     - ``make netlist-release``.
+     - passes: 45,311 cells, equal byte for byte
+   * - 34
+     - The replay register does not fill whole state-word fields. Seven inputs take 168
+       bits, 10.5 fields of 16 bits, so a register saved and restored a field at a time
+       comes back shifted by 8 bits, and every replayed sample is wrong.
+     - high
+     - The register has 176 bits (11 fields) with the 8 spare bits below the oldest
+       input, which the replay reads from bits 31:8. Each replayed input shifts in at
+       the top again, so the seven rotate back to their places.
+     - The derivative's bench against the model's expected data (every ordinary slot
+       and END replays).
+     - open: not yet run
+   * - 35
+     - The derivative built with the one-pass parameter. A flow that passes
+       ``CLIP_PASSES=1`` to the two-pass top, as ``nizwa_tx``'s synthesis does, builds
+       one pass with a 256x64 state memory and addresses of 8 bits.
+     - medium
+     - Both tops refuse at elaboration a pass count that their state memory does not
+       match (``CLIP_PASSES is 1, but the state memory has 256 words``), and the window
+       refuses a state that its address does not reach.
+     - Elaboration of ``nizwa_tx`` with ``CLIP_PASSES=2`` and of ``nizwa_tx_2pass``
+       with 1 and 3, by hand.
+     - fails as required, by hand
