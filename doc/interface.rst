@@ -3,7 +3,10 @@ Nizwa-TX interface
 
 This document gives everything that is visible at the ports and in the registers of
 ``nizwa_tx``, in enough detail to verify the block from outside. The arithmetic that
-turns frames into samples is in *Nizwa-TX specification*.
+turns frames into samples is in *Nizwa-TX specification*. The two-pass macro
+``nizwa_tx_2pass`` has the same ports, registers and behaviour, except that it clips
+twice, with ``CLIP_LEVEL_2`` for its second pass, and defers 14 samples a slot instead
+of seven, as *DFE port* gives.
 
 Ports
 -----
@@ -99,11 +102,20 @@ pulse and a sample of the same channel in one cycle leave the count unchanged.
 Pulses are ignored while ``tx_rst_n`` is low and until the block is configured.
 
 A slot of channel ``c`` is admitted when the channel's unpromised space reaches the
-number of samples that the slot sends plus ``MARGIN``. The clip filter reaches seven
-samples into the next slot, so every slot but a frame's first sends the last seven
-samples of the channel's previous slot before the first 633 of its own. A frame's
-first slot sends 633 samples, the others 640 and END 71 (see *Nizwa-TX
-specification*, *Clip chain*). Admitted slots are sent in the order of admission, each
+number of samples that the slot sends plus ``MARGIN``. Each clip pass reaches seven
+samples into the next slot, so every slot but a frame's first sends the last ``D``
+samples of the channel's previous slot before the first ``640 - D`` of its own, with
+``D`` = 7 in ``nizwa_tx`` and 14 in ``nizwa_tx_2pass``:
+
+====================  ============  ==================
+slot                  ``nizwa_tx``  ``nizwa_tx_2pass``
+====================  ============  ==================
+a frame's first       633           626
+any other but END     640           640
+END                   71            78
+====================  ============  ==================
+
+(see *Nizwa-TX specification*, *Clip chain*). Admitted slots are sent in the order of admission, each
 in consecutive cycles unless a credit stall interrupts it.
 When the sample at the head of the output has no credit, the whole back end stops
 until a credit for that channel arrives, so a negative ``MARGIN`` can hold up other
@@ -142,7 +154,7 @@ bits        name              reset       meaning
 11:0        ``DFE_DEPTH``     1024        DFE places per channel, unsigned
 23:12       ``MARGIN``        0           admission margin, signed
 35:24       ``CLIP_LEVEL_1``  1024        clip magnitude of pass 1, unsigned
-47:36       ``CLIP_LEVEL_2``  1024        clip magnitude of a second pass (unused)
+47:36       ``CLIP_LEVEL_2``  1024        clip magnitude of pass 2, unused in ``nizwa_tx``
 48          ``STATUS_CLEAR``  0           a transfer that carries 1 clears the status
 63:49       --                0           write 0, ignored
 71:64       ``UNDERRUN``      0           per channel: an underrun ended a frame (sticky)
@@ -186,7 +198,7 @@ Both resets are asserted asynchronously and released through synchronizers.
   and ``dfe_valid`` are low, credit pulses are ignored and the status bits are
   cleared. ``dfe_i`` and ``dfe_q`` have no reset and read zero from the first rising
   edge of ``tx_clk`` after the assertion (see *DFE port*). A dropped frame never sends
-  the seven samples that its last finished slot deferred. The ``tx_clk`` side of the
+  the ``D`` samples that its last finished slot deferred. The ``tx_clk`` side of the
   ring returns to its reset values and waits for the first transfer. The DFE's channel
   buffers must be emptied by the same reset (see *Nizwa-TX integration*). The logic
   acts from the sixth rising edge of ``tx_clk`` after the release, and ``mac_ready``
@@ -233,9 +245,9 @@ an update in the same cycle as a shift  the shift is done and the update is igno
 and the back end in one cycle           words, so the order changes no value
 a header before the previous frame's    rejected (``BAD_HEADER``); the old frame ends by
 last word                               underrun; words dropped until the next header
-a ``CLIP_LEVEL_1`` transfer while a     the new level applies from the cycle the transfer
-frame is sent                           lands, and the next slot of each channel clips
-                                        its seven deferred samples again at the level
+a clip level transfer while a frame    the new level applies from the cycle the transfer
+is sent                                 lands, and the next slot of each channel clips
+                                        its ``D`` deferred samples again at the level
                                         then in force. The model does not cover this, so
                                         write levels while no frame is sent
 ======================================  ==================================================
