@@ -854,6 +854,18 @@ module nizwa_tx #(
     );
   end
 
+  // Clip chain latency
+  // Every pass keeps a sample 14 cycles of its own gated clock, which the stall stops as it does clk_back. With the
+  // output stage's two cycles the chain takes 2 + 14 CLIP_PASSES cycles, within the 4 + 22 CLIP_PASSES allowed.
+  localparam int CHAIN_PASSES_LATENCY = 14 * CLIP_PASSES;
+
+  if (2 + CHAIN_PASSES_LATENCY > 4 + 22 * CLIP_PASSES) begin : gen_refuse_latency
+    $fatal(1, "the clip chain takes %0d cycles, more than %0d", 2 + CHAIN_PASSES_LATENCY, 4 + 22 * CLIP_PASSES);
+  end
+
+  assert property (@(posedge clk_back) disable iff (!tx_leaf_n[O_CLIP])
+    s_valid[0] && !s_hold[0] |-> ##CHAIN_PASSES_LATENCY s_valid[CLIP_PASSES]);
+
   // Output stage
   out_stage #(
     .RESETS (R_OUT)
