@@ -232,15 +232,16 @@ def clip_noise(i, q, level):
     return (i - rne(i * gain, 16), q - rne(q * gain, 16))
 
 
-def clip_pass(stream, level):
-    # Take entries (valid, i, q, block, hold) and return (sent, i, q, block), where a
-    # held sample feeds its neighbours' taps but is not sent.
+def clip_pass(stream, level, last=True):
+    # Take entries (valid, i, q, block, hold). The last pass returns (sent, i, q, block), where a
+    # held sample feeds its neighbours' taps but is not sent. An earlier pass returns
+    # (valid, i, q, block, hold) for every sample, held ones included, for the next pass.
     entries = [tuple(entry) + (0,) * (5 - len(entry)) for entry in stream]
     noise = [clip_noise(e[1], e[2], level) if e[0] else (0, 0) for e in entries]
     out = []
     for m, (valid, i, q, block, hold) in enumerate(entries):
         if not valid:
-            out.append((0, i, q, block))
+            out.append((0, i, q, block) if last else (0, i, q, block, hold))
             continue
         totals = [0, 0]
         for t in range(-CLIP_REACH, CLIP_REACH + 1):
@@ -252,7 +253,12 @@ def clip_pass(stream, level):
             for part in (0, 1):
                 totals[part] += CLIP_TAPS[t + CLIP_REACH] * noise[k][part]
         filtered = [sat(rne(total, 11), 12) for total in totals]
-        out.append((int(not hold), sat(i - filtered[0], 12), sat(q - filtered[1], 12), block))
+        i_out = sat(i - filtered[0], 12)
+        q_out = sat(q - filtered[1], 12)
+        if last:
+            out.append((int(not hold), i_out, q_out, block))
+        else:
+            out.append((1, i_out, q_out, block, hold))
     return out
 
 
@@ -270,36 +276,155 @@ def clip_continuous(samples, level):
     return out
 
 
-# Slot runs
-# A slot's last DEFERRED outputs need the next slot's samples, so they are sent by the
-# channel's next slot, which first replays the last REPLAY_INPUTS window outputs of the
-# previous slot through the interpolator. Of the replayed samples only the last DEFERRED
-# are sent; the others fill the filter's older taps.
+def clip_chain_continuous(samples, clip_levels, passes):
+    # Pass p at clip_levels[p - 1], each over the previous pass's whole output
+    check_passes(passes)
+    for level in clip_levels[:passes]:
+        samples = clip_continuous(samples, level)
+    return samples
 
-REPLAY_INPUTS = 4
-SAVED_OUTPUTS = INTERP_HISTORY + REPLAY_INPUTS
-REPLAY_SAMPLES = 4 * REPLAY_INPUTS
-DEFERRED = CLIP_REACH
-REPLAY_HELD = REPLAY_SAMPLES - DEFERRED
+
+# Slot runs
+# A slot's last deferred outputs need the next slot's samples, so they are sent by the
+# channel's next slot, which first replays window outputs of the previous slot through
+# the interpolator. Each pass defers CLIP_REACH samples, so the last of P passes sends from
+# 7 P samples before the boundary. Pass p is only exact from 7 p samples into a run, so the
+# run must start 14 P samples before the boundary. The 3 P + 1 replayed window outputs give
+# 12 P + 4 interpolated samples, which is enough for one or two passes.
+
+def check_passes(passes):
+    if isinstance(passes, bool) or passes not in (1, 2):
+        raise ValueError(f"CLIP_PASSES is 1 or 2, not {passes!r}")
+
+
+def chain_sizes(passes=1):
+    check_passes(passes)
+    deferred = CLIP_REACH * passes
+    replay_inputs = 3 * passes + 1
+    return {"passes": passes, "deferred": deferred, "replay_inputs": replay_inputs,
+            "saved": INTERP_HISTORY + replay_inputs, "replayed": 4 * replay_inputs,
+            "replay_held": 4 * replay_inputs - deferred,
+            "first_sent": 4 * SLOT_INPUTS - deferred, "end_sent": 4 * END_INPUTS + deferred,
+            "first_run": 4 * SLOT_INPUTS, "run": 4 * (SLOT_INPUTS + replay_inputs),
+            "end_run": 4 * (END_INPUTS + replay_inputs)}
 
 
 def replay_slot(saved):
-    # saved: the previous slot's last SAVED_OUTPUTS window outputs, oldest first
+    # saved: the previous slot's last saved window outputs, oldest first; the older six are history
     history = list(reversed(saved[:INTERP_HISTORY]))
     replayed, _ = interp_slot(saved[INTERP_HISTORY:], history)
     return replayed
 
 
-def slot_run(kind, interpolated, replayed):
+def slot_run(kind, interpolated, replayed, passes=1):
     # The pass inputs of one slot as (sample, hold)
-    run = [(tuple(sample), n < REPLAY_HELD) for n, sample in enumerate(replayed)]
-    keep = len(interpolated) if kind == KIND_END else len(interpolated) - DEFERRED
+    sizes = chain_sizes(passes)
+    if replayed and len(replayed) != sizes["replayed"]:
+        raise ValueError(f"{len(replayed)} replayed samples, {sizes['replayed']} expected with {passes} passes")
+    run = [(tuple(sample), n < sizes["replay_held"]) for n, sample in enumerate(replayed)]
+    keep = len(interpolated) if kind == KIND_END else len(interpolated) - sizes["deferred"]
     run += [(tuple(sample), n >= keep) for n, sample in enumerate(interpolated)]
     return run
 
 
-FIRST_SLOT_SAMPLES = 4 * SLOT_INPUTS - DEFERRED
-END_SLOT_SAMPLES = 4 * END_INPUTS + DEFERRED
+# Sizes of the design as built with one pass
+ONE_PASS = chain_sizes(1)
+REPLAY_INPUTS = ONE_PASS["replay_inputs"]
+SAVED_OUTPUTS = ONE_PASS["saved"]
+REPLAY_SAMPLES = ONE_PASS["replayed"]
+DEFERRED = ONE_PASS["deferred"]
+REPLAY_HELD = ONE_PASS["replay_held"]
+FIRST_SLOT_SAMPLES = ONE_PASS["first_sent"]
+END_SLOT_SAMPLES = ONE_PASS["end_sent"]
+
+
+# Per-channel state
+# Channel c owns words STATE_STRIDE c to STATE_STRIDE c + STATE_STRIDE - 1 of u_state. Word 0
+# is the front end's. The back end's words hold the window tail in bits 47:0 of words 1 to 4,
+# three pairs of history samples in bits 47:0 of words 5 to 7, and the replay field, sixteen
+# bits a word, in bits 63:48 from word 1 up. A sample is 24 bits, I in 23:12 above Q in 11:0.
+
+STATE_STRIDE = {1: 8, 2: 32}
+STATE_BACK_END_WORDS = {1: 7, 2: 11}
+REPLAY_FIELD_OFFSET = {1: 0, 2: 8}
+SAMPLE_MASK = (1 << 24) - 1
+
+
+def state_address(channel, word, passes=1):
+    check_passes(passes)
+    if not 0 <= channel < 8 or not 0 <= word < STATE_STRIDE[passes]:
+        raise ValueError(f"no word {word} of channel {channel} with {passes} passes")
+    return STATE_STRIDE[passes] * channel + word
+
+
+def pack_sample(sample):
+    i, q = sample
+    return (i & 0xFFF) << 12 | (q & 0xFFF)
+
+
+def unpack_sample(value):
+    def signed(field):
+        return field - 4096 if field & 0x800 else field
+    return (signed(value >> 12 & 0xFFF), signed(value & 0xFFF))
+
+
+def pack_state(tail, saved, passes=1):
+    # Return {word: value} for the back end's words of one channel; saved is oldest first
+    sizes = chain_sizes(passes)
+    replay_inputs = sizes["replay_inputs"]
+    if len(tail) != WINDOW_OVERLAP or len(saved) != sizes["saved"]:
+        raise ValueError(f"{len(tail)} tail samples and {len(saved)} saved outputs, "
+                         f"{WINDOW_OVERLAP} and {sizes['saved']} expected with {passes} passes")
+    words = {w: 0 for w in range(1, STATE_BACK_END_WORDS[passes] + 1)}
+
+    # Place the tail pairs, the odd sample above the even one
+    for k in range(WINDOW_OVERLAP // 2):
+        words[1 + k] |= pack_sample(tail[2 * k + 1]) << 24 | pack_sample(tail[2 * k])
+
+    # Place the history pairs: word 5 + k holds x[L-R-2-2k] above x[L-R-1-2k]
+    for k in range(INTERP_HISTORY // 2):
+        older = saved[INTERP_HISTORY - 2 - 2 * k]
+        newer = saved[INTERP_HISTORY - 1 - 2 * k]
+        words[5 + k] |= pack_sample(older) << 24 | pack_sample(newer)
+
+    # Spread the replay field over bits 63:48, x[L-R] lowest
+    field = 0
+    for r in range(replay_inputs):
+        field |= pack_sample(saved[INTERP_HISTORY + r]) << (24 * r + REPLAY_FIELD_OFFSET[passes])
+    for w in words:
+        words[w] |= (field >> (16 * (w - 1)) & 0xFFFF) << 48
+    return words
+
+
+def unpack_state(words, passes=1):
+    # Return (tail, saved) from {word: value}; unused bits are ignored
+    sizes = chain_sizes(passes)
+    count = STATE_BACK_END_WORDS[passes]
+    missing = [w for w in range(1, count + 1) if w not in words]
+    if missing:
+        raise ValueError(f"state words {missing} missing with {passes} passes")
+
+    tail = []
+    for k in range(WINDOW_OVERLAP // 2):
+        tail += [unpack_sample(words[1 + k] & SAMPLE_MASK), unpack_sample(words[1 + k] >> 24 & SAMPLE_MASK)]
+
+    history = [None] * INTERP_HISTORY
+    for k in range(INTERP_HISTORY // 2):
+        history[INTERP_HISTORY - 2 - 2 * k] = unpack_sample(words[5 + k] >> 24 & SAMPLE_MASK)
+        history[INTERP_HISTORY - 1 - 2 * k] = unpack_sample(words[5 + k] & SAMPLE_MASK)
+
+    field = 0
+    for w in range(1, count + 1):
+        field |= (words[w] >> 48 & 0xFFFF) << (16 * (w - 1))
+    replay = [unpack_sample(field >> (24 * r + REPLAY_FIELD_OFFSET[passes]) & SAMPLE_MASK)
+              for r in range(sizes["replay_inputs"])]
+    return tail, history + replay
+
+
+def state_table(channel, tail, saved, passes=1):
+    # Return {address: value} of one channel's back-end words
+    return {state_address(channel, word, passes): value
+            for word, value in pack_state(tail, saved, passes).items()}
 
 
 # MCS parameters
@@ -617,7 +742,7 @@ def frame_tones(mcs, psdu_bytes, words_available=None):
 
 # Back end of one slot
 
-def back_end_slot(desc, tones, tail, hist, saved):
+def back_end_slot(desc, tones, tail, hist, saved, passes=1):
     if desc["first"]:
         tail = zero_tail()
         hist = zero_history()
@@ -626,18 +751,22 @@ def back_end_slot(desc, tones, tail, hist, saved):
     interpolated, new_hist = interp_slot(windowed, hist)
     replayed = [] if desc["first"] else replay_slot(saved)
     return {"natural": natural, "window": windowed, "interp": interpolated,
-            "tail": new_tail, "history": new_hist, "saved": windowed[-SAVED_OUTPUTS:],
-            "replay": replayed, "run": slot_run(desc["kind"], interpolated, replayed)}
+            "tail": new_tail, "history": new_hist, "saved": windowed[-chain_sizes(passes)["saved"]:],
+            "replay": replayed, "run": slot_run(desc["kind"], interpolated, replayed, passes)}
 
 
 # Whole frame
 
-def check_passes(passes):
-    if passes == 2:
-        raise ValueError("CLIP_PASSES 2 is not built: a second pass needs 13 saved window "
-                         "outputs a channel, more than the state memory holds")
-    if passes != 1:
-        raise ValueError("CLIP_PASSES is 1")
+def clip_runs(stream, clip_levels, passes):
+    # Run every pass over the runs; pass p takes clip_levels[p - 1]
+    check_passes(passes)
+    if len(clip_levels) < passes:
+        raise ValueError(f"{passes} passes need {passes} clip levels, not {len(clip_levels)}")
+    outputs = []
+    for number in range(passes):
+        stream = clip_pass(stream, clip_levels[number], last=number == passes - 1)
+        outputs.append(stream)
+    return outputs
 
 
 def frame_trace(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=1, words_available=None):
@@ -650,7 +779,7 @@ def frame_trace(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=1, words_avail
 
     # Run front end, IFFT, window and interpolator slot by slot
     for number, (desc, tones) in enumerate(frame_tones(mcs, psdu_bytes, words_available)):
-        result = back_end_slot(desc, tones, tail, hist, saved)
+        result = back_end_slot(desc, tones, tail, hist, saved, passes)
         tail = result["tail"]
         hist = result["history"]
         saved = result["saved"]
@@ -658,14 +787,14 @@ def frame_trace(mcs, psdu_bytes, clip_levels=(1024, 1024), passes=1, words_avail
         stream += [(1, i, q, block, int(hold)) for (i, q), hold in result["run"]]
         slots.append(dict(result, desc=desc, tones=tones))
 
-    # Apply the clip pass over the runs and split its output by slot
-    out = clip_pass(stream, clip_levels[0])
+    # Apply the clip passes over the runs and split the last one's output by slot
+    outputs = clip_runs(stream, clip_levels, passes)
     start = 0
     for slot in slots:
         end = start + len(slot["run"])
-        slot["sent"] = [(i, q) for sent, i, q, block in out[start:end] if sent]
+        slot["sent"] = [(i, q) for sent, i, q, block in outputs[-1][start:end] if sent]
         start = end
-    return {"slots": slots, "passes": [out],
+    return {"slots": slots, "passes": outputs,
             "samples": [sample for slot in slots for sample in slot["sent"]]}
 
 

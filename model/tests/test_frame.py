@@ -30,14 +30,24 @@ def test_clip_pass_lowers_the_peak():
     assert peak(trace["samples"]) < peak(raw)
 
 
-def test_pass_counts_other_than_one_are_refused():
-    for passes in (0, 2, 3):
+def test_pass_counts_other_than_one_or_two_are_refused():
+    for passes in (0, 3, -1, True, 1.5):
         try:
             model.frame_samples(0, b"\x00", passes=passes)
         except ValueError as error:
             print(f"{passes} passes: {error}")
             continue
         raise AssertionError(f"{passes} passes were accepted")
+    assert len(model.frame_samples(0, b"\x00", passes=2)) == model.expected_sample_count(model.symbol_count(0, 1))
+
+
+def test_two_passes_need_two_levels():
+    try:
+        model.frame_samples(0, b"\x00", clip_levels=(1024,), passes=2)
+    except ValueError as error:
+        print(error)
+        return
+    raise AssertionError("two passes ran with one clip level")
 
 
 def test_underrun_ends_frame_after_its_slot():
