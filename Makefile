@@ -241,6 +241,24 @@ cases:
 cases-check: cases
 	git diff --stat --exit-code -- tests/cases
 
+# The bench data of nizwa_tx_2pass, from the model with two clip passes
+# The fault run sets clip levels that no sample reaches, so the edges run must find no clipping at a slot edge.
+.PHONY: cases-2pass cases-check-2pass cases-edges-fault
+cases-2pass:
+	python3 tests/cases/gen_cases.py --passes 2 --out tests/cases/2pass
+cases-check-2pass: cases-2pass
+	git diff --stat --exit-code -- tests/cases/2pass
+	@untracked=$$(git ls-files --others --exclude-standard -- tests/cases/2pass); \
+	if [ -n "$$untracked" ]; then echo "cases-check-2pass: FAIL, files not committed: $$untracked"; exit 1; fi
+cases-edges-fault:
+	@mkdir -p $(FAULTS_DIR)/cases_edges
+	! python3 tests/cases/gen_cases.py --passes 2 --edges-levels 4095 4095 --out $(FAULTS_DIR)/cases_edges edges \
+		> $(FAULTS_DIR)/cases_edges/check.log 2>&1
+	grep -E '^edges: 0 of [0-9]+ samples within 14 of a slot boundary clipped in pass 1 at level 4095, 0 in pass 2' \
+		$(FAULTS_DIR)/cases_edges/check.log
+	grep -x 'edges: FAIL, no sample within 14 of a slot boundary clipped in pass 1' $(FAULTS_DIR)/cases_edges/check.log
+	@echo "cases-edges-fault: the generator failed on clip levels that clip nothing"
+
 # Twiddle arithmetic of release 1.2 (Q14) against the model's (Q10), at the IFFT and the output port
 # COMPARE_PLOT names a PNG of both output spectra (doc/twiddle_spectrum.png is made so). The fault run
 # takes Q6 factors, whose IFFT error must break the bound.
@@ -404,7 +422,8 @@ unit-twiddle-fault: unit-twiddle
 	@echo "unit-twiddle-fault: the bench failed on the flipped digit"
 
 # The test command of continuous integration
-ci: model-test cases-check top-check top-check-fault netlist-release netlist-release-fault compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks bench-checks-fault mutants \
+ci: model-test cases-check cases-check-2pass cases-edges-fault top-check top-check-fault netlist-release netlist-release-fault \
+	compare-arithmetic compare-arithmetic-fault unit unit-twiddle-fault bench bench-checks bench-checks-fault mutants \
 	ci-flow equivalence early floorplan-check unit-cells unit-cells-fault antenna-deck-fault
 	@echo "ci: every check passed"
 
