@@ -946,10 +946,20 @@ antenna-deck-fault:
 
 # Integration figures
 # Each reads what the build folder holds and writes its table to $(BUILD)/reports.
-.PHONY: spectrum metal-density clock-report
+.PHONY: spectrum spectrum-fault metal-density clock-report
 spectrum:
 	@mkdir -p $(BUILD)/logs
-	python3 scripts/spectrum.py --build $(BUILD) 2>&1 | tee $(BUILD)/logs/spectrum.log
+	python3 scripts/spectrum.py --build $(BUILD) --jobs $(THREADS) 2>&1 | tee $(BUILD)/logs/spectrum.log
+# The fault run puts the compared clip level at zero, where the largest excess over it cannot be read
+spectrum-fault:
+	@mkdir -p $(FAULTS_DIR)/spectrum
+	! python3 scripts/spectrum.py --case single --above-rms -100 --build $(FAULTS_DIR)/spectrum --jobs $(THREADS) \
+		> $(FAULTS_DIR)/spectrum/check.log 2>&1
+	grep -E '^spectrum: unclipped output rms [0-9.]+ over [0-9]+ samples, clip level 0 100 dB below it$$' \
+		$(FAULTS_DIR)/spectrum/check.log
+	grep -E '^spectrum: FAIL, largest excess over clip level 0 at rms-100dB with one pass cannot be read' \
+		$(FAULTS_DIR)/spectrum/check.log
+	@echo "spectrum-fault: the spectrum failed on a clip level of zero"
 metal-density:
 	@mkdir -p $(BUILD)/logs
 	$(PYTHON_EXE) scripts/metal_density.py --gds $(BUILD)/final.gds --top $(TOP) --threads $(THREADS) \

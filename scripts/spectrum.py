@@ -36,6 +36,9 @@ CLIP_LEVEL_FIELD = (24, 12)
 # The largest 12-bit magnitude squared, 2 x 2047^2, stays below 4095^2, so the pass subtracts no noise.
 UNCLIPPED_LEVEL = 4095
 
+# Peak regrowth: a sample counts as regrown when it lies this far above the last pass's clip level
+REGROWTH_DB = 0.5
+
 
 def step(message):
     print(f"spectrum: {message}", flush=True)
@@ -76,7 +79,7 @@ def workload_jobs(case_name):
         if record["job"] is None:
             fail(f"record {channel} of '{case_name}' has no frame")
         mcs, psdu, levels, words_available = record["job"]
-        jobs.append({"channel": channel, "mcs": mcs, "psdu": psdu, "level": levels[0],
+        jobs.append({"channel": channel, "mcs": mcs, "psdu": psdu, "level": levels[0], "levels": tuple(levels),
                      "words_available": words_available})
     if not jobs:
         fail(f"'{case_name}' holds no frame")
@@ -84,17 +87,27 @@ def workload_jobs(case_name):
 
 
 def model_frame(arguments):
-    # Model the frame at the level, and again with a level that no sample reaches
-    job, level = arguments
-    frames = []
-    for setting in (UNCLIPPED_LEVEL, level):
-        samples = nizwa_model.frame_samples(job["mcs"], job["psdu"], clip_levels=(setting, setting),
-                                            passes=gen_cases.CLIP_PASSES, words_available=job["words_available"])
-        frames.append(np.array(samples, dtype=float))
-    clean, clipped = frames
-    if clean.shape != clipped.shape or clean.ndim != 2 or len(clean) < SEGMENT:
-        raise ValueError(f"channel {job['channel']}: {len(clean)} unclipped and {len(clipped)} clipped samples")
-    return clean[:, 0] + 1j * clean[:, 1], clipped[:, 0] + 1j * clipped[:, 1]
+    # Model the frame with the clip levels and pass count
+    job, levels, passes = arguments
+    samples = nizwa_model.frame_samples(job["mcs"], job["psdu"], clip_levels=levels, passes=passes,
+                                        words_available=job["words_available"])
+    frame = np.array(samples, dtype=float)
+    if frame.ndim != 2 or len(frame) < SEGMENT:
+        raise ValueError(f"channel {job['channel']}: {len(frame)} samples at clip levels {levels} with {passes} passes")
+    return frame[:, 0] + 1j * frame[:, 1]
+
+
+def setting_key(levels, passes):
+    # One pass reads only the first level
+    return (passes, levels[0], levels[0]) if passes == 1 else (passes, *levels[:passes])
+
+
+def model_all(tasks, jobs):
+    try:
+        with multiprocessing.Pool(max(1, min(4, jobs))) as pool:
+            return pool.map(model_frame, tasks, chunksize=1)
+    except ValueError as error:
+        fail(str(error))
 
 
 def welch(signal):
@@ -148,6 +161,8 @@ def main():
     parser.add_argument("--case", default="workload", help="run of the case generator to measure")
     parser.add_argument("--ring", type=Path, default=ROOT / "rtl" / "ring.sv", help="RTL file that holds CFG_RESET")
     parser.add_argument("--jobs", type=int, default=4, help="model processes, at most 4")
+    parser.add_argument("--above-rms", type=float, default=6.0,
+                        help="dB above the unclipped output's rms of the second clip level to compare")
     options = parser.parse_args()
 
     # Collect the frames and the clip levels
@@ -157,18 +172,41 @@ def main():
     if len(workload_levels) != 1:
         fail(f"'{options.case}' sets several clip levels {workload_levels}")
     levels[options.case] = workload_levels[0]
+    case_levels = sorted({job["levels"] for job in jobs})
+    if len(case_levels) != 1:
+        fail(f"'{options.case}' sets several clip level pairs {case_levels}")
+    case_levels = case_levels[0]
     step(f"{len(jobs)} frames of '{options.case}', clip level {levels['reset']} at reset and "
          f"{levels[options.case]} in '{options.case}', {gen_cases.CLIP_PASSES} clip passes")
 
-    # Model every frame at each distinct level
-    tasks = [(job, level) for level in sorted(set(levels.values())) for job in jobs]
-    step(f"modelling {len(tasks)} frames")
-    try:
-        with multiprocessing.Pool(max(1, min(4, options.jobs))) as pool:
-            frames = pool.map(model_frame, tasks, chunksize=1)
-    except ValueError as error:
-        fail(str(error))
-    results = {(task[0]["channel"], task[1]): frame for task, frame in zip(tasks, frames)}
+    # Model every frame with a level that no sample reaches
+    step(f"modelling {len(jobs)} frames unclipped")
+    unclipped = (UNCLIPPED_LEVEL, UNCLIPPED_LEVEL)
+    clean_frames = model_all([(job, unclipped, 1) for job in jobs], options.jobs)
+    clean_by_channel = {job["channel"]: frame for job, frame in zip(jobs, clean_frames)}
+
+    # Place the second comparison level above the unclipped output's rms
+    pooled = np.concatenate(clean_frames)
+    rms = math.sqrt(float(np.mean(np.abs(pooled) ** 2)))
+    if not (rms > 0 and math.isfinite(rms) and math.isfinite(options.above_rms)):
+        fail(f"the unclipped output's rms cannot be read ({rms})")
+    rms_level = round(rms * 10 ** (options.above_rms / 20))
+    if not 0 <= rms_level <= 4095:
+        fail(f"clip level {rms_level}, {options.above_rms:g} dB above the rms of {rms:.1f}, is not a 12-bit level")
+    settings = [(options.case, case_levels), (f"rms{options.above_rms:+g}dB", (rms_level, rms_level))]
+    offset = f"{abs(options.above_rms):g} dB {'above' if options.above_rms >= 0 else 'below'} it"
+    step(f"unclipped output rms {rms:.1f} over {len(pooled)} samples, clip level {rms_level} {offset}")
+
+    # Model every frame at each distinct level with one pass, and at the compared settings with two
+    keys = {setting_key((level, level), 1) for level in levels.values()}
+    keys |= {setting_key(pair, passes) for _, pair in settings for passes in (1, 2)}
+    tasks = [(job, key[1:] if key[0] == 2 else (key[1], key[1]), key[0]) for key in sorted(keys) for job in jobs]
+    step(f"modelling {len(tasks)} clipped frames")
+    frames = model_all(tasks, options.jobs)
+    clipped_by_key = {(task[0]["channel"], setting_key(task[1], task[2])): frame for task, frame in zip(tasks, frames)}
+    results = {(job["channel"], level): (clean_by_channel[job["channel"]],
+                                         clipped_by_key[job["channel"], setting_key((level, level), 1)])
+               for job in jobs for level in set(levels.values())}
 
     # Estimate the spectra per channel
     masks = band_masks()
@@ -241,6 +279,43 @@ def main():
         count = totals["segments"]
         emit(clip_row(name, level, "all", totals["over"], totals["samples"], totals["clean"] / count,
                       totals["error"] / count, totals["clipped"] / count, power))
+    emit()
+
+    # Compare one and two passes over all channels
+    emit(f"One and two clip passes, all channels (noise in dBc against the in-band power; regrowth against the "
+         f"last pass's level)")
+    emit(f"unclipped output rms {rms:.1f} over {len(pooled)} samples, clip level {rms_level} {offset}")
+    emit(f"{'setting':>10}  {'levels':>9}  {'passes':>6}  {'over level':>10}  {'in band':>7}  {'out of band':>11}  "
+         f"{'above +' + format(REGROWTH_DB, 'g') + ' dB':>13}  {'largest excess':>14}")
+    for name, pair in settings:
+        for passes in (1, 2):
+            used = pair[:passes]
+            totals = {"clean": 0, "error": 0, "segments": 0, "over": 0, "samples": 0, "regrown": 0}
+            largest = 0.0
+            for job in jobs:
+                clean = clean_by_channel[job["channel"]]
+                clipped = clipped_by_key[job["channel"], setting_key(pair, passes)]
+                if clean.shape != clipped.shape:
+                    fail(f"channel {job['channel']}: {len(clean)} unclipped and {len(clipped)} clipped samples")
+                clean_psd, segments = welch(clean)
+                error_psd, _ = welch(clipped - clean)
+                totals["clean"] = totals["clean"] + clean_psd * segments
+                totals["error"] = totals["error"] + error_psd * segments
+                totals["segments"] += segments
+                totals["over"] += int(np.sum(np.abs(clean) ** 2 > used[0] ** 2))
+                totals["samples"] += len(clipped)
+                magnitude = np.abs(clipped)
+                totals["regrown"] += int(np.sum(magnitude > used[-1] * 10 ** (REGROWTH_DB / 20)))
+                largest = max(largest, float(np.max(magnitude)))
+            signal = power(totals["clean"] / totals["segments"], "in")
+            error = totals["error"] / totals["segments"]
+            what = f"{name} with {'one pass' if passes == 1 else 'two passes'}"
+            inside = decibels(power(error, "in"), signal, f"in-band clipping noise at {what}")
+            outside = decibels(power(error, "out"), signal, f"out-of-band clipping noise at {what}")
+            excess = decibels(largest ** 2, used[-1] ** 2, f"largest excess over clip level {used[-1]} at {what}")
+            emit(f"{name:>10}  {'/'.join(str(level) for level in used):>9}  {passes:>6}  "
+                 f"{100 * totals['over'] / totals['samples']:>9.4f}%  {inside:>7.1f}  {outside:>11.1f}  "
+                 f"{100 * totals['regrown'] / totals['samples']:>12.4f}%  {excess:>+11.2f} dB")
 
     # Write the report
     report = options.build / "reports" / "spectrum.txt"
