@@ -132,16 +132,17 @@ state only.
 fe and state memory
 -------------------
 
-``u_fe`` reads word ``8 c`` at the start of every PHR or PSDU slot except the first
-PHR slot, and writes it at the end of every PHR and PSDU slot. The back end's words
-1 to 7 are laid out in *Nizwa-TX specification*, *Per-channel state*.
+``u_fe`` reads word ``8 c`` (``32 c`` with two passes) at the start of every PHR or
+PSDU slot except the first PHR slot, and writes it at the end of every PHR and PSDU
+slot. The back end's words 1 to 7 (1 to 11 with two passes) are laid out in *Nizwa-TX
+specification*, *Per-channel state*.
 
 =====================  ===  ===========================================
 signal                 dir  meaning
 =====================  ===  ===========================================
 ``st_req``             out  request
 ``st_we``              out  write
-``st_addr[5:0]``       out  word
+``st_addr``            out  word, 6 bits (8 with two passes)
 ``st_wdata[63:0]``     out  write data
 ``st_gnt``             in   the request is taken in this cycle
 ``st_rvalid``          in   read data is valid (three cycles after the grant cycle)
@@ -246,7 +247,8 @@ signal                  dir  meaning
 
 The read port and ``rd_release`` are clocked by the back end's gated clock
 (``u_back_gate``, which the stall closes). The window restores the channel's state,
-then sends the four replayed inputs one every four cycles without reading, reads the
+then sends the replayed inputs (four with one pass, seven with two) one every four
+cycles without reading, reads the
 160 samples one every four cycles from four cycles after the last replayed input,
 then the eight extension samples one every two, and saves the state after them. A
 frame's first slot has no restore and no replay. A run's first input (``x_start``)
@@ -259,24 +261,27 @@ window to interp
 ----------------
 
 Besides the samples, ``u_window`` steers the interpolator's sample line of ten
-positions, of which the taps use positions 0 to 6:
+positions with one pass and 13 with two, of which the taps use positions 0 to 6:
 
 ==================  ===  ==================================================================
 signal              dir  meaning
 ==================  ===  ==================================================================
 ``x_start``         out  first input of a run, the first replayed one where there are any
-``x_hold_first``    out  hold the input's phase 0 output
-``x_hold_rest``     out  hold the input's phase 1 to 3 outputs
+``x_hold_first``    out  hold the input's phase 0 output (phases 0 and 1 with two passes)
+``x_hold_rest``     out  hold the input's other outputs
 ``hist_clear``      out  clear the history, at a frame's first slot
 ``hist_restore``    out  shift the line down by two and load positions 4 and 5 from ``hist_in``
 ``hist_save``       out  shift the line down by two after ``hist_out`` is taken
 ``hist_in[47:0]``   out  restored pair, the newer sample in 23:0
-``hist_out[47:0]``  in   positions 5 and 4, position 4 in 23:0
+``hist_out[47:0]``  in   positions 5 and 4 (8 and 7 with two passes), the lower one in 23:0
 ==================  ===  ==================================================================
 
-The replayed inputs 0 and 1 are held in all phases, input 2 in phase 0 only, and
-input 3 not at all. In every slot but END the own input 158 is held in phases 1 to 3
-and input 159 in all phases.
+With one pass the replayed inputs 0 and 1 are held in all phases, input 2 in phase 0
+only, and input 3 not at all. In every slot but END the own input 158 is held in
+phases 1 to 3 and input 159 in all phases. With two passes the replayed inputs 0 to 2
+are held in all phases, input 3 in phases 0 and 1, and inputs 4 to 6 not at all. In
+every slot but END the own input 156 is held in phases 2 and 3 and inputs 157 to 159
+in all phases.
 
 Back-end sample stream
 ----------------------
@@ -298,10 +303,11 @@ field       width  meaning
 ==========  =====  ============================================
 
 A slot's run (640 samples for a frame's first slot, 656 for the others and 80 for
-END, the replayed ones included) is sent in consecutive cycles. Between runs the
-stream carries ``valid = 0``. The interpolator's output carries ``hold``, and the clip
-pass turns a held sample into ``valid = 0`` at its output, so ``u_out`` never sees
-one.
+END with one pass, 640, 668 and 92 with two, the replayed ones included) is sent in
+consecutive cycles. Between runs the stream carries ``valid = 0``. The interpolator's
+output carries ``hold``. The first of two passes sends every sample on with its
+``hold``, and the last pass turns a held sample into ``valid = 0`` at its output, so
+``u_out`` never sees one.
 
 Stall
 -----
