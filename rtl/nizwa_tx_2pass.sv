@@ -856,8 +856,9 @@ module nizwa_tx_2pass #(
   end
 
   // Clip chain latency
-  // Every pass keeps a sample 14 cycles of its own gated clock, which the stall stops as it does clk_back. With the
-  // output stage's two cycles the chain takes 2 + 14 CLIP_PASSES cycles, within the 4 + 22 CLIP_PASSES allowed.
+  // Every pass keeps a sample 14 cycles of its own gated clock, which the stall stops as it does clk_back, so each
+  // sample that leaves the last pass entered the first one exactly 14 CLIP_PASSES cycles before. With the output
+  // stage's two cycles the chain takes 2 + 14 CLIP_PASSES cycles, within the 4 + 22 CLIP_PASSES allowed.
   localparam int CHAIN_PASSES_LATENCY = 14 * CLIP_PASSES;
 
   if (2 + CHAIN_PASSES_LATENCY > 4 + 22 * CLIP_PASSES) begin : gen_refuse_latency
@@ -865,7 +866,7 @@ module nizwa_tx_2pass #(
   end
 
   assert property (@(posedge clk_back) disable iff (!tx_leaf_n[O_CLIP])
-    s_valid[0] && !s_hold[0] |-> ##CHAIN_PASSES_LATENCY s_valid[CLIP_PASSES]);
+    s_valid[CLIP_PASSES] |-> $past(s_valid[0] && !s_hold[0], CHAIN_PASSES_LATENCY));
 
   // Output stage
   out_stage #(
