@@ -2,7 +2,8 @@
 
 module nizwa_tx_checks #(
   parameter int TX_LEAVES = 1,
-  parameter int RING_LEAVES = 1
+  parameter int RING_LEAVES = 1,
+  parameter int CLIP_PASSES = 1
 ) (
   input logic                   tx_clk,
   input logic                   tx_rst_n,
@@ -36,8 +37,14 @@ module nizwa_tx_checks #(
 
   localparam int IDLE_CYCLES = 256;
   localparam realtime SETTLE = 0.05;
-  localparam int FIRST_INPUT_CYCLES = 7;
   localparam int MISSING_CYCLES = 64;
+
+  // First input of a run after a frame's first slot and after the last restored history pair
+  // The window reads one state word every five back-end cycles. With two passes it reads the four words of replay
+  // field after the last history pair (word 7), which puts a restored run's first input 20 cycles later.
+  localparam int FIRST_INPUT_CYCLES = 7;
+  localparam int BACK_WORDS = CLIP_PASSES == 1 ? 7 : 11;
+  localparam int RESTORED_INPUT_CYCLES = FIRST_INPUT_CYCLES + 5 * (BACK_WORDS - 7);
 
   // Names of the root gate's opening conditions, bit 14 first
   localparam string OPENER_NAMES [15] = '{"mac_if", "sched", "fe", "intlv", "mapper", "ifft", "reorder", "window",
@@ -50,6 +57,7 @@ module nizwa_tx_checks #(
   int  restored;
   int  since_start;
   bit  awaiting_input;
+  int  expected_cycles;
   string origin;
 
   function automatic string named(input logic [14:0] bits, input int count, input bit memories);
@@ -139,7 +147,7 @@ module nizwa_tx_checks #(
     end
   end
 
-  // First input of a run seven back-end cycles after its start
+  // First input of a run a fixed number of back-end cycles after its start
   // Only edges that both the root gate and the stall let through reach the window, so only they count.
   always @(posedge tx_clk) begin
     if (tx_rst_n !== 1'b1) begin
@@ -151,9 +159,9 @@ module nizwa_tx_checks #(
         since_start++;
         if (x_valid === 1'b1 && x_start === 1'b1) begin
           awaiting_input = 1'b0;
-          if (since_start != FIRST_INPUT_CYCLES) begin
+          if (since_start != expected_cycles) begin
             $error("first input of a run %0d back-end cycles after %s, not %0d", since_start, origin,
-                   FIRST_INPUT_CYCLES);
+                   expected_cycles);
           end
         end else if (since_start >= MISSING_CYCLES) begin
           awaiting_input = 1'b0;
@@ -166,6 +174,7 @@ module nizwa_tx_checks #(
         restored = 0;
         since_start = 0;
         awaiting_input = 1'b1;
+        expected_cycles = FIRST_INPUT_CYCLES;
         origin = "the window took a frame's first slot";
       end
       if (hist_restore === 1'b1) begin
@@ -174,6 +183,7 @@ module nizwa_tx_checks #(
           restored = 0;
           since_start = 0;
           awaiting_input = 1'b1;
+          expected_cycles = RESTORED_INPUT_CYCLES;
           origin = "the last restored history pair";
         end
       end
@@ -182,9 +192,15 @@ module nizwa_tx_checks #(
 
 endmodule
 
-bind nizwa_tx nizwa_tx_checks #(
+// Bind into the top that the simulation builds
+`ifndef CHECKED_TOP
+`define CHECKED_TOP nizwa_tx
+`endif
+
+bind `CHECKED_TOP nizwa_tx_checks #(
   .TX_LEAVES   (TX_LEAVES),
-  .RING_LEAVES (RING_LEAVES)
+  .RING_LEAVES (RING_LEAVES),
+  .CLIP_PASSES (CLIP_PASSES)
 ) u_checks (
   .tx_clk         (tx_clk),
   .tx_rst_n       (tx_rst_n),
