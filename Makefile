@@ -312,27 +312,31 @@ mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 # Every bench run on the RTL with the internal gating, reset and pacing checks bound in
-# Sign-off's bench may not reach inside the design, so these checks run here instead.
-BENCH_CHECKS_DIR = $(BUILD)/bench_checks
-bench-checks:
-	@mkdir -p $(BENCH_CHECKS_DIR)
-	python3 -c 'import json; design = json.load(open("design.json")); period = design["clocks"][0]["period_ns"]; \
+# Sign-off's bench may not reach inside the design, so these checks run here instead. The recipe takes the design
+# description, the simulator command, the log folder and the name that its lines begin with.
+define bench_checks
+	@mkdir -p $(3)
+	python3 -c 'import json; design = json.load(open("$(1)")); period = design["clocks"][0]["period_ns"]; \
 		print("\n".join("%s +period_ns=%g" % (run, period) for run in design["bench"]["plusargs"]))' \
-		> $(BENCH_CHECKS_DIR)/runs.txt
+		> $(3)/runs.txt
 	@status=0; count=0; \
 	while read -r run; do \
 		count=$$((count + 1)); \
-		log=$(BENCH_CHECKS_DIR)/run$$count.log; \
-		if $(BENCH_CHECKS) $$run > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-			echo "bench-checks: $$run pass"; \
+		log=$(3)/run$$count.log; \
+		if $(2) $$run > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "$(4): $$run pass"; \
 		else \
-			echo "bench-checks: $$run FAIL, see $$log"; \
+			echo "$(4): $$run FAIL, see $$log"; \
 			grep -m 3 '^ERROR' $$log || true; \
 			status=1; \
 		fi; \
-	done < $(BENCH_CHECKS_DIR)/runs.txt; \
-	if [ $$count -eq 0 ]; then echo "bench-checks: FAIL, design.json lists no run"; status=1; fi; \
+	done < $(3)/runs.txt; \
+	if [ $$count -eq 0 ]; then echo "$(4): FAIL, $(1) lists no run"; status=1; fi; \
 	exit $$status
+endef
+BENCH_CHECKS_DIR = $(BUILD)/bench_checks
+bench-checks:
+	$(call bench_checks,design.json,$(BENCH_CHECKS),$(BENCH_CHECKS_DIR),bench-checks)
 
 # The tree-gate check must fail on a reset tree whose gate closes one edge early
 TREE_FAULT_DIR = $(BUILD)/faults/tree_gate
@@ -349,6 +353,74 @@ bench-checks-fault:
 		> $(TREE_FAULT_DIR)/check.log 2>&1
 	grep -m 1 'reset tree gate closed while leaf 0 changes' $(TREE_FAULT_DIR)/*.log
 	@echo "bench-checks-fault: the tree-gate check failed on the early-closing gate"
+
+# The two-pass derivative's testbench, coverage and mutants through sign-off
+BUILD_2PASS ?= build/nizwa_tx_2pass
+RTL_LIST_2PASS ?= rtl/files_2pass.f
+SRAM_MODELS_2PASS = $(SRAM_MODELS) $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+.PHONY: bench-2pass mutants-2pass bench-checks-2pass bench-checks-2pass-fault bench-2pass-source \
+	bench-2pass-source-fault bench-2pass-slots-fault
+bench-2pass:
+	signoff run signoff/nizwa_tx_2pass.toml --only lock,design,bench --out build/signoff/bench_2pass
+mutants-2pass:
+	signoff run signoff/nizwa_tx_2pass.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_2pass
+
+# Every run of the derivative's bench on its RTL with the internal checks bound in
+CHECKS_2PASS ?= tb/nizwa_tx_checks.sv
+BENCH_CHECKS_2PASS_DIR = $(BUILD_2PASS)/bench_checks
+bench-checks-2pass:
+	$(call bench_checks,design_2pass.json,$(BENCH_CHECKS_2PASS),$(BENCH_CHECKS_2PASS_DIR),bench-checks-2pass)
+
+# The pacing check must fail on the derivative when its checks are given the one-pass figures
+PACING_FAULT_DIR = $(BUILD_2PASS)/faults/pacing
+bench-checks-2pass-fault:
+	@rm -rf $(PACING_FAULT_DIR)
+	@mkdir -p $(PACING_FAULT_DIR)
+	sed 's/^  \.CLIP_PASSES (CLIP_PASSES)$$/  .CLIP_PASSES (1)/' tb/nizwa_tx_checks.sv \
+		> $(PACING_FAULT_DIR)/nizwa_tx_checks.sv
+	! cmp -s tb/nizwa_tx_checks.sv $(PACING_FAULT_DIR)/nizwa_tx_checks.sv
+	! $(MAKE) --no-print-directory bench-checks-2pass CHECKS_2PASS=$(PACING_FAULT_DIR)/nizwa_tx_checks.sv \
+		BENCH_CHECKS_2PASS_DIR=$(PACING_FAULT_DIR) > $(PACING_FAULT_DIR)/check.log 2>&1
+	grep -m 1 'first input of a run 27 back-end cycles after the last restored history pair, not 7' \
+		$(PACING_FAULT_DIR)/*.log
+	@echo "bench-checks-2pass-fault: the pacing check failed with the one-pass figure"
+
+# The derivative's bench and DFE model, made from the locked ones
+# The check makes them again and compares them with the committed ones. The fault run gives the generator a
+# locked bench without its deferral, which it must refuse.
+BENCH_SOURCE_DIR = $(BUILD_2PASS)/bench_source
+bench-2pass-source:
+	@mkdir -p $(BENCH_SOURCE_DIR)
+	python3 tb/gen_2pass_bench.py --out $(BENCH_SOURCE_DIR)
+	cmp tb/dfe_model_2pass.sv $(BENCH_SOURCE_DIR)/tb/dfe_model_2pass.sv
+	cmp tb/nizwa_tx_2pass_tb.sv $(BENCH_SOURCE_DIR)/tb/nizwa_tx_2pass_tb.sv
+	@echo "bench-2pass-source: the derivative's bench is what its generator makes"
+BENCH_SOURCE_FAULT_DIR = $(BUILD_2PASS)/faults/bench_source
+bench-2pass-source-fault:
+	@rm -rf $(BENCH_SOURCE_FAULT_DIR)
+	@mkdir -p $(BENCH_SOURCE_FAULT_DIR)/tb
+	cp tb/dfe_model.sv $(BENCH_SOURCE_FAULT_DIR)/tb/
+	grep -v '^  localparam int DEFERRED = 7;$$' tb/nizwa_tx_tb.sv > $(BENCH_SOURCE_FAULT_DIR)/tb/nizwa_tx_tb.sv
+	! python3 tb/gen_2pass_bench.py --source $(BENCH_SOURCE_FAULT_DIR) --out $(BENCH_SOURCE_FAULT_DIR)/out \
+		> $(BENCH_SOURCE_FAULT_DIR)/check.log 2>&1
+	grep -x "gen_2pass_bench: FAIL, tb/nizwa_tx_tb.sv: 0 matches instead of one for '  localparam int DEFERRED = 7;'" \
+		$(BENCH_SOURCE_FAULT_DIR)/check.log
+	@echo "bench-2pass-source-fault: the generator refused a locked bench without its deferral"
+
+# The DFE model's slot count must fail on nizwa_tx's one-pass RTL, whose first slot sends 633 samples
+# The one-pass expected data match every sample that it sends, so only the count can fail.
+SLOTS_FAULT_DIR = $(BUILD_2PASS)/faults/slots
+bench-2pass-slots-fault: RTL_LIST_2PASS = $(SLOTS_FAULT_DIR)/files.f
+bench-2pass-slots-fault:
+	@rm -rf $(SLOTS_FAULT_DIR)
+	@mkdir -p $(SLOTS_FAULT_DIR)
+	sed 's/^module nizwa_tx #($$/module nizwa_tx_2pass #(/' rtl/nizwa_tx.sv > $(SLOTS_FAULT_DIR)/nizwa_tx_2pass.sv
+	grep -qx 'module nizwa_tx_2pass #(' $(SLOTS_FAULT_DIR)/nizwa_tx_2pass.sv
+	sed "s|^rtl/nizwa_tx.sv$$|$(SLOTS_FAULT_DIR)/nizwa_tx_2pass.sv|" rtl/files.f > $(SLOTS_FAULT_DIR)/files.f
+	$(BENCH_CHECKS_2PASS) +test=single +cases=tests/cases > $(SLOTS_FAULT_DIR)/single.log 2>&1 || true
+	! grep -qx 'BENCH PASS' $(SLOTS_FAULT_DIR)/single.log
+	grep -m 1 '^ERROR: cycle [0-9]*: channel 5 slot 0 sent more than 626 samples' $(SLOTS_FAULT_DIR)/single.log
+	@echo "bench-2pass-slots-fault: the slot count failed on the one-pass RTL"
 
 # Unit benches
 # A bench passes when it ends without error and prints its pass line. Vectors are made into the build
