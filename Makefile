@@ -313,12 +313,11 @@ mutants:
 
 # Every bench run on the RTL with the internal gating, reset and pacing checks bound in
 # Sign-off's bench may not reach inside the design, so these checks run here instead. The recipe takes the design
-# description, the simulator command, the log folder and the name that its lines begin with.
+# description, the simulator command, the log folder, the name that its lines begin with and the sign-off
+# configuration, whose extra benches of the same bench add their runs.
 define bench_checks
 	@mkdir -p $(3)
-	python3 -c 'import json; design = json.load(open("$(1)")); period = design["clocks"][0]["period_ns"]; \
-		print("\n".join("%s +period_ns=%g" % (run, period) for run in design["bench"]["plusargs"]))' \
-		> $(3)/runs.txt
+	python3 scripts/bench_runs.py $(1) $(5) > $(3)/runs.txt
 	@status=0; count=0; \
 	while read -r run; do \
 		count=$$((count + 1)); \
@@ -336,7 +335,7 @@ define bench_checks
 endef
 BENCH_CHECKS_DIR = $(BUILD)/bench_checks
 bench-checks:
-	$(call bench_checks,design.json,$(BENCH_CHECKS),$(BENCH_CHECKS_DIR),bench-checks)
+	$(call bench_checks,design.json,$(BENCH_CHECKS),$(BENCH_CHECKS_DIR),bench-checks,signoff/$(TOP).toml)
 
 # The tree-gate check must fail on a reset tree whose gate closes one edge early
 TREE_FAULT_DIR = $(BUILD)/faults/tree_gate
@@ -369,7 +368,8 @@ mutants-2pass:
 CHECKS_2PASS ?= tb/nizwa_tx_checks.sv
 BENCH_CHECKS_2PASS_DIR = $(BUILD_2PASS)/bench_checks
 bench-checks-2pass:
-	$(call bench_checks,design_2pass.json,$(BENCH_CHECKS_2PASS),$(BENCH_CHECKS_2PASS_DIR),bench-checks-2pass)
+	$(call bench_checks,design_2pass.json,$(BENCH_CHECKS_2PASS),$(BENCH_CHECKS_2PASS_DIR),bench-checks-2pass,\
+		signoff/nizwa_tx_2pass.toml)
 
 # The pacing check must fail on the derivative when its checks are given the one-pass figures
 PACING_FAULT_DIR = $(BUILD_2PASS)/faults/pacing
