@@ -84,6 +84,60 @@ case files.
 In runs r08 (release 1.0) and r11 (release 1.2) every run passed in sign-off's
 ``bench``, and coverage was 98.9% of lines and 97.8% of branches.
 
+Two-pass bench
+--------------
+
+``nizwa_tx_2pass`` has a bench of its own, ``tb/nizwa_tx_2pass_tb.sv`` with the DFE
+model ``tb/dfe_model_2pass.sv``, and uses the locked MAC model and ring driver
+unchanged. ``tb/gen_2pass_bench.py`` makes both files from the locked bench and DFE
+model with a short list of exact edits, and refuses a source in which an edit does
+not match exactly once. The edits set the deferral to 14, so the bench's slot
+boundaries and the DFE model's spans follow the two-pass slots of 626, 640 and 78
+samples. They also name the derivative and the new DFE model, read
+``tests/cases/2pass`` and add the run ``edges``. To change the derivative's bench,
+you change the generator and run it. ``make bench-2pass-source`` makes both files
+again and fails when they differ from the committed ones, and ``make
+bench-2pass-source-fault`` gives the generator a locked bench without its deferral,
+which it must refuse.
+
+The two-pass DFE model also counts the samples of every slot. A slot must leave in
+consecutive cycles unless its channel runs out of credit, and more than 14 cycles
+must pass between the last sample of a slot and the first of the channel's next,
+because the 14 held samples at the end of a run take a cycle each. A break anywhere
+else, or none at a slot's end, fails the run with the slot's count, and an END slot
+of other than 78 samples fails at its last sample. A break is a credit stall when
+the DFE held at most four free places in one of its cycles (pulses that the design
+may not have counted yet) and the next sample follows within eight cycles of the
+last such cycle. ``make bench-2pass-slots-fault`` runs ``single`` on nizwa_tx's
+one-pass RTL under the derivative's name with the one-pass expected samples, so that
+only the count can fail, and it must fail at sample 626 of the first slot.
+
+==========  =======================================================================
+run         what it shows
+==========  =======================================================================
+``edges``   the workload's pattern of eight frames with eight data slots each, at
+            clip levels 360 and 340, so that both passes clip samples within 14 of
+            a slot boundary; all channels start together and the DFE drains a
+            sample a cycle
+==========  =======================================================================
+
+A design description holds at most twelve runs, and the derivative's lists the
+locked bench's twelve. ``edges`` stands in ``signoff/nizwa_tx_2pass.toml`` as an
+extra bench of the same top, so sign-off's coverage and mutants count it, but its
+``bench`` and ``gatesim`` do not run it, and at a release it does not count. ``make
+bench-checks-2pass`` runs all thirteen runs on the RTL with the internal checks,
+which bind into the derivative through ``CHECKED_TOP`` and take its
+``CLIP_PASSES``. With two passes the window reads the four words of replay field
+after the last history pair, one every five back-end cycles (unit interfaces, *fe
+and state memory*), so a restored run's first input comes 20 cycles later than with
+one pass. ``make bench-checks-2pass-fault`` gives the checks the one-pass figure,
+and the pacing check must fail. The power bench instantiates the locked bench by
+name, so it does not run the derivative's bench.
+
+On the RTL of commit 282d70c every one of the thirteen runs passed ``make
+bench-checks-2pass`` against the model's two-pass samples, with ``symbol_cycles``
+640, and each of the three fault targets failed as it must.
+
 IFFT arithmetic
 ---------------
 
@@ -224,9 +278,10 @@ reset leaves                50 ps after ``tx_rst_n`` falls, and while it is   re
                             and configured-flag synchronizers
 first input of a run        ``x_start`` comes exactly seven back-end cycles   a run's first input reaches the
                             after ``hist_clear`` or the third                 interpolator seven cycles after
-                            ``hist_restore``, counting only edges that the    the slot is taken or restored
-                            root gate and the stall let through               (unit interfaces, *reorder to
-                                                                              window*)
+                            ``hist_restore`` (27 after the third              the slot is taken or restored
+                            ``hist_restore`` with two passes), counting only  (unit interfaces, *reorder to
+                            edges that the root gate and the stall let        window*)
+                            through
 reset tree gate             at every edge with ``tx_rst_n`` high that the     the tree's gate stops only edges
                             tree's gate stops, the root equals the inverted   at which the tree would hold
                             synchronizer output, each branch the root and     (unit interfaces, *Reset tree*)
