@@ -94,7 +94,9 @@ model with a short list of exact edits, and refuses a source in which an edit do
 not match exactly once. The edits set the deferral to 14, so the bench's slot
 boundaries and the DFE model's spans follow the two-pass slots of 626, 640 and 78
 samples. They also name the derivative and the new DFE model, read
-``tests/cases/2pass`` and add the run ``edges``. To change the derivative's bench,
+``tests/cases/2pass`` and add the run ``edges``. The bench keeps the module name
+``nizwa_tx_tb``, so that the locked power bench takes it unchanged for the
+derivative's power runs. To change the derivative's bench,
 you change the generator and run it. ``make bench-2pass-source`` makes both files
 again and fails when they differ from the committed ones, and ``make
 bench-2pass-source-fault`` gives the generator a locked bench without its deferral,

@@ -139,7 +139,6 @@ BENCHES = [
     ("tb/nizwa_tx_tb.sv", "tb/nizwa_tx_2pass_tb.sv", [
         ("// Nizwa-TX top-level testbench\n",
          "// Nizwa-TX two-pass top-level testbench\n"),
-        ("module nizwa_tx_tb;", "module nizwa_tx_2pass_tb;"),
         ("  localparam int DEFERRED = 7;\n", "  localparam int DEFERRED = 14;\n"),
         ("  nizwa_tx dut (", "  nizwa_tx_2pass dut ("),
         ("  dfe_model u_dfe (", "  dfe_model_2pass u_dfe ("),
