@@ -27,7 +27,7 @@ BENCH_CHECKS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -f $(RTL_LIST) 
 	tb/mac_model.sv tb/dfe_model.sv tb/ring_driver.sv tb/nizwa_tx_tb.sv tb/nizwa_tx_checks.sv
 
 # The two-pass derivative's bench on its RTL, with the same checks bound into its top
-BENCH_CHECKS_2PASS = $(SIMULATE) --x-initial 0 --top nizwa_tx_2pass_tb -I tb -DCHECKED_TOP=nizwa_tx_2pass \
+BENCH_CHECKS_2PASS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -DCHECKED_TOP=nizwa_tx_2pass \
 	-f $(RTL_LIST_2PASS) $(RTL_CELL_MODELS) $(SRAM_MODELS_2PASS) tb/mac_model.sv tb/dfe_model_2pass.sv \
 	tb/ring_driver.sv tb/nizwa_tx_2pass_tb.sv $(CHECKS_2PASS)
 
