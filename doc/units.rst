@@ -253,8 +253,10 @@ cycles without reading, reads the
 then the eight extension samples one every two, and saves the state after them. A
 frame's first slot has no restore and no replay. A run's first input (``x_start``)
 reaches the interpolator seven cycles of the back end's clock after the window takes
-a frame's first slot (``hist_clear``) or the last history pair (the third
-``hist_restore``). Consecutive runs are separated by about 66 cycles when the next
+a frame's first slot (``hist_clear``) or its last state word. With one pass that word
+is the last history pair (the third ``hist_restore``). With two passes words 8 to 11
+follow the history, one every five cycles, so the first input comes 27 cycles after
+the third ``hist_restore``. Consecutive runs are separated by about 66 cycles when the next
 half is already full.
 
 window to interp
