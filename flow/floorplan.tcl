@@ -69,6 +69,9 @@ if {[info exists ::env(CORE_UTILIZATION)]} {
     set core_height [format %.2f $core_height]
     puts [format "floorplan: core sized for %.1f%% starting utilization" [expr {100.0 * $::env(CORE_UTILIZATION)}]]
 }
+if {![info exists core_width]} {
+    error "floorplan: the settings hold no outline for $top, so CORE_UTILIZATION must size it"
+}
 set sites [expr {$core_width / $site_width}]
 set rows [expr {$core_height / $row_height}]
 if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
@@ -129,11 +132,15 @@ set south_top [expr {$core_ly + [lindex [dict get $macros u_in_buf] 4] + $macro_
 set north_bottom [expr {$core_uy - [lindex [dict get $macros u_intlv] 4] - $macro_halo}]
 lassign [dict get $macros u_ifft_dly] inst row orient strip_width strip_height
 set strip_y [expr {($south_top + $north_bottom - $strip_height) / 2.0}]
-set strip_middle_x [expr {$core_lx + $strip_middle}]
+if {[info exists strip_middle]} {
+    set strip_middle_x [expr {$core_lx + $strip_middle}]
+}
 
 # Size the back end's region from its units instead, when the core is sized
 # The back end runs east of the strip's middle, from the lower of the strip and the east pins to the core's
 # top. Its free area holds the back end's cells, scan flops counted, at the local utilization of release 1.2.
+# A south-east corner takes the band below the strip east of its macro's halo, and the part above then starts
+# at the strip.
 if {[info exists ::env(CORE_UTILIZATION)]} {
     set twin_pairs [lmap {plain scan} $scan_twins {string cat $plain = $scan}]
     set counts [exec python3 scripts/unit_cells.py --netlist $build/synth.v --lef $cell_lef {*}$macro_lefs \
@@ -152,6 +159,13 @@ if {[info exists ::env(CORE_UTILIZATION)]} {
     }
     set east_span [expr {$east_count * $pin_pitch + ([llength $east_pins] - 1) * $pin_group_gap}]
     set back_bottom [expr {min($strip_y, ($south_top + $north_bottom - $east_span) / 2.0)}]
+    set corner_area 0.0
+    if {$back_end_corner ne ""} {
+        set corner_x [expr {[lindex [dict get $places $back_end_corner] 0] + [lindex [dict get $macros $back_end_corner] 3] \
+            + $macro_halo}]
+        set back_bottom $strip_y
+        set corner_area [expr {($core_ux - $corner_x) * ($strip_y - $core_ly)}]
+    }
     lassign [dict get $macros u_state] state_inst state_row state_orient state_width state_height
     set state_x [lindex [dict get $places u_state] 0]
     set needed [expr {$back_area / $back_end_utilization}]
@@ -161,11 +175,26 @@ if {[info exists ::env(CORE_UTILIZATION)]} {
         set strip_middle_x [expr {$strip_middle_x - $site_width}]
         set state_inside [expr {max(0.0, $state_x + $state_width - max($strip_middle_x, $state_x)) * $state_height}]
         set free [expr {($core_ux - $strip_middle_x) * ($core_uy - $back_bottom) - $state_inside \
-            - $strip_width / 2.0 * $strip_height}]
+            - $strip_width / 2.0 * $strip_height + $corner_area}]
+    }
+    if {$strip_middle_x + $strip_width / 2.0 > $core_ux} {
+        error "floorplan: the strip's middle at [format %.2f $strip_middle_x] um puts the strip past the core's east edge"
     }
     set strip_middle [format %.2f [expr {$strip_middle_x - $core_lx}]]
     puts [format "floorplan: back end %.0f um2 with scan flops, region of %.0f um2 free, strip middle %.2f um east of the core's edge" \
         $back_area $free $strip_middle]
+    if {$back_end_corner ne ""} {
+        puts [format "floorplan: back end's south-east corner from %.2f um, %.0f um2 of the region" $corner_x $corner_area]
+    }
+
+    # Keep the sized outline for the floorplan check
+    set handle [open $build/outline.tcl w]
+    puts $handle "# Outline sized by flow/floorplan.tcl from $build/synth.v"
+    puts $handle "set start_utilization $::env(CORE_UTILIZATION)"
+    puts $handle "set core_width $core_width"
+    puts $handle "set core_height $core_height"
+    puts $handle "set strip_middle $strip_middle"
+    close $handle
 }
 set strip_x [expr {$strip_middle_x - $strip_width / 2.0}]
 dict set places u_ifft_dly [list $strip_x $strip_y $orient]
@@ -225,9 +254,13 @@ proc edge_span {groups} {
     expr {$count * $::pin_pitch + ([llength $groups] - 1) * $::pin_group_gap}
 }
 set band_middle [expr {($south_top + $north_bottom) / 2.0}]
+set east_middle $band_middle
+if {$back_end_corner ne ""} {
+    set east_middle [expr {($core_ly + $strip_y) / 2.0}]
+}
 set half [expr {$pin_length / 2.0}]
-foreach {groups x} [list $west_pins $half $east_pins [expr {$die_ux - $half}]] {
-    set at [list $x [expr {$pin_pitch * round(($band_middle - [edge_span $groups] / 2.0) / $pin_pitch)}]]
+foreach {groups x middle} [list $west_pins $half $band_middle $east_pins [expr {$die_ux - $half}] $east_middle] {
+    set at [list $x [expr {$pin_pitch * round(($middle - [edge_span $groups] / 2.0) / $pin_pitch)}]]
     foreach group $groups {
         set at [place_group $group $side_pin_layer [list $pin_length $pin_width] $at [list 0 $pin_pitch]]
         set at [list $x [expr {[lindex $at 1] + $pin_group_gap}]]

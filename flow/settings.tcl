@@ -1,10 +1,17 @@
 # Nizwa-TX flow settings
 
 # Design
-set top nizwa_tx
+# TOP names the two-pass derivative nizwa_tx_2pass instead, whose own values follow each stage's below.
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "nizwa_tx"}]
+if {$top ni {nizwa_tx nizwa_tx_2pass}} {
+    error "settings: no settings for the top $top"
+}
 set parameters {CLIP_PASSES=1}
+if {$top eq "nizwa_tx_2pass"} {
+    set parameters {CLIP_PASSES=2}
+}
 set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
-set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/nizwa_tx"}]
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$top"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set sdc_func {constraints/nizwa_tx_func.sdc constraints/nizwa_tx_crossings.sdc}
 set sdc_shift {constraints/nizwa_tx_shift.sdc constraints/nizwa_tx_crossings.sdc}
@@ -23,6 +30,9 @@ set macro_masters {
     RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_2P_256x16_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+if {$top eq "nizwa_tx_2pass"} {
+    lappend macro_masters RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 set macro_lefs {}
 foreach master $macro_masters {
@@ -64,6 +74,26 @@ set macro_rows {
     {u_intlv    RM_IHPSG13_2P_256x16_c2_bm_bist north R0}
     {u_state    RM_IHPSG13_1P_64x64_c2_bm_bist  north R0}
     {u_ifft_dly RM_IHPSG13_1P_64x64_c2_bm_bist  strip R0}
+}
+set back_end_corner {}
+set back_end_corner_units {}
+
+# Floorplan of the two-pass derivative
+# Its outline and the strip's middle are fixed at its own RTL freeze. Until then they stand in no settings, and
+# the floorplan sizes them from the netlist as CORE_UTILIZATION asks. Its back end's region also takes the
+# south-east corner east of u_reorder's halo, below the strip, where the second pass and the output stage are
+# meant to go. The DFE pins move down beside that corner, and every pin group keeps nizwa_tx's order.
+if {$top eq "nizwa_tx_2pass"} {
+    unset core_width core_height strip_middle
+    set macro_rows {
+        {u_in_buf   RM_IHPSG13_2P_512x32_c2_bm_bist south MX}
+        {u_reorder  RM_IHPSG13_2P_256x32_c2_bm_bist south MX}
+        {u_intlv    RM_IHPSG13_2P_256x16_c2_bm_bist north R0}
+        {u_state    RM_IHPSG13_1P_256x64_c2_bm_bist north R0}
+        {u_ifft_dly RM_IHPSG13_1P_64x64_c2_bm_bist  strip R0}
+    }
+    set back_end_corner u_reorder
+    set back_end_corner_units {gen_clip[1] u_out}
 }
 
 # Pins
