@@ -178,36 +178,13 @@ puts "place prepare: $buffered input buffers, $diodes diodes"
 
 # Find the back end by query
 # The back end follows the IFFT's delay strip eastward: the window above the strip's east half, then the
-# interpolator, the clip passes and the output stage by the east pins. Its region runs from the strip's
-# middle to the core's east edge, and from the lower of the strip and the east pins to the core's top.
-set strip NULL
-foreach entry $macro_rows {
-    lassign $entry wrapper master row orient
-    if {$row ne "strip"} {
-        continue
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match "${wrapper}?u_macro" [$inst getName]]} {
-            set strip $inst
-        }
-    }
+# interpolator, the clip passes and the output stage by the east pins.
+set back_boxes [back_end_boxes $block]
+foreach box $back_boxes {
+    lassign $box lx ly ux uy
+    puts [format "place prepare: back end from %.1f %.1f to %.1f %.1f um" [expr {$lx / double($dbu)}] \
+        [expr {$ly / double($dbu)}] [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}]]
 }
-if {$strip eq "NULL"} {
-    error "place prepare: no delay strip macro"
-}
-set strip_box [$strip getBBox]
-set back_lx [expr {([$strip_box xMin] + [$strip_box xMax]) / 2}]
-set back_ly [$strip_box yMin]
-foreach group $east_pins {
-    foreach port [get_ports $group] {
-        set bterm [$block findBTerm [get_full_name $port]]
-        set back_ly [expr {min($back_ly, [[$bterm getBBox] yMin])}]
-    }
-}
-set back_ux [$core xMax]
-set back_uy [$core yMax]
-puts [format "place prepare: back end from %.1f %.1f to %.1f %.1f um" [expr {$back_lx / double($dbu)}] \
-    [expr {$back_ly / double($dbu)}] [expr {$back_ux / double($dbu)}] [expr {$back_uy / double($dbu)}]]
 
 # Lay the cluster grid over the core
 # The coarse grid is every other point of the fine one, and the back end takes every fine point. Points in
@@ -226,7 +203,13 @@ for {set j 0} {$j < $lines} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
         set x [expr {$x0 + $i * $pitch}]
         set y [expr {$y0 + $j * $pitch}]
-        set back [expr {$x >= $back_lx && $x <= $back_ux && $y >= $back_ly && $y <= $back_uy}]
+        set back 0
+        foreach box $back_boxes {
+            lassign $box lx ly ux uy
+            if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+                set back 1
+            }
+        }
         if {!$back && ($i % $ratio != $ratio / 2 || $j % $ratio != $ratio / 2)} {
             continue
         }

@@ -78,48 +78,69 @@ for {set j [expr {$bins_y - 1}]} {$j >= 0} {incr j -1} {
 }
 puts [format "density: worst bin %.1f%%, %d bins above %.0f%%" [expr {100.0 * $worst}] $over [expr {100.0 * $limit}]]
 
-# Local density of the two regions
-# The back end runs from the delay strip's middle to the core's east edge, and from the lower of the strip
-# and the east pins to the core's top, as the spare grid takes it; the IFFT and the front end hold the rest.
-set strip NULL
-foreach entry $macro_rows {
-    lassign $entry wrapper master row orient
-    foreach inst [$block getInsts] {
-        if {$row eq "strip" && [[$inst getMaster] isBlock] && [string match "${wrapper}?u_macro" [$inst getName]]} {
-            set strip $inst
+# Local density of the back end and of the rest
+# The back end's region is found as the spare grid finds it, from the delay strip, the east pins and the
+# south-east corner where the settings give one; the IFFT and the front end hold the rest. Where the region has
+# two boxes, each is also reported on its own, and so is the share of the corner's units placed in the corner.
+if {[catch {back_end_boxes $block} boxes]} {
+    puts "density: FAIL, $boxes"
+    exit 1
+}
+set parts [dict create back $boxes]
+if {[llength $boxes] > 1} {
+    dict set parts north [list [lindex $boxes 0]]
+    dict set parts corner [list [lindex $boxes 1]]
+}
+set part_cells [dict create west 0.0]
+set part_macros [dict create west 0.0]
+set part_area [dict create]
+dict for {part part_boxes} $parts {
+    dict set part_cells $part 0.0
+    dict set part_macros $part 0.0
+    dict set part_area $part [tcl::mathop::+ 0.0 {*}[lmap box $part_boxes {overlap {*}$box {*}$box}]]
+}
+set unit_area 0.0
+set unit_inside 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set area [expr {double([$box dx]) * [$box dy]}]
+    set kind [expr {[[$inst getMaster] isBlock] ? "part_macros" : "part_cells"}]
+    dict for {part part_boxes} $parts {
+        set inside 0.0
+        foreach region_box $part_boxes {
+            set inside [expr {$inside + [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$region_box]}]
+        }
+        dict set $kind $part [expr {[dict get [set $kind] $part] + $inside}]
+        if {$part eq "back"} {
+            dict set $kind west [expr {[dict get [set $kind] west] + $area - $inside}]
+        }
+        if {$part eq "corner" && $kind eq "part_cells"} {
+            set name [string map {\\ ""} [$inst getName]]
+            foreach unit $back_end_corner_units {
+                if {[string first "$unit." $name] == 0} {
+                    set unit_area [expr {$unit_area + $area}]
+                    set unit_inside [expr {$unit_inside + $inside}]
+                }
+            }
         }
     }
 }
-if {$strip eq "NULL"} {
-    puts "density: FAIL, no delay strip macro"
-    exit 1
-}
-set strip_box [$strip getBBox]
-set back_lx [expr {([$strip_box xMin] + [$strip_box xMax]) / 2}]
-set back_ly [$strip_box yMin]
-foreach group $east_pins {
-    foreach port [get_ports $group] {
-        set back_ly [expr {min($back_ly, [[[$block findBTerm [get_full_name $port]] getBBox] yMin])}]
-    }
-}
-set back [list $back_lx $back_ly [$core xMax] [$core yMax]]
-set region_cells [dict create back 0.0 west 0.0]
-set region_macros [dict create back 0.0 west 0.0]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set inside [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$back]
-    set area [expr {double([$box dx]) * [$box dy]}]
-    set kind [expr {[[$inst getMaster] isBlock] ? "region_macros" : "region_cells"}]
-    dict set $kind back [expr {[dict get [set $kind] back] + $inside}]
-    dict set $kind west [expr {[dict get [set $kind] west] + $area - $inside}]
-}
-set back_area [overlap {*}$back {*}$back]
 set core_area [expr {double([$core dx]) * [$core dy]}]
-foreach {region area} [list back $back_area west [expr {$core_area - $back_area}]] {
-    set free [expr {$area - [dict get $region_macros $region]}]
-    puts [format "density: region %-4s %8.0f um2 free, %8.0f um2 of cells, local density %.1f%%" $region \
-        [expr {$free / $dbu / $dbu}] [expr {[dict get $region_cells $region] / $dbu / $dbu}] \
-        [expr {100.0 * [dict get $region_cells $region] / $free}]]
+dict set part_area west [expr {$core_area - [dict get $part_area back]}]
+set width [tcl::mathfunc::max {*}[lmap part [dict keys $part_area] {string length $part}]]
+foreach part [dict keys $part_area] {
+    set free [expr {[dict get $part_area $part] - [dict get $part_macros $part]}]
+    puts [format "density: region %-*s %8.0f um2 free, %8.0f um2 of cells, local density %.1f%%" $width $part \
+        [expr {$free / $dbu / $dbu}] [expr {[dict get $part_cells $part] / $dbu / $dbu}] \
+        [expr {100.0 * [dict get $part_cells $part] / $free}]]
+}
+if {[llength $back_end_corner_units]} {
+    if {$unit_area == 0.0} {
+        puts "density: FAIL, no cell of [join $back_end_corner_units {, }] in $stage"
+        exit 1
+    }
+    puts [format "density: %s, %.0f um2 of cells, %.1f%% of it in the corner" [join $back_end_corner_units {, }] \
+        [expr {$unit_area / $dbu / $dbu}] [expr {100.0 * $unit_inside / $unit_area}]]
 }
 
 # Global route for the congestion figures
