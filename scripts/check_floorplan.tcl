@@ -2,6 +2,17 @@
 
 source flow/settings.tcl
 set def $::env(CHECK_DEF)
+
+# Take the outline that the floorplan sized, while the settings hold none before the RTL freeze
+set frozen [info exists core_width]
+if {!$frozen} {
+    if {![file exists $build/outline.tcl]} {
+        puts "floorplan check: FAIL, the settings hold no outline for $top, and $build/outline.tcl is missing"
+        exit 1
+    }
+    source $build/outline.tcl
+    puts "floorplan check: $top's outline is sized for [expr {100.0 * $start_utilization}]% until the RTL freeze, from $build/outline.tcl"
+}
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 puts "floorplan check: reading $def as the $stage design"
 read_lef $tech_lef
@@ -37,32 +48,38 @@ verdict [expr {[microns $die] eq $planned_die}] "die [microns $die] um, planned 
 set ratio [expr {[$core dx] / double([$core dy])}]
 verdict [expr {abs($ratio / $aspect - 1.0) <= 0.02}] [format "core aspect %.3f against %.3f" $ratio $aspect]
 
-# Read the locked die area limit
-set die_limit ""
-set handle [open signoff/$top.limits.toml]
-set goal ""
-foreach line [split [read $handle] "\n"] {
-    regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> goal
-    if {$goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
-        set die_limit $value
+# Hold the die to the locked limit and the release goal once the outline is frozen
+if {$frozen} {
+    # Read the locked die area limit
+    set die_limit ""
+    set handle [open signoff/$top.limits.toml]
+    set goal ""
+    foreach line [split [read $handle] "\n"] {
+        regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> goal
+        if {$goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
+            set die_limit $value
+        }
     }
-}
-close $handle
-set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
-verdict [expr {$die_limit ne "" && $die_area <= $die_limit}] [format "die area %.0f um2 against the locked limit %s" $die_area $die_limit]
+    close $handle
+    set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
+    verdict [expr {$die_limit ne "" && $die_area <= $die_limit}] [format "die area %.0f um2 against the locked limit %s" $die_area $die_limit]
 
-# Read the release's own die area goal
-set die_goal ""
-set handle [open signoff/$top.toml]
-set goal ""
-foreach line [split [read $handle] "\n"] {
-    regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> goal
-    if {$goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
-        set die_goal $value
+    # Read the release's own die area goal
+    set die_goal ""
+    set handle [open signoff/$top.toml]
+    set goal ""
+    foreach line [split [read $handle] "\n"] {
+        regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> goal
+        if {$goal eq "die_area_um2" && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
+            set die_goal $value
+        }
     }
+    close $handle
+    verdict [expr {$die_goal ne "" && $die_area <= $die_goal}] [format "die area %.0f um2 against the release goal %s" $die_area $die_goal]
+} else {
+    puts [format "floorplan check: die area %.0f um2, with no limit or goal before the outline is frozen" \
+        [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]]
 }
-close $handle
-verdict [expr {$die_goal ne "" && $die_area <= $die_goal}] [format "die area %.0f um2 against the release goal %s" $die_area $die_goal]
 
 # Utilization: cells over the core less the macro outlines
 # Before the swap each flop counts as its scan twin. The fixed outline holds the starting utilization, so
@@ -88,6 +105,11 @@ foreach inst [$block getInsts] {
 }
 set measured [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]) / $dbu / $dbu - $macro_area)}]
 puts [format "floorplan check: utilization %.2f%% of the core less the macros, as the %s design" $measured $stage]
+if {!$frozen && $stage eq "floorplan"} {
+    set target [expr {100.0 * $start_utilization}]
+    verdict [expr {$measured <= $target && $measured > $target - 1.0}] \
+        [format "utilization %.2f%% within a point under the sized %.1f%%" $measured $target]
+}
 if {$stage ne "floorplan"} {
     verdict [expr {$plain_flops == 0}] "$plain_flops flops without scan, spares aside"
 }
