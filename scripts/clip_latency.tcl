@@ -11,18 +11,28 @@ if {![file exists $odb]} {
 load_stage $odb
 set block [ord::get_db_block]
 
-# Take the pass count from the RTL default
+# Take the pass count from the default of the top module in the source list
 set passes ""
-foreach file [glob rtl/*.sv] {
+set handle [open $rtl_list]
+set sources [read $handle]
+close $handle
+foreach line [split $sources "\n"] {
+    set file [string trim [regsub {(//|#).*$} $line ""]]
+    if {$file eq ""} {
+        continue
+    }
+    if {![file exists $file]} {
+        set file [file join [file dirname $rtl_list] $file]
+    }
     set handle [open $file]
     set text [read $handle]
     close $handle
-    if {[regexp {module\s+nizwa_tx\s*#\s*\(\s*parameter\s+int\s+CLIP_PASSES\s*=\s*(\d+)} $text -> passes]} {
+    if {[regexp "module\\s+$top\\s*#\\s*\\(\\s*parameter\\s+int\\s+CLIP_PASSES\\s*=\\s*(\\d+)" $text -> passes]} {
         break
     }
 }
 if {$passes eq ""} {
-    puts "clip latency: FAIL, no CLIP_PASSES default found in the RTL"
+    puts "clip latency: FAIL, no CLIP_PASSES default of $top found in $rtl_list"
     exit 1
 }
 set limit [expr {4 + 22 * $passes}]

@@ -132,6 +132,12 @@ foreach prefix [lsort -unique $prefixes] {
     }
 }
 
+# Expect a clip pass for each that the settings build
+set clip_passes [llength [lsearch -all -glob [lsort -unique $prefixes] gen_clip*]]
+if {![regexp {CLIP_PASSES=(\d+)} $parameters -> passes] || $clip_passes != $passes} {
+    lappend missing "$clip_passes clip passes found, but the settings build $parameters"
+}
+
 # Report each stage
 set failures 0
 set worst_stage ""

@@ -31,21 +31,22 @@ switch $fault {
         puts "bad layout: 24 gates added on [$net getName]"
     }
     latency {
-        # Pad the frame-start flag with eleven more registers behind the interpolator
+        # Pad the frame-start flag with more registers behind the interpolator, eleven unless FAULT_REGISTERS says
+        set registers [expr {[info exists ::env(FAULT_REGISTERS)] ? $::env(FAULT_REGISTERS) : 11}]
         set source [find_register {u_interp.y_sof_q}]
         set out_iterm [$source findITerm Q]
         set net [$out_iterm getNet]
         $out_iterm disconnect
         set previous [odb::dbNet_create $block "extra_sof_0"]
         $out_iterm connect $previous
-        for {set k 1} {$k <= 11} {incr k} {
+        for {set k 1} {$k <= $registers} {incr k} {
             set pad [odb::dbInst_create $block [$source getMaster] "extra_sof_q_$k"]
             [$pad findITerm CLK] connect [[$source findITerm CLK] getNet]
             [$pad findITerm D] connect $previous
-            set previous [expr {$k == 11 ? $net : [odb::dbNet_create $block "extra_sof_$k"]}]
+            set previous [expr {$k == $registers ? $net : [odb::dbNet_create $block "extra_sof_$k"]}]
             [$pad findITerm Q] connect $previous
         }
-        puts "bad layout: 11 registers added after [$source getName]"
+        puts "bad layout: $registers registers added after [$source getName]"
     }
     stage {
         # Leave the last butterfly stage with no logic, as a padded pipeline would
