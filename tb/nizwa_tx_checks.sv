@@ -1,5 +1,10 @@
 // Internal checks of gating, resets and pacing
 
+// Top that the checks bind to, nizwa_tx unless TOP_MODULE names another
+`ifndef TOP_MODULE
+`define TOP_MODULE nizwa_tx
+`endif
+
 module nizwa_tx_checks #(
   parameter int TX_LEAVES = 1,
   parameter int RING_LEAVES = 1,
@@ -192,12 +197,7 @@ module nizwa_tx_checks #(
 
 endmodule
 
-// Bind into the top that the simulation builds
-`ifndef CHECKED_TOP
-`define CHECKED_TOP nizwa_tx
-`endif
-
-bind `CHECKED_TOP nizwa_tx_checks #(
+bind `TOP_MODULE nizwa_tx_checks #(
   .TX_LEAVES   (TX_LEAVES),
   .RING_LEAVES (RING_LEAVES),
   .CLIP_PASSES (CLIP_PASSES)

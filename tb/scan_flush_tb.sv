@@ -1,5 +1,10 @@
 // Scan shift flush bench
 
+// Top under test, nizwa_tx unless TOP_MODULE names another
+`ifndef TOP_MODULE
+`define TOP_MODULE nizwa_tx
+`endif
+
 `timescale 1ns/1ps
 
 module scan_flush_tb;
@@ -26,7 +31,7 @@ module scan_flush_tb;
     forever #20 ring_clk = ~ring_clk;
   end
 
-  nizwa_tx dut (
+  `TOP_MODULE dut (
     .tx_clk      (tx_clk),
     .tx_rst_n    (1'b1),
     .ring_clk    (ring_clk),

@@ -1,5 +1,10 @@
 // Four-state reset check
 
+// Top under test, nizwa_tx unless TOP_MODULE names another
+`ifndef TOP_MODULE
+`define TOP_MODULE nizwa_tx
+`endif
+
 module xcheck_tb;
 
   timeunit 1ns;
@@ -52,7 +57,7 @@ module xcheck_tb;
   int  ring_samples;
   int  data_samples;
 
-  nizwa_tx dut (
+  `TOP_MODULE dut (
     .tx_clk      (tx_clk),
     .tx_rst_n    (tx_rst_n),
     .ring_clk    (ring_clk),
