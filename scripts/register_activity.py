@@ -10,13 +10,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+from bench_files import power_bench_files
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 SRAM_MODELS = KIT / "sg13g2_sram/verilog"
 SRAM_CORES = ["RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 GATE_MODEL = Path("tb/cells/sg13g2_slgcp_1.sv")
 GATE_CELL = "sg13g2_slgcp_1"
-BENCH_FILES = ["tb/mac_model.sv", "tb/dfe_model.sv", "tb/ring_driver.sv", "tb/nizwa_tx_tb.sv", "tb/power_bench.sv"]
-TOP = "nizwa_tx"
 BENCH_TOP = "power_bench"
 PERIOD_NS = 8.51
 
@@ -35,6 +35,17 @@ UNIT_GATES = {
     "gen_clip[0].u_clip": "gen_clip[0].u_clip.u_gate",
     "u_out": "u_root_gate",
 }
+
+
+def unit_gates(passes):
+    # Give each clip pass its own gate, in order after the first
+    gates = {}
+    for unit, gate in UNIT_GATES.items():
+        gates[unit] = gate
+        if unit == "gen_clip[0].u_clip":
+            for index in range(1, passes):
+                gates[f"gen_clip[{index}].u_clip"] = f"gen_clip[{index}].u_clip.u_gate"
+    return gates
 
 # Share classes, as fractions of the register's clock ticks
 CLASSES = [("under 10%", 0.0, 0.10), ("10 to 50%", 0.10, 0.50), ("over 50%", 0.50, 1.01)]
@@ -92,7 +103,7 @@ def memory_models(macros):
     return names
 
 
-def generic_netlist(rtl_list, work):
+def generic_netlist(rtl_list, work, top):
     # Map the RTL to generic registers whose hold multiplexers become enables
     # Only logic is merged, so that copies of a register stay apart as in synthesis and the write enables of an
     # array's words become one net.
@@ -102,8 +113,8 @@ def generic_netlist(rtl_list, work):
     blackboxes = " ".join(f"--blackboxed-module {name}" for name in [GATE_CELL] + macros)
     script = work / "generic.ys"
     script.write_text("\n".join([
-        f"read_slang --ignore-assertions --no-implicit-memories --top {TOP} {blackboxes} {' '.join(models + files)}",
-        f"hierarchy -top {TOP}",
+        f"read_slang --ignore-assertions --no-implicit-memories --top {top} {blackboxes} {' '.join(models + files)}",
+        f"hierarchy -top {top}",
         "proc",
         "flatten",
         "opt_expr",
@@ -133,11 +144,11 @@ def polarity(cell, name):
     return int(str(value), 2) if isinstance(value, str) else int(value)
 
 
-def read_registers(design):
+def read_registers(design, top):
     # Collect every register bit with its clock and load condition
-    module = design["modules"].get(TOP)
+    module = design["modules"].get(top)
     if module is None:
-        fail(f"the generic netlist has no module {TOP}")
+        fail(f"the generic netlist has no module {top}")
     names = {}
     for name, net in module["netnames"].items():
         if net.get("hide_name") or name.startswith("$"):
@@ -265,25 +276,25 @@ def add_counters(module, registers, gates, names):
     return counters
 
 
-def build_simulation(design, work, macros, simulator):
+def build_simulation(design, work, macros, simulator, bench_files):
     (work / "counted.json").write_text(json.dumps(design))
     run(["yosys", "-q", "-p", f"read_json {work / 'counted.json'}; bmuxmap; demuxmap; bwmuxmap; write_verilog -noattr {work / 'counted.v'}"],
         work / "counted.log", "writing the counted netlist", env=dict(os.environ, TMPDIR="/tmp"))
     files = [GATE_MODEL.resolve()] + [SRAM_MODELS / name for name in memory_models(macros)]
-    files += [work / "counted.v"] + [Path(name).resolve() for name in BENCH_FILES]
+    files += [work / "counted.v"] + bench_files
     (work / "files.f").write_text("".join(f"{name}\n" for name in files))
     step("building the simulation of the counted netlist")
     run(simulator + ["build", str(work / "sim"), str(work / "files.f"), BENCH_TOP], work / "build.log",
         "the simulation build")
 
 
-def simulate(work, simulator, start, cycles):
+def simulate(work, simulator, start, cycles, cases):
     activity = work / "workload.saif"
     activity.unlink(missing_ok=True)
     step(f"simulating the workload, window of {cycles} cycles from cycle {start}")
     log = work / "workload.log"
     with open(log, "w") as output:
-        result = subprocess.run(simulator + ["run", str(work / "sim"), BENCH_TOP, "+test=workload", "+cases=tests/cases",
+        result = subprocess.run(simulator + ["run", str(work / "sim"), BENCH_TOP, "+test=workload", f"+cases={cases}",
                                              f"+period_ns={PERIOD_NS}", f"+activity={activity}",
                                              f"+window_start={start}", f"+window_cycles={cycles}"],
                                 stdout=output, stderr=subprocess.STDOUT)
@@ -369,7 +380,7 @@ def share_class(share):
     return next(title for title, low, high in CLASSES if low <= share < high)
 
 
-def table(module, names, gates, registers, counters, counts, cycles):
+def table(module, names, gates, registers, counters, counts, cycles, passes):
     clock_names = {}
     for key in counters:
         if key[0] == "clock":
@@ -421,7 +432,7 @@ def table(module, names, gates, registers, counters, counts, cycles):
     titles = [title for title, _, _ in CLASSES] + [EVERY]
     worth = []
     all_clocked = 0.0
-    for unit, gate in UNIT_GATES.items():
+    for unit, gate in unit_gates(passes).items():
         if gate not in gate_clock:
             fail(f"no clock gate {gate} for {unit} in the netlist")
         busy = ticks[gate_clock[gate]]
@@ -486,6 +497,9 @@ def table(module, names, gates, registers, counters, counts, cycles):
 
 parser = argparse.ArgumentParser(description="Load share of every register in its unit's busy cycles")
 parser.add_argument("--rtl-list", default="rtl/files.f", help="source list of the design")
+parser.add_argument("--top", default="nizwa_tx", help="top module of the design")
+parser.add_argument("--passes", type=int, default=1, help="clip passes of the top")
+parser.add_argument("--design", default="design.json", help="design description, which names the bench")
 parser.add_argument("--work", default="build/nizwa_tx/register_activity", help="folder for the netlist and simulation")
 parser.add_argument("--window-start", type=int, default=440_000, help="first workload cycle of the window")
 parser.add_argument("--window-cycles", type=int, default=28_200, help="workload cycles in the window")
@@ -498,8 +512,8 @@ work.mkdir(parents=True, exist_ok=True)
 work = work.resolve()
 
 # Map, count and simulate
-design, macros = generic_netlist(arguments.rtl_list, work)
-module, names, gates, registers = read_registers(design)
+design, macros = generic_netlist(arguments.rtl_list, work, arguments.top)
+module, names, gates, registers = read_registers(design, arguments.top)
 if not registers:
     fail("the generic netlist holds no register")
 step(f"{len(registers)} register bits, {len(gates)} clock gates")
@@ -513,12 +527,16 @@ else:
     simulator = os.environ.get("POWER_SIMULATOR", "").split()
     if not simulator:
         fail("POWER_SIMULATOR is not set (make register-activity sets it)")
-    build_simulation(design, work, macros, simulator)
-    activity = simulate(work, simulator, arguments.window_start, arguments.window_cycles)
+    try:
+        bench_files, cases = power_bench_files(arguments.design, work)
+    except (OSError, KeyError, IndexError, ValueError) as error:
+        fail(f"no bench from {arguments.design}: {error}")
+    build_simulation(design, work, macros, simulator, bench_files)
+    activity = simulate(work, simulator, arguments.window_start, arguments.window_cycles, cases)
 
 # Count and tabulate
 counts = read_toggles(activity, set(counters.values()))
-text = table(module, names, gates, registers, counters, counts, arguments.window_cycles)
+text = table(module, names, gates, registers, counters, counts, arguments.window_cycles, arguments.passes)
 print(text)
 if arguments.report:
     Path(arguments.report).write_text(text + "\n")
