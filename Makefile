@@ -8,8 +8,11 @@ SHELL := /bin/bash
 TOP := nizwa_tx
 BUILD ?= build/$(TOP)
 RTL_LIST ?= rtl/files.f
+DESIGN ?= design.json
+CLIP_PASSES ?= 1
 THREADS ?= 4
-export RTL_LIST THREADS
+export TOP RTL_LIST THREADS
+unexport DESIGN CLIP_PASSES
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
@@ -22,6 +25,12 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | wh
 	[ -z "$$f" ] && continue; [ -e "$$f" ] && echo "$$f" || echo "$$(dirname $(RTL_LIST))/$$f"; done)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 SETTINGS = flow/settings.tcl flow/load.tcl
+
+# Entries of the design description, such as "bench top"
+read_design = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda item, key: item[key], \
+	sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN) $(1))
+BENCH_TOP = $(call read_design,bench top)
+BENCH_FILES = $(call read_design,bench files)
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -335,7 +344,7 @@ define bench_checks
 endef
 BENCH_CHECKS_DIR = $(BUILD)/bench_checks
 bench-checks:
-	$(call bench_checks,design.json,$(BENCH_CHECKS),$(BENCH_CHECKS_DIR),bench-checks,signoff/$(TOP).toml)
+	$(call bench_checks,$(DESIGN),$(BENCH_CHECKS),$(BENCH_CHECKS_DIR),bench-checks,signoff/$(TOP).toml)
 
 # The tree-gate check must fail on a reset tree whose gate closes one edge early
 TREE_FAULT_DIR = $(BUILD)/faults/tree_gate
@@ -500,8 +509,9 @@ ci: model-test cases-check cases-check-2pass cases-edges-fault top-check top-che
 	@echo "ci: every check passed"
 
 # The committed picture, reduced in size and to a palette
+DOC_PICTURE ?= doc/routed.png
 doc-picture: $(BUILD)/routed.png
-	convert $(BUILD)/routed.png -resize 720x -colors 64 PNG8:doc/routed.png
+	convert $(BUILD)/routed.png -resize 720x -colors 64 PNG8:$(DOC_PICTURE)
 
 clean:
 	rm -rf $(BUILD)
@@ -537,9 +547,8 @@ PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 RTL_CELL_MODELS = tb/cells/sg13g2_slgcp_1.sv
-SRAM_MODELS = $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/, \
-	RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-	RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+SRAM_MODELS = $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,$(addsuffix .v,$(call read_design,macros)) \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 XCHECK_ARGS ?= +check_data
 XCHECK_NETLIST_FILE ?= $(BUILD)/synth.v
 xcheck-rtl:
@@ -559,18 +568,23 @@ project-checks: $(CHECK_ODB) $(BUILD)/synth.v
 	exit $$status
 
 # Each project check must fail on a faulty copy of its input and name the fault
+# The latency fault pads the chain to one cycle over its limit of 4 + 22 P cycles, from its 2 + 14 P.
+# Before its RTL freeze a design has no die goal, and the die check says so instead of failing on it.
 FAULTS_DIR = $(BUILD)/faults
+LATENCY_FAULT_REGISTERS = $(shell echo $$((3 + 8 * $(CLIP_PASSES))))
+LATENCY_FAULT_CYCLES = $(shell echo $$((5 + 22 * $(CLIP_PASSES))))
 check-faults: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 	@mkdir -p $(FAULTS_DIR)
 	for fault in fanout stage latency; do \
-		FAULT=$$fault FAULT_ODB=$(BUILD)/5_dplace.odb FAULT_OUT=$(FAULTS_DIR)/$$fault.odb $(LAYOUT) tests/checks/bad_layout.tcl; \
+		FAULT=$$fault FAULT_ODB=$(BUILD)/5_dplace.odb FAULT_OUT=$(FAULTS_DIR)/$$fault.odb FAULT_REGISTERS=$(LATENCY_FAULT_REGISTERS) \
+			$(LAYOUT) tests/checks/bad_layout.tcl; \
 	done
 	! FANOUT_ODB=$(FAULTS_DIR)/fanout.odb $(LAYOUT) scripts/fanout.tcl > $(FAULTS_DIR)/fanout.log 2>&1
 	grep 'residue_q\[15\].*OVER' $(FAULTS_DIR)/fanout.log
 	! STAGE_ODB=$(FAULTS_DIR)/stage.odb $(LAYOUT) scripts/stage_depth.tcl > $(FAULTS_DIR)/stage.log 2>&1
 	grep 'butterfly 7 .*SHORT' $(FAULTS_DIR)/stage.log
 	! LATENCY_ODB=$(FAULTS_DIR)/latency.odb $(LAYOUT) scripts/clip_latency.tcl > $(FAULTS_DIR)/latency.log 2>&1
-	grep 'FAIL, 27 cycles' $(FAULTS_DIR)/latency.log
+	grep 'FAIL, $(LATENCY_FAULT_CYCLES) cycles' $(FAULTS_DIR)/latency.log
 	! $(XCHECK_RTL) +ring_in_unknown > $(FAULTS_DIR)/xcheck_rtl.log 2>&1
 	grep -m1 'ring_out x' $(FAULTS_DIR)/xcheck_rtl.log
 	! $(XCHECK_NETLIST) +tx_reset_cycles=0 > $(FAULTS_DIR)/xcheck_netlist.log 2>&1
@@ -583,7 +597,8 @@ check-faults: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 	grep 'FAIL u_state FIRM R0 at .*, planned R0 at' $(FAULTS_DIR)/floorplan_macro.log
 	! CHECK_STAGE=floorplan CHECK_DEF=$(FAULTS_DIR)/floorplan_die.def $(CHECK_FLOORPLAN) > $(FAULTS_DIR)/floorplan_die.log 2>&1
 	grep 'FAIL die 0.00 0.00 .* um, planned 0.00 0.00' $(FAULTS_DIR)/floorplan_die.log
-	grep 'FAIL die area [0-9]* um2 against the release goal' $(FAULTS_DIR)/floorplan_die.log
+	grep -E 'FAIL die area [0-9]* um2 against the release goal|die area [0-9]* um2, with no limit or goal before the outline' \
+		$(FAULTS_DIR)/floorplan_die.log
 	@echo "check-faults: every check failed on its faulty input"
 
 # Pin diodes and spare cells of the routed design
@@ -777,7 +792,7 @@ layout: $(BUILD)/final.gds $(BUILD)/routed.png
 # Idle power against the sustained run, on the final views when they exist, else the placed ones
 # Release 2.1 also bounds the idle standard-cell power itself, at half of release 2.0's.
 .PHONY: idle-power idle-power-fault
-IDLE_POWER = POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(BUILD)
+IDLE_POWER = POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(BUILD) --design $(DESIGN)
 IDLE_MAX_MW ?= 1.50
 idle-power: $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
@@ -785,7 +800,8 @@ idle-power: $(BUILD)/5_dplace.def
 
 # Load share of every register in its unit's busy cycles, over the workload's power window
 .PHONY: register-activity register-activity-fault
-REGISTER_ACTIVITY = POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/register_activity.py
+REGISTER_ACTIVITY = POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/register_activity.py --rtl-list $(RTL_LIST) \
+	--top $(TOP) --passes $(CLIP_PASSES) --design $(DESIGN)
 register-activity:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(REGISTER_ACTIVITY) --work $(BUILD)/register_activity --report $(BUILD)/reports/register_activity.txt 2>&1 \
@@ -813,7 +829,7 @@ idle-power-cts: $(BUILD)/7_cts.def
 idle-power-bound-fault:
 	@test -n "$(REFERENCE_LAYOUT)" || { echo "idle-power-bound-fault: FAIL, set REFERENCE_LAYOUT to 2.0's build folder"; exit 1; }
 	@mkdir -p $(BUILD)/logs
-	! POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(REFERENCE_LAYOUT) \
+	! POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(REFERENCE_LAYOUT) --design $(DESIGN) \
 		--work $(BUILD)/power_bound_fault --max-idle-mw $(IDLE_MAX_MW) > $(BUILD)/logs/idle_power_bound_fault.log 2>&1
 	grep -E '^idle power: idle [0-9.]+ mW against a bound of $(IDLE_MAX_MW) mW' $(BUILD)/logs/idle_power_bound_fault.log
 	grep -x 'idle power: idle power above its bound' $(BUILD)/logs/idle_power_bound_fault.log
@@ -857,7 +873,7 @@ power-breakdown-fault:
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_WORK ?= $(BUILD)/scan_flush
-SCAN_FLUSH = python3 scripts/scan_flush --simulator "$(SCAN_SIMULATOR)" --threads $(THREADS) --chains $(SCAN_CHAINS)
+SCAN_FLUSH = python3 scripts/scan_flush --simulator "$(SCAN_SIMULATOR)" --threads $(THREADS) --chains $(SCAN_CHAINS) --top $(TOP)
 scan-flush: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_WORK)
 	$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) 2>&1 | tee $(SCAN_WORK)/scan_flush.log
@@ -1102,7 +1118,8 @@ fill-timing-fault: $(FILL_SHAPES)
 
 
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
-# The frozen footprint check reads the release 2.0 floorplan, so the reference is built first.
+# The frozen footprint check reads the release 2.0 floorplan, so the reference is built first. The checks
+# against releases 2.0 and 2.1 are nizwa_tx's alone, and the two-pass derivative's sign-off leaves them out.
 # Each step runs to its end, so that one report holds every miss. The project checks, their fault tests, the
 # idle power after the clock tree and the strict antenna deck read only built files, so they run beside the
 # sign-off command.
@@ -1118,8 +1135,11 @@ LAYOUT_DONE = $(addprefix -o $(BUILD)/,synth.v 1_floorplan.odb 1_floorplan.def 2
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 CHECK_THREADS ?= 4
+SIGNOFF_REFERENCE ?= $(REFERENCE_FLOORPLAN)
+RELEASE_CHECKS ?= equivalence-release netlist-release
+RELEASE_CHECK_FAULTS ?= equivalence-release-fault netlist-release-fault
 FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density \
-	clock-report equivalence-release netlist-release
+	clock-report $(RELEASE_CHECKS)
 final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
@@ -1132,7 +1152,7 @@ final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 
 # Each check of the final layout must fail on its faulty input
 LAYOUT_FAULTS = check-faults spares-fault spares-used-fault gds-xor-fault gds-fill-fault views-fault scan-flush-fault \
-	idle-power-fault fill-timing-fault antenna-deck-fault equivalence-release-fault netlist-release-fault
+	idle-power-fault fill-timing-fault antenna-deck-fault $(RELEASE_CHECK_FAULTS)
 check-faults-all: $(BUILD)/final.gds $(BUILD)/5_dplace.odb
 	@status=0; \
 	for fault in $(LAYOUT_FAULTS); do \
@@ -1140,7 +1160,7 @@ check-faults-all: $(BUILD)/final.gds $(BUILD)/5_dplace.odb
 	done; \
 	exit $$status
 
-signoff: $(REFERENCE_FLOORPLAN) $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_dplace.odb $(BUILD)/5_dplace.def
+signoff: $(SIGNOFF_REFERENCE) $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_dplace.odb $(BUILD)/5_dplace.def
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory $(LAYOUT_DONE) antenna-deck THREADS=$(CHECK_THREADS) \
