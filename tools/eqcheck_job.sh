@@ -6,6 +6,7 @@ set -euo pipefail
 odb=$1
 work=$(realpath -m "$2")
 rtl_list=${RTL_LIST:-rtl/files.f}
+top=${TOP:-nizwa_tx}
 echo "equivalence: preparing $work from $odb"
 
 # The checker refuses paths through links and inputs in its own folder
@@ -28,7 +29,7 @@ mapfile -t libs < "$work/in/libraries.txt"
 mapfile -t parameters < "$work/in/parameters.txt"
 
 # Write the reference without the scan outputs, and copy the synthesis stages as hints
-gatesyn ref --top nizwa_tx $(printf -- '--lib %s ' "${libs[@]}") $(printf -- '-G %s ' "${parameters[@]}") --remove-port scan_out \
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") $(printf -- '-G %s ' "${parameters[@]}") --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 cp -r "$(dirname "$odb")/synth_stages" "$work/in/stages"
 
@@ -44,8 +45,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'nizwa_tx'
-verilog_design2_top: 'nizwa_tx'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]
 mode: replace
 golden_x: $golden_x

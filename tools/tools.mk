@@ -23,8 +23,8 @@ SIMULATE_NETLIST = $(SIMULATE) -nospecify
 # Top-level bench on the RTL with the internal checks bound in
 # Registers start at 0, because the bench asserts tx_rst_n only after a few cycles and the RTL's
 # assertions read their reset leaves before that.
-BENCH_CHECKS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) \
-	tb/mac_model.sv tb/dfe_model.sv tb/ring_driver.sv tb/nizwa_tx_tb.sv tb/nizwa_tx_checks.sv
+BENCH_CHECKS = $(SIMULATE) --x-initial 0 --top $(BENCH_TOP) -DTOP_MODULE=$(TOP) -I tb -f $(RTL_LIST) $(RTL_CELL_MODELS) \
+	$(SRAM_MODELS) $(BENCH_FILES) tb/nizwa_tx_checks.sv
 
 # The two-pass derivative's bench on its RTL, with the same checks bound into its top
 BENCH_CHECKS_2PASS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -DCHECKED_TOP=nizwa_tx_2pass \
@@ -35,8 +35,9 @@ BENCH_CHECKS_2PASS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -DCHECKED
 UNIT_BENCH = $(SIMULATE) --top $(1) -f $(2)
 
 # Four-state reset check, on the RTL and on the synthesized netlist
-XCHECK_RTL = $(SIMULATE) --top xcheck_tb -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) tb/xcheck_tb.sv
-XCHECK_NETLIST = $(SIMULATE_NETLIST) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST_FILE) tb/xcheck_tb.sv
+XCHECK_RTL = $(SIMULATE) --top xcheck_tb -DTOP_MODULE=$(TOP) -f $(RTL_LIST) $(RTL_CELL_MODELS) $(SRAM_MODELS) tb/xcheck_tb.sv
+XCHECK_NETLIST = $(SIMULATE_NETLIST) --top xcheck_tb -DTOP_MODULE=$(TOP) $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST_FILE) \
+	tb/xcheck_tb.sv
 
 # Gate-level simulation of the power runs
 POWER_SIMULATOR = bash tools/power_sim.sh
