@@ -1062,6 +1062,19 @@ clock-report:
 	cat $(BUILD)/reports/clock-report.txt
 	@grep -q . $(BUILD)/reports/clock-report.txt && echo "clock report: PASS"
 
+# The report must fail on a copy of the final layout whose tx_clk port is cut from its tree
+CLOCK_FAULT_DIR = $(FAULTS_DIR)/clock_report
+.PHONY: clock-report-fault
+clock-report-fault: $(BUILD)/final.odb $(BUILD)/final.spef
+	rm -rf $(CLOCK_FAULT_DIR)
+	mkdir -p $(CLOCK_FAULT_DIR)
+	FAULT=clock FAULT_ODB=$(BUILD)/final.odb FAULT_OUT=$(CLOCK_FAULT_DIR)/final.odb $(LAYOUT) tests/checks/bad_layout.tcl \
+		> $(CLOCK_FAULT_DIR)/bad_layout.log 2>&1
+	! CLOCK_CORNER=slow CLOCK_ODB=$(CLOCK_FAULT_DIR)/final.odb CLOCK_SPEF=$(BUILD)/final.spef \
+		CLOCK_TABLE=$(CLOCK_FAULT_DIR)/clock-report.txt $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/check.log 2>&1
+	grep -x 'clock report: FAIL, no setup skew for tx_clk in report_clock_skew:' $(CLOCK_FAULT_DIR)/check.log
+	@echo "clock-report-fault: the report failed on a layout whose tx_clk port is cut from its tree"
+
 # Timing with metal fill
 # FILL_SHAPES is the fill as a GDS on the layer map's fill datatypes (the fill alone or the filled layout), or
 # as the rectangle list that scripts/fill_rectangles.py writes. The small extraction test runs first, since
@@ -1152,7 +1165,7 @@ final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
 
 # Each check of the final layout must fail on its faulty input
 LAYOUT_FAULTS = check-faults spares-fault spares-used-fault gds-xor-fault gds-fill-fault views-fault scan-flush-fault \
-	idle-power-fault fill-timing-fault antenna-deck-fault $(RELEASE_CHECK_FAULTS)
+	idle-power-fault fill-timing-fault antenna-deck-fault clock-report-fault $(RELEASE_CHECK_FAULTS)
 check-faults-all: $(BUILD)/final.gds $(BUILD)/5_dplace.odb
 	@status=0; \
 	for fault in $(LAYOUT_FAULTS); do \

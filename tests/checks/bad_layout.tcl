@@ -109,6 +109,15 @@ switch $fault {
         $data connect $zero
         puts "bad layout: [$spare getName]/A moved to [$tie getName], its Y drives [$register getName]/D"
     }
+    clock {
+        # Cut the tx_clk port from its tree, leaving the tree and its net in place
+        set port [$block findBTerm tx_clk]
+        set tree [$port getNet]
+        $tree setDoNotTouch 0
+        $port disconnect
+        $port connect [odb::dbNet_create $block "tx_clk_cut"]
+        puts "bad layout: tx_clk cut from [$tree getName]"
+    }
     default {
         error "unknown fault $fault"
     }
