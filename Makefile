@@ -1203,3 +1203,6 @@ TWO_PASS = TOP=nizwa_tx_2pass BUILD=build/nizwa_tx_2pass RTL_LIST=rtl/files_2pas
 	DOC_PICTURE=doc/routed_2pass.png
 %-2pass: FORCE
 	+$(MAKE) --no-print-directory $* $(TWO_PASS)
+
+# The derivative's lock, bench, coverage and mutants, and its flow through global placement with its checks
+ci: bench-2pass mutants-2pass ci-flow-2pass equivalence-2pass early-2pass floorplan-check-2pass unit-cells-2pass
