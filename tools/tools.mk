@@ -24,12 +24,7 @@ SIMULATE_NETLIST = $(SIMULATE) -nospecify
 # Registers start at 0, because the bench asserts tx_rst_n only after a few cycles and the RTL's
 # assertions read their reset leaves before that.
 BENCH_CHECKS = $(SIMULATE) --x-initial 0 --top $(BENCH_TOP) -DTOP_MODULE=$(TOP) -I tb -f $(RTL_LIST) $(RTL_CELL_MODELS) \
-	$(SRAM_MODELS) $(BENCH_FILES) tb/nizwa_tx_checks.sv
-
-# The two-pass derivative's bench on its RTL, with the same checks bound into its top
-BENCH_CHECKS_2PASS = $(SIMULATE) --x-initial 0 --top nizwa_tx_tb -I tb -DCHECKED_TOP=nizwa_tx_2pass \
-	-f $(RTL_LIST_2PASS) $(RTL_CELL_MODELS) $(SRAM_MODELS_2PASS) tb/mac_model.sv tb/dfe_model_2pass.sv \
-	tb/ring_driver.sv tb/nizwa_tx_2pass_tb.sv $(CHECKS_2PASS)
+	$(SRAM_MODELS) $(BENCH_FILES) $(BENCH_CHECKS_FILE)
 
 # Unit bench, given its top module and its file list
 UNIT_BENCH = $(SIMULATE) --top $(1) -f $(2)
