@@ -343,6 +343,7 @@ define bench_checks
 	exit $$status
 endef
 BENCH_CHECKS_DIR = $(BUILD)/bench_checks
+BENCH_CHECKS_FILE ?= tb/nizwa_tx_checks.sv
 bench-checks:
 	$(call bench_checks,$(DESIGN),$(BENCH_CHECKS),$(BENCH_CHECKS_DIR),bench-checks,signoff/$(TOP).toml)
 
@@ -363,22 +364,15 @@ bench-checks-fault:
 	@echo "bench-checks-fault: the tree-gate check failed on the early-closing gate"
 
 # The two-pass derivative's testbench, coverage and mutants through sign-off
+# make bench-checks-2pass runs the derivative's bench with the internal checks bound in, as bench-checks does for
+# nizwa_tx, with the extra edges run of its sign-off configuration.
 BUILD_2PASS ?= build/nizwa_tx_2pass
-RTL_LIST_2PASS ?= rtl/files_2pass.f
-SRAM_MODELS_2PASS = $(SRAM_MODELS) $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-.PHONY: bench-2pass mutants-2pass bench-checks-2pass bench-checks-2pass-fault bench-2pass-source \
-	bench-2pass-source-fault bench-2pass-slots-fault
+.PHONY: bench-2pass mutants-2pass bench-checks-2pass-fault bench-2pass-source bench-2pass-source-fault \
+	bench-2pass-slots-fault
 bench-2pass:
 	signoff run signoff/nizwa_tx_2pass.toml --only lock,design,bench --out build/signoff/bench_2pass
 mutants-2pass:
 	signoff run signoff/nizwa_tx_2pass.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_2pass
-
-# Every run of the derivative's bench on its RTL with the internal checks bound in
-CHECKS_2PASS ?= tb/nizwa_tx_checks.sv
-BENCH_CHECKS_2PASS_DIR = $(BUILD_2PASS)/bench_checks
-bench-checks-2pass:
-	$(call bench_checks,design_2pass.json,$(BENCH_CHECKS_2PASS),$(BENCH_CHECKS_2PASS_DIR),bench-checks-2pass,\
-		signoff/nizwa_tx_2pass.toml)
 
 # The pacing check must fail on the derivative when its checks are given the one-pass figures
 PACING_FAULT_DIR = $(BUILD_2PASS)/faults/pacing
@@ -388,8 +382,8 @@ bench-checks-2pass-fault:
 	sed 's/^  \.CLIP_PASSES (CLIP_PASSES)$$/  .CLIP_PASSES (1)/' tb/nizwa_tx_checks.sv \
 		> $(PACING_FAULT_DIR)/nizwa_tx_checks.sv
 	! cmp -s tb/nizwa_tx_checks.sv $(PACING_FAULT_DIR)/nizwa_tx_checks.sv
-	! $(MAKE) --no-print-directory bench-checks-2pass CHECKS_2PASS=$(PACING_FAULT_DIR)/nizwa_tx_checks.sv \
-		BENCH_CHECKS_2PASS_DIR=$(PACING_FAULT_DIR) > $(PACING_FAULT_DIR)/check.log 2>&1
+	! $(MAKE) --no-print-directory bench-checks-2pass BENCH_CHECKS_FILE=$(PACING_FAULT_DIR)/nizwa_tx_checks.sv \
+		BENCH_CHECKS_DIR=$(PACING_FAULT_DIR) > $(PACING_FAULT_DIR)/check.log 2>&1
 	grep -m 1 'first input of a run 27 back-end cycles after the last restored history pair, not 7' \
 		$(PACING_FAULT_DIR)/*.log
 	@echo "bench-checks-2pass-fault: the pacing check failed with the one-pass figure"
@@ -419,14 +413,16 @@ bench-2pass-source-fault:
 # The DFE model's slot count must fail on nizwa_tx's one-pass RTL, whose first slot sends 633 samples
 # The one-pass expected data match every sample that it sends, so only the count can fail.
 SLOTS_FAULT_DIR = $(BUILD_2PASS)/faults/slots
-bench-2pass-slots-fault: RTL_LIST_2PASS = $(SLOTS_FAULT_DIR)/files.f
+bench-2pass-slots-fault: TOP = nizwa_tx_2pass
+bench-2pass-slots-fault: DESIGN = design_2pass.json
+bench-2pass-slots-fault: RTL_LIST = $(SLOTS_FAULT_DIR)/files.f
 bench-2pass-slots-fault:
 	@rm -rf $(SLOTS_FAULT_DIR)
 	@mkdir -p $(SLOTS_FAULT_DIR)
 	sed 's/^module nizwa_tx #($$/module nizwa_tx_2pass #(/' rtl/nizwa_tx.sv > $(SLOTS_FAULT_DIR)/nizwa_tx_2pass.sv
 	grep -qx 'module nizwa_tx_2pass #(' $(SLOTS_FAULT_DIR)/nizwa_tx_2pass.sv
 	sed "s|^rtl/nizwa_tx.sv$$|$(SLOTS_FAULT_DIR)/nizwa_tx_2pass.sv|" rtl/files.f > $(SLOTS_FAULT_DIR)/files.f
-	$(BENCH_CHECKS_2PASS) +test=single +cases=tests/cases > $(SLOTS_FAULT_DIR)/single.log 2>&1 || true
+	$(BENCH_CHECKS) +test=single +cases=tests/cases > $(SLOTS_FAULT_DIR)/single.log 2>&1 || true
 	! grep -qx 'BENCH PASS' $(SLOTS_FAULT_DIR)/single.log
 	grep -m 1 '^ERROR: cycle [0-9]*: channel 5 slot 0 sent more than 626 samples' $(SLOTS_FAULT_DIR)/single.log
 	@echo "bench-2pass-slots-fault: the slot count failed on the one-pass RTL"

@@ -29,6 +29,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The edges run, beside the locked bench's twelve runs that the design description lists
+# A design description holds at most twelve runs, so this run counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "nizwa_tx_tb"
+files = ["tb/mac_model.sv", "tb/dfe_model_2pass.sv", "tb/ring_driver.sv", "tb/nizwa_tx_2pass_tb.sv"]
+plusargs = ["+test=edges"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
