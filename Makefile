@@ -1201,4 +1201,5 @@ TWO_PASS = TOP=nizwa_tx_2pass BUILD=build/nizwa_tx_2pass RTL_LIST=rtl/files_2pas
 	+$(MAKE) --no-print-directory $* $(TWO_PASS)
 
 # The derivative's lock, bench, coverage and mutants, and its flow through global placement with its checks
-ci: bench-2pass mutants-2pass ci-flow-2pass equivalence-2pass early-2pass floorplan-check-2pass unit-cells-2pass
+ci: bench-2pass bench-2pass-source bench-2pass-source-fault bench-checks-2pass bench-checks-2pass-fault \
+	bench-2pass-slots-fault mutants-2pass ci-flow-2pass equivalence-2pass early-2pass floorplan-check-2pass unit-cells-2pass
