@@ -48,10 +48,23 @@ def pin_net(match, pin):
 
 
 # Feed the flop after a Q_N link straight from Q_N, so that its chain inverts
+# A netlist without such a link gets an inverter in the scan input of the chain's middle flop instead.
 if arguments.fault == "invert":
     inverter = re.search(r"^\s*sg13g2_inv_\w+\s+(\\\S+_scan_inv)\s*\((.*?)\);", text, re.M | re.S)
     if not inverter:
-        fail(f"{arguments.netlist} has no inverter behind a Q_N link")
+        match = instance_of(target)
+        net = pin_net(match, "SCD")
+        source = net.group(1) + (" " if net.group(1).startswith("\\") else "")
+        start = match.start(1) + net.start(1)
+        end = match.start(1) + net.end(1)
+        text = text[:start] + "break_chain_inverted" + text[end:]
+        header = re.search(r"^module\s+\w+\s*\(.*?\);\n", text, re.M | re.S)
+        text = (text[:header.end()] + "  wire break_chain_inverted;\n"
+                + f"  sg13g2_inv_1 break_chain_inverter (.A({source}), .Y(break_chain_inverted));\n" + text[header.end():])
+        Path(arguments.output).write_text(text)
+        print(f"break chain: invert, no Q_N link in {arguments.netlist}, so an inverter now feeds flop {position + 1} of "
+              f"{len(flops)} in chain {arguments.chain} ({target}) from {net.group(1)}", flush=True)
+        sys.exit(0)
     source = re.search(r"\.A\(\s*([^()]*?)\s*\)", inverter.group(2)).group(1)
     link = re.search(r"\.Y\(\s*([^()]*?)\s*\)", inverter.group(2)).group(1)
     pattern = r"\.SCD\(\s*" + re.escape(link) + r"\s*\)"
@@ -67,7 +80,10 @@ match = instance_of(target)
 pin = "SCE" if arguments.fault == "enable" else "SCD"
 net = pin_net(match, pin)
 if arguments.fault == "skip":
+    # An escaped name ends at white space, which the match leaves out
     replacement = pin_net(instance_of(flops[position - 1]), "SCD").group(1)
+    if replacement.startswith("\\"):
+        replacement += " "
 else:
     replacement = "1'b0"
 start = match.start(1) + net.start(1)
