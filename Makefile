@@ -1192,10 +1192,9 @@ signoff: $(SIGNOFF_REFERENCE) $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_
 
 # Two-pass derivative
 # Each target has a twin with the suffix -2pass, which builds or checks nizwa_tx_2pass in its own folder from its
-# own source list, description and settings. Its outline is sized from the netlist until its RTL freeze, and the
-# checks against releases 2.0 and 2.1 are left out.
+# own source list, description and settings. The checks against releases 2.0 and 2.1 are left out.
 TWO_PASS = TOP=nizwa_tx_2pass BUILD=build/nizwa_tx_2pass RTL_LIST=rtl/files_2pass.f DESIGN=design_2pass.json \
-	CLIP_PASSES=2 CORE_UTILIZATION=0.52 SIGNOFF_REFERENCE= RELEASE_CHECKS= RELEASE_CHECK_FAULTS= \
+	CLIP_PASSES=2 SIGNOFF_REFERENCE= RELEASE_CHECKS= RELEASE_CHECK_FAULTS= \
 	DOC_PICTURE=doc/routed_2pass.png
 %-2pass: FORCE
 	+$(MAKE) --no-print-directory $* $(TWO_PASS)

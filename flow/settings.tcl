@@ -77,14 +77,17 @@ set macro_rows {
 }
 set back_end_corner {}
 set back_end_corner_units {}
+set locked_die_limit 1
 
 # Floorplan of the two-pass derivative
-# Its outline and the strip's middle are fixed at its own RTL freeze. Until then they stand in no settings, and
-# the floorplan sizes them from the netlist as CORE_UTILIZATION asks. Its back end's region also takes the
-# south-east corner east of u_reorder's halo, below the strip, where the second pass and the output stage are
-# meant to go. The DFE pins move down beside that corner, and every pin group keeps nizwa_tx's order.
+# Its outline and the strip's middle were fixed at its own RTL freeze, when its cells took 52% of the core less
+# the macros and the back end's region held them at 58.6%. The region also takes the south-east corner east of
+# u_reorder's halo, below the strip, where the second pass and the output stage go. The DFE pins move down beside
+# that corner, and every pin group keeps nizwa_tx's order.
 if {$top eq "nizwa_tx_2pass"} {
-    unset core_width core_height strip_middle
+    set core_width 1893.60
+    set core_height 1262.52
+    set strip_middle 801.60
     set macro_rows {
         {u_in_buf   RM_IHPSG13_2P_512x32_c2_bm_bist south MX}
         {u_reorder  RM_IHPSG13_2P_256x32_c2_bm_bist south MX}
@@ -94,6 +97,9 @@ if {$top eq "nizwa_tx_2pass"} {
     }
     set back_end_corner u_reorder
     set back_end_corner_units {gen_clip[1] u_out}
+
+    # The derivative's locked limits set no die area, so only its configuration's goal holds the outline.
+    set locked_die_limit 0
 }
 
 # Pins

@@ -62,7 +62,13 @@ if {$frozen} {
     }
     close $handle
     set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
-    verdict [expr {$die_limit ne "" && $die_area <= $die_limit}] [format "die area %.0f um2 against the locked limit %s" $die_area $die_limit]
+    if {$locked_die_limit} {
+        verdict [expr {$die_limit ne "" && $die_area <= $die_limit}] \
+            [format "die area %.0f um2 against the locked limit %s" $die_area $die_limit]
+    } else {
+        verdict [expr {$die_limit eq ""}] [format "die area %.0f um2, and the locked limits set no die area%s" \
+            $die_area [expr {$die_limit eq "" ? "" : ", but they hold $die_limit"}]]
+    }
 
     # Read the release's own die area goal
     set die_goal ""

@@ -73,7 +73,7 @@ reason = "test_mode bypasses the synchronizers and trees, so the resets come str
 density = true
 
 # Size with two passes: release 2.1's 45,311 cells, a second pass of 9,471 and about 3,000 for the longer replay
-# give about 57,800. The goal is confirmed or corrected at the first synthesis of the two-pass RTL.
+# give about 57,800. The first synthesis of the two-pass RTL gave 56,487, so the goal of 60,000 stands.
 [[goal]]
 figure = "synth_cells"
 max = 60000
@@ -82,3 +82,8 @@ max = 60000
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.30
+
+# Two-pass outline, sized at the derivative's RTL freeze for 52% starting utilization: 1,908.96 x 1,277.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 2438964
