@@ -800,6 +800,48 @@ The grid has Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, whic
 are the block's supply pins, and Metal5 stripes 2 um wide at a 12 um pitch over each
 SRAM, crossing its Metal4 supply pins. Nothing is drawn on TopMetal2.
 
+Two-pass derivative
+~~~~~~~~~~~~~~~~~~~
+
+``nizwa_tx_2pass``'s frozen RTL synthesizes to 56,487 cells (``make
+unit-cells-2pass``), against a goal of 60,000 in its sign-off configuration and the
+locked ceiling of 64,000:
+
+==================  ======  ==================  ======
+unit                cells   unit                cells
+==================  ======  ==================  ======
+``u_ifft``          15,732  ``u_sched``         2,660
+``gen_clip[0]``     9,497   ``u_ring``          2,384
+``gen_clip[1]``     9,481   ``u_mac_if``        1,775
+``u_interp``        7,402   ``u_out``           1,673
+``u_window``        3,225   the rest            2,658
+==================  ======  ==================  ======
+
+Against ``nizwa_tx``'s 45,311 the second pass adds 9,481, the second clip level and
+its square in the ring 867, and the longer replay about 700 in the window and the
+interpolator.
+
+Its outline follows the same rule as ``nizwa_tx``'s. The cells take 1,009,955 um²
+with scan flip-flops counted and the macros 448,107 um², so the core needs
+1,009,955 / 0.52 + 448,107 = 2,390,328 um². At 3:2 on whole sites and rows that is a
+core of 1,893.60 by 1,262.52 um and a die of 1,908.96 by 1,277.64 um (2,438,964 um²),
+which is the die goal of its configuration. Its locked limits set no die area.
+
+The macros keep ``nizwa_tx``'s rows, with the 256x64 ``u_state`` in the north row.
+The back end grows to 31,594 cells (519,419 um² with scan flip-flops), which the
+region east of the strip's middle and above the DFE pins would hold only at about
+72%. The region therefore also takes the south-east corner east of ``u_reorder``'s
+halo, below the strip, and the DFE pin group is lowered on the east edge to meet it
+(its pins between y = 255 and 400 um). The second pass and ``u_out`` are placed
+there. The strip's middle was set at the freeze, by the same search as above, so
+that the region's free area holds the back end's cells at 58.6%: 886,617 um², of
+which 285,193 um² is the corner, with the middle at 801.60 um.
+
+On the first global placement ``make place-density-2pass`` gave a local density of
+56.5% over the whole back end (55.8% in its northern part, 58.1% in the corner) and
+52.8% for the rest, with no bin of 158 um above 60%. No fence holds the second pass
+and ``u_out``; 81.4% of their cell area lands in the corner.
+
 Input pins
 ~~~~~~~~~~
 
