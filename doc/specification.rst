@@ -818,8 +818,8 @@ unit                cells   unit                cells
 ==================  ======  ==================  ======
 
 Against ``nizwa_tx``'s 45,311 the second pass adds 9,481, the second clip level and
-its square in the ring 867, and the longer replay about 700 in the window and the
-interpolator.
+its square in the ring 861, and the longer replay 669 in the window and the
+interpolator (unit counts of both netlists).
 
 Its outline follows the same rule as ``nizwa_tx``'s. The cells take 1,009,955 um²
 with scan flip-flops counted and the macros 448,107 um², so the core needs
