@@ -212,6 +212,18 @@ the count must fail.
 Mutants
 -------
 
+The two-pass derivative's draw, in sign-off's ``mutants`` check on its RTL (with the
+``edges`` run counted), caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic, with 98.8% of lines and 97.6% of branches covered. That run was made on
+the RTL before the clip chain's latency assertion, which sign-off's simulator refused
+in its first form, and the draw is not repeated here. Its survivors 7, 16, 21, 90 and
+96 are nizwa_tx's five changes under the derivative's numbering. Each was applied by
+hand to a copy of the derivative's RTL at commit a886be2 and ``make bench-checks``
+was run on it with the derivative's design description. Each failed with the first
+message of the table below (7 and 16 in idle, single, errors, both resets, depth,
+staggered and edges; 21 in both resets; 90 in all of those but idle; 96 in every run
+but idle), and every run passes on the unmodified RTL.
+
 Release 2.1's draw, in sign-off's ``mutants`` check of run r13 (RTL of commit
 3994ad7), caught 27 of 30 mutants over all modules and 18 of 20 in control logic, with
 98.8% of lines and 97.5% of branches covered. Its survivors 7, 14, 22, 90 and 96 are
