@@ -239,6 +239,91 @@ lists the metal and via layers that changed, which are the masks that the fix ne
 instance a line, and still checks every other one. Re-time your chip with the views
 of the fixed database.
 
+Release 2.2: the two-pass macro
+-------------------------------
+
+Release 2.2 adds a second macro, ``nizwa_tx_2pass``, built from the same RTL with two
+clip passes and a 256x64 state memory, beside ``nizwa_tx``, which is release 2.1's
+unchanged (its synthesized netlist equals 2.1's byte for byte). The two-pass macro has
+its own LEF, GDS, Liberty models and outline, 1,908.96 by 1,277.64 um against
+``nizwa_tx``'s 1,746.24 by 1,171.80 um, with the same pin names, pin edges, pin order
+and layers. The DFE pin group sits lower on its east edge. ``make signoff-2pass``
+writes its views into ``build/nizwa_tx_2pass/views`` under the names
+``nizwa_tx_2pass*``. The figures of this section come from release run r14.
+
+At the DFE port a frame's first slot sends 626 samples, an ordinary slot 640 and END
+78, so each slot sends the last 14 samples of the channel's previous symbol first
+(*Nizwa-TX interface*, *DFE port*). A frame's sample count and order are unchanged.
+``CLIP_LEVEL_2`` sets the second pass's clip level, and its reset value is 1,024.
+
+Power
+~~~~~
+
+======================  ==========================  ==========================
+figure                  final, extracted            after the clock tree,
+                        parasitics                  estimated
+======================  ==========================  ==========================
+sustained               31.209 mW                   29.596 mW
+idle                    1.331 mW                    1.154 mW
+idle against sustained  4.27%                       3.90%
+bound                   12% and 1.50 mW             11.5%
+======================  ==========================  ==========================
+
+Sign-off's power check read 30.77 mW on the workload (21.33 mW for ``nizwa_tx`` in run
+r13). By unit, the two clip passes take 6.59 and 6.58 mW of the sustained figure and
+the clock tree 7.36 mW. In idle the always-on tree and registers take 0.89 mW and the
+ring domain 0.34 mW. The second pass sits behind the root gate and adds nothing to
+idle power, so idle power is within 0.02 mW of ``nizwa_tx``'s, while the larger die
+lengthens the always-on tree a little.
+
+Clocks
+~~~~~~
+
+``make clock-report`` gave these latencies from each clock pin to the sinks of the
+final layout, with the views' SPEF of each corner and without derates:
+
+======  ============  =====  =====  =====  =====  ======
+corner  clock         sinks  min    mean   max    spread
+======  ============  =====  =====  =====  =====  ======
+slow    ``tx_clk``    8,508  1.627  1.699  1.845  0.218
+slow    ``ring_clk``  228    0.608  0.621  0.627  0.019
+fast    ``tx_clk``    8,508  0.664  0.702  0.740  0.076
+fast    ``ring_clk``  228    0.256  0.261  0.265  0.009
+======  ============  =====  =====  =====  =====  ======
+
+Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
+Sign-off read a mean arrival of 1.746 ns at slow and 0.764 ns at fast at the
+``tx_clk`` port registers, and 0.668 ns and 0.320 ns at the ``ring_clk`` ones, with a
+port skew of 63 ps. Balance your clock tree against these figures for the two-pass
+macro, not against ``nizwa_tx``'s.
+
+Output spectrum
+~~~~~~~~~~~~~~~
+
+``make spectrum`` compares one and two passes on the reference model's output for the
+sustained workload, with both passes at the same level. The peak regrowth is the share
+of output samples whose magnitude exceeds the last pass's level by more than 0.5 dB,
+and the largest excess. The workload's unclipped RMS level is 322.2, so the second
+setting, 6 dB above it, is 643.
+
+==========  ======  ======  ==========  =========  ===========  ==========  =========
+setting     level   passes  over level  in band    out of band  above      largest
+                                                                +0.5 dB    excess
+==========  ======  ======  ==========  =========  ===========  ==========  =========
+workload    1,024   1       0.125%      -35.2 dBc  -46.1 dBc    0.047%     +2.24 dB
+workload    1,024   2       0.125%      -32.9 dBc  -43.5 dBc    0.023%     +1.08 dB
+RMS + 6 dB  643     1       3.13%       -23.0 dBc  -35.1 dBc    1.21%      +3.39 dB
+RMS + 6 dB  643     2       3.13%       -21.0 dBc  -32.8 dBc    0.57%      +1.48 dB
+==========  ======  ======  ==========  =========  ===========  ==========  =========
+
+*Over level* counts the samples that the first pass clips. The second pass halves the
+peak regrowth and takes the largest excess from 2.2 to 1.1 dB at the workload's level,
+but its noise adds to the first's: at the same level the clipping noise rises by about
+2 dB in band and 2.3 to 2.6 dB out of band. To keep the noise outside the band as with
+one pass, raise the levels, and judge the trade-off against your amplifier's back-off
+with your own signal. The interpolator's images are as for ``nizwa_tx``
+(*Output spectrum*).
+
 Release 2.1
 -----------
 
@@ -525,7 +610,8 @@ These points stay open and concern the chip:
 - A symbol's last seven samples leave with the channel's next slot, because the clip
   filter runs across slot boundaries. Each slot still sends 640 consecutive samples,
   and a frame's sample count and order at the DFE port are unchanged.
-- Only one clip pass is built. ``CLIP_LEVEL_2`` is a register that nothing reads.
+- ``nizwa_tx`` has one clip pass, and its ``CLIP_LEVEL_2`` is a register that
+  nothing reads. ``nizwa_tx_2pass`` uses it.
 - The LEF closes every layer up to TopMetal1 over the whole outline. It and its
   antenna figures have been read only by the place-and-route tool's own reader, not
   by a chip-level router.
