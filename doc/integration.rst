@@ -272,7 +272,7 @@ bound                   12% and 1.50 mW             11.5%
 Sign-off's power check read 30.77 mW on the workload (21.33 mW for ``nizwa_tx`` in run
 r13). By unit, the two clip passes take 6.59 and 6.58 mW of the sustained figure and
 the clock tree 7.36 mW. In idle the always-on tree and registers take 0.89 mW and the
-ring domain 0.34 mW. The second pass sits behind the root gate and adds nothing to
+ring domain 0.35 mW. The second pass sits behind the root gate and adds nothing to
 idle power, so idle power is within 0.02 mW of ``nizwa_tx``'s, while the larger die
 lengthens the always-on tree a little.
 
