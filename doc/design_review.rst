@@ -548,7 +548,7 @@ and the specification.
        and has a DFE model of its own with a deferral of 14 (slots of 626, 640 and
        78).
      - The derivative's bench at sign-off (``bench``, goal ``bench_symbol_cycles``).
-     - open: not yet run
+     - passes: 640 cycles in r14, every slot counted by the DFE model
    * - 29
      - The second pass misses the samples next to the ones it sends. In slot ``j`` the
        second pass sends outputs ``640 j - 14`` to ``640 j - 8`` and needs the first
@@ -562,7 +562,8 @@ and the specification.
        the last pass's output.
      - The derivative's bench against the model's expected data, with the ``edges``
        workload whose samples clip at slot edges; the DFE model's count per slot.
-     - open: not yet run
+     - passes: sign-off ``bench`` and ``gatesim`` in r14; ``edges`` in ``make
+       bench-checks-2pass``; ``make bench-2pass-slots-fault`` fails at sample 626
    * - 30
      - The back end no longer fits its region. It grows to about 34,000 cells (about
        0.55 mm² with scan twins). East of the delay strip's middle and above the DFE
@@ -574,7 +575,8 @@ and the specification.
        there. The region is sized at 58.6% before the die is frozen.
      - ``make place-density-2pass`` on the derivative's first placement; the
        floorplan check.
-     - open: not yet run
+     - back end 56.5% (corner 58.1%), rest 52.8%; 81.4% of the second pass and
+       ``u_out`` in the corner; floorplan check passes in r14
    * - 31
      - The front end's state word collides with the back end's words. The front end
        addresses ``{channel, 3'd0}`` and the arbiter has 6-bit addresses. Kept so, the
@@ -587,8 +589,7 @@ and the specification.
        ``CLIP_PASSES``, so ``nizwa_tx`` keeps 6 bits and its release 2.1 netlist.
      - The derivative's bench with all eight channels in flight (``fullchan``,
        ``workload``); ``make netlist-release``.
-     - ``make netlist-release`` passes (nizwa_tx's netlist equals release 2.1's);
-       bench open
+     - passes: ``fullchan`` and ``workload`` in r14; ``make netlist-release``
    * - 32
      - Two top modules drift apart. A fix made in ``nizwa_tx``'s top and not in a
        hand-kept copy for the derivative leaves the derivative with the old logic,
@@ -621,7 +622,7 @@ and the specification.
        the top again, so the seven rotate back to their places.
      - The derivative's bench against the model's expected data (every ordinary slot
        and END replays).
-     - open: not yet run
+     - passes: every run in r14
    * - 35
      - The derivative built with the one-pass parameter. A flow that passes
        ``CLIP_PASSES=1`` to the two-pass top, as ``nizwa_tx``'s synthesis does, builds
