@@ -1,6 +1,98 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 adds a new hard macro, ``nizwa_tx_2pass``, the same RTL with two clip
+passes and a 256x64 state memory, and keeps ``nizwa_tx`` as released in 2.1. Run r14
+built both from a fresh clone at commit a886be2, with ``make signoff-2pass`` and
+``make signoff``.
+
+What is new
+~~~~~~~~~~~
+
+- ``nizwa_tx_2pass`` is a macro of its own, with its own LEF, GDS, Liberty models,
+  netlists, SPEF, SDC and outline (1,908.96 by 1,277.64 um). Its ports, pin names,
+  widths, pin edges and pin order, clocks, resets, modes, port budgets, constraints and
+  nine scan chains are ``nizwa_tx``'s. Its DFE pin group sits lower on the east edge,
+  beside the back end's south-east corner. ``make TARGET-2pass`` builds or checks it
+  in ``build/nizwa_tx_2pass``, and its sign-off configuration is
+  ``signoff/nizwa_tx_2pass.toml``.
+- The second pass clips the first pass's output at ``CLIP_LEVEL_2``. Each slot now
+  defers 14 samples to the channel's next slot: a frame's first slot sends 626
+  samples, an ordinary slot 640 and END 78, and the flow control admits slots at
+  those costs. A slot's run replays 28 samples (seven window outputs), and the channel
+  saves 504 bits of back-end state in words 1 to 11 of its 32 words of ``u_state``
+  (*Nizwa-TX specification*, *Clip chain*, *Per-channel state*). The chain takes 30
+  cycles against the 48 allowed.
+- The RTL builds one or two passes from ``CLIP_PASSES``. The derivative's top,
+  ``rtl/nizwa_tx_2pass.sv``, is generated from ``nizwa_tx``'s by
+  ``scripts/derive_top.py``. Each top refuses at elaboration a pass count that its
+  state memory does not match.
+- The model carries both passes, and the derivative's expected data stand in
+  ``tests/cases/2pass``. Its bench, generated from the locked bench with a DFE model
+  whose deferral is 14, has the locked bench's twelve runs and a run ``edges`` whose
+  samples clip at slot edges.
+- ``make spectrum`` compares one and two passes (*Nizwa-TX integration notes*,
+  *Release 2.2: the two-pass macro*).
+- ``make netlist-release`` proves ``nizwa_tx`` untouched by comparing its synthesized
+  netlist with the one that release 2.1's commit builds, byte for byte, and ``make
+  clock-report-fault`` shows the clock report failing on a layout whose ``tx_clk``
+  port is cut from its tree.
+
+What stayed
+~~~~~~~~~~~
+
+``nizwa_tx`` is release 2.1's: its synthesized netlist equals 2.1's byte for byte,
+its expected data are unchanged, and its layout, built again in run r14 from the same
+netlist and flow, equals 2.1's. Its views can stay in your chip.
+
+Figures
+~~~~~~~
+
+======================================  ===========================  =====================
+figure                                  ``nizwa_tx_2pass`` (r14)     ``nizwa_tx`` (r13)
+======================================  ===========================  =====================
+cells, sign-off's count                 56,482                       45,311
+standard-cell area                      1,101,103 um²                903,174 um²
+die                                     2,438,964 um²                2,046,244 um²
+setup, ``func`` at slow (goal +0.30)    +0.889 ns                    +0.738 ns
+setup and hold with fill                +0.646, +0.103 ns            +0.499, +0.100 ns
+hold, worst (fast)                      +0.078 ns                    +0.084 ns
+idle standard-cell power, final         1.331 mW                     1.315 mW
+idle against sustained, final           4.27%                        6.09%
+workload power (sign-off)               30.77 mW                     21.33 mW
+clip chain                              30 cycles (limit 48)         16 cycles (limit 26)
+scan chains and flip-flops              9, 8,728                     9, 7,285
+======================================  ===========================  =====================
+
+The run record of r14 compares the two macros figure by figure.
+
+Status
+~~~~~~
+
+Sign-off gave SIGNOFF OPEN for ``nizwa_tx_2pass`` with 28 checks passed and
+TopMetal2's global density (TM2.c) the only open item, which ``signoff/pending``
+lists for both macros, and every goal passed. Every project check passed on its
+final layout, every fault test failed on its faulty input, and its 12 views were
+built and loaded.
+
+These items stay open in 2.2, beside those of 2.1:
+
+- The second pass halves the peak regrowth but adds its own clipping noise, about
+  2 dB in band and 2.3 to 2.6 dB out of band at the same clip level. The plan's
+  expectation of less back-off for the same noise outside the band holds only with
+  the levels raised, which was not measured.
+- ``edges`` runs in the bench checks, coverage and mutants, but not in sign-off's
+  ``bench`` and ``gatesim``, which take at most twelve runs.
+- No fence holds the second pass and ``u_out`` in the south-east corner; 81.4% of
+  their cell area lands there.
+- The two-pass macro has 56,482 cells, 77% over the requirements' estimate of about
+  32,000 for two passes.
+
+To build release 2.1, run ``make signoff`` in a fresh clone of commit 0f54718.
+
 Release 2.1
 -----------
 
