@@ -156,6 +156,36 @@ decision.
      - 0
      - TM2.c only
      - 903,174
+   * - r14a
+     - 2bd542e
+     - first placement of ``nizwa_tx_2pass`` (two passes, outline sized at 52%):
+       back end 56.5% local density, corner 58.1%; RTL and outline frozen
+     - +0.73
+     - 0.00
+     - --
+     - 0
+     - --
+     - --
+   * - r14
+     - a886be2
+     - ``nizwa_tx_2pass``: GDS from a fresh clone, whole sign-off: SIGNOFF OPEN on
+       TopMetal2 density alone, every goal passes, every project check passes, views
+       built (release 2.2)
+     - +0.889
+     - 0.00
+     - +0.078 at fast
+     - 0
+     - TM2.c only
+     - 1,101,103
+   * - r14
+     - a886be2
+     - ``nizwa_tx`` in the same clone after the two-pass macro (release 2.2)
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
@@ -169,5 +199,7 @@ and sustained, each always-on register and where it goes, and the spread between
 layouts of one RTL), ``power_trials.rst`` (each clock gate change, and the seed spread
 it is judged against, on the database after the clock tree, with cells, idle and
 sustained power, the ratio, clock tree cells and setup slack) and ``r13_release.rst``
-(the release run, compared with r12 figure by figure). ``signoff.csv`` holds the
-figures that sign-off's ``record`` check compares with (written by run r13).
+(the release run, compared with r12 figure by figure), and for release 2.2
+``r14_release.rst`` (both macros from one clone, the two-pass macro compared with
+``nizwa_tx`` figure by figure). ``signoff.csv`` holds the figures that sign-off's
+``record`` check compares with (written by run r14).
