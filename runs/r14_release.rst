@@ -3,8 +3,9 @@ r14: release 2.2 run, the two-pass macro beside nizwa_tx, from a fresh clone
 
 ``make signoff-2pass`` and then ``make signoff``, each with ``THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_ARGS=--record CHECK_THREADS=4``, ran in one fresh clone of commit a886be2 with
-an empty ``build/``. The two-pass RTL was frozen at that commit, with the outline and
-die goal set from its first synthesis and placement. ``nizwa_tx``'s RTL gives the
+an empty ``build/``. The RTL is that of commit 2bd542e, which commit c3e2072 declared
+frozen for the two-pass macro, with its outline and die goal set from its first
+synthesis and placement (run r14a, in ``README.rst``). ``nizwa_tx``'s RTL gives the
 netlist of release 2.1 byte for byte. ``make signoff`` started while the two-pass
 run's last fault test (the idle power's, a gate-level workload) was still running, once
 the two-pass sign-off command had ended. ``runs/signoff.csv`` holds the figures that
