@@ -212,12 +212,11 @@ the count must fail.
 Mutants
 -------
 
-The two-pass derivative's draw, in sign-off's ``mutants`` check on its RTL (with the
-``edges`` run counted), caught 27 of 30 mutants over all modules and 18 of 20 in
-control logic, with 98.8% of lines and 97.6% of branches covered. That run was made on
-the RTL before the clip chain's latency assertion, which sign-off's simulator refused
-in its first form, and the draw is not repeated here. Its survivors 7, 16, 21, 90 and
-96 are nizwa_tx's five changes under the derivative's numbering. Each was applied by
+The two-pass derivative's draw, in sign-off's ``mutants`` check of run r14 (RTL of
+commit 2bd542e, with the ``edges`` run counted), caught 27 of 30 mutants over all
+modules and 18 of 20 in control logic, with 98.8% of lines and 97.6% of branches
+covered. Its survivors 7, 16, 21, 90 and 96 are nizwa_tx's five changes under the
+derivative's numbering. Each was applied by
 hand to a copy of the derivative's RTL at commit a886be2 and ``make bench-checks``
 was run on it with the derivative's design description. Each failed with the first
 message of the table below (7 and 16 in idle, single, errors, both resets, depth,
