@@ -943,7 +943,8 @@ and falls at the next. The ring asks the root gate to open only while a pulse is
 high, which is the one cycle in which the units behind the root gate must see it.
 
 With one clip pass there are 35 gates: the root, back-end and ring gates, 14 gates of
-the units, 6 in the always-on group and 12 inside the units. A gate's
+the units, 6 in the always-on group and 12 inside the units. The second pass adds its
+own, 36 in all. A gate's
 clock pin is earlier than its registers' (1.85 ns of insertion at the leaves at
 slow in run r12), so its enable loses slack with every micron between the gate and
 its registers. After global placement, every leaf gate (one that drives no other
