@@ -306,15 +306,14 @@ of output samples whose magnitude exceeds the last pass's level by more than 0.5
 and the largest excess. The workload's unclipped RMS level is 322.2, so the second
 setting, 6 dB above it, is 643.
 
-==========  ======  ======  ==========  =========  ===========  ==========  =========
-setting     level   passes  over level  in band    out of band  above      largest
-                                                                +0.5 dB    excess
-==========  ======  ======  ==========  =========  ===========  ==========  =========
-workload    1,024   1       0.125%      -35.2 dBc  -46.1 dBc    0.047%     +2.24 dB
-workload    1,024   2       0.125%      -32.9 dBc  -43.5 dBc    0.023%     +1.08 dB
-RMS + 6 dB  643     1       3.13%       -23.0 dBc  -35.1 dBc    1.21%      +3.39 dB
-RMS + 6 dB  643     2       3.13%       -21.0 dBc  -32.8 dBc    0.57%      +1.48 dB
-==========  ======  ======  ==========  =========  ===========  ==========  =========
+==========  ======  ======  ==========  =========  ===========  ============  =========
+setting     level   passes  over level  in band    out of band  over +0.5 dB  largest
+==========  ======  ======  ==========  =========  ===========  ============  =========
+workload    1,024   1       0.125%      -35.2 dBc  -46.1 dBc    0.047%        +2.24 dB
+workload    1,024   2       0.125%      -32.9 dBc  -43.5 dBc    0.023%        +1.08 dB
+RMS + 6 dB  643     1       3.13%       -23.0 dBc  -35.1 dBc    1.21%         +3.39 dB
+RMS + 6 dB  643     2       3.13%       -21.0 dBc  -32.8 dBc    0.57%         +1.48 dB
+==========  ======  ======  ==========  =========  ===========  ============  =========
 
 *Over level* counts the samples that the first pass clips. The second pass halves the
 peak regrowth and takes the largest excess from 2.2 to 1.1 dB at the workload's level,

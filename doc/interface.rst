@@ -245,7 +245,7 @@ an update in the same cycle as a shift  the shift is done and the update is igno
 and the back end in one cycle           words, so the order changes no value
 a header before the previous frame's    rejected (``BAD_HEADER``); the old frame ends by
 last word                               underrun; words dropped until the next header
-a clip level transfer while a frame    the new level applies from the cycle the transfer
+a clip level transfer while a frame     the new level applies from the cycle the transfer
 is sent                                 lands, and the next slot of each channel clips
                                         its ``D`` deferred samples again at the level
                                         then in force. The model does not cover this, so
