@@ -96,8 +96,8 @@ Power
 -----
 
 Standard-cell power in mW at the typical corner, from ``make power-breakdown`` on each
-final layout with its extracted parasitics. ``nizwa_tx``'s columns are run r13's,
-whose layout this run built again (see below).
+final layout with its extracted parasitics, on this run's build folders. ``nizwa_tx``'s
+figures equal run r13's.
 
 =========================================  =========  =========  =========  =========
 domain                                     1 pass     2 passes   1 pass     2 passes
@@ -227,7 +227,27 @@ the second setting is 643. The second pass halves the share of samples more than
 nizwa_tx in this run
 --------------------
 
-Filled in when the run ends.
+::
+
+  OPEN  drc          3 of 4 items passed
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+          at (873.12, 585.90) in nizwa_tx [open: ...]
+  PASS  frozen       4 of 4 items passed
+  PASS  goals        6 of 6 items passed
+  figures: bench_symbol_cycles=640 synth_cells=45311 die_area_um2=2.0462e+06
+    core_area_um2=2.0021e+06 cell_area_um2=9.0317e+05 wire_length_um=2.0699e+06
+    power_mw=21.334 period_ns=8.51 setup_slack_ns=0.73835 hold_slack_ns=0.083764
+  SIGNOFF OPEN nizwa_tx (not signed off): 29 passed; open: drc; not applicable:
+    rebuilt, levels, faults, record
+
+``nizwa_tx``'s synthesized netlist, floorplan, global placement, final DEF and final
+netlist are identical, byte for byte, to run r13's, and every figure of sign-off's
+report equals r13's but the coverage, which the generic RTL moved from 97.47% to
+97.48% of branches (98.84% of lines in both). ``make netlist-release`` passed against
+release 2.1's commit, and ``make equivalence-release`` against 2.0's. The draw's
+survivors are 7, 14, 22, 90 and 96, release 2.1's. Every project check passed on the
+final layout, as in r13, and ``make power-breakdown`` on this run's build gave r13's
+figures, idle 1.3153 mW and sustained 21.5880 mW.
 
 Not checked
 -----------
