@@ -8,6 +8,8 @@ at the slow and fast corners in the functional and scan shift modes, the final
 netlist with and without physical cells, SPEF for each corner and the SDC of each
 mode with the port delays written as numbers. The figures on this page come from the
 release run r13 (commit 0f54718, release 2.1) unless a section names another source.
+Release run r14 built ``nizwa_tx`` again from the same netlist, and its layout and
+sign-off figures are r13's.
 This page lists what the chip around the macro must provide. *Release 2.1* says what
 changes for you if you hold release 2.0, and *Release 2.0* what changed from 1.2 to 2.0.
 
@@ -596,7 +598,8 @@ since that SPEF has no fill.
 Open items
 ----------
 
-After run r13, ``signoff/pending`` lists one item, TopMetal2's global density (TM2.c).
+After run r14, ``signoff/pending`` lists one item for each macro, TopMetal2's global
+density (TM2.c).
 These points stay open and concern the chip:
 
 - TopMetal2 is the chip's. Its grid and fill over the macro must bring it to the
