@@ -76,7 +76,9 @@ Sign-off gave SIGNOFF OPEN for ``nizwa_tx_2pass`` with 28 checks passed and
 TopMetal2's global density (TM2.c) the only open item, which ``signoff/pending``
 lists for both macros, and every goal passed. Every project check passed on its
 final layout, every fault test failed on its faulty input, and its 12 views were
-built and loaded.
+built and loaded. For ``nizwa_tx`` it gave SIGNOFF OPEN with 29 checks passed, the
+frozen footprint and every goal passing, as in run r13, and every project check and
+fault test passed, the comparison with release 2.1's netlist among them.
 
 These items stay open in 2.2, beside those of 2.1:
 

@@ -8,8 +8,11 @@ frozen for the two-pass macro, with its outline and die goal set from its first
 synthesis and placement (run r14a, in ``README.rst``). ``nizwa_tx``'s RTL gives the
 netlist of release 2.1 byte for byte. ``make signoff`` started while the two-pass
 run's last fault test (the idle power's, a gate-level workload) was still running, once
-the two-pass sign-off command had ended. ``runs/signoff.csv`` holds the figures that
-both sign-off runs recorded.
+the two-pass sign-off command had ended. The two-pass half took 80 minutes and its
+make printed no error; its exit status was not kept, because the script that waited
+on it was stopped to start ``nizwa_tx``'s half early. ``nizwa_tx``'s half took 64
+minutes and exited 0. ``runs/signoff.csv`` holds the figures that both sign-off runs
+recorded.
 
 Sign-off
 --------
