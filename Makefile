@@ -23,8 +23,8 @@ $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; f
 # Sources, read as synthesis reads them
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | while read -r f; do \
 	[ -z "$$f" ] && continue; [ -e "$$f" ] && echo "$$f" || echo "$$(dirname $(RTL_LIST))/$$f"; done)
-CONSTRAINTS = $(wildcard constraints/*.sdc)
-SETTINGS = flow/settings.tcl flow/load.tcl
+CONSTRAINTS ?= constraints/nizwa_tx_crossings.sdc constraints/nizwa_tx_func.sdc constraints/nizwa_tx_shift.sdc
+SETTINGS ?= flow/settings.tcl flow/load.tcl
 
 # Entries of the design description, such as "bench top"
 read_design = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda item, key: item[key], \
@@ -526,6 +526,13 @@ clip-latency: $(CHECK_ODB)
 	@mkdir -p $(BUILD)/logs
 	LATENCY_ODB=$(CHECK_ODB) $(LAYOUT) scripts/clip_latency.tcl 2>&1 | tee $(BUILD)/logs/clip_latency.log
 
+# Setup endpoints by unit and the SRAMs' read paths, a report with no limit
+# ENDPOINTS_PROPAGATED=1 times a stage after the clock tree against it.
+.PHONY: endpoints
+endpoints: $(CHECK_ODB)
+	@mkdir -p $(BUILD)/logs
+	ENDPOINTS_ODB=$(CHECK_ODB) $(LAYOUT) scripts/endpoints_by_unit.tcl 2>&1 | tee $(BUILD)/logs/endpoints.log
+
 # Run both layout targets and report both figures before failing
 fanout-stage: $(CHECK_ODB)
 	@status=0; \
@@ -663,7 +670,7 @@ stitch: $(BUILD)/6_stitch.odb
 
 # Clock tree and timing repair
 $(BUILD)/stamps/cts: $(BUILD)/6_stitch.odb FORCE
-	$(call stamp,$@,$(BUILD)/6_stitch.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/cts.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD)/6_stitch.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/cts.tcl flow/cts_early.tcl,$(LAYOUT_VERSION))
 $(BUILD)/7_cts.odb $(BUILD)/7_cts.def $(BUILD)/7_cts.v &: $(BUILD)/stamps/cts
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 cts: $(BUILD)/7_cts.odb
@@ -1202,3 +1209,13 @@ TWO_PASS = TOP=nizwa_tx_2pass BUILD=build/nizwa_tx_2pass RTL_LIST=rtl/files_2pas
 # The derivative's lock, bench, coverage and mutants, and its flow through global placement with its checks
 ci: bench-2pass bench-2pass-source bench-2pass-source-fault bench-checks-2pass bench-checks-2pass-fault \
 	bench-2pass-slots-fault mutants-2pass ci-flow-2pass equivalence-2pass early-2pass floorplan-check-2pass unit-cells-2pass
+
+# 135 MHz grade
+# Each target has a twin with the suffix -135, which builds or checks nizwa_tx_135 in its own folder from its own
+# source list, description, constraints and settings. The checks against releases 2.0 and 2.1 are left out.
+GRADE_135 = TOP=nizwa_tx_135 BUILD=build/nizwa_tx_135 RTL_LIST=rtl/files_135.f DESIGN=design_135.json \
+	CONSTRAINTS="constraints/nizwa_tx_135_crossings.sdc constraints/nizwa_tx_135_func.sdc constraints/nizwa_tx_shift.sdc" \
+	SETTINGS="flow/settings.tcl flow/load.tcl flow/settings_135.tcl" \
+	SIGNOFF_REFERENCE= RELEASE_CHECKS= RELEASE_CHECK_FAULTS= DOC_PICTURE=doc/routed_135.png
+%-135: FORCE
+	+$(MAKE) --no-print-directory $* $(GRADE_135)

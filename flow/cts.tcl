@@ -54,6 +54,12 @@ foreach sdc $sdc_func {
     read_sdc $sdc
 }
 
+# Early clock branches, where the settings list any
+# The script reads the constraints again once the pins have moved, so that the mean arrival counts them.
+if {[llength $early_clock_branches] > 0} {
+    source flow/cts_early.tcl
+}
+
 # Report the trees
 estimate_parasitics -placement
 report_clock_skew

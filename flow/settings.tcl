@@ -1,9 +1,10 @@
 # Nizwa-TX flow settings
 
 # Design
-# TOP names the two-pass derivative nizwa_tx_2pass instead, whose own values follow each stage's below.
+# TOP names the two-pass derivative nizwa_tx_2pass instead, whose own values follow each stage's below, or the
+# 135 MHz grade nizwa_tx_135, whose values stand in flow/settings_135.tcl, read at the end.
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "nizwa_tx"}]
-if {$top ni {nizwa_tx nizwa_tx_2pass}} {
+if {$top ni {nizwa_tx nizwa_tx_2pass nizwa_tx_135}} {
     error "settings: no settings for the top $top"
 }
 set parameters {CLIP_PASSES=1}
@@ -208,6 +209,11 @@ set hold_margin 0.1
 set cts_options {}
 set repair_design_options {}
 
+# Early clock branches
+# Each entry names an SRAM instance, its clock pin and how much earlier than its leaf that pin takes the clock;
+# the clock tree step then moves the pin up its tree (flow/cts_early.tcl). Only the 135 MHz grade lists any.
+set early_clock_branches {}
+
 # Global routing
 # Metal2 and Metal3 carry most pin access, so they are derated most to keep detailed routing short.
 set route_adjustments {
@@ -275,3 +281,8 @@ set fill_boundary 189/4
 set fill_rules [list \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json]
+
+# The 135 MHz grade
+if {$top eq "nizwa_tx_135"} {
+    source flow/settings_135.tcl
+}
