@@ -43,8 +43,20 @@ foreach sdc $sdc_func {
     read_sdc -read_dir /opt/signoff $sdc
 }
 
+# Aim below the period where the settings ask for a margin
+# The aim is the share of the period that the logic is built for, and the derate lengthens paths between
+# registers as the on-chip variation of the constraints does.
+set synth_options {}
+if {[info exists synth_margin] && $synth_margin > 0} {
+    set period [get_property [get_clocks tx_clk] period]
+    set_layout_estimate -figures [list aim [expr {1.0 - $synth_margin / $period}] derate $synth_derate]
+    lappend synth_options -effort $synth_effort
+    puts [format "synthesis: aiming %.2f ns below the %.2f ns period, derate %.2f, effort %s" $synth_margin \
+        $period $synth_derate $synth_effort]
+}
+
 # Build and write
-synthesize -stages $build/synth_stages
+synthesize -stages $build/synth_stages {*}$synth_options
 report_results > $build/synth_results.txt
 report_estimate > $build/synth_estimate.txt
 report_cell_usage -flat > $build/synth_cells.txt
