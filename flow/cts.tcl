@@ -71,8 +71,16 @@ unset_case_analysis [get_ports $scan_enable_port]
 report_corners "clock tree, scan enable free"
 
 # Repair design rules, setup and hold
+# With a setup margin in the settings, setup is repaired with scan enable held low, because the shift paths
+# that it opens are timed in their own mode at 40 ns and would take the repair's effort.
 repair_design {*}$repair_design_options
-repair_timing -setup
+if {$setup_margin > 0} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    repair_timing -setup -setup_margin $setup_margin
+    unset_case_analysis [get_ports $scan_enable_port]
+} else {
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize, then fix the clock ports' diodes

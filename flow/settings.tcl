@@ -203,6 +203,7 @@ foreach master $macro_masters {
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set hold_margin 0.1
+set setup_margin 0
 
 # Tool options
 # A hook of the place and route tool may add options of its own to these steps.

@@ -5,3 +5,34 @@
 # The grade's own files carry the figures that follow from the 7.40 ns transmit period; shift mode is shared.
 set sdc_func {constraints/nizwa_tx_135_func.sdc constraints/nizwa_tx_135_crossings.sdc}
 set sdc_shift {constraints/nizwa_tx_shift.sdc constraints/nizwa_tx_135_crossings.sdc}
+
+# Early clock branches
+# The input buffer's 512x32 has a clock-to-output of about 6.6 ns at slow, so its read path takes its clock
+# about 0.5 ns ahead of the registers that capture the data.
+set early_clock_branches {
+    {u_in_buf B_CLK 0.5}
+}
+
+# Synthesis
+# The logic is built for a period shorter by the sign-off margin, with the on-chip variation counted, at the
+# highest effort that keeps synthesis to a few minutes.
+set synth_margin 0.30
+set synth_derate 0.05
+set synth_effort high
+
+# Clock tree
+# Setup is repaired with the sign-off margin in hand, because the wires after routing take part of it.
+set setup_margin 0.30
+
+# Layout cells
+# Repair buffers of the smallest size drive fanouts of six at about 0.4 ns each, so the grade repairs with
+# larger ones.
+lappend layout_dont_use sg13g2_buf_1
+
+# Floorplan
+# The grade's outline was sized at its RTL freeze for 52% starting utilization of its 45,023 synthesized cells,
+# scan flops counted, over the core less the macros; the strip's middle holds the back end at 58.6% as in
+# nizwa_tx. Macro rows, regions and pin edges follow nizwa_tx's settings.
+set core_width 1731.36
+set core_height 1156.68
+set strip_middle 646.56
