@@ -45,11 +45,16 @@ foreach sdc $sdc_func {
 
 # Aim below the period where the settings ask for a margin
 # The aim is the share of the period that the logic is built for, and the derate lengthens paths between
-# registers as the on-chip variation of the constraints does.
+# registers as the on-chip variation of the constraints does. The pin weight prices a cell's input pins
+# against area, so that fewer cells read one register.
 set synth_options {}
 if {[info exists synth_margin] && $synth_margin > 0} {
     set period [get_property [get_clocks tx_clk] period]
-    set_layout_estimate -figures [list aim [expr {1.0 - $synth_margin / $period}] derate $synth_derate]
+    set figures [list aim [expr {1.0 - $synth_margin / $period}] derate $synth_derate]
+    if {[info exists synth_pin_weight]} {
+        lappend figures pin_price $synth_pin_weight
+    }
+    set_layout_estimate -figures $figures
     lappend synth_options -effort $synth_effort
     puts [format "synthesis: aiming %.2f ns below the %.2f ns period, derate %.2f, effort %s" $synth_margin \
         $period $synth_derate $synth_effort]
