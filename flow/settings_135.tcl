@@ -20,6 +20,11 @@ set synth_margin 0.30
 set synth_derate 0.05
 set synth_effort high
 
+# Weigh input pins against area
+# Built for delay alone, the interpolator's line registers are read by up to 25 cells, one over the limit of
+# 24 loads with the scan path; a pin weight of 0.5 keeps every register at 23 or fewer before scan.
+set synth_pin_weight 0.5
+
 # Clock tree
 # Setup is repaired with the sign-off margin in hand, because the wires after routing take part of it.
 set setup_margin 0.30
@@ -30,9 +35,9 @@ set setup_margin 0.30
 lappend layout_dont_use sg13g2_buf_1
 
 # Floorplan
-# The grade's outline was sized at its RTL freeze for 52% starting utilization of its 45,023 synthesized cells,
+# The grade's outline was sized at its RTL freeze for 52% starting utilization of its 44,984 synthesized cells,
 # scan flops counted, over the core less the macros; the strip's middle holds the back end at 58.6% as in
 # nizwa_tx. Macro rows, regions and pin edges follow nizwa_tx's settings.
-set core_width 1731.36
-set core_height 1156.68
-set strip_middle 646.56
+set core_width 1735.68
+set core_height 1160.46
+set strip_middle 649.44
