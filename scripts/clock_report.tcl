@@ -134,6 +134,68 @@ foreach clock $clocks {
     }
 }
 
+# Compare each SRAM's clock pin with the registers that take its read data
+# The data of the clock's own port (A_ or B_) is followed through buffers and inverters to the registers. An
+# early branch on a read clock shows here as the registers' lead over the pin.
+proc read_registers {inst port} {
+    set registers {}
+    set nets {}
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [string match $port* [[$term getMTerm] getName]]} {
+            lappend nets [$term getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set load [$term getInst]
+                set master [$load getMaster]
+                if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+                    lappend registers [$load getName]
+                } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [lsort -unique $registers]
+}
+
+set macro_rows {}
+set block [ord::get_db_block]
+foreach clock $clocks {
+    set port [get_property [get_clocks $clock] sources]
+    set origin [get_property $port arrival_max_rise]
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {[sink_kind $pin] ne "macros"} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        regexp {^([A-Z]+_)?} [get_property $pin lib_pin_name] -> port
+        set registers [read_registers $inst $port]
+        if {[llength $registers] == 0} {
+            continue
+        }
+        set total 0.0
+        foreach register $registers {
+            set total [expr {$total + [get_property [get_pins $register/CLK] arrival_max_rise] - $origin}]
+        }
+        set mean [expr {$total / [llength $registers]}]
+        set arrival [expr {[get_property $pin arrival_max_rise] - $origin}]
+        lappend macro_rows [format "%-5s  %-4s  %-8s  %-32s  %6.3f  read registers %3d at %6.3f, lead %+6.3f" \
+            $corner $mode $clock [get_full_name $pin] $arrival [llength $registers] $mean [expr {$mean - $arrival}]]
+    }
+}
+
 # Print the rows and add them to the table
 # The table gets its header from the first corner's session.
 set lines {}
@@ -148,6 +210,7 @@ foreach clock $clocks {
     lappend lines [format "%-5s  %-4s  %-8s  report_clock_skew setup %.3f ns, hold %.3f ns" \
         $corner $mode $clock [dict get $skews $clock setup] [dict get $skews $clock hold]]
 }
+lappend lines {*}$macro_rows
 foreach line $lines {
     puts $line
 }
