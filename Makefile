@@ -1199,16 +1199,56 @@ signoff: $(SIGNOFF_REFERENCE) $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_
 
 # Two-pass derivative
 # Each target has a twin with the suffix -2pass, which builds or checks nizwa_tx_2pass in its own folder from its
-# own source list, description and settings. The checks against releases 2.0 and 2.1 are left out.
+# own source list, description and settings. The checks against releases 2.0 and 2.1 are left out, and the
+# netlist comparison with release 2.2 takes their place.
 TWO_PASS = TOP=nizwa_tx_2pass BUILD=build/nizwa_tx_2pass RTL_LIST=rtl/files_2pass.f DESIGN=design_2pass.json \
-	CLIP_PASSES=2 SIGNOFF_REFERENCE= RELEASE_CHECKS= RELEASE_CHECK_FAULTS= \
-	DOC_PICTURE=doc/routed_2pass.png
+	CLIP_PASSES=2 SIGNOFF_REFERENCE= RELEASE_CHECKS=netlist-release-2pass \
+	RELEASE_CHECK_FAULTS=netlist-release-2pass-fault DOC_PICTURE=doc/routed_2pass.png
 %-2pass: FORCE
 	+$(MAKE) --no-print-directory $* $(TWO_PASS)
 
-# The derivative's lock, bench, coverage and mutants, and its flow through global placement with its checks
+# A make of another commit or level, without the values that a twin sets
+# A twin's values reach every make below it through the make flags and the environment, so they are cleared.
+twin_variables = $(foreach word,$(1),$(if $(findstring =,$(word)),$(firstword $(subst =, ,$(word)))))
+OWN_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u BUILD_DIR -u LAYOUT_HOOKS \
+	$(addprefix -u ,$(sort $(call twin_variables,$(TWO_PASS) $(GRADE_135)))) $(MAKE) --no-print-directory
+
+# nizwa_tx_2pass's netlist against release 2.2's
+# Later releases must leave the derivative as release 2.2 built it, so its synthesized netlist must equal the one
+# that release 2.2's commit builds with its own Makefile, byte for byte. The fault run changes one cell of a copy.
+.PHONY: netlist-release-2pass netlist-release-2pass-fault
+RELEASE22_REF ?= a886be2
+RELEASE22_DIR = $(BUILD_2PASS)/ref22
+RELEASE22_NETLIST = $(RELEASE22_DIR)/source/build/nizwa_tx_2pass/synth.v
+$(RELEASE22_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify '$(RELEASE22_REF)^{commit}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "release 2.2: $(RELEASE22_REF) is commit $$(cat $@)"; fi
+$(RELEASE22_NETLIST): $(RELEASE22_DIR)/commit
+	rm -rf $(RELEASE22_DIR)/source
+	mkdir -p $(RELEASE22_DIR)/source
+	git archive --format=tar $$(cat $<) | tar -x -C $(RELEASE22_DIR)/source
+	$(OWN_MAKE) -C $(RELEASE22_DIR)/source THREADS=$(THREADS) synth-2pass 2>&1 | tee $(RELEASE22_DIR)/build.log
+netlist-release-2pass: synth-2pass $(RELEASE22_NETLIST)
+	@mkdir -p $(BUILD_2PASS)/logs
+	$(NETLIST_COMPARE) $(RELEASE22_NETLIST) $(BUILD_2PASS)/synth.v 2>&1 | tee $(BUILD_2PASS)/logs/netlist_release.log
+
+# The comparison must fail at the changed line, the first cell of its kind
+NETLIST_2PASS_FAULT_DIR = $(BUILD_2PASS)/faults/netlist
+netlist-release-2pass-fault: synth-2pass $(RELEASE22_NETLIST)
+	@mkdir -p $(NETLIST_2PASS_FAULT_DIR)
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nand2_2 /' $(BUILD_2PASS)/synth.v > $(NETLIST_2PASS_FAULT_DIR)/synth.v
+	! $(NETLIST_COMPARE) $(RELEASE22_NETLIST) $(NETLIST_2PASS_FAULT_DIR)/synth.v > $(NETLIST_2PASS_FAULT_DIR)/check.log 2>&1
+	line=$$(grep -n -m 1 'sg13g2_nand2_1 ' $(BUILD_2PASS)/synth.v | cut -d: -f1); \
+	grep -E "^netlist compare: FAIL, first difference at line $$line: 'sg13g2_nand2_1 .* against 'sg13g2_nand2_2 " \
+		$(NETLIST_2PASS_FAULT_DIR)/check.log
+	@echo "netlist-release-2pass-fault: the comparison failed on the derivative's netlist with one cell changed"
+
+# The derivative's lock, bench, coverage and mutants, its flow through global placement with its checks, and its
+# netlist against release 2.2's
 ci: bench-2pass bench-2pass-source bench-2pass-source-fault bench-checks-2pass bench-checks-2pass-fault \
-	bench-2pass-slots-fault mutants-2pass ci-flow-2pass equivalence-2pass early-2pass floorplan-check-2pass unit-cells-2pass
+	bench-2pass-slots-fault mutants-2pass ci-flow-2pass equivalence-2pass early-2pass floorplan-check-2pass unit-cells-2pass \
+	netlist-release-2pass netlist-release-2pass-fault
 
 # 135 MHz grade
 # Each target has a twin with the suffix -135, which builds or checks nizwa_tx_135 in its own folder from its own
