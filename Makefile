@@ -1252,10 +1252,58 @@ ci: bench-2pass bench-2pass-source bench-2pass-source-fault bench-checks-2pass b
 
 # 135 MHz grade
 # Each target has a twin with the suffix -135, which builds or checks nizwa_tx_135 in its own folder from its own
-# source list, description, constraints and settings. The checks against releases 2.0 and 2.1 are left out.
+# source list, description, constraints and settings. The checks against releases 2.0 and 2.1 are left out. The
+# grade's sign-off reads nizwa_tx's floorplan as the start of its frozen ports and pin order, so it builds that first.
 GRADE_135 = TOP=nizwa_tx_135 BUILD=build/nizwa_tx_135 RTL_LIST=rtl/files_135.f DESIGN=design_135.json \
 	CONSTRAINTS="constraints/nizwa_tx_135_crossings.sdc constraints/nizwa_tx_135_func.sdc constraints/nizwa_tx_shift.sdc" \
 	SETTINGS="flow/settings.tcl flow/load.tcl flow/settings_135.tcl" \
-	SIGNOFF_REFERENCE= RELEASE_CHECKS= RELEASE_CHECK_FAULTS= DOC_PICTURE=doc/routed_135.png
+	SIGNOFF_REFERENCE=frozen-start-135 RELEASE_CHECKS= RELEASE_CHECK_FAULTS= DOC_PICTURE=doc/routed_135.png
 %-135: FORCE
 	+$(MAKE) --no-print-directory $* $(GRADE_135)
+
+# nizwa_tx's floorplan as the start of the grade's frozen ports and pin order
+# It is built with nizwa_tx's own values from any twin. Sign-off reads the start under the grade's top module,
+# so the copy takes that name in its DESIGN line and is otherwise nizwa_tx's.
+BUILD_135 ?= build/nizwa_tx_135
+FROZEN_START_135 = $(BUILD_135)/nizwa_tx_floorplan.def
+.PHONY: frozen-start-135
+frozen-start-135:
+	+$(OWN_MAKE) build/nizwa_tx/1_floorplan.def
+	@mkdir -p $(BUILD_135)
+	sed '0,/^DESIGN nizwa_tx ;$$/s//DESIGN nizwa_tx_135 ;/' build/nizwa_tx/1_floorplan.def > $(FROZEN_START_135)
+	grep -qx 'DESIGN nizwa_tx_135 ;' $(FROZEN_START_135)
+
+# The grade's testbench, coverage and mutants through sign-off
+.PHONY: bench-135 mutants-135 bench-135-source bench-135-source-fault
+bench-135:
+	signoff run signoff/nizwa_tx_135.toml --only lock,design,bench --out build/signoff/bench_135
+mutants-135:
+	signoff run signoff/nizwa_tx_135.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_135
+
+# The grade's bench, made from the locked one
+# The check makes it again and compares it with the committed one, which BENCH_135_COMMITTED names.
+BENCH_135_SOURCE_DIR = $(BUILD_135)/bench_source
+BENCH_135_COMMITTED ?= tb/nizwa_tx_135_tb.sv
+bench-135-source:
+	@mkdir -p $(BENCH_135_SOURCE_DIR)
+	python3 tb/gen_135_bench.py --out $(BENCH_135_SOURCE_DIR)
+	cmp $(BENCH_135_COMMITTED) $(BENCH_135_SOURCE_DIR)/tb/nizwa_tx_135_tb.sv
+	@echo "bench-135-source: the grade's bench is what its generator makes"
+
+# The generator must refuse a locked bench that instantiates no nizwa_tx, and the check must fail on a committed
+# bench that still instantiates nizwa_tx
+BENCH_135_FAULT_DIR = $(BUILD_135)/faults/bench_source
+bench-135-source-fault:
+	@rm -rf $(BENCH_135_FAULT_DIR)
+	@mkdir -p $(BENCH_135_FAULT_DIR)/tb
+	sed 's/^  nizwa_tx dut ($$/  nizwa_tx_2pass dut (/' tb/nizwa_tx_tb.sv > $(BENCH_135_FAULT_DIR)/tb/nizwa_tx_tb.sv
+	! python3 tb/gen_135_bench.py --source $(BENCH_135_FAULT_DIR) --out $(BENCH_135_FAULT_DIR)/out \
+		> $(BENCH_135_FAULT_DIR)/generate.log 2>&1
+	grep -x "gen_135_bench: FAIL, tb/nizwa_tx_tb.sv: 0 matches instead of one for 'nizwa_tx dut ('" \
+		$(BENCH_135_FAULT_DIR)/generate.log
+	sed 's/^  nizwa_tx_135 dut ($$/  nizwa_tx dut (/' tb/nizwa_tx_135_tb.sv > $(BENCH_135_FAULT_DIR)/nizwa_tx_135_tb.sv
+	! $(MAKE) --no-print-directory bench-135-source BENCH_135_COMMITTED=$(BENCH_135_FAULT_DIR)/nizwa_tx_135_tb.sv \
+		> $(BENCH_135_FAULT_DIR)/check.log 2>&1
+	line=$$(grep -n -x '  nizwa_tx_135 dut (' tb/nizwa_tx_135_tb.sv | cut -d: -f1); \
+	grep -E "nizwa_tx_135_tb.sv differ: (byte|char) [0-9]+, line $$line$$" $(BENCH_135_FAULT_DIR)/check.log
+	@echo "bench-135-source-fault: the generator and the check failed on each faulty bench"
