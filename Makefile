@@ -1307,3 +1307,7 @@ bench-135-source-fault:
 	line=$$(grep -n -x '  nizwa_tx_135 dut (' tb/nizwa_tx_135_tb.sv | cut -d: -f1); \
 	grep -E "nizwa_tx_135_tb.sv differ: (byte|char) [0-9]+, line $$line$$" $(BENCH_135_FAULT_DIR)/check.log
 	@echo "bench-135-source-fault: the generator and the check failed on each faulty bench"
+
+# The grade's lock, design, bench and bench checks, and its flow through global placement with its checks
+ci: bench-135 bench-135-source bench-135-source-fault bench-checks-135 bench-checks-fault-135 ci-flow-135 \
+	equivalence-135 early-135 floorplan-check-135 unit-cells-135
