@@ -994,7 +994,8 @@ views-fault: $(VIEW_FILES)
 	@echo "views-fault: the load check failed on each faulty view, and the antenna step on cells without figures"
 
 # Liberty port arcs against release 2.0's views, whose folder REFERENCE_VIEWS names
-# Every arc must be there in both. A new layout moves the delays, which the table reports for each pin and
+# REFERENCE_TOP names the earlier views' top where it differs, as for the 135 MHz grade against nizwa_tx's views
+# built in the same tree. Every arc must be there in both. A new layout moves the delays, which the table reports for each pin and
 # sign-off holds to the port budgets, so the release comparison sets no limit on them.
 .PHONY: arcs-release arcs-release-fault
 ARCS_COMPARE = python3 scripts/compare_arcs.py --ports '*' --unclocked scan_en test_mode
@@ -1002,6 +1003,7 @@ arcs-release: $(VIEW_FILES)
 	@test -n "$(REFERENCE_VIEWS)" || { echo "arcs-release: FAIL, set REFERENCE_VIEWS to 2.0's views folder"; exit 1; }
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(ARCS_COMPARE) --limit 0 --before $(REFERENCE_VIEWS) --after $(VIEWS_DIR) --top $(TOP) \
+		$(if $(REFERENCE_TOP),--before-top $(REFERENCE_TOP)) \
 		--report $(BUILD)/reports/arcs-release.txt 2>&1 | tee $(BUILD)/logs/arcs_release.log
 
 # The comparison must fail on views with one arc dropped, and with its default limit of 0.1 ns on one delay table

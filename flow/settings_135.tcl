@@ -41,3 +41,6 @@ lappend layout_dont_use sg13g2_buf_1
 set core_width 1735.68
 set core_height 1160.46
 set strip_middle 649.44
+
+# The grade's locked limits set no die area, so only its configuration's goal holds the outline.
+set locked_die_limit 0

@@ -158,6 +158,7 @@ parser = argparse.ArgumentParser(description="compare the Liberty arcs of some p
 parser.add_argument("--before", required=True, help="folder of the earlier views")
 parser.add_argument("--after", required=True, help="folder of the later views")
 parser.add_argument("--top", default="nizwa_tx")
+parser.add_argument("--before-top", help="top of the earlier views, where it differs (default: --top)")
 parser.add_argument("--ports", nargs="+", required=True, help="pin name patterns, such as 'dfe_i*'")
 # A tenth of a nanosecond is 1.2% of the tx_clk period, and the output ports keep about 3 ns of slack
 parser.add_argument("--limit", type=float, default=0.1,
@@ -172,7 +173,7 @@ lines = [f"Liberty arcs of {' '.join(args.ports)}: {args.after} against {args.be
          f"{'view':<12} {'pins':>5} {'arcs':>5} {'largest delay change ns':>24} {'transition change ns':>22}  worst pin", ""]
 problems = []
 for view in VIEWS:
-    before_path = Path(args.before) / f"{args.top}_{view}.lib"
+    before_path = Path(args.before) / f"{args.before_top or args.top}_{view}.lib"
     after_path = Path(args.after) / f"{args.top}_{view}.lib"
     for path in (before_path, after_path):
         if not path.is_file():

@@ -64,7 +64,7 @@ density = true
 
 # Size at 135 MHz: release 2.1's 45,311 cells with upsizing, buffers and added registers give about 48,000.
 # The first synthesis at 7.40 ns, of release 2.1's RTL before any retiming, gave 45,636, so the goal of
-# 50,000 stands.
+# 50,000 stands. Synthesis for delay then gave 44,984.
 [[goal]]
 figure = "synth_cells"
 max = 50000
@@ -76,3 +76,8 @@ max = 50000
 start = "build/nizwa_tx_135/nizwa_tx_floorplan.def"
 keep = ["ports", "pin_order"]
 reason = "the grade replaces nizwa_tx on the chip, whose routing to the macro must find the same ports on the same edges in the same order"
+
+# The grade's outline, sized at its RTL freeze for 52% starting utilization: 1,751.04 x 1,175.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 2058488
