@@ -1255,11 +1255,14 @@ ci: bench-2pass bench-2pass-source bench-2pass-source-fault bench-checks-2pass b
 # 135 MHz grade
 # Each target has a twin with the suffix -135, which builds or checks nizwa_tx_135 in its own folder from its own
 # source list, description, constraints and settings. The checks against releases 2.0 and 2.1 are left out. The
-# grade's sign-off reads nizwa_tx's floorplan as the start of its frozen ports and pin order, so it builds that first.
+# grade's sign-off reads nizwa_tx's floorplan as the start of its frozen ports and pin order, so it builds that
+# first. The idle power bound is release 2.1's 1.50 mW scaled by the clock, 8.51 / 7.40, since the always-on tree
+# and registers switch that much faster.
 GRADE_135 = TOP=nizwa_tx_135 BUILD=build/nizwa_tx_135 RTL_LIST=rtl/files_135.f DESIGN=design_135.json \
 	CONSTRAINTS="constraints/nizwa_tx_135_crossings.sdc constraints/nizwa_tx_135_func.sdc constraints/nizwa_tx_shift.sdc" \
 	SETTINGS="flow/settings.tcl flow/load.tcl flow/settings_135.tcl" \
-	SIGNOFF_REFERENCE=frozen-start-135 RELEASE_CHECKS= RELEASE_CHECK_FAULTS= DOC_PICTURE=doc/routed_135.png
+	SIGNOFF_REFERENCE=frozen-start-135 RELEASE_CHECKS= RELEASE_CHECK_FAULTS= DOC_PICTURE=doc/routed_135.png \
+	IDLE_MAX_MW=1.73
 %-135: FORCE
 	+$(MAKE) --no-print-directory $* $(GRADE_135)
 
