@@ -634,3 +634,104 @@ and the specification.
      - Elaboration of ``nizwa_tx`` with ``CLIP_PASSES=2`` and of ``nizwa_tx_2pass``
        with 1 and 3, by hand.
      - fails as required, by hand
+
+Release 2.3: 135 MHz grade
+--------------------------
+
+One reviewer who had no part in the change read the requirements, the plan of
+release 2.3 (*Nizwa-TX architecture plan*, *Release 2.3*), the proposed locked limits,
+the constraints, the IFFT and clip RTL, the SRAM wrappers, runs r11, r13 and r14, the
+kit's SRAM Liberty at slow and the sign-off command's timing help, and worked the
+cases by arithmetic. Nothing was run. The plan was changed as the table says. Rows 36
+to 38 are that review. Rows 39 to 42 are the project's own review of the flow changes
+that closed the grade, made while they were written, from the runs that they changed.
+Figures are from run r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 36
+     - The input buffer's read path fails at 7.40 ns, and no logic change reaches it.
+       The 512x32's ``B_CLK`` to ``B_DOUT`` is about 6.60 ns at slow, 6.93 ns with the
+       5% derate. With 0.222 ns of uncertainty and about 0.32 ns of setup the path has
+       about -0.07 ns before its wire, against the +0.30 ns goal.
+     - high
+     - Each SRAM is budgeted from its own Liberty with derate and setup (*Nizwa-TX
+       specification*, *135 MHz grade*). ``u_in_buf``'s ``B_CLK`` takes an early branch
+       of about 0.5 ns in the clock tree step, found by query, through a copy of its
+       clock gate.
+     - Sign-off ``slack`` on the grade, and ``make clock-report-135``, which lists each
+       SRAM clock pin against the registers that take its read data.
+     - passes: lead +0.559 ns at slow, read slack +0.375 ns in the flow
+   * - 37
+     - The output budget counted clock insertion that sign-off cancels, and its remedy
+       did harm. Shortening the port registers' branches by 0.1 ns costs 0.1 ns of input
+       setup and about 0.04 ns of output hold at fast, and past 500 ps from the mean it
+       fails sign-off's ``clocks`` check.
+     - medium
+     - The budget is stated from the mean arrival, 2.88 ns for an output path. The port
+       registers stay on branches balanced to the mean, and the integration notes give
+       the insertion for the chip.
+     - Sign-off ``slack`` and ``clocks`` on the grade; port arcs beside 2.1's in the
+       integration notes (``make arcs-release-135``).
+     - passes
+   * - 38
+     - Once the implementation has helped, the stage-depth rule forbids a new stage. A
+       split of a path of P ns gives halves of about 0.42 + (P - 0.84) / 2 ns, so it
+       meets 3.70 ns only for P of about 7.40 ns or more.
+     - medium
+     - The retiming is chosen first, on release 2.1's RTL placed at 7.40 ns, from the
+       failing endpoints by unit and the depths of their stages. Logic moves across an
+       existing register before a stage is added, and a split stands only where both
+       halves measure 3.70 ns. The one move tried, the twiddle pre-addition, gained
+       nothing and was dropped, so no stage was added.
+     - ``make stage-depth-135`` on the final layout; the placed runs and stage depths in
+       *r15: release 2.3 run*.
+     - passes: shortest stage 5.139 ns (clip stage 2)
+   * - 39
+     - An early branch taken above the SRAM's clock gate on a plain buffer would clock
+       the input buffer's read port in every cycle, also while the MAC interface is
+       stopped, which costs idle power and changes what the port sees against the RTL.
+     - medium
+     - Above its gate the branch is a copy of the gate, with the gate's own enable and
+       test enable, so the pin is gated exactly as before. Below the gate it is a copy
+       of the leaf's driver, on a net of the same polarity.
+     - Sign-off ``equiv`` and ``rtl`` on the grade; ``make idle-power-135``.
+     - passes
+   * - 40
+     - Synthesis for delay reads a register with more cells. Built with the margin and
+       the derate alone, ``u_interp.line_q[3][19]`` drives 25 loads on the final layout,
+       one over the specification's 24 with the scan path.
+     - medium
+     - Synthesis weighs input pins against area (a pin weight of 0.5), which keeps
+       every register at 23 loads or fewer before scan, for 0.4% more cell area.
+     - ``make fanout-135`` on the final layout.
+     - passes: 24 loads at most
+   * - 41
+     - A setup repair with a margin and ``scan_en`` free spends itself on the shift
+       paths, which the functional constraints then time at 7.40 ns (-1.9 ns), though
+       shift mode times them at 40 ns. In one run it left the interpolator at +0.04 ns
+       behind two of the smallest buffers in a row, 0.8 ns of the path.
+     - medium
+     - The grade repairs setup with the margin in functional mode, ``scan_en`` held low,
+       and then frees it for hold repair as before. Repair buffers of the smallest drive
+       are not used.
+     - The placed runs in *r15: release 2.3 run*; sign-off ``slack`` in both modes.
+     - passes
+   * - 42
+     - The grade's changes reach files that the released macros read (the clock tree
+       step, the settings, the synthesis script, the clock report and the idle power
+       check), so either macro could change without notice.
+     - medium
+     - Each change takes effect only where the grade's settings set it. The released
+       netlists are compared byte for byte with releases 2.1 and 2.2, and both macros
+       were built and signed off again in the release run.
+     - ``make netlist-release``, ``make netlist-release-2pass`` in CI; run r15.
+     - passes: both netlists equal

@@ -842,6 +842,112 @@ On the first global placement ``make place-density-2pass`` gave a local density 
 52.8% for the rest, with no bin of 158 um above 60%. No fence holds the second pass
 and ``u_out``; 81.4% of their cell area lands in the corner.
 
+135 MHz grade
+~~~~~~~~~~~~~
+
+``nizwa_tx_135`` is ``nizwa_tx`` closed at 7.40 ns (135.1 MHz) at the slow corner,
+for a chip that clocks its transmitter from a 135 MHz system clock. Its RTL is
+``nizwa_tx``'s with the top renamed (``scripts/derive_top.py --grade 135``). It has
+the same ports, pin names, widths, edges and order, the same five SRAMs, clocks,
+resets, modes, ring map and nine scan chains, and it sends the same samples in the
+same cycles, so its clip chain stays at 16 cycles.
+
+**Clocks and budgets.** ``tx_clk`` is 7.40 ns with 0.222 ns (3%) of setup
+uncertainty, 50 ps of hold uncertainty and 5% OCV, timed at slow for setup and at
+both corners for hold. ``ring_clk`` (40 ns) and the 25 MHz shift clock are
+``nizwa_tx``'s. Its own constraint files (``nizwa_tx_135_func.sdc`` and
+``nizwa_tx_135_crossings.sdc``) carry the figures that follow from the period: the
+clock, its setup uncertainty and the one-period bound of 7.40 ns on the crossings
+and on the resets. Shift mode keeps ``nizwa_tx_shift.sdc``.
+
+The port budgets stay in nanoseconds, because the delays outside lie in the chip's
+wiring and in the neighbours' logic: 3.8 ns in from the MAC and the DFE, 4.3 ns out,
+16 ns on the ring and scan ports. They count from the mean clock arrival at the
+registers, so the insertion cancels but for each port register's offset from the
+mean. An output path therefore has 7.40 - 4.3 - 0.222 = 2.88 ns for the register's
+clock-to-output, the output buffer, any hold cells and the wire, and an input path
+7.40 - 3.8 - 0.222 = 3.38 ns for the input buffer, the wire, the logic and the
+capturing flip-flop's setup. The port registers stay on branches balanced to the
+mean, within sign-off's window of 500 ps.
+
+A path between registers may take 7.40 - 0.222 = 7.18 ns with the flip-flop's setup
+and the clock terms, and 6.88 ns to keep the +0.30 ns of setup margin that the
+configuration asks of sign-off for the fill. Every arithmetic stage of the IFFT and
+the clip chain must still take at least half the period, 3.70 ns, so that a later
+release can reach the period by logic alone.
+
+**Memories.** Each SRAM's read data is registered on arrival, so its read path runs
+from the macro's clock pin through its clock-to-output, derated by 5%, to a scan
+flip-flop's setup. At slow, on the grade's final layout:
+
+==============  ==========  =====================  ============
+SRAM            read clock  clock-to-output, late  read slack
+==============  ==========  =====================  ============
+``u_in_buf``    ``B_CLK``   6.93 ns                see below
+``u_reorder``   ``B_CLK``   5.57 ns                about 1.0 ns
+``u_intlv``     ``B_CLK``   5.36 ns                about 1.3 ns
+``u_state``     ``A_CLK``   5.44 ns                about 1.3 ns
+``u_ifft_dly``  ``A_CLK``   5.45 ns                about 1.2 ns
+==============  ==========  =====================  ============
+
+The input buffer's 512x32 is the slowest. With about 0.32 ns of setup it leaves
+7.40 - 0.222 - 6.93 - 0.32 = -0.07 ns before its wire, and no synthesis, sizing or
+retiming reaches a path from a macro pin straight into a register. Its ``B_CLK``
+therefore takes the clock about 0.5 ns ahead of the registers that capture its data.
+The clock tree step (``flow/cts_early.tcl``) finds the pin by query, follows its leaf
+up the tree and past the clock gate that it hangs on (``u_mac_if.u_gate``), and
+drives the pin from a copy of that gate, with the gate's own enable and test enable,
+on the upstream net whose arrival comes closest to the lead. The pin so stays gated
+as before. Its inputs have over 2 ns of setup at slow to give, and its address and
+control pins gain the same lead for hold. The other four SRAMs keep their leaves.
+
+**RTL.** The retiming was chosen before the implementation, from release 2.1's RTL
+placed at 7.40 ns on ``nizwa_tx``'s floorplan. There the failing endpoints were the
+input buffer's read registers (-0.17 ns) and, among the logic, the twiddle products
+(+0.17 ns to +0.35 ns), with every butterfly at +0.79 ns or more (*Release 2.3 run*
+in ``runs/``). Moving the twiddle multiplier's pre-addition, ``x_r + x_i``, into
+the butterfly stage before it cost that stage about 0.8 ns and gained the products
+nothing, since the multiplier's rows and final sum, not the pre-addition, set their
+depth. A split stage would have halves of about 3.3 to 3.5 ns, under 3.70 ns. No
+retiming was therefore kept, and the grade's RTL is release 2.1's.
+
+**Implementation.** The grade closes by implementation alone:
+
+- synthesis aims 0.30 ns below the period, with the 5% derate counted and at a high
+  effort, and weighs input pins against area, so that no register is read by more
+  than 23 cells before the scan path is added;
+- the clock tree step repairs setup with 0.30 ns in hand in functional mode, with
+  ``scan_en`` held low, and repairs with buffers of twice the smallest drive or more;
+- the input buffer's early read clock, as above.
+
+**Size and outline.** The first synthesis at 7.40 ns, of release 2.1's RTL with
+``nizwa_tx``'s synthesis settings, gave 45,636 cells (15,726 in ``u_ifft``, 9,668 in
+``gen_clip[0]`` and 7,043 in ``u_interp``), so the configuration's goal of 50,000
+stands against the plan's estimate of about 48,000 and the locked ceiling of 64,000.
+With the grade's synthesis settings the frozen RTL gives 44,984 cells (``make
+unit-cells-135``):
+
+==================  ======  ==================  ======
+unit                cells   unit                cells
+==================  ======  ==================  ======
+``u_ifft``          15,745  ``u_sched``         2,584
+``gen_clip[0]``     9,499   ``u_mac_if``        1,727
+``u_interp``        6,893   ``u_out``           1,606
+``u_window``        2,980   ``u_ring``          1,394
+``u_fe``            1,147   the rest            1,409
+==================  ======  ==================  ======
+
+The cells take 833,142 um² with scan flip-flops counted and the macros 405,416 um²,
+so at 52% starting utilization the core needs 833,142 / 0.52 + 405,416 = 2,007,612
+um². At 3:2 on whole sites and rows that is a core of 1,735.68 by 1,160.46 um and a
+die of 1,751.04 by 1,175.58 um (2,058,488 um²), the die goal of the grade's
+configuration; its locked limits set no die area. The grade is therefore not a
+drop-in for ``nizwa_tx``'s footprint, which is 4.80 by 3.78 um smaller. It keeps
+``nizwa_tx``'s macro rows, pin edges and pin order and the back end's region, whose
+strip middle at 649.44 um gives 602,055 um² free for the back end's 352,690 um² of
+cells (58.6%). On the first global placement ``make place-density-135`` gave 55.5%
+in the back end's region and 54.0% elsewhere, with no bin of 158 um above 60%.
+
 Input pins
 ~~~~~~~~~~
 

@@ -140,6 +140,31 @@ On the RTL of commit 282d70c every one of the thirteen runs passed ``make
 bench-checks-2pass`` against the model's two-pass samples, with ``symbol_cycles``
 640, and each of the three fault targets failed as it must.
 
+135 MHz grade bench
+-------------------
+
+``nizwa_tx_135`` has the RTL of ``nizwa_tx``, so it runs the locked bench's twelve
+runs against ``nizwa_tx``'s expected data (``tests/cases``), with the locked MAC
+model, DFE model (deferral 7) and ring driver unchanged. Its bench top,
+``tb/nizwa_tx_135_tb.sv``, differs from the locked bench only in the module that it
+instantiates. ``tb/gen_135_bench.py`` writes it from the locked bench and refuses a
+source in which that instance does not appear exactly once. The module keeps the
+name ``nizwa_tx_tb``, so the locked power bench runs it unchanged. ``make
+bench-135-source`` makes the file again and fails when it differs from the committed
+one, and ``make bench-135-source-fault`` shows the generator refusing a bench with
+no ``nizwa_tx`` instance and the comparison failing on a bench that still names
+``nizwa_tx``.
+
+``make bench-135`` runs sign-off's ``lock``, ``design`` and ``bench`` on the grade
+(16 of 16, 640 symbol cycles), and ``make bench-checks-135`` runs the twelve runs
+with the internal checks bound in through ``TOP_MODULE``. ``make mutants-135`` gave 98.8% of lines and 97.5% of branches
+covered, and killed 27 of 30 mutants over all modules and 18 of 20 in control logic.
+The five that the bench lets survive, numbered 7, 14, 22, 90 and 96 in the grade's
+run, are the five changes that survive in release 2.1, because the RTL is the same. Each was applied by hand to a copy of the RTL, and
+``make bench-checks-135`` failed on every one of them with the same runs and first
+messages as in release 2.1, while the bench alone passed all twelve runs each time.
+The grade changes no RTL, so it has no mutants of its own.
+
 IFFT arithmetic
 ---------------
 
@@ -581,3 +606,13 @@ target                          what it runs
 ``unit-cells-fault``            the count's failure on a bound under the IFFT's cells
 ``antenna-deck-fault``          the strict antenna deck's failure on a faulty layout
 ==============================  =============================================================
+
+The two-pass macro and the 135 MHz grade add their own targets with the suffixes
+``-2pass`` and ``-135``: the lock, design and bench, the generated bench's check and
+its fault test, the bench with the internal checks and its fault test, the flow
+through global placement, the equivalence, the early checks, the floorplan check and
+the cell count. The two-pass macro's coverage and mutants run in CI as well, and
+``make netlist-release-2pass`` compares its synthesized netlist with the one that
+release 2.2's commit a886be2 builds, byte for byte, with a fault test. The grade's
+coverage and mutants run in ``make signoff-135`` only, because CI already takes
+about 26 minutes.
