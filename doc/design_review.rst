@@ -669,7 +669,7 @@ Figures are from run r15.
        clock gate.
      - Sign-off ``slack`` on the grade, and ``make clock-report-135``, which lists each
        SRAM clock pin against the registers that take its read data.
-     - passes: lead +0.559 ns at slow, read slack +0.375 ns in the flow
+     - passes: +0.397 ns at sign-off on this path; lead +0.529 ns at slow
    * - 37
      - The output budget counted clock insertion that sign-off cancels, and its remedy
        did harm. Shortening the port registers' branches by 0.1 ns costs 0.1 ns of input
@@ -681,7 +681,7 @@ Figures are from run r15.
        the insertion for the chip.
      - Sign-off ``slack`` and ``clocks`` on the grade; port arcs beside 2.1's in the
        integration notes (``make arcs-release-135``).
-     - passes
+     - passes: port registers within 59 ps of the mean
    * - 38
      - Once the implementation has helped, the stage-depth rule forbids a new stage. A
        split of a path of P ns gives halves of about 0.42 + (P - 0.84) / 2 ns, so it
@@ -734,4 +734,5 @@ Figures are from run r15.
        netlists are compared byte for byte with releases 2.1 and 2.2, and both macros
        were built and signed off again in the release run.
      - ``make netlist-release``, ``make netlist-release-2pass`` in CI; run r15.
-     - passes: both netlists equal
+     - passes: both netlists equal; both layouts equal r14's, each SIGNOFF OPEN on
+       TM2.c alone

@@ -241,6 +241,102 @@ lists the metal and via layers that changed, which are the masks that the fix ne
 instance a line, and still checks every other one. Re-time your chip with the views
 of the fixed database.
 
+Release 2.3: the 135 MHz grade
+------------------------------
+
+Release 2.3 adds ``nizwa_tx_135``, ``nizwa_tx`` closed at 7.40 ns (135.1 MHz) at the
+slow corner, for a chip that clocks its transmitter from a 135 MHz system clock. It
+is a new macro with its own LEF, GDS, Liberty models, netlists, SPEF, SDC and outline,
+1,751.04 by 1,175.58 um against ``nizwa_tx``'s 1,746.24 by 1,171.80 um, with the same
+pin names, pin edges, pin order and layers. It is not a drop-in for ``nizwa_tx``'s
+footprint. Its function is ``nizwa_tx``'s sample for sample, so your chip's expected
+data stay as they are. ``make signoff-135`` writes its views into
+``build/nizwa_tx_135/views`` under the names ``nizwa_tx_135*``. The figures of this
+section come from release run r15.
+
+Clock ``tx_clk`` at 7.40 ns with 3% setup uncertainty. The port budgets are
+``nizwa_tx``'s in nanoseconds (3.8 ns in, 4.3 ns out, 16 ns on the ring and scan
+ports), counted from the mean clock arrival at the port registers, so your chip
+balances its clock tree against the mean arrivals below.
+
+Power
+~~~~~
+
+======================  ==========================  ==========================
+figure                  final, extracted            after the clock tree,
+                        parasitics                  estimated
+======================  ==========================  ==========================
+sustained               25.264 mW                   24.071 mW
+idle                    1.595 mW                    1.419 mW
+idle against sustained  6.31%                       5.90%
+bound                   12% and 1.73 mW             11.5%
+======================  ==========================  ==========================
+
+Sign-off's power check read 24.97 mW on the workload, against the goal of 27.0 mW
+and 21.33 mW for ``nizwa_tx`` at 8.51 ns. The power grows a little faster than the
+clock (1.17 times for 1.15), mostly in the clock tree, which takes 5.95 mW of the
+sustained figure, and in the clip pass (7.57 mW). In idle the always-on tree and
+registers take 1.14 mW and the ring domain 0.35 mW. The idle power is above the
+plan's estimate of about 1.5 mW, because the always-on tree was built with 65 cells
+against release 2.1's 53 and takes 0.64 mW against 0.47 mW. The project holds the idle
+power to 1.73 mW, release 2.1's 1.50 mW scaled by the clock.
+
+Clocks
+~~~~~~
+
+``make clock-report-135`` gave these latencies from each clock pin to the sinks of the
+final layout, with the views' SPEF of each corner and without derates:
+
+======  ============  =====  =====  =====  =====  ======
+corner  clock         sinks  min    mean   max    spread
+======  ============  =====  =====  =====  =====  ======
+slow    ``tx_clk``    7,089  1.204  1.673  1.759  0.555
+slow    ``ring_clk``  204    0.936  0.947  0.958  0.022
+fast    ``tx_clk``    7,089  0.512  0.709  0.741  0.229
+fast    ``ring_clk``  204    0.361  0.371  0.377  0.016
+======  ============  =====  =====  =====  =====  ======
+
+Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
+The earliest is ``u_in_buf``'s read clock ``B_CLK``, which the macro clocks 0.529 ns
+(slow) and 0.216 ns (fast) ahead of the registers that take its data, because the
+input buffer's read path needs that lead at 7.40 ns. Without it the registers'
+spread is 0.136 ns at slow. Sign-off read a mean arrival of 1.734 ns at slow, 1.128 ns
+at typical and 0.779 ns at fast at the ``tx_clk`` port registers, and 0.994, 0.632
+and 0.429 ns at the ``ring_clk`` ones, with a port skew of 59 ps. Balance your clock
+tree against these figures for the grade, not against ``nizwa_tx``'s.
+
+Port arcs
+~~~~~~~~~
+
+``make arcs-release-135 REFERENCE_VIEWS=build/nizwa_tx/views REFERENCE_TOP=nizwa_tx``
+compared the grade's four Liberty models with ``nizwa_tx``'s from the same run, whose
+layout is release 2.1's. Every arc is in both, 236 arcs on 119 pins in each view.
+The delays change by pin group as follows (ns, grade less 2.1, the range over the
+group's pins):
+
+===============  ====  ================  ================
+pins             pins  slow              fast
+===============  ====  ================  ================
+``dfe_i``        12    -0.372 to -0.064  -0.151 to -0.018
+``dfe_q``        12    -0.181 to -0.070  -0.057 to -0.025
+``dfe_tag``      3     -0.552 to -0.384  -0.212 to -0.117
+``dfe_valid``    1     -0.077            -0.022
+``dfe_sof``      1     -0.149            -0.042
+``dfe_eof``      1     -0.310            -0.097
+``mac_ready``    8     -0.797 to -0.073  -0.311 to -0.012
+``mac_busy``     8     -0.165 to -0.096  -0.044 to -0.025
+``scan_out``     9     -1.386 to -0.597  -0.497 to -0.226
+``ring_out``     1     -0.775            -0.287
+``tx_clk``       1     -0.444            -0.164
+``ring_clk``     1     +0.571            +0.191
+===============  ====  ================  ================
+
+Every output of the grade leaves earlier than 2.1's, by up to 1.39 ns at slow on
+``scan_out``. If your chip swaps
+``nizwa_tx`` for the grade, time it again with the grade's views, and check hold
+again at the registers that capture the outputs. The report of the comparison is in
+``build/nizwa_tx_135/reports/arcs-release.txt``.
+
 Release 2.2: the two-pass macro
 -------------------------------
 
@@ -598,8 +694,8 @@ since that SPEF has no fill.
 Open items
 ----------
 
-After run r14, ``signoff/pending`` lists one item for each macro, TopMetal2's global
-density (TM2.c).
+After run r15, ``signoff/pending`` lists one item for each of the three macros,
+TopMetal2's global density (TM2.c).
 These points stay open and concern the chip:
 
 - TopMetal2 is the chip's. Its grid and fill over the macro must bring it to the
@@ -622,3 +718,6 @@ These points stay open and concern the chip:
   the 2.1 views, with hold checked again where outputs got earlier (*Release 2.1*).
 - The proof of 2.1 against 2.0 leaves out the transmit reset tree below its
   synchronizer, which the testbench's check of the tree's gate covers instead.
+- ``nizwa_tx_135`` replaces ``nizwa_tx`` only with a new footprint, 4.80 by 3.78 um
+  larger, and the chip must be timed again with its views at 7.40 ns. Its port arcs
+  and the clock insertion to balance against are in *Release 2.3*.

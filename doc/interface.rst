@@ -6,7 +6,9 @@ This document gives everything that is visible at the ports and in the registers
 turns frames into samples is in *Nizwa-TX specification*. The two-pass macro
 ``nizwa_tx_2pass`` has the same ports, registers and behaviour, except that it clips
 twice, with ``CLIP_LEVEL_2`` for its second pass, and defers 14 samples a slot instead
-of seven, as *DFE port* gives.
+of seven, as *DFE port* gives. The 135 MHz grade ``nizwa_tx_135`` has the ports,
+registers and behaviour of ``nizwa_tx`` cycle for cycle, clocked at up to 135.1 MHz
+(``tx_clk`` of 7.40 ns).
 
 Ports
 -----

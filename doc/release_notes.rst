@@ -1,6 +1,83 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.3
+-----------
+
+Release 2.3 adds a new hard macro, ``nizwa_tx_135``, a speed grade of ``nizwa_tx``
+closed at 7.40 ns (135.1 MHz) at the slow corner, and keeps ``nizwa_tx`` as released
+in 2.1 and ``nizwa_tx_2pass`` as released in 2.2. Run r15 built all three from a
+fresh clone at commit be34dde, with ``make signoff-135``, ``make signoff`` and ``make
+signoff-2pass``.
+
+What is new
+~~~~~~~~~~~
+
+- ``nizwa_tx_135`` is a macro of its own, with its own LEF, GDS, Liberty models,
+  netlists, SPEF, SDC and outline (1,751.04 by 1,175.58 um). Its ports, pin names,
+  widths, pin edges and pin order, resets, modes, ring map and nine scan chains are
+  ``nizwa_tx``'s, and it sends the same samples in the same cycles. It is not a
+  drop-in for ``nizwa_tx``'s footprint, which is 4.80 by 3.78 um smaller. ``make
+  TARGET-135`` builds or checks it in ``build/nizwa_tx_135``, and its sign-off
+  configuration is ``signoff/nizwa_tx_135.toml``.
+- Its constraints, ``nizwa_tx_135_func.sdc`` and ``nizwa_tx_135_crossings.sdc``,
+  carry the 7.40 ns clock, the 0.222 ns setup uncertainty and the 7.40 ns bound on
+  the crossings and the resets. The port budgets stay 3.8 ns in, 4.3 ns out and 16 ns
+  on the ring and scan ports, counted from the mean clock arrival.
+- Its RTL is release 2.1's; ``rtl/nizwa_tx_135.sv`` is generated from ``nizwa_tx``'s
+  top by ``scripts/derive_top.py --grade 135``. The grade closes in the flow alone:
+  synthesis for delay, a setup repair with 0.30 ns in hand, and an early read clock
+  for the input buffer's 512x32 (*Nizwa-TX specification*, *135 MHz grade*).
+- The clock report lists each SRAM's clock pin against the registers that take its
+  read data, and ``make endpoints`` sorts the setup endpoints by unit and shows each
+  SRAM's read path and input setup.
+- ``make netlist-release-2pass`` compares ``nizwa_tx_2pass``'s synthesized netlist
+  with the one that release 2.2's commit builds, byte for byte, in CI and in ``make
+  signoff-2pass``.
+
+What stayed
+~~~~~~~~~~~
+
+``nizwa_tx`` is release 2.1's and ``nizwa_tx_2pass`` release 2.2's: their
+synthesized netlists equal those releases' byte for byte, and their expected data
+are unchanged. Run r15 built both again from the new sources: their
+synthesized netlists, floorplans, final DEFs and final netlists equal runs r14's byte
+for byte, and sign-off gave each the same verdict as in r14, SIGNOFF OPEN on TM2.c
+alone with every goal passing. Their views can stay in your chip.
+
+To build an earlier release, run its sign-off target in a fresh clone of its commit:
+``make signoff-2pass`` and ``make signoff`` at a886be2 for 2.2, ``make signoff`` at
+0f54718 for 2.1, 921c593 for 2.0, f3413ff for 1.2, bcd31b5 for 1.1 and 223ae57 for
+1.0.
+
+Figures
+~~~~~~~
+
+======================================  ===========================  =====================
+figure                                  ``nizwa_tx_135`` (r15)       ``nizwa_tx`` (r13)
+======================================  ===========================  =====================
+clock                                   7.40 ns                      8.51 ns
+cells, sign-off's count                 44,979                       45,311
+standard-cell area                      918,827 um²                  903,174 um²
+die                                     2,058,488 um²                2,046,244 um²
+setup, ``func`` at slow (goal +0.30)    +0.397 ns                    +0.738 ns
+hold at fast                            +0.085 ns                    +0.084 ns
+workload power                          24.97 mW (goal 27.0)         21.33 mW
+idle power                              1.595 mW (6.31%)             1.315 mW (6.09%)
+clip chain                              16 cycles                    16 cycles
+======================================  ===========================  =====================
+
+Open
+~~~~
+
+- TopMetal2's global density (TM2.c) is left to the chip, as for the other two
+  macros.
+- The grade's idle power, 1.595 mW, is above the plan's estimate of about 1.5 mW
+  (the always-on tree and registers switch 15% faster than in ``nizwa_tx``), within
+  the 12% of full load and the 1.73 mW that the project holds it to.
+- The grade has 44,979 cells, 41% over the requirements' estimate of about 32,000, as
+  ``nizwa_tx``.
+
 Release 2.2
 -----------
 

@@ -904,8 +904,8 @@ control pins gain the same lead for hold. The other four SRAMs keep their leaves
 **RTL.** The retiming was chosen before the implementation, from release 2.1's RTL
 placed at 7.40 ns on ``nizwa_tx``'s floorplan. There the failing endpoints were the
 input buffer's read registers (-0.17 ns) and, among the logic, the twiddle products
-(+0.17 ns to +0.35 ns), with every butterfly at +0.79 ns or more (*Release 2.3 run*
-in ``runs/``). Moving the twiddle multiplier's pre-addition, ``x_r + x_i``, into
+(+0.17 ns to +0.35 ns), with every butterfly at +0.79 ns or more (*r15: release 2.3
+run*, *Placed runs*). Moving the twiddle multiplier's pre-addition, ``x_r + x_i``, into
 the butterfly stage before it cost that stage about 0.8 ns and gained the products
 nothing, since the multiplier's rows and final sum, not the pre-addition, set their
 depth. A split stage would have halves of about 3.3 to 3.5 ns, under 3.70 ns. No

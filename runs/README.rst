@@ -186,6 +186,67 @@ decision.
      - --
      - --
      - --
+   * - p0
+     - 2a68257
+     - ``nizwa_tx_135``, release 2.1's RTL and flow at 7.40 ns on ``nizwa_tx``'s
+       outline: placed and clock tree; the input buffer's read fails, twiddles +0.15 to
+       +0.27 ns after the tree
+     - -0.17
+     - -2.74
+     - --
+     - --
+     - --
+     - 828,497 (45,636 cells)
+   * - p1
+     - 2a68257 and a patch
+     - p0 with the twiddle pre-addition in the butterfly before: butterfly 1 +0.195 ns,
+       twiddles no better; dropped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - p2 to p4
+     - 7386834, 7ea863f
+     - synthesis for delay, the read clock through a copy of its gate, setup repair
+       with 0.30 ns in functional mode: +0.728 ns after the tree (estimated)
+     - -0.17
+     - --
+     - --
+     - --
+     - --
+     - (45,023 cells)
+   * - p5, p6
+     - 7ea863f, 99a70da
+     - the grade's outline at 52%, routed; p6 with the pin weight in synthesis (fanout
+       24): final +0.375 ns in the flow; outline and die goal frozen
+     - --
+     - --
+     - +0.101 at fast
+     - --
+     - --
+     - 833,142 (44,984 cells)
+   * - r15
+     - be34dde
+     - ``nizwa_tx_135``: GDS from a fresh clone, whole sign-off: SIGNOFF OPEN on
+       TopMetal2 density alone, every goal passes, every project check passes, views
+       built (release 2.3)
+     - +0.397
+     - 0.00
+     - +0.085 at fast
+     - 0
+     - TM2.c only
+     - 918,827
+   * - r15
+     - be34dde
+     - ``nizwa_tx`` and ``nizwa_tx_2pass`` in the same clone after the grade
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
@@ -201,5 +262,7 @@ it is judged against, on the database after the clock tree, with cells, idle and
 sustained power, the ratio, clock tree cells and setup slack) and ``r13_release.rst``
 (the release run, compared with r12 figure by figure), and for release 2.2
 ``r14_release.rst`` (both macros from one clone, the two-pass macro compared with
-``nizwa_tx`` figure by figure). ``signoff.csv`` holds the figures that sign-off's
-``record`` check compares with (written by run r14).
+``nizwa_tx`` figure by figure), and for release 2.3 ``r15_release.rst`` (the grade's
+placed runs p0 to p6, then all three macros from one clone, the grade compared with
+release 2.1 figure by figure). ``signoff.csv`` holds the figures that sign-off's
+``record`` check compares with (written by run r15).

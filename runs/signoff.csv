@@ -13,6 +13,20 @@ nizwa_tx,setup_slack_ns,0.738345
 nizwa_tx,synth_cells,45311
 nizwa_tx,timed_endpoints,32252
 nizwa_tx,wire_length_um,2.06993e+06
+nizwa_tx_135,bench_symbol_cycles,640
+nizwa_tx_135,cell_area_um2,918827
+nizwa_tx_135,core_area_um2,2.01419e+06
+nizwa_tx_135,die_area_um2,2.05849e+06
+nizwa_tx_135,excepted_endpoints,2910
+nizwa_tx_135,exceptions,10
+nizwa_tx_135,hold_slack_ns,0.085021
+nizwa_tx_135,max_delays_ns,7.4
+nizwa_tx_135,period_ns,7.4
+nizwa_tx_135,power_mw,24.9749
+nizwa_tx_135,setup_slack_ns,0.396541
+nizwa_tx_135,synth_cells,44979
+nizwa_tx_135,timed_endpoints,32254
+nizwa_tx_135,wire_length_um,2.09061e+06
 nizwa_tx_2pass,bench_symbol_cycles,640
 nizwa_tx_2pass,cell_area_um2,1.1011e+06
 nizwa_tx_2pass,core_area_um2,2.39071e+06
