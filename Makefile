@@ -1455,13 +1455,14 @@ netlist-tall-fault: netlist-tall-inputs
 # make release-compare compares all four once the layouts are built.
 .PHONY: released-inputs released-check released-check-fault release-compare gds-digest-fault
 RELEASED_LIST = runs/released.sha256
-RELEASED_TOPS = nizwa_tx nizwa_tx_2pass nizwa_tx_135
+RELEASED_TOPS = nizwa_tx nizwa_tx_2pass nizwa_tx_135 nizwa_tx_tall
 RELEASED_FILES ?= synth.v 1_floorplan.def
 RELEASED_CHECK = python3 scripts/check_released.py --checksums $(RELEASED_LIST)
 released-inputs:
 	+$(OWN_MAKE) $(addprefix build/nizwa_tx/,$(RELEASED_FILES))
 	+$(OWN_MAKE) $(addprefix build/nizwa_tx_2pass/,$(RELEASED_FILES)) $(TWO_PASS)
 	+$(OWN_MAKE) $(addprefix build/nizwa_tx_135/,$(RELEASED_FILES)) $(GRADE_135)
+	+$(OWN_MAKE) $(addprefix build/nizwa_tx_tall/,$(RELEASED_FILES)) $(TALL)
 released-check: released-inputs
 	@mkdir -p build/released
 	$(RELEASED_CHECK) --build build --files $(RELEASED_FILES) 2>&1 | tee build/released/check.log
@@ -1482,9 +1483,9 @@ released-check-fault: released-inputs
 	! $(RELEASED_CHECK) --build $(RELEASED_FAULT_DIR)/build --files synth.v 1_floorplan.def \
 		> $(RELEASED_FAULT_DIR)/row.log 2>&1
 	grep -E '^released check: nizwa_tx_135/1_floorplan.def FAIL, [0-9a-f]{16} against the release' $(RELEASED_FAULT_DIR)/row.log
-	grep -x 'released check: FAIL, 1 of 6 files differ from their release' $(RELEASED_FAULT_DIR)/row.log
+	grep -x 'released check: FAIL, 1 of 8 files differ from their release' $(RELEASED_FAULT_DIR)/row.log
 	! $(RELEASED_CHECK) --build $(RELEASED_FAULT_DIR)/missing --files synth.v > $(RELEASED_FAULT_DIR)/missing.log 2>&1
-	grep -x 'released check: FAIL, 3 of 3 files differ from their release' $(RELEASED_FAULT_DIR)/missing.log
+	grep -x 'released check: FAIL, 4 of 4 files differ from their release' $(RELEASED_FAULT_DIR)/missing.log
 	@echo "released-check-fault: the check failed on a moved row and on missing netlists"
 
 # The digest must be equal for one layout written twice, seconds apart, whose date stamps differ, and for the same
