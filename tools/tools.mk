@@ -16,6 +16,9 @@ RELEASE_EQUIVALENCE = bash tools/eqcheck_release.sh
 # Options of the place and route tool that the flow's scripts take through a hook
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
+# Coupled extraction and the crosstalk window model of the place and route tool
+export CROSSTALK_HOOKS := tools/crosstalk.tcl
+
 # Simulation
 SIMULATE = poppy sim --timescale 1ns/1ps --threads $(THREADS)
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
