@@ -123,7 +123,7 @@ $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN) &: $(REFERENCE_DIR)/commit
 	rm -rf $(REFERENCE_SOURCE) $(REFERENCE_BUILD)
 	mkdir -p $(REFERENCE_SOURCE)
 	git archive --format=tar $$(cat $<) | tar -x -C $(REFERENCE_SOURCE)
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u RTL_LIST -u BUILD_DIR -u LAYOUT_HOOKS \
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u RTL_LIST -u BUILD_DIR -u LAYOUT_HOOKS -u CROSSTALK_HOOKS \
 		$(MAKE) -C $(REFERENCE_SOURCE) BUILD=$(REFERENCE_BUILD) THREADS=$(THREADS) $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN) \
 		2>&1 | tee $(REFERENCE_DIR)/build.log
 	@echo "reference: built $$(cat $<) into $(REFERENCE_BUILD)"
@@ -146,7 +146,7 @@ $(RELEASE21_NETLIST): $(RELEASE21_DIR)/commit
 	rm -rf $(RELEASE21_DIR)/source $(RELEASE21_BUILD)
 	mkdir -p $(RELEASE21_DIR)/source
 	git archive --format=tar $$(cat $<) | tar -x -C $(RELEASE21_DIR)/source
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u RTL_LIST -u BUILD_DIR -u LAYOUT_HOOKS \
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u RTL_LIST -u BUILD_DIR -u LAYOUT_HOOKS -u CROSSTALK_HOOKS \
 		$(MAKE) -C $(RELEASE21_DIR)/source BUILD=$(RELEASE21_BUILD) THREADS=$(THREADS) $(RELEASE21_NETLIST) \
 		2>&1 | tee $(RELEASE21_DIR)/build.log
 netlist-release: $(BUILD)/synth.v $(RELEASE21_NETLIST)
@@ -1187,6 +1187,66 @@ fill-timing-fault: $(FILL_SHAPES)
 	@echo "fill-timing-fault: the checks failed on each faulty input"
 
 
+# Crosstalk of the final layout
+# Couplings are extracted by net pair from the final database, without fill and with the fill as ground wires,
+# and each mode is timed at both corners with the crosstalk window model and with the estimate. Each endpoint's
+# crosstalk slack is sign-off's slack less its delta, so sign-off's timing facts of the same layout are read from
+# SIGNOFF_ANALYSIS, which make signoff-analysis writes.
+.PHONY: signoff-analysis crosstalk-extraction crosstalk-timing crosstalk crosstalk-fault
+SIGNOFF_ANALYSIS ?= build/signoff/analysis_$(TOP)
+SIGNOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+CROSSTALK_WORK = $(BUILD)/crosstalk
+CROSSTALK_JOBS ?= 4
+CROSSTALK_TABLE = python3 scripts/crosstalk_table.py --corner-names $(SIGNOFF_CORNERS) --top $(TOP)
+signoff-analysis: $(BUILD)/final.gds
+	signoff run signoff/$(TOP).toml --only slack,ir --out $(SIGNOFF_ANALYSIS)
+crosstalk-extraction: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/logs $(CROSSTALK_WORK)
+	rm -rf $(CROSSTALK_WORK)/extraction $(CROSSTALK_WORK)/timing
+	$(PYTHON_EXE) scripts/fill_rectangles.py --gds $(BUILD)/fill.gds --top $(TOP) --layer-map $(LAYER_MAP) \
+		--output $(CROSSTALK_WORK)/fill_rectangles.txt 2>&1 | tee $(BUILD)/logs/crosstalk_fill.log
+	CROSSTALK_WORK=$(CROSSTALK_WORK) FILL_RECTANGLES=$(CROSSTALK_WORK)/fill_rectangles.txt $(LAYOUT) \
+		flow/crosstalk_extract.tcl 2>&1 | tee $(BUILD)/logs/crosstalk_extract.log
+crosstalk-timing: crosstalk-extraction
+	for model in window estimate; do for mode in func shift; do for corner in slow fast; do for state in bare filled; do \
+		echo "$$model $$mode $$corner $$state"; \
+	done; done; done; done | xargs -P $(CROSSTALK_JOBS) -L 1 bash -c 'CROSSTALK_WORK=$(CROSSTALK_WORK) CROSSTALK_MODEL=$$0 \
+		CROSSTALK_MODE=$$1 CROSSTALK_CORNER=$$2 CROSSTALK_STATE=$$3 THREADS=2 $(LAYOUT) scripts/crosstalk_timing.tcl \
+		> $(BUILD)/logs/crosstalk_$$0_$$1_$$2_$$3.log 2>&1 || { tail -n 5 $(BUILD)/logs/crosstalk_$$0_$$1_$$2_$$3.log; exit 255; }'
+	grep -h "crosstalk timing: .* with crosstalk" $(BUILD)/logs/crosstalk_*.log
+crosstalk: crosstalk-timing
+	@test -d $(SIGNOFF_ANALYSIS)/timing || { echo "crosstalk: FAIL, no sign-off timing in $(SIGNOFF_ANALYSIS): run make signoff-analysis"; exit 1; }
+	status=0; \
+	$(CROSSTALK_TABLE) --work $(CROSSTALK_WORK) --signoff $(SIGNOFF_ANALYSIS)/timing --report $(BUILD)/reports/crosstalk.txt \
+		> $(BUILD)/logs/crosstalk_table.log || status=1; \
+	grep -E "^(model|window|estimate) |^  (func|shift) |^crosstalk: " $(BUILD)/reports/crosstalk.txt; \
+	exit $$status
+
+# The table must pass on sessions whose crosstalk changes nothing, and fail on one window slack turned negative
+# and on a missing session
+CROSSTALK_FAULT_DIR = $(FAULTS_DIR)/crosstalk
+crosstalk-fault:
+	rm -rf $(CROSSTALK_FAULT_DIR)
+	mkdir -p $(CROSSTALK_FAULT_DIR)
+	cp -r $(CROSSTALK_WORK)/timing $(CROSSTALK_FAULT_DIR)/timing
+	for folder in $(CROSSTALK_FAULT_DIR)/timing/*; do \
+		for table in max min sinks; do cp $$folder/off_$$table.tsv $$folder/on_$$table.tsv; done; \
+	done
+	$(CROSSTALK_TABLE) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
+		--report $(CROSSTALK_FAULT_DIR)/quiet.txt > $(CROSSTALK_FAULT_DIR)/quiet.log 2>&1
+	cp $(CROSSTALK_FAULT_DIR)/timing/window_func_slow_bare/on_max.tsv $(CROSSTALK_FAULT_DIR)/quiet_on_max.tsv
+	awk -F '\t' -v OFS='\t' 'NR == 1 {$$2 = $$2 - 20} {print}' $(CROSSTALK_FAULT_DIR)/quiet_on_max.tsv \
+		> $(CROSSTALK_FAULT_DIR)/timing/window_func_slow_bare/on_max.tsv
+	! $(CROSSTALK_TABLE) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
+		--report $(CROSSTALK_FAULT_DIR)/negative.txt > $(CROSSTALK_FAULT_DIR)/negative.log 2>&1
+	grep -E '^crosstalk: FAIL, negative window slack -[0-9.]+ ns, func slow setup$$' $(CROSSTALK_FAULT_DIR)/negative.txt
+	rm $(CROSSTALK_FAULT_DIR)/timing/window_shift_fast_filled/on_min.tsv
+	! $(CROSSTALK_TABLE) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
+		--report $(CROSSTALK_FAULT_DIR)/missing.txt > $(CROSSTALK_FAULT_DIR)/missing.log 2>&1
+	grep -E '^crosstalk: FAIL, .*window_shift_fast_filled/on_min.tsv does not exist$$' $(CROSSTALK_FAULT_DIR)/missing.txt
+	@echo "crosstalk-fault: the table passed on quiet sessions and failed on a negative window slack and on a missing session"
+
+
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views
 # The frozen footprint check reads the release 2.0 floorplan, so the reference is built first. The checks
 # against releases 2.0 and 2.1 are nizwa_tx's alone, and the two-pass derivative's sign-off leaves them out.
@@ -1264,7 +1324,7 @@ TWO_PASS = TOP=nizwa_tx_2pass BUILD=build/nizwa_tx_2pass RTL_LIST=rtl/files_2pas
 # A make of another commit or level, without the values that a twin sets
 # A twin's values reach every make below it through the make flags and the environment, so they are cleared.
 twin_variables = $(foreach word,$(1),$(if $(findstring =,$(word)),$(firstword $(subst =, ,$(word)))))
-OWN_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u BUILD_DIR -u LAYOUT_HOOKS \
+OWN_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u BUILD_DIR -u LAYOUT_HOOKS -u CROSSTALK_HOOKS \
 	$(addprefix -u ,$(sort $(call twin_variables,$(TWO_PASS) $(GRADE_135) $(TALL)))) $(MAKE) --no-print-directory
 
 # nizwa_tx_2pass's netlist against release 2.2's

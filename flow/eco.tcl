@@ -20,14 +20,48 @@ define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 set scenes {func {slow fast} shift {shift_slow shift_fast}}
 
+# Turn the crosstalk window model on
+set setup_target [expr {$crosstalk_repair ? $crosstalk_setup_margin : 0.0}]
+if {$crosstalk_repair} {
+    source $::env(CROSSTALK_HOOKS)
+    crosstalk_window on
+    set_max_transition $crosstalk_max_slew [current_design]
+    lappend eco_setup_options -setup_margin $crosstalk_setup_margin
+    puts "eco: timing with the crosstalk window model, data slew at most $crosstalk_max_slew ns"
+}
+
 # Extract the routed wires for every scene
+# Crosstalk repair reads each corner's capacitance as sign-off extracts it, 12% high at the slow corner and 12%
+# low at the fast one, through the unit of a scaled copy.
 proc extract_scenes {spef} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $spef
-    foreach {mode corners} $::scenes {
-        foreach scene $corners {
-            read_spef -corner $scene $spef
+    if {!$::crosstalk_repair} {
+        extract_parasitics -ext_model_file $::rcx_rules
+        write_spef $spef
+        foreach {mode corners} $::scenes {
+            foreach scene $corners {
+                read_spef -corner $scene $spef
+            }
         }
+        return
+    }
+    extract_coupled $::rcx_rules
+    write_spef $spef
+    set file [open $spef r]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+            error "eco: $spef has no capacitance unit of 1 PF"
+        }
+        set file [open [file rootname $spef]_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+    }
+    foreach {mode corners} $::scenes {
+        lassign $corners slow fast
+        read_spef -corner $slow [file rootname $spef]_slow.spef
+        read_spef -corner $fast [file rootname $spef]_fast.spef
     }
 }
 
@@ -71,7 +105,7 @@ proc report_eco {stage} {
         puts [format "eco, %s: %s setup at slow, worst %.3f ns, total %.3f ns" $stage $mode $setup [total_negative_slack -max -scene $slow]]
         puts [format "eco, %s: %s hold at slow, worst %.3f ns" $stage $mode $hold_slow]
         puts [format "eco, %s: %s hold at fast, worst %.3f ns" $stage $mode $hold_fast]
-        dict incr misses setup [expr {$setup < 0}]
+        dict incr misses setup [expr {$setup < $::setup_target}]
         dict incr misses hold [expr {($hold_slow < 0) + ($hold_fast < 0)}]
     }
     foreach kind {max_slew max_capacitance max_fanout} {
@@ -234,7 +268,14 @@ while {([total $misses] > 0 || $thin > 0) && $round < $eco_rounds} {
     puts "eco: round $round left $violations router violations and $antennas antenna violations"
 
     # Save the round's layout before extraction, as the final views do
-    write_db $build/10_eco.odb
+    # The window model is kept in the database, so it is turned off while the layout is written.
+    if {$crosstalk_repair} {
+        crosstalk_window_end
+        write_db $build/10_eco.odb
+        crosstalk_window on
+    } else {
+        write_db $build/10_eco.odb
+    }
     puts "eco: round $round wrote $build/10_eco.odb"
 
     # Time the repaired layout on fresh extraction

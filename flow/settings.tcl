@@ -243,6 +243,22 @@ set eco_rounds 3
 set eco_setup_options {}
 set eco_hold_options {}
 
+# Crosstalk repair
+# With crosstalk_repair set, post-route repair times with the place and route tool's crosstalk window model on
+# coupled extraction, so that drivers of slow, heavily coupled nets are sized and hold is padded for neighbours
+# that switch. Levels released without it keep it at 0, which leaves their layouts as released.
+set crosstalk_repair 0
+
+# Slew limit of crosstalk repair
+# A slow edge is what a switching neighbour pushes furthest, so crosstalk repair also holds every data net to
+# this slew at the slow corner, which sizes up weak drivers on long wires.
+set crosstalk_max_slew 0.5
+
+# Setup margin of crosstalk repair
+# Repair runs before the metal fill, which the crosstalk figures count, so setup is repaired to this margin,
+# the growth of the worst window delta from the layout without fill to the filled one.
+set crosstalk_setup_margin 0.35
+
 # Layout stream
 set lyt_file $platform/sg13g2.lyt
 set layer_map $platform/sg13g2.map
