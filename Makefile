@@ -1132,6 +1132,54 @@ clock-report-fault: $(BUILD)/final.odb $(BUILD)/final.spef
 	grep -x 'clock report: FAIL, no setup skew for tx_clk in report_clock_skew:' $(CLOCK_FAULT_DIR)/check.log
 	@echo "clock-report-fault: the report failed on a layout whose tx_clk port is cut from its tree"
 
+# Current density of the supply grid and the signal nets
+# Sign-off's IR check leaves a current file for each supply net in SIGNOFF_ANALYSIS, with the instance powers that
+# it was solved with and the workload's activity. The widths and cuts come from the final database, and the power
+# at each corner from the final DEF with that activity and sign-off's typical parasitics.
+.PHONY: current-density current-density-fault
+SIGNOFF_ANALYSIS ?= build/signoff/analysis_$(TOP)
+DENSITY_DIR = $(BUILD)/current_density
+DENSITY_CORNERS = slow typ fast
+DENSITY_SPEF ?= $(SIGNOFF_ANALYSIS)/parasitics/typ_1p20V_25C.spef
+CURRENT_DENSITY = python3 scripts/current_density.py --lef $(PLATFORM_LEF)/sg13g2_tech.lef
+current-density:
+	@mkdir -p $(DENSITY_DIR) $(BUILD)/logs $(BUILD)/reports
+	rm -f $(BUILD)/reports/current-density.txt $(DENSITY_DIR)/*.tsv
+	DENSITY_ODB=$(BUILD)/final.odb DENSITY_GEOMETRY=$(DENSITY_DIR)/geometry.tsv $(LAYOUT) scripts/current_density.tcl 2>&1 \
+		| tee $(BUILD)/logs/current_density_geometry.log
+	for corner in $(DENSITY_CORNERS); do \
+		CORNER_NAME=$$corner CORNER_DEF=$(BUILD)/final.def CORNER_SPEF=$(DENSITY_SPEF) \
+			CORNER_ACTIVITY=$(SIGNOFF_ANALYSIS)/activity/activity.tcl CORNER_TABLE=$(DENSITY_DIR)/corner_$$corner.tsv \
+			openroad -exit -no_splash -threads $(THREADS) scripts/corner_power.tcl > $(BUILD)/logs/corner_power_$$corner.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/logs/corner_power_$$corner.log; echo "current density: FAIL at the $$corner corner"; exit 1; }; \
+		grep '^corner power: ' $(BUILD)/logs/corner_power_$$corner.log; \
+	done
+	$(CURRENT_DENSITY) --geometry $(DENSITY_DIR)/geometry.tsv --ir $(SIGNOFF_ANALYSIS)/ir \
+		--corners $(foreach corner,$(DENSITY_CORNERS),$(DENSITY_DIR)/corner_$(corner).tsv) --top $(TOP) \
+		--layout $(BUILD)/final.odb --report $(BUILD)/reports/current-density.txt 2>&1 | tee $(BUILD)/logs/current_density.log
+
+# The check must fail on a small case whose Metal5 stripe carries more than its limit, and on the same case with a
+# segment moved off the stripe
+DENSITY_CASE = tests/cases/current_density
+DENSITY_FAULT_DIR = $(FAULTS_DIR)/current_density
+DENSITY_CASE_CHECK = $(CURRENT_DENSITY) --geometry $(DENSITY_CASE)/geometry.tsv --top density_case --layout $(DENSITY_CASE) \
+	--corners $(foreach corner,$(DENSITY_CORNERS),$(DENSITY_CASE)/corner_$(corner).tsv)
+current-density-fault:
+	rm -rf $(DENSITY_FAULT_DIR)
+	mkdir -p $(DENSITY_FAULT_DIR)/moved
+	! $(DENSITY_CASE_CHECK) --ir $(DENSITY_CASE) > $(DENSITY_FAULT_DIR)/over.log 2>&1
+	grep -x 'current density: OVER, VDD Metal5 wire in grid 1.4583 mA against 1.000 mA at 0.50 um wide at (1.10, 9.25)' \
+		$(DENSITY_FAULT_DIR)/over.log
+	grep -x 'current density: FAIL, 1 segment is over the limit' $(DENSITY_FAULT_DIR)/over.log
+	cp $(DENSITY_CASE)/VDD.tcl $(DENSITY_FAULT_DIR)/moved/
+	sed 's/^Metal5,1.1000,9.2500,Metal5,19.0000,9.2500,/Metal5,1.1000,9.2500,Metal5,19.0000,12.2500,/' \
+		$(DENSITY_CASE)/VDD.current.csv > $(DENSITY_FAULT_DIR)/moved/VDD.current.csv
+	! cmp -s $(DENSITY_CASE)/VDD.current.csv $(DENSITY_FAULT_DIR)/moved/VDD.current.csv
+	! $(DENSITY_CASE_CHECK) --ir $(DENSITY_FAULT_DIR)/moved > $(DENSITY_FAULT_DIR)/moved.log 2>&1
+	grep -x 'current density: FAIL, VDD: no Metal5 of the net under the segment (1.10, 9.25) to (19.00, 12.25)' \
+		$(DENSITY_FAULT_DIR)/moved.log
+	@echo "current-density-fault: the check failed on a stripe over its limit and on a segment off the stripe"
+
 # Timing with metal fill
 # FILL_SHAPES is the fill as a GDS on the layer map's fill datatypes (the fill alone or the filled layout), or
 # as the rectangle list that scripts/fill_rectangles.py writes. The small extraction test runs first, since
