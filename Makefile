@@ -1641,7 +1641,7 @@ CI_JOBS ?= 4
 CI_SOURCES = cases-check cases-check-2pass cases-edges-fault
 CI_LEVELS = $(CI_MAIN) bench-tall bench-tall-source bench-tall-source-fault ci-level-tall \
 	bench-2pass-source bench-2pass-source-fault bench-135-source bench-135-source-fault ci-released-2pass ci-released-135 \
-	gds-digest-fault
+	gds-digest-fault current-density-fault
 CI_ACROSS = netlist-tall netlist-tall-fault released-check released-check-fault
 .PHONY: ci-levels
 ci-levels: $(CI_LEVELS)
