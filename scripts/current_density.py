@@ -12,6 +12,7 @@ from pathlib import Path
 BUCKET = 5000
 SIGNOFF_CORNER = "typ"
 SOURCES = {"port": "block pin", "wire": "grid", "via": "grid", "macro": "SRAM pin", "cell": "cell pin"}
+OWNERS = ("block pin", "grid", "SRAM pin", "cell pin")
 
 
 def step(message):
@@ -294,6 +295,9 @@ def main():
                 f"{1000 * entry['power_w'] / entry['volts']:11.3f}")
     say(f"The {worst['name']} corner draws the most current. Sign-off's currents, solved at its {SIGNOFF_CORNER} "
         f"power, are scaled by the power ratio {scale:.3f}, above the current ratio {current_ratio:.3f}.")
+    solved = {net: sum(read_solve(arguments.ir, net)[1].values()) for net in supplies}
+    say("Sign-off's solve took its instance powers, " + ", ".join(
+        f"{1000 * watts:.3f} mW on {net}" for net, watts in solved.items()) + f", from its own {SIGNOFF_CORNER} run.")
 
     # Judge every segment of each supply net
     worst_share = {}
@@ -343,9 +347,13 @@ def main():
             if layer0 not in limits:
                 unjudged[layer0] += 1
                 continue
-            middle = shapes.at((x0 + x1) // 2, (y0 + y1) // 2)
-            found = {SOURCES[box[4]] for box in middle}
-            owner = next((name for name in ("block pin", "grid", "SRAM pin", "cell pin") if name in found), "grid")
+
+            # Name the metal by its owner at the segment's ends, a pin where either end is off the grid's own shapes
+            ends = []
+            for x, y in ((x0, y0), (x1, y1)):
+                found = {SOURCES[box[4]] for box in shapes.at(x, y)}
+                ends.append(min((OWNERS.index(name) for name in found), default=OWNERS.index("grid")))
+            owner = OWNERS[max(ends)]
             judge((layer0, f"wire in {owner}"), amperes, limits[layer0] * width / unit,
                   f"{width / unit:.2f} um wide at {place(x0, y0, unit)}")
 
@@ -427,6 +435,11 @@ def main():
         say(f"{key[0]:4} {key[1]:9} {key[2]:44} {count:8} {current:8.4f} {capacity:8.3f} {100 * share:6.2f}%  {where}")
     for layer, count in sorted(unjudged.items()):
         say(f"{count} segments on {layer} are not judged, because the LEF gives that layer no limit.")
+    say("A wire's width is the narrowest cross-section of the net's metal along it, cell and SRAM pins included.")
+    say("A segment in a cell pin runs in the cell's own metal, from where the solve feeds the cell to the rail.")
+    say("Where the solve split a via array into several segments, the cuts behind each are not in its file, so")
+    say("each such segment is taken on one cut. Sign-off feeds the block pins along their whole length, so its")
+    say("solve gives no current along a strap, and each strap's whole current is also judged as if fed from one end.")
     grid_worst = max(worst_share.items(), key=lambda item: item[1][1])
     step(f"supply grid: worst share {100 * grid_worst[1][1]:.2f}%, {' '.join(grid_worst[0])}")
 
