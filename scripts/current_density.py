@@ -284,7 +284,8 @@ def main():
     say("Limits are the technology LEF's average current densities (DCCURRENTDENSITY AVERAGE), in mA per um of width")
     say("on metal and mA per cut on vias: " + ", ".join(f"{name} {value:g}" for name, value in limits.items()) + ".")
     if without:
-        say(f"The LEF gives no limit for {', '.join(without)}. It gives no RMS or peak limit on any layer.")
+        say(f"The LEF gives no limit for {', '.join(without)}.")
+    say("The LEF gives no RMS or peak limit (ACCURRENTDENSITY) on any layer, so neither is judged.")
     say("")
     say("Power at each corner, with sign-off's workload activity and typical parasitics")
     say(f"{'corner':8} {'supply V':>9} {'power mW':>9} {'current mA':>11}")
