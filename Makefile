@@ -1145,6 +1145,10 @@ CURRENT_DENSITY = python3 scripts/current_density.py --lef $(PLATFORM_LEF)/sg13g
 current-density:
 	@mkdir -p $(DENSITY_DIR) $(BUILD)/logs $(BUILD)/reports
 	rm -f $(BUILD)/reports/current-density.txt $(DENSITY_DIR)/*.tsv
+	@for file in $(SIGNOFF_ANALYSIS)/ir/VDD.current.csv $(SIGNOFF_ANALYSIS)/ir/VSS.current.csv $(DENSITY_SPEF) \
+		$(SIGNOFF_ANALYSIS)/activity/activity.tcl $(BUILD)/final.odb $(BUILD)/final.def; do \
+		test -s $$file || { echo "current density: FAIL, $$file is missing"; exit 1; }; \
+	done
 	DENSITY_ODB=$(BUILD)/final.odb DENSITY_GEOMETRY=$(DENSITY_DIR)/geometry.tsv $(LAYOUT) scripts/current_density.tcl 2>&1 \
 		| tee $(BUILD)/logs/current_density_geometry.log
 	for corner in $(DENSITY_CORNERS); do \
