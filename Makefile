@@ -1245,7 +1245,6 @@ fill-timing-fault: $(FILL_SHAPES)
 # crosstalk slack is sign-off's slack less its delta, so sign-off's timing facts of the same layout are read from
 # SIGNOFF_ANALYSIS, which make signoff-analysis writes.
 .PHONY: signoff-analysis crosstalk-extraction crosstalk-timing crosstalk crosstalk-fault
-SIGNOFF_ANALYSIS ?= build/signoff/analysis_$(TOP)
 SIGNOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 CROSSTALK_WORK = $(BUILD)/crosstalk
 CROSSTALK_JOBS ?= 4

@@ -25,8 +25,10 @@ puts "clock tree: [expr {[llength $clock_diodes] / 2}] diodes held off the clock
 # Build the trees of both clocks
 # SRAM clock pins stay on the tree of their clock gate, balanced with its registers.
 estimate_parasitics -placement
+# The spaced tree rule gives the tree builder's wide-spacing rule to every net above the leaves.
+set tree_rule_options [dict get {default {} spaced {-apply_ndr full}} $clock_tree_rule]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    {*}$cts_options
+    {*}$cts_options {*}$tree_rule_options
 
 # Put each clock port's diode back, against the root
 # The diode is set just east of the root and left free until the cells are legalized.

@@ -105,7 +105,7 @@ proc report_eco {stage} {
         puts [format "eco, %s: %s setup at slow, worst %.3f ns, total %.3f ns" $stage $mode $setup [total_negative_slack -max -scene $slow]]
         puts [format "eco, %s: %s hold at slow, worst %.3f ns" $stage $mode $hold_slow]
         puts [format "eco, %s: %s hold at fast, worst %.3f ns" $stage $mode $hold_fast]
-        dict incr misses setup [expr {$setup < $::setup_target}]
+        dict incr misses setup [expr {$setup < 0}]
         dict incr misses hold [expr {($hold_slow < 0) + ($hold_fast < 0)}]
     }
     foreach kind {max_slew max_capacitance max_fanout} {
@@ -130,6 +130,15 @@ proc thin_holds {} {
         }
     }
     return $count
+}
+
+# Find the worst setup slack over the slow scenes
+proc worst_setup {} {
+    set worst 1e9
+    foreach {mode corners} $::scenes {
+        set worst [expr {min($worst, [worst_slack -max -scene [lindex $corners 0]])}]
+    }
+    return $worst
 }
 
 # Take a snapshot of cells and connections
@@ -199,9 +208,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -to $memory_data_pins -group_path_count 10 -format end
 
 # Repair in rounds until nothing is left to repair
+# Setup short of the crosstalk margin is repaired too, though it is no miss.
 set round 0
 set repaired 0
-while {([total $misses] > 0 || $thin > 0) && $round < $eco_rounds} {
+set setup_now [worst_setup]
+while {([total $misses] > 0 || $thin > 0 || $setup_now < $setup_target) && $round < $eco_rounds} {
     incr round
     puts "eco: round $round, repairing [total $misses] misses and $thin thin hold ends"
 
@@ -212,7 +223,7 @@ while {([total $misses] > 0 || $thin > 0) && $round < $eco_rounds} {
     if {[dict get $misses limits] > 0} {
         repair_design {*}$repair_design_options
     }
-    if {[dict get $misses setup] > 0} {
+    if {[dict get $misses setup] > 0 || $setup_now < $setup_target} {
         repair_timing -setup {*}$eco_setup_options
     }
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
@@ -284,11 +295,13 @@ while {([total $misses] > 0 || $thin > 0) && $round < $eco_rounds} {
     dict set misses routing [expr {$violations + $antennas}]
     set last_thin $thin
     set thin [thin_holds]
+    set last_setup $setup_now
+    set setup_now [worst_setup]
     puts "eco, round $round: [total $misses] misses, $thin hold ends under the margin of $eco_hold_margin ns"
     set repaired 1
 
-    # Stop once only thin hold ends are left and a round gained none
-    if {[total $misses] == 0 && $thin >= $last_thin} {
+    # Stop once only thin hold ends or short setup are left and a round gained nothing on either
+    if {[total $misses] == 0 && $thin >= $last_thin && ($setup_now >= $setup_target || $setup_now <= $last_setup + 0.001)} {
         break
     }
 }

@@ -210,6 +210,11 @@ set setup_margin 0
 # Tool options
 # A hook of the place and route tool may add options of its own to these steps.
 set cts_options {}
+
+# Tree nets' routing rule
+# With default, the tree builder gives its own wide-spacing rule to the levels that it picks (42 of nizwa_tx's
+# 1,819 clock nets in release 2.1), as in every release so far. With spaced, every net above the leaves takes it.
+set clock_tree_rule default
 set repair_design_options {}
 
 # Early clock branches
@@ -246,7 +251,7 @@ set eco_hold_options {}
 # Crosstalk repair
 # With crosstalk_repair set, post-route repair times with the place and route tool's crosstalk window model on
 # coupled extraction, so that drivers of slow, heavily coupled nets are sized and hold is padded for neighbours
-# that switch. Levels released without it keep it at 0, which leaves their layouts as released.
+# that switch. The released levels keep it at 0, which leaves their layouts as released.
 set crosstalk_repair 0
 
 # Slew limit of crosstalk repair

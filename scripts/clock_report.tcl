@@ -49,6 +49,7 @@ if {[catch {read_spef $spef} message]} {
 
 # Read the tool's own skew figures, with the mode's derates and uncertainty
 set skews [dict create]
+set skew_pairs [dict create]
 foreach clock $clocks {
     if {[get_clocks -quiet $clock] eq ""} {
         fail "no clock $clock in the $mode constraints"
@@ -61,6 +62,18 @@ foreach clock $clocks {
             fail "no $check skew for $clock in report_clock_skew:\n$text"
         }
         dict set skews $clock $check $value
+
+        # Name the pair of clock pins that sets the figure
+        # The figure is the worst launch latency less capture latency over the checks of the clock, clock gates
+        # included, with the uncertainty and the common path's credit added, so it is no spread of the sinks.
+        if {![regexp -line {^\s*(-?[0-9.]+) source latency (\S+) } $text -> source_latency source_pin] ||
+            ![regexp -line {^\s*(-?[0-9.]+) target latency (\S+) } $text -> target_latency target_pin] ||
+            ![regexp -line {^\s*(-?[0-9.]+) clock uncertainty\s*$} $text -> uncertainty] ||
+            ![regexp -line {^\s*(-?[0-9.]+) CRPR\s*$} $text -> crpr]} {
+            fail "no pin pair for the $check skew of $clock in report_clock_skew:\n$text"
+        }
+        dict set skew_pairs $clock $check [format "launch %s at %.3f, capture %s at %.3f, uncertainty %.3f, common path %.3f" \
+            $source_pin $source_latency $target_pin [expr {-$target_latency}] $uncertainty $crpr]
     }
 }
 
@@ -209,6 +222,9 @@ lappend lines {*}$rows
 foreach clock $clocks {
     lappend lines [format "%-5s  %-4s  %-8s  report_clock_skew setup %.3f ns, hold %.3f ns" \
         $corner $mode $clock [dict get $skews $clock setup] [dict get $skews $clock hold]]
+    foreach check {setup hold} {
+        lappend lines [format "%-5s  %-4s  %-8s    %s skew: %s" $corner $mode $clock $check [dict get $skew_pairs $clock $check]]
+    }
 }
 lappend lines {*}$macro_rows
 foreach line $lines {
