@@ -1238,6 +1238,69 @@ fill-timing-fault: $(FILL_SHAPES)
 	grep -x 'fill timing: FAIL, negative slack with fill in func slow' $(FILL_FAULTS_DIR)/negative.log
 	@echo "fill-timing-fault: the checks failed on each faulty input"
 
+# Glitch noise on the nets where a glitch is a fault
+# The nets come from the final database and the couplings from the extraction without fill, which gives the
+# larger coupling shares. The limit table is committed, so the check runs no circuit simulation; make
+# noise-limits simulates again the receiving inputs of every level's nets.
+.PHONY: noise noise-nets noise-fault noise-limits
+CROSSTALK_SPEF_DIR ?= $(BUILD)/crosstalk/extraction
+NOISE_ODB ?= $(BUILD)/final.odb
+NOISE_WORK = $(BUILD)/noise
+NOISE_LIMITS ?= scripts/noise_limits.txt
+NOISE_LIBRARIES = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+NOISE_SDC = $(filter-out constraints/nizwa_tx_shift.sdc,$(CONSTRAINTS))
+NOISE_TABLE = python3 scripts/noise_table.py --top $(TOP) --slews $(NOISE_WORK)/slews_fast.txt \
+	--limits $(NOISE_LIMITS) --liberty-slow $(NOISE_LIBRARIES)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--liberty-fast $(NOISE_LIBRARIES)/sg13g2_stdcell_fast_1p32V_m40C.lib --sdc $(NOISE_SDC)
+noise-nets:
+	@mkdir -p $(BUILD)/logs
+	NOISE_ODB=$(NOISE_ODB) NOISE_WORK=$(NOISE_WORK) $(LAYOUT) scripts/noise_nets.tcl 2>&1 | tee $(BUILD)/logs/noise_nets.log
+	@grep -qx 'noise nets: PASS' $(BUILD)/logs/noise_nets.log
+noise: noise-nets
+	NOISE_ODB=$(NOISE_ODB) NOISE_SPEF=$(CROSSTALK_SPEF_DIR)/bare_fast.spef NOISE_SLEWS=$(NOISE_WORK)/slews_fast.txt \
+		$(LAYOUT) scripts/noise_slews.tcl 2>&1 | tee $(BUILD)/logs/noise_slews.log
+	@grep -qx 'noise slews: PASS' $(BUILD)/logs/noise_slews.log
+	$(NOISE_TABLE) --nets $(NOISE_WORK)/nets.txt --spef-slow $(CROSSTALK_SPEF_DIR)/bare_slow.spef \
+		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(BUILD)/reports/noise.txt --rows $(NOISE_WORK)/rows.txt \
+		2>&1 | tee $(BUILD)/logs/noise.log
+
+# The table must fail on a missing extraction, on a line that it cannot read, on a net list without the
+# synchronizers' first stages, and on an extraction whose most comfortable first-stage net has one coupling
+# raised past its limit. The clean run's rows pick that net, so make noise runs first, pass or fail.
+NOISE_FAULTS_DIR = $(FAULTS_DIR)/noise
+noise-fault:
+	rm -rf $(NOISE_FAULTS_DIR)
+	mkdir -p $(NOISE_FAULTS_DIR)
+	-$(MAKE) --no-print-directory noise > $(NOISE_FAULTS_DIR)/clean.log 2>&1
+	test -s $(NOISE_WORK)/rows.txt
+	! $(NOISE_TABLE) --nets $(NOISE_WORK)/nets.txt --spef-slow $(NOISE_FAULTS_DIR)/missing.spef \
+		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(NOISE_FAULTS_DIR)/missing.txt > $(NOISE_FAULTS_DIR)/missing.log 2>&1
+	grep -x 'noise: FAIL, $(NOISE_FAULTS_DIR)/missing.spef does not exist' $(NOISE_FAULTS_DIR)/missing.log
+	sed '0,/^\*CAP$$/s//*CAP\n1 2 3 4 5/' $(CROSSTALK_SPEF_DIR)/bare_slow.spef > $(NOISE_FAULTS_DIR)/garbled.spef
+	! $(NOISE_TABLE) --nets $(NOISE_WORK)/nets.txt --spef-slow $(NOISE_FAULTS_DIR)/garbled.spef \
+		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(NOISE_FAULTS_DIR)/garbled.txt > $(NOISE_FAULTS_DIR)/garbled.log 2>&1
+	grep -E '^noise: FAIL, .*garbled.spef line [0-9]+ cannot be read: 1 2 3 4 5$$' $(NOISE_FAULTS_DIR)/garbled.log
+	awk -F '\t' '$$1 == "net" && $$2 == "first stage" {cut[$$3] = 1; next} !($$1 == "load" && $$2 in cut)' \
+		$(NOISE_WORK)/nets.txt > $(NOISE_FAULTS_DIR)/nets.txt
+	! $(NOISE_TABLE) --nets $(NOISE_FAULTS_DIR)/nets.txt --spef-slow $(CROSSTALK_SPEF_DIR)/bare_slow.spef \
+		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(NOISE_FAULTS_DIR)/category.txt \
+		> $(NOISE_FAULTS_DIR)/category.log 2>&1
+	grep -x 'noise: FAIL, no net in the category first stage in $(NOISE_FAULTS_DIR)/nets.txt' $(NOISE_FAULTS_DIR)/category.log
+	python3 tests/checks/bad_noise_spef.py --rows $(NOISE_WORK)/rows.txt --slews $(NOISE_WORK)/slews_fast.txt \
+		--spef $(CROSSTALK_SPEF_DIR)/bare_slow.spef --output $(NOISE_FAULTS_DIR)/raised.spef | tee $(NOISE_FAULTS_DIR)/raised.txt
+	! $(NOISE_TABLE) --nets $(NOISE_WORK)/nets.txt --spef-slow $(NOISE_FAULTS_DIR)/raised.spef \
+		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(NOISE_FAULTS_DIR)/raised_report.txt > $(NOISE_FAULTS_DIR)/raised.log 2>&1
+	victim=$$(sed -n 's/^bad noise spef: victim //p' $(NOISE_FAULTS_DIR)/raised.txt); \
+	grep -F "noise: over the limit: first stage $$victim at slow, first-order" $(NOISE_FAULTS_DIR)/raised.log
+	@echo "noise-fault: the table failed on each faulty input"
+
+# Simulate the receiving inputs of every level's glitch-sensitive nets
+NOISE_LEVEL_NETS = $(foreach level,nizwa_tx nizwa_tx_2pass nizwa_tx_135 nizwa_tx_tall,build/$(level)/noise/nets.txt)
+noise-limits:
+	+$(OWN_MAKE) noise-nets noise-nets-2pass noise-nets-135 noise-nets-tall
+	python3 scripts/noise_limit.py --nets $(NOISE_LEVEL_NETS) --output $(NOISE_LIMITS) --work build/noise_limits \
+		--jobs $(THREADS) 2>&1 | tee build/noise_limits.log
+
 
 # Crosstalk of the final layout
 # Couplings are extracted by net pair from the final database, without fill and with the fill as ground wires,
