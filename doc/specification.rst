@@ -1199,3 +1199,123 @@ synchronizers of the returning status. The two clocks are asynchronous, and ever
 signal between them passes a ``sync_cell`` or is held data qualified by a
 synchronized request. The constraints bound each crossing with a maximum delay of
 one ``tx_clk`` period and cut its hold check.
+
+Glitch noise
+------------
+
+A glitch is a fault on every net that is sampled with no clock relation or is itself
+a clock. ``make noise`` finds these nets in the final database, takes their couplings
+from the extraction without fill, and judges each at slow (1.08 V) and fast (1.32 V).
+The extraction without fill is the one for noise, because grounded fill turns part of
+each coupling into capacitance to ground and so lowers the shares.
+
+Nets
+~~~~
+
+The nets are found by query, not by name, in the functional mode:
+
+===============  ==================================================================
+category         nets
+===============  ==================================================================
+clock            the clock ports and the timer's clock network, gated clocks included
+reset            from the ports of the sign-off configuration's reset crossings
+                 (``tx_rst_n``, ``ring_rst_n``) through every combinational cell to
+                 the asynchronous and data pins, the ``test_mode`` bypass included
+reset tree       from the registers that a reset port clears directly (the
+                 synchronizers, the tree registers and the gate's count) to the next
+                 register
+first stage      the data input of each synchronizer's first stage, back through
+                 buffers and inverters to its source register or tie cell. The
+                 sources are the registers of the synchroniser crossings, and a first
+                 stage is a register on another clock that a source reaches. A reset
+                 synchronizer's first stage is the directly cleared register whose
+                 data input a tie cell holds
+scan_en          the port and its buffer tree
+test_mode        the port and its buffer tree
+sram             each SRAM port's ``CLK``, ``MEN``, ``WEN``, bit write masks ``BM``
+                 and ``BIST_EN``
+tied reset       the tie cells' trees that reach an asynchronous pin
+===============  ==================================================================
+
+The bit write masks are write enables of single bits, registered in the macro as
+``WEN`` is. ``BIST_EN`` switches the macro's clock, select and write enable to its
+BIST inputs, so a glitch on it is a glitch on all three. Registers without a reset
+are reset flip-flops whose ``RESET_B`` a tie cell holds, often through buffers that
+repair builds on the constant, and a glitch there clears them at any time.
+
+Limits
+~~~~~~
+
+Each receiving input is simulated with the kit's cell netlists and device models in
+the circuit simulator, at slow (``mos_ss``, 1.08 V, 125 C) and fast (``mos_ff``,
+1.32 V, -40 C; -55 C for the SRAMs, as their Liberty views). The input is swept in a
+DC analysis from its held level, low and then high. The stage that it drives is every
+node channel-connected to a transistor that it gates, and the acting nodes are those of
+the stage that gate another transistor or leave the cell (for a flip-flop's ``CLK``,
+its internal clock inverter). The limit is the input's distance from its held level
+where the first acting node reaches unity gain. Every other input is set to each rail
+in turn and every acting node is started at each rail, so that a storage cell starts
+in each state, and the least figure is kept. The SRAMs' netlists in the kit hold their
+input stages, so each macro pin is followed down its hierarchy to the leaf cells whose
+transistors it gates (a multiplexer on ``CLK``, ``MEN`` and ``WEN``, a multiplexing
+flip-flop on the masks), and these are simulated the same way.
+
+``scripts/noise_limit.py`` writes the table ``scripts/noise_limits.txt``, which is
+committed. The main receiving inputs have these limits:
+
+======================================  ===========  ===========  ===========  ===========
+input                                   slow, low    slow, high   fast, low    fast, high
+======================================  ===========  ===========  ===========  ===========
+clock pins of flip-flops, inverters     476 mV       469 mV       578 mV       567 mV
+clock gate ``CLK``                      462 mV       473 mV       557 mV       570 mV
+flip-flop ``RESET_B``                   510 mV       455 mV       617 mV       535 mV
+flip-flop ``D``                         468 mV       477 mV       563 mV       583 mV
+flip-flop ``SCE``                       480 mV       467 mV       573 mV       565 mV
+``sg13g2_buf_4`` ``A``                  498 mV       452 mV       607 mV       539 mV
+SRAM ``CLK``, ``MEN``, ``WEN``, ``BM``  501 mV       470 mV       600 mV       565 mV
+SRAM ``BIST_EN``                        466 mV       461 mV       564 mV       558 mV
+======================================  ===========  ===========  ===========  ===========
+
+"Low" is a net held low against a rising glitch, and "high" a net held high against a
+falling one. The least of all are 461 mV held low (``sg13g2_dlygate4sd1_1``) and
+452 mV held high (``sg13g2_buf_4``) at slow, and 550 mV and 535 mV at fast. A net is
+judged against the least limit of its receivers. An output port's
+receiver is the chip's, so the least standard-cell limit stands in for it.
+
+Figures
+~~~~~~~
+
+A net's coupling share is its couplings over its total capacitance, from the SPEF,
+without receiver pin capacitance. A coupling listed under both nets counts once for
+each, and one between two nodes of the same net is left out of both. Supply times the
+share bounds the glitch of a quiet victim with no holding driver. Where that bound
+exceeds the limit, the check takes a first-order figure instead:
+
+    V = Vdd (R Cc / t) (1 - exp(-t / (R C)))
+
+summed over the aggressors that switch the same way (rising against a net held low).
+R is the driver's holding resistance, the least-squares slope of its Liberty cell delay
+against load at that corner (``cell_fall`` for a net held low, ``cell_rise`` for one
+held high), plus the largest wire resistance from the driver. A tie cell has no delay
+arc, so its resistance is simulated with the limits, and its net is judged only at
+the level that it holds. C is the net's total, Cc each aggressor's coupling and t its
+driver's fastest slew at the fast corner with the coupled extraction, in the functional
+mode. The timer's case analysis holds ``scan_en`` and ``test_mode`` still, but both
+switch between the modes, so their trees' slews are read again with it lifted. A net
+that the timer holds constant from a tie cell is quiet. The figure is first order:
+every aggressor switches at once with its fastest edge, and the ramp is the timer's
+slew, shorter than the full edge.
+
+A net whose figure exceeds its limit must be fixed at its cause: wider spacing or a
+shorter parallel run where one neighbour carries much of the coupling, and a
+stronger holding driver where ``R C`` is well above the aggressors' edges, which
+leaves the figure close to the bound.
+
+Each report, ``build/LEVEL/reports/noise.txt``, gives the worst net of each category
+at each corner, every first-order figure with its driver, resistance, time constant
+and largest aggressor, and then every net. ``make noise-fault`` shows the check
+failing on a missing extraction, on a line that it cannot read, on a net list without
+first stages, and on an extraction with one first-stage net's coupling raised.
+``CROSSTALK_SPEF_DIR`` names the folder of the extractions (``bare_slow.spef`` and
+``bare_fast.spef``). ``make noise-limits`` lists every level's nets and simulates
+their receivers again, and needs the simulator.
