@@ -1306,7 +1306,7 @@ noise-limits:
 # Couplings are extracted by net pair from the final database, without fill and with the fill as ground wires,
 # and each mode is timed at both corners with the crosstalk window model and with the estimate. Each endpoint's
 # crosstalk slack is sign-off's slack less its delta, so sign-off's timing facts of the same layout are read from
-# SIGNOFF_ANALYSIS, which make signoff-analysis writes.
+# SIGNOFF_ANALYSIS, which make signoff-analysis writes. The glitch noise check on the same extraction follows.
 .PHONY: signoff-analysis crosstalk-extraction crosstalk-timing crosstalk crosstalk-fault
 SIGNOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 CROSSTALK_WORK = $(BUILD)/crosstalk
@@ -1334,6 +1334,7 @@ crosstalk: crosstalk-timing
 	$(CROSSTALK_TABLE) --work $(CROSSTALK_WORK) --signoff $(SIGNOFF_ANALYSIS)/timing --report $(BUILD)/reports/crosstalk.txt \
 		> $(BUILD)/logs/crosstalk_table.log || status=1; \
 	grep -E "^(model|window|estimate) |^  (func|shift) |^crosstalk: " $(BUILD)/reports/crosstalk.txt; \
+	$(MAKE) --no-print-directory noise || status=1; \
 	exit $$status
 
 # The table must pass on sessions whose crosstalk changes nothing, and fail on one window slack turned negative
