@@ -134,6 +134,14 @@ registers, which face your logic, with its own extraction and derates. For the
 fast, with no port register more than 83 ps and 23 ps from the mean, and for the
 ``ring_clk`` port registers 0.600 ns and 0.291 ns, within 9 ps and 7 ps.
 
+Timers that report clock skew (``report_clock_skew``) give about 1.98 ns for
+``tx_clk`` at slow. That figure is no spread of the registers. It comes from the root
+clock gate ``u_root_gate``, whose clock pin sits near the root (0.215 ns) while the
+registers that drive its enable sit at the leaves (``u_out.credit_pulse[6]`` at
+1.959 ns), plus the setup uncertainty of 0.255 ns, less 0.023 ns of common path. The
+gate's enable check meets its setup with that skew counted. The registers' own spread
+is the 0.229 ns of the table (run r17, ``make clock-report``, which names the pair).
+
 Resets and configuration
 ------------------------
 
@@ -241,6 +249,98 @@ lists the metal and via layers that changed, which are the masks that the fix ne
 instance a line, and still checks every other one. Re-time your chip with the views
 of the fixed database.
 
+Crosstalk, noise and current density
+------------------------------------
+
+Release 2.5 analyses each released macro's final layout with switching neighbours and
+for current density (*Nizwa-TX specification*, *Crosstalk and current density*). The
+figures below are from run r17 on the layouts as released, which all four macros
+still are. They are your margins until a fixed release replaces them.
+
+Crosstalk margins
+~~~~~~~~~~~~~~~~~
+
+The window figure is each endpoint's sign-off slack less its crosstalk delta in the
+router's crosstalk model, the worse of the layout without fill and with the fill
+grounded. The estimate, with every coupling doubled on late edges and removed on early
+ones, stands beside it. It is no bound. Figures in ns, functional mode; the scan shift
+mode keeps more than +2.3 ns of setup and the same hold:
+
+=========================  ===========  ===========  ===========  ===========
+check                      nizwa_tx     2pass        135          tall
+=========================  ===========  ===========  ===========  ===========
+setup at slow, window      -0.556       -0.271       -0.337       -0.338
+setup at slow, estimate    -0.232       +0.034       -0.395       -0.225
+hold at slow, window       -0.265       -0.329       -0.198       -0.374
+hold at slow, estimate     -0.224       -0.501       -0.193       -0.192
+hold at fast, window       -0.131       -0.154       -0.110       -0.156
+hold at fast, estimate     -0.109       -0.239       -0.100       -0.084
+=========================  ===========  ===========  ===========  ===========
+
+The released macros have no margin for crosstalk inside them: every figure but one is
+negative. The losses are in the data paths, on weak drivers with long, heavily coupled
+wires, and on the SRAMs' data and address inputs for hold. Your own paths into and out
+of the macro time against the port budgets from the mean clock arrival, which the
+macro's crosstalk does not move in the window model. By the estimate, the ``tx_clk``
+registers on port paths move from their mean by up to 0.383 ns at slow on
+``nizwa_tx`` (0.314 ns on the two-pass macro, 0.229 ns on the grade, 0.248 ns on the
+tall derivative), against 0.087, 0.072, 0.057 and 0.050 ns without crosstalk. Allow
+for that much where your timing to the macro's ports is tight.
+
+Every macro's tree nets keep the tree builder's own rule, wider spacing on the levels
+that it picks (42 of ``nizwa_tx``'s 1,819 clock nets), as in every release so far.
+
+Glitch noise
+~~~~~~~~~~~~
+
+The glitch check finds nets over their receivers' limits on every macro, most of them
+tie trees that hold a register's reset pin high and the ``scan_en`` trees: 174 nets on
+``nizwa_tx``, 184 on the two-pass macro, 103 on the grade and 123 on the tall
+derivative, at slow. Keep ``scan_en`` and ``test_mode`` quiet and low through the
+functional mode, and do not route your own fast wires across the macro, whose
+abstract closes Metal1 to TopMetal1 anyway.
+
+Supply currents
+~~~~~~~~~~~~~~~
+
+Current density passes on every macro: the worst segment takes 17.7% of the LEF's
+average limit on the grid and 10.5% on a signal net, at the fast corner, which draws
+the most. For your grid check, each strap (supply pin) carries this current at the
+fast corner (sign-off's typical solve scaled by the power ratio, about 1.22), in mA,
+from west to east. Strap ``k`` of ``VDD`` is at x = 57.98 + 75.6 k um and of ``VSS``
+at x = 20.18 + 75.6 k um, from k = 0:
+
+``nizwa_tx`` (21.7 mA a net):
+
+- ``VDD``: 0.48 0.47 0.49 0.44 0.42 0.42 0.49 0.58 0.66 0.82 0.88 0.95 0.97 0.96 1.00
+  0.98 1.12 1.51 1.63 1.78 1.70 1.53 1.42
+- ``VSS``: 0.38 0.41 0.46 0.42 0.42 0.42 0.45 0.52 0.62 0.71 0.86 0.93 0.99 0.98 1.00
+  0.97 1.00 1.41 1.55 1.76 1.82 1.77 1.87
+
+``nizwa_tx_2pass`` (31.3 mA a net):
+
+- ``VDD``: 0.59 0.56 0.52 0.51 0.50 0.41 0.44 0.46 0.47 0.57 0.66 0.82 0.91 0.99 1.05
+  1.09 1.30 1.66 1.77 2.40 2.61 2.84 2.87 2.66 2.61
+- ``VSS``: 0.48 0.50 0.49 0.49 0.50 0.41 0.43 0.45 0.45 0.49 0.62 0.74 0.87 0.96 1.05
+  1.08 1.24 1.54 1.68 2.15 2.52 2.78 3.07 3.05 3.20
+
+``nizwa_tx_135`` (25.4 mA a net):
+
+- ``VDD``: 0.59 0.58 0.58 0.54 0.49 0.46 0.52 0.59 0.72 0.96 1.05 1.11 1.09 1.08 1.23
+  1.27 1.35 1.89 1.85 1.83 1.98 1.93 1.72
+- ``VSS``: 0.48 0.53 0.54 0.51 0.50 0.46 0.50 0.55 0.64 0.82 1.03 1.09 1.09 1.10 1.21
+  1.24 1.28 1.72 1.89 1.80 2.04 2.18 2.23
+
+``nizwa_tx_tall`` (22.0 mA a net; 15 ``VDD`` and 16 ``VSS`` straps at the same x
+positions, running the height of its core):
+
+- ``VDD``: 1.05 1.91 2.25 2.29 2.25 2.24 1.34 1.31 1.88 1.59 1.36 1.26 0.83 0.20 0.18
+- ``VSS``: 0.82 1.58 1.97 2.07 2.15 2.09 1.98 1.35 1.81 1.63 1.47 1.30 0.77 0.65 0.18
+  0.14
+
+The east end of ``nizwa_tx`` carries the back end and draws the most. The LEF gives no
+RMS or peak limit, so neither was judged.
+
 Release 2.4: the tall derivative
 --------------------------------
 
@@ -342,6 +442,11 @@ arrives about 0.14 ns later at slow than in ``nizwa_tx`` (0.567 ns). Sign-off re
 1.140 ns at typical and 0.779 ns at fast at the ``tx_clk`` port registers, and 0.749,
 0.484 and 0.335 ns at the ``ring_clk`` ones, with a port skew of 48 ps. Balance your
 clock tree against these figures for the derivative.
+
+The derivative's ``report_clock_skew`` figure of 1.844 ns at slow is, as for
+``nizwa_tx``, the root gate's enable check: ``u_reorder_ctl.busy_q`` at 1.912 ns
+against ``u_root_gate``'s clock pin at 0.292 ns, plus 0.255 ns of uncertainty, less
+0.031 ns of common path (run r17). It is no spread of the sinks, which is 0.165 ns.
 
 Port arcs
 ~~~~~~~~~

@@ -196,20 +196,20 @@ Wires and vias
 Signal wire by layer from sign-off's routing check, and vias by lower layer from the
 router's summary after detailed routing:
 
-==========  ==========  ===============  ===============  ==============================
+==========  ==========  ===============  =================  ==============================
 layer       direction   ``nizwa_tx``     ``nizwa_tx_tall``  change
-==========  ==========  ===============  ===============  ==============================
-Metal2      vertical    612,446 um       604,237 um       -1.3%
-Metal3      horizontal  717,281 um       703,120 um       -2.0%
-Metal4      vertical    376,971 um       517,568 um       +37.3%
-Metal5      horizontal  363,230 um       218,619 um       -39.8%
-all                     2,069,928 um     2,043,544 um     -1.3%
+==========  ==========  ===============  =================  ==============================
+Metal2      vertical    612,446 um       604,237 um         -1.3%
+Metal3      horizontal  717,281 um       703,120 um         -2.0%
+Metal4      vertical    376,971 um       517,568 um         +37.3%
+Metal5      horizontal  363,230 um       218,619 um         -39.8%
+all                     2,069,928 um     2,043,544 um       -1.3%
 Via1                    187,746          187,602
 Via2                    165,907          164,530
 Via3                    24,810           24,375
 Via4                    10,303           7,431
-all (sign-off)          388,944          384,046
-==========  ==========  ===============  ===============  ==============================
+all (sign-  f)          388,944          384,046
+==========  ==========  ===============  =================  ==============================
 
 The long buses of the data flow moved from Metal5 to Metal4 with the turn, as the
 plan expected, and Metal2 and Metal3, which carry most pin access, hardly changed.
@@ -315,6 +315,14 @@ figure                             ``nizwa_tx``           ``nizwa_tx_tall``
 ``report_clock_skew`` setup, slow  1.976 ns               1.844 ns
 =================================  =====================  =====================
 
+``report_clock_skew``'s figure is no spread of the sinks. Run r17 named the pair
+behind it: on both macros the launch is a register at the leaves that drives the root
+gate's enable (``u_out.credit_pulse[6]`` at 1.959 ns on ``nizwa_tx``,
+``u_reorder_ctl.busy_q`` at 1.912 ns on the derivative) and the capture is the root
+gate ``u_root_gate``'s own clock pin near the root (0.215 and 0.292 ns), plus the
+setup uncertainty of 0.255 ns, less the common path (0.023 and 0.031 ns). The sinks'
+spread is the registers' rows above.
+
 Each SRAM at slow on the final layout, with the views' extracted wires (``make
 endpoints`` with the tree built): its clock pin's arrival, the slack of its read path
 into the registers that take its data, and the worst setup and hold of its inputs.
@@ -322,15 +330,15 @@ Hold is repaired at both corners before and after routing, with 0.1 ns in hand, 
 slow corner's larger SRAM hold (about 1.03 ns on the 512x32's ``A_DIN``) is met
 there too.
 
-==============  ========  =================  =================  =================
-SRAM            clock     read, 2.1 / tall   input setup        input hold
-==============  ========  =================  =================  =================
-``u_in_buf``    ``B_CLK`` +1.019 / +0.994    +6.750 / +6.718    +0.263 / +0.277
-``u_reorder``   ``B_CLK`` +1.779 / +1.905    +6.672 / +6.589    +0.215 / +0.256
-``u_intlv``     ``B_CLK`` +2.289 / +2.418    +6.823 / +6.644    +0.251 / +0.274
-``u_state``     ``A_CLK`` +2.191 / +2.312    +6.847 / +6.828    +0.238 / +0.246
-``u_ifft_dly``  ``A_CLK`` +1.978 / +2.108    +6.682 / +6.643    +0.276 / +0.250
-==============  ========  =================  =================  =================
+==============  =========  =================  =================  =================
+SRAM            clock      read, 2.1 / tall   input setup        input hold
+==============  =========  =================  =================  =================
+``u_in_buf``    ``B_CLK``  +1.019 / +0.994    +6.750 / +6.718    +0.263 / +0.277
+``u_reorder``   ``B_CLK``  +1.779 / +1.905    +6.672 / +6.589    +0.215 / +0.256
+``u_intlv``     ``B_CLK``  +2.289 / +2.418    +6.823 / +6.644    +0.251 / +0.274
+``u_state``     ``A_CLK``  +2.191 / +2.312    +6.847 / +6.828    +0.238 / +0.246
+``u_ifft_dly``  ``A_CLK``  +1.978 / +2.108    +6.682 / +6.643    +0.276 / +0.250
+==============  =========  =================  =================  =================
 
 The nine scan chains, ordered on the new placement in ``nizwa_tx``'s frame, keep
 their counts: 885 or 886 flip-flops in each of the eight ``tx_clk`` chains and 204 in
