@@ -1,6 +1,56 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.5 (in progress)
+-------------------------
+
+Release 2.5 analyses crosstalk, glitch noise and current density on the four macros'
+final layouts as released, and is to fix at the cause whatever fails. Run r17 made the
+analysis from a fresh clone at commit 8885d07, after its release comparison had found
+all four macros equal to their checksums. No macro has changed yet, so each stays as
+its release: ``nizwa_tx`` 2.1, ``nizwa_tx_2pass`` 2.2, ``nizwa_tx_135`` 2.3 and
+``nizwa_tx_tall`` 2.4.
+
+What is new
+~~~~~~~~~~~
+
+- ``make crosstalk`` extracts the final layout with couplings by pair of nets, without
+  and with the fill, and times both modes at slow and fast with the router's crosstalk
+  window model and with the doubled-coupling estimate, each endpoint's sign-off slack
+  less its delta. It reports the worst paths split into data and clock, the clock
+  trees with the registers on port paths against sign-off's window, and the glitch
+  noise of every net where a glitch is a fault, with limits simulated from the kit's
+  cell and SRAM netlists (*Nizwa-TX specification*, *Crosstalk and current density*).
+- ``make current-density`` judges sign-off's supply currents and every signal net
+  against the LEF's average limits at the corner that draws the most, and gives each
+  block pin's current.
+- ``make signoff-analysis`` runs sign-off's own timing and IR checks of the layout,
+  whose figures both analyses read. ``make clock-report`` names the pin pair behind
+  ``report_clock_skew``'s figure.
+- Post-route repair has a crosstalk repair setting, and the clock tree step a tree
+  rule setting. Both stay at their defaults in this commit, which leave every layout as
+  released.
+- ``nizwa_tx_tall`` joins the released macros' checksums, with run r16's files.
+
+Findings
+~~~~~~~~
+
+Current density passes on all four with a wide margin. Every macro misses the
+crosstalk target by the window figure, for setup at slow and hold at both corners,
+and the glitch noise check (*r17*, and the README's target table). In the working
+tree, crosstalk repair meets the window target on all four (run x1). The noise misses
+are on weak drivers of long, heavily coupled nets, most of them tie trees on reset
+pins and ``scan_en`` trees, and need a fix of their own.
+
+Open
+~~~~
+
+- The noise fix, the crosstalk repair and the chosen tree rules are to be applied,
+  each macro that they change released anew and signed off in full.
+- Not analysed: crosstalk through the fill's floating coupling, glitch width against
+  the receivers' dynamic response, and RMS and peak current, for which the LEF gives no
+  limit.
+
 Release 2.4
 -----------
 

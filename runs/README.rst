@@ -270,6 +270,29 @@ decision.
      - 0
      - TM2.c only
      - 902,354
+   * - r17
+     - 8885d07
+     - the four released macros from a fresh clone beside the locked limits, equal to
+       their checksums; crosstalk, glitch noise and current density on each: window
+       crosstalk target and noise check missed on all four, current density passes
+       (release 2.5 analysis, no layout changed)
+     - window -0.556 (2.1) to -0.271 (2.2)
+     - --
+     - window -0.131 to -0.156 at fast
+     - --
+     - --
+     - --
+   * - x1
+     - 8cecc6d
+     - the four levels in the working tree with crosstalk repair on: routed to the GDS,
+       sign-off's ``slack`` and ``ir`` and the crosstalk analysis, window target met on
+       all four; not released
+     - window +0.165 (2.2) to +0.367 (2.4)
+     - --
+     - window +0.039 (2.3) to +0.068 (2.4) at fast
+     - --
+     - --
+     - --
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
@@ -290,5 +313,7 @@ placed runs p0 to p6, then all three macros from one clone, the grade compared w
 release 2.1 figure by figure), and for release 2.4 ``r16_release.rst`` (the tall
 derivative's placed run p7, its sign-off from a fresh clone, the comparison of the
 released macros with their checksums, and the derivative compared with release 2.1
-figure by figure). ``signoff.csv`` holds the figures that sign-off's ``record`` check
+figure by figure), and for release 2.5 ``r17_release.rst`` (crosstalk, noise and
+current density of the four released macros, and run x1's crosstalk repair).
+``signoff.csv`` holds the figures that sign-off's ``record`` check
 compares with (written by run r16).
