@@ -857,3 +857,132 @@ Figures are from run r16.
        between pins.
      - ``make floorplan-check`` on every level; ``make floorplan-check-fault-tall``.
      - passes
+
+Release 2.5: crosstalk and current density
+------------------------------------------
+
+One reviewer who had no part in the change read the requirements, the whole plan with
+its section on release 2.5 (*Nizwa-TX architecture plan*, *Release 2.5*), the place
+and route tool's help on its coupling and crosstalk commands, sign-off's help on
+timing and IR, the technology LEF's current limits and the four macros' recorded
+figures, and worked the cases by arithmetic and one small RC calculation. Nothing was
+run. The plan was changed as the table says. Rows 52 to 56 are that review. Rows 57 to
+62 are the project's own review of the analyses, made while they were written, from
+the runs that they changed. Figures are from run r17 unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 52
+     - The tool's crosstalk timing adds terms that are not crosstalk: a factor of 1.04
+       on late data below 1.2 V, stacked-input terms and more hold after short clock
+       phases. On ``nizwa_tx_135`` the factor alone costs about 0.26 ns of a 6.5 ns
+       path, so the window figure would read negative before any neighbour switched.
+     - high
+     - The session sets the factor to 1 and the stacked inputs, port growth and pin
+       terms to 0, and takes each endpoint's delta against the same session with the
+       model off. The crosstalk slack is sign-off's slack less that delta. The extra
+       hold term has no setting, so it stays in the delta, on the safe side, and the
+       path tables show the check's own time apart. Early edges are not windowed in
+       the model, as the specification says.
+     - ``make crosstalk`` on each level in r17, both modes at slow and fast.
+     - open: with the terms neutral, the window slack is negative on all four macros
+       (setup -0.271 to -0.556 ns, hold -0.110 to -0.375 ns), by data alone. The
+       crosstalk repair brought it positive on all four in run x1; not yet released.
+   * - 53
+     - The glitch list left out the asynchronously sampled nets: the reset nets up to
+       the synchronizers, the ``test_mode`` bypass, the reset trees and the
+       synchronizers' first stages.
+     - high
+     - The noise check lists those with the clocks, ``scan_en``, ``test_mode`` and the
+       SRAM clocks, selects, write enables and bit masks, found by query in the final
+       database. The project added the tie trees on asynchronous pins (row 61).
+     - ``make noise`` on each level in r17; ``make noise-fault``.
+     - open: 174, 184, 103 and 123 nets over their limits on the four macros, most of
+       them tie trees and ``scan_en`` trees held by ``buf_1`` or ``inv_1``
+   * - 54
+     - Doubling and removing the couplings was called a bound, though an opposite
+       edge at the worst moment can cost more than twice the coupling.
+     - medium
+     - The doubled and removed figure is an estimate, named so in every report and
+       document. The targets and the chip team's margins come from the window figure.
+       The charge-sharing glitch figure stays a bound for a quiet victim.
+     - Both figures side by side in each crosstalk report and in the run record.
+     - done
+   * - 55
+     - The tool's own commands would have stood outside ``tools/``.
+     - medium
+     - The estimate uses OpenROAD's ``read_spef -coupling_reduction_factor`` in the
+       project's scripts. The coupled extraction and the window model are procs of a
+       hook in ``tools/``, and the coupling shares come from the SPEF by the
+       project's own script.
+     - ``tools/crosstalk.tcl``; ``tools/README.rst``.
+     - done
+   * - 56
+     - One tree rule for every macro would carry a fix into macros that pass.
+     - medium
+     - The tree nets' rule and the crosstalk repair are settings of each level, and
+       their defaults leave a level's layout as released.
+     - CI's netlist and floorplan comparisons; r17's release comparison.
+     - passes: 16 of 16 files equal their release in r17, with both settings in the
+       scripts at their defaults
+   * - 57
+     - The router's extraction keeps every coupling by pair, summed over the layers,
+       and sign-off's grounds each below 0.1 fF. On ``nizwa_tx`` the couplings are 57%
+       of 286 pF against sign-off's 18% of 278 pF, so the two figures and the noise
+       shares are on the router's side of that gap.
+     - medium
+     - Kept, because the grounded couplings are real coupling, and the figures err on
+       the safe side. The specification gives both totals.
+     - The crosstalk extraction's log.
+     - noted
+   * - 58
+     - The window model gave no clock pin a delta in any session, so the trees would
+       pass by construction.
+     - medium
+     - The trees are also judged by the estimate, whose late and early arrivals move
+       each sink by up to 0.35 ns at slow.
+     - The clock tree tables of each crosstalk report.
+     - open: by the estimate, the ``tx_clk`` port registers leave sign-off's window on
+       three macros (0.383, 0.314 and 0.229 ns against 0.255, 0.255 and 0.222 ns)
+   * - 59
+     - The fill lowers the coupling shares but slows the weak edges further, so the
+       window figure was worse with fill on every macro (``nizwa_tx`` setup -0.083 ns
+       without, -0.556 ns with), and a repair timed without fill would stop short.
+     - high
+     - Crosstalk repair holds every data slew to 0.5 ns at slow and repairs setup to a
+       0.35 ns margin, the growth of the worst window delta from the bare layout to
+       the filled one.
+     - Run x1.
+     - passes in x1: filled window setup +0.165 to +0.367 ns
+   * - 60
+     - The tool keeps its sign-off aim in the database, so a layout written with the
+       model on would carry it into every later timing session of the router.
+     - medium
+     - Repair turns the model off while it writes a layout, and the estimate ends any
+       aim first.
+     - Run x1: the estimate sessions' slacks without crosstalk equal the window
+       sessions' own.
+     - passes
+   * - 61
+     - Registers without a reset are reset flip-flops whose ``RESET_B`` a tie cell
+       holds through buffer trees that repair builds, and a glitch there clears them.
+     - high
+     - The noise check lists those tie trees as their own category.
+     - ``make noise``.
+     - open: 47 to 87 such nets over their limit at slow on each macro
+   * - 62
+     - A stale list of fill rectangles overlapped signal wires, which the plain
+       extraction took silently (48,713 shapes touched other nets).
+     - medium
+     - The crosstalk extraction makes the list again from the layout's fill every
+       time, and the coupled extraction stops on metal that touches another net.
+     - ``make crosstalk-extraction``.
+     - passes
