@@ -1200,8 +1200,96 @@ signal between them passes a ``sync_cell`` or is held data qualified by a
 synchronized request. The constraints bound each crossing with a maximum delay of
 one ``tx_clk`` period and cut its hold check.
 
+Crosstalk and current density
+-----------------------------
+
+Sign-off times every coupling as capacitance to ground and does not judge current
+density. A chip team that takes the macro times it with switching neighbours and
+checks the current in its grid and clock nets, so each level's final layout is
+analysed for both, as it stands, without writing anything back to it.
+``make crosstalk`` gives the crosstalk timing and the glitch noise, and
+``make current-density`` the currents. Both need sign-off's own figures of the same
+layout, which ``make signoff-analysis`` writes (``signoff run --only slack,ir``).
+
+Extraction
+~~~~~~~~~~
+
+The router's extractor reads the final database with the kit's rules and the
+technology LEF's via resistances, as sign-off does, and keeps every coupling by pair
+of nets, summed over all layers. The slow copy counts the capacitance 12% high and
+the fast copy 12% low, as sign-off extracts them (*max RC* and *min RC*), through the
+unit in each copy's header. Each layout is extracted twice, without fill and with the
+fill as ``make fill-timing`` models it, as rectangles of the ground net.
+
+Grounded fill turns each coupling through the fill into capacitance to ground. Real
+fill floats, so part of that coupling still reaches the neighbour through the fill
+(two coupling capacitances in series), which the grounded model drops. The grounded
+model therefore lowers the coupling shares, and the extraction without fill is the
+one for noise. It raises each net's total capacitance, and slower edges are pushed
+further by their neighbours, so for delay the worse of the two extractions counts.
+
+This extraction holds more coupling than sign-off's. On ``nizwa_tx`` in release 2.1
+the nets total 286 pF at typical against sign-off's 278 pF, and the couplings 57% of
+that against 18%, because sign-off's extractor grounds every coupling below 0.1 fF
+and this one sums them by pair.
+
+Crosstalk timing
+~~~~~~~~~~~~~~~~
+
+Two figures are made in each mode at slow and fast, with the constraints that
+sign-off reads, so with its uncertainty and 5% derates.
+
+The estimate times every coupling doubled on late edges and removed on early edges
+(``read_spef -coupling_reduction_factor``, 2 on the late side and 0 on the early).
+It is not a bound. An opposite edge of a different slew at the worst moment can cost
+more than twice the coupling, so a real path can be slower than the estimate.
+
+The window figure is the router's own crosstalk model. A late edge is delayed by the
+neighbours whose timing windows meet it, each by its share of the victim's wire, and
+an early edge is hastened by every neighbour, windows or not. The model runs only
+under the tool's sign-off aim, which also adds terms that are not crosstalk: a factor
+on late data, stacked inputs and port delays that grow with the period. These are set
+to neutral (``tools/``, *Tools*), and each endpoint's delta is its slack without the
+model less its slack with it, in the same session. The model left every clock pin's
+arrival as it was in every session, so the window figure puts no crosstalk on the
+clock trees and the trees are judged by the estimate too (*Clock trees*). At 1.2 V
+and more the tool may also ask for more hold after short clock phases, which no
+setting turns off. The endpoint deltas hold that term, which errs on the safe side,
+and the worst-path tables give the change in the check's own setup or hold time apart.
+
+An endpoint's crosstalk slack is sign-off's slack at that endpoint less its delta.
+The targets are a positive window slack for setup at slow and hold at slow and fast,
+in both modes. ``build/LEVEL/reports/crosstalk.txt`` gives both figures beside
+sign-off's for every mode, corner and check, then the worst paths with their loss
+split into data, launch clock, capture clock, common path and the check.
+
+Clock trees
+~~~~~~~~~~~
+
+A delta on a tree net moves every path below it, so the trees are judged on their
+own: each sink's insertion without crosstalk, late and early with it, and the
+registers on port paths against their mean, which sign-off holds within 3% of the
+period or 0.5 ns (the smaller is taken). The tree builder gives its own wide-spacing
+rule to the levels that it picks (42 of ``nizwa_tx``'s 1,819 clock nets), and
+``clock_tree_rule`` in the settings can give it to every net above the leaves
+(``spaced``).
+
+The window model gave no clock pin a delta, so the trees' crosstalk comes from the
+estimate alone. In run r17 it moved the ``tx_clk`` sinks by up to +0.35 ns late and
+-0.31 ns early at slow, and the ``tx_clk`` registers on port paths up to 0.383 ns from
+their mean on ``nizwa_tx`` (0.314 ns on the two-pass macro, 0.229 ns on the grade and
+0.248 ns on the tall derivative), against 0.05 to 0.09 ns without crosstalk. The noise
+check found 0 to 9 clock nets over their limit at slow on each macro.
+
+Every level keeps the default rule. The spaced rule was built on ``nizwa_tx`` with the
+crosstalk repair (run x2). It moved the estimate's port registers only from 0.383 to
+0.371 ns, most likely because the rule leaves out the leaf nets, whose couplings it
+does not space (not measured apart), and it moved ``ring_clk``'s registers further
+(0.167 ns against r17's 0.127 ns). The clock nets over the noise limit are left to the noise fix,
+which strengthens their drivers. No layer asks for double width (*Current density*).
+
 Glitch noise
-------------
+~~~~~~~~~~~~
 
 A glitch is a fault on every net that is sampled with no clock relation or is itself
 a clock. ``make noise`` finds these nets in the final database, takes their couplings
@@ -1210,7 +1298,7 @@ The extraction without fill is the one for noise, because grounded fill turns pa
 each coupling into capacitance to ground and so lowers the shares.
 
 Nets
-~~~~
+^^^^
 
 The nets are found by query, not by name, in the functional mode:
 
@@ -1244,7 +1332,7 @@ are reset flip-flops whose ``RESET_B`` a tie cell holds, often through buffers t
 repair builds on the constant, and a glitch there clears them at any time.
 
 Limits
-~~~~~~
+^^^^^^
 
 Each receiving input is simulated with the kit's cell netlists and device models in
 the circuit simulator, at slow (``mos_ss``, 1.08 V, 125 C) and fast (``mos_ff``,
@@ -1283,7 +1371,7 @@ judged against the least limit of its receivers. An output port's
 receiver is the chip's, so the least standard-cell limit stands in for it.
 
 Figures
-~~~~~~~
+^^^^^^^
 
 A net's coupling share is its couplings over its total capacitance, from the SPEF,
 without receiver pin capacitance. A coupling listed under both nets counts once for
@@ -1319,3 +1407,41 @@ first stages, and on an extraction with one first-stage net's coupling raised.
 ``CROSSTALK_SPEF_DIR`` names the folder of the extractions (``bare_slow.spef`` and
 ``bare_fast.spef``). ``make noise-limits`` lists every level's nets and simulates
 their receivers again, and needs the simulator.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The technology LEF gives average current limits (``DCCURRENTDENSITY AVERAGE``) in mA
+per um of wire width on the metals and in mA per cut on the vias. It gives no RMS or
+peak limit, so neither is judged.
+
+=========================  ==============  ====================  ==============
+layer                      limit           layer                 limit
+=========================  ==============  ====================  ==============
+Metal1                     1 mA/um         Via1 to Via4          0.4 mA a cut
+Metal2 to Metal5           2 mA/um         TopVia1               1.4 mA a cut
+TopMetal1                  15 mA/um        TopVia2               10 mA a cut
+TopMetal2                  16 mA/um        Cont                  none given
+=========================  ==============  ====================  ==============
+
+The supply grid is judged from sign-off's current files, which give the current in
+each piece of the solved grid of both nets, on every layer and through every via
+array, SRAM pin and pin stack. The files give no width or cut count, so
+``scripts/current_density.tcl`` takes each piece's width and each array's cuts from
+the final database, and the check fails on a piece that it cannot place. Sign-off
+solves at the typical corner's power. The check measures the power of the same
+workload at slow, typical and fast (``scripts/corner_power.tcl``) and scales the
+currents by the ratio of the largest to the typical, about 1.22 at fast. The current
+ratio is only about 1.11, because the fast corner's supply is higher, so the scaling
+errs on the safe side. A strap of a block pin carries no current along its length in
+sign-off's solve, which feeds each pin along all of it, so each strap is also judged
+with its whole current fed from one end.
+
+Signal nets are judged by their average current, their extracted capacitance times
+the supply times half their toggle rate in the workload, at the worst corner, all of
+it on the net's narrowest wire or its via with the fewest cuts. Every routed net is
+judged, the clock nets and the nets that toggle most among them.
+
+The worst share of a limit in run r17 is 17.7% on the supply grid (``nizwa_tx``'s
+Metal1 in a cell's pin) and 10.5% on a signal net (a ``tx_clk`` net on a 0.20 um
+Metal5 wire). No layer asks for double width on the tree nets.
