@@ -293,6 +293,17 @@ decision.
      - --
      - --
      - --
+   * - x2
+     - e389568
+     - ``nizwa_tx`` with crosstalk repair and the spaced tree rule, in a scratch clone:
+       routed to the GDS, sign-off's ``slack`` and the crosstalk analysis; the rule is
+       not taken (*Nizwa-TX specification*, *Clock trees*)
+     - window +0.197
+     - --
+     - window +0.038 at fast
+     - --
+     - --
+     - --
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,

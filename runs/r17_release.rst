@@ -197,7 +197,12 @@ hold, fast             +0.047      +0.051      +0.039      +0.068
 sign-off setup, slow   +0.828      +0.900      +0.394      +0.813
 =====================  ==========  ==========  ==========  ==========
 
-It leaves the noise misses, which need their own fix (stronger holding drivers, local
+Run x2 built ``nizwa_tx`` again with the crosstalk repair and the spaced tree rule. The
+window target was met (+0.197, +0.179 and +0.038 ns), but the estimate's ``tx_clk``
+port registers moved only from 0.383 to 0.371 ns from their mean, so the rule is not
+taken.
+
+The repair leaves the noise misses, which need their own fix (stronger holding drivers, local
 tie cells in place of buffered tie trees, spacing where one neighbour dominates). No
 fixed layout is released yet, and none was signed off. Not analysed: crosstalk through
 the fill's floating coupling (the grounded model drops it), the glitch width against the
