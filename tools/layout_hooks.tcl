@@ -21,3 +21,9 @@ set ::place_global_options {}
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
     set ::place_global_options [list -random_seed $::env(PLACE_SEED)]
 }
+
+# Keep nets on a range of routing layers
+# Both routers keep the nets on the layers as far as they can, and ways into pins may leave them.
+proc route_on_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
