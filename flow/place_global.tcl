@@ -6,13 +6,36 @@ load_stage $build/3_prepare.odb $sdc_func
 set place_global_options {}
 load_hooks
 
+# Give each pin of a tie that holds asynchronous pins a tie cell of its own
+# The spare cells' ties are dont_touch and keep their loads.
+set block [ord::get_db_block]
+if {$tie_cells eq "local"} {
+    foreach tie [list $spare_tie_high $spare_tie_low] {
+        lassign $tie master pin
+        set asynchronous 0
+        foreach inst [$block getInsts] {
+            set output [$inst findITerm $pin]
+            if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                if {[[$load getMTerm] getName] in {RESET_B SET_B}} {
+                    set asynchronous 1
+                }
+            }
+        }
+        if {$asynchronous} {
+            repair_tie_fanout -separation $tie_separation $master/$pin
+        }
+    }
+}
+
 # Place
 global_placement -timing_driven -routability_driven -density $place_density {*}$place_global_options
 
 # Set each leaf clock gate at the centroid of the registers and memories that it clocks
 # A gate's clock pin is earlier than its registers', so its enable loses slack with every micron between them.
 # Gates that drive other gates stay where the placer put them. Detailed placement legalizes the moved gates.
-set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
     set gclk [$inst findITerm GCLK]

@@ -181,6 +181,15 @@ set tie_fanout 8
 set place_density 0.58
 set layout_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 
+# Tie cells of asynchronous pins
+# Synthesis holds the reset pins of every register without a reset from one tie cell, which repair buffers into
+# a tree of long, weakly driven nets that pick up glitches from their neighbours. With local, every pin of a tie
+# master that holds asynchronous pins gets a tie cell of its own before global placement, which sets it beside
+# its pin. A separation above 0 keeps repair from merging neighbouring ties again. The released levels keep
+# shared, which leaves their layouts as released.
+set tie_cells shared
+set tie_separation 1.0
+
 # Scan stitching
 # The specification allows a register 24 loads, its scan path among them.
 set tx_scan_chains 8
