@@ -729,7 +729,7 @@ cts: $(BUILD)/7_cts.odb
 
 # Global routing and antenna repair
 $(BUILD)/stamps/groute: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$@,$(BUILD)/7_cts.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/route_global.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD)/7_cts.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/route_global.tcl flow/glitch_nets.tcl,$(LAYOUT_VERSION))
 $(BUILD)/8_groute.odb: $(BUILD)/stamps/groute
 	$(LAYOUT) flow/route_global.tcl 2>&1 | tee $(BUILD)/logs/route_global.log
 groute: $(BUILD)/8_groute.odb
@@ -743,7 +743,7 @@ route: $(BUILD)/9_route.odb
 
 # Post-route repair, which runs even when it finds nothing to repair
 $(BUILD)/stamps/eco: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$@,$(BUILD)/9_route.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/eco.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD)/9_route.odb $(CONSTRAINTS) $(LAYOUT_SETTINGS) flow/eco.tcl flow/glitch_nets.tcl,$(LAYOUT_VERSION))
 $(BUILD)/10_eco.odb: $(BUILD)/stamps/eco
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 eco: $(BUILD)/10_eco.odb

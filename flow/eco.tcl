@@ -30,6 +30,12 @@ if {$crosstalk_repair} {
     puts "eco: timing with the crosstalk window model, data slew at most $crosstalk_max_slew ns"
 }
 
+# Take the glitch-sensitive nets' procedures where the settings use them
+set glitch_repair [expr {$glitch_time_constant > 0}]
+if {$glitch_repair || $glitch_net_rule eq "spaced"} {
+    source flow/glitch_nets.tcl
+}
+
 # Extract the routed wires for every scene
 # Crosstalk repair reads each corner's capacitance as sign-off extracts it, 12% high at the slow corner and 12%
 # low at the fast one, through the unit of a scaled copy.
@@ -208,11 +214,16 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -to $memory_data_pins -group_path_count 10 -format end
 
 # Repair in rounds until nothing is left to repair
-# Setup short of the crosstalk margin is repaired too, though it is no miss.
+# Setup short of the crosstalk margin is repaired too, though it is no miss, and so are the glitch-sensitive
+# nets that their drivers hold too weakly where the settings give a time constant.
 set round 0
 set repaired 0
 set setup_now [worst_setup]
-while {([total $misses] > 0 || $thin > 0 || $setup_now < $setup_target) && $round < $eco_rounds} {
+set weak [expr {$glitch_repair ? [weak_glitch_drivers $block [sta::find_scene slow] 1.0] : {}}]
+if {$glitch_repair} {
+    puts "eco, before: [expr {[llength $weak] / 3}] repairs of weakly held glitch-sensitive nets"
+}
+while {([total $misses] > 0 || $thin > 0 || $setup_now < $setup_target || [llength $weak] > 0) && $round < $eco_rounds} {
     incr round
     puts "eco: round $round, repairing [total $misses] misses and $thin thin hold ends"
 
@@ -220,6 +231,10 @@ while {([total $misses] > 0 || $thin > 0 || $setup_now < $setup_target) && $roun
     remove_fillers
     set snapshot [layout_snapshot]
     global_route -start_incremental
+    if {[llength $weak] > 0} {
+        lassign [repair_glitch_drivers $block [sta::find_scene slow] 1.0] sized buffered
+        puts "eco: round $round sized up $sized drivers of glitch-sensitive nets and added $buffered buffers"
+    }
     if {[dict get $misses limits] > 0} {
         repair_design {*}$repair_design_options
     }
@@ -227,6 +242,11 @@ while {([total $misses] > 0 || $thin > 0 || $setup_now < $setup_target) && $roun
         repair_timing -setup {*}$eco_setup_options
     }
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+
+    # Space the glitch-sensitive nets that repair made
+    if {$glitch_net_rule eq "spaced"} {
+        puts "eco: round $round spaced [space_glitch_nets $block] new glitch-sensitive nets"
+    }
 
     # Legalize the new and changed cells alone
     set changed [dict create]
@@ -299,9 +319,13 @@ while {([total $misses] > 0 || $thin > 0 || $setup_now < $setup_target) && $roun
     set setup_now [worst_setup]
     puts "eco, round $round: [total $misses] misses, $thin hold ends under the margin of $eco_hold_margin ns"
     set repaired 1
+    if {$glitch_repair} {
+        set weak [weak_glitch_drivers $block [sta::find_scene slow] 1.0]
+        puts "eco, round $round: [expr {[llength $weak] / 3}] repairs of weakly held glitch-sensitive nets left"
+    }
 
     # Stop once only thin hold ends or short setup are left and a round gained nothing on either
-    if {[total $misses] == 0 && $thin >= $last_thin && ($setup_now >= $setup_target || $setup_now <= $last_setup + 0.001)} {
+    if {[total $misses] == 0 && [llength $weak] == 0 && $thin >= $last_thin && ($setup_now >= $setup_target || $setup_now <= $last_setup + 0.001)} {
         break
     }
 }

@@ -8,6 +8,16 @@ load_stage_corners $build/7_cts.odb $sdc_func
 # Free scan enable for repair, as for the clock tree
 unset_case_analysis [get_ports $scan_enable_port]
 
+# Take the glitch-sensitive nets' procedures where the settings use them
+if {$glitch_net_rule eq "spaced" || $glitch_time_constant > 0} {
+    source flow/glitch_nets.tcl
+}
+
+# Space the glitch-sensitive data nets
+if {$glitch_net_rule eq "spaced"} {
+    puts "global route: [space_glitch_nets [ord::get_db_block]] glitch-sensitive data nets take twice the spacing"
+}
+
 # Route
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -18,6 +28,24 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # Report timing on global routes
 estimate_parasitics -global_routing
 report_corners "global route, before repair"
+
+# Hold the glitch-sensitive nets firmly
+# Weak drivers are sized up and long nets split while every cell can still move to make room, on wire
+# capacitance scaled to what extraction will read at the slow corner. Each pass routes its changes, so that the
+# next one sees the split nets.
+if {$glitch_time_constant > 0} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        global_route -start_incremental
+        lassign [repair_glitch_drivers [ord::get_db_block] [sta::find_scene slow] $glitch_route_scale] sized buffered
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        puts "global route: pass $pass sized up $sized drivers of glitch-sensitive nets and added $buffered buffers"
+        if {$sized + $buffered == 0} {
+            break
+        }
+    }
+}
 
 # Repair setup and hold on global routes
 global_route -start_incremental

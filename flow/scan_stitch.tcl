@@ -189,7 +189,6 @@ foreach inst [$block getInsts] {
 
 # Keep the reset flops that load only from ports and other reset flops
 # A reset flop that loads from a flop without a reset, or from a memory, can turn unknown again after reset.
-set first_stage_pattern {*meta_q*}
 set chain_ends [dict create]
 dict for {name data_pin} $reset_flops {
     if {[string match $first_stage_pattern $name]} {

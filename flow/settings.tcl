@@ -197,6 +197,9 @@ set fanout_limit 24
 set scan_twin_both_outputs sg13g2_sdfrbp_1
 set scan_link_inverter sg13g2_inv_1
 
+# Synchronizers' first stages, which the chains keep off their ends
+set first_stage_pattern {*meta_q*}
+
 # Corners for the clock tree and routing
 # Setup is repaired at the slow corner and hold at both, with the macros' own views in each.
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
@@ -241,6 +244,17 @@ set route_adjustments {
 }
 set diode_cell sg13g2_antennanp
 
+# Glitch-sensitive nets' routing rule
+# With spaced, the data nets where a glitch is a fault are routed at twice each layer's spacing, which cuts their
+# coupling to the wires beside them. flow/glitch_nets.tcl finds them as the glitch noise check does: the reset
+# ports' nets down to the registers, the nets of the registers that those ports reset down to the next ones, the
+# synchronizers' first-stage inputs, the test ports' buffer trees and the SRAMs' control pins. The released
+# levels keep default.
+set glitch_net_rule default
+set reset_ports {tx_rst_n ring_rst_n}
+set test_ports [list $scan_enable_port test_mode]
+set sram_control_pins {^[AB]_(MEN|WEN|BIST_EN|BM\[[0-9]+\])$}
+
 # Detailed routing and fill
 # Decap cells break the kit's Metal1 spacing, so only plain fill is placed.
 set route_threads 8
@@ -272,6 +286,20 @@ set crosstalk_max_slew 0.5
 # Repair runs before the metal fill, which the crosstalk figures count, so setup is repaired to this margin,
 # the growth of the worst window delta from the layout without fill to the filled one.
 set crosstalk_setup_margin 0.35
+
+# Holding drivers of glitch-sensitive nets
+# A glitch-sensitive net whose holding resistance times its wire capacitance at the slow corner is well above a
+# neighbour's edge rises nearly to the charge-sharing bound. With a time constant above 0, the flow holds every
+# such net within it: after global routing, on the router's estimate times glitch_route_scale, and again in
+# post-route repair on the extraction. A driver of strength N holds through about 4.4 kohm / N at the slow
+# corner (the Liberty delay slope of sg13g2_buf_1). A weak driver is sized up or gets a buffer behind it, a net of
+# over glitch_split_capacitance pF is split by a buffer, and the tree's trunks are sized. The estimate is taken
+# 1.4 times, because routes grow past it: on nizwa_tx the slow corner's extraction read one net in ten over 1.2
+# times its estimate. The released levels keep 0.
+set glitch_time_constant 0
+set glitch_unit_resistance 4.4
+set glitch_route_scale 1.4
+set glitch_split_capacitance 0.06
 
 # Layout stream
 set lyt_file $platform/sg13g2.lyt

@@ -1,0 +1,298 @@
+# Glitch-sensitive data nets
+
+# Count a cell's signal inputs
+proc input_count {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    return $inputs
+}
+
+# Cells that pass a glitch on, short of registers and macros
+proc glitch_passes {inst single_input} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        return 0
+    }
+    return [expr {!$single_input || [input_count $inst] == 1}]
+}
+
+# Walk forward from some nets through the cells that pass a glitch on
+proc glitch_walk {nets single_input} {
+    set seen [dict create]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]] || [$net isSpecial]} {
+                continue
+            }
+            dict set seen [$net getName] $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![glitch_passes [$iterm getInst] $single_input]} {
+                    continue
+                }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict values $seen]
+}
+
+# Find the data nets where a glitch is a fault
+# Returns a dict of category and nets: the reset ports' nets down to the registers, the nets that the registers
+# reset straight from those ports drive down to the next registers, the synchronizers' first-stage data inputs
+# back through buffers and inverters, and the test ports' buffer trees. Clock nets are the clock tree's.
+proc glitch_nets {block} {
+    set found [dict create]
+    set registers {}
+    foreach port $::reset_ports {
+        set net [[$block findBTerm $port] getNet]
+        dict lappend found reset {*}[glitch_walk [list $net] 0]
+        foreach buffered [glitch_walk [list $net] 1] {
+            foreach iterm [$buffered getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+                    lappend registers [$iterm getInst]
+                }
+            }
+        }
+    }
+    set outputs {}
+    foreach inst [lsort -unique $registers] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+            }
+        }
+    }
+    dict set found "reset tree" [glitch_walk $outputs 0]
+    dict set found "first stage" {}
+    foreach inst [$block getInsts] {
+        if {![string match $::first_stage_pattern [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm D] getNet]
+        while {$net ne "NULL"} {
+            dict lappend found "first stage" $net
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [glitch_passes [$iterm getInst] 1]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set net NULL
+            if {$driver ne "NULL"} {
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        set net [$iterm getNet]
+                    }
+                }
+            }
+        }
+    }
+    foreach port $::test_ports {
+        dict set found $port [glitch_walk [list [[$block findBTerm $port] getNet]] 1]
+    }
+    dict set found sram {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [regexp $::sram_control_pins [[$iterm getMTerm] getName]]} {
+                dict lappend found sram $net
+            }
+        }
+    }
+    return $found
+}
+
+# Give the glitch-sensitive data nets the spaced rule
+# Clock nets keep the rule of the tree. Returns the number of nets that took the rule now.
+proc space_glitch_nets {block} {
+    set rule [$block findNonDefaultRule glitch_spaced]
+    if {$rule eq "NULL"} {
+        create_ndr -name glitch_spaced -spacing *2
+    }
+    set spaced [dict create]
+    dict for {category nets} [glitch_nets $block] {
+        foreach net $nets {
+            if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+                dict set spaced [$net getName] $category
+            }
+        }
+    }
+    dict for {name category} $spaced {
+        assign_ndr -ndr glitch_spaced -net $name
+    }
+    return [dict size $spaced]
+}
+
+# List the strengths of a cell family that layout may use in place of an instance
+# A cell that the flow fixed in place (an input port's buffer) grows only into the room left beside it.
+proc glitch_sizes {block inst stem} {
+    set db [ord::get_db]
+    set sizes {}
+    foreach size {1 2 3 4 6 8 12 16} {
+        set candidate [$db findMaster $stem$size]
+        if {$candidate eq "NULL"} {
+            continue
+        }
+        set usable 1
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+            set room [expr {round($::input_buffer_room * [$block getDbUnitsPerMicron])}]
+            set usable [expr {[$candidate getWidth] <= [[$inst getMaster] getWidth] + $room}]
+        }
+        foreach pattern $::layout_dont_use {
+            if {[string match $pattern $stem$size]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            lappend sizes $size
+        }
+    }
+    return $sizes
+}
+
+# Pick the least strength of a list that reaches a given one, else the greatest
+proc glitch_strength {sizes needed} {
+    foreach size $sizes {
+        if {$size >= $needed} {
+            return $size
+        }
+    }
+    return [lindex $sizes end]
+}
+
+# Find the glitch-sensitive nets that their drivers hold too weakly
+# A driver of strength N holds its net through about glitch_unit_resistance / N at the slow corner, and that
+# times the net's wire capacitance (taken times scale) should stay within glitch_time_constant. A net over
+# glitch_split_capacitance is split, because its own wire would hold it too weakly whatever drove it, and its
+# driver is then judged on the half that stays. A driver is sized within its family, or where the family has
+# none strong enough or layout may not size it (a register), a buffer is set behind it. The clock tree's nets
+# above the leaves, which carry a non-default rule, are only sized. Ports, macros, ties and dont_touch cells stay
+# as they are. Returns a list of repairs: size INSTANCE MASTER, buffer NET MASTER or split NET MASTER.
+proc weak_glitch_drivers {block scene scale} {
+    set nets [glitch_nets $block]
+    dict set nets clock {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            dict lappend nets clock $net
+        }
+    }
+    set drivers [dict create]
+    dict for {category members} $nets {
+        foreach net $members {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $net $category]
+                }
+            }
+        }
+    }
+    regexp {^(.*_)[0-9]+$} $::input_buffer_cell -> buffer_stem
+    set buffer_sizes [glitch_sizes $block NULL $buffer_stem]
+    set repairs {}
+    dict for {name entry} $drivers {
+        lassign $entry inst net category
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch] || [input_count $inst] == 0} {
+            continue
+        }
+        set capacitance [expr {$scale * [sta::Net_wire_capacitance [get_nets [$net getName]] $scene max]}]
+        set split [expr {$category ne "clock" && $capacitance > $::glitch_split_capacitance * 1e-12}]
+        if {$split} {
+            set capacitance [expr {$capacitance / 2}]
+        }
+        set needed [expr {$::glitch_unit_resistance * 1e3 * $capacitance / ($::glitch_time_constant * 1e-9)}]
+        if {$split} {
+            lappend repairs split $net $buffer_stem[glitch_strength $buffer_sizes $needed]
+        }
+        set strength 0
+        set sizes {}
+        if {[regexp {^(.*_)([0-9]+)$} [$master getName] -> stem strength]} {
+            set sizes [glitch_sizes $block $inst $stem]
+        }
+        if {$strength >= $needed} {
+            continue
+        }
+        set size [glitch_strength $sizes $needed]
+        if {$size ne "" && $size > $strength && ($size >= $needed || $split || $category eq "clock")} {
+            lappend repairs size $inst $stem$size
+        } elseif {!$split && $category ne "clock"} {
+            set size [glitch_strength $buffer_sizes $needed]
+            if {$size > $strength} {
+                lappend repairs buffer $net $buffer_stem$size
+            }
+        }
+    }
+    return $repairs
+}
+
+# Size, buffer and split the weakly held glitch-sensitive nets
+# A buffer behind a weak driver is set at the driver. To split a net, the half of its loads farther from the
+# driver along the longer side of their box take a buffer at their middle, or a single load one halfway from
+# the driver. Returns the number of sized drivers and of new buffers.
+proc repair_glitch_drivers {block scene scale} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set sized 0
+    set buffered 0
+    foreach {kind object master} [weak_glitch_drivers $block $scene $scale] {
+        if {$kind eq "size"} {
+            replace_cell [$object getName] $master
+            incr sized
+            continue
+        }
+        set driver {}
+        set loads {}
+        foreach iterm [$object getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+            if {[$iterm isOutputSignal]} {
+                set driver $point
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [list {*}$point $iterm]
+            }
+        }
+        incr buffered
+        if {$kind eq "buffer" || [llength $loads] == 0 || [llength $driver] == 0} {
+            insert_buffer -buffer_cell $master -net [$object getName] -location $driver -buffer_name glitch_buffer \
+                -net_name glitch_net
+            continue
+        }
+        if {[llength $loads] == 1} {
+            lassign [lindex $loads 0] x y
+            set location [list [expr {($x + [lindex $driver 0]) / 2}] [expr {($y + [lindex $driver 1]) / 2}]]
+            insert_buffer -buffer_cell $master -net [$object getName] -location $location -buffer_name glitch_buffer \
+                -net_name glitch_net
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -real -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set middle [expr {([lindex $low end $axis] + [lindex $high 0 $axis]) / 2}]
+        set far [expr {[lindex $driver $axis] < $middle ? $high : $low}]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set pins [lmap load $far {sta::db_to_sta_pin [lindex $load 2]}]
+        insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name glitch_buffer \
+            -net_name glitch_net
+    }
+    return [list $sized $buffered]
+}
