@@ -18,6 +18,20 @@ if {$glitch_net_rule eq "spaced"} {
     puts "global route: [space_glitch_nets [ord::get_db_block]] glitch-sensitive data nets take twice the spacing"
 }
 
+# Keep the tree's trunks on their layers
+# The trunks are the tree nets that carry the tree builder's rule. A hook of the place and route tool gives
+# them their layers.
+if {[llength $clock_trunk_layers] > 0} {
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            lappend trunks [get_nets [$net getName]]
+        }
+    }
+    route_on_layers $trunks $clock_trunk_layers
+    puts "global route: [llength $trunks] clock trunks on $clock_trunk_layers"
+}
+
 # Route
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -227,6 +227,12 @@ set cts_options {}
 # With default, the tree builder gives its own wide-spacing rule to the levels that it picks (42 of nizwa_tx's
 # 1,819 clock nets in release 2.1), as in every release so far. With spaced, every net above the leaves takes it.
 set clock_tree_rule default
+
+# Layers of the tree's trunks
+# Given a layer range, the tree nets that carry the tree builder's rule are routed on it. Metal4 and Metal5 have
+# less than half the resistance of Metal2 and Metal3 and fewer neighbours, so a long trunk holds its level better
+# against their edges. The released levels keep none.
+set clock_trunk_layers {}
 set repair_design_options {}
 
 # Early clock branches
