@@ -241,8 +241,8 @@ proc weak_glitch_drivers {block scene scale} {
 
 # Size, buffer and split the weakly held glitch-sensitive nets
 # A buffer behind a weak driver is set at the driver. To split a net, the half of its loads farther from the
-# driver along the longer side of their box take a buffer at their middle, or a single load one halfway from
-# the driver. Returns the number of sized drivers and of new buffers.
+# driver along the longer side of their box, or its single load, take a buffer halfway between the driver and
+# their middle, so that each split halves the long wire. Returns the number of sized drivers and of new buffers.
 proc repair_glitch_drivers {block scene scale} {
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set sized 0
@@ -288,8 +288,8 @@ proc repair_glitch_drivers {block scene scale} {
         set high [lrange $sorted $half end]
         set middle [expr {([lindex $low end $axis] + [lindex $high 0 $axis]) / 2}]
         set far [expr {[lindex $driver $axis] < $middle ? $high : $low}]
-        set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set x [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far] + [lindex $driver 0]) / 2}]
+        set y [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far] + [lindex $driver 1]) / 2}]
         set pins [lmap load $far {sta::db_to_sta_pin [lindex $load 2]}]
         insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name glitch_buffer \
             -net_name glitch_net
