@@ -1281,12 +1281,15 @@ their mean on ``nizwa_tx`` (0.314 ns on the two-pass macro, 0.229 ns on the grad
 0.248 ns on the tall derivative), against 0.05 to 0.09 ns without crosstalk. The noise
 check found 0 to 9 clock nets over their limit at slow on each macro.
 
-Every level keeps the default rule. The spaced rule was built on ``nizwa_tx`` with the
-crosstalk repair (run x2). It moved the estimate's port registers only from 0.383 to
-0.371 ns, most likely because the rule leaves out the leaf nets, whose couplings it
-does not space (not measured apart), and it moved ``ring_clk``'s registers further
-(0.167 ns against r17's 0.127 ns). The clock nets over the noise limit are left to the noise fix,
-which strengthens their drivers. No layer asks for double width (*Current density*).
+Every level keeps the default rule as released. The spaced rule alone was built on
+``nizwa_tx`` with the crosstalk repair (run x2). It moved the estimate's port
+registers only from 0.383 to 0.371 ns, most likely because the rule leaves out the
+leaf nets, whose couplings it does not space (not measured apart), and it moved
+``ring_clk``'s registers further (0.167 ns against r17's 0.127 ns), so it is not
+taken for the trees' timing. The noise repair (*Glitch noise*, *Repair*) spaces the
+tree nets above the leaves to cut the clock nets' coupling, so each level's rule is
+set with that repair when its repaired layout is released. No layer asks for double
+width (*Current density*).
 
 Glitch noise
 ~~~~~~~~~~~~
@@ -1407,6 +1410,48 @@ first stages, and on an extraction with one first-stage net's coupling raised.
 ``CROSSTALK_SPEF_DIR`` names the folder of the extractions (``bare_slow.spef`` and
 ``bare_fast.spef``). ``make noise-limits`` lists every level's nets and simulates
 their receivers again, and needs the simulator.
+
+Repair
+^^^^^^
+
+The layout settings below fix the listed nets at their causes. Each is a setting of a
+level, in ``flow/settings.tcl`` or the level's own settings file, and its default
+leaves a released layout as it was released.
+
+========================  ==================  ============================================
+setting                   value               effect
+========================  ==================  ============================================
+``tie_cells``             ``local``           every pin of a tie that holds asynchronous
+                                              pins takes a tie cell of its own beside it,
+                                              in place of a buffered tree
+``glitch_net_rule``       ``spaced``          the listed data nets are routed at twice
+                                              each layer's spacing
+``clock_tree_rule``       ``spaced``          every tree net above the leaves takes the
+                                              tree builder's spacing rule
+``clock_trunk_layers``    ``Metal4-Metal5``   the trunks are routed on the upper layers
+``glitch_time_constant``  ``0.025``           every driver holds its net's wire
+                                              capacitance within 25 ps at slow
+========================  ==================  ============================================
+
+The tie trees were the largest group over the limit: repair builds them from the
+smallest buffers for the fanout limit, and their long nets keep nearly the whole
+bound. A tie cell beside its pin leaves a net of a few femtofarads.
+
+With a time constant, the flow takes a driver of strength N to hold its net through
+4.4 kohm / N at slow, the Liberty delay slope of ``sg13g2_buf_1``. After global
+routing, on the router's estimate taken 1.4 times, and again in post-route repair on
+the extraction, it sizes every weaker driver within its family. Where the family has
+no cell strong enough, or layout may not size it (a register), a buffer is set behind
+the driver. A net of over 60 fF is split by a buffer, because its own wire resistance
+would hold it too weakly whatever drove it, and the tree's trunks are sized but never
+split. The figure depends on the share and the aggressors' edges as well, which the
+flow does not know before extraction, so 25 ps is chosen from a trial layout of
+``nizwa_tx``: 745 of the 756 nets whose bound exceeded their limit would have met it
+with their driver alone holding them within 25 ps, and the rest were long nets, for
+which the split and the spacing are meant. Note that a trunk of the tree is only
+sized, so a trunk of about a millimetre can still hold its level too weakly through
+its own wire. The check stays the judge, and you must run it on every layout that
+these settings change.
 
 Current density
 ~~~~~~~~~~~~~~~
