@@ -27,9 +27,9 @@ What is new
 - ``make signoff-analysis`` runs sign-off's own timing and IR checks of the layout,
   whose figures both analyses read. ``make clock-report`` names the pin pair behind
   ``report_clock_skew``'s figure.
-- Post-route repair has a crosstalk repair setting, and the clock tree step a tree
-  rule setting. Both stay at their defaults in this commit, which leave every layout as
-  released.
+- Post-route repair has a crosstalk repair setting, the clock tree step a tree rule
+  setting, and the flow the glitch repair settings. All stay at their defaults, which
+  leave every layout as released (16 of 16 files equal at commit 98e8172).
 - ``nizwa_tx_tall`` joins the released macros' checksums, with run r16's files.
 
 Findings
@@ -40,7 +40,10 @@ crosstalk target by the window figure, for setup at slow and hold at both corner
 and the glitch noise check (*r17*, and the README's target table). In the working
 tree, crosstalk repair meets the window target on all four (run x1). The noise misses
 are on weak drivers of long, heavily coupled nets, most of them tie trees on reset
-pins and ``scan_en`` trees, and need a fix of their own.
+pins and ``scan_en`` trees. The glitch repair settings (local tie cells, spaced
+glitch-sensitive nets and tree nets, trunks on the upper layers and a holding time
+constant for every listed driver) met both targets on the tall derivative and left 4
+and 17 nets over on ``nizwa_tx`` and the grade (run x3).
 
 Open
 ~~~~

@@ -304,6 +304,18 @@ decision.
      - --
      - --
      - --
+   * - x3
+     - fbb585f
+     - the four levels in a scratch clone with crosstalk repair and the glitch repair
+       settings: routed to the GDS, sign-off's ``slack`` and ``ir``, crosstalk and
+       noise; tall passes both, the others leave 4 to 17 nets over or 8 ps of hold;
+       not released
+     - window +0.065 (2.2) to +0.287 (2.4)
+     - --
+     - window -0.008 (2.2) to +0.056 (2.4) at fast
+     - --
+     - --
+     - --
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,

@@ -202,9 +202,31 @@ window target was met (+0.197, +0.179 and +0.038 ns), but the estimate's ``tx_cl
 port registers moved only from 0.383 to 0.371 ns from their mean, so the rule is not
 taken.
 
-The repair leaves the noise misses, which need their own fix (stronger holding drivers, local
-tie cells in place of buffered tie trees, spacing where one neighbour dominates). No
-fixed layout is released yet, and none was signed off. Not analysed: crosstalk through
+Run x3 added the glitch repair settings to the crosstalk repair in a scratch clone at
+commit fbb585f: a tie cell beside each pin of a tie tree on asynchronous pins
+(``tie_cells local``), the listed data nets spaced (``glitch_net_rule spaced``), the
+tree nets above the leaves spaced and its trunks on Metal4 and Metal5, and every driver
+of a listed net holding its wire within 25 ps at slow. Each level was routed to the
+GDS, with sign-off's ``slack`` and ``ir``, the crosstalk analysis and the noise check:
+
+=====================  ==========  ==========  ==========  ==========
+figure                 nizwa_tx    2pass       135         tall
+=====================  ==========  ==========  ==========  ==========
+window setup, slow     +0.144      +0.065      +0.211      +0.287
+window hold, slow      +0.192      +0.157      +0.179      +0.195
+window hold, fast      +0.023      -0.008      +0.022      +0.056
+nets over the limit    4 (clock)   not judged  17          0
+=====================  ==========  ==========  ==========  ==========
+
+On the tall derivative both targets are met. On ``nizwa_tx`` four clock trunks stay
+over, by up to 60 mV. On the two-pass macro the extra hold buffers are receivers that
+the limit table lacks, so the noise check stopped (``make noise-limits`` must simulate
+them first), and a scan capture path misses hold at fast by 8 ps. On the grade 17 nets
+stay over (9 clock, 6 reset). With every setting at its default, the working tree at
+commit 98e8172 built all four macros equal to their checksums (``make
+release-compare``, 16 of 16).
+
+No repaired layout is released yet, and none was signed off. Not analysed: crosstalk through
 the fill's floating coupling (the grounded model drops it), the glitch width against the
 receivers' dynamic response (the limits are DC), and the RMS and peak currents, for
 which the LEF gives no limit.
