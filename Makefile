@@ -1295,11 +1295,13 @@ noise-fault:
 	@echo "noise-fault: the table failed on each faulty input"
 
 # Simulate the receiving inputs of every level's glitch-sensitive nets
+# NOISE_OTHER_NETS adds the net lists of other layouts, such as the released ones, so that the table covers both.
 NOISE_LEVEL_NETS = $(foreach level,nizwa_tx nizwa_tx_2pass nizwa_tx_135 nizwa_tx_tall,build/$(level)/noise/nets.txt)
+NOISE_OTHER_NETS ?=
 noise-limits:
 	+$(OWN_MAKE) noise-nets noise-nets-2pass noise-nets-135 noise-nets-tall
-	python3 scripts/noise_limit.py --nets $(NOISE_LEVEL_NETS) --output $(NOISE_LIMITS) --work build/noise_limits \
-		--jobs $(THREADS) 2>&1 | tee build/noise_limits.log
+	python3 scripts/noise_limit.py --nets $(NOISE_LEVEL_NETS) $(NOISE_OTHER_NETS) --output $(NOISE_LIMITS) \
+		--work build/noise_limits --jobs $(THREADS) 2>&1 | tee build/noise_limits.log
 
 
 # Crosstalk of the final layout

@@ -1368,8 +1368,8 @@ SRAM ``BIST_EN``                        466 mV       461 mV       564 mV       5
 ======================================  ===========  ===========  ===========  ===========
 
 "Low" is a net held low against a rising glitch, and "high" a net held high against a
-falling one. The least of all are 461 mV held low (``sg13g2_dlygate4sd1_1``) and
-452 mV held high (``sg13g2_buf_4``) at slow, and 550 mV and 535 mV at fast. A net is
+falling one. The least of all are 460 mV held low (``sg13g2_nor3_1`` ``B``) and
+452 mV held high (``sg13g2_buf_4``) at slow, and 544 mV and 535 mV at fast. A net is
 judged against the least limit of its receivers. An output port's
 receiver is the chip's, so the least standard-cell limit stands in for it.
 
