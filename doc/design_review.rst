@@ -907,8 +907,8 @@ the runs that they changed. Figures are from run r17 unless a row names another.
      - ``make noise`` on each level in r17; ``make noise-fault``.
      - open: 174, 184, 103 and 123 nets over their limits on the four macros, most of
        them tie trees and ``scan_en`` trees held by ``buf_1`` or ``inv_1``; with the
-       glitch repair settings (run x3) 0 on the tall derivative, 4 on ``nizwa_tx``
-       and 17 on the grade, not released
+       glitch repair settings (run x3) 0 on the tall derivative, 3 on ``nizwa_tx``,
+       14 on the two-pass macro and 12 on the grade, not released
    * - 54
      - Doubling and removing the couplings was called a bound, though an opposite
        edge at the worst moment can cost more than twice the coupling.
@@ -980,8 +980,7 @@ the runs that they changed. Figures are from run r17 unless a row names another.
      - The noise check lists those tie trees as their own category.
      - ``make noise``.
      - open: 47 to 87 such nets over their limit at slow on each macro; a tie cell
-       beside each pin (``tie_cells local``) leaves none of them over on the three
-       macros judged in run x3
+       beside each pin (``tie_cells local``) leaves none of them over in run x3
    * - 62
      - A stale list of fill rectangles overlapped signal wires, which the plain
        extraction took silently (48,713 shapes touched other nets).

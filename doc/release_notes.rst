@@ -29,7 +29,7 @@ What is new
   ``report_clock_skew``'s figure.
 - Post-route repair has a crosstalk repair setting, the clock tree step a tree rule
   setting, and the flow the glitch repair settings. All stay at their defaults, which
-  leave every layout as released (16 of 16 files equal at commit 98e8172).
+  leave every layout as released (16 of 16 files equal at commit 82929a7).
 - ``nizwa_tx_tall`` joins the released macros' checksums, with run r16's files.
 
 Findings
@@ -42,8 +42,8 @@ tree, crosstalk repair meets the window target on all four (run x1). The noise m
 are on weak drivers of long, heavily coupled nets, most of them tie trees on reset
 pins and ``scan_en`` trees. The glitch repair settings (local tie cells, spaced
 glitch-sensitive nets and tree nets, trunks on the upper layers and a holding time
-constant for every listed driver) met both targets on the tall derivative and left 4
-and 17 nets over on ``nizwa_tx`` and the grade (run x3).
+constant for every listed driver) met both targets on the tall derivative and left 3,
+14 and 12 nets over on ``nizwa_tx``, the two-pass macro and the grade (run x3).
 
 Open
 ~~~~

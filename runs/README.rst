@@ -305,11 +305,11 @@ decision.
      - --
      - --
    * - x3
-     - fbb585f
+     - 819f082
      - the four levels in a scratch clone with crosstalk repair and the glitch repair
        settings: routed to the GDS, sign-off's ``slack`` and ``ir``, crosstalk and
-       noise; tall passes both, the others leave 4 to 17 nets over or 8 ps of hold;
-       not released
+       noise; tall passes both, the others leave 3 to 14 nets over, and 2.2 8 ps of
+       hold; not released
      - window +0.065 (2.2) to +0.287 (2.4)
      - --
      - window -0.008 (2.2) to +0.056 (2.4) at fast

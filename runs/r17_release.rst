@@ -203,28 +203,38 @@ port registers moved only from 0.383 to 0.371 ns from their mean, so the rule is
 taken.
 
 Run x3 added the glitch repair settings to the crosstalk repair in a scratch clone at
-commit fbb585f: a tie cell beside each pin of a tie tree on asynchronous pins
+commit 819f082: a tie cell beside each pin of a tie tree on asynchronous pins
 (``tie_cells local``), the listed data nets spaced (``glitch_net_rule spaced``), the
 tree nets above the leaves spaced and its trunks on Metal4 and Metal5, and every driver
 of a listed net holding its wire within 25 ps at slow. Each level was routed to the
-GDS, with sign-off's ``slack`` and ``ir``, the crosstalk analysis and the noise check:
+GDS, with sign-off's ``slack`` and ``ir``, and then ``power``, ``size``,
+``electrical`` and ``routing``, the crosstalk analysis, current density and the noise
+check, this with the limit table made again for the repair's new receivers (commit
+after 819f082):
 
-=====================  ==========  ==========  ==========  ==========
-figure                 nizwa_tx    2pass       135         tall
-=====================  ==========  ==========  ==========  ==========
-window setup, slow     +0.144      +0.065      +0.211      +0.287
-window hold, slow      +0.192      +0.157      +0.179      +0.195
-window hold, fast      +0.023      -0.008      +0.022      +0.056
-nets over the limit    4 (clock)   not judged  17          0
-=====================  ==========  ==========  ==========  ==========
+==========================  ==========  ==========  ==========  ==========
+figure                      nizwa_tx    2pass       135         tall
+==========================  ==========  ==========  ==========  ==========
+window setup, slow          +0.144      +0.065      +0.211      +0.287
+window hold, slow           +0.192      +0.157      +0.179      +0.195
+window hold, fast           +0.023      -0.008      +0.022      +0.056
+nets over, slow / fast      3 / 1       14 / 7      12 / 5      0 / 0
+sign-off setup, slow        +0.747      +0.804      +0.363      +0.877
+sign-off hold, fast         +0.077      +0.077      +0.084      +0.092
+workload power (mW)         21.894      31.038      25.399      21.627
+tie cells, buffers added    6,345, 198  7,689, 259  6,345, 221  6,345, 160
+==========================  ==========  ==========  ==========  ==========
 
-On the tall derivative both targets are met. On ``nizwa_tx`` four clock trunks stay
-over, by up to 60 mV. On the two-pass macro the extra hold buffers are receivers that
-the limit table lacks, so the noise check stopped (``make noise-limits`` must simulate
-them first), and a scan capture path misses hold at fast by 8 ps. On the grade 17 nets
-stay over (9 clock, 6 reset). With every setting at its default, the working tree at
-commit 98e8172 built all four macros equal to their checksums (``make
-release-compare``, 16 of 16).
+On the tall derivative both targets are met, and sign-off's power, size, electrical
+and routing checks pass on all four. On ``nizwa_tx`` three clock trunks of about a
+millimetre stay over, by up to 60 mV: 0.7 to 0.9 kohm of their holding resistance is
+in their own wire behind ``buf_16`` and ``inv_16`` drivers, so sizing cannot help, and
+making them wide made the data nets beside them fail. The two-pass macro misses hold at
+fast by 8 ps on a scan capture path (17 ps in the shift mode), where the repair's
+crosstalk delta is 0.085 to 0.094 ns. On the two-pass macro and the grade some split
+buffers stand far from the middle of their nets, likely beside the SRAMs. With every
+setting at its default, the working tree at commit 82929a7 built all four macros equal
+to their checksums (``make release-compare``, 16 of 16).
 
 No repaired layout is released yet, and none was signed off. Not analysed: crosstalk through
 the fill's floating coupling (the grounded model drops it), the glitch width against the
