@@ -210,7 +210,7 @@ of a listed net holding its wire within 25 ps at slow. Each level was routed to 
 GDS, with sign-off's ``slack`` and ``ir``, and then ``power``, ``size``,
 ``electrical`` and ``routing``, the crosstalk analysis, current density and the noise
 check, this with the limit table made again for the repair's new receivers (commit
-after 819f082):
+0659105):
 
 ==========================  ==========  ==========  ==========  ==========
 figure                      nizwa_tx    2pass       135         tall
