@@ -135,12 +135,17 @@ others     --      ignored
 
 A header with MCS 7 or LENGTH 0 is rejected (see *Nizwa-TX interface*).
 
-Each frame is sent as a sequence of slots:
+The frame is the MR-OFDM option 1 PPDU of IEEE Std 802.15.4g-2012, clause 18.2, sent
+with phyOFDMInterleaving 0 (an interleaving depth of one symbol) and scrambler seed
+index 0. MCS 0 to 3 are the standard's option 1 MCS. MCS 4 to 6 (rate 3/4 and 16-QAM)
+go beyond option 1 and use the same rules with the standard's puncturing and 16-QAM
+mapping. Each frame is sent as a sequence of slots:
 
 ========  =====  =========================================================
 slot      count  content
 ========  =====  =========================================================
-STF       4      short training symbol, ordinary 32-sample prefix
+STF       4      short training symbol, ordinary 32-sample prefix; the fourth
+                 has the second half of its symbol negated
 LTF1      1      long training symbol read from sample 64 (64 to 127, 0 to 95)
 LTF2      1      long training symbol with an ordinary prefix
 PHR       3      36 header bits at MCS 0
@@ -155,46 +160,48 @@ long symbol, so the overlap-add joins the two slots without an edge.
 MCS parameters
 ~~~~~~~~~~~~~~
 
-===  ==========  ====  ==========  ===  =====  =====
-MCS  modulation  rate  repetition  bpt  NCBPS  NDBPS
-===  ==========  ====  ==========  ===  =====  =====
-0    BPSK        1/2   4           1    96     12
-1    BPSK        1/2   2           1    96     24
-2    QPSK        1/2   2           2    192    48
-3    QPSK        1/2   1           2    192    96
-4    QPSK        3/4   1           2    192    144
-5    16-QAM      1/2   1           4    384    192
-6    16-QAM      3/4   1           4    384    288
-===  ==========  ====  ==========  ===  =====  =====
+===  ==========  ====  ==========  ===  =====  =====  =====
+MCS  modulation  rate  repetition  bpt  NCBPS  NDBPS  NROW
+===  ==========  ====  ==========  ===  =====  =====  =====
+0    BPSK        1/2   4           1    96     12     3
+1    BPSK        1/2   2           1    96     24     6
+2    QPSK        1/2   2           2    192    48     6
+3    QPSK        1/2   1           2    192    96     12
+4    QPSK        3/4   1           2    192    144    12
+5    16-QAM      1/2   1           4    384    192    12
+6    16-QAM      3/4   1           4    384    288    12
+===  ==========  ====  ==========  ===  =====  =====  =====
 
-``bpt`` is bits per data tone, NCBPS the coded bits per symbol after repetition and
-NDBPS the data bits per symbol. ``U = NCBPS / repetition`` is the number of distinct
-coded bits per symbol.
+``bpt`` is bits per data tone, NCBPS the coded bits per symbol after repetition,
+NDBPS the data bits per symbol and NROW the interleaver's row count, 12 divided by the
+repetition. ``U = NCBPS / repetition`` is the number of distinct coded bits per
+symbol.
 
 PHR
 ~~~
 
 The PHR is a 36-bit vector sent bit 0 first, at MCS 0, unscrambled, in three slots
-of 12 bits. Fields are written LSB first.
+of 12 bits (standard, 18.2.1.3). Each field is written most significant bit first,
+so bit 0 is the top bit of MCS.
 
-=======  ===========================================
-bits     content
-=======  ===========================================
-4:0      MCS (zero-extended)
-5        0
-16:6     LENGTH
-18:17    0
-20:19    scrambler seed index, always 0
-28:21    HCS over bits 0 to 20
-34:29    tail, six zeros
-35       0
-=======  ===========================================
+========  ==========================================
+bits      content
+========  ==========================================
+0 to 4    RATE, the MCS (zero-extended)
+5         0 (reserved)
+6 to 16   LENGTH
+17, 18    0 (reserved)
+19, 20    scrambler seed index, always 0
+21        0 (reserved)
+22 to 29  HCS over bits 0 to 21
+30 to 35  tail, six zeros
+========  ==========================================
 
 The HCS is a CRC-8 with polynomial x^8 + x^2 + x + 1. The register starts at 0xFF.
-For each of bits 0 to 20 in order, the feedback is the bit XOR register bit 7, the
+For each of bits 0 to 21 in order, the feedback is the bit XOR register bit 7, the
 register shifts left by one (bit 0 becomes 0), and 0x07 is XORed in when the
-feedback is 1. HCS bit ``21 + i`` is register bit ``7 - i``, so the HCS is sent
-most significant bit first, unlike the other fields.
+feedback is 1. The HCS is the complement of the final register, and HCS bit
+``22 + i`` is the complement of register bit ``7 - i``.
 
 PSDU bits
 ~~~~~~~~~
@@ -210,16 +217,17 @@ whole number of symbols:
 PN9 generator
 ~~~~~~~~~~~~~
 
-The scrambler, the pilot signs and the training patterns use one generator, a 9-bit
-register ``r`` with ``r[0]`` the newest bit. Each step computes
-``o = r[8] XOR r[4]`` and shifts ``r = {r[7:0], o}``; ``o`` is the output bit.
+The scrambler and the pilot signs use the standard's PN9 generator,
+x^9 + x^5 + 1, as a 9-bit register ``r``. Each step computes ``o = r[5] XOR r[0]``
+and shifts ``r = {o, r[8:1]}``; ``o`` is the output bit.
 
 Scrambler
 ~~~~~~~~~
 
-At the first PSDU bit the generator is set to 0x1FF. It steps once for every PSDU,
-tail and pad bit. A PSDU bit is XORed with the output bit, and a pad bit (0 before
-scrambling) is the output bit itself. A tail bit is sent as 0.
+At the first PSDU bit the generator is set to 0x017 (000010111, the standard's seed
+for index 0, 18.2.3.11). It steps once for every PSDU, tail and pad bit. A PSDU bit
+is XORed with the output bit, and a pad bit (0 before scrambling) is the output bit
+itself. A tail bit is sent as 0.
 
 Underrun
 ~~~~~~~~
@@ -246,27 +254,48 @@ b[3m+2]``. NDBPS is a multiple of 3 at rate 3/4, so groups never straddle a slot
 Interleaver and repetition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``U`` coded bits ``c[k]`` of a slot are permuted and then repeated. With
-``s = max(bpt / 2, 1)``:
+The ``U`` coded bits ``c[k]`` of a slot are permuted (standard, 18.2.3.5) and then
+repeated. With ``s = max(bpt / 2, 1)`` and ``R = NROW``:
 
-- ``i = (U / 12) (k mod 12) + floor(k / 12)``
-- ``j = s floor(i / s) + (i + U - floor(12 i / U)) mod s``
+- ``i = (U / R) (k mod R) + floor(k / R)``
+- ``j = s floor(i / s) + (i + U - floor(R i / U)) mod s``
 - ``d[r U + j] = c[k]`` for every copy ``r = 0 .. repetition - 1``
 
 The slot's coded sequence ``d`` has NCBPS bits. Data tone ``t`` (0 to 95) takes bits
-``d[t bpt]`` to ``d[t bpt + bpt - 1]``.
+``d[t bpt]`` to ``d[t bpt + bpt - 1]``, so copy ``r`` fills data tones ``r M`` to
+``r M + M - 1`` with ``M = 96 / repetition``.
 
 Tones
 ~~~~~
 
 The IFFT input is in bin order, bin ``k`` = 0 to 127, where bin ``k`` is subcarrier
-``k`` for ``k < 64`` and ``k - 128`` otherwise. Active bins are 1 to 52 and 76 to
-127 (104 tones); bin 0 and bins 53 to 75 are zero. The list ``A`` holds the active
-bins in increasing order.
+``k`` for ``k < 64`` and ``k - 128`` otherwise. The active subcarriers are -52 to -1
+and 1 to 52 (104 tones); the others are zero.
 
-Pilot set ``p`` (0 to 12) places the eight pilots on ``A[p + 13 j]``, ``j`` = 0 to 7.
-The other 96 active bins are the data tones, numbered ``t`` = 0 to 95 in increasing
-bin order.
+A PHR or PSDU slot has eight pilots on one of the standard's 13 pilot sets for
+option 1 (the standard's pilot set table). The first PHR slot takes set 1, and each later slot of the frame
+takes the set after its predecessor's, set 1 following set 13:
+
+===  =========================================
+set  pilot subcarriers
+===  =========================================
+1    -38, -26, -14, -2, 10, 22, 34, 46
+2    -46, -34, -22, -10, 2, 14, 26, 38
+3    -42, -30, -18, -6, 6, 18, 30, 42
+4    -50, -38, -26, -14, -2, 10, 22, 50
+5    -46, -34, -22, -10, 2, 14, 34, 46
+6    -42, -30, -18, -6, 6, 18, 26, 38
+7    -50, -38, -26, -14, -2, 30, 42, 50
+8    -46, -34, -22, -10, 10, 22, 34, 46
+9    -42, -30, -18, -6, 2, 14, 26, 38
+10   -50, -38, -26, 6, 18, 30, 42, 50
+11   -46, -34, -14, -2, 10, 22, 34, 46
+12   -42, -30, -22, -10, 2, 14, 26, 38
+13   -50, -18, -6, 6, 18, 30, 42, 50
+===  =========================================
+
+The other 96 active subcarriers are the data tones, numbered ``t`` = 0 to 95 in
+increasing subcarrier order (from -52).
 
 Data tone values, I and Q, 16 bits each:
 
@@ -279,18 +308,36 @@ QPSK        I from ``d0``, Q from ``d1``; 0 gives -11585, 1 gives 11585
             00 -15543, 01 -5181, 11 5181, 10 15543
 ==========  =============================================================
 
-Pilots are (16384, 0) for a pilot bit of 0 and (-16384, 0) for 1. The pilot bits
+With repetition (MCS 0 to 2), copy ``g`` of a data tone ``t`` is rotated by
+``j**e``, with ``e`` taken modulo 4 from ``t mod 4`` (standard, 18.2.3.6):
+
+==========  ======================  ======================
+copy ``g``  repetition 2            repetition 4
+==========  ======================  ======================
+0           ``2 (t mod 4) + 1``     ``2 (t mod 4) + 1``
+1           0                       ``3 (t mod 4) + 2``
+2           --                      0
+3           --                      ``t mod 4``
+==========  ======================  ======================
+
+Rotation by ``j`` takes (I, Q) to (-Q, I).
+
+Pilots are (16384, 0) for a pilot bit of 1 and (-16384, 0) for 0. The pilot bits
 come from a second PN9 generator, set to 0x1FF at the first PHR slot. Each PHR and
-PSDU slot takes eight output bits for its pilots in increasing bin order. The pilot
-set is 0 in the first PHR slot and steps by one, modulo 13, every slot.
+PSDU slot takes eight output bits for its pilots in increasing subcarrier order.
 
-STF and LTF tones use the PN9 sequence from 0x1FF, output bits ``q[0], q[1], ...``:
+The STF tones (18.2.1.1) are subcarriers -48, -40, ... -8 and 8, 16, ... 48, each
+(24117, 0). The standard boosts them by ``sqrt(104 / 12)`` against a unit tone, which
+is 48234 here and does not fit the IFFT's 16-bit input, so the STF is built at half
+that value and the window doubles it (see *Window*).
 
-- STF: bins 4, 8, ... 52 and 76, 80, ... 124 (26 tones, bin order) take ``q[0]`` to
-  ``q[25]``; a 0 gives (23170, 23170) and a 1 gives (-23170, -23170).
-- LTF: the 104 active bins in order take ``q[26]`` to ``q[129]``; a 0 gives
-  (16384, 0) and a 1 gives (-16384, 0).
-- END: all 128 bins are zero.
+The LTF tones (18.2.1.2) are the standard's fixed sequence, (16384, 0) for +1 and
+(-16384, 0) for -1. From subcarrier -52 to -1 and from 1 to 52:
+
+- ``-++----++--+++--++-----++-----++-+--+-++++--++-++-++``
+- ``+-+-++--+-++++-+++++-+-+-+-++-+---++++++------+-++-+``
+
+END has all 128 bins zero.
 
 IFFT
 ----
@@ -370,9 +417,12 @@ The window overlaps ``T = 8`` samples. With ``s[i]`` the slot samples read from
 ``u_reorder`` and ``tail[i]`` the channel's saved tail:
 
 - ``wu = 20, 173, 455, 824, 1224, 1593, 1875, 2028`` and ``wd[i] = 2048 - wu[i]``
-- ``y[i] = sat(rne(s[i] wu[i], 13) + tail[i], 12)`` for ``i < 8``
-- ``y[i] = sat(rne(s[i], 2), 12)`` for ``8 <= i < L``
-- new ``tail[i] = sat(rne(s[L + i] wd[i], 13), 12)`` for ``i < 8``, in every slot but END
+- ``c = 1`` in the STF slots, which doubles them, and ``c = 0`` in the others
+- ``v[i] = -s[i]`` for ``i >= 96`` in the fourth STF slot (the second half of its
+  symbol and the extension), and ``v[i] = s[i]`` otherwise
+- ``y[i] = sat(rne(v[i] wu[i], 13 - c) + tail[i], 12)`` for ``i < 8``
+- ``y[i] = sat(rne(v[i], 2 - c), 12)`` for ``8 <= i < L``
+- new ``tail[i] = sat(rne(v[L + i] wd[i], 13 - c), 12)`` for ``i < 8``, in every slot but END
 
 I and Q are treated alike. The first slot of a frame (STF 0) starts with a zero tail.
 The END slot reads 16 zero samples, so its output is the old tail followed by eight

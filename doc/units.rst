@@ -33,10 +33,11 @@ enabled by the group's load enable, and its registers load on every edge of it
 without a hold multiplexer. Its enable must therefore hold every condition under
 which one of the group's registers changes.
 
-No register drives more than 24 loads, counting the sink pins that it reaches through
-buffers and inverters. A control register that steers a wide datapath, such as a
-stage counter or a multiplexer select, is cloned in the RTL, one copy per group of at
-most 24 sinks.
+No register drives more than 24 loads, counting every sink pin that it reaches from
+any of its outputs through buffers and inverters, its scan chain link among them. A
+control register that steers a wide datapath, such as a stage counter or a
+multiplexer select, is cloned in the RTL, one copy per group of at most 23 sinks, so
+that the chain link still fits.
 
 Slot descriptor
 ---------------
@@ -59,7 +60,8 @@ field           width  meaning
 ==============  =====  ==============================================================
 
 ``ndata + ntail + npad`` is NDBPS for a PSDU slot. The back end needs only ``chan``,
-``kind`` and ``first``.
+``kind`` and ``first``. From ``u_fe`` on, the fourth STF slot carries kind 6, which the
+mapper builds as an STF slot and the window negates in its second half.
 
 mac_if to sched and fe
 ----------------------
@@ -104,7 +106,7 @@ sched to fe
 
 ``u_sched`` issues one slot at a time with ``slot_valid`` and the descriptor, and
 ``u_fe`` takes it with ``slot_ready``. STF, LTF and END slots pass through ``u_fe``
-unchanged. ``u_fe`` returns ``done_valid`` with ``done_chan`` and ``done_underrun``
+without coded bits, the fourth STF slot with its kind set to 6. ``u_fe`` returns ``done_valid`` with ``done_chan`` and ``done_underrun``
 once for every slot of every kind, in order. ``u_sched`` issues STF and LTF slots back
 to back, but a PHR, PSDU or END slot only when the channel has no slot outstanding.
 After an underrun the next slot of that channel is END. ``u_sched`` reads a channel's

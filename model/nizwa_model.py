@@ -149,19 +149,27 @@ def reorder_read(samples_natural, kind):
     return [samples_natural[(start + i) % 128] for i in range(count)]
 
 
-def window_slot(samples_natural, kind, tail):
+STF_NEGATED_FROM = 96
+
+
+def window_slot(samples_natural, kind, tail, stf_last=False):
+    # Double the STF, built at half its boosted value, and negate the second
+    # half of the fourth STF symbol with its extension
     s = reorder_read(samples_natural, kind)
+    if stf_last:
+        s = s[:STF_NEGATED_FROM] + [(-i, -q) for i, q in s[STF_NEGATED_FROM:]]
+    gain = 1 if kind == KIND_STF else 0
     length = slot_length(kind)
     y = []
     for i in range(length):
         if i < WINDOW_OVERLAP:
-            y.append(tuple(sat(rne(s[i][part] * WINDOW_UP[i], 13) + tail[i][part], 12)
+            y.append(tuple(sat(rne(s[i][part] * WINDOW_UP[i], 13 - gain) + tail[i][part], 12)
                            for part in (0, 1)))
         else:
-            y.append(tuple(sat(rne(s[i][part], 2), 12) for part in (0, 1)))
+            y.append(tuple(sat(rne(s[i][part], 2 - gain), 12) for part in (0, 1)))
     if kind == KIND_END:
         return y, None
-    new_tail = [tuple(sat(rne(s[length + i][part] * WINDOW_DOWN[i], 13), 12) for part in (0, 1))
+    new_tail = [tuple(sat(rne(s[length + i][part] * WINDOW_DOWN[i], 13 - gain), 12) for part in (0, 1))
                 for i in range(WINDOW_OVERLAP)]
     return y, new_tail
 
@@ -458,13 +466,16 @@ def check_header(mcs, length):
 
 
 # PN9 generator
+# x^9 + x^5 + 1 as in IEEE Std 802.15.4g-2012, 18.2.3.11: the output is
+# r[5] XOR r[0], shifted in at r[8].
 
 PN9_SEED = 0x1FF
+SCRAMBLER_SEED = 0x017
 
 
 def pn9_step(register):
-    out = ((register >> 8) ^ (register >> 4)) & 1
-    return ((register << 1) & 0x1FF) | out, out
+    out = ((register >> 5) ^ register) & 1
+    return (register >> 1) | (out << 8), out
 
 
 def pn9(seed, n):
@@ -485,16 +496,20 @@ def hcs(bits):
         register = (register << 1) & 0xFF
         if feedback:
             register ^= 0x07
-    return [(register >> (7 - i)) & 1 for i in range(8)]
+    return [1 - ((register >> (7 - i)) & 1) for i in range(8)]
 
 
-def phr_bits(mcs, length):
+def msb_first(value, width):
+    return [(value >> (width - 1 - b)) & 1 for b in range(width)]
+
+
+def phr_bits(mcs, length, seed_index=0):
+    # Lay out RATE, LENGTH and the seed index most significant bit first
     bits = [0] * PHR_BITS
-    for b in range(5):
-        bits[b] = (mcs >> b) & 1
-    for b in range(11):
-        bits[6 + b] = (length >> b) & 1
-    bits[21:29] = hcs(bits[0:21])
+    bits[0:5] = msb_first(mcs, 5)
+    bits[6:17] = msb_first(length, 11)
+    bits[19:21] = msb_first(seed_index, 2)
+    bits[22:30] = hcs(bits[0:22])
     return bits
 
 
@@ -587,17 +602,22 @@ def puncture(pairs, rate):
 
 # Interleaver and repetition
 
-def interleave_index(k, distinct, bpt):
+def interleave_rows(repetition):
+    return 12 // repetition
+
+
+def interleave_index(k, distinct, bpt, rows=12):
     s = max(bpt // 2, 1)
-    i = (distinct // 12) * (k % 12) + k // 12
-    return s * (i // s) + (i + distinct - (12 * i) // distinct) % s
+    i = (distinct // rows) * (k % rows) + k // rows
+    return s * (i // s) + (i + distinct - (rows * i) // distinct) % s
 
 
 def interleave(coded, bpt, repetition):
     distinct = len(coded)
+    rows = interleave_rows(repetition)
     d = [0] * (distinct * repetition)
     for k, bit in enumerate(coded):
-        j = interleave_index(k, distinct, bpt)
+        j = interleave_index(k, distinct, bpt, rows)
         for r in range(repetition):
             d[r * distinct + j] = bit
     return d
@@ -619,7 +639,7 @@ def slot_input_bits(desc, stream, state, available_bits=None):
         return header[low:low + 12], False
 
     if desc["firstdata"]:
-        state["scrambler"] = PN9_SEED
+        state["scrambler"] = SCRAMBLER_SEED
         state["offset"] = 0
     underrun = False
     bits = []
@@ -656,23 +676,53 @@ def coded_slot_bits(desc, stream, state, available_bits=None):
 
 
 # Tones
+# Figures of IEEE Std 802.15.4g-2012, 18.2, for MR-OFDM option 1
 
-ACTIVE_BINS = tuple(list(range(1, 53)) + list(range(76, 128)))
-STF_BINS = tuple(list(range(4, 53, 4)) + list(range(76, 128, 4)))
+ACTIVE_SUBCARRIERS = tuple(list(range(-52, 0)) + list(range(1, 53)))
+ACTIVE_BINS = tuple(sorted(k % 128 for k in ACTIVE_SUBCARRIERS))
+
+PILOT_SETS = (
+    (-38, -26, -14, -2, 10, 22, 34, 46),
+    (-46, -34, -22, -10, 2, 14, 26, 38),
+    (-42, -30, -18, -6, 6, 18, 30, 42),
+    (-50, -38, -26, -14, -2, 10, 22, 50),
+    (-46, -34, -22, -10, 2, 14, 34, 46),
+    (-42, -30, -18, -6, 6, 18, 26, 38),
+    (-50, -38, -26, -14, -2, 30, 42, 50),
+    (-46, -34, -22, -10, 10, 22, 34, 46),
+    (-42, -30, -18, -6, 2, 14, 26, 38),
+    (-50, -38, -26, 6, 18, 30, 42, 50),
+    (-46, -34, -14, -2, 10, 22, 34, 46),
+    (-42, -30, -22, -10, 2, 14, 26, 38),
+    (-50, -18, -6, 6, 18, 30, 42, 50),
+)
+
+STF_SUBCARRIERS = tuple(list(range(-48, 0, 8)) + list(range(8, 49, 8)))
+
+# LTF signs from subcarrier -52 to -1, then from 1 to 52
+LTF_SIGNS = ("-++----++--+++--++-----++-----++-+--+-++++--++-++-++"
+             "+-+-++--+-++++-+++++-+-+-+-++-+---++++++------+-++-+")
 
 TONE_UNIT = 16384
 QPSK_LEVEL = 11585
 QAM_LEVELS = {(0, 0): -15543, (0, 1): -5181, (1, 1): 5181, (1, 0): 15543}
-STF_LEVEL = 23170
+
+# The STF tones are boosted by sqrt(104 / 12), 48234 against TONE_UNIT. They
+# are built at half that and the window doubles them.
+STF_LEVEL = 24117
 
 
-def pilot_bins(pilot_set):
-    return [ACTIVE_BINS[pilot_set + 13 * j] for j in range(8)]
+def subcarrier_bin(subcarrier):
+    return subcarrier % 128
 
 
-def data_bins(pilot_set):
-    pilots = set(pilot_bins(pilot_set))
-    return [k for k in ACTIVE_BINS if k not in pilots]
+def pilot_subcarriers(pilot_set):
+    return PILOT_SETS[pilot_set]
+
+
+def data_subcarriers(pilot_set):
+    pilots = set(PILOT_SETS[pilot_set])
+    return [k for k in ACTIVE_SUBCARRIERS if k not in pilots]
 
 
 def map_data_tone(bits, bpt):
@@ -683,15 +733,32 @@ def map_data_tone(bits, bpt):
     return (QAM_LEVELS[(bits[0], bits[1])], QAM_LEVELS[(bits[2], bits[3])])
 
 
+def spread_exponent(t, repetition):
+    # Give the power of j that rotates data tone t, from 18.2.3.6
+    copies = 96 // repetition
+    copy, k = divmod(t, copies)
+    if repetition == 2:
+        return (2 * k + 1) % 4 if copy == 0 else 0
+    if repetition == 4:
+        return ((2 * k + 1) % 4, (3 * k + 2) % 4, 0, k % 4)[copy]
+    return 0
+
+
+def rotate(tone, exponent):
+    i, q = tone
+    for _ in range(exponent):
+        i, q = -q, i
+    return (i, q)
+
+
 def training_tones(kind):
-    pattern = pn9(PN9_SEED, 26 + 104)
     tones = [(0, 0)] * 128
     if kind == KIND_STF:
-        for bin_index, bit in zip(STF_BINS, pattern[:26]):
-            tones[bin_index] = (-STF_LEVEL, -STF_LEVEL) if bit else (STF_LEVEL, STF_LEVEL)
+        for subcarrier in STF_SUBCARRIERS:
+            tones[subcarrier_bin(subcarrier)] = (STF_LEVEL, 0)
     else:
-        for bin_index, bit in zip(ACTIVE_BINS, pattern[26:]):
-            tones[bin_index] = (-TONE_UNIT, 0) if bit else (TONE_UNIT, 0)
+        for subcarrier, sign in zip(ACTIVE_SUBCARRIERS, LTF_SIGNS):
+            tones[subcarrier_bin(subcarrier)] = (TONE_UNIT, 0) if sign == "+" else (-TONE_UNIT, 0)
     return tones
 
 
@@ -708,12 +775,14 @@ def map_slot(desc, d, state):
         state["pilot_set"] = 0
 
     tones = [(0, 0)] * 128
-    bpt = MCS_TABLE[desc["mcs"]]["bpt"]
-    for t, bin_index in enumerate(data_bins(state["pilot_set"])):
-        tones[bin_index] = map_data_tone(d[t * bpt:(t + 1) * bpt], bpt)
-    for bin_index in pilot_bins(state["pilot_set"]):
+    params = MCS_TABLE[desc["mcs"]]
+    bpt = params["bpt"]
+    for t, subcarrier in enumerate(data_subcarriers(state["pilot_set"])):
+        tone = map_data_tone(d[t * bpt:(t + 1) * bpt], bpt)
+        tones[subcarrier_bin(subcarrier)] = rotate(tone, spread_exponent(t, params["repetition"]))
+    for subcarrier in pilot_subcarriers(state["pilot_set"]):
         state["pilot"], bit = pn9_step(state["pilot"])
-        tones[bin_index] = (-TONE_UNIT, 0) if bit else (TONE_UNIT, 0)
+        tones[subcarrier_bin(subcarrier)] = (TONE_UNIT, 0) if bit else (-TONE_UNIT, 0)
     state["pilot_set"] = (state["pilot_set"] + 1) % 13
     return tones
 
@@ -747,7 +816,8 @@ def back_end_slot(desc, tones, tail, hist, saved, passes=1):
         tail = zero_tail()
         hist = zero_history()
     natural = ifft128_natural(tones)
-    windowed, new_tail = window_slot(natural, desc["kind"], tail)
+    stf_last = desc["kind"] == KIND_STF and desc["index"] == STF_SLOTS - 1
+    windowed, new_tail = window_slot(natural, desc["kind"], tail, stf_last)
     interpolated, new_hist = interp_slot(windowed, hist)
     replayed = [] if desc["first"] else replay_slot(saved)
     return {"natural": natural, "window": windowed, "interp": interpolated,

@@ -53,8 +53,13 @@ module fe #(
   output logic [3:0]        fill_set
 );
 
-  localparam logic [2:0] KIND_PHR  = 3'd3;
-  localparam logic [2:0] KIND_PSDU = 3'd4;
+  localparam logic [2:0] KIND_STF      = 3'd0;
+  localparam logic [2:0] KIND_PHR      = 3'd3;
+  localparam logic [2:0] KIND_PSDU     = 3'd4;
+  localparam logic [2:0] KIND_STF_LAST = 3'd6;
+
+  localparam logic [8:0] SCRAMBLER_SEED = 9'h017;
+  localparam logic [8:0] PILOT_SEED     = 9'h1ff;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -85,7 +90,9 @@ module fe #(
   logic        rate34_q;
   logic        qam_q;
   logic [1:0]  last_copy_q;
-  logic [2:0]  spread_q;
+  logic [2:0]  row_bits_q;
+  logic [3:0]  column_last_q;
+  logic [8:3]  copy_step_q;
 
   // Coder state
   logic [6:0]  encoder_q;
@@ -96,6 +103,7 @@ module fe #(
   // Step counters
   logic [3:0]  column_q;
   logic [4:0]  row_q;
+  logic [1:0]  k_low_q;
   logic [1:0]  copy_q;
   logic [8:0]  copy_base_q;
   logic [8:0]  data_left_q;
@@ -122,7 +130,6 @@ module fe #(
   logic        wr_valid_q;
   logic        busy_q;
 
-  logic [8:0]  copy_step;
   logic [4:0]  row_last;
   logic        accept;
   logic        pass_kind;
@@ -232,19 +239,24 @@ module fe #(
   always_ff @(posedge gclk) begin
     if (accept) begin
       chan_q <= slot_chan;
-      kind_q <= slot_kind;
+      kind_q <= (slot_kind == KIND_STF && slot_index == 2'd3) ? KIND_STF_LAST : slot_kind;
       first_q <= slot_first;
       mcs_q <= slot_mcs;
       psdu_q <= (slot_kind == KIND_PSDU);
       firstdata_q <= slot_firstdata;
       data_ends_q <= (slot_kind == KIND_PSDU) && (slot_ntail != 3'd0 || slot_npad != 9'd0);
-      phr_q <= slot_phr[12 * slot_index +: 12];
+      case (slot_index)
+        2'd1: phr_q <= slot_phr[23:12];
+        2'd2: phr_q <= slot_phr[35:24];
+        default: phr_q <= slot_phr[11:0];
+      endcase
     end else if (step && consume) begin
       phr_q <= {1'b0, phr_q[11:1]};
     end
   end
 
   // Decode the code parameters
+  // The copy step U is kept without its three low bits, which are always zero.
   always_ff @(posedge gclk) begin
     if (accept) begin
       rate34_q <= (slot_mcs == 3'd4) || (slot_mcs == 3'd6);
@@ -252,42 +264,53 @@ module fe #(
       case (slot_mcs)
         3'd0: begin
           last_copy_q <= 2'd3;
-          spread_q <= 3'd1;
+          column_last_q <= 4'd2;
+          row_bits_q <= 3'd3;
+          copy_step_q <= 6'd3;
         end
         3'd1: begin
           last_copy_q <= 2'd1;
-          spread_q <= 3'd2;
+          column_last_q <= 4'd5;
+          row_bits_q <= 3'd3;
+          copy_step_q <= 6'd6;
         end
         3'd2: begin
           last_copy_q <= 2'd1;
-          spread_q <= 3'd3;
+          column_last_q <= 4'd5;
+          row_bits_q <= 3'd4;
+          copy_step_q <= 6'd12;
         end
         3'd3, 3'd4: begin
           last_copy_q <= 2'd0;
-          spread_q <= 3'd4;
+          column_last_q <= 4'd11;
+          row_bits_q <= 3'd4;
+          copy_step_q <= 6'd24;
         end
         default: begin
           last_copy_q <= 2'd0;
-          spread_q <= 3'd5;
+          column_last_q <= 4'd11;
+          row_bits_q <= 3'd5;
+          copy_step_q <= 6'd48;
         end
       endcase
     end
   end
 
   // Step through coded bits and copies
-  // k runs as 12 row + column, and k mod 4 equals column mod 4, which sets the
-  // puncturing pattern and whether the bit is a or b.
-  assign copy_step = 9'd12 << spread_q;
-  assign row_last = (5'd1 << spread_q) - 5'd1;
-  assign consume = (copy_q == 2'd0) && (!column_q[0] || (rate34_q && column_q[1]));
+  // k runs as NROW row + column. With three rows its parity is no longer the
+  // column's, so k mod 4, which sets the puncturing and whether the bit is a or
+  // b, has its own counter.
+  assign row_last = (5'd1 << row_bits_q) - 5'd1;
+  assign consume = (copy_q == 2'd0) && (!k_low_q[0] || (rate34_q && k_low_q[1]));
   assign need_data = consume && psdu_q && data_due_q;
   assign step = running_q && (!need_data || valid0_q || underrun_q);
-  assign last_step = step && (copy_q == last_copy_q) && (column_q == 4'd11) && (row_q == row_last);
+  assign last_step = step && (copy_q == last_copy_q) && (column_q == column_last_q) && (row_q == row_last);
 
   always_ff @(posedge gclk) begin
     if (accept) begin
       column_q <= 4'd0;
       row_q <= 5'd0;
+      k_low_q <= 2'd0;
       copy_q <= 2'd0;
       copy_base_q <= 9'd0;
       data_left_q <= (slot_kind == KIND_PSDU) ? slot_ndata : 9'd0;
@@ -297,7 +320,8 @@ module fe #(
       if (copy_q == last_copy_q) begin
         copy_q <= 2'd0;
         copy_base_q <= 9'd0;
-        if (column_q == 4'd11) begin
+        k_low_q <= k_low_q + 2'd1;
+        if (column_q == column_last_q) begin
           column_q <= 4'd0;
           row_q <= row_q + 5'd1;
         end else begin
@@ -305,7 +329,7 @@ module fe #(
         end
       end else begin
         copy_q <= copy_q + 2'd1;
-        copy_base_q <= copy_base_q + copy_step;
+        copy_base_q <= copy_base_q + {copy_step_q, 3'd0};
       end
       if (consume && psdu_q) begin
         if (data_due_q) begin
@@ -320,7 +344,7 @@ module fe #(
 
   // Select and scramble the input bit
   assign data_bit = valid0_q && word0_q[bit_q];
-  assign scrambler_bit = scrambler_q[8] ^ scrambler_q[4];
+  assign scrambler_bit = scrambler_q[5] ^ scrambler_q[0];
 
   always_comb begin
     if (!psdu_q) begin
@@ -338,7 +362,7 @@ module fe #(
   assign encoder_next = consume ? {encoder_q[5:0], input_bit} : encoder_q;
 
   always_comb begin
-    if (column_q[0]) begin
+    if (k_low_q[0]) begin
       coded = encoder_next[0] ^ encoder_next[1] ^ encoder_next[2] ^ encoder_next[3] ^ encoder_next[6];
     end else begin
       coded = encoder_next[0] ^ encoder_next[2] ^ encoder_next[3] ^ encoder_next[5] ^ encoder_next[6];
@@ -347,9 +371,7 @@ module fe #(
 
   // Permute and repeat
   always_comb begin
-    case (spread_q)
-      3'd1: interleaved = {4'd0, column_q, row_q[0]};
-      3'd2: interleaved = {3'd0, column_q, row_q[1:0]};
+    case (row_bits_q)
       3'd3: interleaved = {2'd0, column_q, row_q[2:0]};
       3'd4: interleaved = {1'd0, column_q, row_q[3:0]};
       default: interleaved = {column_q, row_q};
@@ -377,7 +399,7 @@ module fe #(
   always_comb begin
     pilot_next = pilot_q;
     for (int n = 0; n < 8; n++) begin
-      pilot_next = {pilot_next[7:0], pilot_next[8] ^ pilot_next[4]};
+      pilot_next = {pilot_next[5] ^ pilot_next[0], pilot_next[8:1]};
     end
   end
 
@@ -387,15 +409,15 @@ module fe #(
   always_ff @(posedge gclk) begin
     if (accept && phr_start) begin
       encoder_q <= 7'd0;
-      scrambler_q <= 9'h1ff;
-      pilot_q <= 9'h1ff;
+      scrambler_q <= SCRAMBLER_SEED;
+      pilot_q <= PILOT_SEED;
       set_q <= 4'd0;
     end else if (state_load) begin
       pilot_q <= st_rdata[23:15];
       set_q <= st_rdata[27:24];
       if (firstdata_q) begin
         encoder_q <= 7'd0;
-        scrambler_q <= 9'h1ff;
+        scrambler_q <= SCRAMBLER_SEED;
       end else begin
         encoder_q <= {1'b0, st_rdata[14:9]};
         scrambler_q <= st_rdata[8:0];
@@ -403,7 +425,7 @@ module fe #(
     end else if (step && consume) begin
       encoder_q <= encoder_next;
       if (psdu_q) begin
-        scrambler_q <= {scrambler_q[7:0], scrambler_bit};
+        scrambler_q <= {scrambler_bit, scrambler_q[8:1]};
       end
     end
   end

@@ -28,62 +28,98 @@ module mapper #(
   output logic [6:0]        tone_desc
 );
 
-  localparam logic [2:0] KIND_STF  = 3'd0;
-  localparam logic [2:0] KIND_LTF1 = 3'd1;
-  localparam logic [2:0] KIND_LTF2 = 3'd2;
-  localparam logic [2:0] KIND_PHR  = 3'd3;
-  localparam logic [2:0] KIND_PSDU = 3'd4;
+  localparam logic [2:0] KIND_STF      = 3'd0;
+  localparam logic [2:0] KIND_LTF1     = 3'd1;
+  localparam logic [2:0] KIND_LTF2     = 3'd2;
+  localparam logic [2:0] KIND_PHR      = 3'd3;
+  localparam logic [2:0] KIND_PSDU     = 3'd4;
+  localparam logic [2:0] KIND_STF_LAST = 3'd6;
 
-  // Tone classes, TONE_UNIT being (+-16384, 0) for pilots and the LTF
-  localparam logic [1:0] TONE_ZERO = 2'd0;
-  localparam logic [1:0] TONE_DATA = 2'd1;
-  localparam logic [1:0] TONE_UNIT = 2'd2;
-  localparam logic [1:0] TONE_STF  = 2'd3;
+  // In-phase classes: fixed values, or a level chosen by the data bits
+  localparam logic [2:0] IN_ZERO  = 3'd0;
+  localparam logic [2:0] IN_PLUS  = 3'd1;
+  localparam logic [2:0] IN_MINUS = 3'd2;
+  localparam logic [2:0] IN_SHORT = 3'd3;
+  localparam logic [2:0] IN_BPSK  = 3'd4;
+  localparam logic [2:0] IN_QPSK  = 3'd5;
+  localparam logic [2:0] IN_QAM   = 3'd6;
+
+  // Quadrature classes
+  localparam logic [1:0] QUAD_ZERO = 2'd0;
+  localparam logic [1:0] QUAD_BPSK = 2'd1;
+  localparam logic [1:0] QUAD_QPSK = 2'd2;
+  localparam logic [1:0] QUAD_QAM  = 2'd3;
 
   localparam logic [1:0] MOD_BPSK  = 2'd0;
   localparam logic [1:0] MOD_QPSK  = 2'd1;
   localparam logic [1:0] MOD_QAM   = 2'd2;
 
-  // PN9 state after the 26 STF outputs
-  localparam logic [8:0] LTF_SEED = 9'h0b9;
-
   localparam logic signed [15:0] UNIT  = 16'sd16384;
   localparam logic signed [15:0] QPSK  = 16'sd11585;
   localparam logic signed [15:0] OUTER = 16'sd15543;
   localparam logic signed [15:0] INNER = 16'sd5181;
-  localparam logic signed [15:0] SHORT = 16'sd23170;
+  localparam logic signed [15:0] SHORT = 16'sd24117;
+
+  // LTF signs, 1 for +, from subcarrier -52 to -1 and from 1 to 52, the first on the left
+  localparam logic [51:0] LTF_LOWER = 52'b0110000110011100110000011000001101001011110011011011;
+  localparam logic [51:0] LTF_UPPER = 52'b1010110010111101111101010101101000111111000000101101;
+
+  function automatic logic [127:0] ltf_by_bin();
+    logic [127:0] signs;
+    signs = '0;
+    for (int k = 0; k < 52; k++) begin
+      signs[76 + k] = LTF_LOWER[51 - k];
+      signs[1 + k] = LTF_UPPER[51 - k];
+    end
+    return signs;
+  endfunction
+
+  localparam logic [127:0] LTF_PLUS = ltf_by_bin();
 
   typedef struct packed {
     logic       first;
-    logic [1:0] tone;
-    logic       sign;
+    logic [2:0] in_class;
+    logic [1:0] quad_class;
+    logic       swap;
+    logic       flip_i;
+    logic       flip_q;
     logic [3:0] offset;
-    logic [1:0] modulation;
   } bin_t;
 
   logic        gclk;
   logic        start;
   logic        running_q;
   logic [6:0]  bin_q;
-  logic [2:0]  kind_q;
+  logic        short_q;
+  logic        long_q;
+  logic        symbol_q;
   logic [1:0]  modulation_q;
-  logic [8:0]  pn_q;
-  logic [3:0]  pilot_count_q;
+  logic        spread2_q;
+  logic        spread4_q;
+  logic [25:0] pilot_mask_q;
+  logic [7:0]  pilot_bits_q;
   logic [8:0]  bit_position_q;
   logic [6:0]  desc_q;
 
+  logic [25:0] set_mask;
+  logic [5:0]  upper_first_tone;
+  logic [7:0]  pn_bits;
+  logic [8:0]  pn_state;
+  logic [7:0]  walk_bits;
+  logic [8:0]  upper_position;
+
   logic        active;
+  logic        candidate;
   logic        pilot;
   logic        data;
-  logic        use_pn;
-  logic        pn_out;
-  logic [1:0]  tone;
-  logic [8:0]  bits_per_tone;
+  logic [6:0]  tone_index;
+  logic [1:0]  copy;
+  logic [1:0]  exponent;
+  bin_t        bin_next;
 
   bin_t        bin_d1_q;
   bin_t        bin_d2_q;
   bin_t        bin_d3_q;
-  logic [1:0]  quadrature_d3_q;
   logic        valid_d1_q;
   logic        valid_d2_q;
   logic        valid_d3_q;
@@ -92,6 +128,9 @@ module mapper #(
   logic        busy_q;
   logic [15:0] shifted;
   logic [3:0]  data_bits;
+  logic        plus_i;
+  logic        plus_q;
+  logic        quad_bit;
   logic [15:0] value_i;
   logic [15:0] value_q;
 
@@ -106,53 +145,138 @@ module mapper #(
   // Start a slot when the IFFT can take it
   assign start = !running_q && half_full && ifft_ready;
 
+  // Look up the pilot set, 0 for the first
+  // Mask bit 25 is subcarrier 2, the first candidate in bin order, and bit 0 is subcarrier -2. Candidates lie
+  // 4 apart, from 2 to 50 and then from -50 to -2.
+  always_comb begin
+    case (half_set)
+      default: set_mask = 26'b0010010010010_0001001001001;
+      4'd1: set_mask = 26'b1001001001000_0100100100100;
+      4'd2: set_mask = 26'b0100100100100_0010010010010;
+      4'd3: set_mask = 26'b0010010000001_1001001001001;
+      4'd4: set_mask = 26'b1001000010010_0100100100100;
+      4'd5: set_mask = 26'b0100101001000_0010010010010;
+      4'd6: set_mask = 26'b0000000100101_1001001001001;
+      4'd7: set_mask = 26'b0010010010010_0100100100100;
+      4'd8: set_mask = 26'b1001001001000_0010010010010;
+      4'd9: set_mask = 26'b0100100100101_1001001000000;
+      4'd10: set_mask = 26'b0010010010010_0100100001001;
+      4'd11: set_mask = 26'b1001001001000_0010010100100;
+      4'd12: set_mask = 26'b0100100100101_1000000010010;
+    endcase
+  end
+
+  // Number the first positive data tone, 52 less the set's negative pilots
+  always_comb begin
+    case (half_set)
+      4'd3, 4'd6: upper_first_tone = 6'd47;
+      4'd9, 4'd12: upper_first_tone = 6'd49;
+      default: upper_first_tone = 6'd48;
+    endcase
+  end
+
+  // Unroll the slot's eight pilot generator steps
+  always_comb begin
+    pn_state = half_pilot;
+    for (int k = 0; k < 8; k++) begin
+      pn_bits[k] = pn_state[5] ^ pn_state[0];
+      pn_state = {pn_bits[k], pn_state[8:1]};
+    end
+  end
+
+  // Order the pilot bits as the bins are walked, positive subcarriers first
+  // Bit 7 goes to the first pilot walked.
+  always_comb begin
+    case (upper_first_tone)
+      6'd47: walk_bits = {pn_bits[5], pn_bits[6], pn_bits[7], pn_bits[0], pn_bits[1], pn_bits[2], pn_bits[3],
+                          pn_bits[4]};
+      6'd49: walk_bits = {pn_bits[3], pn_bits[4], pn_bits[5], pn_bits[6], pn_bits[7], pn_bits[0], pn_bits[1],
+                          pn_bits[2]};
+      default: walk_bits = {pn_bits[4], pn_bits[5], pn_bits[6], pn_bits[7], pn_bits[0], pn_bits[1], pn_bits[2],
+                            pn_bits[3]};
+    endcase
+  end
+
+  // Place the first positive data tone's bits
+  always_comb begin
+    if (half_mcs <= 3'd1) begin
+      upper_position = {3'd0, upper_first_tone};
+    end else if (half_mcs <= 3'd4) begin
+      upper_position = {2'd0, upper_first_tone, 1'b0};
+    end else begin
+      upper_position = {1'b0, upper_first_tone, 2'd0};
+    end
+  end
+
   // Classify the bin
-  // The pilot count runs over the active bins modulo 13, starting from the
-  // pilot set, so a pilot sits wherever it reads 0.
   assign active = (bin_q != 7'd0) && (bin_q <= 7'd52 || bin_q >= 7'd76);
-  assign pilot = active && (pilot_count_q == 4'd0);
-  assign pn_out = pn_q[8] ^ pn_q[4];
+  assign candidate = active && (bin_q[1:0] == 2'd2);
+  assign pilot = symbol_q && candidate && pilot_mask_q[25];
+  assign data = symbol_q && active && !pilot;
+
+  // Rotate the copies of a repeated data tone
+  assign tone_index = (modulation_q == MOD_BPSK) ? bit_position_q[6:0] : bit_position_q[7:1];
 
   always_comb begin
-    data = 1'b0;
-    use_pn = 1'b0;
-    tone = TONE_ZERO;
-    case (kind_q)
-      KIND_STF: begin
-        use_pn = active && (bin_q[1:0] == 2'd0);
-        tone = use_pn ? TONE_STF : TONE_ZERO;
+    if (spread4_q) begin
+      if (tone_index >= 7'd72) begin
+        copy = 2'd3;
+      end else if (tone_index >= 7'd48) begin
+        copy = 2'd2;
+      end else if (tone_index >= 7'd24) begin
+        copy = 2'd1;
+      end else begin
+        copy = 2'd0;
       end
-      KIND_LTF1, KIND_LTF2: begin
-        use_pn = active;
-        tone = active ? TONE_UNIT : TONE_ZERO;
-      end
-      KIND_PHR, KIND_PSDU: begin
-        use_pn = pilot;
-        data = active && !pilot;
-        if (pilot) begin
-          tone = TONE_UNIT;
-        end else if (data) begin
-          tone = TONE_DATA;
+    end else begin
+      copy = {1'b0, tone_index >= 7'd48};
+    end
+  end
+
+  always_comb begin
+    exponent = 2'd0;
+    if (spread2_q || spread4_q) begin
+      case (copy)
+        2'd0: exponent = {tone_index[0], 1'b1};
+        2'd1: exponent = spread4_q ? {tone_index[1] ~^ tone_index[0], tone_index[0]} : 2'd0;
+        2'd2: exponent = 2'd0;
+        default: exponent = tone_index[1:0];
+      endcase
+    end
+  end
+
+  always_comb begin
+    bin_next = '{first: (bin_q == 7'd0), in_class: IN_ZERO, quad_class: QUAD_ZERO, swap: exponent[0],
+                 flip_i: exponent[1] ^ exponent[0], flip_q: exponent[1], offset: bit_position_q[3:0]};
+    if (short_q && active && bin_q[2:0] == 3'd0) begin
+      bin_next.in_class = IN_SHORT;
+    end else if (long_q && active) begin
+      bin_next.in_class = LTF_PLUS[bin_q] ? IN_PLUS : IN_MINUS;
+    end else if (pilot) begin
+      bin_next.in_class = pilot_bits_q[7] ? IN_PLUS : IN_MINUS;
+    end else if (data) begin
+      case (modulation_q)
+        MOD_BPSK: begin
+          bin_next.in_class = exponent[0] ? IN_ZERO : IN_BPSK;
+          bin_next.quad_class = exponent[0] ? QUAD_BPSK : QUAD_ZERO;
         end
-      end
-      default: begin
-        tone = TONE_ZERO;
-      end
-    endcase
+        MOD_QPSK: begin
+          bin_next.in_class = IN_QPSK;
+          bin_next.quad_class = QUAD_QPSK;
+        end
+        default: begin
+          bin_next.in_class = IN_QAM;
+          bin_next.quad_class = QUAD_QAM;
+        end
+      endcase
+    end
   end
 
-  always_comb begin
-    case (modulation_q)
-      MOD_BPSK: bits_per_tone = 9'd1;
-      MOD_QPSK: bits_per_tone = 9'd2;
-      default: bits_per_tone = 9'd4;
-    endcase
-  end
-
-  // Read each word at its first data tone
-  // The word reaches the read register together with its bin three stages
-  // later and stays there until the next read, so no data buffer is needed.
-  assign half_rd_en = running_q && data && (bit_position_q[3:0] == 4'd0);
+  // Read each word at its first data tone, and at the first one of the positive subcarriers
+  // The word reaches the read register together with its bin three stages later and stays there
+  // until the next read, so no data buffer is needed. Sets 10 and 13 put a read on bin 127, in the
+  // cycle of the release, which the interleaver takes with the old half's address.
+  assign half_rd_en = running_q && data && (bit_position_q[3:0] == 4'd0 || bin_q == 7'd1);
   assign half_rd_addr = {2'd0, bit_position_q[8:4]};
   assign half_release = running_q && (bin_q == 7'd127);
 
@@ -171,10 +295,15 @@ module mapper #(
   always_ff @(posedge gclk) begin
     if (start) begin
       bin_q <= 7'd0;
-      kind_q <= half_kind;
       desc_q <= {half_chan, half_kind, half_first};
-      bit_position_q <= 9'd0;
-      pilot_count_q <= (half_set == 4'd0) ? 4'd0 : 4'd13 - half_set;
+      short_q <= half_kind == KIND_STF || half_kind == KIND_STF_LAST;
+      long_q <= half_kind == KIND_LTF1 || half_kind == KIND_LTF2;
+      symbol_q <= half_kind == KIND_PHR || half_kind == KIND_PSDU;
+      spread4_q <= half_mcs == 3'd0;
+      spread2_q <= half_mcs == 3'd1 || half_mcs == 3'd2;
+      pilot_mask_q <= set_mask;
+      pilot_bits_q <= walk_bits;
+      bit_position_q <= upper_position;
       if (half_mcs <= 3'd1) begin
         modulation_q <= MOD_BPSK;
       end else if (half_mcs <= 3'd4) begin
@@ -182,23 +311,22 @@ module mapper #(
       end else begin
         modulation_q <= MOD_QAM;
       end
-      if (half_kind == KIND_STF) begin
-        pn_q <= 9'h1ff;
-      end else if (half_kind == KIND_LTF1 || half_kind == KIND_LTF2) begin
-        pn_q <= LTF_SEED;
-      end else begin
-        pn_q <= half_pilot;
-      end
     end else begin
       bin_q <= bin_q + 7'd1;
-      if (use_pn) begin
-        pn_q <= {pn_q[7:0], pn_out};
+      if (candidate) begin
+        pilot_mask_q <= {pilot_mask_q[24:0], 1'b0};
       end
-      if (active) begin
-        pilot_count_q <= (pilot_count_q == 4'd12) ? 4'd0 : pilot_count_q + 4'd1;
+      if (pilot) begin
+        pilot_bits_q <= {pilot_bits_q[6:0], 1'b0};
       end
-      if (data) begin
-        bit_position_q <= bit_position_q + bits_per_tone;
+      if (bin_q == 7'd75) begin
+        bit_position_q <= 9'd0;
+      end else if (data) begin
+        case (modulation_q)
+          MOD_BPSK: bit_position_q <= bit_position_q + 9'd1;
+          MOD_QPSK: bit_position_q <= bit_position_q + 9'd2;
+          default: bit_position_q <= bit_position_q + 9'd4;
+        endcase
       end
     end
   end
@@ -216,18 +344,21 @@ module mapper #(
     end
   end
 
-  // Copy the tone class for the Q half to keep its fanout low
   always_ff @(posedge gclk) begin
-    bin_d1_q <= '{first: (bin_q == 7'd0), tone: tone, sign: pn_out, offset: bit_position_q[3:0], modulation: modulation_q};
+    bin_d1_q <= bin_next;
     bin_d2_q <= bin_d1_q;
     bin_d3_q <= bin_d2_q;
-    quadrature_d3_q <= bin_d2_q.tone;
   end
 
-  // Map the tone
+  // Take the tone's bits and apply the copy's rotation
+  // A rotation by j**e swaps I and Q for odd e and negates I for e of 1 and 2, Q for e of 2 and 3.
   assign shifted = half_rd_data >> bin_d3_q.offset;
   assign data_bits = shifted[3:0];
+  assign plus_i = (bin_d3_q.swap ? data_bits[1] : data_bits[0]) ^ bin_d3_q.flip_i;
+  assign quad_bit = (bin_d3_q.quad_class == QUAD_QAM) ? data_bits[2] : (bin_d3_q.swap ? data_bits[0] : data_bits[1]);
+  assign plus_q = quad_bit ^ bin_d3_q.flip_q;
 
+  // Map the tone
   function automatic logic [15:0] level(input logic high, input logic low);
     if (high) begin
       return low ? INNER : OUTER;
@@ -237,30 +368,22 @@ module mapper #(
   endfunction
 
   always_comb begin
-    case (bin_d3_q.tone)
-      TONE_DATA: begin
-        case (bin_d3_q.modulation)
-          MOD_BPSK: value_i = data_bits[0] ? UNIT : -UNIT;
-          MOD_QPSK: value_i = data_bits[0] ? QPSK : -QPSK;
-          default: value_i = level(data_bits[0], data_bits[1]);
-        endcase
-      end
-      TONE_UNIT: value_i = bin_d3_q.sign ? -UNIT : UNIT;
-      TONE_STF: value_i = bin_d3_q.sign ? -SHORT : SHORT;
+    case (bin_d3_q.in_class)
+      IN_PLUS: value_i = UNIT;
+      IN_MINUS: value_i = -UNIT;
+      IN_SHORT: value_i = SHORT;
+      IN_BPSK: value_i = plus_i ? UNIT : -UNIT;
+      IN_QPSK: value_i = plus_i ? QPSK : -QPSK;
+      IN_QAM: value_i = level(plus_i, data_bits[1]);
       default: value_i = 16'd0;
     endcase
   end
 
   always_comb begin
-    case (quadrature_d3_q)
-      TONE_DATA: begin
-        case (bin_d3_q.modulation)
-          MOD_BPSK: value_q = 16'd0;
-          MOD_QPSK: value_q = data_bits[1] ? QPSK : -QPSK;
-          default: value_q = level(data_bits[2], data_bits[3]);
-        endcase
-      end
-      TONE_STF: value_q = bin_d3_q.sign ? -SHORT : SHORT;
+    case (bin_d3_q.quad_class)
+      QUAD_BPSK: value_q = plus_q ? UNIT : -UNIT;
+      QUAD_QPSK: value_q = plus_q ? QPSK : -QPSK;
+      QUAD_QAM: value_q = level(plus_q, data_bits[3]);
       default: value_q = 16'd0;
     endcase
   end

@@ -79,18 +79,29 @@ module sched #(
     endcase
   endfunction
 
+  // Lay out PHR bits 21:0, RATE and LENGTH most significant bit first
+  function automatic logic [21:0] header_fields(input logic [2:0] mcs, input logic [10:0] length);
+    header_fields = '0;
+    for (int b = 0; b < 3; b++) begin
+      header_fields[4 - b] = mcs[b];
+    end
+    for (int b = 0; b < 11; b++) begin
+      header_fields[16 - b] = length[b];
+    end
+  endfunction
+
   function automatic logic [7:0] header_check(input logic [2:0] mcs, input logic [10:0] length);
-    logic [20:0] fields;
+    logic [21:0] fields;
     logic [7:0]  crc;
     logic        feedback;
-    fields = {4'd0, length, 3'd0, mcs};
+    fields = header_fields(mcs, length);
     crc = 8'hff;
-    for (int b = 0; b < 21; b++) begin
+    for (int b = 0; b < 22; b++) begin
       feedback = fields[b] ^ crc[7];
       crc = {crc[6:0], 1'b0} ^ {5'd0, {3{feedback}}};
     end
     for (int i = 0; i < 8; i++) begin
-      header_check[i] = crc[7 - i];
+      header_check[i] = ~crc[7 - i];
     end
   endfunction
 
@@ -457,7 +468,7 @@ module sched #(
   assign slot_ntail = slot_ntail_q;
   assign slot_npad = slot_npad_q;
   assign slot_firstdata = slot_firstdata_q;
-  assign slot_phr = {7'd0, phr_hcs_q, 4'd0, phr_length_q, 3'd0, phr_mcs_q};
+  assign slot_phr = {6'd0, phr_hcs_q, header_fields(phr_mcs_q, phr_length_q)};
   assign busy = busy_q;
 
 endmodule

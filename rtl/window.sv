@@ -42,8 +42,10 @@ module window #(
   input  logic [47:0]       hist_out
 );
 
+  localparam logic [2:0] KIND_STF = 3'd0;
   localparam logic [2:0] KIND_LTF1 = 3'd1;
   localparam logic [2:0] KIND_END = 3'd5;
+  localparam logic [2:0] KIND_STF_LAST = 3'd6;
   localparam int STAGES = 6;
 
   // Replay and state words
@@ -87,6 +89,8 @@ module window #(
   logic [2:0]  chan_q;
   logic        ltf1_q;
   logic        end_q;
+  logic [3:0]  short_q;
+  logic        short_last_q;
   logic        first_q;
 
   logic              rd_en_q;
@@ -94,6 +98,8 @@ module window #(
   logic              release_q;
   logic [STAGES-1:0] valid_q;
   logic [3:0]        head_q;
+  logic [3:0]        second_half_q;
+  logic              negate_q;
   logic [STAGES-1:0] tail_q;
   logic [STAGES-1:0] start_q;
   logic [STAGES-1:0] last_x_q;
@@ -117,6 +123,7 @@ module window #(
   logic [11:0]        weight_q;
   logic [11:0]        weight_copy_q;
   logic signed [27:0] product_q;
+  logic signed [28:0] scaled;
   logic signed [15:0] block_low_low;
   logic signed [15:0] block_low_high;
   logic signed [15:0] block_high_low;
@@ -158,22 +165,25 @@ module window #(
   logic [11:0] weight;
   logic [11:0] result;
 
-  // Round a product by 2^13, add the tail, saturate to 12 bits
-  function automatic logic [11:0] round_add(input logic signed [27:0] product,
-                                            input logic [11:0] addend);
-    logic signed [27:0] biased;
-    logic signed [14:0] rounded;
-    logic signed [15:0] total;
-    biased = product + 28'sd4096;
-    rounded = biased[27:13];
+  // Round a product by 2^13, negate, add the tail, saturate to 12 bits
+  // The rounded value is negated rather than the product, since half to even rounds -p to minus what it rounds
+  // p to. The +1 of ~r + 1 goes in as the carry of the tail's add, so no carry runs up from the product's low bits.
+  function automatic logic [11:0] round_add(input logic signed [28:0] product,
+                                            input logic [11:0] addend,
+                                            input logic negated);
+    logic signed [28:0] biased;
+    logic signed [15:0] rounded;
+    logic signed [16:0] total;
+    biased = product + 29'sd4096;
+    rounded = biased[28:13];
     if (product[12:0] == 13'h1000) begin
       rounded[0] = 1'b0;
     end
-    total = rounded + $signed({{4{addend[11]}}, addend});
-    if (total > 16'sd2047) begin
+    total = ({rounded[15], rounded} ^ {17{negated}}) + {{5{addend[11]}}, addend} + {16'd0, negated};
+    if (total > 17'sd2047) begin
       return 12'h7ff;
     end
-    if (total < -16'sd2048) begin
+    if (total < -17'sd2048) begin
       return 12'h800;
     end
     return total[11:0];
@@ -336,6 +346,8 @@ module window #(
       chan_q <= slot_desc[6:4];
       ltf1_q <= slot_desc[3:1] == KIND_LTF1;
       end_q <= slot_desc[3:1] == KIND_END;
+      short_q <= {4{slot_desc[3:1] == KIND_STF || slot_desc[3:1] == KIND_STF_LAST}};
+      short_last_q <= slot_desc[3:1] == KIND_STF_LAST;
       first_q <= slot_desc[0];
     end
   end
@@ -364,6 +376,7 @@ module window #(
   always_ff @(posedge gclk) begin
     rd_addr_q <= count_q[6:0] + (ltf1_q ? 7'd64 : 7'd96);
     head_q <= {head_q[2:0], head};
+    second_half_q <= {second_half_q[2:0], count_q >= 8'd96};
     tail_q <= {tail_q[STAGES-2:0], tail};
     start_q <= {start_q[STAGES-2:0], start};
     replaying_q <= {replaying_q[STAGES-2:0], replay_q};
@@ -445,10 +458,26 @@ module window #(
     end
   end
 
+  // Negate the second half of the fourth STF symbol and its extension
+  // Loaded with the addends, so that it holds for both the I and the Q product.
+  always_ff @(posedge gclk) begin
+    if (valid_q[3]) begin
+      negate_q <= short_last_q && second_half_q[3];
+    end
+  end
+
+  // Double the STF products, which then round by 2^12
+  // Each copy of the STF flag steers seven bits, two loads each.
+  assign scaled = {product_q[27],
+                   short_q[3] ? product_q[26:20] : product_q[27:21],
+                   short_q[2] ? product_q[19:13] : product_q[20:14],
+                   short_q[1] ? product_q[12:6] : product_q[13:7],
+                   short_q[0] ? {product_q[5:0], 1'b0} : product_q[6:0]};
+
   // Round and add the saved tail
   assign addend = {addend_select_q[1] ? addend_q_q[11:6] : addend_i_q[11:6],
                    addend_select_q[0] ? addend_q_q[5:0] : addend_i_q[5:0]};
-  assign result = round_add(product_q, addend);
+  assign result = round_add(scaled, addend, negate_q);
 
   always_ff @(posedge gclk) begin
     result_i_q <= result;

@@ -4,7 +4,8 @@ import nizwa_model as model
 
 
 def polynomial_hcs(bits):
-    # Divide (M(x) x^8 + 0xFF x^21) by x^8 + x^2 + x + 1, first bit highest.
+    # Divide (M(x) x^8 + 0xFF x^k) by x^8 + x^2 + x + 1, first bit highest, and
+    # complement the remainder.
     value = 0
     for bit in bits:
         value = (value << 1) | bit
@@ -12,33 +13,46 @@ def polynomial_hcs(bits):
     for degree in range(value.bit_length() - 1, 7, -1):
         if value >> degree & 1:
             value ^= 0x107 << (degree - 8)
-    return [(value >> (7 - i)) & 1 for i in range(8)]
+    return [1 - ((value >> (7 - i)) & 1) for i in range(8)]
 
 
 def test_pn9_sequence_start_and_period():
     bits = model.pn9(model.PN9_SEED, 1022)
-    assert bits[:12] == [0, 0, 0, 0, 0, 1, 1, 1, 1, 0, 1, 1]
+    assert bits[:12] == [0, 0, 0, 0, 1, 1, 1, 1, 0, 1, 1, 1]
     assert bits[:511] == bits[511:]
     assert sum(bits[:511]) == 256
 
 
-def test_hcs_of_known_headers():
+def test_scrambler_seed_is_the_standard_index_0():
+    assert model.SCRAMBLER_SEED == int("000010111", 2)
+    plan = model.frame_plan(3, 40)
+    state = model.front_end_state()
+    for desc in plan[6:9]:
+        model.slot_input_bits(desc, [], state)
+    bits, _ = model.slot_input_bits(plan[9], [0] * 320, state)
+    assert plan[9]["firstdata"]
+    assert bits == model.pn9(model.SCRAMBLER_SEED, 96)
+
+
+def test_phr_fields_and_hcs():
     header = model.phr_bits(5, 1000)
-    assert header[0:5] == [1, 0, 1, 0, 0]
-    assert model.bits_to_int(header[6:17]) == 1000
-    assert header[21:29] == polynomial_hcs(header[0:21])
-    assert header[21:29] == [1, 0, 0, 1, 0, 1, 1, 0]
-    assert model.phr_bits(0, 1)[21:29] == [1, 1, 1, 1, 1, 1, 0, 1]
-    for mcs, length in ((0, 1), (6, 2047), (3, 0x555)):
+    assert header[0:5] == [0, 0, 1, 0, 1]
+    assert header[6:17] == [int(c) for c in format(1000, "011b")]
+    assert header[5] == header[17] == header[18] == header[21] == 0
+    assert header[19:21] == [0, 0]
+    assert header[22:30] == polynomial_hcs(header[0:22])
+    assert header[30:36] == [0] * 6
+    for mcs, length in ((0, 1), (6, 2047), (3, 0x555), (2, 9)):
         header = model.phr_bits(mcs, length)
-        assert header[21:29] == polynomial_hcs(header[0:21])
-        assert header[29:36] == [0] * 7
+        assert header[22:30] == polynomial_hcs(header[0:22])
+        assert header[30:36] == [0] * 6
 
 
 def test_interleaver_is_a_permutation_for_every_mcs():
     for mcs, params in model.MCS_TABLE.items():
         distinct = model.distinct_bits(mcs)
-        targets = [model.interleave_index(k, distinct, params["bpt"]) for k in range(distinct)]
+        rows = model.interleave_rows(params["repetition"])
+        targets = [model.interleave_index(k, distinct, params["bpt"], rows) for k in range(distinct)]
         assert sorted(targets) == list(range(distinct)), f"MCS {mcs}"
 
 
@@ -65,9 +79,8 @@ def test_frame_plan_counts_bits():
 
 def test_tone_layout():
     assert len(model.ACTIVE_BINS) == 104
-    assert len(model.STF_BINS) == 26
     for pilot_set in range(13):
-        assert len(model.data_bins(pilot_set)) == 96
+        assert len(model.data_subcarriers(pilot_set)) == 96
     slots = model.frame_tones(0, b"\x01")
     for desc, tones in slots:
         used = [k for k in range(128) if tones[k] != (0, 0)]

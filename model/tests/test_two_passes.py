@@ -58,16 +58,19 @@ def test_two_pass_frame_is_the_continuous_chain():
 
 def test_one_pass_short_replay_breaks_two_passes():
     # Run both passes over one-pass runs: samples next to the boundaries must differ
-    mcs, length = FRAMES[1]
-    data = payload(length)
-    trace = model.frame_trace(mcs, data, LEVELS, passes=1)
-    stream = []
-    for number, slot in enumerate(trace["slots"]):
-        stream += [(1, i, q, number & 1, int(hold)) for (i, q), hold in slot["run"]]
-    short = [(i, q) for sent, i, q, _ in model.clip_runs(stream, LEVELS, 2)[-1] if sent]
-    full = model.frame_samples(mcs, data, LEVELS, passes=2)
-    differ = [n for n, (a, b) in enumerate(zip(short, full)) if a != b]
-    print(f"two passes over one-pass runs differ at {len(differ)} samples, first {differ[:4]}")
+    differ = []
+    for mcs, length in FRAMES:
+        data = payload(length)
+        trace = model.frame_trace(mcs, data, LEVELS, passes=1)
+        stream = []
+        for number, slot in enumerate(trace["slots"]):
+            stream += [(1, i, q, number & 1, int(hold)) for (i, q), hold in slot["run"]]
+        short = [(i, q) for sent, i, q, _ in model.clip_runs(stream, LEVELS, 2)[-1] if sent]
+        full = model.frame_samples(mcs, data, LEVELS, passes=2)
+        frame_differ = [n for n, (a, b) in enumerate(zip(short, full)) if a != b]
+        print(f"MCS {mcs}, {length} octets: two passes over one-pass runs differ at {len(frame_differ)} samples, "
+              f"first {frame_differ[:4]}")
+        differ += frame_differ
     assert differ
     assert all(abs(n + 7 - 640 * round((n + 7) / 640)) <= 14 for n in differ)
 

@@ -5,6 +5,10 @@ module fe_tb;
   localparam int MAX_SLOTS = 1024;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_ERRORS = 10;
+  localparam logic [2:0] KIND_STF = 3'd0;
+  localparam logic [2:0] KIND_PHR = 3'd3;
+  localparam logic [2:0] KIND_PSDU = 3'd4;
+  localparam logic [2:0] KIND_STF_LAST = 3'd6;
 
   logic clk = 1'b0;
   logic [0:0] rst_n;
@@ -29,6 +33,8 @@ module fe_tb;
   // Vectors
   logic [71:0] slot_mem [MAX_SLOTS];
   logic [31:0] tone_mem [MAX_SLOTS * 128];
+  logic [383:0] coded_mem [MAX_SLOTS];
+  logic [31:0] fill_mem [MAX_SLOTS];
   logic [35:0] word_mem [MAX_WORDS];
   logic [31:0] chan_mem [8];
   logic [31:0] count_mem [1];
@@ -251,6 +257,14 @@ module fe_tb;
     return slot_record_t'(slot_mem[number]);
   endfunction
 
+  // The fourth STF slot leaves fe with a kind of its own
+  function automatic logic [2:0] fill_kind_of(input slot_record_t record);
+    if (record.kind == KIND_STF && record.index == 2'd3) begin
+      return KIND_STF_LAST;
+    end
+    return record.kind;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -290,17 +304,47 @@ module fe_tb;
     end
   end
 
-  // Check the done reports
+  // Check the done reports and the slot handed over
+  logic [383:0] written;
+  logic [383:0] coded;
+  int           writes;
+  int           coded_slots;
+  int           coded_bits;
+
   always @(posedge clk) begin
+    if (!rst_n[0]) begin
+      written = '0;
+      writes = 0;
+    end
+
+    // Collect the interleaver writes of the slot in fe
+    if (rst_n[0] && wr_valid) begin
+      if (wr_pos >= 9'd384) begin
+        fail($sformatf("write to position %0d", wr_pos));
+      end else if (written[wr_pos]) begin
+        fail($sformatf("position %0d written twice", wr_pos));
+      end else begin
+        written[wr_pos] = 1'b1;
+        coded[wr_pos] = wr_bit;
+      end
+      writes++;
+    end
+
     if (rst_n[0] && done_valid) begin
       int number;
       int cycles;
+      int length;
       slot_record_t record;
+      logic [31:0] fill;
+      logic [383:0] expected;
       if (pending_done.size() == 0) begin
         fail("done without a slot");
       end else begin
         number = pending_done.pop_front();
         record = slot_record(number);
+        fill = fill_mem[number];
+        length = int'(fill[21:13]);
+        expected = coded_mem[number];
         cycles = cycle - accept_cycle;
         if (done_chan != record.chan) begin
           fail($sformatf("slot %0d done on channel %0d, expected %0d", number, done_chan, record.chan));
@@ -308,7 +352,35 @@ module fe_tb;
         if (done_underrun != record.underrun) begin
           fail($sformatf("slot %0d underrun %0d, expected %0d", number, done_underrun, record.underrun));
         end
-        if (record.kind == 3'd4 && cycles > worst_cycles[record.mcs]) begin
+        if (!fill_done || fill_chan != record.chan || fill_kind != fill_kind_of(record) || fill_first != record.first
+            || fill_mcs != record.mcs) begin
+          fail($sformatf("slot %0d handed over as channel %0d kind %0d first %0d MCS %0d", number, fill_chan, fill_kind,
+                         fill_first, fill_mcs));
+        end
+        if (record.kind == KIND_PHR || record.kind == KIND_PSDU) begin
+          if (fill_pilot != fill[12:4] || fill_set != fill[3:0]) begin
+            fail($sformatf("slot %0d pilot state %h set %0d, expected %h set %0d", number, fill_pilot, fill_set,
+                           fill[12:4], fill[3:0]));
+          end
+          coded_slots++;
+          coded_bits += length;
+          for (int p = 0; p < 384; p++) begin
+            if (written[p] != (p < length)) begin
+              fail($sformatf("slot %0d position %0d %s", number, p, written[p] ? "written past the slot" : "not written"));
+              break;
+            end
+            if (p < length && coded[p] !== expected[p]) begin
+              fail($sformatf("slot %0d (channel %0d, kind %0d, MCS %0d) coded bit %0d: %b, expected %b", number,
+                             record.chan, record.kind, record.mcs, p, coded[p], expected[p]));
+              break;
+            end
+          end
+        end else if (writes != 0) begin
+          fail($sformatf("slot %0d of kind %0d wrote %0d bits", number, record.kind, writes));
+        end
+        written = '0;
+        writes = 0;
+        if (record.kind == KIND_PSDU && cycles > worst_cycles[record.mcs]) begin
           worst_cycles[record.mcs] = cycles;
         end
         done_count <= done_count + 1;
@@ -436,7 +508,7 @@ module fe_tb;
           end
           current = received;
           record = slot_record(current);
-          if (tone_desc != {record.chan, record.kind, record.first}) begin
+          if (tone_desc != {record.chan, fill_kind_of(record), record.first}) begin
             fail($sformatf("slot %0d descriptor %h", current, tone_desc));
           end
         end
@@ -470,6 +542,8 @@ module fe_tb;
     end
     $readmemh({folder, "/slots.hex"}, slot_mem);
     $readmemh({folder, "/tones.hex"}, tone_mem);
+    $readmemh({folder, "/coded.hex"}, coded_mem);
+    $readmemh({folder, "/fills.hex"}, fill_mem);
     $readmemh({folder, "/words.hex"}, word_mem);
     $readmemh({folder, "/chans.hex"}, chan_mem);
     $readmemh({folder, "/count.hex"}, count_mem);
@@ -490,6 +564,8 @@ module fe_tb;
     $display("fe_tb: %0d slots from %s", slot_count, folder);
     cycle = 0;
     done_count = 0;
+    coded_slots = 0;
+    coded_bits = 0;
     pops = 0;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
@@ -523,6 +599,7 @@ module fe_tb;
       end
     end
     $display("fe_tb: %0d slots, %0d tones, %0d words popped", received, received * 128, pops);
+    $display("fe_tb: %0d coded bits of %0d header and data slots checked", coded_bits, coded_slots);
     if (errors != 0) begin
       $fatal(1, "fe_tb: %0d errors", errors);
     end

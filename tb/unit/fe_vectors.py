@@ -26,16 +26,50 @@ FRAMES = {
 }
 
 
+def frame_fills(mcs, psdu, words_available):
+    # Step the model's front end and mapper as frame_tones does, keeping each
+    # slot's coded bits and its pilot generator state and set at the slot start
+    plan = model.frame_plan(mcs, len(psdu))
+    stream = model.psdu_stream(psdu)
+    available_bits = None if words_available is None else 32 * words_available
+    state = model.front_end_state()
+    fills = []
+    for desc in plan:
+        desc = dict(desc, underrun=0)
+        d, underrun = model.coded_slot_bits(desc, stream, state, available_bits)
+        if desc["kind"] == model.KIND_PHR and desc["index"] == 0:
+            pilot, pilot_set = model.PN9_SEED, 0
+        else:
+            pilot, pilot_set = state["pilot"], state["pilot_set"]
+        tones = model.map_slot(desc, d, state)
+        if desc["kind"] in (model.KIND_PHR, model.KIND_PSDU):
+            register = pilot
+            for _ in range(8):
+                register, _ = model.pn9_step(register)
+            if register != state["pilot"]:
+                raise SystemExit("fe_vectors: the pilot state does not step by eight a slot")
+        fills.append((tones, (d, pilot, pilot_set)))
+        if underrun:
+            fills.append((None, ([], 0, 0)))
+            break
+    return fills
+
+
 def build_channel(chan, frames, rng):
     slots = []
     words = []
     for mcs, length, words_available in frames:
         psdu = bytes(rng.randrange(256) for _ in range(length))
         plan = model.frame_tones(mcs, psdu, words_available=words_available)
+        fills = frame_fills(mcs, psdu, words_available)
+        if len(fills) != len(plan):
+            raise SystemExit("fe_vectors: the slot count differs from frame_tones")
         print(f"channel {chan}: MCS {mcs}, {length} octets, {len(plan)} slots"
               + ("" if words_available is None else f", underrun after {words_available} words"))
-        for desc, tones in plan:
-            slots.append((chan, desc, desc["underrun"], tones))
+        for (desc, tones), (walked, fill) in zip(plan, fills):
+            if walked is not None and walked != tones:
+                raise SystemExit("fe_vectors: the tones differ from frame_tones")
+            slots.append((chan, desc, desc["underrun"], tones, fill))
         count = (length + 3) // 4
         if words_available is not None:
             count = min(count, words_available)
@@ -76,9 +110,10 @@ def main():
         words += chan_words
     order = interleave(queues)
 
-    # Write the slot records, tones, words and channel bounds
-    with open(out / "slots.hex", "w") as slot_file, open(out / "tones.hex", "w") as tone_file:
-        for chan, desc, flag, tones in order:
+    # Write the slot records, tones, coded bits, fill states, words and channel bounds
+    with open(out / "slots.hex", "w") as slot_file, open(out / "tones.hex", "w") as tone_file, \
+            open(out / "coded.hex", "w") as coded_file, open(out / "fills.hex", "w") as fill_file:
+        for chan, desc, flag, tones, (d, pilot, pilot_set) in order:
             record = chan
             for value, width in ((desc["kind"], 3), (desc["index"], 2), (desc["first"], 1), (desc["mcs"], 3),
                                  (desc["ndata"], 9), (desc["ntail"], 3), (desc["npad"], 9),
@@ -87,6 +122,8 @@ def main():
             slot_file.write(f"{record:018x}\n")
             for tone_i, tone_q in tones:
                 tone_file.write(f"{tone_i & 0xffff:04x}{tone_q & 0xffff:04x}\n")
+            coded_file.write(f"{model.bits_to_int(d):096x}\n")
+            fill_file.write(f"{(len(d) << 13) | (pilot << 4) | pilot_set:08x}\n")
     with open(out / "words.hex", "w") as word_file:
         for word in words:
             word_file.write(f"{word:09x}\n")

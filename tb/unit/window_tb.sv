@@ -378,6 +378,9 @@ module window_tb;
   int   longest_gap = 0;
   logic block_seen = 1'b0;
   logic next_ready = 1'b0;
+  int   stf_slots = 0;
+  int   stf_last_slots = 0;
+  int   plain_slots = 0;
 
   always @(posedge clk_back) begin
     if (y_valid) begin
@@ -425,6 +428,13 @@ module window_tb;
         last_edge <= back_edge;
         received++;
         if (offset == length - 1) begin
+          if (desc[3:1] == 3'd0) begin
+            stf_slots++;
+          end else if (desc[3:1] == 3'd6) begin
+            stf_last_slots++;
+          end else if (!is_end) begin
+            plain_slots++;
+          end
           next_ready <= written > slot_index + 1;
           slot_index++;
           if (slot_index % 8 == 0 || slot_index == slot_count) begin
@@ -456,6 +466,14 @@ module window_tb;
     end
     $display("window_tb: %0d cycles, %0d stalled, longest gap between slots %0d, front end %0d reads %0d writes",
              cycle, stall_cycles, longest_gap, fe_reads, fe_writes);
+
+    // Require the doubled, the negated and the plain slot among those checked
+    $display("window_tb: %0d STF slots, %0d fourth STF slots and %0d other slots checked", stf_slots,
+             stf_last_slots, plain_slots);
+    if (stf_slots == 0 || stf_last_slots == 0 || plain_slots == 0) begin
+      $error("window_tb: the cases lack an STF, a fourth STF or an ordinary slot");
+      errors++;
+    end
     if (errors != 0) begin
       $fatal(1, "window_tb: UNIT FAIL with %0d errors", errors);
     end
