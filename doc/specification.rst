@@ -645,8 +645,9 @@ Clip chain latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A pass takes 14 cycles: a sample on its inputs in cycle 0 is on its outputs in cycle
-14. The noise of the clipping gain ``1 - G`` is formed as ``rne(x (65536 - G), 16)``,
-which equals ``x - rne(x G, 16)`` because the rounding is symmetric.
+14. The noise is formed from the residue ``65536 - G`` as ``x (65536 - G) / 2^16``
+rounded to the nearest integer, with a tie going to the neighbour of the same parity
+as ``x``. This equals ``x - rne(x G, 16)``, so each component needs one multiply.
 
 =====  ====================================================================
 stage  logic
@@ -655,7 +656,7 @@ stage  logic
 2      leading-zero pairs, even shift, table lookup, ``P > A^2``
 3      ``A R``
 4      shift by ``e/2``, rounding, limit to 65535, ``65536 - G``
-5      noise ``rne(x (65536 - G), 16)``, the first filter tap
+5      noise from ``x (65536 - G)``, the first filter tap
 6-12   filter taps, a delay line (the filter's group delay)
 13     run masks, folding of the symmetric taps, eight constant products,
        sums in pairs

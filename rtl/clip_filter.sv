@@ -29,6 +29,7 @@ module clip_filter (
   logic signed [15:0] block_high_low;
   logic signed [15:0] block_high_high;
   logic signed [27:0] scaled;
+  logic               tie;
   logic signed [11:0] tap [TAPS];
   logic signed [11:0] masked [TAPS];
   logic signed [12:0] pair [CENTER + 1];
@@ -51,11 +52,16 @@ module clip_filter (
   assign block_low_high = copy_low * $signed({1'b0, residue_copy[16:9]});
   assign block_high_low = sample_high * $signed({1'b0, residue_copy[8:0]});
   assign block_high_high = copy_high * $signed({1'b0, residue[16:9]});
+
+  // Round a tie to the neighbour of the sample's parity, as x - rne(x G, 16) does
+  // An odd sample adds one less than the half, so that its tie lands on the lower neighbour and needs only its low
+  // bit set.
   assign scaled = 28'(block_low_low) + (28'(block_low_high) <<< 9) + (28'(block_high_low) <<< 6)
-    + (28'(block_high_high) <<< 15) + 28'sd32768;
+    + (28'(block_high_high) <<< 15) + 28'sd32767 + 28'(!sample[0]);
+  assign tie = scaled[15:0] == {16{sample[0]}};
 
   always_ff @(posedge clk) begin
-    tap[0] <= {scaled[27:17], scaled[16] & (scaled[15:0] != 16'd0)};
+    tap[0] <= {scaled[27:17], tie ? sample[0] : scaled[16]};
     for (int k = 1; k < TAPS; k++) begin
       tap[k] <= tap[k - 1];
     end

@@ -105,8 +105,8 @@ module clip_gain (
   assign gain = {rounding[26:11], rounding[10] & (rounding[9:0] != 10'd0)};
 
   // Residue, one minus the gain
-  // The noise x - rne(x G, 16) equals rne(x (1 - G), 16) because rounding half to even is symmetric, so it needs one
-  // multiply by the residue.
+  // The noise x - rne(x G, 16) is x (1 - G) rounded to the nearest, a tie going to the neighbour of the parity of x,
+  // so it needs one multiply by the residue.
   always_comb begin
     if (!product_above) begin
       residue = 17'd0;

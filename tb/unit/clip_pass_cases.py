@@ -97,6 +97,11 @@ def noise_tie_slot(level, block, rng):
     raise RuntimeError(f"no rounding ties found at level {level}")
 
 
+def odd_tie_slot(i, q, block, length=23):
+    # A run of one sample whose gain is exactly 32768 on an odd component, so that every tap holds the tie
+    return [[1, 0, 0, block, 6, i, q] for _ in range(length)]
+
+
 def special_segments(rng):
     segments = [
         (1536, slot("large", 1536, 0, 1, 150, rng) + slot("large", 1536, 1, 6, 150, rng)),
@@ -108,6 +113,7 @@ def special_segments(rng):
         segments.append((level, slot("exact", level, 0, 4, 40, rng)))
     segments.append((700, noise_tie_slot(700, 0, rng) + noise_tie_slot(700, 1, rng)))
     segments.append((300, noise_tie_slot(300, 1, rng)))
+    segments.append((144, odd_tie_slot(289, 3, 0) + odd_tie_slot(-289, 3, 1)))
     segments += tie_slots(rng, 20)
     return segments
 
@@ -169,6 +175,7 @@ def main():
     held = 0
     saturated = 0
     ties = [0, 0, 0]
+    odd_ties = 0
     indices = set()
     plan = special_segments(rng)
     plan += [(level, segment(level, rng, gaps_inside=number % 4 == 3)) for number, level in enumerate(levels)]
@@ -191,6 +198,7 @@ def main():
                 unrounded = (level * nizwa_model.RSQRT_TABLE[(power << e) >> 17]) << (e // 2)
                 ties[0] += unrounded % 1024 == 512
                 ties[1] += (entry[5] * gain) % 65536 == 32768 or (entry[6] * gain) % 65536 == 32768
+                odd_ties += gain == 32768 and (entry[5] % 2 == 1 or entry[6] % 2 == 1)
     words_in.append(1 << 63)
     words_out.append(1 << 31)
     (folder / "clip_pass_in.hex").write_text("".join(f"{w:016x}\n" for w in words_in))
@@ -199,7 +207,8 @@ def main():
     shifts = len({e for _, e in indices})
     print(f"clip cases: {len(words_in) - 1} cycles, {len(plan)} segments, {clipped} clipped samples, {held} held, "
           f"{saturated} with the gain at 65535, {table} of 96 table entries, {shifts} of 12 shifts, "
-          f"rounding ties {ties[0]} in the gain, {ties[1]} in the noise, {ties[2]} in the filter")
+          f"rounding ties {ties[0]} in the gain, {ties[1]} in the noise ({odd_ties} on an odd component), "
+          f"{ties[2]} in the filter")
 
 
 if __name__ == "__main__":
