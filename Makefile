@@ -129,9 +129,8 @@ $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN) &: $(REFERENCE_DIR)/commit
 	@echo "reference: built $$(cat $<) into $(REFERENCE_BUILD)"
 reference: $(REFERENCE_NETLIST) $(REFERENCE_FLOORPLAN)
 
-# nizwa_tx's netlist against release 2.1's
-# Release 2.2 adds the two-pass derivative and must leave nizwa_tx as it was, so its synthesized netlist must
-# equal the one that release 2.1's commit builds, byte for byte. The fault run changes one cell of a copy.
+# nizwa_tx's netlist against release 2.1's, byte for byte, for the releases that kept release 2.1's netlist
+# (2.2 to 2.5). The fault run changes one cell of a copy.
 .PHONY: netlist-release netlist-release-fault
 RELEASE21_REF ?= 0f54718
 RELEASE21_DIR = $(BUILD)/ref21
@@ -541,10 +540,32 @@ unit-twiddle-fault: unit-twiddle
 	grep -x 'twiddle_tb: [0-9]* checks, [1-9][0-9]* errors' $(UNIT_DIR)/faults/twiddle.log
 	@echo "unit-twiddle-fault: the bench failed on the flipped digit"
 
+# The STF and pilots of the frame in the expected samples, which the bench compares with the RTL's, against the
+# standard's tones, fourth-symbol negation and pilot sets
+.PHONY: frame-check frame-check-fault
+FRAME_CHECK = python3 scripts/frame_check.py
+FRAME_CASES ?= tests/cases
+frame-check:
+	$(FRAME_CHECK) --stf $(FRAME_CASES)/stf/single_samples.hex --pilots $(FRAME_CASES)/pilots/single_samples.hex
+
+# The check must fail on an STF whose fourth slot repeats the third and on two PSDU slots sent in the wrong order
+FRAME_FAULT_DIR = $(FAULTS_DIR)/frame
+frame-check-fault:
+	@rm -rf $(FRAME_FAULT_DIR)
+	@mkdir -p $(FRAME_FAULT_DIR)
+	awk '{ line[NR] = $$0 } NR >= 1922 && NR <= 2561 { print line[NR - 640]; next } { print }' \
+		$(FRAME_CASES)/stf/single_samples.hex > $(FRAME_FAULT_DIR)/stf.hex
+	! $(FRAME_CHECK) --stf $(FRAME_FAULT_DIR)/stf.hex > $(FRAME_FAULT_DIR)/stf.log 2>&1
+	grep -x 'frame check: fourth STF slot is not the third negated in its second half' $(FRAME_FAULT_DIR)/stf.log
+	awk 'NR >= 7042 && NR < 7682 { later[NR] = $$0; next } NR >= 7682 && NR < 8322 { print; if (NR == 8321) for (n = 7042; n < 7682; n++) print later[n]; next } { print }' \
+		$(FRAME_CASES)/pilots/single_samples.hex > $(FRAME_FAULT_DIR)/pilots.hex
+	! $(FRAME_CHECK) --pilots $(FRAME_FAULT_DIR)/pilots.hex > $(FRAME_FAULT_DIR)/pilots.log 2>&1
+	grep -x 'frame check: slot 12 takes set 6 after set 7' $(FRAME_FAULT_DIR)/pilots.log
+	@echo "frame-check-fault: the check failed on a repeated fourth STF slot and on two swapped PSDU slots"
+
 # nizwa_tx's checks in continuous integration
-# The netlist and floorplan comparison with the released checksums stands in for the rebuild of release 2.1's
-# commit, since its netlist equals 2.1's.
-CI_MAIN = model-test top-check top-check-fault compare-arithmetic compare-arithmetic-fault ci-unit bench bench-checks \
+# The netlist and floorplan are compared with the released checksums (see released-check).
+CI_MAIN = model-test frame-check frame-check-fault top-check top-check-fault compare-arithmetic compare-arithmetic-fault ci-unit bench bench-checks \
 	bench-checks-fault mutants ci-flow equivalence early floorplan-check floorplan-check-fault unit-cells unit-cells-fault \
 	antenna-deck-fault
 
@@ -1383,8 +1404,11 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 CHECK_THREADS ?= 4
 SIGNOFF_REFERENCE ?= $(REFERENCE_FLOORPLAN)
-RELEASE_CHECKS ?= equivalence-release netlist-release
-RELEASE_CHECK_FAULTS ?= equivalence-release-fault netlist-release-fault
+# Release 2.6 changed the frame and the clip noise, so no earlier netlist matches nizwa_tx's or the two-pass
+# derivative's, and the comparisons with releases 2.0, 2.1 and 2.2 are left out of sign-off. runs/released.sha256
+# holds each release's netlist.
+RELEASE_CHECKS ?=
+RELEASE_CHECK_FAULTS ?=
 FINAL_CHECKS = fanout stage-depth clip-latency xcheck scan-flush idle-power spares fill-timing views metal-density \
 	clock-report $(RELEASE_CHECKS)
 final-checks: $(BUILD)/final.gds $(BUILD)/routed.png
@@ -1430,11 +1454,9 @@ signoff: $(SIGNOFF_REFERENCE) $(BUILD)/final.gds $(BUILD)/routed.png $(BUILD)/5_
 
 # Two-pass derivative
 # Each target has a twin with the suffix -2pass, which builds or checks nizwa_tx_2pass in its own folder from its
-# own source list, description and settings. The checks against releases 2.0 and 2.1 are left out, and the
-# netlist comparison with release 2.2 takes their place.
+# own source list, description and settings. The checks against releases 2.0 and 2.1 are left out.
 TWO_PASS = TOP=nizwa_tx_2pass BUILD=build/nizwa_tx_2pass RTL_LIST=rtl/files_2pass.f DESIGN=design_2pass.json \
-	CLIP_PASSES=2 SIGNOFF_REFERENCE= RELEASE_CHECKS=netlist-release-2pass \
-	RELEASE_CHECK_FAULTS=netlist-release-2pass-fault DOC_PICTURE=doc/routed_2pass.png
+	CLIP_PASSES=2 SIGNOFF_REFERENCE= RELEASE_CHECKS= RELEASE_CHECK_FAULTS= DOC_PICTURE=doc/routed_2pass.png
 %-2pass: FORCE
 	+$(MAKE) --no-print-directory $* $(TWO_PASS)
 
@@ -1444,9 +1466,8 @@ twin_variables = $(foreach word,$(1),$(if $(findstring =,$(word)),$(firstword $(
 OWN_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u BUILD_DIR -u LAYOUT_HOOKS -u CROSSTALK_HOOKS \
 	$(addprefix -u ,$(sort $(call twin_variables,$(TWO_PASS) $(GRADE_135) $(TALL)))) $(MAKE) --no-print-directory
 
-# nizwa_tx_2pass's netlist against release 2.2's
-# Later releases must leave the derivative as release 2.2 built it, so its synthesized netlist must equal the one
-# that release 2.2's commit builds with its own Makefile, byte for byte. The fault run changes one cell of a copy.
+# nizwa_tx_2pass's netlist against the one that release 2.2's commit builds with its own Makefile, byte for byte,
+# for the releases that kept it (2.3 to 2.5). The fault run changes one cell of a copy.
 .PHONY: netlist-release-2pass netlist-release-2pass-fault
 RELEASE22_REF ?= a886be2
 RELEASE22_DIR = $(BUILD_2PASS)/ref22

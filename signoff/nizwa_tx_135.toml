@@ -26,6 +26,22 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# One-frame runs of their own: the frame's STF, its pilot sets, and clip gains of exactly 32768 on odd samples
+[[extra_bench]]
+top = "nizwa_tx_tb"
+files = ["tb/mac_model.sv", "tb/dfe_model.sv", "tb/ring_driver.sv", "tb/nizwa_tx_135_tb.sv"]
+plusargs = ["+test=single +cases=tests/cases/stf"]
+
+[[extra_bench]]
+top = "nizwa_tx_tb"
+files = ["tb/mac_model.sv", "tb/dfe_model.sv", "tb/ring_driver.sv", "tb/nizwa_tx_135_tb.sv"]
+plusargs = ["+test=single +cases=tests/cases/pilots"]
+
+[[extra_bench]]
+top = "nizwa_tx_tb"
+files = ["tb/mac_model.sv", "tb/dfe_model.sv", "tb/ring_driver.sv", "tb/nizwa_tx_135_tb.sv"]
+plusargs = ["+test=single +cases=tests/cases/cliptie"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -36,6 +36,22 @@ top = "nizwa_tx_tb"
 files = ["tb/mac_model.sv", "tb/dfe_model_2pass.sv", "tb/ring_driver.sv", "tb/nizwa_tx_2pass_tb.sv"]
 plusargs = ["+test=edges"]
 
+# One-frame runs of their own: the frame's STF, its pilot sets, and clip gains of exactly 32768 on odd samples
+[[extra_bench]]
+top = "nizwa_tx_tb"
+files = ["tb/mac_model.sv", "tb/dfe_model_2pass.sv", "tb/ring_driver.sv", "tb/nizwa_tx_2pass_tb.sv"]
+plusargs = ["+test=single +cases=tests/cases/2pass/stf"]
+
+[[extra_bench]]
+top = "nizwa_tx_tb"
+files = ["tb/mac_model.sv", "tb/dfe_model_2pass.sv", "tb/ring_driver.sv", "tb/nizwa_tx_2pass_tb.sv"]
+plusargs = ["+test=single +cases=tests/cases/2pass/pilots"]
+
+[[extra_bench]]
+top = "nizwa_tx_tb"
+files = ["tb/mac_model.sv", "tb/dfe_model_2pass.sv", "tb/ring_driver.sv", "tb/nizwa_tx_2pass_tb.sv"]
+plusargs = ["+test=single +cases=tests/cases/2pass/cliptie"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

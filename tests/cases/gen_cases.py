@@ -34,8 +34,10 @@ DEFAULT = config_word()
 class Case:
     """The records of one bench run: MAC words, a configuration and the expected samples."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, folder=None):
         self.name = name
+        self.folder = folder
+        self.key = name if folder is None else f"{folder}/{name}"
         self.random = random.Random(seed)
         self.records = []
 
@@ -58,7 +60,10 @@ class Case:
         return words
 
     def frame(self, mcs, length, config=DEFAULT, prefix_slots=None, junk=False, words_available=None,
-              samples=True, accept=None):
+              samples=True, accept=None, psdu=None):
+        if psdu is not None:
+            words = [self.header(mcs, length, junk)] + self.payload(psdu)
+            return self.add(config, words, (mcs, psdu, config_levels(config), words_available), prefix_slots)
         psdu = bytes(self.random.getrandbits(8) for _ in range(length))
 
         # Draw again until the frame shows what the run needs
@@ -97,6 +102,67 @@ STAGGERED_LEVEL = 200
 
 # Clip levels of the edges run, near the workload's rms of about 320, so that both passes clip at slot edges
 EDGES_LEVELS = (360, 340)
+
+
+# PSDU length of the pilots run, whose data bits scramble to all ones
+PILOTS_LENGTH = 230
+
+
+def all_ones_psdu(length):
+    # Choose each PSDU bit as 1 XOR the scrambler's bit
+    scrambler = nizwa_model.pn9(nizwa_model.SCRAMBLER_SEED, 8 * length)
+    bits = [1 ^ bit for bit in scrambler]
+    return bytes(sum(bits[8 * n + b] << b for b in range(8)) for n in range(length))
+
+
+# Clip level of the tie run, at which a sample of magnitude near 289 gets a gain of exactly 32768
+TIE_LEVEL = 144
+
+
+def filtered_noise(stream, noise):
+    # Subtract the shaped noise from each sample, as one pass does over a whole frame
+    out = []
+    for m, sample in enumerate(stream):
+        totals = [0, 0]
+        for t in range(-nizwa_model.CLIP_REACH, nizwa_model.CLIP_REACH + 1):
+            if 0 <= m - t < len(stream):
+                for part in (0, 1):
+                    totals[part] += nizwa_model.CLIP_TAPS[t + nizwa_model.CLIP_REACH] * noise[m - t][part]
+        out.append(tuple(nizwa_model.sat(x - nizwa_model.sat(nizwa_model.rne(total, 11), 12), 12)
+                         for x, total in zip(sample, totals)))
+    return out
+
+
+def odd_ties(mcs, psdu, levels, passes=CLIP_PASSES):
+    # Count the first pass's samples whose gain is exactly 32768 on an odd component, and the samples out that
+    # would change if those ties took their other neighbour
+    level = levels[0]
+    trace = nizwa_model.frame_trace(mcs, psdu, clip_levels=levels, passes=passes)
+    stream = [sample for slot in trace["slots"] for sample in slot["interp"]]
+    noise = []
+    other = []
+    for i, q in stream:
+        power = i * i + q * q
+        tied = power > level * level and nizwa_model.clip_gain(power, level) == 32768
+        noise.append(nizwa_model.clip_noise(i, q, level))
+        other.append(tuple(x - n if tied and x % 2 else n for x, n in zip((i, q), noise[-1])))
+    ties = sum(1 for n, o in zip(noise, other) if n != o)
+
+    # Run both through the remaining passes
+    outputs = [filtered_noise(stream, noise), filtered_noise(stream, other)]
+    for later in levels[1:passes]:
+        outputs = [nizwa_model.clip_continuous(samples, later) for samples in outputs]
+    if outputs[0] != nizwa_model.clip_chain_continuous(stream, levels, passes):
+        raise SystemExit(f"MCS {mcs}, {len(psdu)} octets: the noise filter here differs from the model's")
+    changed = sum(1 for a, b in zip(*outputs) if a != b)
+    return ties, changed
+
+
+def ties_at_output(mcs, psdu, levels, passes=CLIP_PASSES):
+    ties, changed = odd_ties(mcs, psdu, levels, passes)
+    print(f"MCS {mcs}, {len(psdu)} octets at clip level {levels[0]}: {ties} samples with a gain of exactly 32768 on "
+          f"an odd component, {changed} samples out that their other neighbour would change", flush=True)
+    return changed > 0
 
 
 def boundary_peaks(mcs, psdu, levels, passes=CLIP_PASSES):
@@ -251,6 +317,22 @@ def build_cases(passes=CLIP_PASSES, edges_levels=EDGES_LEVELS):
         case.frame(mcs, length, clipping, accept=accept)
     cases.append(case)
 
+    # One frame with gains of exactly 32768 on odd components, which the bench runs as its single run
+    case = Case("single", 113, folder="cliptie")
+    case.frame(2, 9, config_word(level_1=TIE_LEVEL), accept=functools.partial(ties_at_output, passes=passes))
+    cases.append(case)
+
+    # One frame of MCS 2 with nothing clipped, whose STF and header the bench checks as its single run
+    case = Case("single", 114, folder="stf")
+    case.frame(2, 9, config_word(depth=1024, margin=0, level_1=4095, level_2=4095))
+    cases.append(case)
+
+    # One frame of MCS 3 whose scrambled data bits are all 1, so only the pilots differ from slot to slot
+    case = Case("single", 115, folder="pilots")
+    case.frame(3, PILOTS_LENGTH, config_word(depth=1024, margin=0, level_1=4095, level_2=4095),
+               psdu=all_ones_psdu(PILOTS_LENGTH))
+    cases.append(case)
+
     # Two passes only: the workload's pattern with eight data slots a frame, clipped at both passes near the edges
     if passes == 2:
         cases.append(edges_case(edges_levels))
@@ -280,6 +362,9 @@ def edges_case(levels):
 
 
 def write_case(case, samples_by_job, folder, banner=BANNER):
+    if case.folder is not None:
+        folder = os.path.join(folder, case.folder)
+        os.makedirs(folder, exist_ok=True)
     words = []
     samples = []
     table = []
@@ -332,7 +417,7 @@ def check_length(record, frame):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench's case files from the reference model.")
-    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("runs", nargs="*", help="runs to write, FOLDER/NAME for a run in its own folder (default: all)")
     parser.add_argument("--out", default=HERE, help="folder for the .hex files")
     parser.add_argument("--jobs", type=int, default=4, help="model processes, at most 4")
     parser.add_argument("--passes", type=int, choices=(1, 2), default=CLIP_PASSES,
@@ -343,7 +428,7 @@ def main():
 
     print(f"{options.passes} clip passes, writing to {options.out}", flush=True)
     cases = [case for case in build_cases(options.passes, tuple(options.edges_levels))
-             if not options.runs or case.name in options.runs]
+             if not options.runs or case.key in options.runs]
     if options.runs and len(cases) != len(set(options.runs)):
         raise SystemExit(f"unknown run in {options.runs}")
     records = [record for case in cases for record in case.records if record["job"] is not None]
@@ -363,7 +448,7 @@ def main():
         count, words, samples, paths = write_case(case, samples_by_job, options.out, banner)
         size = sum(os.path.getsize(path) for path in paths)
         total += size
-        print(f"{case.name}: {count} records, {words} words, {samples} samples, {size / 1e6:.2f} MB", flush=True)
+        print(f"{case.key}: {count} records, {words} words, {samples} samples, {size / 1e6:.2f} MB", flush=True)
     print(f"total {total / 1e6:.2f} MB")
 
 
