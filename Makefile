@@ -587,9 +587,13 @@ clean:
 # CHECK_ODB can name a later stage, such as the routed design, to check that instead.
 .PHONY: fanout stage-depth fanout-stage clip-latency xcheck xcheck-rtl xcheck-netlist project-checks check-faults
 CHECK_ODB ?= $(BUILD)/5_dplace.odb
-fanout: $(CHECK_ODB)
+
+# The load limit counts every flop's chain link, and stitching shares out the loads of a flop at the limit, so the
+# fanout check reads the stitched layout in place of the detailed placement, which has no chains.
+FANOUT_CHECK_ODB = $(if $(filter $(BUILD)/5_dplace.odb,$(CHECK_ODB)),$(BUILD)/6_stitch.odb,$(CHECK_ODB))
+fanout: $(FANOUT_CHECK_ODB)
 	@mkdir -p $(BUILD)/logs
-	FANOUT_ODB=$(CHECK_ODB) $(LAYOUT) scripts/fanout.tcl 2>&1 | tee $(BUILD)/logs/fanout.log
+	FANOUT_ODB=$(FANOUT_CHECK_ODB) $(LAYOUT) scripts/fanout.tcl 2>&1 | tee $(BUILD)/logs/fanout.log
 stage-depth: $(CHECK_ODB)
 	@mkdir -p $(BUILD)/logs
 	STAGE_ODB=$(CHECK_ODB) $(LAYOUT) scripts/stage_depth.tcl 2>&1 | tee $(BUILD)/logs/stage_depth.log
@@ -642,19 +646,23 @@ project-checks: $(CHECK_ODB) $(BUILD)/synth.v
 	exit $$status
 
 # Each project check must fail on a faulty copy of its input and name the fault
-# The latency fault pads the chain to one cycle over its limit of 4 + 22 P cycles, from its 2 + 14 P.
+# The split fault gives the clip level register 24 loads on Q and its chain link on Q_N, so no single output is
+# over the limit. The latency fault pads the chain to one cycle over its limit of 4 + 22 P cycles, from its 2 + 14 P.
 # Before its RTL freeze a design has no die goal, and the die check says so instead of failing on it.
 FAULTS_DIR = $(BUILD)/faults
 LATENCY_FAULT_REGISTERS = $(shell echo $$((3 + 8 * $(CLIP_PASSES))))
 LATENCY_FAULT_CYCLES = $(shell echo $$((5 + 22 * $(CLIP_PASSES))))
 check-faults: $(BUILD)/1_floorplan.def $(BUILD)/5_dplace.odb $(BUILD)/synth.v
 	@mkdir -p $(FAULTS_DIR)
-	for fault in fanout stage latency; do \
+	for fault in fanout fanout_split stage latency; do \
 		FAULT=$$fault FAULT_ODB=$(BUILD)/5_dplace.odb FAULT_OUT=$(FAULTS_DIR)/$$fault.odb FAULT_REGISTERS=$(LATENCY_FAULT_REGISTERS) \
 			$(LAYOUT) tests/checks/bad_layout.tcl; \
 	done
 	! FANOUT_ODB=$(FAULTS_DIR)/fanout.odb $(LAYOUT) scripts/fanout.tcl > $(FAULTS_DIR)/fanout.log 2>&1
 	grep 'residue_q\[15\].*OVER' $(FAULTS_DIR)/fanout.log
+	! FANOUT_ODB=$(FAULTS_DIR)/fanout_split.odb $(LAYOUT) scripts/fanout.tcl > $(FAULTS_DIR)/fanout_split.log 2>&1
+	grep -E '^fanout: +25 +[0-9]+  u_ring\.gen_level\[0\]\.one_level_q\[0\].*: Q 24, Q_N 1  OVER$$' $(FAULTS_DIR)/fanout_split.log
+	grep -E '^fanout: FAIL, .* worst 25 at u_ring\.gen_level\[0\]\.one_level_q\[0\]' $(FAULTS_DIR)/fanout_split.log
 	! STAGE_ODB=$(FAULTS_DIR)/stage.odb $(LAYOUT) scripts/stage_depth.tcl > $(FAULTS_DIR)/stage.log 2>&1
 	grep 'butterfly 7 .*SHORT' $(FAULTS_DIR)/stage.log
 	! LATENCY_ODB=$(FAULTS_DIR)/latency.odb $(LAYOUT) scripts/clip_latency.tcl > $(FAULTS_DIR)/latency.log 2>&1
@@ -907,7 +915,7 @@ idle-power-bound-fault:
 	@mkdir -p $(BUILD)/logs
 	! POWER_SIMULATOR="$(POWER_SIMULATOR)" python3 scripts/idle_power --build $(REFERENCE_LAYOUT) --design $(DESIGN) \
 		--work $(BUILD)/power_bound_fault --max-idle-mw $(IDLE_MAX_MW) > $(BUILD)/logs/idle_power_bound_fault.log 2>&1
-	grep -E '^idle power: idle [0-9.]+ mW against a bound of $(IDLE_MAX_MW) mW' $(BUILD)/logs/idle_power_bound_fault.log
+	grep -E '^idle power: idle [0-9.]+ mW against a bound of $(IDLE_MAX_MW)0* mW' $(BUILD)/logs/idle_power_bound_fault.log
 	grep -x 'idle power: idle power above its bound' $(BUILD)/logs/idle_power_bound_fault.log
 	grep -x 'idle power: FAIL' $(BUILD)/logs/idle_power_bound_fault.log
 
@@ -955,7 +963,7 @@ scan-flush: $(SCAN_NETLIST)
 	$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) 2>&1 | tee $(SCAN_WORK)/scan_flush.log
 
 # The flush must fail on copies with a link of chain 3 cut or skipped, or one scan enable tied low, and on a
-# copy whose link from a flop's inverted output lost its inverter
+# copy with one link inverted
 scan-flush-fault: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_WORK)/faults
 	for fault in cut skip enable; do \
@@ -1506,7 +1514,7 @@ GRADE_135 = TOP=nizwa_tx_135 BUILD=build/nizwa_tx_135 RTL_LIST=rtl/files_135.f D
 	CONSTRAINTS="constraints/nizwa_tx_135_crossings.sdc constraints/nizwa_tx_135_func.sdc constraints/nizwa_tx_shift.sdc" \
 	SETTINGS="flow/settings.tcl flow/load.tcl flow/frame.tcl flow/settings_135.tcl" \
 	SIGNOFF_REFERENCE=frozen-start-135 RELEASE_CHECKS= RELEASE_CHECK_FAULTS= DOC_PICTURE=doc/routed_135.png \
-	IDLE_MAX_MW=1.73
+	IDLE_MAX_MW=1.725
 %-135: FORCE
 	+$(MAKE) --no-print-directory $* $(GRADE_135)
 

@@ -1018,13 +1018,13 @@ another.
      - not taken: both made it worse (12 and 25 nets over at slow on ``nizwa_tx`` and
        the grade, against 3 and 12), so both settings stay off
    * - 65
-     - The grade's idle power with the repair is 1.729 mW against the 1.73 mW that the
-       project holds it to, a margin of 1 uW.
+     - The grade's idle power with the repair is 1.729 mW, 4 uW over the 1.725 mW that
+       the project holds it to.
      - medium
      - None in release 2.5. Gated sizing gives 1.651 mW but leaves 19 nets over the
        noise limit against 12 (run x6).
      - ``make idle-power-135`` in the sign-off of r18.
-     - noted
+     - open: 1.729 mW against 1.725 mW
    * - 66
      - Glitch repair sized ``nizwa_tx``'s ``tx_clk`` tree root from ``inv_8`` to
        ``inv_16``, and placement moved it 7.56 um from the port's diode, which the

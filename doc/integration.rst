@@ -191,13 +191,16 @@ chain       clock         length                            input       output
 8           ``ring_clk``  204                               scan_in[8]  scan_out[8]
 ==========  ============  ================================  ==========  ===========
 
-The chains hold 7,285 flip-flops. Every chain ends on a flip-flop with an asynchronous reset, so each scan
-output is known after reset. A flip-flop that already drives the specification's limit
-of 24 loads is built as the scan flip-flop with both outputs (``sg13g2_sdfrbp_1``), and
-its chain link leaves from ``Q_N`` through an inverter, so the chain keeps its polarity
-and your patterns need no inversion there. In run r13 there is one,
-``u_ring.gen_level[0].one_level_q[0]``. ``make scan-flush`` shifts a pattern through every chain of the final netlist, and
-``build/nizwa_tx/scan_chains.txt`` lists each chain's flip-flops in order.
+The chains of the 2.5 layouts hold 7,285 flip-flops. Every chain ends on a flip-flop
+with an asynchronous reset, so each scan output is known after reset, and no chain
+inverts, so your patterns need no inversion. A flip-flop that already drives the
+specification's limit of 24 loads, counted over all its outputs, is copied at
+stitching, and the copy takes half of the loads and a place in a chain of its own
+(*Nizwa-TX specification*, *Scan chains*). The next layouts of ``nizwa_tx`` and
+``nizwa_tx_tall`` copy ``u_ring.gen_level[0].one_level_q[0]``, which adds one
+flip-flop to a ``tx_clk`` chain. ``make scan-flush`` shifts a pattern through every
+chain of the final netlist, and ``build/nizwa_tx/scan_chains.txt`` lists each chain's
+flip-flops in order.
 
 Spare cells
 -----------
@@ -509,7 +512,7 @@ figure                  final, extracted            after the clock tree,
 sustained               25.264 mW                   24.071 mW
 idle                    1.595 mW                    1.419 mW
 idle against sustained  6.31%                       5.90%
-bound                   12% and 1.73 mW             11.5%
+bound                   12% and 1.725 mW            11.5%
 ======================  ==========================  ==========================
 
 Sign-off's power check read 24.97 mW on the workload, against the goal of 27.0 mW
@@ -519,7 +522,7 @@ sustained figure, and in the clip pass (7.57 mW). In idle the always-on tree and
 registers take 1.14 mW and the ring domain 0.35 mW. The idle power is above the
 plan's estimate of about 1.5 mW, because the always-on tree was built with 65 cells
 against release 2.1's 53 and takes 0.64 mW against 0.47 mW. The project holds the idle
-power to 1.73 mW, release 2.1's 1.50 mW scaled by the clock.
+power to 1.725 mW, release 2.1's 1.50 mW scaled by the clock.
 
 Clocks
 ~~~~~~

@@ -94,7 +94,8 @@ Open
   ``scan_en`` nets) and the grade 12, each held through 0.6 to 1.4 kohm of its own wire,
   which a stronger driver cannot lower. Wider trunks and counting the wire in the repair
   made it worse (run x4).
-- The grade's idle power is 1.729 mW against the 1.73 mW that the project holds it to.
+- The grade's idle power is 1.729 mW, 4 uW over the 1.725 mW that the project holds it
+  to.
 - ``nizwa_tx_2pass`` has no repaired layout that meets every target.
 - ``nizwa_tx`` 2.5 and the grade 2.5 are still to be signed off in one make with the
   mended fault script.
@@ -262,7 +263,7 @@ Open
   macros.
 - The grade's idle power, 1.595 mW, is above the plan's estimate of about 1.5 mW
   (the always-on tree and registers switch 15% faster than in ``nizwa_tx``), within
-  the 12% of full load and the 1.73 mW that the project holds it to.
+  the 12% of full load and the 1.725 mW that the project holds it to.
 - The grade has 44,979 cells, 41% over the requirements' estimate of about 32,000, as
   ``nizwa_tx``.
 

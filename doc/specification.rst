@@ -1165,14 +1165,16 @@ eight chains and the ``ring_clk`` flip-flops form a ninth. Each chain runs down 
 west half of its column and back up the east half, so both of its ends lie near the
 scan pins on the north edge, and it ends on a flip-flop with an asynchronous reset.
 
-A chain adds its next scan data pin to each flip-flop's loads, which the 24-load limit
-counts. A flip-flop whose Q already drives 24 loads, counted through buffers and
-inverters, becomes the scan twin with an inverted output (``sg13g2_sdfrbp_1``), and
-its chain link leaves from Q_N through an inverter, so Q keeps its loads and the chain
-its polarity. A copy of the flip-flop that shared its loads was tried first; a
-flip-flop without a reset and its copy can power up apart, which sign-off's random
-runs of the RTL showed. In release 2.0 this applies to ``u_interp.line_q[3][3]``
-alone, and in release 2.1 to one.
+The 24-load limit is counted per register: every input pin that a register reaches
+from any of its outputs, through buffers and inverters, counts once, and a chain adds
+its next scan data pin (or the scan output) to each flip-flop's loads. A flip-flop
+that already drives 24 loads before stitching is copied beside itself. The copy takes
+the same data, clock, reset and scan enable nets and half of the loads, and joins a
+chain like any other flip-flop. Only a flip-flop with an asynchronous reset is copied,
+because a flip-flop without one and its copy can power up apart, which sign-off's
+random runs of the RTL showed. Such a flip-flop stays over the limit, and the fanout
+check fails on it. In ``nizwa_tx`` and ``nizwa_tx_tall`` one flip-flop is copied,
+``u_ring.gen_level[0].one_level_q[0]``; the other two macros have none at the limit.
 
 Chains are columns of the placement, and a column of datapath registers may hold no
 flip-flop that fits to end a chain. Such a chain takes the nearest fitting flip-flop
@@ -1566,9 +1568,9 @@ repair sizes only the tree nets below a clock gate, found as the nets that the c
 ports do not reach through buffers and inverters alone. The tall derivative takes it:
 its idle power is 1.366 mW, the window target is met and no net is over its noise
 limit (run x6, r18). ``nizwa_tx`` and the grade keep ``all``, with idle power of
-1.401 and 1.729 mW against 1.50 and 1.73 mW, because gated sizing left ``nizwa_tx``'s
-fast hold at -0.003 ns by the window figure and the grade with 19 nets over at slow
-(run x6).
+1.401 and 1.729 mW against 1.50 and 1.725 mW (the grade 4 uW over), because gated
+sizing left ``nizwa_tx``'s fast hold at -0.003 ns by the window figure and the grade
+with 19 nets over at slow (run x6).
 
 Each clock port's tree root stands beside the port's diode, where the spares check
 holds it. On ``nizwa_tx`` glitch repair sized the ``tx_clk`` root from ``inv_8`` to

@@ -425,8 +425,9 @@ r12). The run records of r10 and r11 give those of releases 1.1 and 1.2.
 =====================  =========================================  ==========================  ====================
 check                  what it holds                              release 2.1 (r13)           release 2.0 (r12)
 =====================  =========================================  ==========================  ====================
-``fanout``             no register drives over 24 loads, counted  worst 24 loads              worst 24 loads
-                       through buffers and inverters
+``fanout``             no register drives over 24 loads, counted  worst 24 per output, 25     worst 24 per output,
+                       over all its outputs through buffers and   per register                25 per register
+                       inverters, its scan chain link among them  (``one_level_q[0]``)        (``line_q[3][3]``)
 ``stage-depth``        no arithmetic stage of the IFFT or the     shortest 5.495 ns           shortest 5.644 ns
                        clip chain, delay lines aside, has a
                        worst path under half the period

@@ -71,69 +71,161 @@ proc output_iterm {inst} {
     return NULL
 }
 
-# Give the scan path its own output on flops at the load limit
-# Loads are counted through buffers and inverters, as the fanout check counts them, and a chain adds one
-# scan data pin to every flop. A flop whose Q already has the limit becomes the scan flop with a second,
-# inverted output, and its chain link runs from that output through an inverter, so Q keeps its loads and
-# the chain keeps its polarity. A copy of the flop would share the loads as well, but a flop without a reset
-# and its copy can power up apart.
+# Share out the loads of flops that their chain link would take over the limit
+# Loads are counted as the fanout check counts them: over all outputs of a flop, through buffers and inverters,
+# each input pin once. The chain link adds one load to every flop, so a flop that already drives the limit is
+# copied beside itself. The copy takes the same data, clock, reset and scan enable nets and half of the loads,
+# and joins a chain like any other flop. Only a flop with an asynchronous reset is copied, because a flop
+# without one and its copy can power up apart; such a flop is reported and left to fail the fanout check.
+# Repeaters are the library's buffers and inverters, delay cells among them.
 proc repeater_master {master} {
     set cell [get_lib_cells -quiet */[$master getName]]
     return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
-proc count_loads {net} {
-    set loads [llength [$net getBTerms]]
+
+# Collect the load pins of a net through repeaters, each pin once
+proc collect_loads {net loads_name visited_name} {
+    upvar $loads_name loads $visited_name visited
+    if {[dict exists $visited [$net getName]]} {
+        return
+    }
+    dict set visited [$net getName] 1
+    foreach bterm [$net getBTerms] {
+        dict set loads "port [$bterm getName]" 1
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
         if {![repeater_master [$inst getMaster]]} {
-            incr loads
+            dict set loads "[$inst getName]/[[$iterm getMTerm] getName]" 1
             continue
         }
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                incr loads [count_loads [$out getNet]]
-            }
+        set out [output_iterm $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            collect_loads [$out getNet] loads visited
         }
     }
-    return $loads
 }
-set db [ord::get_db]
-set inverted_output [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
-        continue
+
+# Count a flop's loads over all its outputs
+proc register_loads {inst} {
+    set loads [dict create]
+    set visited [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            collect_loads $net loads visited
+        }
     }
-    set q_net [[$inst findITerm Q] getNet]
-    if {$q_net eq "NULL" || [count_loads $q_net] < $fanout_limit} {
+    return [dict size $loads]
+}
+
+# Move up to a count of loads from one net to another that carries the same value
+# A branch behind a buffer or inverter that holds more than the count left gets a copy of that repeater on the
+# new net, and the repeater's own branches are split the same way.
+proc move_loads {from to count} {
+    set branches {}
+    foreach iterm [$from getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set weight 1
+        if {[repeater_master [$inst getMaster]]} {
+            set loads [dict create]
+            set visited [dict create]
+            set out [output_iterm $inst]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                collect_loads [$out getNet] loads visited
+            }
+            set weight [dict size $loads]
+        }
+        lappend branches [list $iterm $weight]
+    }
+    set moved 0
+    foreach branch [lsort -integer -decreasing -index 1 $branches] {
+        lassign $branch iterm weight
+        set left [expr {$count - $moved}]
+        if {$left <= 0} {
+            break
+        }
+        if {$weight <= $left} {
+            $iterm disconnect
+            $iterm connect $to
+            incr moved $weight
+            continue
+        }
+        set repeater [$iterm getInst]
+        if {![repeater_master [$repeater getMaster]]} {
+            continue
+        }
+        set block [ord::get_db_block]
+        set twin [odb::dbInst_create $block [$repeater getMaster] "[$repeater getName]_share"]
+        lassign [$repeater getLocation] x y
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $to
+        set twin_net [odb::dbNet_create $block "[$twin getName]_net"]
+        [output_iterm $twin] connect $twin_net
+        set twin_moved [move_loads [[output_iterm $repeater] getNet] $twin_net $left]
+        if {$twin_moved == 0} {
+            odb::dbInst_destroy $twin
+            odb::dbNet_destroy $twin_net
+        }
+        incr moved $twin_moved
+    }
+    return $moved
+}
+
+# Copy each flop at the limit
+set scan_flops [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+set copied 0
+foreach inst $scan_flops {
+    set loads [register_loads $inst]
+    if {$loads < $fanout_limit} {
         continue
     }
     set name [$inst getName]
-    set loads [count_loads $q_net]
-    if {[$inst findITerm Q_N] eq "NULL"} {
-
-        # Put the twin with both outputs in its place, on the same nets
-        set twin [odb::dbInst_create $block [$db findMaster $scan_twin_both_outputs] "${name}_twin"]
-        lassign [$inst getLocation] x y
-        $twin setOrient [$inst getOrient]
-        $twin setLocation $x $y
-        $twin setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                [$twin findITerm [[$iterm getMTerm] getName]] connect $net
-            }
-        }
-        odb::dbInst_destroy $inst
-        $twin rename $name
-        set inst $twin
+    set reset [get_pins -quiet "$name/RESET_B"]
+    if {[llength $reset] != 1 || [sta::pin_sim_logic_value $reset] in {0 1}} {
+        puts [format "scan stitch: %s drives %d loads and has no reset, so it stays over %d with its chain link" \
+            $name $loads $fanout_limit]
+        continue
     }
-    dict set inverted_output $name 1
-    puts [format "scan stitch: %s drives %d loads, so its chain link leaves from Q_N" $name $loads]
+
+    # Make the copy beside the flop on the same inputs
+    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_copy1"]
+    lassign [$inst getLocation] x y
+    $copy setOrient [$inst getOrient]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net ne "NULL" && [$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} && $pin ne "SCD"} {
+            [$copy findITerm $pin] connect $net
+        }
+    }
+
+    # Give the copy half of the loads
+    set moved 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set copy_net [odb::dbNet_create $block "${name}_copy1_$pin"]
+        [$copy findITerm $pin] connect $copy_net
+        incr moved [move_loads $net $copy_net [expr {$loads / 2 - $moved}]]
+    }
+    puts [format "scan stitch: %s drives %d loads, so a copy takes %d, leaving %d and %d before the chain links" \
+        $name $loads $moved [register_loads $inst] [register_loads $copy]]
+    incr copied
 }
-puts "scan stitch: [dict size $inverted_output] flops at the load limit take their chain link from Q_N"
+puts "scan stitch: $copied flops copied to keep their loads within $fanout_limit with the chain link"
 
 # Sort the scan flops by clock
 # The timer and the database escape brackets differently, so names are compared without backslashes.
@@ -313,17 +405,7 @@ foreach chain $chains {
             $scan_pin disconnect
         }
         $scan_pin connect $net
-        if {[dict exists $inverted_output [lindex $flop 0]]} {
-            set inverter [odb::dbInst_create $block [$db findMaster $scan_link_inverter] "[$inst getName]_scan_inv"]
-            lassign [$inst getLocation] x y
-            $inverter setLocation $x $y
-            $inverter setPlacementStatus PLACED
-            [$inverter findITerm A] connect [output_net $inst Q_N]
-            set net [odb::dbNet_create $block "[$inst getName]_scan_link"]
-            [$inverter findITerm Y] connect $net
-        } else {
-            set net [output_net $inst Q]
-        }
+        set net [output_net $inst Q]
         puts $chain_file "$index [lindex $flop 0]"
     }
 

@@ -191,11 +191,9 @@ set tie_cells local
 set tie_separation 1.0
 
 # Scan stitching
-# The specification allows a register 24 loads, its scan path among them.
+# The specification allows a register 24 loads over all its outputs, its scan path among them.
 set tx_scan_chains 8
 set fanout_limit 24
-set scan_twin_both_outputs sg13g2_sdfrbp_1
-set scan_link_inverter sg13g2_inv_1
 
 # Synchronizers' first stages, which the chains keep off their ends
 set first_stage_pattern {*meta_q*}

@@ -2,8 +2,8 @@
 
 source flow/load.tcl
 
-set odb [expr {[info exists ::env(FANOUT_ODB)] ? $::env(FANOUT_ODB) : "$build/5_dplace.odb"}]
-set limit 24
+set odb [expr {[info exists ::env(FANOUT_ODB)] ? $::env(FANOUT_ODB) : "$build/6_stitch.odb"}]
+set limit $fanout_limit
 puts "fanout: reading $odb"
 if {![file exists $odb]} {
     puts "fanout: FAIL, $odb does not exist"
@@ -29,72 +29,94 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
     }
 }
 
-# Count the loads of a net through buffers and inverters
-proc count_loads {net visited_name} {
-    upvar $visited_name visited
-    if {[dict exists $visited [$net getName]]} {
-        return 0
+# Collect the load pins of a net through buffers and inverters
+# Loads go into the dict named by loads_name, keyed by pin, so a pin reached twice counts once. A scan data
+# pin or a scan output port among them marks the register's chain link as built.
+proc collect_loads {net loads_name state_name} {
+    upvar $loads_name loads $state_name state
+    if {[dict exists $state nets [$net getName]]} {
+        return
     }
-    dict set visited [$net getName] 1
-    set loads [llength [$net getBTerms]]
+    dict set state nets [$net getName] 1
+    foreach bterm [$net getBTerms] {
+        dict set loads "port [$bterm getName]" 1
+        if {[string match {scan_out*} [$bterm getName]]} {
+            dict set state linked 1
+        }
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
         if {[dict get $::kinds [[$inst getMaster] getName]] ne "repeater"} {
-            incr loads
+            set pin [[$iterm getMTerm] getName]
+            dict set loads "[$inst getName]/$pin" 1
+            if {$pin eq "SCD"} {
+                dict set state linked 1
+            }
             continue
         }
+        dict incr state repeaters
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                incr loads [count_loads [$out getNet] visited]
+                collect_loads [$out getNet] loads state
             }
         }
     }
-    return $loads
 }
 
-# Walk every register output
-# Clock nets are left out, and scan data pins count as loads like any other pin.
+# Count every register over all its outputs
+# Clock nets are left out, and scan data pins count as loads like any other pin. A scan register whose outputs
+# reach no scan data pin and no scan output is not stitched yet, and counts one load for the chain link that
+# stitching will add.
 set results {}
 set registers 0
+set unlinked 0
 foreach inst [$block getInsts] {
     if {[dict get $kinds [[$inst getMaster] getName]] ne "register"} {
         continue
     }
     incr registers
+    set loads [dict create]
+    set state [dict create nets {} linked 0 repeaters 0]
+    set by_output {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
             continue
         }
-        set visited [dict create]
-        set loads [count_loads $net visited]
-        lappend results [list $loads "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" [expr {[dict size $visited] - 1}]]
+        set before [dict size $loads]
+        collect_loads $net loads state
+        lappend by_output "[[$iterm getMTerm] getName] [expr {[dict size $loads] - $before}]"
     }
+    set total [dict size $loads]
+    if {[$inst findITerm SCD] ne "NULL" && ![dict get $state linked]} {
+        incr total
+        incr unlinked
+        lappend by_output "chain link 1"
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    lappend results [list $total $name [dict get $state repeaters] [join $by_output ", "]]
 }
-puts "fanout: $registers registers, [llength $results] output nets walked"
+puts "fanout: $registers registers, $unlinked of them not stitched yet and counted with one load for their chain link"
 if {$registers == 0} {
     puts "fanout: FAIL, no register found"
     exit 1
 }
 
 # Report the worst ten and every one over the limit
-set results [lsort -integer -decreasing -index 0 $results]
+set results [lsort -integer -decreasing -index 0 [lsort -index 1 $results]]
 set over [lmap entry $results {expr {[lindex $entry 0] > $limit ? $entry : [continue]}}]
-puts [format "fanout: %5s %8s  %s" loads repeaters "register output"]
-foreach entry [lrange $results 0 9] {
-    lassign $entry loads pin repeaters
-    puts [format "fanout: %5d %8d  %s%s" $loads $repeaters $pin [expr {$loads > $limit ? "  OVER" : ""}]]
-}
-foreach entry [lrange $over 10 end] {
-    lassign $entry loads pin repeaters
-    puts [format "fanout: %5d %8d  %s  OVER" $loads $repeaters $pin]
+puts [format "fanout: %5s %9s  %s" loads repeaters "register: loads by output"]
+foreach entry [concat [lrange $results 0 9] [lrange $over 10 end]] {
+    lassign $entry loads name repeaters outputs
+    puts [format "fanout: %5d %9d  %s: %s%s" $loads $repeaters $name $outputs [expr {$loads > $limit ? "  OVER" : ""}]]
 }
 set worst [lindex $results 0]
 if {[llength $over]} {
-    puts "fanout: FAIL, [llength $over] register outputs over $limit loads, worst [lindex $worst 0] at [lindex $worst 1]"
+    puts [format "fanout: FAIL, %d of %d registers over %d loads, worst %d at %s" [llength $over] $registers $limit \
+        [lindex $worst 0] [lindex $worst 1]]
     exit 1
 }
 puts "fanout: PASS, worst [lindex $worst 0] loads at [lindex $worst 1], limit $limit"

@@ -155,7 +155,7 @@ if {$ratio > $limit} {
     set failed 1
 }
 if {$max_idle > 0} {
-    puts [format "idle power: idle %.3f mW against a bound of %.2f mW" $idle $max_idle]
+    puts [format "idle power: idle %.3f mW against a bound of %.3f mW" $idle $max_idle]
     if {$idle > $max_idle} {
         puts "idle power: idle power above its bound"
         set failed 1

@@ -33,6 +33,60 @@ switch $fault {
         }
         puts "bad layout: 24 gates added on [$net getName]"
     }
+    fanout_split {
+        # Give the clip level register exactly 24 loads on Q and its chain link from Q_N
+        # Each output alone stays within the limit of 24, so only a count over the register's outputs fails it.
+        set source [find_register {u_ring.gen_level[0].one_level_q[0]}]
+        set name [$source getName]
+
+        # Swap in the scan flop with both outputs on the same nets
+        if {[$source findITerm Q_N] eq "NULL"} {
+            set twin [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_1] "${name}_twin"]
+            foreach iterm [$source getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                    [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+                }
+            }
+            odb::dbInst_destroy $source
+            $twin rename $name
+            set source $twin
+        }
+
+        # Move Q onto 24 new gates
+        set q [$source findITerm Q]
+        $q disconnect
+        set net [odb::dbNet_create $block extra_split_q]
+        $q connect $net
+        for {set k 0} {$k < 24} {incr k} {
+            set load [odb::dbInst_create $block [$db findMaster sg13g2_nand2_1] "extra_split_load_$k"]
+            [$load findITerm A] connect $net
+        }
+
+        # Link Q_N through an inverter to the next scan flop
+        set q_n [$source findITerm Q_N]
+        if {[$q_n getNet] ne "NULL"} {
+            $q_n disconnect
+        }
+        set inverted [odb::dbNet_create $block extra_split_q_n]
+        $q_n connect $inverted
+        set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] extra_split_inv]
+        [$inverter findITerm A] connect $inverted
+        set link [odb::dbNet_create $block extra_split_link]
+        [$inverter findITerm Y] connect $link
+        foreach inst [$block getInsts] {
+            if {$inst ne $source && [$inst findITerm SCD] ne "NULL"} {
+                set next $inst
+                break
+            }
+        }
+        set scan_data [$next findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} {
+            $scan_data disconnect
+        }
+        $scan_data connect $link
+        puts "bad layout: $name/Q drives 24 new gates, Q_N drives [$next getName]/SCD through an inverter"
+    }
     latency {
         # Pad the frame-start flag with more registers behind the interpolator, eleven unless FAULT_REGISTERS says
         set registers [expr {[info exists ::env(FAULT_REGISTERS)] ? $::env(FAULT_REGISTERS) : 11}]
