@@ -108,10 +108,15 @@ Clocks
 ------
 
 ``tx_clk`` runs at 117.5 MHz (8.51 ns) and ``ring_clk`` at up to 25 MHz (40 ns). The
-two are asynchronous, and the macro synchronizes every signal between them. The
-macro has its own clock trees. Your clock tree must deliver each clock to its pin so
-that the port budgets above hold from the macro's clock pin, and balance the macro's
-insertion delay against the registers that face its ports. The table gives the
+two are asynchronous, and the macro synchronizes every signal between them. ``tx_clk``
+may run at any rate up to its rated one, and the throughput scales with it.
+``ring_clk`` may stop while no update, shift or transfer is in progress. It must run
+from the release of ``tx_rst_n`` until ``mac_ready`` rises, because the ring starts
+the first transfer itself.
+
+The macro has its own clock trees. Your clock tree must deliver each clock to its pin
+so that the port budgets above hold from the macro's clock pin, and balance the
+macro's insertion delay against the registers that face its ports. The table gives the
 latency from each clock pin to the macro's sinks, measured by ``make clock-report``
 among the final checks of run r13, with the views' SPEF of each corner and without
 derates:
@@ -147,26 +152,28 @@ Resets and configuration
 
 Both resets are active low, asserted asynchronously and released through
 synchronizers. ``tx_rst_n`` must stay low for at least four ``tx_clk`` cycles and
-``ring_rst_n`` for at least four ``ring_clk`` cycles. Release them after the clocks
-run. While ``tx_rst_n`` is low, ``mac_ready``, ``mac_busy`` and ``dfe_valid`` are low,
-credit pulses are ignored and frames in progress are dropped. ``dfe_i`` and ``dfe_q``
-read zero from the first rising edge of ``tx_clk`` after ``tx_rst_n`` is asserted, as
-in every cycle in which ``dfe_valid`` is low, so your four-state simulation sees no
-unknown on them after that edge (*Nizwa-TX interface*, *DFE port*). While
+``ring_rst_n`` for at least four ``ring_clk`` cycles and four ``tx_clk`` cycles.
+Release them after the clocks run. While ``tx_rst_n`` is low, ``mac_ready``,
+``mac_busy`` and ``dfe_valid`` are low, credit pulses are ignored and frames in
+progress are dropped. ``dfe_i`` and ``dfe_q`` read zero from the second rising edge
+of ``tx_clk`` after ``tx_rst_n`` is asserted, as in every cycle in which ``dfe_valid``
+is low, so your four-state simulation sees no unknown on them after that edge
+(*Nizwa-TX interface*, *DFE port*). While
 ``ring_rst_n`` is low, ``ring_out`` is 0, the ring ignores ``ring_shift`` and
 ``ring_update``, and the ``tx_clk`` domain keeps its traffic and configuration.
 
 Bring the macro up in this order:
 
 1. Assert both resets and the DFE's reset, with both clocks running.
-2. Release ``ring_rst_n``. The ring acts on ``ring_shift`` and ``ring_update`` from the
-   fifth ``ring_clk`` edge after the release.
+2. Release ``ring_rst_n``. The ring may ignore ``ring_shift`` and ``ring_update`` up to
+   the fifth rising edge of ``ring_clk`` after the release, so shift from the sixth
+   edge on.
 3. Shift in the 80-bit configuration, bit 0 first, with ``DFE_DEPTH`` at least 1,024
    places per channel and ``MARGIN`` 0 for gapless output on all eight channels, and
    update. 1,024 is the reset value, so this step may be left out at that depth.
 4. Release ``tx_rst_n``. The ring starts the first transfer by itself and the credit
    counters load the depth from it. ``mac_ready`` rises only after that transfer, at
-   most a few ``ring_clk`` cycles later.
+   most eight ``ring_clk`` cycles and 14 ``tx_clk`` cycles after the release.
 
 The DFE must empty its channel buffers whenever ``tx_rst_n`` is asserted, because the
 credit counters restart from ``DFE_DEPTH`` after that reset. Drive both from the same

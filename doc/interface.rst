@@ -32,7 +32,7 @@ port               dir  width  clock     meaning
 ``dfe_q``          out  12     tx_clk    Q, two's complement
 ``dfe_sof``        out  1      tx_clk    first sample of a frame
 ``dfe_eof``        out  1      tx_clk    last sample of a frame
-``dfe_credit``     in   8      tx_clk    per channel: a one-cycle pulse returns one place
+``dfe_credit``     in   8      tx_clk    per channel: each cycle high returns one place
 ``ring_in``        in   1      ring_clk  serial data into the ring
 ``ring_shift``     in   1      ring_clk  shift the ring by one bit
 ``ring_update``    in   1      ring_clk  load the configuration, capture the status
@@ -56,9 +56,10 @@ taken, and the MAC may offer another channel's word in the next cycle. ``mac_rea
 falls while the channel's buffer still has room for the word that the MAC may send in
 the same cycle, so a word offered while ready is high is never lost.
 
-Each channel's buffer holds 64 words. A frame starts once its header word is at the
-head of the buffer and its first slot is admitted. The MAC must then stay ahead of
-the air rate, which at MCS 6 is nine words per slot of 14,100 cycles.
+Each channel's buffer holds 64 words, not counting the header of a frame that waits
+for its first slot. A frame starts once its header word is at the head of the buffer
+and its first slot is admitted. The MAC must then stay ahead of the air rate, which at
+MCS 6 is nine words per slot of 14,100 cycles.
 
 After any reset, and after an underrun or a rejected header, the block drops the
 channel's words until one with ``mac_first`` set. A header with MCS 7 or LENGTH 0 is
@@ -68,11 +69,15 @@ frame's words from its LENGTH. A word with ``mac_first`` set that arrives before
 previous frame's last word is rejected like a bad header, so that a payload word can
 never be taken for a header. The earlier frame then ends by underrun, and the channel
 drops words until that underrun has happened and a new word with ``mac_first`` set
-arrives. A word without ``mac_first`` that arrives after a frame's last word is
+arrives. The MAC port does not show that underrun. A header that arrives after the
+old frame's last sample (``dfe_eof``) is accepted, and one that arrives earlier may be
+rejected. A word without ``mac_first`` that arrives after a frame's last word is
 dropped without status.
 
 ``mac_busy[c]`` is high while channel ``c`` has a word in its buffer, or a frame that
-has started and whose last sample has not yet left on the DFE port.
+has started and whose last sample has not yet left on the DFE port. It rises at most
+three cycles after a header of ``c`` that is not rejected is taken, and falls two cycles
+after the frame's last sample (``dfe_eof``), once no word of ``c`` is left.
 
 An underrun happens when the front end needs a PSDU word of a channel whose buffer
 is empty. The slot in progress is completed with zero data bits, the frame ends with
@@ -89,18 +94,20 @@ samples leave in order. The first sample of a frame has ``dfe_sof`` set and the 
 gives ``640 (4 + 2 + 3 + NSYM) + 64`` samples.
 
 ``dfe_i`` and ``dfe_q`` read zero in every cycle in which ``dfe_valid`` is low,
-from the first rising edge of ``tx_clk`` after ``tx_rst_n`` is asserted. Between the
+from the second rising edge of ``tx_clk`` after ``tx_rst_n`` is asserted. Between the
 assertion of ``tx_rst_n`` and that edge, ``dfe_valid`` is already low while ``dfe_i``
-and ``dfe_q`` may still hold the last sample, because the data registers have no
-reset. You must not read the data in that interval. Release 1.1 and earlier hold the
-last sample while ``dfe_valid`` is low, and leave ``dfe_i`` and ``dfe_q`` unknown
-after power-up until the first sample.
+and ``dfe_q`` may hold any value, because the data registers have no reset and the
+assertion reaches their inputs asynchronously. You must not read the data in that
+interval. Release 1.1 and earlier hold the last sample while ``dfe_valid`` is low, and
+leave ``dfe_i`` and ``dfe_q`` unknown after power-up until the first sample.
 
 Channel ``c`` may send a sample only while its credit count is above zero. The count
 is loaded with ``DFE_DEPTH`` when the block becomes configured after ``tx_rst_n``
-(below), grows by one for every pulse on ``dfe_credit[c]`` and shrinks by one for every
-sample sent. A pulse counts from the second cycle after it is seen at the port. A
-pulse and a sample of the same channel in one cycle leave the count unchanged.
+(below), grows by one for every place returned and shrinks by one for every sample
+sent. Each cycle in which ``dfe_credit[c]`` is high returns one place. Pulses must
+never raise a channel's credit count above 4095. A pulse counts from the second cycle
+after it is seen at the port. A pulse and a sample of the same channel in one cycle
+leave the count unchanged.
 Pulses are ignored while ``tx_rst_n`` is low and until the block is configured.
 
 A slot of channel ``c`` is admitted when the channel's unpromised space reaches the
@@ -124,7 +131,9 @@ until a credit for that channel arrives, so a negative ``MARGIN`` can hold up ot
 channels.
 
 For gapless output on all eight channels the DFE needs at least 1,024 places per
-channel with ``MARGIN`` 0 (see *Nizwa-TX specification*, *Flow control*). A DFE with
+channel with ``MARGIN`` 0 (see *Nizwa-TX specification*, *Flow control*). Gapless
+means that a DFE taking one sample every 14,100 / 640 cycles of ``tx_clk`` from a
+frame's first sample never finds the channel empty before its last. A DFE with
 640 places per channel runs dry between consecutive full slots of a frame.
 
 Configuration ring
@@ -164,6 +173,7 @@ bits        name              reset       meaning
 ==========  ================  ==========  ===========================================
 
 The reset values are those of the ring's held configuration. ``SR`` resets to 0.
+``DFE_DEPTH - MARGIN`` must be at least 640.
 
 Transfer to ``tx_clk``
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +182,7 @@ An update copies ``SR[63:0]`` into the ring's held configuration and starts a
 transfer to the ``tx_clk`` domain by a four-phase handshake. The values take effect
 there at once when the transfer lands, at most three ``ring_clk`` cycles and four
 ``tx_clk`` cycles after the update. The handshake is free again at most eight
-``ring_clk`` cycles after the update.
+``ring_clk`` cycles and eight ``tx_clk`` cycles after the update.
 
 An update during a transfer changes the held configuration only once that transfer
 has completed; the later update is then sent by a transfer of its own. Of several
@@ -180,14 +190,16 @@ updates during one transfer, only the last is sent.
 
 ``DFE_DEPTH`` is loaded into the credit counters only by the first transfer after
 ``tx_rst_n``. The ring starts that transfer by itself as soon as it sees the
-``tx_clk`` side out of reset, with the values it holds. To use a depth other than
+``tx_clk`` side out of reset, with the values it holds. That transfer lands at most
+eight ``ring_clk`` cycles and 13 ``tx_clk`` cycles after the later of the two releases,
+and ``mac_ready`` rises one ``tx_clk`` cycle after it lands. To use a depth other than
 the reset value, write it while ``tx_rst_n`` is low, or write it and then reset the
 ``tx_clk`` domain. Until the first transfer lands, ``mac_ready`` stays low and no slot
 is admitted.
 
 The status bits cross to ``ring_clk`` through synchronizers and are captured by an
-update. A status bit set in the ``tx_clk`` domain shows in a capture that starts at
-least four ``ring_clk`` cycles later.
+update. A status bit set in the ``tx_clk`` domain shows in a capture at the fourth
+rising edge of ``ring_clk`` after it is set, or at any later one.
 
 Resets
 ------
@@ -198,15 +210,15 @@ Both resets are asserted asynchronously and released through synchronizers.
   Every ``tx_clk`` register is cleared at once. Frames in progress are dropped
   without an END slot, the channel buffers are emptied, ``mac_ready``, ``mac_busy``
   and ``dfe_valid`` are low, credit pulses are ignored and the status bits are
-  cleared. ``dfe_i`` and ``dfe_q`` have no reset and read zero from the first rising
+  cleared. ``dfe_i`` and ``dfe_q`` have no reset and read zero from the second rising
   edge of ``tx_clk`` after the assertion (see *DFE port*). A dropped frame never sends
   the ``D`` samples that its last finished slot deferred. The ``tx_clk`` side of the
   ring returns to its reset values and waits for the first transfer. The DFE's channel
-  buffers must be emptied by the same reset (see *Nizwa-TX integration*). The logic
-  acts from the sixth rising edge of ``tx_clk`` after the release, and ``mac_ready``
-  rises only after the first transfer. A status capture at the third rising edge of
-  ``ring_clk`` after ``tx_rst_n`` falls, or at any later one, shows the status bits
-  cleared.
+  buffers must be emptied by the same reset (see *Nizwa-TX integration*). The
+  ``tx_clk`` logic ignores the first five rising edges of ``tx_clk`` after the release,
+  may act on the sixth, and acts on every one from the seventh. ``mac_ready`` rises only
+  after the first transfer. A status capture at the fourth rising edge of ``ring_clk``
+  after ``tx_rst_n`` falls, or at any later one, shows the status bits cleared.
 
 ``ring_rst_n``
   Every ``ring_clk`` register is cleared: ``SR`` is 0 and the held configuration
@@ -214,17 +226,18 @@ Both resets are asserted asynchronously and released through synchronizers.
   traffic. A transfer in progress completes if the ``tx_clk`` side has already taken
   it, and is lost otherwise. No transfer starts until the next update, unless the
   ``tx_clk`` side still waits for its first transfer, which then carries the reset
-  values. The ring acts on ``ring_shift`` and ``ring_update`` from the fifth rising edge
-  of ``ring_clk`` after the release; earlier edges are ignored. The status
-  synchronizers are cleared too, so a capture shows the status from the eighth edge
-  after the release.
+  values. The ring ignores ``ring_shift`` and ``ring_update`` on the first four rising
+  edges of ``ring_clk`` after the release, may act on the fifth, and acts on every one
+  from the sixth. The status synchronizers are cleared too, so a capture at the eighth
+  rising edge after the release, or at any later one, shows the status, and an earlier
+  one may show the status bits cleared.
 
 Minimum lengths
   ``tx_rst_n`` must stay low for at least 4 ``tx_clk`` cycles and ``ring_rst_n`` for
-  at least 4 ``ring_clk`` cycles. Assertion reaches every register directly, so the
-  length only has to cover the reset pins' pulse width and the removal time at the
-  synchronizers; four cycles also make the release of either handshake side visible
-  to the other before it can start a new transfer.
+  at least 4 ``ring_clk`` cycles and 4 ``tx_clk`` cycles. Assertion reaches every
+  register directly, so the length only has to cover the reset pins' pulse width and
+  the removal time at the synchronizers; four cycles also make the release of either
+  handshake side visible to the other before it can start a new transfer.
 
 With ``test_mode`` high the synchronizers and reset trees are bypassed and each reset
 acts directly.

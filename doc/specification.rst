@@ -729,9 +729,10 @@ count is cleared by ``tx_rst_n`` and shifts the synchronizer's output in, one bi
 edge, and the gate closes once the synchronizer's output and the count's last bit are
 both high. The count follows the synchronizer as the tree's registers do, which
 sign-off's crossing check requires of every register that the port clears. The
-synchronizer releases at the second rising edge after the port, and the root, the
-branches and the leaves follow at the third, fourth and fifth, exactly as in release
-2.0, so the logic acts from the sixth edge (*Nizwa-TX interface*, *Resets*). The
+synchronizer releases at the second rising edge after the port, or at the third when
+the port's release comes too close before the first, and the root, the branches and
+the leaves follow on the next three edges, which the gate passes, so the logic acts
+from the sixth or the seventh edge (*Nizwa-TX interface*, *Resets*). The
 assertion of ``tx_rst_n`` stays asynchronous and reaches every tree register whether
 the gate is open or not. Note that a count started by the port's release, rather than
 by the synchronizer's, would close the gate with the branches and leaves still
