@@ -4,6 +4,7 @@ module clip_filter (
   input  logic               clk,
   input  logic signed [11:0] sample,
   input  logic signed [11:0] sample_copy,
+  input  logic               parity,
   input  logic [16:0]        residue,
   input  logic [16:0]        residue_copy,
   input  logic [14:0]        tap_enable,
@@ -55,13 +56,13 @@ module clip_filter (
 
   // Round a tie to the neighbour of the sample's parity, as x - rne(x G, 16) does
   // An odd sample adds one less than the half, so that its tie lands on the lower neighbour and needs only its low
-  // bit set.
+  // bit set. The parity comes from a register of its own, which keeps the sample's low bit within its load limit.
   assign scaled = 28'(block_low_low) + (28'(block_low_high) <<< 9) + (28'(block_high_low) <<< 6)
-    + (28'(block_high_high) <<< 15) + 28'sd32767 + 28'(!sample[0]);
-  assign tie = scaled[15:0] == {16{sample[0]}};
+    + (28'(block_high_high) <<< 15) + 28'sd32767 + 28'(!parity);
+  assign tie = scaled[15:0] == {16{parity}};
 
   always_ff @(posedge clk) begin
-    tap[0] <= {scaled[27:17], tie ? sample[0] : scaled[16]};
+    tap[0] <= {scaled[27:17], tie ? parity : scaled[16]};
     for (int k = 1; k < TAPS; k++) begin
       tap[k] <= tap[k - 1];
     end

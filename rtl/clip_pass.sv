@@ -50,6 +50,8 @@ module clip_pass #(
   logic signed [11:0]   line_q [1:SUBTRACT_STAGE];
   logic signed [11:0]   copy_i;
   logic signed [11:0]   copy_q;
+  logic                 parity_i;
+  logic                 parity_q;
   logic [TAPS-1:0]      tap_enable;
   logic [16:0]          residue_i;
   logic [16:0]          residue_i_copy;
@@ -95,10 +97,12 @@ module clip_pass #(
     end
   end
 
-  // Copy the sample for the second half of the noise multiplier
+  // Copy the sample for the second half of the noise multiplier, and its low bit for the tie rounding
   always_ff @(posedge gclk) begin
     copy_i <= line_i[NOISE_STAGE - 1];
     copy_q <= line_q[NOISE_STAGE - 1];
+    parity_i <= line_i[NOISE_STAGE - 1][0];
+    parity_q <= line_q[NOISE_STAGE - 1][0];
   end
 
   clip_gain u_gain (
@@ -125,6 +129,7 @@ module clip_pass #(
     .clk         (gclk),
     .sample      (line_i[NOISE_STAGE]),
     .sample_copy (copy_i),
+    .parity      (parity_i),
     .residue     (residue_i),
     .residue_copy (residue_i_copy),
     .tap_enable  (tap_enable),
@@ -136,6 +141,7 @@ module clip_pass #(
     .clk         (gclk),
     .sample      (line_q[NOISE_STAGE]),
     .sample_copy (copy_q),
+    .parity      (parity_q),
     .residue     (residue_q),
     .residue_copy (residue_q_copy),
     .tap_enable  (tap_enable),
