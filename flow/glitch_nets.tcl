@@ -137,11 +137,37 @@ proc space_glitch_nets {block} {
     return [dict size $spaced]
 }
 
+# Measure the room east of a fixed cell, up to the next fixed cell of its row or the room placement left it
+# Clock tree building moves a clock port's diode to its root after placement, sometimes into that room.
+proc fixed_room {block inst} {
+    set box [$inst getBBox]
+    set room [expr {round($::input_buffer_room * [$block getDbUnitsPerMicron])}]
+    if {![info exists ::fixed_cells]} {
+        set ::fixed_cells [lmap other [$block getInsts] {
+            expr {[$other getPlacementStatus] in {FIRM LOCKED COVER} ? $other : [continue]}
+        }]
+    }
+    foreach other $::fixed_cells {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] && [$other_box xMax] > [$box xMax]} {
+            set room [expr {min($room, max(0, [$other_box xMin] - [$box xMax]))}]
+        }
+    }
+    return $room
+}
+
 # List the strengths of a cell family that layout may use in place of an instance
 # A cell that the flow fixed in place (an input port's buffer) grows only into the room left beside it.
 proc glitch_sizes {block inst stem} {
     set db [ord::get_db]
     set sizes {}
+    set room 0
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+        set room [fixed_room $block $inst]
+    }
     foreach size {1 2 3 4 6 8 12 16} {
         set candidate [$db findMaster $stem$size]
         if {$candidate eq "NULL"} {
@@ -149,7 +175,6 @@ proc glitch_sizes {block inst stem} {
         }
         set usable 1
         if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
-            set room [expr {round($::input_buffer_room * [$block getDbUnitsPerMicron])}]
             set usable [expr {[$candidate getWidth] <= [[$inst getMaster] getWidth] + $room}]
         }
         foreach pattern $::layout_dont_use {
