@@ -52,6 +52,7 @@ set exempt_rows {
     u_ifft   {^(half\d|rotate\d|first_word)_q\[}                         control
     u_ifft   {^u_twiddle\d\.(digits|selects)_q\[}                        control
     gen_clip {^u_clip\.(line_[iq]|copy_[iq]|block|sof|eof|chan|hold)\[}  delay
+    gen_clip {^u_clip\.parity_[iq](\[|$)}                               delay
     gen_clip {^u_clip\.u_filter_[iq]\.tap\[([1-9]|1[0-4])\]\[}          delay
     gen_clip {^u_clip\.u_gain\.product_above(\[|$)}                      delay
     gen_clip {^u_clip\.(valid|busy)(\[|$)}                               control
