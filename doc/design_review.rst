@@ -894,11 +894,12 @@ another.
        path tables show the check's own time apart. Early edges are not windowed in
        the model, as the specification says.
      - ``make crosstalk`` on each level in r17, both modes at slow and fast.
-     - done on ``nizwa_tx``, the grade and the tall derivative, released with the
-       crosstalk repair in 2.5 (r18: setup +0.120, +0.211 and +0.282 ns, hold at fast
-       +0.021, +0.009 and +0.052 ns). Open on the two-pass derivative, which keeps
-       release 2.2 (r17: setup -0.271 ns); its candidate of run x5 meets it but is over
-       the idle power bound.
+     - done on ``nizwa_tx``, the grade and the tall derivative, which take the crosstalk
+       repair (r19, release 2.6: setup +0.354, +0.296 and +0.346 ns, hold at fast
+       +0.025, +0.022 and +0.032 ns). Open on the two-pass derivative 2.6, which
+       builds without the repairs (r19: setup -1.230 ns, hold at fast -0.172 ns); its
+       repaired candidate of run x5 (release 2.2's RTL) met it but went over the idle
+       power bound.
    * - 53
      - The glitch list left out the asynchronously sampled nets: the reset nets up to
        the synchronizers, the ``test_mode`` bypass, the reset trees and the
@@ -908,10 +909,13 @@ another.
        SRAM clocks, selects, write enables and bit masks, found by query in the final
        database. The project added the tie trees on asynchronous pins (row 61).
      - ``make noise`` on each level in r17; ``make noise-fault``.
-     - done on the tall derivative 2.5 (no net over, from 123 in r17); open on
-       ``nizwa_tx`` 2.5 with 4 nets over (2 clock trunks, 2 ``scan_en`` nets) and on the
-       grade 2.5 with 12 (r18, from 174 and 103), each held through 0.6 to 1.4 kohm of
-       its own wire, and on the two-pass derivative as released (184)
+     - open on every 2.6 layout (r19, nets over at slow): ``nizwa_tx`` 21 (``scan_en``,
+       clock and ``test_mode`` nets), the grade 25, the tall derivative 1 (a
+       ``scan_en`` net, 7 mV over) and the two-pass derivative 76. On the three
+       repaired layouts the worst are held through 1 to 2.6 kohm, nearly all of it
+       their own wire; on the two-pass derivative through weak drivers as well. The
+       2.5 layouts had 4, 12, 0 and, for the two-pass 2.2, 184. Splitting at 30 fF on ``nizwa_tx`` left seven limit misses
+       after the repair rounds (run x10)
    * - 54
      - Doubling and removing the couplings was called a bound, though an opposite
        edge at the worst moment can cost more than twice the coupling.
@@ -937,7 +941,8 @@ another.
        of each level. The two-pass derivative keeps them off in release 2.5 and builds
        as released in 2.2.
      - CI's netlist and floorplan comparisons; r17's and r18's release comparisons.
-     - passes: 16 of 16 files equal their checksums in r17 and in each part of r18
+     - passes: 16 of 16 files equal their checksums in r17, in each part of r18, and in
+       r19 (part b and part c, against run x9's)
    * - 57
      - The router's extraction keeps every coupling by pair, summed over the layers,
        and sign-off's grounds each below 0.1 fF. On ``nizwa_tx`` the couplings are 57%
@@ -956,9 +961,9 @@ another.
        each sink by up to 0.35 ns at slow.
      - The clock tree tables of each crosstalk report.
      - open: by the estimate, the ``tx_clk`` port registers leave sign-off's window on
-       ``nizwa_tx`` 2.5 and the grade 2.5 (0.271 and 0.284 ns against 0.255 and
-       0.222 ns), reach it on the tall derivative 2.5 (0.255 ns) and leave it on the
-       two-pass derivative as released (0.314 ns; r17, r18)
+       every 2.6 layout at slow (r19: 0.360, 0.319, 0.313 and 0.340 ns for
+       ``nizwa_tx``, the grade, the tall and the two-pass derivative, against 0.255,
+       0.222, 0.255 and 0.255 ns)
    * - 59
      - The fill lowers the coupling shares but slows the weak edges further, so the
        window figure was worse with fill on every macro (``nizwa_tx`` setup -0.083 ns
@@ -969,7 +974,8 @@ another.
        the filled one.
      - Run x1; run r18.
      - passes: filled window setup +0.165 to +0.367 ns in x1, +0.120 to +0.282 ns on
-       the three 2.5 releases in r18
+       the three 2.5 releases in r18, +0.296 to +0.354 ns on the three repaired 2.6
+       layouts in r19
    * - 60
      - The tool keeps its sign-off aim in the database, so a layout written with the
        model on would carry it into every later timing session of the router.
@@ -985,9 +991,9 @@ another.
      - high
      - The noise check lists those tie trees as their own category.
      - ``make noise``.
-     - done on the three 2.5 releases: with a tie cell beside each pin
-       (``tie_cells local``) none is over in r18 (85, 47 and 59 in r17); open on the
-       two-pass derivative as released (87)
+     - done on the three repaired layouts: with a tie cell beside each pin (``tie_cells
+       local``) no tied reset net is over in r18 or r19 (85, 47 and 59 in r17); the
+       two-pass derivative 2.6 has none over either (r19)
    * - 62
      - A stale list of fill rectangles overlapped signal wires, which the plain
        extraction took silently (48,713 shapes touched other nets).
@@ -1005,9 +1011,9 @@ another.
      - ``glitch_clock_sizing gated`` sizes only the tree nets below a clock gate. The
        two derivatives keep releases 2.2 and 2.4 until a repaired layout passes.
      - ``make idle-power`` in the sign-offs of r18; runs x5, x6 and x7.
-     - done on the tall derivative 2.5 (1.366 mW, r18); open on the two-pass
-       derivative, whose gated candidates missed hold at fast or left slew misses (runs
-       x6 and x7)
+     - done on the tall derivative (1.366 mW in r18, 1.474 mW in 2.6, r19); the two-pass
+       derivative 2.6 builds without the repairs (1.483 mW), and its gated candidates
+       missed hold at fast or left slew misses (runs x6 and x7)
    * - 64
      - The nets left over the noise limit are held through their own wire, which a
        stronger driver cannot help.
@@ -1024,7 +1030,7 @@ another.
      - None in release 2.5. Gated sizing gives 1.651 mW but leaves 19 nets over the
        noise limit against 12 (run x6).
      - ``make idle-power-135`` in the sign-off of r18.
-     - open: 1.729 mW against 1.725 mW
+     - passes on the grade 2.6: 1.666 mW against 1.725 mW (r19); 2.5 drew 1.729 mW
    * - 66
      - Glitch repair sized ``nizwa_tx``'s ``tx_clk`` tree root from ``inv_8`` to
        ``inv_16``, and placement moved it 7.56 um from the port's diode, which the
@@ -1035,3 +1041,111 @@ another.
      - ``make spares`` in the sign-offs of r18; run x8.
      - passes: the spares check passes on ``nizwa_tx`` 2.5 and the grade 2.5 (r18,
        parts d and b)
+
+Release 2.6: the standard's frame and the checks' claims
+--------------------------------------------------------
+
+Rows 67 to 72 are findings against release 2.5, each stated with a worked case from
+the requirements, the specification, the reference model and the RTL. Rows 73 and 74
+are faults that the first layouts of the new RTL showed (run r19, part a). Figures are
+from run r19 unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 67
+     - The frame was the specification's own, not IEEE 802.15.4g MR-OFDM option 1:
+       a one-frame run of MCS 2 at clip levels 4095 put 53.5% of the STF's energy on
+       odd multiples of 4, the fourth STF slot repeated the third, and a frame of MCS 3
+       with all data bits 1 carried pilots on subcarriers -48, -35, ... 44, none of the
+       standard's sets. The LTF, the PHR's layout and HCS, the scrambler's seed, the
+       repetition of MCS 0 to 2 and the interleaver's rows differed as well.
+     - high
+     - The specification, the model and the RTL take every table and rule of the frame
+       from the standard's clause 18.2 for option 1 (*Frame format* to *Tones*, and
+       *Window* for the STF's boost and negated half); MCS 4 to 6 stay beyond it.
+     - ``model/tests/test_standard.py``; the ``stf`` and ``pilots`` runs of every
+       macro's bench; ``make frame-check`` and its fault.
+     - passes: the eight model tests fail on the model of f79a104 and pass; both runs
+       fail on the RTL of f79a104 and pass; the STF holds 100.000% of its energy on
+       multiples of 8, and PSDU slots 10 to 13 carry sets 5 to 8. The figures were
+       typed from a public implementation that reports agreement with the standard's
+       Annex M, not from the standard's text.
+   * - 68
+     - With ``CLIP_LEVEL_1`` 144, the sample (289, 3) has a gain of exactly 32768, and
+       the clip filter took the noise (144, 2) where step 6 gives (145, 1): frames
+       with such a gain on an odd component sent samples 1 LSB off the model.
+     - medium
+     - The first filter tap rounds a tie to the neighbour of the sample's parity,
+       taken from a register of its own (row 73), in every pass of both macros.
+     - ``make unit-clip_pass`` (46 tie samples); the ``cliptie`` run of every macro's
+       bench.
+     - passes: the unit bench fails on the RTL of f79a104 with 46 errors and passes;
+       the ``cliptie`` run fails on it and passes.
+   * - 69
+     - The fanout check counted each output pin of a register alone, so a register
+       with 24 loads on Q and its chain link on Q_N passed as 24; the 2.5 layouts of
+       ``nizwa_tx`` and the tall derivative had such a register
+       (``u_ring.gen_level[0].one_level_q[0]``).
+     - medium
+     - The check counts each register over all its outputs, its chain link among
+       them, and stitching copies a flip-flop at the limit that has a reset, sharing
+       its loads, instead of linking through Q_N.
+     - ``make fanout`` in every sign-off; the ``fanout_split`` fault of
+       ``check-faults``.
+     - passes: the fault fails the new count and passed the old one; worst 24 on each
+       2.6 layout.
+   * - 70
+     - The grade's idle bound was set at 1.73 mW, where release 2.1's 1.50 mW scaled
+       by the clock gives 1.725 mW; release 2.5 drew 1.729 mW.
+     - low
+     - The bound is 1.725 mW, printed to three decimals so that its fault test reads
+       it.
+     - ``make idle-power`` in the grade's sign-off.
+     - passes: 1.666 mW on the grade 2.6.
+   * - 71
+     - The interface promised exact edge counts after asynchronous reset events (a
+       status capture at the third ``ring_clk`` edge after ``tx_rst_n`` falls, the
+       ring acting from the fifth edge after ``ring_rst_n``'s release), which a
+       synchronizer takes one edge later when the event comes close before an edge.
+     - medium
+     - Each count carries the extra edge (*Nizwa-TX interface*, *Resets*; the
+       specification's *Always-on group*; the integration notes' bring-up).
+     - read from ``rtl/sync_cell.sv``, ``rtl/reset_tree.sv``, ``rtl/ring.sv`` and the
+       constraints; no run, since a zero-delay simulation cannot show the late edge.
+     - done in the documents
+   * - 72
+     - Rules a user had to guess: the buffer's size with a waiting header, credit
+       levels held for several cycles, ``mac_busy``'s delay, the first transfer's
+       bound, the credit count's ceiling, ``DFE_DEPTH - MARGIN``, what gapless means,
+       a header after a premature one, and whether either clock may stop or slow.
+     - low
+     - Each is stated where a reader looks first, with bounds read from the RTL.
+     - read from the RTL; no run.
+     - done in the documents
+   * - 73
+     - The tie rounding read the sample's low bit in 18 more places, which put the
+       first pass's delay-line register ``gen_clip[0].u_clip.line_q[4][0]``, which
+       has no reset and so cannot be copied, at 25 loads with its chain link (part a).
+     - medium
+     - Each clip filter takes the parity from a copy register loaded with the
+       sample's low bit.
+     - ``make fanout`` in every sign-off; ``make unit-clip_pass`` and
+       ``bench-checks``.
+     - passes: worst 24 on each 2.6 layout
+   * - 74
+     - On the grade, glitch repair grew ``input_buffer_tx_rst_n`` to ``sg13g2_buf_8``
+       over ``input_diode_tx_clk``, which clock tree building had moved into the room
+       left beside the buffer, and detailed routing stopped on the overlap (part a).
+     - medium
+     - Glitch repair grows a fixed cell only into the room free up to the next fixed
+       cell of its row, within the same bound.
+     - the grade's layout and sign-off.
+     - passes: the grade 2.6 routes and passes ``drc``

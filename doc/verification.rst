@@ -56,6 +56,25 @@ run                what it shows
                    has clipped samples on the last and the first sample of slots
 =================  =============================================================
 
+Three more runs of the same bench take one frame each from case folders of their own
+(``+test=single +cases=tests/cases/FOLDER``). Each is an extra bench of every macro's
+sign-off configuration, so ``make bench-checks``, coverage and mutants take them, but
+not sign-off's ``bench`` at a release, which holds a description's twelve runs.
+
+===========  =================================================================
+folder       what it shows
+===========  =================================================================
+``stf``      MCS 2, LENGTH 9, clip levels 4095, so nothing clips; its STF and
+             header are the standard's (*Frame check* below)
+``pilots``   MCS 3, LENGTH 230, with a PSDU whose scrambled data bits are all 1,
+             so that inner PSDU slots differ only in their pilots
+``cliptie``  MCS 2, LENGTH 9 at ``CLIP_LEVEL_1`` 144, drawn until gains of exactly
+             32768 on odd components change samples at the port
+===========  =================================================================
+
+The RTL before the standard's frame and the tie rounding (commit f79a104) fails all
+three at the frame's seventh sample, and the current RTL passes them.
+
 Every run also checks that ``dfe_i`` and ``dfe_q`` read zero whenever ``dfe_valid``
 is low (*Nizwa-TX interface*, *DFE port*). The check samples the ports at every
 falling edge of ``tx_clk`` from the first assertion of ``tx_rst_n`` on, and skips the
@@ -83,6 +102,34 @@ case files.
 
 In runs r08 (release 1.0) and r11 (release 1.2) every run passed in sign-off's
 ``bench``, and coverage was 98.9% of lines and 97.8% of branches.
+
+Frame check
+-----------
+
+The frame follows IEEE Std 802.15.4g-2012, clause 18.2, for option 1 (specification,
+*Frame format*). ``model/tests/test_standard.py`` compares the model with figures
+typed from the standard: the twelve STF tones, the LTF sequence, the 13 pilot sets in
+order, the pilot signs from the PN9 generator, the scrambler seed of index 0, the
+rotated copies of MCS 0 to 2, and, at the output, the STF's spectrum and the fourth
+STF symbol's negated second half. All eight tests fail on the model of commit
+f79a104.
+
+``make frame-check`` reads the expected samples of the ``stf`` and ``pilots`` runs,
+which the bench compares with the RTL's sample by sample. A 512-point DFT of samples
+640 to 1151 (one STF period at the output rate) must hold at least 99.9% of the
+energy on multiples of 8 and at most 0.01% on odd multiples of 4; the case gives
+100.000% and 0.0000%. The fourth STF slot must equal the third in its first half and
+be its negation in its second, away from the filters' reach. PSDU slots 10 to 13 must
+each carry one of the standard's pilot sets, each the set after the previous slot's:
+the check takes OFDM samples 20 to 147 of each slot at the base rate, finds the linear
+phase that brings the data tones to 45 degrees, and reads the pilots as the tones on
+the real axis. The case gives sets 5, 6, 7 and 8. ``make frame-check-fault`` shows it
+failing on a fourth STF slot that repeats the third and on two swapped PSDU slots.
+
+The standard's text was not on hand. Its figures were taken from a public
+implementation of the PHY that reports agreement with the standard's Annex M example,
+so a difference between that implementation and the standard would pass these checks
+unseen.
 
 Two-pass bench
 --------------
@@ -257,6 +304,19 @@ the count must fail.
 
 Mutants
 -------
+
+Release 2.6's draw, in sign-off's ``mutants`` check of run r19 (RTL of commit b7440e8,
+with the ``stf``, ``pilots`` and ``cliptie`` runs counted), caught 28 of 30 mutants
+over all modules and 18 of 20 in control logic, with 98.9% of lines and 97.6% of
+branches covered. Its survivors are 13 (``credit_pulse[1]`` held at 1 in the root
+gate's enable), 22 (a status synchronizer's second stage never reset), 90 (the
+mapper's ``start`` inverted in its busy flag, which holds the root gate open) and 96
+(the window's pace register loaded with 2 in its idle state). Each was applied by hand
+to a copy of the RTL and ``make bench-checks`` was run on it: 13 failed 10 of the 15
+runs and 90 failed 9, each with the root gate open after 256 idle cycles; 22 failed
+both ``resets`` runs with the synchronizer not cleared while ``ring_rst_n`` is low; 96
+failed every run but ``idle`` with a run's first input 9 cycles after the window took
+its first slot, not 7. The unmodified RTL passes all 15.
 
 The two-pass derivative's draw, in sign-off's ``mutants`` check of run r14 (RTL of
 commit 2bd542e, with the ``edges`` run counted), caught 27 of 30 mutants over all
