@@ -909,9 +909,9 @@ another.
        SRAM clocks, selects, write enables and bit masks, found by query in the final
        database. The project added the tie trees on asynchronous pins (row 61).
      - ``make noise`` on each level in r17; ``make noise-fault``.
-     - open on every 2.6 layout (r19, nets over at slow): ``nizwa_tx`` 21 (``scan_en``,
-       clock and ``test_mode`` nets), the grade 25, the tall derivative 1 (a
-       ``scan_en`` net, 7 mV over) and the two-pass derivative 76. On the three
+     - open on every 2.6 layout (r19, nets over at slow): ``nizwa_tx`` 24 (``scan_en``,
+       clock, reset tree and ``test_mode`` nets), the grade 25, the tall derivative 1 (a
+       ``scan_en`` net, 7 mV over) and the two-pass derivative 169. On the three
        repaired layouts the worst are held through 1 to 2.6 kohm, nearly all of it
        their own wire; on the two-pass derivative through weak drivers as well. The
        2.5 layouts had 4, 12, 0 and, for the two-pass 2.2, 184. Splitting at 30 fF on ``nizwa_tx`` left seven limit misses
@@ -993,7 +993,8 @@ another.
      - ``make noise``.
      - done on the three repaired layouts: with a tie cell beside each pin (``tie_cells
        local``) no tied reset net is over in r18 or r19 (85, 47 and 59 in r17); the
-       two-pass derivative 2.6 has none over either (r19)
+       two-pass derivative 2.6, built without the tie repair's settings, has 85 tied
+       reset nets over at slow (r19)
    * - 62
      - A stale list of fill rectangles overlapped signal wires, which the plain
        extraction took silently (48,713 shapes touched other nets).

@@ -6,12 +6,14 @@ views into ``build/nizwa_tx/views`` from the final database and loads each one o
 (``make views`` does the same on its own): the GDS, the LEF abstract, Liberty models
 at the slow and fast corners in the functional and scan shift modes, the final
 netlist with and without physical cells, SPEF for each corner and the SDC of each
-mode with the port delays written as numbers. The figures on this page come from the
-release run r13 (commit 0f54718, release 2.1) unless a section names another source.
-Release run r14 built ``nizwa_tx`` again from the same netlist, and its layout and
-sign-off figures are r13's.
-This page lists what the chip around the macro must provide. *Release 2.1* says what
-changes for you if you hold release 2.0, and *Release 2.0* what changed from 1.2 to 2.0.
+mode with the port delays written as numbers. The figures on this page come from
+release run r19 (release 2.6) unless a section names another source.
+This page lists what the chip around the macro must provide. Release 2.6 keeps the
+ports, pins, outline, supply straps and constraints of release 2.5, but it sends the
+frame of IEEE Std 802.15.4g-2012 for MR-OFDM option 1, so every view and the expected
+data of your chip's simulation are new (*Nizwa-TX release notes*, *Release 2.6*).
+*Release 2.1* says what changes for you if you hold release 2.0, and *Release 2.0* what
+changed from 1.2 to 2.0.
 
 Outline and pins
 ----------------
@@ -65,26 +67,27 @@ The shift models (``nizwa_tx_shift_slow.lib`` and ``nizwa_tx_shift_fast.lib``) a
 written from the shift constraints, with ``scan_en`` and ``test_mode`` held at 1. In
 test mode the reset bypass takes ``tx_rst_n`` and ``ring_rst_n`` straight to the
 registers, so their setup times grow. At slow and the tables' smallest transitions
-they are 3.07 ns and 3.04 ns, against 1.10 ns and 1.46 ns in the functional model.
+they are 0.97 ns and 2.17 ns, against -0.08 ns and 0.89 ns in the functional model.
 The minimum ``tx_clk`` period includes the shift mode's clock uncertainty of 1.2 ns
-(8.79 ns at slow, against 7.85 ns in the functional model). Every clock-to-output arc
+(8.75 ns at slow, against 7.81 ns in the functional model). Every clock-to-output arc
 is within 1 ps of the functional model's, because the kit's scan flip-flops check their data and scan
 inputs in either mode.
 
 Each pin of the LEF carries its antenna figures on its own layer for your router's
 antenna check. An input gives the gate area of the cells on its net
-(``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer, 1.9344 um2 for the ``ring_clk``
-root and 3.8688 um2 for the ``tx_clk`` root) and the diffusion area of the antenna diodes there
-(``ANTENNADIFFAREA``, 2.0154 um2 from the one diode on each input). An output gives the
-diffusion area of its driver: 0.7086 um2 on 42 outputs, 0.6324 um2 on 12 and
-0.6772 um2 on 2 (``dfe_i[1]`` and ``dfe_i[2]``), as repair sized their buffers. The areas are summed from the cells' and SRAMs' LEF over
-the final netlist.
+(``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer, 0.7254 um2 on ``test_mode``,
+whose buffer repair sized, and 1.9344 um2 for each clock's root) and the diffusion area
+of the antenna diodes there (``ANTENNADIFFAREA``, 2.0154 um2 from the one diode on each
+input). An output gives the diffusion area of its driver: 0.7086 um2 on the 20 outputs
+that a buffer drives, and 0.6772 um2 on 30 and 0.6324 um2 on 6 that a delay cell of the
+hold repair drives. The areas are summed from the cells' and SRAMs' LEF over the final
+netlist.
 
 Every input pin drives one buffer just inside the macro, or the clock tree's root on
 the two clock pins, and carries an antenna diode (``sg13g2_antennanp``) beside that
 cell, so a long wire of the chip's router to the pin has a diode at its gate. The
-output pins are driven by buffers as before. The netlist without physical cells keeps
-these 63 diodes, because the SPEF holds their pins.
+output pins are driven by buffers or delay cells. The netlist without physical cells
+keeps these 63 diodes, because the SPEF holds their pins.
 
 
 Supplies
@@ -99,8 +102,8 @@ every strap of its own net. Nothing of the macro is drawn on TopMetal2, and the 
 leaves that layer free. The abstract closes Metal1 to TopMetal1 over the whole
 outline, so route over the macro on TopMetal2 only.
 
-Sign-off's static IR drop, with ideal supplies on every strap, was 0.070% on ``VDD``
-(0.838 mV) and 0.064% on ``VSS`` (0.765 mV) at the workload's 21.33 mW, against the
+Sign-off's static IR drop, with ideal supplies on every strap, was 0.056% on ``VDD``
+(0.677 mV) and 0.058% on ``VSS`` (0.700 mV) at the workload's 22.01 mW, against the
 3% limit. The chip's grid adds its own drop to these figures, so give the macro's
 straps a feed at every crossing.
 
@@ -118,16 +121,16 @@ The macro has its own clock trees. Your clock tree must deliver each clock to it
 so that the port budgets above hold from the macro's clock pin, and balance the
 macro's insertion delay against the registers that face its ports. The table gives the
 latency from each clock pin to the macro's sinks, measured by ``make clock-report``
-among the final checks of run r13, with the views' SPEF of each corner and without
+among the final checks of run r19, with the views' SPEF of each corner and without
 derates:
 
 ======  ============  =====  =====  =====  =====  ======
 corner  clock         sinks  min    mean   max    spread
 ======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,089  1.651  1.743  1.880  0.229
-slow    ``ring_clk``  204    0.560  0.567  0.581  0.020
-fast    ``tx_clk``    7,089  0.673  0.723  0.757  0.084
-fast    ``ring_clk``  204    0.247  0.250  0.256  0.009
+slow    ``tx_clk``    7,144  1.754  1.866  1.999  0.244
+slow    ``ring_clk``  204    0.684  0.709  0.721  0.037
+fast    ``tx_clk``    7,144  0.731  0.785  0.848  0.117
+fast    ``ring_clk``  204    0.298  0.316  0.319  0.022
 ======  ============  =====  =====  =====  =====  ======
 
 Times are in ns.
@@ -135,17 +138,17 @@ The ``tx_clk`` sinks include the eight clock pins of the SRAMs. The
 written SDC gives the mean arrivals of the table in its comments, and its port delays
 refer to a register's clock pin near the mean arrival. Sign-off times the port
 registers, which face your logic, with its own extraction and derates. For the
-``tx_clk`` port registers it read a mean arrival of 1.788 ns at slow and 0.781 ns at
-fast, with no port register more than 83 ps and 23 ps from the mean, and for the
-``ring_clk`` port registers 0.600 ns and 0.291 ns, within 9 ps and 7 ps.
+``tx_clk`` port registers it read a mean arrival of 1.942 ns at slow and 0.878 ns at
+fast, with no port register more than 137 ps and 88 ps from the mean, and for the
+``ring_clk`` port registers 0.772 ns and 0.385 ns, within 42 ps and 33 ps.
 
-Timers that report clock skew (``report_clock_skew``) give about 1.98 ns for
+Timers that report clock skew (``report_clock_skew``) give about 1.96 ns for
 ``tx_clk`` at slow. That figure is no spread of the registers. It comes from the root
-clock gate ``u_root_gate``, whose clock pin sits near the root (0.215 ns) while the
-registers that drive its enable sit at the leaves (``u_out.credit_pulse[6]`` at
-1.959 ns), plus the setup uncertainty of 0.255 ns, less 0.023 ns of common path. The
+clock gate ``u_root_gate``, whose clock pin sits near the root (0.275 ns) while the
+registers that drive its enable sit at the leaves (``u_intlv_ctl.busy_q`` at
+2.011 ns), plus the setup uncertainty of 0.255 ns, less 0.029 ns of common path. The
 gate's enable check meets its setup with that skew counted. The registers' own spread
-is the 0.229 ns of the table (run r17, ``make clock-report``, which names the pair).
+is the 0.244 ns of the table (``make clock-report``, which names the pair).
 
 Resets and configuration
 ------------------------
@@ -194,20 +197,20 @@ directly from the pins, and ``scan_en`` is 1 during shift. Both clocks shift at
 ==========  ============  ================================  ==========  ===========
 chain       clock         length                            input       output
 ==========  ============  ================================  ==========  ===========
-0 to 7      ``tx_clk``    885 each, 886 on chain 7          scan_in[k]  scan_out[k]
+0 to 7      ``tx_clk``    892 each                          scan_in[k]  scan_out[k]
 8           ``ring_clk``  204                               scan_in[8]  scan_out[8]
 ==========  ============  ================================  ==========  ===========
 
-The chains of the 2.5 layouts hold 7,285 flip-flops. Every chain ends on a flip-flop
-with an asynchronous reset, so each scan output is known after reset, and no chain
-inverts, so your patterns need no inversion. A flip-flop that already drives the
-specification's limit of 24 loads, counted over all its outputs, is copied at
-stitching, and the copy takes half of the loads and a place in a chain of its own
-(*Nizwa-TX specification*, *Scan chains*). The next layouts of ``nizwa_tx`` and
-``nizwa_tx_tall`` copy ``u_ring.gen_level[0].one_level_q[0]``, which adds one
-flip-flop to a ``tx_clk`` chain. ``make scan-flush`` shifts a pattern through every
-chain of the final netlist, and ``build/nizwa_tx/scan_chains.txt`` lists each chain's
-flip-flops in order.
+The chains hold 7,340 flip-flops, and ``make scan-flush`` shifted a pattern through all
+of them in run r19. The grade's chains hold 7,339 and the tall derivative's 7,340, in
+the same nine chains. Every chain ends on a flip-flop with an asynchronous reset, so
+each scan output is known after reset, and no chain inverts, so your patterns need no
+inversion. A flip-flop that already drives the specification's limit of 24 loads,
+counted over all its outputs, is copied at stitching, and the copy takes half of the
+loads and a place in a chain of its own (*Nizwa-TX specification*, *Scan chains*).
+In ``nizwa_tx`` and ``nizwa_tx_tall`` the copy is of
+``u_ring.gen_level[0].one_level_q[0]``. ``build/nizwa_tx/scan_chains.txt`` lists each
+chain's flip-flops in order.
 
 Spare cells
 -----------
@@ -262,13 +265,13 @@ of the fixed database.
 Crosstalk, noise and current density
 ------------------------------------
 
-Release 2.5 analyses each macro's final layout with switching neighbours and for
-current density (*Nizwa-TX specification*, *Crosstalk and current density*).
-``nizwa_tx``, the 135 MHz grade and the tall derivative are released anew as 2.5, with
-the crosstalk and glitch repairs in their layouts (run r18). Their ports, pins,
-outlines and netlists keep their earlier releases' interfaces, but the layouts, views
-and SPEF are new, so take the 2.5 views of each. The two-pass derivative stays as
-released in 2.2, and its figures below are from run r17.
+Each macro's final layout is analysed with switching neighbours and for current
+density (*Nizwa-TX specification*, *Crosstalk and current density*). The figures below
+are those of the four 2.6 layouts in run r19. ``nizwa_tx``, the 135 MHz grade and the
+tall derivative have the crosstalk and glitch repairs in their layouts. The two-pass
+derivative's layout is built with every crosstalk and glitch repair off, as the flow's
+settings give for it, and it misses both the crosstalk window target and the glitch
+noise limits (below).
 
 Crosstalk margins
 ~~~~~~~~~~~~~~~~~
@@ -276,82 +279,98 @@ Crosstalk margins
 The window figure is each endpoint's sign-off slack less its crosstalk delta in the
 router's crosstalk model, the worse of the layout without fill and with the fill
 grounded. The estimate, with every coupling doubled on late edges and removed on early
-ones, stands beside it. It is no bound. Figures in ns, functional mode; the scan shift
-mode keeps more than +2.3 ns of setup and at most 0.024 ns less hold:
+ones, stands beside it. It is no bound. Figures in ns, functional mode:
 
 =========================  ===========  ===========  ===========  ===========
 check                      nizwa_tx     135          tall         2pass
-                           2.5 (r18)    2.5 (r18)    2.5 (r18)    2.2 (r17)
 =========================  ===========  ===========  ===========  ===========
-setup at slow, window      +0.120       +0.211       +0.282       -0.271
-setup at slow, estimate    +0.052       +0.233       +0.100       +0.034
-hold at slow, window       +0.194       +0.179       +0.175       -0.329
-hold at slow, estimate     +0.017       -0.091       +0.117       -0.501
-hold at fast, window       +0.024       +0.022       +0.055       -0.154
-hold at fast, estimate     -0.041       -0.078       -0.015       -0.239
+setup at slow, window      +0.354       +0.296       +0.346       -1.230
+setup at slow, estimate    +0.147       +0.107       +0.285       -0.996
+hold at slow, window       +0.148       +0.185       +0.259       -0.420
+hold at slow, estimate     -0.041       -0.071       0.000        -0.592
+hold at fast, window       +0.032       +0.028       +0.038       -0.169
+hold at fast, estimate     -0.070       -0.065       -0.036       -0.241
 =========================  ===========  ===========  ===========  ===========
 
-The 2.5 releases keep a positive window slack everywhere, but little of it at fast
-(+0.021 ns on ``nizwa_tx`` and +0.009 ns on the grade in the shift mode), on the SRAMs'
-data inputs and scan captures. The two-pass derivative as released has no margin for
-crosstalk inside it, and its losses are in data paths. Your own paths into and out of
-the macro time against the port budgets from the mean clock arrival, which the macro's
-crosstalk does not move in the window model. By the estimate, the ``tx_clk`` registers
-on port paths move from their mean by up to 0.271 ns at slow on ``nizwa_tx`` 2.5,
-0.284 ns on the grade 2.5 and 0.255 ns on the tall derivative 2.5 (0.314 ns on the
-two-pass derivative as released), against 0.070, 0.034, 0.097 and 0.072 ns without
-crosstalk. Allow for that much where your timing to the macro's ports is tight.
+On the three repaired macros the scan shift mode keeps more than +3.6 ns of setup at
+slow and at most 0.011 ns less hold than the functional mode. They keep a positive
+window slack everywhere, but little of it at fast (+0.025 ns on ``nizwa_tx`` and
++0.022 ns on the grade in the shift mode), at register data inputs.
 
-The tree nets of the 2.5 releases above the leaves take the tree builder's
-wide-spacing rule, and their trunks run on Metal4 and Metal5. The two-pass derivative
-keeps the builder's own choice of levels (42 of ``nizwa_tx``'s 1,819 clock nets in
-2.1).
+The two-pass derivative misses the window target in both modes. Its worst window
+slack is -1.230 ns for setup at slow (in the IFFT's first stage), -0.425 ns and
+-0.172 ns for hold at slow and fast (at the data inputs of ``u_ifft_dly``), and
+-0.227 ns in the shift mode at a reset pin of the window at slow. Its sign-off slack,
+which counts every coupling as capacitance to ground, is +0.813 ns for setup at slow
+and +0.086 ns for hold at fast, so it has no margin for crosstalk inside it.
+
+Your own paths into and out of the macro time against the port budgets from the mean
+clock arrival, which the macro's crosstalk does not move in the window model. By the
+estimate, the ``tx_clk`` registers on port paths move from their mean by up to
+0.360 ns at slow on ``nizwa_tx``, 0.319 ns on the grade, 0.313 ns on the tall
+derivative and 0.340 ns on the two-pass derivative, against 0.109, 0.113, 0.139 and
+0.096 ns without crosstalk. Allow for that much where your timing to the macro's ports
+is tight.
+
+The tree nets of ``nizwa_tx``, the grade and the tall derivative above the leaves take
+the tree builder's wide-spacing rule, and their trunks run on Metal4 and Metal5. The
+two-pass derivative keeps the builder's own choice of levels.
 
 Glitch noise
 ~~~~~~~~~~~~
 
-The tall derivative 2.5 has no net over its receivers' limits. ``nizwa_tx`` 2.5 keeps
-4 at slow (two clock trunks and two ``scan_en`` nets, by up to 75 mV) and 2 at fast,
-and the grade 2.5 12 at slow (5 clock nets, 3 reset nets, 2 reset tree nets, a
-``scan_en`` net and a ``test_mode`` net, by up to 84 mV) and 5 at fast. The two-pass
-derivative as released has 184 nets over, most of them tie trees that hold a
-register's reset pin high and the ``scan_en`` trees. Keep ``scan_en`` and
+Every macro leaves nets over their receivers' limits. The tall derivative has one at
+slow (a ``scan_en`` net, by 7 mV) and none at fast. ``nizwa_tx`` has 24 at slow
+(12 ``scan_en`` nets, 7 clock nets, 3 reset tree nets and 2 ``test_mode`` nets, by up
+to 168 mV) and 17 at fast, and the grade 25 at slow (11 clock nets, 11 ``scan_en`` nets
+and 3 reset nets, by up to 175 mV) and 16 at fast. The two-pass derivative has 169 at
+slow, by up to 323 mV, and 23 at fast, most of them tie trees that hold a register's
+reset pin high (85 at slow) and the ``scan_en`` trees (57). Keep ``scan_en`` and
 ``test_mode`` quiet and low through the functional mode, and do not route your own
 fast wires across the macro, whose abstract closes Metal1 to TopMetal1 anyway.
 
 Supply currents
 ~~~~~~~~~~~~~~~
 
-Current density passes on every macro: the worst segment takes at most 25.5% of the
-LEF's average limit on the grid (the grade 2.5's Metal1 in a cell pin) and 9.1% on a
-signal net, at the fast corner, which draws the most. For your grid check, each strap
-(supply pin) carries this current at the fast corner (sign-off's typical solve scaled
-by the power ratio, about 1.22), in mA, from west to east. Strap ``k`` of ``VDD`` is at
-x = 57.98 + 75.6 k um and of ``VSS`` at x = 20.18 + 75.6 k um, from k = 0:
+Current density passes on every macro: the worst segment takes at most 19.6% of the
+LEF's average limit on the grid (the two-pass derivative's Metal1 in a cell pin) and
+9.5% on a signal net (a clock net of the tall derivative), at the fast corner, which
+draws the most. For your grid check, each strap (supply pin) carries this current at
+the fast corner (sign-off's typical solve scaled by the power ratio, about 1.22), in mA,
+from west to east. Strap ``k`` of ``VDD`` is at x = 57.98 + 75.6 k um and of ``VSS`` at
+x = 20.18 + 75.6 k um, from k = 0:
 
-``nizwa_tx`` 2.5 (22.2 mA a net, r18):
+``nizwa_tx`` (22.4 mA a net):
 
-- ``VDD``: 0.49 0.49 0.51 0.45 0.46 0.45 0.50 0.57 0.67 0.87 0.94 1.02 1.08 1.05 1.15
-  1.08 1.14 1.52 1.55 1.67 1.62 1.52 1.43
-- ``VSS``: 0.40 0.43 0.48 0.42 0.46 0.44 0.49 0.52 0.61 0.73 0.92 0.98 1.04 1.08 1.17
-  1.07 1.07 1.39 1.58 1.70 1.72 1.71 1.82
+- ``VDD``: 0.49 0.49 0.50 0.48 0.48 0.44 0.48 0.55 0.68 0.88 0.95 1.06 1.13 1.06 1.11
+  1.09 1.18 1.53 1.56 1.71 1.67 1.50 1.38
+- ``VSS``: 0.39 0.43 0.47 0.46 0.48 0.45 0.45 0.49 0.62 0.74 0.91 1.01 1.11 1.11 1.12
+  1.08 1.12 1.42 1.55 1.70 1.75 1.73 1.82
 
-``nizwa_tx_135`` 2.5 (25.9 mA a net, r18):
+``nizwa_tx_135`` (25.8 mA a net):
 
-- ``VDD``: 0.64 0.64 0.65 0.54 0.60 0.66 0.81 0.86 0.87 0.97 1.00 1.05 1.09 1.06 1.20
-  1.27 1.42 1.71 1.81 1.91 1.80 1.71 1.59
-- ``VSS``: 0.52 0.56 0.59 0.52 0.56 0.64 0.75 0.82 0.86 0.87 0.99 1.03 1.06 1.10 1.17
-  1.23 1.34 1.67 1.74 1.90 1.96 1.94 2.03
+- ``VDD``: 0.60 0.60 0.58 0.54 0.58 0.67 0.81 0.94 0.93 1.04 1.10 1.16 1.17 1.12 1.42
+  1.43 1.44 1.67 1.60 1.76 1.67 1.58 1.45
+- ``VSS``: 0.47 0.55 0.56 0.51 0.56 0.62 0.75 0.86 0.92 0.94 1.09 1.14 1.18 1.15 1.33
+  1.40 1.39 1.70 1.61 1.75 1.78 1.78 1.82
 
-``nizwa_tx_tall`` 2.5 (21.9 mA a net, r18; 15 ``VDD`` and 16 ``VSS`` straps at the same
-x positions, running the height of its core):
+``nizwa_tx_tall`` (22.5 mA a net; 15 ``VDD`` and 16 ``VSS`` straps at the same x
+positions, running the height of its core):
 
-- ``VDD``: 1.15 2.10 2.52 2.53 2.41 2.47 1.36 1.14 1.56 1.23 1.12 1.13 0.78 0.18 0.18
-- ``VSS``: 0.91 1.72 2.17 2.33 2.30 2.23 2.23 1.24 1.57 1.28 1.12 1.13 0.71 0.63 0.16
+- ``VDD``: 0.99 1.92 2.39 2.47 2.60 2.72 1.51 1.25 1.68 1.37 1.22 1.19 0.80 0.18 0.18
+- ``VSS``: 0.80 1.54 2.01 2.20 2.38 2.50 2.38 1.44 1.75 1.40 1.22 1.19 0.71 0.63 0.16
   0.13
 
-The east end of ``nizwa_tx`` carries the back end and draws the most. The LEF gives no
-RMS or peak limit, so neither was judged.
+``nizwa_tx_2pass`` (31.1 mA a net; 25 straps of each net at the same x positions,
+running the height of its core):
+
+- ``VDD``: 0.59 0.55 0.52 0.50 0.48 0.40 0.43 0.44 0.47 0.56 0.65 0.81 0.89 0.99 1.13
+  1.24 1.32 1.62 1.80 2.35 2.48 2.69 2.85 2.69 2.65
+- ``VSS``: 0.47 0.50 0.49 0.49 0.49 0.40 0.42 0.43 0.46 0.50 0.61 0.74 0.86 0.93 1.03
+  1.20 1.31 1.50 1.71 2.17 2.42 2.63 3.00 3.06 3.24
+
+The east end of each macro but the tall derivative carries the back end and draws the
+most. The LEF gives no RMS or peak limit, so neither was judged.
 
 Release 2.4: the tall derivative
 --------------------------------
@@ -363,8 +382,9 @@ models, netlists, SPEF, SDC and outline, 1,168.80 by 1,746.36 um, with ``nizwa_t
 pin names, widths, layers by group and budgets, and its function sample for sample,
 so your chip's expected data stay as they are. It is not a drop-in for ``nizwa_tx``'s
 footprint. ``make signoff-tall`` writes its views into ``build/nizwa_tx_tall/views``
-under the names ``nizwa_tx_tall*``. The figures of this section come from release run
-r16.
+under the names ``nizwa_tx_tall*``. The figures of this section come from run r19 and
+the derivative's 2.6 layout, but for the port arcs, which run r16 compared for release
+2.4. The pins are those of release 2.4's floorplan, which 2.6 keeps.
 
 Pins
 ~~~~
@@ -412,7 +432,7 @@ north  ``dfe_valid``    1      out  Metal4  617.76
 
 The supply pins are the TopMetal1 straps, 2.2 um wide at 37.8 um, running the height
 of the core, 15 of ``VDD`` and 16 of ``VSS``. Sign-off's static IR drop, with ideal
-supplies on every strap, was 0.055% on ``VDD`` and 0.052% on ``VSS``.
+supplies on every strap, was 0.047% on ``VDD`` and 0.053% on ``VSS``.
 
 Power
 ~~~~~
@@ -421,16 +441,15 @@ Power
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               21.805 mW                   20.761 mW
-idle                    1.344 mW                    1.186 mW
-idle against sustained  6.16%                       5.71%
+sustained               22.349 mW                   20.931 mW
+idle                    1.474 mW                    1.286 mW
+idle against sustained  6.59%                       6.14%
 bound                   12% and 1.50 mW             11.5%
 ======================  ==========================  ==========================
 
-Sign-off's power check read 21.57 mW on the workload, against the goal of 23.0 mW and
-21.33 mW for ``nizwa_tx``. The clock tree takes 5.03 mW of it against 4.84 mW, and the
-always-on tree 0.49 mW in idle against 0.47 mW (63 cells against 53). The ring domain
-takes 0.33 mW in idle, as in ``nizwa_tx``.
+Sign-off's power check read 22.07 mW on the workload, against the goal of 23.0 mW and
+22.01 mW for ``nizwa_tx``. The clock tree takes 5.46 mW of the sustained figure against
+5.34 mW in ``nizwa_tx``, and its buffers 0.733 mW in idle against 0.641 mW.
 
 Clocks
 ~~~~~~
@@ -441,24 +460,25 @@ the final layout, with the views' SPEF of each corner and without derates:
 ======  ============  =====  =====  =====  =====  ======
 corner  clock         sinks  min    mean   max    spread
 ======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,089  1.655  1.725  1.821  0.165
-slow    ``ring_clk``  204    0.701  0.706  0.712  0.011
-fast    ``tx_clk``    7,089  0.696  0.721  0.752  0.056
-fast    ``ring_clk``  204    0.285  0.289  0.290  0.005
+slow    ``tx_clk``    7,144  1.804  1.905  2.059  0.255
+slow    ``ring_clk``  204    0.623  0.629  0.636  0.013
+fast    ``tx_clk``    7,144  0.759  0.820  0.872  0.113
+fast    ``ring_clk``  204    0.258  0.266  0.269  0.011
 ======  ============  =====  =====  =====  =====  ======
 
 Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
-``nizwa_tx``'s ``tx_clk`` tree has a mean of 1.743 ns and a spread of 0.229 ns at slow,
-so the tree from the west edge is about as long and a little tighter. ``ring_clk``
-arrives about 0.14 ns later at slow than in ``nizwa_tx`` (0.567 ns). Sign-off read a mean arrival of 1.773 ns at slow,
-1.140 ns at typical and 0.779 ns at fast at the ``tx_clk`` port registers, and 0.749,
-0.484 and 0.335 ns at the ``ring_clk`` ones, with a port skew of 48 ps. Balance your
-clock tree against these figures for the derivative.
+``nizwa_tx``'s ``tx_clk`` tree has a mean of 1.866 ns and a spread of 0.244 ns at slow,
+so the tree from the west edge is about as long, with about the same spread.
+``ring_clk`` arrives about 0.08 ns earlier at slow than in ``nizwa_tx`` (0.709 ns).
+Sign-off read a mean arrival of 2.000 ns at slow, 1.318 ns at typical and 0.928 ns at
+fast at the ``tx_clk`` port registers, and 0.672, 0.449 and 0.321 ns at the
+``ring_clk`` ones, with a port skew of 122 ps. Balance your clock tree against these
+figures for the derivative.
 
-The derivative's ``report_clock_skew`` figure of 1.844 ns at slow is, as for
-``nizwa_tx``, the root gate's enable check: ``u_reorder_ctl.busy_q`` at 1.912 ns
-against ``u_root_gate``'s clock pin at 0.292 ns, plus 0.255 ns of uncertainty, less
-0.031 ns of common path (run r17). It is no spread of the sinks, which is 0.165 ns.
+The derivative's ``report_clock_skew`` figure of 2.064 ns at slow is, as for
+``nizwa_tx``, the root gate's enable check: ``u_mapper.busy_q`` at 2.123 ns against
+``u_root_gate``'s clock pin at 0.284 ns, plus 0.255 ns of uncertainty, less 0.030 ns
+of common path. It is no spread of the sinks, which is 0.255 ns.
 
 Port arcs
 ~~~~~~~~~
@@ -502,7 +522,8 @@ pin names, pin edges, pin order and layers. It is not a drop-in for ``nizwa_tx``
 footprint. Its function is ``nizwa_tx``'s sample for sample, so your chip's expected
 data stay as they are. ``make signoff-135`` writes its views into
 ``build/nizwa_tx_135/views`` under the names ``nizwa_tx_135*``. The figures of this
-section come from release run r15.
+section come from run r19 and the grade's 2.6 layout, but for the port arcs, which run
+r15 compared for release 2.3.
 
 Clock ``tx_clk`` at 7.40 ns with 3% setup uncertainty. The port budgets are
 ``nizwa_tx``'s in nanoseconds (3.8 ns in, 4.3 ns out, 16 ns on the ring and scan
@@ -516,20 +537,19 @@ Power
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               25.264 mW                   24.071 mW
-idle                    1.595 mW                    1.419 mW
-idle against sustained  6.31%                       5.90%
+sustained               25.725 mW                   23.976 mW
+idle                    1.666 mW                    1.335 mW
+idle against sustained  6.47%                       5.57%
 bound                   12% and 1.725 mW            11.5%
 ======================  ==========================  ==========================
 
-Sign-off's power check read 24.97 mW on the workload, against the goal of 27.0 mW
-and 21.33 mW for ``nizwa_tx`` at 8.51 ns. The power grows a little faster than the
-clock (1.17 times for 1.15), mostly in the clock tree, which takes 5.95 mW of the
-sustained figure, and in the clip pass (7.57 mW). In idle the always-on tree and
-registers take 1.14 mW and the ring domain 0.35 mW. The idle power is above the
-plan's estimate of about 1.5 mW, because the always-on tree was built with 65 cells
-against release 2.1's 53 and takes 0.64 mW against 0.47 mW. The project holds the idle
-power to 1.725 mW, release 2.1's 1.50 mW scaled by the clock.
+Sign-off's power check read 25.39 mW on the workload, against the goal of 27.0 mW
+and 22.01 mW for ``nizwa_tx`` at 8.51 ns. The power grows with the clock (1.15 times
+for 1.15), and the clock tree takes 6.23 mW of the sustained figure against 5.34 mW in
+``nizwa_tx``. The idle power is above the plan's estimate of about 1.5 mW, because the
+clock tree's buffers take 0.851 mW (51%) of it in idle, against 0.641 mW in
+``nizwa_tx``. The project holds the idle power to 1.725 mW, release 2.1's 1.50 mW
+scaled by the clock.
 
 Clocks
 ~~~~~~
@@ -540,19 +560,19 @@ final layout, with the views' SPEF of each corner and without derates:
 ======  ============  =====  =====  =====  =====  ======
 corner  clock         sinks  min    mean   max    spread
 ======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,089  1.204  1.673  1.759  0.555
-slow    ``ring_clk``  204    0.936  0.947  0.958  0.022
-fast    ``tx_clk``    7,089  0.512  0.709  0.741  0.229
-fast    ``ring_clk``  204    0.361  0.371  0.377  0.016
+slow    ``tx_clk``    7,143  1.486  1.920  2.104  0.618
+slow    ``ring_clk``  204    0.681  0.684  0.691  0.010
+fast    ``tx_clk``    7,143  0.646  0.828  0.902  0.256
+fast    ``ring_clk``  204    0.323  0.324  0.327  0.004
 ======  ============  =====  =====  =====  =====  ======
 
 Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
-The earliest is ``u_in_buf``'s read clock ``B_CLK``, which the macro clocks 0.529 ns
-(slow) and 0.216 ns (fast) ahead of the registers that take its data, because the
+The earliest is ``u_in_buf``'s read clock ``B_CLK``, which the macro clocks 0.472 ns
+(slow) and 0.200 ns (fast) ahead of the registers that take its data, because the
 input buffer's read path needs that lead at 7.40 ns. Without it the registers'
-spread is 0.136 ns at slow. Sign-off read a mean arrival of 1.734 ns at slow, 1.128 ns
-at typical and 0.779 ns at fast at the ``tx_clk`` port registers, and 0.994, 0.632
-and 0.429 ns at the ``ring_clk`` ones, with a port skew of 59 ps. Balance your clock
+spread is 0.373 ns at slow. Sign-off read a mean arrival of 2.007 ns at slow, 1.321 ns
+at typical and 0.926 ns at fast at the ``tx_clk`` port registers, and 0.750, 0.522
+and 0.391 ns at the ``ring_clk`` ones, with a port skew of 188 ps. Balance your clock
 tree against these figures for the grade, not against ``nizwa_tx``'s.
 
 Port arcs
@@ -597,7 +617,9 @@ its own LEF, GDS, Liberty models and outline, 1,908.96 by 1,277.64 um against
 ``nizwa_tx``'s 1,746.24 by 1,171.80 um, with the same pin names, pin edges, pin order
 and layers. The DFE pin group sits lower on its east edge. ``make signoff-2pass``
 writes its views into ``build/nizwa_tx_2pass/views`` under the names
-``nizwa_tx_2pass*``. The figures of this section come from release run r14.
+``nizwa_tx_2pass*``. The figures of this section come from release run r14, on
+release 2.2's layout. The crosstalk, noise and strap figures of the 2.6 layout are in
+*Crosstalk, noise and current density*.
 
 At the DFE port a frame's first slot sends 626 samples, an ordinary slot 640 and END
 78, so each slot sends the last 14 samples of the channel's previous symbol first
@@ -799,19 +821,20 @@ eight channels busy, and the idle run does configuration and ring polling only.
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               21.588 mW                   20.523 mW
-idle                    1.315 mW                    1.142 mW
-idle against sustained  6.09%                       5.57%
+sustained               22.296 mW                   20.843 mW
+idle                    1.382 mW                    1.161 mW
+idle against sustained  6.20%                       5.57%
 bound                   12% and 1.50 mW             11.5%
 ======================  ==========================  ==========================
 
 The final ratio is held to the specification's 12%, and the final idle power to
-1.50 mW, and the ratio after the clock tree to 11.5%. Sign-off's power check read 21.33 mW on the workload, against the sign-off configuration's goal of 23.0 mW. In idle, the
+1.50 mW, and the ratio after the clock tree to 11.5%. Sign-off's power check read
+22.01 mW on the workload, against the sign-off configuration's goal of 23.0 mW. In idle, the
 root clock gate stops everything but the registers on the ungated ``tx_clk`` (those
 that catch a port strobe, the stall and wake logic, the output port and the
 synchronizers). The gates of the MAC port's word, the credit counters and the reset
 tree open only in cycles in which their registers can change. The clock tree's
-buffers take 0.576 mW (44%) of the final idle figure. The spare cells only leak, since nothing switches them.
+buffers take 0.641 mW (46%) of the final idle figure. The spare cells only leak, since nothing switches them.
 
 Output spectrum
 ---------------
@@ -894,27 +917,28 @@ sign-off's timing do not see it (*Timing with fill*).
 1,171.80 um) and in the kit's eight windows of 800 um, drawn and filler shapes
 together, and runs the kit's density deck on the same GDS. The fill step of
 ``make gds`` reports Activ and GatPoly in the same way. Layers without a window rule
-are marked so in the table. In run r13:
+are marked so in the table. In run r19:
 
 ==========  ==========================  ============  ==================================
 layer       global rules                window rules  die, then windows
 ==========  ==========================  ============  ==================================
-Activ       AFil.g >= 35%, <= 55%       yes           39.38%, 37.73% to 40.20%
-GatPoly     GFil.g >= 15%               none          20.06%
-Metal1      M1.j >= 35%, M1.k <= 60%    yes           47.90%, 47.36% to 49.08%
-Metal2      M2.j >= 35%, M2.k <= 60%    yes           37.20%, 35.10% to 39.09%
-Metal3      M3.j >= 35%, M3.k <= 60%    yes           41.99%, 39.28% to 44.01%
-Metal4      M4.j >= 35%, M4.k <= 60%    yes           40.19%, 37.79% to 41.68%
-Metal5      M5.j >= 35%, M5.k <= 60%    yes           44.59%, 38.53% to 45.44%
+Activ       AFil.g >= 35%, <= 55%       yes           40.15%, 38.69% to 41.00%
+GatPoly     GFil.g >= 15%               none          19.26%
+Metal1      M1.j >= 35%, M1.k <= 60%    yes           46.53%, 46.18% to 47.49%
+Metal2      M2.j >= 35%, M2.k <= 60%    yes           36.83%, 34.22% to 38.75%
+Metal3      M3.j >= 35%, M3.k <= 60%    yes           41.15%, 37.57% to 43.12%
+Metal4      M4.j >= 35%, M4.k <= 60%    yes           38.17%, 34.40% to 39.80%
+Metal5      M5.j >= 35%, M5.k <= 60%    yes           42.98%, 36.10% to 44.34%
 TopMetal1   TM1.c >= 25%, TM1.d <= 70%  none          42.66%
 TopMetal2   TM2.c >= 25%, TM2.d <= 70%  none          0.00%
 ==========  ==========================  ============  ==================================
 
-In run r13 every rule but TM2.c is met with the fill.
+In run r19 every rule but TM2.c is met with the fill.
 TM2.c, the global minimum of TopMetal2, must be met by your chip's TopMetal2 grid and
 fill over the macro, since the macro draws nothing there.
-Metal2, at 37.20% against its 35% and with a window at 35.10%, has the least margin, so keep a metal change inside the macro from taking much of
-that layer's free area, or draw its fill again with ``make gds``.
+Metal2, at 36.83% against its 35%, has the least margin, so keep a metal change inside
+the macro from taking much of that layer's free area, or draw its fill again with
+``make gds``.
 
 Timing with fill
 ----------------
@@ -922,21 +946,21 @@ Timing with fill
 ``make fill-timing`` extracts the final database in the flow's extraction twice:
 as delivered, and with every fill rectangle of the GDS added as a wire of ``VSS``.
 Grounded fill loads each net at least as much as the floating fill does, so the second
-figure is a bound. The fill added 19.8% to the nets' capacitance. Worst slack in ns,
-run r13:
+figure is a bound. The fill added 19.2% to the nets' capacitance. Worst slack in ns,
+run r19:
 
 =====  ======  ===============  ===============  ==============  ==============
 mode   corner  setup as built   setup with fill  hold as built   hold with fill
 =====  ======  ===============  ===============  ==============  ==============
-func   slow    0.665            0.499            0.215           0.259
-func   fast    3.283            3.204            0.089           0.100
-shift  slow    3.875            3.616            0.215           0.259
-shift  fast    6.708            6.630            0.089           0.100
+func   slow    0.701            0.560            0.299           0.332
+func   fast    3.342            3.265            0.109           0.111
+shift  slow    5.687            5.559            0.299           0.332
+shift  fast    7.337            7.297            0.109           0.111
 =====  ======  ===============  ===============  ==============  ==============
 
-Sign-off, with its own extraction, gave +0.738 ns in ``func`` at slow without fill,
-and the flow's extraction reads setup about 0.07 ns below it. The fill costs 0.17 ns
-of setup in ``func`` at slow and up to 0.26 ns in ``shift``, and adds to hold, so the
+Sign-off, with its own extraction, gave +0.796 ns in ``func`` at slow without fill,
+and the flow's extraction reads setup about 0.09 ns below it. The fill costs 0.14 ns
+of setup in ``func`` at slow and up to 0.13 ns in ``shift``, and adds to hold, so the
 macro stays closed with fill in every mode and corner. Keep at least 0.2 ns of setup
 margin for the fill in a functional chip-level timing run that reads the views' SPEF,
 since that SPEF has no fill.
@@ -944,9 +968,9 @@ since that SPEF has no fill.
 Open items
 ----------
 
-After run r15, ``signoff/pending`` lists one item for each of the three macros,
-TopMetal2's global density (TM2.c).
-These points stay open and concern the chip:
+``signoff/pending`` lists one item for each of the four macros, TopMetal2's global
+density (TM2.c), and in run r19 sign-off of ``nizwa_tx`` gave SIGNOFF OPEN on that rule
+alone. These points stay open and concern the chip:
 
 - TopMetal2 is the chip's. Its grid and fill over the macro must bring it to the
   kit's 25% (*Fill and density*).
@@ -963,11 +987,12 @@ These points stay open and concern the chip:
 - The LEF closes every layer up to TopMetal1 over the whole outline. It and its
   antenna figures have been read only by the place-and-route tool's own reader, not
   by a chip-level router.
-- Release 2.1 needs every mask anew and new views. Its pins, straps and expected data
-  are 2.0's, so the chip keeps its floorplan and routing, and must be timed again with
-  the 2.1 views, with hold checked again where outputs got earlier (*Release 2.1*).
-- The proof of 2.1 against 2.0 leaves out the transmit reset tree below its
-  synchronizer, which the testbench's check of the tree's gate covers instead.
+- Release 2.6 needs every mask anew, new views and new expected data. Its pins and
+  straps are 2.5's, so the chip keeps its floorplan and routing, and must be timed again
+  with the 2.6 views. No netlist of 2.6 is proved equal to an earlier release's, since
+  the samples changed.
+- Every macro leaves nets over their glitch noise limits, and the two-pass derivative
+  misses the crosstalk window target (*Crosstalk, noise and current density*).
 - ``nizwa_tx_135`` replaces ``nizwa_tx`` only with a new footprint, 4.80 by 3.78 um
   larger, and the chip must be timed again with its views at 7.40 ns. Its port arcs
   and the clock insertion to balance against are in *Release 2.3*.

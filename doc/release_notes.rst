@@ -1,6 +1,98 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.6
+-----------
+
+Release 2.6 brings the frame to IEEE Std 802.15.4g-2012, clause 18.2, for MR-OFDM
+option 1, mends the clip noise at a rounding tie, and restores two checks that were
+weaker than their claims. Every macro's RTL changes, so all four are released anew:
+``nizwa_tx``, ``nizwa_tx_2pass``, ``nizwa_tx_135`` and ``nizwa_tx_tall``. Run r19 built
+them from fresh clones and signed each off in one make at commit 25d8a3a (part c),
+after part a had shown two layout faults and part b the stage-depth check's
+(*r19: release 2.6 run*).
+
+What is new
+~~~~~~~~~~~
+
+- The frame is the standard's option 1 PPDU: the STF on subcarriers -48 to 48 in steps
+  of 8, boosted by ``sqrt(104 / 12)``, its fourth symbol's second half negated; the
+  standard's LTF; the PHR with RATE, LENGTH and the seed index most significant bit
+  first, reserved bits 5, 17, 18 and 21 and the complemented HCS over bits 0 to 21 in
+  bits 22 to 29; the scrambler seed of index 0 (000010111); the 13 pilot sets in order,
+  signs from the PN9 generator from the first PHR slot; the copies of MCS 0 to 2
+  rotated as the standard's frequency spreading; and the interleaver's rows of 12
+  divided by the repetition. MCS 4 to 6 stay beyond option 1 (*Nizwa-TX
+  specification*, *Frame format* to *Tones*). The fourth STF slot carries kind 6 from
+  the front end on.
+- A clip gain of exactly 32768 on an odd component gives the noise of step 6,
+  ``x - rne(x G, 16)``, in every pass.
+- The fanout check counts each register over all its outputs, its scan chain link
+  among them, and scan stitching copies a flip-flop that already drives 24 loads,
+  sharing them out, instead of linking it through ``Q_N``.
+- The grade's idle bound is 1.725 mW, release 2.1's 1.50 mW scaled by the clock.
+- Three one-frame bench runs (``stf``, ``pilots`` and ``cliptie``), ``make
+  frame-check`` and the model's tests against the standard's figures (*Verification*,
+  *Frame check*).
+
+What changed in the four macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, pins, outlines, constraints and ring map are release 2.5's (release 2.2's
+for ``nizwa_tx_2pass``). The samples at the DFE port are new for every frame, and the
+synthesized netlists, floorplans, layouts and every hand-off view are new. Take all of
+each macro's 2.6 views. The interface and integration notes also state the reset edge
+counts with the synchronizers' extra edge and the rules that a user had to guess
+(*Nizwa-TX interface*).
+
+Figures
+~~~~~~~
+
+======================================  =================  =================  =================  =================
+figure (r19, the earlier release in     ``nizwa_tx``       two-pass           grade              tall
+brackets)                               2.6 (2.5)          2.6 (2.2)          2.6 (2.5)          2.6 (2.5)
+======================================  =================  =================  =================  =================
+synthesized cells                       45,781 (45,311)    pending (56,482)   45,264 (44,979)    45,781 (45,311)
+setup, ``func`` at slow, ns             +0.796 (+0.731)    pending (+0.889)   +0.350 (+0.363)    +0.779 (+0.879)
+hold at fast, ns                        +0.070 (+0.077)    pending (+0.078)   +0.088 (+0.084)    +0.089 (+0.087)
+workload power, mW                      22.01 (21.83)      pending (30.77)    25.39 (25.40)      22.07 (21.48)
+idle power, mW                          1.382 (1.401)      1.483 (1.331)      1.666 (1.729)      1.474 (1.366)
+window setup at slow, ns                +0.354 (+0.120)    -1.230 (-0.271)    +0.296 (+0.211)    +0.346 (+0.282)
+window hold at fast, ns                 +0.025 (+0.021)    -0.172 (-0.154)    +0.022 (+0.009)    +0.032 (+0.052)
+nets over the noise limit at slow       24 (4)             169 (184)          25 (12)            1 (0)
+======================================  =================  =================  =================  =================
+
+The two-pass idle power is from run x9's layout, whose files are release 2.6's; its
+sign-off figures marked pending come from its sign-off in run r19. The
+window figures are the worst of both modes.
+
+What stayed
+~~~~~~~~~~~
+
+Nothing of 2.5's layouts or 2.2's two-pass layout is kept. To build an earlier release,
+run its sign-off targets in a fresh clone of its commit: ``make signoff``, ``make
+signoff-135`` and ``make signoff-tall`` at f79a104 for 2.5 (with ``make signoff-2pass``
+for the two-pass 2.2), ``make signoff-tall`` at 2118b0e for 2.4, ``make signoff-135``,
+``make signoff`` and ``make signoff-2pass`` at be34dde for 2.3, ``make signoff-2pass``
+and ``make signoff`` at a886be2 for 2.2, ``make signoff`` at 0f54718 for 2.1, 921c593
+for 2.0, f3413ff for 1.2, bcd31b5 for 1.1 and 223ae57 for 1.0. The comparisons of the
+netlists with releases 2.0, 2.1 and 2.2 (``make equivalence-release``, ``make
+netlist-release`` and ``make netlist-release-2pass``) hold up to release 2.5 and run at
+f79a104.
+
+Open
+~~~~
+
+- TopMetal2's global density (TM2.c) is left to the chip, as in every release.
+- The standard's figures come from a public implementation that reports agreement
+  with the standard's Annex M example; the standard's text was not on hand.
+- Every 2.6 layout misses the glitch noise check (24, 169, 25 and 1 nets over at slow),
+  more than the earlier layouts, with the same repair settings.
+- ``nizwa_tx_2pass`` builds without the crosstalk and glitch repairs and misses the
+  crosstalk window target.
+- Not analysed: crosstalk through the fill's floating coupling, glitch width against
+  the receivers' dynamic response, and RMS and peak current.
+
 Release 2.5
 -----------
 

@@ -67,33 +67,31 @@ builds a channel's next slot while the back end sends the previous one.
 Size and pass count
 ~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's frozen RTL synthesizes to 45,530 cells with one clip pass. ``make
+Release 2.6's RTL synthesizes to 45,781 cells with one clip pass (run r19). ``make
 unit-cells`` counts them by unit, and gives each cell that synthesis leaves without a
-name of its own to the unit whose named cells it feeds:
+name of its own to the unit whose named cells it feeds. Its count, on run r19's
+netlist, takes in the five SRAMs among the rest:
 
 ==============  ======  ==============  ======
 unit            cells   unit            cells
 ==============  ======  ==============  ======
-``u_ifft``      15,705  ``u_mac_if``    1,861
-clip pass       9,471   ``u_out``       1,718
-``u_interp``    7,023   ``u_ring``      1,517
-``u_window``    2,937   ``u_fe``        1,180
-``u_sched``     2,699   the rest        1,419
+``u_ifft``      15,650  ``u_mac_if``    1,777
+clip pass       9,544   ``u_out``       1,675
+``u_interp``    7,038   ``u_ring``      1,519
+``u_window``    3,006   ``u_fe``        1,209
+``u_sched``     2,685   the rest        1,683
 ==============  ======  ==============  ======
 
 Two bounds hold the size. Synthesis must give at most 47,500 cells, which the
 sign-off configuration holds as its ``synth_cells`` goal, and the IFFT at most
 17,500, which ``make unit-cells`` checks. Inside the IFFT the twiddle multipliers of
-stages 1, 3 and 5 take 3,241, 3,192 and 2,223 cells, and the delay lines outside
+stages 1, 3 and 5 take 3,251, 3,163 and 2,193 cells, and the delay lines outside
 ``u_ifft_dly`` take 2,016 flip-flops. The requirements estimate about 32,000 cells,
-and the design stays about 42% above that, mainly in the IFFT (planned at about
+and the design stays about 43% above that, mainly in the IFFT (planned at about
 11,000 cells), the clip pass and the interpolator. No logic has been added or
 removed to move the count. Release 2.0 took the IFFT down from 21,563 cells with
 12-bit twiddle factors and the multipliers of *Nizwa-TX unit interfaces*, *IFFT
 twiddle multipliers*, as *Release 2.0 area trials* records.
-
-Release 2.1 adds clock gates and drops the hold multiplexers of the registers behind
-them. Its frozen RTL gives 45,311, against the same goal of 47,500.
 
 ``nizwa_tx`` is built with one clip pass (``CLIP_PASSES`` = 1), which the
 requirements accept, and refuses a second at elaboration, because its 64x64 state
@@ -855,22 +853,22 @@ SRAM, crossing its Metal4 supply pins. Nothing is drawn on TopMetal2.
 Two-pass derivative
 ~~~~~~~~~~~~~~~~~~~
 
-``nizwa_tx_2pass``'s frozen RTL synthesizes to 56,487 cells (``make
-unit-cells-2pass``), against a goal of 60,000 in its sign-off configuration and the
-locked ceiling of 64,000:
+``nizwa_tx_2pass``'s RTL of release 2.6 synthesizes to 56,894 cells (run r19),
+against a goal of 60,000 in its sign-off configuration and the locked ceiling of
+64,000. ``make unit-cells-2pass`` on run r19's netlist, the five SRAMs among the rest:
 
 ==================  ======  ==================  ======
 unit                cells   unit                cells
 ==================  ======  ==================  ======
-``u_ifft``          15,732  ``u_sched``         2,660
-``gen_clip[0]``     9,497   ``u_ring``          2,384
-``gen_clip[1]``     9,481   ``u_mac_if``        1,775
-``u_interp``        7,402   ``u_out``           1,673
-``u_window``        3,225   the rest            2,658
+``u_ifft``          15,712  ``u_sched``         2,651
+``gen_clip[0]``     9,538   ``u_ring``          2,372
+``gen_clip[1]``     9,519   ``u_mac_if``        1,776
+``u_interp``        7,431   ``u_out``           1,682
+``u_window``        3,309   the rest            2,909
 ==================  ======  ==================  ======
 
-Against ``nizwa_tx``'s 45,311 the second pass adds 9,481, the second clip level and
-its square in the ring 861, and the longer replay 669 in the window and the
+Against ``nizwa_tx``'s 45,781 the second pass adds 9,519, the second clip level and
+its square in the ring 853, and the longer replay 696 in the window and the
 interpolator (unit counts of both netlists).
 
 Its outline follows the same rule as ``nizwa_tx``'s. The cells take 1,009,955 um²
@@ -961,7 +959,7 @@ run*, *Placed runs*). Moving the twiddle multiplier's pre-addition, ``x_r + x_i`
 the butterfly stage before it cost that stage about 0.8 ns and gained the products
 nothing, since the multiplier's rows and final sum, not the pre-addition, set their
 depth. A split stage would have halves of about 3.3 to 3.5 ns, under 3.70 ns. No
-retiming was therefore kept, and the grade's RTL is release 2.1's.
+retiming was therefore kept, and the grade's RTL is ``nizwa_tx``'s.
 
 **Implementation.** The grade closes by implementation alone:
 
@@ -976,17 +974,17 @@ retiming was therefore kept, and the grade's RTL is release 2.1's.
 ``nizwa_tx``'s synthesis settings, gave 45,636 cells (15,726 in ``u_ifft``, 9,668 in
 ``gen_clip[0]`` and 7,043 in ``u_interp``), so the configuration's goal of 50,000
 stands against the plan's estimate of about 48,000 and the locked ceiling of 64,000.
-With the grade's synthesis settings the frozen RTL gives 44,984 cells (``make
-unit-cells-135``):
+With the grade's synthesis settings the RTL of release 2.6 gives 45,264 cells (run
+r19). ``make unit-cells-135`` on run r19's netlist, the five SRAMs among the rest:
 
 ==================  ======  ==================  ======
 unit                cells   unit                cells
 ==================  ======  ==================  ======
-``u_ifft``          15,745  ``u_sched``         2,584
-``gen_clip[0]``     9,499   ``u_mac_if``        1,727
-``u_interp``        6,893   ``u_out``           1,606
-``u_window``        2,980   ``u_ring``          1,394
-``u_fe``            1,147   the rest            1,409
+``u_ifft``          15,588  ``u_sched``         2,650
+``gen_clip[0]``     9,585   ``u_mac_if``        1,717
+``u_interp``        6,880   ``u_out``           1,601
+``u_window``        3,056   ``u_ring``          1,389
+``u_fe``            1,154   the rest            1,649
 ==================  ======  ==================  ======
 
 The cells take 833,142 um² with scan flip-flops counted and the macros 405,416 um²,
@@ -1005,7 +1003,7 @@ Tall derivative
 
 ``nizwa_tx_tall`` is ``nizwa_tx`` on a portrait outline, for a chip that places the
 transmitter in a slot along one side of its die, with the MAC to the south and the
-front end to the north. Its RTL is release 2.1's with the top renamed
+front end to the north. Its RTL is ``nizwa_tx``'s with the top renamed
 (``scripts/derive_top.py --grade tall``), and its synthesized netlist equals
 ``nizwa_tx``'s but for the top module's name (``make netlist-tall``). It has the same
 ports, pin names and widths, clocks, resets, modes, ring map, nine scan chains and
@@ -1132,8 +1130,8 @@ about a quarter more and Metal5 about a quarter less, as the buses turn. The fir
 routes overflowed by 491 tracks on 375 gcell edges, against 1,007 on 753 in
 ``nizwa_tx``, and the router cleared both. The derivative's wire is 2,964,071 um at
 global route against 2,997,351 um. ``doc/congestion_tall.png`` and
-``doc/congestion.png`` show each layer's use by gcell for the two macros as released
-in 2.5 (*r18: release 2.5 run*); the figures above are from run r16.
+``doc/congestion.png`` show each layer's use by gcell on the two macros' 2.6 layouts;
+the figures above are from run r16.
 
 Input pins
 ~~~~~~~~~~
@@ -1240,8 +1238,8 @@ high, which is the one cycle in which the units behind the root gate must see it
 With one clip pass there are 35 gates: the root, back-end and ring gates, 14 gates of
 the units, 6 in the always-on group and 12 inside the units. The second pass adds its
 own, 36 in all. A gate's
-clock pin is earlier than its registers' (1.85 ns of insertion at the leaves at
-slow in run r12), so its enable loses slack with every micron between the gate and
+clock pin is earlier than its registers' (1.87 ns of mean insertion at the leaves at
+slow in run r19), so its enable loses slack with every micron between the gate and
 its registers. After global placement, every leaf gate (one that drives no other
 gate) is therefore set at the centroid of the registers and memories that it clocks,
 and detailed placement legalizes it. Gates that drive other gates stay where the
@@ -1317,26 +1315,27 @@ in both modes. ``build/LEVEL/reports/crosstalk.txt`` gives both figures beside
 sign-off's for every mode, corner and check, then the worst paths with their loss
 split into data, launch clock, capture clock, common path and the check.
 
-Every macro as released up to 2.4 missed the window target (run r17: setup -0.271
-to -0.556 ns, hold -0.110 to -0.375 ns), through weak drivers on long, heavily
-coupled nets. With ``crosstalk_repair`` set, post-route repair times with the window
-model on the coupled extraction of each corner, scaled as sign-off extracts, holds
-every data net's slew to 0.5 ns at slow (``crosstalk_max_slew``), which sizes up the
-weak drivers, and repairs setup to a margin of 0.35 ns (``crosstalk_setup_margin``),
-the growth of the worst window delta from the extraction without fill to the one
-with it, since the fill comes after repair. Hold is repaired to 0.1 ns. Release 2.5
-sets it on ``nizwa_tx``, the grade and the tall derivative, whose window figure is
-then positive everywhere (r18). The two-pass derivative keeps release 2.2 for now,
-because with the glitch repair its layouts went over the idle power bound or missed
-hold at fast (*Repair*). Worst of both modes, in ns, with the two-pass derivative's
-best candidate (run x5, hold repaired to 0.13 ns):
+Without repair a layout misses the window target through weak drivers on long,
+heavily coupled nets: every macro as released up to 2.4 did (run r17: setup -0.271 to
+-0.556 ns, hold -0.110 to -0.375 ns). With ``crosstalk_repair`` set, post-route repair
+times with the window model on the coupled extraction of each corner, scaled as
+sign-off extracts, holds every data net's slew to 0.5 ns at slow
+(``crosstalk_max_slew``), which sizes up the weak drivers, and repairs setup to a
+margin of 0.35 ns (``crosstalk_setup_margin``), the growth of the worst window delta
+from the extraction without fill to the one with it, since the fill comes after
+repair. Hold is repaired to 0.1 ns. Releases 2.5 and 2.6 set it on ``nizwa_tx``, the
+grade and the tall derivative, whose window figure is positive everywhere. The
+two-pass derivative keeps it off, as it keeps the glitch repair, because its repaired
+layouts went over the idle power bound or missed hold at fast (*Repair*), so its 2.6
+layout misses the target in both modes. Worst of both modes, in ns, on the 2.6 layouts
+(run r19):
 
 ====================  ==========  ==========  ==========  ==========
-window figure         nizwa_tx    135         tall        2pass (x5)
+window figure         nizwa_tx    135         tall        2pass
 ====================  ==========  ==========  ==========  ==========
-setup, slow           +0.120      +0.211      +0.282      +0.186
-hold, slow            +0.192      +0.155      +0.173      +0.244
-hold, fast            +0.021      +0.009      +0.052      +0.023
+setup, slow           +0.354      +0.296      +0.346      -1.230
+hold, slow            +0.147      +0.174      +0.252      -0.425
+hold, fast            +0.025      +0.022      +0.032      -0.172
 ====================  ==========  ==========  ==========  ==========
 
 Clock trees
@@ -1346,16 +1345,19 @@ A delta on a tree net moves every path below it, so the trees are judged on thei
 own: each sink's insertion without crosstalk, late and early with it, and the
 registers on port paths against their mean, which sign-off holds within 3% of the
 period or 0.5 ns (the smaller is taken). The tree builder gives its own wide-spacing
-rule to the levels that it picks (42 of ``nizwa_tx``'s 1,819 clock nets), and
+rule to the levels that it picks (42 of ``nizwa_tx``'s 1,819 clock nets in release
+2.1), and
 ``clock_tree_rule`` in the settings can give it to every net above the leaves
 (``spaced``).
 
-The window model gave no clock pin a delta, so the trees' crosstalk comes from the
-estimate alone. In run r17 it moved the ``tx_clk`` sinks by up to +0.35 ns late and
--0.31 ns early at slow, and the ``tx_clk`` registers on port paths up to 0.383 ns from
-their mean on ``nizwa_tx`` (0.314 ns on the two-pass macro, 0.229 ns on the grade and
-0.248 ns on the tall derivative), against 0.05 to 0.09 ns without crosstalk. The noise
-check found 0 to 9 clock nets over their limit at slow on each macro.
+The window model gives no clock pin a delta, so the trees' crosstalk comes from the
+estimate alone. On the 2.6 layouts (run r19) it moves the ``tx_clk`` sinks by up to
++0.35 ns late and -0.32 ns early at slow, and the ``tx_clk`` registers on port paths up
+to 0.360 ns from their mean on ``nizwa_tx`` (0.319 ns on the grade, 0.313 ns on the
+tall derivative and 0.340 ns on the two-pass derivative), against 0.10 to 0.14 ns
+without crosstalk. The noise check finds 7, 11, 0 and 2 clock nets over their limit at
+slow on the four. Before any repair (run r17, releases up to 2.4) the port registers
+moved up to 0.383 ns on ``nizwa_tx``, and 0 to 9 clock nets were over on each macro.
 
 Releases up to 2.4 keep the default rule. The spaced rule alone was built on
 ``nizwa_tx`` with the crosstalk repair (run x2). It moved the estimate's port
@@ -1365,9 +1367,11 @@ leaf nets, whose couplings it does not space (not measured apart), and it moved
 timing alone does not choose it. It is taken with the trunks on Metal4 and Metal5 as
 part of the glitch repair (*Repair*), which cut the nets over their noise limit at
 slow from 174, 103 and 123 (r17) to 4, 12 and 0 on ``nizwa_tx``, the grade and the
-tall derivative (r18). The clock nets among them went from 5, 9 and 0 to 2, 5 and 0:
-the trunks that stay over are held through their own wire. Release 2.5 takes
-``spaced`` and the upper trunk layers on these three levels. No layer asks for double
+tall derivative in release 2.5 (r18). On their 2.6 layouts 24, 25 and 1 are over at
+slow, 7, 11 and 0 of them clock nets (r19), and most of the clock nets that stay over
+are held through their own wire. Releases 2.5 and 2.6 take ``spaced`` and the upper
+trunk layers on these three levels, and the two-pass derivative keeps the default
+rule. No layer asks for double
 width for current density (*Current density*), and double width against the trunks'
 own resistance made the noise worse (run x4, *Repair*).
 
@@ -1496,8 +1500,8 @@ Repair
 
 The layout settings below fix the listed nets at their causes. Each is a setting of a
 level, in ``flow/settings.tcl`` or the level's own settings file. Releases up to 2.4
-keep each off. Release 2.5 takes the values below on ``nizwa_tx``, the grade and the
-tall derivative, with the crosstalk repair (*Crosstalk timing*); the two-pass
+keep each off. Releases 2.5 and 2.6 take the values below on ``nizwa_tx``, the grade
+and the tall derivative, with the crosstalk repair (*Crosstalk timing*); the two-pass
 derivative keeps them off until a repaired layout passes every check (below).
 
 ========================  ==================  ============================================
@@ -1539,12 +1543,15 @@ sized, so a trunk of about a millimetre can still hold its level too weakly thro
 its own wire. The check stays the judge, and you must run it on every layout that
 these settings change.
 
-What is left over its limit in release 2.5 is held through its own wire. On the nets
-over in run x3, 0.6 to 1.4 kohm of the holding resistance is wire and via resistance
-behind ``buf_8`` to ``buf_16`` and ``inv_16`` drivers, which hold through 0.11 to
-0.55 kohm; the nets are clock trunks of about a millimetre, scan enable and reset
-buffers' nets of 60 to 170 fF, and on the grade a test-mode net. Run x4 tried both
-remedies of a wire's resistance on ``nizwa_tx``, the grade and the two-pass macro:
+What is left over its limit on the repaired 2.6 layouts is held mostly through its own
+wire. On the nets over at slow in run r19, 0.4 to 2.5 kohm of the holding resistance
+is wire and via resistance behind ``buf_8``, ``buf_16``, ``inv_8`` and ``inv_16``
+drivers, which hold through 0.27 to 0.55 kohm at slow. The nets are clock nets, and
+scan enable, test-mode, reset and reset tree buffers' nets, of 45 to 172 fF. One more,
+on ``nizwa_tx``, is a clock leaf net of 6 fF that a ``buf_1`` holds through 4.5 kohm.
+On the nets over in run x3 (release 2.5's RTL) the wire took 0.6 to 1.4 kohm. Run x4
+tried both remedies of a wire's resistance on ``nizwa_tx``, the grade and the two-pass
+macro:
 
 - ``glitch_wire_resistance`` at 11 kohm per pF, the median of the data nets of 40
   to 200 fF in run x3, counts the wire in the holding time constant and splits a net
@@ -1566,12 +1573,12 @@ gates, which run while the macro idles, raised the always-on tree's idle power o
 tall derivative from 0.605 to 0.776 mW, and its idle power from 1.344 mW (r16) to
 1.516 mW, over the bound of 1.50 mW (r18, part a). With ``glitch_clock_sizing gated``,
 repair sizes only the tree nets below a clock gate, found as the nets that the clock
-ports do not reach through buffers and inverters alone. The tall derivative takes it:
-its idle power is 1.366 mW, the window target is met and no net is over its noise
-limit (run x6, r18). ``nizwa_tx`` and the grade keep ``all``, with idle power of
-1.401 and 1.729 mW against 1.50 and 1.725 mW (the grade 4 uW over), because gated
-sizing left ``nizwa_tx``'s fast hold at -0.003 ns by the window figure and the grade
-with 19 nets over at slow (run x6).
+ports do not reach through buffers and inverters alone. The tall derivative takes it
+(run x6). In release 2.6 its idle power is 1.474 mW, the window target is met and one
+net is over its noise limit, by 7 mV at slow (run r19). ``nizwa_tx`` and the grade
+keep ``all``, because gated sizing left ``nizwa_tx``'s fast hold at -0.003 ns by the
+window figure and the grade with 19 nets over at slow (run x6). Their 2.6 layouts draw
+1.382 and 1.666 mW in idle against 1.50 and 1.725 mW (run r19).
 
 Each clock port's tree root stands beside the port's diode, where the spares check
 holds it. On ``nizwa_tx`` glitch repair sized the ``tx_clk`` root from ``inv_8`` to
@@ -1586,7 +1593,11 @@ their neighbours with fill, -0.008 ns by the window figure. Repaired to 0.13 ns
 (``eco_hold_margin``) they keep +0.030 ns, but its idle power is 1.544 mW (run x5).
 With gated sizing, post-route repair left 9 slew misses after its three rounds (run
 x6), and with five rounds it converged but missed fast hold by 0.039 ns, left 20 nets
-over at slow and drew 1.500 mW in idle, at its bound (run x7).
+over at slow and drew 1.500 mW in idle, at its bound (run x7). Its 2.6 layout is
+therefore built with every repair off. It misses the window target (setup -1.230 ns at
+slow, hold -0.425 ns at slow and -0.172 ns at fast) and leaves 169 nets over their
+limit at slow and 23 at fast, most of them tie trees on reset pins and ``scan_en``
+nets (run r19).
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -1622,8 +1633,8 @@ the supply times half their toggle rate in the workload, at the worst corner, al
 it on the net's narrowest wire or its via with the fewest cuts. Every routed net is
 judged, the clock nets and the nets that toggle most among them.
 
-The worst share of a limit in run r17 is 17.7% on the supply grid (``nizwa_tx``'s
-Metal1 in a cell's pin) and 10.5% on a signal net (a ``tx_clk`` net on a 0.20 um
-Metal5 wire). On the 2.5 releases in run r18 it is 25.5% on the grid (the grade's
-Metal1 in a cell's pin, 0.23 um wide) and 9.1% on a signal net (a clock net of the
-grade). No layer asks for double width on the tree nets.
+On the 2.6 layouts (run r19) the worst share of a limit is 19.6% on the supply grid
+(the two-pass derivative's ``VSS`` Metal1 in a cell's pin, 0.25 um wide) and 9.5% on a
+signal net (a clock net below the tall derivative's clip pass gate, on a 0.20 um
+Metal5 wire). No
+layer asks for double width on the tree nets.

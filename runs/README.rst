@@ -384,6 +384,38 @@ decision.
      - 0
      - TM2.c only
      - 963,452 (2.1), 976,791 (2.3), 962,100 (2.4)
+   * - x9
+     - 9df3e85
+     - release 2.6 candidates of all four macros in the working build: fanout worst 24
+       on each, idle 1.382, 1.483, 1.666 and 1.474 mW (``nizwa_tx``, two-pass, grade,
+       tall); noise limits simulated again; its checksums taken for release 2.6
+     - +0.307 (grade) to +0.786 (two-pass), after the last repair
+     - 0.000
+     - +0.101 to +0.103 at fast
+     - --
+     - --
+     - --
+   * - x10
+     - 13ad31a
+     - ``nizwa_tx`` with glitch-sensitive nets split at 30 fF instead of 60 fF: seven
+       limit misses left after the repair rounds; not taken
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r19
+     - 4f2cbf8, 13ad31a, 25d8a3a
+     - release 2.6 (the standard's frame) from fresh clones beside the locked limits, in
+       three parts: all four macros built anew and signed off in part c
+       (*r19: release 2.6 run*)
+     - +0.350 (grade) to +0.796 (``nizwa_tx``); two-pass pending
+     - --
+     - +0.070 to +0.089 at fast
+     - 0
+     - TM2.c only
+     - 983,668, 985,941 (grade), 981,814 (tall)
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
@@ -407,6 +439,9 @@ released macros with their checksums, and the derivative compared with release 2
 figure by figure), and for release 2.5 ``r17_release.rst`` (crosstalk, noise and
 current density of the four released macros, and run x1's crosstalk repair) and
 ``r18_release.rst`` (the repaired macros' release run in four parts, their sign-offs,
-the trials x4 to x8, and the repaired layouts' crosstalk, noise and current density).
+the trials x4 to x8, and the repaired layouts' crosstalk, noise and current density),
+and for release 2.6 ``r19_release.rst`` (the standard's frame: the release run in three
+parts, its faults and their mends, the trials x9 and x10, and each macro against its
+earlier release).
 ``signoff.csv`` holds the figures that sign-off's ``record`` check
-compares with (written by runs r16 and r18).
+compares with (written by runs r16, r18 and r19).

@@ -1,32 +1,32 @@
 name,figure,value
 nizwa_tx,bench_symbol_cycles,640
-nizwa_tx,cell_area_um2,963452
+nizwa_tx,cell_area_um2,983668
 nizwa_tx,core_area_um2,2.00207e+06
 nizwa_tx,die_area_um2,2.04624e+06
-nizwa_tx,excepted_endpoints,2910
+nizwa_tx,excepted_endpoints,2916
 nizwa_tx,exceptions,10
-nizwa_tx,hold_slack_ns,0.077194
+nizwa_tx,hold_slack_ns,0.069789
 nizwa_tx,max_delays_ns,8.51
 nizwa_tx,period_ns,8.51
-nizwa_tx,power_mw,21.8285
-nizwa_tx,setup_slack_ns,0.730974
-nizwa_tx,synth_cells,45311
-nizwa_tx,timed_endpoints,32252
-nizwa_tx,wire_length_um,2.04155e+06
+nizwa_tx,power_mw,22.0107
+nizwa_tx,setup_slack_ns,0.795545
+nizwa_tx,synth_cells,45781
+nizwa_tx,timed_endpoints,32474
+nizwa_tx,wire_length_um,2.11889e+06
 nizwa_tx_135,bench_symbol_cycles,640
-nizwa_tx_135,cell_area_um2,976791
+nizwa_tx_135,cell_area_um2,985941
 nizwa_tx_135,core_area_um2,2.01419e+06
 nizwa_tx_135,die_area_um2,2.05849e+06
 nizwa_tx_135,excepted_endpoints,2910
 nizwa_tx_135,exceptions,10
-nizwa_tx_135,hold_slack_ns,0.084395
+nizwa_tx_135,hold_slack_ns,0.088138
 nizwa_tx_135,max_delays_ns,7.4
 nizwa_tx_135,period_ns,7.4
-nizwa_tx_135,power_mw,25.3987
-nizwa_tx_135,setup_slack_ns,0.363414
-nizwa_tx_135,synth_cells,44979
-nizwa_tx_135,timed_endpoints,32254
-nizwa_tx_135,wire_length_um,2.08057e+06
+nizwa_tx_135,power_mw,25.3905
+nizwa_tx_135,setup_slack_ns,0.349607
+nizwa_tx_135,synth_cells,45264
+nizwa_tx_135,timed_endpoints,32470
+nizwa_tx_135,wire_length_um,2.11499e+06
 nizwa_tx_2pass,bench_symbol_cycles,640
 nizwa_tx_2pass,cell_area_um2,1.1011e+06
 nizwa_tx_2pass,core_area_um2,2.39071e+06
@@ -42,16 +42,16 @@ nizwa_tx_2pass,synth_cells,56482
 nizwa_tx_2pass,timed_endpoints,38232
 nizwa_tx_2pass,wire_length_um,2.5395e+06
 nizwa_tx_tall,bench_symbol_cycles,640
-nizwa_tx_tall,cell_area_um2,962100
+nizwa_tx_tall,cell_area_um2,981814
 nizwa_tx_tall,core_area_um2,1.99688e+06
 nizwa_tx_tall,die_area_um2,2.04115e+06
-nizwa_tx_tall,excepted_endpoints,2910
+nizwa_tx_tall,excepted_endpoints,2916
 nizwa_tx_tall,exceptions,10
-nizwa_tx_tall,hold_slack_ns,0.086856
+nizwa_tx_tall,hold_slack_ns,0.088737
 nizwa_tx_tall,max_delays_ns,8.51
 nizwa_tx_tall,period_ns,8.51
-nizwa_tx_tall,power_mw,21.4788
-nizwa_tx_tall,setup_slack_ns,0.879213
-nizwa_tx_tall,synth_cells,45311
-nizwa_tx_tall,timed_endpoints,32252
-nizwa_tx_tall,wire_length_um,2.00338e+06
+nizwa_tx_tall,power_mw,22.0653
+nizwa_tx_tall,setup_slack_ns,0.77855
+nizwa_tx_tall,synth_cells,45781
+nizwa_tx_tall,timed_endpoints,32474
+nizwa_tx_tall,wire_length_um,2.06274e+06
