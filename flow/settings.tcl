@@ -335,10 +335,10 @@ set clock_ports {tx_clk ring_clk}
 # (7.56 um, run r18), so kept leaves each root as the tree builder sized it. The grade keeps sized.
 set glitch_port_roots kept
 
-# Levels that keep their earlier release
-# The two-pass derivative stays as released in 2.2 until a repaired layout passes. With every repair setting on,
-# it went over the idle power bound of 1.50 mW (1.544 mW, run x5), since glitch repair sized the trees above the
-# clock gates.
+# Levels built without the repairs
+# The two-pass derivative builds with every crosstalk and glitch repair off, as release 2.2 did. With every repair
+# setting on, it went over the idle power bound of 1.50 mW (1.544 mW, run x5), since glitch repair sized the trees
+# above the clock gates.
 if {$top eq "nizwa_tx_2pass"} {
     set tie_cells shared
     set clock_tree_rule default
