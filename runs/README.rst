@@ -410,12 +410,12 @@ decision.
      - release 2.6 (the standard's frame) from fresh clones beside the locked limits, in
        three parts: all four macros built anew and signed off in part c
        (*r19: release 2.6 run*)
-     - +0.350 (grade) to +0.796 (``nizwa_tx``); two-pass pending
+     - +0.350 (grade) to +0.813 (two-pass)
      - --
      - +0.070 to +0.089 at fast
      - 0
      - TM2.c only
-     - 983,668, 985,941 (grade), 981,814 (tall)
+     - 983,668, 1,106,338 (two-pass), 985,941 (grade), 981,814 (tall)
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,

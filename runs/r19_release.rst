@@ -100,13 +100,16 @@ step                                     started  ended    make's exit status
 The three sign-offs that ended gave SIGNOFF OPEN on TM2.c alone (TopMetal2's
 global density, which the chip owns), with every goal passing, and every project
 check and fault test of each make passed. The two-pass derivative's sign-off was still
-running when this record was written; its figures marked pending come from it:
+running when this record was written: its sign-off command had ended (below), and
+its make's project checks and fault tests were still running; their figures are
+marked pending:
 
 ::
 
     SIGNOFF OPEN nizwa_tx (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
     SIGNOFF OPEN nizwa_tx_135 (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
     SIGNOFF OPEN nizwa_tx_tall (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN nizwa_tx_2pass (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
 
 Against the earlier releases
@@ -116,15 +119,15 @@ Against the earlier releases
 figure (r19, the earlier release in    ``nizwa_tx``    two-pass        grade           tall
 brackets)                              2.6 (2.5)       2.6 (2.2)       2.6 (2.5)       2.6 (2.5)
 =====================================  ==============  ==============  ==============  ==============
-synthesized cells                      45,781          pending         45,264          45,781
+synthesized cells                      45,781          56,894          45,264          45,781
                                        (45,311)        (56,482)        (44,979)        (45,311)
-standard-cell area, um²                983,668         pending         985,941         981,814
+standard-cell area, um²                983,668         1,106,338       985,941         981,814
                                        (963,452)       (1.1011e6)      (976,791)       (962,100)
-setup, ``func`` at slow, ns            +0.796          pending         +0.350          +0.779
+setup, ``func`` at slow, ns            +0.796          +0.813          +0.350          +0.779
                                        (+0.731)        (+0.889)        (+0.363)        (+0.879)
-hold at fast, ns                       +0.070          pending         +0.088          +0.089
+hold at fast, ns                       +0.070          +0.086          +0.088          +0.089
                                        (+0.077)        (+0.078)        (+0.084)        (+0.087)
-workload power, mW                     22.01           pending         25.39           22.07
+workload power, mW                     22.01           30.62           25.39           22.07
                                        (21.83)         (30.77)         (25.40)         (21.48)
 idle power, mW                         1.382           1.483           1.666           1.474
                                        (1.401)         (1.331)         (1.729)         (1.366)

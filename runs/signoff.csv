@@ -28,19 +28,19 @@ nizwa_tx_135,synth_cells,45264
 nizwa_tx_135,timed_endpoints,32470
 nizwa_tx_135,wire_length_um,2.11499e+06
 nizwa_tx_2pass,bench_symbol_cycles,640
-nizwa_tx_2pass,cell_area_um2,1.1011e+06
+nizwa_tx_2pass,cell_area_um2,1.10634e+06
 nizwa_tx_2pass,core_area_um2,2.39071e+06
 nizwa_tx_2pass,die_area_um2,2.43896e+06
 nizwa_tx_2pass,excepted_endpoints,3268
 nizwa_tx_2pass,exceptions,10
-nizwa_tx_2pass,hold_slack_ns,0.078434
+nizwa_tx_2pass,hold_slack_ns,0.086144
 nizwa_tx_2pass,max_delays_ns,8.51
 nizwa_tx_2pass,period_ns,8.51
-nizwa_tx_2pass,power_mw,30.7705
-nizwa_tx_2pass,setup_slack_ns,0.889426
-nizwa_tx_2pass,synth_cells,56482
-nizwa_tx_2pass,timed_endpoints,38232
-nizwa_tx_2pass,wire_length_um,2.5395e+06
+nizwa_tx_2pass,power_mw,30.6156
+nizwa_tx_2pass,setup_slack_ns,0.813379
+nizwa_tx_2pass,synth_cells,56894
+nizwa_tx_2pass,timed_endpoints,38456
+nizwa_tx_2pass,wire_length_um,2.58829e+06
 nizwa_tx_tall,bench_symbol_cycles,640
 nizwa_tx_tall,cell_area_um2,981814
 nizwa_tx_tall,core_area_um2,1.99688e+06
