@@ -942,7 +942,7 @@ another.
        as released in 2.2.
      - CI's netlist and floorplan comparisons; r17's and r18's release comparisons.
      - passes: 16 of 16 files equal their checksums in r17, in each part of r18, and in
-       r19 (part b and part c, against run x9's)
+       r19 (parts b and d, against run x9's)
    * - 57
      - The router's extraction keeps every coupling by pair, summed over the layers,
        and sign-off's grounds each below 0.1 fF. On ``nizwa_tx`` the couplings are 57%

@@ -617,8 +617,8 @@ its own LEF, GDS, Liberty models and outline, 1,908.96 by 1,277.64 um against
 ``nizwa_tx``'s 1,746.24 by 1,171.80 um, with the same pin names, pin edges, pin order
 and layers. The DFE pin group sits lower on its east edge. ``make signoff-2pass``
 writes its views into ``build/nizwa_tx_2pass/views`` under the names
-``nizwa_tx_2pass*``. The figures of this section come from release run r14, on
-release 2.2's layout. The crosstalk, noise and strap figures of the 2.6 layout are in
+``nizwa_tx_2pass*``. The figures of this section come from release run r19 part d, on
+release 2.6's layout. The crosstalk, noise and strap figures of the 2.6 layout are in
 *Crosstalk, noise and current density*.
 
 At the DFE port a frame's first slot sends 626 samples, an ordinary slot 640 and END
@@ -633,18 +633,20 @@ Power
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               31.209 mW                   29.596 mW
-idle                    1.331 mW                    1.154 mW
-idle against sustained  4.27%                       3.90%
+sustained               31.124 mW                   29.507 mW
+idle                    1.483 mW                    1.310 mW
+idle against sustained  4.76%                       4.44%
 bound                   12% and 1.50 mW             11.5%
 ======================  ==========================  ==========================
 
-Sign-off's power check read 30.77 mW on the workload (21.33 mW for ``nizwa_tx`` in run
-r13). By unit, the two clip passes take 6.59 and 6.58 mW of the sustained figure and
-the clock tree 7.36 mW. In idle the always-on tree and registers take 0.89 mW and the
-ring domain 0.35 mW. The second pass sits behind the root gate and adds nothing to
-idle power, so idle power is within 0.02 mW of ``nizwa_tx``'s, while the larger die
-lengthens the always-on tree a little.
+Sign-off's power check read 30.62 mW on the workload (22.01 mW for ``nizwa_tx`` in run
+r19). By unit (``make power-breakdown-2pass``), the two clip passes take 6.59 mW each
+of the sustained figure and the clock tree 7.13 mW. In idle the always-on tree and
+registers take 1.01 mW and the ring domain 0.38 mW. The second pass sits behind the
+root gate and adds 0.004 mW to idle power. Idle power is 0.10 mW above
+``nizwa_tx``'s 1.382 mW and 0.017 mW under the bound of 1.50 mW. The two-pass macro
+is built without the glitch repairs that ``nizwa_tx`` takes; the cause of the
+difference was not analysed.
 
 Clocks
 ~~~~~~
@@ -655,16 +657,16 @@ final layout, with the views' SPEF of each corner and without derates:
 ======  ============  =====  =====  =====  =====  ======
 corner  clock         sinks  min    mean   max    spread
 ======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    8,508  1.627  1.699  1.845  0.218
-slow    ``ring_clk``  228    0.608  0.621  0.627  0.019
-fast    ``tx_clk``    8,508  0.664  0.702  0.740  0.076
-fast    ``ring_clk``  228    0.256  0.261  0.265  0.009
+slow    ``tx_clk``    8,564  1.598  1.643  1.767  0.169
+slow    ``ring_clk``  228    0.629  0.636  0.641  0.011
+fast    ``tx_clk``    8,564  0.677  0.698  0.734  0.057
+fast    ``ring_clk``  228    0.265  0.269  0.273  0.007
 ======  ============  =====  =====  =====  =====  ======
 
 Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
-Sign-off read a mean arrival of 1.746 ns at slow and 0.764 ns at fast at the
-``tx_clk`` port registers, and 0.668 ns and 0.320 ns at the ``ring_clk`` ones, with a
-port skew of 63 ps. Balance your clock tree against these figures for the two-pass
+Sign-off read a mean arrival of 1.698 ns at slow and 0.761 ns at fast at the
+``tx_clk`` port registers, and 0.684 ns and 0.327 ns at the ``ring_clk`` ones, with a
+port skew of 78 ps. Balance your clock tree against these figures for the two-pass
 macro, not against ``nizwa_tx``'s.
 
 Output spectrum
@@ -673,22 +675,25 @@ Output spectrum
 ``make spectrum`` compares one and two passes on the reference model's output for the
 sustained workload, with both passes at the same level. The peak regrowth is the share
 of output samples whose magnitude exceeds the last pass's level by more than 0.5 dB,
-and the largest excess. The workload's unclipped RMS level is 322.2, so the second
-setting, 6 dB above it, is 643.
+and the largest excess. The workload's unclipped RMS level is 322.1, so the second
+setting, 6 dB above it, is 643. The figures come from ``make spectrum`` on the
+reference model of commit 20efd21, release 2.6's model.
 
 ==========  ======  ======  ==========  =========  ===========  ============  =========
 setting     level   passes  over level  in band    out of band  over +0.5 dB  largest
 ==========  ======  ======  ==========  =========  ===========  ============  =========
-workload    1,024   1       0.125%      -35.2 dBc  -46.1 dBc    0.047%        +2.24 dB
-workload    1,024   2       0.125%      -32.9 dBc  -43.5 dBc    0.023%        +1.08 dB
-RMS + 6 dB  643     1       3.13%       -23.0 dBc  -35.1 dBc    1.21%         +3.39 dB
-RMS + 6 dB  643     2       3.13%       -21.0 dBc  -32.8 dBc    0.57%         +1.48 dB
+workload    1,024   1       0.194%      -40.8 dBc  -50.0 dBc    0.187%        +1.04 dB
+workload    1,024   2       0.194%      -37.1 dBc  -46.2 dBc    0.0024%       +0.74 dB
+RMS + 6 dB  643     1       2.06%       -24.2 dBc  -35.2 dBc    0.90%         +2.78 dB
+RMS + 6 dB  643     2       2.06%       -22.1 dBc  -32.8 dBc    0.39%         +1.60 dB
 ==========  ======  ======  ==========  =========  ===========  ============  =========
 
-*Over level* counts the samples that the first pass clips. The second pass halves the
-peak regrowth and takes the largest excess from 2.2 to 1.1 dB at the workload's level,
-but its noise adds to the first's: at the same level the clipping noise rises by about
-2 dB in band and 2.3 to 2.6 dB out of band. To keep the noise outside the band as with
+*Over level* counts the samples that the first pass clips. At the workload's level the
+second pass takes the peak regrowth from 0.187% to 0.0024% of the samples and the
+largest excess from 1.04 to 0.74 dB, and 6 dB above the RMS level from 0.90% to 0.39%
+and from 2.78 to 1.60 dB. Its noise adds to the first's: at the same level the
+clipping noise rises by 3.7 dB in band and 3.8 dB out of band at the workload's level,
+and by 2.1 and 2.4 dB 6 dB above the RMS level. To keep the noise outside the band as with
 one pass, raise the levels, and judge the trade-off against your amplifier's back-off
 with your own signal. The interpolator's images are as for ``nizwa_tx``
 (*Output spectrum*).
@@ -861,20 +866,21 @@ edge image      75.5 to 76.5 sc on either side (52 sc mirrored about 64 sc)
 ==============  ============================================================
 
 Image levels are given against the in-band power. The eight channels' image levels
-agree within 0.1 dB and their edge images within 0.4 dB, and the table gives all
-eight together.
+agree within 0.1 dB, their edge images against the band edge within 0.1 dB and
+against the mean in-band density within 0.3 dB, and the table gives all eight
+together.
 
 =============================================  ==========
 figure                                         value
 =============================================  ==========
-image 1                                        -20.1 dBc
+image 1                                        -20.2 dBc
 image 2                                        -64.2 dBc
-edge image against the band edge               -9.3 dB
-edge image against the mean in-band density    -10.3 dB
+edge image against the band edge               -9.4 dB
+edge image against the mean in-band density    -11.2 dB
 =============================================  ==========
 
 This confirms the specification's figure of about 10 dB for the band-edge image. The
-interpolator's own response gives the same -9.30 dB between 76 sc and 52 sc. The
+interpolator's own response gives -9.30 dB between 76 sc and 52 sc, within 0.1 dB of it. The
 stopband deepens quickly beyond the edge image, so the whole image band lies 20 dB
 below the signal. If your channel mask asks for more, the filtering after the macro
 must provide it from 791.7 kHz off the channel centre.
@@ -882,24 +888,31 @@ must provide it from 791.7 kHz off the channel centre.
 The clipping noise is the clipped output less the same waveform with a clip level that
 no sample reaches. The reset value of ``CLIP_LEVEL_1`` and the workload's setting are
 both 1,024, so the two settings give the same figures. The workload's RMS level is
-320.8, 10.1 dB below the clip level.
+320.6, 10.1 dB below the clip level.
 
 ======================  ===============  =========  ===========
 channels                samples clipped  in band    out of band
 ======================  ===============  =========  ===========
-all eight               0.12%            -35.2 dBc  -46.1 dBc
-1 (MCS 0), the most     0.59%            -27.1 dBc  -38.3 dBc
-0 (MCS 6), the least    0.007%           -63.1 dBc  -72.2 dBc
+all eight               0.19%            -40.8 dBc  -50.0 dBc
+2 (MCS 1), the most     0.20%            -40.8 dBc  -50.0 dBc
+0 (MCS 6), the least    0.19%            -40.9 dBc  -50.1 dBc
 ======================  ===============  =========  ===========
 
-Out of band here means every offset beyond 52.5 sc, the image bands included. The
-figures come from ``make spectrum`` on the reference model of commit 921c593, the
-model of release 2.0 (Q10 twiddle factors, one clip pass, with the clip filter
-running across slot boundaries). Release 2.1 leaves the model and the expected data
-as they are, so the figures hold for it too. Every figure of the two tables is as with release
-1.x's Q14 factors, but for channel 1's in-band clipping noise, which was 0.1 dB
-lower, and the share of clipped samples, which was 0.13%. The run record *Twiddle
-factors in Q10* compares the two formats in full.
+Out of band here means every offset beyond 52.5 sc, the image bands included.
+Channels 0, 1, 4, 5 and 6 have the fewest clipped samples, 81 each.
+The clipped samples lie almost all in the preamble: the STF's twelve power-boosted
+tones peak every 64 output samples, and 79 of channel 0's 81 samples over the level
+lie in the frame's first 2,560 output samples, as do 79 of channel 1's 81 and 79 of
+channel 2's 86 (the rest lie later in the frame). Every frame starts with the same
+preamble, so the channels' clipping noise differs by 0.1 dB at most, whatever their
+MCS. The figures come from ``make spectrum`` on the reference model of commit
+20efd21, release 2.6's model (the standard's frame, Q10 twiddle factors, one clip
+pass, with the clip filter running across slot boundaries), and the sample
+positions from the same model's frames of channels 0 to 2, counted apart from that
+make. Against release 2.0's model the image figures moved by 0.1 dB and the edge
+image against the mean in-band density by 0.9 dB (its cause was not analysed), and
+the clipping figures changed with the preamble (release 2.0's model: 0.12% clipped, -35.2 dBc in band and -46.1 dBc out of
+band over all eight channels).
 
 Fill and density
 ----------------
@@ -976,7 +989,7 @@ alone. These points stay open and concern the chip:
   kit's 25% (*Fill and density*).
 - The views' SPEF and sign-off's timing leave out the fill. Allow for it as *Timing
   with fill* gives. Crosstalk through the floating fill is not analysed.
-- The band-edge image of the 4x interpolator is 9.3 dB below the band edge, and the
+- The band-edge image of the 4x interpolator is 9.4 dB below the band edge, and the
   first images are 20 dB below the signal (*Output spectrum*). Any further filtering
   that the channel mask needs is the front end's.
 - A symbol's last seven samples leave with the channel's next slot, because the clip

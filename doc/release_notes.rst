@@ -8,9 +8,9 @@ Release 2.6 brings the frame to IEEE Std 802.15.4g-2012, clause 18.2, for MR-OFD
 option 1, mends the clip noise at a rounding tie, and restores two checks that were
 weaker than their claims. Every macro's RTL changes, so all four are released anew:
 ``nizwa_tx``, ``nizwa_tx_2pass``, ``nizwa_tx_135`` and ``nizwa_tx_tall``. Run r19 built
-them from fresh clones and signed each off in one make at commit 25d8a3a (part c),
-after part a had shown two layout faults and part b the stage-depth check's
-(*r19: release 2.6 run*).
+them from fresh clones and signed each off in one make at commit 25d8a3a (part c,
+and part d for the two-pass derivative in part c's clone and build), after part a had
+shown two layout faults and part b the stage-depth check's (*r19: release 2.6 run*).
 
 What is new
 ~~~~~~~~~~~
@@ -45,6 +45,12 @@ each macro's 2.6 views. The interface and integration notes also state the reset
 counts with the synchronizers' extra edge and the rules that a user had to guess
 (*Nizwa-TX interface*).
 
+The output spectrum's figures are the 2.6 model's (*Nizwa-TX integration notes*,
+*Output spectrum*): the image levels are within 0.1 dB of 2.0's, and at the workload's clip
+level 0.19% of the samples clip, almost all in the boosted STF, so the clipping
+noise is -40.8 dBc in band and -50.0 dBc out of band on every channel (2.0's model:
+0.12%, -35.2 and -46.1 dBc over all eight channels).
+
 Figures
 ~~~~~~~
 
@@ -62,8 +68,7 @@ window hold at fast, ns                 +0.025 (+0.021)    -0.172 (-0.154)    +0
 nets over the noise limit at slow       24 (4)             169 (184)          25 (12)            1 (0)
 ======================================  =================  =================  =================  =================
 
-The two-pass idle power is from run x9's layout, whose files are release 2.6's. The
-window figures are the worst of both modes.
+The window figures are the worst of both modes.
 
 What stayed
 ~~~~~~~~~~~

@@ -408,8 +408,8 @@ decision.
    * - r19
      - 4f2cbf8, 13ad31a, 25d8a3a
      - release 2.6 (the standard's frame) from fresh clones beside the locked limits, in
-       three parts: all four macros built anew and signed off in part c
-       (*r19: release 2.6 run*)
+       four parts: all four macros built anew and signed off in part c, the two-pass
+       derivative's make again in part d, in part c's clone (*r19: release 2.6 run*)
      - +0.350 (grade) to +0.813 (two-pass)
      - --
      - +0.070 to +0.089 at fast
@@ -440,7 +440,7 @@ figure by figure), and for release 2.5 ``r17_release.rst`` (crosstalk, noise and
 current density of the four released macros, and run x1's crosstalk repair) and
 ``r18_release.rst`` (the repaired macros' release run in four parts, their sign-offs,
 the trials x4 to x8, and the repaired layouts' crosstalk, noise and current density),
-and for release 2.6 ``r19_release.rst`` (the standard's frame: the release run in three
+and for release 2.6 ``r19_release.rst`` (the standard's frame: the release run in four
 parts, its faults and their mends, the trials x9 and x10, and each macro against its
 earlier release).
 ``signoff.csv`` holds the figures that sign-off's ``record`` check

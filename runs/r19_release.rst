@@ -4,10 +4,12 @@ r19: release 2.6 run, the standard's frame, from fresh clones
 Release 2.6 changes the RTL of every macro: the frame of IEEE Std 802.15.4g-2012 for
 option 1, the clip noise at a rounding tie, and the register fanout counted over all
 outputs with scan stitching that copies a flip-flop at the limit. Run r19 built the
-four new layouts and signed them off in three parts, each one script in a fresh clone
-of its commit beside the locked limits, with an empty ``build/``, keeping every exit
-status. Parts a and b were stopped by hand (below). Release 2.6 is the layouts of
-parts b and c, which are equal to each other and to ``runs/released.sha256``.
+four new layouts and signed them off in four parts, parts a to c each one script in a
+fresh clone of its commit beside the locked limits, with an empty ``build/``, keeping
+every exit status. Parts a and b were stopped by hand, and part c ended with the stop
+of its session during the two-pass derivative's make; part d ran that make again in
+part c's clone and build (below). Release 2.6 is the layouts of parts b and c, which
+are equal to each other and to ``runs/released.sha256``.
 
 ====  ========  ============================================================================
 part  commit    what it built and checked
@@ -17,7 +19,8 @@ a     4f2cbf8   the four layouts side by side, then ``nizwa_tx``'s sign-off and 
 b     13ad31a   the four layouts against the checksums of run x9 (``make release-compare``),
                 the analyses of all four, and ``nizwa_tx``'s sign-off; stopped by hand
 c     25d8a3a   the four layouts side by side, the four sign-offs one at a time, and the
-                checksums
+                checksums; ended with its session in the fourth sign-off
+d     25d8a3a   the two-pass sign-off again in part c's clone and build, then the checksums
 ====  ========  ============================================================================
 
 Part a
@@ -93,16 +96,16 @@ step                                     started  ended    make's exit status
 ``make signoff`` (``--record``)          06:04    06:52    0
 ``make signoff-135`` (``--record``)      06:52    07:40    0
 ``make signoff-tall`` (``--record``)     07:40    08:36    0
-``make signoff-2pass`` (``--record``)    08:36    --       running when this was written
-``make release-compare``                 --       --       follows the two-pass sign-off
+``make signoff-2pass`` (``--record``)    08:36    --       ended with the session
+``make release-compare``                 --       --       not reached
 =======================================  =======  =======  =============================
 
 The three sign-offs that ended gave SIGNOFF OPEN on TM2.c alone (TopMetal2's
 global density, which the chip owns), with every goal passing, and every project
-check and fault test of each make passed. The two-pass derivative's sign-off was still
-running when this record was written: its sign-off command had ended (below), and
-its make's project checks and fault tests were still running; their figures are
-marked pending:
+check and fault test of each make passed. In the two-pass derivative's make, the
+sign-off command had ended (the fourth line below) when the session stopped, which
+ended its project checks and fault tests and the script. The lines are the sign-off
+command's verdicts:
 
 ::
 
@@ -111,6 +114,35 @@ marked pending:
     SIGNOFF OPEN nizwa_tx_tall (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
     SIGNOFF OPEN nizwa_tx_2pass (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
+Part d
+------
+
+Part d ran in part c's clone of 25d8a3a and its ``build/``, so that make rebuilt
+nothing of the layouts: their content stamps were unchanged, and the make went
+straight to the sign-off command.
+
+=======================================  =======  =======  =============================
+step                                     started  ended    make's exit status
+=======================================  =======  =======  =============================
+``make signoff-2pass`` (``--record``)    10:25    11:26    0
+``make release-compare``                 11:26    11:27    0 (16 of 16 files equal)
+``make power-breakdown-2pass``           12:05    12:06    0
+=======================================  =======  =======  =============================
+
+The sign-off command gave the same verdict and the same figures as in part c, and
+its ``--record`` wrote the same rows into ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF OPEN nizwa_tx_2pass (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every project check and fault test of the make passed: fanout worst 24, the shortest
+stage 5.119 ns against 4.255 ns, the clip chain 30 cycles against 48, no unknown after
+reset, 9 scan chains of 8,784 flip-flops flushed, idle power 1.483 mW (4.76% of
+31.124 mW sustained), 715 spares in 55 clusters and 63 of 63 input diodes, timing with
+fill +0.498 ns setup and +0.096 ns hold, 12 of 12 views loaded, and the stricter
+antenna deck without a marker. ``make release-compare`` compared the four layouts of
+the build with ``runs/released.sha256``, which part c's own layouts are.
 
 Against the earlier releases
 ----------------------------
@@ -131,7 +163,7 @@ workload power, mW                     22.01           30.62           25.39    
                                        (21.83)         (30.77)         (25.40)         (21.48)
 idle power, mW                         1.382           1.483           1.666           1.474
                                        (1.401)         (1.331)         (1.729)         (1.366)
-scan flip-flops                        7,340           pending         7,339           7,340
+scan flip-flops                        7,340           8,784           7,339           7,340
                                        (7,285)         (8,728)         (7,285)         (7,285)
 window setup at slow, ns               +0.354          -1.230          +0.296          +0.346
                                        (+0.120)        (-0.271)        (+0.211)        (+0.282)
@@ -143,7 +175,7 @@ current density, grid and signal       18.4%, 9.0%     19.6%, 8.5%     15.9%, 8.
 =====================================  ==============  ==============  ==============  ==============
 
 The earlier figures are from runs r18 (2.5), r14 and r17 (two-pass 2.2). The two-pass
-idle power is from run x9's layout, whose files equal release 2.6's. The new
+figures are part d's. The new
 frame adds about 240 cells in the mapper and a few in the front end, the window and
 the clip passes; scan stitching adds one copied flip-flop to ``nizwa_tx`` and the tall
 derivative. The noise check misses on every layout with more nets over than before;
