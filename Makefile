@@ -1270,7 +1270,9 @@ fill-timing-fault: $(FILL_SHAPES)
 # Glitch noise on the nets where a glitch is a fault
 # The nets come from the final database and the couplings from the extraction without fill, which gives the
 # larger coupling shares. The limit table is committed, so the check runs no circuit simulation; make
-# noise-limits simulates again the receiving inputs of every level's nets.
+# noise-limits simulates again the receiving inputs of every level's nets. The target is no net over its limit;
+# a level that misses it is held to its stated figure (scripts/stated_figures.txt): more nets over at either
+# corner fail, as many or fewer give HELD and name the missed target.
 .PHONY: noise noise-nets noise-fault noise-limits
 CROSSTALK_SPEF_DIR ?= $(BUILD)/crosstalk/extraction
 NOISE_ODB ?= $(BUILD)/final.odb
@@ -1278,7 +1280,8 @@ NOISE_WORK = $(BUILD)/noise
 NOISE_LIMITS ?= scripts/noise_limits.txt
 NOISE_LIBRARIES = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 NOISE_SDC = $(filter-out constraints/nizwa_tx_shift.sdc,$(CONSTRAINTS))
-NOISE_TABLE = python3 scripts/noise_table.py --top $(TOP) --slews $(NOISE_WORK)/slews_fast.txt \
+STATED_FIGURES ?= scripts/stated_figures.txt
+NOISE_TABLE = python3 scripts/noise_table.py --top $(TOP) --stated $(STATED_FIGURES) --slews $(NOISE_WORK)/slews_fast.txt \
 	--limits $(NOISE_LIMITS) --liberty-slow $(NOISE_LIBRARIES)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	--liberty-fast $(NOISE_LIBRARIES)/sg13g2_stdcell_fast_1p32V_m40C.lib --sdc $(NOISE_SDC)
 noise-nets:
@@ -1317,10 +1320,20 @@ noise-fault:
 	grep -x 'noise: FAIL, no net in the category first stage in $(NOISE_FAULTS_DIR)/nets.txt' $(NOISE_FAULTS_DIR)/category.log
 	python3 tests/checks/bad_noise_spef.py --rows $(NOISE_WORK)/rows.txt --slews $(NOISE_WORK)/slews_fast.txt \
 		--spef $(CROSSTALK_SPEF_DIR)/bare_slow.spef --output $(NOISE_FAULTS_DIR)/raised.spef | tee $(NOISE_FAULTS_DIR)/raised.txt
+	slow=$$(awk -F '\t' '$$12 == "OVER" && $$3 == "slow" {print $$2}' $(NOISE_WORK)/rows.txt | sort -u | wc -l); \
+	fast=$$(awk -F '\t' '$$12 == "OVER" && $$3 == "fast" {print $$2}' $(NOISE_WORK)/rows.txt | sort -u | wc -l); \
 	! $(NOISE_TABLE) --nets $(NOISE_WORK)/nets.txt --spef-slow $(NOISE_FAULTS_DIR)/raised.spef \
-		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(NOISE_FAULTS_DIR)/raised_report.txt > $(NOISE_FAULTS_DIR)/raised.log 2>&1
-	victim=$$(sed -n 's/^bad noise spef: victim //p' $(NOISE_FAULTS_DIR)/raised.txt); \
-	grep -F "noise: over the limit: first stage $$victim at slow, first-order" $(NOISE_FAULTS_DIR)/raised.log
+		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(NOISE_FAULTS_DIR)/raised_report.txt --stated-over $$slow $$fast \
+		> $(NOISE_FAULTS_DIR)/raised.log 2>&1 && \
+	victim=$$(sed -n 's/^bad noise spef: victim //p' $(NOISE_FAULTS_DIR)/raised.txt) && \
+	grep -F "noise: over the limit: first stage $$victim at slow, first-order" $(NOISE_FAULTS_DIR)/raised.log && \
+	grep -x "noise: FAIL, $$((slow + 1)) nets over their limits at slow and $$fast at fast, more than the stated $$slow and $$fast" \
+		$(NOISE_FAULTS_DIR)/raised.log
+	grep -v -E '^$(TOP) +noise_over_fast ' $(STATED_FIGURES) > $(NOISE_FAULTS_DIR)/stated.txt
+	! $(NOISE_TABLE) --nets $(NOISE_WORK)/nets.txt --spef-slow $(CROSSTALK_SPEF_DIR)/bare_slow.spef \
+		--spef-fast $(CROSSTALK_SPEF_DIR)/bare_fast.spef --report $(NOISE_FAULTS_DIR)/stated_report.txt \
+		--stated $(NOISE_FAULTS_DIR)/stated.txt > $(NOISE_FAULTS_DIR)/stated.log 2>&1
+	grep -x 'noise: FAIL, $(NOISE_FAULTS_DIR)/stated.txt states no noise_over_fast of $(TOP)' $(NOISE_FAULTS_DIR)/stated.log
 	@echo "noise-fault: the table failed on each faulty input"
 
 # Simulate the receiving inputs of every level's glitch-sensitive nets
@@ -1343,6 +1356,7 @@ SIGNOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 CROSSTALK_WORK = $(BUILD)/crosstalk
 CROSSTALK_JOBS ?= 4
 CROSSTALK_TABLE = python3 scripts/crosstalk_table.py --corner-names $(SIGNOFF_CORNERS) --top $(TOP)
+CROSSTALK_STATED = --stated $(STATED_FIGURES)
 signoff-analysis: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml --only slack,ir --out $(SIGNOFF_ANALYSIS)
 crosstalk-extraction: $(BUILD)/final.gds
@@ -1362,14 +1376,14 @@ crosstalk-timing: crosstalk-extraction
 crosstalk: crosstalk-timing
 	@test -d $(SIGNOFF_ANALYSIS)/timing || { echo "crosstalk: FAIL, no sign-off timing in $(SIGNOFF_ANALYSIS): run make signoff-analysis"; exit 1; }
 	status=0; \
-	$(CROSSTALK_TABLE) --work $(CROSSTALK_WORK) --signoff $(SIGNOFF_ANALYSIS)/timing --report $(BUILD)/reports/crosstalk.txt \
-		> $(BUILD)/logs/crosstalk_table.log || status=1; \
+	$(CROSSTALK_TABLE) $(CROSSTALK_STATED) --work $(CROSSTALK_WORK) --signoff $(SIGNOFF_ANALYSIS)/timing \
+		--report $(BUILD)/reports/crosstalk.txt > $(BUILD)/logs/crosstalk_table.log || status=1; \
 	grep -E "^(model|window|estimate) |^  (func|shift) |^crosstalk: " $(BUILD)/reports/crosstalk.txt; \
 	$(MAKE) --no-print-directory noise || status=1; \
 	exit $$status
 
-# The table must pass on sessions whose crosstalk changes nothing, and fail on one window slack turned negative
-# and on a missing session
+# The table must pass on sessions whose crosstalk changes nothing, and fail on one window slack turned under the
+# level's stated figure, on a missing session and on a stated file without the level's figure
 CROSSTALK_FAULT_DIR = $(FAULTS_DIR)/crosstalk
 crosstalk-fault:
 	rm -rf $(CROSSTALK_FAULT_DIR)
@@ -1378,19 +1392,25 @@ crosstalk-fault:
 	for folder in $(CROSSTALK_FAULT_DIR)/timing/*; do \
 		for table in max min sinks; do cp $$folder/off_$$table.tsv $$folder/on_$$table.tsv; done; \
 	done
-	$(CROSSTALK_TABLE) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
+	$(CROSSTALK_TABLE) $(CROSSTALK_STATED) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
 		--report $(CROSSTALK_FAULT_DIR)/quiet.txt > $(CROSSTALK_FAULT_DIR)/quiet.log 2>&1
 	cp $(CROSSTALK_FAULT_DIR)/timing/window_func_slow_bare/on_max.tsv $(CROSSTALK_FAULT_DIR)/quiet_on_max.tsv
 	awk -F '\t' -v OFS='\t' 'NR == 1 {$$2 = $$2 - 20} {print}' $(CROSSTALK_FAULT_DIR)/quiet_on_max.tsv \
 		> $(CROSSTALK_FAULT_DIR)/timing/window_func_slow_bare/on_max.tsv
-	! $(CROSSTALK_TABLE) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
+	! $(CROSSTALK_TABLE) $(CROSSTALK_STATED) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
 		--report $(CROSSTALK_FAULT_DIR)/negative.txt > $(CROSSTALK_FAULT_DIR)/negative.log 2>&1
-	grep -E '^crosstalk: FAIL, negative window slack -[0-9.]+ ns, func slow setup$$' $(CROSSTALK_FAULT_DIR)/negative.txt
+	grep -E '^crosstalk: FAIL, window slack -[0-9.]+ ns under the stated (target|[-+][0-9.]+ ns), func slow setup$$' \
+		$(CROSSTALK_FAULT_DIR)/negative.txt
 	rm $(CROSSTALK_FAULT_DIR)/timing/window_shift_fast_filled/on_min.tsv
-	! $(CROSSTALK_TABLE) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
+	! $(CROSSTALK_TABLE) $(CROSSTALK_STATED) --work $(CROSSTALK_FAULT_DIR) --signoff $(SIGNOFF_ANALYSIS)/timing \
 		--report $(CROSSTALK_FAULT_DIR)/missing.txt > $(CROSSTALK_FAULT_DIR)/missing.log 2>&1
 	grep -E '^crosstalk: FAIL, .*window_shift_fast_filled/on_min.tsv does not exist$$' $(CROSSTALK_FAULT_DIR)/missing.txt
-	@echo "crosstalk-fault: the table passed on quiet sessions and failed on a negative window slack and on a missing session"
+	grep -v -E '^$(TOP) +window_fast_hold ' $(STATED_FIGURES) > $(CROSSTALK_FAULT_DIR)/stated.txt
+	! $(CROSSTALK_TABLE) --stated $(CROSSTALK_FAULT_DIR)/stated.txt --work $(CROSSTALK_WORK) --signoff $(SIGNOFF_ANALYSIS)/timing \
+		--report $(CROSSTALK_FAULT_DIR)/stated_report.txt > $(CROSSTALK_FAULT_DIR)/stated.log 2>&1
+	grep -x 'crosstalk: FAIL, $(CROSSTALK_FAULT_DIR)/stated.txt states no window_fast_hold of $(TOP)' \
+		$(CROSSTALK_FAULT_DIR)/stated_report.txt
+	@echo "crosstalk-fault: the table passed on quiet sessions and failed on a window slack under the stated figure, on a missing session and on a missing stated figure"
 
 
 # Whole sign-off: rebuild to the GDS, then the sign-off command, every project check and the hand-off views

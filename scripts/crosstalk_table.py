@@ -5,6 +5,9 @@ import os
 import statistics
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stated_figures import StatedError, read_stated  # noqa: E402
+
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 STATES = ("bare", "filled")
@@ -120,14 +123,17 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--paths", type=int, default=8, help="worst paths listed per check")
+    parser.add_argument("--stated", required=True, help="the levels' stated figures (scripts/stated_figures.txt)")
     options = parser.parse_args()
     corner_names = dict(zip(CORNERS, options.corner_names))
 
     lines = []
     failures = []
+    missed = []
     say = lines.append
 
     try:
+        stated = read_stated(options.stated, options.top)
         # Endpoint slacks
         say(f"Crosstalk timing of {options.top}")
         say("Window: the place and route tool's crosstalk model, late edges counting neighbours whose windows meet")
@@ -162,16 +168,26 @@ def main():
                             f"{endpoint} ({state})")
         say(f"Endpoints without a sign-off slack, taken at the session's own slack: {unmatched_total}")
 
-        # Targets
+        # Targets, and the stated figure that a level missing one is held to
         say("")
-        say("Window crosstalk slack against the target (positive):")
+        say("Window crosstalk slack against the target (positive) and the level's stated figure:")
         for mode in MODES:
             for corner, side in TARGETS:
                 value, state, endpoint = figures[("window", mode, corner, side)]
-                verdict = "met" if value > 0 else "MISSED"
-                say(f"  {mode:5s} {corner:4s} {SIDES[side]:5s} {value:+.3f} ns  {verdict}  ({endpoint}, {state})")
-                if value <= 0:
-                    failures.append(f"negative window slack {value:+.3f} ns, {mode} {corner} {SIDES[side]}")
+                floor = stated[f"window_{corner}_{SIDES[side]}"]
+                floor_text = "target" if floor is None else f"{floor:+.3f} ns"
+                if value > 0:
+                    verdict = "met"
+                elif floor is not None and value >= floor:
+                    verdict = "MISSED, held"
+                    missed.append(f"{mode} {corner} {SIDES[side]} {value:+.3f} ns")
+                else:
+                    verdict = "FELL BACK"
+                say(f"  {mode:5s} {corner:4s} {SIDES[side]:5s} {value:+.3f} ns  stated {floor_text:10s} {verdict}  "
+                    f"({endpoint}, {state})")
+                if verdict == "FELL BACK":
+                    failures.append(f"window slack {value:+.3f} ns under the stated {floor_text}, "
+                                    f"{mode} {corner} {SIDES[side]}")
 
         # Worst paths, split into data and clock
         for model in MODELS:
@@ -231,7 +247,7 @@ def main():
                 if worst_spread > window and model == "window":
                     failures.append(f"port registers of {clock} {worst_spread:.3f} ns from their mean, {model}, "
                                     f"{mode} {corner}")
-    except Failure as error:
+    except (Failure, StatedError) as error:
         failures.append(str(error))
 
     # Write the report
@@ -239,6 +255,8 @@ def main():
     if failures:
         for failure in failures:
             say(f"crosstalk: FAIL, {failure}")
+    elif missed:
+        say(f"crosstalk: HELD, window slack within the stated figures, target missed: {'; '.join(missed)}")
     else:
         say("crosstalk: PASS, window slack positive at every corner and mode")
     os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)

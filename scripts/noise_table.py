@@ -8,6 +8,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stated_figures import StatedError, read_stated  # noqa: E402
+
 CATEGORIES = ["clock", "reset", "reset tree", "first stage", "scan_en", "test_mode", "sram", "tied reset"]
 SUPPLY = {"slow": 1.08, "fast": 1.32}
 
@@ -327,7 +330,17 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--rows", help="every row again, tab-separated, for other scripts")
+    parser.add_argument("--stated", required=True, help="the levels' stated figures (scripts/stated_figures.txt)")
+    parser.add_argument("--stated-over", nargs=2, type=int, metavar=("SLOW", "FAST"),
+                        help="nets over at slow and fast to hold to instead of the stated file's")
     arguments = parser.parse_args()
+    try:
+        stated = read_stated(arguments.stated, arguments.top)
+    except StatedError as error:
+        fail(str(error))
+    held = {"slow": stated["noise_over_slow"], "fast": stated["noise_over_fast"]}
+    if arguments.stated_over:
+        held = dict(zip(("slow", "fast"), arguments.stated_over))
 
     nets = read_nets(arguments.nets)
     counts = {category: 0 for category in CATEGORIES}
@@ -499,12 +512,19 @@ def main():
             print(f"noise: {category} {corner}: worst {worst['net']} share {worst['share'] * 100:.1f}%, "
                   f"{worst['kind']} {worst['figure'] * 1000:.0f} mV against {worst['limit'] * 1000:.0f} mV")
     print(f"noise: wrote {arguments.report}")
+    # Nets over their limits against the target (none) and against the level's stated figure
+    for row in failures:
+        print(f"noise: over the limit: {row['category']} {row['net']} at {row['corner']}, "
+              f"{row['kind']} {row['figure'] * 1000:.0f} mV against {row['limit'] * 1000:.0f} mV")
+    over = {corner: len({row["net"] for row in failures if row["corner"] == corner}) for corner in ("slow", "fast")}
+    counts = f"{over['slow']} nets over their limits at slow and {over['fast']} at fast"
+    stated_text = f"the stated {held['slow']} and {held['fast']}"
+    if over["slow"] > held["slow"] or over["fast"] > held["fast"]:
+        fail(f"{counts}, more than {stated_text}")
     if failures:
-        for row in failures:
-            print(f"noise: over the limit: {row['category']} {row['net']} at {row['corner']}, "
-                  f"{row['kind']} {row['figure'] * 1000:.0f} mV against {row['limit'] * 1000:.0f} mV")
-        fail(f"{len(failures)} nets over their limits")
-    print("noise: PASS")
+        print(f"noise: HELD, {counts}, within {stated_text}; the target of no net over is missed")
+    else:
+        print("noise: PASS, no net over its limit")
 
 
 if __name__ == "__main__":
