@@ -225,6 +225,31 @@ proc port_root {inst} {
     return 0
 }
 
+# Tell whether a net has a load across a macro from its driver, so that its wire goes round the macro
+proc round_macro {block net} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+        if {[$iterm isOutputSignal]} {
+            set driver $point
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $point
+        }
+    }
+    if {[llength $driver] == 0} {
+        return 0
+    }
+    foreach load $loads {
+        if {[llength [macro_detour $block $driver $load]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Find the glitch-sensitive nets that their drivers hold too weakly
 # A driver of strength N holds its net through about glitch_unit_resistance / N at the slow corner, plus the wire's
 # own resistance, taken as glitch_wire_resistance times the wire capacitance, and that sum times the net's wire
@@ -232,8 +257,10 @@ proc port_root {inst} {
 # whose wire alone takes half the time constant, is split, because its own wire would hold it too weakly whatever
 # drove it, and its driver is then judged on the half that stays. A driver is sized within its family, or where the
 # family has none strong enough or layout may not size it (a register), a buffer is set behind it. The clock tree's
-# nets above the leaves, which carry a non-default rule, are only sized. Ports, macros, ties and dont_touch cells
-# stay as they are. Returns a list of repairs: size INSTANCE MASTER, buffer NET MASTER or split NET MASTER.
+# nets above the leaves, which carry a non-default rule, are only sized, but where glitch_clock_splits is set, a
+# tree net that goes round a macro is split too where no size of its driver is strong enough. Ports, macros, ties
+# and dont_touch cells stay as they are. Returns a list of repairs: size INSTANCE MASTER, buffer NET MASTER or
+# split NET MASTER.
 proc weak_glitch_drivers {block scene scale} {
     set nets [glitch_nets $block]
     dict set nets clock {}
@@ -271,6 +298,12 @@ proc weak_glitch_drivers {block scene scale} {
         set wire [expr {$::glitch_wire_resistance * 1e15 * $capacitance}]
         set split [expr {$category ne "clock" && ($capacitance > $::glitch_split_capacitance * 1e-12 ||
             $wire * $capacitance > $time_constant / 2)}]
+        if {$category eq "clock" && $::glitch_clock_splits && [round_macro $block $net]} {
+            # A tree net that goes round a macro is split where its driver's family has no strength enough
+            regexp {^(.*_)([0-9]+)$} [$master getName] -> clock_stem
+            set largest [lindex [glitch_sizes $block $inst $clock_stem] end]
+            set split [expr {$largest ne "" && $::glitch_unit_resistance * 1e3 * $capacitance / $time_constant > $largest}]
+        }
         if {$split} {
             set capacitance [expr {$capacitance / 2}]
             set wire [expr {$wire / 2}]
@@ -305,10 +338,111 @@ proc weak_glitch_drivers {block scene scale} {
     return $repairs
 }
 
+# Boxes of the macros with their halos, in um
+proc macro_boxes {block} {
+    if {![info exists ::macro_boxes]} {
+        set dbu [expr {double([$block getDbUnitsPerMicron])}]
+        set ::macro_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::macro_boxes [list [expr {[$box xMin] / $dbu - $::macro_halo}] \
+                    [expr {[$box yMin] / $dbu - $::macro_halo}] [expr {[$box xMax] / $dbu + $::macro_halo}] \
+                    [expr {[$box yMax] / $dbu + $::macro_halo}]]
+            }
+        }
+    }
+    return $::macro_boxes
+}
+
+# Find the macro that a wire from one point to another must go round
+# The macros block Metal2 to Metal4, and their own supply stripes Metal5, so a wire whose two ends lie on
+# opposite sides of a macro, within its span, goes round one of its ends. Returns the way round as a list of
+# corner points, the shorter way, or nothing where no macro stands between the points.
+proc macro_detour {block from to} {
+    lassign $from fx fy
+    lassign $to tx ty
+    set clearance $::glitch_macro_clearance
+    foreach box [macro_boxes $block] {
+        lassign $box lx ly ux uy
+        if {min($fy, $ty) < $ly && max($fy, $ty) > $uy && max($fx, $tx) > $lx && min($fx, $tx) < $ux} {
+            # Across the macro from south to north: round its west or east end
+            set west [expr {$lx - $clearance}]
+            set east [expr {$ux + $clearance}]
+            set x [expr {abs($fx - $west) + abs($tx - $west) <= abs($fx - $east) + abs($tx - $east) ? $west : $east}]
+            return [list [list $x $fy] [list $x $ty]]
+        }
+        if {min($fx, $tx) < $lx && max($fx, $tx) > $ux && max($fy, $ty) > $ly && min($fy, $ty) < $uy} {
+            # Across the macro from west to east: round its south or north end
+            set south [expr {$ly - $clearance}]
+            set north [expr {$uy + $clearance}]
+            set y [expr {abs($fy - $south) + abs($ty - $south) <= abs($fy - $north) + abs($ty - $north) ? $south : $north}]
+            return [list [list $fx $y] [list $tx $y]]
+        }
+    }
+    return {}
+}
+
+# Place a split buffer halfway along the wire from a driver to its far loads
+# Where a macro stands between them, the wire goes round its end, and the buffer goes halfway along that way,
+# so that each split halves the long wire; else halfway on the straight line. A place left within a macro's halo
+# moves out past its nearest edge.
+proc split_location {block driver target} {
+    set points [list $driver {*}[macro_detour $block $driver $target] $target]
+    set total 0.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] x0 y0
+        lassign [lindex $points $i] x1 y1
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set left [expr {$total / 2}]
+    set location $target
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] x0 y0
+        lassign [lindex $points $i] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length >= $left} {
+            set share [expr {$length > 0 ? $left / $length : 0}]
+            set location [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+            break
+        }
+        set left [expr {$left - $length}]
+    }
+    lassign $location x y
+    set clearance $::glitch_macro_clearance
+    foreach box [macro_boxes $block] {
+        lassign $box lx ly ux uy
+        if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
+            continue
+        }
+        set moves [list [list [expr {$x - $lx}] [expr {$lx - $clearance}] $y] \
+            [list [expr {$ux - $x}] [expr {$ux + $clearance}] $y] \
+            [list [expr {$y - $ly}] $x [expr {$ly - $clearance}]] \
+            [list [expr {$uy - $y}] $x [expr {$uy + $clearance}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+        break
+    }
+    return [list $x $y]
+}
+
+# Give the net that a split made on a tree net the tree net's kind and rule
+proc tree_rule {net load} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return
+    }
+    set new [$load getNet]
+    $new setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $new setNonDefaultRule [$net getNonDefaultRule]
+    }
+}
+
 # Size, buffer and split the weakly held glitch-sensitive nets
 # A buffer behind a weak driver is set at the driver. To split a net, the half of its loads farther from the
 # driver along the longer side of their box, or its single load, take a buffer halfway between the driver and
-# their middle, so that each split halves the long wire. Returns the number of sized drivers and of new buffers.
+# their middle, so that each split halves the long wire, along the way round a macro where one stands between
+# them (split_location). A new buffer on a tree net takes the tree net's kind and rule. Returns the number of
+# sized drivers and of new buffers.
 proc repair_glitch_drivers {block scene scale} {
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set sized 0
@@ -339,9 +473,10 @@ proc repair_glitch_drivers {block scene scale} {
         }
         if {[llength $loads] == 1} {
             lassign [lindex $loads 0] x y
-            set location [list [expr {($x + [lindex $driver 0]) / 2}] [expr {($y + [lindex $driver 1]) / 2}]]
+            set location [split_location $block $driver [list $x $y]]
             insert_buffer -buffer_cell $master -net [$object getName] -location $location -buffer_name glitch_buffer \
                 -net_name glitch_net
+            tree_rule $object [lindex $loads 0 2]
             continue
         }
         set xs [lmap load $loads {lindex $load 0}]
@@ -354,11 +489,13 @@ proc repair_glitch_drivers {block scene scale} {
         set high [lrange $sorted $half end]
         set middle [expr {([lindex $low end $axis] + [lindex $high 0 $axis]) / 2}]
         set far [expr {[lindex $driver $axis] < $middle ? $high : $low}]
-        set x [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far] + [lindex $driver 0]) / 2}]
-        set y [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far] + [lindex $driver 1]) / 2}]
+        set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set location [split_location $block $driver [list $far_x $far_y]]
         set pins [lmap load $far {sta::db_to_sta_pin [lindex $load 2]}]
-        insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name glitch_buffer \
+        insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name glitch_buffer \
             -net_name glitch_net
+        tree_rule $object [lindex $far 0 2]
     }
     return [list $sized $buffered]
 }

@@ -186,7 +186,7 @@ set layout_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 # a tree of long, weakly driven nets that pick up glitches from their neighbours. With local, every pin of a tie
 # master that holds asynchronous pins gets a tie cell of its own before global placement, which sets it beside
 # its pin. A separation above 0 keeps repair from merging neighbouring ties again. Releases up to 2.4 kept
-# shared; release 2.5 takes local, with the glitch repair settings below (see the levels that keep their release).
+# shared; release 2.5 takes local, with the glitch repair settings below, and the two-pass derivative from 2.7.
 set tie_cells local
 set tie_separation 1.0
 
@@ -277,8 +277,10 @@ set rcx_rules $platform/rcx_patterns.rules
 # Post-route repair
 # Hold is repaired to the same margin as before routing, because sign-off's fast corner takes the wires at
 # their least capacitance and reads the thinnest ends (the SRAMs' data pins) about 20 ps lower than the flow.
+# Repair stops once a round leaves nothing to repair, or after eco_rounds rounds; glitch repair splits a long net
+# once a round, so the rounds bound how often a net is halved.
 set eco_hold_margin 0.1
-set eco_rounds 3
+set eco_rounds 8
 set eco_setup_options {}
 set eco_hold_options {}
 
@@ -306,7 +308,7 @@ set crosstalk_setup_margin 0.35
 # corner (the Liberty delay slope of sg13g2_buf_1). A weak driver is sized up or gets a buffer behind it, a net of
 # over glitch_split_capacitance pF is split by a buffer, and the tree's trunks are sized. The estimate is taken
 # 1.4 times, because routes grow past it: on nizwa_tx the slow corner's extraction read one net in ten over 1.2
-# times its estimate. Releases up to 2.4 kept 0; release 2.5 takes 25 ps.
+# times its estimate. Releases up to 2.4 kept 0; release 2.5 takes 25 ps (nizwa_tx 20 ps from 2.7, below).
 set glitch_time_constant 0.025
 set glitch_unit_resistance 4.4
 set glitch_route_scale 1.4
@@ -316,11 +318,37 @@ set glitch_split_capacitance 0.06
 # The glitch noise check holds a net through its driver and the wire's largest resistance from the driver. On
 # the extraction of run x3, data nets of 40 to 200 fF held 11 kohm per pF of their capacitance (median) and tree
 # trunks 6. With a value above 0, in kohm per pF, the holding time constant counts the wire too, and a net whose
-# wire alone takes half of it is split. glitch_route_passes gives the passes after global routing. Every level
-# keeps 0 and 2: in run x4, 11 kohm per pF and three passes left post-route repair with more nets to split than
-# its rounds could take, and more nets over their limits than run x3.
+# wire alone takes half of it is split. Every level keeps 0: in run x4, 11 kohm per pF left post-route repair with
+# more nets to split than its rounds could take, and in run x16, 6 kohm per pF on nizwa_tx left a setup miss after
+# the last round.
 set glitch_wire_resistance 0
-set glitch_route_passes 2
+
+# Passes of glitch repair after global routing
+# Each pass splits a long net once and routes the change, and the passes stop at the first that repairs nothing.
+# With the splits round the macros below, nizwa_tx's passes repaired fewer nets each time and its post-route repair
+# left none (run x15).
+set glitch_route_passes 10
+
+# Splits round the macros
+# The macros block Metal2 to Metal4 and their supply stripes Metal5, so a net whose driver and load lie across a
+# macro is routed round the macro's end: on nizwa_tx's release 2.6 layout, the scan enable net glitch_net15987
+# ran 851 um between two cells 200 um apart across the delay strip, and nearly every net over its noise limit
+# crossed the strip. A split of such a net sets its buffer halfway along the way round, this far in um past the
+# macro's halo (flow/glitch_nets.tcl, split_location), where a buffer set halfway on the straight line would land
+# on the macro and be legalized back beside the driver. With glitch_clock_splits set, a tree net that goes round a
+# macro is split too where no size of its driver holds it.
+set glitch_macro_clearance 2.0
+set glitch_clock_splits 1
+
+# Glitch repair thresholds of nizwa_tx
+# With the splits round the macros, nizwa_tx still left two scan enable and two reset nets of 50 to 57 fF held
+# mostly through their wire, under the split threshold, and two short nets of high coupling share behind size-1
+# drivers, within the time constant (8 nets over at slow, run x15). Splitting from 45 fF and a time constant of
+# 20 ps leave two tree nets over (run x19).
+if {$top eq "nizwa_tx"} {
+    set glitch_split_capacitance 0.045
+    set glitch_time_constant 0.020
+}
 
 # Tree nets that glitch repair sizes
 # With all, glitch repair sizes the drivers of every tree net above the leaves; with gated, only those below a
@@ -335,17 +363,16 @@ set clock_ports {tx_clk ring_clk}
 # (7.56 um, run r18), so kept leaves each root as the tree builder sized it. The grade keeps sized.
 set glitch_port_roots kept
 
-# Levels built without the repairs
-# The two-pass derivative builds with every crosstalk and glitch repair off, as release 2.2 did. With every repair
-# setting on, it went over the idle power bound of 1.50 mW (1.544 mW, run x5), since glitch repair sized the trees
-# above the clock gates.
+# Repairs of the two-pass derivative
+# The two-pass derivative takes the crosstalk repair, the local tie cells and glitch repair of its data nets, but
+# leaves its clock trees as the tree builder makes them: no tree rule on every level, no trunk layers and no
+# sizing of tree nets. With every repair on, release 2.2's netlist went over the idle power bound of 1.50 mW
+# (1.544 mW, run x5), since glitch repair sized the trees above the clock gates; with the trees left alone, release
+# 2.6's netlist meets the window target with 1.474 mW in idle (run x12).
 if {$top eq "nizwa_tx_2pass"} {
-    set tie_cells shared
     set clock_tree_rule default
     set clock_trunk_layers {}
-    set glitch_net_rule default
-    set crosstalk_repair 0
-    set glitch_time_constant 0
+    set glitch_clock_sizing none
 }
 
 # Layout stream
