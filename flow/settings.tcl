@@ -336,15 +336,17 @@ set glitch_route_passes 10
 # crossed the strip. A split of such a net sets its buffer halfway along the way round, this far in um past the
 # macro's halo (flow/glitch_nets.tcl, split_location), where a buffer set halfway on the straight line would land
 # on the macro and be legalized back beside the driver. With glitch_clock_splits set, a tree net that goes round a
-# macro is split too where no size of its driver holds it.
+# macro is split too where no size of its driver holds it. Every level keeps 0: a split after the tree is built
+# delays the sinks behind it, and on nizwa_tx the ring_clk and tx_clk registers on port paths went 1.290 and
+# 0.578 ns from their mean at slow (run r20, part a), against sign-off's 0.500 and 0.255 ns.
 set glitch_macro_clearance 2.0
-set glitch_clock_splits 1
+set glitch_clock_splits 0
 
 # Glitch repair thresholds of nizwa_tx
 # With the splits round the macros, nizwa_tx still left two scan enable and two reset nets of 50 to 57 fF held
 # mostly through their wire, under the split threshold, and two short nets of high coupling share behind size-1
 # drivers, within the time constant (8 nets over at slow, run x15). Splitting from 45 fF and a time constant of
-# 20 ps leave two tree nets over (run x19).
+# 20 ps left two tree nets over (run x19, with the tree nets split round the macros).
 if {$top eq "nizwa_tx"} {
     set glitch_split_capacitance 0.045
     set glitch_time_constant 0.020
