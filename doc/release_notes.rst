@@ -1,6 +1,66 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.7
+-----------
+
+Release 2.7 mends the glitch repair's splits of nets that go round a macro, takes the
+crosstalk and data-net glitch repairs into the two-pass derivative, and holds each
+level to its stated crosstalk and noise figures. Only the layouts change, so all four
+macros are released anew with the same RTL, netlists and floorplans as 2.6:
+``nizwa_tx``, ``nizwa_tx_2pass``, ``nizwa_tx_135`` and ``nizwa_tx_tall``. Run r20 built
+them from fresh clones: the two-pass derivative at commit 30f5672 (part a), whose
+layout part b built again equal at commit 7aa7d9d, where the other three were built
+and signed off (*r20: release 2.7 run*).
+
+What is new
+~~~~~~~~~~~
+
+- ``make crosstalk`` and ``make noise`` hold each level to its stated figures
+  (``scripts/stated_figures.txt``): a window slack under the stated figure or more nets
+  over their noise limits than stated fails, and a missed target within them gives
+  ``HELD`` (*Nizwa-TX specification*, *Stated figures*).
+- Glitch repair splits a net that goes round a macro halfway along its way round, not on
+  the macro, and runs up to ten passes after global routing and eight post-route
+  rounds, each stopping once nothing is left (*Nizwa-TX specification*, *Repair*).
+  ``nizwa_tx`` splits from 45 fF with a 20 ps time constant.
+- ``nizwa_tx_2pass`` takes the crosstalk repair, local tie cells and glitch repair of
+  its data nets; its clock trees stay as the tree builder makes them.
+
+What changed in the four macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, ports, pins, outlines, constraints, synthesized netlists and floorplans are
+2.6's (``make released-check`` compares the netlists and floorplans with 2.6's
+checksums, in CI and in both parts of r20). The placed and routed layouts, and so every
+hand-off view from the DEF down, are new. Take all of each macro's 2.7 views, and time
+your chip with them again.
+
+Figures
+~~~~~~~
+
+@@FIGTABLE
+
+The window figures are the worst of both modes.
+
+What stayed
+~~~~~~~~~~~
+
+Nothing of 2.6's layouts is kept. To build an earlier release, run its sign-off targets
+in a fresh clone of its commit: ``make signoff``, ``make signoff-135``, ``make
+signoff-tall`` and ``make signoff-2pass`` at 25d8a3a for 2.6, and as the release 2.6
+notes give for the earlier ones.
+
+Open
+~~~~
+
+- TopMetal2's global density (TM2.c) is left to the chip, as in every release.
+- The standard's figures come from a public implementation that reports agreement
+  with the standard's Annex M example; the standard's text was not on hand.
+- @@OPENGLITCH
+- Not analysed: crosstalk through the fill's floating coupling, glitch width against
+  the receivers' dynamic response, and RMS and peak current.
+
 Release 2.6
 -----------
 

@@ -1323,19 +1323,17 @@ sign-off extracts, holds every data net's slew to 0.5 ns at slow
 (``crosstalk_max_slew``), which sizes up the weak drivers, and repairs setup to a
 margin of 0.35 ns (``crosstalk_setup_margin``), the growth of the worst window delta
 from the extraction without fill to the one with it, since the fill comes after
-repair. Hold is repaired to 0.1 ns. Releases 2.5 and 2.6 set it on ``nizwa_tx``, the
-grade and the tall derivative, whose window figure is positive everywhere. The
-two-pass derivative keeps it off, as it keeps the glitch repair, because its repaired
-layouts went over the idle power bound or missed hold at fast (*Repair*), so its 2.6
-layout misses the target in both modes. Worst of both modes, in ns, on the 2.6 layouts
-(run r19):
+repair. Hold is repaired to 0.1 ns. Release 2.7 sets it on all four levels; releases
+2.5 and 2.6 left the two-pass derivative without it, whose 2.6 layout missed the target
+in both modes (setup -1.230 ns, hold -0.425 ns at slow and -0.172 ns at fast, run
+r19). Worst of both modes, in ns, on the 2.7 layouts (run r20):
 
 ====================  ==========  ==========  ==========  ==========
 window figure         nizwa_tx    135         tall        2pass
 ====================  ==========  ==========  ==========  ==========
-setup, slow           +0.354      +0.296      +0.346      -1.230
-hold, slow            +0.147      +0.174      +0.252      -0.425
-hold, fast            +0.025      +0.022      +0.032      -0.172
+setup, slow           @@WS1       @@WS2       @@WS3       @@WS4
+hold, slow            @@WH1       @@WH2       @@WH3       @@WH4
+hold, fast            @@WF1       @@WF2       @@WF3       @@WF4
 ====================  ==========  ==========  ==========  ==========
 
 Clock trees
@@ -1351,12 +1349,10 @@ rule to the levels that it picks (42 of ``nizwa_tx``'s 1,819 clock nets in relea
 (``spaced``).
 
 The window model gives no clock pin a delta, so the trees' crosstalk comes from the
-estimate alone. On the 2.6 layouts (run r19) it moves the ``tx_clk`` sinks by up to
-+0.35 ns late and -0.32 ns early at slow, and the ``tx_clk`` registers on port paths up
-to 0.360 ns from their mean on ``nizwa_tx`` (0.319 ns on the grade, 0.313 ns on the
-tall derivative and 0.340 ns on the two-pass derivative), against 0.10 to 0.14 ns
-without crosstalk. The noise check finds 7, 11, 0 and 2 clock nets over their limit at
-slow on the four. Before any repair (run r17, releases up to 2.4) the port registers
+estimate alone. On the 2.7 layouts (run r20) it moves the ``tx_clk`` registers on port
+paths up to @@PORTEST from their mean, against @@PORTOFF without crosstalk. The noise
+check finds @@CLKOVER clock nets over their limit at slow on ``nizwa_tx``, the grade,
+the tall derivative and the two-pass derivative. Before any repair (run r17, releases up to 2.4) the port registers
 moved up to 0.383 ns on ``nizwa_tx``, and 0 to 9 clock nets were over on each macro.
 
 Releases up to 2.4 keep the default rule. The spaced rule alone was built on
@@ -1367,11 +1363,10 @@ leaf nets, whose couplings it does not space (not measured apart), and it moved
 timing alone does not choose it. It is taken with the trunks on Metal4 and Metal5 as
 part of the glitch repair (*Repair*), which cut the nets over their noise limit at
 slow from 174, 103 and 123 (r17) to 4, 12 and 0 on ``nizwa_tx``, the grade and the
-tall derivative in release 2.5 (r18). On their 2.6 layouts 24, 25 and 1 are over at
-slow, 7, 11 and 0 of them clock nets (r19), and most of the clock nets that stay over
-are held through their own wire. Releases 2.5 and 2.6 take ``spaced`` and the upper
-trunk layers on these three levels, and the two-pass derivative keeps the default
-rule. No layer asks for double
+tall derivative in release 2.5 (r18). On their 2.7 layouts @@OVER3 are over at slow
+(r20), and most of the clock nets that stay over go round a macro (*Repair*). Releases
+2.5 to 2.7 take ``spaced`` and the upper trunk layers on these three levels, and the
+two-pass derivative keeps the default rule. No layer asks for double
 width for current density (*Current density*), and double width against the trunks'
 own resistance made the noise worse (run x4, *Repair*).
 
@@ -1490,10 +1485,36 @@ Each report, ``build/LEVEL/reports/noise.txt``, gives the worst net of each cate
 at each corner, every first-order figure with its driver, resistance, time constant
 and largest aggressor, and then every net. ``make noise-fault`` shows the check
 failing on a missing extraction, on a line that it cannot read, on a net list without
-first stages, and on an extraction with one first-stage net's coupling raised.
+first stages, on an extraction with one first-stage net's coupling raised, held to the
+clean run's own counts, and on a stated file without the level's figure.
 ``CROSSTALK_SPEF_DIR`` names the folder of the extractions (``bare_slow.spef`` and
 ``bare_fast.spef``). ``make noise-limits`` lists every level's nets and simulates
 their receivers again, and needs the simulator.
+
+Stated figures
+^^^^^^^^^^^^^^
+
+A target that a level misses stays listed with its best figure, and no later layout
+may leave it worse. ``scripts/stated_figures.txt`` gives each level's stated figures:
+the window slack for setup at slow and hold at slow and fast, or ``target`` where the
+level holds the target itself, and the nets over their noise limits at slow and at
+fast. ``make crosstalk`` fails on a window slack under its stated figure in either mode,
+and ``make noise`` on more nets over than stated at either corner. Within the stated
+figures a missed target gives ``HELD``, naming what is missed, and only a met target
+gives ``PASS``. A missing or unreadable figure fails, and ``make crosstalk-fault``
+shows the crosstalk table failing on a slack under the stated figure and on a stated
+file without the level's figure. A release whose layout betters a figure lowers it in
+the file with its run record.
+
+========================  ==========  ==========  ==========  ==========
+stated figure             nizwa_tx    135         tall        2pass
+========================  ==========  ==========  ==========  ==========
+window setup, slow        @@SS1       @@SS2       @@SS3       @@SS4
+window hold, slow         @@SH1       @@SH2       @@SH3       @@SH4
+window hold, fast         @@SF1       @@SF2       @@SF3       @@SF4
+nets over, slow           @@NS1       @@NS2       @@NS3       @@NS4
+nets over, fast           @@NF1       @@NF2       @@NF3       @@NF4
+========================  ==========  ==========  ==========  ==========
 
 Repair
 ^^^^^^
@@ -1501,27 +1522,42 @@ Repair
 The layout settings below fix the listed nets at their causes. Each is a setting of a
 level, in ``flow/settings.tcl`` or the level's own settings file. Releases up to 2.4
 keep each off. Releases 2.5 and 2.6 take the values below on ``nizwa_tx``, the grade
-and the tall derivative, with the crosstalk repair (*Crosstalk timing*); the two-pass
-derivative keeps them off until a repaired layout passes every check (below).
+and the tall derivative, with the crosstalk repair (*Crosstalk timing*), and release
+2.7 adds the splits round the macros on every level and the two-pass derivative's
+repairs of its data nets (below).
 
-========================  ==================  ============================================
-setting                   value               effect
-========================  ==================  ============================================
-``tie_cells``             ``local``           every pin of a tie that holds asynchronous
-                                              pins takes a tie cell of its own beside it,
-                                              in place of a buffered tree
-``glitch_net_rule``       ``spaced``          the listed data nets are routed at twice
-                                              each layer's spacing
-``clock_tree_rule``       ``spaced``          every tree net above the leaves takes the
-                                              tree builder's spacing rule
-``clock_trunk_layers``    ``Metal4-Metal5``   the trunks are routed on the upper layers
-``glitch_time_constant``  ``0.025``           every driver holds its net's wire
-                                              capacitance within 25 ps at slow
-``glitch_clock_sizing``   ``all``, tall:      repair sizes the tree nets' drivers, with
-                          ``gated``           ``gated`` only below the clock gates
-``glitch_port_roots``     ``kept``, 135:      the clock ports' tree roots keep the tree
-                          ``sized``           builder's size
-========================  ==================  ============================================
+============================  ======================  ==============================================
+setting                       value                   effect
+============================  ======================  ==============================================
+``tie_cells``                 ``local``               every pin of a tie that holds asynchronous
+                                                      pins takes a tie cell of its own beside it, in
+                                                      place of a buffered tree
+``glitch_net_rule``           ``spaced``              the listed data nets are routed at twice each
+                                                      layer's spacing
+``clock_tree_rule``           ``spaced``, 2pass:      every tree net above the leaves takes the tree
+                              ``default``             builder's spacing rule
+``clock_trunk_layers``        ``Metal4-Metal5``,      the trunks are routed on the upper layers
+                              2pass: none
+``glitch_time_constant``      ``0.025``,              every driver holds its net's wire capacitance
+                              ``nizwa_tx``:           within 25 ps at slow (20 ps)
+                              ``0.020``
+``glitch_split_capacitance``  ``0.06``,               a net of more wire capacitance, in pF, is
+                              ``nizwa_tx``:           split by a buffer
+                              ``0.045``
+``glitch_macro_clearance``    ``2.0``                 a split of a net that goes round a macro sets
+                                                      its buffer halfway along the way round, this
+                                                      far in um past the halo (2.7)
+``glitch_route_passes``       ``10``                  passes of glitch repair after global routing,
+                                                      up to the first that repairs nothing (2 up to
+                                                      2.6)
+``eco_rounds``                ``8``                   post-route repair rounds, up to the first that
+                                                      leaves nothing (3 up to 2.6)
+``glitch_clock_sizing``       ``all``, tall:          repair sizes the tree nets' drivers, with
+                              ``gated``, 2pass:       ``gated`` only below the clock gates, with
+                              ``none``                ``none`` no tree net
+``glitch_port_roots``         ``kept``, 135:          the clock ports' tree roots keep the tree
+                              ``sized``               builder's size
+============================  ======================  ==============================================
 
 The tie trees were the largest group over the limit: repair builds them from the
 smallest buffers for the fanout limit, and their long nets keep nearly the whole
@@ -1543,15 +1579,38 @@ sized, so a trunk of about a millimetre can still hold its level too weakly thro
 its own wire. The check stays the judge, and you must run it on every layout that
 these settings change.
 
-What is left over its limit on the repaired 2.6 layouts is held mostly through its own
-wire. On the nets over at slow in run r19, 0.4 to 2.5 kohm of the holding resistance
-is wire and via resistance behind ``buf_8``, ``buf_16``, ``inv_8`` and ``inv_16``
-drivers, which hold through 0.27 to 0.55 kohm at slow. The nets are clock nets, and
-scan enable, test-mode, reset and reset tree buffers' nets, of 45 to 172 fF. One more,
-on ``nizwa_tx``, is a clock leaf net of 6 fF that a ``buf_1`` holds through 4.5 kohm.
-On the nets over in run x3 (release 2.5's RTL) the wire took 0.6 to 1.4 kohm. Run x4
-tried both remedies of a wire's resistance on ``nizwa_tx``, the grade and the two-pass
-macro:
+A split of a net whose driver and loads lie across a macro follows the wire round the
+macro. The macros block Metal2 to Metal4 and their supply stripes Metal5, so the router
+takes such a net round the macro's end: on ``nizwa_tx``'s 2.6 layout 19 of the 24 nets
+over at slow had a load across a macro from their driver, with 573 to 1,290 um of wire
+(the scan enable net ``glitch_net15987`` ran 851 um between cells 200 um apart across
+the delay strip), and most of them crossed the delay strip in the core's middle. A
+buffer set halfway on the straight line landed on the macro, legalization moved it
+beside one end of the wire, and the split shortened nothing, so post-route repair
+ended with 20 nets still to split. The flow now sets the buffer halfway along the way
+round, ``glitch_macro_clearance`` past the halo (``split_location`` in
+``flow/glitch_nets.tcl``), and moves a place that falls within a halo out past its
+nearest edge. With up to ten passes after global routing and eight post-route rounds,
+each stopping at the first that has nothing left, the splits converge (trials x11 to
+x15, *r20: release 2.7 run*).
+
+The same test finds the tree nets that go round a macro, and ``glitch_clock_splits``
+would split those where no size of the driver holds them. Every level keeps it off:
+a split after the tree is built delays the sinks behind it, and on ``nizwa_tx`` the
+registers on port paths went 1.290 ns (``ring_clk``) and 0.578 ns (``tx_clk``) from
+their mean at slow, against the 0.500 and 0.255 ns window (run r20, part a). The tree
+nets that cross a macro are therefore only sized, and most nets left over their limit
+on the 2.7 layouts are such tree nets: @@LEFTOVER
+
+On ``nizwa_tx`` the splits round the macros left two scan enable and two reset nets of
+50 to 57 fF held mostly through their wire, under the split threshold, and two short
+nets of high coupling share behind size-1 drivers, which met the 25 ps time constant
+(8 nets over at slow, run x15). ``nizwa_tx`` therefore splits from 45 fF and holds a
+20 ps time constant. Counting 6 kohm per pF of wire (x16) or a 15 ps time constant
+(x17) instead left post-route repair with misses after its last round.
+
+Run x4 tried both remedies of a wire's resistance on ``nizwa_tx``, the grade and the
+two-pass macro, before the splits followed the wire round the macros:
 
 - ``glitch_wire_resistance`` at 11 kohm per pF, the median of the data nets of 40
   to 200 fF in run x3, counts the wire in the holding time constant and splits a net
@@ -1574,11 +1633,10 @@ tall derivative from 0.605 to 0.776 mW, and its idle power from 1.344 mW (r16) t
 1.516 mW, over the bound of 1.50 mW (r18, part a). With ``glitch_clock_sizing gated``,
 repair sizes only the tree nets below a clock gate, found as the nets that the clock
 ports do not reach through buffers and inverters alone. The tall derivative takes it
-(run x6). In release 2.6 its idle power is 1.474 mW, the window target is met and one
-net is over its noise limit, by 7 mV at slow (run r19). ``nizwa_tx`` and the grade
-keep ``all``, because gated sizing left ``nizwa_tx``'s fast hold at -0.003 ns by the
-window figure and the grade with 19 nets over at slow (run x6). Their 2.6 layouts draw
-1.382 and 1.666 mW in idle against 1.50 and 1.725 mW (run r19).
+(run x6). In release 2.7 its idle power is @@IDLE_TALL mW (run r20). ``nizwa_tx`` and
+the grade keep ``all``, because gated sizing left ``nizwa_tx``'s fast hold at -0.003 ns
+by the window figure and the grade with 19 nets over at slow (run x6). Their 2.7
+layouts draw @@IDLE_MAIN and @@IDLE_135 mW in idle against 1.50 and 1.725 mW (run r20).
 
 Each clock port's tree root stands beside the port's diode, where the spares check
 holds it. On ``nizwa_tx`` glitch repair sized the ``tx_clk`` root from ``inv_8`` to
@@ -1587,17 +1645,17 @@ holds it. On ``nizwa_tx`` glitch repair sized the ``tx_clk`` root from ``inv_8``
 ``nizwa_tx`` takes it (run x8). On the grade the sized root stays beside its diode, so
 the grade keeps ``sized``.
 
-The two-pass derivative has no passing candidate yet. With every repair on (run x3)
-its scan-in paths at fast kept 0.077 ns at sign-off and lost 0.085 to 0.094 ns to
-their neighbours with fill, -0.008 ns by the window figure. Repaired to 0.13 ns
-(``eco_hold_margin``) they keep +0.030 ns, but its idle power is 1.544 mW (run x5).
-With gated sizing, post-route repair left 9 slew misses after its three rounds (run
-x6), and with five rounds it converged but missed fast hold by 0.039 ns, left 20 nets
-over at slow and drew 1.500 mW in idle, at its bound (run x7). Its 2.6 layout is
-therefore built with every repair off. It misses the window target (setup -1.230 ns at
-slow, hold -0.425 ns at slow and -0.172 ns at fast) and leaves 169 nets over their
-limit at slow and 23 at fast, most of them tie trees on reset pins and ``scan_en``
-nets (run r19).
+The two-pass derivative takes the crosstalk repair, the local tie cells, the spaced
+rule of its glitch-sensitive data nets and glitch repair of its data nets, but leaves
+its clock trees as the tree builder makes them (``clock_tree_rule default``, no trunk
+layers, ``glitch_clock_sizing none``). With every repair on, release 2.2's netlist went
+over the idle power bound (1.544 mW, run x5), since glitch repair sized the trees above
+the clock gates, and with gated sizing it missed fast hold by the window figure or
+left slew misses (runs x6 and x7). With the trees left alone, release 2.6's netlist met
+the window target in both modes and drew 1.474 mW in idle (run x12). Releases 2.2 to
+2.6 built it with every repair off, and its 2.6 layout missed the window target
+(setup -1.230 ns) with 169 nets over at slow. Its 2.7 layout: window @@W2P, @@N2P nets
+over at slow and @@N2PF at fast, idle @@IDLE_2P mW (run r20).
 
 Current density
 ~~~~~~~~~~~~~~~

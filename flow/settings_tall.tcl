@@ -29,3 +29,10 @@ set locked_die_limit 1
 # power went to 1.516 mW, over the bound of 1.50 mW (run r18). Sized below the clock gates alone, it is 1.366 mW
 # with the crosstalk window target met and no net over its noise limit (run x6).
 set glitch_clock_sizing gated
+
+# Glitch repair thresholds
+# The derivative is nizwa_tx's netlist, and takes nizwa_tx's thresholds (flow/settings.tcl): with the splits round
+# the macros and release 2.5's thresholds, its scan enable net glitch_net13951 of 59.3 fF, under the split
+# threshold of 60 fF, stayed 5 mV over its limit at slow (run r20, part b).
+set glitch_split_capacitance 0.045
+set glitch_time_constant 0.020

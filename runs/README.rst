@@ -416,6 +416,54 @@ decision.
      - 0
      - TM2.c only
      - 983,668, 1,106,338 (two-pass), 985,941 (grade), 981,814 (tall)
+   * - x11
+     - ccc0d3b (flow changed in the working tree)
+     - the four levels in a scratch clone with more glitch repair passes and rounds and the two-pass derivative repaired; nets over at slow 18, 25 and 1 (``nizwa_tx``, grade, tall); not taken
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - x12
+     - ccc0d3b (flow and checks changed in the working tree)
+     - as x11 with a split that lands on a macro set past its halo: 17, 19 and 0 nets over; the two-pass derivative meets the window target (+0.119 ns setup) with 25 nets over and 1.474 mW idle; not taken
+     - window +0.119 (two-pass)
+     - --
+     - window +0.044 at fast (two-pass)
+     - --
+     - --
+     - --
+   * - x13, x14
+     - 1490157 (flow changed in the working tree)
+     - splits halfway along the way round a macro, tree nets split too: x13's repair stopped with 12 slew misses; x14, with a place in a halo moved past its nearest edge, left 10, 7 and 0 nets over, the two-pass derivative 16
+     - window +0.214 (two-pass, x14)
+     - --
+     - window +0.041 at fast (two-pass, x14)
+     - --
+     - --
+     - --
+   * - x15 to x19
+     - 1490157 (flow changed in the working tree)
+     - ``nizwa_tx`` with ten passes and eight rounds (x15: 8 nets over), with wire resistance counted (x16) or a 15 ps time constant (x17), both stopped on repair misses, with splits from 45 fF (x18: 3) and with a 20 ps time constant as well (x19: 2 nets over); x19 taken
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - x20
+     - 30f5672 (flow changed in the working tree)
+     - the grade without tree-net splits: 9 nets over at slow and 4 at fast, within its stated 12 and 5
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r20
+     - 30f5672, 7aa7d9d
+     - @@R20ROW
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
