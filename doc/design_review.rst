@@ -894,12 +894,9 @@ another.
        path tables show the check's own time apart. Early edges are not windowed in
        the model, as the specification says.
      - ``make crosstalk`` on each level in r17, both modes at slow and fast.
-     - done on ``nizwa_tx``, the grade and the tall derivative, which take the crosstalk
-       repair (r19, release 2.6: setup +0.354, +0.296 and +0.346 ns, hold at fast
-       +0.025, +0.022 and +0.032 ns). Open on the two-pass derivative 2.6, which
-       builds without the repairs (r19: setup -1.230 ns, hold at fast -0.172 ns); its
-       repaired candidate of run x5 (release 2.2's RTL) met it but went over the idle
-       power bound.
+     - done on all four, which take the crosstalk repair from release 2.7 (r20: setup
+       +0.347, +0.262, +0.152 and +0.175 ns, hold at fast +0.016, +0.035, +0.036 and
+       +0.042 ns for ``nizwa_tx``, the grade, the tall and the two-pass derivative)
    * - 53
      - The glitch list left out the asynchronously sampled nets: the reset nets up to
        the synchronizers, the ``test_mode`` bypass, the reset trees and the
@@ -942,7 +939,8 @@ another.
        as released in 2.2.
      - CI's netlist and floorplan comparisons; r17's and r18's release comparisons.
      - passes: 16 of 16 files equal their checksums in r17, in each part of r18, and in
-       r19 (parts b and d, against run x9's)
+       r19 (parts b and d, against run x9's); in r20 (2.7) the netlists and floorplans
+       equal 2.6's and the two-pass layout of part b equals part a's
    * - 57
      - The router's extraction keeps every coupling by pair, summed over the layers,
        and sign-off's grounds each below 0.1 fF. On ``nizwa_tx`` the couplings are 57%
@@ -961,7 +959,7 @@ another.
        each sink by up to 0.35 ns at slow.
      - The clock tree tables of each crosstalk report.
      - open: by the estimate, the ``tx_clk`` port registers leave sign-off's window on
-       every 2.6 layout at slow (r19: 0.360, 0.319, 0.313 and 0.340 ns for
+       every 2.7 layout at slow (r20: 0.453, 0.334, 0.268 and 0.339 ns for
        ``nizwa_tx``, the grade, the tall and the two-pass derivative, against 0.255,
        0.222, 0.255 and 0.255 ns)
    * - 59
@@ -975,7 +973,7 @@ another.
      - Run x1; run r18.
      - passes: filled window setup +0.165 to +0.367 ns in x1, +0.120 to +0.282 ns on
        the three 2.5 releases in r18, +0.296 to +0.354 ns on the three repaired 2.6
-       layouts in r19
+       layouts in r19, +0.152 to +0.347 ns on the four 2.7 layouts in r20
    * - 60
      - The tool keeps its sign-off aim in the database, so a layout written with the
        model on would carry it into every later timing session of the router.
@@ -992,9 +990,9 @@ another.
      - The noise check lists those tie trees as their own category.
      - ``make noise``.
      - done on the three repaired layouts: with a tie cell beside each pin (``tie_cells
-       local``) no tied reset net is over in r18 or r19 (85, 47 and 59 in r17); the
-       two-pass derivative 2.6, built without the tie repair's settings, has 85 tied
-       reset nets over at slow (r19)
+       local``) no tied reset net is over in r18 or r19 (85, 47 and 59 in r17); on all
+       four 2.7 layouts, the two-pass derivative's included, none is over (r20; 85 on
+       the two-pass derivative 2.6, built without the tie setting)
    * - 62
      - A stale list of fill rectangles overlapped signal wires, which the plain
        extraction took silently (48,713 shapes touched other nets).
@@ -1012,9 +1010,9 @@ another.
      - ``glitch_clock_sizing gated`` sizes only the tree nets below a clock gate. The
        two derivatives keep releases 2.2 and 2.4 until a repaired layout passes.
      - ``make idle-power`` in the sign-offs of r18; runs x5, x6 and x7.
-     - done on the tall derivative (1.366 mW in r18, 1.474 mW in 2.6, r19); the two-pass
-       derivative 2.6 builds without the repairs (1.483 mW), and its gated candidates
-       missed hold at fast or left slew misses (runs x6 and x7)
+     - done on the tall derivative (1.366 mW in r18, 1.474 mW in 2.6, 1.474 mW in
+       2.7); the two-pass derivative 2.7 takes the data-net repairs and sizes no tree
+       net (``glitch_clock_sizing none``): 1.474 mW (r20)
    * - 64
      - The nets left over the noise limit are held through their own wire, which a
        stronger driver cannot help.
@@ -1023,7 +1021,8 @@ another.
        were built on three levels (run x4).
      - Run x4.
      - not taken: both made it worse (12 and 25 nets over at slow on ``nizwa_tx`` and
-       the grade, against 3 and 12), so both settings stay off
+       the grade, against 3 and 12), so both settings stay off; most of those nets went
+       round a macro, which row 76 mends
    * - 65
      - The grade's idle power with the repair is 1.729 mW, 4 uW over the 1.725 mW that
        the project holds it to.
@@ -1150,3 +1149,53 @@ from run r19 unless a row names another.
        cell of its row, within the same bound.
      - the grade's layout and sign-off.
      - passes: the grade 2.6 routes and passes ``drc``
+
+Release 2.7: the stated figures of crosstalk and noise
+------------------------------------------------------
+
+Rows 75 and 76 are findings against release 2.6: its new layouts left two missed
+targets worse than the figures already stated for them, which no check showed. Figures
+are from run r20 unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 75
+     - A missed target's check failed on every layout alike, so a new layout could
+       leave it worse than its stated figure unseen: on 2.6 the two-pass window setup
+       fell from -0.271 to -1.230 ns and the nets over their noise limit at slow rose
+       from 4, 12 and 0 to 24, 25 and 1 on ``nizwa_tx``, the grade and the tall
+       derivative (r19).
+     - high
+     - ``scripts/stated_figures.txt`` gives each level's stated figure; the crosstalk
+       and noise tables fail under it and report a missed target that holds it apart.
+     - ``make crosstalk`` and ``make noise`` on the 2.6 layouts (each level fails);
+       ``make noise-fault`` and ``crosstalk-fault``.
+     - done: each level's check fails on its 2.6 layout, and on the
+       2.7 layouts the crosstalk check passes on all four and the noise check
+       passes on the tall derivative, holds the grade (9 and 4 nets against 12 and 5)
+       and the two-pass derivative (15 and 6 against 169 and 23), and fails on
+       ``nizwa_tx`` (8 and 3 against 4 and 2), which stays open
+   * - 76
+     - Glitch repair split a net that runs round a macro by a buffer halfway on the
+       straight line, on the macro, which legalization moved beside one end of the
+       wire, so the split shortened nothing and the net stayed held through hundreds
+       of um of its own wire (``glitch_net15987``: 851 um between cells 200 um apart
+       across the delay strip).
+     - high
+     - The buffer goes halfway along the way round the macro; more passes and rounds,
+       each stopping once nothing is left; ``nizwa_tx`` and the tall derivative split
+       from 45 fF with a 20 ps time constant; the two-pass derivative takes the
+       data-net repairs. Splitting tree nets as well stays off, since it moved the
+       port registers' clock (*Nizwa-TX specification*, *Repair*).
+     - trials x11 to x22; ``make noise`` on each layout of r20.
+     - done: nets over at slow 24, 25, 1 and 169 on 2.6, 8, 9, 0 and
+       15 on 2.7 (``nizwa_tx``, the grade, the tall and the two-pass derivative); most
+       left are tree nets, which the flow does not split (run r20, part a)

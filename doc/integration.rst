@@ -6,8 +6,27 @@ views into ``build/nizwa_tx/views`` from the final database and loads each one o
 (``make views`` does the same on its own): the GDS, the LEF abstract, Liberty models
 at the slow and fast corners in the functional and scan shift modes, the final
 netlist with and without physical cells, SPEF for each corner and the SDC of each
-mode with the port delays written as numbers. The figures on this page come from
-release run r19 (release 2.6) unless a section names another source.
+mode with the port delays written as numbers. Release 2.7 changes only the placed and
+routed layouts of release 2.6 (*Nizwa-TX release notes*, *Release 2.7*). Its crosstalk,
+noise and current-density figures below come from its release run r20, and its sign-off
+figures are in the README's target table. The other figures on this page, such as the
+clock latency tables of each macro's section, power by unit, metal densities and strap
+currents, come from release run r19 on the 2.6 layouts unless a section names another
+source, and were not carried over to the 2.7 layouts. Balance your clock tree against
+the 2.7 layouts' arrivals below, which sign-off read at the port registers in run r20
+(mean arrivals in ns, no derates in the sinks' column, which ``make clock-report``
+gives with the views' SPEF):
+
+==================  ==========  ==========  ==========  ==========  =========  =====================
+level               tx_clk      tx_clk      ring_clk    ring_clk    port       tx_clk sinks, slow
+                    slow        fast        slow        fast        skew       min, mean, max
+==================  ==========  ==========  ==========  ==========  =========  =====================
+``nizwa_tx``        2.036       0.930       0.770       0.380       264 ps     1.700, 1.952, 2.100
+``nizwa_tx_2pass``  1.831       0.820       0.655       0.314       66 ps      1.713, 1.765, 1.926
+``nizwa_tx_135``    2.008       0.926       0.750       0.389       187 ps     1.487, 1.923, 2.106
+``nizwa_tx_tall``   2.012       0.938       0.672       0.321       119 ps     1.809, 1.910, 2.033
+==================  ==========  ==========  ==========  ==========  =========  =====================
+
 This page lists what the chip around the macro must provide. Release 2.6 keeps the
 ports, pins, outline, supply straps and constraints of release 2.5, but it sends the
 frame of IEEE Std 802.15.4g-2012 for MR-OFDM option 1, so every view and the expected
@@ -267,11 +286,9 @@ Crosstalk, noise and current density
 
 Each macro's final layout is analysed with switching neighbours and for current
 density (*Nizwa-TX specification*, *Crosstalk and current density*). The figures below
-are those of the four 2.6 layouts in run r19. ``nizwa_tx``, the 135 MHz grade and the
-tall derivative have the crosstalk and glitch repairs in their layouts. The two-pass
-derivative's layout is built with every crosstalk and glitch repair off, as the flow's
-settings give for it, and it misses both the crosstalk window target and the glitch
-noise limits (below).
+are those of the four 2.7 layouts in run r20. All four have the crosstalk repair and
+glitch repair of their data nets in their layouts; the two-pass derivative leaves its
+clock trees as the tree builder makes them.
 
 Crosstalk margins
 ~~~~~~~~~~~~~~~~~
@@ -284,32 +301,24 @@ ones, stands beside it. It is no bound. Figures in ns, functional mode:
 =========================  ===========  ===========  ===========  ===========
 check                      nizwa_tx     135          tall         2pass
 =========================  ===========  ===========  ===========  ===========
-setup at slow, window      +0.354       +0.296       +0.346       -1.230
-setup at slow, estimate    +0.147       +0.107       +0.285       -0.996
-hold at slow, window       +0.148       +0.185       +0.259       -0.420
-hold at slow, estimate     -0.041       -0.071       0.000        -0.592
-hold at fast, window       +0.032       +0.028       +0.038       -0.169
-hold at fast, estimate     -0.070       -0.065       -0.036       -0.241
+setup at slow, window      +0.347       +0.262       +0.152       +0.175
+setup at slow, estimate    +0.242       +0.116       -0.048       +0.049
+hold at slow, window       +0.125       +0.180       +0.241       +0.121
+hold at slow, estimate     -0.077       -0.104       -0.033       -0.281
+hold at fast, window       +0.024       +0.039       +0.042       +0.042
+hold at fast, estimate     -0.086       -0.068       -0.035       -0.101
 =========================  ===========  ===========  ===========  ===========
 
-On the three repaired macros the scan shift mode keeps more than +3.6 ns of setup at
-slow and at most 0.011 ns less hold than the functional mode. They keep a positive
-window slack everywhere, but little of it at fast (+0.025 ns on ``nizwa_tx`` and
-+0.022 ns on the grade in the shift mode), at register data inputs.
-
-The two-pass derivative misses the window target in both modes. Its worst window
-slack is -1.230 ns for setup at slow (in the IFFT's first stage), -0.425 ns and
--0.172 ns for hold at slow and fast (at the data inputs of ``u_ifft_dly``), and
--0.227 ns in the shift mode at a reset pin of the window at slow. Its sign-off slack,
-which counts every coupling as capacitance to ground, is +0.813 ns for setup at slow
-and +0.086 ns for hold at fast, so it has no margin for crosstalk inside it.
+Every macro keeps a positive window slack in both modes, but little of it at fast
+(+0.016 ns on ``nizwa_tx`` in the shift mode), at register data inputs. The scan shift
+mode keeps more than +3.4 ns of setup at slow.
 
 Your own paths into and out of the macro time against the port budgets from the mean
 clock arrival, which the macro's crosstalk does not move in the window model. By the
 estimate, the ``tx_clk`` registers on port paths move from their mean by up to
-0.360 ns at slow on ``nizwa_tx``, 0.319 ns on the grade, 0.313 ns on the tall
-derivative and 0.340 ns on the two-pass derivative, against 0.109, 0.113, 0.139 and
-0.096 ns without crosstalk. Allow for that much where your timing to the macro's ports
+0.453 ns at slow on ``nizwa_tx``, 0.334 ns on the grade, 0.268 ns on the tall
+derivative and 0.339 ns on the two-pass derivative, against 0.226, 0.113, 0.102 and
+0.059 ns without crosstalk. Allow for that much where your timing to the macro's ports
 is tight.
 
 The tree nets of ``nizwa_tx``, the grade and the tall derivative above the leaves take
@@ -319,23 +328,24 @@ two-pass derivative keeps the builder's own choice of levels.
 Glitch noise
 ~~~~~~~~~~~~
 
-Every macro leaves nets over their receivers' limits. The tall derivative has one at
-slow (a ``scan_en`` net, by 7 mV) and none at fast. ``nizwa_tx`` has 24 at slow
-(12 ``scan_en`` nets, 7 clock nets, 3 reset tree nets and 2 ``test_mode`` nets, by up
-to 168 mV) and 17 at fast, and the grade 25 at slow (11 clock nets, 11 ``scan_en`` nets
-and 3 reset nets, by up to 175 mV) and 16 at fast. The two-pass derivative has 169 at
-slow, by up to 323 mV, and 23 at fast, most of them tie trees that hold a register's
-reset pin high (85 at slow) and the ``scan_en`` trees (57). Keep ``scan_en`` and
+The tall derivative has no net over its receivers' limits. ``nizwa_tx`` has 8 at slow
+(7 clock nets and a ``scan_en`` net) and 3 at fast, more than its stated 4 and 2; the
+grade 9 at slow (8 clock nets and a ``scan_en`` net) and 4 at fast; the two-pass
+derivative 15 at slow (13 clock nets, a reset net and a ``scan_en`` net) and 6 at fast
+(*Nizwa-TX specification*, *Stated figures*). Most of the clock nets over go round a
+macro, and the flow sizes tree nets but does not split them. Keep ``scan_en`` and
 ``test_mode`` quiet and low through the functional mode, and do not route your own
 fast wires across the macro, whose abstract closes Metal1 to TopMetal1 anyway.
 
 Supply currents
 ~~~~~~~~~~~~~~~
 
-Current density passes on every macro: the worst segment takes at most 19.6% of the
-LEF's average limit on the grid (the two-pass derivative's Metal1 in a cell pin) and
-9.5% on a signal net (a clock net of the tall derivative), at the fast corner, which
-draws the most. For your grid check, each strap (supply pin) carries this current at
+Current density passes on every 2.7 layout: the worst segment takes at most 18.3% of
+the LEF's average limit on the grid (``nizwa_tx``'s Metal1 in a cell pin) and 9.8% on
+a signal net (a clock net of the two-pass derivative), at the fast corner, which draws
+the most (run r20). The strap currents below are the 2.6 layouts' (run r19); they were not
+measured again on the 2.7 layouts.
+For your grid check, each strap (supply pin) carries this current at
 the fast corner (sign-off's typical solve scaled by the power ratio, about 1.22), in mA,
 from west to east. Strap ``k`` of ``VDD`` is at x = 57.98 + 75.6 k um and of ``VSS`` at
 x = 20.18 + 75.6 k um, from k = 0:
@@ -618,8 +628,9 @@ its own LEF, GDS, Liberty models and outline, 1,908.96 by 1,277.64 um against
 and layers. The DFE pin group sits lower on its east edge. ``make signoff-2pass``
 writes its views into ``build/nizwa_tx_2pass/views`` under the names
 ``nizwa_tx_2pass*``. The figures of this section come from release run r19 part d, on
-release 2.6's layout. The crosstalk, noise and strap figures of the 2.6 layout are in
-*Crosstalk, noise and current density*.
+release 2.6's layout, unless they name run r20 (release 2.7's layout). The crosstalk,
+noise and current-density figures of the 2.7 layout are in *Crosstalk, noise and
+current density*.
 
 At the DFE port a frame's first slot sends 626 samples, an ordinary slot 640 and END
 78, so each slot sends the last 14 samples of the channel's previous symbol first
@@ -643,10 +654,10 @@ Sign-off's power check read 30.62 mW on the workload (22.01 mW for ``nizwa_tx`` 
 r19). By unit (``make power-breakdown-2pass``), the two clip passes take 6.59 mW each
 of the sustained figure and the clock tree 7.13 mW. In idle the always-on tree and
 registers take 1.01 mW and the ring domain 0.38 mW. The second pass sits behind the
-root gate and adds 0.004 mW to idle power. Idle power is 0.10 mW above
-``nizwa_tx``'s 1.382 mW and 0.017 mW under the bound of 1.50 mW. The two-pass macro
-is built without the glitch repairs that ``nizwa_tx`` takes; the cause of the
-difference was not analysed.
+root gate and adds 0.004 mW to idle power. Idle power was 0.10 mW above
+``nizwa_tx``'s 1.382 mW and 0.017 mW under the bound of 1.50 mW; the cause of the
+difference was not analysed. On the 2.7 layout (run r20) sign-off's power check reads
+30.71 mW and idle power is 1.474 mW, 4.72% of the sustained figure.
 
 Clocks
 ~~~~~~

@@ -39,7 +39,21 @@ your chip with them again.
 Figures
 ~~~~~~~
 
-@@FIGTABLE
+======================================  ======================  ======================  ======================  ======================
+figure (r20, release 2.6 in             ``nizwa_tx``            two-pass                grade                   tall
+brackets)                               2.7 (2.6)               2.7 (2.6)               2.7 (2.6)               2.7 (2.6)
+======================================  ======================  ======================  ======================  ======================
+standard-cell area, um²                 993,580 (983,668)       1,177,248 (1,106,338)   986,150 (985,941)       992,858 (981,814)
+setup, ``func`` at slow, ns             +0.844 (+0.796)         +0.909 (+0.813)         +0.351 (+0.350)         +0.646 (+0.779)
+hold at fast, ns                        +0.085 (+0.070)         +0.086 (+0.086)         +0.072 (+0.088)         +0.082 (+0.089)
+workload power, mW                      22.13 (22.01)           30.71 (30.62)           25.38 (25.39)           22.19 (22.07)
+idle power, mW                          1.393 (1.382)           1.474 (1.483)           1.666 (1.666)           1.474 (1.474)
+window setup at slow, ns                +0.347 (+0.354)         +0.175 (-1.230)         +0.262 (+0.296)         +0.152 (+0.346)
+window hold at slow, ns                 +0.124 (+0.147)         +0.104 (-0.425)         +0.169 (+0.174)         +0.237 (+0.252)
+window hold at fast, ns                 +0.016 (+0.025)         +0.042 (-0.172)         +0.035 (+0.022)         +0.036 (+0.032)
+nets over the noise limit, slow         8 (24)                  15 (169)                9 (25)                  0 (1)
+nets over the noise limit, fast         3 (17)                  6 (23)                  4 (16)                  0 (0)
+======================================  ======================  ======================  ======================  ======================
 
 The window figures are the worst of both modes.
 
@@ -57,7 +71,16 @@ Open
 - TopMetal2's global density (TM2.c) is left to the chip, as in every release.
 - The standard's figures come from a public implementation that reports agreement
   with the standard's Annex M example; the standard's text was not on hand.
-- @@OPENGLITCH
+- ``nizwa_tx`` leaves 8 nets over their glitch noise limits at slow and 3 at fast,
+  more than its stated 4 and 2, so its noise check fails; the grade (9 and 4) and the
+  two-pass derivative (15 and 6) miss the target of none within their stated figures.
+  Most of those nets are clock tree nets that go round a macro, which the flow does not
+  split (*Nizwa-TX specification*, *Repair*).
+- By the estimate, the ``tx_clk`` registers on port paths leave sign-off's window on
+  every 2.7 layout (0.268 to 0.453 ns); the window figure gives the trees no crosstalk.
+- The integration notes give the 2.7 layouts' clock arrivals at the port registers;
+  their clock latency tables by macro, power by unit, metal densities and strap currents
+  are release 2.6's (run r19), and power by unit was not run again.
 - Not analysed: crosstalk through the fill's floating coupling, glitch width against
   the receivers' dynamic response, and RMS and peak current.
 

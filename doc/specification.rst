@@ -1331,9 +1331,9 @@ r19). Worst of both modes, in ns, on the 2.7 layouts (run r20):
 ====================  ==========  ==========  ==========  ==========
 window figure         nizwa_tx    135         tall        2pass
 ====================  ==========  ==========  ==========  ==========
-setup, slow           @@WS1       @@WS2       @@WS3       @@WS4
-hold, slow            @@WH1       @@WH2       @@WH3       @@WH4
-hold, fast            @@WF1       @@WF2       @@WF3       @@WF4
+setup, slow           +0.347      +0.262      +0.152      +0.175
+hold, slow            +0.124      +0.169      +0.237      +0.104
+hold, fast            +0.016      +0.035      +0.036      +0.042
 ====================  ==========  ==========  ==========  ==========
 
 Clock trees
@@ -1350,10 +1350,12 @@ rule to the levels that it picks (42 of ``nizwa_tx``'s 1,819 clock nets in relea
 
 The window model gives no clock pin a delta, so the trees' crosstalk comes from the
 estimate alone. On the 2.7 layouts (run r20) it moves the ``tx_clk`` registers on port
-paths up to @@PORTEST from their mean, against @@PORTOFF without crosstalk. The noise
-check finds @@CLKOVER clock nets over their limit at slow on ``nizwa_tx``, the grade,
-the tall derivative and the two-pass derivative. Before any repair (run r17, releases up to 2.4) the port registers
-moved up to 0.383 ns on ``nizwa_tx``, and 0 to 9 clock nets were over on each macro.
+paths at slow up to 0.453 ns from their mean on ``nizwa_tx`` (0.334 ns on the grade,
+0.268 ns on the tall derivative and 0.339 ns on the two-pass derivative), against 0.06
+to 0.23 ns without crosstalk. The noise check finds 7, 8, 0 and 13 clock nets over their
+limit at slow on ``nizwa_tx``, the grade, the tall derivative and the two-pass
+derivative. Before any repair (run r17, releases up to 2.4) the port registers moved
+up to 0.383 ns on ``nizwa_tx``, and 0 to 9 clock nets were over on each macro.
 
 Releases up to 2.4 keep the default rule. The spaced rule alone was built on
 ``nizwa_tx`` with the crosstalk repair (run x2). It moved the estimate's port
@@ -1363,7 +1365,7 @@ leaf nets, whose couplings it does not space (not measured apart), and it moved
 timing alone does not choose it. It is taken with the trunks on Metal4 and Metal5 as
 part of the glitch repair (*Repair*), which cut the nets over their noise limit at
 slow from 174, 103 and 123 (r17) to 4, 12 and 0 on ``nizwa_tx``, the grade and the
-tall derivative in release 2.5 (r18). On their 2.7 layouts @@OVER3 are over at slow
+tall derivative in release 2.5 (r18). On their 2.7 layouts 8, 9 and 0 are over at slow
 (r20), and most of the clock nets that stay over go round a macro (*Repair*). Releases
 2.5 to 2.7 take ``spaced`` and the upper trunk layers on these three levels, and the
 two-pass derivative keeps the default rule. No layer asks for double
@@ -1509,11 +1511,11 @@ the file with its run record.
 ========================  ==========  ==========  ==========  ==========
 stated figure             nizwa_tx    135         tall        2pass
 ========================  ==========  ==========  ==========  ==========
-window setup, slow        @@SS1       @@SS2       @@SS3       @@SS4
-window hold, slow         @@SH1       @@SH2       @@SH3       @@SH4
-window hold, fast         @@SF1       @@SF2       @@SF3       @@SF4
-nets over, slow           @@NS1       @@NS2       @@NS3       @@NS4
-nets over, fast           @@NF1       @@NF2       @@NF3       @@NF4
+window setup, slow        target      target      target      target
+window hold, slow         target      target      target      target
+window hold, fast         target      target      target      target
+nets over, slow           4           9           0           15
+nets over, fast           2           4           0           6
 ========================  ==========  ==========  ==========  ==========
 
 Repair
@@ -1600,7 +1602,10 @@ a split after the tree is built delays the sinks behind it, and on ``nizwa_tx`` 
 registers on port paths went 1.290 ns (``ring_clk``) and 0.578 ns (``tx_clk``) from
 their mean at slow, against the 0.500 and 0.255 ns window (run r20, part a). The tree
 nets that cross a macro are therefore only sized, and most nets left over their limit
-on the 2.7 layouts are such tree nets: @@LEFTOVER
+on the 2.7 layouts are tree nets: 7 of ``nizwa_tx``'s 8 at slow, 8 of the grade's 9 and
+13 of the two-pass derivative's 15, of which 6, 5 and 7 go round a macro (run r20).
+``nizwa_tx`` therefore misses its stated figure of 4 nets at slow and 2 at fast, with 8
+and 3.
 
 On ``nizwa_tx`` the splits round the macros left two scan enable and two reset nets of
 50 to 57 fF held mostly through their wire, under the split threshold, and two short
@@ -1633,10 +1638,11 @@ tall derivative from 0.605 to 0.776 mW, and its idle power from 1.344 mW (r16) t
 1.516 mW, over the bound of 1.50 mW (r18, part a). With ``glitch_clock_sizing gated``,
 repair sizes only the tree nets below a clock gate, found as the nets that the clock
 ports do not reach through buffers and inverters alone. The tall derivative takes it
-(run x6). In release 2.7 its idle power is @@IDLE_TALL mW (run r20). ``nizwa_tx`` and
+(run x6). In release 2.7 its idle power is 1.474 mW (run r20), and no net is over
+its noise limit. ``nizwa_tx`` and
 the grade keep ``all``, because gated sizing left ``nizwa_tx``'s fast hold at -0.003 ns
 by the window figure and the grade with 19 nets over at slow (run x6). Their 2.7
-layouts draw @@IDLE_MAIN and @@IDLE_135 mW in idle against 1.50 and 1.725 mW (run r20).
+layouts draw 1.393 and 1.666 mW in idle against 1.50 and 1.725 mW (run r20).
 
 Each clock port's tree root stands beside the port's diode, where the spares check
 holds it. On ``nizwa_tx`` glitch repair sized the ``tx_clk`` root from ``inv_8`` to
@@ -1648,14 +1654,15 @@ the grade keeps ``sized``.
 The two-pass derivative takes the crosstalk repair, the local tie cells, the spaced
 rule of its glitch-sensitive data nets and glitch repair of its data nets, but leaves
 its clock trees as the tree builder makes them (``clock_tree_rule default``, no trunk
-layers, ``glitch_clock_sizing none``). With every repair on, release 2.2's netlist went
-over the idle power bound (1.544 mW, run x5), since glitch repair sized the trees above
-the clock gates, and with gated sizing it missed fast hold by the window figure or
-left slew misses (runs x6 and x7). With the trees left alone, release 2.6's netlist met
-the window target in both modes and drew 1.474 mW in idle (run x12). Releases 2.2 to
-2.6 built it with every repair off, and its 2.6 layout missed the window target
-(setup -1.230 ns) with 169 nets over at slow. Its 2.7 layout: window @@W2P, @@N2P nets
-over at slow and @@N2PF at fast, idle @@IDLE_2P mW (run r20).
+layers, ``glitch_clock_sizing none``). With every repair on, release 2.2's netlist
+went over the idle power bound (1.544 mW, run x5), since glitch repair sized the trees
+above the clock gates, and with gated sizing it missed fast hold by the window figure
+or left slew misses (runs x6 and x7). With the trees left alone, release 2.6's netlist
+met the window target in both modes and drew 1.474 mW in idle (run x12). Releases 2.2
+to 2.6 built it with every repair off, and its 2.6 layout missed the window target
+(setup -1.230 ns) with 169 nets over at slow. Its 2.7 layout: window +0.175 ns setup
+and +0.042 ns hold at fast, 15 nets over at slow and 6 at fast, idle 1.474 mW (run
+r20).
 
 Current density
 ~~~~~~~~~~~~~~~

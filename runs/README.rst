@@ -462,8 +462,17 @@ decision.
      - --
      - --
    * - r20
-     - 30f5672, 7aa7d9d
-     - @@R20ROW
+     - 30f5672, 7aa7d9d, 3fb766e
+     - release 2.7 (the same RTL, new layouts) from fresh clones beside the locked limits,
+       in three parts: the two-pass derivative signed off in part a, the grade and
+       ``nizwa_tx`` in part b's clone, the tall derivative in part c (*r20: release 2.7
+       run*)
+     - +0.351 (grade) to +0.909 (two-pass)
+     - --
+     - +0.072 to +0.086 at fast
+     - --
+     - TM2.c only
+     - 993,580, 1,177,248 (two-pass), 986,150 (grade), 992,858 (tall)
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
@@ -490,6 +499,8 @@ current density of the four released macros, and run x1's crosstalk repair) and
 the trials x4 to x8, and the repaired layouts' crosstalk, noise and current density),
 and for release 2.6 ``r19_release.rst`` (the standard's frame: the release run in four
 parts, its faults and their mends, the trials x9 and x10, and each macro against its
-earlier release).
+earlier release), and for release 2.7 ``r20_release.rst`` (the stated figures' checks on
+the 2.6 layouts, the cause of the glitch noise, the trials x11 to x22, the release run
+in three parts, and each macro against release 2.6).
 ``signoff.csv`` holds the figures that sign-off's ``record`` check
-compares with (written by runs r16, r18 and r19).
+compares with (written by runs r16, r18, r19 and r20).
