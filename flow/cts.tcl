@@ -27,8 +27,14 @@ puts "clock tree: [expr {[llength $clock_diodes] / 2}] diodes held off the clock
 estimate_parasitics -placement
 # The spaced tree rule gives the tree builder's wide-spacing rule to every net above the leaves.
 set tree_rule_options [dict get {default {} spaced {-apply_ndr full}} $clock_tree_rule]
+# A buffer distance above 0 bounds the way between two cells of the tree, so that the builder buffers long
+# trunks and balances the tree with those buffers in it.
+set distance_options {}
+if {$cts_buffer_distance > 0} {
+    set distance_options [list -distance_between_buffers $cts_buffer_distance]
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    {*}$cts_options {*}$tree_rule_options
+    {*}$cts_options {*}$tree_rule_options {*}$distance_options
 
 # Put each clock port's diode back, against the root
 # The diode is set just east of the root and left free until the cells are legalized.

@@ -217,6 +217,21 @@ set cts_cluster_diameter 60
 set hold_margin 0.1
 set setup_margin 0
 
+# Buffer distance of the tree
+# Above 0, the longest way in um between two cells of the tree, which the tree builder then buffers and
+# balances; 0 leaves the tree's spans to the builder. On nizwa_tx's release 2.7 layout, six of its eight nets
+# over their noise limits at slow were tree nets 843 to 1,220 um long, of 110 to 155 fF held through 0.8 to
+# 1.3 kohm, most of them with cells on both sides of the delay strip, which stops north-south routing below
+# Metal5 over 784 um; a split of such nets after the tree is built unbalances the tree (run r20, part a).
+# Bounded spans deepen the tree, and the always-on part of tx_clk's tree, which feeds the clock gates and the
+# always-on registers, is padded to the new latency, so the bound costs idle power: on nizwa_tx, with glitch
+# repair sizing only the gated trees (below), 200, 240, 300 and 400 um left 3/0, 1/1, 4/2 and 3/0 nets over at
+# slow/fast with 1.505, 1.514, 1.390 and 1.439 mW in idle (runs x32, x36, x35, x34), against the bound of
+# 1.50 mW; with every tree net sized, 200 um left none over but 1.602 mW (x23). nizwa_tx takes 400 um. The
+# grade and the two-pass derivative keep 0: with 200 um and every tree net sized, the grade left 8 nets over
+# at slow (x26, against 9) and the two-pass derivative 26 (x27, against 15).
+set cts_buffer_distance 0
+
 # Tool options
 # A hook of the place and route tool may add options of its own to these steps.
 set cts_options {}
@@ -342,21 +357,31 @@ set glitch_route_passes 10
 set glitch_macro_clearance 2.0
 set glitch_clock_splits 0
 
-# Glitch repair thresholds of nizwa_tx
+# Glitch repair thresholds and tree buffer distance of nizwa_tx
 # With the splits round the macros, nizwa_tx still left two scan enable and two reset nets of 50 to 57 fF held
 # mostly through their wire, under the split threshold, and two short nets of high coupling share behind size-1
 # drivers, within the time constant (8 nets over at slow, run x15). Splitting from 45 fF and a time constant of
-# 20 ps left two tree nets over (run x19, with the tree nets split round the macros).
+# 20 ps left two tree nets over (run x19, with the tree nets split round the macros). The tree's buffer
+# distance of 400 um and glitch repair of the gated trees alone (below) leave three tree nets over at slow and
+# none at fast (run x34). That tree left the window figure of hold at fast at -0.004 ns (func) and -0.013 ns
+# (shift) on scan links into the delay strip's output registers, so nizwa_tx repairs hold after routing to
+# 0.12 ns: +0.030 and +0.019 ns (run x37).
 if {$top eq "nizwa_tx"} {
     set glitch_split_capacitance 0.045
     set glitch_time_constant 0.020
+    set cts_buffer_distance 400
+    set eco_hold_margin 0.12
 }
 
 # Tree nets that glitch repair sizes
 # With all, glitch repair sizes the drivers of every tree net above the leaves; with gated, only those below a
 # clock gate, which stop while the macro idles; with none, no tree net. The trees above the gates run in idle, so
-# their drivers' size counts against the idle power bound.
+# their drivers' size counts against the idle power bound. nizwa_tx takes gated with its tree's buffer distance
+# (above), which shortens the always-on trunks: sizing them too cost it 0.097 mW in idle (runs x23 and x32).
 set glitch_clock_sizing all
+if {$top eq "nizwa_tx"} {
+    set glitch_clock_sizing gated
+}
 set clock_ports {tx_clk ring_clk}
 
 # Roots of the clock ports' trees
