@@ -1182,7 +1182,8 @@ are from run r20 unless a row names another.
        2.7 layouts the crosstalk check passes on all four and the noise check
        passes on the tall derivative, holds the grade (9 and 4 nets against 12 and 5)
        and the two-pass derivative (15 and 6 against 169 and 23), and fails on
-       ``nizwa_tx`` (8 and 3 against 4 and 2), which stays open
+       ``nizwa_tx`` (8 and 3 against 4 and 2); on ``nizwa_tx`` 2.8 it holds 3 and 0
+       against 4 and 2 (r21, row 77)
    * - 76
      - Glitch repair split a net that runs round a macro by a buffer halfway on the
        straight line, on the macro, which legalization moved beside one end of the
@@ -1199,3 +1200,19 @@ are from run r20 unless a row names another.
      - done: nets over at slow 24, 25, 1 and 169 on 2.6, 8, 9, 0 and
        15 on 2.7 (``nizwa_tx``, the grade, the tall and the two-pass derivative); most
        left are tree nets, which the flow does not split (run r20, part a)
+   * - 77
+     - ``nizwa_tx``'s tree nets that cross the delay strip, or span most of the core,
+       were 843 to 1,220 um long and held through 0.8 to 1.3 kohm, which no size of
+       their driver mends, and a split after the tree is built unbalanced the tree:
+       8 nets over at slow and 3 at fast on 2.7, against the stated 4 and 2 (r20).
+     - high
+     - The tree builder bounds the way between two cells of ``nizwa_tx``'s tree to
+       400 um and balances the buffers that this takes; glitch repair sizes only the
+       gated trees, since the bound pads the always-on tree and costs idle power;
+       post-route hold repair keeps 0.12 ns for the window figure of hold at fast
+       (*Nizwa-TX specification*, *Repair*).
+     - trials x23 to x37; ``make noise``, ``make crosstalk`` and ``make idle-power``
+       on r21's layout.
+     - done: 3 nets over at slow and none at fast, idle 1.439 mW, window +0.303 /
+       +0.242 / +0.019 ns (r21); the target of none over is still missed, on tree
+       nets with one cell across the strip and a leaf net behind a size-2 inverter

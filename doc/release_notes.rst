@@ -1,6 +1,77 @@
 Nizwa-TX release notes
 ======================
 
+Release 2.8
+-----------
+
+Release 2.8 lays ``nizwa_tx`` out again to bring its glitch noise back within its
+stated figure. Its clock tree's spans are bounded, its glitch repair sizes only the
+gated trees, and its post-route hold repair keeps 0.12 ns. Only ``nizwa_tx``'s layout
+changes; ``nizwa_tx_2pass``, ``nizwa_tx_135`` and ``nizwa_tx_tall`` stay release 2.7's,
+equal to their checksums. Run r21 built all four from fresh clones of commit c49a559,
+signed ``nizwa_tx`` off and analysed it in a second clone, whose layout is the same
+files (*r21: release 2.8 run*).
+
+What is new
+~~~~~~~~~~~
+
+- The tree builder takes a buffer distance (``cts_buffer_distance``), the longest way
+  between two cells of the tree, which it buffers and balances. ``nizwa_tx`` takes
+  400 um, the other levels none (*Nizwa-TX specification*, *Repair*).
+- ``nizwa_tx``'s glitch repair sizes only the tree nets below the clock gates
+  (``glitch_clock_sizing gated``), and its post-route hold repair keeps 0.12 ns.
+- ``scripts/stated_figures.txt`` states ``nizwa_tx``'s noise as 3 nets over at slow and
+  none at fast.
+
+What changed in ``nizwa_tx``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, ports, pins, outline, constraints, synthesized netlist and floorplan are 2.6's
+(``make release-compare`` in r21). The clock tree, placement and routing, and so every
+hand-off view from the DEF down, are new. The tree is deeper: its ``tx_clk`` sinks sit
+at 2.095 ns on average at slow, from 1.952 ns on 2.7 (*Nizwa-TX integration notes*).
+Take all of ``nizwa_tx``'s 2.8 views, and time your chip with them again.
+
+Figures
+~~~~~~~
+
+======================================  ======================
+figure (r21, release 2.7 in brackets)   ``nizwa_tx`` 2.8 (2.7)
+======================================  ======================
+standard-cell area, um²                 996,889 (993,580)
+setup, ``func`` at slow, ns             +0.881 (+0.844)
+hold at fast, ns                        +0.096 (+0.085)
+workload power, mW                      22.33 (22.13)
+idle power, mW                          1.439 (1.393)
+port skew, ps                           152 (264)
+window setup at slow, ns                +0.303 (+0.347)
+window hold at slow, ns                 +0.242 (+0.124)
+window hold at fast, ns                 +0.019 (+0.016)
+nets over the noise limit, slow         3 (8)
+nets over the noise limit, fast         0 (3)
+======================================  ======================
+
+The window figures are the worst of both modes.
+
+What stayed
+~~~~~~~~~~~
+
+The other three macros are release 2.7's. To build an earlier release, run its
+sign-off targets in a fresh clone of its commit: ``make signoff`` at 7aa7d9d for
+``nizwa_tx`` 2.7, and as the release 2.7 notes give for the others.
+
+Open
+~~~~
+
+- TopMetal2's global density (TM2.c) is left to the chip, as in every release.
+- The standard's figures come from a public implementation that reports agreement
+  with the standard's Annex M example; the standard's text was not on hand.
+- ``nizwa_tx`` leaves 3 tree nets over their glitch noise limits at slow (none at fast),
+  its stated figure, so the target of none is still missed; the grade (9 and 4) and the
+  two-pass derivative (15 and 6) miss it as in 2.7.
+- By the estimate, the ``tx_clk`` registers on port paths leave sign-off's window on
+  every layout (0.363 ns on ``nizwa_tx`` 2.8, 0.268 to 0.339 ns on the others).
+
 Release 2.7
 -----------
 

@@ -1326,14 +1326,16 @@ from the extraction without fill to the one with it, since the fill comes after
 repair. Hold is repaired to 0.1 ns. Release 2.7 sets it on all four levels; releases
 2.5 and 2.6 left the two-pass derivative without it, whose 2.6 layout missed the target
 in both modes (setup -1.230 ns, hold -0.425 ns at slow and -0.172 ns at fast, run
-r19). Worst of both modes, in ns, on the 2.7 layouts (run r20):
+r19). Release 2.8 repairs ``nizwa_tx``'s hold after routing to 0.12 ns (*Repair*). Worst
+of both modes, in ns, on the released layouts (run r21 for ``nizwa_tx``'s 2.8 layout,
+run r20 for the 2.7 layouts of the others):
 
 ====================  ==========  ==========  ==========  ==========
 window figure         nizwa_tx    135         tall        2pass
 ====================  ==========  ==========  ==========  ==========
-setup, slow           +0.347      +0.262      +0.152      +0.175
-hold, slow            +0.124      +0.169      +0.237      +0.104
-hold, fast            +0.016      +0.035      +0.036      +0.042
+setup, slow           +0.303      +0.262      +0.152      +0.175
+hold, slow            +0.242      +0.169      +0.237      +0.104
+hold, fast            +0.019      +0.035      +0.036      +0.042
 ====================  ==========  ==========  ==========  ==========
 
 Clock trees
@@ -1349,10 +1351,11 @@ rule to the levels that it picks (42 of ``nizwa_tx``'s 1,819 clock nets in relea
 (``spaced``).
 
 The window model gives no clock pin a delta, so the trees' crosstalk comes from the
-estimate alone. On the 2.7 layouts (run r20) it moves the ``tx_clk`` registers on port
-paths at slow up to 0.453 ns from their mean on ``nizwa_tx`` (0.334 ns on the grade,
-0.268 ns on the tall derivative and 0.339 ns on the two-pass derivative), against 0.06
-to 0.23 ns without crosstalk. The noise check finds 7, 8, 0 and 13 clock nets over their
+estimate alone. On the released layouts (run r21 for ``nizwa_tx`` 2.8, run r20 for the
+others) it moves the ``tx_clk`` registers on port paths at slow up to 0.363 ns from
+their mean on ``nizwa_tx`` (0.453 ns on its 2.7 layout, 0.334 ns on the grade, 0.268 ns
+on the tall derivative and 0.339 ns on the two-pass derivative), against 0.06 to
+0.14 ns without crosstalk. The noise check finds 3, 8, 0 and 13 clock nets over their
 limit at slow on ``nizwa_tx``, the grade, the tall derivative and the two-pass
 derivative. Before any repair (run r17, releases up to 2.4) the port registers moved
 up to 0.383 ns on ``nizwa_tx``, and 0 to 9 clock nets were over on each macro.
@@ -1365,9 +1368,9 @@ leaf nets, whose couplings it does not space (not measured apart), and it moved
 timing alone does not choose it. It is taken with the trunks on Metal4 and Metal5 as
 part of the glitch repair (*Repair*), which cut the nets over their noise limit at
 slow from 174, 103 and 123 (r17) to 4, 12 and 0 on ``nizwa_tx``, the grade and the
-tall derivative in release 2.5 (r18). On their 2.7 layouts 8, 9 and 0 are over at slow
-(r20), and most of the clock nets that stay over go round a macro (*Repair*). Releases
-2.5 to 2.7 take ``spaced`` and the upper trunk layers on these three levels, and the
+tall derivative in release 2.5 (r18). On the released layouts 3 (``nizwa_tx`` 2.8,
+r21), 9 and 0 (2.7, r20) are over at slow, and ``nizwa_tx``'s tree spans are bounded
+(*Repair*). Releases 2.5 to 2.8 take ``spaced`` and the upper trunk layers on these three levels, and the
 two-pass derivative keeps the default rule. No layer asks for double
 width for current density (*Current density*), and double width against the trunks'
 own resistance made the noise worse (run x4, *Repair*).
@@ -1514,8 +1517,8 @@ stated figure             nizwa_tx    135         tall        2pass
 window setup, slow        target      target      target      target
 window hold, slow         target      target      target      target
 window hold, fast         target      target      target      target
-nets over, slow           4           9           0           15
-nets over, fast           2           4           0           6
+nets over, slow           3           9           0           15
+nets over, fast           0           4           0           6
 ========================  ==========  ==========  ==========  ==========
 
 Repair
@@ -1526,7 +1529,8 @@ level, in ``flow/settings.tcl`` or the level's own settings file. Releases up to
 keep each off. Releases 2.5 and 2.6 take the values below on ``nizwa_tx``, the grade
 and the tall derivative, with the crosstalk repair (*Crosstalk timing*), and release
 2.7 adds the splits round the macros on every level and the two-pass derivative's
-repairs of its data nets (below).
+repairs of its data nets (below). Release 2.8 bounds ``nizwa_tx``'s tree spans and
+sizes only its gated trees (below).
 
 ============================  ======================  ==============================================
 setting                       value                   effect
@@ -1554,9 +1558,13 @@ setting                       value                   effect
                                                       2.6)
 ``eco_rounds``                ``8``                   post-route repair rounds, up to the first that
                                                       leaves nothing (3 up to 2.6)
-``glitch_clock_sizing``       ``all``, tall:          repair sizes the tree nets' drivers, with
-                              ``gated``, 2pass:       ``gated`` only below the clock gates, with
-                              ``none``                ``none`` no tree net
+``glitch_clock_sizing``       ``all``, tall and       repair sizes the tree nets' drivers, with
+                              ``nizwa_tx``:           ``gated`` only below the clock gates, with
+                              ``gated``, 2pass:       ``none`` no tree net (``nizwa_tx`` from 2.8)
+                              ``none``
+``cts_buffer_distance``       ``0``, ``nizwa_tx``:    the tree builder buffers and balances the tree
+                              ``400``                 so that no two of its cells lie further apart,
+                                                      in um (2.8)
 ``glitch_port_roots``         ``kept``, 135:          the clock ports' tree roots keep the tree
                               ``sized``               builder's size
 ============================  ======================  ==============================================
@@ -1604,8 +1612,28 @@ their mean at slow, against the 0.500 and 0.255 ns window (run r20, part a). The
 nets that cross a macro are therefore only sized, and most nets left over their limit
 on the 2.7 layouts are tree nets: 7 of ``nizwa_tx``'s 8 at slow, 8 of the grade's 9 and
 13 of the two-pass derivative's 15, of which 6, 5 and 7 go round a macro (run r20).
-``nizwa_tx`` therefore misses its stated figure of 4 nets at slow and 2 at fast, with 8
-and 3.
+
+On ``nizwa_tx``'s 2.7 layout six of those tree nets were 843 to 1,220 um long, of 110
+to 155 fF held through 0.8 to 1.3 kohm, most with cells on both sides of the delay
+strip. ``cts_buffer_distance`` gives the tree builder the longest way between two cells
+of the tree, so that it buffers the long spans and balances the tree with those buffers
+in it. The bound deepens the tree: by the tree builder's report the latest ``tx_clk``
+sink comes at 2.132 ns with 400 um against 1.979 ns on 2.7, and the always-on part of
+the tree, which feeds the clock gates and the always-on registers, is padded to match
+(45 buffers and inverters on 2.7, 88 with 200 um in run x23 and 71 with 400 um in run
+r21), so the bound costs idle power. With every tree net sized, 200 um left no net over but drew
+1.602 mW in idle, over the bound of 1.50 mW (run x23). Sizing only the gated trees
+(``glitch_clock_sizing gated``), 200, 240, 300 and 400 um left 3 / 0, 1 / 1, 4 / 2 and
+3 / 0 nets over at slow / fast, with 1.505, 1.514, 1.390 and 1.439 mW in idle (runs
+x32, x36, x35 and x34); 300 um missed the window target for setup (-0.076 ns). The
+figures do not fall steadily with the bound, because each bound gives another tree and
+placement. ``nizwa_tx`` takes 400 um with gated sizing, and repairs hold after routing
+to 0.12 ns (``eco_hold_margin``), since at 0.1 ns that tree left the window figure of
+hold at fast at -0.004 and -0.013 ns on scan links into the delay strip's output
+registers (x34). Its 2.8 layout leaves 3 nets over at slow and none at fast, all tree
+nets, and draws 1.439 mW in idle (run r21). With 200 um and each its own tree sizing, the
+grade left 8 nets over at slow (run x26, against 9) and the two-pass derivative 26 (run
+x27, against 15), so both keep 0.
 
 On ``nizwa_tx`` the splits round the macros left two scan enable and two reset nets of
 50 to 57 fF held mostly through their wire, under the split threshold, and two short
@@ -1639,10 +1667,12 @@ tall derivative from 0.605 to 0.776 mW, and its idle power from 1.344 mW (r16) t
 repair sizes only the tree nets below a clock gate, found as the nets that the clock
 ports do not reach through buffers and inverters alone. The tall derivative takes it
 (run x6). In release 2.7 its idle power is 1.474 mW (run r20), and no net is over
-its noise limit. ``nizwa_tx`` and
-the grade keep ``all``, because gated sizing left ``nizwa_tx``'s fast hold at -0.003 ns
-by the window figure and the grade with 19 nets over at slow (run x6). Their 2.7
-layouts draw 1.393 and 1.666 mW in idle against 1.50 and 1.725 mW (run r20).
+its noise limit. The grade keeps ``all``, because gated sizing left it with 19 nets
+over at slow (run x6); its 2.7 layout draws 1.666 mW in idle against 1.725 mW (run
+r20). ``nizwa_tx`` kept ``all`` up to 2.7, since gated sizing alone left its fast hold
+at -0.003 ns by the window figure (run x6), and takes ``gated`` from 2.8 with its
+tree's buffer distance (above), which shortens the always-on trunks: sizing them too
+cost it 0.097 mW in idle (runs x23 and x32).
 
 Each clock port's tree root stands beside the port's diode, where the spares check
 holds it. On ``nizwa_tx`` glitch repair sized the ``tx_clk`` root from ``inv_8`` to

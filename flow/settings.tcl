@@ -228,8 +228,8 @@ set setup_margin 0
 # repair sizing only the gated trees (below), 200, 240, 300 and 400 um left 3/0, 1/1, 4/2 and 3/0 nets over at
 # slow/fast with 1.505, 1.514, 1.390 and 1.439 mW in idle (runs x32, x36, x35, x34), against the bound of
 # 1.50 mW; with every tree net sized, 200 um left none over but 1.602 mW (x23). nizwa_tx takes 400 um. The
-# grade and the two-pass derivative keep 0: with 200 um and every tree net sized, the grade left 8 nets over
-# at slow (x26, against 9) and the two-pass derivative 26 (x27, against 15).
+# grade and the two-pass derivative keep 0: with 200 um and each its own tree sizing, the grade left 8 nets
+# over at slow (x26, against 9) and the two-pass derivative 26 (x27, against 15).
 set cts_buffer_distance 0
 
 # Tool options

@@ -473,6 +473,16 @@ decision.
      - --
      - TM2.c only
      - 993,580, 1,177,248 (two-pass), 986,150 (grade), 992,858 (tall)
+   * - r21
+     - c49a559
+     - release 2.8: ``nizwa_tx`` with bounded tree spans, from two fresh clones beside the
+       locked limits, signed off in part a, analysed in part b (*r21: release 2.8 run*)
+     - +0.881
+     - --
+     - +0.096 at fast
+     - --
+     - TM2.c only
+     - 996,889
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
@@ -501,6 +511,8 @@ and for release 2.6 ``r19_release.rst`` (the standard's frame: the release run i
 parts, its faults and their mends, the trials x9 and x10, and each macro against its
 earlier release), and for release 2.7 ``r20_release.rst`` (the stated figures' checks on
 the 2.6 layouts, the cause of the glitch noise, the trials x11 to x22, the release run
-in three parts, and each macro against release 2.6).
+in three parts, and each macro against release 2.6), and for release 2.8
+``r21_release.rst`` (the cause of ``nizwa_tx``'s glitch noise in its tree, the trials
+x23 to x37, the release run in two parts, and ``nizwa_tx`` against release 2.7).
 ``signoff.csv`` holds the figures that sign-off's ``record`` check
-compares with (written by runs r16, r18, r19 and r20).
+compares with (written by runs r16, r18, r19, r20 and r21).

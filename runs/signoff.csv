@@ -1,18 +1,18 @@
 name,figure,value
 nizwa_tx,bench_symbol_cycles,640
-nizwa_tx,cell_area_um2,993580
+nizwa_tx,cell_area_um2,996889
 nizwa_tx,core_area_um2,2.00207e+06
 nizwa_tx,die_area_um2,2.04624e+06
 nizwa_tx,excepted_endpoints,2916
 nizwa_tx,exceptions,10
-nizwa_tx,hold_slack_ns,0.085298
+nizwa_tx,hold_slack_ns,0.096043
 nizwa_tx,max_delays_ns,8.51
 nizwa_tx,period_ns,8.51
-nizwa_tx,power_mw,22.1278
-nizwa_tx,setup_slack_ns,0.84396
+nizwa_tx,power_mw,22.3279
+nizwa_tx,setup_slack_ns,0.880751
 nizwa_tx,synth_cells,45781
 nizwa_tx,timed_endpoints,32474
-nizwa_tx,wire_length_um,2.12531e+06
+nizwa_tx,wire_length_um,2.12055e+06
 nizwa_tx_135,bench_symbol_cycles,640
 nizwa_tx_135,cell_area_um2,986150
 nizwa_tx_135,core_area_um2,2.01419e+06
