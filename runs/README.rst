@@ -483,6 +483,17 @@ decision.
      - --
      - TM2.c only
      - 996,889
+   * - r22
+     - b3663c6
+     - the four released layouts built again from a fresh clone, equal to their
+       checksums, and analysed for the integration notes (*r22: analyses of the released
+       layouts*)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records: ``r01_first_synthesis.rst``, ``r02_r04_first_placement.rst``,
 ``r06_first_routing.rst``, ``r07_first_signoff.rst``, ``r08_release.rst``,
@@ -513,6 +524,8 @@ earlier release), and for release 2.7 ``r20_release.rst`` (the stated figures' c
 the 2.6 layouts, the cause of the glitch noise, the trials x11 to x22, the release run
 in three parts, and each macro against release 2.6), and for release 2.8
 ``r21_release.rst`` (the cause of ``nizwa_tx``'s glitch noise in its tree, the trials
-x23 to x37, the release run in two parts, and ``nizwa_tx`` against release 2.7).
+x23 to x37, the release run in two parts, and ``nizwa_tx`` against release 2.7), and
+``r22_analysis.rst`` (the released layouts built again and measured for the integration
+notes).
 ``signoff.csv`` holds the figures that sign-off's ``record`` check
 compares with (written by runs r16, r18, r19, r20 and r21).
