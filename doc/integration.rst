@@ -6,17 +6,20 @@ views into ``build/nizwa_tx/views`` from the final database and loads each one o
 (``make views`` does the same on its own): the GDS, the LEF abstract, Liberty models
 at the slow and fast corners in the functional and scan shift modes, the final
 netlist with and without physical cells, SPEF for each corner and the SDC of each
-mode with the port delays written as numbers. Release 2.8 changes only ``nizwa_tx``'s
-placed and routed layout, and release 2.7 laid all four macros out again on release
-2.6's netlists (*Nizwa-TX release notes*). ``nizwa_tx``'s figures below come from its
-2.8 release run r21, the other macros' crosstalk, noise and current-density figures
-from the 2.7 release run r20, and the sign-off figures are in the README's target
-table. The other figures on this page, such as the derivatives' clock latency tables
-and power, metal densities and strap currents, come from release run r19 on the 2.6
-layouts unless a section names another source. Balance your clock tree against the
-released layouts' arrivals below, which sign-off read at the port registers (run r21
-for ``nizwa_tx``, r20 for the others; mean arrivals in ns, no derates in the sinks'
-column, which ``make clock-report`` gives with the views' SPEF):
+mode with the port delays written as numbers.
+
+The figures on this page are those of the released layouts: ``nizwa_tx`` 2.8 and the
+other three macros 2.7 (*Nizwa-TX release notes*). Run r22 built the four layouts again
+from the sources, equal to their released checksums, and measured them with the
+project's own analysis targets: the clock latencies, crosstalk, glitch noise, current
+density and strap currents, power and power by unit, metal densities, timing with fill,
+the scan chains, the views and the port arcs. Sign-off's own figures of the same
+layouts (setup and hold slack, workload power, IR drop, and the clock arrivals that it
+read at the port registers) come from the releases' sign-off runs, r21 for ``nizwa_tx``
+and r20 for the others. The README's target table gives the slacks, the power and the
+IR drop, and the table below the arrivals. Balance your clock tree against these
+arrivals (means in ns; the sinks' column is ``make clock-report``'s in run r22, with
+the views' SPEF and without derates):
 
 ==================  ==========  ==========  ==========  ==========  =========  =====================
 level               tx_clk      tx_clk      ring_clk    ring_clk    port       tx_clk sinks, slow
@@ -32,8 +35,10 @@ This page lists what the chip around the macro must provide. Release 2.6 keeps t
 ports, pins, outline, supply straps and constraints of release 2.5, but it sends the
 frame of IEEE Std 802.15.4g-2012 for MR-OFDM option 1, so every view and the expected
 data of your chip's simulation are new (*Nizwa-TX release notes*, *Release 2.6*).
-*Release 2.1* says what changes for you if you hold release 2.0, and *Release 2.0* what
-changed from 1.2 to 2.0.
+Releases 2.7 and 2.8 keep 2.6's netlists, pins, outlines, straps, constraints and
+expected data and lay the macros out again (2.8 ``nizwa_tx`` alone), so their masks and
+views are new. *Release 2.1* says what changes for you if you hold release 2.0, and
+*Release 2.0* what changed from 1.2 to 2.0.
 
 Outline and pins
 ----------------
@@ -87,21 +92,22 @@ The shift models (``nizwa_tx_shift_slow.lib`` and ``nizwa_tx_shift_fast.lib``) a
 written from the shift constraints, with ``scan_en`` and ``test_mode`` held at 1. In
 test mode the reset bypass takes ``tx_rst_n`` and ``ring_rst_n`` straight to the
 registers, so their setup times grow. At slow and the tables' smallest transitions
-they are 0.97 ns and 2.17 ns, against -0.08 ns and 0.89 ns in the functional model.
+they are 0.97 ns and 2.37 ns, against -0.31 ns and 1.25 ns in the functional model.
 The minimum ``tx_clk`` period includes the shift mode's clock uncertainty of 1.2 ns
-(8.75 ns at slow, against 7.81 ns in the functional model). Every clock-to-output arc
-is within 1 ps of the functional model's, because the kit's scan flip-flops check their data and scan
-inputs in either mode.
+(8.66 ns at slow, against 7.71 ns in the functional model). Every clock-to-output arc
+is within 1 ps of the functional model's, because the kit's scan flip-flops check their
+data and scan inputs in either mode. These figures are read from ``nizwa_tx`` 2.8's
+models of run r22.
 
 Each pin of the LEF carries its antenna figures on its own layer for your router's
 antenna check. An input gives the gate area of the cells on its net
-(``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer, 0.7254 um2 on ``test_mode``,
-whose buffer repair sized, and 1.9344 um2 for each clock's root) and the diffusion area
-of the antenna diodes there (``ANTENNADIFFAREA``, 2.0154 um2 from the one diode on each
-input). An output gives the diffusion area of its driver: 0.7086 um2 on the 20 outputs
-that a buffer drives, and 0.6772 um2 on 30 and 0.6324 um2 on 6 that a delay cell of the
-hold repair drives. The areas are summed from the cells' and SRAMs' LEF over the final
-netlist.
+(``ANTENNAGATEAREA``, 0.1807 um2 for an input buffer, 0.7254 um2 on ``test_mode`` and
+``tx_rst_n``, whose buffers repair sized, and 1.9344 um2 for each clock's root) and the
+diffusion area of the antenna diodes there (``ANTENNADIFFAREA``, 2.0154 um2 from the one
+diode on each input). An output gives the diffusion area of its driver: 0.7086 um2 on
+the 19 outputs that a buffer drives, and 0.6772 um2 on 35 and 0.6324 um2 on 2 that a
+delay cell of the hold repair drives. The areas are summed from the cells' and SRAMs'
+LEF over the final netlist; the figures are ``nizwa_tx`` 2.8's LEF of run r22.
 
 Every input pin drives one buffer just inside the macro, or the clock tree's root on
 the two clock pins, and carries an antenna diode (``sg13g2_antennanp``) beside that
@@ -123,9 +129,9 @@ leaves that layer free. The abstract closes Metal1 to TopMetal1 over the whole
 outline, so route over the macro on TopMetal2 only.
 
 Sign-off's static IR drop on ``nizwa_tx`` 2.8, with ideal supplies on every strap, was
-0.057% on ``VDD`` (0.688 mV) and 0.055% on ``VSS`` (0.665 mV) at the workload's
-22.33 mW, against the 3% limit (run r21). The chip's grid adds its own drop to these figures, so give the macro's
-straps a feed at every crossing.
+0.057% on ``VDD`` (0.688 mV) and 0.055% on ``VSS`` (0.665 mV) at the workload's 22.33
+mW, against the 3% limit (run r21). The chip's grid adds its own drop to these figures,
+so give the macro's straps a feed at every crossing.
 
 Clocks
 ------
@@ -140,35 +146,51 @@ the first transfer itself.
 The macro has its own clock trees. Your clock tree must deliver each clock to its pin
 so that the port budgets above hold from the macro's clock pin, and balance the
 macro's insertion delay against the registers that face its ports. The table gives the
-latency from each clock pin to ``nizwa_tx`` 2.8's sinks, measured by ``make
-clock-report`` among the final checks of run r21, with the views' SPEF of each corner
-and without derates:
+latency from each clock pin to each macro's sinks, measured by ``make clock-report``
+(and its ``-2pass``, ``-135`` and ``-tall`` twins) in run r22, with the views' SPEF of
+each corner and without derates:
 
-======  ============  =====  =====  =====  =====  ======
-corner  clock         sinks  min    mean   max    spread
-======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,144  1.995  2.095  2.171  0.176
-slow    ``ring_clk``  204    1.005  1.015  1.031  0.026
-fast    ``tx_clk``    7,144  0.832  0.913  0.959  0.127
-fast    ``ring_clk``  204    0.432  0.435  0.443  0.011
-======  ============  =====  =====  =====  =====  ======
+==================  ======  ============  =====  =====  =====  =====  ======
+level               corner  clock         sinks  min    mean   max    spread
+==================  ======  ============  =====  =====  =====  =====  ======
+``nizwa_tx``        slow    ``tx_clk``    7,144  1.995  2.095  2.171  0.176
+``nizwa_tx``        slow    ``ring_clk``  204    1.005  1.015  1.031  0.026
+``nizwa_tx``        fast    ``tx_clk``    7,144  0.832  0.913  0.959  0.127
+``nizwa_tx``        fast    ``ring_clk``  204    0.432  0.435  0.443  0.011
+``nizwa_tx_2pass``  slow    ``tx_clk``    8,564  1.713  1.765  1.926  0.214
+``nizwa_tx_2pass``  slow    ``ring_clk``  228    0.612  0.617  0.625  0.013
+``nizwa_tx_2pass``  fast    ``tx_clk``    8,564  0.723  0.745  0.775  0.052
+``nizwa_tx_2pass``  fast    ``ring_clk``  228    0.270  0.272  0.274  0.004
+``nizwa_tx_135``    slow    ``tx_clk``    7,143  1.487  1.923  2.106  0.619
+``nizwa_tx_135``    slow    ``ring_clk``  204    0.683  0.686  0.693  0.011
+``nizwa_tx_135``    fast    ``tx_clk``    7,143  0.647  0.829  0.903  0.256
+``nizwa_tx_135``    fast    ``ring_clk``  204    0.323  0.324  0.327  0.004
+``nizwa_tx_tall``   slow    ``tx_clk``    7,144  1.809  1.910  2.033  0.225
+``nizwa_tx_tall``   slow    ``ring_clk``  204    0.622  0.628  0.636  0.014
+``nizwa_tx_tall``   fast    ``tx_clk``    7,144  0.761  0.823  0.872  0.112
+``nizwa_tx_tall``   fast    ``ring_clk``  204    0.258  0.265  0.269  0.011
+==================  ======  ============  =====  =====  =====  =====  ======
 
-Times are in ns.
-The ``tx_clk`` sinks include the eight clock pins of the SRAMs. The
+Times are in ns. The ``tx_clk`` sinks include the eight clock pins of the SRAMs. The
 written SDC gives the mean arrivals of the table in its comments, and its port delays
 refer to a register's clock pin near the mean arrival. Sign-off times the port
-registers, which face your logic, with its own extraction and derates. For the
-``tx_clk`` port registers it read a mean arrival of 2.190 ns at slow and 1.025 ns at
-fast, with no port register more than 133 ps and 147 ps from the mean, and for the
-``ring_clk`` port registers 1.076 ns and 0.499 ns, within 19 ps and 10 ps (run r21).
+registers, which face your logic, with its own extraction and derates, and the table
+at the top of this page gives the mean arrivals that it read there. On ``nizwa_tx`` no
+``tx_clk`` port register was more than 133 ps (slow) and 147 ps (fast) from that mean,
+and no ``ring_clk`` port register more than 19 ps and 10 ps (run r21).
 
 Timers that report clock skew (``report_clock_skew``) give about 2.08 ns for
-``tx_clk`` at slow. That figure is no spread of the registers. It comes from the root
-clock gate ``u_root_gate``, whose clock pin sits near the root (0.362 ns) while the
-registers that drive its enable sit at the leaves (``u_sched.busy_q`` at 2.227 ns),
-plus the setup uncertainty of 0.255 ns, less 0.038 ns of common path. The gate's
-enable check meets its setup with that skew counted. The registers' own spread is the
-0.176 ns of the table (``make clock-report``, which names the pair).
+``tx_clk`` at slow on ``nizwa_tx``. That figure is no spread of the registers. It comes
+from the root clock gate ``u_root_gate``, whose clock pin sits near the root (0.362 ns)
+while the registers that drive its enable sit at the leaves (``u_sched.busy_q`` at
+2.227 ns), plus the setup uncertainty of 0.255 ns, less 0.038 ns of common path. The
+gate's enable check meets its setup with that skew counted. The registers' own spread
+is the 0.176 ns of the table (``make clock-report``, which names the pair). The
+derivatives' figures come from the same gate, whose enable register sits at the leaves:
+1.890 ns on the two-pass derivative (``u_state_arb.busy_q`` at 1.948 ns, the gate at
+0.283 ns), 2.025 ns on the grade (``u_mapper.busy_q`` at 2.126 ns, the gate at 0.292 ns,
+with its uncertainty of 0.222 ns) and 2.067 ns on the tall derivative
+(``u_mapper.busy_q`` at 2.128 ns, the gate at 0.286 ns), all at slow (run r22).
 
 Resets and configuration
 ------------------------
@@ -222,13 +244,15 @@ chain       clock         length                            input       output
 ==========  ============  ================================  ==========  ===========
 
 The chains hold 7,340 flip-flops, and ``make scan-flush`` shifted a pattern through all
-of them in run r19. The grade's chains hold 7,339 and the tall derivative's 7,340, in
-the same nine chains. Every chain ends on a flip-flop with an asynchronous reset, so
-each scan output is known after reset, and no chain inverts, so your patterns need no
-inversion. A flip-flop that already drives the specification's limit of 24 loads,
-counted over all its outputs, is copied at stitching, and the copy takes half of the
-loads and a place in a chain of its own (*Nizwa-TX specification*, *Scan chains*).
-In ``nizwa_tx`` and ``nizwa_tx_tall`` the copy is of
+of them in run r22. The grade's chains hold 7,339 and the tall derivative's 7,340, in
+nine chains of the same clocks, with 891 to 893 in each ``tx_clk`` chain and 204 in the
+``ring_clk`` chain, and the two-pass derivative's 8,784, with 1,069 or 1,070 in each
+``tx_clk`` chain and 228 in the ``ring_clk`` chain (run r22). Every chain ends on a
+flip-flop with an asynchronous reset, so each scan output is known after reset, and no
+chain inverts, so your patterns need no inversion. A flip-flop that already drives the
+specification's limit of 24 loads, counted over all its outputs, is copied at stitching,
+and the copy takes half of the loads and a place in a chain of its own (*Nizwa-TX
+specification*, *Scan chains*). In ``nizwa_tx`` and ``nizwa_tx_tall`` the copy is of
 ``u_ring.gen_level[0].one_level_q[0]``. ``build/nizwa_tx/scan_chains.txt`` lists each
 chain's flip-flops in order.
 
@@ -287,10 +311,10 @@ Crosstalk, noise and current density
 
 Each macro's final layout is analysed with switching neighbours and for current
 density (*Nizwa-TX specification*, *Crosstalk and current density*). The figures below
-are those of the released layouts: ``nizwa_tx`` 2.8 in run r21, the other three 2.7 in
-run r20. All four have the crosstalk repair and glitch repair of their data nets in
-their layouts; the two-pass derivative leaves its clock trees as the tree builder makes
-them, and ``nizwa_tx``'s tree spans are bounded to 400 um.
+are those of the released layouts (run r22). All four have the crosstalk repair and
+glitch repair of their data nets in their layouts; the two-pass derivative leaves its
+clock trees as the tree builder makes them, and ``nizwa_tx``'s tree spans are bounded to
+400 um.
 
 Crosstalk margins
 ~~~~~~~~~~~~~~~~~
@@ -344,43 +368,41 @@ Supply currents
 
 Current density passes on every released layout: the worst segment takes at most
 16.0% of the LEF's average limit on the grid (the grade's and the tall derivative's;
-14.6% on ``nizwa_tx`` 2.8, a ``VSS`` Metal1 wire in a cell pin) and 9.8% on a signal
-net (a clock net of the two-pass derivative; 9.5% on ``nizwa_tx`` 2.8), at the fast
-corner, which draws the most (runs r20 and r21). The strap currents below are the 2.6 layouts' (run r19); they were not
-measured again on the 2.7 and 2.8 layouts.
-For your grid check, each strap (supply pin) carries this current at
+14.6% on ``nizwa_tx``, a ``VSS`` Metal1 wire in a cell pin) and 9.8% on a signal net (a
+clock net of the two-pass derivative; 9.5% on ``nizwa_tx``), at the fast corner, which
+draws the most. For your grid check, each strap (supply pin) carries this current at
 the fast corner (sign-off's typical solve scaled by the power ratio, about 1.22), in mA,
 from west to east. Strap ``k`` of ``VDD`` is at x = 57.98 + 75.6 k um and of ``VSS`` at
 x = 20.18 + 75.6 k um, from k = 0:
 
-``nizwa_tx`` (22.4 mA a net):
+``nizwa_tx`` (22.7 mA a net):
 
-- ``VDD``: 0.49 0.49 0.50 0.48 0.48 0.44 0.48 0.55 0.68 0.88 0.95 1.06 1.13 1.06 1.11
-  1.09 1.18 1.53 1.56 1.71 1.67 1.50 1.38
-- ``VSS``: 0.39 0.43 0.47 0.46 0.48 0.45 0.45 0.49 0.62 0.74 0.91 1.01 1.11 1.11 1.12
-  1.08 1.12 1.42 1.55 1.70 1.75 1.73 1.82
+- ``VDD``: 0.52 0.50 0.51 0.46 0.49 0.48 0.51 0.56 0.69 0.89 0.95 1.05 1.13 1.07 1.15
+  1.12 1.21 1.57 1.59 1.72 1.65 1.50 1.40
+- ``VSS``: 0.40 0.43 0.48 0.46 0.48 0.48 0.49 0.52 0.62 0.75 0.92 1.01 1.10 1.11 1.15
+  1.12 1.16 1.45 1.58 1.72 1.75 1.72 1.82
 
 ``nizwa_tx_135`` (25.8 mA a net):
 
-- ``VDD``: 0.60 0.60 0.58 0.54 0.58 0.67 0.81 0.94 0.93 1.04 1.10 1.16 1.17 1.12 1.42
-  1.43 1.44 1.67 1.60 1.76 1.67 1.58 1.45
-- ``VSS``: 0.47 0.55 0.56 0.51 0.56 0.62 0.75 0.86 0.92 0.94 1.09 1.14 1.18 1.15 1.33
-  1.40 1.39 1.70 1.61 1.75 1.78 1.78 1.82
+- ``VDD``: 0.61 0.60 0.58 0.53 0.57 0.67 0.81 0.94 0.93 1.05 1.11 1.16 1.16 1.11 1.42
+  1.43 1.44 1.66 1.60 1.76 1.67 1.58 1.45
+- ``VSS``: 0.47 0.54 0.55 0.51 0.56 0.62 0.75 0.86 0.92 0.94 1.09 1.14 1.18 1.15 1.33
+  1.40 1.39 1.69 1.61 1.75 1.78 1.78 1.82
 
-``nizwa_tx_tall`` (22.5 mA a net; 15 ``VDD`` and 16 ``VSS`` straps at the same x
+``nizwa_tx_tall`` (22.6 mA a net; 15 ``VDD`` and 16 ``VSS`` straps at the same x
 positions, running the height of its core):
 
-- ``VDD``: 0.99 1.92 2.39 2.47 2.60 2.72 1.51 1.25 1.68 1.37 1.22 1.19 0.80 0.18 0.18
-- ``VSS``: 0.80 1.54 2.01 2.20 2.38 2.50 2.38 1.44 1.75 1.40 1.22 1.19 0.71 0.63 0.16
+- ``VDD``: 0.98 1.94 2.41 2.49 2.61 2.73 1.52 1.27 1.71 1.37 1.21 1.19 0.80 0.17 0.17
+- ``VSS``: 0.80 1.55 2.02 2.20 2.40 2.51 2.41 1.45 1.75 1.41 1.23 1.20 0.72 0.63 0.16
   0.13
 
-``nizwa_tx_2pass`` (31.1 mA a net; 25 straps of each net at the same x positions,
+``nizwa_tx_2pass`` (31.2 mA a net; 25 straps of each net at the same x positions,
 running the height of its core):
 
-- ``VDD``: 0.59 0.55 0.52 0.50 0.48 0.40 0.43 0.44 0.47 0.56 0.65 0.81 0.89 0.99 1.13
-  1.24 1.32 1.62 1.80 2.35 2.48 2.69 2.85 2.69 2.65
-- ``VSS``: 0.47 0.50 0.49 0.49 0.49 0.40 0.42 0.43 0.46 0.50 0.61 0.74 0.86 0.93 1.03
-  1.20 1.31 1.50 1.71 2.17 2.42 2.63 3.00 3.06 3.24
+- ``VDD``: 0.58 0.55 0.53 0.54 0.52 0.39 0.40 0.40 0.43 0.52 0.60 0.72 0.88 0.98 1.09
+  1.14 1.36 1.75 1.82 2.36 2.71 2.76 2.80 2.66 2.69
+- ``VSS``: 0.46 0.49 0.51 0.52 0.55 0.39 0.39 0.38 0.42 0.45 0.57 0.67 0.82 0.93 1.04
+  1.13 1.29 1.60 1.74 2.17 2.57 2.77 3.00 3.05 3.27
 
 The east end of each macro but the tall derivative carries the back end and draws the
 most. The LEF gives no RMS or peak limit, so neither was judged.
@@ -395,9 +417,9 @@ models, netlists, SPEF, SDC and outline, 1,168.80 by 1,746.36 um, with ``nizwa_t
 pin names, widths, layers by group and budgets, and its function sample for sample,
 so your chip's expected data stay as they are. It is not a drop-in for ``nizwa_tx``'s
 footprint. ``make signoff-tall`` writes its views into ``build/nizwa_tx_tall/views``
-under the names ``nizwa_tx_tall*``. The figures of this section come from run r19 and
-the derivative's 2.6 layout, but for the port arcs, which run r16 compared for release
-2.4. The pins are those of release 2.4's floorplan, which 2.6 keeps.
+under the names ``nizwa_tx_tall*``. The figures of this section are those of its
+released 2.7 layout (run r22). The pins are those of release 2.4's floorplan, which
+2.7 keeps.
 
 Pins
 ~~~~
@@ -444,8 +466,9 @@ north  ``dfe_valid``    1      out  Metal4  617.76
 =====  ===============  =====  ===  ======  ====================
 
 The supply pins are the TopMetal1 straps, 2.2 um wide at 37.8 um, running the height
-of the core, 15 of ``VDD`` and 16 of ``VSS``. Sign-off's static IR drop, with ideal
-supplies on every strap, was 0.047% on ``VDD`` and 0.053% on ``VSS``.
+of the core, 15 of ``VDD`` and 16 of ``VSS``. The README's target table gives sign-off's
+static IR drop, with ideal supplies on every strap, and *Supply currents* the current of
+each strap.
 
 Power
 ~~~~~
@@ -454,76 +477,59 @@ Power
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               22.349 mW                   20.931 mW
+sustained               22.469 mW                   20.931 mW
 idle                    1.474 mW                    1.286 mW
-idle against sustained  6.59%                       6.14%
+idle against sustained  6.56%                       6.14%
 bound                   12% and 1.50 mW             11.5%
 ======================  ==========================  ==========================
 
-Sign-off's power check read 22.07 mW on the workload, against the goal of 23.0 mW and
-22.01 mW for ``nizwa_tx``. The clock tree takes 5.46 mW of the sustained figure against
-5.34 mW in ``nizwa_tx``, and its buffers 0.733 mW in idle against 0.641 mW.
+The README's target table gives sign-off's power check on the workload, against the
+goal of 23.0 mW. By unit (``make power-breakdown-tall``), the clock tree takes 5.42 mW
+of the sustained figure against 5.51 mW in ``nizwa_tx`` 2.8, and its buffers 0.733 mW
+in idle against 0.698 mW.
 
 Clocks
 ~~~~~~
 
-``make clock-report-tall`` gave these latencies from each clock pin to the sinks of
-the final layout, with the views' SPEF of each corner and without derates:
-
-======  ============  =====  =====  =====  =====  ======
-corner  clock         sinks  min    mean   max    spread
-======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,144  1.804  1.905  2.059  0.255
-slow    ``ring_clk``  204    0.623  0.629  0.636  0.013
-fast    ``tx_clk``    7,144  0.759  0.820  0.872  0.113
-fast    ``ring_clk``  204    0.258  0.266  0.269  0.011
-======  ============  =====  =====  =====  =====  ======
-
-Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
-On release 2.6 (run r19) ``nizwa_tx``'s ``tx_clk`` tree had a mean of 1.866 ns and a
-spread of 0.244 ns at slow, so the tree from the west edge is about as long, with about
-the same spread, and ``ring_clk`` arrived about 0.08 ns earlier at slow than in
-``nizwa_tx`` (0.709 ns). ``nizwa_tx`` 2.8's bounded tree is later (*Clocks*).
-Sign-off read a mean arrival of 2.000 ns at slow, 1.318 ns at typical and 0.928 ns at
-fast at the ``tx_clk`` port registers, and 0.672, 0.449 and 0.321 ns at the
-``ring_clk`` ones, with a port skew of 122 ps. Balance your clock tree against these
-figures for the derivative.
-
-The derivative's ``report_clock_skew`` figure of 2.064 ns at slow is, as for
-``nizwa_tx``, the root gate's enable check: ``u_mapper.busy_q`` at 2.123 ns against
-``u_root_gate``'s clock pin at 0.284 ns, plus 0.255 ns of uncertainty, less 0.030 ns
-of common path. It is no spread of the sinks, which is 0.255 ns.
+*Clocks* gives the derivative's latencies, and the table at the top of this page the
+arrivals that sign-off read at its port registers. Balance your clock tree against
+these figures for the derivative. Its ``tx_clk`` tree from the west edge has a mean of
+1.910 ns at slow, 0.185 ns earlier than ``nizwa_tx`` 2.8's tree, whose spans are
+bounded, with a spread of 0.225 ns against 0.176 ns, and its ``ring_clk`` tree arrives
+0.387 ns earlier (0.628 ns against 1.015 ns).
 
 Port arcs
 ~~~~~~~~~
 
 ``make arcs-release-tall`` compared the derivative's four Liberty models with
-``nizwa_tx``'s from the same tree, whose layout is release 2.1's. Every arc is in
-both, 236 arcs on 119 pins in each view. The delays change by pin group as follows
-(ns, derivative less 2.1, the range over the group's pins):
+``nizwa_tx`` 2.8's, built in the same tree (run r22). Every arc is in both, 236 arcs on
+119 pins in each view. The delays change by pin group as follows (ns, derivative less
+``nizwa_tx``, the range over the group's pins of each pin's largest change):
 
 ===============  ====  ================  ================
 pins             pins  slow              fast
 ===============  ====  ================  ================
-``dfe_i``        12    -0.386 to +0.188  -0.175 to +0.064
-``dfe_q``        12    -0.149 to +0.131  -0.070 to +0.044
-``dfe_tag``      3     -0.261 to +0.056  -0.077 to +0.039
-``dfe_valid``    1     +0.078            -0.034
-``dfe_sof``      1     +0.093            +0.036
-``dfe_eof``      1     -0.101            -0.044
-``mac_ready``    8     -0.079 to +0.102  -0.031 to +0.045
-``mac_busy``     8     +0.037 to +0.444  -0.024 to +0.141
-``scan_out``     9     -0.723 to +0.652  -0.241 to +0.224
-``ring_out``     1     -0.045            -0.026
-``tx_clk``       1     +0.143            +0.081
-``ring_clk``     1     +0.135            +0.037
+``dfe_i``        12    -0.557 to -0.213  -0.199 to -0.069
+``dfe_q``        12    -0.498 to -0.266  -0.187 to -0.087
+``dfe_tag``      3     -0.758 to -0.555  -0.259 to -0.184
+``dfe_valid``    1     -0.275            -0.089
+``dfe_sof``      1     -0.507            -0.201
+``dfe_eof``      1     -0.151            -0.050
+``mac_ready``    8     -0.536 to -0.324  -0.210 to -0.122
+``mac_busy``     8     -0.244 to -0.174  -0.085 to -0.059
+``scan_out``     9     -0.538 to +0.380  -0.186 to +0.157
+``ring_out``     1     -1.075            -0.374
+``tx_clk``       1     -0.263            -0.105
+``ring_clk``     1     -0.414            -0.183
 ===============  ====  ================  ================
 
-The outputs move both ways by up to 0.44 ns at slow on the functional ports
-(``mac_busy[6]``) and 0.72 ns on ``scan_out``, because their registers and buffers
-were placed again on the new outline. Time your chip with the derivative's own views,
-and check hold again at the registers that capture its outputs. The report of the
-comparison is in ``build/nizwa_tx_tall/reports/arcs-release.txt``.
+Every functional output of the derivative leaves earlier than ``nizwa_tx``'s, by up to
+0.76 ns at slow (``dfe_tag[1]``) and 1.08 ns on ``ring_out``, and ``scan_out`` moves both
+ways, from -0.54 to +0.38 ns. Its clock trees arrive earlier (*Clocks*) and its
+registers and buffers stand elsewhere on the new outline; the two causes were not
+separated. Time your chip with the derivative's own views, and check hold again at the
+registers that capture its outputs. The report of the comparison is in
+``build/nizwa_tx_tall/reports/arcs-release.txt``.
 
 Release 2.3: the 135 MHz grade
 ------------------------------
@@ -536,13 +542,13 @@ pin names, pin edges, pin order and layers. It is not a drop-in for ``nizwa_tx``
 footprint. Its function is ``nizwa_tx``'s sample for sample, so your chip's expected
 data stay as they are. ``make signoff-135`` writes its views into
 ``build/nizwa_tx_135/views`` under the names ``nizwa_tx_135*``. The figures of this
-section come from run r19 and the grade's 2.6 layout, but for the port arcs, which run
-r15 compared for release 2.3.
+section are those of its released 2.7 layout (run r22).
 
 Clock ``tx_clk`` at 7.40 ns with 3% setup uncertainty. The port budgets are
 ``nizwa_tx``'s in nanoseconds (3.8 ns in, 4.3 ns out, 16 ns on the ring and scan
 ports), counted from the mean clock arrival at the port registers, so your chip
-balances its clock tree against the mean arrivals below.
+balances its clock tree against the grade's mean arrivals in the table at the top of
+this page, not against ``nizwa_tx``'s.
 
 Power
 ~~~~~
@@ -551,73 +557,58 @@ Power
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               25.725 mW                   23.976 mW
+sustained               25.717 mW                   23.976 mW
 idle                    1.666 mW                    1.335 mW
-idle against sustained  6.47%                       5.57%
+idle against sustained  6.48%                       5.57%
 bound                   12% and 1.725 mW            11.5%
 ======================  ==========================  ==========================
 
-Sign-off's power check read 25.39 mW on the workload, against the goal of 27.0 mW
-and 22.01 mW for ``nizwa_tx`` at 8.51 ns. The power grows with the clock (1.15 times
-for 1.15), and the clock tree takes 6.23 mW of the sustained figure against 5.34 mW in
-``nizwa_tx``. The idle power is above the plan's estimate of about 1.5 mW, because the
-clock tree's buffers take 0.851 mW (51%) of it in idle, against 0.641 mW in
+The README's target table gives sign-off's power check on the workload, against the
+goal of 27.0 mW. The sustained power grows about as the clock, 1.14 times ``nizwa_tx``
+2.8's 22.611 mW at 8.51 ns for 1.15 times its clock, and by unit (``make
+power-breakdown-135``) the clock tree takes 6.12 mW of the sustained figure against
+5.51 mW in ``nizwa_tx``. The idle power is above the plan's estimate of about 1.5 mW,
+because the clock tree's buffers take 0.851 mW (51%) of it in idle, against 0.698 mW in
 ``nizwa_tx``. The project holds the idle power to 1.725 mW, release 2.1's 1.50 mW
 scaled by the clock.
 
 Clocks
 ~~~~~~
 
-``make clock-report-135`` gave these latencies from each clock pin to the sinks of the
-final layout, with the views' SPEF of each corner and without derates:
-
-======  ============  =====  =====  =====  =====  ======
-corner  clock         sinks  min    mean   max    spread
-======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    7,143  1.486  1.920  2.104  0.618
-slow    ``ring_clk``  204    0.681  0.684  0.691  0.010
-fast    ``tx_clk``    7,143  0.646  0.828  0.902  0.256
-fast    ``ring_clk``  204    0.323  0.324  0.327  0.004
-======  ============  =====  =====  =====  =====  ======
-
-Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
-The earliest is ``u_in_buf``'s read clock ``B_CLK``, which the macro clocks 0.472 ns
-(slow) and 0.200 ns (fast) ahead of the registers that take its data, because the
-input buffer's read path needs that lead at 7.40 ns. Without it the registers'
-spread is 0.373 ns at slow. Sign-off read a mean arrival of 2.007 ns at slow, 1.321 ns
-at typical and 0.926 ns at fast at the ``tx_clk`` port registers, and 0.750, 0.522
-and 0.391 ns at the ``ring_clk`` ones, with a port skew of 188 ps. Balance your clock
-tree against these figures for the grade, not against ``nizwa_tx``'s.
+*Clocks* gives the grade's latencies. The earliest ``tx_clk`` sink is ``u_in_buf``'s
+read clock ``B_CLK``, which the macro clocks 0.472 ns (slow) and 0.200 ns (fast) ahead
+of the registers that take its data, because the input buffer's read path needs that
+lead at 7.40 ns. Without it the registers' spread is 0.376 ns at slow.
 
 Port arcs
 ~~~~~~~~~
 
 ``make arcs-release-135 REFERENCE_VIEWS=build/nizwa_tx/views REFERENCE_TOP=nizwa_tx``
-compared the grade's four Liberty models with ``nizwa_tx``'s from the same run, whose
-layout is release 2.1's. Every arc is in both, 236 arcs on 119 pins in each view.
-The delays change by pin group as follows (ns, grade less 2.1, the range over the
-group's pins):
+compared the grade's four Liberty models with ``nizwa_tx`` 2.8's, built in the same tree
+(run r22). Every arc is in both, 236 arcs on 119 pins in each view. The delays change
+by pin group as follows (ns, grade less ``nizwa_tx``, the range over the group's pins of
+each pin's largest change):
 
 ===============  ====  ================  ================
 pins             pins  slow              fast
 ===============  ====  ================  ================
-``dfe_i``        12    -0.372 to -0.064  -0.151 to -0.018
-``dfe_q``        12    -0.181 to -0.070  -0.057 to -0.025
-``dfe_tag``      3     -0.552 to -0.384  -0.212 to -0.117
-``dfe_valid``    1     -0.077            -0.022
-``dfe_sof``      1     -0.149            -0.042
-``dfe_eof``      1     -0.310            -0.097
-``mac_ready``    8     -0.797 to -0.073  -0.311 to -0.012
-``mac_busy``     8     -0.165 to -0.096  -0.044 to -0.025
-``scan_out``     9     -1.386 to -0.597  -0.497 to -0.226
-``ring_out``     1     -0.775            -0.287
-``tx_clk``       1     -0.444            -0.164
-``ring_clk``     1     +0.571            +0.191
+``dfe_i``        12    -0.492 to -0.235  -0.178 to -0.084
+``dfe_q``        12    -0.324 to -0.194  -0.115 to -0.057
+``dfe_tag``      3     -1.555 to -0.663  -0.545 to -0.178
+``dfe_valid``    1     +0.030            +0.022
+``dfe_sof``      1     -0.436            -0.187
+``dfe_eof``      1     -0.985            -0.383
+``mac_ready``    8     -1.012 to -0.214  -0.396 to -0.065
+``mac_busy``     8     -0.497 to -0.371  -0.183 to -0.117
+``scan_out``     9     -1.258 to -0.727  -0.492 to -0.339
+``ring_out``     1     -1.090            -0.389
+``tx_clk``       1     -0.585            -0.239
+``ring_clk``     1     -0.414            -0.145
 ===============  ====  ================  ================
 
-Every output of the grade leaves earlier than 2.1's, by up to 1.39 ns at slow on
-``scan_out``. If your chip swaps
-``nizwa_tx`` for the grade, time it again with the grade's views, and check hold
+Every output of the grade but ``dfe_valid`` leaves earlier than ``nizwa_tx``'s, by up
+to 1.56 ns at slow (``dfe_tag[2]``), and ``dfe_valid`` 0.03 ns later. If your chip
+swaps ``nizwa_tx`` for the grade, time it again with the grade's views, and check hold
 again at the registers that capture the outputs. The report of the comparison is in
 ``build/nizwa_tx_135/reports/arcs-release.txt``.
 
@@ -631,10 +622,10 @@ its own LEF, GDS, Liberty models and outline, 1,908.96 by 1,277.64 um against
 ``nizwa_tx``'s 1,746.24 by 1,171.80 um, with the same pin names, pin edges, pin order
 and layers. The DFE pin group sits lower on its east edge. ``make signoff-2pass``
 writes its views into ``build/nizwa_tx_2pass/views`` under the names
-``nizwa_tx_2pass*``. The figures of this section come from release run r19 part d, on
-release 2.6's layout, unless they name run r20 (release 2.7's layout). The crosstalk,
-noise and current-density figures of the 2.7 layout are in *Crosstalk, noise and
-current density*.
+``nizwa_tx_2pass*``. The figures of this section are those of its released 2.7 layout
+(run r22), but for the output spectrum, which comes from the reference model. The
+crosstalk, noise and current-density figures are in *Crosstalk, noise and current
+density*.
 
 At the DFE port a frame's first slot sends 626 samples, an ordinary slot 640 and END
 78, so each slot sends the last 14 samples of the channel's previous symbol first
@@ -648,41 +639,26 @@ Power
 figure                  final, extracted            after the clock tree,
                         parasitics                  estimated
 ======================  ==========================  ==========================
-sustained               31.124 mW                   29.507 mW
-idle                    1.483 mW                    1.310 mW
-idle against sustained  4.76%                       4.44%
+sustained               31.215 mW                   29.575 mW
+idle                    1.474 mW                    1.289 mW
+idle against sustained  4.72%                       4.36%
 bound                   12% and 1.50 mW             11.5%
 ======================  ==========================  ==========================
 
-Sign-off's power check read 30.62 mW on the workload (22.01 mW for ``nizwa_tx`` in run
-r19). By unit (``make power-breakdown-2pass``), the two clip passes take 6.59 mW each
-of the sustained figure and the clock tree 7.13 mW. In idle the always-on tree and
-registers take 1.01 mW and the ring domain 0.38 mW. The second pass sits behind the
-root gate and adds 0.004 mW to idle power. Idle power was 0.10 mW above
-``nizwa_tx``'s 1.382 mW and 0.017 mW under the bound of 1.50 mW; the cause of the
-difference was not analysed. On the 2.7 layout (run r20) sign-off's power check reads
-30.71 mW and idle power is 1.474 mW, 4.72% of the sustained figure.
+The README's target table gives sign-off's power check on the workload. By unit
+(``make power-breakdown-2pass``), the two clip passes take 6.58 mW and 6.60 mW of the
+sustained figure and the clock tree 7.23 mW. In idle the always-on tree and registers
+take 1.01 mW and the ring domain 0.37 mW. The second pass sits behind the root gate and
+adds 0.004 mW to idle power. Idle power is 0.035 mW above ``nizwa_tx`` 2.8's 1.439 mW
+and 0.026 mW under the bound of 1.50 mW; most of the difference is the always-on part
+of the ``tx_clk`` tree, 0.567 mW against 0.535 mW.
 
 Clocks
 ~~~~~~
 
-``make clock-report`` gave these latencies from each clock pin to the sinks of the
-final layout, with the views' SPEF of each corner and without derates:
-
-======  ============  =====  =====  =====  =====  ======
-corner  clock         sinks  min    mean   max    spread
-======  ============  =====  =====  =====  =====  ======
-slow    ``tx_clk``    8,564  1.598  1.643  1.767  0.169
-slow    ``ring_clk``  228    0.629  0.636  0.641  0.011
-fast    ``tx_clk``    8,564  0.677  0.698  0.734  0.057
-fast    ``ring_clk``  228    0.265  0.269  0.273  0.007
-======  ============  =====  =====  =====  =====  ======
-
-Times are in ns, and the ``tx_clk`` sinks include the eight clock pins of the SRAMs.
-Sign-off read a mean arrival of 1.698 ns at slow and 0.761 ns at fast at the
-``tx_clk`` port registers, and 0.684 ns and 0.327 ns at the ``ring_clk`` ones, with a
-port skew of 78 ps. Balance your clock tree against these figures for the two-pass
-macro, not against ``nizwa_tx``'s.
+*Clocks* gives the two-pass macro's latencies, and the table at the top of this page
+the arrivals that sign-off read at its port registers. Balance your clock tree against
+these figures for the two-pass macro, not against ``nizwa_tx``'s.
 
 Output spectrum
 ~~~~~~~~~~~~~~~
@@ -847,17 +823,18 @@ idle against sustained  6.37%                       5.96%
 bound                   12% and 1.50 mW             11.5%
 ======================  ==========================  ==========================
 
-The figures are ``nizwa_tx`` 2.8's (run r21). The final ratio is held to the
+The figures are ``nizwa_tx`` 2.8's (run r22). The final ratio is held to the
 specification's 12%, and the final idle power to 1.50 mW, and the ratio after the clock
-tree to 11.5%. Sign-off's power check read 22.33 mW on the workload, against the sign-off configuration's goal of 23.0 mW. In idle, the
-root clock gate stops everything but the registers on the ungated ``tx_clk`` (those
-that catch a port strobe, the stall and wake logic, the output port and the
-synchronizers). The gates of the MAC port's word, the credit counters and the reset
-tree open only in cycles in which their registers can change. The clock tree's
-buffers take 0.698 mW (48%) of the final idle figure, of which the always-on part of
-the ``tx_clk`` tree takes 0.535 mW (``make power-breakdown``). By unit, the sustained
-figure's largest shares are the clip chain's 6.59 mW, the clock tree's 5.51 mW, the
-IFFT's 3.53 mW and the interpolator's 3.11 mW. The spare cells only leak, since nothing switches them.
+tree to 11.5%. Sign-off's power check read 22.33 mW on the workload (run r21), against
+the sign-off configuration's goal of 23.0 mW. In idle, the root clock gate stops
+everything but the registers on the ungated ``tx_clk`` (those that catch a port strobe,
+the stall and wake logic, the output port and the synchronizers). The gates of the MAC
+port's word, the credit counters and the reset tree open only in cycles in which their
+registers can change. The clock tree's buffers take 0.698 mW (48%) of the final idle
+figure, of which the always-on part of the ``tx_clk`` tree takes 0.535 mW (``make
+power-breakdown``). By unit, the sustained figure's largest shares are the clip chain's
+6.59 mW, the clock tree's 5.51 mW, the IFFT's 3.53 mW and the interpolator's 3.11 mW.
+The spare cells only leak, since nothing switches them.
 
 Output spectrum
 ---------------
@@ -948,26 +925,27 @@ sign-off's timing do not see it (*Timing with fill*).
 1,171.80 um) and in the kit's eight windows of 800 um, drawn and filler shapes
 together, and runs the kit's density deck on the same GDS. The fill step of
 ``make gds`` reports Activ and GatPoly in the same way. Layers without a window rule
-are marked so in the table. In run r19:
+are marked so in the table. On ``nizwa_tx`` 2.8 (run r22):
 
 ==========  ==========================  ============  ==================================
 layer       global rules                window rules  die, then windows
 ==========  ==========================  ============  ==================================
-Activ       AFil.g >= 35%, <= 55%       yes           40.15%, 38.69% to 41.00%
-GatPoly     GFil.g >= 15%               none          19.26%
-Metal1      M1.j >= 35%, M1.k <= 60%    yes           46.53%, 46.18% to 47.49%
-Metal2      M2.j >= 35%, M2.k <= 60%    yes           36.83%, 34.22% to 38.75%
-Metal3      M3.j >= 35%, M3.k <= 60%    yes           41.15%, 37.57% to 43.12%
-Metal4      M4.j >= 35%, M4.k <= 60%    yes           38.17%, 34.40% to 39.80%
-Metal5      M5.j >= 35%, M5.k <= 60%    yes           42.98%, 36.10% to 44.34%
+Activ       AFil.g >= 35%, <= 55%       yes           40.30%, 38.93% to 41.23%
+GatPoly     GFil.g >= 15%               none          19.18%
+Metal1      M1.j >= 35%, M1.k <= 60%    yes           46.39%, 46.06% to 47.34%
+Metal2      M2.j >= 35%, M2.k <= 60%    yes           36.71%, 34.19% to 38.50%
+Metal3      M3.j >= 35%, M3.k <= 60%    yes           41.07%, 37.54% to 42.92%
+Metal4      M4.j >= 35%, M4.k <= 60%    yes           38.15%, 34.46% to 39.70%
+Metal5      M5.j >= 35%, M5.k <= 60%    yes           43.09%, 36.35% to 44.71%
 TopMetal1   TM1.c >= 25%, TM1.d <= 70%  none          42.66%
 TopMetal2   TM2.c >= 25%, TM2.d <= 70%  none          0.00%
 ==========  ==========================  ============  ==================================
 
-In run r19 every rule but TM2.c is met with the fill.
+Every rule but TM2.c is met with the fill, on this macro and on the other three
+(README, target table).
 TM2.c, the global minimum of TopMetal2, must be met by your chip's TopMetal2 grid and
 fill over the macro, since the macro draws nothing there.
-Metal2, at 36.83% against its 35%, has the least margin, so keep a metal change inside
+Metal2, at 36.71% against its 35%, has the least margin, so keep a metal change inside
 the macro from taking much of that layer's free area, or draw its fill again with
 ``make gds``.
 
@@ -977,24 +955,25 @@ Timing with fill
 ``make fill-timing`` extracts the final database in the flow's extraction twice:
 as delivered, and with every fill rectangle of the GDS added as a wire of ``VSS``.
 Grounded fill loads each net at least as much as the floating fill does, so the second
-figure is a bound. The fill added 19.2% to the nets' capacitance. Worst slack in ns,
-run r19:
+figure is a bound. On ``nizwa_tx`` 2.8 the fill added 19.0% to the nets' capacitance.
+Worst slack in ns (run r22):
 
 =====  ======  ===============  ===============  ==============  ==============
 mode   corner  setup as built   setup with fill  hold as built   hold with fill
 =====  ======  ===============  ===============  ==============  ==============
-func   slow    0.701            0.560            0.299           0.332
-func   fast    3.342            3.265            0.109           0.111
-shift  slow    5.687            5.559            0.299           0.332
-shift  fast    7.337            7.297            0.109           0.111
+func   slow    0.798            0.699            0.317           0.271
+func   fast    3.242            3.194            0.126           0.122
+shift  slow    5.197            5.061            0.317           0.271
+shift  fast    7.126            7.084            0.126           0.122
 =====  ======  ===============  ===============  ==============  ==============
 
-Sign-off, with its own extraction, gave +0.796 ns in ``func`` at slow without fill,
-and the flow's extraction reads setup about 0.09 ns below it. The fill costs 0.14 ns
-of setup in ``func`` at slow and up to 0.13 ns in ``shift``, and adds to hold, so the
-macro stays closed with fill in every mode and corner. Keep at least 0.2 ns of setup
-margin for the fill in a functional chip-level timing run that reads the views' SPEF,
-since that SPEF has no fill.
+Sign-off, with its own extraction, gives +0.881 ns in ``func`` at slow without fill
+(README, target table), and the flow's extraction reads setup 0.08 ns below it. The
+fill costs 0.10 ns of setup in ``func`` at slow and up to 0.14 ns in ``shift``, and up
+to 0.05 ns of hold at slow, so the macro stays closed with fill in every mode and
+corner. The README's target table gives the other macros' worst slacks with fill. Keep
+at least 0.2 ns of setup margin for the fill in a functional chip-level timing run that
+reads the views' SPEF, since that SPEF has no fill.
 
 Open items
 ----------
@@ -1018,12 +997,13 @@ rule alone. These points stay open and concern the chip:
 - The LEF closes every layer up to TopMetal1 over the whole outline. It and its
   antenna figures have been read only by the place-and-route tool's own reader, not
   by a chip-level router.
-- Release 2.6 needs every mask anew, new views and new expected data. Its pins and
-  straps are 2.5's, so the chip keeps its floorplan and routing, and must be timed again
-  with the 2.6 views. No netlist of 2.6 is proved equal to an earlier release's, since
-  the samples changed.
+- Release 2.6 needs every mask anew, new views and new expected data, and releases 2.7
+  and 2.8 new masks and views. Their pins and straps are 2.5's, so the chip keeps its
+  floorplan and routing, and must be timed again with the released views. No netlist
+  of 2.6 is proved equal to an earlier release's, since the samples changed.
 - Three of the four macros leave nets over their glitch noise limits, each within its
   stated figure (*Crosstalk, noise and current density*).
 - ``nizwa_tx_135`` replaces ``nizwa_tx`` only with a new footprint, 4.80 by 3.78 um
   larger, and the chip must be timed again with its views at 7.40 ns. Its port arcs
-  and the clock insertion to balance against are in *Release 2.3*.
+  are in *Release 2.3*, and the clock arrivals to balance against at the top of this
+  page.
